@@ -1,0 +1,373 @@
+// Engine frame controller testbench
+#include <cstdio>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vkb_engine_frame.h"
+#include "verilated.h"
+
+namespace {
+
+enum Ending { END_CLEAN, END_MALFORMED, ABORT_MALFORMED, ABORT_CLEAN, NEXT_START };
+
+const int WITHHELD = 1 << 0, OVERRUN = 1 << 2, MALFORMED = 1 << 3, DETECTION_LIMIT = 1 << 4,
+          NO_MODEL = 1 << 5, ENGINE_ABORT = 1 << 7;
+
+struct Frame {
+  std::string name;
+  bool scan = true;
+  bool overrun = false;
+  bool overrun_with_end = false;
+  bool limit = false;
+  Ending ending = END_CLEAN;
+  bool group_limit = false;
+  int records = 3;
+  bool load_request = false;
+  bool commit_blocked = false;
+  bool after_open = false;
+};
+
+struct Expected {
+  bool handoff;
+  int flags;
+  int count;
+  int aborts;
+};
+
+// reference decisions for one frame
+Expected decide(const Frame &frame) {
+  Expected expected{frame.ending != NEXT_START && !frame.commit_blocked, 0, 0, 0};
+  bool scan = frame.scan && !frame.load_request;
+  if (!scan) expected.flags |= WITHHELD | NO_MODEL;
+  if (frame.overrun || frame.overrun_with_end) expected.flags |= WITHHELD | OVERRUN;
+  if (frame.limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
+  if (frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED) expected.flags |= WITHHELD | MALFORMED;
+  if (frame.ending == ABORT_CLEAN) expected.flags |= WITHHELD | ENGINE_ABORT;
+  bool abort_reason = frame.overrun || frame.overrun_with_end || frame.limit ||
+                      frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED ||
+                      frame.ending == ABORT_CLEAN;
+  if (scan && abort_reason) expected.aborts = 1;
+  if (frame.after_open) expected.aborts += 1;
+  if (!(expected.flags & WITHHELD) && frame.group_limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
+  if (!(expected.flags & WITHHELD)) expected.count = frame.records;
+  if (!expected.handoff) expected.flags = 0;
+  return expected;
+}
+
+struct Bench {
+  Vkb_engine_frame top;
+  std::mt19937 random{2024};
+  uint64_t cycle = 0;
+  int passed = 0;
+  int failed = 0;
+  uint32_t frame_number = 100;
+
+  // observations
+  int aborts = 0;
+  int starts = 0;
+  int commits = 0;
+  int last_flags = 0;
+  int last_count = 0;
+  uint32_t last_frame = 0;
+  uint32_t last_crc = 0;
+  int reports = 0;
+  uint64_t last_abort_cycle = 0;
+  bool luma_low_since_abort = true;
+  int done_delay = -1;
+  int group_delay = -1;
+  bool group_limit = false;
+  int records = 0;
+  int commit_stall = 0;
+  int violations = 0;
+
+  void tick() {
+    // model the units, the grouping unit and the handoff
+    top.group_idle = 1;
+    if (group_delay > 0) group_delay--;
+    top.group_done = group_delay == 0;
+    if (group_delay == 0) group_delay = -1;
+    top.group_limit = group_limit;
+    top.record_count = records;
+    top.record_crc = 0x1234ABCDu;
+    top.commit_ready = commit_stall > 0 ? 0 : 1;
+    if (commit_stall > 0) commit_stall--;
+    if (done_delay > 0) done_delay--;
+    top.unit_done = done_delay == 0 ? 0xF : 0x0;
+    top.eval();
+
+    // check the rules every cycle
+    if (top.frame_start && top.frame_abort) {
+      std::printf("FAIL cycle %lu: frame_start with frame_abort\n", cycle);
+      violations++;
+    }
+    if (top.frame_abort) {
+      aborts++;
+      last_abort_cycle = cycle;
+    }
+    if (cycle > last_abort_cycle && cycle <= last_abort_cycle + 64 && aborts > 0 && top.luma_ready) {
+      std::printf("FAIL cycle %lu: luma_ready high %lu cycles after abort\n", cycle, cycle - last_abort_cycle);
+      violations++;
+    }
+    if (top.frame_start) {
+      starts++;
+      if (top.luma_ready) {
+        std::printf("FAIL cycle %lu: luma_ready high with frame_start\n", cycle);
+        violations++;
+      }
+    }
+    if (top.group_finish) group_delay = 5;
+    if (top.commit_valid && top.commit_ready) {
+      commits++;
+      last_flags = top.commit_flags;
+      last_count = top.commit_count;
+      last_frame = top.commit_frame;
+      last_crc = top.commit_crc;
+    }
+    if (top.report_valid) reports++;
+
+    top.clk = 0;
+    top.eval();
+    top.clk = 1;
+    top.eval();
+    cycle++;
+  }
+
+  void idle(int cycles) {
+    for (int i = 0; i < cycles; i++) tick();
+  }
+
+  void send_mark(int kind, bool malformed, uint32_t number = 0) {
+    top.mark_valid = 1;
+    top.mark = (static_cast<uint64_t>(kind) << 33) | (static_cast<uint64_t>(number) << 1) | (malformed ? 1 : 0);
+    int waited = 0;
+    while (true) {
+      top.eval();
+      bool ready = top.luma_ready;
+      tick();
+      if (ready) break;
+      if (++waited > 1000) {
+        std::printf("FAIL: mark never taken\n");
+        violations++;
+        break;
+      }
+    }
+    top.mark_valid = 0;
+  }
+
+  void reset() {
+    top.rst = 1;
+    top.mark_valid = 0;
+    top.strip_overrun = 0;
+    top.detection_limit = 0;
+    top.load_request = 0;
+    top.raw_detections = 7;
+    top.early_count = (1001ull << 32) | 1000ull;
+    for (int unit = 0; unit < 7; unit++) top.late_count[unit] = 10 + unit;
+    // config_in: scan_enable is bit 0
+    for (int word = 0; word < 7; word++) top.config_in[word] = 0;
+    top.config_in[0] = 1;
+    idle(4);
+    top.rst = 0;
+    done_delay = 0;
+    idle(2);
+  }
+
+  void run(const Frame &frame) {
+    Expected expected = decide(frame);
+    int commits_before = commits, aborts_before = aborts, reports_before = reports;
+    group_limit = frame.group_limit;
+    records = frame.records;
+    top.config_in[0] = frame.scan ? 1 : 0;
+    top.load_request = frame.load_request;
+    uint32_t number = frame_number++;
+
+    send_mark(0, false, number);
+    done_delay = -1;
+    idle(20);
+    if (frame.overrun) {
+      top.strip_overrun = 1 << 4;
+      tick();
+      top.strip_overrun = 0;
+    }
+    if (frame.limit) {
+      top.detection_limit = 1;
+      tick();
+    }
+    idle(80);
+    done_delay = 30;
+    if (frame.overrun_with_end) top.strip_overrun = 1;
+    switch (frame.ending) {
+      case END_CLEAN: send_mark(1, false); break;
+      case END_MALFORMED: send_mark(1, true); break;
+      case ABORT_MALFORMED: send_mark(2, true); break;
+      case ABORT_CLEAN: send_mark(2, false); break;
+      case NEXT_START: break;
+    }
+    top.strip_overrun = 0;
+    if (frame.ending != NEXT_START) idle(200);
+    top.detection_limit = 0;
+
+    bool ok = violations == 0;
+    std::string detail;
+    int handoffs = commits - commits_before;
+    if (handoffs != (expected.handoff ? 1 : 0)) {
+      ok = false;
+      detail += " handoffs " + std::to_string(handoffs);
+    }
+    if (expected.handoff && handoffs == 1) {
+      if (last_flags != expected.flags) {
+        ok = false;
+        detail += " flags " + std::to_string(last_flags) + "/" + std::to_string(expected.flags);
+      }
+      if (last_count != expected.count) {
+        ok = false;
+        detail += " count " + std::to_string(last_count) + "/" + std::to_string(expected.count);
+      }
+      if (last_frame != number) {
+        ok = false;
+        detail += " frame number";
+      }
+      uint32_t crc = (expected.flags & WITHHELD) ? 0xFFFFFFFFu : 0x1234ABCDu;
+      if (last_crc != crc) {
+        ok = false;
+        detail += " crc";
+      }
+      if (reports - reports_before != 1) {
+        ok = false;
+        detail += " reports";
+      }
+    }
+    int frame_aborts = aborts - aborts_before;
+    if (frame.ending != NEXT_START && !frame.commit_blocked && frame_aborts != expected.aborts) {
+      ok = false;
+      detail += " aborts " + std::to_string(frame_aborts) + "/" + std::to_string(expected.aborts);
+    }
+    std::printf("%s %s: flags 0x%02x count %d%s\n", ok ? "PASS" : "FAIL", frame.name.c_str(),
+                handoffs ? last_flags : 0, handoffs ? last_count : 0, detail.c_str());
+    if (ok)
+      passed++;
+    else
+      failed++;
+    violations = 0;
+  }
+
+  void expect(bool condition, const std::string &name) {
+    std::printf("%s %s\n", condition ? "PASS" : "FAIL", name.c_str());
+    if (condition)
+      passed++;
+    else
+      failed++;
+  }
+};
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  Bench bench;
+  bench.reset();
+
+  std::printf("frame: decision table\n");
+  std::vector<Frame> frames;
+  frames.push_back({"clean frame"});
+  frames.push_back({"no model", false});
+  Frame overrun{"overrun"};
+  overrun.overrun = true;
+  frames.push_back(overrun);
+  Frame malformed_end{"end malformed"};
+  malformed_end.ending = END_MALFORMED;
+  frames.push_back(malformed_end);
+  Frame abort_malformed{"abort malformed"};
+  abort_malformed.ending = ABORT_MALFORMED;
+  frames.push_back(abort_malformed);
+  Frame capture_reset{"abort, capture reset"};
+  capture_reset.ending = ABORT_CLEAN;
+  frames.push_back(capture_reset);
+  Frame limit{"257th detection"};
+  limit.limit = true;
+  frames.push_back(limit);
+  Frame groups{"too many groups"};
+  groups.group_limit = true;
+  frames.push_back(groups);
+  Frame both{"overrun then end malformed"};
+  both.overrun = true;
+  both.ending = END_MALFORMED;
+  frames.push_back(both);
+  Frame with_end{"overrun with the end mark"};
+  with_end.overrun_with_end = true;
+  frames.push_back(with_end);
+  Frame lost{"start before end"};
+  lost.ending = NEXT_START;
+  frames.push_back(lost);
+  Frame after_lost{"frame after a lost one"};
+  after_lost.after_open = true;
+  frames.push_back(after_lost);
+  Frame no_model_overrun{"overrun without scan", false};
+  no_model_overrun.overrun = true;
+  frames.push_back(no_model_overrun);
+  frames.push_back({"clean frame again"});
+  for (const auto &frame : frames) bench.run(frame);
+
+  // report sums
+  std::printf("frame: report\n");
+  bench.run({"report frame"});
+  bench.expect(bench.top.report.at(0) == 10 + 11 + 12 + 13 + 14 + 15 + 16, "late evaluation sum");
+  bench.expect(bench.top.report.at(1) == 1000 + 1001, "early evaluation sum");
+
+  // handoff busy, then a START while the commit waits
+  std::printf("frame: handoff stalls\n");
+  bench.commit_stall = 150;
+  bench.run({"commit after a stall"});
+  bench.commit_stall = 100000;
+  Frame waiting{"start while the commit waits"};
+  waiting.commit_blocked = true;
+  bench.run(waiting);
+  bench.commit_stall = 0;
+  Frame after_waiting{"frame after the dropped commit"};
+  after_waiting.after_open = true;
+  bench.run(after_waiting);
+
+  // model load: idle only after the scanned frame is handed off
+  std::printf("frame: model load\n");
+  bench.send_mark(0, false, bench.frame_number++);
+  bench.done_delay = -1;
+  bench.idle(30);
+  bench.top.load_request = 1;
+  bench.idle(30);
+  bench.expect(!bench.top.engine_idle, "not idle while the frame is scanned");
+  bench.done_delay = 10;
+  bench.send_mark(1, false);
+  bench.idle(100);
+  bench.expect(bench.top.engine_idle, "idle after the handoff");
+  Frame loading{"frame during the load"};
+  loading.load_request = true;
+  bench.run(loading);
+  bench.expect(bench.top.engine_idle, "idle through a frame during the load");
+  bench.top.load_request = 0;
+  bench.idle(2);
+  bench.expect(!bench.top.engine_idle, "not idle after the commit");
+  bench.run({"scan resumes"});
+
+  // reset in the middle of a frame
+  std::printf("frame: reset\n");
+  bench.send_mark(0, false, bench.frame_number++);
+  bench.idle(10);
+  int commits_at_reset = bench.commits;
+  bench.top.rst = 1;
+  bench.idle(3);
+  bench.top.rst = 0;
+  bench.top.eval();
+  bench.expect(bench.top.luma_ready && !bench.top.commit_valid, "first cycle after reset");
+  bench.done_delay = 0;
+  bench.top.mark_valid = 1;
+  bench.top.mark = (1ull << 33);
+  bench.tick();
+  bench.top.mark_valid = 0;
+  bench.idle(50);
+  bench.expect(bench.commits == commits_at_reset, "stray end after reset hands nothing off");
+  bench.run({"frame after reset"});
+
+  std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
+  return bench.failed == 0 ? 0 : 1;
+}

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Show that every unit testbench fails on a planted bug
+out=$1
+here=$(dirname "$0")
+root=$(cd "$here/../../.." && pwd)
+status=0
+
+# plant UNIT TOP FILE PATTERN REPLACEMENT OTHER_FILES...
+plant() {
+  unit=$1 top=$2 file=$3 pattern=$4 replacement=$5
+  shift 5
+  dir=$out/$unit
+  mkdir -p "$dir"
+  echo "plant: $unit, '$pattern' -> '$replacement' in $file"
+  sed "s/$pattern/$replacement/" "$root/$file" > "$dir/$(basename "$file")"
+  if cmp -s "$root/$file" "$dir/$(basename "$file")"; then
+    echo "plant: pattern not found, the bug was not planted"
+    status=1
+    return
+  fi
+  if ! verilator --cc --exe --build -j 2 -O2 -CFLAGS "-O2 -std=c++17 -I$root/tb/unit/meta" \
+      --top-module "$top" -Mdir "$dir/obj" "$@" "$dir/$(basename "$file")" \
+      "$root/tb/unit/meta/${unit}_tb.cpp" > "$dir/build.log" 2>&1; then
+    echo "plant: the planted copy does not build"
+    status=1
+    return
+  fi
+  "$dir/obj/V$top" > "$dir/test.log" 2>&1
+  result=$?
+  tail -n 1 "$dir/test.log"
+  if [ "$result" -eq 0 ]; then
+    echo "plant: $unit testbench passed with the bug in place"
+    status=1
+  else
+    echo "plant: $unit testbench caught the bug"
+  fi
+}
+
+plant crc kb_crc32 rtl/engine/kb_crc32.sv "32'hEDB88320" "32'hEDB88321"
+plant grouping kb_grouping rtl/engine/kb_grouping.sv "member_score > stored_entry.score" "member_score >= stored_entry.score" \
+  "$root/rtl/pkg/kb_pkg.sv" "$root/rtl/engine/kb_crc32.sv"
+plant handoff kb_record_handoff rtl/engine/kb_record_handoff.sv "buffer_state\[request_buffer\] <= BUFFER_HELD" "buffer_state[request_buffer] <= BUFFER_FREE" \
+  "$root/rtl/pkg/kb_pkg.sv"
+plant frame kb_engine_frame rtl/engine/kb_engine_frame.sv "take_abort \&\& !mark.malformed" "take_abort \&\& mark.malformed" \
+  "$root/rtl/pkg/kb_pkg.sv"
+
+if [ "$status" -ne 0 ]; then
+  echo "plant: failed"
+  exit 1
+fi
+echo "plant: every planted bug was caught"
