@@ -104,6 +104,31 @@ package kb_pkg;
 
   typedef logic [TILE_BITS-1:0] tile_data_t;
 
+  // cycles from an accepted tile request to its data at the reader
+  localparam int TILE_LATENCY = 4;
+
+  // strip ports of the crossbar: scale 0 left and right half, scales 1 to 4, scales 5 to 8
+  localparam int STRIP_PORTS = 7;
+  localparam int SCALE0_SPLIT_TILE = 80;
+  localparam int STRIP_LATENCY = 2;
+  localparam logic [STRIP_PORTS-1:0] PORT_TWO_CYCLES = 7'b0000000;
+
+  // cycles from a late-table request to its response at the lane
+  localparam int LATE_TABLE_LATENCY = 3;
+
+  // frame marks of the luma stream
+  typedef enum logic [1:0] {
+    MARK_START = 2'd0,
+    MARK_END = 2'd1,
+    MARK_ABORT = 2'd2
+  } mark_kind_t;
+
+  typedef struct packed {
+    mark_kind_t kind;
+    frame_number_t frame_number;
+    logic malformed;
+  } frame_mark_t;
+
   // engine frame report to the control domain
   typedef struct packed {
     frame_number_t frame_number;
@@ -112,5 +137,39 @@ package kb_pkg;
     logic [31:0] early_evaluations;
     logic [31:0] late_evaluations;
   } frame_report_t;
+
+  // luma statistics of a complete frame, engine to control
+  typedef struct packed {
+    logic [31:0] luma_sum;
+    logic [35:0] luma_squares;
+  } luma_report_t;
+
+  // input frame measurements, capture to control
+  typedef struct packed {
+    logic [15:0] line_period;
+    logic [15:0] line_count;
+    logic malformed;
+  } capture_report_t;
+
+  // header sent, output to control
+  typedef struct packed {
+    frame_number_t frame_number;
+    frame_flags_t flags;
+    logic [15:0] record_count;
+  } header_report_t;
+
+  // capture and output configuration, taken up at frame start
+  typedef struct packed {
+    logic [10:0] width;
+    logic [9:0] height;
+    logic [11:0] fv_filter;
+  } capture_config_t;
+
+  typedef struct packed {
+    logic [10:0] width;
+    logic [9:0] height;
+    logic [5:0] gap;
+    logic previous_lost;
+  } output_config_t;
 
 endpackage
