@@ -194,8 +194,9 @@ The CRC is the CRC-32 of IEEE 802.3: polynomial 0x04C11DB7 in reflected form
 (0xEDB88320), initial value 0xFFFFFFFF, bytes processed least significant bit
 first, and the result complemented. For a header with no records it is the
 CRC of the 12 header bytes alone. The records come first in the calculation
-so that the output can finish the CRC over the header in the horizontal
-blanking before the first embedded line.
+so that the output, which decides the flags and the record count at the start
+of line *H* + *G* + 1, can finish the CRC over header bytes 0 to 11 while it
+sends them, before the CRC bytes leave.
 
 The frame number counts accepted input frame starts since the capture
 domain's last reset, starting at 0, modulo 2\ :sup:`32`. Every header

@@ -1,0 +1,78 @@
+# Lint, synthesis, packing, place and route
+
+FLOW := $(BUILD)/flow
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell grep -v '^\#' $(RTL_LIST) | grep -v '^$$')
+TOP := kb_top
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+LPF := constraints/kb_top.lpf
+PY := /usr/bin/python3
+STAMP := $(PY) tools/content_stamp.py
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/synth.tcl
+PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
+
+.PHONY: lint synth pack pnr pnr-seeds bitstream doc-check FORCE
+TEST_TARGETS += lint synth pack doc-check
+FULL_TARGETS += pnr-seeds bitstream
+
+# lint with both front ends
+lint: $(FLOW)/lint.stamp
+$(FLOW)/lint.stamp: FORCE
+	@mkdir -p $(FLOW)
+	@if $(STAMP) check $@ -- $(SYNTH_INPUTS); then echo "lint: sources unchanged since the last clean lint"; else \
+	  echo "lint: verilator" && \
+	  verilator --lint-only -Wall --top-module $(TOP) -DKB_BEHAVIOURAL_PLL $(RTL_FILES) && \
+	  echo "lint: yosys read_slang" && \
+	  yosys -q -l $(FLOW)/lint_slang.log -p "read_slang --top $(TOP) $(RTL_FILES); hierarchy -check -top $(TOP)" && \
+	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
+
+# synthesis of the whole design
+synth: $(FLOW)/synth.stamp
+$(FLOW)/$(TOP).json: $(FLOW)/synth.stamp
+$(FLOW)/synth.stamp: FORCE
+	@mkdir -p $(FLOW)
+	@if $(STAMP) check $@ $(FLOW)/$(TOP).json -- $(SYNTH_INPUTS); then echo "synth: sources unchanged, netlist kept"; else \
+	  echo "synth: yosys synth_ecp5 of $(TOP)" && \
+	  TOP=$(TOP) OUT=$(FLOW)/$(TOP).json RTL="$(RTL_FILES)" yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl && \
+	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
+	$(PY) tools/synth_report.py $(FLOW)/synth.log | tee $(FLOW)/synth_summary.txt
+
+# packing for the device, with the pin manifest
+pack: $(FLOW)/synth.stamp
+	@echo "pack: pin manifest"
+	$(PY) tools/check_manifest.py --lpf $(LPF)
+	@echo "pack: nextpnr-ecp5 --pack-only"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --pack-only --log $(FLOW)/pack.log -q
+	$(PY) tools/pnr_report.py --pack-log $(FLOW)/pack.log
+
+# place and route on one seed; the exit status is kept for the report
+pnr: $(FLOW)/seed$(SEED)/pnr.stamp
+$(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
+	@mkdir -p $(dir $@)
+	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS); then echo "pnr: seed $* inputs unchanged, results kept"; else \
+	  echo "pnr: seed $* started $$(date -u +%T)"; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
+	    --placer static --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
+	    --report $(dir $@)report.json --log $(dir $@)pnr.log -q; \
+	  echo $$? > $(dir $@)exit_status; \
+	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
+	$(PY) tools/pnr_report.py --log $(dir $@)pnr.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
+	  status=$$?; cat $(dir $@)summary.txt; echo "pnr: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
+
+pnr-seeds:
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.stamp)
+	$(PY) tools/pnr_report.py --compare $(foreach s,$(SEEDS),$(FLOW)/seed$(s))
+
+placement-png: $(FLOW)/seed$(SEED)/pnr.stamp
+	$(PY) tools/placement_png.py $(FLOW)/seed$(SEED)/routed.json $(FLOW)/seed$(SEED)/placement.png
+
+bitstream: $(FLOW)/seed$(SEED)/pnr.stamp
+	ecppack --compress $(FLOW)/seed$(SEED)/$(TOP).config $(FLOW)/seed$(SEED)/$(TOP).bit
+	@ls -l $(FLOW)/seed$(SEED)/$(TOP).bit
+
+doc-check:
+	@echo "doc-check: building the documents with docutils"
+	$(PY) tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst
+
+FORCE:

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# Place and route summary
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
+             "EHXPLLL", "TRELLIS_IO", "DCCA"]
+FMAX_LINE = re.compile(r"(Info|ERROR): Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+
+
+def fail(message):
+    print(f"pnr_report: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_log(path):
+    text = Path(path).read_text(errors="replace")
+
+    # keep the last report of each clock: the routed one
+    clocks = {}
+    for match in FMAX_LINE.finditer(text):
+        clocks[match.group(2)] = (float(match.group(3)), float(match.group(5)), match.group(4))
+    return text, clocks
+
+
+def summarize(log_path, report_path):
+    text, clocks = read_log(log_path)
+    if not Path(report_path).exists():
+        fail(f"no report {report_path}")
+    report = json.loads(Path(report_path).read_text())
+    for section in ("fmax", "utilization"):
+        if section not in report:
+            fail(f"report section '{section}' missing")
+    if not clocks:
+        fail("no 'Max frequency' lines in the log")
+
+    print("clock                                        achieved  target  result")
+    failed = False
+    for name, (achieved, target, result) in sorted(clocks.items()):
+        print(f"{name[:44]:44s} {achieved:8.2f} {target:7.2f}  {result}")
+        failed |= result != "PASS"
+    print()
+    print("resource          used  available")
+    for name in RESOURCES:
+        entry = report["utilization"].get(name)
+        if entry is None:
+            fail(f"utilization of {name} missing")
+        print(f"{name:15s} {entry['used']:6d} {entry['available']:10d}  {100.0 * entry['used'] / entry['available']:5.1f}%")
+    # nextpnr prints a hold summary only when it finds violations
+    hold = re.findall(r"(\d+) Hold/min time violations", text)
+    hold_count = int(hold[-1]) if hold else 0
+    if "Routing complete." not in text:
+        fail("the log shows no routing step, so hold was never analysed")
+    print(f"hold violations: {hold_count}")
+    failed |= hold_count > 0
+    errors = [line for line in text.splitlines() if line.startswith("ERROR")]
+    print()
+    print(f"errors in log: {len(errors)}")
+    for line in errors[:10]:
+        print("  " + line)
+    return not failed and not errors
+
+
+def pack_check(log_path):
+    text = Path(log_path).read_text(errors="replace")
+    if "ERROR" in text:
+        fail("packer reported errors")
+    match = re.search(r"Device utilisation:(.*?)\n\n", text, re.S)
+    if not match:
+        fail("no 'Device utilisation' section in the pack log")
+    print("pack: device utilisation")
+    print(match.group(1).rstrip())
+    return True
+
+
+def compare(folders):
+    print("seed  " + "  ".join(f"{Path(f).name:>10s}" for f in folders))
+    ok = 0
+    for folder in folders:
+        summary = Path(folder) / "summary.txt"
+        if not summary.exists():
+            print(f"{folder}: no summary")
+            continue
+        text = summary.read_text()
+        print(f"--- {folder}")
+        print(text)
+        ok += "FAIL" not in text and "errors in log: 0" in text
+    print(f"seeds meeting every clock: {ok} of {len(folders)}")
+    return ok > 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log")
+    parser.add_argument("--report")
+    parser.add_argument("--pack-log")
+    parser.add_argument("--compare", nargs="+")
+    args = parser.parse_args()
+    if args.pack_log:
+        sys.exit(0 if pack_check(args.pack_log) else 1)
+    if args.compare:
+        sys.exit(0 if compare(args.compare) else 1)
+    if not (args.log and args.report):
+        fail("give --log and --report, --pack-log or --compare")
+    sys.exit(0 if summarize(args.log, args.report) else 1)
+
+
+if __name__ == "__main__":
+    main()
