@@ -1,0 +1,555 @@
+// Control unit testbench
+module tb_control;
+  import kb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real SCK_HALF = 20.0;
+  localparam real CS_SETUP = 20.0;
+  localparam real CS_HIGH = 80.0;
+
+  // board clocks
+  logic osc_25m = 1'b0;
+  logic sensor_pclk = 1'b0;
+  bit osc_running = 1'b1;
+  bit sensor_running = 1'b1;
+
+  always #20.0 osc_25m = osc_running ? !osc_25m : 1'b0;
+  always #6.734 sensor_pclk = sensor_running ? !sensor_pclk : 1'b0;
+
+  // SPI pins
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+  logic spi_miso_enable;
+  logic irq_n;
+  logic sensor_reset_n;
+
+  // clocks and resets
+  logic clk_engine, clk_control, engine_pll_lock, clk_output, clk_capture, sensor_pll_lock;
+  logic sensor_pll_reset;
+  logic capture_hold, engine_hold, output_hold;
+  logic rst_control, rst_control_async, rst_capture, rst_engine, rst_output;
+  logic capture_in_reset, engine_in_reset, output_in_reset;
+  logic rst_capture_engine_write, rst_capture_engine_read;
+  logic rst_capture_output_write, rst_capture_output_read;
+  logic rst_engine_output_send, rst_engine_output_receive;
+  logic rst_control_engine_send, rst_control_engine_receive;
+  logic rst_control_capture_send, rst_control_capture_receive;
+  logic rst_control_output_send, rst_control_output_receive;
+  logic rst_engine_control_send, rst_engine_control_receive;
+  logic rst_capture_control_send, rst_capture_control_receive;
+  logic rst_output_control_send, rst_output_control_receive;
+
+  kb_clocks clocks (
+    .osc_25m, .sensor_pclk, .sensor_pll_reset,
+    .clk_engine, .clk_control, .engine_pll_lock,
+    .clk_output, .clk_capture, .sensor_pll_lock
+  );
+
+  kb_resets resets (.*);
+
+  // engine, capture and output sides
+  logic engine_idle = 1'b0;
+  logic load_request;
+  frame_config_t frame_config;
+  logic frame_config_update;
+  logic model_write_valid;
+  model_write_t model_write;
+  logic engine_report_valid = 1'b0;
+  frame_report_t engine_report = '0;
+  logic luma_report_toggle = 1'b0;
+  luma_report_t luma_report = '0;
+  capture_config_t capture_config;
+  logic capture_config_update;
+  logic capture_report_toggle = 1'b0;
+  capture_report_t capture_report = '0;
+  output_config_t output_config;
+  logic output_config_update;
+  logic header_report_toggle = 1'b0;
+  header_report_t header_report = '0;
+
+  kb_control #(
+    .RESTART_CYCLES(500),
+    .LOCK_TIMEOUT(20_000)
+  ) control (
+    .clk(clk_control),
+    .rst(rst_control),
+    .rst_async(rst_control_async),
+    .*
+  );
+
+  // the engine stops for a load a few cycles after it is asked to
+  logic [3:0] idle_delay;
+
+  always @(posedge clk_engine)
+    if (rst_engine) begin
+      idle_delay <= '0;
+      engine_idle <= 1'b0;
+    end else begin
+      idle_delay <= {idle_delay[2:0], load_request};
+      engine_idle <= &idle_delay && load_request;
+    end
+
+  // record model writes as the engine sees them
+  model_write_t model_writes [$];
+
+  always @(posedge clk_engine)
+    if (model_write_valid) model_writes.push_back(model_write);
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input logic [31:0] got, input logic [31:0] expected);
+    if (got === expected) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: got 0x%08x, expected 0x%08x at %0t", name, got, expected, $realtime);
+    end
+  endtask
+
+  // SPI host, mode 0
+  task automatic spi_bits(input logic [31:0] value, input int count, output logic [31:0] received);
+    received = '0;
+    for (int i = count - 1; i >= 0; i--) begin
+      spi_mosi = value[i];
+      #(SCK_HALF);
+      spi_sck = 1'b1;
+      received[i] = spi_miso;
+      #(SCK_HALF);
+      spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_start(input real setup);
+    spi_cs_n = 1'b0;
+    #(setup);
+  endtask
+
+  task automatic spi_stop();
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    #(CS_HIGH);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] words [], input real setup = CS_SETUP);
+    logic [31:0] unused;
+    spi_start(setup);
+    spi_bits(32'h02, 8, unused);
+    spi_bits({16'd0, address}, 16, unused);
+    foreach (words[i]) spi_bits(words[i], 32, unused);
+    spi_stop();
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, input int count, output logic [31:0] words [],
+                          input real setup = CS_SETUP);
+    logic [31:0] unused;
+    words = new[count];
+    spi_start(setup);
+    spi_bits(32'h03, 8, unused);
+    spi_bits({16'd0, address}, 16, unused);
+    spi_bits(32'h00, 8, unused);
+    foreach (words[i]) spi_bits(32'h0, 32, words[i]);
+    spi_stop();
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] words [] = '{value};
+    spi_write(address, words);
+    #(200.0);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] words [];
+    spi_read(address, 1, words);
+    value = words[0];
+  endtask
+
+  task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    check(name, value, expected);
+  endtask
+
+  // behavioural reference of the scale sizes
+  function automatic int shrink(input int side);
+    int n = 0;
+    while (2 * (n + 1) * (n + 1) <= side * side) n++;
+    return n;
+  endfunction
+
+  task automatic check_geometry(input int width, input int height);
+    int w = width;
+    int h = height;
+    for (int k = 0; k < SCALES; k++) begin
+      if (k > 0) begin
+        w = shrink(w);
+        h = shrink(h);
+      end
+      check($sformatf("frame_config width %0d scale %0d", width, k), 32'(frame_config.width[k]), 32'(w));
+      check($sformatf("frame_config height %0d scale %0d", height, k), 32'(frame_config.height[k]), 32'(h));
+    end
+  endtask
+
+  // both ends of a crossing: the sending end is released after the receiving end
+  task automatic order_check(input string name, input logic send, input logic receive);
+    if (!send && receive) begin
+      failed++;
+      $display("FAIL %s: sending end out of reset before the receiving end at %0t", name, $realtime);
+    end
+  endtask
+
+  always @(negedge rst_capture_engine_write) order_check("capture_engine", rst_capture_engine_write, rst_capture_engine_read);
+  always @(negedge rst_capture_output_write) order_check("capture_output", rst_capture_output_write, rst_capture_output_read);
+  always @(negedge rst_engine_output_send) order_check("engine_output", rst_engine_output_send, rst_engine_output_receive);
+  always @(negedge rst_control_engine_send) order_check("control_engine", rst_control_engine_send, rst_control_engine_receive);
+  always @(negedge rst_control_capture_send) order_check("control_capture", rst_control_capture_send, rst_control_capture_receive);
+  always @(negedge rst_control_output_send) order_check("control_output", rst_control_output_send, rst_control_output_receive);
+  always @(negedge rst_engine_control_send) order_check("engine_control", rst_engine_control_send, rst_engine_control_receive);
+  always @(negedge rst_capture_control_send) order_check("capture_control", rst_capture_control_send, rst_capture_control_receive);
+  always @(negedge rst_output_control_send) order_check("output_control", rst_output_control_send, rst_output_control_receive);
+
+  // MISO is released whenever CS_N is high
+  always @(posedge clk_control)
+    if (spi_cs_n && spi_miso_enable) begin
+      failed++;
+      $display("FAIL MISO driven with CS_N high at %0t", $realtime);
+    end
+
+  // Raise an event in exactly the cycle in which a host write clears it. A
+  // released variable keeps its forced value, so force it low for one more
+  // cycle before the release.
+  bit collide = 1'b0;
+
+  always @(negedge clk_control)
+    if (collide && control.registers.write_valid && control.registers.write_address == 16'h0003) begin
+      force control.registers.clock_loss = 1'b1;
+      @(posedge clk_control);
+      #1.0;
+      force control.registers.clock_loss = 1'b0;
+      @(posedge clk_control);
+      #1.0;
+      release control.registers.clock_loss;
+      collide = 1'b0;
+    end
+
+  // domain-side report helpers
+  task automatic send_engine_report(input frame_report_t report);
+    @(posedge clk_engine);
+    engine_report = report;
+    engine_report_valid = 1'b1;
+    @(posedge clk_engine);
+    engine_report_valid = 1'b0;
+  endtask
+
+  task automatic send_header(input header_report_t report);
+    @(negedge clk_output);
+    header_report = report;
+    header_report_toggle = !header_report_toggle;
+  endtask
+
+  task automatic send_capture_report(input capture_report_t report);
+    @(negedge clk_capture);
+    capture_report = report;
+    capture_report_toggle = !capture_report_toggle;
+  endtask
+
+  task automatic send_luma_report(input luma_report_t report);
+    @(negedge clk_engine);
+    luma_report = report;
+    luma_report_toggle = !luma_report_toggle;
+  endtask
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONTROL = 16'h0001;
+  localparam logic [15:0] STATUS = 16'h0002;
+  localparam logic [15:0] EVENTS = 16'h0003;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0004;
+  localparam logic [15:0] WIDTH = 16'h0008;
+  localparam logic [15:0] HEIGHT = 16'h0009;
+  localparam logic [15:0] GAP = 16'h000A;
+  localparam logic [15:0] BLACK_LEVEL = 16'h000B;
+  localparam logic [15:0] GAIN = 16'h000C;
+  localparam logic [15:0] STAGE_COUNT = 16'h000D;
+  localparam logic [15:0] FV_FILTER = 16'h000E;
+
+  logic [31:0] value;
+  logic [31:0] words [];
+  realtime resume_start;
+
+  initial begin
+    $display("control: power-up");
+    wait (!rst_control);
+    @(posedge clk_control);
+
+    // first transfer right after the control reset, at the minimum CS_N setup
+    $display("control: first read after the control reset");
+    expect_register("ID right after reset", ID, 32'h4B42_0001);
+
+    wait (!capture_in_reset && !output_in_reset && !engine_in_reset);
+    $display("control: all domains running at %0t", $realtime);
+
+    $display("control: reset values");
+    expect_register("ID", ID, 32'h4B42_0001);
+    expect_register("CONTROL", CONTROL, 0);
+    expect_register("STATUS", STATUS, 32'h18);
+    expect_register("EVENTS", EVENTS, 0);
+    expect_register("WIDTH", WIDTH, 1280);
+    expect_register("HEIGHT", HEIGHT, 720);
+    expect_register("GAP", GAP, 20);
+    expect_register("BLACK_LEVEL", BLACK_LEVEL, 0);
+    expect_register("GAIN", GAIN, 256);
+    expect_register("STAGE_COUNT", STAGE_COUNT, 8);
+    expect_register("FV_FILTER", FV_FILTER, 1650);
+    expect_register("unlisted 0x0005", 16'h0005, 0);
+    expect_register("STAGE_PARAM reads 0", 16'h0400, 0);
+    check("irq_n idle", 32'(irq_n), 1);
+    check("sensor_reset_n idle", 32'(sensor_reset_n), 1);
+
+    $display("control: default geometry in the engine configuration");
+    check_geometry(1280, 720);
+    check("scan_enable off", 32'(frame_config.scan_enable), 0);
+    check("capture width", 32'(capture_config.width), 1280);
+    check("capture fv_filter", 32'(capture_config.fv_filter), 1650);
+    check("output gap", 32'(output_config.gap), 20);
+
+    $display("control: burst write and read, clamping");
+    words = '{32'd5000, 32'd10, 32'd0, 32'd2000, 32'd5000};
+    spi_write(WIDTH, words);
+    spi_read(WIDTH, 5, words);
+    check("WIDTH clamp high", words[0], 1280);
+    check("HEIGHT clamp low", words[1], 48);
+    check("GAP clamp low", words[2], 1);
+    check("BLACK_LEVEL clamp", words[3], 1023);
+    check("GAIN clamp", words[4], 4095);
+    write_register(GAP, 100);
+    expect_register("GAP clamp high", GAP, 63);
+    write_register(FV_FILTER, 3);
+    expect_register("FV_FILTER clamp", FV_FILTER, 16);
+
+    $display("control: geometry follows WIDTH and HEIGHT");
+    words = '{32'd640, 32'd480};
+    spi_write(WIDTH, words);
+    #(5000.0);
+    check_geometry(640, 480);
+    check("capture height", 32'(capture_config.height), 480);
+    check("output width", 32'(output_config.width), 640);
+    check("engine black level", 32'(frame_config.black_level), 1023);
+    check("engine gain", 32'(frame_config.gain), 4095);
+    words = '{32'd1279, 32'd719};
+    spi_write(WIDTH, words);
+    #(5000.0);
+    check_geometry(1279, 719);
+
+    $display("control: a word cut by CS_N is discarded, an unknown command is ignored");
+    spi_start(CS_SETUP);
+    spi_bits(32'h02, 8, value);
+    spi_bits({16'd0, GAIN}, 16, value);
+    spi_bits(32'h1234, 16, value);
+    spi_stop();
+    spi_start(CS_SETUP);
+    spi_bits(32'h05, 8, value);
+    spi_bits({16'd0, GAIN}, 16, value);
+    spi_bits(32'd77, 32, value);
+    spi_stop();
+    expect_register("GAIN unchanged", GAIN, 4095);
+
+    $display("control: model write refused while the engine runs");
+    write_register(16'h0400, 32'h0);
+    expect_register("EVENTS write refused", EVENTS, 32'h04);
+    check("no model write reached the engine", 32'(model_writes.size()), 0);
+    write_register(EVENTS, 32'h04);
+    expect_register("EVENTS cleared", EVENTS, 0);
+
+    $display("control: model load with a refused feature fails");
+    write_register(CONTROL, 32'h3);
+    #(500.0);
+    expect_register("STATUS idle, no model", STATUS, 32'h19);
+    check("engine load_request", 32'(load_request), 1);
+    write_register(STAGE_COUNT, 32'd20);
+    write_register(16'h0400 + 16'd9, {2'b00, 2'b11, 5'd18, 5'd18, 18'h3FFFF});
+    write_register(16'h0400 + 16'd10, {2'b00, 2'b01, 5'd0, 5'd19, 18'h00010});
+    expect_register("EVENTS feature refused", EVENTS, 32'h08);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    expect_register("MODEL_VALID stays clear", STATUS, 32'h18);
+    check("writes reaching the engine", 32'(model_writes.size()), 2);
+    if (model_writes.size() == 2) begin
+      check("stage count write kind", 32'(model_writes[0].kind), 32'(MODEL_STAGE_COUNT));
+      check("stage count write data", model_writes[0].data, 20);
+      check("stage param kind", 32'(model_writes[1].kind), 32'(MODEL_PARAM));
+      check("stage param stage", 32'(model_writes[1].stage), 9);
+      check("stage param data", model_writes[1].data, {2'b00, 2'b11, 5'd18, 5'd18, 18'h3FFFF});
+    end
+    write_register(EVENTS, 32'hFF);
+    model_writes.delete();
+
+    $display("control: model load commits");
+    write_register(CONTROL, 32'h3);
+    #(500.0);
+    words = '{32'h0001_0002, 32'h01FF_0100};
+    spi_write(16'h8000 + 16'd128 * 16'd200 + 16'd5, words);
+    write_register(16'h0400 + 16'd255, {2'b00, 2'b00, 5'd21, 5'd21, 18'h20000});
+    write_register(STAGE_COUNT, 32'd1000);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    expect_register("MODEL_VALID set", STATUS, 32'h1A);
+    expect_register("STAGE_COUNT clamped", STAGE_COUNT, 256);
+    check("scan_enable on", 32'(frame_config.scan_enable), 1);
+    check("stage_count config", 32'(frame_config.stage_count), 256);
+    check("load_request dropped", 32'(load_request), 0);
+    check("writes reaching the engine", 32'(model_writes.size()), 4);
+    if (model_writes.size() == 4) begin
+      check("response kind", 32'(model_writes[0].kind), 32'(MODEL_RESPONSE_PAIR));
+      check("response stage", 32'(model_writes[0].stage), 200);
+      check("response pair", 32'(model_writes[0].pair), 5);
+      check("response data", model_writes[0].data, 32'h0001_0002);
+      check("burst response pair", 32'(model_writes[1].pair), 6);
+      check("stage 255", 32'(model_writes[2].stage), 255);
+    end
+    model_writes.delete();
+
+    $display("control: a load spanning an engine reset fails");
+    write_register(CONTROL, 32'h3);
+    #(500.0);
+    write_register(CONTROL, 32'h23);
+    expect_register("engine in reset", STATUS, 32'h58);
+    write_register(CONTROL, 32'h3);
+    #(1000.0);
+    write_register(STAGE_COUNT, 32'd8);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    expect_register("MODEL_VALID clear after engine reset", STATUS, 32'h18);
+    check("scan_enable off", 32'(frame_config.scan_enable), 0);
+    write_register(CONTROL, 32'h3);
+    #(500.0);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    expect_register("MODEL_VALID after a clean load", STATUS, 32'h1A);
+    model_writes.delete();
+
+    $display("control: frame snapshots and events");
+    write_register(IRQ_ENABLE, 32'h40);
+    send_engine_report('{frame_number: 32'd7, flags: 16'h0004, raw_detections: 16'd33,
+                         early_evaluations: 32'd123456, late_evaluations: 32'd789});
+    #(500.0);
+    send_luma_report('{luma_sum: 32'd5000000, luma_squares: 36'h9_1234_5678});
+    #(500.0);
+    expect_register("LUMA_SUM", 16'h0016, 5000000);
+    expect_register("LUMA_SQUARES_LOW", 16'h0017, 32'h1234_5678);
+    expect_register("LUMA_SQUARES_HIGH", 16'h0018, 9);
+    expect_register("RAW_DETECTIONS", 16'h0013, 33);
+    expect_register("EARLY_EVALUATIONS", 16'h0014, 123456);
+    expect_register("LATE_EVALUATIONS", 16'h0015, 789);
+    expect_register("EVENTS overrun", EVENTS, 32'h40);
+    check("irq_n asserted", 32'(irq_n), 0);
+    send_header('{frame_number: 32'd7, flags: 16'h0003, record_count: 16'd0});
+    send_capture_report('{line_period: 16'd1650, line_count: 16'd719, malformed: 1'b1});
+    #(500.0);
+    expect_register("FRAME_NUMBER", 16'h0010, 7);
+    expect_register("FRAME_FLAGS", 16'h0011, 3);
+    expect_register("LINE_PERIOD", 16'h0019, 1650);
+    expect_register("LINE_COUNT", 16'h001A, 719);
+    expect_register("EVENTS header, withheld, late, malformed", EVENTS, 32'hD3);
+    write_register(EVENTS, 32'h40);
+    #(100.0);
+    check("irq_n released", 32'(irq_n), 1);
+    expect_register("EVENTS after partial clear", EVENTS, 32'h93);
+
+    $display("control: a new event wins over a clear in the same cycle");
+    collide = 1'b1;
+    write_register(EVENTS, 32'hFF);
+    expect_register("EVENTS clock loss kept", EVENTS, 32'h20);
+    write_register(EVENTS, 32'hFF);
+
+    $display("control: host reset of each domain");
+    write_register(CONTROL, 32'h11);
+    expect_register("capture in reset", STATUS, 32'h3A);
+    check("rst_capture", 32'(rst_capture), 1);
+    check("capture to engine write end", 32'(rst_capture_engine_write), 1);
+    check("capture to engine read end", 32'(rst_capture_engine_read), 1);
+    check("capture to output read end", 32'(rst_capture_output_read), 1);
+    check("engine not reset", 32'(rst_engine), 0);
+    expect_register("LINE_PERIOD reset value", 16'h0019, 0);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    check("capture released", 32'(rst_capture), 0);
+    check("output previous_lost", 32'(output_config.previous_lost), 1);
+    send_header('{frame_number: 32'd0, flags: 16'h0040, record_count: 16'd0});
+    #(1000.0);
+    check("output previous_lost cleared", 32'(output_config.previous_lost), 0);
+
+    write_register(CONTROL, 32'h41);
+    expect_register("output in reset", STATUS, 32'h9A);
+    expect_register("FRAME_NUMBER reset value", 16'h0010, 0);
+    check("engine to output receive end", 32'(rst_engine_output_receive), 1);
+    check("engine to output send end", 32'(rst_engine_output_send), 1);
+    write_register(CONTROL, 32'h1);
+
+    write_register(CONTROL, 32'h21);
+    expect_register("engine in reset", STATUS, 32'h5A);
+    expect_register("RAW_DETECTIONS reset value", 16'h0013, 0);
+    check("control to engine receive end", 32'(rst_control_engine_receive), 1);
+    check("capture to engine write end", 32'(rst_capture_engine_write), 1);
+    check("capture not reset", 32'(rst_capture), 0);
+    write_register(CONTROL, 32'h1);
+    #(1000.0);
+    expect_register("MODEL_VALID survives an engine reset", STATUS, 32'h1A);
+    check_geometry(1279, 719);
+
+    $display("control: sensor reset pin");
+    write_register(CONTROL, 32'h101);
+    check("sensor_reset_n low", 32'(sensor_reset_n), 0);
+
+    $display("control: sensor clock loss");
+    write_register(EVENTS, 32'hFF);
+    sensor_running = 1'b0;
+    #(3000.0);
+    check("capture held", 32'(rst_capture), 1);
+    check("output held", 32'(rst_output), 1);
+    check("sensor PLL reset", 32'(sensor_pll_reset), 1);
+    expect_register("STATUS during loss", STATUS, 32'hA2);
+    expect_register("EVENTS clock loss", EVENTS, 32'h20);
+    expect_register("ID during loss", ID, 32'h4B42_0001);
+    write_register(CONTROL, 32'h1);
+    #(2000.0);
+    check("capture still held", 32'(rst_capture), 1);
+
+    $display("control: sensor clock returns");
+    sensor_running = 1'b1;
+    resume_start = $realtime;
+    wait (!rst_capture && !rst_output);
+    $display("control: capture and output released %0.1f us after the clock returned",
+             ($realtime - resume_start) / 1000.0);
+    expect_register("STATUS after resume", STATUS, 32'h1A);
+    check("output previous_lost after loss", 32'(output_config.previous_lost), 1);
+
+    $display("control: control reset from the oscillator");
+    osc_running = 1'b0;
+    #(1000.0);
+    spi_read(ID, 1, words);
+    check("read during control reset", words[0], 0);
+    osc_running = 1'b1;
+    wait (!rst_control);
+    @(posedge clk_control);
+    expect_register("ID right after control reset", ID, 32'h4B42_0001);
+    read_register(STATUS, value);
+    check("MODEL_VALID cleared by control reset", value & 32'h2, 0);
+    wait (!capture_in_reset && !output_in_reset && !engine_in_reset);
+    check_geometry(1280, 720);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(5ms);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
