@@ -1,0 +1,382 @@
+Scalers and strip buffers
+-------------------------
+
+Eight scalers (``kb_scaler``, parameter ``SCALE`` from 1 to 8) build the
+pyramid. Scaler *k* takes the ``pixel_t`` stream of scale *k* - 1 and
+delivers the stream of scale *k* with the arithmetic of the section
+"Lanczos-3 scalers" above, bit for bit. Six strip buffers
+(``kb_strip_buffer``, parameter ``SCALE`` of 0 to 5) keep the recent rows of
+the nine scales in block RAM and give the readers tiles of 4 rows by 8
+columns. Every unit runs on the engine clock.
+
+Scaler
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - Engine clock and its synchronous reset
+   * - ``frame_start``, ``frame_abort``, ``frame_config``
+     - in
+     - Frame control of the engine
+   * - ``in_valid``, ``in_pixel``
+     - in
+     - Stream of scale *k* - 1, at most one pixel a cycle, no ready
+   * - ``out_valid``, ``out_pixel``
+     - out
+     - Stream of scale *k*, at most one pixel a cycle, no ready
+   * - ``frame_done``
+     - out
+     - High while the scaler holds no work of the current frame and has
+       seen its last input pixel
+
+The scaler reads ``frame_config.width`` and ``height`` of scales *k* - 1 and
+*k* at ``frame_start``. The sizes of scale *k* must follow the integer rule of
+the section "Scale sizes", because the scaler uses them as its output size.
+Rows of its input are delimited by the ``first_column`` and ``last_column``
+marks, and the frame ends with the pixel that carries ``last_row`` and
+``last_column``. Every size from 1 x 1 upwards is handled, so a scale with a
+side below 24 still delivers its rows to the next scaler. A scale with a zero
+side delivers nothing.
+
+Horizontal pass
+^^^^^^^^^^^^^^^
+
+The last six input samples of a row are held in a shift register. The first
+sample of a row fills all six places, which gives the left-edge replication of
+the clamped source index. Output column *i* is due when the input sample with
+index *n*\ :sub:`i` + 3 arrives, so it is computed in the same cycle. The phase
+accumulator *P* starts at 13573 at every ``first_column`` and adds 92682 after
+each output. Its bits 26 to 16 are *n*\ :sub:`i` and bits 15 to 11 are
+φ\ :sub:`i`. Because *n* grows by 1 or 2 per output, at most one output is due
+per input sample.
+
+The outputs whose last tap lies past the row end (*n*\ :sub:`i` + 3 > *N* - 1)
+are at most two, since *n*\ :sub:`M-1` ≤ *N* - 2 for every *N*. The row end
+copies the shift register and the phase into a flush register. One cycle
+later both possible outputs are decided, and they are computed two and three
+cycles after the last sample, with the taps shifted by
+*e* = *n*\ :sub:`i` + 3 - (*N* - 1) and the last sample replicated. The next
+row's first output needs its fourth sample, so the flush never competes with
+it, even when rows follow each other without a gap.
+
+Vertical pass
+^^^^^^^^^^^^^
+
+The line buffer holds one 40-bit word per output column with the five
+previous horizontal rows of that column, oldest in the low byte. When
+horizontal row *r* streams past, the scaler reads the column word, takes its
+five bytes and the new sample as the six taps, and writes the word back
+shifted by one row with the new sample on top. Row 0 writes the new sample
+into all five bytes, which gives the top-edge replication. Output row *j* is
+produced while horizontal row *n*\ :sub:`j` + 3 streams past. A second phase
+accumulator, reset at ``frame_start``, tracks *j*. A write-back and a read of
+the same column less than three cycles apart are resolved by forwarding the
+written word, which matters only for widths of one or two pixels.
+
+Latency and rate
+^^^^^^^^^^^^^^^^
+
+Both passes share the six-tap filter ``kb_scaler_filter``: coefficient look-up,
+six 9 x 10-bit signed products in MULT18X18D blocks, two adder levels with the
+rounding constant, and the clamp. It has five register stages. The line
+buffer output is registered before the forwarding and tap selection, because
+the EBR clock-to-output delay takes half the cycle. An output pixel appears
+exactly 14 cycles after the input sample that completes it, that is sample
+*n*\ :sub:`i` + 3 of row *n*\ :sub:`j` + 3. The one or two outputs past a row
+end appear 16 and 17 cycles after the row's last sample.
+
+A scaler uses twelve MULT18X18D and a line buffer of two EBRs, or three for
+scalers 1 and 2, whose rows are wider than 512 pixels. The eight scalers take
+96 multipliers and 18 EBRs.
+
+No scaler ever stalls, and none needs to. Each pass emits at most one pixel
+per input pixel, in a fixed cycle, and the row-end flush uses cycles in which
+no other output of that pass can be due. Scaler 1 therefore keeps up with the
+luma stream at one pixel per cycle, and each later scaler with the stream of
+the scaler above it.
+
+Frame end
+^^^^^^^^^
+
+Output rows whose last taps lie below the last input row
+(*n*\ :sub:`j` + 3 > *H* - 1) can only be produced after the frame's last
+input row. There are at most two of them, for the same reason as in the
+horizontal pass. After the last row has passed the vertical stage, the scaler
+waits 5 cycles and reads the line buffer column by column, one output pixel
+per cycle, with the taps shifted by *e* and the last row replicated. A second
+such row follows after another 5 cycles.
+
+Scaler *k* finishes at most 2 *W*\ :sub:`k` + 26 cycles after its last input
+pixel. The chain finishes its frame at most
+Σ (2 *W*\ :sub:`k` + 26) = 5,976 cycles after the last luma pixel at the
+largest widths. At the default geometry, the unit testbench measured 4,078
+cycles from the last luma pixel to the last scale 8 pixel (``make
+scaler-test``, 2026-12-21). Both figures are well inside the 20-line gap of about 33,000
+engine cycles, and the next frame starts at least 30 line times later.
+
+Frame control
+^^^^^^^^^^^^^
+
+``frame_start`` clears every pipeline stage and row counter of the scaler in
+the same cycle, and a pixel presented in that cycle is ignored.
+``frame_abort`` clears the same state and stops the input until the next
+``frame_start``. No output pixel follows the cycle of either pulse, and
+``frame_done`` is high from the next cycle after an abort. A frame that
+starts while the previous frame's flush is still running cuts that flush.
+``rst`` has the effect of an abort.
+
+A malformed input frame, with rows shorter or longer than the configured
+width, gives undefined output pixels and marks. The scaler stops the flush
+when the taps would need more than two clamped rows, so it never hangs, and
+the next ``frame_start`` puts it back in order. The engine withholds such
+frames anyway.
+
+Strip buffers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - Engine clock and its synchronous reset
+   * - ``frame_start``, ``frame_abort``, ``frame_config``
+     - in
+     - Frame control of the engine
+   * - ``pixel_valid[g]``, ``pixel[g]``
+     - in
+     - Stream of scale ``SCALE`` + *g*
+   * - ``rows_written[g]``
+     - out
+     - Complete rows of scale ``SCALE`` + *g* in the current frame
+   * - ``keep_row[reader][g]``
+     - in
+     - Lowest window row of scale ``SCALE`` + *g* that the reader still needs
+   * - ``overrun``
+     - out
+     - A row overwrote a row still needed, held until the next ``frame_start``
+   * - ``frame_done``
+     - out
+     - Every buffered scale has written its last row
+   * - ``request_valid[p]``, ``request_ready[p]``, ``request[p]``
+     - in, out, in
+     - Tile request of port *p*
+   * - ``response_valid[p]``, ``response[p]``
+     - out
+     - Tile data of port *p*
+
+Strip 0 has two ports and strip 5 buffers scales 5 to 8 (*g* = 0 to 3). The
+other strips hold one scale and have one port. The parameter ``READERS``
+(default 2) sets the number of keep rows per scale.
+
+Depths
+^^^^^^
+
+A window row needs 24 rows, so a strip of *D* rows lets the readers trail the
+newest row by *D* - 24 rows. Scale *k* delivers a row every (√2)\ :sup:`k`
+input line times on average, which gives the following slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scale
+     - Depth *D*
+     - Slack in rows
+     - Slack in input line times
+   * - 0
+     - 64
+     - 40
+     - 40
+   * - 1
+     - 64
+     - 40
+     - 57
+   * - 2
+     - 32
+     - 8
+     - 16
+   * - 3
+     - 32
+     - 8
+     - 23
+   * - 4 to 8
+     - 32
+     - 8
+     - 32 or more
+
+Late-stage work is concentrated at scales 0 and 1, where 32 rows would leave
+only 8 and 11 line times. The depths are those of ``kb_pkg::STRIP_ROWS`` and
+the bank maps below are derived from it, so a change of depth changes the
+maps.
+
+Bank map
+^^^^^^^^
+
+A RAM word holds four horizontally adjacent pixels of one row (bits 31 to 0,
+leftmost pixel in the low byte), and every bank is one EBR in 512 x 36 mode.
+A tile covers four rows and two words per row. Its words are numbered
+*q* = 2 *r* + *h*, where *r* is the row in the tile and *h* the half. Tile
+column *t* of a region and word *q* have the linear index *L* = 8 *t* + *q*.
+With *B* banks in the region, the word is stored in
+
+.. math::
+
+   \text{bank} = L \bmod B,\qquad
+   \text{address} = 2^{9-b}\,\big(\lfloor y/4 \rfloor \bmod (D/4)\big) + \lfloor L / B \rfloor
+
+where *y* is the pixel row and *b* = log\ :sub:`2`\ (*D*/4). The eight words
+of a tile have eight consecutive values of *L*, so they are in eight different
+banks whenever *B* ≥ 8, and a tile is one read of every bank. The banks come
+out rotated by *s* = 8 *t* mod *B*, which takes only *B* / gcd(8, *B*)
+values. The bank count is the smallest one that holds the region with at most
+five rotations, so the reordering is at most a 5-to-1 multiplexer per word.
+
+A region is one port's share of a strip. Strip 0 has two regions, tile columns
+0 to 79 for port 0 and 80 to 159 for port 1, and a request on port 1 gives its
+tile column in scale coordinates. The group strip lays its scales side by side
+in one region. Scale 5 starts at tile column 0, scale 6 at 28, scale 7 at 48
+and scale 8 at 62, and the ``scale`` field of the request selects the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Scales
+     - Depth
+     - Tile columns
+     - Banks *B*
+     - Rotations
+     - EBRs
+     - Tile rate
+   * - 0
+     - 0
+     - 64
+     - 2 x 80
+     - 2 x 20
+     - 5
+     - 40
+     - 1 per cycle on each port
+   * - 1
+     - 1
+     - 64
+     - 114
+     - 32
+     - 4
+     - 32
+     - 1 per cycle
+   * - 2
+     - 2
+     - 32
+     - 80
+     - 10
+     - 5
+     - 10
+     - 1 per cycle
+   * - 3
+     - 3
+     - 32
+     - 57
+     - 8
+     - 1
+     - 8
+     - 1 per cycle
+   * - 4
+     - 4
+     - 32
+     - 40
+     - 8
+     - 1
+     - 8
+     - 1 per cycle
+   * - 5
+     - 5 to 8
+     - 32
+     - 28 + 20 + 14 + 10
+     - 10
+     - 5
+     - 10
+     - 1 per cycle
+   * - Total
+     -
+     -
+     -
+     -
+     -
+     - 108
+     -
+
+The device budget allows about 104 EBRs for the strips. Scale 1 takes 2 more
+than its data needs, because 29 to 31 banks would need a 15-to-1 or 29-to-1
+multiplexer per word. Scale 4 takes 3 more, because it keeps the full tile
+rate. With five banks and two cycles per tile it would fit in 5 EBRs, and
+scale 4 needs only about one pixel a cycle.
+
+Tile port
+^^^^^^^^^
+
+A request is accepted in every cycle in which ``request_valid`` is high and
+the strip is out of reset. ``request_ready`` is low only during ``rst``. The
+tile arrives with ``response_valid`` exactly 2 cycles after the cycle of the
+accepted request. The banks read in the first cycle and the rotation is
+undone into the response register in the second. The crossbar adds 2 stages
+to reach ``kb_pkg::TILE_LATENCY``. Byte 8 *r* + *c* of the response is the
+pixel at row 4 ``tile_row`` + *r* and column 8 ``tile_column`` + *c*. Bytes
+outside the scale, rows that are not written yet and rows already overwritten
+are undefined, and so is a tile column outside the port's region. Responses to
+requests accepted before a ``frame_abort`` are still delivered on time.
+
+Writing and row count
+^^^^^^^^^^^^^^^^^^^^^
+
+Each scale's pixels are gathered into words of four, and the last word of a
+row is written even when it is partial. The words of all buffered scales
+pass through a queue of 2 entries per scale (4 in the group strip) and a
+round-robin choice of one word per cycle, then two stages that work out the
+region, bank and address. ``rows_written`` counts up in the cycle in which the
+row's last word is written, so every row below ``rows_written`` can be read
+in that cycle. In a single-scale strip this is 4 cycles after the row's last
+pixel. Pixels of a scale beyond its largest width are not written, which keeps
+the scales of the group apart. ``frame_start`` clears the counts, and
+``frame_abort`` clears them and stops writing until the next ``frame_start``.
+A pixel presented with ``frame_start`` is ignored.
+
+The write rate of a scale is at most one word per four pixels, plus the
+partial word at a row end. In the group, round robin serves each non-empty
+queue at least once every four cycles, so the queues do not overflow for the
+streams that the scalers deliver. An overflow is still reported as an overrun.
+
+Overrun
+^^^^^^^
+
+The strip keeps rows from the minimum of ``keep_row`` over the readers. When
+the first pixel of row *w* arrives and *w* ≥ that minimum + *D*, the strip sets
+``overrun``, and the row is written anyway. ``overrun`` stays high until the
+next ``frame_start``. The frame controller withholds the frame with
+``OVERRUN`` and aborts it. A reader must set its keep row to 0, or to the
+first row it needs, from ``frame_start`` on, because a keep row left over from
+the previous frame would hide an overrun.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbenches in ``tb/unit/scaler`` and ``tb/unit/strip`` check these
+rules against their own reference models. ``make scaler-test`` runs the chain
+of eight scalers on a full-size frame with sensor line timing, on corner sizes
+from 48 x 48 upwards and on random sizes, with aborts, a reset and a frame
+start during the flush. It compares every pixel and mark of every scale and
+the 14-cycle latency of every output that needs no bottom clamping. ``make
+strip-test`` runs each strip with random widths, heights, pixel gaps, keep
+rows and tile requests and compares every held byte of every tile, the
+2-cycle latency, the row count, the overrun rule and the frame control.
+``make scaler-planted`` and ``make strip-planted`` build each testbench
+against a copy of the RTL with a planted bug and pass only if the testbench
+fails.

@@ -1,0 +1,160 @@
+# Pyramid scalers and strip buffers
+
+SCALER_BUILD := $(BUILD)/scaler
+SCALER_PKG := rtl/pkg/kb_pkg.sv rtl/pkg/kb_lanczos_pkg.sv
+SCALER_RTL := $(SCALER_PKG) rtl/engine/kb_scaler_filter.sv rtl/engine/kb_scaler.sv
+STRIP_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_strip_buffer.sv
+STRIP_SCALES := 0 1 2 3 4 5
+SCALER_VERILATOR := verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2
+
+.PHONY: scaler-lint scaler-test scaler-full scaler-ooc scaler-planted strip-test strip-full strip-planted
+.PHONY: pyramid-test pyramid-full
+TEST_TARGETS += scaler-lint scaler-test strip-test pyramid-test scaler-planted strip-planted
+FULL_TARGETS += scaler-full strip-full pyramid-full scaler-ooc
+
+# Lint every unit at every scale. Warnings are fatal except unused shared
+# parameters of the package, which the whole design uses.
+scaler-lint: $(SCALER_BUILD)/lint.ok
+$(SCALER_BUILD)/lint.ok: $(SCALER_RTL) $(STRIP_RTL) mk/scaler.mk
+	@mkdir -p $(SCALER_BUILD)
+	@rm -f $(SCALER_BUILD)/lint.log
+	@for unit in $(foreach s,1 2 3 4 5 6 7 8,kb_scaler:$(s)) $(foreach s,$(STRIP_SCALES),kb_strip_buffer:$(s)); do \
+	  top=$${unit%%:*}; scale=$${unit##*:}; \
+	  if [ $$top = kb_scaler ]; then files="$(SCALER_RTL)"; else files="$(STRIP_RTL)"; fi; \
+	  echo "scaler-lint: verilator $$top SCALE=$$scale"; \
+	  verilator --lint-only -Wall -GSCALE=$$scale --top-module $$top $$files >$(SCALER_BUILD)/lint_one.log 2>&1; \
+	  status=$$?; cat $(SCALER_BUILD)/lint_one.log >>$(SCALER_BUILD)/lint.log; \
+	  if [ $$status != 0 ] && ! grep -q '^%Error: Exiting due to [0-9]* warning' $(SCALER_BUILD)/lint_one.log; then \
+	    cat $(SCALER_BUILD)/lint_one.log; echo "scaler-lint: FAIL: verilator did not finish on $$top"; exit 1; fi; \
+	done
+	@bad=$$(grep '^%' $(SCALER_BUILD)/lint.log | grep -v '^%Warning-UNUSEDPARAM: rtl/pkg/' | grep -cv '^%Error: Exiting due to'); \
+	if [ "$$bad" != 0 ]; then grep '^%' $(SCALER_BUILD)/lint.log | grep -v '^%Warning-UNUSEDPARAM: rtl/pkg/'; \
+	  echo "scaler-lint: FAIL: $$bad verilator messages"; exit 1; fi
+	@echo "scaler-lint: yosys read_slang"
+	yosys -q -p "read_slang --top kb_scaler $(SCALER_RTL); hierarchy -check -top kb_scaler"
+	yosys -q -p "read_slang --top kb_strip_buffer $(STRIP_RTL); hierarchy -check -top kb_strip_buffer"
+	@touch $@
+
+# Scaler chain testbench against its own reference pyramid
+SCALER_TB := $(SCALER_BUILD)/chain/tb_scaler
+SCALER_REFERENCE := tb/unit/scaler/pyramid_reference.h model/src/lanczos_table.h
+$(SCALER_TB): $(SCALER_RTL) tb/unit/scaler/kb_scaler_chain.sv tb/unit/scaler/tb_scaler.cpp $(SCALER_REFERENCE) mk/scaler.mk
+	@mkdir -p $(SCALER_BUILD)/chain
+	@echo "scaler-test: building the chain testbench"
+	$(SCALER_VERILATOR) -CFLAGS -I$(CURDIR)/model/src -CFLAGS -I$(CURDIR)/tb/unit/scaler --top-module kb_scaler_chain \
+	  -Mdir $(SCALER_BUILD)/chain/obj -o $(abspath $@) \
+	  $(SCALER_RTL) tb/unit/scaler/kb_scaler_chain.sv $(CURDIR)/tb/unit/scaler/tb_scaler.cpp >$(SCALER_BUILD)/chain/build.log 2>&1 \
+	  || (tail -30 $(SCALER_BUILD)/chain/build.log; exit 1)
+
+scaler-test: $(SCALER_TB)
+	@echo "scaler-test: short run"
+	$(SCALER_TB) short 1
+
+scaler-full: $(SCALER_TB)
+	@echo "scaler-full: full run"
+	$(SCALER_TB) full 7
+
+# The chain testbench must fail on a scaler with a planted phase error.
+SCALER_PLANTED := $(SCALER_BUILD)/planted
+$(SCALER_PLANTED)/tb_scaler: $(SCALER_TB) rtl/engine/kb_scaler.sv
+	@mkdir -p $(SCALER_PLANTED)
+	sed 's/27.d13573/27'"'"'d13574/' rtl/engine/kb_scaler.sv > $(SCALER_PLANTED)/kb_scaler.sv
+	@cmp -s rtl/engine/kb_scaler.sv $(SCALER_PLANTED)/kb_scaler.sv && { echo "scaler-planted: FAIL: bug not planted"; exit 1; } || true
+	$(SCALER_VERILATOR) -CFLAGS -I$(CURDIR)/model/src -CFLAGS -I$(CURDIR)/tb/unit/scaler --top-module kb_scaler_chain \
+	  -Mdir $(SCALER_PLANTED)/obj -o $(abspath $@) \
+	  $(SCALER_PKG) rtl/engine/kb_scaler_filter.sv $(SCALER_PLANTED)/kb_scaler.sv \
+	  tb/unit/scaler/kb_scaler_chain.sv $(CURDIR)/tb/unit/scaler/tb_scaler.cpp >$(SCALER_PLANTED)/build.log 2>&1 \
+	  || (tail -30 $(SCALER_PLANTED)/build.log; exit 1)
+
+scaler-planted: $(SCALER_PLANTED)/tb_scaler
+	@echo "scaler-planted: running the testbench on a scaler with PHASE_START off by one"
+	@if $(SCALER_PLANTED)/tb_scaler short 1 > $(SCALER_PLANTED)/run.log 2>&1; then \
+	  echo "scaler-planted: FAIL: the planted bug was not caught"; exit 1; \
+	else echo "scaler-planted: the planted bug was caught ($$(tail -n 1 $(SCALER_PLANTED)/run.log | sed 's/.*, //'))"; fi
+
+# Strip buffer testbench, one build per strip
+STRIP_TBS := $(foreach s,$(STRIP_SCALES),$(SCALER_BUILD)/strip$(s)/tb_strip)
+$(SCALER_BUILD)/strip%/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
+	@mkdir -p $(dir $@)
+	@echo "strip-test: building the testbench for strip $*"
+	$(SCALER_VERILATOR) -GSCALE=$* -CFLAGS -DSTRIP_SCALE=$* --top-module kb_strip_buffer \
+	  -Mdir $(dir $@)obj -o $(abspath $@) \
+	  $(STRIP_RTL) $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(dir $@)build.log 2>&1 \
+	  || (tail -30 $(dir $@)build.log; exit 1)
+
+strip-test: $(STRIP_TBS)
+	@status=0; for scale in $(STRIP_SCALES); do \
+	  echo "strip-test: strip $$scale short run"; \
+	  $(SCALER_BUILD)/strip$$scale/tb_strip short 1 || status=1; \
+	done; exit $$status
+
+strip-full: $(STRIP_TBS)
+	@status=0; for scale in $(STRIP_SCALES); do \
+	  echo "strip-full: strip $$scale full run"; \
+	  $(SCALER_BUILD)/strip$$scale/tb_strip full 11 || status=1; \
+	done; exit $$status
+
+# The strip testbench must fail on the group strip when a wrapped bank
+# reads the tile's first slot instead of the next one.
+STRIP_PLANTED := $(SCALER_BUILD)/strip-planted
+$(STRIP_PLANTED)/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
+	@mkdir -p $(STRIP_PLANTED)
+	sed 's/wrapped ? slot + slot_t.(1) : slot/slot/' rtl/engine/kb_strip_buffer.sv > $(STRIP_PLANTED)/kb_strip_buffer.sv
+	@cmp -s rtl/engine/kb_strip_buffer.sv $(STRIP_PLANTED)/kb_strip_buffer.sv && { echo "strip-planted: FAIL: bug not planted"; exit 1; } || true
+	$(SCALER_VERILATOR) -GSCALE=5 -CFLAGS -DSTRIP_SCALE=5 --top-module kb_strip_buffer \
+	  -Mdir $(STRIP_PLANTED)/obj -o $(abspath $@) \
+	  rtl/pkg/kb_pkg.sv $(STRIP_PLANTED)/kb_strip_buffer.sv $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(STRIP_PLANTED)/build.log 2>&1 \
+	  || (tail -30 $(STRIP_PLANTED)/build.log; exit 1)
+
+strip-planted: $(STRIP_PLANTED)/tb_strip
+	@echo "strip-planted: running the group strip testbench with the wrapped-slot bug"
+	@if $(STRIP_PLANTED)/tb_strip short 1 > $(STRIP_PLANTED)/run.log 2>&1; then \
+	  echo "strip-planted: FAIL: the planted bug was not caught"; exit 1; \
+	else echo "strip-planted: the planted bug was caught ($$(tail -n 1 $(STRIP_PLANTED)/run.log | sed 's/.*, //'))"; fi
+
+# Scaler chain feeding every strip, with a reader on every port
+PYRAMID_TB := $(SCALER_BUILD)/pyramid/tb_pyramid
+$(PYRAMID_TB): $(SCALER_RTL) rtl/engine/kb_strip_buffer.sv tb/unit/scaler/kb_scaler_chain.sv tb/unit/strip/kb_pyramid.sv \
+    tb/unit/strip/tb_pyramid.cpp $(SCALER_REFERENCE) mk/scaler.mk
+	@mkdir -p $(dir $@)
+	@echo "pyramid-test: building the integration testbench"
+	$(SCALER_VERILATOR) -CFLAGS -I$(CURDIR)/model/src -CFLAGS -I$(CURDIR)/tb/unit/scaler --top-module kb_pyramid \
+	  -Mdir $(dir $@)obj -o $(abspath $@) \
+	  $(SCALER_RTL) rtl/engine/kb_strip_buffer.sv tb/unit/scaler/kb_scaler_chain.sv tb/unit/strip/kb_pyramid.sv \
+	  $(CURDIR)/tb/unit/strip/tb_pyramid.cpp >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+pyramid-test: $(PYRAMID_TB)
+	@echo "pyramid-test: short run"
+	$(PYRAMID_TB) short 1
+
+pyramid-full: $(PYRAMID_TB)
+	@echo "pyramid-full: full run"
+	$(PYRAMID_TB) full 5
+
+# Out-of-context synthesis and timing of one scaler and each strip
+SCALER_OOC_UNITS := scaler1 scaler8 strip0 strip1 strip2 strip3 strip4 strip5
+scaler-ooc: $(foreach u,$(SCALER_OOC_UNITS),$(SCALER_BUILD)/ooc/$(u).summary)
+	@cat $^
+	@echo "scaler-ooc: every unit meets 100 MHz out of context"
+
+.PRECIOUS: $(SCALER_BUILD)/ooc/scaler%.json $(SCALER_BUILD)/ooc/strip%.json
+$(SCALER_BUILD)/ooc/scaler%.json: $(SCALER_RTL)
+	@mkdir -p $(dir $@)
+	@echo "scaler-ooc: yosys synth_ecp5 kb_scaler SCALE=$*"
+	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_scaler $(SCALER_RTL); synth_ecp5 -top kb_scaler -json $@"
+
+$(SCALER_BUILD)/ooc/strip%.json: $(STRIP_RTL)
+	@mkdir -p $(dir $@)
+	@echo "scaler-ooc: yosys synth_ecp5 kb_strip_buffer SCALE=$*"
+	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_strip_buffer $(STRIP_RTL); synth_ecp5 -top kb_strip_buffer -json $@"
+
+$(SCALER_BUILD)/ooc/%.summary: $(SCALER_BUILD)/ooc/%.json
+	@echo "scaler-ooc: nextpnr-ecp5 out of context, $*"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 100 \
+	  --json $< --log $(basename $@).pnr.log --report $(basename $@).report.json -q || true
+	/usr/bin/python3 tools/synth_report.py $(basename $@).synth.log > $@.tmp
+	@grep -q "Max frequency for clock" $(basename $@).pnr.log || { echo "scaler-ooc: FAIL: no timing for $*"; exit 1; }
+	grep "Max frequency for clock" $(basename $@).pnr.log | tail -n 1 >> $@.tmp
+	@echo "unit $*" | cat - $@.tmp > $@.checked && rm -f $@.tmp
+	@if grep -q "FAIL at" $@.checked; then cat $@.checked; echo "scaler-ooc: FAIL: $* misses 100 MHz"; exit 1; fi
+	@mv $@.checked $@
