@@ -1,0 +1,832 @@
+// Engine cycle model
+#include "engine.hpp"
+
+#include <algorithm>
+#include <deque>
+#include <limits>
+#include <random>
+
+namespace kbcycle {
+
+namespace {
+
+constexpr int PORTS = 7;
+constexpr int64_t NEVER = std::numeric_limits<int64_t>::max() / 4;
+
+int port_of(int scale, int column, int top_width) {
+    if (scale == 0)
+        return column < top_width / 2 ? 0 : 1;
+    return scale <= 4 ? scale + 1 : 6;
+}
+
+// Scale 4 and the shared strip of scales 5 to 8 give a tile in two cycles.
+int port_cost(int scale) { return scale >= 4 ? 2 : 1; }
+
+int tile_rows_for(int row) { return (row % 4 + WINDOW + 3) / 4; }
+
+struct Entry {
+    int64_t visible = 0;
+    int y = 0;
+    int x = 0;
+    int outcome = 0;
+};
+
+struct Scanner {
+    std::vector<int> scales;
+    bool active = false;
+    int scale = 0;
+    int y = 0;
+    int width = 0;
+    int tile_rows = 0;
+    int fetched = 0;
+    int tiles_in_column = 0;
+    int credited = 0;
+    int stream = 0;
+    int64_t idle_until = 0;
+    int profile = 0;
+    bool drawn = false;
+    int outcome = 0;
+    std::deque<std::pair<int64_t, int>> arrivals;
+    int port_request = -1;
+};
+
+struct LaneWindow {
+    int x = 0;
+    int y = 0;
+    int late_total = 0;
+    int reject_index = -1;
+    int committed = 0;
+    int next_issue = 0;
+    int outstanding = 0;
+    bool done = false;
+    int losses_in_a_row = 0;
+    int64_t first_loss = -1;
+};
+
+struct Segment {
+    int64_t id = 0;
+    int scale = 0;
+    int first_tile_column = 0;
+    int tile_columns = 0;
+    int tile_rows = 0;
+    int tiles_requested = 0;
+    std::vector<int64_t> column_arrival;
+    int64_t loaded_at = NEVER;
+    bool released = false;
+    std::vector<LaneWindow> windows;
+    int live = 0;
+
+    int tiles() const { return tile_columns * tile_rows; }
+};
+
+struct Flight {
+    int64_t segment = 0;
+    int window = 0;
+    int stage = 0;
+    int64_t issue = 0;
+    bool discarded = false;
+};
+
+struct Request {
+    int lane;
+    Flight* flight;
+};
+
+struct Lane {
+    std::deque<Segment> segments;
+    std::deque<Flight> flights;
+    int64_t input_free = 0;
+    int round_robin = 0;
+    int port_request = -1;
+};
+
+class Engine {
+public:
+    Engine(const Config& config, const Workload& workload, uint64_t seed)
+        : config_(config), workload_(workload), random_(seed) {
+        sizes_ = scale_sizes(config.width, config.height);
+        times_ = row_times(sizes_, config.timing);
+        for (int k = 0; k < SCALES; ++k) {
+            pending_[k].assign(std::max(0, sizes_[k].window_rows()), 0);
+            next_write_[k] = 0;
+            scanner_next_[k] = 0;
+            lowest_pointer_[k] = 0;
+            decided_x_[k] = -1;
+        }
+        scanner_a_.scales = {0};
+        scanner_b_.scales = {1, 2, 3, 4, 5, 6, 7, 8};
+        lanes_.resize(config.lanes);
+        requests_.assign(2 * config.table_rams, {});
+        line_windows_.assign(config.height + 64, 0);
+        line_late_.assign(config.height + 64, 0);
+        if (config.feed_windows > 0)
+            fill_queue();
+    }
+
+    FrameResult run();
+
+private:
+    // strip holds
+    int lowest_needed(int k) {
+        int& p = lowest_pointer_[k];
+        while (p < scanner_next_[k] && pending_[k][p] == 0)
+            ++p;
+        return std::min(p, scanner_next_[k]);
+    }
+
+    int64_t deadline(int k, int y) const {
+        int row = y + config_.strip_rows[k];
+        if (row < int(times_[k].start.size()))
+            return times_[k].start[row];
+        return times_[k].end.back() + config_.tail_budget;
+    }
+
+    void fill_queue();
+    void write_rows();
+    int profile_for(int k, int y) const;
+    int draw(int k, int x, int y, int profile);
+    void step_scanner(Scanner& scanner, int index);
+    bool ready_row(int k) const {
+        int y = scanner_next_[k];
+        return y < sizes_[k].window_rows() && times_[k].end[y + WINDOW - 1] <= now_;
+    }
+    bool form_segment(int k, Segment& segment, bool take);
+    void schedule();
+    void arbitrate_ports();
+    void table_stage();
+    void result_stage(Lane& lane);
+    void issue(Lane& lane);
+    void release_strips(Lane& lane);
+    void discard_later(Lane& lane, int64_t segment, int window, int stage, int64_t& counter);
+    bool finished() const;
+
+    const Config& config_;
+    const Workload& workload_;
+    std::mt19937_64 random_;
+    std::array<ScaleSize, SCALES> sizes_{};
+    std::array<RowTimes, SCALES> times_;
+    int64_t now_ = 0;
+
+    std::array<std::vector<int>, SCALES> pending_;
+    std::array<int, SCALES> next_write_{};
+    std::array<int, SCALES> scanner_next_{};
+    std::array<int, SCALES> lowest_pointer_{};
+    std::array<int, SCALES> decided_x_{};
+    std::array<std::deque<Entry>, SCALES> queues_;
+    std::array<std::deque<std::pair<int64_t, int>>, SCALES> row_closes_;
+    std::array<int, SCALES> rows_closed_{};
+    std::array<int, SCALES> band_count_{-1, -1, -1, -1, -1, -1, -1, -1, -1};
+    std::array<int, SCALES> queue_survivors_{};
+
+    Scanner scanner_a_;
+    Scanner scanner_b_;
+    std::vector<Lane> lanes_;
+    int lane_pointer_ = 0;
+    int64_t next_segment_id_ = 1;
+    std::array<int64_t, PORTS> port_busy_{};
+    std::array<int, PORTS> port_pointer_{};
+    std::vector<std::vector<Request>> requests_;
+    std::vector<int> touched_;
+    std::vector<char> candidate_;
+    bool backlog_ = false;
+
+    std::array<int64_t, PORTS> port_use_{};
+    std::array<int64_t, PORTS> port_scanner_{};
+    std::vector<int64_t> line_windows_;
+    std::vector<int64_t> line_late_;
+    FrameResult result_;
+};
+
+// Give every window row its survivors at once. Each is drawn again until it
+// reaches the late stages.
+void Engine::fill_queue() {
+    int rows = std::min(config_.feed_segments, sizes_[0].window_rows());
+    for (int y = 0; y < rows; ++y) {
+        for (int i = 0; i < config_.feed_windows; ++i) {
+            int outcome = 0;
+            while (outcome < EARLY_STAGES)
+                outcome = workload_.profiles[0].draw(random_);
+            queues_[0].push_back({0, y, i, outcome});
+            ++result_.survivors;
+            ++pending_[0][y];
+        }
+    }
+    for (int k = 0; k < SCALES; ++k)
+        scanner_next_[k] = rows_closed_[k] = sizes_[k].window_rows();
+}
+
+// producer row starts, overrun check
+void Engine::write_rows() {
+    for (int k = 0; k < SCALES; ++k) {
+        int& w = next_write_[k];
+        while (w < sizes_[k].height && times_[k].start[w] <= now_) {
+            int lowest = lowest_needed(k);
+            int occupancy = w + 1 - lowest;
+            result_.peak_occupancy[k] = std::max(result_.peak_occupancy[k], occupancy);
+            if (w >= lowest + config_.strip_rows[k]) {
+                if (result_.overruns == 0) {
+                    result_.first_overrun_scale = k;
+                    result_.first_overrun_row = w;
+                    result_.first_overrun_cycle = now_;
+                }
+                ++result_.overruns;
+            }
+            ++w;
+        }
+    }
+}
+
+int Engine::profile_for(int k, int y) const {
+    if (k < int(workload_.rows.size()) && y < int(workload_.rows[k].size()) && workload_.rows[k][y] >= 0)
+        return workload_.rows[k][y];
+    int line = full_resolution_centre(k, y);
+    for (const Region& region : workload_.regions)
+        if (line >= region.first_line && line <= region.last_line)
+            return region.profile;
+    return 0;
+}
+
+int Engine::draw(int k, int x, int y, int profile) {
+    int outcome = workload_.profiles[profile].draw(random_);
+    for (const Target& target : workload_.targets)
+        if (target.scale == k && x >= target.x && x < target.x + target.columns && y >= target.y &&
+            y < target.y + target.rows)
+            outcome = config_.stage_count;
+    return outcome;
+}
+
+void Engine::step_scanner(Scanner& s, int index) {
+    s.port_request = -1;
+
+    // pick the next window row
+    if (!s.active) {
+        if (now_ < s.idle_until)
+            return;
+        int best = -1;
+        int64_t best_deadline = NEVER;
+        for (int k : s.scales)
+            if (ready_row(k) && deadline(k, scanner_next_[k]) < best_deadline) {
+                best = k;
+                best_deadline = deadline(k, scanner_next_[k]);
+            }
+        if (best < 0)
+            return;
+        s.active = true;
+        s.scale = best;
+        s.y = scanner_next_[best];
+        s.width = sizes_[best].width;
+        s.tile_rows = tile_rows_for(s.y);
+        s.fetched = s.tiles_in_column = s.credited = s.stream = 0;
+        s.arrivals.clear();
+        s.profile = profile_for(best, s.y);
+        s.drawn = false;
+        decided_x_[best] = -1;
+    }
+    ++result_.scanner_busy[index];
+
+    // fetch tile columns ahead of the stream
+    if (s.fetched < s.width && s.fetched - s.stream < config_.fetch_lookahead)
+        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width);
+
+    // take arrived columns
+    while (!s.arrivals.empty() && s.arrivals.front().first <= now_) {
+        s.credited = s.arrivals.front().second;
+        s.arrivals.pop_front();
+    }
+
+    // stream one column
+    if (s.stream >= s.credited) {
+        ++result_.scanner_stall[index];
+        return;
+    }
+    int k = s.scale;
+    if (s.stream >= WINDOW - 1) {
+        int x = s.stream - (WINDOW - 1);
+        if (!s.drawn) {
+            s.outcome = draw(k, x, s.y, s.profile);
+            s.drawn = true;
+        }
+        bool survivor = s.outcome >= EARLY_STAGES && config_.stage_count > EARLY_STAGES;
+        if (survivor && queue_survivors_[k] >= config_.queue_depth) {
+            ++result_.scanner_stall[index];
+            return;
+        }
+
+        // count the window
+        int evaluations = std::min(s.outcome + 1, config_.stage_count);
+        int late = std::max(0, evaluations - EARLY_STAGES);
+        ++result_.windows;
+        result_.evaluations += evaluations;
+        result_.late_evaluations += late;
+        int line = std::min(full_resolution_centre(k, s.y), int(line_windows_.size()) - 1);
+        ++line_windows_[line];
+        line_late_[line] += late;
+
+        if (survivor) {
+            ++result_.survivors;
+            queues_[k].push_back({now_ + config_.early_pipeline, s.y, x, s.outcome});
+            band_count_[k] = -1;
+            ++queue_survivors_[k];
+            result_.peak_queue[k] = std::max(result_.peak_queue[k], queue_survivors_[k]);
+            ++pending_[k][s.y];
+        }
+        decided_x_[k] = x;
+        s.drawn = false;
+    }
+    ++s.stream;
+
+    // close the row
+    if (s.stream == s.width) {
+        row_closes_[k].push_back({now_ + config_.early_pipeline, s.y});
+        scanner_next_[k] = s.y + 1;
+        s.active = false;
+        s.port_request = -1;
+        s.idle_until = now_ + config_.row_overhead;
+    }
+}
+
+// Group the head survivors that fit one band: the columns of a 96-column
+// band and the window rows that its rows cover. A segment closes when every
+// window row it covers is complete or the scanner has passed the band.
+bool Engine::form_segment(int k, Segment& segment, bool take) {
+    std::deque<Entry>& queue = queues_[k];
+    std::deque<std::pair<int64_t, int>>& closes = row_closes_[k];
+    while (!closes.empty() && closes.front().first <= now_) {
+        rows_closed_[k] = closes.front().second + 1;
+        closes.pop_front();
+    }
+    if (queue.empty() || queue.front().visible > now_)
+        return false;
+
+    const Entry first = queue.front();
+    int band_start = first.x & ~7;
+    int limit = band_start + config_.band_columns;
+    int last_row = std::min(first.y + config_.band_rows - WINDOW, sizes_[k].window_rows() - 1);
+    // Close on a full queue too, or a scanner waiting on it deadlocks. Close
+    // before the strip fills, because the segment holds its first row.
+    bool closed = rows_closed_[k] > last_row || queue_survivors_[k] >= config_.queue_depth ||
+                  next_write_[k] + config_.strip_guard >= lowest_needed(k) + config_.strip_rows[k] ||
+                  (scanner_next_[k] == last_row &&
+                   decided_x_[k] >= limit - WINDOW + 1 + config_.early_pipeline);
+    if (closed && !take)
+        return true;
+
+    // count the band's entries again only when the queue has changed
+    if (!closed) {
+        if (band_count_[k] < 0) {
+            int in_band = 0;
+            for (size_t i = 0; i < queue.size() && in_band < config_.segment_windows; ++i) {
+                if (queue[i].y > last_row)
+                    break;
+                in_band += queue[i].x >= band_start && queue[i].x + WINDOW <= limit;
+            }
+            band_count_[k] = in_band;
+        }
+        closed = band_count_[k] >= config_.segment_windows;
+    }
+    if (!closed || !take)
+        return closed;
+
+    std::vector<size_t> chosen;
+    chosen.reserve(config_.segment_windows);
+    for (size_t i = 0; i < queue.size() && int(chosen.size()) < config_.segment_windows; ++i) {
+        const Entry& entry = queue[i];
+        if (entry.visible > now_ || entry.y > last_row)
+            break;
+        if (entry.x >= band_start && entry.x + WINDOW <= limit)
+            chosen.push_back(i);
+    }
+    band_count_[k] = -1;
+    segment = Segment{};
+    segment.id = next_segment_id_++;
+    segment.scale = k;
+    int last_x = first.x, lowest_y = first.y;
+    for (size_t i : chosen) {
+        const Entry& entry = queue[i];
+        last_x = std::max(last_x, entry.x);
+        lowest_y = std::max(lowest_y, entry.y);
+        LaneWindow window;
+        window.x = entry.x;
+        window.y = entry.y;
+        window.late_total = config_.stage_count - EARLY_STAGES;
+        window.reject_index = entry.outcome < config_.stage_count ? entry.outcome - EARLY_STAGES : -1;
+        segment.windows.push_back(window);
+    }
+    segment.first_tile_column = band_start / 8;
+    segment.tile_columns = (last_x + WINDOW - 1) / 8 - segment.first_tile_column + 1;
+    segment.tile_rows = (lowest_y + WINDOW - 1) / 4 - first.y / 4 + 1;
+    segment.live = int(chosen.size());
+
+    std::deque<Entry> kept;
+    size_t next = 0;
+    for (size_t i = 0; i < queue.size(); ++i) {
+        if (next < chosen.size() && chosen[next] == i) {
+            ++next;
+            continue;
+        }
+        kept.push_back(queue[i]);
+    }
+    queue.swap(kept);
+    queue_survivors_[k] -= int(chosen.size());
+    return true;
+}
+
+// earliest deadline first over the scales' head segments
+void Engine::schedule() {
+    backlog_ = false;
+    bool lane_free = false;
+    for (const Lane& lane : lanes_)
+        lane_free |= int(lane.segments.size()) < config_.band_buffers;
+    if (!lane_free) {
+        for (int k = 0; k < SCALES && !backlog_; ++k)
+            backlog_ = !queues_[k].empty() && queues_[k].front().visible <= now_;
+        return;
+    }
+
+    int best = -1;
+    int64_t best_deadline = NEVER;
+    Segment unused;
+    for (int k = 0; k < SCALES; ++k)
+        if (form_segment(k, unused, false)) {
+            int64_t d = deadline(k, queues_[k].front().y);
+            if (d < best_deadline) {
+                best_deadline = d;
+                best = k;
+            }
+        }
+    if (best < 0)
+        return;
+
+    for (int i = 0; i < config_.lanes; ++i) {
+        int l = (lane_pointer_ + i) % config_.lanes;
+        Lane& lane = lanes_[l];
+        if (int(lane.segments.size()) < config_.band_buffers) {
+            Segment segment;
+            form_segment(best, segment, true);
+            lane.segments.push_back(std::move(segment));
+            ++result_.lanes.segments;
+            lane_pointer_ = (l + 1) % config_.lanes;
+            return;
+        }
+    }
+    backlog_ = true;
+}
+
+// Scanners win their ports. Lanes share what is left, in rotation.
+void Engine::arbitrate_ports() {
+    for (size_t l = 0; l < lanes_.size(); ++l) {
+        Lane& lane = lanes_[l];
+        lane.port_request = -1;
+        if (lane.input_free > now_)
+            continue;
+        for (Segment& segment : lane.segments)
+            if (segment.tiles_requested < segment.tiles()) {
+                int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
+                lane.port_request = port_of(segment.scale, column, sizes_[0].width);
+                break;
+            }
+    }
+
+    Scanner* scanners[2] = {&scanner_a_, &scanner_b_};
+    for (int p = 0; p < PORTS; ++p) {
+        if (port_busy_[p] > now_)
+            continue;
+
+        // scanner first
+        bool granted = false;
+        for (Scanner* s : scanners)
+            if (!granted && s->port_request == p) {
+                granted = true;
+                port_scanner_[p] += port_cost(s->scale);
+                port_use_[p] += port_cost(s->scale);
+                port_busy_[p] = now_ + port_cost(s->scale);
+                if (++s->tiles_in_column == s->tile_rows) {
+                    s->tiles_in_column = 0;
+                    s->fetched = std::min(s->fetched + 8, s->width);
+                    s->arrivals.push_back(
+                        {now_ + config_.tile_latency + port_cost(s->scale) - 1, s->fetched});
+                }
+            }
+        if (granted)
+            continue;
+
+        // lanes in rotation
+        for (size_t i = 0; i < lanes_.size(); ++i) {
+            int l = int((port_pointer_[p] + i) % lanes_.size());
+            Lane& lane = lanes_[l];
+            if (lane.port_request != p)
+                continue;
+            for (Segment& segment : lane.segments)
+                if (segment.tiles_requested < segment.tiles()) {
+                    int cost = port_cost(segment.scale);
+                    port_use_[p] += cost;
+                    port_busy_[p] = now_ + cost;
+                    lane.input_free = now_ + std::max(cost, config_.lane_tile_cycles);
+                    ++segment.tiles_requested;
+                    ++result_.lanes.tiles;
+                    int64_t arrival = now_ + config_.tile_latency + std::max(cost, config_.lane_tile_cycles) - 1;
+                    if (segment.tiles_requested % segment.tile_rows == 0)
+                        segment.column_arrival.push_back(arrival);
+                    if (segment.tiles_requested == segment.tiles())
+                        segment.loaded_at = arrival;
+                    break;
+                }
+            port_pointer_[p] = (l + 1) % int(lanes_.size());
+            break;
+        }
+    }
+}
+
+void Engine::discard_later(Lane& lane, int64_t segment, int window, int stage, int64_t& counter) {
+    for (Flight& flight : lane.flights)
+        if (!flight.discarded && flight.segment == segment && flight.window == window &&
+            flight.stage > stage) {
+            flight.discarded = true;
+            ++counter;
+        }
+}
+
+// Table reads of every lane meet here. Each port of a table RAM gives one
+// read a cycle. A loser replays from that stage, and the later stages of
+// its window already in the loop are dropped. The replay is issued so that
+// its read lands on the lane's turn, so it cannot lose again.
+void Engine::table_stage() {
+    std::vector<std::vector<Request>>& requests = requests_;
+    for (int r : touched_)
+        requests[r].clear();
+    touched_.clear();
+    for (int l = 0; l < config_.lanes; ++l)
+        for (Flight& flight : lanes_[l].flights) {
+            if (flight.issue > now_ - config_.table_read_stage)
+                break;
+            if (flight.issue == now_ - config_.table_read_stage && !flight.discarded) {
+                int side = l < config_.lanes_on_port_a ? 0 : 1;
+                int r = side * config_.table_rams + flight.stage % config_.table_rams;
+                if (requests[r].empty())
+                    touched_.push_back(r);
+                requests[r].push_back({l, &flight});
+            }
+        }
+
+    bool any_loss = false;
+    for (int r : touched_) {
+        std::vector<Request>& group = requests[r];
+        if (group.size() > 1)
+            any_loss = true;
+        int side = r / config_.table_rams;
+        int first = side == 0 ? 0 : config_.lanes_on_port_a;
+        int count = side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
+        // The turn moves every cycle, and the lane on turn wins.
+        int winner = -1;
+        for (int i = 0; i < count && winner < 0; ++i) {
+            int l = first + int((now_ + i) % count);
+            for (const Request& request : group)
+                if (request.lane == l)
+                    winner = l;
+        }
+
+        for (const Request& request : group) {
+            Lane& lane = lanes_[request.lane];
+            Segment& segment = lane.segments.front();
+            Flight& flight = *request.flight;
+            if (segment.id != flight.segment)
+                continue;
+            LaneWindow& window = segment.windows[flight.window];
+            if (request.lane == winner) {
+                window.losses_in_a_row = 0;
+                if (window.first_loss >= 0) {
+                    result_.lanes.longest_replay_wait =
+                        std::max(result_.lanes.longest_replay_wait, now_ - window.first_loss);
+                    window.first_loss = -1;
+                }
+                continue;
+            }
+            flight.discarded = true;
+            ++result_.lanes.lost;
+            ++window.losses_in_a_row;
+            if (window.first_loss < 0)
+                window.first_loss = now_;
+            result_.max_losses_in_a_row = std::max(result_.max_losses_in_a_row, window.losses_in_a_row);
+            discard_later(lane, flight.segment, flight.window, flight.stage,
+                          result_.lanes.discarded_after_loss);
+            window.next_issue = flight.stage;
+        }
+    }
+
+    if (!any_loss)
+        return;
+    for (Lane& lane : lanes_)
+        if (!lane.segments.empty()) {
+            Segment& segment = lane.segments.front();
+            for (LaneWindow& window : segment.windows)
+                window.outstanding = 0;
+            for (const Flight& flight : lane.flights)
+                if (!flight.discarded && flight.segment == segment.id)
+                    ++segment.windows[flight.window].outstanding;
+        }
+}
+
+// threshold decisions in stage order
+void Engine::result_stage(Lane& lane) {
+    while (!lane.flights.empty() && lane.flights.front().issue <= now_ - config_.loop_latency) {
+        Flight flight = lane.flights.front();
+        lane.flights.pop_front();
+        if (flight.discarded)
+            continue;
+        Segment& segment = lane.segments.front();
+        LaneWindow& window = segment.windows[flight.window];
+        --window.outstanding;
+        ++result_.lanes.committed;
+        if (backlog_)
+            ++result_.backlog_committed;
+        if (flight.stage != window.committed || window.done) {
+            result_.order_error = true;
+            result_.error = "stage committed out of order";
+        }
+        ++window.committed;
+        bool rejected = flight.stage == window.reject_index;
+        if (rejected || window.committed == window.late_total) {
+            window.done = true;
+            --segment.live;
+            discard_later(lane, flight.segment, flight.window, flight.stage,
+                          result_.lanes.discarded_after_reject);
+        }
+    }
+}
+
+// Issue one stage a cycle. A window with nothing in the loop goes first.
+// With fewer windows than the loop latency, a window may also issue its
+// next stage before the previous threshold is known.
+void Engine::issue(Lane& lane) {
+    if (lane.segments.empty())
+        return;
+    ++result_.lanes.cycles_held;
+    Segment& segment = lane.segments.front();
+
+    int count = int(segment.windows.size());
+    int ready = 0;
+    candidate_.assign(count, 0);
+    for (int i = 0; i < count; ++i) {
+        LaneWindow& window = segment.windows[i];
+        if (window.done)
+            continue;
+        size_t column = size_t((window.x + WINDOW - 1) / 8 - segment.first_tile_column);
+        if (column >= segment.column_arrival.size() || segment.column_arrival[column] > now_)
+            continue;
+        ++ready;
+        if (window.next_issue < window.late_total)
+            candidate_[i] = 1;
+    }
+    if (ready == 0) {
+        ++result_.lanes.cycles_loading_only;
+        return;
+    }
+    ++result_.lanes.cycles_with_windows;
+
+    // replay first, on the lane's turn only, oldest loss first
+    int lane_index = int(&lane - &lanes_[0]);
+    bool port_a = lane_index < config_.lanes_on_port_a;
+    int group = port_a ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
+    int position = port_a ? lane_index : lane_index - config_.lanes_on_port_a;
+    bool on_turn = (now_ + config_.table_read_stage) % group == position;
+    int chosen = -1;
+    for (int i = 0; i < count; ++i) {
+        LaneWindow& window = segment.windows[i];
+        if (window.first_loss >= 0 && candidate_[i] && (!on_turn || window.outstanding > 0))
+            candidate_[i] = 0;
+        if (window.first_loss >= 0 && candidate_[i] &&
+            (chosen < 0 || window.first_loss < segment.windows[chosen].first_loss))
+            chosen = i;
+    }
+    for (int i = 0; i < count && chosen < 0; ++i) {
+        int w = (lane.round_robin + i) % count;
+        if (candidate_[w] && segment.windows[w].outstanding == 0)
+            chosen = w;
+    }
+    if (chosen < 0 && config_.speculate && ready < config_.loop_latency) {
+        int fewest = config_.loop_latency;
+        for (int i = 0; i < count; ++i) {
+            int w = (lane.round_robin + i) % count;
+            if (candidate_[w] &&
+                segment.windows[w].outstanding < fewest) {
+                fewest = segment.windows[w].outstanding;
+                chosen = w;
+            }
+        }
+    }
+    if (chosen < 0)
+        return;
+
+    LaneWindow& window = segment.windows[chosen];
+    lane.flights.push_back({segment.id, chosen, window.next_issue, now_, false});
+    ++window.next_issue;
+    ++window.outstanding;
+    ++result_.lanes.issued;
+    lane.round_robin = (chosen + 1) % count;
+}
+
+// A band load frees its window row in the strip.
+void Engine::release_strips(Lane& lane) {
+    for (Segment& segment : lane.segments)
+        if (!segment.released && segment.loaded_at <= now_) {
+            segment.released = true;
+            for (const LaneWindow& window : segment.windows)
+                --pending_[segment.scale][window.y];
+        }
+
+    // retire a finished segment
+    if (!lane.segments.empty() && lane.segments.front().live == 0 &&
+        lane.segments.front().released) {
+        int64_t id = lane.segments.front().id;
+        bool in_loop = false;
+        for (const Flight& flight : lane.flights)
+            if (flight.segment == id && !flight.discarded)
+                in_loop = true;
+        if (!in_loop) {
+            while (!lane.flights.empty() && lane.flights.front().segment == id)
+                lane.flights.pop_front();
+            std::deque<Flight> kept;
+            for (const Flight& flight : lane.flights)
+                if (flight.segment != id)
+                    kept.push_back(flight);
+            lane.flights.swap(kept);
+            lane.segments.pop_front();
+        }
+    }
+}
+
+bool Engine::finished() const {
+    for (int k = 0; k < SCALES; ++k) {
+        if (scanner_next_[k] < sizes_[k].window_rows())
+            return false;
+        if (!queues_[k].empty() || !row_closes_[k].empty())
+            return false;
+    }
+    if (scanner_a_.active || scanner_b_.active)
+        return false;
+    for (const Lane& lane : lanes_)
+        if (!lane.segments.empty() || !lane.flights.empty())
+            return false;
+    return now_ > result_.last_row_cycle;
+}
+
+FrameResult Engine::run() {
+    result_.last_row_cycle = times_[0].end.back();
+    int64_t limit = 2 * FRAME_CYCLES;
+
+    if (config_.feed_windows > 0)
+        result_.last_row_cycle = 0;
+
+    while (!finished() && now_ < limit) {
+        if (config_.feed_windows == 0)
+            write_rows();
+        step_scanner(scanner_a_, 0);
+        step_scanner(scanner_b_, 1);
+        schedule();
+        if (backlog_) {
+            ++result_.backlog_cycles;
+            result_.backlog_lane_cycles += config_.lanes;
+        }
+        arbitrate_ports();
+        table_stage();
+        for (Lane& lane : lanes_) {
+            result_stage(lane);
+            issue(lane);
+            release_strips(lane);
+        }
+        ++now_;
+    }
+
+    for (int p = 0; p < PORTS; ++p) {
+        result_.port_busy[p] = port_use_[p];
+        result_.port_scanner[p] = port_scanner_[p];
+    }
+    result_.finish_cycle = now_;
+    result_.tail = now_ - result_.last_row_cycle;
+    if (now_ >= limit)
+        result_.error = "frame did not finish within two frame times";
+
+    // late load over the strip horizon of scale 0
+    int horizon = config_.strip_rows[0];
+    for (int first = 0; first + horizon <= config_.height; ++first) {
+        int64_t windows = 0, late = 0;
+        for (int line = first; line < first + horizon; ++line) {
+            windows += line_windows_[line];
+            late += line_late_[line];
+        }
+        if (windows > 0 && double(late) / windows > result_.peak_late_per_window) {
+            result_.peak_late_per_window = double(late) / windows;
+            result_.peak_late_first_line = first;
+        }
+    }
+    return result_;
+}
+
+}  // namespace
+
+FrameResult simulate_frame(const Config& config, const Workload& workload, uint64_t seed) {
+    Engine engine(config, workload, seed);
+    return engine.run();
+}
+
+}  // namespace kbcycle

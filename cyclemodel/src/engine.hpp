@@ -1,0 +1,116 @@
+// Engine cycle model
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "cascade.hpp"
+#include "geometry.hpp"
+
+namespace kbcycle {
+
+struct Config {
+    int width = 1280;
+    int height = 720;
+    int stage_count = 256;
+
+    // late lanes and shared tables
+    int lanes = 7;
+    int lanes_on_port_a = 4;
+    int table_rams = 31;
+    int loop_latency = 8;
+    int table_read_stage = 4;
+    bool speculate = true;
+    int segment_windows = 64;
+
+    // band load
+    int band_columns = 96;
+    int band_rows = 28;
+    int band_buffers = 1;
+    int lane_tile_cycles = 2;
+    int tile_latency = 4;
+
+    // scanners and queues
+    int row_overhead = 8;
+    int early_pipeline = 12;
+    int fetch_lookahead = 24;
+    int queue_depth = 512;
+    int strip_guard = 3;
+
+    // one lane fed from a full queue, scanners and strips off
+    int feed_windows = 0;
+    int feed_segments = 0;
+
+    std::array<int, SCALES> strip_rows = {64, 64, 32, 32, 32, 32, 32, 32, 32};
+    Timing timing;
+
+    int64_t tail_budget = 33333;
+    int64_t grouping_reserve = 4096;
+};
+
+struct Workload {
+    std::vector<Profile> profiles;
+    std::vector<Region> regions;
+    std::vector<Target> targets;
+    RowProfiles rows;
+};
+
+struct LaneCounters {
+    int64_t cycles_held = 0;
+    int64_t cycles_with_windows = 0;
+    int64_t cycles_loading_only = 0;
+    int64_t issued = 0;
+    int64_t committed = 0;
+    int64_t discarded_after_reject = 0;
+    int64_t lost = 0;
+    int64_t discarded_after_loss = 0;
+    int64_t segments = 0;
+    int64_t tiles = 0;
+    int64_t longest_replay_wait = 0;
+};
+
+struct FrameResult {
+    // workload as drawn
+    int64_t windows = 0;
+    int64_t evaluations = 0;
+    int64_t late_evaluations = 0;
+    int64_t survivors = 0;
+    double peak_late_per_window = 0.0;
+    int peak_late_first_line = 0;
+
+    // lanes
+    LaneCounters lanes;
+    int64_t backlog_cycles = 0;
+    int64_t backlog_committed = 0;
+    int64_t backlog_lane_cycles = 0;
+    int max_losses_in_a_row = 0;
+
+    // scanners
+    int64_t scanner_busy[2] = {0, 0};
+    int64_t scanner_stall[2] = {0, 0};
+
+    // crossbar ports: scale 0 left and right, scales 1 to 4, scales 5 to 8
+    std::array<int64_t, 7> port_busy{};
+    std::array<int64_t, 7> port_scanner{};
+
+    // strips and queues
+    std::array<int, SCALES> peak_occupancy{};
+    std::array<int, SCALES> peak_queue{};
+    int overruns = 0;
+    int first_overrun_scale = -1;
+    int first_overrun_row = -1;
+    int64_t first_overrun_cycle = 0;
+
+    // end of frame
+    int64_t last_row_cycle = 0;
+    int64_t finish_cycle = 0;
+    int64_t tail = 0;
+    bool order_error = false;
+    std::string error;
+};
+
+FrameResult simulate_frame(const Config& config, const Workload& workload, uint64_t seed);
+
+}  // namespace kbcycle

@@ -1,0 +1,542 @@
+Rates
+-----
+
+The engine runs at 75 MHz and takes one frame of 1,650 x 750 sensor clocks
+at 74.25 MHz in 1,250,000 engine cycles. An input line is 1,666.7 engine
+cycles, the 720 active lines take 1,200,000 and the 20-line gap after them
+takes 33,333. Early stages 0 to 7 are evaluated by two scanners at a cost
+that does not depend on the cascade. Stages 8 and later are evaluated by
+seven late lanes, whose load depends on how many windows survive stage 7
+and for how long. The model figures come from the engine cycle model in
+``cyclemodel/``.
+
+Windows
+~~~~~~~
+
+A frame has 1,689,731 windows over the nine scales (see the window scan in
+the detection arithmetic), which is 101,383,860 windows a second at 60
+frames per second. The requirements give "near 104 million", about twice
+the 55.3 million pixels a second of scale 0. The difference is the 23-pixel
+border that a 24 x 24 window cannot reach at each scale. Capacity is sized
+for the requirements' 520 million evaluations a second (5 per window at 104
+million), which covers the exact figure with 2.6% to spare. The late-load
+figures below use the exact window count, so they describe the frames that
+the engine really sees.
+
+Scanners
+~~~~~~~~
+
+A scanner streams a window row of scale *k* one column per cycle. The
+stream is *W*\ :sub:`k` columns long, because the first 23 columns only
+fill the stage evaluators, and rows are separated by 8 cycles of restart.
+Each group of 8 columns needs 7 tiles (6 when the window row is a multiple
+of 4), so a scanner uses 7/8 of a one-tile port. The strips of scale 4 and
+of scales 5 to 8 give a tile every second cycle, and there the scanner
+slows to 8 columns in 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scanner
+     - Scales
+     - Window rows a frame
+     - Cycles a frame
+     - Duty
+     - Model duty
+   * - A
+     - 0
+     - 697
+     - 897,736
+     - 71.8%
+     - 71.9% to 73.1%
+   * - B
+     - 1 to 8, earliest deadline first
+     - 1,433
+     - 924,248
+     - 73.9%
+     - 73.8%
+
+Scanner B's deadline for a window row is the cycle at which its producer
+starts the row that would overrun the strip. The model duty rises above the
+arithmetic when a full survivor queue stalls a scanner, which reached 84%
+in the lower-third frame below.
+
+Strip ports
+~~~~~~~~~~~
+
+The model assumes the following crossbar. Scanners have priority on their
+ports and the late lanes share what is left, in rotation. A lane takes one
+tile every two cycles through its 128-bit input. The crossbar owner can
+change these assumptions, and the model must then be run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Strip
+     - Tile rate
+     - Model use in the plan cascade (scanner part)
+   * - 0
+     - Scale 0, columns 0 to 639
+     - 1 a cycle
+     - 46% (31%)
+   * - 1
+     - Scale 0, columns 640 to 1279
+     - 1 a cycle
+     - 47% (31%)
+   * - 2
+     - Scale 1
+     - 1 a cycle
+     - 45% (31%)
+   * - 3
+     - Scale 2
+     - 1 a cycle
+     - 22% (15%)
+   * - 4
+     - Scale 3
+     - 1 a cycle
+     - 10% (7%)
+   * - 5
+     - Scale 4
+     - 1 every 2 cycles
+     - 10% (7%)
+   * - 6
+     - Scales 5 to 8
+     - 1 every 2 cycles
+     - 7% (5%)
+
+Late lanes
+~~~~~~~~~~
+
+Survivors of stage 7 enter their scale's survivor queue (512 entries in the
+model). The segment scheduler takes the head survivor of the scale with the
+earliest strip deadline and groups it with the queued survivors whose
+windows fit one band: 96 columns starting at the head survivor's column
+rounded down to a multiple of 8, and 28 rows starting at its window row, so
+survivors of up to five consecutive window rows share one band. A segment
+holds at most 64 windows. It is closed and handed to a free lane when the
+window rows it covers are complete, when the scanner has passed the band,
+when the queue is full, or when the strip is within 3 rows of an overrun.
+The last two rules are needed because a segment holds the first row of its
+band. Without the queue rule the scanner and scheduler deadlock, each
+waiting on the other.
+
+The lane loads its band column tile by column tile, 7 or 8 tile rows deep,
+and a window can issue as soon as the tile columns under it have arrived.
+The lane then issues one weak classifier a cycle. A stage reads its table
+RAM 4 cycles after issue and has its threshold decided 8 cycles after issue.
+A window with no stage in the loop issues first. When fewer than 8 windows
+are ready, a window may also issue its next stage before the previous
+threshold is known. Thresholds are checked in stage order, and stages issued
+after a rejection are discarded. A stage that loses its table read replays
+from that stage, and later stages of the same window already in the loop
+are discarded. On each port one lane is on turn and wins every contest, and
+the turn moves every cycle. A replay is issued so that its read lands on its
+lane's turn, so it cannot lose again, and a lane replays its windows in the
+order in which they lost.
+
+Seven lanes give 525 million issue slots a second. At 85% useful issue they
+give 446 million evaluations a second, or 4.40 late evaluations per window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes
+     - 7 (lanes 0 to 3 on port A of every table RAM, 4 to 6 on port B)
+   * - Band
+     - 96 columns x 28 rows, one band a lane
+   * - Windows in a segment
+     - 64 at most
+   * - Band load
+     - 7 or 8 tile rows x up to 12 tile columns, one tile every 2 cycles
+   * - Loop latency
+     - 8 cycles from issue to threshold decision, table read at 4
+   * - Table RAM of stage *s*
+     - (*s* - 8) mod 31
+
+Band height
+~~~~~~~~~~~
+
+The plan's band is 24 rows high, so every window row loads its own band.
+With survivors at 16.8% of windows, a 24-row band carries about 12 windows
+for 85 tiles, and band loads alone take the ports and lane inputs past what
+they give. The model then overruns the strips in every cascade tried,
+including the sparse worst split. A 28-row band is loaded once for up to
+five window rows. In a band cache of 6 row banks it needs 5 words a bank
+instead of 4, which is 2,880 bytes a lane instead of 2,304.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cascade
+     - 24-row band: first overrun
+     - 24-row band: tail
+     - 28-row band: overruns
+     - 28-row band: tail
+   * - Plan (20% rejected a stage)
+     - Scale 1, line 155
+     - 453 lines
+     - 0
+     - 8.0 lines
+   * - Worst split (3.9 late a window)
+     - Scale 2, line 288
+     - 167 lines
+     - 0
+     - 10.0 lines
+
+A 30-row band costs the same storage and raises the useful issue by 2 to 4
+points, but a segment then waits for seven window rows and holds its strip
+rows longer. On dense late work concentrated in the lower third it carries
+less (the reference model's 8-stage-average cascade on the lower-third scene
+finishes 21 lines after line 720 against 10.5 with 28 rows), so 28 rows are
+kept.
+
+The 24-row figures come from ``kbcycle --band-rows 24 --segment-windows 16``
+and the 28-row figures from ``kbcycle --full``, both run on 2026-12-21.
+
+Strip depths
+~~~~~~~~~~~~
+
+The strips keep the depths of ``STRIP_ROWS`` in ``kb_pkg``: 64 rows for
+scales 0 and 1 and 32 for the others. In every carried scenario the peaks
+stay at or below 38 rows on scales 0 and 1. The small scales reach 32 rows
+only where the scheduler closes a segment early because the strip is within
+3 rows of an overrun, and no carried frame overruns. Deeper strips are not
+needed for the loads in this section.
+
+Sustained load
+~~~~~~~~~~~~~~
+
+The requirements bound the frame average at 5 evaluations per window, but
+only the late part of that load reaches the lanes, and it must be carried
+within the strips' horizon (64 rows of scales 0 and 1). The load that the
+engine sustains is therefore stated as late evaluations per window averaged
+over any 64 lines. Its limit depends on how the late work is spread over
+windows. The limits below come from the load sweep of ``kbcycle --full``
+(lower third loaded, the rest at the plan cascade or averaging 3), run on
+2026-12-21. Sparse survivors that live long keep a lane's loop full, while
+dense survivors that are rejected within a few stages leave the loop short
+of windows and spend more cycles on band loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late work
+     - Carried up to (late evaluations a window over 64 lines)
+     - Not carried at
+   * - Sparse, survivors pass every stage (worst split)
+     - 4.32
+     - 4.63
+   * - Dense, the same share of windows rejected at every stage
+     - 2.76
+     - 3.52
+
+A frame averaging 5 evaluations per window has at most 3.89 late
+evaluations per window (every window runs stage 0, 4/255 of them run all
+256 stages), so it is always carried when its late work is spread over the
+frame. When the late work is concentrated, the frame average no longer
+bounds it. A frame whose lower third averages 9 with a uniform rejection
+rate (3.69 late a window there) still averages 5, yet its late work
+finishes 55 lines after line 720 and the frame is withheld. Such a frame
+misses the requirements' promise for a frame average of 5, and it is kept
+as a known issue.
+
+Model results
+~~~~~~~~~~~~~
+
+Every row is three frames of ``kbcycle --full`` (``make cyclemodel-full``),
+run on 2026-12-21 with the settings above. The issue figure counts
+committed evaluations over lane cycles in which the lane had at least one
+window with its band loaded. The tail is measured from the end of input
+line 720 to the last lane's finish and is judged against 29,237 cycles,
+which is the 33,333-cycle gap less 4,096 cycles kept for grouping and the
+handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Evaluations a window
+     - Late a window (peak over 64 lines)
+     - Useful issue
+     - Table reads lost
+     - Strip peaks, rows (scales 0 to 8)
+     - Tail, lines
+     - Result
+   * - Plan cascade, 20% rejected a stage
+     - 5.00
+     - 0.84 (0.86)
+     - 70.3%
+     - 7.1%
+     - 30/31/29/29/30/30/30/31/28
+     - 8.0
+     - Carried, issue below 85%
+   * - Worst split, 2.8% run 100 late stages on average
+     - 4.97
+     - 2.80 (2.98)
+     - 90.7%
+     - 2.8%
+     - 30/30/29/29/30/30/31/31/31
+     - 8.4
+     - Carried
+   * - Worst split, 4/255 run every stage
+     - 5.01
+     - 3.90 (4.14)
+     - 92.8%
+     - 3.6%
+     - 31/37/30/32/32/30/32/30/31
+     - 10.0
+     - Carried
+   * - Twelve scale 0 targets, 105 pixels apart, 5 x 5 windows each
+     - 5.04
+     - 0.88 (1.32)
+     - 71.6%
+     - 7.0%
+     - 32/31/29/29/30/30/29/30/30
+     - 7.7
+     - Carried, issue below 85%
+   * - 40% of lines averaging 8, the rest 3
+     - 5.00
+     - 1.15 (2.59)
+     - 80.2%
+     - 5.4%
+     - 33/31/29/29/30/30/31/31/29
+     - 8.1
+     - Carried, issue below 85%
+   * - Lower third averaging 9, the rest 3
+     - 5.00
+     - 1.26 (3.69)
+     - 81.0%
+     - 5.4%
+     - 61/60/32/32/32/32/32/32/32
+     - 54.7
+     - Withheld
+   * - 40% of lines at the worst split, the rest plan cascade
+     - 5.01
+     - 2.13 (4.14)
+     - 86.5%
+     - 4.5%
+     - 31/38/29/29/30/30/30/30/31
+     - 8.5
+     - Carried
+   * - Lower third at the worst split, the rest plan cascade
+     - 5.00
+     - 1.83 (4.03)
+     - 84.5%
+     - 4.9%
+     - 31/34/32/32/32/30/32/30/32
+     - 9.3
+     - Carried, issue below 85%
+   * - All late work in the lower third (12 late a window there)
+     - 4.99
+     - 3.88 (12.27)
+     - 95.3%
+     - 4.1%
+     - 165/138/85/70/60/52/45/43/40
+     - 400
+     - Withheld, overrun
+
+The strip peaks of 32 rows on the small scales are the scheduler closing
+segments early, which the strip rule above makes safe. No carried frame
+overran.
+
+The useful issue stays below 85% where survivors are dense and short-lived.
+A lane loads one band at a time, so the last windows of a segment run with
+few windows in the loop, and speculative stages behind a rejection are
+discarded. These frames carry less late work than the lanes can give (the
+plan cascade uses 16% of the lanes' slots), so the shortfall does not cost
+a frame, but it limits the dense case of the sustained load. The lower
+third at the worst split misses 85% by half a point and is still carried.
+
+Sensitivity
+~~~~~~~~~~~
+
+A lane alone, fed segments of adjacent windows from a full queue, reaches
+the following useful issue (``kbcycle --lane-table``, 2026-12-21). With
+fewer than about eight windows a segment, late work that is rejected within
+a few stages cannot keep the loop full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows a segment
+     - Geometric, 5 late stages on average
+     - Geometric, 100 on average
+     - Every stage
+   * - 1
+     - 44.0%
+     - 92.0%
+     - 97.3%
+   * - 4
+     - 55.4%
+     - 96.6%
+     - 99.3%
+   * - 16
+     - 79.5%
+     - 99.1%
+     - 99.8%
+
+The cost of a lost table read grows with the distance from issue to the
+table read, because every stage of the window issued in between is
+dropped. With a 12-cycle loop and the read 8 cycles after issue, the worst
+split (4/255 of windows run every stage) issues 89.9% useful and finishes
+20.6 lines after line 720, which misses the tail budget of 17.5 lines. Each
+of the following carries it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop, table read, lanes
+     - Useful issue
+     - Tail, lines
+   * - 8, 4, 7 (the settings above)
+     - 92.8%
+     - 10.0
+   * - 10, 6, 7
+     - 91.5%
+     - 11.6
+   * - 12, 4, 7
+     - 92.2%
+     - 9.2
+   * - 12, 8, 8
+     - 88.9%
+     - 9.3
+   * - 12, 8, 7
+     - 89.9%
+     - 20.6
+
+These come from ``kbcycle --scenario split-248 --loop L --table-read R
+--lanes N``, one frame each, run on 2026-12-21.
+
+Reference model profiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cyclemodel-profiles`` runs the reference model (``kbmodel
+--load-profile``) with each committed cascade on each full-size scene and
+feeds its survivors and late evaluations per window row to the cycle model.
+Within a row, the model places survivors at random and gives each a
+geometric number of late stages with the row's mean. A frame that averages
+at most 5.05 evaluations a window must be carried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cascade
+     - Scene
+     - Evaluations a window
+     - Late a window (peak over 64 lines)
+     - Useful issue
+     - Tail, lines
+     - Result
+   * - avg3
+     - uniform
+     - 3.000
+     - 0.081 (0.094)
+     - 33.4%
+     - 7.6
+     - Carried
+   * - avg3
+     - lowthird
+     - 1.616
+     - 0.026 (0.098)
+     - 35.6%
+     - 7.4
+     - Carried
+   * - avg3
+     - row12
+     - 3.153
+     - 0.091 (0.126)
+     - 33.8%
+     - 7.5
+     - Carried
+   * - avg5
+     - uniform
+     - 5.001
+     - 0.622 (0.691)
+     - 62.4%
+     - 7.9
+     - Carried
+   * - avg5
+     - lowthird
+     - 2.190
+     - 0.172 (0.601)
+     - 59.0%
+     - 8.0
+     - Carried
+   * - avg5
+     - row12
+     - 5.253
+     - 0.690 (0.786)
+     - 64.9%
+     - 8.4
+     - Carried
+   * - avg8
+     - uniform
+     - 8.001
+     - 2.555 (2.761)
+     - 86.0%
+     - 19.9
+     - Withheld
+   * - avg8
+     - lowthird
+     - 3.311
+     - 0.831 (2.696)
+     - 86.0%
+     - 10.5
+     - Carried
+   * - avg8
+     - row12
+     - 8.351
+     - 2.686 (2.938)
+     - 85.8%
+     - 37.8
+     - Withheld
+   * - full
+     - uniform
+     - 5.010
+     - 0.824 (0.992)
+     - 69.5%
+     - 7.8
+     - Carried
+   * - full
+     - lowthird
+     - 2.450
+     - 0.350 (1.455)
+     - 72.3%
+     - 8.3
+     - Carried
+   * - full
+     - row12
+     - 5.161
+     - 0.847 (0.999)
+     - 70.1%
+     - 8.4
+     - Carried
+   * - late
+     - uniform
+     - 4.977
+     - 2.813 (3.303)
+     - 91.0%
+     - 10.1
+     - Carried
+   * - late
+     - lowthird
+     - 2.864
+     - 0.803 (2.910)
+     - 90.9%
+     - 11.9
+     - Carried
+   * - late
+     - row12
+     - 5.407
+     - 3.229 (4.055)
+     - 91.4%
+     - 10.0
+     - Carried
+
+The run was made on 2026-12-21 with the reference model's own frames and
+cascades. Every frame at 5 evaluations a window or less was carried. The
+8-stage-average cascade is withheld on the two scenes where it averages
+above 8, which the requirements allow.
