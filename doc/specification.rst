@@ -13,4 +13,5 @@ Specification
 .. include:: spec/pins.rst
 .. include:: spec/protocols.rst
 .. include:: spec/model.rst
+.. include:: spec/planted_faults.rst
 .. include:: spec/engine_connections.rst
