@@ -1,0 +1,412 @@
+Late stages
+-----------
+
+The late side evaluates stages 8 to *T* - 1 for the windows that pass stage
+7 in a scanner. It has three units on the engine clock. The segment
+scheduler (``kb_segment_scheduler``) takes the scanners' survivors, groups
+each window row's survivors into segments and hands every segment to a free
+lane. Each of the seven lanes (``kb_late_lane``) copies its segment's band
+of the strip into a local cache and evaluates the segment's windows one weak
+classifier per cycle. The lanes read their responses from 31 shared table
+RAMs (``kb_late_tables``), and the accepted windows go to grouping.
+
+Area
+~~~~
+
+A lane is far above the 4,800 LUTs that the plan gives it. Placed alone, one
+lane uses 8,311 LUTs, 328 distributed-RAM write ports and one DP16KD, the late
+tables 4,733 LUTs and 31 DP16KD, and the scheduler 3,139 LUTs and 2 DP16KD
+(``make late-ooc`` on 2026-12-21, run record ``runs/late-ooc.md``). Most of a
+lane is its band cache, 288 ``TRELLIS_DPR16X4`` and the selects that put a
+block's 36 pixels in order. Seven lanes need about 58,200 LUTs, which does not
+fit the LFE5U-85F beside the rest of the design. The options are at the end
+of this section. Until one of them is chosen you should treat the lane count
+and the band width as open.
+
+Segments
+~~~~~~~~
+
+A segment is a run of survivors of one window row of one scale whose
+windows fit a 96-column band. The scheduler builds segments in the order the
+survivors arrive, separately for every scale:
+
+1. A survivor at column *x* that starts a segment sets the band start
+   *b* = 8 ⌊*x* / 8⌋.
+2. A later survivor of the same scale joins the open segment when it is in
+   the same window row, its column is at most *b* + 72 and the segment holds
+   fewer than 32 windows. Otherwise the open segment is closed and the
+   survivor starts a new one.
+3. The ``row_end`` entry of a scale closes that scale's open segment.
+
+Every window of a segment therefore lies in columns *b* to *b* + 95, and the
+windows are in ascending *x*. A scale-0 window row of 1,257 windows gives at
+most 18 segments when no segment is cut at 32 windows.
+
+Segment scheduler
+~~~~~~~~~~~~~~~~~
+
+Input 0 takes scanner A (scale 0) and input 1 scanner B (scales 1 to 8). The
+survivors are written to a queue per scale, scale 0 in one EBR of 512
+entries and scales 1 to 8 in 64-entry regions of a second EBR. A closed
+segment leaves a descriptor (window row and window count) in a 16-entry
+queue of its scale. An input is not ready while the window queue or the
+descriptor queue of the entry's scale is full, whatever the entry is, so
+that the segment rule stays off the ready path. Scanner B may interleave its
+scales at any point, because every scale has its own open segment.
+
+The dispatcher picks a scale with a closed segment round-robin and the lowest
+lane that is idle and not loading a band. It then sends the segment's windows
+to that lane at one a cycle as ``window_t`` with the scale and window row of
+the segment, and marks the last one with ``lane_last``. A lane that is not
+ready holds the transfer. Only one segment is sent at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``frame_start``, ``frame_abort``, ``frame_config``
+     - in
+     - as in the engine connections
+     - Frame control
+   * - ``frame_done``
+     - out
+     - 1 bit
+     - High while the late side holds no work of the frame and every window
+       row of every scale has ended
+   * - ``survivor_valid``, ``survivor_ready``, ``survivor``
+     - in, out, in
+     - 2 x ``survivor_t``
+     - Survivors and row ends of scanner A (0) and scanner B (1)
+   * - ``lane_valid``, ``lane_ready``
+     - out, in
+     - 7 bits each
+     - Transfer to lane *l*
+   * - ``lane_window``, ``lane_last``
+     - out
+     - ``window_t``, 1 bit
+     - Window for the lanes, last window of its segment
+   * - ``lane_idle``, ``lane_band_loaded``, ``lane_committed``
+     - in
+     - 7 bits each
+     - Lane status and committed evaluations
+   * - ``keep_row``
+     - out
+     - ``row_t [SCALES]``
+     - Lowest window row of each scale that the late side still needs
+   * - ``late_evaluations``
+     - out
+     - 32 bits
+     - Late evaluations of the frame, final when ``frame_done`` is high,
+       cleared by ``frame_start``
+
+Keep row
+~~~~~~~~
+
+The late side needs a window row of scale *k* until every segment of that row
+has loaded its band. ``keep_row[k]`` is the lowest of:
+
+* the number of ``row_end`` entries of scale *k* received in the frame (the
+  row the scanner is still producing),
+* the row of the oldest segment of scale *k* that waits for a lane,
+* the row of every segment of scale *k* that a lane is still loading.
+
+A lane stops counting when it has received its last window and its band
+holds every column those windows need. The lane minimum is gathered by a
+sweep that visits one lane a cycle and also takes in every dispatch, so
+``keep_row`` lags the lanes by at most 10 cycles and is never higher than the
+true value. ``keep_row`` is 0 from ``frame_start`` until the first sweep
+ends. It is all ones after reset, after ``frame_abort`` and during a frame
+with ``scan_enable`` low, so that the late side holds no strip rows then.
+
+Late lane
+~~~~~~~~~
+
+Band cache
+^^^^^^^^^^
+
+The band cache (``kb_late_band``, inside the lane) holds the 24 window rows
+by 96 columns of the segment in 48 banks of distributed RAM. Band rows are
+counted from the first row of the segment's first tile row, so band row *g*
+is row 4 ⌊*y* / 4⌋ + *g* of the scale. Row bank *i* holds the rows with
+*g* mod 6 = *i*, and column bank *j* the band columns *c* with *c* mod 8 =
+*j*. Any 6 x 6 block then lies in 36 different banks, and a tile writes 32
+different banks in one cycle. A bank holds 48 bytes, and band pixel (*g*,
+*c*) is at address 4 ⌊*c* / 8⌋ + (⌊*g* / 6⌋ mod 4) of its bank.
+
+Band load
+^^^^^^^^^
+
+The first window of a segment starts the load. The lane requests the tiles
+column by column, from tile column *b* / 8, each column from tile row
+⌊*y* / 4⌋ down: 6 tile rows when *y* is a multiple of 4 and 7 otherwise.
+It loads only the tile columns that the received windows need, ⌈(*x*\
+:sub:`last` - *b* + 24) / 8⌉ of them, at most 12, so a segment costs at most
+84 tiles. The lane writes a whole tile in the cycle it arrives and issues a
+new request in every cycle that the crossbar accepts one. A window joins the
+issue slots as soon as its last tile column is written, so evaluation starts
+while the band is still loading.
+
+Pipeline
+^^^^^^^^
+
+An evaluation takes these steps, one cycle each, counted from the cycle in
+which the lane chooses its slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Choose a slot
+   * - 1
+     - Read the slot's window, stage and epoch
+   * - 2
+     - Read the stage parameter RAM
+   * - 3
+     - Split *s* - 8 into table RAM and slot
+   * - 4
+     - Block position and the 48 bank addresses
+   * - 5
+     - Read the 48 banks
+   * - 6
+     - Rotate columns, sum each row across the cells
+   * - 7
+     - Rotate rows, sum down the cells (9 cell sums)
+   * - 8
+     - Local binary pattern, drop evaluations of a finished window, register
+       the table request
+   * - 9 to 11
+     - Table request and read (``LATE_TABLE_LATENCY`` = 3)
+   * - 12
+     - Add the response to the score
+   * - 13
+     - Threshold check, commit or replay, update the slot
+
+A result is committed at the end of cycle 13, so a window can be chosen for
+its next stage without speculation 14 cycles after the previous one. The
+loop latency is 14 cycles.
+
+Issue
+^^^^^
+
+A lane has 16 slots and a queue of 32 windows. A slot holds a window's
+offset in the band, its score, its next stage to issue, an epoch bit and a
+replay flag. In every cycle the lane chooses at most one slot:
+
+1. A slot waiting for a replay, if the lane's turn at the tables will come
+   9 cycles later (the choice-to-request delay), round-robin among such
+   slots.
+2. Otherwise the next slot after the last one issued that has a stage left
+   to issue and no replay pending, round-robin.
+
+A slot issues stage after stage without waiting for results, up to stage
+*T* - 1. With 14 or more windows in the slots the round-robin leaves each
+window one evaluation in flight, and with fewer it issues successive stages
+of the same window back to back (speculative issue). The lane stops issuing
+while its output queue holds 18 or more of its 32 windows, so accepted
+windows can never overflow it.
+
+Results are checked in stage order, because evaluations of one window leave
+cycle 13 in the order they were issued. A result counts only when its epoch
+bit matches the slot's. In cycle 13:
+
+* A lost table read sets the slot's next stage back to the lost stage, flips
+  the epoch and sets the replay flag. The later stages of that window in
+  flight no longer match and are discarded.
+* A won read adds the response to the score. When the score is below the
+  stage's threshold the window is rejected, and when the stage is *T* - 1 the
+  window is accepted. Either frees the slot and flips the epoch, so the
+  window's speculative evaluations are discarded.
+
+Cycle 8 drops an evaluation whose epoch no longer matches before it reaches
+the tables. Cycle 12 takes the score from an evaluation of the same slot that
+commits in the same cycle. A slot that is chosen in the cycle in which its
+window finishes or starts a replay does not issue.
+
+Counting and output
+^^^^^^^^^^^^^^^^^^^
+
+``evaluation_committed`` is high for one cycle for every won read that is
+committed. A window rejected after stage *t* therefore counts *t* + 1 - 8
+late evaluations and an accepted one *T* - 8. Replays and discarded
+speculative evaluations are not counted. The scheduler adds the seven lanes'
+pulses into ``late_evaluations``.
+
+An accepted window leaves on the detection port as ``window_t`` with its
+scale, *x* = *b* + offset, *y* and the score after stage *T* - 1.
+
+Frame control
+^^^^^^^^^^^^^
+
+The lane takes *T* from ``frame_config.stage_count`` at ``frame_start``.
+``frame_abort`` empties the slots, the window queue and the output queue at
+once. The lane then refuses windows for 21 cycles and until its outstanding
+tiles have arrived, and is idle within 64 cycles. A window that reaches a
+lane while *T* ≤ 8 is dropped, because the scanners accept those windows
+themselves.
+
+Model writes
+^^^^^^^^^^^^
+
+``MODEL_PARAM`` writes for stages 8 to 255 go into the lane's parameter RAM
+(one DP16KD, addresses 8 to 255 of its lower half). Its upper half is free for
+the field upgrade's verifier weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``frame_start``, ``frame_abort``, ``frame_config``
+     - in
+     - as in the engine connections
+     - Frame control
+   * - ``idle``
+     - out
+     - 1 bit
+     - No segment, no accepted window waiting, not draining
+   * - ``band_loaded``
+     - out
+     - 1 bit
+     - Idle, or the last window received and its columns loaded
+   * - ``entry_valid``, ``entry_ready``, ``entry_window``, ``entry_last``
+     - in, out, in, in
+     - ``window_t``
+     - Windows of a segment from the scheduler
+   * - ``tile_request_*``, ``tile_response_*``
+     - out, in
+     - tile port
+     - To the crossbar
+   * - ``table_request_valid``, ``table_request_ram``, ``table_request_address``
+     - out
+     - 1, 5 and 11 bits
+     - Table read, from a register
+   * - ``table_response_won``, ``table_response``
+     - in
+     - 1 bit, 9 bits
+     - ``LATE_TABLE_LATENCY`` cycles after the request
+   * - ``table_turn``
+     - in
+     - 2 bits
+     - The tables' turn counter of the lane's port
+   * - ``model_write_valid``, ``model_write``
+     - in
+     - 1 bit, ``model_write_t``
+     - Loader broadcast
+   * - ``detection_valid``, ``detection_ready``, ``detection``
+     - out, in, out
+     - ``window_t``
+     - Accepted windows, to grouping
+   * - ``evaluation_committed``
+     - out
+     - 1 bit
+     - One committed late evaluation
+
+Late tables
+~~~~~~~~~~~
+
+Stage *s* (8 to 255) has its 256 responses in table RAM (*s* - 8) mod 31 at
+slot ⌊(*s* - 8) / 31⌋, address 256 x slot + pattern. Consecutive stages are
+in different RAMs. Each RAM is one DP16KD of 2048 x 9. Port A serves lanes 0
+to 3 and port B lanes 4 to 6, one read per port per cycle.
+
+Arbitration
+^^^^^^^^^^^
+
+Each port group has a turn counter that advances every cycle from reset:
+0 to 3 for port A and 0 to 2 for port B. The lane whose position in its
+group equals the counter holds the turn. Among the lanes of a group that
+request the same RAM in a cycle, the first one counted from the turn holder
+wins and the others lose. The turn counters are outputs (``lane_turn``), and
+a lane issues a replay only when its request will meet its own turn. A
+replayed evaluation therefore always wins, so an evaluation loses at most
+once. A lane starts a pending replay within 4 cycles of its loss when it has
+only one, and within 17 turns of its port (68 cycles on port A) in the worst
+case of all 16 slots replaying.
+
+A lane learns the outcome with the data: ``response_valid`` and
+``response_won`` arrive ``LATE_TABLE_LATENCY`` (3) cycles after the request.
+The RAM output is registered before the return select, because the EBR's
+clock-to-output delay leaves too little of the cycle for a 31-way select.
+
+Model writes
+^^^^^^^^^^^^
+
+A ``MODEL_RESPONSE_PAIR`` write for stage 8 or above writes pattern 2 *i*
+through port A and 2 *i* + 1 through port B of its RAM in the cycle after it
+arrives. The tables take one write every cycle. The loader must send them
+only while every lane is idle, because a write takes both ports of every RAM
+and a read in the write cycle loses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``request_valid``, ``request_ram``, ``request_address``
+     - in
+     - 7 x (1, 5 and 11 bits)
+     - Lane reads. RAM numbers above 30 are not allowed
+   * - ``response_valid``, ``response_won``, ``response``
+     - out
+     - 7 x (1, 1 and 9 bits)
+     - Read outcome and data, 3 cycles after the request
+   * - ``lane_turn``
+     - out
+     - 7 x 2 bits
+     - Turn counter of each lane's port
+   * - ``model_write_valid``, ``model_write``
+     - in
+     - 1 bit, ``model_write_t``
+     - Loader broadcast
+
+Rates and worst cases
+~~~~~~~~~~~~~~~~~~~~~
+
+A cascade that averages five evaluations per window and passes a share *p*
+of windows to stage 8 leaves at most 4 - 7 *p* late evaluations per window,
+and at most 248 *p*. The worst split is at *p* = 4/255, with 3.9 late
+evaluations per window, or 395 million a second at 101.4 million windows a
+second. Seven lanes issuing on 85% of the cycles at 75 MHz give 446 million.
+
+A lane issues in every cycle in which a slot has a stage left to issue,
+except while a pending replay waits for its turn, while its output queue is
+full, and in the cycle after a slot was chosen for its last stage or a
+replay, when no other slot can go. It does not issue while a segment's first
+tile columns load (at least 3 tile columns of 6 or 7 tiles, plus
+``TILE_LATENCY``) or after its last window finishes. In the lane
+testbench (``make late-test`` on 2026-12-21, seed 1, one table read in four
+lost at random) the lane issued in 22,092 of the 23,662 cycles with windows
+in its slots. That run is not a realistic load. The issue share under load
+comes from the cycle model and the full-length runs.
+
+The loop latency of 14 cycles is above the cycle model's 8. With fewer than
+14 windows in its slots a lane issues speculatively, and a rejection wastes
+up to 13 issued evaluations of that window.
+
+Area options
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - 48-column bands
+     - Halves the band storage (144 ``TRELLIS_DPR16X4``) and the bank depth
+       select, and doubles the number of segments of a dense row. Not
+       synthesized
+   * - Band in EBR
+     - 36 bytes a cycle need 18 DP16KD a lane (six row banks of three
+       4-pixel word banks), 126 for seven lanes, beyond the EBRs left
+   * - Fewer lanes
+     - Each lane removed saves 8,311 LUTs and lowers the late capacity by 64
+       million evaluations a second at 85% issue

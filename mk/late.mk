@@ -1,0 +1,144 @@
+# Late stages: segment scheduler, late lanes, late tables
+
+LATE_BUILD := $(BUILD)/late
+LATE_PKG := rtl/pkg/kb_pkg.sv
+LATE_LINT := tb/unit/late/lint.vlt
+LATE_CHECK := tb/unit/late/check_run.sh
+LATE_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O2"
+
+LATE_LANE_RTL := $(LATE_PKG) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv
+LATE_TABLES_RTL := $(LATE_PKG) rtl/engine/kb_late_tables.sv
+LATE_SCHEDULER_RTL := $(LATE_PKG) rtl/engine/kb_segment_scheduler.sv
+
+.PHONY: late-lint late-test late-planted late-full late-ooc late-force
+
+TEST_TARGETS += late-lint late-test late-planted
+FULL_TARGETS += late-full late-ooc
+
+late-force:
+
+# Keep hashes and netlists, which make would otherwise delete as intermediates
+.PRECIOUS: $(LATE_BUILD)/%.hash $(LATE_BUILD)/ooc/%.json
+
+# Hash each input set, rewriting the hash file only when the content changes
+$(LATE_BUILD)/%.hash: late-force
+	@mkdir -p $(@D)
+	@sha256sum $(LATE_INPUTS_$*) mk/late.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+LATE_INPUTS_lane := $(LATE_LANE_RTL) tb/unit/late/tb_late_lane.sv
+LATE_INPUTS_tables := $(LATE_TABLES_RTL) tb/unit/late/tb_late_tables.sv
+LATE_INPUTS_scheduler := $(LATE_SCHEDULER_RTL) tb/unit/late/tb_segment_scheduler.sv
+LATE_INPUTS_lint := $(LATE_PKG) $(LATE_LINT) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv \
+  rtl/engine/kb_late_tables.sv rtl/engine/kb_segment_scheduler.sv
+LATE_INPUTS_ooc_lane := $(LATE_LANE_RTL) tb/unit/late/late_lane_timing.sv
+LATE_INPUTS_ooc_tables := $(LATE_TABLES_RTL) tb/unit/late/late_tables_timing.sv
+LATE_INPUTS_ooc_scheduler := $(LATE_SCHEDULER_RTL) tb/unit/late/late_scheduler_timing.sv
+
+# Lint
+$(LATE_BUILD)/lint.done: $(LATE_BUILD)/lint.hash
+	@echo "late-lint: kb_late_lane"
+	verilator --lint-only -Wall $(LATE_LINT) $(LATE_LANE_RTL) --top-module kb_late_lane
+	@echo "late-lint: kb_late_band"
+	verilator --lint-only -Wall $(LATE_LINT) rtl/engine/kb_late_band.sv --top-module kb_late_band
+	@echo "late-lint: kb_late_tables"
+	verilator --lint-only -Wall $(LATE_LINT) $(LATE_TABLES_RTL) --top-module kb_late_tables
+	@echo "late-lint: kb_segment_scheduler"
+	verilator --lint-only -Wall $(LATE_LINT) $(LATE_SCHEDULER_RTL) --top-module kb_segment_scheduler
+	touch $@
+
+late-lint: $(LATE_BUILD)/lint.done
+
+# Unit testbenches
+$(LATE_BUILD)/tb_lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
+	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_INPUTS_lane)
+
+$(LATE_BUILD)/tb_tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
+	$(LATE_SIM) --top-module tb_late_tables -Mdir $(@D) $(LATE_INPUTS_tables)
+
+$(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
+	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_INPUTS_scheduler)
+
+late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler
+	$(LATE_CHECK) pass $(LATE_BUILD)/lane.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=1 +segments=40
+	$(LATE_CHECK) pass $(LATE_BUILD)/lane_long.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=2 +segments=8 +stages=256
+	$(LATE_CHECK) pass $(LATE_BUILD)/tables.log $(LATE_BUILD)/tb_tables/Vtb_late_tables +seed=1 +cycles=20000
+	$(LATE_CHECK) pass $(LATE_BUILD)/scheduler.log $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=1
+
+# Planted faults, each must be caught by its testbench
+LATE_PLANTED := $(LATE_BUILD)/planted
+
+$(LATE_PLANTED)/lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
+	@mkdir -p $(@D)
+	sed 's/pattern\[0\] = p7_cells\[0\]\[0\] > center;/pattern[0] = p7_cells[0][0] >= center;/' \
+	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
+	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
+	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
+	  $(@D)/kb_late_lane.sv \
+	  tb/unit/late/tb_late_lane.sv
+
+$(LATE_PLANTED)/tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
+	@mkdir -p $(@D)
+	sed 's/% group < (lane - base/% group > (lane - base/' rtl/engine/kb_late_tables.sv > $(@D)/kb_late_tables.sv
+	! cmp -s rtl/engine/kb_late_tables.sv $(@D)/kb_late_tables.sv
+	$(LATE_SIM) --top-module tb_late_tables -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_tables.sv \
+	  tb/unit/late/tb_late_tables.sv
+
+$(LATE_PLANTED)/scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
+	@mkdir -p $(@D)
+	sed 's/localparam int BAND_REACH = 72;/localparam int BAND_REACH = 73;/' \
+	  rtl/engine/kb_segment_scheduler.sv > $(@D)/kb_segment_scheduler.sv
+	! cmp -s rtl/engine/kb_segment_scheduler.sv $(@D)/kb_segment_scheduler.sv
+	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_PKG) \
+	  $(@D)/kb_segment_scheduler.sv tb/unit/late/tb_segment_scheduler.sv
+
+late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/tables/Vtb_late_tables \
+              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler
+	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
+	$(LATE_CHECK) fail $(LATE_PLANTED)/tables.log $(LATE_PLANTED)/tables/Vtb_late_tables +seed=1 +cycles=2000
+	$(LATE_CHECK) fail $(LATE_PLANTED)/scheduler.log $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler +seed=1
+
+# Longer runs outside CI
+late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler
+	for seed in 11 12 13 14; do \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/lane_full_$$seed.log $(LATE_BUILD)/tb_lane/Vtb_late_lane \
+	    +seed=$$seed +segments=400 || exit 1; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/lane_stages_$$seed.log $(LATE_BUILD)/tb_lane/Vtb_late_lane \
+	    +seed=$$seed +segments=40 +stages=256 +loss=50 || exit 1; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/tables_full_$$seed.log $(LATE_BUILD)/tb_tables/Vtb_late_tables \
+	    +seed=$$seed +cycles=400000 || exit 1; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/scheduler_full_$$seed.log \
+	    $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=$$seed || exit 1; \
+	done
+
+# Out-of-context synthesis and place and route of each unit at 100 MHz, inside a
+# harness that registers every port
+LATE_OOC := $(LATE_BUILD)/ooc
+
+$(LATE_OOC)/%.json: $(LATE_BUILD)/ooc_%.hash
+	@mkdir -p $(@D)
+	yosys -q -l $(LATE_OOC)/$*_yosys.log \
+	  -p "read_slang $(LATE_INPUTS_ooc_$*); synth_ecp5 -top $(LATE_TOP_$*) -json $@; stat"
+
+$(LATE_OOC)/%_pnr.log: $(LATE_OOC)/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	  --threads 1 --freq 100 --json $< -l $@.new; echo $$? > $(LATE_OOC)/$*_pnr.status
+	mv $@.new $@
+
+LATE_TOP_lane := late_lane_timing
+LATE_TOP_tables := late_tables_timing
+LATE_TOP_scheduler := late_scheduler_timing
+
+# Report every unit, then fail if any run failed or missed 100 MHz
+late-ooc: $(LATE_OOC)/lane_pnr.log $(LATE_OOC)/tables_pnr.log $(LATE_OOC)/scheduler_pnr.log
+	@status=0; \
+	for unit in lane tables scheduler; do \
+	  echo "late-ooc: $$unit"; \
+	  grep -E "Total LUT4s|Total DFFs|TRELLIS_RAMW|DP16KD:|MULT18X18D:" $(LATE_OOC)/$${unit}_pnr.log; \
+	  grep "Max frequency for clock" $(LATE_OOC)/$${unit}_pnr.log | tail -n 1 | grep . || status=1; \
+	  [ "$$(cat $(LATE_OOC)/$${unit}_pnr.status)" = 0 ] || { echo "late-ooc: $$unit failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,430 @@
+// Late lane unit testbench
+module tb_late_lane;
+  import kb_pkg::*;
+
+  localparam int LANE = 1;
+  localparam int WIDTH = 200;
+  localparam int HEIGHT = 48;
+  localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
+  localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  // DUT ports
+  logic frame_start = 1'b0;
+  logic frame_abort = 1'b0;
+  frame_config_t frame_config;
+  logic idle;
+  logic band_loaded;
+  logic entry_valid = 1'b0;
+  logic entry_ready;
+  window_t entry_window;
+  logic entry_last;
+  logic tile_request_valid;
+  logic tile_request_ready;
+  tile_request_t tile_request;
+  logic tile_response_valid;
+  tile_data_t tile_response;
+  logic table_request_valid;
+  logic [4:0] table_request_ram;
+  logic [10:0] table_request_address;
+  logic table_response_won;
+  logic [8:0] table_response;
+  logic [1:0] table_turn;
+  logic model_write_valid = 1'b0;
+  model_write_t model_write;
+  logic detection_valid;
+  logic detection_ready;
+  window_t detection;
+  logic evaluation_committed;
+
+  kb_late_lane #(.LANE(LANE)) dut (.*);
+
+  // Test settings
+  int seed = 1;
+  int segments = 40;
+  int stage_count = 40;
+  int loss_percent = 25;
+  int passed = 0;
+  int failed = 0;
+
+  // Scale image, one for every scale
+  byte unsigned image [HEIGHT][WIDTH];
+
+  // Cascade
+  stage_param_t parameters [256];
+  int responses [256][256];
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL: %s", message);
+    end
+  endtask
+
+  function automatic int pixel(int row, int column);
+    if (row < 0 || row >= HEIGHT || column < 0 || column >= WIDTH)
+      return 0;
+    return int'(image[row][column]);
+  endfunction
+
+  // Reference cascade for one window
+  function automatic void evaluate(input int x, input int y, input int start_score,
+                                   output bit accepted, output int final_score,
+                                   output int evaluations);
+    int score;
+    score = start_score;
+    evaluations = 0;
+    accepted = 1'b0;
+    for (int stage = EARLY_STAGES; stage < stage_count; stage++) begin
+      int cells [3][3];
+      int width;
+      int height;
+      int pattern;
+      stage_param_t p;
+      p = parameters[stage];
+      width = p.w2 ? 2 : 1;
+      height = p.h2 ? 2 : 1;
+      for (int u = 0; u < 3; u++) begin
+        for (int v = 0; v < 3; v++) begin
+          cells[u][v] = 0;
+          for (int r = 0; r < height; r++)
+            for (int q = 0; q < width; q++)
+              cells[u][v] += pixel(y + int'(p.y) + v * height + r, x + int'(p.x) + u * width + q);
+        end
+      end
+      pattern = 0;
+      if (cells[0][0] > cells[1][1]) pattern |= 1;
+      if (cells[1][0] > cells[1][1]) pattern |= 2;
+      if (cells[2][0] > cells[1][1]) pattern |= 4;
+      if (cells[0][1] > cells[1][1]) pattern |= 8;
+      if (cells[2][1] > cells[1][1]) pattern |= 16;
+      if (cells[0][2] > cells[1][1]) pattern |= 32;
+      if (cells[1][2] > cells[1][1]) pattern |= 64;
+      if (cells[2][2] > cells[1][1]) pattern |= 128;
+      score += responses[stage][pattern];
+      evaluations++;
+      if (score < int'(p.threshold)) begin
+        final_score = score;
+        return;
+      end
+    end
+    accepted = 1'b1;
+    final_score = score;
+  endfunction
+
+  // Crossbar port model
+  logic [TILE_LATENCY-1:0] tile_pipe_valid;
+  tile_request_t tile_pipe [TILE_LATENCY];
+
+  always_ff @(posedge clk) begin
+    tile_request_ready <= ($urandom_range(99) < 70);
+  end
+
+  always_ff @(posedge clk) begin
+    tile_pipe_valid <= {tile_pipe_valid[TILE_LATENCY-2:0],
+                        tile_request_valid && tile_request_ready && !rst};
+    tile_pipe[0] <= tile_request;
+    for (int stage = 1; stage < TILE_LATENCY; stage++)
+      tile_pipe[stage] <= tile_pipe[stage - 1];
+  end
+
+  always_comb begin
+    tile_response_valid = tile_pipe_valid[TILE_LATENCY-1];
+    for (int r = 0; r < TILE_ROWS; r++)
+      for (int c = 0; c < TILE_COLUMNS; c++)
+        tile_response[8 * (8 * r + c) +: 8] =
+          8'(pixel(4 * int'(tile_pipe[TILE_LATENCY-1].tile_row) + r,
+                   8 * int'(tile_pipe[TILE_LATENCY-1].tile_column) + c));
+  end
+
+  // Table model with random losses, except on the lane's turn
+  int turn_counter = 0;
+  logic [LATE_TABLE_LATENCY-1:0] table_valid_pipe;
+  logic [LATE_TABLE_LATENCY-1:0] table_won_pipe;
+  logic [8:0] table_data_pipe [LATE_TABLE_LATENCY];
+  int losses = 0;
+  int requests = 0;
+  int replays_off_turn = 0;
+
+  assign table_turn = 2'(turn_counter);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      turn_counter <= 0;
+    else
+      turn_counter <= (turn_counter + 1) % GROUP;
+  end
+
+  always_ff @(posedge clk) begin
+    bit on_turn;
+    bit won;
+    int stage;
+    on_turn = turn_counter == POSITION;
+    won = on_turn || ($urandom_range(99) >= loss_percent);
+    stage = int'(table_request_address[10:8]) * LATE_TABLE_RAMS + int'(table_request_ram) + 8;
+    table_valid_pipe <= {table_valid_pipe[LATE_TABLE_LATENCY-2:0], table_request_valid && !rst};
+    table_won_pipe <= {table_won_pipe[LATE_TABLE_LATENCY-2:0], won};
+    table_data_pipe[0] <= 9'(responses[stage & 255][table_request_address[7:0]]);
+    for (int index = 1; index < LATE_TABLE_LATENCY; index++)
+      table_data_pipe[index] <= table_data_pipe[index - 1];
+    if (table_request_valid && !rst) begin
+      requests++;
+      if (!won)
+        losses++;
+    end
+  end
+
+  assign table_response_won = table_won_pipe[LATE_TABLE_LATENCY-1];
+  assign table_response = table_data_pipe[LATE_TABLE_LATENCY-1];
+
+  // Replays must be issued to reach the tables on the lane's turn
+  always_ff @(posedge clk) begin
+    if (!rst && dut.choose && dut.slot_replay[dut.chosen_slot]
+        && (turn_counter + dut.REQUEST_DELAY) % GROUP != POSITION)
+      replays_off_turn++;
+  end
+
+  // A replay waits a bounded time to issue
+  int replay_since [16];
+  int longest_replay_wait = 0;
+  int cycle = 0;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (!rst && dut.lost && dut.committing.slot == 4'(slot))
+        replay_since[slot] <= cycle;
+      if (!rst && dut.issue && dut.issue_slot == 4'(slot) && dut.slot_replay[slot]
+          && cycle - replay_since[slot] > longest_replay_wait)
+        longest_replay_wait <= cycle - replay_since[slot];
+    end
+  end
+
+  // Count committed evaluations and the lane's issue share
+  int committed = 0;
+  int busy_cycles = 0;
+  int issued = 0;
+
+  always_ff @(posedge clk) begin
+    if (evaluation_committed)
+      committed++;
+    if (!rst && dut.slot_valid != '0)
+      busy_cycles++;
+    if (!rst && dut.issue)
+      issued++;
+  end
+
+  // Collect detections
+  int detections [string];
+  int detection_count = 0;
+
+  always_ff @(posedge clk) begin
+    detection_ready <= ($urandom_range(99) < 60);
+    if (detection_valid && detection_ready && !rst) begin
+      string key;
+      key = $sformatf("%0d/%0d/%0d/%0d", detection.scale, detection.x, detection.y,
+                      $signed(detection.score));
+      if (detections.exists(key))
+        detections[key]++;
+      else
+        detections[key] = 1;
+      detection_count++;
+    end
+  end
+
+  // Expected results
+  int expected [string];
+  int expected_count = 0;
+  int expected_evaluations = 0;
+
+  task automatic write_model(model_write_kind_t kind, int stage, int data);
+    @(negedge clk);
+    model_write_valid = 1'b1;
+    model_write.kind = kind;
+    model_write.stage = 8'(stage);
+    model_write.pair = '0;
+    model_write.data = 32'(data);
+    @(negedge clk);
+    model_write_valid = 1'b0;
+  endtask
+
+  task automatic send_segment(input int scale, input int y, input int count, input bit record,
+                              input int abort_after = -1);
+    int xs [$];
+    int x;
+    int band;
+    x = $urandom_range(WIDTH - 24 - 72);
+    band = x & ~7;
+    while (xs.size() < count && x <= band + 72 && x <= WIDTH - 24) begin
+      xs.push_back(x);
+      x = x + 1 + $urandom_range(3);
+    end
+    foreach (xs[index]) begin
+      int score;
+      bit accepted;
+      int final_score;
+      int evaluations;
+      score = $urandom_range(200) - 40;
+      if (record) begin
+        evaluate(xs[index], y, score, accepted, final_score, evaluations);
+        expected_evaluations += evaluations;
+        if (accepted) begin
+          string key;
+          key = $sformatf("%0d/%0d/%0d/%0d", scale, xs[index], y, final_score);
+          if (expected.exists(key))
+            expected[key]++;
+          else
+            expected[key] = 1;
+          expected_count++;
+        end
+      end
+      @(negedge clk);
+      while ($urandom_range(99) < 30) @(negedge clk);
+      entry_valid = 1'b1;
+      entry_window.scale = 4'(scale);
+      entry_window.x = 11'(xs[index]);
+      entry_window.y = 10'(y);
+      entry_window.score = 18'(score);
+      entry_last = index == xs.size() - 1;
+      @(posedge clk);
+      while (!entry_ready) @(posedge clk);
+      @(negedge clk);
+      entry_valid = 1'b0;
+      if (abort_after >= 0 && (index == abort_after || index == xs.size() - 1)) begin
+        repeat ($urandom_range(40)) @(negedge clk);
+        frame_abort = 1'b1;
+        @(negedge clk);
+        frame_abort = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    int cycles;
+    cycles = 0;
+    @(posedge clk);
+    while (!(idle && !entry_valid) && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(cycles < limit, $sformatf("%s: lane idle within %0d cycles", what, limit));
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("segments=%d", segments));
+    void'($value$plusargs("stages=%d", stage_count));
+    void'($value$plusargs("loss=%d", loss_percent));
+    void'($urandom(seed));
+    $display("tb_late_lane: seed %0d, %0d segments, %0d stages, %0d%% table losses",
+             seed, segments, stage_count, loss_percent);
+
+    // Build the image and cascade
+    for (int row = 0; row < HEIGHT; row++)
+      for (int column = 0; column < WIDTH; column++)
+        image[row][column] = 8'($urandom_range(255));
+    for (int stage = EARLY_STAGES; stage < 256; stage++) begin
+      int w2;
+      int h2;
+      w2 = $urandom_range(1);
+      h2 = $urandom_range(1);
+      parameters[stage].w2 = 1'(w2);
+      parameters[stage].h2 = 1'(h2);
+      parameters[stage].x = 5'($urandom_range(24 - 3 * (w2 + 1)));
+      parameters[stage].y = 5'($urandom_range(24 - 3 * (h2 + 1)));
+      parameters[stage].threshold = 18'(-200 + $urandom_range(160) - stage);
+      for (int pattern = 0; pattern < 256; pattern++)
+        responses[stage][pattern] = $urandom_range(80) - 40;
+    end
+
+    // Check that nothing is accepted in reset
+    frame_config = '0;
+    entry_valid = 1'b1;
+    entry_window = '0;
+    entry_last = 1'b1;
+    repeat (3) begin
+      @(posedge clk);
+      check(!entry_ready, "entry_ready low in reset");
+    end
+    entry_valid = 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
+
+    $display("tb_late_lane: loading %0d stage parameters", stage_count - EARLY_STAGES);
+    for (int stage = EARLY_STAGES; stage < 256; stage++)
+      write_model(MODEL_PARAM, stage, int'(parameters[stage]));
+
+    @(negedge clk);
+    frame_config.stage_count = 9'(stage_count);
+    frame_start = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b0;
+
+    // Segments of every size
+    for (int segment = 0; segment < segments; segment++) begin
+      int count;
+      count = (segment % 4 == 0) ? 1 : 1 + $urandom_range(31);
+      send_segment($urandom_range(8), $urandom_range(HEIGHT - 24), count, 1'b1);
+      wait_idle(200000, $sformatf("segment %0d", segment));
+      if (segment % 10 == 9)
+        $display("tb_late_lane: %0d segments done, %0d detections, %0d evaluations committed",
+                 segment + 1, detection_count, committed);
+    end
+
+    check(committed == expected_evaluations,
+          $sformatf("committed evaluations %0d, expected %0d", committed, expected_evaluations));
+    check(detection_count == expected_count,
+          $sformatf("detections %0d, expected %0d", detection_count, expected_count));
+    foreach (expected[key])
+      check(detections.exists(key) && detections[key] == expected[key],
+            $sformatf("detection %s", key));
+    check(replays_off_turn == 0, $sformatf("%0d replays issued off turn", replays_off_turn));
+    check(longest_replay_wait <= 17 * GROUP,
+          $sformatf("longest wait for a replay %0d cycles, bound %0d", longest_replay_wait, 17 * GROUP));
+    $display("tb_late_lane: longest wait from a loss to its replay %0d cycles", longest_replay_wait);
+    $display("tb_late_lane: %0d table requests, %0d lost", requests, losses);
+    $display("tb_late_lane: issued in %0d of %0d cycles with windows in the slots, %0d committed",
+             issued, busy_cycles, committed);
+
+    // Abort in mid-segment, then run a clean segment
+    $display("tb_late_lane: abort in mid-segment");
+    send_segment(3, 5, 32, 1'b0, 5 + $urandom_range(20));
+    begin
+      int cycles;
+      cycles = 0;
+      while (!idle && cycles < 64) begin
+        @(posedge clk);
+        cycles++;
+      end
+      check(idle, "lane idle within 64 cycles of frame_abort");
+    end
+    committed = 0;
+    expected_evaluations = 0;
+    detections.delete();
+    expected.delete();
+    detection_count = 0;
+    expected_count = 0;
+    @(negedge clk);
+    frame_start = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b0;
+    send_segment(2, 11, 32, 1'b1);
+    wait_idle(200000, "segment after abort");
+    check(committed == expected_evaluations,
+          $sformatf("after abort: committed %0d, expected %0d", committed, expected_evaluations));
+    check(detection_count == expected_count,
+          $sformatf("after abort: detections %0d, expected %0d", detection_count, expected_count));
+    foreach (expected[key])
+      check(detections.exists(key), $sformatf("after abort: detection %s", key));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
