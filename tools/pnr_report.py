@@ -73,6 +73,13 @@ def pack_check(log_path):
         fail("no 'Device utilisation' section in the pack log")
     print("pack: device utilisation")
     print(match.group(1).rstrip())
+    over = []
+    for name, used, available in re.findall(r"(\w+):\s+(\d+)/\s*(\d+)", match.group(1)):
+        if int(used) > int(available):
+            over.append(f"{name} {used} of {available}")
+    if over:
+        print("pack: FAIL: the design does not fit the device: " + ", ".join(over))
+        return False
     return True
 
 
