@@ -1,0 +1,580 @@
+Strip read crossbar
+-------------------
+
+The crossbar (``kb_strip_crossbar``, engine clock) connects the seven strip
+ports to nine readers: scanner A, scanner B and the seven late lanes. Every
+reader port carries one whole tile (``tile_data_t``, 256 bits) per response.
+A port serves one request per cycle. A port that is marked in
+``PORT_TWO_CYCLES`` serves one every second cycle, for a strip that needs two
+cycles per tile. No port is marked, because every strip buffer gives a tile
+every cycle.
+
+Strip ports
+~~~~~~~~~~~
+
+Scale 0 is split into a left and a right half at tile column
+``SCALE0_SPLIT_TILE`` (80, pixel column 640) with one port each. A request is
+routed by its ``scale`` and, for scale 0, by its ``tile_column``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requests
+     - Fixed reader
+   * - 0
+     - Scale 0, tile columns 0 to 79
+     - Scanner A
+   * - 1
+     - Scale 0, tile columns from 80
+     - Scanner A
+   * - 2
+     - Scale 1
+     - Scanner B
+   * - 3
+     - Scale 2
+     - Scanner B
+   * - 4
+     - Scale 3
+     - Scanner B
+   * - 5
+     - Scale 4
+     - Scanner B
+   * - 6
+     - Scales 5 to 8
+     - Scanner B
+
+``STRIP_PORTS``, ``SCALE0_SPLIT_TILE``, ``STRIP_LATENCY`` and
+``PORT_TWO_CYCLES`` are in ``kb_pkg``. The strip buffers must agree with
+them. The crossbar takes ``PORT_TWO_CYCLES`` as the default of its parameter
+``TWO_CYCLE_PORTS``.
+
+The crossbar drives ``strip_request_valid[p]`` from a register and
+``strip_request[p]`` from registers through one eight-input select
+(``kb_scanner_select``, four LUTs, two PFUMX and one L6MUX21 a bit). Outside
+synthesis the select is a plain array index, and ``make scanner-select``
+proves the two forms equal. The request is presented for exactly
+one cycle, and the strip must take it, because the crossbar never presents a
+request to a port marked in ``TWO_CYCLE_PORTS`` in the cycle after the
+previous one. There is no ready on the strip side. The crossbar samples
+``strip_response[p]`` exactly ``STRIP_LATENCY`` (2) cycles after the cycle in
+which the request was presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``strip_request_valid[p]``
+     - out
+     - 1 bit
+     - Request for port *p*, one cycle
+   * - ``strip_request[p]``
+     - out
+     - ``tile_request_t``
+     - Scale, tile row and tile column
+   * - ``strip_response[p]``
+     - in
+     - ``tile_data_t``
+     - The tile, ``STRIP_LATENCY`` cycles after the request
+
+Reader ports
+~~~~~~~~~~~~
+
+Every reader port is a tile port as described in the engine connections. The
+scanner ports are ``scanner_a_*`` and ``scanner_b_*`` and the late lanes use
+the arrays ``lane_*[0:6]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``*_request_valid``
+     - in
+     - 1 bit
+     - The reader has a request
+   * - ``*_request``
+     - in
+     - ``tile_request_t``
+     - Scale, tile row and tile column
+   * - ``*_request_ready``
+     - out
+     - 1 bit
+     - The request is accepted in this cycle
+   * - ``*_response_valid``
+     - out
+     - 1 bit
+     - High exactly ``TILE_LATENCY`` (4) cycles after an accepted request
+   * - ``*_response``
+     - out
+     - ``tile_data_t``
+     - The tile, byte 8 *r* + *c* at row *r* and column *c* of the tile
+
+``*_request_ready`` is decided in the cycle of the request, from the
+request itself. You must therefore drive ``*_request_valid`` and
+``*_request`` from registers, or through little logic after them, and must
+not make ``*_request_valid`` depend on ``*_request_ready``. A reader can keep
+its request or withdraw it while it is not accepted. A scanner must request
+only its own ports (scale 0 for scanner A, scales 1 to 8 for scanner B),
+because its requests for other ports are never accepted. A request with a
+scale above 8 is never accepted either.
+
+While ``rst`` is high the crossbar accepts no request, presents no strip
+request and drops the responses of requests accepted before the reset.
+
+Timing
+~~~~~~
+
+A request accepted in cycle *a* moves through the crossbar as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *a*
+     - The port is arbitrated and ``*_request_ready`` is high
+   * - *a* + 1
+     - ``strip_request`` is presented through the select from its registers
+   * - *a* + 3
+     - The strip delivers the tile and the crossbar selects it for the reader
+   * - *a* + 4
+     - ``*_response_valid`` and ``*_response`` leave their registers
+
+Each reader's port number is carried in registers to cycle *a* + 3, so the
+path from the strip data to the reader's register is one eight-input select
+with a registered select.
+
+Arbitration
+~~~~~~~~~~~
+
+Each port is arbitrated alone, every cycle, among the readers that request
+it.
+
+1. A port that is marked in ``TWO_CYCLE_PORTS`` and took a request in the
+   previous cycle accepts nothing.
+2. Otherwise the scanner that owns the port wins if it requests it.
+3. Otherwise the late lanes that request the port are served round-robin.
+   The search starts at the lane after the one that the port served last.
+
+A scanner is not limited by the crossbar. It limits itself, because it
+fetches at most two column groups ahead of its evaluators (see the scanner
+schedule), which is 7 tiles per 8 columns. A lane that requests a port gets
+it within seven of the cycles that the scanner leaves free on that port.
+
+Bandwidth
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Ports
+     - Peak tiles a cycle
+     - Need at 1280 x 720, 60 frames a second
+   * - Scanner A
+     - 0, 1
+     - 0.875 on the port of the current half
+     - 697 x 160 column groups of 7 tiles a frame, 0.62 tile a cycle on
+       average
+   * - Scanner B
+     - 2 to 6
+     - 0.875 on the port of the current scale
+     - 0.60 tile a cycle on average
+   * - Each late lane
+     - 0 to 6
+     - 1
+     - Set by the lane's band loads
+
+A late lane takes whole tiles (256 bits), the same as the scanners. A half
+tile a cycle would not carry the band loads, because a port reads a whole
+tile for every request. When every window row of scale 0 has survivors, the
+lanes load each row's band once per 96-column segment, and segments overlap
+by 23 columns. That is 697 x 212 x 7 tiles a frame, 0.83 tile a cycle on the
+two scale 0 ports beside scanner A's 0.62, so 1.45 of the 2 requests a cycle
+that the ports can take. Half tiles would double the lanes' requests to 1.66,
+and 2.28 requests a cycle would exceed the ports. The price is the return select, about 1,024 LUTs for
+every 256-bit reader with more than two ports.
+
+Cell sums and local binary pattern
+----------------------------------
+
+Two blocks compute the feature of a weak classifier. ``kb_lbp_code`` takes
+the nine cell sums and gives the 8-bit pattern, one cycle later.
+``kb_lbp_block`` takes the 6 x 6 pixel block at the feature position and the
+cell size, forms the cell sums and feeds ``kb_lbp_code``. The scanners use
+``kb_lbp_code`` alone, because they build the cell sums from their column
+stream. A late lane can use ``kb_lbp_block`` on the block it reads from its
+band. You can give either block a new input in every cycle, and neither can
+stall.
+
+``kb_lbp_block``
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1 bit
+     - Engine clock and reset. Reset clears ``out_valid`` only
+   * - ``in_valid``
+     - in
+     - 1 bit
+     - ``block``, ``w2`` and ``h2`` are valid
+   * - ``block``
+     - in
+     - ``logic [35:0][7:0]``
+     - Pixel at row *Y* + *r* and column *X* + *c* of the window in element
+       6 *r* + *c*
+   * - ``w2``, ``h2``
+     - in
+     - 1 bit each
+     - Cell width and height are 2 when set
+   * - ``out_valid``
+     - out
+     - 1 bit
+     - ``in_valid`` delayed by 3 cycles
+   * - ``code``
+     - out
+     - 8 bits
+     - The pattern of the block, 3 cycles after its input
+
+Only rows 0 to 3 *h* - 1 and columns 0 to 3 *w* - 1 of ``block`` are used.
+The three cycles are the vertical sums of the cell rows, the cell sums and
+the comparison.
+
+``kb_lbp_code``
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1 bit
+     - Engine clock and reset. Reset clears ``out_valid`` only
+   * - ``in_valid``
+     - in
+     - 1 bit
+     - ``cells`` is valid
+   * - ``cells``
+     - in
+     - ``logic [8:0][9:0]``
+     - Cell sum *c*\ :sub:`u,v` in element 3 *v* + *u*
+   * - ``out_valid``, ``code``
+     - out
+     - 1 bit, 8 bits
+     - The pattern, one cycle after its input
+
+Bit *k* of ``code`` is set when border cell *k* is greater than the centre
+cell (element 4). Border cells are taken in raster order, so bits 0 to 7
+compare elements 0, 1, 2, 3, 5, 6, 7 and 8.
+
+Early-stage scanners
+--------------------
+
+Each scanner (``kb_scanner``, engine clock) streams window rows of its
+scales and evaluates stages 0 to 7 for every window, one window column a
+cycle. You instantiate scanner A with ``FIRST_SCALE`` = ``LAST_SCALE`` = 0
+and scanner B with ``FIRST_SCALE`` = 1 and ``LAST_SCALE`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Type
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1 bit
+     - Engine clock and reset
+   * - ``frame_start``, ``frame_abort``, ``frame_config``
+     - in
+     - as in the engine connections
+     - Frame control
+   * - ``frame_done``
+     - out
+     - 1 bit
+     - High while the scanner holds no work of the current frame
+   * - ``early_evaluations``
+     - out
+     - 32 bits
+     - Early evaluations of the current frame, final when ``frame_done`` is
+       high, cleared by ``frame_start``
+   * - ``rows_written``
+     - in
+     - ``row_t [SCALES]``
+     - Complete rows of each scale in the current frame
+   * - ``keep_row``
+     - out
+     - ``row_t [SCALES]``
+     - Lowest row the scanner still needs, all ones for a scale it does not
+       need
+   * - ``request_*``, ``response_*``
+     - out, in
+     - tile port
+     - To the crossbar
+   * - ``model_write_valid``, ``model_write``
+     - in
+     - 1 bit, ``model_write_t``
+     - Loader broadcast
+   * - ``survivor_valid``, ``survivor_ready``, ``survivor``
+     - out, in, out
+     - ``survivor_t``
+     - Survivors of stage 7 and row ends, to the segment scheduler
+   * - ``detection_valid``, ``detection_ready``, ``detection``
+     - out, in, out
+     - ``window_t``
+     - Raw detections when *T* ≤ 8, to grouping
+
+Schedule
+~~~~~~~~
+
+A scanner works on one window row at a time. Window row *y* of scale *k* is
+ready when ``rows_written[k]`` ≥ *y* + 24. Scanner A takes the rows of scale 0
+in order. Scanner B takes, among its scales with a ready row, the one whose
+strip would overrun first. For scale *k* it rates
+
+.. math::
+
+   d_k = \min(64, \max(1, y_k + R_k - w_k)) \cdot P_k
+
+where *y*\ :sub:`k` is the next window row to fetch, *R*\ :sub:`k` is
+``STRIP_ROWS[k]``, *w*\ :sub:`k` is ``rows_written[k]`` and *P*\ :sub:`k` is
+8, 11, 16, 23, 32, 45, 64, 91 and 128 for scales 0 to 8 (eight times the
+line times per row). The lowest *d*\ :sub:`k` wins, and the lower scale wins
+a tie. The rating and the choice take six pipeline cycles, so a choice is
+used only seven cycles or more after the previous row start.
+
+A row is fetched in column groups of 8 columns by 28 rows, seven tile
+requests of tile rows ⌊*y* / 4⌋ to ⌊*y* / 4⌋ + 6 at one tile column. The
+group is then sent to the evaluators one column a cycle, and the last group
+of a row sends only the columns below the scale's width. Rows follow each
+other with no gap, so the row overhead is zero cycles and a row of width *W*
+takes exactly *W* column cycles. A group needs 7 tile cycles on a port that
+gives a tile every cycle, which keeps up with 8 columns. On a two-cycle port
+it would need 14.
+
+The scanner holds at most three groups: one sending columns, one complete
+and waiting, and one in flight. It starts a new group when no group is
+waiting, or when one is waiting and the group being sent has at most
+``TILE_LATENCY`` + 1 columns left, because the new group's first tile then
+cannot arrive before the waiting group has moved on. It also starts a group
+only while its output queue holds at most 448 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scanner
+     - Columns a frame (1280 x 720)
+     - Column cycles
+     - Busy share of 720 line times
+   * - A
+     - 697 rows x 1,280
+     - 892,160
+     - 74.3% (76.8% of each line time while rows arrive)
+   * - B
+     - 846,561 over scales 1 to 8
+     - 846,561
+     - 70.5%
+
+Keep rows
+~~~~~~~~~
+
+``keep_row[k]`` is the lowest window row of scale *k* whose tiles have not
+all arrived. It starts at 0 at ``frame_start`` and goes up by one when the
+last tile of a row arrives. After the last window row, and while the scanner
+does not scan a frame, it is all ones. Rows that a tile carries above the
+window row are read but never used, so the strip may overwrite them.
+
+Evaluator pipeline
+~~~~~~~~~~~~~~~~~~
+
+Every stage evaluator (``kb_stage_evaluator``) receives the whole column of
+28 rows. Row *r* of the column is row 4 ⌊*y* / 4⌋ + *r* of the scale, so the
+window's rows land rotated by *y* mod 4. The feature of stage *t* needs
+column rows *s* to *s* + 5 with *s* = (*y* mod 4) + *Y*\ :sub:`t`. The barrel
+shifter takes them in two steps, nine rows from tile row ⌊*s* / 4⌋ on and
+then six of those from row *s* mod 4 on. Instead of the 6 x 6 pixel block the evaluator keeps, for
+each cell row, the sums of the last three columns and the sums of adjacent
+column pairs of the last five columns. These hold every cell sum that the
+block would give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Column leaves the fetch register
+   * - 1
+     - Nine rows selected from the feature's first tile row
+   * - 2
+     - Six rows selected
+   * - 3
+     - Cell-row sums of the column (one or two rows each)
+   * - 4
+     - Column sums and pair sums shifted into their histories (valid columns
+       only)
+   * - 5
+     - Nine cell sums (one or two columns each)
+   * - 6
+     - Pattern (``kb_lbp_code``)
+   * - 7
+     - Pattern written to a 32-entry LUT RAM ring (valid columns only)
+   * - 8
+     - Pattern of the window whose last column left in cycle 0
+   * - 10
+     - Response from the stage table (two cycles)
+   * - 11 to 18
+     - Stages 0 to 7 added and compared, one a cycle
+   * - 19
+     - Queue entry written
+
+The pattern of window *x* is complete at column *x* + *X* + 3 *w* - 1. It
+is held for 24 - *X* - 3 *w* valid columns, so every stage delivers the
+pattern of window *x* when column *x* + 23 passes. The delay counts valid
+columns, so gaps in the column stream do not move it.
+
+A column leaves the fetch 19 cycles before the queue entry of the window
+that it completes. Columns 0 to 22 of a row complete no window.
+
+Tables and thresholds
+~~~~~~~~~~~~~~~~~~~~~
+
+Stages 2 *i* and 2 *i* + 1 share one DP16KD in 1024 x 18 mode. Word
+128 *b* + *j* holds the responses of patterns 2 *j* (bits 8:0) and
+2 *j* + 1 (bits 17:9) of stage 2 *i* + *b*, so a ``MODEL_RESPONSE_PAIR``
+write is one word. Port A reads stage 2 *i* and takes the writes, port B
+reads stage 2 *i* + 1. A ``MODEL_PARAM`` write for stage *t* < 8 sets the
+stage's ``stage_param_t`` register. Writes for stages 8 and above and
+``MODEL_STAGE_COUNT`` are ignored, and the stage count is taken from
+``frame_config`` at ``frame_start``. A write that arrives while a frame is
+scanned corrupts the responses read in that cycle, which the loader never
+allows. Parameters and tables are not reset.
+
+Stage *t* is evaluated when the window passed every earlier stage and
+*t* < min(*T*, 8). The score is the 18-bit sum of the responses so far, and
+the window is rejected when it is below the stage's threshold.
+
+Output
+~~~~~~
+
+Each window row produces, in order, its surviving windows by ascending *x*
+and then one ``row_end`` entry. A survivor carries ``row_end`` = 0, the
+scale, *x*, *y* and the score after stage 7. A ``row_end`` entry carries
+the scale and *y* of the row, with *x* and score 0. When *T* > 8 both go to
+the survivor port. When *T* ≤ 8 the windows that pass stage *T* - 1 go to
+the detection port as ``window_t`` with their score after stage *T* - 1, the
+survivor port carries only the ``row_end`` entries, and no survivors are
+sent. Scanner B interleaves its scales by row, and within a scale the order
+is the order above.
+
+Entries wait in a 512-entry queue in one EBR (row starts, windows and row
+ends, 31 bits). Every entry passes through a fabric register before it is
+decoded for the output ports. When the queue holds more than 448 entries the
+scanner starts no new column group, and it resumes when the queue drains.
+
+A stall of the survivor or detection port costs the scanner one cycle of its
+schedule for every cycle that the queue stays full. In the full-size runs of
+``make scanner-full`` (2026-12-21), with rows arriving at the sensor's rate
+and no stalls, scanner A kept at least 41 of its 64 strip rows free at every
+row write and scanner B at least 8 of 32 on scale 2, its tightest scale.
+Scanner A can therefore lose about 40 line times to stalls before scale 0
+overruns, and scanner B about 16 (8 rows of scale 2). Scanner A has 387 spare
+cycles in each line time to make up lost time. Scanner B finished 7,991 cycles
+after the last row of its scales was written, well inside the 20-line gap. The
+segment scheduler must accept survivors at their average rate, and only
+stalls that the queue absorbs are free.
+
+Evaluation count
+~~~~~~~~~~~~~~~~
+
+Every window adds the number of early stages it was evaluated at to
+``early_evaluations``: *t* + 1 when it is rejected after stage *t*, and
+min(*T*, 8) when it passes stage 7 or is accepted. The frame controller adds
+the counts of both scanners.
+
+Frame control
+~~~~~~~~~~~~~
+
+At ``frame_start`` a scanner clears its rows, queue, pipeline and count and
+captures the scale sizes, ``stage_count`` and ``scan_enable``. A scale whose
+width or height is below 24 has no window rows. ``rows_written`` must count
+the new frame's rows from the cycle after ``frame_start``, because the
+scanner rates its scales from then on. With ``scan_enable`` low the
+scanner fetches nothing, sends nothing and keeps ``frame_done`` high.
+``frame_abort`` empties the queue and the pipeline in the same cycle and
+drops tiles that are still in flight, so ``frame_done`` is high in the next
+cycle. During ``rst`` the scanner requests no tile, sends nothing and ignores
+model writes.
+
+``frame_done`` is high when the scanner is not scanning, or when every window
+row of its scales has been fetched, the pipeline is empty and the queue has
+been sent.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Each unit was synthesized and placed alone by ``make scanner-ooc``
+(2026-12-21), with a harness that registers its inputs, and timed at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+     - MULT18X18D
+     - Fmax
+   * - ``kb_strip_crossbar``
+     - 9,674
+     - 0
+     - 2,665
+     - 0
+     - 0
+     - 118.62 MHz
+   * - ``kb_scanner``, scanner A
+     - 6,240
+     - 888
+     - 9,392
+     - 5
+     - 0
+     - 136.91 MHz
+   * - ``kb_scanner``, scanner B
+     - 7,151
+     - 1,379
+     - 10,039
+     - 5
+     - 0
+     - 127.21 MHz
+   * - Crossbar and both scanners together
+     - 22,779
+     - 2,238
+     - 23,898
+     - 10
+     - 0
+     - 104.36 MHz
+
+The slowest crossbar path is from a reader's request through the arbiter to
+``*_request_ready`` (8.43 ns alone). With the scanners attached the slowest
+path runs from scanner B's request through the arbiter into its row registers
+(9.58 ns), so a reader must act on ``*_request_ready`` with little logic after
+it.

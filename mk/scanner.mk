@@ -1,0 +1,194 @@
+# Strip read crossbar, early-stage scanners, cell sums and patterns
+
+SCANNER_BUILD := $(BUILD)/scanner
+SCANNER_VLT := tb/unit/scanner/kb_pkg.vlt
+CROSSBAR_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv
+LBP_RTL := rtl/engine/kb_lbp_code.sv rtl/engine/kb_lbp_block.sv
+SCANNER_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_lbp_code.sv rtl/engine/kb_stage_evaluator.sv \
+  rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
+  rtl/engine/kb_scanner.sv
+SCANNER_VERILATOR := verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2
+SCANNER_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --placer static
+
+.PHONY: scanner-lint scanner-select crossbar-test scanner-test lbp-test scanner-planted scanner-full scanner-chain scanner-ooc
+TEST_TARGETS += scanner-lint scanner-select crossbar-test scanner-test lbp-test
+FULL_TARGETS += scanner-planted scanner-full scanner-chain scanner-ooc
+
+# Lint the units with every warning. The only waiver is the package's unused
+# shared parameters, in the .vlt file.
+scanner-lint: $(SCANNER_BUILD)/lint.ok
+$(SCANNER_BUILD)/lint.ok: $(CROSSBAR_RTL) $(LBP_RTL) $(SCANNER_RTL) $(SCANNER_VLT) mk/scanner.mk
+	@mkdir -p $(SCANNER_BUILD)
+	@echo "scanner-lint: verilator kb_strip_crossbar"
+	verilator --lint-only -Wall --top-module kb_strip_crossbar $(SCANNER_VLT) $(CROSSBAR_RTL)
+	@echo "scanner-lint: verilator kb_lbp_block"
+	verilator --lint-only -Wall --top-module kb_lbp_block $(LBP_RTL)
+	@echo "scanner-lint: verilator kb_scanner, scanner A and scanner B"
+	verilator --lint-only -Wall --top-module kb_scanner -GFIRST_SCALE=0 -GLAST_SCALE=0 $(SCANNER_VLT) $(SCANNER_RTL)
+	verilator --lint-only -Wall --top-module kb_scanner -GFIRST_SCALE=1 -GLAST_SCALE=8 $(SCANNER_VLT) $(SCANNER_RTL)
+	@echo "scanner-lint: yosys read_slang"
+	yosys -q -p "read_slang --top kb_strip_crossbar $(CROSSBAR_RTL); hierarchy -check -top kb_strip_crossbar"
+	yosys -q -p "read_slang --top kb_lbp_block $(LBP_RTL); hierarchy -check -top kb_lbp_block"
+	yosys -q -p "read_slang --top kb_scanner -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL); hierarchy -check -top kb_scanner"
+	@touch $@
+
+# Prove that the select built from ECP5 cells equals its behavioural form,
+# with the cell models of the installed Yosys
+SELECT_BUILD := $(SCANNER_BUILD)/select
+scanner-select: $(SELECT_BUILD)/proof.ok
+$(SELECT_BUILD)/proof.ok: rtl/engine/kb_scanner_select.sv tb/unit/scanner/select_wrap.sv mk/scanner.mk
+	@mkdir -p $(SELECT_BUILD)
+	@echo "scanner-select: equivalence of the cell-built select"
+	awk '/^module (LUT4|PFUMX|L6MUX21)/,/^endmodule/' $$(yosys-config --datdir)/ecp5/common_sim.vh \
+	  | sed '/specify/,/endspecify/d' > $(SELECT_BUILD)/cells.sv
+	@test $$(grep -c '^module' $(SELECT_BUILD)/cells.sv) -eq 3 || { echo "scanner-select: FAIL: cell models not found"; exit 1; }
+	awk '{print} /^endmodule/{exit}' rtl/engine/kb_scanner_select.sv > $(SELECT_BUILD)/gate.sv
+	sed 's/^module kb_scanner_select/module select_gold/' $(SELECT_BUILD)/gate.sv > $(SELECT_BUILD)/gold.sv
+	yosys -l $(SELECT_BUILD)/proof.log -q -p "read_slang -U SYNTHESIS -D GOLD --top wrap_gold $(SELECT_BUILD)/gold.sv tb/unit/scanner/select_wrap.sv; \
+	  read_slang -D SYNTHESIS --top wrap_gate $(SELECT_BUILD)/cells.sv $(SELECT_BUILD)/gate.sv tb/unit/scanner/select_wrap.sv; \
+	  proc; opt_clean; miter -equiv -flatten -make_assert wrap_gold wrap_gate miter; hierarchy -top miter; \
+	  sat -verify -prove-asserts miter"
+	@grep -q "SUCCESS" $(SELECT_BUILD)/proof.log || { echo "scanner-select: FAIL: no proof"; exit 1; }
+	@echo "scanner-select: proved for every select value and input"
+	@touch $@
+
+# Crossbar against its own reference arbiter and strips, once as built and
+# once with ports 5 and 6 taking two cycles a tile
+CROSSBAR_TB := $(SCANNER_BUILD)/crossbar/crossbar_test
+CROSSBAR_TB_SLOW := $(SCANNER_BUILD)/crossbar_slow/crossbar_test
+CROSSBAR_TB_SOURCES := $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_harness.sv tb/unit/crossbar/crossbar_test.cpp $(SCANNER_VLT) mk/scanner.mk
+
+$(CROSSBAR_TB): $(CROSSBAR_TB_SOURCES)
+	@mkdir -p $(dir $@)
+	@echo "crossbar-test: building the testbench"
+	$(SCANNER_VERILATOR) --top-module crossbar_harness --prefix Vcrossbar_harness \
+	  -Mdir $(dir $@)obj -o $(abspath $@) $(SCANNER_VLT) $(CROSSBAR_RTL) \
+	  tb/unit/crossbar/crossbar_harness.sv $(CURDIR)/tb/unit/crossbar/crossbar_test.cpp \
+	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+$(CROSSBAR_TB_SLOW): $(CROSSBAR_TB_SOURCES)
+	@mkdir -p $(dir $@)
+	@echo "crossbar-test: building the testbench with two-cycle ports"
+	$(SCANNER_VERILATOR) -CFLAGS -DTWO_CYCLE_PORTS=0x60 -GTWO_CYCLE_PORTS=7\'b1100000 \
+	  --top-module crossbar_harness --prefix Vcrossbar_harness \
+	  -Mdir $(dir $@)obj -o $(abspath $@) $(SCANNER_VLT) $(CROSSBAR_RTL) \
+	  tb/unit/crossbar/crossbar_harness.sv $(CURDIR)/tb/unit/crossbar/crossbar_test.cpp \
+	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+crossbar-test: $(CROSSBAR_TB) $(CROSSBAR_TB_SLOW)
+	@echo "crossbar-test: short run"
+	$(CROSSBAR_TB) 1 20000
+	@echo "crossbar-test: short run with two-cycle ports"
+	$(CROSSBAR_TB_SLOW) 1 20000
+
+# Scanner A and scanner B against their own cascade reference
+SCANNER_TB_A := $(SCANNER_BUILD)/scanner_a/scanner_test
+SCANNER_TB_B := $(SCANNER_BUILD)/scanner_b/scanner_test
+SCANNER_TB_SOURCES := $(SCANNER_RTL) tb/unit/scanner/scanner_harness.sv tb/unit/scanner/scanner_test.cpp $(SCANNER_VLT) mk/scanner.mk
+
+$(SCANNER_TB_A): $(SCANNER_TB_SOURCES)
+	@mkdir -p $(dir $@)
+	@echo "scanner-test: building the scanner A testbench"
+	$(SCANNER_VERILATOR) -CFLAGS "-DFIRST_SCALE=0 -DLAST_SCALE=0" -GFIRST_SCALE=0 -GLAST_SCALE=0 \
+	  --top-module scanner_harness --prefix Vscanner_harness -Mdir $(dir $@)obj -o $(abspath $@) \
+	  $(SCANNER_VLT) $(SCANNER_RTL) tb/unit/scanner/scanner_harness.sv $(CURDIR)/tb/unit/scanner/scanner_test.cpp \
+	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+$(SCANNER_TB_B): $(SCANNER_TB_SOURCES)
+	@mkdir -p $(dir $@)
+	@echo "scanner-test: building the scanner B testbench"
+	$(SCANNER_VERILATOR) -CFLAGS "-DFIRST_SCALE=1 -DLAST_SCALE=8" -GFIRST_SCALE=1 -GLAST_SCALE=8 \
+	  --top-module scanner_harness --prefix Vscanner_harness -Mdir $(dir $@)obj -o $(abspath $@) \
+	  $(SCANNER_VLT) $(SCANNER_RTL) tb/unit/scanner/scanner_harness.sv $(CURDIR)/tb/unit/scanner/scanner_test.cpp \
+	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+scanner-test: $(SCANNER_TB_A) $(SCANNER_TB_B)
+	@echo "scanner-test: scanner A, short frames"
+	$(SCANNER_TB_A) 1
+	@echo "scanner-test: scanner B, short frames"
+	$(SCANNER_TB_B) 1
+
+# Cell-sum and pattern block against its own reference
+LBP_TB := $(SCANNER_BUILD)/lbp/lbp_test
+$(LBP_TB): $(LBP_RTL) tb/unit/scanner/lbp_test.sv mk/scanner.mk
+	@mkdir -p $(SCANNER_BUILD)/lbp
+	@echo "lbp-test: building the testbench"
+	verilator --binary -j 2 -Wno-fatal -Wno-lint --top-module lbp_test -Mdir $(SCANNER_BUILD)/lbp/obj \
+	  -o $(abspath $@) $(LBP_RTL) tb/unit/scanner/lbp_test.sv \
+	  >$(SCANNER_BUILD)/lbp/build.log 2>&1 || (tail -30 $(SCANNER_BUILD)/lbp/build.log; exit 1)
+
+lbp-test: $(LBP_TB)
+	@echo "lbp-test: random blocks"
+	$(LBP_TB)
+
+# Every test must fail on a copy of its unit with a planted bug.
+scanner-planted: $(SCANNER_BUILD)/planted.ok
+$(SCANNER_BUILD)/planted.ok: $(CROSSBAR_RTL) $(LBP_RTL) $(SCANNER_TB_SOURCES) tb/unit/crossbar/crossbar_harness.sv \
+    tb/unit/crossbar/crossbar_test.cpp tb/unit/scanner/lbp_test.sv tb/unit/scanner/planted.sh tb/unit/scanner/planted.txt
+	@mkdir -p $(SCANNER_BUILD)/planted
+	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/planted
+	@touch $@
+
+# Full-size frames at the sensor's row rate, and longer crossbar runs
+scanner-full: $(SCANNER_TB_A) $(SCANNER_TB_B) $(CROSSBAR_TB) $(CROSSBAR_TB_SLOW)
+	@echo "scanner-full: scanner A, 1280 x 720 at 60 frames a second"
+	$(SCANNER_TB_A) 2 full
+	@echo "scanner-full: scanner B, scales 1 to 8 of 1280 x 720"
+	$(SCANNER_TB_B) 2 full
+	@echo "scanner-full: crossbar, three seeds"
+	$(CROSSBAR_TB) 2 400000
+	$(CROSSBAR_TB) 3 400000
+	$(CROSSBAR_TB) 4 400000
+	$(CROSSBAR_TB_SLOW) 5 400000
+
+# Scanner A with the crossbar and the real scale 0 strip buffer
+CHAIN_TB := $(SCANNER_BUILD)/chain/strip_chain_test
+CHAIN_RTL := $(CROSSBAR_RTL) $(filter-out rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv,$(SCANNER_RTL)) \
+  rtl/engine/kb_strip_buffer.sv
+
+$(CHAIN_TB): $(CHAIN_RTL) tb/unit/scanner/strip_chain_harness.sv tb/unit/scanner/strip_chain_test.cpp $(SCANNER_VLT) mk/scanner.mk
+	@mkdir -p $(dir $@)
+	@echo "scanner-chain: building the testbench"
+	$(SCANNER_VERILATOR) --top-module strip_chain_harness --prefix Vstrip_chain_harness \
+	  -Mdir $(dir $@)obj -o $(abspath $@) $(SCANNER_VLT) $(CHAIN_RTL) tb/unit/scanner/strip_chain_harness.sv \
+	  $(CURDIR)/tb/unit/scanner/strip_chain_test.cpp >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+scanner-chain: $(CHAIN_TB)
+	@echo "scanner-chain: scale 0 frames through the strip and the crossbar"
+	$(CHAIN_TB) 1
+
+# Out-of-context synthesis, placement and timing at 100 MHz
+SCANNER_OOC := $(SCANNER_BUILD)/ooc
+SCANNER_OOC_UNITS := crossbar scanner_a scanner_b readers
+scanner-ooc: $(foreach unit,$(SCANNER_OOC_UNITS),$(SCANNER_OOC)/$(unit)/summary.txt)
+	@cat $^
+
+$(SCANNER_OOC)/crossbar/netlist.json: $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv
+	@mkdir -p $(dir $@)
+	@echo "scanner-ooc: yosys, crossbar alone and in its timing harness"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_strip_crossbar $(CROSSBAR_RTL); synth_ecp5 -top kb_strip_crossbar; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top crossbar_timing $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv; synth_ecp5 -top crossbar_timing -json $@"
+
+$(SCANNER_OOC)/scanner_a/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv
+	@mkdir -p $(dir $@)
+	@echo "scanner-ooc: yosys, scanner A alone and in its timing harness"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL); synth_ecp5 -top kb_scanner; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -top scanner_timing -json $@"
+
+$(SCANNER_OOC)/scanner_b/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv
+	@mkdir -p $(dir $@)
+	@echo "scanner-ooc: yosys, scanner B alone and in its timing harness"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL); synth_ecp5 -top kb_scanner; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -top scanner_timing -json $@"
+
+# the crossbar with both scanners, for the paths from a scanner through the
+# arbiter back into the scanner
+$(SCANNER_OOC)/readers/netlist.json: $(CROSSBAR_RTL) $(SCANNER_RTL) tb/unit/crossbar/readers_timing.sv
+	@mkdir -p $(dir $@)
+	@echo "scanner-ooc: yosys, crossbar with both scanners"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top readers_timing $(sort $(CROSSBAR_RTL) $(SCANNER_RTL)) tb/unit/crossbar/readers_timing.sv; synth_ecp5 -top readers_timing -json $@; stat"
+
+$(SCANNER_OOC)/%/summary.txt: $(SCANNER_OOC)/%/netlist.json tb/unit/scanner/ooc_summary.py
+	@echo "scanner-ooc: nextpnr $* at 100 MHz"
+	$(SCANNER_NEXTPNR) --json $< --freq 100 --log $(dir $@)pnr.log --report $(dir $@)report.json -q || true
+	python3 tb/unit/scanner/ooc_summary.py $* $(dir $@)unit.log $(dir $@)pnr.log > $@

@@ -1,0 +1,270 @@
+// Early-stage scanner
+module kb_scanner
+  import kb_pkg::*;
+#(
+  parameter int FIRST_SCALE = 0,
+  parameter int LAST_SCALE = 0
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                frame_start,
+  input  logic                frame_abort,
+  input  frame_config_t       frame_config,
+  output logic                frame_done,
+  output logic [31:0]         early_evaluations,
+
+  input  row_t                rows_written [SCALES],
+  output row_t                keep_row [SCALES],
+
+  output logic                request_valid,
+  input  logic                request_ready,
+  output tile_request_t       request,
+  input  logic                response_valid,
+  input  tile_data_t          response,
+
+  input  logic                model_write_valid,
+  input  model_write_t        model_write,
+
+  output logic                survivor_valid,
+  input  logic                survivor_ready,
+  output survivor_t           survivor,
+
+  output logic                detection_valid,
+  input  logic                detection_ready,
+  output window_t             detection
+);
+
+  localparam int EVALUATOR_LATENCY = 8;
+  localparam int TABLE_LATENCY = 2;
+  localparam int TAG_STAGES = EVALUATOR_LATENCY + TABLE_LATENCY + EARLY_STAGES;
+
+  typedef struct packed {
+    logic valid;
+    scale_t scale;
+    row_t y;
+    column_t x;
+    logic last;
+  } column_tag_t;
+
+  logic active;
+  logic [3:0] stage_limit;
+  logic direct;
+  stage_param_t parameters [EARLY_STAGES];
+
+  // capture the frame
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort) active <= 1'b0;
+    else if (frame_start) active <= frame_config.scan_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      stage_limit <= frame_config.stage_count >= 9'd8 ? 4'd8 : 4'(frame_config.stage_count);
+      direct <= frame_config.stage_count <= 9'd8;
+    end
+  end
+
+  // take stage parameters for stages 0 to 7
+  always_ff @(posedge clk) begin
+    if (!rst && model_write_valid && model_write.kind == MODEL_PARAM && model_write.stage < 8'(EARLY_STAGES)) begin
+      parameters[model_write.stage[2:0]] <= model_write.data[29:0];
+    end
+  end
+
+  logic table_write;
+
+  assign table_write = !rst && model_write_valid && model_write.kind == MODEL_RESPONSE_PAIR &&
+      model_write.stage < 8'(EARLY_STAGES);
+
+  // column stream
+  logic fetch_idle;
+  logic room;
+  logic column_valid;
+  logic [27:0][7:0] column;
+  column_tag_t column_tag;
+
+  kb_scanner_fetch #(
+    .FIRST_SCALE(FIRST_SCALE),
+    .LAST_SCALE(LAST_SCALE)
+  ) fetch (
+    .clk,
+    .rst,
+    .frame_start,
+    .frame_abort,
+    .frame_config,
+    .fetch_idle,
+    .rows_written,
+    .keep_row,
+    .request_valid,
+    .request_ready,
+    .request,
+    .response_valid,
+    .response,
+    .room,
+    .column_valid,
+    .column,
+    .column_scale(column_tag.scale),
+    .column_y(column_tag.y),
+    .column_x(column_tag.x),
+    .column_last(column_tag.last)
+  );
+
+  assign column_tag.valid = column_valid;
+
+  // evaluate stages 0 to 7
+  logic [EARLY_STAGES-1:0][7:0] codes;
+  logic signed [8:0] responses [EARLY_STAGES];
+
+  for (genvar t = 0; t < EARLY_STAGES; t++) begin : g_stage
+    kb_stage_evaluator evaluator (
+      .clk,
+      .rst,
+      .feature_x(parameters[t].x),
+      .feature_y(parameters[t].y),
+      .w2(parameters[t].w2),
+      .h2(parameters[t].h2),
+      .column_valid,
+      .column,
+      .column_rotation(column_tag.y[1:0]),
+      .code(codes[t])
+    );
+  end
+
+  for (genvar i = 0; i < EARLY_STAGES / 2; i++) begin : g_table
+    kb_scanner_table responses_table (
+      .clk,
+      .write_enable(table_write && model_write.stage[2:1] == 2'(i)),
+      .write_stage(model_write.stage[0]),
+      .write_pair(model_write.pair),
+      .write_data({model_write.data[24:16], model_write.data[8:0]}),
+      .code_a(codes[2 * i]),
+      .code_b(codes[2 * i + 1]),
+      .response_a(responses[2 * i]),
+      .response_b(responses[2 * i + 1])
+    );
+  end
+
+  // carry each column's tag beside its windows
+  column_tag_t tags [TAG_STAGES + 1];
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort || frame_start) begin
+      for (int s = 1; s <= TAG_STAGES; s++) tags[s] <= '0;
+    end else begin
+      for (int s = 1; s <= TAG_STAGES; s++) tags[s] <= tags[s - 1];
+    end
+  end
+
+  assign tags[0] = column_tag;
+
+  // stagger the responses, stage t is added t cycles after stage 0
+  logic signed [8:0] staggered [EARLY_STAGES][EARLY_STAGES];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < EARLY_STAGES; t++) begin
+      staggered[t][0] <= responses[t];
+      for (int d = 1; d < EARLY_STAGES; d++) staggered[t][d] <= staggered[t][d - 1];
+    end
+  end
+
+  // accumulate and reject
+  score_t score [EARLY_STAGES + 1];
+  logic [3:0] count [EARLY_STAGES + 1];
+  logic [EARLY_STAGES:0] alive;
+
+  assign score[0] = '0;
+  assign count[0] = '0;
+  assign alive[0] = 1'b1;
+
+  for (genvar t = 0; t < EARLY_STAGES; t++) begin : g_chain
+    score_t sum;
+    score_t addend;
+
+    if (t == 0) begin : g_first
+      assign addend = score_t'(responses[0]);
+    end else begin : g_later
+      assign addend = score_t'(staggered[t][t - 1]);
+    end
+
+    assign sum = score[t] + addend;
+
+    always_ff @(posedge clk) begin
+      if (alive[t] && 4'(t) < stage_limit) begin
+        score[t + 1] <= sum;
+        count[t + 1] <= 4'(t + 1);
+        alive[t + 1] <= sum >= parameters[t].threshold;
+      end else begin
+        score[t + 1] <= score[t];
+        count[t + 1] <= count[t];
+        alive[t + 1] <= alive[t];
+      end
+    end
+  end
+
+  // queue survivors and row marks
+  column_tag_t done_tag;
+  logic done_window;
+
+  assign done_tag = tags[TAG_STAGES];
+  assign done_window = done_tag.valid && done_tag.x >= 11'(WINDOW - 1);
+
+  logic entry_valid;
+  logic entry_row_start;
+  logic entry_survived;
+  logic entry_last;
+  logic [28:0] entry_payload;
+  logic output_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort || frame_start) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= done_tag.valid && (done_tag.x == '0 || (done_window && (alive[EARLY_STAGES] || done_tag.last)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_row_start <= done_tag.x == '0;
+    entry_survived <= alive[EARLY_STAGES];
+    entry_last <= done_tag.last;
+    if (done_tag.x == '0) entry_payload <= 29'({done_tag.scale, done_tag.y});
+    else entry_payload <= {done_tag.x - 11'(WINDOW - 1), score[EARLY_STAGES]};
+  end
+
+  kb_scanner_output queue (
+    .clk,
+    .rst,
+    .clear(frame_abort || frame_start),
+    .direct,
+    .entry_valid,
+    .entry_row_start,
+    .entry_survived,
+    .entry_last,
+    .entry_payload,
+    .room,
+    .empty(output_empty),
+    .survivor_valid,
+    .survivor_ready,
+    .survivor,
+    .detection_valid,
+    .detection_ready,
+    .detection
+  );
+
+  // count early evaluations
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) early_evaluations <= '0;
+    else if (active && done_window) early_evaluations <= early_evaluations + 32'(count[EARLY_STAGES]);
+  end
+
+  logic pipeline_busy;
+
+  always_comb begin
+    pipeline_busy = entry_valid;
+    for (int s = 1; s <= TAG_STAGES; s++) pipeline_busy = pipeline_busy || tags[s].valid;
+  end
+
+  assign frame_done = !active || (fetch_idle && !pipeline_busy && output_empty);
+
+endmodule
