@@ -234,7 +234,7 @@ Signals to the other areas
      - ``capture_report_t`` at each accepted frame end
    * - ``output_config``, ``output_config_update``
      - output
-     - ``WIDTH``, ``HEIGHT``, ``GAP`` and ``previous_lost``
+     - ``WIDTH``, ``HEIGHT`` and ``GAP``. ``previous_lost`` is driven 0
    * - ``header_report_toggle``, ``header_report``
      - output, input
      - ``header_report_t`` of each header sent
@@ -275,11 +275,10 @@ raises the events from each report in the cycle that the registers change.
      - ``FRAME_NUMBER``, ``FRAME_FLAGS``, ``FRAME_RECORDS``
      - ``HEADER_SENT``, and ``WITHHELD`` and ``LATE`` from the flags
 
-The control domain sets ``previous_lost`` when the capture or output domain
-enters reset after power-up, for a host reset or a clock loss. It clears it
-when a header report carries ``PREVIOUS_LOST``. The output domain must set
-``PREVIOUS_LOST`` in the header of every frame whose ``output_config``,
-taken at its start, has ``previous_lost`` set.
+The control domain does not track lost frames. The output domain keeps its
+own record through its reset and sets ``PREVIOUS_LOST`` only when a frame was
+refused or cut, as the video input and output section describes, so a reset
+that cuts no frame does not set it.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -297,23 +296,24 @@ reset values, because the control end of that crossing is reset too.
      - Status registers
    * - Capture
      - Cut in the engine and the output. The frame counter restarts at 0 after
-       the release, and capture waits for the next accepted frame start
-     - ``PREVIOUS_LOST``. A frame the engine was scanning is withheld with
-       ``ENGINE_ABORT``
+       the release, and capture waits for ``sensor_fv`` to be low for
+       ``FV_FILTER`` clocks before it accepts a start
+     - ``PREVIOUS_LOST`` when the output was in lines 1 to *H* of the frame.
+       A frame the engine was scanning is withheld with ``ENGINE_ABORT``
      - ``LINE_PERIOD`` and ``LINE_COUNT`` read 0, ``CAPTURE_IN_RESET`` is 1
    * - Engine
      - The engine's work and the loader FIFO are dropped. Video passes
        through. ``frame_config`` reads zero until the control domain resends
        it
-     - ``WITHHELD`` and ``ENGINE_ABORT`` for each frame whose handoff never
-       arrives
+     - ``WITHHELD``, ``LATE`` and ``ENGINE_ABORT`` for each frame whose
+       handoff never arrives
      - ``RAW_DETECTIONS``, ``EARLY_EVALUATIONS``, ``LATE_EVALUATIONS``, the
        luma registers and ``ENGINE_IDLE`` read 0, ``ENGINE_IN_RESET`` is 1.
        ``MODEL_VALID`` is kept unless a load was in progress
    * - Output
      - The output stops, ``video_pclk`` stays low, and the engine's pending
        handoff is dropped. Output restarts with the next accepted frame start
-     - ``PREVIOUS_LOST``
+     - ``PREVIOUS_LOST`` when the reset cut a frame before its header
      - ``FRAME_NUMBER``, ``FRAME_FLAGS`` and ``FRAME_RECORDS`` read 0,
        ``OUTPUT_IN_RESET`` is 1
    * - Control
@@ -322,8 +322,8 @@ reset values, because the control end of that crossing is reset too.
      - No header until the domains run again
      - Every register returns to its reset value, ``MODEL_VALID`` is 0
 
-The output area must drive the forwarded clock's ODDRX1F data inputs low while
-the output domain is in reset.
+The forwarded clock's ``ODDRX1F`` is fed low while the output domain is in
+reset, so ``video_pclk`` stays low.
 
 Sensor clock loss and resume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +362,7 @@ synchronizer.
    * - Resume
      - Release + at most one frame (16.7 ms) + ``FV_FILTER``
      - Capture accepts the next frame start, and output resumes with that
-       frame, whose header carries ``PREVIOUS_LOST``
+       frame. Its header carries ``PREVIOUS_LOST`` when the loss cut a frame
 
 T\ :sub:`lock` is an assumed figure of at most 15 ms. It has not been taken
 from a data sheet. With it, output resumes at most

@@ -50,8 +50,9 @@ then be idle and must ignore its inputs until the next ``frame_start``.
      - Grouping finishes, records handed off
      - none
    * - Frame started with ``scan_enable`` low
-     - No abort. Handed off as soon as its ``END`` mark is taken
-     - ``WITHHELD``, ``NO_MODEL``
+     - No abort. Handed off as soon as its ``END`` or ``ABORT`` mark is taken
+     - ``WITHHELD``, ``NO_MODEL``, and ``MALFORMED`` when its mark has
+       ``malformed`` set
    * - Pulse on any bit of ``strip_overrun``
      - Abort at once. Handed off when its ``END`` or ``ABORT`` mark is taken
      - ``WITHHELD``, ``OVERRUN``
@@ -79,8 +80,16 @@ then be idle and must ignore its inputs until the next ``frame_start``.
 
 Flags add up. A frame that overruns and then ends malformed is handed off
 with ``WITHHELD``, ``OVERRUN`` and ``MALFORMED``. A frame is aborted at most
-once. Note that ``NO_MODEL`` frames are never aborted, because the scalers
-and strips keep their timing through them.
+once.
+
+The rows on ``strip_overrun``, ``detection_limit`` and the ``ABORT`` mark with
+``malformed`` clear apply to scanned frames only. A frame started with
+``scan_enable`` low is never aborted and takes none of ``OVERRUN``,
+``DETECTION_LIMIT`` or ``ENGINE_ABORT``, because the scalers and strips keep
+their timing through it with no reader, so a strip may overrun without harm.
+It carries ``MALFORMED`` when its input was malformed, because that flag
+describes the input and the reference model sets it together with
+``NO_MODEL``.
 
 A ``START`` mark is also preceded by an abort when the previous frame was
 handed off but some bit of ``unit_done`` is still low, which can happen after

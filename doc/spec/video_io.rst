@@ -33,6 +33,16 @@ start, so a shorter low pulse inside a frame is ignored. The sample that ends
 a frame also qualifies the next start. *W* and *H* are taken up when the frame
 starts and hold until it ends.
 
+After a capture reset, ``capture_config`` reads zero until the first
+snapshot from the control domain arrives, a few capture clocks after the
+release. While ``FV_FILTER`` reads zero the receiver neither qualifies a
+start nor accepts an end. The low run is counted from the release, so a
+start is accepted only after ``sensor_fv`` has been low for *F* samples
+after the release, however long it was low before the reset. A frame that is
+in progress when the capture domain leaves reset is therefore never taken up
+in its middle, and the frame number continues from 0 with the next whole
+frame.
+
 Inside an accepted frame every rising edge of ``sensor_lv`` starts a line,
 whatever ``sensor_fv`` does. The frame is checked as follows.
 
@@ -188,7 +198,9 @@ receiver writes every sample of the frame to the passthrough FIFO
 10-bit sample, ``sensor_lv``, a start bit, an end bit and a 16-bit side
 field. The side field of the first four words carries the frame number (low
 half, then high half), *W* and *H*, so the output uses the same geometry as
-the capture side.
+the capture side. Bit 15 of the *W* word is set when, since the last frame
+it wrote, the receiver accepted a start while the passthrough crossing was in
+reset. Such a frame is not passed through, and the output counts it as lost.
 
 The output leaves a start word at the head of the FIFO until the level seen
 by its reading side is at least 8 words (``PASSTHROUGH_FILL``), and from then
@@ -210,13 +222,36 @@ Output frame
 ~~~~~~~~~~~~
 
 The output runs a line timeline that starts at the first sample of a frame
-(output line 1). Lines 1 to *H* start at the rising edges of ``sensor_lv`` in
-the passthrough stream, and the line period *P* is taken from the last two of
-those starts. Every later line starts *P* output clocks after the one before.
-When the stream ends with fewer than *H* lines, the next line starts in the
-clock after the frame's end sample and the timeline goes on from there. *P*
-keeps its last value when a frame has fewer than two lines (1,650 after
-reset).
+(output line 1). Lines 1 to *L* start at the rising edges of ``sensor_lv`` in
+the passthrough stream, where *L* is *H*, or the number of lines of a frame
+that ends with fewer than *H* lines. Let *T* be the number of output clocks
+from the start of line 1 to the start of line *L*. The line period of the
+frame is
+
+   *P* = round(*T* / (*L* − 1)),
+
+rounded half up to a whole clock. Line *n* > *L* starts *(n − 1) P* output
+clocks after the start of line 1. *P* keeps its last value when a frame has
+fewer than two lines (1,650 after reset). The output finds *P* with a
+restoring divider in 30 output clocks, after the start of line *H* or after
+the end word of a short frame.
+
+With regular blanking every video line period equals *P*, and line
+*H* + *G* + 1 starts exactly (*H* + *G*) *P* clocks after line 1. One short or
+long line in an otherwise regular frame moves the lines after it, but not
+*P* (the change must stay below (*L* − 1) / 2 clocks), so the embedded lines
+stay on the grid of line 1. With irregular blanking *P* lies between the
+shortest and the longest video line period of the frame, and so does the
+position of line *H* + *G* + 1 divided by *H* + *G*. The rounding moves the
+grid by at most (*L* − 1) / 2 clocks against the last video line.
+
+A short frame keeps the same grid. Its lines *L* + 1 to *H* carry no video,
+and grid positions that have passed when *P* is known are counted without a
+line start. The end of a short frame is accepted *F* samples after
+``sensor_fv`` falls, so a grid position can only pass in this way when *F*
+exceeds the time left to it. If even the position of line *H* + *G* + 1 has
+passed, that line starts at the next grid position, one or more periods late.
+This needs *F* above about (*G* + 1) *P*.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +273,10 @@ reset).
      - ``video_lv`` low
 
 After line *H* + *G* + 5 the output is idle until the next start. Input lines
-beyond *H*, and the samples of line *H* after line *H* + 1 has started, are
-not passed through. *G* is taken up at the output frame start.
+beyond *H* are not passed through. The samples of line *H* are passed until
+its ``sensor_lv`` falls, even where the rounding of *P* starts line *H* + 1
+before that, but never into line *H* + *G* + 1. *G* is taken up at the output
+frame start.
 
 A start word that reaches the head of the FIFO while the output is in lines
 *H* + 1 to *H* + *G* + 5 is refused. The output reads and drops that frame's
@@ -312,10 +349,27 @@ The header is assembled as follows.
        crossing was in reset between the frame start and the deadline
      - 0, 0xFFFFFFFF
 
-In every case ``PREVIOUS_LOST`` is added when a frame was refused or cut
-since the last header, and flag bits 15:8 are 0. The record limit is the
-smaller of 256 and ⌊*W* / 4⌋ − 1. The CRC register starts from the value in
-the table, takes header bytes 0 to 11 one per clock as they are sent, and is
+A frame whose handoff never arrives because of an engine reset therefore
+carries both ``LATE`` and ``ENGINE_ABORT``.
+
+In every case ``PREVIOUS_LOST`` is added when at least one accepted input
+frame since the last header was not passed through or got no header, and
+flag bits 15:8 are 0. The output counts these frames as lost:
+
+* a start refused during lines *H* + 1 to *H* + *G* + 5,
+* a frame cut by a later start word or by a capture reset in lines 1 to *H*,
+* a frame whose loss is marked in bit 15 of the next passed frame's *W* word,
+* a frame on the timeline, or waiting for its fill, whose 16 header bytes
+  had not all left when an output reset or a clock loss asserted.
+
+No frame is lost before the first accepted start, so the first header after
+power-up has ``PREVIOUS_LOST`` clear. Note that a start word still in the
+passthrough FIFO's synchronizers when an output reset asserts (about five
+output clocks after the accepted start) is not counted.
+
+The record limit is the smaller of 256 and ⌊*W* / 4⌋ − 1. The CRC register
+starts from the value in the table, takes header bytes 0 to 11 one per clock
+as they are sent, and is
 complemented into bytes 12 to 15. Record byte *i* is sent as payload byte
 16 + *i*, and the rest of the four lines is zero. In the deadline clock the
 output updates its ``header_report_t`` (frame number, flags, record count)
@@ -355,12 +409,24 @@ two synchronizer flops, so their reaction starts two clocks after it asserts.
      - ``video_fv``, ``video_lv`` and ``video_data`` go low at once, and the
        frame gets no header. The receiver stops writing the frame to the
        passthrough FIFO and resumes at the next accepted start
-     - Capture and engine go on. ``video_pclk`` keeps running while the
-       output clock runs
+     - Capture and engine go on. ``video_pclk`` is held low
 
-After an output reset the first header carries ``PREVIOUS_LOST``, because the
-output cannot know whether a frame was cut or refused while it was in reset.
-That includes the first header after power-up.
+The lost-frame flag of the output and the copy of the pending state that
+feeds it are the only flops of the output domain without a reset. They
+start clear at configuration. In every output clock during an output reset
+the flag takes in whether a frame was pending in the clock before the reset
+asserted, so a cut frame is still reported when the reset came with a
+stopped clock (sensor clock loss). The reset is held for at least three
+output clocks after the clock returns. An output reset that cuts no frame
+leaves the flag unchanged.
+
+The forwarded clock is held low by driving the ``D1`` input of its
+``ODDRX1F`` from a register that is cleared asynchronously by the output
+reset, while the ``ODDRX1F`` keeps its clock. With a stopped output clock
+the ``ODDRX1F`` cannot take up the low input, so ``video_pclk`` stays at its
+last level until the clock returns. The behavioural model and the testbench
+show it low during a loss. What the device does with its PLL output stopped
+has not been measured.
 
 Input timing budget
 ~~~~~~~~~~~~~~~~~~~

@@ -97,11 +97,20 @@ module kb_sensor_rx
   logic end_event;
   logic live;
 
+  logic config_seen;
+  logic low_run_done;
+
+  // Qualify nothing while the configuration still reads zero. The crossing
+  // from the control domain is reset with this domain and its first snapshot
+  // arrives a few clocks after the release, and a zero FV_FILTER would
+  // accept a start in the middle of a frame.
+  assign config_seen = capture_config.fv_filter != '0;
   assign low_run_now = fv ? 12'd0 : (low_run == 12'hFFF ? low_run : low_run + 1'b1);
+  assign low_run_done = config_seen && low_run_now >= capture_config.fv_filter;
   assign lv_rise = lv && !lv_last;
   assign lv_fall = !lv && lv_last;
   assign start_event = !in_frame && qualified && fv && lv_rise;
-  assign end_event = in_frame && low_run_now >= capture_config.fv_filter;
+  assign end_event = in_frame && low_run_done;
   assign live = in_frame || start_event;
 
   // Geometry of the current sample
@@ -163,7 +172,7 @@ module kb_sensor_rx
 
       if (start_event)
         qualified <= 1'b0;
-      else if (low_run_now >= capture_config.fv_filter)
+      else if (low_run_done)
         qualified <= 1'b1;
 
       if (start_event) begin
@@ -363,10 +372,13 @@ module kb_sensor_rx
   logic [1:0] side_step;
   logic output_now;
   logic output_valid_next;
+  logic passthrough_lost;
+  logic lost_sent;
   passthrough_word_t output_data_next;
 
   assign output_now = start_event ? !output_fifo_reset_seen : output_open;
   assign output_valid_next = live && output_now && !output_fifo_reset_seen;
+  assign lost_sent = side_step == 2'd3 && output_write_valid && output_write_ready;
 
   always_comb begin
     output_data_next = '0;
@@ -379,7 +391,7 @@ module kb_sensor_rx
     else
       case (side_step)
         2'd1: output_data_next.side = number_high;
-        2'd2: output_data_next.side = 16'(width);
+        2'd2: output_data_next.side = {passthrough_lost, 15'(width)};
         2'd3: output_data_next.side = 16'(height);
         default: output_data_next.side = '0;
       endcase
@@ -389,6 +401,7 @@ module kb_sensor_rx
     if (rst) begin
       output_open <= 1'b0;
       side_step <= '0;
+      passthrough_lost <= 1'b0;
       output_write_valid <= 1'b0;
       output_write_data <= '0;
     end else begin
@@ -407,6 +420,12 @@ module kb_sensor_rx
         side_step <= 2'd1;
       else if (side_step != 2'd0)
         side_step <= side_step + 1'b1;
+
+      // Mark the next passed frame when a start finds the crossing in reset
+      if (start_event && output_fifo_reset_seen)
+        passthrough_lost <= 1'b1;
+      else if (lost_sent)
+        passthrough_lost <= 1'b0;
     end
   end
 

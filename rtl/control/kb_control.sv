@@ -280,22 +280,6 @@ module kb_control
       output_hold <= output_reset || loss_hold;
     end
 
-  // Remember a capture or output reset until a header reports PREVIOUS_LOST,
-  // because the output domain keeps nothing across its own reset.
-  logic previous_lost;
-  logic video_hold_last;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      previous_lost <= 1'b0;
-      video_hold_last <= 1'b1;
-    end else begin
-      video_hold_last <= capture_hold || output_hold;
-      if ((capture_hold || output_hold) && !video_hold_last) previous_lost <= 1'b1;
-      else if (header_report_update && header_report_seen.flags[FLAG_PREVIOUS_LOST])
-        previous_lost <= 1'b0;
-    end
-
   // scale sizes
   logic geometry_busy;
   logic [SCALES-1:0][10:0] widths;
@@ -388,7 +372,8 @@ module kb_control
     output_setting.width = width;
     output_setting.height = height;
     output_setting.gap = gap;
-    output_setting.previous_lost = previous_lost;
+    // The output keeps its own record of lost frames through its reset
+    output_setting.previous_lost = 1'b0;
   end
 
   always_ff @(posedge clk)

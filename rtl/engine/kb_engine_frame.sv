@@ -104,10 +104,13 @@ module kb_engine_frame
   assign take_abort = mark_take && mark.kind == MARK_ABORT;
 
   // withheld reasons found this cycle
+  // A frame that is not scanned takes only MALFORMED, which describes its
+  // input. The strips keep their timing through it and may overrun without
+  // a reader, and there is no scan to cut.
   always_comb begin
     event_flags = '0;
     event_abort = 1'b0;
-    if (state == S_RUN || state == S_FLUSH) begin
+    if ((state == S_RUN || state == S_FLUSH) && scanning) begin
       if (|strip_overrun)
         event_flags[FLAG_OVERRUN] = 1'b1;
       if (detection_limit)
@@ -116,7 +119,7 @@ module kb_engine_frame
     if (state == S_RUN) begin
       if ((take_end || take_abort) && mark.malformed)
         event_flags[FLAG_MALFORMED] = 1'b1;
-      if (take_abort && !mark.malformed)
+      if (take_abort && !mark.malformed && scanning)
         event_flags[FLAG_ENGINE_ABORT] = 1'b1;
     end
     if (event_flags != '0) begin

@@ -1,8 +1,19 @@
 // Forwarded output pixel clock
 module kb_clock_forward (
   input  logic clk,
+  input  logic rst,
   output logic pin
 );
+
+  // Hold the forwarded clock low through the output reset
+  logic enable;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      enable <= 1'b0;
+    else
+      enable <= 1'b1;
+  end
 
 `ifdef SYNTHESIS
 `ifndef KB_FABRIC_PIN_REGISTERS
@@ -17,11 +28,11 @@ module kb_clock_forward (
     .SCLK(clk),
     .RST(1'b0),
     .D0(1'b0),
-    .D1(1'b1),
+    .D1(enable),
     .Q(pin)
   );
 `else
-  assign pin = ~clk;
+  assign pin = enable && !clk;
 `endif
 `undef KB_PIN_CELLS
 

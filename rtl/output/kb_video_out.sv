@@ -86,17 +86,23 @@ module kb_video_out
   // Timeline
   logic frame_active;
   logic stream_phase;
-  logic start_next;
   logic [10:0] line;
   logic [15:0] since;
   logic [15:0] period;
+  logic [26:0] elapsed;
+  logic [26:0] last_start;
   logic [10:0] height;
   logic [10:0] width;
   logic [5:0] gap;
   logic [10:0] stream_line;
   logic lv_last;
-  logic lost;
   logic engine_cut;
+
+  // Start clear at configuration, because these two flops have no reset
+  /* verilator lint_off PROCASSINIT */
+  logic lost = 1'b0;
+  logic pending_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   frame_number_t frame_number;
 
   logic [10:0] line_gap_end;
@@ -116,13 +122,14 @@ module kb_video_out
   logic popped_end;
   logic popped_rise;
   logic protected_lines;
+  logic beyond_height;
   logic restart;
   logic refuse;
   logic begin_frame;
   logic filled;
 
   assign head_start = fifo_valid && fifo_data.frame_start;
-  assign protected_lines = frame_active && line > height;
+  assign protected_lines = frame_active && beyond_height;
   assign restart = read_state == READ_IDLE && head_start && !protected_lines && !fifo_reset_seen;
   assign refuse = read_state == READ_IDLE && head_start && protected_lines && !fifo_reset_seen;
   assign begin_frame = read_state == READ_FILL && !fifo_reset_seen && fifo_valid && filled;
@@ -149,7 +156,7 @@ module kb_video_out
   logic [10:0] next_line;
   logic frame_over;
   logic deadline;
-  logic period_due;
+  logic grid_due;
 
   // Compare the next line number a cycle ahead. A line lasts at least two
   // clocks, so the flags are settled before the next line start.
@@ -162,11 +169,144 @@ module kb_video_out
 
   assign stream_start = read_state == READ_PASS && stream_phase && popped_rise
       && !popped_start && line < height;
-  assign virtual_start = frame_active && !stream_phase && (start_next || period_due);
+  assign virtual_start = frame_active && !stream_phase && grid_due;
   assign next_line = line + 1'b1;
   assign frame_over = virtual_start && next_is_after;
   assign line_start = stream_start || (virtual_start && !frame_over);
   assign deadline = virtual_start && next_is_deadline;
+
+  // Line grid after the stream
+  // Once the stream has ended, line n starts (n - 1) x P clocks after line 1,
+  // where P is the average period of the frame's own lines rounded to a
+  // whole clock. A restoring divider and three rounding steps find P in
+  // 30 clocks, and the seek then skips grid points that have passed.
+  typedef enum logic [1:0] {
+    GRID_OFF,
+    GRID_DIVIDE,
+    GRID_SEEK,
+    GRID_RUN
+  } grid_state_t;
+
+  grid_state_t grid_state;
+  logic [26:0] grid_target;
+  logic [26:0] quotient;
+  logic [11:0] remainder;
+  logic [11:0] remainder_shifted;
+  logic [10:0] divisor;
+  logic [4:0] divide_step;
+  logic stream_end;
+  logic round_up;
+  logic round_up_taken;
+  logic saturated;
+  logic [15:0] grid_period;
+  logic [26:0] grid_base;
+  logic [26:0] grid_base_taken;
+  logic seek_step;
+  logic grid_due_ahead;
+
+  assign stream_end = stream_phase && ((stream_start && next_line == height)
+      || (read_state == READ_PASS && (popped_end || head_start)));
+  assign remainder_shifted = {remainder[10:0], last_start[5'd26 - divide_step]};
+  assign round_up = {remainder, 1'b0} >= {2'b00, divisor};
+  assign saturated = |quotient[26:16] || (&quotient[15:0] && round_up_taken);
+  assign grid_period = divisor == '0 ? period
+      : saturated ? 16'hFFFF : quotient[15:0] + 16'(round_up_taken);
+  assign grid_base = divisor == '0 || saturated ? last_start
+      : last_start - 27'(remainder) + (round_up_taken ? 27'(divisor) : 27'd0);
+  assign grid_due = grid_state == GRID_RUN && grid_due_ahead;
+  assign seek_step = grid_state == GRID_SEEK && divide_step == '0 && grid_target <= elapsed + 1'b1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      grid_state <= GRID_OFF;
+      elapsed <= '0;
+      last_start <= '0;
+      period <= DEFAULT_PERIOD;
+      grid_target <= '0;
+      quotient <= '0;
+      remainder <= '0;
+      divisor <= '0;
+      divide_step <= '0;
+      round_up_taken <= 1'b0;
+      grid_base_taken <= '0;
+      grid_due_ahead <= 1'b0;
+    end else begin
+      // Compare a clock ahead. The grid leaves the seek at least two clocks
+      // before its next position, so no position is missed.
+      grid_due_ahead <= elapsed + 1'b1 == grid_target;
+
+      // Count clocks from the start of line 1
+      if (begin_frame) begin
+        elapsed <= 27'd1;
+        last_start <= '0;
+      end else begin
+        if (elapsed != '1)
+          elapsed <= elapsed + 1'b1;
+        if (stream_start)
+          last_start <= elapsed;
+      end
+
+      case (grid_state)
+        GRID_DIVIDE: begin
+          if (remainder_shifted >= 12'(divisor)) begin
+            remainder <= remainder_shifted - 12'(divisor);
+            quotient <= {quotient[25:0], 1'b1};
+          end else begin
+            remainder <= remainder_shifted;
+            quotient <= {quotient[25:0], 1'b0};
+          end
+          divide_step <= divide_step + 1'b1;
+          if (divide_step == 5'd26 || divisor == '0) begin
+            divide_step <= 5'd27;
+            grid_state <= GRID_SEEK;
+          end
+        end
+
+        // Round, place line L + 1, then skip grid points that passed meanwhile
+        GRID_SEEK: begin
+          case (divide_step)
+            5'd27: begin
+              round_up_taken <= round_up;
+              divide_step <= 5'd28;
+            end
+            5'd28: begin
+              period <= grid_period;
+              grid_base_taken <= grid_base;
+              divide_step <= 5'd29;
+            end
+            5'd29: begin
+              grid_target <= grid_base_taken + 27'(period);
+              divide_step <= '0;
+            end
+            default: begin
+              if (seek_step)
+                grid_target <= grid_target + 27'(period);
+              else
+                grid_state <= GRID_RUN;
+            end
+          endcase
+        end
+
+        GRID_RUN: begin
+          if (grid_due)
+            grid_target <= grid_target + 27'(period);
+        end
+
+        default: ;
+      endcase
+
+      // Divide the clocks from line 1 to the last stream line by the lines between
+      if (begin_frame || !frame_active) begin
+        grid_state <= GRID_OFF;
+      end else if (stream_end) begin
+        grid_state <= GRID_DIVIDE;
+        quotient <= '0;
+        remainder <= '0;
+        divide_step <= '0;
+        divisor <= stream_start ? line : line - 1'b1;
+      end
+    end
+  end
 
   // Deadline decision
   logic match;
@@ -286,17 +426,46 @@ module kb_video_out
 
   assign capture_cut = fifo_reset_seen && frame_active && line <= height
       && (stream_phase || read_state == READ_PASS);
-  assign lose_now = refuse || (restart && frame_active) || capture_cut
+  logic marked_lost;
+  logic pending;
+  logic header_done;
+
+  // Take the receiver's mark of a start it could not pass through from bit 15 of the W word
+  assign marked_lost = read_state == READ_PASS && pop && stream_phase && line == 11'd1
+      && since == 16'd2 && fifo_data.side[15];
+  assign lose_now = refuse || (restart && frame_active) || capture_cut || marked_lost
       || (fifo_reset_seen && read_state == READ_FILL);
+  assign pending = read_state == READ_FILL || (frame_active && !header_done);
+
+  // Keep the lost-frame flag through an output reset, and add to it a frame
+  // that the reset cuts before its header is out. rst is sampled as data
+  // here. It stays asserted for at least three clocks after a stopped output
+  // clock returns, so the cut is still recorded after a clock loss.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    pending_last <= pending;
+    if (rst)
+      lost <= lost || pending_last;
+    else if (lose_now)
+      lost <= 1'b1;
+    else if (deadline)
+      lost <= 1'b0;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // Passthrough sample
   logic pass_sample;
-  logic [10:0] stream_line_now;
+  logic stream_line_inside;
+  logic next_stream_line_inside;
 
-  assign stream_line_now = popped_rise ? stream_line + 1'b1 : stream_line;
+  // Compare both candidates of the stream line number from registers only,
+  // so the compares run beside the read decision rather than after it.
+  assign stream_line_inside = stream_line <= height;
+  assign next_stream_line_inside = stream_line < height;
   assign pass_sample = pop && fifo_data.lv && (begin_frame
-      || (read_state == READ_PASS && frame_active && !virtual_start
-          && stream_line_now <= height && line <= height));
+      || (read_state == READ_PASS && frame_active && !embedded_line && !frame_over
+          && (popped_rise ? next_stream_line_inside : stream_line_inside)
+          && (virtual_start ? next_has_fv : this_has_fv)));
 
   // Pixel bus before the output registers
   logic fv_next;
@@ -325,10 +494,9 @@ module kb_video_out
       read_state <= READ_IDLE;
       frame_active <= 1'b0;
       stream_phase <= 1'b0;
-      start_next <= 1'b0;
       line <= '0;
+      beyond_height <= 1'b0;
       since <= '0;
-      period_due <= 1'b0;
       next_is_deadline <= 1'b0;
       next_is_after <= 1'b0;
       next_is_embedded <= 1'b0;
@@ -339,13 +507,12 @@ module kb_video_out
       in_header <= 1'b0;
       in_records <= 1'b0;
       filled <= 1'b0;
-      period <= DEFAULT_PERIOD;
+      header_done <= 1'b0;
       height <= 11'd720;
       width <= 11'd1280;
       gap <= 6'd20;
       stream_line <= '0;
       lv_last <= 1'b0;
-      lost <= 1'b1;
       engine_cut <= 1'b0;
       frame_number <= '0;
       answered <= 1'b0;
@@ -399,15 +566,11 @@ module kb_video_out
         end
       endcase
 
-      // Count clocks since the line start, and flag the period a cycle ahead
-      if (line_start || begin_frame) begin
+      // Count clocks since the line start
+      if (line_start || begin_frame)
         since <= 16'd1;
-        period_due <= period == 16'd1;
-      end else begin
-        if (since != 16'hFFFF)
-          since <= since + 1'b1;
-        period_due <= since + 1'b1 == period;
-      end
+      else if (since != 16'hFFFF)
+        since <= since + 1'b1;
       filled <= fifo_level >= (OUTPUT_FIFO_ADDRESS_BITS + 2)'(PASSTHROUGH_FILL);
 
       // Flags of the next line and of the bytes ahead
@@ -424,12 +587,11 @@ module kb_video_out
       end
       inside_width <= (line_start || begin_frame ? 16'd1 : since + 1'b1) < 16'(width);
 
-      start_next <= 1'b0;
-
       if (begin_frame) begin
         frame_active <= 1'b1;
         stream_phase <= 1'b1;
         line <= 11'd1;
+        beyond_height <= 1'b0;
         stream_line <= 11'd1;
         gap <= config_gap;
         frame_number[15:0] <= fifo_data.side;
@@ -448,25 +610,19 @@ module kb_video_out
           endcase
         end
 
-        if (stream_start) begin
-          line <= next_line;
-          period <= since;
-          if (next_line == height)
-            stream_phase <= 1'b0;
-        end
-
-        // End the stream early on a short frame
-        if (read_state == READ_PASS && stream_phase && (popped_end || head_start)) begin
+        // End the stream at line H or early on a short frame
+        if (stream_end)
           stream_phase <= 1'b0;
-          start_next <= !stream_start;
+
+        // Advance the line, also over grid lines that passed before the grid was known
+        if (stream_start || (seek_step && next_line < line_deadline)
+            || (virtual_start && !frame_over)) begin
+          line <= next_line;
+          beyond_height <= next_line > height;
         end
 
-        if (virtual_start) begin
-          if (frame_over)
-            frame_active <= 1'b0;
-          else
-            line <= next_line;
-        end
+        if (frame_over)
+          frame_active <= 1'b0;
 
         if (frame_active && handoff_reset_seen && line < line_deadline)
           engine_cut <= 1'b1;
@@ -479,10 +635,11 @@ module kb_video_out
           frame_active <= 1'b0;
       end
 
-      if (lose_now)
-        lost <= 1'b1;
-      else if (deadline)
-        lost <= 1'b0;
+      // Note when the header has left
+      if (begin_frame)
+        header_done <= 1'b0;
+      else if (embedded_byte && !deadline && byte_index == 13'd15)
+        header_done <= 1'b1;
 
       // Header
       if (deadline) begin
@@ -519,6 +676,7 @@ module kb_video_out
 
   kb_clock_forward clock_pin (
     .clk(clk),
+    .rst(rst),
     .pin(video_pclk)
   );
 

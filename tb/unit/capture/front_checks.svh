@@ -2,7 +2,8 @@
 
   // Expected header state per output frame
   int output_index = 0;
-  bit lost_expected = 1;
+  bit lost_expected = 0;
+  bit reset_cuts = 1;
   bit lost_reported = 0;
   int frame_of_output [$];
   int frame_numbers [$];
@@ -30,7 +31,7 @@
       "malformed": begin
         plan_t list [$] = '{PLAN_NORMAL, PLAN_SHORT_LINE, PLAN_NORMAL, PLAN_LONG_LINE,
                             PLAN_EXTRA_LINES, PLAN_FEW_LINES, PLAN_GLITCH_HIGH,
-                            PLAN_GLITCH_LOW, PLAN_NORMAL};
+                            PLAN_GLITCH_LOW, PLAN_SHORT_PERIOD, PLAN_NORMAL};
         foreach (list[i]) begin
           p.plan = list[i];
           p.records = plan_flags(list[i]) != 0 ? 0 : $urandom_range(1, 4);
@@ -68,8 +69,12 @@
         plans.push_back(p);
         plans.push_back(p);
       end
-      "capture_reset", "engine_reset", "output_reset": begin
+      "capture_reset", "engine_reset", "output_reset", "output_idle": begin
         reset_domain = scenario.substr(0, scenario.len() - 7);
+        if (scenario == "output_idle") begin
+          reset_domain = "output";
+          reset_cuts = 0;
+        end
         for (int i = 0; i < 5; i++) begin
           p.handoff = (i == 2 && reset_domain == "engine") ? HANDOFF_NEVER : HANDOFF_EARLY;
           plans.push_back(p);
@@ -141,7 +146,7 @@
       return;
     end
     r = expected_frames[frame_of_output[k]];
-    if (k == 2 && (reset_domain == "capture" || reset_domain == "output")) begin
+    if (k == 2 && reset_cuts && (reset_domain == "capture" || reset_domain == "output")) begin
       $display("front_tb: output frame %0d, frame number %0d, cut by the %s reset after %0d lines",
                k, r.number, reset_domain, f.lines.size());
       check(f.lines.size() < height, $sformatf("cut frame has %0d lines", f.lines.size()));
@@ -178,13 +183,11 @@
                                           r.number, i + 1, f.lines[i].size(), want.size()));
     end
 
-    // Embedded line positions
-    if (p.plan == PLAN_NORMAL || p.plan == PLAN_GLITCH_HIGH || p.plan == PLAN_GLITCH_LOW) begin
-      for (int j = 0; j < 4; j++)
-        check(f.line_start[video_lines + j] == f.fv_rise + longint'(height + gap + j) * period,
-              $sformatf("frame %0d: embedded line %0d starts at %0d, expected %0d", r.number, j,
-                        f.line_start[video_lines + j] - f.fv_rise, (height + gap + j) * period));
-    end
+    // Embedded line positions, on the grid of line 1 whatever the frame's shape
+    for (int j = 0; j < 4; j++)
+      check(f.line_start[video_lines + j] == f.fv_rise + longint'(height + gap + j) * period,
+            $sformatf("frame %0d: embedded line %0d starts at %0d, expected %0d", r.number, j,
+                      f.line_start[video_lines + j] - f.fv_rise, (height + gap + j) * period));
 
     // Embedded bytes
     for (int j = 0; j < 4; j++) begin
@@ -364,7 +367,7 @@
     for (int i = 0; i < 3 * period; i++)
       samples.push_back('{fv: 0, lv: 0, data: '0});
     if (reset_domain != "")
-      reset_sample = first_sample[2] + 20 * period;
+      reset_sample = reset_cuts ? first_sample[2] + 20 * period : first_sample[2] - 150;
     reference();
     foreach (plans[i])
       if (plans[i].plan != PLAN_EARLY) begin
@@ -395,6 +398,8 @@
     check(output_index == frame_of_output.size(),
           $sformatf("%0d output frames, expected %0d", output_index, frame_of_output.size()));
     check(d_high - d_low <= 1, $sformatf("passthrough delay from %0d to %0d", d_low, d_high));
+    if (reset_domain == "output")
+      check(pclk_in_reset == 0, $sformatf("video_pclk rose %0d times during the output reset", pclk_in_reset));
     $display("front_tb: passthrough delay %0d to %0d pixel clocks", d_low, d_high);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

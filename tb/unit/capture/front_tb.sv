@@ -72,9 +72,12 @@ module front_tb;
   header_report_t header_report;
   logic header_report_toggle;
 
-  assign capture_config.width = 11'(width);
-  assign capture_config.height = 10'(height);
-  assign capture_config.fv_filter = 12'(fv_filter);
+  // The configuration crossing reads zero until its first snapshot after a capture reset
+  bit config_ready = 1;
+
+  assign capture_config.width = config_ready ? 11'(width) : '0;
+  assign capture_config.height = config_ready ? 10'(height) : '0;
+  assign capture_config.fv_filter = config_ready ? 12'(fv_filter) : '0;
 
   kb_front dut (
     .clk_capture(clk_capture),
@@ -153,6 +156,7 @@ module front_tb;
     PLAN_FEW_LINES,
     PLAN_GLITCH_HIGH,
     PLAN_GLITCH_LOW,
+    PLAN_SHORT_PERIOD,
     PLAN_EARLY
   } plan_t;
 
@@ -181,7 +185,8 @@ module front_tb;
     sample_t s;
     if (plan == PLAN_EXTRA_LINES) lines = height + 2;
     if (plan == PLAN_FEW_LINES) lines = height - 3;
-    if (plan == PLAN_SHORT_LINE || plan == PLAN_LONG_LINE) bad_line = 5 + $urandom_range(height - 10);
+    if (plan == PLAN_SHORT_LINE || plan == PLAN_LONG_LINE || plan == PLAN_SHORT_PERIOD)
+      bad_line = 5 + $urandom_range(height - 10);
 
     for (int i = 0; i < pre_low; i++) begin
       s = '{fv: 0, lv: 0, data: 10'($urandom)};
@@ -195,8 +200,12 @@ module front_tb;
     first_sample.push_back(samples.size());
     for (int line = 0; line < lines; line++) begin
       int length = width;
-      if (line == bad_line) length = plan == PLAN_SHORT_LINE ? width - 1 : width + 1;
-      for (int i = 0; i < period; i++) begin
+      int line_period = period;
+      if (line == bad_line && plan == PLAN_SHORT_PERIOD)
+        line_period = period - 6;
+      else if (line == bad_line)
+        length = plan == PLAN_SHORT_LINE ? width - 1 : width + 1;
+      for (int i = 0; i < line_period; i++) begin
         s = '{fv: 1, lv: i < length, data: 10'($urandom)};
         // A short FV low pulse inside the frame is ignored
         if (plan == PLAN_GLITCH_LOW && line == 7 && i >= length && i < length + fv_filter / 4)
@@ -526,6 +535,7 @@ module front_tb;
   endtask
 
   task automatic capture_reset(int hold);
+    config_ready = 0;
     rst_capture = 1;
     rst_capture_engine_write = 1;
     rst_capture_engine_read = 1;
@@ -540,6 +550,8 @@ module front_tb;
     #1 rst_capture = 0;
     rst_capture_engine_write = 0;
     rst_capture_output_write = 0;
+    repeat (12) @(posedge clk_capture);
+    #1 config_ready = 1;
   endtask
 
   task automatic engine_reset(int hold);
@@ -569,6 +581,13 @@ module front_tb;
     repeat (2) @(posedge clk_capture);
     #1 rst_capture_output_write = 0;
   endtask
+
+  // Count forwarded clock edges while the output domain is in reset
+  int pclk_in_reset = 0;
+
+  always @(posedge video_pclk)
+    if (rst_output)
+      pclk_in_reset++;
 
   `include "front_checks.svh"
 

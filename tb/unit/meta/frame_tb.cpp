@@ -39,11 +39,12 @@ struct Expected {
 Expected decide(const Frame &frame) {
   Expected expected{frame.ending != NEXT_START && !frame.commit_blocked, 0, 0, 0};
   bool scan = frame.scan && !frame.load_request;
+  // a frame that is not scanned takes no scan reason, only MALFORMED from its input
   if (!scan) expected.flags |= WITHHELD | NO_MODEL;
-  if (frame.overrun || frame.overrun_with_end) expected.flags |= WITHHELD | OVERRUN;
-  if (frame.limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
+  if (scan && (frame.overrun || frame.overrun_with_end)) expected.flags |= WITHHELD | OVERRUN;
+  if (scan && frame.limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
   if (frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED) expected.flags |= WITHHELD | MALFORMED;
-  if (frame.ending == ABORT_CLEAN) expected.flags |= WITHHELD | ENGINE_ABORT;
+  if (scan && frame.ending == ABORT_CLEAN) expected.flags |= WITHHELD | ENGINE_ABORT;
   bool abort_reason = frame.overrun || frame.overrun_with_end || frame.limit ||
                       frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED ||
                       frame.ending == ABORT_CLEAN;
@@ -306,6 +307,22 @@ int main(int argc, char **argv) {
   Frame no_model_overrun{"overrun without scan", false};
   no_model_overrun.overrun = true;
   frames.push_back(no_model_overrun);
+  Frame no_model_end_overrun{"overrun with the end mark without scan", false};
+  no_model_end_overrun.overrun_with_end = true;
+  frames.push_back(no_model_end_overrun);
+  Frame no_model_limit{"257th detection without scan", false};
+  no_model_limit.limit = true;
+  frames.push_back(no_model_limit);
+  Frame no_model_malformed{"end malformed without scan", false};
+  no_model_malformed.ending = END_MALFORMED;
+  frames.push_back(no_model_malformed);
+  Frame no_model_cut{"abort, capture reset, without scan", false};
+  no_model_cut.ending = ABORT_CLEAN;
+  frames.push_back(no_model_cut);
+  Frame loading_overrun{"overrun during a load"};
+  loading_overrun.load_request = true;
+  loading_overrun.overrun = true;
+  frames.push_back(loading_overrun);
   frames.push_back({"clean frame again"});
   for (const auto &frame : frames) bench.run(frame);
 

@@ -477,10 +477,10 @@ module tb_control;
     write_register(CONTROL, 32'h1);
     #(1000.0);
     check("capture released", 32'(rst_capture), 0);
-    check("output previous_lost", 32'(output_config.previous_lost), 1);
+    check("output previous_lost stays clear", 32'(output_config.previous_lost), 0);
     send_header('{frame_number: 32'd0, flags: 16'h0040, record_count: 16'd0});
     #(1000.0);
-    check("output previous_lost cleared", 32'(output_config.previous_lost), 0);
+    check("output previous_lost still clear", 32'(output_config.previous_lost), 0);
 
     write_register(CONTROL, 32'h41);
     expect_register("output in reset", STATUS, 32'h9A);
@@ -525,7 +525,7 @@ module tb_control;
     $display("control: capture and output released %0.1f us after the clock returned",
              ($realtime - resume_start) / 1000.0);
     expect_register("STATUS after resume", STATUS, 32'h1A);
-    check("output previous_lost after loss", 32'(output_config.previous_lost), 1);
+    check("output previous_lost clear after loss", 32'(output_config.previous_lost), 0);
 
     $display("control: control reset from the oscillator");
     osc_running = 1'b0;
