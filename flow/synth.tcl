@@ -1,16 +1,5 @@
 # Synthesis of the whole design
-yosys -import
-
-set top $::env(TOP)
-set rtl $::env(RTL)
-
-# read the vendor cells, then the PLL wrappers, whose primitive parameters read_slang drops
-set pll [lsearch -all -inline -glob $rtl *kb_pll_*]
-set rest [lsearch -all -inline -not -glob $rtl *kb_pll_*]
-read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-read_verilog -sv {*}$pll
-read_slang --top $top {*}$rest
-hierarchy -check -top $top
+source [file join [file dirname [info script]] elaborate.tcl]
 
 synth_ecp5 -top $top -json $::env(OUT)
 tee -o [file rootname $::env(OUT)].stat stat

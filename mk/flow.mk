@@ -9,7 +9,7 @@ SEEDS ?= 1 2 3 4
 LPF := constraints/kb_top.lpf
 PY := /usr/bin/python3
 STAMP := $(PY) tools/content_stamp.py
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/synth.tcl
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/synth.tcl flow/elaborate.tcl rtl/lint.vlt
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
 .PHONY: lint synth pack pnr pnr-seeds bitstream doc-check FORCE
@@ -22,9 +22,9 @@ $(FLOW)/lint.stamp: FORCE
 	@mkdir -p $(FLOW)
 	@if $(STAMP) check $@ -- $(SYNTH_INPUTS); then echo "lint: sources unchanged since the last clean lint"; else \
 	  echo "lint: verilator" && \
-	  verilator --lint-only -Wall --top-module $(TOP) -DKB_BEHAVIOURAL_PLL $(RTL_FILES) && \
+	  verilator --lint-only -Wall --top-module $(TOP) -DKB_BEHAVIOURAL_PLL rtl/lint.vlt $(RTL_FILES) && \
 	  echo "lint: yosys read_slang" && \
-	  yosys -q -l $(FLOW)/lint_slang.log -p "read_slang --top $(TOP) $(RTL_FILES); hierarchy -check -top $(TOP)" && \
+	  TOP=$(TOP) RTL="$(RTL_FILES)" yosys -q -l $(FLOW)/lint_slang.log -c flow/elaborate.tcl && \
 	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
 
 # synthesis of the whole design

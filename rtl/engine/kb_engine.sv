@@ -93,8 +93,11 @@ module kb_engine
     pixel_t data [1];
     row_t written [1];
     row_t keep [2][1];
+    // The crossbar samples the strip at its fixed latency, and the strip never refuses a request
+    /* verilator lint_off UNUSEDSIGNAL */
     logic ready [2];
     logic response_valid [2];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic request_valid [2];
     tile_request_t request [2];
     tile_data_t response [2];
@@ -137,8 +140,10 @@ module kb_engine
     pixel_t data [1];
     row_t written [1];
     row_t keep [2][1];
+    /* verilator lint_off UNUSEDSIGNAL */
     logic ready [1];
     logic response_valid [1];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic request_valid [1];
     tile_request_t request [1];
     tile_data_t response [1];
@@ -178,8 +183,10 @@ module kb_engine
     pixel_t data [4];
     row_t written [4];
     row_t keep [2][4];
+    /* verilator lint_off UNUSEDSIGNAL */
     logic ready [1];
     logic response_valid [1];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic request_valid [1];
     tile_request_t request [1];
     tile_data_t response [1];
@@ -314,7 +321,12 @@ module kb_engine
   );
 
   // late-stage lanes and their tables
-  logic [LATE_LANES-1:0] table_request_valid, table_response_valid, table_response_won;
+  logic [LATE_LANES-1:0] table_request_valid, table_response_won;
+
+  // A lane takes its table response at the fixed latency
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LATE_LANES-1:0] table_response_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LATE_LANES-1:0][4:0] table_request_ram;
   logic [LATE_LANES-1:0][10:0] table_request_address;
   logic [LATE_LANES-1:0][8:0] table_response;

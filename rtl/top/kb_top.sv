@@ -95,6 +95,9 @@ module kb_top
   logic spi_miso_data, spi_miso_enable;
   logic engine_idle, load_request;
   frame_config_t config_engine;
+
+  // Each domain takes its configuration up at a frame start, so the update strobes go unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic config_engine_update;
   logic model_write_valid;
   model_write_t model_write;
@@ -108,6 +111,7 @@ module kb_top
   capture_report_t capture_report;
   output_config_t output_config;
   logic output_config_update;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic header_report_toggle;
   header_report_t header_report;
 
@@ -172,7 +176,11 @@ module kb_top
   logic luma_ready, pixel_valid, mark_valid;
   pixel_t pixel;
   frame_mark_t mark;
+
+  // The front end takes only the luma settings of the engine's frame configuration
+  /* verilator lint_off UNUSEDSIGNAL */
   frame_config_t frame_config;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic handoff_valid;
   frame_number_t handoff_frame;
@@ -267,6 +275,12 @@ module kb_top
   );
 
   // engine to output records
+  // The output alone judges the deadline, so the engine never looks at the answer
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic answer_seen, answer_seen_accept;
+  frame_number_t answer_seen_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   kb_record_handoff handoff (
     .engine_clk (clk_engine),
     .engine_rst (rst_engine_output_send),
@@ -282,9 +296,9 @@ module kb_top
     .commit_flags,
     .commit_count,
     .commit_crc,
-    .answer_seen (),
-    .answer_seen_frame (),
-    .answer_seen_accept (),
+    .answer_seen (answer_seen),
+    .answer_seen_frame (answer_seen_frame),
+    .answer_seen_accept (answer_seen_accept),
     .handoff_valid,
     .handoff_frame,
     .handoff_flags,
