@@ -13,5 +13,6 @@ Specification
 .. include:: spec/pins.rst
 .. include:: spec/protocols.rst
 .. include:: spec/model.rst
+.. include:: spec/verification.rst
 .. include:: spec/planted_faults.rst
 .. include:: spec/engine_connections.rst

@@ -1,0 +1,140 @@
+// Output decoder and scoreboard
+#pragma once
+
+#include <map>
+#include <set>
+
+#include "sensor.h"
+#include "spi_host.h"
+
+namespace tb {
+
+struct OutputLine {
+  uint64_t start = 0;
+  std::vector<uint16_t> samples;
+};
+
+struct OutputFrame {
+  int serial = 0;
+  uint64_t fv_rise = 0;
+  uint64_t fv_fall = 0;
+  Time start_time = 0;
+  Time end_time = 0;
+  bool complete = true;
+  std::vector<OutputLine> lines;
+};
+
+class VideoMonitor : public Observer {
+ public:
+  explicit VideoMonitor(const SensorDriver& sensor) : sensor_(sensor) {}
+  void observe(Time now, const PinsIn& in, const PinsOut& out) override;
+  void flush(Time now);
+  uint64_t rising_edges() const { return rising_; }
+  Time last_rise() const { return last_rise_time_; }
+
+  std::function<void(OutputFrame&)> on_frame;
+  int stray_lines = 0;
+
+ private:
+  const SensorDriver& sensor_;
+  std::unique_ptr<OutputFrame> open_;
+  int serial_ = 0;
+  bool last_clock_ = false;
+  bool last_lv_ = false;
+  uint64_t rising_ = 0;
+  uint64_t last_index_ = 0;
+  Time last_rise_time_ = 0;
+};
+
+// Model state that applies to frames starting from a given pixel clock
+struct ModelState {
+  const kb::Cascade* cascade = nullptr;
+  bool enable = true;
+};
+
+// Frames touching a window may show the listed disturbances
+struct Window {
+  uint64_t begin = 0;
+  uint64_t end = ~uint64_t(0);
+  uint16_t allowed = 0;
+  bool cut = false;
+  bool missing = false;
+  std::string reason;
+};
+
+struct Outcome {
+  int serial = 0;
+  int epoch = 0;
+  uint32_t number = 0;
+  uint16_t flags = 0;
+  int records = 0;
+  uint64_t start = 0;
+  Time output_start = 0;
+  Time output_time = 0;
+  bool matched_model = false;
+};
+
+class Scoreboard {
+ public:
+  Scoreboard(Results& results, SpiHost& spi, const SensorDriver& sensor)
+      : results_(results), spi_(spi), sensor_(sensor) {}
+
+  kb::Config config;
+  bool regular_timing = true;
+  bool check_registers = true;
+  int max_delay = 4096;
+
+  void set_model(uint64_t from, const kb::Cascade* cascade, bool enable = true);
+  void set_config(uint64_t from, const kb::Config& value);
+  size_t add_window(const Window& window) {
+    windows_.push_back(window);
+    return windows_.size() - 1;
+  }
+  Window& window(size_t index) { return windows_[index]; }
+  void input_started(InputFrame& frame);
+  void input_ended(InputFrame& frame);
+  void output_frame(OutputFrame& frame);
+  void finish(Time now);
+  uint64_t line_period_estimate() const;
+  int output_frames = 0;
+
+  std::vector<Outcome> outcomes;
+  std::set<int> delays;
+  int register_reads_pending = 0;
+  std::deque<InputFrame>* inputs = nullptr;
+
+ private:
+  struct Expected {
+    bool well_formed = false;
+    uint16_t base = 0;
+    uint16_t allowed = 0;
+    bool cut = false;
+    bool missing = false;
+    kb::Config config;
+    kb::FrameResult result;
+  };
+  Expected expectation(const InputFrame& frame);
+  void check_video(const OutputFrame& out, const InputFrame& in, const std::string& name, uint64_t delay,
+                   size_t video_lines);
+  void check_timing(const OutputFrame& out, size_t video_lines, const std::string& name, const kb::Config& config);
+  void check_payload(const OutputFrame& out, const InputFrame& in, size_t video_lines, const std::string& name,
+                     const Expected& expected);
+  void read_registers(const std::string& name, uint32_t number, uint16_t flags, int records,
+                      const kb::FrameResult* result);
+  void account_missing(const InputFrame& upto);
+
+  Results& results_;
+  SpiHost& spi_;
+  const SensorDriver& sensor_;
+  std::vector<std::pair<uint64_t, ModelState>> timeline_;
+  std::vector<std::pair<uint64_t, kb::Config>> configs_;
+  std::set<int> headed_serials_;
+  std::vector<Window> windows_;
+  std::set<int> output_serials_;
+  std::set<int> missing_reported_;
+  uint64_t last_header_index_ = 0;
+};
+
+std::string describe_flags(uint16_t flags);
+
+}  // namespace tb

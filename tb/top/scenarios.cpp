@@ -1,0 +1,558 @@
+// Top-level test scenarios
+#include "scenarios.h"
+
+#include <algorithm>
+
+namespace tb {
+namespace {
+
+constexpr int kFvFilter = 256;
+
+std::vector<kb::Frame> variants(Env& env, const std::vector<std::string>& names) {
+  std::vector<kb::Frame> frames;
+  for (int index = 0; index < 4; ++index)
+    for (const std::string& name : names) frames.push_back(env.variant(env.image(name), index));
+  return frames;
+}
+
+// Power up, set the geometry and load a cascade from tests/cases
+void bring_up(Env& env, const kb::Frame& frame, int gap, const std::string& cascade) {
+  env.power_up();
+  env.configure(frame.width, frame.height, gap, kFvFilter);
+  env.set_control(kEngineEnable);
+  if (!cascade.empty()) env.load(env.cascade(cascade), cascade);
+}
+
+void use_stalls(Env& env) {
+  env.shape.hblank_jitter = 48;
+  env.shape.vblank_jitter = 3000;
+  env.shape.vblank_lines = 40;
+  env.board.regular_timing = false;
+}
+
+// Outcome of one input frame
+const Outcome* outcome_of(Env& env, int serial) {
+  for (const Outcome& outcome : env.board.outcomes)
+    if (outcome.serial == serial) return &outcome;
+  return nullptr;
+}
+
+void normal(Env& env, const std::string& cascade, const std::vector<std::string>& scenes, int count) {
+  std::vector<kb::Frame> frames = variants(env, scenes);
+  bring_up(env, frames.front(), 20, cascade);
+  use_stalls(env);
+  env.play(frames, count);
+  env.wait_outputs(count, "the normal frames");
+
+  Check check(env.results, "scenario normal " + cascade);
+  int scanned = 0;
+  for (const Outcome& outcome : env.board.outcomes) scanned += !(outcome.flags & kb::kFlagWithheld);
+  check.expect(scanned == count, format("%d of %d frames reported with records", scanned, count));
+  check.note(format("%d frames with stalls and drifting clocks", count));
+}
+
+void malformed(Env& env) {
+  const kb::Frame& frame = env.image("uniform_192x108");
+  bring_up(env, frame, 20, "avg3");
+  env.shape.vblank_lines = 36;
+  int height = frame.height;
+
+  struct Case {
+    const char* name;
+    Shape shape;
+    int lines;
+  };
+  Shape base = env.shape;
+  std::vector<Case> cases(4, Case{"", base, height});
+  cases[0].name = "short line";
+  cases[0].shape.short_line = 40;
+  cases[1].name = "long line";
+  cases[1].shape.long_line = 70;
+  cases[2].name = "too few lines";
+  cases[2].shape.lines = height - 5;
+  cases[2].lines = height - 5;
+  cases[3].name = "too many lines";
+  cases[3].shape.lines = height + 5;
+  cases[3].lines = height + 5;
+
+  env.play(env.variant(frame, 1));
+  env.wait_outputs(1, "the first good frame");
+  for (const Case& test : cases) {
+    log("scenario: malformed frame, %s", test.name);
+    int serial = env.next_serial();
+    env.shape = test.shape;
+    env.play(env.variant(frame, 2));
+    env.shape = base;
+    env.play(env.variant(frame, 3));
+
+    // LINE_COUNT and MALFORMED_INPUT follow the frame's accepted end
+    env.wait_input_end(serial, test.name);
+    env.bench.run_for(20 * kUs);
+    Check check(env.results, format("malformed %s registers", test.name));
+    std::vector<uint32_t> words = env.read_burst(0x19, 2);
+    check.expect(words[1] == uint32_t(test.lines), format("LINE_COUNT %u, %d lines sent", words[1], test.lines));
+    check.expect(words[0] == uint32_t(frame.width + base.hblank),
+                 format("LINE_PERIOD %u, expected %d", words[0], frame.width + base.hblank));
+    uint32_t events = env.read(kEvents);
+    check.expect(events & kEventMalformed, format("EVENTS 0x%x without MALFORMED_INPUT", events));
+    env.write(kEvents, events);
+
+    env.wait_outputs(2, std::string("the frame with a ") + test.name + " and the next good frame");
+    Check outcome(env.results, format("malformed %s outcome", test.name));
+    const Outcome* bad = outcome_of(env, serial);
+    const Outcome* next = outcome_of(env, serial + 1);
+    outcome.expect(bad && (bad->flags & kb::kFlagMalformed), "malformed frame not reported with MALFORMED");
+    outcome.expect(next && !(next->flags & kb::kFlagWithheld), "the next good frame was not reported with records");
+  }
+}
+
+// Hold one domain in reset through CONTROL, then access the bus at once
+void reset_cycle(Env& env, uint32_t bit, const std::string& name, int round) {
+  std::string group = format("reset %s round %d", name.c_str(), round);
+  Check check(env.results, group);
+  Window window;
+  window.reason = group;
+  if (bit == kCaptureReset) {
+    window.allowed = kb::kFlagWithheld | kb::kFlagEngineAbort | kb::kFlagPreviousLost;
+    window.cut = window.missing = true;
+  } else if (bit == kEngineReset) {
+    window.allowed = kb::kFlagWithheld | kb::kFlagEngineAbort | kb::kFlagNoModel | kb::kFlagLate;
+  } else {
+    window.allowed = kb::kFlagPreviousLost;
+    window.cut = window.missing = true;
+  }
+  window.begin = env.sensor.edges();
+  size_t index = env.board.add_window(window);
+
+  log("%s: reset asserted", group.c_str());
+  env.set_control(env.control | bit);
+  if (bit == kCaptureReset) env.capture.reset();
+  env.bench.run_for(5 * kUs);
+  uint64_t edges = env.monitor.rising_edges();
+  env.bench.run_for(15 * kUs);
+  if (bit == kOutputReset)
+    check.expect(env.monitor.rising_edges() == edges && !env.bench.out.video_pclk,
+                 format("video_pclk gave %llu rising edges in 15 us of output reset and is %s",
+                        (unsigned long long)(env.monitor.rising_edges() - edges),
+                        env.bench.out.video_pclk ? "high" : "low"));
+
+  // Registers behind the domain read their reset values.
+  uint32_t status = env.read(kStatus);
+  uint32_t in_reset = bit == kCaptureReset ? kCaptureInReset : bit == kEngineReset ? kEngineInReset : kOutputInReset;
+  check.expect(status & in_reset, format("STATUS 0x%x does not show the domain in reset", status));
+  if (bit == kCaptureReset) {
+    std::vector<uint32_t> words = env.read_burst(0x19, 2);
+    check.expect(words[0] == 0 && words[1] == 0, "LINE_PERIOD or LINE_COUNT not 0 during the reset");
+  } else if (bit == kEngineReset) {
+    std::vector<uint32_t> words = env.read_burst(0x13, 6);
+    for (uint32_t word : words) check.expect(word == 0, "engine registers not 0 during the reset");
+    check.expect(!(status & kEngineIdle), "ENGINE_IDLE set during the reset");
+  } else {
+    std::vector<uint32_t> words = env.read_burst(0x10, 3);
+    for (uint32_t word : words) check.expect(word == 0, "frame registers not 0 during the reset");
+  }
+
+  // Release, then a read at the minimum CS_N high time and setup.
+  Time cs_high = env.spi.cs_high;
+  Time setup = env.spi.setup;
+  env.spi.cs_high = 80 * kNs;
+  env.spi.setup = 20 * kNs;
+  env.control &= ~bit;
+  SpiHandle release = env.spi.write(kControl, {env.control});
+  SpiHandle first = env.spi.read(kId, 2);
+  env.wait(release);
+  if (bit == kCaptureReset) env.capture.release();
+  env.wait(first);
+  env.spi.cs_high = cs_high;
+  env.spi.setup = setup;
+  check.expect(first->word(0) == kIdValue, format("first read after the release gave ID 0x%08x", first->word(0)));
+  check.expect(first->word(1) == env.control, format("first read after the release gave CONTROL 0x%x", first->word(1)));
+  check.note(format("first access %.0f ns after CS_N rose", (first->started - release->ended) / 1e3));
+
+  env.poll(kStatus, in_reset, 0, 100 * kUs, name + " domain leaving reset");
+  env.board.window(index).end = env.sensor.edges() + 2 * env.period();
+  if (bit == kEngineReset)
+    check.expect(env.read(kStatus) & kModelValid, "MODEL_VALID lost over an engine reset with no load open");
+}
+
+void resets(Env& env, uint32_t bit, const std::string& name) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  bring_up(env, frames.front(), 20, "avg3");
+  int height = frames.front().height;
+  env.play(frames, 18);
+  env.wait_outputs(2, "frames before the first reset");
+
+  // Round 0 in the video after an even number of headers, round 1 in the gap after an odd number.
+  for (int round = 0; round < 2; ++round) {
+    if (int(env.board.outcomes.size()) % 2 != round) env.wait_outputs(1, "a header of the right parity");
+    int serial = env.next_serial();
+    int line = round == 0 ? height / 2 : height + 8;
+    env.wait_line(serial, line, format("line %d of frame %d", line, serial));
+    log("scenario: %s reset at input line %d after %zu headers", name.c_str(), line, env.board.outcomes.size());
+    reset_cycle(env, bit, name, round);
+    env.wait_outputs(3, "frames after the " + name + " reset");
+  }
+  env.sensor.clear();
+}
+
+void deadline(Env& env) {
+  // Use only the scene and its mirror image, because the flipped variants overrun on their own.
+  std::vector<kb::Frame> frames = variants(env, {"lowthird_256x144"});
+  frames.resize(2);
+  bring_up(env, frames.front(), 20, "avg5");
+  Window window;
+  window.allowed = kb::kFlagWithheld | kb::kFlagLate;
+  window.reason = "deadline sweep";
+  env.board.add_window(window);
+  int played = 0;
+
+  // Play one frame with the given GAP and line blanking and report whether it was late.
+  auto attempt = [&](int gap, int hblank) {
+    env.set_gap(gap);
+    env.shape.hblank = hblank;
+    int serial = env.next_serial();
+    env.play(frames[size_t(played++) % frames.size()]);
+    env.wait_outputs(1, format("frame with GAP %d", gap));
+    const Outcome* outcome = outcome_of(env, serial);
+    if (!outcome) throw Abort(format("no header for the frame with GAP %d", gap));
+    bool late = outcome->flags & kb::kFlagLate;
+    if ((outcome->flags & kb::kFlagWithheld) && !late)
+      throw Abort(format("frame with GAP %d withheld with %s, the sweep cannot judge it", gap,
+                         describe_flags(outcome->flags).c_str()));
+    log("deadline: GAP %d, blanking %d: %s", gap, hblank, late ? "late" : "in time");
+    return late;
+  };
+
+  // Coarse search over GAP
+  int hblank = env.shape.hblank;
+  int low = 1;
+  int high = 20;
+  if (!attempt(low, hblank)) throw Abort("the engine met the deadline even at GAP 1, the sweep cannot cross it");
+  if (attempt(high, hblank)) throw Abort("the engine missed the deadline even at GAP 20");
+  while (high - low > 1) {
+    int middle = (low + high) / 2;
+    (attempt(middle, hblank) ? low : high) = middle;
+  }
+
+  // Fine search over the line blanking at the last late GAP
+  int late_blank = hblank;
+  int early_blank = hblank + (int(env.period()) + low - 1) / low + 8;
+  if (attempt(low, early_blank)) throw Abort("longer blanking did not bring the engine inside the deadline");
+  while (early_blank - late_blank > 1) {
+    int middle = (late_blank + early_blank) / 2;
+    (attempt(low, middle) ? late_blank : early_blank) = middle;
+  }
+
+  // Repeat both sides of the crossing
+  bool before = attempt(low, late_blank);
+  bool after = attempt(low, early_blank);
+  attempt(high, hblank);
+
+  Check check(env.results, "deadline sweep");
+  int late = 0;
+  int in_time = 0;
+  for (const Outcome& outcome : env.board.outcomes) (outcome.flags & kb::kFlagLate ? late : in_time)++;
+  check.expect(late > 0 && in_time > 0, format("%d late and %d in-time frames, the sweep did not cross", late,
+                                               in_time));
+  check.note(format("crossing at GAP %d with line blanking %d to %d, repeats %s then %s; %d late, %d in time", low,
+                    late_blank, early_blank, before ? "late" : "in time", after ? "late" : "in time", late, in_time));
+  uint32_t events = env.read(kEvents);
+  check.expect(events & kEventLate, format("EVENTS 0x%x without LATE", events));
+}
+
+void glitch(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  bring_up(env, frames.front(), 20, "avg3");
+  int height = frames.front().height;
+  env.play(frames[0]);
+  env.wait_outputs(1, "the first frame");
+
+  struct Case {
+    const char* name;
+    int clocks;
+    int lines;
+  };
+  std::vector<Case> cases = {{"one-clock FV pulse", 1, 0},
+                             {"FV pulse one clock below FV_FILTER", kFvFilter - 1, 0},
+                             {"FV pulse of two line times", 2 * int(env.period()), 0},
+                             {"FV pulse with three lines", 0, 3}};
+  int played = 1;
+  for (const Case& test : cases) {
+    log("scenario: %s at line %d", test.name, height + 15);
+    Shape base = env.shape;
+    int serial = env.next_serial();
+    env.shape.glitch_line = height + 15;
+    env.shape.glitch_clocks = test.clocks;
+    env.shape.glitch_lines = test.lines;
+    env.play(frames[size_t(played++) % frames.size()]);
+    env.shape = base;
+    env.play(frames[size_t(played++) % frames.size()]);
+
+    // A glitch frame with lines may cut the engine's work on the frame before it.
+    if (test.lines > 0) {
+      env.wait_line(serial, height + 14, "the line before the glitch");
+      Window window;
+      window.begin = env.sensor.edges();
+      window.end = window.begin + 6 * env.period();
+      window.allowed = kb::kFlagWithheld | kb::kFlagEngineAbort;
+      window.missing = true;
+      window.reason = test.name;
+      env.board.add_window(window);
+    }
+    env.wait_outputs(2, std::string("the frames around the ") + test.name);
+
+    Check check(env.results, std::string("glitch ") + test.name);
+    const Outcome* before = outcome_of(env, serial);
+    check.expect(before != nullptr, "the frame before the glitch got no header");
+    if (before && test.lines == 0) check.expect(!(before->flags & kb::kFlagWithheld), "the frame before the glitch lost its records");
+    const Outcome* after = nullptr;
+    for (const Outcome& outcome : env.board.outcomes)
+      if (outcome.serial > serial) after = &outcome;
+    check.expect(after && !(after->flags & kb::kFlagWithheld), "the frame after the glitch was withheld");
+    if (before && test.lines > 0)
+      check.expect(before->flags & kb::kFlagPreviousLost, "the header sent after the refused start lacks PREVIOUS_LOST");
+    if (before) check.note(format("frame before: %s", describe_flags(before->flags).c_str()));
+  }
+}
+
+void feature(Env& env) {
+  const kb::Frame& frame = env.image("uniform_192x108");
+  bring_up(env, frame, 20, "");
+  const kb::Cascade& good = env.cascade("avg3");
+  kb::Cascade bad = good;
+  bad.stages[3].x = 20;
+  bad.stages[3].w = 2;
+
+  Check check(env.results, "scenario out-of-window feature");
+  env.load(bad, "avg3 with stage 3 at X 20, w 2", false);
+  check.expect(env.load_events & kEventFeatureRefused, format("EVENTS 0x%x without FEATURE_REFUSED", env.load_events));
+  env.play(env.variant(frame, 1), 2);
+  env.wait_outputs(2, "frames after the refused load");
+  for (const Outcome& outcome : env.board.outcomes)
+    check.expect((outcome.flags & ~kb::kFlagPreviousLost) == (kb::kFlagWithheld | kb::kFlagNoModel),
+                 format("frame %d flags %s, expected WITHHELD|NO_MODEL", outcome.serial,
+                        describe_flags(outcome.flags).c_str()));
+
+  // Rewrite only the refused parameter; the engine keeps the rest.
+  Env::Writes writes = {{uint16_t(kStageParam + 3), {stage_words(good)[3]}}};
+  env.load(good, "stage 3 alone", true, &writes);
+  env.play(env.variant(frame, 2), 2);
+  env.wait_outputs(2, "frames after the corrected load");
+  int scanned = 0;
+  for (const Outcome& outcome : env.board.outcomes) scanned += !(outcome.flags & kb::kFlagWithheld);
+  check.expect(scanned == 2, format("%d frames with records after the corrected load, expected 2", scanned));
+}
+
+void fv_lead(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  bring_up(env, frames.front(), 20, "avg3");
+  env.shape.fv_lead = 6;
+  env.play(frames, 3);
+  env.wait_outputs(3, "frames with FV 6 clocks ahead of LV");
+  Check check(env.results, "scenario FV 6 clocks before LV");
+  for (const Outcome& outcome : env.board.outcomes)
+    check.expect(!(outcome.flags & kb::kFlagWithheld), format("frame %d flags %s", outcome.serial, describe_flags(outcome.flags).c_str()));
+}
+
+void load_during_video(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  bring_up(env, frames.front(), 20, "avg3");
+  int height = frames.front().height;
+  env.play(frames, 10);
+  env.wait_outputs(2, "frames before the load");
+
+  // The second model keeps every table and shortens the cascade.
+  kb::Cascade shorter = env.cascade("avg3");
+  shorter.stage_count = 20;
+  shorter.stages.resize(20);
+  Env::Writes writes = {{kStageCount, {20}}};
+
+  int first = env.next_serial();
+  env.wait_line(first, height / 2, "the middle of the frame that sees LOAD_REQUEST");
+  auto commit_later = [&] { env.wait_line(first + 2, height / 2, "the middle of the second frame after it"); };
+  env.load(shorter, "avg3 cut to 20 stages", true, &writes, commit_later);
+  env.wait_outputs(4, "frames after the commit");
+
+  Check check(env.results, "scenario load during video");
+  const Outcome* during = outcome_of(env, first);
+  check.expect(during && !(during->flags & kb::kFlagWithheld), "the frame that saw LOAD_REQUEST was not reported normally");
+  for (int serial = first + 1; serial <= first + 2; ++serial) {
+    const Outcome* outcome = outcome_of(env, serial);
+    check.expect(outcome && (outcome->flags & ~kb::kFlagPreviousLost) == (kb::kFlagWithheld | kb::kFlagNoModel),
+                 format("frame %d during the load not withheld with NO_MODEL", serial));
+  }
+  const Outcome* resumed = outcome_of(env, first + 3);
+  check.expect(resumed && !(resumed->flags & kb::kFlagWithheld) && resumed->matched_model,
+               "scanning did not resume with the new model at the next frame start");
+}
+
+void clock_stop(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  bring_up(env, frames.front(), 20, "avg3");
+  int height = frames.front().height;
+  env.play(frames, 3);
+  env.wait_outputs(2, "frames before the clock stops");
+
+  int serial = env.next_serial();
+  env.wait_line(serial, height / 2, "the middle of a frame");
+  Window window;
+  window.begin = env.sensor.edges();
+  window.allowed = kb::kFlagWithheld | kb::kFlagEngineAbort | kb::kFlagPreviousLost;
+  window.cut = window.missing = true;
+  window.reason = "sensor clock stopped";
+  size_t index = env.board.add_window(window);
+
+  // Stop the clock as a sensor reset would, and keep reading registers.
+  log("scenario: sensor clock stopped at %.1f us", env.bench.now() / 1e6);
+  env.sensor.stop_clock(env.bench.now());
+  env.sensor.clear();
+  env.capture.reset();
+  Check bus(env.results, "register bus while the sensor clock is stopped");
+  bool inactive = false;
+  bool held = false;
+  for (int i = 0; i < 20; ++i) {
+    env.bench.run_for(10 * kUs);
+    std::vector<uint32_t> words = env.read_burst(kId, 3);
+    bus.expect(words[0] == kIdValue, format("ID read 0x%08x", words[0]));
+    inactive |= !(words[2] & kSensorClockActive);
+    held |= (words[2] & (kCaptureInReset | kOutputInReset)) == (kCaptureInReset | kOutputInReset);
+  }
+  bus.expect(inactive, "SENSOR_CLOCK_ACTIVE never cleared");
+  bus.expect(!env.bench.out.video_pclk, "video_pclk is high while the sensor clock is stopped");
+  bus.expect(held, "capture and output never held in reset");
+  bus.close();
+
+  // Restart and wait for the domains to leave reset.
+  Time restart = env.bench.now() + kNs;
+  env.sensor.start_clock(restart);
+  env.play(frames, 8);
+  log("scenario: sensor clock restarted at %.1f us", restart / 1e6);
+  Check resume(env.results, "resume after sensor clock loss");
+  env.poll(kStatus, kCaptureInReset | kOutputInReset, 0, 40 * kMs, "capture and output leaving reset");
+  env.capture.release();
+  env.board.window(index).end = env.sensor.edges() + 2 * env.period();
+  Time released = env.bench.now();
+  uint32_t events = env.read(kEvents);
+  resume.expect(events & kEventClockLoss, format("EVENTS 0x%x without CLOCK_LOSS", events));
+
+  size_t before = env.board.outcomes.size();
+  env.wait_outputs(3, "frames after the restart");
+  const Outcome* first = nullptr;
+  for (size_t i = before; i < env.board.outcomes.size() && !first; ++i) first = &env.board.outcomes[i];
+  resume.expect(first != nullptr, "no complete output frame after the restart");
+  if (first) {
+    double taken = double(first->output_start - restart);
+    double bound = double(released - restart) + 2.0 * double(env.frame_time());
+    resume.expect(taken <= bound, format("output resumed %.1f us after the clock returned, bound %.1f us",
+                                         taken / 1e6, bound / 1e6));
+    resume.note(format("domains released %.1f us and output resumed %.1f us after the clock returned",
+                       (released - restart) / 1e6, taken / 1e6));
+  }
+}
+
+// Stop the oscillator so that the upper-right PLL drops lock and resets the control domain.
+void control_reset(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  const kb::Frame& first = frames.front();
+  bring_up(env, first, 20, "avg3");
+  env.play(frames, 12);
+  env.wait_outputs(2, "frames before the control reset");
+
+  int serial = env.next_serial();
+  env.wait_line(serial, first.height / 2, "the middle of a frame");
+  Window window;
+  window.begin = env.sensor.edges();
+  window.allowed = kb::kFlagWithheld | kb::kFlagEngineAbort | kb::kFlagPreviousLost | kb::kFlagNoModel |
+                   kb::kFlagMalformed;
+  window.cut = window.missing = true;
+  window.reason = "control reset";
+  size_t index = env.board.add_window(window);
+  env.board.set_model(env.sensor.edges(), nullptr, false);
+
+  log("scenario: oscillator stopped at %.1f us", env.bench.now() / 1e6);
+  env.oscillator.clock().stop();
+  env.capture.reset();
+  env.bench.run_for(5 * kUs);
+  env.oscillator.clock().start(env.bench.now() + kNs);
+
+  // Poll ID back to back at the minimum CS_N timing until the bus answers.
+  Check bus(env.results, "first transfers after the control reset");
+  env.spi.cs_high = 80 * kNs;
+  env.spi.setup = 20 * kNs;
+  int zero = 0;
+  uint32_t id = 0;
+  for (int attempt = 0; attempt < 400 && id != kIdValue; ++attempt) {
+    id = env.read(kId);
+    if (id == 0) ++zero;
+    else bus.expect(id == kIdValue, format("ID read 0x%08x after the control reset", id));
+  }
+  env.spi.cs_high = 100 * kNs;
+  env.spi.setup = 40 * kNs;
+  bus.expect(id == kIdValue, "the register bus never answered after the control reset");
+  bus.note(format("%d reads returned 0 before the first good one", zero));
+  bus.close();
+
+  // Every register is back at its reset value.
+  Check registers(env.results, "registers after the control reset");
+  std::vector<uint32_t> words = env.read_burst(kControl, 14);
+  registers.expect(words[0] == 0, format("CONTROL 0x%x", words[0]));
+  registers.expect(!(words[1] & kModelValid), "MODEL_VALID survived the control reset");
+  registers.expect(words[7] == 1280 && words[8] == 720 && words[9] == 20,
+                   format("WIDTH %u, HEIGHT %u, GAP %u", words[7], words[8], words[9]));
+  registers.expect(words[13] == 1650, format("FV_FILTER %u", words[13]));
+  registers.close();
+  env.control = 0;
+
+  // Configure again; frames are withheld with NO_MODEL until a load.
+  env.poll(kStatus, kCaptureInReset | kOutputInReset | kEngineInReset, 0, 20 * kMs, "domains leaving reset");
+  env.capture.release();
+  env.configure(first.width, first.height, 20, kFvFilter);
+  env.board.window(index).end = env.sensor.edges() + 2 * env.period();
+  env.wait_outputs(3, "frames after the control reset");
+  Check outcome(env.results, "frames after the control reset");
+  const Outcome& last = env.board.outcomes.back();
+  outcome.expect((last.flags & ~kb::kFlagPreviousLost) == (kb::kFlagWithheld | kb::kFlagNoModel),
+                 format("last frame flags %s, expected WITHHELD|NO_MODEL", describe_flags(last.flags).c_str()));
+  outcome.expect(last.epoch == env.capture.epoch(), "frame numbering did not restart");
+  env.sensor.clear();
+}
+
+void full_size(Env& env, int count) {
+  std::vector<kb::Frame> frames;
+  for (const char* name : {"uniform_1280x720", "lowthird_1280x720", "row12_1280x720"}) frames.push_back(env.image(name));
+  env.shape.hblank = 370;
+  env.shape.frame_clocks = 1650 * 750;
+  env.power_up();
+  env.configure(1280, 720, 20, 1650);
+  env.capture.set_filter(1650);
+  env.set_control(kEngineEnable);
+  env.load(env.cascade("avg5"), "avg5");
+  env.play(frames, count);
+  for (int i = 0; i < count; ++i) env.wait_outputs(1, format("full-size frame %d", i + 1));
+}
+
+}  // namespace
+
+const std::vector<Scenario>& scenarios() {
+  static const std::vector<Scenario> list = {
+      {"normal3", "avg3 cascade, 192x108, stalls and drift", [](Env& env) { normal(env, "avg3", {"uniform_192x108"}, 6); }},
+      {"normal5", "avg5 cascade, 256x144, stalls and drift",
+       [](Env& env) { normal(env, "avg5", {"lowthird_256x144", "row_256x144"}, 6); }},
+      {"malformed", "short, long, too few and too many lines", malformed},
+      {"reset_capture", "capture reset alone in traffic", [](Env& env) { resets(env, kCaptureReset, "capture"); }},
+      {"reset_engine", "engine reset alone in traffic", [](Env& env) { resets(env, kEngineReset, "engine"); }},
+      {"reset_output", "output reset alone in traffic", [](Env& env) { resets(env, kOutputReset, "output"); }},
+      {"deadline", "engine completion swept across line H+G+1", deadline},
+      {"glitch", "FV pulses at line H+15", glitch},
+      {"feature", "out-of-window feature refused", feature},
+      {"fv_lead", "FV 6 clocks before the first LV", fv_lead},
+      {"load", "model load during video", load_during_video},
+      {"clock_stop", "sensor clock stopped and restarted", clock_stop},
+      {"control_reset", "oscillator stopped, control domain reset", control_reset},
+      {"full", "full-size frames at the avg5 cascade",
+       [](Env& env) { full_size(env, env.options.frame_count ? env.options.frame_count : 2); }},
+  };
+  return list;
+}
+
+}  // namespace tb
