@@ -8,7 +8,8 @@ takes 33,333. Early stages 0 to 7 are evaluated by two scanners at a cost
 that does not depend on the cascade. Stages 8 and later are evaluated by
 seven late lanes, whose load depends on how many windows survive stage 7
 and for how long. The model figures come from the engine cycle model in
-``cyclemodel/``.
+``cyclemodel/`` as committed in 48eaa7c, run with the commands named beside
+each table.
 
 Windows
 ~~~~~~~
