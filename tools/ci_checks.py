@@ -55,6 +55,8 @@ def main():
             if match:
                 failed.add(match.group(1))
         status = process.wait()
+    # a failed stage shows up again as a check that was not remade
+    failed &= set(args.targets)
     if status != 0 and not failed:
         print(f"ci_checks: make exited {status} without naming a failed check")
         failed.add("(make)")
@@ -73,7 +75,8 @@ def main():
             print(f"NOW PASSES  {target}: take it off {args.known}")
         else:
             print(f"passed      {target}")
-    failed &= set(args.targets) | {"(make)"}
+    if "(make)" in failed:
+        print("FAILED      (make): see the log")
     passed = len(args.targets) - len(failed & set(args.targets))
     print(f"known misses: {len(failed & set(known))}, unexpected failures: {len(unexpected)}, "
           f"known misses now passing: {len(now_passing)}")
