@@ -72,12 +72,11 @@ LATE_PLANTED := $(LATE_BUILD)/planted
 
 $(LATE_PLANTED)/lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
 	@mkdir -p $(@D)
-	sed 's/pattern\[0\] = p7_cells\[0\]\[0\] > center;/pattern[0] = p7_cells[0][0] >= center;/' \
-	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
-	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
-	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
-	  $(@D)/kb_late_lane.sv \
-	  tb/unit/late/tb_late_lane.sv
+	sed 's/pattern\[0\] = cell_sums\[0\]\[0\] > center;/pattern[0] = cell_sums[0][0] >= center;/' \
+	  rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
+	! cmp -s rtl/engine/kb_late_band.sv $(@D)/kb_late_band.sv
+	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_band.sv \
+	  rtl/engine/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
 
 $(LATE_PLANTED)/tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 	@mkdir -p $(@D)

@@ -14,14 +14,14 @@ Area
 ~~~~
 
 A lane is far above the 4,800 LUTs that the plan gives it. Placed alone, one
-lane uses 8,311 LUTs, 328 distributed-RAM write ports and one DP16KD, the late
-tables 4,733 LUTs and 31 DP16KD, and the scheduler 3,139 LUTs and 2 DP16KD
-(``make late-ooc`` on 2026-12-21, run record ``runs/late-ooc.md``). Most of a
-lane is its band cache, 288 ``TRELLIS_DPR16X4`` and the selects that put a
-block's 36 pixels in order. Seven lanes need about 58,200 LUTs, which does not
-fit the LFE5U-85F beside the rest of the design. The options are at the end
-of this section. Until one of them is chosen you should treat the lane count
-and the band width as open.
+lane uses 8,106 LUTs, 329 distributed-RAM write ports and one DP16KD, the
+late tables 4,733 LUTs and 31 DP16KD, and the scheduler 3,139 LUTs and 2
+DP16KD (``make late-ooc`` on 2026-12-21, run record ``runs/late-ooc.md``).
+Most of a lane is its band cache, 288 ``TRELLIS_DPR16X4`` and the selects that
+put a block's 36 pixels in order. Seven lanes do not fit the LFE5U-85F beside
+the rest of the design. The band cannot move into six EBRs a lane (see "Block
+RAM band" below), and the tables have a floor of about 2,400 LUTs (see "Table
+area"), so you should treat the lane count and the band storage as open.
 
 Segments
 ~~~~~~~~
@@ -163,32 +163,37 @@ which the lane chooses its slot.
    * - 0
      - Choose a slot
    * - 1
-     - Read the slot's window, stage and epoch
+     - Read the slot's window, stage and epoch, address the stage parameter
+       RAM with the slot's next stage, and add each column bank's rounding
+       term to the window's offset
    * - 2
-     - Read the stage parameter RAM
+     - Split *s* - 8 into table RAM and slot, block position and the 48 bank
+       addresses
    * - 3
-     - Split *s* - 8 into table RAM and slot
-   * - 4
-     - Block position and the 48 bank addresses
-   * - 5
      - Read the 48 banks
-   * - 6
+   * - 4
      - Rotate columns, sum each row across the cells
-   * - 7
-     - Rotate rows, sum down the cells (9 cell sums)
-   * - 8
-     - Local binary pattern, drop evaluations of a finished window, register
-       the table request
-   * - 9 to 11
-     - Table request and read (``LATE_TABLE_LATENCY`` = 3)
-   * - 12
-     - Add the response to the score
-   * - 13
-     - Threshold check, commit or replay, update the slot
+   * - 5
+     - Rotate rows, sum down the cells, local binary pattern, drop
+       evaluations of a finished window, register the table request
+   * - 6 to 8
+     - Table request and read (``LATE_TABLE_LATENCY`` = 3). In cycle 8 the
+       slot's score is read and the margin to the threshold is registered
+   * - 9
+     - Add the response to the score, threshold check, commit or replay,
+       update the slot
 
-A result is committed at the end of cycle 13, so a window can be chosen for
-its next stage without speculation 14 cycles after the previous one. The
-loop latency is 14 cycles.
+A result is committed at the end of cycle 9, so a window can be chosen for
+its next stage without speculation 10 cycles after the previous one. The
+loop latency is 10 cycles and the table request leaves 6 cycles after the
+choice. In the terms of the cycle model this is ``--loop 10 --table-read 6``.
+
+The threshold check compares the 9-bit response with the margin (threshold
+less score) registered in cycle 8, so the score select and the add stay out
+of the commit cycle. A score never leaves 18 bits, because 256 responses of
+9 bits sum to less than 2\ :sup:`17` in magnitude, so the comparison is
+exact. When the same slot commits in cycle 8, its new score is taken for the
+margin.
 
 Issue
 ^^^^^
@@ -197,22 +202,23 @@ A lane has 16 slots and a queue of 32 windows. A slot holds a window's
 offset in the band, its score, its next stage to issue, an epoch bit and a
 replay flag. In every cycle the lane chooses at most one slot:
 
-1. A slot waiting for a replay, if the lane's turn at the tables will come
-   9 cycles later (the choice-to-request delay), round-robin among such
-   slots.
+1. The slot that lost a table read earliest among those waiting for a
+   replay, if the lane's turn at the tables will come 6 cycles later (the
+   choice-to-request delay). Lost slots wait in a 16-entry queue in the
+   order of their losses.
 2. Otherwise the next slot after the last one issued that has a stage left
    to issue and no replay pending, round-robin.
 
 A slot issues stage after stage without waiting for results, up to stage
-*T* - 1. With 14 or more windows in the slots the round-robin leaves each
+*T* - 1. With 10 or more windows in the slots the round-robin leaves each
 window one evaluation in flight, and with fewer it issues successive stages
 of the same window back to back (speculative issue). The lane stops issuing
-while its output queue holds 18 or more of its 32 windows, so accepted
+while its output queue holds 22 or more of its 32 windows, so accepted
 windows can never overflow it.
 
-Results are checked in stage order, because evaluations of one window leave
-cycle 13 in the order they were issued. A result counts only when its epoch
-bit matches the slot's. In cycle 13:
+Results are checked in stage order, because evaluations of one window reach
+cycle 9 in the order they were issued. A result counts only when its epoch
+bit matches the slot's. In cycle 9:
 
 * A lost table read sets the slot's next stage back to the lost stage, flips
   the epoch and sets the replay flag. The later stages of that window in
@@ -222,10 +228,9 @@ bit matches the slot's. In cycle 13:
   window is accepted. Either frees the slot and flips the epoch, so the
   window's speculative evaluations are discarded.
 
-Cycle 8 drops an evaluation whose epoch no longer matches before it reaches
-the tables. Cycle 12 takes the score from an evaluation of the same slot that
-commits in the same cycle. A slot that is chosen in the cycle in which its
-window finishes or starts a replay does not issue.
+Cycle 5 drops an evaluation whose epoch no longer matches before it reaches
+the tables. A slot that is chosen in the cycle in which its window finishes
+or starts a replay does not issue.
 
 Counting and output
 ^^^^^^^^^^^^^^^^^^^
@@ -244,7 +249,7 @@ Frame control
 
 The lane takes *T* from ``frame_config.stage_count`` at ``frame_start``.
 ``frame_abort`` empties the slots, the window queue and the output queue at
-once. The lane then refuses windows for 21 cycles and until its outstanding
+once. The lane then refuses windows for 17 cycles and until its outstanding
 tiles have arrived, and is idle within 64 cycles. A window that reaches a
 lane while *T* ≤ 8 is dropped, because the scanners accept those windows
 themselves.
@@ -384,29 +389,127 @@ replay, when no other slot can go. It does not issue while a segment's first
 tile columns load (at least 3 tile columns of 6 or 7 tiles, plus
 ``TILE_LATENCY``) or after its last window finishes. In the lane
 testbench (``make late-test`` on 2026-12-21, seed 1, one table read in four
-lost at random) the lane issued in 22,092 of the 23,662 cycles with windows
+lost at random) the lane issued in 20,603 of the 21,707 cycles with windows
 in its slots. That run is not a realistic load. The issue share under load
 comes from the cycle model and the full-length runs.
 
-The loop latency of 14 cycles is above the cycle model's 8. With fewer than
-14 windows in its slots a lane issues speculatively, and a rejection wastes
-up to 13 issued evaluations of that window.
-
-Area options
-~~~~~~~~~~~~
+With fewer than 10 windows in its slots a lane issues speculatively, and a
+rejection wastes up to 9 issued evaluations of that window. The cycle model
+assumes a loop of 8 cycles with the table read at 4. The RTL loop of 10 with
+the request at 6 costs the following, from ``kbcycle --full`` and ``kbcycle
+--full --loop 10 --table-read 6`` with 64-row strips, run on 2026-12-21.
+Note that the cycle model has 28-row bands and segments of up to five window
+rows, which this RTL does not have (see "Block RAM band").
 
 .. list-table::
    :header-rows: 1
 
-   * - Option
-     - Effect
-   * - 48-column bands
-     - Halves the band storage (144 ``TRELLIS_DPR16X4``) and the bank depth
-       select, and doubles the number of segments of a dense row. Not
-       synthesized
-   * - Band in EBR
-     - 36 bytes a cycle need 18 DP16KD a lane (six row banks of three
-       4-pixel word banks), 126 for seven lanes, beyond the EBRs left
-   * - Fewer lanes
-     - Each lane removed saves 8,311 LUTs and lowers the late capacity by 64
-       million evaluations a second at 85% issue
+   * - Scenario
+     - Useful issue, loop 8 and read 4
+     - Useful issue, loop 10 and read 6
+     - Tail in lines, loop 8 and read 4
+     - Tail in lines, loop 10 and read 6
+   * - Plan cascade
+     - 70.3%
+     - 66.7%
+     - 8.0
+     - 8.0
+   * - Worst split, 4/255 run every stage
+     - 92.8%
+     - 91.5%
+     - 10.0
+     - 11.6
+   * - 40% of lines at the worst split, the rest plan cascade
+     - 86.5%
+     - 84.4%
+     - 8.5
+     - 8.6
+   * - Lower third at the worst split, the rest plan cascade
+     - 84.5%
+     - 82.1%
+     - 9.3
+     - 9.4
+
+Every scenario that is carried with the cycle model's loop is also carried
+with the RTL loop, and the withheld ones stay withheld. The 40% band at the
+worst split now misses the 85% issue mark, as the lower-third split already
+did. The load sweep carries sparse late work up to 4.00 late evaluations a
+window over 64 lines (4.32 with the model's loop), which still covers the
+3.9 of the worst split. Dense late work is carried up to 2.77 as before.
+
+Block RAM band
+~~~~~~~~~~~~~~
+
+The band stays in distributed RAM, because no block RAM layout with six
+EBRs a lane gives one evaluation a cycle while the band loads at the lane's
+tile rate (one 32-pixel tile every two cycles). You can check this from the
+port widths. An EBR delivers at most 36 bits a cycle, either one 36-bit read
+(``PDPW16KD``) or two reads of at most 18 bits (``DP16KD``). A stage with
+2-pixel cells needs 6 adjacent pixels of each of its rows, and a stage with
+2-row cells uses 6 rows, so the largest block is 288 bits against 216 from
+six EBRs. Words of 4 aligned pixels make it worse, because 6 pixels from a
+column *c* with *c* mod 4 = 3 lie in three words.
+
+Storing sums instead of pixels moves the limit to the write side. A row of
+a block can come from one word only if every pixel is stored more than once
+(3 pixels from *c* for 1-pixel cells and the pair sums at *c*, *c* + 2 and
+*c* + 4 for 2-pixel cells need 42 bits together), and each EBR then has more
+writes to take than its one write port, or in true dual-port mode the writes
+take the ports that the reads need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - EBRs a lane
+     - Evaluations a cycle
+     - Limit
+   * - Six row banks (row mod 6) of aligned 4-pixel words
+     - 6
+     - 1 cycle for 1-pixel cells with *c* mod 4 < 2, otherwise 2 or 3
+       (about 1.9 cycles an evaluation for uniform positions and widths)
+     - Read width
+   * - Six row banks in true dual-port mode, pixel pairs and pair sums at
+       every column (960 words of 18 bits)
+     - 6
+     - 1 after the load
+     - 480 write cycles a band on the read ports, with no evaluation
+   * - Twelve banks (row mod 6, and ⌊*c* / 4⌋ mod 2 of 4-pixel words stored
+       at every even column)
+     - 12
+     - 1, with one write a cycle per EBR during the load
+     - 7 x 13 + 33 = 124 EBRs for the late side
+   * - Distributed RAM, this design
+     - 0
+     - 1
+     - 288 ``TRELLIS_DPR16X4`` a lane for 24 rows, 336 for 28 rows
+
+The 28-row band and segments of up to five window rows, which the cycle
+model uses, are not in this RTL. In distributed RAM they would raise a lane
+from 288 to 336 ``TRELLIS_DPR16X4``, so they wait for a decision on the band
+storage.
+
+Table area
+~~~~~~~~~~
+
+The tables cannot come down to 1,500 LUTs while every lane may read every
+RAM in every cycle. Each of the 62 RAM ports selects an 11-bit address from
+4 or 3 lanes (about 2 LUTs a bit, 1,364 in all), and each lane selects its
+9-bit response from 31 registered RAM outputs (about 16 LUTs a bit, 1,008
+in all), so about 2,400 LUTs go to selects before any grant. Yosys maps
+version 1 to 4,441 ``LUT4``. Four rewrites of the grant and the address
+select, synthesized alone with ``synth_ecp5`` on 2026-12-21, came to 4,468,
+4,812, 6,405 and 7,493 ``LUT4``, so the tables are unchanged.
+
+Strip depth
+~~~~~~~~~~~
+
+``STRIP_ROWS`` stays at 64 rows for scales 0 and 1. The strip buffer needs a
+power of two of 4-row bands, and with 48 rows it stops at "no bank map for
+scale 0". Under Verilator with ``-Wno-fatal`` the build went on and ``make
+strip-test pyramid-test`` failed (strip 0: 7 of 63 checks, strip 1: 5 of 63,
+pyramid: 3 of 65), on 2026-12-21. The cycle model (``kbcycle --full
+--strip-rows 48,48,32,32,32,32,32,32,32``) carries and withholds the same
+scenarios at 48 rows as at 64, with peaks of at most 34 rows on scales 0 and
+1 in the carried ones. With the RTL loop the worst split peaks at 36 rows on
+scale 1 (one frame of ``--scenario split-248 --loop 10 --table-read 6``).

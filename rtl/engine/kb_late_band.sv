@@ -17,8 +17,8 @@ module kb_late_band (
   input  logic w2,
   input  logic h2,
 
-  // cell sums, three cycles after the read
-  output logic [9:0] cells [3][3]
+  // local binary pattern, two cycles after the read, not registered
+  output logic [7:0] pattern
 );
 
   localparam int ROW_BANKS = 6;
@@ -109,8 +109,18 @@ module kb_late_band (
     end
   end
 
-  always_ff @(posedge clk) begin
-    cells <= cell_sums;
+  // Compare the border cells with the center
+  always_comb begin
+    logic [9:0] center;
+    center = cell_sums[1][1];
+    pattern[0] = cell_sums[0][0] > center;
+    pattern[1] = cell_sums[1][0] > center;
+    pattern[2] = cell_sums[2][0] > center;
+    pattern[3] = cell_sums[0][1] > center;
+    pattern[4] = cell_sums[2][1] > center;
+    pattern[5] = cell_sums[0][2] > center;
+    pattern[6] = cell_sums[1][2] > center;
+    pattern[7] = cell_sums[2][2] > center;
   end
 
 endmodule

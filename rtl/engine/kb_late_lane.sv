@@ -60,8 +60,8 @@ module kb_late_lane
   localparam int ROW_BANKS = 6;
   localparam int COLUMN_BANKS = 8;
   // Cycles from choosing a slot to its commit, and to its table request
-  localparam int PIPELINE = 10 + LATE_TABLE_LATENCY;
-  localparam int REQUEST_DELAY = 9;
+  localparam int PIPELINE = 6 + LATE_TABLE_LATENCY;
+  localparam int REQUEST_DELAY = 6;
   localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
   localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
   localparam int DRAIN_CYCLES = PIPELINE + TILE_LATENCY + 4;
@@ -134,7 +134,11 @@ module kb_late_lane
   logic [8:0] slot_next [SLOTS];
   score_t slot_score [SLOTS];
 
-  // Results
+  // Results. The threshold of the committing evaluation is used a cycle
+  // earlier, through the margin.
+  /* verilator lint_off UNUSEDSIGNAL */
+  evaluation_t committing;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic current;
   logic lost;
   logic committed;
@@ -197,7 +201,6 @@ module kb_late_lane
   logic turn_ok;
   logic issue_enable;
   logic [SLOTS-1:0] eligible;
-  logic [SLOTS-1:0] replaying;
   logic [SLOTS-1:0] selected_mask;
   logic choose;
   logic choose_replay;
@@ -209,7 +212,6 @@ module kb_late_lane
   logic issue;
   logic [3:0] issue_slot;
   logic [3:0] last_issued;
-  logic [3:0] last_replayed;
 
   // Issue a replay only when its request will reach the tables on this lane's turn
   localparam logic [1:0] REPLAY_TURN = 2'((POSITION + GROUP * REQUEST_DELAY - REQUEST_DELAY) % GROUP);
@@ -220,43 +222,63 @@ module kb_late_lane
   end
   assign issue_enable = !draining && output_count < 6'(OUTPUT_DEPTH - PIPELINE - 1);
 
+  // Keep lost slots in the order of their losses. A slot enters once, because it
+  // has nothing current in flight until its replay issues.
+  logic [3:0] replay_order [SLOTS];
+  logic [4:0] replay_head;
+  logic [4:0] replay_tail;
+  logic replay_waiting;
+  logic [3:0] replay_next;
+
+  assign replay_waiting = replay_head != replay_tail;
+  assign replay_next = replay_order[replay_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (lost)
+      replay_order[replay_tail[3:0]] <= committing.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort) begin
+      replay_head <= '0;
+      replay_tail <= '0;
+    end else begin
+      if (lost)
+        replay_tail <= replay_tail + 5'd1;
+      if (choose && choose_replay)
+        replay_head <= replay_head + 5'd1;
+    end
+  end
+
   // The slot chosen last cycle issues now, so it can go again only if it has stages left
   // after this one and no replay pending
   always_comb begin
     selected_mask = '0;
     selected_mask[selected_slot] = selected;
-    for (int slot = 0; slot < SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++)
       eligible[slot] = slot_valid[slot] && slot_more[slot] && !slot_replay[slot]
                        && !(selected_mask[slot] && slot_at_last[slot]);
-      replaying[slot] = slot_valid[slot] && slot_more[slot] && slot_replay[slot] && turn_ok
-                        && !selected_mask[slot];
-    end
   end
 
-  // Take a replay on the lane's turn first, each group round robin from its last slot
+  // Take the oldest replay on the lane's turn first, otherwise round robin from the last slot
   always_comb begin
     logic [SLOTS-1:0] above;
-    logic [SLOTS-1:0] replay_above;
     logic [SLOTS-1:0] candidates;
-    for (int slot = 0; slot < SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++)
       above[slot] = eligible[slot] && 4'(slot) > last_issued;
-      replay_above[slot] = replaying[slot] && 4'(slot) > last_replayed;
-    end
-    if (replay_above != '0)
-      candidates = replay_above;
-    else if (replaying != '0)
-      candidates = replaying;
-    else if (above != '0)
-      candidates = above;
-    else
-      candidates = eligible;
-    choose_replay = replaying != '0;
+    candidates = (above != '0) ? above : eligible;
+    choose_replay = replay_waiting && turn_ok;
     choose = 1'b0;
     chosen_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (candidates[slot]) begin
-        choose = issue_enable;
-        chosen_slot = 4'(slot);
+    if (choose_replay) begin
+      choose = issue_enable;
+      chosen_slot = replay_next;
+    end else begin
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (candidates[slot]) begin
+          choose = issue_enable;
+          chosen_slot = 4'(slot);
+        end
       end
     end
   end
@@ -265,14 +287,11 @@ module kb_late_lane
     if (rst || frame_abort) begin
       selected <= 1'b0;
       last_issued <= '0;
-      last_replayed <= '0;
     end else begin
       selected <= choose;
       selected_slot <= chosen_slot;
       if (choose && !choose_replay)
         last_issued <= chosen_slot;
-      if (choose && choose_replay)
-        last_replayed <= chosen_slot;
     end
   end
 
@@ -292,7 +311,16 @@ module kb_late_lane
     p1.threshold <= '0;
   end
 
-  // Stage parameters
+  // Add each column bank's rounding term to the offset now, so that only one add
+  // follows the parameter RAM output in the next cycle
+  logic [6:0] p1_column_base [COLUMN_BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < COLUMN_BANKS; bank++)
+      p1_column_base[bank] <= slot_offset[issue_slot] + 7'(COLUMN_BANKS - 1 - bank);
+  end
+
+  // Stage parameters, read in the issue cycle
   logic [29:0] parameter_memory [256];
   stage_param_t parameter_word;
 
@@ -300,45 +328,29 @@ module kb_late_lane
     if (model_write_valid && model_write.kind == MODEL_PARAM
         && model_write.stage >= 8'(EARLY_STAGES))
       parameter_memory[model_write.stage] <= model_write.data[29:0];
-    parameter_word <= parameter_memory[p1.stage];
+    parameter_word <= parameter_memory[slot_next[issue_slot][7:0]];
   end
 
-  evaluation_t p2;
-
-  always_ff @(posedge clk) begin
-    p2 <= p1;
-    p2.valid <= p1.valid && !rst;
-  end
-
-  // P3: stage parameters held
-  evaluation_t p3;
-  stage_param_t parameter_held;
-  logic [4:0] p3_ram;
-  logic [2:0] p3_table_slot;
+  // P1: split stage - 8 into table RAM and slot, using 32 = 31 + 1
   logic [7:0] stage_index;
   logic [5:0] index_sum;
+  logic [4:0] p1_ram;
+  logic [2:0] p1_table_slot;
 
-  // Split stage - 8 into table RAM and slot, using 32 = 31 + 1
-  assign stage_index = p2.stage - 8'd8;
+  assign stage_index = p1.stage - 8'd8;
   assign index_sum = 6'(stage_index[7:5]) + 6'(stage_index[4:0]);
+  assign p1_ram = (index_sum >= 6'd31) ? 5'(index_sum - 6'd31) : 5'(index_sum);
+  assign p1_table_slot = stage_index[7:5] + ((index_sum >= 6'd31) ? 3'd1 : 3'd0);
 
-  always_ff @(posedge clk) begin
-    p3 <= p2;
-    p3.valid <= p2.valid && !rst;
-    parameter_held <= parameter_word;
-    p3_ram <= (index_sum >= 6'd31) ? 5'(index_sum - 6'd31) : 5'(index_sum);
-    p3_table_slot <= stage_index[7:5] + ((index_sum >= 6'd31) ? 3'd1 : 3'd0);
-  end
-
-  // P3: block position and bank addresses
-  logic [6:0] block_column;
+  // P1: block position and bank addresses
+  logic [2:0] column_rotation;
   logic [4:0] block_row;
   logic [2:0] block_row_bank;
   logic [3:0] column_word [COLUMN_BANKS];
   logic [1:0] row_word [ROW_BANKS];
 
-  assign block_column = p3.offset + 7'(parameter_held.x);
-  assign block_row = 5'(row_offset) + parameter_held.y;
+  assign column_rotation = p1.offset[2:0] + parameter_word.x[2:0];
+  assign block_row = 5'(row_offset) + parameter_word.y;
 
   always_comb begin
     block_row_bank = '0;
@@ -354,34 +366,34 @@ module kb_late_lane
     end
     for (int bank = 0; bank < COLUMN_BANKS; bank++) begin
       logic [3:0] word;
-      word = 4'(block_column >> 3) + ((3'(bank) < block_column[2:0]) ? 4'd1 : 4'd0);
+      word = 4'(7'(p1_column_base[bank] + 7'(parameter_word.x)) >> 3);
       // Columns past the band are read by narrow cells but never used
       column_word[bank] = (word > 4'(BAND_TILE_COLUMNS - 1)) ? 4'(BAND_TILE_COLUMNS - 1) : word;
     end
   end
 
-  evaluation_t p4;
-  logic p4_w2;
-  logic p4_h2;
-  logic [2:0] p4_column_rotation;
-  logic [2:0] p4_row_rotation;
-  logic [4:0] p4_ram;
-  logic [2:0] p4_table_slot;
-  logic [3:0] p4_column_word [COLUMN_BANKS];
-  logic [1:0] p4_row_word [ROW_BANKS];
+  evaluation_t p2;
+  logic p2_w2;
+  logic p2_h2;
+  logic [2:0] p2_column_rotation;
+  logic [2:0] p2_row_rotation;
+  logic [4:0] p2_ram;
+  logic [2:0] p2_table_slot;
+  logic [3:0] p2_column_word [COLUMN_BANKS];
+  logic [1:0] p2_row_word [ROW_BANKS];
 
   always_ff @(posedge clk) begin
-    p4 <= p3;
-    p4.valid <= p3.valid && !rst;
-    p4.threshold <= parameter_held.threshold;
-    p4_w2 <= parameter_held.w2;
-    p4_h2 <= parameter_held.h2;
-    p4_column_rotation <= block_column[2:0];
-    p4_row_rotation <= block_row_bank;
-    p4_ram <= p3_ram;
-    p4_table_slot <= p3_table_slot;
-    p4_column_word <= column_word;
-    p4_row_word <= row_word;
+    p2 <= p1;
+    p2.valid <= p1.valid && !rst;
+    p2.threshold <= parameter_word.threshold;
+    p2_w2 <= parameter_word.w2;
+    p2_h2 <= parameter_word.h2;
+    p2_column_rotation <= column_rotation;
+    p2_row_rotation <= block_row_bank;
+    p2_ram <= p1_ram;
+    p2_table_slot <= p1_table_slot;
+    p2_column_word <= column_word;
+    p2_row_word <= row_word;
   end
 
   // Band cache
@@ -425,7 +437,7 @@ module kb_late_lane
     end
   end
 
-  logic [9:0] p7_cells [3][3];
+  logic [7:0] pattern;
 
   kb_late_band band (
     .clk,
@@ -434,107 +446,87 @@ module kb_late_lane
     .write_column(loaded_columns),
     .write_word,
     .write_row,
-    .column_word(p4_column_word),
-    .row_word(p4_row_word),
-    .column_rotation(p4_column_rotation),
-    .row_rotation(p4_row_rotation),
-    .w2(p4_w2),
-    .h2(p4_h2),
-    .cells(p7_cells)
+    .column_word(p2_column_word),
+    .row_word(p2_row_word),
+    .column_rotation(p2_column_rotation),
+    .row_rotation(p2_row_rotation),
+    .w2(p2_w2),
+    .h2(p2_h2),
+    .pattern
   );
 
-  // P5 to P7: block read and cell sums in the band
-  evaluation_t p5;
-  evaluation_t p6;
-  evaluation_t p7;
-  logic [4:0] p5_ram;
-  logic [4:0] p6_ram;
-  logic [4:0] p7_ram;
-  logic [2:0] p5_table_slot;
-  logic [2:0] p6_table_slot;
-  logic [2:0] p7_table_slot;
+  // P3 and P4: block read, cell sums and pattern in the band
+  evaluation_t p3;
+  evaluation_t p4;
+  logic [4:0] p3_ram;
+  logic [4:0] p4_ram;
+  logic [2:0] p3_table_slot;
+  logic [2:0] p4_table_slot;
+
   always_ff @(posedge clk) begin
-    p5 <= p4;
-    p5.valid <= p4.valid && !rst;
-    p6 <= p5;
-    p6.valid <= p5.valid && !rst;
-    p7 <= p6;
-    p7.valid <= p6.valid && !rst;
-    p5_ram <= p4_ram;
-    p6_ram <= p5_ram;
-    p7_ram <= p6_ram;
-    p5_table_slot <= p4_table_slot;
-    p6_table_slot <= p5_table_slot;
-    p7_table_slot <= p6_table_slot;
-  end
-
-  // P7: local binary pattern and table request
-  logic [7:0] pattern;
-  logic p7_alive;
-
-  always_comb begin
-    logic [9:0] center;
-    center = p7_cells[1][1];
-    pattern[0] = p7_cells[0][0] > center;
-    pattern[1] = p7_cells[1][0] > center;
-    pattern[2] = p7_cells[2][0] > center;
-    pattern[3] = p7_cells[0][1] > center;
-    pattern[4] = p7_cells[2][1] > center;
-    pattern[5] = p7_cells[0][2] > center;
-    pattern[6] = p7_cells[1][2] > center;
-    pattern[7] = p7_cells[2][2] > center;
+    p3 <= p2;
+    p3.valid <= p2.valid && !rst;
+    p4 <= p3;
+    p4.valid <= p3.valid && !rst;
+    p3_ram <= p2_ram;
+    p4_ram <= p3_ram;
+    p3_table_slot <= p2_table_slot;
+    p4_table_slot <= p3_table_slot;
   end
 
   // Drop evaluations of a window that was already rejected or is replaying
-  assign p7_alive = p7.valid && slot_valid[p7.slot] && slot_epoch[p7.slot] == p7.epoch;
+  logic p4_alive;
 
-  // P8: request at the tables, then wait for the response
-  evaluation_t p8;
+  assign p4_alive = p4.valid && slot_valid[p4.slot] && slot_epoch[p4.slot] == p4.epoch;
+
+  // P5: request at the tables, then wait for the response
+  evaluation_t p5;
   evaluation_t waiting [LATE_TABLE_LATENCY];
-  evaluation_t responding;
 
   always_ff @(posedge clk) begin
-    p8 <= p7;
-    p8.valid <= p7_alive && !rst;
-    waiting[0] <= p8;
-    waiting[0].valid <= p8.valid && !rst;
+    p5 <= p4;
+    p5.valid <= p4_alive && !rst;
+    waiting[0] <= p5;
+    waiting[0].valid <= p5.valid && !rst;
     for (int stage = 1; stage < LATE_TABLE_LATENCY; stage++) begin
       waiting[stage] <= waiting[stage - 1];
       waiting[stage].valid <= waiting[stage - 1].valid && !rst;
     end
   end
 
-  assign responding = waiting[LATE_TABLE_LATENCY - 1];
-
-  assign table_request_valid = p8.valid;
+  assign table_request_valid = p5.valid;
 
   always_ff @(posedge clk) begin
-    table_request_ram <= p7_ram;
-    table_request_address <= {p7_table_slot, pattern};
+    table_request_ram <= p4_ram;
+    table_request_address <= {p4_table_slot, pattern};
   end
 
-  // Add the response, taking the score from a commit of the same slot one stage on
-  evaluation_t committing;
-  logic committing_won;
-  score_t committing_score;
+  // Read the slot's score and the threshold margin a cycle before the response,
+  // taking the score of a commit of the same slot in that cycle
+  logic [3:0] arriving_slot;
+  score_t arriving_threshold;
   score_t base_score;
+  logic signed [18:0] margin;
 
-  assign base_score = (committed && committing.slot == responding.slot)
-                      ? committing_score : slot_score[responding.slot];
+  assign committing = waiting[LATE_TABLE_LATENCY - 1];
+  assign arriving_slot = waiting[LATE_TABLE_LATENCY - 2].slot;
+  assign arriving_threshold = waiting[LATE_TABLE_LATENCY - 2].threshold;
 
   always_ff @(posedge clk) begin
-    committing <= responding;
-    committing.valid <= responding.valid && !rst;
-    committing_won <= table_response_won;
-    committing_score <= base_score + score_t'(signed'(table_response));
+    score_t base;
+    base = (committed && committing.slot == arriving_slot) ? new_score : slot_score[arriving_slot];
+    base_score <= base;
+    margin <= 19'(arriving_threshold) - 19'(base);
   end
 
-  // Commit in stage order
-  assign current = committing.valid && slot_valid[committing.slot] && slot_epoch[committing.slot] == committing.epoch;
-  assign lost = current && !committing_won;
-  assign committed = current && committing_won;
-  assign new_score = committing_score;
-  assign rejected = committed && new_score < committing.threshold;
+  // Commit in stage order. A score never leaves 18 bits (256 responses of 9 bits),
+  // so comparing the response with the margin is exact.
+  assign current = committing.valid && slot_valid[committing.slot]
+                   && slot_epoch[committing.slot] == committing.epoch;
+  assign lost = current && !table_response_won;
+  assign committed = current && table_response_won;
+  assign new_score = base_score + score_t'(signed'(table_response));
+  assign rejected = committed && 19'(signed'(table_response)) < margin;
   assign accepted = committed && !rejected && 9'(committing.stage) == stage_count - 9'd1;
 
   always_ff @(posedge clk) begin

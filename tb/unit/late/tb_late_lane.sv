@@ -189,6 +189,27 @@ module tb_late_lane;
       replays_off_turn++;
   end
 
+  // Replays must issue in the order of their losses
+  int loss_order [$];
+  int replays_out_of_order = 0;
+  int replays_checked = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort) begin
+      loss_order.delete();
+    end else begin
+      if (dut.issue && dut.slot_replay[dut.issue_slot]) begin
+        replays_checked++;
+        if (loss_order.size() == 0 || loss_order[0] != int'(dut.issue_slot))
+          replays_out_of_order++;
+        if (loss_order.size() != 0)
+          void'(loss_order.pop_front());
+      end
+      if (dut.lost)
+        loss_order.push_back(int'(dut.committing.slot));
+    end
+  end
+
   // A replay waits a bounded time to issue
   int replay_since [16];
   int longest_replay_wait = 0;
@@ -217,6 +238,22 @@ module tb_late_lane;
       busy_cycles++;
     if (!rst && dut.issue)
       issued++;
+  end
+
+  // Fail a run that stops making progress, so a hang ends with a summary
+  localparam int STALL_CYCLES = 100000;
+  int last_progress = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst || evaluation_committed || (entry_valid && entry_ready) || detection_valid == 1'b0
+        && dut.slot_valid == '0)
+      last_progress <= cycle;
+    if (cycle - last_progress > STALL_CYCLES) begin
+      failed++;
+      $display("FAIL: no progress for %0d cycles at cycle %0d", STALL_CYCLES, cycle);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
   end
 
   // Collect detections
@@ -385,6 +422,9 @@ module tb_late_lane;
       check(detections.exists(key) && detections[key] == expected[key],
             $sformatf("detection %s", key));
     check(replays_off_turn == 0, $sformatf("%0d replays issued off turn", replays_off_turn));
+    check(replays_out_of_order == 0,
+          $sformatf("%0d of %0d replays out of loss order", replays_out_of_order, replays_checked));
+    $display("tb_late_lane: %0d replays, %0d out of loss order", replays_checked, replays_out_of_order);
     check(longest_replay_wait <= 17 * GROUP,
           $sformatf("longest wait for a replay %0d cycles, bound %0d", longest_replay_wait, 17 * GROUP));
     $display("tb_late_lane: longest wait from a loss to its replay %0d cycles", longest_replay_wait);
