@@ -26,7 +26,7 @@ the README's known issues. The figures come from the runs recorded in
        access. Late stages run in random-access lanes (seven, see C1)
      - Out-of-context synthesis of one scanner (6,240 and 7,151 LUT4) and
        one late lane (8,311 LUT4 and 328 DPR16X4), and the whole-design
-       synthesis, which needs 149% of the device's LUTs. Open: the design
+       synthesis, which needs 156% of the device's LUTs. Open: the design
        does not fit
    * - R2
      - An in-order lane with a 48-column band issues on 63 to 73% of cycles,

@@ -2,19 +2,23 @@
 
 The whole design at commit 7d006ca (every unit at full size, seven late
 lanes, 24-row bands) was synthesized with `flow/synth.tcl` (Yosys 0.69,
-`read_slang`, `synth_ecp5`) from a clean export of that commit, and packed
-and placed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`,
-`--placer static`, seed 1) on the netlist of the working tree of the same
-units.
+`read_slang`, `synth_ecp5`) from a clean export of that commit. It gives
+91,222 LUT4, 8,466 CCU2C and 2,491 TRELLIS_DPR16X4, and the CI run of the
+same commit packed it (nextpnr-ecp5 0.11.1, `--pack-only`) to 129,547
+TRELLIS_COMB against the device's 83,640 (155%). Block RAM (184 of 208,
+88%), multipliers (101 of 156) and flip-flops (58,734, 70%) fit.
 
-It does not fit. Synthesis gives 91,222 LUT4, 8,466 CCU2C and 2,491
-TRELLIS_DPR16X4, which the packer turns into 125,374 TRELLIS_COMB against the
-device's 83,640 (149%). Block RAM (184 of 208, 88%), multipliers (101 of 156)
-and flip-flops (58,734, 70%) fit. The static placer's combinational overlap
-fell from 99.9% to 31% and stayed there for 2,881 iterations (92 minutes of
-one core), which is the overfill itself (1 - 83,640 / 125,374 = 33%), so the
-run was stopped. There is no routed result, no timing and no placement
-picture.
+A place and route (`--85k --package CABGA554 --speed 7 --placer static`,
+seed 1) was started earlier on a netlist of the working tree, with the same
+units in an earlier state, which packed to 125,374 TRELLIS_COMB (149%). The
+static placer's combinational overlap fell from 99.9% to 31% and stayed there
+for 2,881 iterations (92 minutes of one core), which is the overfill itself
+(1 - 83,640 / 125,374 = 33%), so the run was stopped. There is no routed
+result, no timing and no placement picture.
+
+Synthesis of the same sources varies by a few percent from run to run. The
+CI run of commit a485fec, with the shortened late-lane loop, packed to
+130,395 TRELLIS_COMB (156%).
 
 ## Where the LUT sites go
 
