@@ -9,7 +9,8 @@ SEEDS ?= 1 2 3 4
 LPF := constraints/kb_top.lpf
 PY := /usr/bin/python3
 STAMP := $(PY) tools/content_stamp.py
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/synth.tcl flow/elaborate.tcl rtl/lint.vlt
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/split.tcl flow/synth_unit.tcl flow/synth_top.tcl flow/synth_one.sh \
+  flow/stitch.tcl flow/elaborate.tcl rtl/lint.vlt mk/flow.mk
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
 .PHONY: lint synth pack pnr pnr-seeds bitstream doc-check FORCE
@@ -27,14 +28,28 @@ $(FLOW)/lint.stamp: FORCE
 	  TOP=$(TOP) RTL="$(RTL_FILES)" yosys -q -l $(FLOW)/lint_slang.log -c flow/elaborate.tcl && \
 	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
 
-# synthesis of the whole design
+# synthesis of the whole design: the engine units one by one in parallel, then the top level around them
+SYNTH_JOBS ?= 8
+SPLIT := $(FLOW)/split
+export UNIT_TYPES := kb_late_lane kb_scanner kb_scaler kb_strip_buffer kb_strip_crossbar kb_late_tables \
+  kb_segment_scheduler kb_grouping
+UNIT_PATTERN = ^module \\($(shell echo $(UNIT_TYPES) | tr ' ' '|'))\$$
+
 synth: $(FLOW)/synth.stamp
 $(FLOW)/$(TOP).json: $(FLOW)/synth.stamp
 $(FLOW)/synth.stamp: FORCE
 	@mkdir -p $(FLOW)
 	@if $(STAMP) check $@ $(FLOW)/$(TOP).json -- $(SYNTH_INPUTS); then echo "synth: sources unchanged, netlist kept"; else \
-	  echo "synth: yosys synth_ecp5 of $(TOP)" && \
-	  TOP=$(TOP) OUT=$(FLOW)/$(TOP).json RTL="$(RTL_FILES)" yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl && \
+	  rm -rf $(SPLIT) && mkdir -p $(SPLIT)/units && \
+	  echo "synth: elaborating $(TOP) with its hierarchy" && \
+	  TOP=$(TOP) OUT=$(SPLIT)/elaborated.il RTL="$(RTL_FILES)" yosys -q -l $(SPLIT)/elaborate.log -c flow/split.tcl && \
+	  grep -E '$(UNIT_PATTERN)' $(SPLIT)/elaborated.il | sed 's/^module \\//' > $(SPLIT)/units.txt && \
+	  test -s $(SPLIT)/units.txt && \
+	  echo "synth: $$(wc -l < $(SPLIT)/units.txt) engine units and the top level, $(SYNTH_JOBS) at a time" && \
+	  { echo top; cat $(SPLIT)/units.txt; } | nl -v0 -w1 | xargs -P $(SYNTH_JOBS) -L1 sh flow/synth_one.sh $(SPLIT) $(TOP) && \
+	  echo "synth: joining the netlists" && \
+	  TOP=$(TOP) REST=$(SPLIT)/top.json UNIT_DIR=$(SPLIT)/units OUT=$(FLOW)/$(TOP).json \
+	    yosys -q -l $(FLOW)/synth.log -c flow/stitch.tcl && \
 	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
 	$(PY) tools/synth_report.py $(FLOW)/synth.log | tee $(FLOW)/synth_summary.txt
 

@@ -26,7 +26,8 @@ COLUMNS = ["id", "group", "file", "module", "scope", "anchor", "names", "site", 
 TABLE_HEADER = ("# Planted faults, drawn by tools/plant_faults.py draw and run by tools/plant_faults.py run.\n"
                 "# A row leaves only if it does not build or its logic is deleted. An equivalent fault\n"
                 "# stays, with status equivalent and its reason.\n")
-FLOW_FILES = ["constraints/kb_top.lpf", "mk/flow.mk", "flow/synth.tcl"]
+FLOW_FILES = ["constraints/kb_top.lpf", "mk/flow.mk", "flow/split.tcl", "flow/synth_unit.tcl", "flow/synth_top.tcl",
+              "flow/stitch.tcl"]
 DATABASE = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 PACKAGE = "CABGA554"
 COPY_SKIP = {"build", ".git", "runs", "__pycache__"}
@@ -186,7 +187,7 @@ def check_for(path, line):
         return TOP_CHECK
     if path.endswith(".lpf"):
         return "control-manifest"
-    if path == "flow/synth.tcl":
+    if path.startswith("flow/"):
         return "synth"
     for target in FLOW_TARGETS:
         if target in line.scope.split("/")[-1].split(".")[0] or line.scope == target:

@@ -96,7 +96,7 @@ operator applies to it.
      - A ``FREQUENCY`` value drops by 10%
    * - ``drop-line``
      - LPF, flow
-     - A constraint line, a Yosys command of ``flow/synth.tcl``, or a
+     - A constraint line, a Yosys command of a synthesis script in ``flow/``, or a
        single-line tool command of ``mk/flow.mk`` is removed
    * - ``change-option``
      - flow
@@ -112,8 +112,9 @@ lines with system tasks are not drawn. Conditional compilation is followed as
 synthesis of the image sees it (``SYNTHESIS`` defined, nothing else), so a
 simulation-only branch is never drawn and a synthesis-only branch can be.
 Only the value of a ``localparam`` or ``parameter`` line is drawn. The flow
-group draws from ``constraints/kb_top.lpf``, ``mk/flow.mk`` and
-``flow/synth.tcl``.
+group draws from ``constraints/kb_top.lpf``, ``mk/flow.mk`` and the Yosys
+scripts of the synthesis (``flow/split.tcl``, ``flow/synth_unit.tcl``,
+``flow/synth_top.tcl`` and ``flow/stitch.tcl``).
 
 Drawing
 ~~~~~~~
@@ -140,7 +141,7 @@ The check of a row is the quickest CI target that exercises its file. It is
 a unit testbench for RTL (for example ``late-test`` for the late lanes and
 the segment scheduler), ``tb-normal3`` for ``kb_top``, ``kb_engine`` and any
 file without a unit testbench, ``control-manifest`` for the LPF, ``synth``
-for ``flow/synth.tcl``, and for ``mk/flow.mk`` the CI target whose recipe
+for the synthesis scripts, and for ``mk/flow.mk`` the CI target whose recipe
 holds the line, or ``pack``. You can point a row at a stronger check by
 editing ``check``. The fault itself stays as drawn.
 
@@ -288,7 +289,7 @@ became equally good).
      - ``front-unit``
      - caught
 
-No row falls on ``mk/flow.mk`` or ``flow/synth.tcl`` yet. Note that their
+No row falls on ``mk/flow.mk`` or a synthesis script yet. Note that their
 checks (``synth`` and ``pack``) need a full synthesis of ``kb_top``. A
 ``pack`` baseline run by ``tools/plant_faults.py run`` on a scratch table was
 still synthesizing after 20 min 50 s on 2026-12-21, so such a row will not
