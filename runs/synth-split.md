@@ -25,10 +25,13 @@ alone does not change the whole design's LUT count (the explicit PFUMX and
 L6MUX21 cells of `kb_scanner_select` stay), but it maps the late lane's band
 to fewer LUT4 when the band is synthesized alone (2,906 against 4,053).
 
-The pack (`nextpnr-ecp5 --pack-only`) also shows that the distributed RAM is
-near its own limit: 9,992 of 10,455 RAM LUTs (2,498 `TRELLIS_DPR16X4` of at
-most 2,613), so the lanes' bands cannot grow in distributed RAM by more than
-about 115 `TRELLIS_DPR16X4` in all.
+The pack (`nextpnr-ecp5 --pack-only`) reports "RAM LUTs: 9992/10455" for
+the 2,498 `TRELLIS_DPR16X4`, which reads as if the distributed RAM were near a
+limit of 2,613 of them. It is not a limit of the placer: a test design of
+2,800 `TRELLIS_DPR16X4` in a chain (placed out of context on 2026-12-21,
+"RAM LUTs: 11200/10455") was legalized by the analytic placer, and the pack
+counts 2,800 of 10,455 `TRELLIS_RAMW` sites, one a PFU. The routed result of
+that test was not kept.
 
 Not checked: the netlist of the split flow has not been simulated (the
 netlist smoke test does not exist yet), and no place and route has used it.
