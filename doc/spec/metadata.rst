@@ -146,34 +146,39 @@ parity in four regions of 128 words. The unit keeps these values:
    * - Value
      - Storage
      - Contents
-   * - Geometry word
+   * - Key word
      - Block RAM, one bank per index parity
-     - Scale, full-resolution *X* and *Y*, window column *x*
-   * - Record word
+     - Scale, full-resolution *X* and *Y*, and in its top byte lane the rank,
+       the number of stored detections ahead of this one in record order
+   * - Window word
      - Block RAM, same bank
-     - Window row *y*, score
-   * - Label
-     - Distributed RAM, 256 x 8
-     - Index of a member of the detection's group, shared by the whole group
-   * - Rank
-     - Distributed RAM, 256 x 8
-     - Number of stored detections ahead of this one in record order
-   * - Order table
+     - Window column *x* and row *y*
+   * - Order word
      - Block RAM, same bank
-     - Index of the detection at each rank
+     - In its low byte lane the index of the detection at each rank, and
+       above it the score of the detection with the word's index
    * - Group table
      - Block RAM, same bank
      - Per label: member count, best member and its score
+   * - Label
+     - Distributed RAM, 256 x 8
+     - Index of a member of the detection's group, shared by the whole group
    * - Merge masks
      - Two 256-bit registers
      - Labels to be renamed after the current pass, and those found in it
 
-*X* and *Y* are computed on arrival as *x* · 92,682 in one multiplier,
-shifted by ⌊*k* / 2⌋ and rounded. For *k* = 7 the product is reduced by *x*,
-because *S*\ :sub:`7` = 741,455 is one less than 8 · 92,682. Even scales need
-only the shift. Because *S*\ :sub:`k` ≥ 65,536,
-*X* grows strictly with *x* and *Y* with *y* within one scale, so the key
-(scale, *Y*, *X*) orders detections exactly as (scale, *y*, *x*).
+The order word is written one byte lane at a time, so the order table and the
+scores share the region. No block RAM read that meets a write at its own
+address is used, so the block RAMs are synthesized without a read-during-write
+bypass.
+
+*X* and *Y* are computed on arrival in one multiplier, as *x* shifted left
+by ⌊*k* / 2⌋ times 92,682 and rounded. For *k* = 7 the product is reduced by
+*x*, because *S*\ :sub:`7` = 741,455 is one less than 8 · 92,682. For even
+scales the multiplier takes 65,536 in place of 92,682, so only the shift
+remains. Because *S*\ :sub:`k` ≥ 65,536, *X* grows strictly with *x* and *Y*
+with *y* within one scale, so the key (scale, *Y*, *X*) orders detections
+exactly as (scale, *y*, *x*).
 
 The pass of detection *i* reads two stored detections per cycle, one from
 each bank. For each stored detection *j* it does three things:
@@ -181,7 +186,9 @@ each bank. For each stored detection *j* it does three things:
 * It renames *j*'s label to the pending label if the label is in the pending
   mask, and writes the label back.
 * It adds one to *j*'s rank if *i*'s key is lower, and otherwise adds one to
-  *i*'s rank. A key equal to *j*'s counts as lower for *j*.
+  *i*'s rank. A key equal to *j*'s counts as lower for *j*. The rank is
+  written back into *j*'s key word through the block RAM's write port, which
+  a pass does not otherwise use.
 * It tests the link rule of the detection arithmetic with *j*'s renamed label.
   If they are linked, it sets that label in the new mask. The first linked
   label of the pass becomes *i*'s label.
@@ -190,23 +197,26 @@ At the end of the pass, *i*'s label is the first linked label, or *i* if
 nothing was linked. The new mask becomes the pending mask and *i*'s label
 the pending label. The next pass therefore renames every member of the merged
 groups while it compares, and the labels always give exactly the connected
-components of the detections stored so far. The link test uses one
-multiplier (MULT18X18D) per bank for the overlap area, so the unit has
-three multipliers in all.
+components of the detections stored so far. Because every side is even, the
+link test compares the overlap area with (*Z*\ :sub:`a` / 2)\ :sup:`2` +
+(*Z*\ :sub:`b` / 2)\ :sup:`2`, which is exact. It uses one multiplier
+(MULT18X18D) per bank for the overlap area, so the unit has three
+multipliers in all.
 
 When the controller pulses ``group_finish``, the unit finishes the pass in
-progress and then runs four steps:
+progress and then runs three steps:
 
-1. Rename pass. The pending mask is applied to every label.
-2. Order table. For every index the table entry at its rank is written, so
-   the table lists the detections in record order.
-3. Group pass. In record order, each detection is added to its label's entry
+1. Sweep. In index order, one detection per cycle, the pending mask is
+   applied to the label, and the order table entry at the detection's rank
+   is written with its index, so the table lists the detections in record
+   order.
+2. Group pass. In record order, each detection is added to its label's entry
    in the group table: the member count, and the best member, which is
    replaced only by a strictly higher score. Because the pass runs in record
    order, a tie in score goes to the lowest (scale, *y*, *x*) as required.
    The number of groups is counted here. A group table entry was cleared
-   when the detection with its index was stored.
-4. Record pass. In record order, each detection that is its group's best
+   when the detection with its index arrived.
+3. Record pass. In record order, each detection that is its group's best
    member gives one record, written byte by byte into the record RAM and
    into the CRC. If the number of groups exceeds
    min(256, ⌊``WIDTH`` / 4⌋ - 1), which is ⌊(4 ``WIDTH`` - 16) / 16⌋ capped
@@ -235,30 +245,27 @@ worst case.
    * - Arrival and pass of detection *i* (0 to *n* - 1)
      - ⌈*i* / 2⌉ + 12 (6 for *i* = 0)
      - 19,450 in all
-   * - Rename pass
-     - ⌈*n* / 2⌉ + 8
-     - 136
-   * - Order table
-     - *n* + 1
-     - 257
+   * - Sweep
+     - *n* + 4
+     - 260
    * - Group pass
-     - 6 *n*
-     - 1,536
+     - 5 *n* + 1
+     - 1,281
    * - Record pass
-     - 6 *n* + 18 *g*, plus cycles with ``buffer_ready`` low
-     - 6,144
+     - 5 *n* + 16 *g* + 1, plus cycles with ``buffer_ready`` low
+     - 5,377
    * - Total from the first detection to ``group_done``
      -
-     - 27,525 (measured)
+     - 26,370 (measured)
 
-Everything up to the rename pass is done while detections arrive. In a frame
-whose detections are spread over its rows, only the finish remains after the
-``END`` mark, at most 8,074 cycles for 256 detections in 256 groups and
-about 1,100 cycles for 50 detections in 20 groups. If all 256 detections
-come in one burst at the end of the frame, grouping needs 27,525 cycles of
-the engine's tail budget of about 33,000 cycles. The scaler flush and the
-last window rows overlap the arrival passes, because the detections come out
-of those rows.
+Everything up to the sweep is done while detections arrive. In a frame whose
+detections are spread over its rows, only the finish remains after the
+``END`` mark, at most 6,919 cycles for 256 detections in 256 groups and
+about 900 cycles for 50 detections in 20 groups. If all 256 detections come
+in one burst at the end of the frame, grouping needs 26,370 cycles of the
+engine's tail budget of about 33,000 cycles. The scaler flush and the last
+window rows overlap the arrival passes, because the detections come out of
+those rows.
 
 Records
 ~~~~~~~

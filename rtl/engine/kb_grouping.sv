@@ -32,12 +32,19 @@ module kb_grouping
 
   localparam int MAX_DETECTIONS = 256;
   localparam int PIPE_DEPTH = 5;
+  localparam int SWEEP_DEPTH = 3;
 
   // bank regions, word address within a bank
-  localparam logic [1:0] REGION_GEOMETRY = 2'd0;
-  localparam logic [1:0] REGION_RECORD = 2'd1;
+  localparam logic [1:0] REGION_KEY = 2'd0;
+  localparam logic [1:0] REGION_WINDOW = 2'd1;
   localparam logic [1:0] REGION_ORDER = 2'd2;
   localparam logic [1:0] REGION_GROUP = 2'd3;
+
+  // byte lanes of a bank word
+  localparam logic [3:0] LANES_ALL = 4'b1111;
+  localparam logic [3:0] LANES_INDEX = 4'b0001;
+  localparam logic [3:0] LANES_SCORE = 4'b0110;
+  localparam logic [3:0] LANES_RANK = 4'b1000;
 
   typedef enum logic [4:0] {
     S_IDLE,
@@ -48,8 +55,8 @@ module kb_grouping
     S_PASS,
     S_PASS_DRAIN,
     S_PASS_END,
-    S_INVERT,
-    S_INVERT_FLUSH,
+    S_SWEEP,
+    S_SWEEP_DRAIN,
     S_GROUP_ORDER,
     S_GROUP_INDEX,
     S_GROUP_FETCH,
@@ -62,26 +69,46 @@ module kb_grouping
     S_RECORD_LABEL,
     S_RECORD_ENTRY,
     S_RECORD_CHECK,
-    S_RECORD_GEOMETRY,
-    S_RECORD_FIELDS,
     S_RECORD_WRITE,
     S_FINISH
   } state_t;
 
-  // geometry word: scale, full-resolution X and Y, window column
+  // sort key: scale, full-resolution Y and X
   typedef struct packed {
     scale_t scale;
-    logic [10:0] full_x;
     logic [9:0] full_y;
+    logic [10:0] full_x;
+  } key_t;
+
+  // key word, rank alone in the top byte lane
+  typedef struct packed {
+    logic spare_high;
+    logic [7:0] rank;
+    logic [1:0] spare;
+    key_t key;
+  } key_word_t;
+
+  // window word
+  typedef struct packed {
+    logic [14:0] spare;
+    row_t y;
     column_t x;
-  } geometry_t;
+  } window_word_t;
+
+  // order word: index by rank, score by index
+  typedef struct packed {
+    logic [8:0] spare_high;
+    score_t score;
+    logic spare;
+    logic [7:0] index;
+  } order_word_t;
 
   // group table word
   typedef struct packed {
-    logic used;
-    logic [7:0] best;
     logic [8:0] members;
     score_t score;
+    logic used;
+    logic [7:0] best;
   } group_entry_t;
 
   state_t state;
@@ -101,73 +128,66 @@ module kb_grouping
     endcase
   endfunction
 
-  // square area, one constant per scale
-  function automatic logic [17:0] side_squared(input scale_t scale);
+  // a quarter of the square area; every side is even
+  function automatic logic [15:0] quarter_area(input scale_t scale);
     case (scale)
-      4'd0: side_squared = 18'd576;
-      4'd1: side_squared = 18'd1156;
-      4'd2: side_squared = 18'd2304;
-      4'd3: side_squared = 18'd4624;
-      4'd4: side_squared = 18'd9216;
-      4'd5: side_squared = 18'd18496;
-      4'd6: side_squared = 18'd36864;
-      4'd7: side_squared = 18'd73984;
-      default: side_squared = 18'd147456;
+      4'd0: quarter_area = 16'd144;
+      4'd1: quarter_area = 16'd289;
+      4'd2: quarter_area = 16'd576;
+      4'd3: quarter_area = 16'd1156;
+      4'd4: quarter_area = 16'd2304;
+      4'd5: quarter_area = 16'd4624;
+      4'd6: quarter_area = 16'd9216;
+      4'd7: quarter_area = 16'd18496;
+      default: quarter_area = 16'd36864;
     endcase
   endfunction
 
-  // full-resolution position from value * 92682, round(value * S_k / 65536)
-  function automatic logic [10:0] full_position(input logic [27:0] product, input logic [10:0] value,
+  // round(value * S_k / 65536) from value * 92682 << k / 2, or value << k / 2 for even k
+  function automatic logic [10:0] full_position(input logic [26:0] product, input logic [10:0] value,
                                                 input scale_t scale);
-    logic [31:0] scaled;
-
     // S_7 is 741455, one less than 8 * 92682
-    if (scale[0]) begin
-      scaled = ({4'd0, product} << scale[3:1]) - (scale == 4'd7 ? {21'd0, value} : 32'd0);
-      full_position = 11'((scaled + 32'd32768) >> 16);
-    end else begin
-      full_position = value << scale[3:1];
-    end
+    full_position = 11'((product + 27'd32768 - (scale == 4'd7 ? {16'd0, value} : 27'd0)) >> 16);
   endfunction
 
   // block RAM banks, one per index parity
-  logic [1:0][8:0] bank_read_address;
+  logic [8:0]       read_address;
   logic [1:0][35:0] bank_read_data;
-  logic [1:0] bank_write;
-  logic [1:0][8:0] bank_write_address;
+  logic [1:0]       bank_write;
+  logic [8:0]       write_address;
+  logic [3:0]       write_lanes;
+  logic [35:0]      write_data;
+  logic [1:0][8:0]  rank_lane_data;
   logic [1:0][35:0] bank_write_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [35:0] memory [512];
+    // Leave out the read-during-write bypass, because no read that meets a write at its address is used.
+    (* no_rw_check *) logic [35:0] memory [512];
+
+    assign bank_write_data[bank] = {rank_lane_data[bank], write_data[26:0]};
 
     always_ff @(posedge clk) begin
-      if (bank_write[bank])
-        memory[bank_write_address[bank]] <= bank_write_data[bank];
-      bank_read_data[bank] <= memory[bank_read_address[bank]];
+      for (int lane = 0; lane < 4; lane++)
+        if (bank_write[bank] && write_lanes[lane])
+          memory[write_address][9 * lane +: 9] <= bank_write_data[bank][9 * lane +: 9];
+      bank_read_data[bank] <= memory[read_address];
     end
   end
 
-  // labels and ranks in distributed RAM, one per index parity
-  logic [1:0][6:0] small_read_address;
+  // labels in distributed RAM, one per index parity
+  logic [6:0]      label_read_address;
   logic [1:0][7:0] label_read;
-  logic [1:0][7:0] rank_read;
-  logic [1:0] small_write;
-  logic [1:0][6:0] small_write_address;
+  logic [1:0]      label_write;
+  logic [6:0]      label_write_address;
   logic [1:0][7:0] label_write_data;
-  logic [1:0][7:0] rank_write_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_small
+  for (genvar bank = 0; bank < 2; bank++) begin : g_label
     logic [7:0] labels [128];
-    logic [7:0] ranks [128];
 
-    always_ff @(posedge clk) begin
-      if (small_write[bank]) begin
-        labels[small_write_address[bank]] <= label_write_data[bank];
-        ranks[small_write_address[bank]] <= rank_write_data[bank];
-      end
-    end
-    assign label_read[bank] = labels[small_read_address[bank]];
-    assign rank_read[bank] = ranks[small_read_address[bank]];
+    always_ff @(posedge clk)
+      if (label_write[bank])
+        labels[label_write_address] <= label_write_data[bank];
+    assign label_read[bank] = labels[label_read_address];
   end
 
   // frame state
@@ -182,9 +202,17 @@ module kb_grouping
   // new detection
   window_t      incoming;
   logic [7:0]   incoming_index;
-  logic [27:0]  product;
+  logic [26:0]  product;
+  logic [10:0]  product_value;
+  logic [10:0]  operand_value;
+  logic [10:0]  arrival_value;
+  logic [16:0]  arrival_operand;
+  logic [17:0]  arrival_factor;
   logic [10:0]  incoming_full_x;
   logic [9:0]   incoming_full_y;
+  logic [11:0]  incoming_right;
+  logic [10:0]  incoming_bottom;
+  key_t         incoming_key;
   logic [7:0]   incoming_rank;
   logic [7:0]   incoming_label;
   logic         incoming_linked;
@@ -193,51 +221,60 @@ module kb_grouping
   logic [MAX_DETECTIONS-1:0] pending_mask;
   logic [7:0]                pending_label;
   logic [MAX_DETECTIONS-1:0] found_mask;
-  logic                      rename_only;
+  logic [1:0][15:0]          found_row;
+  logic [1:0][15:0]          found_column;
+  logic                      sweeping;
 
   // pass issue
   logic [6:0]   pass_word;
   logic [6:0]   pass_last_word;
-  logic [8:0]   pass_limit;
   logic [2:0]   drain_count;
+  logic [1:0]   issue_valid;
+  logic [6:0]   issue_word;
+  logic         passing;
 
   // pipeline
-  logic [1:0]   valid_p1, valid_p2, valid_p3, valid_p4, valid_p5;
-  logic [6:0]   word_p1, word_p2, word_p3;
-  geometry_t [1:0] geometry_p2;
-  logic [1:0][7:0] label_p2, label_p3, label_p4, label_p5;
-  logic [1:0][7:0] rank_p2, rank_p3;
+  logic [1:0]       valid_p1, valid_p2, valid_p3, valid_p4, valid_p5;
+  logic [6:0]       word_p1, word_p2, word_p3;
+  key_t [1:0]       key_p2;
+  logic [1:0][7:0]  label_p2, label_p3, label_p4, label_p5;
+  logic [1:0][7:0]  rank_p2, rank_p3;
+  logic [1:0]       greater_p2;
+  logic [1:0]       x_greater, y_greater, key_greater;
   logic [1:0][11:0] right_p3;
   logic [1:0][10:0] bottom_p3;
   logic [1:0][10:0] left_p3;
-  logic [1:0][9:0] top_p3;
-  logic [1:0][8:0] width_p4, height_p4;
-  logic [1:0][18:0] area_sum_p3, area_sum_p4, area_sum_p5;
-  logic [1:0][17:0] overlap_p5;
-  logic         invert_write;
-  logic [7:0]   invert_rank;
-  logic [7:0]   invert_index;
-  logic [11:0]  incoming_right;
-  logic [10:0]  incoming_bottom;
+  logic [1:0][9:0]  top_p3;
+  logic [1:0][16:0] area_p3, area_p4, area_p5;
+  logic [1:0][8:0]  width_p4, height_p4;
+  logic [1:0]       overlap_p4, overlap_p5;
+  logic [1:0][17:0] product_p5;
+  logic [1:0]       link_p5;
+  logic [1:0]       lower_count;
+  logic             sweep_lane;
+  logic [7:0]       sweep_rank;
 
   // finish passes
   logic [8:0]   order_index;
+  logic [8:0]   order_next;
+  logic         order_last;
   logic [7:0]   member_index;
   logic [7:0]   member_label;
   score_t       member_score;
-  logic [8:0]   member_count;
-  geometry_t    record_geometry;
-  logic [127:0] record_bytes;
+  logic         read_bank;
+  logic         read_bank_next;
+  logic [35:0]  read_word;
+  key_t         record_key;
+  logic [20:0]  record_window;
+  logic [8:0]   record_side;
   logic [3:0]   byte_index;
-  logic [7:0]   record_index;
   logic [8:0]   records_written;
 
   group_entry_t stored_entry;
   group_entry_t merged_entry;
-  logic [1:0]   lower_count;
-  logic [1:0]   link_p5;
-  logic [1:0]   issue_valid;
-  logic [24:0]  incoming_key;
+  logic         group_write;
+  logic [7:0]   group_label;
+  group_entry_t group_entry;
 
   // CRC over the record bytes
   logic         crc_load;
@@ -290,86 +327,132 @@ module kb_grouping
     capacity = quarter > 11'd256 ? 9'd256 : quarter[8:0];
   end
 
-  // bank ports
+  // full-resolution position, one multiplier for X then Y
+  assign arrival_value = state == S_ARRIVE_X ? incoming.x : {1'b0, incoming.y};
+  assign incoming_key = '{scale: incoming.scale, full_y: incoming_full_y, full_x: incoming_full_x};
+
+  always_ff @(posedge clk) begin
+    arrival_operand <= 17'({6'd0, arrival_value} << {incoming.scale[3:2], 1'b0});
+    arrival_factor <= 18'({1'b0, incoming.scale[0] ? 17'd92682 : 17'd65536} << incoming.scale[1]);
+    operand_value <= arrival_value;
+    product <= 27'(arrival_operand * arrival_factor);
+    product_value <= operand_value;
+    incoming_right <= {1'b0, incoming_full_x} + {3'd0, side(incoming.scale)};
+    incoming_bottom <= {1'b0, incoming_full_y} + {2'd0, side(incoming.scale)};
+  end
+
+  // pass issue, two stored detections a cycle, or one in the sweep
+  assign passing = state == S_PASS || state == S_PASS_DRAIN;
+  assign issue_word = state == S_SWEEP ? order_index[7:1] : pass_word;
+  assign order_next = order_index + 9'd1;
+  assign order_last = order_next == stored;
+
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_read_address[bank] = {REGION_GEOMETRY, pass_word};
-      bank_write[bank] = 1'b0;
-      bank_write_address[bank] = '0;
-      bank_write_data[bank] = '0;
-      small_read_address[bank] = word_p1;
-    end
+    issue_valid = '0;
+    if (state == S_PASS)
+      issue_valid = {!(pass_word == pass_last_word && incoming_index[0]), 1'b1};
+    else if (state == S_SWEEP)
+      issue_valid = {order_index[0], !order_index[0]};
+  end
+
+  // bank reads, same word in both banks
+  always_comb begin
+    read_address = {REGION_KEY, issue_word};
+    read_bank_next = 1'b0;
+    case (state)
+      S_GROUP_ORDER, S_RECORD_ORDER: read_address = {REGION_ORDER, 7'd0};
+      S_GROUP_FETCH: begin
+        read_address = {REGION_ORDER, member_index[7:1]};
+        read_bank_next = member_index[0];
+      end
+      S_GROUP_LABEL, S_RECORD_LABEL: begin
+        read_address = {REGION_GROUP, member_label[7:1]};
+        read_bank_next = member_label[0];
+      end
+      S_RECORD_ENTRY: begin
+        read_address = {REGION_KEY, member_index[7:1]};
+        read_bank_next = member_index[0];
+      end
+      S_GROUP_MERGE, S_RECORD_CHECK, S_RECORD_WRITE: begin
+        read_address = {REGION_ORDER, order_next[7:1]};
+        read_bank_next = order_next[0];
+        if ((state == S_RECORD_CHECK && stored_entry.best == member_index)
+            || (state == S_RECORD_WRITE && byte_index != 4'd15)) begin
+          read_address = {REGION_WINDOW, member_index[7:1]};
+          read_bank_next = member_index[0];
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    read_bank <= read_bank_next;
+  assign read_word = bank_read_data[read_bank];
+
+  // sweep lane and its rank
+  assign sweep_lane = valid_p3[1];
+  assign sweep_rank = rank_p3[sweep_lane];
+
+  // bank writes, one word a cycle except for the ranks of a pass
+  always_comb begin
+    bank_write = '0;
+    write_address = {REGION_KEY, word_p3};
+    write_lanes = LANES_ALL;
+    write_data = '0;
+    for (int bank = 0; bank < 2; bank++)
+      rank_lane_data[bank] = 9'(rank_p3[bank]);
 
     case (state)
       S_ARRIVE_X: begin
         bank_write[incoming_index[0]] = 1'b1;
-        bank_write_address[incoming_index[0]] = {REGION_RECORD, incoming_index[7:1]};
-        bank_write_data[incoming_index[0]] = {8'd0, incoming.y, incoming.score};
+        write_address = {REGION_WINDOW, incoming_index[7:1]};
+        write_data = window_word_t'{spare: '0, y: incoming.y, x: incoming.x};
       end
-      S_ARRIVE_STORE: begin
+      S_ARRIVE_Y: begin
         bank_write[incoming_index[0]] = 1'b1;
-        bank_write_address[incoming_index[0]] = {REGION_GEOMETRY, incoming_index[7:1]};
-        bank_write_data[incoming_index[0]] = {incoming.scale, incoming_full_x, incoming_full_y, incoming.x};
+        write_address = {REGION_ORDER, incoming_index[7:1]};
+        write_lanes = LANES_SCORE;
+        write_data = order_word_t'{spare_high: '0, score: incoming.score, spare: 1'b0, index: '0};
+      end
+      S_ARRIVE_ROUND: begin
+        bank_write[incoming_index[0]] = 1'b1;
+        write_address = {REGION_GROUP, incoming_index[7:1]};
+        write_lanes = LANES_INDEX;
       end
       S_PASS_END: begin
-        if (!rename_only) begin
-          bank_write[incoming_index[0]] = 1'b1;
-          bank_write_address[incoming_index[0]] = {REGION_GROUP, incoming_index[7:1]};
-        end
-      end
-      S_INVERT: begin
-        small_read_address[order_index[0]] = order_index[7:1];
-      end
-      S_GROUP_ORDER, S_RECORD_ORDER: begin
-        bank_read_address[order_index[0]] = {REGION_ORDER, order_index[7:1]};
-      end
-      S_GROUP_FETCH: begin
-        bank_read_address[member_index[0]] = {REGION_RECORD, member_index[7:1]};
-        small_read_address[member_index[0]] = member_index[7:1];
-      end
-      S_RECORD_FETCH: begin
-        small_read_address[member_index[0]] = member_index[7:1];
-      end
-      S_GROUP_LABEL, S_RECORD_LABEL: begin
-        bank_read_address[member_label[0]] = {REGION_GROUP, member_label[7:1]};
-      end
-      S_GROUP_MERGE: begin
-        bank_write[member_label[0]] = 1'b1;
-        bank_write_address[member_label[0]] = {REGION_GROUP, member_label[7:1]};
-        bank_write_data[member_label[0]] = merged_entry;
-      end
-      S_RECORD_CHECK: begin
-        bank_read_address[member_index[0]] = {REGION_GEOMETRY, member_index[7:1]};
-      end
-      S_RECORD_GEOMETRY: begin
-        bank_read_address[member_index[0]] = {REGION_RECORD, member_index[7:1]};
+        bank_write[incoming_index[0]] = 1'b1;
+        write_address = {REGION_KEY, incoming_index[7:1]};
+        write_data = key_word_t'{spare_high: 1'b0, rank: incoming_rank, spare: '0, key: incoming_key};
+        for (int bank = 0; bank < 2; bank++)
+          rank_lane_data[bank] = write_data[35:27];
       end
       default: ;
     endcase
 
-    // order table write, one cycle behind its rank read
-    if (invert_write) begin
-      bank_write[invert_rank[0]] = 1'b1;
-      bank_write_address[invert_rank[0]] = {REGION_ORDER, invert_rank[7:1]};
-      bank_write_data[invert_rank[0]] = {28'd0, invert_index};
+    // group entry, a cycle after its merge
+    if (group_write) begin
+      bank_write[group_label[0]] = 1'b1;
+      write_address = {REGION_GROUP, group_label[7:1]};
+      write_data = group_entry;
+      for (int bank = 0; bank < 2; bank++)
+        rank_lane_data[bank] = write_data[35:27];
+    end
+
+    // P3: write back ranks of a pass, or the order table in the sweep
+    if (passing && !sweeping) begin
+      bank_write = valid_p3;
+      write_lanes = LANES_RANK;
+    end
+    if ((state == S_SWEEP || state == S_SWEEP_DRAIN) && |valid_p3) begin
+      bank_write[sweep_rank[0]] = 1'b1;
+      write_address = {REGION_ORDER, sweep_rank[7:1]};
+      write_lanes = LANES_INDEX;
+      write_data = 36'({word_p3, sweep_lane});
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      invert_write <= 1'b0;
-    else
-      invert_write <= state == S_INVERT && !frame_start && !frame_abort;
-    invert_rank <= rank_read[order_index[0]];
-    invert_index <= order_index[7:0];
-  end
-
   // pipeline P1 to P5, two lanes
-  assign issue_valid[0] = state == S_PASS;
-  assign issue_valid[1] = state == S_PASS && {1'b0, pass_word, 1'b1} < pass_limit;
-
-  assign incoming_key = {incoming.scale, incoming_full_y, incoming_full_x};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_p1 <= '0;
@@ -387,78 +470,115 @@ module kb_grouping
   end
 
   always_ff @(posedge clk) begin
-    word_p1 <= pass_word;
+    word_p1 <= issue_word;
     word_p2 <= word_p1;
     word_p3 <= word_p2;
 
     for (int lane = 0; lane < 2; lane++) begin
-      logic [24:0] stored_key;
       logic [11:0] right_min;
       logic [10:0] bottom_min;
-      logic signed [12:0] width_signed;
-      logic signed [11:0] height_signed;
+      logic [12:0] width;
+      logic [11:0] height;
 
-      // P1: register bank word, label and rank
-      geometry_p2[lane] <= bank_read_data[lane];
+      // P1: register key, rank and label
+      key_p2[lane] <= bank_read_data[lane][24:0];
+      rank_p2[lane] <= bank_read_data[lane][34:27];
       label_p2[lane] <= label_read[lane];
-      rank_p2[lane] <= rank_read[lane];
 
       // P2: rename, rank and square edges
       label_p3[lane] <= pending_mask[label_p2[lane]] ? pending_label : label_p2[lane];
-      stored_key = {geometry_p2[lane].scale, geometry_p2[lane].full_y, geometry_p2[lane].full_x};
-      rank_p3[lane] <= (!rename_only && stored_key > incoming_key) ? rank_p2[lane] + 8'd1 : rank_p2[lane];
+      rank_p3[lane] <= rank_p2[lane] + {7'd0, greater_p2[lane]};
+      right_p3[lane] <= {1'b0, key_p2[lane].full_x} + {3'd0, side(key_p2[lane].scale)};
+      bottom_p3[lane] <= {1'b0, key_p2[lane].full_y} + {2'd0, side(key_p2[lane].scale)};
+      left_p3[lane] <= x_greater[lane] ? key_p2[lane].full_x : incoming_full_x;
+      top_p3[lane] <= y_greater[lane] ? key_p2[lane].full_y : incoming_full_y;
+      area_p3[lane] <= {1'b0, quarter_area(incoming.scale)} + {1'b0, quarter_area(key_p2[lane].scale)};
 
-      right_p3[lane] <= {1'b0, geometry_p2[lane].full_x} + {3'd0, side(geometry_p2[lane].scale)};
-      bottom_p3[lane] <= {1'b0, geometry_p2[lane].full_y} + {2'd0, side(geometry_p2[lane].scale)};
-      left_p3[lane] <= incoming_full_x > geometry_p2[lane].full_x ? incoming_full_x : geometry_p2[lane].full_x;
-      top_p3[lane] <= incoming_full_y > geometry_p2[lane].full_y ? incoming_full_y : geometry_p2[lane].full_y;
-      area_sum_p3[lane] <= {1'b0, side_squared(incoming.scale)} + {1'b0, side_squared(geometry_p2[lane].scale)};
-
-      // P3: overlap sides
+      // P3: overlap sides, kept only when neither is negative
       right_min = incoming_right < right_p3[lane] ? incoming_right : right_p3[lane];
       bottom_min = incoming_bottom < bottom_p3[lane] ? incoming_bottom : bottom_p3[lane];
-      width_signed = $signed({1'b0, right_min}) - $signed({2'b0, left_p3[lane]});
-      height_signed = $signed({1'b0, bottom_min}) - $signed({2'b0, top_p3[lane]});
-      width_p4[lane] <= width_signed > 0 ? width_signed[8:0] : 9'd0;
-      height_p4[lane] <= height_signed > 0 ? height_signed[8:0] : 9'd0;
-      area_sum_p4[lane] <= area_sum_p3[lane];
+      width = {1'b0, right_min} - {2'b0, left_p3[lane]};
+      height = {1'b0, bottom_min} - {2'b0, top_p3[lane]};
+      width_p4[lane] <= width[8:0];
+      height_p4[lane] <= height[8:0];
+      overlap_p4[lane] <= width[12:9] == 0 && height[11:9] == 0;
+      area_p4[lane] <= area_p3[lane];
       label_p4[lane] <= label_p3[lane];
 
       // P4: overlap area
-      overlap_p5[lane] <= width_p4[lane] * height_p4[lane];
-      area_sum_p5[lane] <= area_sum_p4[lane];
+      product_p5[lane] <= width_p4[lane] * height_p4[lane];
+      overlap_p5[lane] <= overlap_p4[lane];
+      area_p5[lane] <= area_p4[lane];
       label_p5[lane] <= label_p4[lane];
     end
   end
 
-  // P3: write back renamed labels and ranks
+  // P2: keys above the new one move down a rank, the others move it down
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      small_write[bank] = valid_p3[bank];
-      small_write_address[bank] = word_p3;
-      label_write_data[bank] = label_p3[bank];
-      rank_write_data[bank] = rank_p3[bank];
-    end
-    if (state == S_PASS_END && !rename_only) begin
-      small_write[incoming_index[0]] = 1'b1;
-      small_write_address[incoming_index[0]] = incoming_index[7:1];
-      label_write_data[incoming_index[0]] = incoming_linked ? incoming_label : incoming_index;
-      rank_write_data[incoming_index[0]] = incoming_rank;
+    for (int lane = 0; lane < 2; lane++) begin
+      x_greater[lane] = key_p2[lane].full_x > incoming_full_x;
+      y_greater[lane] = key_p2[lane].full_y > incoming_full_y;
+      key_greater[lane] = key_p2[lane].scale > incoming.scale
+                          || (key_p2[lane].scale == incoming.scale
+                              && (y_greater[lane] || (key_p2[lane].full_y == incoming_full_y && x_greater[lane])));
+      greater_p2[lane] = !sweeping && key_greater[lane];
+      lower_count[lane] = valid_p2[lane] && !sweeping && !key_greater[lane];
     end
   end
 
-  // P5: link test
+  // P3: write back renamed labels, or the new label after its pass
+  always_comb begin
+    label_write = valid_p3;
+    label_write_address = word_p3;
+    label_write_data = label_p3;
+    if (state == S_PASS_END) begin
+      label_write[incoming_index[0]] = 1'b1;
+      label_write_address = incoming_index[7:1];
+      label_write_data[incoming_index[0]] = incoming_linked ? incoming_label : incoming_index;
+    end
+  end
+
+  always_comb begin
+    label_read_address = word_p1;
+    case (state)
+      S_GROUP_FETCH, S_RECORD_FETCH: label_read_address = member_index[7:1];
+      default: ;
+    endcase
+  end
+
+  // P5: link test, overlap against a quarter of both areas
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
-      link_p5[lane] = valid_p5[lane] && !rename_only
-                      && {overlap_p5[lane], 2'b00} >= {1'b0, area_sum_p5[lane]};
+      link_p5[lane] = valid_p5[lane] && !sweeping && overlap_p5[lane] && product_p5[lane] >= {1'b0, area_p5[lane]};
+  end
+
+  // mark linked labels, two a cycle
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      found_row[lane] = link_p5[lane] && passing ? 16'd1 << label_p5[lane][7:4] : 16'd0;
+      found_column[lane] = 16'd1 << label_p5[lane][3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int label = 0; label < MAX_DETECTIONS; label++)
+      if (rst || state == S_ARRIVE_STORE)
+        found_mask[label] <= 1'b0;
+      else if ((found_row[0][label / 16] && found_column[0][label % 16])
+               || (found_row[1][label / 16] && found_column[1][label % 16]))
+        found_mask[label] <= 1'b1;
+
+    if (rst || frame_start)
+      pending_mask <= '0;
+    else if (state == S_PASS_END)
+      pending_mask <= found_mask;
   end
 
   // fold one member into its group entry
   always_comb begin
     merged_entry = stored_entry;
     if (!stored_entry.used) begin
-      merged_entry = '{used: 1'b1, best: member_index, members: 9'd1, score: member_score};
+      merged_entry = '{members: 9'd1, score: member_score, used: 1'b1, best: member_index};
     end else begin
       merged_entry.members = stored_entry.members + 9'd1;
       if (member_score > stored_entry.score) begin
@@ -468,18 +588,53 @@ module kb_grouping
     end
   end
 
+  // Register the merged entry before writing it, because the merge is too slow to feed the block RAM directly.
+  always_ff @(posedge clk) begin
+    if (rst)
+      group_write <= 1'b0;
+    else
+      group_write <= state == S_GROUP_MERGE && !frame_start && !frame_abort;
+    group_label <= member_label;
+    group_entry <= merged_entry;
+  end
+
   // record byte stream
   assign record_write = state == S_RECORD_WRITE && buffer_ready;
-  assign record_write_address = {record_index, byte_index};
-  assign record_write_byte = record_bytes[7:0];
+  assign record_write_address = {records_written[7:0], byte_index};
+  assign record_side = side(record_key.scale);
 
-  // lower keys met in this pass
   always_comb begin
-    lower_count = '0;
-    for (int lane = 0; lane < 2; lane++)
-      if (valid_p2[lane] && !rename_only
-          && !({geometry_p2[lane].scale, geometry_p2[lane].full_y, geometry_p2[lane].full_x} > incoming_key))
-        lower_count = lower_count + 2'd1;
+    case (byte_index)
+      4'd0: record_write_byte = record_key.full_x[7:0];
+      4'd1: record_write_byte = {5'd0, record_key.full_x[10:8]};
+      4'd2: record_write_byte = record_key.full_y[7:0];
+      4'd3: record_write_byte = {6'd0, record_key.full_y[9:8]};
+      4'd4: record_write_byte = record_side[7:0];
+      4'd5: record_write_byte = {7'd0, record_side[8]};
+      4'd6: record_write_byte = record_window[7:0];
+      4'd7: record_write_byte = {5'd0, record_window[10:8]};
+      4'd8: record_write_byte = record_window[18:11];
+      4'd9: record_write_byte = {6'd0, record_window[20:19]};
+      4'd10: record_write_byte = {4'd0, record_key.scale};
+      4'd11: record_write_byte = stored_entry.members[7:0];
+      4'd12: record_write_byte = {7'd0, stored_entry.members[8]};
+      4'd13: record_write_byte = stored_entry.score[7:0];
+      4'd14: record_write_byte = stored_entry.score[15:8];
+      default: record_write_byte = {{6{stored_entry.score[17]}}, stored_entry.score[17:16]};
+    endcase
+  end
+
+  // finish data, registered from the bank read a cycle earlier
+  always_ff @(posedge clk) begin
+    case (state)
+      S_GROUP_INDEX, S_RECORD_INDEX: member_index <= read_word[7:0];
+      S_GROUP_FETCH, S_RECORD_FETCH: member_label <= label_read[member_index[0]];
+      S_GROUP_LABEL: member_score <= read_word[26:9];
+      S_GROUP_ENTRY, S_RECORD_ENTRY: stored_entry <= read_word;
+      S_RECORD_CHECK: record_key <= read_word[24:0];
+      S_RECORD_WRITE: record_window <= read_word[20:0];
+      default: ;
+    endcase
   end
 
   // control
@@ -497,31 +652,18 @@ module kb_grouping
       priority_mask <= '1;
       incoming <= '0;
       incoming_index <= '0;
-      product <= '0;
       incoming_full_x <= '0;
       incoming_full_y <= '0;
-      incoming_right <= '0;
-      incoming_bottom <= '0;
       incoming_rank <= '0;
       incoming_label <= '0;
       incoming_linked <= 1'b0;
-      pending_mask <= '0;
       pending_label <= '0;
-      found_mask <= '0;
-      rename_only <= 1'b0;
+      sweeping <= 1'b0;
       pass_word <= '0;
       pass_last_word <= '0;
-      pass_limit <= '0;
       drain_count <= '0;
       order_index <= '0;
-      member_index <= '0;
-      member_label <= '0;
-      member_score <= '0;
-      member_count <= '0;
-      stored_entry <= '0;
-      record_bytes <= '0;
       byte_index <= '0;
-      record_index <= '0;
       records_written <= '0;
       crc_load <= 1'b0;
     end else begin
@@ -537,17 +679,14 @@ module kb_grouping
             collecting <= 1'b0;
             crc_load <= 1'b1;
             records_written <= '0;
-            record_index <= '0;
             group_count <= '0;
             capacity_exceeded <= 1'b0;
             if (stored == 0 || limit_reached) begin
               state <= S_FINISH;
             end else begin
-              rename_only <= 1'b1;
-              pass_word <= '0;
-              pass_limit <= stored;
-              pass_last_word <= 7'((stored - 9'd1) >> 1);
-              state <= S_PASS;
+              sweeping <= 1'b1;
+              order_index <= '0;
+              state <= S_SWEEP;
             end
           end else if (accept_enable && grant_valid) begin
             for (int source = 0; source < SOURCES; source++)
@@ -566,29 +705,19 @@ module kb_grouping
           end
         end
 
-        // store the record word and compute the full-resolution position
-        S_ARRIVE_X: begin
-          product <= 28'(incoming.x * 17'd92682);
-          state <= S_ARRIVE_Y;
-        end
-        S_ARRIVE_Y: begin
-          incoming_full_x <= full_position(product, incoming.x, incoming.scale);
-          product <= 28'({1'b0, incoming.y} * 17'd92682);
-          state <= S_ARRIVE_ROUND;
-        end
+        // store the window and score, and compute the full-resolution position
+        S_ARRIVE_X: state <= S_ARRIVE_Y;
+        S_ARRIVE_Y: state <= S_ARRIVE_ROUND;
         S_ARRIVE_ROUND: begin
-          incoming_full_y <= full_position(product, {1'b0, incoming.y}, incoming.scale)[9:0];
+          incoming_full_x <= full_position(product, product_value, incoming.scale);
           state <= S_ARRIVE_STORE;
         end
         S_ARRIVE_STORE: begin
-          incoming_right <= {1'b0, incoming_full_x} + {3'd0, side(incoming.scale)};
-          incoming_bottom <= {1'b0, incoming_full_y} + {2'd0, side(incoming.scale)};
-          rename_only <= 1'b0;
+          incoming_full_y <= full_position(product, product_value, incoming.scale)[9:0];
+          sweeping <= 1'b0;
           incoming_rank <= '0;
           incoming_linked <= 1'b0;
-          found_mask <= '0;
           pass_word <= '0;
-          pass_limit <= {1'b0, incoming_index};
           pass_last_word <= 7'(({1'b0, incoming_index} - 9'd1) >> 1);
           state <= incoming_index == 0 ? S_PASS_END : S_PASS;
         end
@@ -609,56 +738,38 @@ module kb_grouping
             drain_count <= drain_count - 3'd1;
         end
         S_PASS_END: begin
-          if (rename_only) begin
-            pending_mask <= '0;
-            order_index <= '0;
-            state <= S_INVERT;
-          end else begin
-            pending_mask <= found_mask;
-            pending_label <= incoming_linked ? incoming_label : incoming_index;
-            stored <= stored + 9'd1;
-            state <= S_IDLE;
-          end
+          pending_label <= incoming_linked ? incoming_label : incoming_index;
+          stored <= stored + 9'd1;
+          state <= S_IDLE;
         end
 
-        // write the order table, rank to index
-        S_INVERT: begin
-          if (order_index == stored - 9'd1) begin
-            state <= S_INVERT_FLUSH;
+        // rename every label and write the order table, rank to index
+        S_SWEEP: begin
+          if (order_last) begin
+            drain_count <= 3'(SWEEP_DEPTH - 1);
+            state <= S_SWEEP_DRAIN;
           end else begin
-            order_index <= order_index + 9'd1;
+            order_index <= order_next;
           end
         end
-
-        S_INVERT_FLUSH: begin
+        S_SWEEP_DRAIN: begin
           order_index <= '0;
-          state <= S_GROUP_ORDER;
+          if (drain_count == 0)
+            state <= S_GROUP_ORDER;
+          else
+            drain_count <= drain_count - 3'd1;
         end
 
         // add each detection to its group, in record order
         S_GROUP_ORDER: state <= S_GROUP_INDEX;
-        S_GROUP_INDEX: begin
-          member_index <= bank_read_data[order_index[0]][7:0];
-          state <= S_GROUP_FETCH;
-        end
-        S_GROUP_FETCH: begin
-          member_label <= label_read[member_index[0]];
-          state <= S_GROUP_LABEL;
-        end
-        S_GROUP_LABEL: begin
-          member_score <= bank_read_data[member_index[0]][17:0];
-          state <= S_GROUP_ENTRY;
-        end
-
-        // Register the entry first, because the block RAM output is too slow to feed the merge.
-        S_GROUP_ENTRY: begin
-          stored_entry <= bank_read_data[member_label[0]];
-          state <= S_GROUP_MERGE;
-        end
+        S_GROUP_INDEX: state <= S_GROUP_FETCH;
+        S_GROUP_FETCH: state <= S_GROUP_LABEL;
+        S_GROUP_LABEL: state <= S_GROUP_ENTRY;
+        S_GROUP_ENTRY: state <= S_GROUP_MERGE;
         S_GROUP_MERGE: begin
           if (!stored_entry.used)
             group_count <= group_count + 9'd1;
-          if (order_index == stored - 9'd1) begin
+          if (order_last) begin
             order_index <= '0;
             state <= S_RECORD_ORDER;
             if (group_count + {8'd0, !stored_entry.used} > capacity) begin
@@ -666,65 +777,38 @@ module kb_grouping
               state <= S_FINISH;
             end
           end else begin
-            order_index <= order_index + 9'd1;
-            state <= S_GROUP_ORDER;
+            order_index <= order_next;
+            state <= S_GROUP_INDEX;
           end
         end
 
         // emit best members in record order
         S_RECORD_ORDER: state <= S_RECORD_INDEX;
-        S_RECORD_INDEX: begin
-          member_index <= bank_read_data[order_index[0]][7:0];
-          state <= S_RECORD_FETCH;
-        end
-        S_RECORD_FETCH: begin
-          member_label <= label_read[member_index[0]];
-          state <= S_RECORD_LABEL;
-        end
+        S_RECORD_INDEX: state <= S_RECORD_FETCH;
+        S_RECORD_FETCH: state <= S_RECORD_LABEL;
         S_RECORD_LABEL: state <= S_RECORD_ENTRY;
-        S_RECORD_ENTRY: begin
-          stored_entry <= bank_read_data[member_label[0]];
-          state <= S_RECORD_CHECK;
-        end
+        S_RECORD_ENTRY: state <= S_RECORD_CHECK;
         S_RECORD_CHECK: begin
-          member_count <= stored_entry.members;
+          byte_index <= '0;
           if (stored_entry.best == member_index) begin
-            state <= S_RECORD_GEOMETRY;
-          end else if (order_index == stored - 9'd1) begin
+            state <= S_RECORD_WRITE;
+          end else if (order_last) begin
             state <= S_FINISH;
           end else begin
-            order_index <= order_index + 9'd1;
-            state <= S_RECORD_ORDER;
+            order_index <= order_next;
+            state <= S_RECORD_INDEX;
           end
-        end
-        S_RECORD_GEOMETRY: begin
-          record_geometry <= bank_read_data[member_index[0]];
-          state <= S_RECORD_FIELDS;
-        end
-        S_RECORD_FIELDS: begin
-          record_bytes <= {{6{bank_read_data[member_index[0]][17]}}, bank_read_data[member_index[0]][17:0],
-                           7'd0, member_count,
-                           4'd0, record_geometry.scale,
-                           6'd0, bank_read_data[member_index[0]][27:18],
-                           5'd0, record_geometry.x,
-                           7'd0, side(record_geometry.scale),
-                           6'd0, record_geometry.full_y,
-                           5'd0, record_geometry.full_x};
-          byte_index <= '0;
-          state <= S_RECORD_WRITE;
         end
         S_RECORD_WRITE: begin
           if (buffer_ready) begin
-            record_bytes <= record_bytes >> 8;
             byte_index <= byte_index + 4'd1;
             if (byte_index == 4'd15) begin
               records_written <= records_written + 9'd1;
-              record_index <= record_index + 8'd1;
-              if (order_index == stored - 9'd1) begin
+              if (order_last) begin
                 state <= S_FINISH;
               end else begin
-                order_index <= order_index + 9'd1;
-                state <= S_RECORD_ORDER;
+                order_index <= order_next;
+                state <= S_RECORD_INDEX;
               end
             end
           end
@@ -740,12 +824,8 @@ module kb_grouping
       endcase
 
       // collect links found in the pass
-      if (state == S_PASS || state == S_PASS_DRAIN) begin
-        incoming_rank <= incoming_rank + {6'd0, lower_count};
-        for (int lane = 0; lane < 2; lane++) begin
-          if (link_p5[lane])
-            found_mask[label_p5[lane]] <= 1'b1;
-        end
+      if (passing) begin
+        incoming_rank <= incoming_rank + {6'd0, {1'b0, lower_count[0]} + {1'b0, lower_count[1]}};
         if (!incoming_linked) begin
           if (link_p5[0]) begin
             incoming_linked <= 1'b1;
@@ -766,7 +846,6 @@ module kb_grouping
         limit_reached <= 1'b0;
         capacity_exceeded <= 1'b0;
         raw_detections <= '0;
-        pending_mask <= '0;
       end else if (frame_abort) begin
         state <= S_IDLE;
         collecting <= 1'b0;
