@@ -221,30 +221,48 @@ maps.
 Bank map
 ^^^^^^^^
 
-A RAM word holds four horizontally adjacent pixels of one row (bits 31 to 0,
-leftmost pixel in the low byte), and every bank is one EBR in 512 x 36 mode.
-A tile covers four rows and two words per row. Its words are numbered
-*q* = 2 *r* + *h*, where *r* is the row in the tile and *h* the half. Tile
-column *t* of a region and word *q* have the linear index *L* = 8 *t* + *q*.
-With *B* banks in the region, the word is stored in
+Every bank is one EBR with one write port and one read port. A region is one
+port's share of a strip. Strip 0 has two regions, tile columns 0 to 79 for
+port 0 and 80 to 159 for port 1, and a request on port 1 gives its tile column
+in scale coordinates. The group strip lays its scales side by side in one
+region. Scale 5 starts at tile column 0, scale 6 at 28, scale 7 at 48 and
+scale 8 at 62, and the ``scale`` field of the request selects the offset.
+Below, *t* is the tile column in the region and *n* = ⌊*y* / 4⌋ mod (*D* / 4)
+is the band of pixel row *y*. The bits of a tile are numbered as in the
+response, so byte 8 *r* + *c* is the pixel in row *r* and column *c* of the
+tile.
+
+The banks are arranged by lanes. Lane *l* of width *w* holds bits *w* *l* to
+*w* *l* + *w* - 1 of every tile of the region, and its bank is 512 x 32,
+1024 x 16 or 2048 x 8 for a *w* of 32, 16 or 8. A 32-bit lane is word
+*q* = 2 *r* + *h* of the tile, the four pixels of half *h* of tile row *r*
+with the leftmost pixel in the low byte, and a narrower lane is a part of a
+word. Every lane has its own bank, so a tile is one read of every bank of its
+region, and each response bit comes from one bank or from one of two.
+
+When the own banks can hold the whole region, tile column *t* of band *n* is
+at address 2\ :sup:`k` *n* + *t*, where 2\ :sup:`k` is the number of tile
+columns rounded up to a power of two. Otherwise the tile columns are cut into
+spans of *T* columns, numbered 0 to *S* from the left, and the lanes of word
+*q* have the shared span *s* = *q* mod *S*. The own bank of a lane holds every
+span but *s*, span *k* in block *k* and the last span *S* in block *s*. Span
+*s* of the lane is in a shared bank, in block *s*. A shared bank serves *S*
+lanes, which have different shared spans, the same part of their word and the
+same ⌊*q* / *S*\ ⌋. In both kinds of bank the address is
 
 .. math::
 
-   \text{bank} = L \bmod B,\qquad
-   \text{address} = 2^{9-b}\,\big(\lfloor y/4 \rfloor \bmod (D/4)\big) + \lfloor L / B \rfloor
+   \text{address} = \frac{D}{4}\,T\,b + T\,n + (t \bmod T)
 
-where *y* is the pixel row and *b* = log\ :sub:`2`\ (*D*/4). The eight words
-of a tile have eight consecutive values of *L*, so they are in eight different
-banks whenever *B* ≥ 8, and a tile is one read of every bank. The banks come
-out rotated by *s* = 8 *t* mod *B*, which takes only *B* / gcd(8, *B*)
-values. The bank count is the smallest one that holds the region with at most
-five rotations, so the reordering is at most a 5-to-1 multiplexer per word.
+where *b* is the block. In a cycle that reads span *k* < *S*, the lanes with
+*s* = *k* take their bits from their shared banks, which no other lane reads
+in that cycle, and every other lane takes them from its own bank. The select
+is one LUT per response bit, and its control is registered from the span of
+the request. A word of span *k* is written to the own banks of its lanes, or
+to their shared banks when *k* is their shared span.
 
-A region is one port's share of a strip. Strip 0 has two regions, tile columns
-0 to 79 for port 0 and 80 to 159 for port 1, and a request on port 1 gives its
-tile column in scale coordinates. The group strip lays its scales side by side
-in one region. Scale 5 starts at tile column 0, scale 6 at 28, scale 7 at 48
-and scale 8 at 62, and the ``scale`` field of the request selects the offset.
+Each strip takes the layout with the fewest banks over lanes of 32, 16 and 8
+bits and an *S* of 2, 4 or 8. On a tie it takes a layout without shared banks.
 
 .. list-table::
    :header-rows: 1
@@ -253,57 +271,64 @@ and scale 8 at 62, and the ``scale`` field of the request selects the offset.
      - Scales
      - Depth
      - Tile columns
-     - Banks *B*
-     - Rotations
+     - Lane width
+     - Spans
+     - Banks
      - EBRs
      - Tile rate
    * - 0
      - 0
      - 64
      - 2 x 80
-     - 2 x 20
-     - 5
+     - 16
+     - 5 of 16 columns, *S* = 4
+     - 2 x (16 + 4)
      - 40
      - 1 per cycle on each port
    * - 1
      - 1
      - 64
      - 114
+     - 8
+     - none
      - 32
-     - 4
      - 32
      - 1 per cycle
    * - 2
      - 2
      - 32
      - 80
-     - 10
-     - 5
+     - 32
+     - 5 of 16 columns, *S* = 4
+     - 8 + 2
      - 10
      - 1 per cycle
    * - 3
      - 3
      - 32
      - 57
+     - 32
+     - none
      - 8
-     - 1
      - 8
      - 1 per cycle
    * - 4
      - 4
      - 32
      - 40
+     - 32
+     - none
      - 8
-     - 1
      - 8
      - 1 per cycle
    * - 5
      - 5 to 8
      - 32
      - 28 + 20 + 14 + 10
-     - 10
-     - 5
-     - 10
+     - 32
+     - 9 of 8 columns, *S* = 8
+     - 8 + 1
+     - 9
      - 1 per cycle
    * - Total
      -
@@ -311,14 +336,23 @@ and scale 8 at 62, and the ``scale`` field of the request selects the offset.
      -
      -
      -
-     - 108
+     -
+     - 107
      -
 
-The device budget allows about 104 EBRs for the strips. Scale 1 takes 2 more
-than its data needs, because 29 to 31 banks would need a 15-to-1 or 29-to-1
-multiplexer per word. Scale 4 takes 3 more, because it keeps the full tile
-rate. With five banks and two cycles per tile it would fit in 5 EBRs, and
-scale 4 needs only about one pixel a cycle.
+Strips 0, 2 and 5 fill their banks exactly, with 20, 10 and 9 EBRs of data in
+a region. Scale 1 has 28.5 EBRs of data in 32, because no layout with shared
+banks fits it in fewer, and with 8-bit lanes it needs no select. Scale 3 has
+7.1 EBRs of data in 8, and scale 4 takes 3 more than its data needs, because
+both keep the full tile rate. With five banks and two cycles per tile scale 4
+would fit in 5 EBRs, and it needs only about one pixel a cycle. The strips
+take 107 EBRs against the 104 of the device budget.
+
+A read and a write of the same bank address in one cycle give an undefined
+read word. They can only meet in a row that is not complete yet or no longer
+kept, whose bytes are undefined anyway (section "Tile port"). The banks are
+therefore built without the logic that would return the old word, by the
+Yosys memory attribute ``no_rw_check``.
 
 Tile port
 ^^^^^^^^^
@@ -326,28 +360,31 @@ Tile port
 A request is accepted in every cycle in which ``request_valid`` is high and
 the strip is out of reset. ``request_ready`` is low only during ``rst``. The
 tile arrives with ``response_valid`` exactly 2 cycles after the cycle of the
-accepted request. The banks read in the first cycle and the rotation is
-undone into the response register in the second. The crossbar adds 2 stages
-to reach ``kb_pkg::TILE_LATENCY``. Byte 8 *r* + *c* of the response is the
-pixel at row 4 ``tile_row`` + *r* and column 8 ``tile_column`` + *c*. Bytes
-outside the scale, rows that are not written yet and rows already overwritten
-are undefined, and so is a tile column outside the port's region. Responses to
-requests accepted before a ``frame_abort`` are still delivered on time.
+accepted request. The banks read in the first cycle, and in the second each
+lane is taken from its own or its shared bank into the response register. The
+crossbar adds 2 stages to reach ``kb_pkg::TILE_LATENCY``. Byte 8 *r* + *c* of
+the response is the pixel at row 4 ``tile_row`` + *r* and column 8
+``tile_column`` + *c*. Bytes outside the scale, rows that are not written yet
+and rows already overwritten are undefined, and so is a tile column outside
+the port's region. Responses to requests accepted before a ``frame_abort`` are
+still delivered on time.
 
 Writing and row count
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each scale's pixels are gathered into words of four, and the last word of a
-row is written even when it is partial. The words of all buffered scales
-pass through a queue of 2 entries per scale (4 in the group strip) and a
-round-robin choice of one word per cycle, then two stages that work out the
-region, bank and address. ``rows_written`` counts up in the cycle in which the
-row's last word is written, so every row below ``rows_written`` can be read
-in that cycle. In a single-scale strip this is 4 cycles after the row's last
-pixel. Pixels of a scale beyond its largest width are not written, which keeps
-the scales of the group apart. ``frame_start`` clears the counts, and
-``frame_abort`` clears them and stops writing until the next ``frame_start``.
-A pixel presented with ``frame_start`` is ignored.
+Each scale's pixels are gathered into a word register, one byte a pixel, and
+the word moves on in the cycle after its last pixel. The last word of a row
+moves on even when it is partial, and its bytes past the row end hold pixels
+of the previous word. The words of all buffered scales pass through a queue of
+1 entry per scale (4 in the group strip, held in distributed RAM), a
+round-robin choice of one word per cycle and one stage that works out the
+region, span, block and address. ``rows_written`` counts up in the cycle in
+which the row's last word is written, so every row below ``rows_written`` can
+be read in that cycle. In a single-scale strip this is 4 cycles after the
+row's last pixel. Pixels of a scale beyond its largest width are not written,
+which keeps the scales of the group apart. ``frame_start`` clears the counts,
+and ``frame_abort`` clears them and stops writing until the next
+``frame_start``. A pixel presented with ``frame_start`` is ignored.
 
 The write rate of a scale is at most one word per four pixels, plus the
 partial word at a row end. In the group, round robin serves each non-empty

@@ -52,37 +52,59 @@ module kb_strip_buffer
     return base;
   endfunction
 
-  function automatic int gcd8(input int value);
-    int result = 1;
-    while (result < 8 && value % (2 * result) == 0) result *= 2;
-    return result;
-  endfunction
-
-  // choose the fewest banks that hold a region with at most five rotations
-  function automatic int choose_banks(input int tiles, input int bands);
-    for (int banks = 8; banks <= 64; banks++) begin
-      int slots = (TILE_COLUMNS * tiles + banks - 1) / banks;
-      if (slots * bands <= 512 && banks / gcd8(banks) <= 5) return banks;
-    end
-    return 0;
-  endfunction
-
   localparam int DEPTH = STRIP_ROWS[SCALE];
+  localparam int DEPTH_BITS = $clog2(DEPTH);
   localparam int BANDS = DEPTH / TILE_ROWS;
   localparam int BAND_BITS = $clog2(BANDS);
-  localparam int SLOT_BITS = 9 - BAND_BITS;
   localparam int TOTAL_TILES = tile_base(GROUP);
   localparam int REGION_TILES = TOTAL_TILES / PORTS;
-  localparam int BANKS = choose_banks(REGION_TILES, BANDS);
-  localparam int ROTATIONS = BANKS / gcd8(BANKS);
-  localparam int BANK_BITS = $clog2(BANKS);
-  localparam int ROTATION_BITS = ROTATIONS > 1 ? $clog2(ROTATIONS) : 1;
+  localparam int TILE_INDEX_BITS = $clog2(REGION_TILES);
   localparam int WORDS = TILE_ROWS * TILE_COLUMNS / 4;
-  localparam int TABLE_BITS = $clog2(REGION_TILES);
-  localparam int TABLE_SIZE = 1 << TABLE_BITS;
-  localparam int QUEUE_DEPTH = GROUP == 1 ? 2 : 4;
+  localparam int EBR_BITS = 16384;
+  localparam int QUEUE_DEPTH = GROUP == 1 ? 1 : 4;
+  localparam int QUEUE_BITS = QUEUE_DEPTH > 1 ? $clog2(QUEUE_DEPTH) : 1;
 
-  if (BANKS == 0 || (1 << BAND_BITS) != BANDS || DEPTH % TILE_ROWS != 0) begin : g_map_check
+  // count the banks of a region for a lane width and a sharing
+  function automatic int layout_banks(input int lane_bits, input int sharing);
+    int lanes = TILE_BITS / lane_bits;
+    int bank_depth = EBR_BITS / lane_bits;
+    int span_tiles = bank_depth / (sharing > 0 ? sharing * BANDS : BANDS);
+    if (sharing == 0) return (1 << TILE_INDEX_BITS) <= span_tiles ? lanes : 0;
+    if (lanes % sharing != 0 || span_tiles == 0 || REGION_TILES > (sharing + 1) * span_tiles) return 0;
+    return lanes + lanes / sharing;
+  endfunction
+
+  // choose the fewest banks, without shared banks on a tie
+  typedef struct packed {
+    int lane_bits;
+    int sharing;
+    int banks;
+  } layout_t;
+
+  function automatic layout_t choose_layout();
+    layout_t best = '{lane_bits: 0, sharing: 0, banks: 0};
+    for (int sharing = 0; sharing <= WORDS; sharing = sharing == 0 ? 2 : 2 * sharing) begin
+      for (int lane_bits = 32; lane_bits >= 8; lane_bits /= 2) begin
+        int banks = layout_banks(lane_bits, sharing);
+        if (banks > 0 && (best.banks == 0 || banks < best.banks)) best = '{lane_bits, sharing, banks};
+      end
+    end
+    return best;
+  endfunction
+
+  localparam layout_t LAYOUT = choose_layout();
+  localparam int LANE_BITS = LAYOUT.lane_bits;
+  localparam int SHARING = LAYOUT.sharing;
+  localparam int LANES = TILE_BITS / LANE_BITS;
+  localparam int WORD_LANES = 32 / LANE_BITS;
+  localparam int SHARED_BANKS = SHARING > 0 ? LANES / SHARING : 0;
+  localparam int BANK_DEPTH = EBR_BITS / LANE_BITS;
+  localparam int ADDRESS_BITS = $clog2(BANK_DEPTH);
+  localparam int OFFSET_BITS = SHARING > 0 ? $clog2(BANK_DEPTH / (SHARING * BANDS)) : TILE_INDEX_BITS;
+  localparam int SPAN_BITS = SHARING > 0 ? TILE_INDEX_BITS - OFFSET_BITS : 1;
+  localparam int BLOCK_BITS = SHARING > 1 ? $clog2(SHARING) : 1;
+
+  if (LAYOUT.banks == 0 || (1 << DEPTH_BITS) != DEPTH || DEPTH < TILE_ROWS) begin : g_map_check
     $error("kb_strip_buffer: no bank map for scale %0d", SCALE);
   end
   for (genvar g = 1; g < GROUP; g++) begin : g_depth_check
@@ -91,37 +113,30 @@ module kb_strip_buffer
     end
   end
 
-  // tabulate the first slot, rotation and first bank of a tile column
-  typedef logic [SLOT_BITS-1:0] slot_t;
-  typedef logic [ROTATION_BITS-1:0] rotation_t;
-  typedef logic [BANK_BITS-1:0] bank_t;
+  typedef logic [ADDRESS_BITS-1:0] address_t;
+  typedef logic [SPAN_BITS-1:0] span_t;
+  typedef logic [OFFSET_BITS-1:0] offset_t;
+  typedef logic [BAND_BITS-1:0] band_t;
+  typedef logic [BLOCK_BITS-1:0] block_t;
+  typedef logic [TILE_INDEX_BITS-1:0] tile_index_t;
 
-  typedef logic [TABLE_SIZE-1:0][SLOT_BITS-1:0] slot_table_t;
-  typedef logic [TABLE_SIZE-1:0][ROTATION_BITS-1:0] rotation_table_t;
-  typedef logic [TABLE_BITS-1:0] table_index_t;
-  typedef logic [ROTATIONS-1:0][BANK_BITS-1:0] bank_table_t;
-
-  function automatic slot_table_t make_slot_table();
-    slot_table_t table_value;
-    for (int tile = 0; tile < TABLE_SIZE; tile++) table_value[tile] = slot_t'((TILE_COLUMNS * tile) / BANKS);
-    return table_value;
+  // address a tile in a lane's own bank, the last span in the block of the lane's shared span
+  function automatic address_t lane_address(input span_t span, input offset_t offset, input band_t band,
+                                            input block_t own_span);
+    logic wrapped;
+    if (SHARING == 0) return address_t'({band, offset});
+    wrapped = int'(span) == SHARING;
+    return address_t'({wrapped ? own_span : block_t'(span), band, offset});
   endfunction
 
-  function automatic rotation_table_t make_rotation_table();
-    rotation_table_t table_value;
-    for (int tile = 0; tile < TABLE_SIZE; tile++) table_value[tile] = rotation_t'(tile % ROTATIONS);
-    return table_value;
+  // find the shared bank and shared span of a lane
+  function automatic int shared_bank(input int lane);
+    return (lane % WORD_LANES) * (WORDS / SHARING) + lane / WORD_LANES / SHARING;
   endfunction
 
-  function automatic bank_table_t make_bank_table();
-    bank_table_t table_value;
-    for (int r = 0; r < ROTATIONS; r++) table_value[r] = bank_t'((TILE_COLUMNS * r) % BANKS);
-    return table_value;
+  function automatic int shared_span(input int lane);
+    return SHARING > 0 ? lane / WORD_LANES % SHARING : 0;
   endfunction
-
-  localparam slot_table_t FIRST_SLOT = make_slot_table();
-  localparam rotation_table_t TILE_ROTATION = make_rotation_table();
-  localparam bank_table_t FIRST_BANK = make_bank_table();
 
   // track the frame
   logic active;
@@ -139,9 +154,9 @@ module kb_strip_buffer
 
   // assemble words of four pixels per scale
   typedef struct packed {
-    logic [1:0] member;
     logic [8:0] word;
-    row_t row;
+    logic [1:0] line;
+    band_t band;
     logic [31:0] data;
     logic row_end;
     logic frame_end;
@@ -157,110 +172,112 @@ module kb_strip_buffer
   for (genvar g = 0; g < GROUP; g++) begin : g_member
     logic take;
     logic [10:0] column;
+    logic [10:0] position;
     row_t row;
     row_t row_now;
-    logic [23:0] partial;
     logic push;
     entry_t incoming;
-    row_t keep;
-    logic [10:0] limit;
 
     assign take = pixel_valid[g] && active && !frame_start;
+    assign position = pixel[g].first_column ? 11'd0 : column;
     assign row_now = pixel[g].first_column ? (pixel[g].first_row ? row_t'(0) : row + row_t'(1)) : row;
 
-    // keep from the lowest row any reader needs
+    // Find a row start a full strip ahead of the lowest keep row. The row is
+    // compared before its increment to keep the carry chains short, and a first
+    // row is never late.
     always_comb begin
-      keep = keep_row[0][g];
-      for (int reader = 1; reader < READERS; reader++)
-        if (keep_row[reader][g] < keep) keep = keep_row[reader][g];
-      limit = {1'b0, keep} + 11'(DEPTH);
+      logic ahead;
+      ahead = 1'b0;
+      for (int reader = 0; reader < READERS; reader++) begin
+        logic [10:0] distance;
+        distance = {1'b0, row} - {1'b0, keep_row[reader][g]};
+        ahead |= !distance[10] && (|distance[9:DEPTH_BITS] || &distance[DEPTH_BITS-1:0]);
+      end
+      too_late[g] = take && pixel[g].first_column && !pixel[g].first_row && ahead;
     end
 
-    assign too_late[g] = take && pixel[g].first_column && {1'b0, row_now} >= limit;
-
+    // Push a word in the cycle after its last pixel. Each pixel then goes
+    // straight into its byte of the word register, with no select. Bytes past
+    // the row end keep the previous word's pixels.
     always_ff @(posedge clk) begin
       if (rst || restart) begin
         column <= '0;
         row <= '0;
-      end else if (take) begin
-        column <= pixel[g].first_column ? 11'd1 : column + 11'd1;
-        row <= row_now;
+        push <= 1'b0;
+      end else begin
+        if (take) begin
+          column <= pixel[g].first_column ? 11'd1 : column + 11'd1;
+          row <= row_now;
+        end
+        push <= take && (position[1:0] == 2'd3 || pixel[g].last_column);
       end
       if (take) begin
-        case (pixel[g].first_column ? 2'd0 : column[1:0])
-          2'd0: partial[7:0] <= pixel[g].luma;
-          2'd1: partial[15:8] <= pixel[g].luma;
-          default: partial[23:16] <= pixel[g].luma;
+        case (position[1:0])
+          2'd0: incoming.data[7:0] <= pixel[g].luma;
+          2'd1: incoming.data[15:8] <= pixel[g].luma;
+          2'd2: incoming.data[23:16] <= pixel[g].luma;
+          default: incoming.data[31:24] <= pixel[g].luma;
         endcase
+        incoming.word <= position[10:2];
+        incoming.line <= row_now[1:0];
+        incoming.band <= row_now[BAND_BITS+1:2];
+        incoming.row_end <= pixel[g].last_column;
+        incoming.frame_end <= pixel[g].last_column && pixel[g].last_row;
       end
-    end
-
-    always_comb begin
-      logic [10:0] position;
-      position = pixel[g].first_column ? 11'd0 : column;
-      push = take && (position[1:0] == 2'd3 || pixel[g].last_column);
-      incoming.member = 2'(g);
-      incoming.word = position[10:2];
-      incoming.row = row_now;
-      incoming.data = {pixel[g].luma, partial};
-      case (position[1:0])
-        2'd0: incoming.data[7:0] = pixel[g].luma;
-        2'd1: incoming.data[15:8] = pixel[g].luma;
-        2'd2: incoming.data[23:16] = pixel[g].luma;
-        default: ;
-      endcase
-      incoming.row_end = pixel[g].last_column;
-      incoming.frame_end = pixel[g].last_column && pixel[g].last_row;
     end
 
     // queue the words towards the shared write port
     entry_t slots [QUEUE_DEPTH];
-    logic [$clog2(QUEUE_DEPTH):0] count;
+    logic [QUEUE_BITS-1:0] write_pointer;
+    logic [QUEUE_BITS-1:0] read_pointer;
+    logic [QUEUE_BITS:0] count;
 
-    assign queue_full[g] = count == QUEUE_DEPTH[$clog2(QUEUE_DEPTH):0];
+    assign queue_full[g] = int'(count) == QUEUE_DEPTH;
     assign queue_empty[g] = count == '0;
-    assign queue_head[g] = slots[0];
+    assign queue_head[g] = slots[int'(read_pointer) % QUEUE_DEPTH];
     assign overflow[g] = push && queue_full[g] && !queue_pop[g];
 
     always_ff @(posedge clk) begin
       if (rst || restart) begin
         count <= '0;
+        write_pointer <= '0;
+        read_pointer <= '0;
       end else begin
         case ({push && !overflow[g], queue_pop[g]})
           2'b10: count <= count + 1'b1;
           2'b01: count <= count - 1'b1;
           default: ;
         endcase
+        if (push && !overflow[g]) write_pointer <= write_pointer + 1'b1;
+        if (queue_pop[g]) read_pointer <= read_pointer + 1'b1;
       end
-      if (queue_pop[g]) begin
-        for (int s = 0; s < QUEUE_DEPTH - 1; s++) slots[s] <= slots[s+1];
-      end
-      if (push) begin
-        for (int s = 0; s < QUEUE_DEPTH; s++)
-          if (s == int'(count) - (queue_pop[g] ? 1 : 0)) slots[s] <= incoming;
-      end
+      if (push && !overflow[g]) slots[int'(write_pointer) % QUEUE_DEPTH] <= incoming;
     end
   end
 
-  // pick one word a cycle, round robin
+  // pick one word a cycle, round robin from the member after the last one chosen
   logic [1:0] turn;
   logic chosen_valid;
   logic [1:0] chosen;
 
   always_comb begin
-    chosen_valid = 1'b0;
-    chosen = turn;
-    for (int step = GROUP - 1; step >= 0; step--) begin
-      logic [1:0] candidate;
-      candidate = turn + 2'(step);
-      for (int g = 0; g < GROUP; g++) begin
-        if (candidate == 2'(g) && !queue_empty[g]) begin
-          chosen_valid = 1'b1;
-          chosen = candidate;
-        end
-      end
+    logic [GROUP-1:0] ready;
+    logic [GROUP-1:0] later;
+    logic [GROUP-1:0] candidates;
+    logic seen;
+    for (int g = 0; g < GROUP; g++) begin
+      ready[g] = !queue_empty[g];
+      later[g] = ready[g] && 2'(g) >= turn;
     end
-    for (int g = 0; g < GROUP; g++) queue_pop[g] = chosen_valid && chosen == 2'(g);
+    candidates = later != '0 ? later : ready;
+    seen = 1'b0;
+    chosen = '0;
+    for (int g = 0; g < GROUP; g++) begin
+      queue_pop[g] = candidates[g] && !seen;
+      if (queue_pop[g]) chosen = 2'(g);
+      seen |= candidates[g];
+    end
+    chosen_valid = ready != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -268,7 +285,7 @@ module kb_strip_buffer
     else if (chosen_valid && GROUP > 1) turn <= chosen + 2'd1;
   end
 
-  // locate the region and tile column, then the bank and slot
+  // locate the region, span and offset of a word
   typedef logic [7:0] tile_t;
   typedef logic [GROUP-1:0][7:0] member_table_t;
 
@@ -287,86 +304,68 @@ module kb_strip_buffer
   localparam member_table_t MEMBER_TILES = make_member_tiles();
   localparam member_table_t MEMBER_BASE = make_member_bases();
 
+  // Clear the offer of every member not chosen. The chosen word is then the
+  // OR of the offers, which is cheaper than a select of the queue heads.
   logic staged_valid;
+  logic [1:0] staged_member;
+  entry_t offer [GROUP];
   entry_t staged;
 
   always_ff @(posedge clk) begin
     if (rst || restart) staged_valid <= 1'b0;
     else staged_valid <= chosen_valid;
-    for (int g = 0; g < GROUP; g++) if (chosen == 2'(g)) staged <= queue_head[g];
+    staged_member <= chosen;
+    for (int g = 0; g < GROUP; g++) offer[g] <= queue_pop[g] ? queue_head[g] : '0;
   end
 
-  logic located_valid;
-  logic located_write;
-  logic located_region;
-  table_index_t located_tile;
-  logic [2:0] located_offset;
-  logic [BAND_BITS-1:0] located_band;
-  logic [31:0] located_data;
-  logic [1:0] located_member;
-  logic located_row_end;
-  logic located_frame_end;
-
-  always_ff @(posedge clk) begin
-    tile_t tile;
-    tile_t member_tiles;
-    tile_t member_base;
-    logic high;
-    if (rst || restart) located_valid <= 1'b0;
-    else located_valid <= staged_valid;
-
-    tile = staged.word[8:1];
-    member_tiles = MEMBER_TILES[0];
-    member_base = MEMBER_BASE[0];
-    for (int g = 1; g < GROUP; g++) begin
-      if (staged.member == 2'(g)) begin
-        member_tiles = MEMBER_TILES[g];
-        member_base = MEMBER_BASE[g];
-      end
-    end
-    high = PORTS == 2 && tile >= tile_t'(REGION_TILES);
-
-    located_write <= tile < member_tiles;
-    located_region <= high;
-    located_tile <= table_index_t'((high ? tile - tile_t'(REGION_TILES) : tile) + member_base);
-    located_offset <= {staged.row[1:0], staged.word[0]};
-    located_band <= staged.row[BAND_BITS+1:2];
-    located_data <= staged.data;
-    located_member <= staged.member;
-    located_row_end <= staged.row_end;
-    located_frame_end <= staged.frame_end;
+  always_comb begin
+    staged = '0;
+    for (int g = 0; g < GROUP; g++) staged |= offer[g];
   end
 
   logic place_valid;
   logic place_write;
   logic [PORTS-1:0] place_region;
-  bank_t place_bank;
-  logic [8:0] place_address;
+  span_t place_span;
+  offset_t place_offset;
+  logic [2:0] place_word;
+  band_t place_band;
   logic [31:0] place_data;
   logic [1:0] place_member;
   logic place_row_end;
   logic place_frame_end;
 
   always_ff @(posedge clk) begin
-    logic [BANK_BITS:0] bank;
-    slot_t slot;
+    tile_t tile;
+    tile_t member_tiles;
+    tile_t member_base;
+    logic high;
+    tile_index_t index;
     if (rst || restart) place_valid <= 1'b0;
-    else place_valid <= located_valid;
+    else place_valid <= staged_valid;
 
-    bank = {1'b0, FIRST_BANK[TILE_ROTATION[located_tile]]} + (BANK_BITS + 1)'(located_offset);
-    slot = FIRST_SLOT[located_tile];
-    if (bank >= (BANK_BITS + 1)'(BANKS)) begin
-      bank -= (BANK_BITS + 1)'(BANKS);
-      slot += slot_t'(1);
+    tile = staged.word[8:1];
+    member_tiles = MEMBER_TILES[0];
+    member_base = MEMBER_BASE[0];
+    for (int g = 1; g < GROUP; g++) begin
+      if (staged_member == 2'(g)) begin
+        member_tiles = MEMBER_TILES[g];
+        member_base = MEMBER_BASE[g];
+      end
     end
-    place_write <= located_write;
-    place_region <= PORTS'(located_region ? 2 : 1);
-    place_bank <= bank_t'(bank);
-    place_address <= {located_band, slot};
-    place_data <= located_data;
-    place_member <= located_member;
-    place_row_end <= located_row_end;
-    place_frame_end <= located_frame_end;
+    high = PORTS == 2 && tile >= tile_t'(REGION_TILES);
+    index = tile_index_t'((high ? tile - tile_t'(REGION_TILES) : tile) + member_base);
+
+    place_write <= tile < member_tiles;
+    place_region <= PORTS'(high ? 2 : 1);
+    place_span <= span_t'(index >> OFFSET_BITS);
+    place_offset <= offset_t'(index);
+    place_word <= {staged.line, staged.word[0]};
+    place_band <= staged.band;
+    place_data <= staged.data;
+    place_member <= staged_member;
+    place_row_end <= staged.row_end;
+    place_frame_end <= staged.frame_end;
   end
 
   // count complete rows as their last word is written
@@ -400,47 +399,56 @@ module kb_strip_buffer
 
   // build one region of banks per read port
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic [31:0] bank_data [BANKS];
-    logic [8:0] read_address [BANKS];
+    logic [LANE_BITS-1:0] lane_data [LANES];
     logic accepted;
     logic [1:0] delivered;
-    rotation_t rotation;
-    slot_t slot;
-    logic [BAND_BITS-1:0] band;
+    span_t span;
+    offset_t offset;
+    band_t band;
+    logic region_write;
 
     assign request_ready[p] = !rst;
     assign accepted = request_valid[p] && request_ready[p];
+    assign region_write = place_valid && place_write && place_region[p];
 
     // decode the tile column
     always_comb begin
-      int tile;
-      tile = int'(request[p].tile_column) - p * REGION_TILES;
-      for (int g = 0; g < GROUP; g++) if (int'(request[p].scale) - SCALE == g) tile += tile_base(g);
-      rotation = TILE_ROTATION[table_index_t'(tile)];
-      slot = FIRST_SLOT[table_index_t'(tile)];
+      tile_index_t tile;
+      tile = tile_index_t'(request[p].tile_column - 8'(p * REGION_TILES));
+      for (int g = 1; g < GROUP; g++)
+        if (request[p].scale == scale_t'(SCALE + g))
+          tile = tile_index_t'(request[p].tile_column + 8'(tile_base(g)));
+      span = span_t'(tile >> OFFSET_BITS);
+      offset = offset_t'(tile);
       band = request[p].tile_row[BAND_BITS-1:0];
     end
 
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      logic [31:0] memory [512];
-      logic [31:0] read_data;
+    // one bank per lane
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      localparam int WORD = l / WORD_LANES;
+      localparam int PART = l % WORD_LANES;
+      localparam int OWN_SPAN = shared_span(l);
+
+      // Leave out the logic that gives old data on a read of an address in the
+      // cycle of its write. Such a read can only be of a row that is not yet
+      // complete or no longer kept, whose bytes are undefined.
+      (* no_rw_check *) logic [LANE_BITS-1:0] memory [BANK_DEPTH];
+      logic [LANE_BITS-1:0] read_data;
       logic write_enable;
+      address_t write_address;
+      address_t read_address;
 
-      // a bank before the tile's first bank holds its word in the next slot
-      always_comb begin
-        logic wrapped;
-        wrapped = b < int'(FIRST_BANK[rotation]);
-        read_address[b] = {band, wrapped ? slot + slot_t'(1) : slot};
-      end
-
-      assign write_enable = place_valid && place_write && place_region[p] && int'(place_bank) == b;
+      assign write_enable = region_write && int'(place_word) == WORD
+                            && (SHARING == 0 || int'(place_span) != OWN_SPAN);
+      assign write_address = lane_address(place_span, place_offset, place_band, block_t'(OWN_SPAN));
+      assign read_address = lane_address(span, offset, band, block_t'(OWN_SPAN));
 
       always_ff @(posedge clk) begin
-        if (write_enable) memory[place_address] <= place_data;
-        read_data <= memory[read_address[b]];
+        if (write_enable) memory[write_address] <= place_data[LANE_BITS*PART +: LANE_BITS];
+        read_data <= memory[read_address];
       end
 
-      assign bank_data[b] = read_data;
+      assign lane_data[l] = read_data;
     end
 
     always_ff @(posedge clk) begin
@@ -448,47 +456,48 @@ module kb_strip_buffer
       else delivered <= {delivered[0], accepted};
     end
 
-    // rotate the banks into tile order
-    if (ROTATIONS <= 4) begin : g_binary
-      rotation_t held;
+    // take each lane from its own bank, or from its shared bank in its shared span
+    if (SHARING == 0) begin : g_direct
+      always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) response[p][LANE_BITS*l +: LANE_BITS] <= lane_data[l];
+      end
+    end else begin : g_shared
+      localparam int WORD_GROUPS = WORDS / SHARING;
+      logic [LANE_BITS-1:0] shared_data [SHARED_BANKS];
+      logic [SHARING-1:0] pick;
 
-      always_ff @(posedge clk) held <= rotation;
+      // hold one span of each lane of a word part and word group
+      for (genvar b = 0; b < SHARED_BANKS; b++) begin : g_bank
+        localparam int PART = b / WORD_GROUPS;
+        localparam int WORD_GROUP = b % WORD_GROUPS;
+        (* no_rw_check *) logic [LANE_BITS-1:0] memory [BANK_DEPTH];
+        logic [LANE_BITS-1:0] read_data;
+        logic write_enable;
+        address_t write_address;
+        address_t read_address;
+
+        assign write_enable = region_write && int'(place_word) / SHARING == WORD_GROUP
+                              && int'(place_word) % SHARING == int'(place_span);
+        assign write_address = {block_t'(place_span), place_band, place_offset};
+        assign read_address = {block_t'(span), band, offset};
+
+        always_ff @(posedge clk) begin
+          if (write_enable) memory[write_address] <= place_data[LANE_BITS*PART +: LANE_BITS];
+          read_data <= memory[read_address];
+        end
+
+        assign shared_data[b] = read_data;
+      end
 
       always_ff @(posedge clk) begin
-        for (int q = 0; q < WORDS; q++) begin
-          logic [31:0] word;
-          word = bank_data[(int'(FIRST_BANK[0]) + q) % BANKS];
-          for (int r = 1; r < ROTATIONS; r++)
-            if (int'(held) == r) word = bank_data[(int'(FIRST_BANK[r]) + q) % BANKS];
-          response[p][32*q +: 32] <= word;
-        end
+        for (int c = 0; c < SHARING; c++) pick[c] <= int'(span) == c;
       end
-    end else begin : g_one_hot
-      logic [ROTATIONS-1:0] select;
 
       always_ff @(posedge clk) begin
-        for (int r = 0; r < ROTATIONS; r++) select[r] <= rotation == rotation_t'(r);
-      end
-
-      for (genvar q = 0; q < WORDS; q++) begin : g_word
-        // Keep the one-hot terms in pairs, so that each bit takes three LUT4s
-        // in two levels after the EBR output, the slowest path of the strip.
-        (* keep *) logic [31:0] pair [(ROTATIONS + 1) / 2];
-        logic [31:0] word;
-
-        for (genvar k = 0; k < (ROTATIONS + 1) / 2; k++) begin : g_pair
-          localparam int FIRST = 2 * k;
-          localparam int SECOND = 2 * k + 1 < ROTATIONS ? 2 * k + 1 : 2 * k;
-          assign pair[k] = (bank_data[(int'(FIRST_BANK[FIRST]) + q) % BANKS] & {32{select[FIRST]}})
-                           | (bank_data[(int'(FIRST_BANK[SECOND]) + q) % BANKS] & {32{select[SECOND]}});
+        for (int l = 0; l < LANES; l++) begin
+          if (pick[shared_span(l)]) response[p][LANE_BITS*l +: LANE_BITS] <= shared_data[shared_bank(l)];
+          else response[p][LANE_BITS*l +: LANE_BITS] <= lane_data[l];
         end
-
-        always_comb begin
-          word = '0;
-          for (int k = 0; k < (ROTATIONS + 1) / 2; k++) word |= pair[k];
-        end
-
-        always_ff @(posedge clk) response[p][32*q +: 32] <= word;
       end
     end
 
