@@ -94,12 +94,12 @@ strip-full: $(STRIP_TBS)
 	  $(SCALER_BUILD)/strip$$scale/tb_strip full 11 || status=1; \
 	done; exit $$status
 
-# The strip testbench must fail on the group strip when a wrapped bank
-# reads the tile's first slot instead of the next one.
+# The strip testbench must fail on the group strip when a lane reads its last
+# span from the span's own block instead of the shared bank's block.
 STRIP_PLANTED := $(SCALER_BUILD)/strip-planted
 $(STRIP_PLANTED)/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
 	@mkdir -p $(STRIP_PLANTED)
-	sed 's/wrapped ? slot + slot_t.(1) : slot/slot/' rtl/engine/kb_strip_buffer.sv > $(STRIP_PLANTED)/kb_strip_buffer.sv
+	sed 's/wrapped ? own_span : block_t.(span)/block_t'"'"'(span)/' rtl/engine/kb_strip_buffer.sv > $(STRIP_PLANTED)/kb_strip_buffer.sv
 	@cmp -s rtl/engine/kb_strip_buffer.sv $(STRIP_PLANTED)/kb_strip_buffer.sv && { echo "strip-planted: FAIL: bug not planted"; exit 1; } || true
 	$(SCALER_VERILATOR) -GSCALE=5 -CFLAGS -DSTRIP_SCALE=5 --top-module kb_strip_buffer \
 	  -Mdir $(STRIP_PLANTED)/obj -o $(abspath $@) \
@@ -107,7 +107,7 @@ $(STRIP_PLANTED)/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
 	  || (tail -30 $(STRIP_PLANTED)/build.log; exit 1)
 
 strip-planted: $(STRIP_PLANTED)/tb_strip
-	@echo "strip-planted: running the group strip testbench with the wrapped-slot bug"
+	@echo "strip-planted: running the group strip testbench with the shared-bank span bug"
 	@if $(STRIP_PLANTED)/tb_strip short 1 > $(STRIP_PLANTED)/run.log 2>&1; then \
 	  echo "strip-planted: FAIL: the planted bug was not caught"; exit 1; \
 	else echo "strip-planted: the planted bug was caught ($$(tail -n 1 $(STRIP_PLANTED)/run.log | sed 's/.*, //'))"; fi
