@@ -153,6 +153,8 @@ private:
     bool form_segment(int k, Segment& segment, bool take);
     void schedule();
     void arbitrate_ports();
+    void grant_lane(Lane& lane, int port);
+    void arbitrate_buses(const std::array<bool, PORTS>& lane_free);
     void table_stage();
     void result_stage(Lane& lane);
     void issue(Lane& lane);
@@ -185,6 +187,9 @@ private:
     int64_t next_segment_id_ = 1;
     std::array<int64_t, PORTS> port_busy_{};
     std::array<int, PORTS> port_pointer_{};
+    std::array<int, 2> bus_start_{};
+    std::array<int, PORTS> owner_{};
+    std::array<int, PORTS> last_user_{-1, -1, -1, -1, -1, -1, -1};
     std::vector<std::vector<Request>> requests_;
     std::vector<int> touched_;
     std::vector<char> candidate_;
@@ -488,6 +493,7 @@ void Engine::arbitrate_ports() {
     }
 
     Scanner* scanners[2] = {&scanner_a_, &scanner_b_};
+    std::array<bool, PORTS> lane_free{};
     for (int p = 0; p < PORTS; ++p) {
         if (port_busy_[p] > now_)
             continue;
@@ -507,33 +513,87 @@ void Engine::arbitrate_ports() {
                         {now_ + config_.tile_latency + port_cost(s->scale) - 1, s->fetched});
                 }
             }
-        if (granted)
+        lane_free[p] = !granted;
+        if (granted || config_.bus_limit)
             continue;
 
         // lanes in rotation
         for (size_t i = 0; i < lanes_.size(); ++i) {
             int l = int((port_pointer_[p] + i) % lanes_.size());
-            Lane& lane = lanes_[l];
-            if (lane.port_request != p)
+            if (lanes_[l].port_request != p)
                 continue;
-            for (Segment& segment : lane.segments)
-                if (segment.tiles_requested < segment.tiles()) {
-                    int cost = port_cost(segment.scale);
-                    port_use_[p] += cost;
-                    port_busy_[p] = now_ + cost;
-                    lane.input_free = now_ + std::max(cost, config_.lane_tile_cycles);
-                    ++segment.tiles_requested;
-                    ++result_.lanes.tiles;
-                    int64_t arrival = now_ + config_.tile_latency + std::max(cost, config_.lane_tile_cycles) - 1;
-                    if (segment.tiles_requested % segment.tile_rows == 0)
-                        segment.column_arrival.push_back(arrival);
-                    if (segment.tiles_requested == segment.tiles())
-                        segment.loaded_at = arrival;
-                    break;
-                }
+            grant_lane(lanes_[l], p);
             port_pointer_[p] = (l + 1) % int(lanes_.size());
             break;
         }
+    }
+
+    if (config_.bus_limit)
+        arbitrate_buses(lane_free);
+}
+
+void Engine::grant_lane(Lane& lane, int p) {
+    for (Segment& segment : lane.segments)
+        if (segment.tiles_requested < segment.tiles()) {
+            int cost = port_cost(segment.scale);
+            port_use_[p] += cost;
+            port_busy_[p] = now_ + cost;
+            lane.input_free = now_ + std::max(cost, config_.lane_tile_cycles);
+            ++segment.tiles_requested;
+            ++result_.lanes.tiles;
+            int64_t arrival = now_ + config_.tile_latency + std::max(cost, config_.lane_tile_cycles) - 1;
+            if (segment.tiles_requested % segment.tile_rows == 0)
+                segment.column_arrival.push_back(arrival);
+            if (segment.tiles_requested == segment.tiles())
+                segment.loaded_at = arrival;
+            return;
+        }
+}
+
+// One lane tile a bus a cycle, as in the crossbar. A lane may take a port
+// that its group owns, or one that no lane of the other group wants. Each
+// group takes its first such lane round-robin. An owned port passes to the
+// other group when that group wants it and the owner either does not want
+// it or was served there in the previous cycle.
+void Engine::arbitrate_buses(const std::array<bool, PORTS>& lane_free) {
+    int lanes = int(lanes_.size());
+    int split = std::min(config_.lanes_on_bus_0, lanes);
+    int first_lane[2] = {0, split};
+    int size[2] = {split, lanes - split};
+
+    std::array<std::array<bool, PORTS>, 2> wants{};
+    for (int l = 0; l < lanes; ++l)
+        if (lanes_[l].port_request >= 0)
+            wants[l < split ? 0 : 1][lanes_[l].port_request] = true;
+
+    std::array<int, PORTS> user{};
+    user.fill(-1);
+    for (int g = 0; g < 2; ++g)
+        for (int i = 0; i < size[g]; ++i) {
+            int l = first_lane[g] + (bus_start_[g] + i) % size[g];
+            int p = lanes_[l].port_request;
+            if (p < 0 || !lane_free[p] || (owner_[p] != g && wants[1 - g][p]))
+                continue;
+            grant_lane(lanes_[l], p);
+            user[p] = g;
+            bus_start_[g] = (l - first_lane[g] + 1) % size[g];
+            break;
+        }
+
+    for (int p = 0; p < PORTS; ++p) {
+        int o = owner_[p];
+        if (wants[1 - o][p] && (!wants[o][p] || last_user_[p] == o)) {
+            owner_[p] = 1 - o;
+            ++result_.lanes.bus_handovers;
+        }
+        last_user_[p] = user[p];
+    }
+
+    // count the lanes that found their port free and left idle
+    for (int l = 0; l < lanes; ++l) {
+        int p = lanes_[l].port_request;
+        if (p >= 0 && lane_free[p] && user[p] < 0)
+            ++result_.lanes.bus_waits;
     }
 }
 

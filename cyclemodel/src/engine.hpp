@@ -32,6 +32,10 @@ struct Config {
     int lane_tile_cycles = 2;
     int tile_latency = 4;
 
+    // lane return buses: lanes below lanes_on_bus_0 share bus 0, the rest bus 1
+    bool bus_limit = true;
+    int lanes_on_bus_0 = 4;
+
     // scanners and queues
     int row_overhead = 8;
     int early_pipeline = 12;
@@ -69,6 +73,8 @@ struct LaneCounters {
     int64_t segments = 0;
     int64_t tiles = 0;
     int64_t longest_replay_wait = 0;
+    int64_t bus_waits = 0;
+    int64_t bus_handovers = 0;
 };
 
 struct FrameResult {

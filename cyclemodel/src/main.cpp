@@ -225,6 +225,8 @@ void add(Totals& totals, const FrameResult& r) {
     s.lanes.discarded_after_loss += r.lanes.discarded_after_loss;
     s.lanes.segments += r.lanes.segments;
     s.lanes.tiles += r.lanes.tiles;
+    s.lanes.bus_waits += r.lanes.bus_waits;
+    s.lanes.bus_handovers += r.lanes.bus_handovers;
     s.backlog_cycles += r.backlog_cycles;
     s.backlog_committed += r.backlog_committed;
     s.backlog_lane_cycles += r.backlog_lane_cycles;
@@ -319,6 +321,11 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
                 (long long)lane.lost, 100.0 * ratio(lane.lost, lane.issued),
                 (long long)lane.discarded_after_loss, (long long)lane.discarded_after_reject,
                 totals.losses_in_a_row, (long long)totals.replay_wait);
+    if (options.config.bus_limit)
+        std::printf("  lane buses: %lld lane requests/frame held back from an idle port, %lld port handovers/frame\n",
+                    (long long)(lane.bus_waits / totals.frames), (long long)(lane.bus_handovers / totals.frames));
+    else
+        std::printf("  lane buses: no limit\n");
     std::printf("  port use (scanner share):");
     for (int p = 0; p < 7; ++p)
         std::printf(" %.0f%% (%.0f%%)", 100.0 * ratio(totals.port_busy[p], totals.cycles),
@@ -434,7 +441,7 @@ void usage() {
                  "               [--expect-either]"
                  "               [--lanes N] [--band N] [--band-rows N]\n"
                  "               [--band-buffers N] [--segment-windows N] [--loop N] [--table-read N]\n"
-                 "               [--lane-tile-cycles N]\n"
+                 "               [--lane-tile-cycles N] [--no-bus-limit]\n"
                  "               [--strip-rows a,b,...] [--no-speculate]\n");
     std::exit(2);
 }
@@ -485,6 +492,8 @@ int main(int argc, char** argv) {
             options.config.table_read_stage = std::atoi(value());
         else if (arg == "--lane-tile-cycles")
             options.config.lane_tile_cycles = std::atoi(value());
+        else if (arg == "--no-bus-limit")
+            options.config.bus_limit = false;
         else if (arg == "--no-speculate")
             options.config.speculate = false;
         else if (arg == "--min-issue")

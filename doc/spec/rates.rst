@@ -66,9 +66,16 @@ Strip ports
 ~~~~~~~~~~~
 
 The model assumes the following crossbar. Scanners have priority on their
-ports and the late lanes share what is left, in rotation. A lane takes one
-tile every two cycles through its 128-bit input. The crossbar owner can
-change these assumptions, and the model must then be run again.
+ports. The late lanes share two return buses, lanes 0 to 3 and lanes 4 to 6,
+and each bus takes one lane tile a cycle. The lanes win their ports by the
+crossbar's arbitration (see the strip read crossbar): a lane may take a port
+that its group owns or that the other group does not want, each group serves
+its lanes round-robin, and a port that both groups want passes to the other
+group once its owner has been served there. A lane takes one tile every two
+cycles through its 128-bit input. The crossbar owner can change these
+assumptions, and the model must then be run again. With ``--no-bus-limit``
+the model drops the buses, and the lanes share each port in rotation, so
+that lanes on different ports load in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +112,116 @@ change these assumptions, and the model must then be run again.
      - Scales 5 to 8
      - 1 every 2 cycles
      - 7% (5%)
+
+The buses change no scenario verdict. The table gives the scenario lines
+of ``kbcycle --full --loop 10 --table-read 6`` (the loop of the RTL lane),
+three frames each, with the buses and with ``--no-bus-limit``, run on
+2026-12-21. The issue is the useful late-lane issue, the tail is the worst
+frame's, in lines after line 720, and the overruns are summed over the three
+frames. The five scenarios that fail miss only the 85% issue target of
+``--full``, with the buses and without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Buses: issue
+     - Tail
+     - Overruns
+     - Result
+     - No limit: issue
+     - Tail
+     - Overruns
+     - Result
+   * - Plan cascade
+     - 66.8%
+     - 7.9
+     - 0
+     - FAIL, issue below 85%
+     - 66.7%
+     - 8.0
+     - 0
+     - FAIL, issue below 85%
+   * - Worst split, 100 late stages
+     - 88.5%
+     - 8.6
+     - 0
+     - PASS, carried
+     - 88.5%
+     - 8.4
+     - 0
+     - PASS, carried
+   * - Worst split, every stage
+     - 91.4%
+     - 12.1
+     - 0
+     - PASS, carried
+     - 91.5%
+     - 11.6
+     - 0
+     - PASS, carried
+   * - Twelve scale 0 targets
+     - 68.1%
+     - 7.8
+     - 0
+     - FAIL, issue below 85%
+     - 67.8%
+     - 7.9
+     - 0
+     - FAIL, issue below 85%
+   * - 40% of lines averaging 8
+     - 76.9%
+     - 8.2
+     - 0
+     - FAIL, issue below 85%
+     - 76.9%
+     - 8.0
+     - 0
+     - FAIL, issue below 85%
+   * - Lower third averaging 9 (withheld expected)
+     - 77.9%
+     - 63.9
+     - 30
+     - PASS, withheld
+     - 77.8%
+     - 58.4
+     - 0
+     - PASS, withheld
+   * - 40% of lines at the worst split
+     - 84.4%
+     - 8.8
+     - 0
+     - FAIL, issue below 85%
+     - 84.4%
+     - 8.6
+     - 0
+     - FAIL, issue below 85%
+   * - Lower third at the worst split
+     - 82.2%
+     - 9.6
+     - 0
+     - FAIL, issue below 85%
+     - 82.1%
+     - 9.4
+     - 0
+     - FAIL, issue below 85%
+   * - All late work in the lower third (withheld expected)
+     - 95.0%
+     - 403.3
+     - 1,576
+     - PASS, withheld
+     - 94.9%
+     - 402.1
+     - 1,573
+     - PASS, withheld
+
+The buses cost little where the late work is spread. They lower the dense
+sustained load of the same runs' load sweep: with the lower third at a
+uniform average of 8 (2.76 late evaluations a window over 64 lines) the late
+work finishes 20.0 lines after line 720 with the buses, so the frame is not
+carried, against 9.5 lines without them. The sparse limit is the same in both
+runs, carried at 3.9 late evaluations a window in the lower third and not at
+4.2.
 
 Late lanes
 ~~~~~~~~~~

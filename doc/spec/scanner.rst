@@ -3,11 +3,14 @@ Strip read crossbar
 
 The crossbar (``kb_strip_crossbar``, engine clock) connects the seven strip
 ports to nine readers: scanner A, scanner B and the seven late lanes. Every
-reader port carries one whole tile (``tile_data_t``, 256 bits) per response.
-A port serves one request per cycle. A port that is marked in
-``PORT_TWO_CYCLES`` serves one every second cycle, for a strip that needs two
-cycles per tile. No port is marked, because every strip buffer gives a tile
-every cycle.
+response carries one whole tile (``tile_data_t``, 256 bits). Each scanner has
+its own return path. The lanes share two return buses, lanes 0 to 3 on bus 0
+and lanes 4 to 6 on bus 1, which is the grouping of the late tables' ports.
+A bus carries one tile a cycle, so the crossbar accepts at most one request
+of each lane group in a cycle. A port serves one request per cycle. A port
+that is marked in ``PORT_TWO_CYCLES`` serves one every second cycle, for a
+strip that needs two cycles per tile. No port is marked, because every strip
+buffer gives a tile every cycle.
 
 Strip ports
 ~~~~~~~~~~~
@@ -49,16 +52,19 @@ routed by its ``scale`` and, for scale 0, by its ``tile_column``.
 them. The crossbar takes ``PORT_TWO_CYCLES`` as the default of its parameter
 ``TWO_CYCLE_PORTS``.
 
-The crossbar drives ``strip_request_valid[p]`` from a register and
-``strip_request[p]`` from registers through one eight-input select
-(``kb_scanner_select``, four LUTs, two PFUMX and one L6MUX21 a bit). Outside
-synthesis the select is a plain array index, and ``make scanner-select``
-proves the two forms equal. The request is presented for exactly
-one cycle, and the strip must take it, because the crossbar never presents a
-request to a port marked in ``TWO_CYCLE_PORTS`` in the cycle after the
-previous one. There is no ready on the strip side. The crossbar samples
-``strip_response[p]`` exactly ``STRIP_LATENCY`` (2) cycles after the cycle in
-which the request was presented.
+The crossbar drives ``strip_request_valid[p]`` from registers, as the OR of
+the registered scanner grant and the registered lane grants on the port. It
+drives ``strip_request[p]`` from registers through one LUT level, which
+picks the reader from the registered grant, and one eight-input select
+(``kb_scanner_select``, four LUTs, two PFUMX and one L6MUX21 a bit). Inputs
+0 to 6 of the select are lanes 0 to 6 and input 7 is the port's scanner.
+Outside synthesis the select is a plain array index, and
+``make scanner-select`` proves the two forms equal. The request is presented
+for exactly one cycle, and the strip must take it, because the crossbar never
+presents a request to a port marked in ``TWO_CYCLE_PORTS`` in the cycle
+after the previous one. There is no ready on the strip side. The crossbar
+samples ``strip_response[p]`` exactly ``STRIP_LATENCY`` (2) cycles after the
+cycle in which the request was presented.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +130,12 @@ only its own ports (scale 0 for scanner A, scales 1 to 8 for scanner B),
 because its requests for other ports are never accepted. A request with a
 scale above 8 is never accepted either.
 
+Every lane of a group receives its group's bus on ``lane_response``, so
+``lane_response[l]`` also shows the tiles of the other lanes of the group.
+Only the lane whose request was accepted sees ``lane_response_valid``. A lane
+must take ``lane_response`` only in a cycle in which its own
+``lane_response_valid`` is high.
+
 While ``rst`` is high the crossbar accepts no request, presents no strip
 request and drops the responses of requests accepted before the reset.
 
@@ -146,26 +158,48 @@ A request accepted in cycle *a* moves through the crossbar as follows.
    * - *a* + 4
      - ``*_response_valid`` and ``*_response`` leave their registers
 
-Each reader's port number is carried in registers to cycle *a* + 3, so the
-path from the strip data to the reader's register is one eight-input select
-with a registered select.
+The port number of each scanner's request and of each bus's request is
+carried in registers to cycle *a* + 3, so the path from the strip data to a
+response register is one eight-input select with a registered select. A
+bus's port number is formed in cycle *a* + 1 from the registered grant.
 
 Arbitration
 ~~~~~~~~~~~
 
-Each port is arbitrated alone, every cycle, among the readers that request
-it.
+In every cycle the crossbar serves the scanners first and then at most one
+lane of each group. Group 0 is lanes 0 to 3 and group 1 is lanes 4 to 6. A
+lane requests port *p* when its ``lane_request_valid`` is high and the scale
+and tile column of its request select *p*, whether or not the port is free.
 
 1. A port that is marked in ``TWO_CYCLE_PORTS`` and took a request in the
    previous cycle accepts nothing.
 2. Otherwise the scanner that owns the port wins if it requests it.
-3. Otherwise the late lanes that request the port are served round-robin.
-   The search starts at the lane after the one that the port served last.
+3. A lane request is a candidate when rules 1 and 2 leave its port free and
+   the lane's group may take the port. A group may take a port that it owns,
+   and a port that no lane of the other group requests in this cycle.
+4. Each group accepts its first candidate, searching its lanes upwards from
+   its start lane and wrapping round within the group. The start then moves
+   to the lane after the accepted one. After reset both starts are the
+   group's lowest lane.
+
+Every port has an owner group, which is group 0 after reset. The owner of
+port *p* changes for the next cycle when a lane of the other group requests
+*p* and either no lane of the owner group requests *p*, or a request of the
+owner group was accepted on *p* in the previous cycle. A port that both
+groups want therefore stays with its owner until the owner is served there,
+and passes to the other group two cycles after that first service.
+
+Two lanes are never accepted on one port, because a port that both groups
+request may be taken only by its owner. The owner lets each group search
+without waiting for the other group's choice, which keeps the ready path
+short. Within a group the search is round-robin, and a group that wants a
+port held by the other group gets it once the other group has been served
+there. There is no fixed bound on the wait of a single lane, because its
+group's start can pass it while the other group owns its port.
 
 A scanner is not limited by the crossbar. It limits itself, because it
 fetches at most two column groups ahead of its evaluators (see the scanner
-schedule), which is 7 tiles per 8 columns. A lane that requests a port gets
-it within seven of the cycles that the scanner leaves free on that port.
+schedule), which is 7 tiles per 8 columns.
 
 Bandwidth
 ~~~~~~~~~
@@ -186,10 +220,10 @@ Bandwidth
      - 2 to 6
      - 0.875 on the port of the current scale
      - 0.60 tile a cycle on average
-   * - Each late lane
+   * - Each lane group
      - 0 to 6
-     - 1
-     - Set by the lane's band loads
+     - 1 for the group, through its bus
+     - Set by the lanes' band loads
 
 A late lane takes whole tiles (256 bits), the same as the scanners. A half
 tile a cycle would not carry the band loads, because a port reads a whole
@@ -198,8 +232,45 @@ lanes load each row's band once per 96-column segment, and segments overlap
 by 23 columns. That is 697 x 212 x 7 tiles a frame, 0.83 tile a cycle on the
 two scale 0 ports beside scanner A's 0.62, so 1.45 of the 2 requests a cycle
 that the ports can take. Half tiles would double the lanes' requests to 1.66,
-and 2.28 requests a cycle would exceed the ports. The price is the return select, about 1,024 LUTs for
-every 256-bit reader with more than two ports.
+and 2.28 requests a cycle would exceed the ports.
+
+The two buses give the lanes at most 2 tiles a cycle, well above their
+average need, but the need comes in bursts. Every lane that takes a segment
+loads its first tile columns at once, and with one bus for all seven lanes
+the top-level ``deadline`` scenario missed its deadline. With two buses, two
+lanes of different groups can load in the same cycle on different ports.
+
+The price is one return select for each 256-bit return path: 256 LUTs for
+scanner A's two ports and 1,024 LUTs each for scanner B and the two buses,
+3,328 LUTs in all. A LUT4 can pass at most two of its inputs as data, so a
+select of five or more ports takes at least three LUTs a bit, and a select
+of seven takes four.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - LUT4 (``synth_ecp5 -nowidelut``)
+     - 4,219: 3,328 in the return selects, 560 in the request selects, 331
+       in the arbitration
+   * - PFUMX, L6MUX21
+     - 1,816 and 908
+   * - Flip-flops
+     - 1,351
+   * - CCU2C, distributed RAM, EBR, multipliers
+     - 0
+   * - Fmax out of context, ``-nowidelut`` netlist
+     - 107.78 MHz
+   * - Fmax out of context, ``make scanner-ooc``
+     - 107.04 MHz (default ``synth_ecp5``, 4,360 LUT4)
+
+The slowest path runs from a lane's request through the port decode, the
+candidate and the group search into the group's start register, ten LUT
+levels. The path to ``*_request_ready`` is one LUT level shorter.
 
 Cell sums and local binary pattern
 ----------------------------------

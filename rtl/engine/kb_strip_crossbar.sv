@@ -37,6 +37,11 @@ module kb_strip_crossbar
   localparam logic [STRIP_PORTS-1:0] SCANNER_A_PORTS = 7'b0000011;
   localparam logic [STRIP_PORTS-1:0] SCANNER_B_PORTS = 7'b1111100;
 
+  // lanes 0 to 3 share bus 0 and lanes 4 to 6 share bus 1, as at the late tables
+  localparam int BUS_1_FIRST = 4;
+  localparam int BUS_0_LANES = BUS_1_FIRST;
+  localparam int BUS_1_LANES = LATE_LANES - BUS_1_FIRST;
+
   if (TILE_LATENCY != STRIP_LATENCY + 2 || LATE_LANES != 7 || STRIP_PORTS != 7) begin : g_size_check
     $error("the crossbar is built for 7 lanes, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
   end
@@ -59,8 +64,54 @@ module kb_strip_crossbar
     return port;
   endfunction
 
+  function automatic logic [2:0] port_number(logic [STRIP_PORTS-1:0] port);
+    logic [2:0] number;
+    number = '0;
+    for (int p = 0; p < STRIP_PORTS; p++) begin
+      if (port[p]) number = number | 3'(p);
+    end
+    return number;
+  endfunction
+
+  // Search a group from its start lane as two plain priority searches, the
+  // lanes from the start on and then all lanes, to keep it two LUTs deep.
+  function automatic logic [3:0] from_start(logic [3:0] wants, logic [1:0] start);
+    logic [3:0] upper;
+    for (int l = 0; l < 4; l++) upper[l] = wants[l] && 2'(l) >= start;
+    return upper;
+  endfunction
+
+  function automatic logic [3:0] lowest(logic [3:0] wants);
+    logic [3:0] first;
+    for (int l = 0; l < 4; l++) first[l] = wants[l] && !(|(wants & 4'((1 << l) - 1)));
+    return first;
+  endfunction
+
+  // number of the lowest wanted lane plus STEP, modulo SIZE
+  function automatic logic [1:0] lowest_number(logic [3:0] wants, int size, int step);
+    logic [1:0] number;
+    number = '0;
+    for (int l = 3; l >= 0; l--) begin
+      if (wants[l]) number = 2'((l + step) % size);
+    end
+    return number;
+  endfunction
+
+  function automatic logic [3:0] first_from(logic [3:0] wants, logic [1:0] start);
+    logic [3:0] upper;
+    upper = from_start(wants, start);
+    return |upper ? lowest(upper) : lowest(wants);
+  endfunction
+
+  function automatic logic [1:0] first_number(logic [3:0] wants, logic [1:0] start, int size, int step);
+    logic [3:0] upper;
+    upper = from_start(wants, start);
+    return |upper ? lowest_number(upper, size, step) : lowest_number(wants, size, step);
+  endfunction
+
   tile_request_t request [READERS];
   logic [READERS-1:0][STRIP_PORTS-1:0] target;
+  logic [1:0][STRIP_PORTS-1:0] group_wants;
 
   // decode the port of every request
   always_comb begin
@@ -69,104 +120,123 @@ module kb_strip_crossbar
     for (int l = 0; l < LATE_LANES; l++) request[2 + l] = lane_request[l];
     target[0] = scanner_a_request_valid ? port_of(scanner_a_request.scale, scanner_a_request.tile_column) & SCANNER_A_PORTS : '0;
     target[1] = scanner_b_request_valid ? port_of(scanner_b_request.scale, scanner_b_request.tile_column) & SCANNER_B_PORTS : '0;
+    group_wants = '0;
     for (int l = 0; l < LATE_LANES; l++) begin
       target[2 + l] = lane_request_valid[l] ? port_of(lane_request[l].scale, lane_request[l].tile_column) : '0;
+      group_wants[l < BUS_1_FIRST ? 0 : 1] = group_wants[l < BUS_1_FIRST ? 0 : 1] | target[2 + l];
     end
   end
 
-  logic [STRIP_PORTS-1:0][READERS-1:0] grant;
-  logic [STRIP_PORTS-1:0][LATE_LANES-1:0] last_lane;
   logic [STRIP_PORTS-1:0] port_busy;
+  logic [STRIP_PORTS-1:0] owner;
+  logic [STRIP_PORTS-1:0] scanner_a_grant;
+  logic [STRIP_PORTS-1:0] scanner_b_grant;
+  logic [1:0][STRIP_PORTS-1:0] group_may;
+  logic [LATE_LANES-1:0] candidate;
 
-  // arbitrate every port
+  // find the ports that each group may take
   always_comb begin
     for (int p = 0; p < STRIP_PORTS; p++) begin
-      logic [LATE_LANES-1:0] lane_wants;
-      logic [LATE_LANES-1:0] after_last;
-      logic [LATE_LANES-1:0] upper;
-      logic [LATE_LANES-1:0] lane_grant;
-      logic found;
-
-      // mark the lanes above the one served last
-      after_last = '0;
-      for (int l = 1; l < LATE_LANES; l++) after_last[l] = after_last[l - 1] | last_lane[p][l - 1];
-
-      for (int l = 0; l < LATE_LANES; l++) lane_wants[l] = target[2 + l][p];
-      upper = lane_wants & after_last;
-
-      // take the lowest lane above the last one, else the lowest lane
-      lane_grant = '0;
-      found = 1'b0;
-      for (int l = 0; l < LATE_LANES; l++) begin
-        if (upper[l] && !found) begin
-          lane_grant[l] = 1'b1;
-          found = 1'b1;
-        end
-      end
-      for (int l = 0; l < LATE_LANES; l++) begin
-        if (lane_wants[l] && !found) begin
-          lane_grant[l] = 1'b1;
-          found = 1'b1;
-        end
-      end
-
-      grant[p] = '0;
-      if (!rst && !port_busy[p]) begin
-        if (target[0][p]) grant[p][0] = 1'b1;
-        else if (target[1][p]) grant[p][1] = 1'b1;
-        else grant[p][READERS-1:2] = lane_grant;
-      end
+      logic lane_free;
+      scanner_a_grant[p] = !rst && !port_busy[p] && target[0][p];
+      scanner_b_grant[p] = !rst && !port_busy[p] && target[1][p];
+      lane_free = !rst && !port_busy[p] && !target[0][p] && !target[1][p];
+      group_may[0][p] = lane_free && (!owner[p] || !group_wants[1][p]);
+      group_may[1][p] = lane_free && (owner[p] || !group_wants[0][p]);
     end
+    for (int l = 0; l < LATE_LANES; l++) candidate[l] = |(target[2 + l] & group_may[l < BUS_1_FIRST ? 0 : 1]);
   end
 
-  logic [READERS-1:0] ready;
+  logic [1:0] bus_0_start;
+  logic [1:0] bus_1_start;
+  logic [3:0] bus_0_candidate;
+  logic [3:0] bus_1_candidate;
+  logic [3:0] bus_0_grant;
+  logic [3:0] bus_1_grant;
+  logic [1:0] bus_0_lane;
+  logic [1:0] bus_1_lane;
+  logic [LATE_LANES-1:0] lane_grant;
 
+  // take each group's first candidate from its start
   always_comb begin
-    ready = '0;
-    for (int p = 0; p < STRIP_PORTS; p++) ready = ready | grant[p];
+    bus_0_candidate = candidate[BUS_0_LANES-1:0];
+    bus_1_candidate = {1'b0, candidate[LATE_LANES-1:BUS_1_FIRST]};
+    bus_0_grant = first_from(bus_0_candidate, bus_0_start);
+    bus_1_grant = first_from(bus_1_candidate, bus_1_start);
+    bus_0_lane = first_number(bus_0_candidate, bus_0_start, BUS_0_LANES, 0);
+    bus_1_lane = first_number(bus_1_candidate, bus_1_start, BUS_1_LANES, 0);
+    lane_grant = {bus_1_grant[BUS_1_LANES-1:0], bus_0_grant};
   end
 
-  assign scanner_a_request_ready = ready[0];
-  assign scanner_b_request_ready = ready[1];
-  assign lane_request_ready = ready[READERS-1:2];
+  assign scanner_a_request_ready = |scanner_a_grant;
+  assign scanner_b_request_ready = |scanner_b_grant;
+  assign lane_request_ready = lane_grant;
 
-  // register every request and each port's winner, then select at the port
-  tile_request_t held_request [READERS];
-  logic [STRIP_PORTS-1:0][2:0] winner;
-
-  always_ff @(posedge clk) begin
-    held_request <= request;
-    for (int p = 0; p < STRIP_PORTS; p++) begin
-      winner[p] <= '0;
-      for (int l = 0; l < LATE_LANES; l++) begin
-        if (grant[p][2 + l]) winner[p] <= 3'(l + 1);
-      end
-    end
-  end
-
+  // move each group's start past the lane it served
   always_ff @(posedge clk) begin
     if (rst) begin
-      strip_request_valid <= '0;
-      last_lane <= '0;
+      bus_0_start <= '0;
+      bus_1_start <= '0;
     end else begin
-      for (int p = 0; p < STRIP_PORTS; p++) begin
-        strip_request_valid[p] <= |grant[p];
-        if (|grant[p][READERS-1:2]) last_lane[p] <= grant[p][READERS-1:2];
-      end
+      if (|bus_0_grant) bus_0_start <= first_number(bus_0_candidate, bus_0_start, BUS_0_LANES, 1);
+      if (|bus_1_grant) bus_1_start <= first_number(bus_1_candidate, bus_1_start, BUS_1_LANES, 1);
     end
   end
 
+  // register every request, its port, each group's lane and each port's reader
+  tile_request_t held_request [READERS];
+  logic [LATE_LANES-1:0][STRIP_PORTS-1:0] held_target;
+  logic [1:0][1:0] held_lane;
+  logic [STRIP_PORTS-1:0] scanner_taken;
+  logic [STRIP_PORTS-1:0] scanner_owns;
+  logic [STRIP_PORTS-1:0] bus_1_owns;
+  logic [SELECT_STAGES-1:0][LATE_LANES-1:0] lane_valid;
+
+  // Keep only the lane number of the group that may take each port. A port
+  // has at most one such group, so the lane's own port need not be checked.
+  always_ff @(posedge clk) begin
+    held_request <= request;
+    for (int l = 0; l < LATE_LANES; l++) held_target[l] <= target[2 + l];
+    held_lane <= {bus_1_lane, bus_0_lane};
+    for (int p = 0; p < STRIP_PORTS; p++) begin
+      scanner_owns[p] <= target[p < 2 ? 0 : 1][p];
+      bus_1_owns[p] <= group_may[1][p] && group_wants[1][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) scanner_taken <= '0;
+    else scanner_taken <= scanner_a_grant | scanner_b_grant;
+  end
+
+  logic [1:0][STRIP_PORTS-1:0] group_taken;
+
+  // Form the strip request valids from the registered grants, a cycle
+  // after the arbitration, to keep the port decode off the arbitration path.
+  always_comb begin
+    group_taken = '0;
+    for (int l = 0; l < LATE_LANES; l++) begin
+      if (lane_valid[0][l]) group_taken[l < BUS_1_FIRST ? 0 : 1] = group_taken[l < BUS_1_FIRST ? 0 : 1] | held_target[l];
+    end
+    strip_request_valid = scanner_taken | group_taken[0] | group_taken[1];
+  end
+
+  // select each port's request, lanes 0 to 6 as inputs 0 to 6 and the scanner as input 7
   for (genvar p = 0; p < STRIP_PORTS; p++) begin : g_port_request
     logic [$bits(tile_request_t)-1:0] candidates [8];
+    logic [2:0] reader;
 
     always_comb begin
-      candidates[0] = p < 2 ? held_request[0] : held_request[1];
-      for (int l = 0; l < LATE_LANES; l++) candidates[1 + l] = held_request[2 + l];
+      for (int l = 0; l < LATE_LANES; l++) candidates[l] = held_request[2 + l];
+      candidates[7] = p < 2 ? held_request[0] : held_request[1];
+      if (scanner_owns[p]) reader = 3'd7;
+      else if (bus_1_owns[p]) reader = {1'b1, held_lane[1]};
+      else reader = {1'b0, held_lane[0]};
     end
 
     kb_scanner_select #(.WIDTH($bits(tile_request_t))) request_pick (
       .data(candidates),
-      .select(winner[p]),
+      .select(reader),
       .picked(strip_request[p])
     );
   end
@@ -178,37 +248,56 @@ module kb_strip_crossbar
     end
   end
 
-  // carry the port number of every accepted request to its response
-  logic [SELECT_STAGES-1:0][READERS-1:0][2:0] select;
-  logic [SELECT_STAGES-1:0][READERS-1:0] select_valid;
-
+  // hand a port to the other group once the owner is served there or stops wanting it
   always_ff @(posedge clk) begin
-    for (int r = 0; r < READERS; r++) begin
-      select[0][r] <= '0;
+    if (rst) begin
+      owner <= '0;
+    end else begin
       for (int p = 0; p < STRIP_PORTS; p++) begin
-        if (grant[p][r]) select[0][r] <= 3'(p);
+        if (group_wants[!owner[p]][p] && (!group_wants[owner[p]][p] || group_taken[owner[p]][p])) owner[p] <= !owner[p];
       end
     end
-    for (int s = 1; s < SELECT_STAGES; s++) select[s] <= select[s - 1];
+  end
+
+  // carry the port of every accepted request to its response
+  logic [SELECT_STAGES-1:0] scanner_a_right;
+  logic [SELECT_STAGES-1:0][2:0] scanner_b_port;
+  logic [SELECT_STAGES-1:1][1:0][2:0] bus_port;
+  logic [SELECT_STAGES-1:0][1:0] scanner_valid;
+
+  always_ff @(posedge clk) begin
+    scanner_a_right[0] <= scanner_a_grant[1];
+    scanner_b_port[0] <= port_number(scanner_b_grant) - 3'd2;
+    for (int g = 0; g < 2; g++) bus_port[1][g] <= port_number(group_taken[g]);
+    for (int s = 1; s < SELECT_STAGES; s++) begin
+      scanner_a_right[s] <= scanner_a_right[s - 1];
+      scanner_b_port[s] <= scanner_b_port[s - 1];
+    end
+    for (int s = 2; s < SELECT_STAGES; s++) bus_port[s] <= bus_port[s - 1];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_valid <= '0;
+      scanner_valid <= '0;
+      lane_valid <= '0;
     end else begin
-      select_valid[0] <= ready;
-      for (int s = 1; s < SELECT_STAGES; s++) select_valid[s] <= select_valid[s - 1];
+      scanner_valid[0] <= {scanner_b_request_ready, scanner_a_request_ready};
+      lane_valid[0] <= lane_grant;
+      for (int s = 1; s < SELECT_STAGES; s++) begin
+        scanner_valid[s] <= scanner_valid[s - 1];
+        lane_valid[s] <= lane_valid[s - 1];
+      end
     end
   end
 
-  logic [READERS-1:0] response_valid;
-  tile_data_t response [READERS];
-
-  tile_data_t picked [READERS];
+  // select each reader's tile from the strip responses
+  tile_data_t scanner_a_picked;
+  tile_data_t scanner_b_picked;
+  tile_data_t bus_picked [2];
   tile_data_t scanner_b_ports [8];
   tile_data_t lane_ports [8];
 
-  assign picked[0] = select[SELECT_STAGES-1][0][0] ? strip_response[1] : strip_response[0];
+  assign scanner_a_picked = scanner_a_right[SELECT_STAGES-1] ? strip_response[1] : strip_response[0];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -219,35 +308,41 @@ module kb_strip_crossbar
 
   kb_scanner_select #(.WIDTH(TILE_BITS)) scanner_b_pick (
     .data(scanner_b_ports),
-    .select(select[SELECT_STAGES-1][1] - 3'd2),
-    .picked(picked[1])
+    .select(scanner_b_port[SELECT_STAGES-1]),
+    .picked(scanner_b_picked)
   );
 
-  for (genvar r = 2; r < READERS; r++) begin : g_lane_pick
-    kb_scanner_select #(.WIDTH(TILE_BITS)) lane_pick (
+  for (genvar g = 0; g < 2; g++) begin : g_bus_pick
+    kb_scanner_select #(.WIDTH(TILE_BITS)) bus_pick (
       .data(lane_ports),
-      .select(select[SELECT_STAGES-1][r]),
-      .picked(picked[r])
+      .select(bus_port[SELECT_STAGES-1][g]),
+      .picked(bus_picked[g])
     );
   end
 
+  tile_data_t bus [2];
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < READERS; r++) response[r] <= picked[r];
+    scanner_a_response <= scanner_a_picked;
+    scanner_b_response <= scanner_b_picked;
+    bus <= bus_picked;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) response_valid <= '0;
-    else response_valid <= select_valid[SELECT_STAGES-1];
+    if (rst) begin
+      scanner_a_response_valid <= 1'b0;
+      scanner_b_response_valid <= 1'b0;
+      lane_response_valid <= '0;
+    end else begin
+      scanner_a_response_valid <= scanner_valid[SELECT_STAGES-1][0];
+      scanner_b_response_valid <= scanner_valid[SELECT_STAGES-1][1];
+      lane_response_valid <= lane_valid[SELECT_STAGES-1];
+    end
   end
 
-  assign scanner_a_response_valid = response_valid[0];
-  assign scanner_a_response = response[0];
-  assign scanner_b_response_valid = response_valid[1];
-  assign scanner_b_response = response[1];
-  assign lane_response_valid = response_valid[READERS-1:2];
+  // give every lane of a group its bus
   always_comb begin
-    for (int l = 0; l < LATE_LANES; l++) lane_response[l] = response[2 + l];
+    for (int l = 0; l < LATE_LANES; l++) lane_response[l] = l < BUS_1_FIRST ? bus[0] : bus[1];
   end
 
 endmodule
-
