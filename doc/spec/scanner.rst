@@ -207,11 +207,11 @@ Cell sums and local binary pattern
 Two blocks compute the feature of a weak classifier. ``kb_lbp_code`` takes
 the nine cell sums and gives the 8-bit pattern, one cycle later.
 ``kb_lbp_block`` takes the 6 x 6 pixel block at the feature position and the
-cell size, forms the cell sums and feeds ``kb_lbp_code``. The scanners use
-``kb_lbp_code`` alone, because they build the cell sums from their column
-stream. A late lane can use ``kb_lbp_block`` on the block it reads from its
-band. You can give either block a new input in every cycle, and neither can
-stall.
+cell size, forms the cell sums and feeds ``kb_lbp_code``. A late lane can use
+``kb_lbp_block`` on the block it reads from its band. The scanners use
+neither, because their evaluators build the cell sums from the column stream
+and form the same pattern themselves. You can give either block a new input
+in every cycle, and neither can stall.
 
 ``kb_lbp_block``
 ~~~~~~~~~~~~~~~~
@@ -405,15 +405,24 @@ window row are read but never used, so the strip may overwrite them.
 Evaluator pipeline
 ~~~~~~~~~~~~~~~~~~
 
-Every stage evaluator (``kb_stage_evaluator``) receives the whole column of
-28 rows. Row *r* of the column is row 4 ⌊*y* / 4⌋ + *r* of the scale, so the
-window's rows land rotated by *y* mod 4. The feature of stage *t* needs
-column rows *s* to *s* + 5 with *s* = (*y* mod 4) + *Y*\ :sub:`t`. The barrel
-shifter takes them in two steps, nine rows from tile row ⌊*s* / 4⌋ on and
-then six of those from row *s* mod 4 on. Instead of the 6 x 6 pixel block the evaluator keeps, for
-each cell row, the sums of the last three columns and the sums of adjacent
-column pairs of the last five columns. These hold every cell sum that the
-block would give.
+The fetch keeps 24 of the 28 rows of a column group. The *y* mod 4 rows of
+the last tile that the window uses take the places of the rows of the first
+tile above the window, so window row *j* is row (*j* + *y* mod 4) mod 24 of
+the column. Every stage evaluator (``kb_stage_evaluator``) receives this
+column. The feature of stage *t* needs the six column rows from
+*s* = *Y*\ :sub:`t` + (*y* mod 4) on, counted modulo 24. The evaluator takes
+them in two steps, eight rows from row 3 ⌊*s* / 3⌋ on and then six of those
+from row *s* mod 3 on. Eight blocks of three rows cover the column exactly,
+so the first step is one eight-input select a bit. The scanner stores
+*Y*\ :sub:`t` as ⌊*Y*\ :sub:`t` / 3⌋ and *Y*\ :sub:`t` mod 3 when the
+parameter is written.
+
+Instead of the 6 x 6 pixel block the evaluator keeps the cell-row sums of
+the last five columns. When *w* = 2 each of them includes the column before,
+so it is already the sum of a two-column cell. These hold every cell sum that
+the block would give. A border cell is greater than the centre exactly when
+its sum with the inverted centre carries out of 10 bits, and that carry is
+the pattern bit.
 
 .. list-table::
    :header-rows: 1
@@ -423,24 +432,25 @@ block would give.
    * - 0
      - Column leaves the fetch register
    * - 1
-     - Nine rows selected from the feature's first tile row
+     - Eight rows selected from the feature's first block of three rows
    * - 2
      - Six rows selected
    * - 3
      - Cell-row sums of the column (one or two rows each)
    * - 4
-     - Column sums and pair sums shifted into their histories (valid columns
-       only)
+     - Cell-row sums, with the previous column's added when *w* = 2, shifted
+       into the five-column history (valid columns only)
    * - 5
-     - Nine cell sums (one or two columns each)
+     - Eight border cells and the inverted centre (one or two columns each)
    * - 6
-     - Pattern (``kb_lbp_code``)
+     - Pattern, one carry a border cell
    * - 7
      - Pattern written to a 32-entry LUT RAM ring (valid columns only)
    * - 8
      - Pattern of the window whose last column left in cycle 0
    * - 10
-     - Response from the stage table (two cycles)
+     - Response from the stage table (two cycles), 0 for a stage at or
+       above *T*
    * - 11 to 18
      - Stages 0 to 7 added and compared, one a cycle
    * - 19
@@ -462,7 +472,8 @@ Stages 2 *i* and 2 *i* + 1 share one DP16KD in 1024 x 18 mode. Word
 2 *j* + 1 (bits 17:9) of stage 2 *i* + *b*, so a ``MODEL_RESPONSE_PAIR``
 write is one word. Port A reads stage 2 *i* and takes the writes, port B
 reads stage 2 *i* + 1. A ``MODEL_PARAM`` write for stage *t* < 8 sets the
-stage's ``stage_param_t`` register. Writes for stages 8 and above and
+stage's parameter register, with *Y* split into blocks of three rows and the
+threshold saturated to 13 bits. Writes for stages 8 and above and
 ``MODEL_STAGE_COUNT`` are ignored, and the stage count is taken from
 ``frame_config`` at ``frame_start``. A write that arrives while a frame is
 scanned corrupts the responses read in that cycle, which the loader never
@@ -471,6 +482,13 @@ allows. Parameters and tables are not reset.
 Stage *t* is evaluated when the window passed every earlier stage and
 *t* < min(*T*, 8). The score is the 18-bit sum of the responses so far, and
 the window is rejected when it is below the stage's threshold.
+
+The sum of at most eight 9-bit responses lies between -2,048 and 2,040, so
+the scanner adds in 12 bits, compares with the threshold saturated to 13
+bits and sign-extends the score to 18 bits in the queue entry. The scores and
+decisions are those of 18-bit arithmetic. A stage at or above *T* reads 0
+from its table, and a rejected window adds 0, so a score passes through the
+later stages unchanged.
 
 Output
 ~~~~~~
@@ -531,8 +549,47 @@ been sent.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Each unit was synthesized and placed alone by ``make scanner-ooc``
-(2026-12-21), with a harness that registers its inputs, and timed at 100 MHz.
+Each scanner was synthesized alone with ``synth_ecp5 -nowidelut``, as in the
+whole-design flow, and placed and timed at 100 MHz out of context inside
+``tb/unit/scanner/scanner_timing.sv``, which registers its inputs
+(2026-12-21). A LUT site counts a CCU2C as two and a DPR16X4 as six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - LUT sites
+     - Fmax
+   * - ``kb_scanner``, scanner A
+     - 5,132
+     - 799
+     - 32
+     - 8,336
+     - 5
+     - 6,922
+     - 114.39 MHz
+   * - ``kb_scanner``, scanner B
+     - 5,550
+     - 955
+     - 32
+     - 8,875
+     - 5
+     - 7,652
+     - 120.95 MHz
+
+Each of the eight evaluators takes 650 LUT sites, 352 of them for the row
+selects. The slowest scanner path runs from one stage's ``alive`` register
+through the score adder and the threshold comparison to the next stage's
+(8.74 ns in scanner A).
+
+The crossbar alone and with both scanners was synthesized with the default
+mapping and placed by ``make scanner-ooc`` (2026-12-21), before the scanners
+took their present form.
 
 .. list-table::
    :header-rows: 1
@@ -551,20 +608,6 @@ Each unit was synthesized and placed alone by ``make scanner-ooc``
      - 0
      - 0
      - 118.62 MHz
-   * - ``kb_scanner``, scanner A
-     - 6,240
-     - 888
-     - 9,392
-     - 5
-     - 0
-     - 136.91 MHz
-   * - ``kb_scanner``, scanner B
-     - 7,151
-     - 1,379
-     - 10,039
-     - 5
-     - 0
-     - 127.21 MHz
    * - Crossbar and both scanners together
      - 22,779
      - 2,238

@@ -47,10 +47,28 @@ module kb_scanner
     logic last;
   } column_tag_t;
 
+  // A sum of up to eight 9-bit responses fits in 12 bits, so a threshold
+  // saturated to 13 bits gives the same comparison as the full 18 bits.
+  localparam int THRESHOLD_BITS = 13;
+
+  // The feature row is kept as a block of three rows and an offset, because
+  // the evaluators take their rows in blocks of three.
+  typedef struct packed {
+    logic h2;
+    logic w2;
+    logic [2:0] y_block;
+    logic [1:0] y_offset;
+    logic [4:0] x;
+    logic signed [THRESHOLD_BITS-1:0] threshold;
+  } early_param_t;
+
   logic active;
   logic [3:0] stage_limit;
   logic direct;
-  stage_param_t parameters [EARLY_STAGES];
+  early_param_t parameters [EARLY_STAGES];
+  logic signed [THRESHOLD_BITS-1:0] write_threshold;
+  logic [2:0] write_block;
+  logic [1:0] write_offset;
 
   // capture the frame
   always_ff @(posedge clk) begin
@@ -65,10 +83,42 @@ module kb_scanner
     end
   end
 
-  // take stage parameters for stages 0 to 7
+  // take stage parameters for stages 0 to 7, the threshold saturated
+  always_comb begin
+    score_t threshold;
+    threshold = model_write.data[17:0];
+    if (threshold > score_t'(2 ** (THRESHOLD_BITS - 1) - 1)) begin
+      write_threshold = THRESHOLD_BITS'(2 ** (THRESHOLD_BITS - 1) - 1);
+    end else if (threshold < -score_t'(2 ** (THRESHOLD_BITS - 1))) begin
+      write_threshold = THRESHOLD_BITS'(-(2 ** (THRESHOLD_BITS - 1)));
+    end else begin
+      write_threshold = THRESHOLD_BITS'(threshold);
+    end
+  end
+
+  // Look the division of the feature row by three up, because a divider
+  // would be a chain of subtractions in the path from the model write.
+  always_comb begin
+    write_block = '0;
+    write_offset = '0;
+    for (int row = 0; row < 32; row++) begin
+      if (model_write.data[27:23] == 5'(row)) begin
+        write_block = 3'(row / 3);
+        write_offset = 2'(row % 3);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && model_write_valid && model_write.kind == MODEL_PARAM && model_write.stage < 8'(EARLY_STAGES)) begin
-      parameters[model_write.stage[2:0]] <= model_write.data[29:0];
+      parameters[model_write.stage[2:0]] <= '{
+        h2: model_write.data[29],
+        w2: model_write.data[28],
+        y_block: write_block,
+        y_offset: write_offset,
+        x: model_write.data[22:18],
+        threshold: write_threshold
+      };
     end
   end
 
@@ -81,7 +131,7 @@ module kb_scanner
   logic fetch_idle;
   logic room;
   logic column_valid;
-  logic [27:0][7:0] column;
+  logic [23:0][7:0] column;
   column_tag_t column_tag;
 
   kb_scanner_fetch #(
@@ -112,6 +162,20 @@ module kb_scanner
 
   assign column_tag.valid = column_valid;
 
+  // count the patterns written to the evaluators' rings
+  logic [5:0] pattern_stage;
+  logic [4:0] write_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) pattern_stage <= '0;
+    else pattern_stage <= {pattern_stage[4:0], column_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) write_slot <= '0;
+    else if (pattern_stage[5]) write_slot <= write_slot + 5'd1;
+  end
+
   // evaluate stages 0 to 7
   logic [EARLY_STAGES-1:0][7:0] codes;
   logic signed [8:0] responses [EARLY_STAGES];
@@ -121,12 +185,14 @@ module kb_scanner
       .clk,
       .rst,
       .feature_x(parameters[t].x),
-      .feature_y(parameters[t].y),
+      .feature_block(parameters[t].y_block),
+      .feature_offset(parameters[t].y_offset),
       .w2(parameters[t].w2),
       .h2(parameters[t].h2),
       .column_valid,
       .column,
       .column_rotation(column_tag.y[1:0]),
+      .write_slot,
       .code(codes[t])
     );
   end
@@ -140,6 +206,8 @@ module kb_scanner
       .write_data({model_write.data[24:16], model_write.data[8:0]}),
       .code_a(codes[2 * i]),
       .code_b(codes[2 * i + 1]),
+      .enable_a(4'(2 * i) < stage_limit),
+      .enable_b(4'(2 * i + 1) < stage_limit),
       .response_a(responses[2 * i]),
       .response_b(responses[2 * i + 1])
     );
@@ -169,7 +237,7 @@ module kb_scanner
   end
 
   // accumulate and reject
-  score_t score [EARLY_STAGES + 1];
+  logic signed [11:0] score [EARLY_STAGES + 1];
   logic [3:0] count [EARLY_STAGES + 1];
   logic [EARLY_STAGES:0] alive;
 
@@ -177,25 +245,31 @@ module kb_scanner
   assign count[0] = '0;
   assign alive[0] = 1'b1;
 
+  // The tables give 0 for stages at or above the stage count, and a rejected
+  // window adds 0, so the score needs no select and keeps its value at the
+  // rejection.
   for (genvar t = 0; t < EARLY_STAGES; t++) begin : g_chain
-    score_t sum;
-    score_t addend;
+    localparam int BITS = 9 + $clog2(t + 1);
+
+    logic signed [BITS-1:0] partial;
+    logic signed [THRESHOLD_BITS-1:0] sum;
+    logic signed [8:0] addend;
 
     if (t == 0) begin : g_first
-      assign addend = score_t'(responses[0]);
+      assign addend = responses[0];
     end else begin : g_later
-      assign addend = score_t'(staggered[t][t - 1]);
+      assign addend = alive[t] ? staggered[t][t - 1] : '0;
     end
 
-    assign sum = score[t] + addend;
+    assign partial = BITS'(score[t]) + BITS'(addend);
+    assign sum = THRESHOLD_BITS'(partial);
 
     always_ff @(posedge clk) begin
+      score[t + 1] <= 12'(partial);
       if (alive[t] && 4'(t) < stage_limit) begin
-        score[t + 1] <= sum;
         count[t + 1] <= 4'(t + 1);
         alive[t + 1] <= sum >= parameters[t].threshold;
       end else begin
-        score[t + 1] <= score[t];
         count[t + 1] <= count[t];
         alive[t + 1] <= alive[t];
       end
@@ -229,7 +303,7 @@ module kb_scanner
     entry_survived <= alive[EARLY_STAGES];
     entry_last <= done_tag.last;
     if (done_tag.x == '0) entry_payload <= 29'({done_tag.scale, done_tag.y});
-    else entry_payload <= {done_tag.x - 11'(WINDOW - 1), score[EARLY_STAGES]};
+    else entry_payload <= {done_tag.x - 11'(WINDOW - 1), score_t'(score[EARLY_STAGES])};
   end
 
   kb_scanner_output queue (

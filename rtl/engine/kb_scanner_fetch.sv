@@ -28,7 +28,7 @@ module kb_scanner_fetch
   input  logic                room,
 
   output logic                column_valid,
-  output logic [27:0][7:0]    column,
+  output logic [23:0][7:0]    column,
   output scale_t              column_scale,
   output row_t                column_y,
   output column_t             column_x,
@@ -37,6 +37,7 @@ module kb_scanner_fetch
 
   localparam int OWNED = LAST_SCALE - FIRST_SCALE + 1;
   localparam int TILES = 7;
+  localparam int SLOTS = 6;
 
   // line times per row of each scale, times 8
   function automatic logic [7:0] row_period(int scale);
@@ -53,6 +54,19 @@ module kb_scanner_fetch
     endcase
   endfunction
 
+  // widest deadline among the owned scales, with at most STRIP_ROWS - WINDOW rows of slack
+  function automatic int deadline_bits();
+    int most = 1;
+    for (int k = FIRST_SCALE; k <= LAST_SCALE; k++) begin
+      if ($clog2((STRIP_ROWS[k] - WINDOW) * int'(row_period(k)) + 1) > most) begin
+        most = $clog2((STRIP_ROWS[k] - WINDOW) * int'(row_period(k)) + 1);
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int DEADLINE_BITS = deadline_bits();
+
   typedef struct packed {
     scale_t scale;
     row_t y;
@@ -63,13 +77,15 @@ module kb_scanner_fetch
 
   logic active;
   column_t width [OWNED];
-  row_t row_count [OWNED];
+  row_t height [OWNED];
+  logic [OWNED-1:0] has_rows;
+  logic [OWNED-1:0] rows_started;
   row_t next_row [OWNED];
   row_t kept [OWNED];
 
   // row choice
   logic [OWNED-1:0] row_ready;
-  logic [OWNED-1:0][13:0] deadline;
+  logic [OWNED-1:0][DEADLINE_BITS-1:0] deadline;
   logic choice_valid;
   logic [2:0] choice;
   logic [2:0] settle;
@@ -80,10 +96,17 @@ module kb_scanner_fetch
   row_t row_y;
   logic [7:0] group;
   logic [7:0] group_count;
-  column_t row_width;
+  logic [2:0] row_tail;
+  row_t row_after;
+  logic row_final;
   logic [2:0] row_index;
+  column_t chosen_width;
+  row_t chosen_height;
+  row_t chosen_row;
+  logic chosen_final;
   logic [1:0] pending;
-  group_tag_t tag_queue [2];
+  // Two entries fit in registers more cheaply than in a LUT RAM.
+  (* ram_style = "logic" *) group_tag_t tag_queue [2];
   logic tag_head;
   logic tag_tail;
 
@@ -91,10 +114,13 @@ module kb_scanner_fetch
   logic [TILE_LATENCY-1:0] expect_tile;
   logic [TILE_LATENCY-1:0] expect_row_end;
   logic [2:0] expect_index [TILE_LATENCY];
+  logic [1:0] expect_rotation [TILE_LATENCY];
+  row_t expect_after [TILE_LATENCY];
+  logic [TILE_LATENCY-1:0] expect_final;
   logic [2:0] arrival;
   logic next_full;
-  tile_data_t next_tiles [TILES];
-  tile_data_t current_tiles [TILES];
+  tile_data_t next_tiles [SLOTS];
+  tile_data_t current_tiles [SLOTS];
   scale_t current_scale;
   row_t current_y;
   logic [7:0] current_group;
@@ -127,15 +153,20 @@ module kb_scanner_fetch
       (!row_open || last_group) && choice_valid && settle == 3'd0;
 
   // capture the frame
+  logic [OWNED-1:0] rows_exist;
+
+  always_comb begin
+    for (int k = 0; k < OWNED; k++) begin
+      rows_exist[k] = frame_config.width[FIRST_SCALE + k] >= 11'd24 && frame_config.height[FIRST_SCALE + k] >= 10'd24;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (frame_start) begin
       for (int k = 0; k < OWNED; k++) begin
         width[k] <= frame_config.width[FIRST_SCALE + k];
-        if (frame_config.width[FIRST_SCALE + k] >= 11'd24 && frame_config.height[FIRST_SCALE + k] >= 10'd24) begin
-          row_count[k] <= frame_config.height[FIRST_SCALE + k] - 10'd23;
-        end else begin
-          row_count[k] <= '0;
-        end
+        height[k] <= frame_config.height[FIRST_SCALE + k];
+        has_rows[k] <= rows_exist[k];
       end
     end
   end
@@ -147,79 +178,137 @@ module kb_scanner_fetch
 
   // rate each scale by the time left before its strip overruns
   logic [OWNED-1:0] headroom_ready;
-  logic signed [11:0] headroom [OWNED];
   logic [OWNED-1:0] slack_ready;
-  logic [OWNED-1:0][6:0] slack_rows;
+  logic [OWNED-1:0][DEADLINE_BITS-1:0] rated;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < OWNED; k++) begin
-      headroom[k] <= 12'(next_row[k]) + 12'(STRIP_ROWS[FIRST_SCALE + k]) - 12'(rows_written[FIRST_SCALE + k]);
-      headroom_ready[k] <= active && next_row[k] < row_count[k] &&
-          11'(rows_written[FIRST_SCALE + k]) >= 11'(next_row[k]) + 11'd24;
+  for (genvar k = 0; k < OWNED; k++) begin : g_rate
+    localparam int ROWS = STRIP_ROWS[FIRST_SCALE + k];
+    localparam int SLACK_BITS = $clog2(ROWS - WINDOW + 1);
+    localparam logic [7:0] PERIOD = row_period(FIRST_SCALE + k);
+
+    logic signed [10:0] headroom;
+    logic full;
+    logic [SLACK_BITS-1:0] rest;
+    logic [SLACK_BITS-1:0] slack;
+
+    // A ready row has WINDOW rows or more written beyond it, so it has at most
+    // STRIP_ROWS - WINDOW rows of headroom and the limit of 64 never applies.
+    // STRIP_ROWS is a multiple of 2 ** SLACK_BITS, so the low bits of
+    // next_row - rows_written are the headroom.
+    assign headroom = 11'(next_row[k]) - 11'(rows_written[FIRST_SCALE + k]);
+
+    always_ff @(posedge clk) begin
+      headroom_ready[k] <= active && !rows_started[k] && headroom <= -11'sd24;
+      full <= headroom <= 11'(-ROWS);
+      rest <= SLACK_BITS'(headroom);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < OWNED; k++) begin
-      if (headroom[k] < 12'sd1) slack_rows[k] <= 7'd1;
-      else if (headroom[k] > 12'sd64) slack_rows[k] <= 7'd64;
-      else slack_rows[k] <= 7'(headroom[k]);
+    always_ff @(posedge clk) begin
+      slack <= full ? SLACK_BITS'(1) : rest;
       slack_ready[k] <= headroom_ready[k] && active;
     end
-  end
 
-  // sum shifted copies of the slack so that no multiplier is inferred
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < OWNED; k++) begin
-      logic [13:0] product;
-      logic [7:0] period;
-      period = row_period(FIRST_SCALE + k);
-      product = '0;
-      for (int b = 0; b < 8; b++) begin
-        if (period[b]) product = product + (14'(slack_rows[k]) << b);
+    // Multiply the slack by the row period without a multiplier: look a
+    // narrow slack up, and add shifted copies of a wide one.
+    if (SLACK_BITS <= 4) begin : g_table
+      always_comb begin
+        rated[k] = '0;
+        for (int value = 0; value < 2 ** SLACK_BITS; value++) begin
+          if (slack == SLACK_BITS'(value)) rated[k] = DEADLINE_BITS'(value * PERIOD);
+        end
       end
-      deadline[k] <= product;
-      row_ready[k] <= slack_ready[k] && active;
+    end else begin : g_sum
+      always_comb begin
+        rated[k] = '0;
+        for (int b = 0; b < 8; b++) begin
+          if (PERIOD[b]) rated[k] = rated[k] + (DEADLINE_BITS'(slack) << b);
+        end
+      end
     end
   end
 
-  // pick the ready scale with the earliest deadline in a three-level tree,
-  // the lower scale on a tie
+  // Pick the ready scale with the earliest deadline in a three-level tree, the
+  // lower scale on a tie. Each level compares the values that the level below
+  // is about to register, because a comparator fed straight from registers
+  // spends a LUT a bit on inverting one side.
   logic [7:0] leaf_valid;
-  logic [7:0][13:0] leaf_deadline;
+  logic [7:0][DEADLINE_BITS-1:0] leaf_deadline;
+  logic [3:0] pair_left;
+  logic [3:0] pair_valid_next;
+  logic [3:0][DEADLINE_BITS-1:0] pair_deadline_next;
+  logic [3:0][2:0] pair_index_next;
   logic [3:0] pair_valid;
-  logic [3:0][13:0] pair_deadline;
+  logic [3:0][DEADLINE_BITS-1:0] pair_deadline;
   logic [3:0][2:0] pair_index;
+  logic [1:0] quad_left;
+  logic [1:0] quad_valid_next;
+  logic [1:0][DEADLINE_BITS-1:0] quad_deadline_next;
+  logic [1:0][2:0] quad_index_next;
   logic [1:0] quad_valid;
-  logic [1:0][13:0] quad_deadline;
   logic [1:0][2:0] quad_index;
+  logic final_left;
 
   always_comb begin
     leaf_valid = '0;
     leaf_deadline = '1;
     for (int k = 0; k < OWNED; k++) begin
-      leaf_valid[k] = row_ready[k];
-      leaf_deadline[k] = deadline[k];
+      leaf_valid[k] = slack_ready[k] && active;
+      leaf_deadline[k] = rated[k];
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < OWNED; k++) begin
+      row_ready[k] <= leaf_valid[k];
+      deadline[k] <= leaf_deadline[k];
+    end
     for (int n = 0; n < 4; n++) begin
-      logic left;
-      left = leaf_valid[2 * n] && (!leaf_valid[2 * n + 1] || leaf_deadline[2 * n] <= leaf_deadline[2 * n + 1]);
-      pair_valid[n] <= leaf_valid[2 * n] || leaf_valid[2 * n + 1];
-      pair_deadline[n] <= left ? leaf_deadline[2 * n] : leaf_deadline[2 * n + 1];
-      pair_index[n] <= left ? 3'(2 * n) : 3'(2 * n + 1);
+      pair_left[n] <= leaf_valid[2 * n] && (!leaf_valid[2 * n + 1] || leaf_deadline[2 * n] <= leaf_deadline[2 * n + 1]);
     end
+  end
+
+  always_comb begin
+    logic [7:0] ready;
+    logic [7:0][DEADLINE_BITS-1:0] rating;
+    ready = '0;
+    rating = '1;
+    for (int k = 0; k < OWNED; k++) begin
+      ready[k] = row_ready[k];
+      rating[k] = deadline[k];
+    end
+    for (int n = 0; n < 4; n++) begin
+      pair_valid_next[n] = ready[2 * n] || ready[2 * n + 1];
+      pair_deadline_next[n] = pair_left[n] ? rating[2 * n] : rating[2 * n + 1];
+      pair_index_next[n] = pair_left[n] ? 3'(2 * n) : 3'(2 * n + 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_valid <= pair_valid_next;
+    pair_deadline <= pair_deadline_next;
+    pair_index <= pair_index_next;
     for (int n = 0; n < 2; n++) begin
-      logic left;
-      left = pair_valid[2 * n] && (!pair_valid[2 * n + 1] || pair_deadline[2 * n] <= pair_deadline[2 * n + 1]);
-      quad_valid[n] <= pair_valid[2 * n] || pair_valid[2 * n + 1];
-      quad_deadline[n] <= left ? pair_deadline[2 * n] : pair_deadline[2 * n + 1];
-      quad_index[n] <= left ? pair_index[2 * n] : pair_index[2 * n + 1];
+      quad_left[n] <= pair_valid_next[2 * n] &&
+          (!pair_valid_next[2 * n + 1] || pair_deadline_next[2 * n] <= pair_deadline_next[2 * n + 1]);
     end
-    if (quad_valid[0] && (!quad_valid[1] || quad_deadline[0] <= quad_deadline[1])) choice <= quad_index[0];
-    else choice <= quad_index[1];
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      quad_valid_next[n] = pair_valid[2 * n] || pair_valid[2 * n + 1];
+      quad_deadline_next[n] = quad_left[n] ? pair_deadline[2 * n] : pair_deadline[2 * n + 1];
+      quad_index_next[n] = quad_left[n] ? pair_index[2 * n] : pair_index[2 * n + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quad_valid <= quad_valid_next;
+    quad_index <= quad_index_next;
+    final_left <= quad_valid_next[0] && (!quad_valid_next[1] || quad_deadline_next[0] <= quad_deadline_next[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    choice <= final_left ? quad_index[0] : quad_index[1];
     choice_valid <= quad_valid[0] || quad_valid[1];
   end
 
@@ -230,6 +319,31 @@ module kb_scanner_fetch
   end
 
   // issue tile requests
+  if (OWNED == 1) begin : g_single
+    assign chosen_width = width[0];
+    assign chosen_height = height[0];
+    assign chosen_row = next_row[0];
+  end else begin : g_choose
+    logic [$bits(column_t) + 2 * $bits(row_t) - 1:0] scales [8];
+
+    for (genvar k = 0; k < 8; k++) begin : g_scale
+      if (k < OWNED) begin : g_owned
+        assign scales[k] = {width[k], height[k], next_row[k]};
+      end else begin : g_other
+        assign scales[k] = '0;
+      end
+    end
+
+    kb_scanner_select #(.WIDTH($bits(column_t) + 2 * $bits(row_t))) scale_select (
+      .data(scales),
+      .select(choice),
+      .picked({chosen_width, chosen_height, chosen_row})
+    );
+  end
+
+  // A chosen scale always has rows, so its last row starts 24 rows above its height.
+  assign chosen_final = chosen_row + 10'd24 == chosen_height;
+
   always_ff @(posedge clk) begin
     if (rst || frame_abort || frame_start) begin
       request_valid <= 1'b0;
@@ -238,10 +352,15 @@ module kb_scanner_fetch
       group <= '0;
       group_count <= '0;
       row_y <= '0;
-      row_width <= '0;
+      row_tail <= '0;
+      row_after <= '0;
+      row_final <= 1'b0;
       row_index <= '0;
       request <= '0;
-      for (int k = 0; k < OWNED; k++) next_row[k] <= '0;
+      for (int k = 0; k < OWNED; k++) begin
+        next_row[k] <= '0;
+        rows_started[k] <= frame_start ? !rows_exist[k] : !has_rows[k];
+      end
     end else begin
       if (accept && !last_tile) begin
         tile <= tile + 3'd1;
@@ -260,13 +379,16 @@ module kb_scanner_fetch
         row_index <= choice;
         request.scale <= 4'(FIRST_SCALE) + 4'(choice);
         request.tile_column <= '0;
+        request.tile_row <= 8'(chosen_row[9:2]);
+        group_count <= 8'((chosen_width + 11'd7) >> 3);
+        row_tail <= chosen_width[2:0];
+        row_y <= chosen_row;
+        row_after <= chosen_row + 10'd1;
+        row_final <= chosen_final;
         for (int k = 0; k < OWNED; k++) begin
           if (choice == 3'(k)) begin
-            group_count <= 8'((width[k] + 11'd7) >> 3);
-            row_width <= width[k];
-            row_y <= next_row[k];
-            next_row[k] <= next_row[k] + 10'd1;
-            request.tile_row <= 8'(next_row[k][9:2]);
+            next_row[k] <= chosen_row + 10'd1;
+            rows_started[k] <= chosen_final;
           end
         end
       end else if (accept) begin
@@ -288,8 +410,7 @@ module kb_scanner_fetch
         tag_queue[tag_tail].scale <= request.scale;
         tag_queue[tag_tail].y <= row_y;
         tag_queue[tag_tail].group <= request.tile_column;
-        tag_queue[tag_tail].columns <= row_width - {request.tile_column, 3'd0} >= 11'd8 ?
-            4'd8 : 4'(row_width - {request.tile_column, 3'd0});
+        tag_queue[tag_tail].columns <= last_group && row_tail != 3'd0 ? 4'(row_tail) : 4'd8;
         tag_queue[tag_tail].last_group <= last_group;
         tag_tail <= !tag_tail;
       end
@@ -297,33 +418,65 @@ module kb_scanner_fetch
     end
   end
 
-  // track the tiles in flight and release rows whose tiles are all in
+  // track the tiles in flight
   always_ff @(posedge clk) begin
     if (rst || frame_abort || frame_start) begin
       expect_tile <= '0;
       expect_row_end <= '0;
-      for (int k = 0; k < OWNED; k++) kept[k] <= '0;
     end else begin
       expect_tile <= {expect_tile[TILE_LATENCY-2:0], accept};
       expect_row_end <= {expect_row_end[TILE_LATENCY-2:0], accept && last_tile && last_group};
-      for (int k = 0; k < OWNED; k++) begin
-        if (arrive && expect_row_end[TILE_LATENCY-1] && expect_index[TILE_LATENCY-1] == 3'(k)) begin
-          kept[k] <= kept[k] + 10'd1;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     expect_index[0] <= row_index;
-    for (int s = 1; s < TILE_LATENCY; s++) expect_index[s] <= expect_index[s - 1];
+    expect_rotation[0] <= row_y[1:0];
+    expect_after[0] <= row_after;
+    expect_final[0] <= row_final;
+    for (int s = 1; s < TILE_LATENCY; s++) begin
+      expect_index[s] <= expect_index[s - 1];
+      expect_rotation[s] <= expect_rotation[s - 1];
+      expect_after[s] <= expect_after[s - 1];
+      expect_final[s] <= expect_final[s - 1];
+    end
+  end
+
+  // Release a row when its last tile is in. Each keep row is a register that
+  // is set to all ones or loaded from one bus shared by the scales, so that
+  // the scales differ only in their enables.
+  row_t released;
+  logic [OWNED-1:0] keep_set;
+  logic [OWNED-1:0] keep_load;
+
+  assign released = frame_start ? '0 : expect_after[TILE_LATENCY-1];
+
+  always_comb begin
+    for (int k = 0; k < OWNED; k++) begin
+      keep_set[k] = 1'b0;
+      keep_load[k] = 1'b0;
+      if (rst || frame_abort) begin
+        keep_set[k] = 1'b1;
+      end else if (frame_start) begin
+        keep_load[k] = frame_config.scan_enable && rows_exist[k];
+        keep_set[k] = !keep_load[k];
+      end else if (arrive && expect_row_end[TILE_LATENCY-1] && expect_index[TILE_LATENCY-1] == 3'(k)) begin
+        keep_load[k] = active && !expect_final[TILE_LATENCY-1];
+        keep_set[k] = !keep_load[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OWNED; k++) begin
+      if (keep_set[k]) kept[k] <= '1;
+      else if (keep_load[k]) kept[k] <= released;
+    end
   end
 
   always_comb begin
     for (int k = 0; k < SCALES; k++) keep_row[k] = '1;
-    for (int k = 0; k < OWNED; k++) begin
-      if (active && kept[k] < row_count[k]) keep_row[FIRST_SCALE + k] = kept[k];
-    end
+    for (int k = 0; k < OWNED; k++) keep_row[FIRST_SCALE + k] = kept[k];
   end
 
   // collect the seven tiles of a column group
@@ -340,8 +493,19 @@ module kb_scanner_fetch
     end
   end
 
+  // Store the rows of tile 6 in slot 0 above the window's first row, where
+  // tile 0 holds rows that the window never uses.
   always_ff @(posedge clk) begin
-    if (arrive) next_tiles[arrival] <= response;
+    if (arrive) begin
+      for (int i = 1; i < SLOTS; i++) begin
+        if (arrival == 3'(i)) next_tiles[i] <= response;
+      end
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        if (arrival == 3'd0 || (arrival == 3'(TILES - 1) && 2'(r) < expect_rotation[TILE_LATENCY-1])) begin
+          next_tiles[0][64 * r +: 64] <= response[64 * r +: 64];
+        end
+      end
+    end
   end
 
   // move a complete group to the output and stream its columns
@@ -372,18 +536,18 @@ module kb_scanner_fetch
     end
   end
 
-  logic [27:0][7:0] group_columns [8];
-  logic [27:0][7:0] picked_column;
+  logic [23:0][7:0] group_columns [8];
+  logic [23:0][7:0] picked_column;
 
   always_comb begin
     for (int c = 0; c < TILE_COLUMNS; c++) begin
-      for (int i = 0; i < TILES; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         for (int r = 0; r < TILE_ROWS; r++) group_columns[c][TILE_ROWS * i + r] = current_tiles[i][8 * (TILE_COLUMNS * r + c) +: 8];
       end
     end
   end
 
-  kb_scanner_select #(.WIDTH(224)) column_select (
+  kb_scanner_select #(.WIDTH(192)) column_select (
     .data(group_columns),
     .select(out_column),
     .picked(picked_column)
@@ -401,7 +565,7 @@ module kb_scanner_fetch
 
   always_comb begin
     rows_done = !row_open;
-    for (int k = 0; k < OWNED; k++) rows_done = rows_done && next_row[k] >= row_count[k];
+    for (int k = 0; k < OWNED; k++) rows_done = rows_done && rows_started[k];
   end
 
   assign fetch_idle = rows_done && !request_valid && pending == 2'd0 && expect_tile == '0 &&

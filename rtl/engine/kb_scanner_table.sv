@@ -9,6 +9,8 @@ module kb_scanner_table (
 
   input  logic [7:0]        code_a,
   input  logic [7:0]        code_b,
+  input  logic              enable_a,
+  input  logic              enable_b,
   output logic signed [8:0] response_a,
   output logic signed [8:0] response_b
 );
@@ -34,12 +36,14 @@ module kb_scanner_table (
     if (!write_enable) word_b <= memory[{1'b1, code_b[7:1]}];
   end
 
-  // pick the half for the pattern's lowest bit
+  // pick the half for the pattern's lowest bit, 0 for a stage that is not evaluated
   always_ff @(posedge clk) begin
     odd_a <= code_a[0];
     odd_b <= code_b[0];
-    response_a <= odd_a ? word_a[17:9] : word_a[8:0];
-    response_b <= odd_b ? word_b[17:9] : word_b[8:0];
+    if (!enable_a) response_a <= '0;
+    else response_a <= odd_a ? word_a[17:9] : word_a[8:0];
+    if (!enable_b) response_b <= '0;
+    else response_b <= odd_b ? word_b[17:9] : word_b[8:0];
   end
 
 endmodule

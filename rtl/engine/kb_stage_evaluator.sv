@@ -4,63 +4,76 @@ module kb_stage_evaluator (
   input  logic              rst,
 
   input  logic [4:0]        feature_x,
-  input  logic [4:0]        feature_y,
+  input  logic [2:0]        feature_block,
+  input  logic [1:0]        feature_offset,
   input  logic              w2,
   input  logic              h2,
 
   input  logic              column_valid,
-  input  logic [27:0][7:0]  column,
+  input  logic [23:0][7:0]  column,
   input  logic [1:0]        column_rotation,
+  input  logic [4:0]        write_slot,
 
   output logic [7:0]        code
 );
 
   logic [4:0] delay;
-  logic [4:0] shift;
-  logic [8:0][7:0] candidates [8];
-  logic [8:0][7:0] near;
-  logic [8:0][7:0] coarse;
+  logic [2:0] shift;
+  logic [2:0] block;
+  logic [1:0] offset;
+  logic [7:0][7:0] candidates [8];
+  logic [7:0][7:0] near;
+  logic [7:0][7:0] coarse;
   logic [1:0] fine;
   logic [5:0][7:0] rows;
   logic [2:0][8:0] vertical;
-  logic [2:0][9:0] pairs;
-  logic [2:0][2:0][8:0] history;
-  logic [4:0][2:0][9:0] pair_history;
-  logic [8:0][9:0] cells;
+  logic [2:0][8:0] previous;
+  logic [2:0][9:0] column_sums;
+  logic [4:0][2:0][9:0] sums;
+  logic [7:0][9:0] borders;
+  logic [9:0] centre_inverted;
   logic [7:0] pattern;
   logic [7:0] patterns [32];
-  logic [4:0] write_slot;
-  logic [4:0] valid_stage;
-  logic pattern_valid;
+  logic [5:0] valid_stage;
 
   // count the columns between the feature's last column and the window's last
   always_ff @(posedge clk) begin
     delay <= 5'd24 - feature_x - (w2 ? 5'd6 : 5'd3);
   end
 
-  // take the nine rows from the feature's first tile row
-  assign shift = 5'(column_rotation) + feature_y;
+  // add the rotation to the feature's first row, a block of three rows and an offset
+  assign shift = 3'(column_rotation) + 3'(feature_offset);
 
   always_comb begin
+    block = feature_block + 3'(shift >= 3'd3);
+    offset = shift >= 3'd3 ? 2'(shift - 3'd3) : 2'(shift);
+  end
+
+  // take eight rows from the feature's first block
+  always_comb begin
     for (int q = 0; q < 8; q++) begin
-      for (int r = 0; r < 9; r++) candidates[q][r] = 4 * q + r < 28 ? column[(4 * q + r) % 28] : 8'd0;
+      for (int r = 0; r < 8; r++) candidates[q][r] = column[(3 * q + r) % 24];
     end
   end
 
-  kb_scanner_select #(.WIDTH(72)) tile_row_select (
+  kb_scanner_select #(.WIDTH(64)) block_select (
     .data(candidates),
-    .select(shift[4:2]),
+    .select(block),
     .picked(near)
   );
 
   always_ff @(posedge clk) begin
     coarse <= near;
-    fine <= shift[1:0];
+    fine <= offset;
   end
 
   // take the feature's six rows
   always_ff @(posedge clk) begin
-    rows <= coarse[fine +: 6];
+    case (fine)
+      2'd0: rows <= coarse[5:0];
+      2'd1: rows <= coarse[6:1];
+      default: rows <= coarse[7:2];
+    endcase
   end
 
   // add the rows of each cell row
@@ -71,54 +84,58 @@ module kb_stage_evaluator (
     end
   end
 
-  // keep the last columns of cell-row sums and of their pairs
+  // keep five columns of cell-column sums, each a pair of columns when w2
   always_comb begin
-    for (int v = 0; v < 3; v++) pairs[v] = 10'(vertical[v]) + 10'(history[0][v]);
+    for (int v = 0; v < 3; v++) column_sums[v] = 10'(vertical[v]) + 10'(previous[v]);
   end
 
   always_ff @(posedge clk) begin
-    if (valid_stage[2]) begin
-      history <= {history[1:0], vertical};
-      pair_history <= {pair_history[3:0], pairs};
-    end
+    if (valid_stage[2]) sums <= {sums[3:0], column_sums};
   end
 
-  // pick the nine cells
+  // Clear the previous column whenever w2 is low, not only on valid columns,
+  // because a stage that had w2 in the last frame would otherwise add its
+  // last column to the first column of the next.
   always_ff @(posedge clk) begin
+    if (!w2) previous <= '0;
+    else if (valid_stage[2]) previous <= vertical;
+  end
+
+  // pick the border cells in raster order, and the centre inverted
+  always_ff @(posedge clk) begin
+    logic [2:0][9:0] first;
+    logic [2:0][9:0] middle;
     for (int v = 0; v < 3; v++) begin
-      for (int u = 0; u < 3; u++) begin
-        if (w2) cells[3 * v + u] <= pair_history[4 - 2 * u][v];
-        else cells[3 * v + u] <= 10'(history[2 - u][v]);
-      end
+      first[v] = w2 ? sums[4][v] : sums[2][v];
+      middle[v] = w2 ? sums[2][v] : sums[1][v];
+    end
+    borders <= {sums[0][2], middle[2], first[2], sums[0][1], first[1], sums[0][0], middle[0], first[0]};
+    centre_inverted <= ~middle[1];
+  end
+
+  // A border cell is greater than the centre exactly when its sum with the
+  // inverted centre carries out. Form the carry from the top bits and the top
+  // sum bit, so that the adder needs no extra stage for it.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      logic top;
+      top = 1'((borders[k] + centre_inverted) >> 9);
+      pattern[k] <= (borders[k][9] && centre_inverted[9]) || ((borders[k][9] ^ centre_inverted[9]) && !top);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) valid_stage <= '0;
-    else valid_stage <= {valid_stage[3:0], column_valid};
+    else valid_stage <= {valid_stage[4:0], column_valid};
   end
-
-  kb_lbp_code code_stage (
-    .clk,
-    .rst,
-    .in_valid(valid_stage[4]),
-    .cells,
-    .out_valid(pattern_valid),
-    .code(pattern)
-  );
 
   // delay every pattern to the window's last column in a LUT RAM ring
   always_ff @(posedge clk) begin
-    if (pattern_valid) patterns[write_slot] <= pattern;
+    if (valid_stage[5]) patterns[write_slot] <= pattern;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) write_slot <= '0;
-    else if (pattern_valid) write_slot <= write_slot + 5'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    code <= patterns[write_slot - 5'd1 - delay];
+    code <= patterns[write_slot + ~delay];
   end
 
 endmodule
