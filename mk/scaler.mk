@@ -131,7 +131,9 @@ pyramid-full: $(PYRAMID_TB)
 	@echo "pyramid-full: full run"
 	$(PYRAMID_TB) full 5
 
-# Out-of-context synthesis and timing of one scaler and each strip
+# Out-of-context synthesis and timing of one scaler and each strip. The analytic
+# placer is used, because the static placer stalls on strips 3 and 4, whose
+# response registers drive the unit's ports straight from the block RAMs.
 SCALER_OOC_UNITS := scaler1 scaler8 strip0 strip1 strip2 strip3 strip4 strip5
 scaler-ooc: $(foreach u,$(SCALER_OOC_UNITS),$(SCALER_BUILD)/ooc/$(u).summary)
 	@cat $^
@@ -141,16 +143,16 @@ scaler-ooc: $(foreach u,$(SCALER_OOC_UNITS),$(SCALER_BUILD)/ooc/$(u).summary)
 $(SCALER_BUILD)/ooc/scaler%.json: $(SCALER_RTL)
 	@mkdir -p $(dir $@)
 	@echo "scaler-ooc: yosys synth_ecp5 kb_scaler SCALE=$*"
-	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_scaler $(SCALER_RTL); synth_ecp5 -top kb_scaler -json $@"
+	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_scaler $(SCALER_RTL); synth_ecp5 -nowidelut -top kb_scaler -json $@"
 
 $(SCALER_BUILD)/ooc/strip%.json: $(STRIP_RTL)
 	@mkdir -p $(dir $@)
 	@echo "scaler-ooc: yosys synth_ecp5 kb_strip_buffer SCALE=$*"
-	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_strip_buffer $(STRIP_RTL); synth_ecp5 -top kb_strip_buffer -json $@"
+	yosys -q -l $(basename $@).synth.log -p "read_slang -G SCALE=$* --top kb_strip_buffer $(STRIP_RTL); synth_ecp5 -nowidelut -top kb_strip_buffer -json $@"
 
 $(SCALER_BUILD)/ooc/%.summary: $(SCALER_BUILD)/ooc/%.json
 	@echo "scaler-ooc: nextpnr-ecp5 out of context, $*"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 100 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
 	  --json $< --log $(basename $@).pnr.log --report $(basename $@).report.json -q || true
 	/usr/bin/python3 tools/synth_report.py $(basename $@).synth.log > $@.tmp
 	@grep -q "Max frequency for clock" $(basename $@).pnr.log || { echo "scaler-ooc: FAIL: no timing for $*"; exit 1; }
