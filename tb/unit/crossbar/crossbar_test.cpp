@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <map>
 #include <random>
+#include <string>
 #include <vector>
 
 namespace {
@@ -14,14 +15,28 @@ namespace {
 constexpr int READERS = 9;
 constexpr int LANES = 7;
 constexpr int PORTS = 7;
+constexpr int GROUPS = 2;
+constexpr int FIRST_LANE = 2;
+constexpr int GROUP_FIRST[GROUPS] = {0, 4};
+constexpr int GROUP_SIZE[GROUPS] = {4, 3};
 constexpr int STRIP_LATENCY = 2;
 constexpr int TILE_LATENCY = 4;
 constexpr int TILE_WORDS = 8;
+constexpr int REQUEST_BITS = 20;
 #ifndef TWO_CYCLE_PORTS
 #define TWO_CYCLE_PORTS 0
 #endif
 
 bool two_cycle(int port) { return (TWO_CYCLE_PORTS >> port) & 1; }
+int group_of(int lane) { return lane < GROUP_FIRST[1] ? 0 : 1; }
+int scanner_of(int port) { return port < 2 ? 0 : 1; }
+bool is_lane(int reader) { return reader >= FIRST_LANE; }
+
+uint32_t group_readers(int group) {
+    return ((1u << GROUP_SIZE[group]) - 1) << (FIRST_LANE + GROUP_FIRST[group]);
+}
+
+int bit_count(uint32_t bits) { return __builtin_popcount(bits); }
 
 struct Request {
     bool valid = false;
@@ -44,25 +59,146 @@ uint32_t tile_word(int port, const Request& r, int word) {
     return h ^ (h >> 15);
 }
 
+struct Decision {
+    int winner[PORTS];
+    bool wants[GROUPS][PORTS] = {};
+    bool free[PORTS];
+    int candidates[GROUPS] = {};
+    int accepted_lane[GROUPS] = {-1, -1};
+};
+
+// Reference arbiter
+class Reference {
+public:
+    int owner[PORTS];
+    int start[GROUPS];
+    bool took[PORTS];
+    int lane_group_served[PORTS];
+    bool owner_new[PORTS];
+
+    Reference() { reset(); }
+
+    void reset() {
+        for (int p = 0; p < PORTS; p++) {
+            owner[p] = 0;
+            owner_new[p] = false;
+            took[p] = false;
+            lane_group_served[p] = -1;
+        }
+        for (int g = 0; g < GROUPS; g++) start[g] = GROUP_FIRST[g];
+    }
+
+    Decision decide(const Request* requests) const {
+        Decision d;
+
+        // block two-cycle ports
+        for (int p = 0; p < PORTS; p++) {
+            d.winner[p] = -1;
+            d.free[p] = !(two_cycle(p) && took[p]);
+        }
+
+        // give scanners their own ports
+        for (int s = 0; s < 2; s++) {
+            int p = requests[s].valid ? port_of(requests[s]) : -1;
+            if (p >= 0 && scanner_of(p) == s && d.free[p]) d.winner[p] = s;
+        }
+
+        // collect each group's ports
+        for (int l = 0; l < LANES; l++) {
+            const Request& r = requests[FIRST_LANE + l];
+            int p = r.valid ? port_of(r) : -1;
+            if (p >= 0) d.wants[group_of(l)][p] = true;
+        }
+
+        // search each group from its start
+        for (int g = 0; g < GROUPS; g++) {
+            for (int i = 0; i < GROUP_SIZE[g]; i++) {
+                int l = GROUP_FIRST[g] + (start[g] - GROUP_FIRST[g] + i) % GROUP_SIZE[g];
+                const Request& r = requests[FIRST_LANE + l];
+                int p = r.valid ? port_of(r) : -1;
+                if (p < 0 || !d.free[p] || d.winner[p] >= 0) continue;
+                if (owner[p] != g && d.wants[1 - g][p]) continue;
+                d.candidates[g]++;
+                if (d.accepted_lane[g] < 0) d.accepted_lane[g] = l;
+            }
+        }
+
+        // place the accepted lanes
+        for (int g = 0; g < GROUPS; g++) {
+            int l = d.accepted_lane[g];
+            if (l < 0) continue;
+            int p = port_of(requests[FIRST_LANE + l]);
+            if (d.winner[p] >= 0) {
+                std::printf("  reference error: two lanes on port %d\n", p);
+                std::exit(2);
+            }
+            d.winner[p] = FIRST_LANE + l;
+        }
+        return d;
+    }
+
+    void advance(const Decision& d) {
+        // Move the owners first, because the rule reads the groups served in the
+        // cycle before.
+        for (int p = 0; p < PORTS; p++) {
+            int holder = owner[p];
+            int other = 1 - holder;
+            owner_new[p] = d.wants[other][p] && (!d.wants[holder][p] || lane_group_served[p] == holder);
+            if (owner_new[p]) owner[p] = other;
+        }
+
+        for (int p = 0; p < PORTS; p++) {
+            took[p] = d.winner[p] >= 0;
+            lane_group_served[p] = is_lane(d.winner[p]) ? group_of(d.winner[p] - FIRST_LANE) : -1;
+        }
+        for (int g = 0; g < GROUPS; g++) {
+            int l = d.accepted_lane[g];
+            if (l >= 0) start[g] = GROUP_FIRST[g] + (l - GROUP_FIRST[g] + 1) % GROUP_SIZE[g];
+        }
+    }
+};
+
+enum class LaneTraffic { Spread, ScaleZero, OnePort };
+
+struct Phase {
+    const char* name;
+    long cycles;
+    int scanner_load;
+    int lane_load;
+    LaneTraffic lanes;
+    bool lanes_hold;
+    int resets_per_mille;
+};
+
+struct Grant {
+    int reader;
+    int port;
+    Request request;
+};
+
 class Bench {
 public:
     Vcrossbar_harness* dut = new Vcrossbar_harness;
     std::mt19937 rng;
     uint64_t cycle = 0;
-    int passed = 0, failed = 0, printed = 0;
+    long passed = 0, failed = 0;
+    int printed = 0;
 
-    // reference arbiter state
-    int last_lane[PORTS];
-    bool granted_last[PORTS];
+    Reference reference;
     Request requests[READERS];
-    std::map<uint64_t, std::vector<std::pair<int, Request>>> due_responses;
-    std::map<uint64_t, std::vector<std::pair<int, Request>>> due_strip_requests;
-    std::map<uint64_t, std::vector<std::pair<int, Request>>> due_strip_data;
+    std::vector<bool> reset_at;
+    std::map<uint64_t, std::vector<Grant>> reference_grants;
+    std::map<uint64_t, std::vector<Grant>> dut_grants;
+    std::map<uint64_t, std::vector<Grant>> strip_data;
+    std::map<std::string, long> failures;
+    std::map<std::string, long> coverage;
     uint64_t accepted[READERS] = {};
+    long first_reset_strip[2] = {}, first_reset_response[2] = {};
+    int reset_left = 0;
 
     explicit Bench(uint32_t seed) : rng(seed) {
-        clear_state();
         dut->clk = 0;
+        dut->rst = 1;
         dut->eval();
     }
     ~Bench() {
@@ -70,74 +206,44 @@ public:
         delete dut;
     }
 
-    void clear_state() {
-        for (int p = 0; p < PORTS; p++) {
-            last_lane[p] = -1;
-            granted_last[p] = false;
-        }
-        due_responses.clear();
-        due_strip_requests.clear();
-    }
-
     void check(bool ok, const char* what) {
         if (ok) {
             passed++;
-        } else {
-            failed++;
-            if (printed++ < 20) std::printf("  FAIL %s (cycle %llu)\n", what, (unsigned long long)cycle);
+            return;
         }
+        failed++;
+        failures[what]++;
+        if (printed++ < 20) std::printf("  FAIL %s (cycle %llu)\n", what, (unsigned long long)cycle);
     }
 
-    // expected grants of this cycle
-    std::vector<int> arbitrate(bool in_reset) {
-        std::vector<int> winner(PORTS, -1);
-        for (int p = 0; p < PORTS; p++) {
-            if (in_reset || (two_cycle(p) && granted_last[p])) continue;
-            int scanner = p < 2 ? 0 : 1;
-            if (requests[scanner].valid && port_of(requests[scanner]) == p) {
-                winner[p] = scanner;
-                continue;
-            }
-            int first = -1, above = -1;
-            for (int l = 0; l < LANES; l++) {
-                const Request& r = requests[2 + l];
-                if (!r.valid || port_of(r) != p) continue;
-                if (first < 0) first = l;
-                if (above < 0 && l > last_lane[p]) above = l;
-            }
-            int lane = above >= 0 ? above : first;
-            if (lane >= 0) winner[p] = 2 + lane;
-        }
-        return winner;
-    }
-
-    Request random_request(int reader) {
+    Request random_request(int reader, LaneTraffic lanes) {
         Request r;
         r.valid = true;
         int choice = int(rng() % 100);
         if (reader == 0) {
-            r.scale = choice < 3 ? 1 : 0;
+            r.scale = choice < 2 ? 9 + int(rng() % 7) : choice < 5 ? 1 : 0;
         } else if (reader == 1) {
-            r.scale = choice < 3 ? 0 : 1 + int(rng() % 8);
+            r.scale = choice < 2 ? 9 + int(rng() % 7) : choice < 5 ? 0 : 1 + int(rng() % 8);
+        } else if (lanes == LaneTraffic::ScaleZero && choice < 90) {
+            r.scale = 0;
+        } else if (lanes == LaneTraffic::OnePort && choice < 90) {
+            r.scale = 3;
         } else {
             r.scale = choice < 2 ? 9 + int(rng() % 7) : int(rng() % 9);
         }
         r.tile_row = int(rng() % 256);
-        r.tile_column = int(rng() % 160);
+        r.tile_column = int(rng() % 256);
         return r;
     }
 
-    // drive one cycle and check everything seen in it
-    void tick(int load_percent, bool in_reset) {
-        dut->clk = 0;
-        dut->rst = in_reset;
-        dut->eval();
-
-        // requests: keep, replace, withdraw or start
+    // keep, replace, withdraw or start each request
+    void drive_requests(const Phase& phase) {
         for (int r = 0; r < READERS; r++) {
+            int load = is_lane(r) ? phase.lane_load : phase.scanner_load;
+            if (requests[r].valid && is_lane(r) && phase.lanes_hold) continue;
             int dice = int(rng() % 100);
             if (requests[r].valid && dice < 80) continue;
-            if (dice < 80 + load_percent / 5 || int(rng() % 100) < load_percent) requests[r] = random_request(r);
+            if (dice < 80 + load / 5 || int(rng() % 100) < load) requests[r] = random_request(r, phase.lanes);
             else requests[r].valid = false;
         }
         dut->request_valid = 0;
@@ -145,85 +251,241 @@ public:
         for (int r = 0; r < READERS; r++) {
             if (requests[r].valid) dut->request_valid |= 1u << r;
             uint32_t bits = requests[r].bits();
-            for (int b = 0; b < 20; b++) {
-                int bit = 20 * r + b;
+            for (int b = 0; b < REQUEST_BITS; b++) {
+                int bit = REQUEST_BITS * r + b;
                 if ((bits >> b) & 1) dut->request_flat[bit / 32] |= 1u << (bit % 32);
             }
         }
+    }
 
-        // strip data for requests presented two cycles ago, noise elsewhere
+    // answer the strip requests of two cycles ago, noise elsewhere
+    void drive_strips() {
         for (int w = 0; w < PORTS * TILE_WORDS; w++) dut->strip_response_flat[w] = rng();
-        auto data = due_strip_data.find(cycle);
-        if (data != due_strip_data.end()) {
-            for (auto& [port, request] : data->second)
-                for (int w = 0; w < TILE_WORDS; w++) dut->strip_response_flat[port * TILE_WORDS + w] = tile_word(port, request, w);
-            due_strip_data.erase(data);
+        auto due = strip_data.find(cycle);
+        if (due == strip_data.end()) return;
+        for (const Grant& g : due->second)
+            for (int w = 0; w < TILE_WORDS; w++) dut->strip_response_flat[g.port * TILE_WORDS + w] = tile_word(g.port, g.request, w);
+        strip_data.erase(due);
+    }
+
+    Request strip_request(int port) const {
+        uint32_t bits = 0;
+        for (int b = 0; b < REQUEST_BITS; b++) {
+            int bit = REQUEST_BITS * port + b;
+            if ((dut->strip_request_flat[bit / 32] >> (bit % 32)) & 1) bits |= 1u << b;
         }
+        Request r;
+        r.valid = (dut->strip_request_valid >> port) & 1;
+        r.scale = int(bits >> 16);
+        r.tile_row = int(bits >> 8 & 0xff);
+        r.tile_column = int(bits & 0xff);
+        return r;
+    }
+
+    bool response_is(int reader, int port, const Request& request) const {
+        for (int w = 0; w < TILE_WORDS; w++)
+            if (dut->response_flat[reader * TILE_WORDS + w] != tile_word(port, request, w)) return false;
+        return true;
+    }
+
+    bool reset_between(uint64_t first, uint64_t last) const {
+        for (uint64_t c = first; c <= last && c < reset_at.size(); c++)
+            if (reset_at[c]) return true;
+        return false;
+    }
+
+    // check the invariants from the outputs alone
+    void check_invariants() {
+        uint32_t ready = dut->request_ready;
+        uint32_t valid = dut->request_valid;
+        uint32_t response_valid = dut->response_valid;
+
+        check((ready & ~valid) == 0, "ready only with a request");
+        for (int g = 0; g < GROUPS; g++) {
+            check(bit_count(ready & group_readers(g)) <= 1, "at most one lane of a group accepted a cycle");
+            check(bit_count(response_valid & group_readers(g)) <= 1, "at most one lane response of a group a cycle");
+        }
+        int on_port[PORTS] = {};
+        for (int r = 0; r < READERS; r++) {
+            if (!((ready >> r) & 1)) continue;
+            int p = port_of(requests[r]);
+            check(p >= 0, "ready only for a request with a port");
+            if (p < 0) continue;
+            on_port[p]++;
+            dut_grants[cycle].push_back({r, p, requests[r]});
+        }
+        for (int p = 0; p < PORTS; p++) check(on_port[p] <= 1, "at most one request accepted on a port");
+
+        // match every response with its request
+        auto due = dut_grants.find(cycle - TILE_LATENCY);
+        for (int r = 0; r < READERS; r++) {
+            if (!((response_valid >> r) & 1)) continue;
+            const Grant* grant = nullptr;
+            if (cycle >= TILE_LATENCY && due != dut_grants.end())
+                for (const Grant& g : due->second)
+                    if (g.reader == r) grant = &g;
+            check(grant != nullptr, "response only TILE_LATENCY after an accepted request");
+            if (grant) check(response_is(r, grant->port, grant->request), "response is the tile requested");
+        }
+        if (cycle >= TILE_LATENCY) dut_grants.erase(cycle - TILE_LATENCY);
+    }
+
+    void check_strip_requests(bool in_reset) {
+        // Accept a withheld request in the first cycle of a reset, where a
+        // registered output may still show the grant of the cycle before.
+        auto granted = reference_grants.find(cycle - 1);
+        bool first_reset = in_reset && cycle > 0 && !reset_at[cycle - 1];
+        uint32_t expected = 0;
+        if (cycle > 0 && granted != reference_grants.end()) {
+            for (const Grant& g : granted->second) {
+                expected |= 1u << g.port;
+                Request presented = strip_request(g.port);
+                if (first_reset) first_reset_strip[presented.valid]++;
+                if (!presented.valid && first_reset) continue;
+                check(presented.valid, "strip request presented the cycle after the grant");
+                check(presented.bits() == g.request.bits(), "strip request fields");
+            }
+        }
+        uint32_t presented = dut->strip_request_valid;
+        check((presented & ~expected) == 0, "no strip request without a grant the cycle before");
+
+        // answer every presented request
+        for (int p = 0; p < PORTS; p++) {
+            Request r = strip_request(p);
+            if (r.valid) strip_data[cycle + STRIP_LATENCY].push_back({-1, p, r});
+        }
+    }
+
+    void check_responses(bool in_reset) {
+        uint32_t must = 0, may = 0;
+        std::vector<Grant> due;
+        if (cycle >= TILE_LATENCY) {
+            auto found = reference_grants.find(cycle - TILE_LATENCY);
+            if (found != reference_grants.end()) due = found->second;
+            reference_grants.erase(cycle - TILE_LATENCY);
+        }
+        // allow a response in the first cycle of a reset, for the same reason
+        for (const Grant& g : due) {
+            bool dropped = reset_between(cycle - TILE_LATENCY + 1, cycle - 1);
+            if (dropped) {
+                coverage["response dropped by a reset"]++;
+            } else if (in_reset) {
+                may |= 1u << g.reader;
+                first_reset_response[(dut->response_valid >> g.reader) & 1]++;
+            } else {
+                must |= 1u << g.reader;
+            }
+        }
+        uint32_t shown = dut->response_valid;
+        check((shown & ~may) == must, "response_valid exactly TILE_LATENCY after the request");
+        if ((shown & ~may) != must && printed < 20)
+            std::printf("    response_valid %03x, expected %03x\n", shown, must);
+
+        // compare the tile on every lane of the bus
+        for (const Grant& g : due) {
+            if (!((shown >> g.reader) & 1)) continue;
+            if (!is_lane(g.reader)) {
+                check(response_is(g.reader, g.port, g.request), "scanner response tile from the right port");
+                continue;
+            }
+            int group = group_of(g.reader - FIRST_LANE);
+            for (int l = GROUP_FIRST[group]; l < GROUP_FIRST[group] + GROUP_SIZE[group]; l++)
+                check(response_is(FIRST_LANE + l, g.port, g.request), "lane response tile on every lane of the group");
+        }
+    }
+
+    void check_ready(const Decision& d, bool in_reset) {
+        uint32_t expected = 0;
+        if (!in_reset)
+            for (int p = 0; p < PORTS; p++)
+                if (d.winner[p] >= 0) expected |= 1u << d.winner[p];
+        check(dut->request_ready == expected, "request_ready matches the reference arbiter");
+        if (dut->request_ready != expected && printed < 20) {
+            std::printf("    ready %03x, expected %03x, owners", dut->request_ready, expected);
+            for (int p = 0; p < PORTS; p++) std::printf(" %d", reference.owner[p]);
+            std::printf(", starts %d %d, requests", reference.start[0], reference.start[1]);
+            for (int r = 0; r < READERS; r++) std::printf(" %d", requests[r].valid ? port_of(requests[r]) : -1);
+            std::printf("\n");
+        }
+    }
+
+    void count_coverage(const Decision& d) {
+        for (int p = 0; p < PORTS; p++) {
+            bool lane_wants = d.wants[0][p] || d.wants[1][p];
+            const Request& scanner = requests[scanner_of(p)];
+            bool scanner_wants = scanner.valid && port_of(scanner) == p;
+            if (!d.free[p] && (lane_wants || scanner_wants)) coverage["two-cycle port held"]++;
+            if (d.winner[p] >= 0 && d.winner[p] < FIRST_LANE && lane_wants) coverage["scanner ahead of a lane"]++;
+            int holder = reference.owner[p];
+            if (d.wants[0][p] && d.wants[1][p] && reference.lane_group_served[p] == holder) {
+                coverage["owner hands over after its service"]++;
+                if (reference.owner_new[p]) coverage["new owner hands over after a service it took unowned"]++;
+            }
+            if (d.wants[1 - holder][p] && !d.wants[holder][p]) coverage["owner hands over a port it does not want"]++;
+            if (is_lane(d.winner[p]) && group_of(d.winner[p] - FIRST_LANE) != holder) coverage["group served on a port it does not own"]++;
+        }
+        for (int g = 0; g < GROUPS; g++) {
+            if (d.candidates[g] >= 2) coverage["choice among candidates"]++;
+            int l = d.accepted_lane[g];
+            if (l == GROUP_FIRST[g] + GROUP_SIZE[g] - 1) coverage[g ? "start wraps in group 1" : "start wraps in group 0"]++;
+            for (int lane = GROUP_FIRST[g]; lane < GROUP_FIRST[g] + GROUP_SIZE[g]; lane++) {
+                const Request& r = requests[FIRST_LANE + lane];
+                int p = r.valid ? port_of(r) : -1;
+                if (p >= 0 && d.free[p] && d.winner[p] < 0 && reference.owner[p] != g && d.wants[1 - g][p])
+                    coverage["group kept off a free port by the owner"]++;
+            }
+        }
+        if (d.accepted_lane[0] >= 0 && d.accepted_lane[1] >= 0) coverage["both groups served in a cycle"]++;
+    }
+
+    // drive one cycle and check everything seen in it
+    void tick(const Phase& phase, bool in_reset) {
+        dut->clk = 0;
+        dut->rst = in_reset;
+        reset_at.push_back(in_reset);
+        drive_requests(phase);
+        drive_strips();
         dut->eval();
 
-        // ready against the reference arbiter
-        std::vector<int> winner = arbitrate(in_reset);
-        uint32_t expect_ready = 0;
-        for (int p = 0; p < PORTS; p++)
-            if (winner[p] >= 0) expect_ready |= 1u << winner[p];
-        check(dut->request_ready == expect_ready, "request_ready matches the reference arbiter");
-        if (dut->request_ready != expect_ready && printed < 20)
-            std::printf("    ready %03x, expected %03x\n", dut->request_ready, expect_ready);
+        Decision d = reference.decide(requests);
+        check_ready(d, in_reset);
+        check_strip_requests(in_reset);
+        check_responses(in_reset);
+        check_invariants();
+        if (!in_reset) count_coverage(d);
 
-        // strip requests registered in the previous cycle
-        auto presented = due_strip_requests.find(cycle);
-        uint32_t expect_strip = 0;
-        if (presented != due_strip_requests.end()) {
-            for (auto& [port, request] : presented->second) {
-                expect_strip |= 1u << port;
-                uint32_t bits = 0;
-                for (int b = 0; b < 20; b++) {
-                    int bit = 20 * port + b;
-                    if ((dut->strip_request_flat[bit / 32] >> (bit % 32)) & 1) bits |= 1u << b;
-                }
-                check(bits == request.bits(), "strip request fields");
-                due_strip_data[cycle + STRIP_LATENCY].push_back({port, request});
-            }
-            due_strip_requests.erase(presented);
-        }
-        check(dut->strip_request_valid == expect_strip, "strip_request_valid");
-
-        // responses
-        auto due = due_responses.find(cycle);
-        uint32_t expect_valid = 0;
-        if (due != due_responses.end()) {
-            for (auto& [reader, request] : due->second) {
-                expect_valid |= 1u << reader;
-                int port = port_of(request);
-                bool same = true;
-                for (int w = 0; w < TILE_WORDS; w++)
-                    same = same && dut->response_flat[reader * TILE_WORDS + w] == tile_word(port, request, w);
-                check(same, "response tile from the right port");
-            }
-            due_responses.erase(due);
-        }
-        check(dut->response_valid == expect_valid, "response_valid exactly TILE_LATENCY after the request");
-
-        // commit the reference state
-        for (int p = 0; p < PORTS; p++) {
-            granted_last[p] = winner[p] >= 0;
-            if (winner[p] >= 2) last_lane[p] = winner[p] - 2;
-            if (winner[p] >= 0) {
-                int reader = winner[p];
-                due_strip_requests[cycle + 1].push_back({p, requests[reader]});
-                due_responses[cycle + TILE_LATENCY].push_back({reader, requests[reader]});
-                accepted[reader]++;
-                requests[reader].valid = false;
-            }
-        }
+        // step the reference
         if (in_reset) {
-            clear_state();
-            due_strip_data.clear();
+            reference.reset();
+        } else {
+            for (int p = 0; p < PORTS; p++)
+                if (d.winner[p] >= 0) reference_grants[cycle].push_back({d.winner[p], p, requests[d.winner[p]]});
+            reference.advance(d);
+        }
+
+        // retire the accepted requests
+        for (int r = 0; r < READERS; r++) {
+            if (!((dut->request_ready >> r) & 1) || !requests[r].valid) continue;
+            accepted[r]++;
+            requests[r].valid = false;
         }
 
         dut->clk = 1;
         dut->eval();
         cycle++;
+    }
+
+    bool run(const Phase& phase) {
+        long failed_before = failed;
+        for (long i = 0; i < phase.cycles; i++) {
+            if (reset_left == 0 && phase.resets_per_mille > 0 && int(rng() % 1000) < phase.resets_per_mille)
+                reset_left = 1 + int(rng() % 3);
+            bool in_reset = reset_left > 0;
+            if (reset_left > 0) reset_left--;
+            tick(phase, in_reset);
+        }
+        std::printf("phase %s: %s (%ld failed)\n", phase.name, failed == failed_before ? "ok" : "FAILED", failed - failed_before);
+        return failed == failed_before;
     }
 };
 
@@ -236,28 +498,42 @@ int main(int argc, char** argv) {
     std::printf("crossbar, two-cycle ports %02x, seed %u, %ld cycles a phase\n", TWO_CYCLE_PORTS, seed, cycles);
     Bench bench(seed);
 
-    for (int i = 0; i < 3; i++) bench.tick(0, true);
-
-    struct Phase {
-        const char* name;
-        int load;
+    // start in reset, then every traffic shape
+    const Phase quiet = {"reset", 0, 0, 0, LaneTraffic::Spread, false, 0};
+    for (int i = 0; i < 3; i++) bench.tick(quiet, true);
+    const Phase phases[] = {
+        {"light load", cycles, 10, 10, LaneTraffic::Spread, false, 0},
+        {"heavy load", cycles, 100, 100, LaneTraffic::Spread, false, 0},
+        {"medium load", cycles, 50, 50, LaneTraffic::Spread, false, 0},
+        {"lanes on scale 0 beside scanner A", cycles, 30, 100, LaneTraffic::ScaleZero, true, 0},
+        {"lanes on one port, held until accepted", cycles / 2, 5, 100, LaneTraffic::OnePort, true, 0},
+        {"short resets", cycles / 2, 50, 80, LaneTraffic::ScaleZero, false, 20},
     };
-    const Phase phases[] = {{"light load", 10}, {"heavy load", 100}, {"medium load", 50}};
-    for (const Phase& phase : phases) {
-        int failed_before = bench.failed;
-        for (long i = 0; i < cycles; i++) bench.tick(phase.load, false);
-        std::printf("phase %s: %s\n", phase.name, bench.failed == failed_before ? "ok" : "FAILED");
-    }
+    for (const Phase& phase : phases) bench.run(phase);
 
     // reset in mid-traffic, then requests in the first cycle after it
-    int failed_before = bench.failed;
-    for (int i = 0; i < 4; i++) bench.tick(100, true);
-    for (long i = 0; i < cycles / 4; i++) bench.tick(100, false);
-    std::printf("phase reset in mid-traffic: %s\n", bench.failed == failed_before ? "ok" : "FAILED");
+    const Phase heavy = {"reset in mid-traffic", cycles / 4, 100, 100, LaneTraffic::Spread, false, 0};
+    for (int i = 0; i < 4; i++) bench.tick(heavy, true);
+    bench.run(heavy);
 
+    // require every rule exercised
+    std::vector<std::string> needed = {"scanner ahead of a lane", "owner hands over after its service",
+        "owner hands over a port it does not want", "group served on a port it does not own",
+        "group kept off a free port by the owner", "choice among candidates", "start wraps in group 0",
+        "start wraps in group 1", "both groups served in a cycle", "response dropped by a reset",
+        "new owner hands over after a service it took unowned"};
+    if (TWO_CYCLE_PORTS != 0) needed.push_back("two-cycle port held");
+    std::printf("coverage:");
+    for (const std::string& name : needed) std::printf(" %s %ld,", name.c_str(), bench.coverage[name]);
+    std::printf("\n");
+    for (const std::string& name : needed) bench.check(bench.coverage[name] > 0, "every arbitration rule exercised");
+
+    std::printf("first reset cycle: %ld strip requests presented, %ld withheld; %ld responses shown, %ld dropped\n",
+                bench.first_reset_strip[1], bench.first_reset_strip[0], bench.first_reset_response[1], bench.first_reset_response[0]);
     std::printf("accepted:");
     for (int r = 0; r < READERS; r++) std::printf(" %llu", (unsigned long long)bench.accepted[r]);
     std::printf(" (scanner A, scanner B, lanes 0 to 6)\n");
-    std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
+    for (const auto& [what, count] : bench.failures) std::printf("failed %ld: %s\n", count, what.c_str());
+    std::printf("%ld passed, %ld failed\n", bench.passed, bench.failed);
     return bench.failed == 0 ? 0 : 1;
 }
