@@ -141,3 +141,42 @@ late-ooc: $(LATE_OOC)/lane_pnr.log $(LATE_OOC)/tables_pnr.log $(LATE_OOC)/schedu
 	  [ "$$(cat $(LATE_OOC)/$${unit}_pnr.status)" = 0 ] || { echo "late-ooc: $$unit failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Directed tests from the counterexamples of the late-table model
+LATE_DIRECTED_TESTS := lost_read rejection segment_starts
+LATE_INPUTS_directed := $(LATE_LANE_RTL) rtl/engine/kb_late_tables.sv tb/unit/late/tb_late_directed.sv
+LATE_DIRECTED := $(LATE_BUILD)/tb_directed/Vtb_late_directed
+
+.PHONY: late-directed late-directed-planted
+TEST_TARGETS += late-directed
+FULL_TARGETS += late-directed-planted
+
+$(LATE_DIRECTED): $(LATE_BUILD)/directed.hash
+	$(LATE_SIM) --top-module tb_late_directed -Mdir $(@D) $(LATE_INPUTS_directed)
+
+late-directed: $(LATE_DIRECTED)
+	@status=0; for test in $(LATE_DIRECTED_TESTS); do \
+	  echo "late-directed: $$test"; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/directed_$$test.log $(LATE_DIRECTED) +test=$$test +seed=1 || status=1; \
+	done; exit $$status
+
+# Each directed test must fail on a lane with the fault that its counterexample needs
+LATE_DIRECTED_PLANTED := $(LATE_BUILD)/directed_planted
+LATE_PLANT_lost_read := sed '/if (lost) begin/,/end/{/slot_epoch\[committing.slot\] <= !slot_epoch/d}'
+LATE_PLANT_rejection := sed -e 's/assign current = committing.valid && slot_valid\[committing.slot\]$$/&;/' \
+  -e '/^ *&& slot_epoch\[committing.slot\] == committing.epoch;$$/d'
+LATE_PLANT_segment_starts := sed 's/table_turn == REPLAY_TURN_BEFORE;/table_turn == REPLAY_TURN;/'
+
+$(LATE_DIRECTED_PLANTED)/%/Vtb_late_directed: $(LATE_BUILD)/directed.hash
+	@mkdir -p $(@D)
+	$(LATE_PLANT_$*) rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
+	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
+	$(LATE_SIM) --top-module tb_late_directed -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
+	  $(@D)/kb_late_lane.sv rtl/engine/kb_late_tables.sv tb/unit/late/tb_late_directed.sv
+
+late-directed-planted: $(addprefix $(LATE_DIRECTED_PLANTED)/,$(addsuffix /Vtb_late_directed,$(LATE_DIRECTED_TESTS)))
+	@status=0; for test in $(LATE_DIRECTED_TESTS); do \
+	  echo "late-directed-planted: $$test"; \
+	  $(LATE_CHECK) fail $(LATE_DIRECTED_PLANTED)/$$test.log $(LATE_DIRECTED_PLANTED)/$$test/Vtb_late_directed \
+	    +test=$$test +seed=1 || status=1; \
+	done; exit $$status

@@ -158,3 +158,64 @@ $(SCALER_BUILD)/ooc/%.summary: $(SCALER_BUILD)/ooc/%.json
 	@echo "unit $*" | cat - $@.tmp > $@.checked && rm -f $@.tmp
 	@if grep -q "FAIL at" $@.checked; then cat $@.checked; echo "scaler-ooc: FAIL: $* misses 100 MHz"; exit 1; fi
 	@mv $@.checked $@
+
+# Directed tests from the counterexamples of the strip-row model: strip 2 with the
+# crossbar, scanner B, the scheduler, the seven lanes and the tables
+STRIP_ROWS_TESTS := last_column band_release abort_in_flight abort_restart full_queue
+STRIP_ROWS_BUILD := $(SCALER_BUILD)/strip_rows
+STRIP_ROWS_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_strip_buffer.sv rtl/engine/kb_scanner_select.sv \
+  rtl/engine/kb_strip_crossbar.sv rtl/engine/kb_lbp_code.sv rtl/engine/kb_stage_evaluator.sv \
+  rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
+  rtl/engine/kb_scanner.sv rtl/engine/kb_segment_scheduler.sv rtl/engine/kb_late_band.sv \
+  rtl/engine/kb_late_lane.sv rtl/engine/kb_late_tables.sv
+STRIP_ROWS_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O2"
+STRIP_ROWS_TB := $(STRIP_ROWS_BUILD)/obj/Vtb_strip_rows
+
+.PHONY: strip-directed strip-directed-planted
+TEST_TARGETS += strip-directed
+FULL_TARGETS += strip-directed-planted
+
+$(STRIP_ROWS_TB): $(STRIP_ROWS_RTL) tb/unit/strip/tb_strip_rows.sv mk/scaler.mk
+	@mkdir -p $(STRIP_ROWS_BUILD)
+	@echo "strip-directed: building the testbench"
+	$(STRIP_ROWS_SIM) --top-module tb_strip_rows -Mdir $(@D) $(STRIP_ROWS_RTL) tb/unit/strip/tb_strip_rows.sv \
+	  >$(STRIP_ROWS_BUILD)/build.log 2>&1 || (tail -30 $(STRIP_ROWS_BUILD)/build.log; exit 1)
+
+strip-directed: $(STRIP_ROWS_TB)
+	@status=0; for test in $(STRIP_ROWS_TESTS); do \
+	  echo "strip-directed: $$test"; \
+	  tb/unit/late/check_run.sh pass $(STRIP_ROWS_BUILD)/$$test.log $(STRIP_ROWS_TB) +test=$$test +seed=1 || status=1; \
+	done; exit $$status
+
+# Each directed test must fail on a copy of one unit with the fault of its
+# counterexample: the late keep row one row high, a lane that states its band
+# loaded when the last tile is accepted, a lane that forgets the tiles still in
+# flight at an abort, a lane whose slots survive an abort, and segments not cut at
+# 32 windows
+STRIP_PLANT_last_column := kb_segment_scheduler
+STRIP_PLANT_band_release := kb_late_lane
+STRIP_PLANT_abort_in_flight := kb_late_lane
+STRIP_PLANT_abort_restart := kb_late_lane
+STRIP_PLANT_full_queue := kb_segment_scheduler
+STRIP_PLANT_EDIT_last_column := sed 's/? descriptor_front\[scale\].y : rows_done\[scale\];/? descriptor_front[scale].y : rows_done[scale] + 10'"'"'d1;/'
+STRIP_PLANT_EDIT_band_release := sed 's/(!receiving \&\& loaded_columns >= needed_columns)/(!receiving \&\& request_column >= needed_columns)/'
+STRIP_PLANT_EDIT_abort_in_flight := sed 's/- 3.(tile_response_valid);/- 3'"'"'(tile_response_valid \&\& active);/'
+STRIP_PLANT_EDIT_abort_restart := sed "s/^      slot_valid <= '0;/      slot_valid <= rst ? '0 : slot_valid;/"
+STRIP_PLANT_EDIT_full_queue := sed -e 's/&& survivor\[port\].window.x <= open_limit\[scale\]$$/&;/' \
+  -e '/^ *&& open_count\[scale\] < 6.(SEGMENT_WINDOWS);$$/d'
+
+$(STRIP_ROWS_BUILD)/planted/%/Vtb_strip_rows: $(STRIP_ROWS_RTL) tb/unit/strip/tb_strip_rows.sv mk/scaler.mk
+	@mkdir -p $(@D)
+	$(STRIP_PLANT_EDIT_$*) rtl/engine/$(STRIP_PLANT_$*).sv > $(@D)/$(STRIP_PLANT_$*).sv
+	@cmp -s rtl/engine/$(STRIP_PLANT_$*).sv $(@D)/$(STRIP_PLANT_$*).sv && { echo "strip-directed-planted: FAIL: $* not planted"; exit 1; } || true
+	$(STRIP_ROWS_SIM) --top-module tb_strip_rows -Mdir $(@D) \
+	  $(subst rtl/engine/$(STRIP_PLANT_$*).sv,$(@D)/$(STRIP_PLANT_$*).sv,$(STRIP_ROWS_RTL)) tb/unit/strip/tb_strip_rows.sv \
+	  >$(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+strip-directed-planted: $(foreach test,$(STRIP_ROWS_TESTS),$(STRIP_ROWS_BUILD)/planted/$(test)/Vtb_strip_rows)
+	@status=0; for test in $(STRIP_ROWS_TESTS); do \
+	  echo "strip-directed-planted: $$test"; \
+	  tb/unit/late/check_run.sh fail $(STRIP_ROWS_BUILD)/planted/$$test.log \
+	    $(STRIP_ROWS_BUILD)/planted/$$test/Vtb_strip_rows +test=$$test +seed=1 || status=1; \
+	done; exit $$status

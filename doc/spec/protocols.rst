@@ -136,7 +136,28 @@ any cycle model scenario.
 Directed tests
 ~~~~~~~~~~~~~~
 
-Each counterexample becomes a directed test for the RTL testbenches.
+Each counterexample becomes a directed test for the RTL testbenches. The
+late-table tests run in ``tb/unit/late/tb_late_directed.sv``, which holds
+lanes 0 to 3 with the real tables and a tile port for each lane that answers
+every request after ``TILE_LATENCY`` cycles. The strip-row tests run in
+``tb/unit/strip/tb_strip_rows.sv``, which holds strip 2 (32 rows) with the
+crossbar, scanner B, the scheduler, the seven lanes and the tables. There
+the producer writes a row only when no reader would lose a row it holds,
+except the row a test starts on purpose. A gate between the scanner and the
+scheduler can hold one chosen entry at the scanner's output, as a scheduler
+that is not ready would. The frame control follows the frame controller, so
+an overrun aborts the frame at once and the next ``frame_start`` comes 66
+cycles after the abort.
+
+Both testbenches compare every survivor, detection, band row and evaluation
+count with their own reference of the cascade. A strip-row test also fails
+whenever a lane raises ``band_loaded`` before the data of every tile that
+its windows need has arrived. Every test checks that its set-up happened and
+fails if it did not. You can run them with ``make late-directed`` and ``make
+strip-directed``, which are CI checks. ``make late-directed-planted`` and
+``make strip-directed-planted`` build each test against a copy of the RTL
+with the fault that its counterexample needs and pass only when the test
+fails. The results below are from seed 1 on 2026-12-21.
 
 .. list-table::
    :header-rows: 1
@@ -144,43 +165,82 @@ Each counterexample becomes a directed test for the RTL testbenches.
    * - Test
      - Set-up
      - Pass condition
+     - Target and result
    * - Survivor in the last column
      - A survivor in the last window column of row *y* of a 32-row scale,
        with the producer starting row *y* + 32 while that survivor is still
        in the scanner's stage pipeline
      - ``OVERRUN`` is set, or the lane that loads row *y* gets the rows of
        this frame. Never a band with a newer row
+     - ``strip-directed``, ``last_column``: passed. The survivor at *x* = 24,
+       *y* = 8 was held at the scanner's output from cycle 5,799. Row 40
+       started at cycle 6,366 with the scanner's keep row at 16 and the late
+       keep row at 8, and set ``OVERRUN``
    * - Band release on data
      - A lane's last band tile accepted in the cycle before the producer
        would overwrite the band's first row
      - The overwrite is flagged as an overrun, or comes after the tile has
        arrived
+     - ``strip-directed``, ``band_release``: passed. Lane 1 loaded row 8 in
+       36 tiles, the last accepted at cycle 6,520. Row 40 started at cycle
+       6,521 with the scanner's keep row at 17 and the late keep row at 8,
+       and set ``OVERRUN``
    * - Abort with reads in flight
      - ``frame_abort`` with a tile read in flight for a scanner and for two
        lanes
      - No unit takes the data. The next frame's first segment loads the
        rows of the next frame
+     - ``strip-directed``, ``abort_in_flight``: passed. The abort came with
+       one read in flight for scanner B and one each for lanes 0 and 1,
+       whose tiles arrived after it. The scanner stayed done and the lanes
+       idle. The next frame's first segment (row 0, lane 0) loaded 168 band
+       rows of the next frame, and its 1,025 detections matched
    * - Frame start after an abort
      - An overrun in the last rows of a frame, followed at once by the next
        frame start
      - No tile read is outstanding at ``frame_start``. Detections of the
        next frame match the reference model
+     - ``strip-directed``, ``abort_restart``: passed. Row 55, the last,
+       overran at cycle 26,342 with all seven lanes busy and three scanner
+       reads in flight. No read was outstanding at the ``frame_start`` 66
+       cycles later, and the next frame's 1,353 detections and 75,768 late
+       evaluations matched. The reference is the testbench's own, because
+       the top-level testbench cannot place an overrun or see tile reads
    * - Full survivor queue
      - A queue filled while its head segment covers a window row that the
        scanner has not finished
      - The segment closes and the scanner resumes. The frame completes
+     - ``strip-directed``, ``full_queue``: passed. With grouping not ready,
+       the scale 2 queue held 64 windows of row 1 and the scheduler refused
+       survivors for 200 cycles, with only the end of row 0 taken. After
+       grouping was ready again the head segment of row 1 left and the
+       frame completed with all 885 detections
    * - Lost read behind a speculative stage
      - Two lanes of port A issue the same stage in one cycle, each with its
        next stage already issued
      - The loser's next stage is dropped and reissued after the replay.
        Scores match the reference model
+     - ``late-directed``, ``lost_read``: passed. Lanes 0 and 1 read stage 8
+       at cycle 4,169 and stage 9 in the next cycle. Lane 0 lost, committed
+       nothing until its replay at cycle 4,180 won, and read stage 9 again
+       at cycle 4,182. Both scores and counts matched
    * - Rejection behind speculative stages
      - A window rejected at stage *s* with stages *s* + 1 and *s* + 2 in
        the loop
      - Neither later stage changes a score or counts in
        ``LATE_EVALUATIONS``
+     - ``late-directed``, ``rejection``: passed. A window was rejected at
+       stage 12 with stages 13 and 14 read before the outcome and 15 and 16
+       still in the loop, and a second window entered the lane in the
+       rejection cycle. The lane committed 21 evaluations (5 and 16), and
+       the second window's score matched
    * - Segment starts on all lanes
      - Lanes 0 to 3 start segments in the same cycle, so all read the
        stage 8 RAM
      - Every lost read wins with its replay, on its lane's next turn. The
        frame completes
+     - ``late-directed``, ``segment_starts``: passed. In each of 4 rounds
+       all four lanes read table RAM 0 in one cycle and three lost. Each of
+       the 36 lost reads was replayed on the first turn of its lane at
+       least 7 cycles after the lost read's response (one cycle to choose
+       the slot and six to the request), and won
