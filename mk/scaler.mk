@@ -166,7 +166,7 @@ $(SCALER_BUILD)/ooc/%.summary: $(SCALER_BUILD)/ooc/%.json
 STRIP_ROWS_TESTS := last_column band_release abort_in_flight abort_restart full_queue
 STRIP_ROWS_BUILD := $(SCALER_BUILD)/strip_rows
 STRIP_ROWS_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_strip_buffer.sv rtl/engine/kb_scanner_select.sv \
-  rtl/engine/kb_strip_crossbar.sv rtl/engine/kb_lbp_code.sv rtl/engine/kb_stage_evaluator.sv \
+  rtl/engine/kb_strip_crossbar.sv rtl/engine/kb_stage_evaluator.sv \
   rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
   rtl/engine/kb_scanner.sv rtl/engine/kb_segment_scheduler.sv rtl/engine/kb_late_band.sv \
   rtl/engine/kb_late_lane.sv rtl/engine/kb_late_tables.sv

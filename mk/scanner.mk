@@ -3,32 +3,28 @@
 SCANNER_BUILD := $(BUILD)/scanner
 SCANNER_VLT := tb/unit/scanner/kb_pkg.vlt
 CROSSBAR_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv
-LBP_RTL := rtl/engine/kb_lbp_code.sv rtl/engine/kb_lbp_block.sv
-SCANNER_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_lbp_code.sv rtl/engine/kb_stage_evaluator.sv \
+SCANNER_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv \
   rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
   rtl/engine/kb_scanner.sv
 SCANNER_VERILATOR := verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2
 SCANNER_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --placer static
 
-.PHONY: scanner-lint scanner-select crossbar-test scanner-test lbp-test scanner-planted scanner-full scanner-chain scanner-ooc
-TEST_TARGETS += scanner-lint scanner-select crossbar-test scanner-test lbp-test
+.PHONY: scanner-lint scanner-select crossbar-test scanner-test scanner-planted scanner-full scanner-chain scanner-ooc
+TEST_TARGETS += scanner-lint scanner-select crossbar-test scanner-test
 FULL_TARGETS += scanner-planted scanner-full scanner-chain scanner-ooc
 
 # Lint the units with every warning. The only waiver is the package's unused
 # shared parameters, in the .vlt file.
 scanner-lint: $(SCANNER_BUILD)/lint.ok
-$(SCANNER_BUILD)/lint.ok: $(CROSSBAR_RTL) $(LBP_RTL) $(SCANNER_RTL) $(SCANNER_VLT) mk/scanner.mk
+$(SCANNER_BUILD)/lint.ok: $(CROSSBAR_RTL) $(SCANNER_RTL) $(SCANNER_VLT) mk/scanner.mk
 	@mkdir -p $(SCANNER_BUILD)
 	@echo "scanner-lint: verilator kb_strip_crossbar"
 	verilator --lint-only -Wall --top-module kb_strip_crossbar $(SCANNER_VLT) $(CROSSBAR_RTL)
-	@echo "scanner-lint: verilator kb_lbp_block"
-	verilator --lint-only -Wall --top-module kb_lbp_block $(LBP_RTL)
 	@echo "scanner-lint: verilator kb_scanner, scanner A and scanner B"
 	verilator --lint-only -Wall --top-module kb_scanner -GFIRST_SCALE=0 -GLAST_SCALE=0 $(SCANNER_VLT) $(SCANNER_RTL)
 	verilator --lint-only -Wall --top-module kb_scanner -GFIRST_SCALE=1 -GLAST_SCALE=8 $(SCANNER_VLT) $(SCANNER_RTL)
 	@echo "scanner-lint: yosys read_slang"
 	yosys -q -p "read_slang --top kb_strip_crossbar $(CROSSBAR_RTL); hierarchy -check -top kb_strip_crossbar"
-	yosys -q -p "read_slang --top kb_lbp_block $(LBP_RTL); hierarchy -check -top kb_lbp_block"
 	yosys -q -p "read_slang --top kb_scanner -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL); hierarchy -check -top kb_scanner"
 	@touch $@
 
@@ -108,25 +104,14 @@ scanner-test: $(SCANNER_TB_A) $(SCANNER_TB_B)
 	@echo "scanner-test: scanner B, short frames"
 	$(SCANNER_TB_B) 1
 
-# Cell-sum and pattern block against its own reference
-LBP_TB := $(SCANNER_BUILD)/lbp/lbp_test
-$(LBP_TB): $(LBP_RTL) tb/unit/scanner/lbp_test.sv mk/scanner.mk
-	@mkdir -p $(SCANNER_BUILD)/lbp
-	@echo "lbp-test: building the testbench"
-	verilator --binary -j 2 -Wno-fatal -Wno-lint --top-module lbp_test -Mdir $(SCANNER_BUILD)/lbp/obj \
-	  -o $(abspath $@) $(LBP_RTL) tb/unit/scanner/lbp_test.sv \
-	  >$(SCANNER_BUILD)/lbp/build.log 2>&1 || (tail -30 $(SCANNER_BUILD)/lbp/build.log; exit 1)
-
-lbp-test: $(LBP_TB)
-	@echo "lbp-test: random blocks"
-	$(LBP_TB)
-
 # Every test must fail on a copy of its unit with a planted bug.
 scanner-planted: $(SCANNER_BUILD)/planted.ok
-$(SCANNER_BUILD)/planted.ok: $(CROSSBAR_RTL) $(LBP_RTL) $(SCANNER_TB_SOURCES) tb/unit/crossbar/crossbar_harness.sv \
-    tb/unit/crossbar/crossbar_test.cpp tb/unit/scanner/lbp_test.sv tb/unit/scanner/planted.sh tb/unit/scanner/planted.txt
+$(SCANNER_BUILD)/planted.ok: $(CROSSBAR_RTL) $(SCANNER_TB_SOURCES) tb/unit/crossbar/crossbar_harness.sv \
+    tb/unit/crossbar/crossbar_test.cpp tb/unit/scanner/planted.sh tb/unit/scanner/planted.txt \
+    tb/unit/crossbar/planted.txt
 	@mkdir -p $(SCANNER_BUILD)/planted
 	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/planted
+	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/planted tb/unit/crossbar/planted.txt
 	@touch $@
 
 # Full-size frames at the sensor's row rate, and longer crossbar runs

@@ -22,8 +22,6 @@ rtl/engine/kb_grouping.sv
 rtl/engine/kb_late_band.sv
 rtl/engine/kb_late_lane.sv
 rtl/engine/kb_late_tables.sv
-rtl/engine/kb_lbp_block.sv
-rtl/engine/kb_lbp_code.sv
 rtl/engine/kb_record_handoff.sv
 rtl/engine/kb_scaler.sv
 rtl/engine/kb_scaler_filter.sv

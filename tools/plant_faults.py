@@ -49,7 +49,6 @@ RTL_CHECKS = {
     "rtl/engine/kb_record_handoff.sv": "meta-test-handoff",
     "rtl/engine/kb_late_": "late-test",
     "rtl/engine/kb_segment_scheduler.sv": "late-test",
-    "rtl/engine/kb_lbp_": "lbp-test",
     "rtl/engine/kb_strip_crossbar.sv": "crossbar-test",
     "rtl/engine/kb_scanner": "scanner-test",
     "rtl/engine/kb_stage_evaluator.sv": "scanner-test",

@@ -275,85 +275,14 @@ levels. The path to ``*_request_ready`` is one LUT level shorter.
 Cell sums and local binary pattern
 ----------------------------------
 
-Two blocks compute the feature of a weak classifier. ``kb_lbp_code`` takes
-the nine cell sums and gives the 8-bit pattern, one cycle later.
-``kb_lbp_block`` takes the 6 x 6 pixel block at the feature position and the
-cell size, forms the cell sums and feeds ``kb_lbp_code``. A late lane can use
-``kb_lbp_block`` on the block it reads from its band. The scanners use
-neither, because their evaluators build the cell sums from the column stream
-and form the same pattern themselves. You can give either block a new input
-in every cycle, and neither can stall.
-
-``kb_lbp_block``
-~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal
-     - Direction
-     - Type
-     - Description
-   * - ``clk``, ``rst``
-     - in
-     - 1 bit
-     - Engine clock and reset. Reset clears ``out_valid`` only
-   * - ``in_valid``
-     - in
-     - 1 bit
-     - ``block``, ``w2`` and ``h2`` are valid
-   * - ``block``
-     - in
-     - ``logic [35:0][7:0]``
-     - Pixel at row *Y* + *r* and column *X* + *c* of the window in element
-       6 *r* + *c*
-   * - ``w2``, ``h2``
-     - in
-     - 1 bit each
-     - Cell width and height are 2 when set
-   * - ``out_valid``
-     - out
-     - 1 bit
-     - ``in_valid`` delayed by 3 cycles
-   * - ``code``
-     - out
-     - 8 bits
-     - The pattern of the block, 3 cycles after its input
-
-Only rows 0 to 3 *h* - 1 and columns 0 to 3 *w* - 1 of ``block`` are used.
-The three cycles are the vertical sums of the cell rows, the cell sums and
-the comparison.
-
-``kb_lbp_code``
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal
-     - Direction
-     - Type
-     - Description
-   * - ``clk``, ``rst``
-     - in
-     - 1 bit
-     - Engine clock and reset. Reset clears ``out_valid`` only
-   * - ``in_valid``
-     - in
-     - 1 bit
-     - ``cells`` is valid
-   * - ``cells``
-     - in
-     - ``logic [8:0][9:0]``
-     - Cell sum *c*\ :sub:`u,v` in element 3 *v* + *u*
-   * - ``out_valid``, ``code``
-     - out
-     - 1 bit, 8 bits
-     - The pattern, one cycle after its input
-
-Bit *k* of ``code`` is set when border cell *k* is greater than the centre
-cell (element 4). Border cells are taken in raster order, so bits 0 to 7
-compare elements 0, 1, 2, 3, 5, 6, 7 and 8.
+The pattern of a weak classifier is formed in two places: in the stage
+evaluators of the scanners, from the cell sums they build out of the column
+stream, and in the band of every late lane, from the 6 x 6 block it reads.
+Both follow the same rule. The nine cell sums *c*\ :sub:`u,v` (*u* the cell
+column, *v* the cell row, each 0 to 2) are taken in raster order, element
+3 *v* + *u*, and bit *k* of the pattern is set when border cell *k* is
+greater than the centre cell (element 4). Bits 0 to 7 therefore compare
+elements 0, 1, 2, 3, 5, 6, 7 and 8.
 
 Early-stage scanners
 --------------------

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Planted bugs for the crossbar, scanner and pattern tests
+# Planted bugs for the crossbar and scanner tests
 set -u
 build=$1
 table=${2:-tb/unit/scanner/planted.txt}
 verilate="verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2"
-scanner_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_lbp_code.sv rtl/engine/kb_stage_evaluator.sv rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv rtl/engine/kb_scanner.sv"
+scanner_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv rtl/engine/kb_scanner.sv"
 caught=0
 missed=0
 
@@ -29,7 +29,6 @@ while read -r line; do
   case $test in
     crossbar) sources="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv" ;;
     scanner_a|scanner_b) sources="$scanner_rtl" ;;
-    lbp) sources="rtl/engine/kb_lbp_code.sv rtl/engine/kb_lbp_block.sv" ;;
   esac
   sources=$(echo "$sources" | sed "s#$file#$work/$(basename "$file")#")
 
@@ -50,10 +49,6 @@ while read -r line; do
         --prefix Vscanner_harness -Mdir "$work/obj" -o test tb/unit/scanner/kb_pkg.vlt $sources \
         tb/unit/scanner/scanner_harness.sv "$PWD/tb/unit/scanner/scanner_test.cpp" > "$work/build.log" 2>&1
       run="$work/obj/test 1" ;;
-    lbp)
-      verilator --binary -j 2 -Wno-fatal -Wno-lint --top-module lbp_test -Mdir "$work/obj" -o test \
-        $sources tb/unit/scanner/lbp_test.sv > "$work/build.log" 2>&1
-      run="$work/obj/test" ;;
     *)
       echo "scanner-planted: $unit: FAIL: unknown test $test"
       missed=$((missed + 1))
