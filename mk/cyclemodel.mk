@@ -42,3 +42,23 @@ cyclemodel-profiles: $(KBCYCLE) $(BUILD)/model/kbmodel $(BUILD)/model/frames/fra
 	@echo "cyclemodel: reference model load profiles"
 	bash cyclemodel/run_profiles.sh $(KBCYCLE) $(BUILD)/model/kbmodel $(PERF)/profiles \
 	  $(KBCYCLE_CASCADES) -- $(KBCYCLE_SCENES)
+
+# late-side study: the present rule, then binned segments with 7 lanes, 4 lanes of width 2 and 4 of width 1
+STUDY := $(PERF)/study
+STUDY_FLAGS := --full --loop 10 --table-read 6
+STUDY_RUNS := defaults bins-7 bins-4x2 bins-4x1
+study_defaults :=
+study_bins-7 := --binned-segments
+study_bins-4x2 := --binned-segments --lanes 4 --issue-width 2 --bus-0-lanes 2
+study_bins-4x1 := --binned-segments --lanes 4 --port-a-lanes 2 --bus-0-lanes 2
+
+.PHONY: cyclemodel-study
+cyclemodel-study: $(addprefix $(STUDY)/,$(addsuffix .txt,$(STUDY_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# A run with failing scenarios still counts, as long as it reached its summary line.
+$(STUDY)/%.txt: $(KBCYCLE)
+	@mkdir -p $(STUDY)
+	@echo "cyclemodel: study run $*: kbcycle $(STUDY_FLAGS) $(study_$*)"
+	@$(KBCYCLE) $(STUDY_FLAGS) $(study_$*) > $@.new 2>&1; tail -n 1 $@.new | grep -q -E '^[0-9]+ passed, [0-9]+ failed$$'
+	@mv $@.new $@

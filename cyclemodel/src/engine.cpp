@@ -85,11 +85,19 @@ struct Flight {
     int stage = 0;
     int64_t issue = 0;
     bool discarded = false;
+    int stream = 0;
 };
 
 struct Request {
     int lane;
     Flight* flight;
+};
+
+struct BinSegment {
+    int bin = 0;
+    int group = 0;
+    bool closed = false;
+    std::vector<Entry> entries;
 };
 
 struct Lane {
@@ -115,6 +123,7 @@ public:
         }
         scanner_a_.scales = {0};
         scanner_b_.scales = {1, 2, 3, 4, 5, 6, 7, 8};
+        group_rows_ = (config.band_rows - WINDOW + 1) & ~3;
         lanes_.resize(config.lanes);
         requests_.assign(2 * config.table_rams, {});
         line_windows_.assign(config.height + 64, 0);
@@ -151,7 +160,23 @@ private:
         return y < sizes_[k].window_rows() && times_[k].end[y + WINDOW - 1] <= now_;
     }
     bool form_segment(int k, Segment& segment, bool take);
+    void collect_bins(int k);
+    void note_storage(int k, int bin);
+    void force_close(int k);
+    void dispatch_bin(int k, size_t index, Segment& segment);
+    void schedule_bins();
     void schedule();
+    int table_side(int lane, int stream) const {
+        if (config_.issue_width > 1)
+            return stream;
+        return lane < config_.lanes_on_port_a ? 0 : 1;
+    }
+    int side_first(int side) const { return config_.issue_width > 1 || side == 0 ? 0 : config_.lanes_on_port_a; }
+    int side_lanes(int side) const {
+        if (config_.issue_width > 1)
+            return config_.lanes;
+        return side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
+    }
     void arbitrate_ports();
     void grant_lane(Lane& lane, int port);
     void arbitrate_buses(const std::array<bool, PORTS>& lane_free);
@@ -179,6 +204,8 @@ private:
     std::array<int, SCALES> rows_closed_{};
     std::array<int, SCALES> band_count_{-1, -1, -1, -1, -1, -1, -1, -1, -1};
     std::array<int, SCALES> queue_survivors_{};
+    std::array<std::vector<BinSegment>, SCALES> bins_;
+    int group_rows_ = 0;
 
     Scanner scanner_a_;
     Scanner scanner_b_;
@@ -438,6 +465,10 @@ bool Engine::form_segment(int k, Segment& segment, bool take) {
 
 // earliest deadline first over the scales' head segments
 void Engine::schedule() {
+    if (config_.binned_segments) {
+        schedule_bins();
+        return;
+    }
     backlog_ = false;
     bool lane_free = false;
     for (const Lane& lane : lanes_)
@@ -475,6 +506,175 @@ void Engine::schedule() {
         }
     }
     backlog_ = true;
+}
+
+// Sort the visible survivors of a scale into segments by column bin and row
+// group. A segment closes at the window limit or when the scanner has
+// finished the last window row of its group.
+void Engine::collect_bins(int k) {
+    std::deque<Entry>& queue = queues_[k];
+    std::deque<std::pair<int64_t, int>>& closes = row_closes_[k];
+    std::vector<BinSegment>& held = bins_[k];
+    bool rows_changed = false;
+    while (!closes.empty() && closes.front().first <= now_) {
+        rows_closed_[k] = closes.front().second + 1;
+        closes.pop_front();
+        rows_changed = true;
+    }
+
+    // file the new survivors
+    while (!queue.empty() && queue.front().visible <= now_) {
+        const Entry entry = queue.front();
+        queue.pop_front();
+        int bin = entry.x / config_.bin_columns;
+        int group = entry.y / group_rows_;
+        BinSegment* open = nullptr;
+        for (BinSegment& segment : held)
+            if (!segment.closed && segment.bin == bin && segment.group == group)
+                open = &segment;
+        if (open == nullptr) {
+            held.push_back({bin, group, false, {}});
+            open = &held.back();
+        }
+        open->entries.push_back(entry);
+        result_.peak_segment_entries = std::max(result_.peak_segment_entries, int(open->entries.size()));
+        if (int(open->entries.size()) >= config_.segment_windows)
+            open->closed = true;
+        note_storage(k, bin);
+    }
+
+    // close the groups whose last window row is done
+    if (!rows_changed)
+        return;
+    int last_row = sizes_[k].window_rows() - 1;
+    for (BinSegment& segment : held)
+        if (!segment.closed && rows_closed_[k] > std::min((segment.group + 1) * group_rows_ - 1, last_row))
+            segment.closed = true;
+    note_storage(k, -1);
+}
+
+// record the peaks of the scheduler storage
+void Engine::note_storage(int k, int bin) {
+    int open = 0, waiting = 0, bin_entries = 0;
+    int lowest_group = std::numeric_limits<int>::max(), highest_group = -1;
+    for (const BinSegment& segment : bins_[k]) {
+        if (segment.closed) {
+            ++waiting;
+        } else {
+            ++open;
+            lowest_group = std::min(lowest_group, segment.group);
+            highest_group = std::max(highest_group, segment.group);
+        }
+        if (segment.bin == bin)
+            bin_entries += int(segment.entries.size());
+    }
+    result_.peak_open_segments[k] = std::max(result_.peak_open_segments[k], open);
+    result_.peak_waiting_segments[k] = std::max(result_.peak_waiting_segments[k], waiting);
+    if (open > 0)
+        result_.peak_open_groups[k] = std::max(result_.peak_open_groups[k], highest_group - lowest_group + 1);
+    result_.peak_bin_entries[k] = std::max(result_.peak_bin_entries[k], bin_entries);
+}
+
+// Close the oldest open segment of a scale whose queue is full or whose strip
+// is near an overrun, as the queue rule does. Nothing is closed while one of
+// the scale's segments already waits for a lane, because that one goes first.
+void Engine::force_close(int k) {
+    std::vector<BinSegment>& held = bins_[k];
+    BinSegment* oldest = nullptr;
+    for (BinSegment& segment : held) {
+        if (segment.closed)
+            return;
+        if (oldest == nullptr || segment.group < oldest->group ||
+            (segment.group == oldest->group && segment.bin < oldest->bin))
+            oldest = &segment;
+    }
+    if (oldest == nullptr)
+        return;
+    if (queue_survivors_[k] >= config_.queue_depth ||
+        next_write_[k] + config_.strip_guard >= lowest_needed(k) + config_.strip_rows[k]) {
+        oldest->closed = true;
+        note_storage(k, -1);
+    }
+}
+
+void Engine::dispatch_bin(int k, size_t index, Segment& segment) {
+    std::vector<BinSegment>& held = bins_[k];
+    const BinSegment& bin = held[index];
+    int band_start = bin.bin * config_.bin_columns;
+    int band_top = bin.group * group_rows_;
+    segment = Segment{};
+    segment.id = next_segment_id_++;
+    segment.scale = k;
+    int last_x = band_start, lowest_y = bin.entries.front().y, highest_y = lowest_y;
+    for (const Entry& entry : bin.entries) {
+        last_x = std::max(last_x, entry.x);
+        lowest_y = std::min(lowest_y, entry.y);
+        highest_y = std::max(highest_y, entry.y);
+        if (entry.x < band_start || entry.x + WINDOW > band_start + config_.band_columns ||
+            entry.y < band_top || entry.y + WINDOW > band_top + config_.band_rows)
+            result_.error = "segment window outside its band";
+        LaneWindow window;
+        window.x = entry.x;
+        window.y = entry.y;
+        window.late_total = config_.stage_count - EARLY_STAGES;
+        window.reject_index = entry.outcome < config_.stage_count ? entry.outcome - EARLY_STAGES : -1;
+        segment.windows.push_back(window);
+    }
+    segment.first_tile_column = band_start / 8;
+    segment.tile_columns = (last_x + WINDOW - 1) / 8 - segment.first_tile_column + 1;
+    segment.tile_rows = (highest_y + WINDOW - 1) / 4 - lowest_y / 4 + 1;
+    segment.live = int(segment.windows.size());
+    queue_survivors_[k] -= segment.live;
+    held.erase(held.begin() + std::ptrdiff_t(index));
+}
+
+// earliest deadline first over every closed segment
+void Engine::schedule_bins() {
+    backlog_ = false;
+    for (int k = 0; k < SCALES; ++k)
+        collect_bins(k);
+
+    bool lane_free = false;
+    for (const Lane& lane : lanes_)
+        lane_free |= int(lane.segments.size()) < config_.band_buffers;
+    if (!lane_free) {
+        for (int k = 0; k < SCALES && !backlog_; ++k)
+            for (const BinSegment& segment : bins_[k])
+                backlog_ |= segment.closed;
+        return;
+    }
+
+    int best = -1;
+    size_t best_index = 0;
+    int64_t best_deadline = NEVER;
+    for (int k = 0; k < SCALES; ++k) {
+        force_close(k);
+        for (size_t i = 0; i < bins_[k].size(); ++i) {
+            if (!bins_[k][i].closed)
+                continue;
+            int64_t d = deadline(k, bins_[k][i].entries.front().y);
+            if (d < best_deadline) {
+                best_deadline = d;
+                best = k;
+                best_index = i;
+            }
+        }
+    }
+    if (best < 0)
+        return;
+
+    for (int i = 0; i < config_.lanes; ++i) {
+        int l = (lane_pointer_ + i) % config_.lanes;
+        Lane& lane = lanes_[l];
+        if (int(lane.segments.size()) < config_.band_buffers) {
+            Segment segment;
+            dispatch_bin(best, best_index, segment);
+            lane.segments.push_back(std::move(segment));
+            ++result_.lanes.segments;
+            lane_pointer_ = (l + 1) % config_.lanes;
+            return;
+        }
+    }
 }
 
 // Scanners win their ports. Lanes share what is left, in rotation.
@@ -620,7 +820,7 @@ void Engine::table_stage() {
             if (flight.issue > now_ - config_.table_read_stage)
                 break;
             if (flight.issue == now_ - config_.table_read_stage && !flight.discarded) {
-                int side = l < config_.lanes_on_port_a ? 0 : 1;
+                int side = table_side(l, flight.stream);
                 int r = side * config_.table_rams + flight.stage % config_.table_rams;
                 if (requests[r].empty())
                     touched_.push_back(r);
@@ -634,8 +834,8 @@ void Engine::table_stage() {
         if (group.size() > 1)
             any_loss = true;
         int side = r / config_.table_rams;
-        int first = side == 0 ? 0 : config_.lanes_on_port_a;
-        int count = side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
+        int first = side_first(side);
+        int count = side_lanes(side);
         // The turn moves every cycle, and the lane on turn wins.
         int winner = -1;
         for (int i = 0; i < count && winner < 0; ++i) {
@@ -649,7 +849,8 @@ void Engine::table_stage() {
             Lane& lane = lanes_[request.lane];
             Segment& segment = lane.segments.front();
             Flight& flight = *request.flight;
-            if (segment.id != flight.segment)
+            // skip a stage dropped in this cycle by the loss of an earlier stage of its window
+            if (segment.id != flight.segment || flight.discarded)
                 continue;
             LaneWindow& window = segment.windows[flight.window];
             if (request.lane == winner) {
@@ -714,9 +915,10 @@ void Engine::result_stage(Lane& lane) {
     }
 }
 
-// Issue one stage a cycle. A window with nothing in the loop goes first.
-// With fewer windows than the loop latency, a window may also issue its
-// next stage before the previous threshold is known.
+// Issue one stage a cycle on each issue stream, from different windows. A
+// window with nothing in the loop goes first. With fewer windows than the
+// loop holds, a window may also issue its next stage before the previous
+// threshold is known.
 void Engine::issue(Lane& lane) {
     if (lane.segments.empty())
         return;
@@ -743,46 +945,52 @@ void Engine::issue(Lane& lane) {
     }
     ++result_.lanes.cycles_with_windows;
 
-    // replay first, on the lane's turn only, oldest loss first
+    // Both issue streams of a wide lane hold the same turn, on ports A and B.
     int lane_index = int(&lane - &lanes_[0]);
-    bool port_a = lane_index < config_.lanes_on_port_a;
-    int group = port_a ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
-    int position = port_a ? lane_index : lane_index - config_.lanes_on_port_a;
+    int side = table_side(lane_index, 0);
+    int group = side_lanes(side);
+    int position = lane_index - side_first(side);
     bool on_turn = (now_ + config_.table_read_stage) % group == position;
-    int chosen = -1;
-    for (int i = 0; i < count; ++i) {
-        LaneWindow& window = segment.windows[i];
-        if (window.first_loss >= 0 && candidate_[i] && (!on_turn || window.outstanding > 0))
-            candidate_[i] = 0;
-        if (window.first_loss >= 0 && candidate_[i] &&
-            (chosen < 0 || window.first_loss < segment.windows[chosen].first_loss))
-            chosen = i;
-    }
-    for (int i = 0; i < count && chosen < 0; ++i) {
-        int w = (lane.round_robin + i) % count;
-        if (candidate_[w] && segment.windows[w].outstanding == 0)
-            chosen = w;
-    }
-    if (chosen < 0 && config_.speculate && ready < config_.loop_latency) {
-        int fewest = config_.loop_latency;
+    for (int stream = 0; stream < config_.issue_width; ++stream) {
+        // replay first, on the lane's turn only, oldest loss first
+        int chosen = -1;
         for (int i = 0; i < count; ++i) {
+            LaneWindow& window = segment.windows[i];
+            if (window.first_loss >= 0 && candidate_[i] && (!on_turn || window.outstanding > 0))
+                candidate_[i] = 0;
+            if (window.first_loss >= 0 && candidate_[i] &&
+                (chosen < 0 || window.first_loss < segment.windows[chosen].first_loss))
+                chosen = i;
+        }
+        for (int i = 0; i < count && chosen < 0; ++i) {
             int w = (lane.round_robin + i) % count;
-            if (candidate_[w] &&
-                segment.windows[w].outstanding < fewest) {
-                fewest = segment.windows[w].outstanding;
+            if (candidate_[w] && segment.windows[w].outstanding == 0)
                 chosen = w;
+        }
+        if (chosen < 0 && config_.speculate && ready < config_.loop_latency * config_.issue_width) {
+            int fewest = config_.loop_latency;
+            for (int i = 0; i < count; ++i) {
+                int w = (lane.round_robin + i) % count;
+                if (candidate_[w] &&
+                    segment.windows[w].outstanding < fewest) {
+                    fewest = segment.windows[w].outstanding;
+                    chosen = w;
+                }
             }
         }
-    }
-    if (chosen < 0)
-        return;
+        if (chosen < 0)
+            return;
 
-    LaneWindow& window = segment.windows[chosen];
-    lane.flights.push_back({segment.id, chosen, window.next_issue, now_, false});
-    ++window.next_issue;
-    ++window.outstanding;
-    ++result_.lanes.issued;
-    lane.round_robin = (chosen + 1) % count;
+        LaneWindow& window = segment.windows[chosen];
+        lane.flights.push_back({segment.id, chosen, window.next_issue, now_, false, stream});
+        ++window.next_issue;
+        ++window.outstanding;
+        ++result_.lanes.issued;
+        lane.round_robin = (chosen + 1) % count;
+
+        // give the other stream another window
+        candidate_[chosen] = 0;
+    }
 }
 
 // A band load frees its window row in the strip.
@@ -824,6 +1032,9 @@ bool Engine::finished() const {
     }
     if (scanner_a_.active || scanner_b_.active)
         return false;
+    for (int k = 0; k < SCALES; ++k)
+        if (!bins_[k].empty())
+            return false;
     for (const Lane& lane : lanes_)
         if (!lane.segments.empty() || !lane.flights.empty())
             return false;
@@ -845,7 +1056,7 @@ FrameResult Engine::run() {
         schedule();
         if (backlog_) {
             ++result_.backlog_cycles;
-            result_.backlog_lane_cycles += config_.lanes;
+            result_.backlog_lane_cycles += config_.lanes * config_.issue_width;
         }
         arbitrate_ports();
         table_stage();

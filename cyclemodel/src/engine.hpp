@@ -24,6 +24,11 @@ struct Config {
     int table_read_stage = 4;
     bool speculate = true;
     int segment_windows = 64;
+    int issue_width = 1;
+
+    // Fixed column bins and row groups instead of the search of the queue.
+    bool binned_segments = false;
+    int bin_columns = 72;
 
     // band load
     int band_columns = 96;
@@ -108,6 +113,13 @@ struct FrameResult {
     int first_overrun_scale = -1;
     int first_overrun_row = -1;
     int64_t first_overrun_cycle = 0;
+
+    // scheduler storage of binned segments
+    std::array<int, SCALES> peak_open_segments{};
+    std::array<int, SCALES> peak_waiting_segments{};
+    std::array<int, SCALES> peak_open_groups{};
+    std::array<int, SCALES> peak_bin_entries{};
+    int peak_segment_entries = 0;
 
     // end of frame
     int64_t last_row_cycle = 0;

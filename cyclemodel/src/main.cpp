@@ -196,6 +196,11 @@ struct Totals {
     int peak_line = 0;
     std::array<int, SCALES> occupancy{};
     std::array<int, SCALES> queue{};
+    std::array<int, SCALES> open_segments{};
+    std::array<int, SCALES> waiting_segments{};
+    std::array<int, SCALES> open_groups{};
+    std::array<int, SCALES> bin_entries{};
+    int segment_entries = 0;
     int64_t scanner_busy[2] = {0, 0};
     int64_t scanner_stall[2] = {0, 0};
     int losses_in_a_row = 0;
@@ -242,7 +247,12 @@ void add(Totals& totals, const FrameResult& r) {
     for (int k = 0; k < SCALES; ++k) {
         totals.occupancy[k] = std::max(totals.occupancy[k], r.peak_occupancy[k]);
         totals.queue[k] = std::max(totals.queue[k], r.peak_queue[k]);
+        totals.open_segments[k] = std::max(totals.open_segments[k], r.peak_open_segments[k]);
+        totals.waiting_segments[k] = std::max(totals.waiting_segments[k], r.peak_waiting_segments[k]);
+        totals.open_groups[k] = std::max(totals.open_groups[k], r.peak_open_groups[k]);
+        totals.bin_entries[k] = std::max(totals.bin_entries[k], r.peak_bin_entries[k]);
     }
+    totals.segment_entries = std::max(totals.segment_entries, r.peak_segment_entries);
     totals.scanner_busy[0] += r.scanner_busy[0];
     totals.scanner_busy[1] += r.scanner_busy[1];
     totals.scanner_stall[0] += r.scanner_stall[0];
@@ -274,13 +284,14 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
                 frame_average(options.config, scenario.workload));
     Totals totals;
     totals.tail_limit = options.config.tail_budget - options.config.grouping_reserve;
+    int width = options.config.issue_width;
     for (int f = 0; f < options.frames; ++f) {
         FrameResult r = simulate_frame(options.config, scenario.workload, options.seed + 7919 * f);
         std::printf("  frame %d/%d: %.3f eval/window, late %.3f/window, issue %.1f%%, tail %lld cycles, "
                     "overruns %d\n",
                     f + 1, options.frames, ratio(r.evaluations, r.windows),
                     ratio(r.late_evaluations, r.windows),
-                    100.0 * ratio(r.lanes.committed, r.lanes.cycles_with_windows), (long long)r.tail,
+                    100.0 * ratio(r.lanes.committed, width * r.lanes.cycles_with_windows), (long long)r.tail,
                     r.overruns);
         if (r.overruns > 0)
             std::printf("    first overrun: scale %d row %d at cycle %lld (line %.1f)\n",
@@ -292,9 +303,9 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
 
     const FrameResult& s = totals.sum;
     const LaneCounters& lane = s.lanes;
-    double issue_windows = ratio(lane.committed, lane.cycles_with_windows);
-    double issue_held = ratio(lane.committed, lane.cycles_held);
-    double gross = ratio(lane.issued, lane.cycles_with_windows);
+    double issue_windows = ratio(lane.committed, width * lane.cycles_with_windows);
+    double issue_held = ratio(lane.committed, width * lane.cycles_held);
+    double gross = ratio(lane.issued, width * lane.cycles_with_windows);
     double backlog = ratio(s.backlog_committed, s.backlog_lane_cycles);
     double frame_cycles = double(FRAME_CYCLES) * totals.frames;
     std::printf("  windows %lld, evaluations %.3f/window, late %.3f/window, peak late %.3f/window over %d lines "
@@ -315,7 +326,7 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
     std::printf("  lane cycles: %.1f%% held, %.1f%% loading only; lane load %.1f%% of %d lanes\n",
                 100.0 * lane.cycles_held / (frame_cycles * options.config.lanes),
                 100.0 * ratio(lane.cycles_loading_only, lane.cycles_held),
-                100.0 * lane.committed / (frame_cycles * options.config.lanes), options.config.lanes);
+                100.0 * lane.committed / (frame_cycles * options.config.lanes * width), options.config.lanes);
     std::printf("  table conflicts: %lld lost (%.2f%% of issues), %lld dropped behind them, "
                 "%lld dropped after rejection; at most %d lost in a row, %lld cycles from loss to replay\n",
                 (long long)lane.lost, 100.0 * ratio(lane.lost, lane.issued),
@@ -333,6 +344,12 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
     std::printf("\n");
     std::printf("  strip occupancy peaks %s of %s rows, queue peaks %s\n", list_of(totals.occupancy).c_str(),
                 list_of(options.config.strip_rows).c_str(), list_of(totals.queue).c_str());
+    if (options.config.binned_segments)
+        std::printf("  segment storage peaks: open segments %s, waiting segments %s, open row groups %s, "
+                    "entries a bin %s, entries a segment %d\n",
+                    list_of(totals.open_segments).c_str(), list_of(totals.waiting_segments).c_str(),
+                    list_of(totals.open_groups).c_str(), list_of(totals.bin_entries).c_str(),
+                    totals.segment_entries);
     int64_t tail_limit = options.config.tail_budget - options.config.grouping_reserve;
     std::printf("  tail after line 720: worst %lld cycles (%.1f lines) against %lld\n",
                 (long long)totals.worst_tail, totals.worst_tail / LINE_CYCLES, (long long)tail_limit);
@@ -387,10 +404,12 @@ void lane_table(const Options& options) {
             config.band_rows = WINDOW;
             config.feed_windows = n;
             config.feed_segments = shape.profile.mean_late() > 50 ? 60 : 400;
+            config.binned_segments = false;
             Workload workload{{shape.profile}, {}, {}, {}};
             FrameResult r = simulate_frame(config, workload, options.seed);
-            std::printf("        %5.1f%% / %5.1f%%", 100.0 * ratio(r.lanes.committed, r.lanes.cycles_with_windows),
-                        100.0 * ratio(r.lanes.committed, r.lanes.cycles_held));
+            int width = config.issue_width;
+            std::printf("        %5.1f%% / %5.1f%%", 100.0 * ratio(r.lanes.committed, width * r.lanes.cycles_with_windows),
+                        100.0 * ratio(r.lanes.committed, width * r.lanes.cycles_held));
         }
         std::printf("\n");
         std::fflush(stdout);
@@ -407,7 +426,8 @@ void sweep(const Options& options) {
         bool carried = r.overruns == 0 && r.tail <= tail_limit && r.error.empty();
         std::printf("%-9s %6.2f %10.3f %10.3f %9d %10.1f %9.1f%% %8s\n", shape, parameter,
                     ratio(r.evaluations, r.windows), r.peak_late_per_window, r.overruns, r.tail / LINE_CYCLES,
-                    100.0 * ratio(r.lanes.committed, r.lanes.cycles_with_windows), carried ? "carried" : "not");
+                    100.0 * ratio(r.lanes.committed, options.config.issue_width * r.lanes.cycles_with_windows),
+                    carried ? "carried" : "not");
         std::fflush(stdout);
     };
 
@@ -438,11 +458,13 @@ void usage() {
     std::fprintf(stderr,
                  "usage: kbcycle [--full] [--frames N] [--seed N] [--scenario NAME]... [--lane-table] [--sweep]\n"
                  "               [--judge-issue] [--min-issue F] [--load-profile FILE.csv]...\n"
-                 "               [--expect-either]"
+                 "               [--expect-either]\n"
                  "               [--lanes N] [--band N] [--band-rows N]\n"
                  "               [--band-buffers N] [--segment-windows N] [--loop N] [--table-read N]\n"
                  "               [--lane-tile-cycles N] [--no-bus-limit]\n"
-                 "               [--strip-rows a,b,...] [--no-speculate]\n");
+                 "               [--strip-rows a,b,...] [--no-speculate]\n"
+                 "               [--binned-segments] [--bin-columns N] [--issue-width 1|2]\n"
+                 "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N]\n");
     std::exit(2);
 }
 
@@ -450,6 +472,7 @@ void usage() {
 
 int main(int argc, char** argv) {
     Options options;
+    int bin_columns = 0;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         auto value = [&]() -> const char* {
@@ -496,6 +519,18 @@ int main(int argc, char** argv) {
             options.config.bus_limit = false;
         else if (arg == "--no-speculate")
             options.config.speculate = false;
+        else if (arg == "--binned-segments")
+            options.config.binned_segments = true;
+        else if (arg == "--bin-columns")
+            bin_columns = std::atoi(value());
+        else if (arg == "--issue-width")
+            options.config.issue_width = std::atoi(value());
+        else if (arg == "--port-a-lanes")
+            options.config.lanes_on_port_a = std::atoi(value());
+        else if (arg == "--bus-0-lanes")
+            options.config.lanes_on_bus_0 = std::atoi(value());
+        else if (arg == "--queue-depth")
+            options.config.queue_depth = std::atoi(value());
         else if (arg == "--min-issue")
             options.min_issue = std::atof(value());
         else if (arg == "--strip-rows") {
@@ -510,6 +545,25 @@ int main(int argc, char** argv) {
         options.config.table_read_stage < 1 || options.config.table_read_stage >= options.config.loop_latency)
         usage();
     options.config.lanes_on_port_a = std::min(options.config.lanes_on_port_a, options.config.lanes);
+
+    // A bin is the band less a window, in whole tile columns, and a row group
+    // the window rows of the band in whole tile rows.
+    Config& config = options.config;
+    config.bin_columns = bin_columns > 0 ? bin_columns : (config.band_columns - WINDOW + 1) & ~7;
+    if (config.issue_width < 1 || config.issue_width > 2 || config.lanes_on_port_a < 1 ||
+        config.lanes_on_bus_0 < 1 || config.segment_windows < 1 || config.queue_depth < 1 ||
+        (config.binned_segments && (config.bin_columns < 1 || config.band_rows - WINDOW + 1 < 4)))
+        usage();
+    if (config.binned_segments)
+        std::printf("segment rule: %d-column bins, %d-row groups, %d-column bands of %d rows\n",
+                    config.bin_columns, (config.band_rows - WINDOW + 1) & ~3, config.band_columns, config.band_rows);
+    if (config.issue_width > 1)
+        std::printf("issue width %d: stream 0 of every lane on table port A, stream 1 on port B; "
+                    "issue figures count slots\n", config.issue_width);
+    if (config.binned_segments || config.issue_width > 1)
+        std::printf("lanes %d, table port A lanes %d, lane bus 0 lanes %d\n\n", config.lanes,
+                    config.issue_width > 1 ? config.lanes : config.lanes_on_port_a,
+                    std::min(config.lanes_on_bus_0, config.lanes));
 
     if (options.lane_table)
         lane_table(options);

@@ -658,3 +658,563 @@ The run was made on 2026-12-21 with the reference model's own frames and
 cascades. Every frame at 5 evaluations a window or less was carried. The
 8-stage-average cascade is withheld on the two scenes where it averages
 above 8, which the requirements allow.
+
+Late side, next architecture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late side as built does not fit the device, so the cycle model carries
+two options for the next lane architecture. Both are off by default, and
+every figure above is the same with them off.
+
+With ``--binned-segments`` the scheduler forms segments from fixed column
+bins and row groups instead of searching the survivor queue. A window at
+column *x* of scale *k* belongs to bin ⌊*x* / 72⌋, whose band starts at
+column 72 x bin and is 96 columns wide. Window rows 4 *g* to 4 *g* + 3 form
+row group *g* and share a 28-row band that starts at row 4 *g*. A segment
+holds the survivors of one scale, bin and row group. It closes when the
+scanner has finished window row 4 *g* + 3 of its scale or when it holds 64
+windows. It is also closed when its scale's survivor storage (512 entries) is
+full or its strip is within 3 rows of an overrun. These two rules close the
+open segment with the lowest row group and bin, and only while a lane is
+free and no segment of that scale is waiting for one. The scheduler hands
+the closed segment with the earliest strip deadline to a free lane, which
+loads the band from column 72 x bin to the last tile column that its windows
+need.
+
+With ``--issue-width 2`` a lane issues two evaluations a cycle from its one
+band, as a band readout at twice the engine clock would. The band still
+loads through one input, one tile every two cycles. Every issued evaluation
+makes its own table request. Stream 0 of every lane is served by port A of
+the table RAMs and stream 1 by port B, so each port group holds one stream
+of each lane and both groups have the same turn. The lane model is
+simplified in these ways:
+
+* The two streams take two different windows in a cycle, so a segment with
+  one window left issues one evaluation a cycle.
+* A window may issue a stage before its previous threshold is known while
+  fewer than 20 windows are ready (twice the loop of 10 cycles).
+* A replay may go on either stream, because both streams of a lane hold the
+  turn in the same cycles.
+* The useful issue counts slots, two a lane a cycle, so that the 85% target
+  keeps its meaning.
+
+``--port-a-lanes`` and ``--bus-0-lanes`` set how many lanes are on table
+port A and on lane return bus 0. Their default of 4 puts all of four lanes
+on one port and one bus, so the four-lane runs below split them two and two.
+``--queue-depth`` sets the survivor storage of a scale.
+
+Scenarios
+^^^^^^^^^
+
+Every run is ``kbcycle --full --loop 10 --table-read 6`` with the options
+below, three frames of each scenario with the verdict rules of ``--full``
+(``make cyclemodel-study`` on 2026-12-21). The result column is the
+scenario's verdict line. The issue is the useful issue, the tail is the
+worst frame's in lines after line 720 (17.5 lines are allowed), and the
+overruns are summed over the three frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Segments and lanes
+     - Options
+   * - (a)
+     - Queue search, 7 lanes (the present rule)
+     - none
+   * - (b)
+     - Bins, 7 lanes
+     - ``--binned-segments``
+   * - (c)
+     - Bins, 4 lanes of issue width 2
+     - ``--binned-segments --lanes 4 --issue-width 2 --bus-0-lanes 2``
+   * - (d)
+     - Bins, 4 lanes of issue width 1
+     - ``--binned-segments --lanes 4 --port-a-lanes 2 --bus-0-lanes 2``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Result
+     - Useful issue
+     - Tail, lines
+     - Overruns
+   * - ``plan`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 66.8%
+     - 7.9
+     - 0
+   * -
+     - (b)
+     - FAIL [issue below target]
+     - 68.4%
+     - 8.3
+     - 0
+   * -
+     - (c)
+     - FAIL [issue below target]
+     - 50.9%
+     - 9.3
+     - 0
+   * -
+     - (d)
+     - FAIL [issue below target]
+     - 77.1%
+     - 9.6
+     - 0
+   * - ``split-100`` (carried expected)
+     - (a)
+     - PASS
+     - 88.5%
+     - 8.6
+     - 0
+   * -
+     - (b)
+     - PASS
+     - 88.3%
+     - 8.6
+     - 0
+   * -
+     - (c)
+     - FAIL [issue below target]
+     - 75.2%
+     - 8.5
+     - 0
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget]
+     - 93.4%
+     - 252.2
+     - 4,762
+   * - ``split-248`` (carried expected)
+     - (a)
+     - PASS
+     - 91.4%
+     - 12.1
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget]
+     - 91.1%
+     - 43.2
+     - 1
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 80.7%
+     - 115.4
+     - 3,016
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget]
+     - 95.3%
+     - 513.5
+     - 5,433
+   * - ``targets`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 68.1%
+     - 7.8
+     - 0
+   * -
+     - (b)
+     - FAIL [issue below target]
+     - 69.4%
+     - 8.3
+     - 0
+   * -
+     - (c)
+     - FAIL [issue below target]
+     - 52.0%
+     - 9.0
+     - 0
+   * -
+     - (d)
+     - FAIL [issue below target]
+     - 78.0%
+     - 9.5
+     - 0
+   * - ``band-40`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 76.9%
+     - 8.2
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 71.2%
+     - 74.5
+     - 1,963
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 52.7%
+     - 140.0
+     - 2,687
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 76.1%
+     - 221.8
+     - 3,085
+   * - ``lower-third`` (withheld expected)
+     - (a)
+     - PASS
+     - 77.9%
+     - 63.9
+     - 30
+   * -
+     - (b)
+     - PASS
+     - 75.6%
+     - 110.8
+     - 654
+   * -
+     - (c)
+     - PASS
+     - 59.3%
+     - 161.6
+     - 1,050
+   * -
+     - (d)
+     - PASS
+     - 80.2%
+     - 260.3
+     - 1,409
+   * - ``band-40-split`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 84.4%
+     - 8.8
+     - 0
+   * -
+     - (b)
+     - FAIL [issue below target]
+     - 84.8%
+     - 9.7
+     - 0
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 70.2%
+     - 59.1
+     - 530
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget]
+     - 89.5%
+     - 234.5
+     - 3,112
+   * - ``lower-third-split`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 82.2%
+     - 9.6
+     - 0
+   * -
+     - (b)
+     - FAIL [tail over budget] [issue below target]
+     - 82.7%
+     - 18.8
+     - 0
+   * -
+     - (c)
+     - FAIL [tail over budget] [issue below target]
+     - 68.4%
+     - 33.3
+     - 0
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget]
+     - 88.9%
+     - 175.8
+     - 1,287
+   * - ``lower-third-overload`` (withheld expected)
+     - (a)
+     - PASS
+     - 95.0%
+     - 403.3
+     - 1,576
+   * -
+     - (b)
+     - PASS
+     - 95.1%
+     - 398.2
+     - 1,533
+   * -
+     - (c)
+     - PASS
+     - 91.8%
+     - 360.3
+     - 1,505
+   * -
+     - (d)
+     - FAIL [frame did not finish within two frame times]
+     - 97.7%
+     - 780.2
+     - 1,678
+
+The load sweep of the same runs gives the largest late load in the lower
+third that is carried, in late evaluations a window over 64 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sparse (worst split): carried up to
+     - Not carried at
+     - Dense (uniform): carried up to
+     - Not carried at
+   * - (a)
+     - 4.005
+     - 4.314
+     - 2.048
+     - 2.764
+   * - (b)
+     - 3.595
+     - 4.002
+     - 0.844
+     - 1.411
+   * - (c)
+     - 3.107
+     - 3.595
+     - 0.843
+     - 1.406
+   * - (d)
+     - none (3.097 is not carried)
+     - 3.097
+     - 0.845
+     - 1.408
+
+With seven lanes the binned rule loses ``split-248``, ``band-40`` and
+``lower-third-split``, which the queue search carries. It makes more and
+smaller segments, because a row group holds four window rows where a
+searched band holds up to five, and because its band starts at the bin edge
+instead of at the first survivor. The lanes then spend more of their time
+loading bands. Lanes held is the share of lane cycles with a segment, and
+loading only is the share of those in which no window had its columns yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Segments a frame
+     - Windows a segment
+     - Tiles a segment
+     - Lanes held
+     - Loading only
+   * - ``split-248``
+     - (a)
+     - 5,666
+     - 4.68
+     - 68.4
+     - 90.8%
+     - 9.3%
+   * - ``split-248``
+     - (b)
+     - 6,021
+     - 4.41
+     - 71.0
+     - 95.9%
+     - 13.9%
+   * - ``band-40``
+     - (a)
+     - 9,623
+     - 28.45
+     - 80.2
+     - 53.8%
+     - 46.4%
+   * - ``band-40``
+     - (b)
+     - 11,139
+     - 24.58
+     - 77.5
+     - 83.6%
+     - 62.7%
+
+The survivor storage is not what loses these scenarios. One frame of each
+with the binned rule and seven lanes (``kbcycle --frames 1 --loop 10
+--table-read 6 --binned-segments --queue-depth N --scenario split-248
+--scenario band-40 --scenario lower-third-split``) gives these tails in
+lines, with the overruns in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor storage a scale
+     - ``split-248``
+     - ``band-40``
+     - ``lower-third-split``
+   * - 512
+     - 43.2 (1)
+     - 68.6 (622)
+     - 18.8 (0)
+   * - 1,024
+     - 38.2 (0)
+     - 28.1 (12)
+     - 19.0 (0)
+   * - 4,096
+     - 38.2 (0)
+     - 8.4 (1)
+     - 19.0 (0)
+
+Scheduler storage
+^^^^^^^^^^^^^^^^^
+
+The scheduler for the binned rule holds open segments, closed segments
+waiting for a lane, and the survivors of both. A bin has at most one open
+segment, because no scale ever had two row groups open at once, and in every
+scenario that finished the open segments of a scale peaked at its number of
+bins. The open segments therefore need one descriptor a bin, 59 in all. No
+segment went past its limit of 64 windows. The waiting segments and the
+entries of a bin are bounded by the survivor storage of the scale. The peaks
+of run (b) are below, for the four scenarios it carries and for all nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scale
+     - Bins (open segments)
+     - Waiting segments, carried (all)
+     - Entries of one bin, carried (all)
+     - Survivors held, carried (all)
+   * - 0
+     - 18
+     - 77 (120)
+     - 89 (107)
+     - 512 (512)
+   * - 1
+     - 13
+     - 79 (121)
+     - 88 (116)
+     - 512 (512)
+   * - 2
+     - 9
+     - 10 (27)
+     - 76 (117)
+     - 475 (512)
+   * - 3
+     - 6
+     - 13 (19)
+     - 88 (133)
+     - 454 (512)
+   * - 4
+     - 5
+     - 11 (16)
+     - 76 (190)
+     - 262 (512)
+   * - 5
+     - 3
+     - 7 (10)
+     - 88 (177)
+     - 200 (421)
+   * - 6
+     - 2
+     - 4 (10)
+     - 67 (265)
+     - 123 (490)
+   * - 7
+     - 2
+     - 5 (8)
+     - 89 (246)
+     - 104 (306)
+   * - 8
+     - 1
+     - 2 (5)
+     - 67 (168)
+     - 67 (168)
+
+The survivor storage of scales 0 and 1 is full in every run, as it is with
+the queue search, so the scanners stall on it. The model gives every scale
+512 entries, where the present scheduler has 64 for each of scales 1 to 8,
+so the larger peaks on those scales need more storage than it has. Runs (c)
+and (d) open the same 59 segments and reach up to 25 and 21 waiting segments
+a scale in the scenarios they carry.
+
+Area estimate
+^^^^^^^^^^^^^
+
+The lane figures below are estimates. They take a 28-row, 96-column band in
+336 ``TRELLIS_DPR16X4`` at 6 LUT sites each (2,016 a lane), a band readout of
+2,900 ``LUT4`` at one evaluation a cycle and the same ``LUT4`` count at two,
+and 2,000 LUT sites of lane control for each issue stream. The rest of the
+design is about 57,000 LUT sites. The estimates leave out the scheduler's
+new storage, the change of the table arbiter to two requests a lane and the
+packing loss. The readout at twice the engine clock (150 MHz) has not been
+synthesized or timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes, issue streams
+     - Bands
+     - Readouts
+     - Lane control
+     - Late lanes
+     - With the rest
+     - Of 83,640
+   * - (a), measured
+     - 7, 7
+     - 288 ``TRELLIS_DPR16X4`` a lane, 24 rows
+     - not split
+     - not split
+     - about 55,000
+     - about 112,700 packed
+     - 135%
+   * - (b), estimate
+     - 7, 7
+     - 14,112
+     - 20,300
+     - 14,000
+     - 48,412
+     - 105,412
+     - 126%
+   * - (c), estimate
+     - 4, 8
+     - 8,064
+     - 11,600
+     - 16,000
+     - 35,664
+     - 92,664
+     - 111%
+   * - (d), estimate
+     - 4, 4
+     - 8,064
+     - 11,600
+     - 8,000
+     - 27,664
+     - 84,664
+     - 101%
+
+Comparison
+^^^^^^^^^^
+
+Run (b) changes only the scheduler. It carries ``plan``, ``split-100``,
+``targets`` and ``band-40-split``, and all but ``split-100`` miss the issue
+target, as they do with the present rule. It does not carry ``split-248``,
+``band-40`` or ``lower-third-split``, and it carries sparse late work up to
+3.595 late evaluations a window, short of the 3.9 of the worst split.
+Its scheduler needs the 59 open-segment descriptors, up to 79 waiting
+segments a scale in the scenarios it carries and the 512-entry survivor
+storage of every scale. Its late lanes come to about 48,400 LUT sites
+(estimate), 126% of the device with the rest.
+
+Run (c) carries ``plan``, ``split-100`` and ``targets``, and sparse late work
+up to 3.107. It needs the 59 descriptors and up to 25 waiting segments a
+scale. Its late lanes come to about 35,700 LUT sites (estimate), 111% of the
+device with the rest.
+
+Run (d) carries ``plan`` and ``targets`` and no point of the sparse sweep.
+It needs the 59 descriptors and up to 21 waiting segments a scale. Its late
+lanes come to about 27,700 LUT sites (estimate), 101% of the device with the
+rest.
+
+None of the three carries the worst split, which the present rule carries
+with seven lanes (12.1 lines), and by the estimates none fits the device
+beside the rest of the design.
