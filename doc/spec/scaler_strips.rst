@@ -50,20 +50,33 @@ Horizontal pass
 The last six input samples of a row are held in a shift register. The first
 sample of a row fills all six places, which gives the left-edge replication of
 the clamped source index. Output column *i* is due when the input sample with
-index *n*\ :sub:`i` + 3 arrives, so it is computed in the same cycle. The phase
-accumulator *P* starts at 13573 at every ``first_column`` and adds 92682 after
-each output. Its bits 26 to 16 are *n*\ :sub:`i` and bits 15 to 11 are
-φ\ :sub:`i`. Because *n* grows by 1 or 2 per output, at most one output is due
-per input sample.
+index *n*\ :sub:`i` + 3 arrives, so it is computed in the same cycle.
+
+The scaler does not hold *n*\ :sub:`i` itself. It holds the lag, the number of
+samples that the pending output still needs, with φ\ :sub:`i` and the 16-bit
+fraction of *P*\ :sub:`i+1`. At ``first_column`` the lag is 3, because
+*n*\ :sub:`0` = 0, and φ and the fraction are those of 13573 and 13573 +
+92682. Each further sample lowers the lag by one, and the output is due when a
+sample brings it to zero. The fraction then advances by 27146 (92682 - 65536)
+and the lag becomes 1, or 2 when the fraction carries. Because *n* grows by 1 or
+2 per output, at most one output is due per input sample. A down counter,
+loaded with the output width at ``first_column``, stops the outputs of the row
+and marks its last column.
 
 The outputs whose last tap lies past the row end (*n*\ :sub:`i` + 3 > *N* - 1)
-are at most two, since *n*\ :sub:`M-1` ≤ *N* - 2 for every *N*. The row end
-copies the shift register and the phase into a flush register. One cycle
-later both possible outputs are decided, and they are computed two and three
-cycles after the last sample, with the taps shifted by
-*e* = *n*\ :sub:`i` + 3 - (*N* - 1) and the last sample replicated. The next
-row's first output needs its fourth sample, so the flush never competes with
-it, even when rows follow each other without a gap.
+are at most two, since *n*\ :sub:`M-1` ≤ *N* - 2 for every *N*. Their excess
+*e* = *n*\ :sub:`i` + 3 - (*N* - 1) is the lag left after the last sample for
+the first of them, and one or two more for the second. The first is therefore
+due when that lag is 1 or 2, and the second only when the lag is 1 and the
+fraction does not carry, which gives it an excess of 2. The row end copies
+the shift register into a flush register. One cycle later both outputs are
+decided from the lag, and the flush register starts to move one place a cycle
+towards the last sample, which it replicates. It holds in that first cycle
+when the first excess is 1. The outputs are computed two and three cycles
+after the last sample from the flush register taken one place on, which
+gives the shift by *e*. The next row's first output needs its fourth sample,
+so the flush never competes with it, even when rows follow each other without
+a gap.
 
 Vertical pass
 ^^^^^^^^^^^^^
@@ -74,26 +87,80 @@ horizontal row *r* streams past, the scaler reads the column word, takes its
 five bytes and the new sample as the six taps, and writes the word back
 shifted by one row with the new sample on top. Row 0 writes the new sample
 into all five bytes, which gives the top-edge replication. Output row *j* is
-produced while horizontal row *n*\ :sub:`j` + 3 streams past. A second phase
-accumulator, reset at ``frame_start``, tracks *j*. A write-back and a read of
-the same column less than three cycles apart are resolved by forwarding the
-written word, which matters only for widths of one or two pixels.
+produced while horizontal row *n*\ :sub:`j` + 3 streams past. A second lag,
+with φ\ :sub:`j` and the fraction of *P*\ :sub:`j+1`, tracks *j* in the same
+way, one step per horizontal row. It restarts at ``frame_start`` and at the
+first row. Once this lag has gone below zero it stays there, so a row that
+missed its output in a malformed frame never produces it later. A down counter
+of the output rows that remain gives the last row and stops the outputs.
+
+The column counter of the line buffer restarts at every ``first_column``.
+A read is issued as a horizontal sample leaves the filter and its write-back
+follows two cycles later. A read in the cycle of a write-back to the same
+column gets undefined data from the EBR, whose two ports are independent. In a
+frame of the configured sizes this happens only at an output width of 1,
+whose rows arrive two or more cycles apart, because at width 2 or more a
+column comes back after three cycles at the earliest. For that case the
+written word is forwarded into the register that takes the read data.
+Synthesis is told to ignore the collision (``no_rw_check``), which saves the
+logic that it would otherwise add to keep the old data.
 
 Latency and rate
 ^^^^^^^^^^^^^^^^
 
-Both passes share the six-tap filter ``kb_scaler_filter``: coefficient look-up,
-six 9 x 10-bit signed products in MULT18X18D blocks, two adder levels with the
-rounding constant, and the clamp. It has five register stages. The line
-buffer output is registered before the forwarding and tap selection, because
-the EBR clock-to-output delay takes half the cycle. An output pixel appears
-exactly 14 cycles after the input sample that completes it, that is sample
-*n*\ :sub:`i` + 3 of row *n*\ :sub:`j` + 3. The one or two outputs past a row
-end appear 16 and 17 cycles after the row's last sample.
+Both passes use the six-tap filter ``kb_scaler_filter``. It has five register
+stages: coefficient look-up, multiply, two adder levels and the clamp. Taps 1
+and 4 are never positive and the others never negative, so the look-up returns
+magnitudes (``kb_lanczos_pkg::MAGNITUDE``, with the signs in ``NEGATIVE``), and
+each MULT18X18D forms the unsigned product of 2\ *s* + 1 and a magnitude. The
+coefficients of a phase sum to 256, so
+
+.. math::
+
+   \sum_{j=-2}^{3} c_{\varphi, j}\,(2 s_j + 1) = 2 a + 256,\qquad
+   o = \operatorname{clamp}\left(\left\lfloor \frac{2 a + 256}{512} \right\rfloor, 0, 255\right)
+
+where *s*\ :sub:`j` are the six taps. This is the rounded result of the
+section "Lanczos-3 scalers" with no adder for the rounding constant. The first
+adder level sums the centre taps 2 and 3, the outer taps 0 and 5 and the
+negative taps 1 and 4. The second subtracts the negative sum. With a largest
+odd sample of 511, the widths follow from the coefficient table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Largest magnitude sum over the phases
+     - Largest value
+     - Bits
+   * - Centre taps
+     - 314
+     - 160,454
+     - 18
+   * - Outer taps
+     - 13
+     - 6,643
+     - 13
+   * - Negative taps
+     - 70
+     - 35,770
+     - 16
+   * - Total
+     - 326 positive, 70 negative
+     - -35,770 to 166,586
+     - 19, signed
+
+The filter derives these widths from the table when it is elaborated. Only
+the forwarding multiplexer lies between the line buffer output and its
+register, because the EBR clock-to-output delay takes half the cycle. An
+output pixel appears exactly 14 cycles after the input sample that completes
+it, that is sample *n*\ :sub:`i` + 3 of row *n*\ :sub:`j` + 3. The one or two
+outputs past a row end appear 16 and 17 cycles after the row's last sample.
 
 A scaler uses twelve MULT18X18D and a line buffer of two EBRs, or three for
 scalers 1 and 2, whose rows are wider than 512 pixels. The eight scalers take
-96 multipliers and 18 EBRs.
+96 multipliers, 18 EBRs and about 7,700 LUT sites under ``synth_ecp5
+-nowidelut``, of which the two coefficient look-ups are about a quarter.
 
 No scaler ever stalls, and none needs to. Each pass emits at most one pixel
 per input pixel, in a fixed cycle, and the row-end flush uses cycles in which

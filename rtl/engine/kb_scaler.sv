@@ -26,6 +26,10 @@ module kb_scaler
   localparam int LINE_BITS = $clog2(LINE_DEPTH);
   localparam int FLUSH_GAP = 4;
 
+  localparam logic [4:0] FIRST_PHASE = PHASE_START[15:11];
+  localparam logic [15:0] FRACTION_STEP = PHASE_STEP[15:0];
+  localparam logic [16:0] SECOND_FRACTION = {1'b0, PHASE_START[15:0]} + {1'b0, FRACTION_STEP};
+
   // shrink a side by the square root of two
   function automatic int shrink(input int side);
     int low = 0;
@@ -44,13 +48,15 @@ module kb_scaler
     return result;
   endfunction
 
-  // find the source index of the last tap
-  function automatic logic [11:0] last_tap(input logic [10:0] whole);
-    return {1'b0, whole} + 12'd3;
-  endfunction
-
   if (SCALE < 1 || SCALE >= SCALES) begin : g_scale_check
     $error("kb_scaler: SCALE %0d out of range", SCALE);
+  end
+
+  // Only the phase fraction is kept. Each pass counts the samples that its
+  // pending output still needs, which assumes n = 0 for the first output and
+  // a step of one or two.
+  if (PHASE_START[26:16] != '0 || PHASE_STEP[26:16] != 11'd1) begin : g_phase_check
+    $error("kb_scaler: the phase constants need a whole part of 0 and a step of 1");
   end
 
   // track the frame
@@ -96,118 +102,106 @@ module kb_scaler
 
   // shift the horizontal window, newest sample last
   logic [7:0] window [TAPS];
-  logic [10:0] source_column;
-  logic [10:0] column;
-  logic [26:0] phase;
-  logic row_first, row_last;
-
   logic [7:0] window_next [TAPS];
-  logic [10:0] source_column_next;
-  logic [10:0] column_next;
-  logic [26:0] phase_next;
-  logic main_fire;
 
   always_comb begin
     window_next = window;
-    source_column_next = source_column;
-    column_next = column;
-    phase_next = phase;
     if (source_valid) begin
-      if (source.first_column) begin
-        for (int t = 0; t < TAPS; t++) window_next[t] = source.luma;
-        source_column_next = '0;
-        column_next = '0;
-        phase_next = PHASE_START;
-      end else begin
-        for (int t = 0; t < TAPS - 1; t++) window_next[t] = window[t+1];
-        window_next[TAPS-1] = source.luma;
-        source_column_next = source_column + 11'd1;
-      end
+      for (int t = 0; t < TAPS - 1; t++) window_next[t] = source.first_column ? source.luma : window[t+1];
+      window_next[TAPS-1] = source.luma;
     end
-    main_fire = source_valid && {1'b0, source_column_next} == last_tap(phase_next[26:16])
-                && column_next < out_width;
   end
 
+  always_ff @(posedge clk) window <= window_next;
+
+  // follow the pending output of the row
+  logic [1:0] lag;
+  logic [4:0] phase;
+  logic [15:0] next_fraction;
+  logic next_skip;
+  logic [10:0] columns_left;
+  logic row_fresh;
+  logic row_first, row_last;
+  logic [16:0] advanced;
+  logic main_fire;
+
+  assign advanced = {1'b0, next_fraction} + {1'b0, FRACTION_STEP};
+  assign main_fire = source_valid && !source.first_column && lag == 2'd1 && columns_left != '0;
+
   always_ff @(posedge clk) begin
-    window <= window_next;
-    source_column <= source_column_next;
-    if (main_fire) begin
-      column <= column_next + 11'd1;
-      phase <= phase_next + PHASE_STEP;
-    end else begin
-      column <= column_next;
-      phase <= phase_next;
-    end
     if (source_valid && source.first_column) begin
+      lag <= 2'd3;
+      phase <= FIRST_PHASE;
+      next_fraction <= SECOND_FRACTION[15:0];
+      next_skip <= SECOND_FRACTION[16];
+      columns_left <= out_width;
+      row_fresh <= 1'b1;
       row_first <= source.first_row;
       row_last <= source.last_row;
+    end else if (main_fire) begin
+      lag <= next_skip ? 2'd2 : 2'd1;
+      phase <= next_fraction[15:11];
+      next_fraction <= advanced[15:0];
+      next_skip <= advanced[16];
+      columns_left <= columns_left - 11'd1;
+      row_fresh <= 1'b0;
+    end else if (source_valid) begin
+      lag <= lag - 2'd1;
     end
   end
 
   // flush the outputs past the row end
   logic flush_armed;
   logic [7:0] flush_window [TAPS];
-  logic [10:0] flush_last;
-  logic [10:0] flush_column;
-  logic [26:0] flush_phase;
-  logic flush_row_first, flush_row_last;
 
   always_ff @(posedge clk) begin
     if (rst || restart) flush_armed <= 1'b0;
     else flush_armed <= source_valid && source.last_column;
+  end
 
-    // arm the flush with the state after the last sample
+  // Shift the copied window by one place a cycle, replicating the last sample,
+  // but hold it in the arming cycle when the first excess is 1. The flush
+  // outputs then always take the taps one place on.
+  always_ff @(posedge clk) begin
     if (source_valid && source.last_column) begin
       flush_window <= window_next;
-      flush_last <= source_column_next;
-      flush_column <= main_fire ? column_next + 11'd1 : column_next;
-      flush_phase <= main_fire ? phase_next + PHASE_STEP : phase_next;
-      flush_row_first <= source.first_column ? source.first_row : row_first;
-      flush_row_last <= source.first_column ? source.last_row : row_last;
+    end else if (!flush_armed || lag[1]) begin
+      for (int t = 0; t < TAPS - 1; t++) flush_window[t] <= flush_window[t+1];
     end
   end
 
-  // Decide both flush outputs one cycle after arming, which keeps the phase
-  // adders off the tap select. They fire two and three cycles after the last
+  // Decide both flush outputs in the arming cycle from the state after the
+  // last sample. The excess of the first is the lag, and the second follows
+  // one or two samples later. They fire two and three cycles after the last
   // sample, before the next row can have a main output.
   logic [1:0] flush_due;
-  logic [1:0] flush_excess [2];
   logic [4:0] flush_phases [2];
-  logic [10:0] flush_columns [2];
+  logic flush_first_column;
+  logic [1:0] flush_last_column;
+  logic flush_row_first, flush_row_last;
   logic flush_fire;
 
   always_ff @(posedge clk) begin
-    // verilator lint_off UNUSEDSIGNAL
-    // The low phase bits only carry into the bits that are used.
-    logic [26:0] second_phase;
-    // verilator lint_on UNUSEDSIGNAL
-    logic [11:0] first_excess;
-    logic [11:0] second_excess;
-    second_phase = flush_phase + PHASE_STEP;
-    first_excess = last_tap(flush_phase[26:16]) - {1'b0, flush_last};
-    second_excess = last_tap(second_phase[26:16]) - {1'b0, flush_last};
-
     if (rst || restart) begin
       flush_due <= '0;
     end else if (flush_armed) begin
-      flush_due[0] <= flush_column < out_width && (first_excess == 12'd1 || first_excess == 12'd2);
-      flush_due[1] <= flush_column + 11'd1 < out_width
-                      && (second_excess == 12'd1 || second_excess == 12'd2);
+      flush_due[0] <= columns_left != '0 && (lag == 2'd1 || lag == 2'd2);
+      flush_due[1] <= columns_left > 11'd1 && lag == 2'd1 && !next_skip;
     end else begin
       flush_due <= {1'b0, flush_due[1]};
     end
 
     if (flush_armed) begin
-      flush_excess[0] <= first_excess[1:0];
-      flush_excess[1] <= second_excess[1:0];
-      flush_phases[0] <= flush_phase[15:11];
-      flush_phases[1] <= second_phase[15:11];
-      flush_columns[0] <= flush_column;
-      flush_columns[1] <= flush_column + 11'd1;
+      flush_phases[0] <= phase;
+      flush_phases[1] <= next_fraction[15:11];
+      flush_first_column <= row_fresh;
+      flush_last_column <= {columns_left == 11'd2, columns_left == 11'd1};
+      flush_row_first <= row_first;
+      flush_row_last <= row_last;
     end else begin
-      flush_excess[0] <= flush_excess[1];
       flush_phases[0] <= flush_phases[1];
-      flush_columns[0] <= flush_columns[1];
+      flush_first_column <= 1'b0;
+      flush_last_column <= {1'b0, flush_last_column[1]};
     end
   end
 
@@ -215,51 +209,40 @@ module kb_scaler
 
   // select the horizontal taps
   typedef struct packed {
-    logic [10:0] column;
     logic first_column;
     logic last_column;
     logic first_row;
     logic last_row;
-  } horizontal_side_t;
+  } side_t;
 
   logic horizontal_valid;
   logic [7:0] horizontal_taps [TAPS];
   logic [4:0] horizontal_phase;
-  horizontal_side_t horizontal_side;
+  side_t horizontal_side;
 
   always_ff @(posedge clk) begin
     if (rst || restart) horizontal_valid <= 1'b0;
     else horizontal_valid <= main_fire || flush_fire;
 
     if (main_fire) begin
-      horizontal_taps <= window_next;
-      horizontal_phase <= phase_next[15:11];
-      horizontal_side.column <= column_next;
-      horizontal_side.first_column <= column_next == '0;
-      horizontal_side.last_column <= column_next == out_width - 11'd1;
-      horizontal_side.first_row <= source.first_column ? source.first_row : row_first;
-      horizontal_side.last_row <= source.first_column ? source.last_row : row_last;
+      for (int t = 0; t < TAPS - 1; t++) horizontal_taps[t] <= window[t+1];
+      horizontal_taps[TAPS-1] <= source.luma;
+      horizontal_phase <= phase;
+      horizontal_side <= {row_fresh, columns_left == 11'd1, row_first, row_last};
     end else begin
-      for (int t = 0; t < TAPS; t++) begin
-        // replicate the last sample past the row end
-        if (t + 32'(flush_excess[0]) >= TAPS) horizontal_taps[t] <= flush_window[TAPS-1];
-        else horizontal_taps[t] <= flush_window[t + 32'(flush_excess[0])];
-      end
+      for (int t = 0; t < TAPS - 1; t++) horizontal_taps[t] <= flush_window[t+1];
+      horizontal_taps[TAPS-1] <= flush_window[TAPS-1];
       horizontal_phase <= flush_phases[0];
-      horizontal_side.column <= flush_columns[0];
-      horizontal_side.first_column <= flush_columns[0] == '0;
-      horizontal_side.last_column <= flush_columns[0] == out_width - 11'd1;
-      horizontal_side.first_row <= flush_row_first;
-      horizontal_side.last_row <= flush_row_last;
+      horizontal_side <= {flush_first_column, flush_last_column[0], flush_row_first, flush_row_last};
     end
   end
 
   logic h_valid;
   logic horizontal_busy;
   logic [7:0] h_value;
-  horizontal_side_t h_side;
+  side_t h_side;
 
-  kb_scaler_filter #(.SIDE_BITS($bits(horizontal_side_t))) horizontal_filter (
+  kb_scaler_filter #(.SIDE_BITS($bits(side_t))) horizontal_filter (
     .clk,
     .rst,
     .clear(restart),
@@ -273,21 +256,32 @@ module kb_scaler
     .busy(horizontal_busy)
   );
 
-  // follow the rows of the vertical pass
-  logic [9:0] row;
-  logic [9:0] out_row;
-  logic [26:0] row_phase;
+  // Follow the rows of the vertical pass. The lag saturates once it has gone
+  // below zero, so a row that missed its output never produces one later.
+  logic [2:0] row_lag;
+  logic [4:0] row_phase;
+  logic [15:0] row_fraction;
+  logic row_skip;
+  logic [9:0] rows_left;
+  logic top_row;
+  logic row_zero;
   logic row_produces;
 
-  logic [9:0] row_now;
+  logic [2:0] lag_now;
   logic produces_now;
+  logic prefill_now;
+  logic [16:0] row_advanced;
+  logic row_advance;
 
   always_comb begin
-    row_now = row;
+    lag_now = row_lag;
     produces_now = row_produces;
+    prefill_now = row_zero;
     if (h_valid && h_side.first_column) begin
-      row_now = h_side.first_row ? 10'd0 : row + 10'd1;
-      produces_now = {2'b0, row_now} == last_tap(row_phase[26:16]) && out_row < out_height;
+      if (h_side.first_row) lag_now = 3'd3;
+      else if (!row_lag[2]) lag_now = row_lag - 3'd1;
+      produces_now = lag_now == '0 && rows_left != '0;
+      prefill_now = h_side.first_row;
     end
   end
 
@@ -295,46 +289,40 @@ module kb_scaler
   logic vflush_pending;
   logic vflush_running;
   logic [2:0] vflush_wait;
-  logic [9:0] vflush_last_row;
-  logic [10:0] vflush_column;
-  logic [11:0] vflush_excess;
   logic vflush_start;
-  logic vflush_fire;
   logic vflush_row_end;
+  logic [LINE_BITS-1:0] line_column;
+  logic [LINE_BITS-1:0] read_column;
+  logic [LINE_BITS:0] column_after;
 
-  assign vflush_excess = last_tap(row_phase[26:16]) - {2'b0, vflush_last_row};
+  assign read_column = h_valid && h_side.first_column && !vflush_running ? '0 : line_column;
+  assign column_after = {1'b0, read_column} + 1'b1;
   assign vflush_start = vflush_pending && vflush_wait == '0;
-  assign vflush_fire = vflush_running;
-  assign vflush_row_end = vflush_running && vflush_column == out_width - 11'd1;
+  assign vflush_row_end = vflush_running && 11'(column_after) == out_width;
+  assign row_advance = (h_valid && h_side.last_column && produces_now) || vflush_row_end;
+  assign row_advanced = {1'b0, row_fraction} + {1'b0, FRACTION_STEP};
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      row <= '0;
-      out_row <= '0;
-      row_phase <= PHASE_START;
+      row_lag <= 3'd3;
+      row_phase <= FIRST_PHASE;
+      row_fraction <= SECOND_FRACTION[15:0];
+      row_skip <= SECOND_FRACTION[16];
+      rows_left <= rst ? '0 : frame_start ? frame_config.height[SCALE] : out_height;
+      top_row <= 1'b1;
+      row_zero <= 1'b1;
       row_produces <= 1'b0;
       vflush_pending <= 1'b0;
       vflush_running <= 1'b0;
       vflush_wait <= '0;
-      vflush_column <= '0;
-      vflush_last_row <= '0;
     end else begin
       if (h_valid) begin
-        row <= row_now;
+        row_zero <= prefill_now;
         row_produces <= produces_now;
-        if (h_side.first_column && h_side.first_row) begin
-          out_row <= '0;
-          row_phase <= PHASE_START;
-        end
-        if (h_side.last_column && produces_now) begin
-          out_row <= (h_side.first_column && h_side.first_row ? 10'd0 : out_row) + 10'd1;
-          row_phase <= (h_side.first_column && h_side.first_row ? PHASE_START : row_phase)
-                       + PHASE_STEP;
-        end
+        if (h_side.first_column) row_lag <= lag_now;
         if (h_side.last_column && h_side.last_row) begin
           vflush_pending <= 1'b1;
           vflush_wait <= 3'(FLUSH_GAP);
-          vflush_last_row <= row_now;
         end
       end
 
@@ -342,39 +330,54 @@ module kb_scaler
       // that a short frame cannot hang the scaler.
       if (vflush_pending && vflush_wait != '0) vflush_wait <= vflush_wait - 3'd1;
       if (vflush_start) begin
-        if (out_row < out_height && out_width != '0
-            && (vflush_excess == 12'd1 || vflush_excess == 12'd2)) begin
-          vflush_running <= 1'b1;
-          vflush_column <= '0;
-        end
+        if (rows_left != '0 && out_width != '0 && (row_lag == 3'd1 || row_lag == 3'd2)) vflush_running <= 1'b1;
         vflush_pending <= 1'b0;
       end
-      if (vflush_running) begin
-        vflush_column <= vflush_column + 11'd1;
-        if (vflush_row_end) begin
-          vflush_running <= 1'b0;
-          vflush_pending <= 1'b1;
-          vflush_wait <= 3'(FLUSH_GAP);
-          out_row <= out_row + 10'd1;
-          row_phase <= row_phase + PHASE_STEP;
-        end
+      if (vflush_row_end) begin
+        vflush_running <= 1'b0;
+        vflush_pending <= 1'b1;
+        vflush_wait <= 3'(FLUSH_GAP);
+      end
+
+      // advance to the next output row, or start again at row 0
+      if (row_advance) begin
+        row_lag <= (vflush_running ? row_lag : 3'd0) + (row_skip ? 3'd2 : 3'd1);
+        row_phase <= row_fraction[15:11];
+        row_fraction <= row_advanced[15:0];
+        row_skip <= row_advanced[16];
+        rows_left <= rows_left - 10'd1;
+        top_row <= 1'b0;
+      end
+      if (h_valid && h_side.first_column && h_side.first_row) begin
+        row_lag <= 3'd3;
+        row_phase <= FIRST_PHASE;
+        row_fraction <= SECOND_FRACTION[15:0];
+        row_skip <= SECOND_FRACTION[16];
+        rows_left <= out_height;
+        top_row <= 1'b1;
       end
     end
   end
 
-  // keep five rows per column word, oldest in the low byte
+  // count the columns of the line buffer, from 0 at each first column
+  always_ff @(posedge clk) begin
+    if (rst || restart || vflush_start) line_column <= '0;
+    else if (h_valid || vflush_running) line_column <= column_after[LINE_BITS-1:0];
+  end
+
+  // Keep five rows per column word, oldest in the low byte. The forwarding
+  // below replaces a read that collides with a write, so synthesis is spared
+  // the logic that keeps the old data.
+  (* no_rw_check *)
   logic [8*(TAPS-1)-1:0] line [LINE_DEPTH];
-  logic [LINE_BITS-1:0] read_address;
   logic [8*(TAPS-1)-1:0] read_data;
   logic write_enable;
   logic [LINE_BITS-1:0] write_address;
   logic [8*(TAPS-1)-1:0] write_data;
 
-  assign read_address = vflush_running ? vflush_column[LINE_BITS-1:0] : h_side.column[LINE_BITS-1:0];
-
   always_ff @(posedge clk) begin
     if (write_enable) line[write_address] <= write_data;
-    read_data <= line[read_address];
+    read_data <= line[read_column];
   end
 
   // register the vertical stage with the read address
@@ -384,7 +387,7 @@ module kb_scaler
   logic [LINE_BITS-1:0] a_column;
   logic a_produces;
   logic a_prefill;
-  logic [1:0] a_excess;
+  logic a_shift;
   logic [4:0] a_phase;
   logic a_first_column, a_last_column, a_first_row, a_last_row;
 
@@ -394,32 +397,42 @@ module kb_scaler
       a_flush <= 1'b0;
     end else begin
       a_valid <= h_valid;
-      a_flush <= vflush_fire;
+      a_flush <= vflush_running;
     end
     a_value <= h_value;
-    a_column <= read_address;
+    a_column <= read_column;
     a_produces <= produces_now;
-    a_prefill <= row_now == '0;
-    a_excess <= vflush_excess[1:0];
-    a_phase <= row_phase[15:11];
-    a_first_column <= vflush_running ? vflush_column == '0 : h_side.first_column;
+    a_prefill <= prefill_now;
+    a_shift <= vflush_running && row_lag[1];
+    a_phase <= row_phase;
+    a_first_column <= vflush_running ? !a_flush : h_side.first_column;
     a_last_column <= vflush_running ? vflush_row_end : h_side.last_column;
-    a_first_row <= out_row == '0;
-    a_last_row <= out_row == out_height - 10'd1;
+    a_first_row <= top_row;
+    a_last_row <= rows_left == 10'd1;
   end
 
-  // Register the line buffer output before any logic, because the EBR
-  // clock-to-output delay takes half the cycle.
+  // A read issued in the cycle of a write-back to the same column misses it.
+  // In a frame of the configured sizes that happens only for rows of one
+  // column, two cycles apart, so that write-back is forwarded into the
+  // register that takes the read data.
+  logic forward_hit;
+  logic [8*(TAPS-1)-1:0] forward_data;
+
+  always_ff @(posedge clk) begin
+    forward_hit <= write_enable && write_address == read_column;
+    forward_data <= write_data;
+  end
+
   logic v_valid;
   logic v_flush;
   logic [7:0] v_value;
   logic [LINE_BITS-1:0] v_column;
   logic v_produces;
   logic v_prefill;
-  logic [1:0] v_excess;
+  logic v_shift;
   logic [4:0] v_phase;
   logic v_first_column, v_last_column, v_first_row, v_last_row;
-  logic [8*(TAPS-1)-1:0] held_data;
+  logic [7:0] stored [TAPS-1];
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -433,35 +446,13 @@ module kb_scaler
     v_column <= a_column;
     v_produces <= a_produces;
     v_prefill <= a_prefill;
-    v_excess <= a_excess;
+    v_shift <= a_shift;
     v_phase <= a_phase;
     v_first_column <= a_first_column;
     v_last_column <= a_last_column;
     v_first_row <= a_first_row;
     v_last_row <= a_last_row;
-    held_data <= read_data;
-  end
-
-  // forward the two write-backs that the read could not see
-  logic [1:0] forward_valid;
-  logic [LINE_BITS-1:0] forward_address [2];
-  logic [8*(TAPS-1)-1:0] forward_data [2];
-  logic [7:0] stored [TAPS-1];
-
-  always_ff @(posedge clk) begin
-    forward_valid <= {forward_valid[0], write_enable};
-    forward_address[0] <= write_address;
-    forward_address[1] <= forward_address[0];
-    forward_data[0] <= write_data;
-    forward_data[1] <= forward_data[0];
-  end
-
-  always_comb begin
-    for (int t = 0; t < TAPS - 1; t++) begin
-      if (forward_valid[0] && forward_address[0] == v_column) stored[t] = forward_data[0][8*t +: 8];
-      else if (forward_valid[1] && forward_address[1] == v_column) stored[t] = forward_data[1][8*t +: 8];
-      else stored[t] = held_data[8*t +: 8];
-    end
+    for (int t = 0; t < TAPS - 1; t++) stored[t] <= forward_hit ? forward_data[8*t +: 8] : read_data[8*t +: 8];
   end
 
   // shift the column word, or fill it from row 0
@@ -474,34 +465,25 @@ module kb_scaler
     end
   end
 
-  // select the vertical taps
-  typedef struct packed {
-    logic first_column;
-    logic last_column;
-    logic first_row;
-    logic last_row;
-  } vertical_side_t;
-
+  // select the vertical taps, one row on for a flush with excess 2
   logic vertical_valid;
   logic [7:0] vertical_taps [TAPS];
-  vertical_side_t vertical_side;
+  side_t vertical_side;
 
   always_comb begin
     vertical_valid = (v_valid && v_produces) || v_flush;
-    for (int t = 0; t < TAPS; t++) begin
-      if (!v_flush) vertical_taps[t] = t == TAPS - 1 ? v_value : stored[t];
-      else if (t + 32'(v_excess) - 1 >= TAPS - 1) vertical_taps[t] = stored[TAPS-2];
-      else vertical_taps[t] = stored[t + 32'(v_excess) - 1];
-    end
+    for (int t = 0; t < TAPS - 2; t++) vertical_taps[t] = v_shift ? stored[t+1] : stored[t];
+    vertical_taps[TAPS-2] = stored[TAPS-2];
+    vertical_taps[TAPS-1] = v_flush ? stored[TAPS-2] : v_value;
     vertical_side = {v_first_column, v_last_column, v_first_row, v_last_row};
   end
 
   logic result_valid;
   logic vertical_busy;
   logic [7:0] result_value;
-  vertical_side_t result_side;
+  side_t result_side;
 
-  kb_scaler_filter #(.SIDE_BITS($bits(vertical_side_t))) vertical_filter (
+  kb_scaler_filter #(.SIDE_BITS($bits(side_t))) vertical_filter (
     .clk,
     .rst,
     .clear(restart),
