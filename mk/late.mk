@@ -30,6 +30,10 @@ $(LATE_BUILD)/%.hash: late-force
 LATE_INPUTS_lane := $(LATE_LANE_RTL) tb/unit/late/tb_late_lane.sv
 LATE_INPUTS_tables := $(LATE_TABLES_RTL) tb/unit/late/tb_late_tables.sv
 LATE_INPUTS_scheduler := $(LATE_SCHEDULER_RTL) tb/unit/late/tb_segment_scheduler.sv
+LATE_INPUTS_band := rtl/engine/kb_late_band.sv tb/unit/late/kb_late_band_reference.sv \
+  tb/unit/late/tb_late_band.sv
+LATE_INPUTS_lockstep := $(LATE_LANE_RTL) tb/unit/late/kb_late_band_reference.sv \
+  tb/unit/late/kb_late_lane_reference.sv tb/unit/late/tb_late_lane_lockstep.sv
 LATE_INPUTS_lint := $(LATE_PKG) $(LATE_LINT) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv \
   rtl/engine/kb_late_tables.sv rtl/engine/kb_segment_scheduler.sv
 LATE_INPUTS_ooc_lane := $(LATE_LANE_RTL) tb/unit/late/late_lane_timing.sv
@@ -60,10 +64,21 @@ $(LATE_BUILD)/tb_tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
 	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_INPUTS_scheduler)
 
+# The band against its previous form, and the lane in lockstep with its previous form
+$(LATE_BUILD)/tb_band/Vtb_late_band: $(LATE_BUILD)/band.hash
+	$(LATE_SIM) --top-module tb_late_band -Mdir $(@D) $(LATE_INPUTS_band)
+
+$(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
+	$(LATE_SIM) --top-module tb_late_lane_lockstep -Mdir $(@D) $(LATE_INPUTS_lockstep)
+
 late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
-           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band/Vtb_late_band \
+           $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=1 +segments=40
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane_long.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=2 +segments=8 +stages=256
+	$(LATE_CHECK) pass $(LATE_BUILD)/band.log $(LATE_BUILD)/tb_band/Vtb_late_band +seed=1 +reads=1000000
+	$(LATE_CHECK) pass $(LATE_BUILD)/lockstep.log $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep \
+	  +seed=1 +cycles=300000
 	$(LATE_CHECK) pass $(LATE_BUILD)/tables.log $(LATE_BUILD)/tb_tables/Vtb_late_tables +seed=1 +cycles=20000
 	$(LATE_CHECK) pass $(LATE_BUILD)/scheduler.log $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=1
 
@@ -93,15 +108,36 @@ $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
 	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_PKG) \
 	  $(@D)/kb_segment_scheduler.sv tb/unit/late/tb_segment_scheduler.sv
 
+$(LATE_PLANTED)/band/Vtb_late_band: $(LATE_BUILD)/band.hash
+	@mkdir -p $(@D)
+	sed 's/% ROW_BANKS >= 3;/% ROW_BANKS > 3;/' rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
+	! cmp -s rtl/engine/kb_late_band.sv $(@D)/kb_late_band.sv
+	$(LATE_SIM) --top-module tb_late_band -Mdir $(@D) $(@D)/kb_late_band.sv \
+	  tb/unit/late/kb_late_band_reference.sv tb/unit/late/tb_late_band.sv
+
+$(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
+	@mkdir -p $(@D)
+	sed 's/selected_stage <= replay_stage;/selected_stage <= slot_next[replay_next];/' \
+	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
+	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
+	$(LATE_SIM) --top-module tb_late_lane_lockstep -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
+	  $(@D)/kb_late_lane.sv tb/unit/late/kb_late_band_reference.sv tb/unit/late/kb_late_lane_reference.sv \
+	  tb/unit/late/tb_late_lane_lockstep.sv
+
 late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/tables/Vtb_late_tables \
-              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler
+              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler $(LATE_PLANTED)/band/Vtb_late_band \
+              $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
+	$(LATE_CHECK) fail $(LATE_PLANTED)/band.log $(LATE_PLANTED)/band/Vtb_late_band +seed=1 +reads=100000
+	$(LATE_CHECK) fail $(LATE_PLANTED)/lockstep.log $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep \
+	  +seed=1 +cycles=50000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/tables.log $(LATE_PLANTED)/tables/Vtb_late_tables +seed=1 +cycles=2000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/scheduler.log $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler +seed=1
 
 # Longer runs outside CI
 late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
-           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band/Vtb_late_band \
+           $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
 	for seed in 11 12 13 14; do \
 	  $(LATE_CHECK) pass $(LATE_BUILD)/lane_full_$$seed.log $(LATE_BUILD)/tb_lane/Vtb_late_lane \
 	    +seed=$$seed +segments=400 || exit 1; \
@@ -111,6 +147,10 @@ late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_
 	    +seed=$$seed +cycles=400000 || exit 1; \
 	  $(LATE_CHECK) pass $(LATE_BUILD)/scheduler_full_$$seed.log \
 	    $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=$$seed || exit 1; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/band_full_$$seed.log $(LATE_BUILD)/tb_band/Vtb_late_band \
+	    +seed=$$seed +reads=10000000 || exit 1; \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/lockstep_full_$$seed.log \
+	    $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep +seed=$$seed +cycles=3000000 +loss=50 || exit 1; \
 	done
 
 # Out-of-context synthesis and place and route of each unit at 100 MHz, inside a

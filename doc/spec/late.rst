@@ -13,15 +13,19 @@ RAMs (``kb_late_tables``), and the accepted windows go to grouping.
 Area
 ~~~~
 
-A lane is far above the 4,800 LUTs that the plan gives it. Placed alone, one
-lane uses 8,106 LUTs, 329 distributed-RAM write ports and one DP16KD, the
-late tables 4,733 LUTs and 31 DP16KD, and the scheduler 3,139 LUTs and 2
-DP16KD (``make late-ooc`` on 2026-12-21, run record ``runs/late-ooc.md``).
-Most of a lane is its band cache, 288 ``TRELLIS_DPR16X4`` and the selects that
-put a block's 36 pixels in order. Seven lanes do not fit the LFE5U-85F beside
-the rest of the design. The band cannot move into six EBRs a lane (see "Block
-RAM band" below), and the tables have a floor of about 2,400 LUTs (see "Table
-area"), so you should treat the lane count and the band storage as open.
+A lane is above the 4,800 LUTs that the plan gives it. Synthesized alone with
+``synth_ecp5 -nowidelut``, a lane takes 4,055 ``LUT4``, 293 ``CCU2C``, 329
+``TRELLIS_DPR16X4`` and one DP16KD, which is 6,615 LUT sites when a ``CCU2C``
+counts as two and a ``TRELLIS_DPR16X4`` as six (run record
+``runs/late-lane-area.md``). The late tables use 4,733 LUTs and 31 DP16KD, and
+the scheduler 3,139 LUTs and 2 DP16KD (``make late-ooc`` on 2026-12-21, run
+record ``runs/late-ooc.md``). Two thirds of a lane's ``LUT4`` are its band
+cache: the select of a tile's rows on writes and the selects that put a
+block's pixels in order on reads, beside 288 ``TRELLIS_DPR16X4``. Seven lanes
+do not fit the LFE5U-85F beside the rest of the design. The band cannot move
+into six EBRs a lane (see "Block RAM band" below), and the tables have a floor
+of about 2,400 LUTs (see "Table area"), so you should treat the lane count and
+the band storage as open.
 
 Segments
 ~~~~~~~~
@@ -136,6 +140,19 @@ is row 4 ⌊*y* / 4⌋ + *g* of the scale. Row bank *i* holds the rows with
 different banks in one cycle. A bank holds 48 bytes, and band pixel (*g*,
 *c*) is at address 4 ⌊*c* / 8⌋ + (⌊*g* / 6⌋ mod 4) of its bank.
 
+A block is put in order with small selects. The four even and the four odd
+column banks form two rings, and each ring is turned so that its first bank
+holds the block's first column of that parity. A cell two columns wide
+is then the sum of the same place in both rings, and cells one column wide
+take the rings in turn from the parity of the block's first column. Row banks
+three apart form a row group, and the block's three levels lie one in each
+group, in an order set by the block's first row. A level of single rows is
+the bank of its group that lies in the block, and a level of double rows pairs
+the group's odd bank with the even bank next to it. Every cell is compared
+with the center in group order, and the pattern bits are put in cell order
+last. The center's rows are taken apart a cycle early, so that its sum is
+ready with the others.
+
 Band load
 ^^^^^^^^^
 
@@ -163,22 +180,25 @@ which the lane chooses its slot.
    * - 0
      - Choose a slot
    * - 1
-     - Read the slot's window, stage and epoch, address the stage parameter
-       RAM with the slot's next stage, and add each column bank's rounding
-       term to the window's offset
+     - Read the slot's window, stage and epoch, and address the stage
+       parameter RAM with the slot's next stage, or with the stage that a
+       replay takes from the replay queue
    * - 2
      - Split *s* - 8 into table RAM and slot, block position and the 48 bank
        addresses
    * - 3
-     - Read the 48 banks
+     - Read the 48 banks, turn the column rings
    * - 4
-     - Rotate columns, sum each row across the cells
+     - Sum each row across the cells, take each row group's rows and the
+       center's rows
    * - 5
-     - Rotate rows, sum down the cells, local binary pattern, drop
-       evaluations of a finished window, register the table request
+     - Sum down the cells, compare them with the center, put the pattern in
+       cell order, drop evaluations of a finished window, register the table
+       request
    * - 6 to 8
-     - Table request and read (``LATE_TABLE_LATENCY`` = 3). In cycle 8 the
-       slot's score is read and the margin to the threshold is registered
+     - Table request and read (``LATE_TABLE_LATENCY`` = 3). In cycle 7 the
+       slot's starting score is read, and in cycle 8 its score and the margin
+       to the threshold
    * - 9
      - Add the response to the score, threshold check, commit or replay,
        update the slot
@@ -193,19 +213,22 @@ less score) registered in cycle 8, so the score select and the add stay out
 of the commit cycle. A score never leaves 18 bits, because 256 responses of
 9 bits sum to less than 2\ :sup:`17` in magnitude, so the comparison is
 exact. When the same slot commits in cycle 8, its new score is taken for the
-margin.
+margin, and a window with no result yet takes its starting score.
 
 Issue
 ^^^^^
 
 A lane has 16 slots and a queue of 32 windows. A slot holds a window's
-offset in the band, its score, its next stage to issue, an epoch bit and a
-replay flag. In every cycle the lane chooses at most one slot:
+offset in the band, its starting score, its score after its last result, its
+next stage to issue, an epoch bit and a replay flag. The starting score and
+the result have separate registers, because a fill and a commit can write
+different slots in the same cycle. In every cycle the lane chooses at most
+one slot:
 
 1. The slot that lost a table read earliest among those waiting for a
    replay, if the lane's turn at the tables will come 6 cycles later (the
    choice-to-request delay). Lost slots wait in a 16-entry queue in the
-   order of their losses.
+   order of their losses, each with the stage it lost.
 2. Otherwise the next slot after the last one issued that has a stage left
    to issue and no replay pending, round-robin.
 
@@ -220,9 +243,9 @@ Results are checked in stage order, because evaluations of one window reach
 cycle 9 in the order they were issued. A result counts only when its epoch
 bit matches the slot's. In cycle 9:
 
-* A lost table read sets the slot's next stage back to the lost stage, flips
-  the epoch and sets the replay flag. The later stages of that window in
-  flight no longer match and are discarded.
+* A lost table read flips the epoch and sets the replay flag, and the replay
+  issues the lost stage again. The later stages of that window in flight no
+  longer match and are discarded.
 * A won read adds the response to the score. When the score is below the
   stage's threshold the window is rejected, and when the stage is *T* - 1 the
   window is accepted. Either frees the slot and flips the epoch, so the

@@ -4,123 +4,323 @@ module kb_late_band (
   input  logic rst,
 
   // tile write
-  input  logic [5:0] write_enable,
+  input  logic write_valid,
   input  logic [3:0] write_column,
-  input  logic [1:0] write_word [6],
-  input  logic [7:0] write_row [6][8],
+  input  logic [2:0] write_tile_row,
+  input  logic [1:0] row_offset,
+  input  logic [255:0] write_tile,
 
-  // block read
-  input  logic [3:0] column_word [8],
-  input  logic [1:0] row_word [6],
-  input  logic [2:0] column_rotation,
-  input  logic [2:0] row_rotation,
-  input  logic w2,
-  input  logic h2,
+  // block read, the window offset one cycle ahead of the feature
+  input  logic [6:0] read_offset,
+  input  logic [4:0] read_x,
+  input  logic [4:0] read_y,
+  input  logic read_w2,
+  input  logic read_h2,
 
-  // local binary pattern, two cycles after the read, not registered
+  // local binary pattern, three cycles after the feature, not registered
   output logic [7:0] pattern
 );
 
   localparam int ROW_BANKS = 6;
   localparam int COLUMN_BANKS = 8;
-  localparam int BANK_WORDS = 48;
+  localparam int CHUNKS = 3;
+  localparam int TILE_ROWS = 4;
 
-  // Banks
+  // Tables are constants indexed directly, because loops of compares mapped to
+  // chains three times the size
+  typedef struct packed {
+    logic [ROW_BANKS-1:0] present;
+    logic [ROW_BANKS-1:0] upper;
+    logic [ROW_BANKS-1:0][1:0] word;
+  } tile_place_t;
+
+  typedef struct packed {
+    logic [2:0] start;
+    logic [ROW_BANKS-1:0][1:0] word;
+  } block_rows_t;
+
+  typedef struct packed {
+    logic [2:0] far_bank;
+    logic [1:0] turn;
+    logic [1:0] center_even;
+    logic [1:0] center_odd;
+    logic [2:0] center_single;
+  } row_groups_t;
+
+  typedef tile_place_t [31:0] tile_table_t;
+  typedef block_rows_t [31:0] row_table_t;
+  typedef row_groups_t [15:0] group_table_t;
+
+  // Rows of a tile, by tile row and row offset: the banks it writes, the word in
+  // each, and whether the bank takes the upper of the two tile rows of its parity
+  function automatic tile_table_t tile_table();
+    tile_table_t entries;
+    for (int index = 0; index < 32; index++) begin
+      int tile;
+      int offset;
+      tile = index / 4;
+      offset = index % 4;
+      entries[index] = '0;
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        int band_row;
+        band_row = 4 * tile + row;
+        if (tile < 7 && band_row >= offset && band_row <= offset + 23) begin
+          entries[index].present[band_row % ROW_BANKS] = 1'b1;
+          entries[index].upper[band_row % ROW_BANKS] = row >= 2;
+          entries[index].word[band_row % ROW_BANKS] = 2'((band_row / ROW_BANKS) % 4);
+        end
+      end
+    end
+    return entries;
+  endfunction
+
+  // Rows of a block, by its first band row: that row's bank and each bank's word
+  function automatic row_table_t row_table();
+    row_table_t entries;
+    for (int row = 0; row < 32; row++) begin
+      entries[row].start = 3'(row % ROW_BANKS);
+      for (int bank = 0; bank < ROW_BANKS; bank++)
+        entries[row].word[bank] = 2'(((row + (bank + ROW_BANKS - row % ROW_BANKS) % ROW_BANKS)
+                                      / ROW_BANKS) % 4);
+    end
+    return entries;
+  endfunction
+
+  // Row groups, by cell height and first bank. Banks three apart form a group,
+  // and the block's levels lie in the groups turned by the first bank. Single
+  // rows take the group's bank inside the block. The center's rows are the even
+  // and odd bank of its double rows and the bank of its single row.
+  function automatic group_table_t group_table();
+    group_table_t entries;
+    for (int index = 0; index < 16; index++) begin
+      int start;
+      start = index % 8;
+      entries[index] = '0;
+      if (start < ROW_BANKS) begin
+        for (int group = 0; group < 3; group++)
+          entries[index].far_bank[group] = (group - start + ROW_BANKS) % ROW_BANKS >= 3;
+        entries[index].turn = (index >= 8) ? 2'(start / 2) : 2'(start % 3);
+        entries[index].center_even = 2'(((start + 2 + start % 2) % ROW_BANKS) / 2);
+        entries[index].center_odd = 2'(((start + 3 - start % 2) % ROW_BANKS) / 2);
+        entries[index].center_single = 3'((start + 1) % ROW_BANKS);
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam tile_table_t TILE_TABLE = tile_table();
+  localparam row_table_t ROW_TABLE = row_table();
+  localparam group_table_t GROUP_TABLE = group_table();
+
+  // Place the tile's rows. A bank takes tile rows of its own parity only, so one
+  // bit picks the row.
+  tile_place_t place;
+
+  assign place = TILE_TABLE[{write_tile_row, row_offset}];
+
+  // Hold the offset, and the offset one word on, for the column words
+  logic [6:0] offset;
+  logic [6:0] offset_next;
+
+  always_ff @(posedge clk) begin
+    offset <= read_offset;
+    offset_next <= read_offset + 7'd8;
+  end
+
+  // Column words and row words. A column bank below the start's bank reads the
+  // next word, so two sums replace an add for each bank.
+  logic [6:0] column_start;
+  logic [6:0] column_next;
+  logic [3:0] column_word [COLUMN_BANKS];
+  block_rows_t block_rows;
+
+  assign column_start = offset + 7'(read_x);
+  assign column_next = offset_next + 7'(read_x);
+  assign block_rows = ROW_TABLE[5'(row_offset) + read_y];
+
+  always_comb begin
+    for (int bank = 0; bank < COLUMN_BANKS; bank++)
+      column_word[bank] = (3'(bank) < column_start[2:0]) ? column_next[6:3] : column_start[6:3];
+  end
+
+  // Even and odd column banks form two rings of four, each turned to the first
+  // column of its parity
+  logic [1:0] even_step;
+  logic [1:0] odd_step;
+
+  assign odd_step = column_start[2:1];
+  assign even_step = column_start[2:1] + 2'(column_start[0]);
+
+  logic [3:0] read_column_word [COLUMN_BANKS];
+  logic [ROW_BANKS-1:0][1:0] read_row_word;
+  logic [2:0] read_row_start;
+  logic [1:0] held_even_step;
+  logic [1:0] held_odd_step;
+  logic [1:0] held_swap;
+  logic [1:0] held_w2;
+  logic [2:0] held_h2;
+
+  always_ff @(posedge clk) begin
+    read_column_word <= column_word;
+    read_row_word <= block_rows.word;
+    read_row_start <= block_rows.start;
+    held_even_step <= even_step;
+    held_odd_step <= odd_step;
+    held_swap <= {held_swap[0], column_start[0]};
+    held_w2 <= {held_w2[0], read_w2};
+    held_h2 <= {held_h2[1:0], read_h2};
+  end
+
+  // Look up the row groups a cycle later, off the path from the stage parameters
+  row_groups_t groups;
+  logic held_parity;
+  logic [1:0] held_turn;
+
+  always_ff @(posedge clk) begin
+    groups <= GROUP_TABLE[{held_h2[0], read_row_start}];
+    held_parity <= read_row_start[0];
+    held_turn <= groups.turn;
+  end
+
+  // Banks, each in three chunks of sixteen words
   logic [7:0] bank_pixels [ROW_BANKS][COLUMN_BANKS];
 
   for (genvar row_bank = 0; row_bank < ROW_BANKS; row_bank++) begin : g_row_bank
     for (genvar column_bank = 0; column_bank < COLUMN_BANKS; column_bank++) begin : g_column_bank
-      logic [7:0] bank_memory [BANK_WORDS];
+      logic [7:0] chunk_pixels [CHUNKS];
+      logic [7:0] write_data;
+      logic [3:0] word;
 
-      always_ff @(posedge clk) begin
-        if (write_enable[row_bank] && !rst)
-          bank_memory[{write_column, write_word[row_bank]}] <= write_row[row_bank][column_bank];
+      assign write_data = place.upper[row_bank]
+                          ? write_tile[8 * (8 * (row_bank % 2 + 2) + column_bank) +: 8]
+                          : write_tile[8 * (8 * (row_bank % 2) + column_bank) +: 8];
+      assign word = read_column_word[column_bank];
+
+      for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
+        logic [7:0] memory [16];
+
+        always_ff @(posedge clk) begin
+          if (write_valid && place.present[row_bank] && write_column[3:2] == 2'(chunk) && !rst)
+            memory[{write_column[1:0], place.word[row_bank]}] <= write_data;
+        end
+
+        assign chunk_pixels[chunk] = memory[{word[1:0], read_row_word[row_bank]}];
       end
 
+      // Columns past the band are read by narrow cells but never used
       assign bank_pixels[row_bank][column_bank] =
-        bank_memory[{column_word[column_bank], row_word[row_bank]}];
+        word[3] ? chunk_pixels[2] : word[2] ? chunk_pixels[1] : chunk_pixels[0];
     end
   end
 
-  // Hold the block
-  logic [7:0] pixels [ROW_BANKS][COLUMN_BANKS];
-  logic [2:0] held_column_rotation;
-  logic [2:0] held_row_rotation [2];
-  logic held_w2;
-  logic [1:0] held_h2;
+  // Turn the rings and hold the block's three even and three odd columns
+  logic [7:0] even_pixels [ROW_BANKS][3];
+  logic [7:0] odd_pixels [ROW_BANKS][3];
 
   always_ff @(posedge clk) begin
-    pixels <= bank_pixels;
-    held_column_rotation <= column_rotation;
-    held_row_rotation[0] <= row_rotation;
-    held_row_rotation[1] <= held_row_rotation[0];
-    held_w2 <= w2;
-    held_h2 <= {held_h2[0], h2};
+    for (int bank = 0; bank < ROW_BANKS; bank++) begin
+      for (int part = 0; part < 3; part++) begin
+        even_pixels[bank][part] <= bank_pixels[bank][{held_even_step + 2'(part), 1'b0}];
+        odd_pixels[bank][part] <= bank_pixels[bank][{held_odd_step + 2'(part), 1'b1}];
+      end
+    end
   end
 
-  // Rotate columns and sum across each cell
+  // Sum across each cell. A pair always holds one even and one odd column, and
+  // single cells alternate from the parity of the start.
   logic [8:0] row_cells [ROW_BANKS][3];
-  logic [8:0] held_row_cells [ROW_BANKS][3];
 
   always_comb begin
     for (int bank = 0; bank < ROW_BANKS; bank++) begin
-      logic [7:0] pixel [6];
-      logic [7:0] half [8];
-      // Rotate by four, then by zero to three, which maps to fewer LUTs than one 8:1 select
-      for (int column = 0; column < 8; column++)
-        half[column] = held_column_rotation[2] ? pixels[bank][(column + 4) % 8] : pixels[bank][column];
-      for (int column = 0; column < 6; column++)
-        pixel[column] = half[(int'(held_column_rotation[1:0]) + column) % 8];
-      for (int part = 0; part < 3; part++)
-        row_cells[bank][part] = held_w2 ? 9'(pixel[2 * part]) + 9'(pixel[2 * part + 1])
-                                        : 9'(pixel[part]);
+      logic [7:0] even [3];
+      logic [7:0] odd [3];
+      even = even_pixels[bank];
+      odd = odd_pixels[bank];
+      if (held_w2[1]) begin
+        for (int part = 0; part < 3; part++)
+          row_cells[bank][part] = 9'(even[part]) + 9'(odd[part]);
+      end else if (held_swap[1]) begin
+        row_cells[bank][0] = 9'(odd[0]);
+        row_cells[bank][1] = 9'(even[0]);
+        row_cells[bank][2] = 9'(odd[1]);
+      end else begin
+        row_cells[bank][0] = 9'(even[0]);
+        row_cells[bank][1] = 9'(odd[0]);
+        row_cells[bank][2] = 9'(even[1]);
+      end
     end
   end
+
+  // Take each row group's rows. Double rows pair each odd bank with the even bank
+  // above it, or below it when the block starts on an odd bank. The center's rows
+  // are taken apart, so that its sum is ready with the others.
+  logic [8:0] even_rows [3][3];
+  logic [8:0] odd_rows [3][3];
+  logic [8:0] single_rows [3][3];
+  logic [8:0] center_rows [3];
 
   always_ff @(posedge clk) begin
-    held_row_cells <= row_cells;
-  end
-
-  // Rotate rows and sum down each cell
-  logic [9:0] cell_sums [3][3];
-
-  always_comb begin
-    for (int part = 0; part < 3; part++) begin
-      logic [8:0] row_sum [6];
-      logic [8:0] by_three [6];
-      logic [1:0] step;
-      logic three;
-      // Rotate by three, then by zero to two
-      three = held_row_rotation[1] >= 3'd3;
-      step = 2'(three ? held_row_rotation[1] - 3'd3 : held_row_rotation[1]);
-      for (int row = 0; row < 6; row++)
-        by_three[row] = three ? held_row_cells[(row + 3) % ROW_BANKS][part]
-                              : held_row_cells[row][part];
-      for (int row = 0; row < 6; row++) begin
-        row_sum[row] = by_three[row];
-        if (step == 2'd1)
-          row_sum[row] = by_three[(row + 1) % ROW_BANKS];
-        else if (step == 2'd2)
-          row_sum[row] = by_three[(row + 2) % ROW_BANKS];
+    for (int group = 0; group < 3; group++) begin
+      for (int part = 0; part < 3; part++) begin
+        even_rows[group][part] <= held_parity ? row_cells[(2 * group + 2) % ROW_BANKS][part]
+                                              : row_cells[2 * group][part];
+        odd_rows[group][part] <= row_cells[2 * group + 1][part];
+        single_rows[group][part] <= groups.far_bank[group] ? row_cells[group + 3][part]
+                                                      : row_cells[group][part];
       end
-      for (int level = 0; level < 3; level++)
-        cell_sums[part][level] = held_h2[1] ? 10'(row_sum[2 * level]) + 10'(row_sum[2 * level + 1])
-                                            : 10'(row_sum[level]);
     end
+    center_rows[0] <= row_cells[2 * groups.center_even][1];
+    center_rows[1] <= row_cells[2 * groups.center_odd + 1][1];
+    center_rows[2] <= row_cells[groups.center_single][1];
   end
 
-  // Compare the border cells with the center
+  // Sum down each cell, one level in each row group
+  logic [9:0] cell_sums [3][3];
+  logic [9:0] center;
+
   always_comb begin
-    logic [9:0] center;
-    center = cell_sums[1][1];
-    pattern[0] = cell_sums[0][0] > center;
-    pattern[1] = cell_sums[1][0] > center;
-    pattern[2] = cell_sums[2][0] > center;
-    pattern[3] = cell_sums[0][1] > center;
-    pattern[4] = cell_sums[2][1] > center;
-    pattern[5] = cell_sums[0][2] > center;
-    pattern[6] = cell_sums[1][2] > center;
-    pattern[7] = cell_sums[2][2] > center;
+    for (int group = 0; group < 3; group++)
+      for (int part = 0; part < 3; part++)
+        cell_sums[part][group] = held_h2[2]
+                                 ? 10'(even_rows[group][part]) + 10'(odd_rows[group][part])
+                                 : 10'(single_rows[group][part]);
+    center = held_h2[2] ? 10'(center_rows[0]) + 10'(center_rows[1]) : 10'(center_rows[2]);
   end
+
+  // Compare every cell with the center, in group order
+  logic [1:0] level_group [3];
+  logic [8:0] group_pattern;
+
+  always_comb begin
+    level_group[0] = held_turn;
+    level_group[1] = (held_turn == 2'd2) ? 2'd0 : held_turn + 2'd1;
+    level_group[2] = (held_turn == 2'd0) ? 2'd2 : held_turn - 2'd1;
+  end
+
+  always_comb begin
+    group_pattern[0] = cell_sums[0][0] > center;
+    group_pattern[1] = cell_sums[1][0] > center;
+    group_pattern[2] = cell_sums[2][0] > center;
+    group_pattern[3] = cell_sums[0][1] > center;
+    group_pattern[4] = cell_sums[1][1] > center;
+    group_pattern[5] = cell_sums[2][1] > center;
+    group_pattern[6] = cell_sums[0][2] > center;
+    group_pattern[7] = cell_sums[1][2] > center;
+    group_pattern[8] = cell_sums[2][2] > center;
+  end
+
+  // Put the bits in cell order. The center's comparison with itself is dropped.
+  logic [2:0] level_bits [3];
+
+  always_comb begin
+    for (int level = 0; level < 3; level++)
+      level_bits[level] = group_pattern[3 * level_group[level] +: 3];
+    pattern = {level_bits[2], level_bits[1][2], level_bits[1][0], level_bits[0]};
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] unused_bits;
+  assign unused_bits = {column_next[2:0], level_bits[1][1]};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

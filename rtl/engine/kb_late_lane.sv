@@ -56,9 +56,6 @@ module kb_late_lane
   localparam int SLOTS = 16;
   localparam int QUEUE_DEPTH = 32;
   localparam int OUTPUT_DEPTH = 32;
-  localparam int BAND_TILE_COLUMNS = 12;
-  localparam int ROW_BANKS = 6;
-  localparam int COLUMN_BANKS = 8;
   // Cycles from choosing a slot to its commit, and to its table request
   localparam int PIPELINE = 6 + LATE_TABLE_LATENCY;
   localparam int REQUEST_DELAY = 6;
@@ -76,19 +73,29 @@ module kb_late_lane
   } evaluation_t;
 
   typedef struct packed {
-    logic [6:0] offset;
     logic [3:0] last_column;
+    logic [2:0] column;
     score_t score;
   } queued_window_t;
 
-  // Frame settings
+  // Frame settings, with the stage numbers that the slot flags compare against
   logic [8:0] stage_count;
+  logic [8:0] last_stage;
+  logic [8:0] second_last_stage;
+  logic single_stage;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       stage_count <= 9'd0;
-    else if (frame_start)
+      last_stage <= 9'h1ff;
+      second_last_stage <= 9'h1fe;
+      single_stage <= 1'b0;
+    end else if (frame_start) begin
       stage_count <= frame_config.stage_count;
+      last_stage <= frame_config.stage_count - 9'd1;
+      second_last_stage <= frame_config.stage_count - 9'd2;
+      single_stage <= frame_config.stage_count == 9'(EARLY_STAGES + 1);
+    end
   end
 
   // Drain after an abort
@@ -112,17 +119,19 @@ module kb_late_lane
   // Tiles still in flight after an abort must land before a new segment starts
   assign draining = drain_count != 0 || (!active && outstanding != 0);
 
-  logic [1:0] row_offset;
-  assign row_offset = segment_y[1:0];
-
   // Window queue
   queued_window_t queue_memory [QUEUE_DEPTH];
   logic [4:0] queue_head;
   logic [4:0] queue_tail;
   logic [5:0] queue_count;
   queued_window_t queue_front;
+  logic [6:0] front_offset;
 
+  // A window's offset follows from its last tile column and its column in the tile,
+  // which leaves the offset's word out of the queue and its add out of the fill test
   assign queue_front = queue_memory[queue_head];
+  assign front_offset = {queue_front.last_column - 4'd2 - 4'(queue_front.column != 3'd0),
+                         queue_front.column};
 
   // Slots
   logic [SLOTS-1:0] slot_valid;
@@ -131,8 +140,10 @@ module kb_late_lane
   logic [SLOTS-1:0] slot_more;
   logic [SLOTS-1:0] slot_at_last;
   logic [6:0] slot_offset [SLOTS];
-  logic [8:0] slot_next [SLOTS];
+  logic [7:0] slot_next [SLOTS];
+  score_t slot_start [SLOTS];
   score_t slot_score [SLOTS];
+  logic [SLOTS-1:0] slot_scored;
 
   // Results. The threshold of the committing evaluation is used a cycle
   // earlier, through the margin.
@@ -152,18 +163,17 @@ module kb_late_lane
   logic [4:0] output_tail;
   logic [5:0] output_count;
 
-  // Accept segment windows
+  // Accept segment windows. The tile count keeps four bits, so the low four bits of
+  // the window's tile column less the band's are enough.
   logic entry_fire;
-  logic [7:0] entry_band;
-  logic [10:0] entry_offset;
+  logic [3:0] entry_word;
   logic [3:0] entry_columns;
 
   assign entry_ready = !rst && !draining && (active ? receiving : 1'b1)
-                       && queue_count < 6'(QUEUE_DEPTH);
+                       && !queue_count[5];
   assign entry_fire = entry_valid && entry_ready;
-  assign entry_band = active ? segment_band : entry_window.x[10:3];
-  assign entry_offset = entry_window.x - {entry_band, 3'b000};
-  assign entry_columns = 4'((entry_offset + 11'd23) >> 3) + 4'd1;
+  assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
+  assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
 
   // Request band tiles
   logic tile_fire;
@@ -201,17 +211,19 @@ module kb_late_lane
   logic turn_ok;
   logic issue_enable;
   logic [SLOTS-1:0] eligible;
-  logic [SLOTS-1:0] selected_mask;
   logic choose;
   logic choose_replay;
   logic [3:0] chosen_slot;
   logic selected;
+  logic selected_replay;
   logic [3:0] selected_slot;
+  logic [SLOTS-1:0] selected_mask;
+  logic [7:0] selected_stage;
   logic changed;
   logic [3:0] changed_slot;
   logic issue;
   logic [3:0] issue_slot;
-  logic [3:0] last_issued;
+  logic [SLOTS-1:0] after_last;
 
   // Issue a replay only when its request will reach the tables on this lane's turn
   localparam logic [1:0] REPLAY_TURN = 2'((POSITION + GROUP * REQUEST_DELAY - REQUEST_DELAY) % GROUP);
@@ -222,20 +234,21 @@ module kb_late_lane
   end
   assign issue_enable = !draining && output_count < 6'(OUTPUT_DEPTH - PIPELINE - 1);
 
-  // Keep lost slots in the order of their losses. A slot enters once, because it
-  // has nothing current in flight until its replay issues.
-  logic [3:0] replay_order [SLOTS];
+  // Keep lost slots and their stages in the order of their losses. A slot enters
+  // once, because it has nothing current in flight until its replay issues.
+  logic [11:0] replay_order [SLOTS];
   logic [4:0] replay_head;
   logic [4:0] replay_tail;
   logic replay_waiting;
   logic [3:0] replay_next;
+  logic [7:0] replay_stage;
 
   assign replay_waiting = replay_head != replay_tail;
-  assign replay_next = replay_order[replay_head[3:0]];
+  assign {replay_next, replay_stage} = replay_order[replay_head[3:0]];
 
   always_ff @(posedge clk) begin
     if (lost)
-      replay_order[replay_tail[3:0]] <= committing.slot;
+      replay_order[replay_tail[3:0]] <= {committing.slot, committing.stage};
   end
 
   always_ff @(posedge clk) begin
@@ -253,71 +266,81 @@ module kb_late_lane
   // The slot chosen last cycle issues now, so it can go again only if it has stages left
   // after this one and no replay pending
   always_comb begin
-    selected_mask = '0;
-    selected_mask[selected_slot] = selected;
     for (int slot = 0; slot < SLOTS; slot++)
       eligible[slot] = slot_valid[slot] && slot_more[slot] && !slot_replay[slot]
                        && !(selected_mask[slot] && slot_at_last[slot]);
   end
 
-  // Take the oldest replay on the lane's turn first, otherwise round robin from the last slot
+  // Take the oldest replay on the lane's turn first, otherwise round robin from the
+  // last slot. The candidates above the last slot and all candidates are encoded side
+  // by side, and the slots after the chosen one are those with a candidate below them.
+  logic [SLOTS-1:0] candidates;
+  logic [SLOTS-1:0] after_chosen;
+  logic [SLOTS-1:0] chosen_mask;
+
   always_comb begin
     logic [SLOTS-1:0] above;
-    logic [SLOTS-1:0] candidates;
-    for (int slot = 0; slot < SLOTS; slot++)
-      above[slot] = eligible[slot] && 4'(slot) > last_issued;
+    logic [3:0] first_above;
+    logic [3:0] first_eligible;
+    logic below;
+    above = eligible & after_last;
     candidates = (above != '0) ? above : eligible;
-    choose_replay = replay_waiting && turn_ok;
-    choose = 1'b0;
-    chosen_slot = '0;
-    if (choose_replay) begin
-      choose = issue_enable;
-      chosen_slot = replay_next;
-    end else begin
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (candidates[slot]) begin
-          choose = issue_enable;
-          chosen_slot = 4'(slot);
-        end
-      end
+    first_above = '0;
+    first_eligible = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (above[slot])
+        first_above = 4'(slot);
+      if (eligible[slot])
+        first_eligible = 4'(slot);
     end
+    below = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      after_chosen[slot] = below;
+      below = below || candidates[slot];
+    end
+    choose_replay = replay_waiting && turn_ok;
+    choose = issue_enable && (choose_replay || eligible != '0);
+    chosen_slot = choose_replay ? replay_next : (above != '0) ? first_above : first_eligible;
+    for (int slot = 0; slot < SLOTS; slot++)
+      chosen_mask[slot] = choose && (choose_replay ? replay_next == 4'(slot)
+                                                   : candidates[slot] && !after_chosen[slot]);
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_abort) begin
       selected <= 1'b0;
-      last_issued <= '0;
+      selected_mask <= '0;
+      after_last <= '1;
+      after_last[0] <= 1'b0;
     end else begin
       selected <= choose;
-      selected_slot <= chosen_slot;
+      selected_mask <= chosen_mask;
       if (choose && !choose_replay)
-        last_issued <= chosen_slot;
+        after_last <= after_chosen;
     end
+    selected_slot <= chosen_slot;
+    selected_replay <= choose_replay;
+    selected_stage <= replay_stage;
   end
 
   // Skip the issue when the slot finished, was refilled or started a replay last cycle
   assign issue = selected && !(changed && changed_slot == selected_slot);
   assign issue_slot = selected_slot;
 
-  // P1: issued evaluation
+  // P1: issued evaluation. A replay issues the stage kept with it in the replay
+  // queue, so a loss writes no slot's next stage.
+  logic [7:0] issue_stage;
   evaluation_t p1;
+
+  assign issue_stage = selected_replay ? selected_stage : slot_next[issue_slot];
 
   always_ff @(posedge clk) begin
     p1.valid <= issue && !rst;
     p1.slot <= issue_slot;
     p1.epoch <= slot_epoch[issue_slot];
     p1.offset <= slot_offset[issue_slot];
-    p1.stage <= slot_next[issue_slot][7:0];
+    p1.stage <= issue_stage;
     p1.threshold <= '0;
-  end
-
-  // Add each column bank's rounding term to the offset now, so that only one add
-  // follows the parameter RAM output in the next cycle
-  logic [6:0] p1_column_base [COLUMN_BANKS];
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < COLUMN_BANKS; bank++)
-      p1_column_base[bank] <= slot_offset[issue_slot] + 7'(COLUMN_BANKS - 1 - bank);
   end
 
   // Stage parameters, read in the issue cycle
@@ -328,7 +351,7 @@ module kb_late_lane
     if (model_write_valid && model_write.kind == MODEL_PARAM
         && model_write.stage >= 8'(EARLY_STAGES))
       parameter_memory[model_write.stage] <= model_write.data[29:0];
-    parameter_word <= parameter_memory[slot_next[issue_slot][7:0]];
+    parameter_word <= parameter_memory[issue_stage];
   end
 
   // P1: split stage - 8 into table RAM and slot, using 32 = 31 + 1
@@ -342,116 +365,34 @@ module kb_late_lane
   assign p1_ram = (index_sum >= 6'd31) ? 5'(index_sum - 6'd31) : 5'(index_sum);
   assign p1_table_slot = stage_index[7:5] + ((index_sum >= 6'd31) ? 3'd1 : 3'd0);
 
-  // P1: block position and bank addresses
-  logic [2:0] column_rotation;
-  logic [4:0] block_row;
-  logic [2:0] block_row_bank;
-  logic [3:0] column_word [COLUMN_BANKS];
-  logic [1:0] row_word [ROW_BANKS];
-
-  assign column_rotation = p1.offset[2:0] + parameter_word.x[2:0];
-  assign block_row = 5'(row_offset) + parameter_word.y;
-
-  always_comb begin
-    block_row_bank = '0;
-    for (int bank = 0; bank < ROW_BANKS; bank++)
-      row_word[bank] = '0;
-    for (int row = 0; row < 32; row++) begin
-      if (block_row == 5'(row)) begin
-        block_row_bank = 3'(row % ROW_BANKS);
-        for (int bank = 0; bank < ROW_BANKS; bank++)
-          row_word[bank] = 2'(((row + (bank + ROW_BANKS - row % ROW_BANKS) % ROW_BANKS)
-                               / ROW_BANKS) % 4);
-      end
-    end
-    for (int bank = 0; bank < COLUMN_BANKS; bank++) begin
-      logic [3:0] word;
-      word = 4'(7'(p1_column_base[bank] + 7'(parameter_word.x)) >> 3);
-      // Columns past the band are read by narrow cells but never used
-      column_word[bank] = (word > 4'(BAND_TILE_COLUMNS - 1)) ? 4'(BAND_TILE_COLUMNS - 1) : word;
-    end
-  end
-
   evaluation_t p2;
-  logic p2_w2;
-  logic p2_h2;
-  logic [2:0] p2_column_rotation;
-  logic [2:0] p2_row_rotation;
   logic [4:0] p2_ram;
   logic [2:0] p2_table_slot;
-  logic [3:0] p2_column_word [COLUMN_BANKS];
-  logic [1:0] p2_row_word [ROW_BANKS];
 
   always_ff @(posedge clk) begin
     p2 <= p1;
     p2.valid <= p1.valid && !rst;
     p2.threshold <= parameter_word.threshold;
-    p2_w2 <= parameter_word.w2;
-    p2_h2 <= parameter_word.h2;
-    p2_column_rotation <= column_rotation;
-    p2_row_rotation <= block_row_bank;
     p2_ram <= p1_ram;
     p2_table_slot <= p1_table_slot;
-    p2_column_word <= column_word;
-    p2_row_word <= row_word;
   end
 
   // Band cache
-  logic [ROW_BANKS-1:0] write_enable;
-  logic [1:0] write_word [ROW_BANKS];
-  logic [7:0] write_row [ROW_BANKS][COLUMN_BANKS];
-
-  // Place the tile's rows from a table over tile row and row offset, which keeps the
-  // mod-6 arithmetic off the write-enable path. A bank takes tile rows of its own
-  // parity only, so one bit picks the row.
-  logic [ROW_BANKS-1:0] row_present;
-  logic [ROW_BANKS-1:0] row_upper;
-
-  always_comb begin
-    for (int bank = 0; bank < ROW_BANKS; bank++) begin
-      row_present[bank] = 1'b0;
-      row_upper[bank] = 1'b0;
-      write_word[bank] = '0;
-    end
-    for (int tile = 0; tile < 7; tile++) begin
-      for (int offset = 0; offset < 4; offset++) begin
-        for (int row = 0; row < TILE_ROWS; row++) begin
-          if (response_row == 3'(tile) && row_offset == 2'(offset)
-              && 4 * tile + row >= offset && 4 * tile + row <= offset + 23) begin
-            row_present[(4 * tile + row) % ROW_BANKS] = 1'b1;
-            row_upper[(4 * tile + row) % ROW_BANKS] = row >= 2;
-            write_word[(4 * tile + row) % ROW_BANKS] = 2'(((4 * tile + row) / ROW_BANKS) % 4);
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < ROW_BANKS; bank++) begin
-      write_enable[bank] = tile_response_valid && active && row_present[bank];
-      for (int column = 0; column < COLUMN_BANKS; column++)
-        write_row[bank][column] = row_upper[bank]
-                                  ? tile_response[8 * (8 * (bank % 2 + 2) + column) +: 8]
-                                  : tile_response[8 * (8 * (bank % 2) + column) +: 8];
-    end
-  end
-
   logic [7:0] pattern;
 
   kb_late_band band (
     .clk,
     .rst,
-    .write_enable,
+    .write_valid(tile_response_valid && active),
     .write_column(loaded_columns),
-    .write_word,
-    .write_row,
-    .column_word(p2_column_word),
-    .row_word(p2_row_word),
-    .column_rotation(p2_column_rotation),
-    .row_rotation(p2_row_rotation),
-    .w2(p2_w2),
-    .h2(p2_h2),
+    .write_tile_row(response_row),
+    .row_offset(segment_y[1:0]),
+    .write_tile(tile_response),
+    .read_offset(slot_offset[issue_slot]),
+    .read_x(parameter_word.x),
+    .read_y(parameter_word.y),
+    .read_w2(parameter_word.w2),
+    .read_h2(parameter_word.h2),
     .pattern
   );
 
@@ -502,9 +443,11 @@ module kb_late_lane
   end
 
   // Read the slot's score and the threshold margin a cycle before the response,
-  // taking the score of a commit of the same slot in that cycle
+  // taking the score of a commit of the same slot in that cycle. A window that has
+  // no result yet takes its starting score, read a cycle earlier.
   logic [3:0] arriving_slot;
   score_t arriving_threshold;
+  score_t start_score;
   score_t base_score;
   logic signed [18:0] margin;
 
@@ -512,9 +455,30 @@ module kb_late_lane
   assign arriving_slot = waiting[LATE_TABLE_LATENCY - 2].slot;
   assign arriving_threshold = waiting[LATE_TABLE_LATENCY - 2].threshold;
 
+  // Decode both slots a cycle ahead, so that each read is an AND-OR of the registers
+  logic [SLOTS-1:0] start_select;
+  logic [SLOTS-1:0] arriving_select;
+
   always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      start_select[slot] <= p5.slot == 4'(slot);
+      arriving_select[slot] <= waiting[LATE_TABLE_LATENCY - 3].slot == 4'(slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    score_t start;
+    score_t result;
     score_t base;
-    base = (committed && committing.slot == arriving_slot) ? new_score : slot_score[arriving_slot];
+    start = '0;
+    result = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      start = start | (slot_start[slot] & {$bits(score_t){start_select[slot]}});
+      result = result | (slot_score[slot] & {$bits(score_t){arriving_select[slot]}});
+    end
+    start_score <= start;
+    base = (committed && committing.slot == arriving_slot) ? new_score
+           : slot_scored[arriving_slot] ? result : start_score;
     base_score <= base;
     margin <= 19'(arriving_threshold) - 19'(base);
   end
@@ -527,7 +491,7 @@ module kb_late_lane
   assign committed = current && table_response_won;
   assign new_score = base_score + score_t'(signed'(table_response));
   assign rejected = committed && 19'(signed'(table_response)) < margin;
-  assign accepted = committed && !rejected && 9'(committing.stage) == stage_count - 9'd1;
+  assign accepted = committed && !rejected && {1'b0, committing.stage} == last_stage;
 
   always_ff @(posedge clk) begin
     changed <= (lost || rejected || accepted) && !rst;
@@ -595,26 +559,21 @@ module kb_late_lane
       if (fill) begin
         slot_valid[free_slot] <= 1'b1;
         slot_replay[free_slot] <= 1'b0;
-        slot_next[free_slot] <= 9'(EARLY_STAGES);
         slot_more[free_slot] <= 1'b1;
-        slot_at_last[free_slot] <= stage_count == 9'(EARLY_STAGES + 1);
+        slot_at_last[free_slot] <= single_stage;
       end
 
       // issue
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (issue && issue_slot == 4'(slot)) begin
-          slot_next[slot] <= slot_next[slot] + 9'd1;
-          slot_more[slot] <= !slot_at_last[slot];
-          slot_at_last[slot] <= slot_next[slot] + 9'd2 == stage_count;
-          slot_replay[slot] <= 1'b0;
-        end
+      if (issue) begin
+        slot_more[issue_slot] <= !slot_at_last[issue_slot];
+        slot_at_last[issue_slot] <= {1'b0, issue_stage} == second_last_stage;
+        slot_replay[issue_slot] <= 1'b0;
       end
 
       // results
       if (lost) begin
-        slot_next[committing.slot] <= 9'(committing.stage);
         slot_more[committing.slot] <= 1'b1;
-        slot_at_last[committing.slot] <= 9'(committing.stage) + 9'd1 == stage_count;
+        slot_at_last[committing.slot] <= {1'b0, committing.stage} == last_stage;
         slot_epoch[committing.slot] <= !slot_epoch[committing.slot];
         slot_replay[committing.slot] <= 1'b1;
       end
@@ -632,23 +591,32 @@ module kb_late_lane
     end
   end
 
-  // Keep scores in registers, because a fill and a commit write different slots in the
-  // same cycle, and a fill that waited for a free RAM write port starved while commits ran
+  // Write the slot fields. Starting scores and results are kept apart, because a
+  // fill and a commit write different slots in the same cycle, so that each has
+  // one writer and no select.
   always_ff @(posedge clk) begin
     if (fill)
-      slot_offset[free_slot] <= queue_front.offset;
+      slot_offset[free_slot] <= front_offset;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (fill && free_slot == 4'(slot))
-        slot_score[slot] <= queue_front.score;
-      else if (committed && committing.slot == 4'(slot))
+        slot_next[slot] <= 8'(EARLY_STAGES);
+      else if (issue && issue_slot == 4'(slot))
+        slot_next[slot] <= issue_stage + 8'd1;
+      if (fill && free_slot == 4'(slot))
+        slot_start[slot] <= queue_front.score;
+      if (committed && committing.slot == 4'(slot))
         slot_score[slot] <= new_score;
+      if (fill && free_slot == 4'(slot))
+        slot_scored[slot] <= 1'b0;
+      else if (committed && committing.slot == 4'(slot))
+        slot_scored[slot] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (entry_fire)
-      queue_memory[queue_tail] <= '{offset: entry_offset[6:0],
-                                    last_column: entry_columns - 4'd1,
+      queue_memory[queue_tail] <= '{last_column: entry_columns - 4'd1,
+                                    column: entry_window.x[2:0],
                                     score: entry_window.score};
   end
 
@@ -681,7 +649,8 @@ module kb_late_lane
   always_ff @(posedge clk) begin
     if (accepted)
       output_memory[output_tail] <= '{scale: segment_scale,
-                                      x: {segment_band, 3'b000} + 11'(committing.offset),
+                                      x: {segment_band + 8'(committing.offset[6:3]),
+                                          committing.offset[2:0]},
                                       y: segment_y,
                                       score: new_score};
   end
