@@ -52,7 +52,15 @@ segment leaves a descriptor (window row and window count) in a 16-entry
 queue of its scale. An input is not ready while the window queue or the
 descriptor queue of the entry's scale is full, whatever the entry is, so
 that the segment rule stays off the ready path. Scanner B may interleave its
-scales at any point, because every scale has its own open segment.
+scales at any point, because every scale has its own open segment. The open
+segments of scales 1 to 8 are kept in distributed RAM, read at the scale of
+the entry on input 1.
+
+Each input must deliver the entries of a scale in row order, with one
+``row_end`` for every window row, as the scanners do. ``keep_row`` and
+``frame_done`` rely on it. A scale is complete when the ``row_end`` of window
+row *h* - 24 arrives (*h* is the scale's height), or at ``frame_start`` when
+*h* is below 24.
 
 The dispatcher picks a scale with a closed segment round-robin and the lowest
 lane that is idle and not loading a band. It then sends the segment's windows
@@ -120,6 +128,14 @@ sweep that visits one lane a cycle and also takes in every dispatch, so
 true value. ``keep_row`` is 0 from ``frame_start`` until the first sweep
 ends. It is all ones after reset, after ``frame_abort`` and during a frame
 with ``scan_enable`` low, so that the late side holds no strip rows then.
+
+Because the segments of a scale are dispatched in row order, and a row has
+no segment before the row above it has ended, a dispatch is never below a
+lane or dispatch already taken into the sweep, and the queued term is never
+below either. The sweep therefore compares only the visited lane's row with
+the lowest row of its scale so far, and the queued term is used only for a
+scale that the sweep did not see. The result equals the lowest of the three
+terms for every input in row order.
 
 Late lane
 ~~~~~~~~~
@@ -337,8 +353,11 @@ case of all 16 slots replaying.
 
 A lane learns the outcome with the data: ``response_valid`` and
 ``response_won`` arrive ``LATE_TABLE_LATENCY`` (3) cycles after the request.
-The RAM output is registered before the return select, because the EBR's
+The RAM outputs are registered before the return select, because the EBR's
 clock-to-output delay leaves too little of the cycle for a 31-way select.
+Every lane has its own copy of these registers, and a copy that the lane did
+not read is cleared by the flip-flop's reset, so a lane's select is an OR of
+31 registers. The response of a lost read is zero.
 
 Model writes
 ^^^^^^^^^^^^
@@ -363,7 +382,8 @@ and a read in the write cycle loses.
    * - ``response_valid``, ``response_won``, ``response``
      - out
      - 7 x (1, 1 and 9 bits)
-     - Read outcome and data, 3 cycles after the request
+     - Read outcome and data, 3 cycles after the request, data zero after a
+       lost read
    * - ``lane_turn``
      - out
      - 7 x 2 bits
@@ -493,13 +513,41 @@ Table area
 ~~~~~~~~~~
 
 The tables cannot come down to 1,500 LUTs while every lane may read every
-RAM in every cycle. Each of the 62 RAM ports selects an 11-bit address from
-4 or 3 lanes (about 2 LUTs a bit, 1,364 in all), and each lane selects its
-9-bit response from 31 registered RAM outputs (about 16 LUTs a bit, 1,008
-in all), so about 2,400 LUTs go to selects before any grant. Yosys maps
-version 1 to 4,441 ``LUT4``. Four rewrites of the grant and the address
-select, synthesized alone with ``synth_ecp5`` on 2026-12-21, came to 4,468,
-4,812, 6,405 and 7,493 ``LUT4``, so the tables are unchanged.
+RAM in every cycle. Mapped to ``LUT4`` without wide muxes (``synth_ecp5
+-nowidelut``), a 4:1 select takes 3 LUTs a bit and a 3:1 select 2, so the
+62 RAM ports' 11-bit addresses take 31 x 11 x (3 + 2) = 1,705 LUTs. A lane's
+response is an OR of 31 cleared registers (see "Late tables"), which is 10
+LUTs a bit or 630 for seven lanes. The 217 grants, the select bits, the port
+enables and the write enable add about 450, so the selects alone come to
+about 2,800 ``LUT4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - ``LUT4``
+     - ``CCU2C``
+     - Flip-flops
+     - DP16KD
+   * - 1, response select from 31 shared registers, binary address select
+     - 3,978
+     - 9
+     - 771
+     - 31
+   * - 2, response registers for every lane, address select on decoded grants
+     - 2,877
+     - 9
+     - 2,320
+     - 31
+
+Both figures come from ``yosys -p "read_slang --top kb_late_tables ...;
+synth_ecp5 -nowidelut -top kb_late_tables; stat"``. Version 2 trades 1,549
+flip-flops for 1,101 ``LUT4``, and it reads no more RAM ports than version 1.
+It misses the 2,800 ``LUT4`` target by 77. The count moves by up to 350
+``LUT4`` with small logic changes elsewhere in the unit, such as the reset of
+the return flags, because the mapper trades LUTs for depth on the path from
+the grants to the RAM addresses. An AND-OR address select of the same grants
+came to 3,903.
 
 Strip depth
 ~~~~~~~~~~~

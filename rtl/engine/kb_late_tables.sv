@@ -90,7 +90,6 @@ module kb_late_tables
   endfunction
 
   logic [LATE_LANES-1:0] won;
-  logic [LATE_LANES-1:0][10:0] lane_address;
 
   always_comb begin
     for (int lane = 0; lane < LATE_LANES; lane++) begin
@@ -110,60 +109,77 @@ module kb_late_tables
   end
 
   // Put the write on the first lane of each port, which the write cycle leaves unused
+  logic [LATE_LANES-1:0] lane_active;
+  logic [LATE_LANES-1:0][4:0] lane_ram;
+  logic [LATE_LANES-1:0][10:0] lane_address;
+
   always_comb begin
+    lane_active = won;
+    lane_ram = request_ram;
     lane_address = request_address;
     if (write_pending) begin
+      lane_active[0] = 1'b1;
+      lane_active[PORT_A_LANES] = 1'b1;
+      lane_ram[0] = write_ram;
+      lane_ram[PORT_A_LANES] = write_ram;
       lane_address[0] = {write_slot, write_pair, 1'b0};
       lane_address[PORT_A_LANES] = {write_slot, write_pair, 1'b1};
     end
   end
 
-  // Select each RAM port's address
+  // Decode a grant for every lane and RAM, through the quarter of the RAM number
+  logic [LATE_LANES-1:0][3:0] quarter;
+  logic [LATE_LANES-1:0][RAMS-1:0] grant;
+
+  always_comb begin
+    for (int lane = 0; lane < LATE_LANES; lane++) begin
+      for (int part = 0; part < 4; part++)
+        quarter[lane][part] = lane_active[lane] && lane_ram[lane][4:3] == 2'(part);
+      for (int ram = 0; ram < RAMS; ram++)
+        grant[lane][ram] = quarter[lane][ram / 8] && lane_ram[lane][2:0] == 3'(ram % 8);
+    end
+  end
+
+  // Select each RAM port's address with 2:1 muxes on select bits shared by the
+  // eleven address bits. Yosys maps an AND-OR of the grants to about a thousand
+  // more LUTs, because it copies the grant decode into every address bit.
   logic [RAMS-1:0] enable_a;
   logic [RAMS-1:0] enable_b;
-  logic [RAMS-1:0][1:0] choice_a;
-  logic [RAMS-1:0][1:0] choice_b;
   logic [RAMS-1:0][10:0] address_a;
   logic [RAMS-1:0][10:0] address_b;
 
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
-      logic write_here;
-      write_here = write_pending && write_ram == 5'(ram);
-      enable_a[ram] = write_here;
-      enable_b[ram] = write_here;
-      choice_a[ram] = '0;
-      choice_b[ram] = '0;
-      for (int lane = 0; lane < PORT_A_LANES; lane++) begin
-        if (won[lane] && request_ram[lane] == 5'(ram)) begin
-          enable_a[ram] = 1'b1;
-          choice_a[ram] = 2'(lane);
-        end
-      end
-      for (int lane = 0; lane < PORT_B_LANES; lane++) begin
-        if (won[PORT_A_LANES + lane] && request_ram[PORT_A_LANES + lane] == 5'(ram)) begin
-          enable_b[ram] = 1'b1;
-          choice_b[ram] = 2'(lane);
-        end
-      end
-      address_a[ram] = lane_address[choice_a[ram]];
-      address_b[ram] = lane_address[PORT_A_LANES + int'(choice_b[ram])];
+      logic odd;
+      logic upper;
+      logic late;
+      logic [10:0] lower_word;
+      logic [10:0] upper_word;
+
+      odd = grant[1][ram] || grant[3][ram];
+      upper = grant[2][ram] || grant[3][ram];
+      lower_word = odd ? lane_address[1] : lane_address[0];
+      upper_word = odd ? lane_address[3] : lane_address[2];
+      address_a[ram] = upper ? upper_word : lower_word;
+      enable_a[ram] = odd || upper || grant[0][ram];
+
+      late = grant[5][ram] || grant[6][ram];
+      address_b[ram] = grant[6][ram] ? lane_address[6] : late ? lane_address[5] : lane_address[4];
+      enable_b[ram] = late || grant[4][ram];
     end
   end
 
-  // Table RAMs
+  // Table RAMs. A write cycle enables only the written RAM, so the write
+  // enable can be common to all of them.
   logic [RAMS-1:0][8:0] data_a;
   logic [RAMS-1:0][8:0] data_b;
 
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
     logic [8:0] table_memory [2048];
-    logic write_here;
-
-    assign write_here = write_pending && write_ram == 5'(ram);
 
     always_ff @(posedge clk) begin
       if (enable_a[ram]) begin
-        if (write_here)
+        if (write_pending)
           table_memory[address_a[ram]] <= write_even;
         data_a[ram] <= table_memory[address_a[ram]];
       end
@@ -171,43 +187,59 @@ module kb_late_tables
 
     always_ff @(posedge clk) begin
       if (enable_b[ram]) begin
-        if (write_here)
+        if (write_pending)
           table_memory[address_b[ram]] <= write_odd;
         data_b[ram] <= table_memory[address_b[ram]];
       end
     end
   end
 
-  // Register the RAM outputs, whose clock-to-output delay leaves no room for the return mux
-  logic [RAMS-1:0][8:0] held_a;
-  logic [RAMS-1:0][8:0] held_b;
+  // Hold the grants inverted, for the active-high flip-flop reset below
+  logic [LATE_LANES-1:0][RAMS-1:0] skipped;
 
   always_ff @(posedge clk) begin
-    held_a <= data_a;
-    held_b <= data_b;
+    skipped <= ~grant;
+  end
+
+  // Register the RAM outputs once for every lane, cleared where the lane did not
+  // read. The clear is the flip-flop's own reset, so the RAM output still meets a
+  // register first and the lane's 31-way select becomes an OR.
+  logic [LATE_LANES-1:0][RAMS-1:0][8:0] lane_data;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LATE_LANES; lane++) begin
+      for (int ram = 0; ram < RAMS; ram++) begin
+        if (skipped[lane][ram])
+          lane_data[lane][ram] <= '0;
+        else if (lane < PORT_A_LANES)
+          lane_data[lane][ram] <= data_a[ram];
+        else
+          lane_data[lane][ram] <= data_b[ram];
+      end
+    end
   end
 
   // Track each lane's grant for the return path
   logic [1:0][LATE_LANES-1:0] held_valid;
   logic [1:0][LATE_LANES-1:0] held_won;
-  logic [1:0][LATE_LANES-1:0][4:0] held_ram;
+  logic [LATE_LANES-1:0] held_lost;
 
   always_ff @(posedge clk) begin
     held_valid[0] <= request_valid & {LATE_LANES{!rst}};
     held_won[0] <= won;
-    held_ram[0] <= request_ram;
     held_valid[1] <= held_valid[0] & {LATE_LANES{!rst}};
     held_won[1] <= held_won[0];
-    held_ram[1] <= held_ram[0];
+    held_lost <= ~held_won[0];
   end
 
-  // Return each lane's response
+  // Return each lane's response, zero after a lost read
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LATE_LANES; lane++) begin
-      if (lane < PORT_A_LANES)
-        response[lane] <= held_a[held_ram[1][lane]];
-      else
-        response[lane] <= held_b[held_ram[1][lane]];
+      logic [8:0] merged;
+      merged = '0;
+      for (int ram = 0; ram < RAMS; ram++)
+        merged |= lane_data[lane][ram];
+      response[lane] <= held_lost[lane] ? '0 : merged;
     end
     if (rst) begin
       response_valid <= '0;

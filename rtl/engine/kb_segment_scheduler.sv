@@ -50,6 +50,15 @@ module kb_segment_scheduler
     logic [5:0] count;
   } descriptor_t;
 
+  // Open segment of a scale, with its column limit in units of 8 columns
+  typedef struct packed {
+    row_t y;
+    logic [7:0] limit;
+    logic [5:0] count;
+  } segment_t;
+
+  localparam logic [2:0] LIMIT_LOW = 3'(BAND_REACH % 8);
+
   // Frame state
   logic scanning;
   logic started;
@@ -69,54 +78,89 @@ module kb_segment_scheduler
   logic clear;
   assign clear = rst || frame_start || frame_abort;
 
-  // Per-scale state
-  logic [SCALES-1:0] open;
-  row_t open_y [SCALES];
-  column_t open_limit [SCALES];
-  logic [5:0] open_count [SCALES];
-  row_t rows_done [SCALES];
-
-  logic [8:0] queue_head [SCALES];
-  logic [8:0] queue_tail [SCALES];
-  logic [9:0] queue_count [SCALES];
+  // Window queue pointers carry a wrap bit, so that full and empty need no count
+  logic [9:0] scale0_head;
+  logic [9:0] scale0_tail;
+  logic [SCALES-1:0][6:0] small_head;
+  logic [SCALES-1:0][6:0] small_tail;
   logic [SCALES-1:0] queue_space;
+  logic [SCALES-1:0] queue_filled;
 
-  // Pointers carry a wrap bit, so that no count sits behind the segment rule
-  logic [4:0] descriptor_head [SCALES];
-  logic [4:0] descriptor_tail [SCALES];
+  logic [SCALES-1:0][4:0] descriptor_head;
+  logic [SCALES-1:0][4:0] descriptor_tail;
   logic [SCALES-1:0] descriptor_waiting;
   logic [SCALES-1:0] descriptor_space;
   descriptor_t descriptor_front [SCALES];
 
   always_comb begin
+    queue_space[0] = (scale0_head ^ scale0_tail) != 10'b10_0000_0000;
+    queue_filled[0] = scale0_head != scale0_tail;
+    for (int scale = 1; scale < SCALES; scale++) begin
+      queue_space[scale] = (small_head[scale] ^ small_tail[scale]) != 7'b100_0000;
+      queue_filled[scale] = small_head[scale] != small_tail[scale];
+    end
     for (int scale = 0; scale < SCALES; scale++) begin
-      queue_space[scale] = queue_count[scale]
-                           < 10'((scale == 0) ? SCALE0_DEPTH : SMALL_DEPTH);
       descriptor_waiting[scale] = descriptor_head[scale] != descriptor_tail[scale];
       descriptor_space[scale] = descriptor_head[scale] != (descriptor_tail[scale] ^ 5'b10000);
     end
   end
 
-  // Segment the survivor streams
+  // Open segments. Scales 1 to 8 share input 1, so their segments are kept in
+  // a distributed RAM read at the entry's scale instead of in registers.
+  logic [SCALES-1:0] open;
+  segment_t scale0_segment;
+  segment_t small_segment [SCALES];
+  segment_t input_segment [2];
+  row_t rows_done [SCALES];
+
   scale_t input_scale [2];
   logic [1:0] input_fits;
   logic [1:0] input_close;
   logic [1:0] input_fire;
+  logic [1:0] input_write;
+  logic [1:0] input_push;
+  segment_t input_next [2];
+
+  assign input_segment[0] = scale0_segment;
+  assign input_segment[1] = small_segment[survivor[1].window.scale];
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       scale_t scale;
+      column_t x;
+      row_t y;
+      x = survivor[port].window.x;
+      y = survivor[port].window.y;
       scale = (port == 0) ? 4'd0 : survivor[port].window.scale;
       input_scale[port] = scale;
-      input_fits[port] = open[scale] && open_y[scale] == survivor[port].window.y
-                         && survivor[port].window.x <= open_limit[scale]
-                         && open_count[scale] < 6'(SEGMENT_WINDOWS);
+      // An open segment never holds more than SEGMENT_WINDOWS, so the compare
+      // can be an equality
+      input_fits[port] = open[scale] && input_segment[port].y == y
+                         && x <= {input_segment[port].limit, LIMIT_LOW}
+                         && input_segment[port].count != 6'(SEGMENT_WINDOWS);
       input_close[port] = open[scale] && (survivor[port].row_end || !input_fits[port]);
       // Ask for descriptor space even when the entry closes nothing, to keep the
       // segment compare off the ready path
       survivor_ready[port] = scanning && !rst && queue_space[scale] && descriptor_space[scale];
       input_fire[port] = survivor_valid[port] && survivor_ready[port];
+      input_write[port] = input_fire[port] && !survivor[port].row_end;
+      input_push[port] = input_fire[port] && input_close[port];
+      if (input_fits[port])
+        input_next[port] = '{y: input_segment[port].y, limit: input_segment[port].limit,
+                              count: input_segment[port].count + 6'd1};
+      else
+        input_next[port] = '{y: y, limit: x[10:3] + 8'(BAND_REACH / 8), count: 6'd1};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_write[0])
+      scale0_segment <= input_next[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_write[1])
+      small_segment[survivor[1].window.scale] <= input_next[1];
   end
 
   // Dispatch state
@@ -138,89 +182,75 @@ module kb_segment_scheduler
   scale_t lane_scale [LATE_LANES];
   row_t lane_y [LATE_LANES];
 
-  // Update per-scale state
+  // Advance the queues of the entry and the dispatch
+  logic [5:0] small_write_address;
+  logic [5:0] small_read_address;
+  logic [6:0] small_tail_next;
+  logic [6:0] small_head_next;
+
+  assign small_tail_next = small_tail[input_scale[1]] + 7'd1;
+  assign small_head_next = small_head[dispatch_scale] + 7'd1;
+  assign small_write_address = small_tail[input_scale[1]][5:0];
+  assign small_read_address = small_head[dispatch_scale][5:0];
+
   always_ff @(posedge clk) begin
     if (clear) begin
       open <= '0;
+      scale0_head <= '0;
+      scale0_tail <= '0;
       for (int scale = 0; scale < SCALES; scale++) begin
         rows_done[scale] <= '0;
-        queue_head[scale] <= '0;
-        queue_tail[scale] <= '0;
-        queue_count[scale] <= '0;
         descriptor_head[scale] <= '0;
         descriptor_tail[scale] <= '0;
       end
+      small_head <= '0;
+      small_tail <= '0;
     end else begin
       for (int scale = 0; scale < SCALES; scale++) begin
-        logic push;
-        logic write;
-        logic pop;
-        logic read;
-        push = 1'b0;
-        write = 1'b0;
-        pop = dispatch_start && start_scale == 4'(scale);
-        read = read_enable && dispatch_scale == 4'(scale);
-
-        for (int port = 0; port < 2; port++) begin
-          if (input_fire[port] && input_scale[port] == 4'(scale)) begin
-            push = input_close[port];
-            if (input_close[port])
-              open[scale] <= 1'b0;
-            if (survivor[port].row_end) begin
-              rows_done[scale] <= survivor[port].window.y + 10'd1;
-            end else begin
-              write = 1'b1;
-              if (input_fits[port]) begin
-                open_count[scale] <= open_count[scale] + 6'd1;
-              end else begin
-                open[scale] <= 1'b1;
-                open_y[scale] <= survivor[port].window.y;
-                open_limit[scale] <= {survivor[port].window.x[10:3], 3'b000}
-                                     + 11'(BAND_REACH);
-                open_count[scale] <= 6'd1;
-              end
-            end
-          end
+        int port;
+        port = (scale == 0) ? 0 : 1;
+        if (input_fire[port] && input_scale[port] == 4'(scale)) begin
+          open[scale] <= !survivor[port].row_end;
+          if (survivor[port].row_end)
+            rows_done[scale] <= survivor[port].window.y + 10'd1;
         end
-
-        if (push)
+        if (input_push[port] && input_scale[port] == 4'(scale))
           descriptor_tail[scale] <= descriptor_tail[scale] + 5'd1;
-        if (pop)
+        if (dispatch_start && start_scale == 4'(scale))
           descriptor_head[scale] <= descriptor_head[scale] + 5'd1;
-
-        if (write)
-          queue_tail[scale] <= (scale == 0) ? queue_tail[scale] + 9'd1
-                                            : {3'd0, 6'(queue_tail[scale] + 9'd1)};
-        if (read)
-          queue_head[scale] <= (scale == 0) ? queue_head[scale] + 9'd1
-                                            : {3'd0, 6'(queue_head[scale] + 9'd1)};
-        queue_count[scale] <= queue_count[scale] + 10'(write) - 10'(read);
       end
+
+      if (input_write[0])
+        scale0_tail <= scale0_tail + 10'd1;
+      if (input_write[1])
+        small_tail[input_scale[1]] <= small_tail_next;
+      if (read_enable && dispatch_scale == 4'd0)
+        scale0_head <= scale0_head + 10'd1;
+      if (read_enable && dispatch_scale != 4'd0)
+        small_head[dispatch_scale] <= small_head_next;
     end
   end
 
   // Segment descriptors, one small queue a scale
   for (genvar scale = 0; scale < SCALES; scale++) begin : g_descriptor
     descriptor_t descriptor_memory [DESCRIPTOR_DEPTH];
-    logic push;
-    descriptor_t pushed;
 
     localparam int PORT = (scale == 0) ? 0 : 1;
 
-    assign push = input_fire[PORT] && input_scale[PORT] == 4'(scale) && input_close[PORT];
-    assign pushed = '{y: open_y[scale], count: open_count[scale]};
-
     always_ff @(posedge clk) begin
-      if (push)
-        descriptor_memory[descriptor_tail[scale][3:0]] <= pushed;
+      if (input_push[PORT] && input_scale[PORT] == 4'(scale))
+        descriptor_memory[descriptor_tail[scale][3:0]]
+          <= '{y: input_segment[PORT].y, count: input_segment[PORT].count};
     end
 
     assign descriptor_front[scale] = descriptor_memory[descriptor_head[scale][3:0]];
   end
 
-  // Window queues, scale 0 alone and scales 1 to 8 in 64-entry regions
-  entry_t scale0_memory [SCALE0_DEPTH];
-  entry_t small_memory [(SCALES - 1) * SMALL_DEPTH];
+  // Window queues, scale 0 alone and scales 1 to 8 in 64-entry regions. A read
+  // and a write of the same entry would need a queue both empty and full, so
+  // the queues are marked free of collisions to keep Yosys from adding a bypass.
+  (* no_rw_check *) entry_t scale0_memory [SCALE0_DEPTH];
+  (* no_rw_check *) entry_t small_memory [(SCALES - 1) * SMALL_DEPTH];
   entry_t scale0_read;
   entry_t small_read;
   logic [2:0] small_write_region;
@@ -230,28 +260,14 @@ module kb_segment_scheduler
   assign small_read_region = 3'(dispatch_scale - 4'd1);
 
   always_ff @(posedge clk) begin
-    if (input_fire[0] && !survivor[0].row_end)
-      scale0_memory[queue_tail[0]] <= '{x: survivor[0].window.x, score: survivor[0].window.score};
+    if (input_write[0])
+      scale0_memory[scale0_tail[8:0]] <= '{x: survivor[0].window.x, score: survivor[0].window.score};
     if (read_enable && dispatch_scale == 4'd0)
-      scale0_read <= scale0_memory[queue_head[0]];
-  end
-
-  logic [5:0] small_write_address;
-  logic [5:0] small_read_address;
-
-  always_comb begin
-    small_write_address = '0;
-    small_read_address = '0;
-    for (int scale = 1; scale < SCALES; scale++) begin
-      if (input_scale[1] == 4'(scale))
-        small_write_address = queue_tail[scale][5:0];
-      if (dispatch_scale == 4'(scale))
-        small_read_address = queue_head[scale][5:0];
-    end
+      scale0_read <= scale0_memory[scale0_head[8:0]];
   end
 
   always_ff @(posedge clk) begin
-    if (input_fire[1] && !survivor[1].row_end && input_scale[1] != 4'd0)
+    if (input_write[1] && input_scale[1] != 4'd0)
       small_memory[{small_write_region, small_write_address}]
         <= '{x: survivor[1].window.x, score: survivor[1].window.score};
     if (read_enable && dispatch_scale != 4'd0)
@@ -371,76 +387,75 @@ module kb_segment_scheduler
   end
 
   // Lowest window row each scale still needs. The sweep visits one lane a cycle
-  // and keeps every dispatch apart, a cycle after it, while the queued term still
-  // holds the segment, so keep_row can lag the lanes but never runs ahead.
+  // and takes in every dispatch a cycle after it, then publishes a cycle after
+  // its last lane.
+  //
+  // A scale's segments are dispatched in row order, and a row has no segment
+  // before the row above it ends. A dispatch therefore never lowers what the
+  // sweep has seen, and the queued term is never below it, so only a visited
+  // lane needs a compare and the queued term counts when the sweep saw nothing.
   logic [2:0] sweep_lane;
   logic sweep_end;
+  logic sweep_sample;
   logic dispatch_started;
-  row_t lane_lowest [SCALES];
-  row_t dispatch_lowest [SCALES];
-  row_t queued_lowest [SCALES];
-  row_t closed_lanes [SCALES];
-  row_t closed_dispatches [SCALES];
-  row_t closed_queued [SCALES];
   logic closing;
   row_t visited_y;
   scale_t visited_scale;
   logic visited_loading;
 
+  row_t sweep_lowest [SCALES];
+  logic [SCALES-1:0] sweep_seen;
+  row_t queued_lowest [SCALES];
+  logic visited_lower;
+
   assign visited_y = lane_y[sweep_lane];
   assign visited_scale = lane_scale[sweep_lane];
   assign visited_loading = lane_loading[sweep_lane];
   assign sweep_end = sweep_lane == 3'(LATE_LANES - 1);
+  assign sweep_sample = sweep_lane == 3'(LATE_LANES - 2);
+  assign visited_lower = closing || !sweep_seen[visited_scale]
+                         || visited_y < sweep_lowest[visited_scale];
+
+  // A frame that is not scanned holds no strip rows
+  logic keep_all;
+
+  assign keep_all = frame_start ? !frame_config.scan_enable : rst || frame_abort || !scanning;
+
+  always_ff @(posedge clk) begin
+    for (int scale = 0; scale < SCALES; scale++) begin
+      if (keep_all)
+        keep_row[scale] <= '1;
+      else if (frame_start)
+        keep_row[scale] <= '0;
+      else if (closing)
+        keep_row[scale] <= sweep_seen[scale] ? sweep_lowest[scale] : queued_lowest[scale];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       sweep_lane <= '0;
       closing <= 1'b0;
       dispatch_started <= 1'b0;
-      for (int scale = 0; scale < SCALES; scale++) begin
-        lane_lowest[scale] <= '1;
-        dispatch_lowest[scale] <= '1;
-        keep_row[scale] <= (frame_start && frame_config.scan_enable) ? '0 : '1;
-      end
+      sweep_seen <= '0;
     end else begin
       for (int scale = 0; scale < SCALES; scale++) begin
-        row_t from_lane;
-        row_t from_dispatch;
-        from_lane = lane_lowest[scale];
-        if (visited_loading && visited_scale == 4'(scale) && visited_y < from_lane)
-          from_lane = visited_y;
-        from_dispatch = dispatch_lowest[scale];
-        if (dispatch_started && dispatch_scale == 4'(scale) && dispatch_y < from_dispatch)
-          from_dispatch = dispatch_y;
+        logic lane_hit;
+        logic dispatch_hit;
+        lane_hit = visited_loading && visited_scale == 4'(scale);
+        dispatch_hit = dispatch_started && dispatch_scale == 4'(scale);
 
-        queued_lowest[scale] <= (descriptor_waiting[scale]
-                                 && descriptor_front[scale].y < rows_done[scale])
-                                ? descriptor_front[scale].y : rows_done[scale];
+        // take in a lower visited lane, or a dispatch when the sweep saw nothing
+        if (lane_hit && visited_lower)
+          sweep_lowest[scale] <= visited_y;
+        else if (dispatch_hit && (closing || !sweep_seen[scale]))
+          sweep_lowest[scale] <= dispatch_y;
+        sweep_seen[scale] <= (sweep_seen[scale] && !closing) || lane_hit || dispatch_hit;
 
-        // close the sweep, then publish the lowest of the three a cycle later
-        if (sweep_end) begin
-          closed_lanes[scale] <= from_lane;
-          closed_dispatches[scale] <= from_dispatch;
-          closed_queued[scale] <= queued_lowest[scale];
-          lane_lowest[scale] <= '1;
-          dispatch_lowest[scale] <= '1;
-        end else begin
-          lane_lowest[scale] <= from_lane;
-          dispatch_lowest[scale] <= from_dispatch;
-        end
-
-        // A frame that is not scanned holds no strip rows
-        if (!scanning) begin
-          keep_row[scale] <= '1;
-        end else if (closing) begin
-          row_t lowest;
-          lowest = closed_lanes[scale];
-          if (closed_dispatches[scale] < lowest)
-            lowest = closed_dispatches[scale];
-          if (closed_queued[scale] < lowest)
-            lowest = closed_queued[scale];
-          keep_row[scale] <= lowest;
-        end
+        // sample the queued term a cycle before the sweep ends
+        if (sweep_sample)
+          queued_lowest[scale] <= descriptor_waiting[scale] ? descriptor_front[scale].y
+                                                           : rows_done[scale];
       end
       closing <= sweep_end;
       dispatch_started <= dispatch_start;
@@ -448,28 +463,39 @@ module kb_segment_scheduler
     end
   end
 
-  // Frame completion
-  row_t window_rows [SCALES];
-  logic rows_complete;
+  // Frame completion. Window rows end in order, so a scale is complete when the
+  // row_end of its last window row arrives, or at once when it has none.
+  row_t frame_height [SCALES];
+  logic [SCALES-1:0] rows_complete;
   logic empty;
+  row_t input_bottom [2];
+
+  always_comb begin
+    for (int port = 0; port < 2; port++)
+      input_bottom[port] = survivor[port].window.y + 10'(WINDOW);
+  end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      for (int scale = 0; scale < SCALES; scale++)
-        window_rows[scale] <= (frame_config.height[scale] >= 10'd24)
-                              ? frame_config.height[scale] - 10'd23 : '0;
+      for (int scale = 0; scale < SCALES; scale++) begin
+        frame_height[scale] <= frame_config.height[scale];
+        rows_complete[scale] <= frame_config.height[scale][9:5] == '0
+                                 && frame_config.height[scale][4:3] < 2'(WINDOW / 8);
+      end
+    end else begin
+      for (int scale = 0; scale < SCALES; scale++) begin
+        int port;
+        port = (scale == 0) ? 0 : 1;
+        if (input_fire[port] && survivor[port].row_end && input_scale[port] == 4'(scale)
+            && input_bottom[port] == frame_height[scale])
+          rows_complete[scale] <= 1'b1;
+      end
     end
   end
 
   always_comb begin
-    rows_complete = 1'b1;
-    empty = !dispatching && lane_loading == '0 && open == '0 && &lane_idle;
-    for (int scale = 0; scale < SCALES; scale++) begin
-      if (rows_done[scale] < window_rows[scale])
-        rows_complete = 1'b0;
-      if (queue_count[scale] != 0 || descriptor_waiting[scale])
-        empty = 1'b0;
-    end
+    empty = !dispatching && lane_loading == '0 && open == '0 && &lane_idle
+            && queue_filled == '0 && descriptor_waiting == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -478,7 +504,7 @@ module kb_segment_scheduler
     else if (frame_start)
       frame_done <= !frame_config.scan_enable;
     else
-      frame_done <= !started || ((!scanning || rows_complete) && empty);
+      frame_done <= !started || ((!scanning || &rows_complete) && empty);
   end
 
   // Late evaluations of the frame
