@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reading and calculation only,
 against the requirements. Findings R1 to R11 came from the first review and
 are fixed in the plan. Cases C1 to C5 came from a second reading of the plan
-and are fixed in the specification. Each row names the test or run that
+and are fixed in the specification. Cases D1 to D4 came from a review of the
+later area changes (the crossbar's two lane buses, the strips' bank map, the
+grouping and scanner rewrites and the late-side study in the cycle model) by
+a reader who had no part in them. Each row names the test or run that
 covers it and what that test gave on the design. A row marked open is among
 the README's known issues. The figures come from the runs recorded in
 ``runs/`` and from the CI run named in the README.
@@ -24,10 +27,10 @@ the README's known issues. The figures come from the runs recorded in
      - high
      - Stages 0 to 7 are streamed by two scanners that need no random
        access. Late stages run in random-access lanes (seven, see C1)
-     - Out-of-context synthesis of one scanner (6,240 and 7,151 LUT4) and
-       one late lane (8,311 LUT4 and 328 DPR16X4), and the whole-design
-       synthesis, which needs 156% of the device's LUTs. Open: the design
-       does not fit
+     - Synthesis with ``synth_ecp5 -nowidelut``: scanners of 6,922 and
+       7,652 LUT sites, a late lane of 6,615 (4,055 LUT4 and 329
+       DPR16X4), and the whole design, which packs to 110% of the device
+       (``runs/full-synth-2.md``). Open: the design does not fit
    * - R2
      - An in-order lane with a 48-column band issues on 63 to 73% of cycles,
        because long-lived windows pin the band
@@ -53,8 +56,9 @@ the README's known issues. The figures come from the runs recorded in
      - medium
      - Scanners on fixed port groups, late lanes on any port, table ports
        split between two lane groups
-     - Out-of-context synthesis: crossbar 9,674 LUT4 at 118.6 MHz, tables
-       4,733 LUT4 at 96.5 MHz, both over the plan. Open
+     - Synthesis alone: crossbar 4,219 LUT4 at 107.8 MHz with two lane
+       buses, tables 2,877 LUT4 at 104.8 MHz. Crossbar and scheduler
+       together (5,787 LUT sites) are over the plan's 3,500. Open
    * - R5
      - A reset of one side of a crossing replays a stale toggle, Gray
        pointer or SPI word
@@ -154,3 +158,50 @@ the README's known issues. The figures come from the runs recorded in
        stages use different RAMs
      - Built. Late-table unit test passes. The cycle model loses 2.8 to
        7.1% of table reads to conflicts
+   * - D1
+     - Scanner A requests port 0 in 7 of 8 cycles, lane 0 waits on port 0
+       and lanes 2 and 3 request port 2 every cycle. Group 0's round-robin
+       start passes lane 0 in every free cycle, so lane 0 is never served
+       while lanes 2 and 3 load (0 grants in 10,000 cycles in a crossbar
+       simulation), and a group 1 lane on port 0 is not served either
+     - low
+     - Move a group's start past the served lane only when no requesting
+       lane lies between the start and that lane, and time the start update
+       again (it is the crossbar's slowest path). The wait ends when the other
+       loads finish (about 170 cycles), far inside the smallest strip slack
+       of 26,667 cycles, so no overrun or late frame follows
+     - Open. The crossbar unit test has no maximum-wait check and no phase
+       with this pattern
+   * - D2
+     - The crossbar's bus budget quotes the cycle model's 28-row lane
+       (0.56 tile a cycle). The RTL lane loads a 24-row band every window
+       row with at most 32 windows a segment, which needs 1.43 tiles a cycle
+       on the plan cascade, 72% of both buses
+     - low
+     - Restate the need from the RTL segment rule once the band storage is
+       decided. These frames are already withheld (README known issues)
+     - Open. Cycle model with ``--band-rows 24 --segment-windows 32
+       --lane-tile-cycles 1``: first overrun at line 161 with the buses and
+       165 without
+   * - D3
+     - The cycle model keeps 4,096 cycles of the 33,333-cycle gap for
+       grouping and the handoff, but the grouping finish after the END mark
+       takes up to 6,919 cycles (256 detections in 256 groups). A late tail
+       of 26,667 cycles, judged carried by the model, then misses the
+       deadline by about 250 cycles
+     - medium
+     - Reserve the grouping's worst case and the handoff (about 7,100
+       cycles) in the model and rerun its verdicts, or shorten the grouping
+       finish
+     - Open. No top-level test combines a late tail near the limit with 256
+       detections in 256 groups
+   * - D4
+     - The late-side study's area estimates use the band readout synthesized
+       alone (2,900 LUT4). Applied to the present lanes they give 46,396 LUT
+       sites against 55,573 measured, so the study's options are 6 to 11
+       points of the device larger than it states
+     - low
+     - Take the per-lane figures from a lane of each option synthesized in
+       the whole-design flow. The study's conclusion, that none of the
+       options fits, stands
+     - Open

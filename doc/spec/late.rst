@@ -17,15 +17,17 @@ A lane is above the 4,800 LUTs that the plan gives it. Synthesized alone with
 ``synth_ecp5 -nowidelut``, a lane takes 4,055 ``LUT4``, 293 ``CCU2C``, 329
 ``TRELLIS_DPR16X4`` and one DP16KD, which is 6,615 LUT sites when a ``CCU2C``
 counts as two and a ``TRELLIS_DPR16X4`` as six (run record
-``runs/late-lane-area.md``). The late tables use 4,733 LUTs and 31 DP16KD, and
-the scheduler 3,139 LUTs and 2 DP16KD (``make late-ooc`` on 2026-12-21, run
-record ``runs/late-ooc.md``). Two thirds of a lane's ``LUT4`` are its band
+``runs/late-lane-area.md``). The late tables take 2,895 LUT sites and 31
+DP16KD, and the scheduler 1,837 LUT sites and 2 DP16KD, synthesized the same
+way (run record ``runs/late-tables-scheduler-area.md``). Two thirds of a lane's ``LUT4`` are its band
 cache: the select of a tile's rows on writes and the selects that put a
 block's pixels in order on reads, beside 288 ``TRELLIS_DPR16X4``. Seven lanes
 do not fit the LFE5U-85F beside the rest of the design. The band cannot move
-into six EBRs a lane (see "Block RAM band" below), and the tables have a floor
-of about 2,400 LUTs (see "Table area"), so you should treat the lane count and
-the band storage as open.
+into six EBRs a lane (see "Block RAM band" below), and the tables are at the
+floor of their selects (see "Table area"). The late-side study in the rates
+section found no arrangement of fewer or wider lanes that still carries the
+worst split, so you should treat the lane count and the band storage as
+open.
 
 Segments
 ~~~~~~~~
@@ -479,6 +481,11 @@ worst split now misses the 85% issue mark, as the lower-third split already
 did. The load sweep carries sparse late work up to 4.00 late evaluations a
 window over 64 lines (4.32 with the model's loop), which still covers the
 3.9 of the worst split. Dense late work is carried up to 2.77 as before.
+These figures come from the cycle model without the lanes' bus limit. With
+the limit (``kbcycle --full --loop 10 --table-read 6``, run record
+``runs/late-side-study.md``) dense late work is carried at 2.05 late
+evaluations a window and not at 2.76 (tail 20.0 lines); the sparse figures
+do not change.
 
 Block RAM band
 ~~~~~~~~~~~~~~

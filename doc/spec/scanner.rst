@@ -588,36 +588,24 @@ through the score adder and the threshold comparison to the next stage's
 (8.74 ns in scanner A).
 
 The crossbar alone and with both scanners was synthesized with the default
-mapping and placed by ``make scanner-ooc`` (2026-12-21), before the scanners
-took their present form.
+mapping and placed by ``make scanner-ooc`` (2026-12-21), with the two lane
+buses but before the scanners took their present form (run record
+``runs/crossbar-lane-groups.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - LUT4
-     - CCU2C
-     - FF
-     - DP16KD
-     - MULT18X18D
      - Fmax
    * - ``kb_strip_crossbar``
-     - 9,674
-     - 0
-     - 2,665
-     - 0
-     - 0
-     - 118.62 MHz
+     - 4,360
+     - 107.04 MHz
    * - Crossbar and both scanners together
-     - 22,779
-     - 2,238
-     - 23,898
-     - 10
-     - 0
-     - 104.36 MHz
+     - 17,518
+     - 102.10 MHz
 
-The slowest crossbar path is from a reader's request through the arbiter to
-``*_request_ready`` (8.43 ns alone). With the scanners attached the slowest
-path runs from scanner B's request through the arbiter into its row registers
-(9.58 ns), so a reader must act on ``*_request_ready`` with little logic after
-it.
+The slowest crossbar path alone runs from a lane's request through the
+arbiter into a group's start register (9.28 ns). With the scanners attached
+the slowest path lies inside scanner A's fetch. A reader must still act on
+``*_request_ready`` with little logic after it.
