@@ -81,14 +81,14 @@ The figures below name the commit and the run record they come from.
 |---|---|---|
 | The design fits the device | 92,362 TRELLIS_COMB of 83,640 (110%), 87,789 LUT sites; 183 of 208 EBRs, 101 of 156 multipliers, 53,810 flip-flops (64%) | `make test` on 4636c0d, `runs/full-synth-2.md` |
 | Place and route, every clock met, hold, four seeds | not possible while the design does not fit | `runs/full-synth-2.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld (`OVERRUN`, `LATE`), last run on the RTL before the area rewrites | `runs/tb-first-integration.md` |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 10 passed, 2 failed | `make tb-full` on 4636c0d |
 
 ### Known issues
 
 1. The design does not fit the LFE5U-85F: it packs to 92,362 TRELLIS_COMB, 110% of the device (`make test` on 4636c0d, `runs/full-synth-2.md`). Three attempts have missed this target: the first design packed to 156%; a block-RAM band for the lanes and a single shared crossbar bus were tried and could not be used (known issue 2); and a rewrite of every large unit for area took it from 158% to 110% (`runs/full-synth-2.md`). The cause is the late side: the seven late lanes take 46,308 of the 87,789 LUT sites (6,615 each, 1,728 of them the band's distributed RAM), against 4,800 a lane planned, and for the design to pack to 90% a lane could take about 4,300. The crossbar (3,950 LUT4, aim 3,000), scanner A (6,922 LUT sites, aim 5,766) and the late tables (2,877 LUT4 alone, aim 2,800) also missed the aims of their rewrites. The CI check `pack` fails on it and is a listed known miss.
 2. The late side needs an architecture decision. A band in six block RAMs a lane cannot give a 6x6 block a cycle, because a DP16KD's true dual-port ports are 18 bits wide, and a working 12-EBR layout would need 124 EBRs. The cycle model's study (`runs/late-side-study.md`, rates section of the specification) found that fixed 72-column bins with 28-row bands, and four lanes of one or two evaluations a cycle, all withhold the worst split that averages five evaluations a window, which seven lanes with the present segment rule carry. The study's area estimates are 6 to 11 points of the device too low (review case D4).
 3. No place and route of the whole design has completed, so there is no routed timing, hold check, placement picture, crossing delay bound or bitstream (blocked by known issue 1).
-4. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withheld both full-size frames when last run. The lanes load a 24-row band once per window row; the cycle model shows that this overruns and that a 28-row band loaded once for up to five window rows does not, but with its present segment rule, which searches the whole survivor queue and has no RTL form yet.
+4. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on 4636c0d). The lanes load a 24-row band once per window row; the cycle model shows that this overruns and that a 28-row band loaded once for up to five window rows does not, but with its present segment rule, which searches the whole survivor queue and has no RTL form yet.
 5. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for. With the lanes' bus limit the cycle model carries dense late work up to 2.05 late evaluations a window, where the specification gave 2.77 before the limit was modelled (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 6. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model (its late work ends 58 to 64 lines after line 720). The requirements promise such frames; the strips cannot hold that much late work.
 7. The late lane places alone at 96.7 MHz (`make late-ooc`) and the segment scheduler at 93.2 MHz when synthesized with `-nowidelut` (100.7 MHz in `make late-ooc`, which still uses the default mapping), below the 100 MHz out-of-context aim, though both clear 75 MHz. `make late-ooc`, `meta-ooc` and `scanner-ooc` do not yet use `-nowidelut` like the whole-design flow. (`runs/late-lane-area.md`, `runs/late-tables-scheduler-area.md`)
