@@ -70,7 +70,7 @@ The figures below name the commit and the run record they come from.
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927, `runs/directed-tests.md` |
 | Cycle model, sparse late work at up to 3.9 late evaluations a window | 86.5 to 92.8% useful late-lane issue, no strip overrun, with 28-row bands (the RTL still has 24-row bands, see the known issues) | 48eaa7c; the lane bus limit changes no verdict (`runs/crossbar-lane-groups.md`) |
 | Top-level testbench against the model, short frames | 12 of 13 scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV and the model load during video | `make test` on 4636c0d |
-| Line coverage of the CI scenarios | 95.8% (3,221 of 3,361 lines), measured on the RTL before this week's area rewrites | `make tb-coverage`, RTL of 49271d9 |
+| Line coverage of the CI scenarios | 94.6% (3,354 of 3,547 lines) | `make tb-coverage` on the RTL of 4636c0d |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock) | scaler 1 128.6 MHz, strips 134.8 to 166.8, crossbar 107.0, scanners 114.4 and 121.0, grouping 104.2, late tables 102.9, scheduler 100.7 (`make late-ooc`), front end 101.9 to 166, control 125 | `runs/scaler-area.md`, `runs/strip-area.md` and `make scaler-ooc` (strips) on b3d7483, `runs/crossbar-lane-groups.md`, `runs/scanner-area.md`, `runs/grouping-area.md`, `runs/late-tables-scheduler-area.md`, `runs/front-ooc.md`, `runs/control-ooc.md` |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `make test` on 4636c0d, `doc/spec/planted_faults.rst` |
