@@ -149,14 +149,17 @@ Late lane
 Band cache
 ^^^^^^^^^^
 
-The band cache (``kb_late_band``, inside the lane) holds the 24 window rows
-by 96 columns of the segment in 48 banks of distributed RAM. Band rows are
-counted from the first row of the segment's first tile row, so band row *g*
-is row 4 ⌊*y* / 4⌋ + *g* of the scale. Row bank *i* holds the rows with
-*g* mod 6 = *i*, and column bank *j* the band columns *c* with *c* mod 8 =
-*j*. Any 6 x 6 block then lies in 36 different banks, and a tile writes 32
-different banks in one cycle. A bank holds 48 bytes, and band pixel (*g*,
-*c*) is at address 4 ⌊*c* / 8⌋ + (⌊*g* / 6⌋ mod 4) of its bank.
+The band cache (``kb_late_band``, inside the lane) holds 24 rows by 32
+columns of the segment's band in 48 banks of distributed RAM, each 16 words of
+8 bits (96 ``TRELLIS_DPR16X4``). It is a ring of four tile columns, so the
+segment's band of up to 96 columns passes through it while the lane works.
+Band rows are counted from the first row of the segment's first tile row, so
+band row *g* is row 4 ⌊*y* / 4⌋ + *g* of the scale, and band columns from
+*b*. Row bank *i* holds the rows with *g* mod 6 = *i*, and column bank *j*
+the band columns *c* with *c* mod 8 = *j*. Any 6 x 6 block then lies in 36
+different banks, and a tile writes 32 different banks in one cycle. Band
+pixel (*g*, *c*) is at address 4 (⌊*c* / 8⌋ mod 4) + (⌊*g* / 6⌋ mod 4) of
+its bank, so tile column *k* of the band lands in ring column *k* mod 4.
 
 A block is put in order with small selects. The four even and the four odd
 column banks form two rings, and each ring is turned so that its first bank
@@ -180,9 +183,29 @@ column by column, from tile column *b* / 8, each column from tile row
 It loads only the tile columns that the received windows need, ⌈(*x*\
 :sub:`last` - *b* + 24) / 8⌉ of them, at most 12, so a segment costs at most
 84 tiles. The lane writes a whole tile in the cycle it arrives and issues a
-new request in every cycle that the crossbar accepts one. A window joins the
-issue slots as soon as its last tile column is written, so evaluation starts
-while the band is still loading.
+new request in every cycle that the crossbar accepts one and the ring has
+room. A window joins the issue slots as soon as its last tile column is
+written, so evaluation starts while the band is still loading.
+
+A window at offset *o* from *b* uses tile columns ⌊*o* / 8⌋ to
+⌊(*o* + 23) / 8⌋, three or four of them. Tile column *k* overwrites tile
+column *k* - 4 in the ring, so the lane requests its first tile only when
+*k* < *f* + 4, where *f* is the first tile column of the oldest window of the
+segment that is not finished: the lowest of the windows in the slots, or,
+with every slot free, the window at the front of the queue, or, with the
+queue empty too, the last window received. The windows of a segment arrive in
+ascending *x* and fill the slots in that order, so *f* never falls while the
+segment lasts, and a value of *f* that lags by a few cycles only delays a
+request. A window with four tile columns fills the ring, which therefore
+always has room for the window at *f*. Evaluations still in flight for a
+finished window may read a column that a new tile has overwritten, and they
+are discarded by their epoch as before.
+
+With dense windows the ring holds the windows of at most nine consecutive
+offsets (those whose first tile column is *f*, and the aligned one after
+them) before the oldest must finish. With windows further apart it holds one
+window with four tile columns, or two with three. The cost in issue rate is
+measured with the cycle model's ring option (rates chapter).
 
 Pipeline
 ^^^^^^^^
