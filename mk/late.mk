@@ -220,3 +220,16 @@ late-directed-planted: $(addprefix $(LATE_DIRECTED_PLANTED)/,$(addsuffix /Vtb_la
 	  $(LATE_CHECK) fail $(LATE_DIRECTED_PLANTED)/$$test.log $(LATE_DIRECTED_PLANTED)/$$test/Vtb_late_directed \
 	    +test=$$test +seed=1 || status=1; \
 	done; exit $$status
+
+# Ring band of one lane, checked against a reference written from the specification
+LATE_INPUTS_ring := $(LATE_LANE_RTL) tb/unit/late/tb_late_ring.sv
+LATE_RING := $(LATE_BUILD)/tb_ring/Vtb_late_ring
+
+.PHONY: late-ring
+TEST_TARGETS += late-ring
+
+$(LATE_RING): $(LATE_BUILD)/ring.hash
+	$(LATE_SIM) --top-module tb_late_ring -Mdir $(@D) $(LATE_INPUTS_ring)
+
+late-ring: $(LATE_RING)
+	$(LATE_CHECK) pass $(LATE_BUILD)/ring.log $(LATE_RING) +seed=1 +segments=600
