@@ -28,11 +28,15 @@ first three (planted bugs 1 to 3).
 
    * - Rule
      - Reason
-   * - The scanner states the lowest window row of any survivor or row end
-       still in its stage pipeline, not the row it is streaming
+   * - Row *y* stays held while a survivor or the row end of window row
+       *y* is still in the scanner's stage pipeline
      - A survivor decided in the last columns of window row *y* reaches the
        survivor queue after the stream has moved to row *y* + 1. Until then
-       neither the scanner nor the scheduler holds row *y*
+       neither the scanner's stream nor the survivor queue holds row *y*.
+       In the RTL the scanner releases a row once its tiles have arrived
+       (scanner chapter, "Keep rows"), and the scheduler holds it: its keep
+       row never exceeds the number of row ends it has received, and a row's
+       row end leaves the pipeline after its last survivor
    * - A lane holds the first row of its band until the data of its last
        tile read has arrived
      - A tile read is served ``TILE_LATENCY`` cycles after it is accepted.
