@@ -56,6 +56,18 @@ study_bins-4x1 := --binned-segments --lanes 4 --port-a-lanes 2 --bus-0-lanes 2
 cyclemodel-study: $(addprefix $(STUDY)/,$(addsuffix .txt,$(STUDY_RUNS)))
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
 
+# band ring runs: the RTL's 24-row band a window row, and rings of 32 and 64 columns
+RING_RUNS := defaults rows-24 rows-24-ring-32 ring-32 ring-64 rows-24-ring-64
+study_rows-24 := --band-rows 24
+study_rows-24-ring-32 := --band-rows 24 --ring-columns 32
+study_ring-32 := --ring-columns 32
+study_ring-64 := --ring-columns 64
+study_rows-24-ring-64 := --band-rows 24 --ring-columns 64
+
+.PHONY: cyclemodel-ring
+cyclemodel-ring: $(addprefix $(STUDY)/,$(addsuffix .txt,$(RING_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
 # A run with failing scenarios still counts, as long as it reached its summary line.
 $(STUDY)/%.txt: $(KBCYCLE)
 	@mkdir -p $(STUDY)

@@ -75,8 +75,10 @@ struct Segment {
     bool released = false;
     std::vector<LaneWindow> windows;
     int live = 0;
+    int ring_front = -1;
 
     int tiles() const { return tile_columns * tile_rows; }
+    int columns_started() const { return (tiles_requested + tile_rows - 1) / tile_rows; }
 };
 
 struct Flight {
@@ -177,6 +179,8 @@ private:
             return config_.lanes;
         return side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
     }
+    int ring_front(Segment& segment);
+    bool ring_full(Segment& segment);
     void arbitrate_ports();
     void grant_lane(Lane& lane, int port);
     void arbitrate_buses(const std::array<bool, PORTS>& lane_free);
@@ -371,6 +375,8 @@ void Engine::step_scanner(Scanner& s, int index) {
     if (s.stream == s.width) {
         row_closes_[k].push_back({now_ + config_.early_pipeline, s.y});
         scanner_next_[k] = s.y + 1;
+        // Clear the column, or the band test reads this row's end as progress on the next row.
+        decided_x_[k] = -1;
         s.active = false;
         s.port_request = -1;
         s.idle_until = now_ + config_.row_overhead;
@@ -677,6 +683,30 @@ void Engine::schedule_bins() {
     }
 }
 
+// First tile column of the oldest unfinished window. Every window is in the
+// segment from the start, so with all of them finished the last one counts.
+int Engine::ring_front(Segment& segment) {
+    if (segment.ring_front >= 0)
+        return segment.ring_front;
+    int front = segment.windows.back().x / 8;
+    bool found = false;
+    for (const LaneWindow& window : segment.windows)
+        if (!window.done && (!found || window.x / 8 < front)) {
+            front = window.x / 8;
+            found = true;
+        }
+    segment.ring_front = front;
+    return front;
+}
+
+// The next tile column would overwrite a column that an unfinished window needs.
+bool Engine::ring_full(Segment& segment) {
+    if (config_.ring_columns == 0 || segment.tiles_requested % segment.tile_rows != 0)
+        return false;
+    int column = segment.first_tile_column + segment.tiles_requested / segment.tile_rows;
+    return column >= ring_front(segment) + config_.ring_columns / 8;
+}
+
 // Scanners win their ports. Lanes share what is left, in rotation.
 void Engine::arbitrate_ports() {
     for (size_t l = 0; l < lanes_.size(); ++l) {
@@ -686,6 +716,10 @@ void Engine::arbitrate_ports() {
             continue;
         for (Segment& segment : lane.segments)
             if (segment.tiles_requested < segment.tiles()) {
+                if (ring_full(segment)) {
+                    ++result_.lanes.ring_waits;
+                    break;
+                }
                 int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
                 lane.port_request = port_of(segment.scale, column, sizes_[0].width);
                 break;
@@ -909,6 +943,7 @@ void Engine::result_stage(Lane& lane) {
         if (rejected || window.committed == window.late_total) {
             window.done = true;
             --segment.live;
+            segment.ring_front = -1;
             discard_later(lane, flight.segment, flight.window, flight.stage,
                           result_.lanes.discarded_after_reject);
         }
@@ -982,6 +1017,9 @@ void Engine::issue(Lane& lane) {
             return;
 
         LaneWindow& window = segment.windows[chosen];
+        if (config_.ring_columns > 0 &&
+            window.x / 8 - segment.first_tile_column < segment.columns_started() - config_.ring_columns / 8)
+            result_.error = "window issued after the ring overwrote its first tile column";
         lane.flights.push_back({segment.id, chosen, window.next_issue, now_, false, stream});
         ++window.next_issue;
         ++window.outstanding;

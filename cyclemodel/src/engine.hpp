@@ -11,6 +11,17 @@
 
 namespace kbcycle {
 
+// Engine cycles from the last lane's finish to the handoff of the records,
+// with the grouping cycles of the metadata chapter: the last detection's
+// pass, one cycle for the finish request, the sweep, the group pass and the
+// record pass, then the commit and its crossing (4 output clocks).
+constexpr int64_t grouping_reserve_for(int64_t detections, int64_t groups) {
+    int64_t last_pass = detections / 2 + 12;
+    int64_t finish = 1 + (detections + 4) + (5 * detections + 1) + (5 * detections + 16 * groups + 1);
+    int64_t handoff = 2 + 5;
+    return last_pass + finish + handoff;
+}
+
 struct Config {
     int width = 1280;
     int height = 720;
@@ -37,6 +48,11 @@ struct Config {
     int lane_tile_cycles = 2;
     int tile_latency = 4;
 
+    // A ring of this many band columns, 0 for the whole band. Tile column k
+    // loads only when k < f + ring_columns / 8, with f the first tile column
+    // of the oldest unfinished window.
+    int ring_columns = 0;
+
     // lane return buses: lanes below lanes_on_bus_0 share bus 0, the rest bus 1
     bool bus_limit = true;
     int lanes_on_bus_0 = 4;
@@ -56,7 +72,7 @@ struct Config {
     Timing timing;
 
     int64_t tail_budget = 33333;
-    int64_t grouping_reserve = 4096;
+    int64_t grouping_reserve = grouping_reserve_for(256, 256);
 };
 
 struct Workload {
@@ -80,6 +96,7 @@ struct LaneCounters {
     int64_t longest_replay_wait = 0;
     int64_t bus_waits = 0;
     int64_t bus_handovers = 0;
+    int64_t ring_waits = 0;
 };
 
 struct FrameResult {

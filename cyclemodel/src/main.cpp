@@ -232,6 +232,7 @@ void add(Totals& totals, const FrameResult& r) {
     s.lanes.tiles += r.lanes.tiles;
     s.lanes.bus_waits += r.lanes.bus_waits;
     s.lanes.bus_handovers += r.lanes.bus_handovers;
+    s.lanes.ring_waits += r.lanes.ring_waits;
     s.backlog_cycles += r.backlog_cycles;
     s.backlog_committed += r.backlog_committed;
     s.backlog_lane_cycles += r.backlog_lane_cycles;
@@ -337,6 +338,9 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
                     (long long)(lane.bus_waits / totals.frames), (long long)(lane.bus_handovers / totals.frames));
     else
         std::printf("  lane buses: no limit\n");
+    if (options.config.ring_columns > 0)
+        std::printf("  band ring: %lld lane cycles/frame with the next tile column held back\n",
+                    (long long)(lane.ring_waits / totals.frames));
     std::printf("  port use (scanner share):");
     for (int p = 0; p < 7; ++p)
         std::printf(" %.0f%% (%.0f%%)", 100.0 * ratio(totals.port_busy[p], totals.cycles),
@@ -464,7 +468,8 @@ void usage() {
                  "               [--lane-tile-cycles N] [--no-bus-limit]\n"
                  "               [--strip-rows a,b,...] [--no-speculate]\n"
                  "               [--binned-segments] [--bin-columns N] [--issue-width 1|2]\n"
-                 "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N]\n");
+                 "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N]\n"
+                 "               [--ring-columns N]\n");
     std::exit(2);
 }
 
@@ -531,6 +536,8 @@ int main(int argc, char** argv) {
             options.config.lanes_on_bus_0 = std::atoi(value());
         else if (arg == "--queue-depth")
             options.config.queue_depth = std::atoi(value());
+        else if (arg == "--ring-columns")
+            options.config.ring_columns = std::atoi(value());
         else if (arg == "--min-issue")
             options.min_issue = std::atof(value());
         else if (arg == "--strip-rows") {
@@ -554,6 +561,12 @@ int main(int argc, char** argv) {
         config.lanes_on_bus_0 < 1 || config.segment_windows < 1 || config.queue_depth < 1 ||
         (config.binned_segments && (config.bin_columns < 1 || config.band_rows - WINDOW + 1 < 4)))
         usage();
+
+    // A window can need four tile columns, so a smaller ring never loads it.
+    if (config.ring_columns != 0 && (config.ring_columns < 32 || config.ring_columns % 8 != 0))
+        usage();
+    if (config.ring_columns > 0)
+        std::printf("band ring: %d columns, %d tile columns\n\n", config.ring_columns, config.ring_columns / 8);
     if (config.binned_segments)
         std::printf("segment rule: %d-column bins, %d-row groups, %d-column bands of %d rows\n",
                     config.bin_columns, (config.band_rows - WINDOW + 1) & ~3, config.band_columns, config.band_rows);

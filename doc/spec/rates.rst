@@ -233,11 +233,16 @@ windows fit one band: 96 columns starting at the head survivor's column
 rounded down to a multiple of 8, and 28 rows starting at its window row, so
 survivors of up to five consecutive window rows share one band. A segment
 holds at most 64 windows. It is closed and handed to a free lane when the
-window rows it covers are complete, when the scanner has passed the band,
-when the queue is full, or when the strip is within 3 rows of an overrun.
-The last two rules are needed because a segment holds the first row of its
-band. Without the queue rule the scanner and scheduler deadlock, each
-waiting on the other.
+window rows it covers are complete, when the scanner is in the last of
+those rows and has passed the band's columns, when the queue is full, or
+when the strip is within 3 rows of an overrun. The last two rules are
+needed because a segment holds the first row of its band. Without the queue
+rule the scanner and scheduler deadlock, each waiting on the other. Before
+the band ring runs (see "Band ring"), the model read the previous window
+row's last column as the scanner's progress until the last row started, so
+most segments closed before their last window row was scanned. The
+queue-search figures in the sections before "Band ring" come from that
+model.
 
 The lane loads its band column tile by column tile, 7 or 8 tile rows deep,
 and a window can issue as soon as the tile columns under it have arrived.
@@ -368,9 +373,19 @@ Every row is three frames of ``kbcycle --full`` (``make cyclemodel-full``),
 run on 2026-12-21 with the settings above. The issue figure counts
 committed evaluations over lane cycles in which the lane had at least one
 window with its band loaded. The tail is measured from the end of input
-line 720 to the last lane's finish and is judged against 29,237 cycles,
-which is the 33,333-cycle gap less 4,096 cycles kept for grouping and the
-handoff.
+line 720 to the last lane's finish. It is judged against the 33,333-cycle
+gap less the 7,066 cycles that grouping and the record handoff can need
+after the last lane finishes, which is 26,267 cycles or 15.8 lines. The
+reserve follows the grouping cycles of the frame control chapter for 256
+detections in 256 groups: 140 cycles for the pass of the last detection,
+6,919 for the finish after ``group_finish``, and 7 for the commit and its
+crossing to the output clock. The table below and the other results before
+"Band ring" were judged against 29,237 cycles (4,096 kept, 17.5 lines), and
+the queue-search runs among them used the earlier segment close. Run again
+with this reserve and the corrected close (``kbcycle --full``), the lower
+third at the worst split is carried at 86.1% useful issue, every other
+verdict stays, and the longest carried tail is the worst split's 11.2
+lines.
 
 .. list-table::
    :header-rows: 1
@@ -1218,3 +1233,588 @@ rest.
 None of the three carries the worst split, which the present rule carries
 with seven lanes (12.1 lines), and by the estimates none fits the device
 beside the rest of the design.
+
+Band ring
+~~~~~~~~~
+
+The lane's band cache is a ring of four tile columns (see the band cache in
+the late stages chapter). With ``--ring-columns N`` the cycle model gives
+every lane a ring of *N* columns, a multiple of 8 and at least 32. Tile
+column *k* of a segment's band is then loaded only when *k* < *f* + *N* / 8,
+where *f* is the first tile column of the oldest unfinished window of the
+segment. That is the lowest over the windows whose columns have arrived, or,
+when there are none, the window that will be loaded next. A window joins
+the issue slots when its last tile column has arrived, as without the ring,
+and the band rows and the segment rule stay as the other options set them.
+A frame fails with an error when a window issues after the ring has
+overwritten its first tile column. Without the option, or with 0, the
+whole band is kept and every figure of the model is unchanged.
+
+The runs below are ``kbcycle --full --loop 10 --table-read 6`` with the
+options of each row, three frames of every scenario, made with ``make -j4
+cyclemodel-ring`` on 2026-12-21 with the reserve and the segment close
+described above. The tail is the worst frame's in lines after line 720
+(15.8 lines are allowed), and the overruns are summed over the three frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Band
+     - Options
+   * - (a)
+     - 28 rows, whole band (the model's lane)
+     - none
+   * - (b)
+     - 24 rows, whole band (the RTL before the ring)
+     - ``--band-rows 24``
+   * - (c)
+     - 24 rows, ring of 32 columns (the RTL lane)
+     - ``--band-rows 24 --ring-columns 32``
+   * - (d)
+     - 28 rows, ring of 32 columns
+     - ``--ring-columns 32``
+   * - (e)
+     - 28 rows, ring of 64 columns
+     - ``--ring-columns 64``
+   * - (f)
+     - 24 rows, ring of 64 columns
+     - ``--band-rows 24 --ring-columns 64``
+
+With 24-row bands every segment holds one window row, which is what the
+RTL's segment rule gives, except that the model allows 64 windows a segment
+where the RTL allows 32. The summary lines are ``4 passed, 5 failed`` for
+(a), ``3 passed, 6 failed`` for (e) and ``2 passed, 7 failed`` for the
+others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Result
+     - Useful issue
+     - Tail, lines
+     - Overruns
+   * - ``plan`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 69.9%
+     - 8.3
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 43.6%
+     - 466.8
+     - 5,360
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 42.6%
+     - 518.4
+     - 5,416
+   * -
+     - (d)
+     - FAIL [issue below target]
+     - 56.4%
+     - 8.1
+     - 0
+   * -
+     - (e)
+     - FAIL [issue below target]
+     - 68.4%
+     - 8.1
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 43.6%
+     - 464.6
+     - 5,349
+   * - ``split-100`` (carried expected)
+     - (a)
+     - PASS
+     - 89.1%
+     - 8.5
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget]
+     - 86.4%
+     - 201.9
+     - 4,288
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget]
+     - 89.2%
+     - 266.6
+     - 4,831
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 84.1%
+     - 36.5
+     - 2
+   * -
+     - (e)
+     - PASS
+     - 86.6%
+     - 8.6
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget]
+     - 87.1%
+     - 212.9
+     - 4,444
+   * - ``split-248`` (carried expected)
+     - (a)
+     - FAIL [tail over budget]
+     - 91.6%
+     - 17.0
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget]
+     - 86.9%
+     - 180.0
+     - 4,212
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget]
+     - 93.8%
+     - 225.9
+     - 4,560
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget]
+     - 86.7%
+     - 128.1
+     - 3,889
+   * -
+     - (e)
+     - FAIL [strip overrun] [tail over budget]
+     - 87.9%
+     - 56.6
+     - 904
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget]
+     - 88.5%
+     - 191.5
+     - 4,370
+   * - ``targets`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 71.2%
+     - 7.9
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 44.8%
+     - 469.3
+     - 5,360
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 43.8%
+     - 525.0
+     - 5,416
+   * -
+     - (d)
+     - FAIL [issue below target]
+     - 57.5%
+     - 8.2
+     - 0
+   * -
+     - (e)
+     - FAIL [issue below target]
+     - 69.4%
+     - 7.5
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 44.9%
+     - 471.8
+     - 5,349
+   * - ``band-40`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 77.8%
+     - 7.8
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 58.8%
+     - 337.9
+     - 3,453
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 53.8%
+     - 422.1
+     - 3,574
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 62.0%
+     - 144.9
+     - 2,746
+   * -
+     - (e)
+     - FAIL [tail over budget] [issue below target]
+     - 74.3%
+     - 21.5
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 58.5%
+     - 342.0
+     - 3,452
+   * - ``lower-third`` (withheld expected)
+     - (a)
+     - PASS
+     - 79.0%
+     - 68.5
+     - 76
+   * -
+     - (b)
+     - PASS
+     - 64.5%
+     - 378.1
+     - 2,835
+   * -
+     - (c)
+     - PASS
+     - 57.6%
+     - 482.1
+     - 3,311
+   * -
+     - (d)
+     - PASS
+     - 64.6%
+     - 201.2
+     - 1,285
+   * -
+     - (e)
+     - PASS
+     - 76.3%
+     - 85.4
+     - 445
+   * -
+     - (f)
+     - PASS
+     - 64.1%
+     - 378.9
+     - 2,646
+   * - ``band-40-split`` (carried expected)
+     - (a)
+     - PASS
+     - 85.7%
+     - 8.9
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 71.0%
+     - 350.5
+     - 5,360
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 73.6%
+     - 397.3
+     - 5,416
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 77.1%
+     - 59.2
+     - 1,818
+   * -
+     - (e)
+     - FAIL [issue below target]
+     - 82.5%
+     - 8.9
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 71.8%
+     - 349.2
+     - 5,349
+   * - ``lower-third-split`` (carried expected)
+     - (a)
+     - FAIL [issue below target]
+     - 83.6%
+     - 10.8
+     - 0
+   * -
+     - (b)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 66.6%
+     - 362.5
+     - 5,360
+   * -
+     - (c)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 68.3%
+     - 415.0
+     - 5,416
+   * -
+     - (d)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 74.3%
+     - 49.2
+     - 3
+   * -
+     - (e)
+     - FAIL [tail over budget] [issue below target]
+     - 80.7%
+     - 24.0
+     - 0
+   * -
+     - (f)
+     - FAIL [strip overrun] [tail over budget] [issue below target]
+     - 67.2%
+     - 364.7
+     - 5,349
+   * - ``lower-third-overload`` (withheld expected)
+     - (a)
+     - PASS
+     - 95.0%
+     - 404.2
+     - 1,579
+   * -
+     - (b)
+     - PASS
+     - 90.5%
+     - 472.7
+     - 1,562
+   * -
+     - (c)
+     - PASS
+     - 89.3%
+     - 552.5
+     - 1,629
+   * -
+     - (d)
+     - PASS
+     - 83.9%
+     - 512.4
+     - 1,632
+   * -
+     - (e)
+     - PASS
+     - 93.2%
+     - 416.7
+     - 1,608
+   * -
+     - (f)
+     - PASS
+     - 86.6%
+     - 513.8
+     - 1,601
+
+The load sweep of the same runs gives the largest late load in the lower
+third that is carried, in late evaluations a window over 64 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sparse (worst split): carried up to
+     - Not carried at
+     - Dense (uniform): carried up to
+     - Not carried at
+   * - (a)
+     - 3.994
+     - 4.304
+     - 2.057
+     - 2.757
+   * - (b)
+     - none
+     - 3.097
+     - none
+     - 0.847
+   * - (c)
+     - none
+     - 3.115
+     - none
+     - 0.846
+   * - (d)
+     - 3.105
+     - 3.595
+     - 0.844
+     - 1.400
+   * - (e)
+     - 3.606
+     - 3.997
+     - 1.403
+     - 2.053
+   * - (f)
+     - none
+     - 3.154
+     - none
+     - 0.846
+
+The lane counters of two scenarios show where the time goes. Lanes held is
+the share of lane cycles with a segment, counted against a frame time, so it
+passes 100% when the late work runs on after the frame. Loading only is the
+share of those cycles in which no window of the segment had its columns.
+Ring waits counts the lane cycles in which the lane's input was free and the
+next tile column was held back by the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Segments a frame
+     - Windows a segment
+     - Tiles a segment
+     - Lanes held
+     - Loading only
+     - Ring waits a frame
+   * - ``plan``
+     - (a)
+     - 8,034
+     - 35.28
+     - 86.2
+     - 54.4%
+     - 57.5%
+     -
+   * -
+     - (b)
+     - 23,338
+     - 12.15
+     - 76.9
+     - 154.3%
+     - 75.9%
+     -
+   * -
+     - (c)
+     - 23,327
+     - 12.15
+     - 76.9
+     - 161.1%
+     - 76.4%
+     - 3,169,224
+   * -
+     - (d)
+     - 8,079
+     - 35.09
+     - 86.3
+     - 71.0%
+     - 59.6%
+     - 2,346,066
+   * -
+     - (e)
+     - 8,028
+     - 35.31
+     - 86.3
+     - 55.5%
+     - 57.3%
+     - 254,238
+   * -
+     - (f)
+     - 23,325
+     - 12.15
+     - 76.9
+     - 154.1%
+     - 75.9%
+     - 3,317
+   * - ``split-248``
+     - (a)
+     - 5,502
+     - 4.82
+     - 69.0
+     - 91.9%
+     - 10.7%
+     -
+   * -
+     - (b)
+     - 13,070
+     - 2.03
+     - 47.6
+     - 115.6%
+     - 25.1%
+     -
+   * -
+     - (c)
+     - 13,051
+     - 2.03
+     - 47.7
+     - 121.4%
+     - 34.0%
+     - 3,332,414
+   * -
+     - (d)
+     - 5,474
+     - 4.85
+     - 69.5
+     - 107.7%
+     - 19.4%
+     - 5,545,633
+   * -
+     - (e)
+     - 5,514
+     - 4.81
+     - 69.0
+     - 97.7%
+     - 12.4%
+     - 3,047,917
+   * -
+     - (f)
+     - 13,047
+     - 2.03
+     - 47.7
+     - 117.1%
+     - 27.5%
+     - 1,554,472
+
+Run (b) loses even the plan cascade, because one window row a segment
+makes the lanes load almost three times the tiles. The plan cascade's
+survivors give 12.15 windows a 24-row segment against 35.28 a 28-row one,
+while a segment still spans most of its 96 columns, so a frame needs 23,338
+segments and 1.79 million tiles against 8,034 and 0.69 million. That is
+1.44 lane tiles a cycle over a frame time. The crossbar delivered about 0.91
+a cycle over the lengthened frame, with ports 0 to 2 (scales 0 and 1) busy
+43%, 43% and 42% of the cycles, of which 19% each was the scanners', and
+259,921 lane requests a frame held back from an idle port by the bus rule. A
+segment held its lane for 578 cycles on average, against 154 cycles for its
+76.9 tiles at the lane's own input rate, and in 75.9% of the held cycles no
+window was loaded. The evaluations are the same as in (a), 16.2% of the
+lanes' slots. The survivor queues of scales 0 to 3 fill (512 entries), both
+scanners stall (73.2% and 82.7% of a frame time), and the strips overrun
+from scale 1, row 107 (line 154) on.
+
+The ring costs little where the 24-row band has already lost. Against (b),
+run (c) fails the same seven scenarios, and the tails grow by 11% on the
+plan cascade (518.4 against 466.8 lines) and by 25% on the worst split
+(225.9 against 180.0 lines). With a ring of 64 columns, run (f) fails the
+same seven and no tail moves by more than 9% from (b). The RTL's late side
+therefore carries none of the seven scenarios that must be carried, with or
+without its ring, and the cause is its 24-row band a window row.
+
+With 28-row bands the ring costs more, because a segment holds the windows
+of up to five window rows. The oldest unfinished window of any of them
+holds *f*, so the columns that the windows of the other rows need wait for
+it. A ring of 32 columns, run (d), loses ``split-100`` and
+``band-40-split``, which (a) carries, overruns the strips in five of the
+seven scenarios that must be carried, and carries sparse late work only up
+to 3.105 late evaluations a window instead of 3.994. On the worst split the
+lanes are held 107.7% of a frame time instead of 91.9%, they load only in
+19.4% of it instead of 10.7%, and the frames overrun 3,889 times. A ring of
+64 columns, run (e), keeps ``split-100`` but loses ``band-40-split`` on its
+issue (82.5%), overruns 904 times on the worst split (56.6 lines), and
+carries sparse late work up to 3.606, short of the worst split's 3.9.
+
+No run carries the worst split. Run (a) misses it by 1.2 lines, because
+with the corrected segment close one of its three frames ends 17.0 lines
+after line 720.
