@@ -154,13 +154,13 @@ late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_
 	done
 
 # Out-of-context synthesis and place and route of each unit at 100 MHz, inside a
-# harness that registers every port
+# harness that registers every port, with the mapping of the whole-design flow
 LATE_OOC := $(LATE_BUILD)/ooc
 
 $(LATE_OOC)/%.json: $(LATE_BUILD)/ooc_%.hash
 	@mkdir -p $(@D)
 	yosys -q -l $(LATE_OOC)/$*_yosys.log \
-	  -p "read_slang $(LATE_INPUTS_ooc_$*); synth_ecp5 -top $(LATE_TOP_$*) -json $@; stat"
+	  -p "read_slang $(LATE_INPUTS_ooc_$*); synth_ecp5 -nowidelut -top $(LATE_TOP_$*) -json $@; stat"
 
 $(LATE_OOC)/%_pnr.log: $(LATE_OOC)/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \

@@ -70,13 +70,15 @@ meta-plant:
 	@mkdir -p $(META)/plant
 	@$(META_TB)/plant.sh $(META)/plant
 
-# out-of-context synthesis and placement at 100 MHz
+# out-of-context synthesis and placement at 100 MHz, with the mapping of the
+# whole-design flow
 META_OOC_UNITS := grouping handoff frame
 meta-ooc: $(foreach unit,$(META_OOC_UNITS),$(META)/ooc/$(unit)/summary.txt)
-$(META)/ooc/%/summary.txt: $(META_PKG) rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv rtl/engine/kb_record_handoff.sv rtl/engine/kb_engine_frame.sv
+$(META)/ooc/%/summary.txt: $(META_PKG) rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv rtl/engine/kb_record_handoff.sv \
+    rtl/engine/kb_engine_frame.sv mk/meta.mk
 	@mkdir -p $(dir $@)
 	@echo "meta-ooc: synthesizing $(META_TOP_$*)"
-	yosys -q -l $(dir $@)synth.log -p "read_slang $(META_RTL_$*); synth_ecp5 -top $(META_TOP_$*) -json $(dir $@)netlist.json; tee -o $(dir $@)stat.txt stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang $(META_RTL_$*); synth_ecp5 -nowidelut -top $(META_TOP_$*) -json $(dir $@)netlist.json; tee -o $(dir $@)stat.txt stat"
 	@echo "meta-ooc: placing and routing $(META_TOP_$*) out of context"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(dir $@)netlist.json \
 	  --freq 100 --placer static --report $(dir $@)report.json --log $(dir $@)pnr.log -q

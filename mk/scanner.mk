@@ -142,36 +142,37 @@ scanner-chain: $(CHAIN_TB)
 	@echo "scanner-chain: scale 0 frames through the strip and the crossbar"
 	$(CHAIN_TB) 1
 
-# Out-of-context synthesis, placement and timing at 100 MHz
+# Out-of-context synthesis, placement and timing at 100 MHz, with the mapping of
+# the whole-design flow
 SCANNER_OOC := $(SCANNER_BUILD)/ooc
 SCANNER_OOC_UNITS := crossbar scanner_a scanner_b readers
 scanner-ooc: $(foreach unit,$(SCANNER_OOC_UNITS),$(SCANNER_OOC)/$(unit)/summary.txt)
 	@cat $^
 
-$(SCANNER_OOC)/crossbar/netlist.json: $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv
+$(SCANNER_OOC)/crossbar/netlist.json: $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv mk/scanner.mk
 	@mkdir -p $(dir $@)
 	@echo "scanner-ooc: yosys, crossbar alone and in its timing harness"
-	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_strip_crossbar $(CROSSBAR_RTL); synth_ecp5 -top kb_strip_crossbar; stat"
-	yosys -q -l $(dir $@)synth.log -p "read_slang --top crossbar_timing $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv; synth_ecp5 -top crossbar_timing -json $@"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_strip_crossbar $(CROSSBAR_RTL); synth_ecp5 -nowidelut -top kb_strip_crossbar; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top crossbar_timing $(CROSSBAR_RTL) tb/unit/crossbar/crossbar_timing.sv; synth_ecp5 -nowidelut -top crossbar_timing -json $@"
 
-$(SCANNER_OOC)/scanner_a/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv
+$(SCANNER_OOC)/scanner_a/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv mk/scanner.mk
 	@mkdir -p $(dir $@)
 	@echo "scanner-ooc: yosys, scanner A alone and in its timing harness"
-	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL); synth_ecp5 -top kb_scanner; stat"
-	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -top scanner_timing -json $@"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL); synth_ecp5 -nowidelut -top kb_scanner; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=0 -G LAST_SCALE=0 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -nowidelut -top scanner_timing -json $@"
 
-$(SCANNER_OOC)/scanner_b/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv
+$(SCANNER_OOC)/scanner_b/netlist.json: $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv mk/scanner.mk
 	@mkdir -p $(dir $@)
 	@echo "scanner-ooc: yosys, scanner B alone and in its timing harness"
-	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL); synth_ecp5 -top kb_scanner; stat"
-	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -top scanner_timing -json $@"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top kb_scanner -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL); synth_ecp5 -nowidelut -top kb_scanner; stat"
+	yosys -q -l $(dir $@)synth.log -p "read_slang --top scanner_timing -G FIRST_SCALE=1 -G LAST_SCALE=8 $(SCANNER_RTL) tb/unit/scanner/scanner_timing.sv; synth_ecp5 -nowidelut -top scanner_timing -json $@"
 
 # the crossbar with both scanners, for the paths from a scanner through the
 # arbiter back into the scanner
-$(SCANNER_OOC)/readers/netlist.json: $(CROSSBAR_RTL) $(SCANNER_RTL) tb/unit/crossbar/readers_timing.sv
+$(SCANNER_OOC)/readers/netlist.json: $(CROSSBAR_RTL) $(SCANNER_RTL) tb/unit/crossbar/readers_timing.sv mk/scanner.mk
 	@mkdir -p $(dir $@)
 	@echo "scanner-ooc: yosys, crossbar with both scanners"
-	yosys -q -l $(dir $@)unit.log -p "read_slang --top readers_timing $(sort $(CROSSBAR_RTL) $(SCANNER_RTL)) tb/unit/crossbar/readers_timing.sv; synth_ecp5 -top readers_timing -json $@; stat"
+	yosys -q -l $(dir $@)unit.log -p "read_slang --top readers_timing $(sort $(CROSSBAR_RTL) $(SCANNER_RTL)) tb/unit/crossbar/readers_timing.sv; synth_ecp5 -nowidelut -top readers_timing -json $@; stat"
 
 $(SCANNER_OOC)/%/summary.txt: $(SCANNER_OOC)/%/netlist.json tb/unit/scanner/ooc_summary.py
 	@echo "scanner-ooc: nextpnr $* at 100 MHz"
