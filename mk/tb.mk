@@ -7,9 +7,9 @@ TB_HEADERS := $(addprefix tb/top/,bench.h sensor.h spi_host.h checker.h env.h sc
 TB_RTL_LIST := rtl/files.f
 TB_RTL = $(shell grep -v '^\#' $(TB_RTL_LIST) 2>/dev/null | grep -v '^$$')
 TB_CASES := $(addprefix tests/cases/,uniform_192x108.pgm lowthird_256x144.pgm row_256x144.pgm avg3.cascade avg5.cascade)
-TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature \
+TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature limit \
   fv_lead load clock_stop control_reset
-TB_FAULTS := 1 2 3 4 5
+TB_FAULTS := 1 2 3 4 5 6 7
 TB_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(CURDIR)/model/include -I$(CURDIR)/tb/top
 TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 2 -O3 -DKB_BEHAVIOURAL_PLL \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kb_top \

@@ -50,6 +50,12 @@ Stimulus
        ``ENGINE_IDLE``, ``STAGE_COUNT``, every ``STAGE_PARAM`` in one burst,
        the responses two stages (256 words) a burst, then clear
        ``LOAD_REQUEST`` and wait for ``MODEL_VALID``
+   * - Interrupts
+     - ``IRQ_ENABLE`` is written right after ``ENGINE_ENABLE``, with every
+       bit except ``OVERRUN`` unless the scenario table gives other bits.
+       While ``irq_n`` is low the testbench reads ``EVENTS`` and writes back
+       the enabled bits it read, then waits 2 µs before it looks at
+       ``irq_n`` again
 
 The frames are the committed scenes of ``tests/cases/``, mirrored and flipped
 so that consecutive frames carry different detections. A 32-stage cascade
@@ -89,7 +95,26 @@ group counts once as passed or failed, and the run ends with the line
      - ``FRAME_NUMBER``, ``FRAME_FLAGS`` and ``FRAME_RECORDS`` against the
        header, and for frames that are not withheld ``RAW_DETECTIONS``,
        ``EARLY_EVALUATIONS`` and ``LATE_EVALUATIONS`` against the model,
-       read in one burst after the frame's ``video_fv`` falls
+       read in one burst after the frame's ``video_fv`` falls. The same
+       burst reads ``LUMA_SUM``, ``LUMA_SQUARES_LOW`` and
+       ``LUMA_SQUARES_HIGH``, which must hold the statistics of the last
+       input frame that ended with the configured geometry, at least 10 µs
+       before the burst. A malformed frame leaves those of the frame before
+       it
+   * - ``luma reference``
+     - The testbench computes the sum of *Y* and of *Y*\ :sup:`2` of every
+       well-formed input frame from the samples it drove, with the luma rule
+       of the arithmetic section and the frame's ``BLACK_LEVEL`` and
+       ``GAIN``. The model's ``luma_sum`` and ``luma_squares`` must agree.
+       Only a disagreement is reported
+   * - ``irq_n against EVENTS and IRQ_ENABLE``
+     - ``irq_n`` is low exactly while ``EVENTS & IRQ_ENABLE`` is not zero,
+       judged wherever the expected bits are settled (below), once for the
+       whole run
+   * - ``EVENTS reads against the expected events``
+     - Every read of ``EVENTS``, by a scenario or by the interrupt host,
+       shows the expected value of each bit whose expectation is settled at
+       that moment
    * - ``output``
      - Every accepted input frame reaches the output, no output frame
        appears without an accepted input frame before it, and no
@@ -106,6 +131,51 @@ window of input clocks, and frames whose output span touches it may be cut,
 may be missing, or may carry the flags listed for that scenario. A withheld
 frame must carry ``WITHHELD``, at least one reason and no records, with a
 correct CRC. A frame outside every window must match the model exactly.
+
+The testbench keeps its own copy of ``EVENTS`` and ``IRQ_ENABLE``. Each
+change to it is known only to lie inside a time window, and a bit is
+unknown inside its window. It settles at the end of the window, or stays
+unknown if a window with a different outcome overlapped it. An ``EVENTS``
+read settles every unknown bit to the value read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Window
+   * - ``HEADER_SENT``, and ``WITHHELD`` and ``LATE`` from the header's
+       flags
+     - 0.5 µs before to 1.5 µs after the first sample of line
+       *H* + *G* + 1 on the pins
+   * - ``HEADER_SENT``, ``WITHHELD`` and ``LATE`` may be set (an output
+       frame cut by a reset)
+     - From ``video_fv`` rising to 2 µs after it falls
+   * - ``MALFORMED_INPUT``, for an input frame that ended with a line count
+       or line length other than the configured geometry
+     - 0.5 µs before to 2 µs after the accepted frame end
+   * - ``MALFORMED_INPUT`` may be set (``control_reset``, while ``WIDTH``
+       and ``HEIGHT`` are at their reset values)
+     - From the oscillator stop to one frame time after the geometry is
+       written again
+   * - ``CLOCK_LOSS`` (``clock_stop``)
+     - 2 µs from the sensor clock stop
+   * - ``CLOCK_LOSS`` may be set again (the sensor PLL restart)
+     - From the clock's return to 5 µs after the release of the domains
+   * - ``FEATURE_REFUSED``, for a ``STAGE_PARAM`` word whose cells leave the
+       window
+     - 1 µs from the word's 32nd rising ``spi_sck`` edge
+   * - Bits cleared by an ``EVENTS`` write, new ``IRQ_ENABLE``
+     - 1 µs from the word's 32nd rising ``spi_sck`` edge
+   * - Control reset: every bit of both registers 0, ``irq_n`` not judged
+       inside the window
+     - From power-up to the first correct ``ID``, and 1 µs from the
+       oscillator stop in ``control_reset``
+   * - ``EVENTS`` read
+     - 0.1 µs before to 0.3 µs after the request edge of the word
+
+``OVERRUN`` is never expected, because a late frame's header does not show
+it, and no scenario enables it. ``WRITE_REFUSED`` is expected to stay 0,
+because the testbench writes the model only while ``ENGINE_IDLE`` is 1.
 
 A time-out, a missing file, a model error or an output frame that never
 appears ends the scenario with a failure.
@@ -130,7 +200,8 @@ Scenarios
      - A short line, a long line, 5 lines missing, 5 lines extra, each
        followed by a good frame
      - ``MALFORMED`` withheld, ``LINE_COUNT``, ``LINE_PERIOD``,
-       ``EVENTS.MALFORMED_INPUT``, the next frame reported normally
+       ``EVENTS.MALFORMED_INPUT``, the next frame reported normally.
+       ``IRQ_ENABLE`` holds ``MALFORMED_INPUT`` and ``WITHHELD``
    * - ``reset_capture``, ``reset_engine``, ``reset_output``
      - ``CONTROL`` bit 4, 5 or 6 held for 20 µs, once at input line *H* / 2
        after an even number of headers and once at line *H* + 8 after an odd
@@ -150,7 +221,8 @@ Scenarios
        engine's handoff lands on both sides of the start of line
        *H* + *G* + 1. Both sides are then repeated
      - Every frame is either exact or withheld with ``LATE`` and no records,
-       both outcomes occur, and ``EVENTS.LATE`` is set
+       both outcomes occur, and ``EVENTS.LATE`` is set. ``IRQ_ENABLE``
+       holds ``LATE`` alone, so ``irq_n`` falls for the late frames only
    * - ``glitch``
      - At line *H* + 15: a one-clock ``sensor_fv`` pulse, one of
        ``FV_FILTER`` - 1 clocks, one of two line times, and one that holds
@@ -176,15 +248,41 @@ Scenarios
      - ``sensor_pclk`` stopped at line *H* / 2 for 200 µs, with ``ID`` and
        ``STATUS`` read every 10 µs, then restarted
      - ``ID`` always correct, ``SENSOR_CLOCK_ACTIVE`` clears, capture and
-       output held in reset, ``video_pclk`` low, ``CLOCK_LOSS``, output
-       resumes within two frame times of the release with a frame counter
-       restarted at 0
+       output held in reset, ``video_pclk`` low, ``CLOCK_LOSS`` within 2 µs
+       of the stop, output resumes within two frame times of the release
+       with a frame counter restarted at 0. A second ``CLOCK_LOSS`` is
+       allowed from the restart until 5 µs after the release
    * - ``control_reset``
      - ``osc_25m`` stopped for 5 µs, so that the behavioural upper-right PLL
        loses lock, then ``ID`` read back to back at the minimum
-       ``spi_cs_n`` timing
+       ``spi_cs_n`` timing. The interrupt host is off until the reset, so
+       that ``HEADER_SENT`` holds ``irq_n`` low when the oscillator stops
      - Every read returns 0 or the correct ``ID``, registers at their reset
-       values, frames withheld with ``NO_MODEL`` afterwards
+       values (``EVENTS`` and ``IRQ_ENABLE`` 0), frames withheld with
+       ``NO_MODEL`` afterwards. ``irq_n`` is high from 1 µs after the stop,
+       as the control section requires for the control reset
+   * - ``limit``
+     - A nine-stage cascade that the testbench builds. Stage 0 passes a
+       window whose top-left feature cell is brighter than the others,
+       stages 1 to 4 demand flat cells around it, and stages 5 to 8 pass
+       every window. A single bright pixel (raw 1000) on a flat field (raw
+       400) gives one detection at scale 0, and pixels 15 or more apart give
+       a few more at scales 1 to 3. Seven 192 x 108 scenes of such pixels, with 370
+       clocks of line blanking: none, 265 at a pitch of 7 (256 raw
+       detections in one group), 266 (257), 65 at a pitch of 15 across and
+       16 down (47 groups from 106 detections), 66 (48 groups), 435 at a
+       pitch of 6 (398 detections), and the 47-group scene again. Then one
+       1280 x 64 frame with ``BLACK_LEVEL`` 64 and ``GAIN`` 700, a ramp in
+       its first 128 columns and raw 900 elsewhere. ``IRQ_ENABLE`` holds
+       ``WITHHELD`` alone
+     - The model must give each scene those counts, or the scenario stops.
+       The 257, 48-group and 398 scenes are withheld with ``WITHHELD`` and
+       ``DETECTION_LIMIT`` alone and no records. The 256 scene gives one
+       record with ``MEMBERS`` 256, the 47-group scenes fill all four
+       embedded lines (47 is ⌊(4 · 192 - 16) / 16⌋), and the frames after
+       the 257 and the 398 scenes are exact. ``irq_n`` falls once for each withheld
+       frame. The flat scene gives ``LUMA_SUM`` 2,073,600 and the wide frame
+       20,377,536 with ``LUMA_SQUARES_HIGH`` 1 (5,163,930,912 in all)
 
 Running
 ~~~~~~~
@@ -196,10 +294,11 @@ Running
      - Action
    * - ``tb-selftest``
      - Builds the testbench against the stand-in design and runs
-       ``normal3`` and ``fv_lead`` clean, then ``fv_lead`` with each of five
+       ``normal3`` and ``fv_lead`` clean, then ``fv_lead`` with each of seven
        planted faults (a payload byte, a video pixel, a jump of the
-       passthrough delay, a register read bit and a gap one line too long).
-       The clean runs must pass and every faulty one must fail (CI)
+       passthrough delay, a register read bit, a gap one line too long,
+       ``LUMA_SUM`` one too high and ``irq_n`` stuck high). The clean runs
+       must pass and every faulty one must fail (CI)
    * - ``tb-build``
      - Verilates ``kb_top`` from ``rtl/files.f`` with the testbench into
        ``build/tb/obj/tb_top``
@@ -217,15 +316,20 @@ Running
 
 You can run a scenario by hand with
 ``build/tb/obj/tb_top --scenario NAME --seed N``. ``--help`` lists the
-scenarios and options.
+scenarios and options. ``--skew luma`` adds one to every expected
+``LUMA_SUM``, ``--skew irq`` writes ``IRQ_ENABLE`` without ``HEADER_SENT``
+while the testbench still expects it, and ``--skew limit`` expects the
+frames that the model withholds with ``DETECTION_LIMIT`` to be reported. Each
+must make its check fail, which shows that the check can fail.
 
 Results
 ~~~~~~~
 
-The table gives the CI scenarios as run on 2026-12-21 at 10:33 UTC with
-``make -k -j2 tb-normal3 ... tb-control_reset``, on the RTL of the working
-tree at that time. Each scenario ran on one core. Every planted fault of
-``make tb-selftest`` was caught in the same session.
+The table gives the CI scenarios as run on 2026-12-21 at 19:18 UTC with
+``make -k -j4 tb-selftest tb-normal3 ... tb-control_reset tb-limit``, on the
+RTL of commit 8a6c20c. Four scenarios ran at a time, one core each, so the
+wall times are longer than on an idle machine. Every planted fault of
+``make tb-selftest`` was caught in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -236,79 +340,91 @@ tree at that time. Each scenario ran on one core. Every planted fault of
      - Simulated
      - Wall time
    * - ``normal3``
-     - 29
+     - 31
      - 0
      - 9.8 ms
-     - 52 s
+     - 72 s
    * - ``normal5``
-     - 25
+     - 27
      - 4
      - 16.9 ms
-     - 90 s
+     - 129 s
    * - ``malformed``
-     - 48
+     - 50
      - 0
      - 10.8 ms
-     - 51 s
+     - 86 s
    * - ``reset_capture``
-     - 38
-     - 0
-     - 10.6 ms
-     - 51 s
-   * - ``reset_engine``
-     - 36
-     - 0
-     - 10.2 ms
-     - 46 s
-   * - ``reset_output``
      - 40
      - 0
-     - 11.1 ms
-     - 57 s
-   * - ``deadline``
-     - 61
-     - 0
-     - 22.3 ms
-     - 111 s
-   * - ``glitch``
-     - 43
-     - 0
      - 10.6 ms
-     - 53 s
-   * - ``feature``
-     - 22
-     - 0
-     - 8.3 ms
-     - 41 s
-   * - ``fv_lead``
-     - 17
-     - 0
-     - 7.8 ms
-     - 38 s
-   * - ``load``
+     - 79 s
+   * - ``reset_engine``
      - 38
      - 0
      - 10.2 ms
-     - 47 s
-   * - ``clock_stop``
-     - 27
+     - 75 s
+   * - ``reset_output``
+     - 42
+     - 0
+     - 11.1 ms
+     - 76 s
+   * - ``deadline``
+     - 67
+     - 0
+     - 23.1 ms
+     - 146 s
+   * - ``glitch``
+     - 45
      - 0
      - 10.6 ms
-     - 49 s
-   * - ``control_reset``
+     - 74 s
+   * - ``feature``
+     - 24
+     - 0
+     - 8.3 ms
+     - 56 s
+   * - ``limit``
+     - 48
+     - 0
+     - 11.4 ms
+     - 72 s
+   * - ``fv_lead``
+     - 19
+     - 0
+     - 7.8 ms
+     - 44 s
+   * - ``load``
+     - 40
+     - 0
+     - 10.2 ms
+     - 59 s
+   * - ``clock_stop``
      - 29
      - 0
-     - 9.7 ms
-     - 44 s
+     - 10.6 ms
+     - 60 s
+   * - ``control_reset``
+     - 31
+     - 1
+     - 10.2 ms
+     - 61 s
 
 ``normal5`` fails on every ``row_256x144`` frame, which is withheld with
-``OVERRUN`` or ``LATE``, although the scene's late load is 0.90 evaluations
-a window over 64 lines. The deadline sweep crossed at ``GAP`` 15 with line
-blanking of 64 and 65 clocks (320 and 321 clocks a line), and both sides
-repeated. After the clock stop the capture and output domains left reset
-1.01 ms after the clock returned and the output resumed 1.43 ms after it,
-with the behavioural lock and the restart time of 50,000 control cycles. The
-run record of these results and of the earlier runs is
+``OVERRUN``, although the scene's late load is 0.90 evaluations a window
+over 64 lines. ``control_reset`` fails because ``irq_n`` stays low for
+6.6 µs of the control reset (from 7,495.6 to 7,502.1 µs, the oscillator
+having stopped at 7,494.6 µs), where the control section has it high. The
+flop that drives ``irq_n`` has a synchronous reset, and the control clock
+stops while the upper-right PLL is unlocked, so the pin holds its last value
+until the clock returns. ``sensor_reset_n`` is made the same way. The deadline
+sweep crossed at ``GAP`` 15 with line blanking of 70 and 71 clocks, and the
+repeats fell the other way round (in time, then late), so the crossing moves
+by a clock between runs. After the clock stop the capture and output domains
+left reset 1.01 ms after the clock returned and the output resumed 1.43 ms
+after it, with the behavioural lock and the restart time of 50,000 control
+cycles. The run record of the checks added in this run is
+``runs/tb-top-checks.md``, and that of the earlier runs is
 ``runs/tb-first-integration.md``.
 
 ``make tb-full`` on the RTL of 10:45 UTC ran two 1280 x 720 frames at
@@ -324,9 +440,11 @@ covered files are the behavioural PLL models (68% and 74%),
 ``kb_strip_buffer`` (80%), ``kb_engine_frame`` (87%) and
 ``kb_clock_monitor`` (89%).
 
-The scenarios take about 12 minutes of one core in all, and the Verilator
-build about 5.5 minutes on two, so the set needs about 8.5 minutes on four
-cores.
+In the run above the fourteen scenarios took 18 minutes of core time, four
+at a time, and 5.1 minutes of wall time with ``tb-selftest``. The ``limit``
+scenario adds 11.4 ms of simulated time, about a minute of one core. The
+Verilator build of ``kb_top`` took 15 minutes on two cores. A change to the
+testbench alone does not verilate again and rebuilds in about 15 s.
 
 Limits
 ~~~~~~
@@ -338,6 +456,17 @@ its own capture reference when ``STATUS`` shows the capture domain out of
 reset, which can be up to a few microseconds late after a clock stop or a
 control reset. A frame start inside that time would be misjudged. The
 behavioural PLLs have no jitter or phase error, and the SPI pins are
-sampled with no delay, so no setup or hold margin is checked. No scenario
-reaches ``DETECTION_LIMIT``, and the luma registers and ``irq_n`` are not
-checked.
+sampled with no delay, so no setup or hold margin is checked.
+
+``irq_n`` is not judged from power-up to the first correct ``ID``, because
+simulation starts every flop at 0, where the device starts it at its reset
+value. It is not judged either inside the windows of the table of changes,
+or while an expected bit is unknown. It is judged over 78% to 99.9% of each
+scenario (least in ``clock_stop`` and ``reset_output``, whose cut frames
+leave the header bits unknown until the next ``EVENTS`` read).
+``OVERRUN`` is never enabled, because the testbench cannot tell it from the
+pins. In ``normal3``, ``deadline`` and ``malformed`` every frame has the
+same luma statistics, because the variants only mirror and flip one scene, so
+a register that kept an older frame's value would pass there. The
+``limit`` scenario's consecutive frames differ, and only there is
+``LUMA_SQUARES_HIGH`` other than 0.

@@ -44,6 +44,7 @@ void VideoMonitor::observe(Time now, const PinsIn&, const PinsOut& out) {
       if (!last_lv_ || open_->lines.empty()) {
         open_->lines.emplace_back();
         open_->lines.back().start = index;
+        open_->lines.back().start_time = now;
       }
       open_->lines.back().samples.push_back(out.video_data);
     }
@@ -85,8 +86,67 @@ void Scoreboard::input_started(InputFrame& frame) {
   log("input: frame %d started, number %u, at %.1f us", frame.serial, frame.number, frame.start_time / 1e6);
 }
 
+kb::Config Scoreboard::config_at(uint64_t index) const {
+  kb::Config value = config;
+  for (const auto& entry : configs_)
+    if (entry.first <= index) value = entry.second;
+  return value;
+}
+
+bool Scoreboard::well_formed(const InputFrame& frame, const kb::Config& value) const {
+  if (frame.cut || frame.lines.size() != size_t(value.height)) return false;
+  for (const InputLine& line : frame.lines)
+    if (line.samples.size() != size_t(value.width)) return false;
+  return true;
+}
+
 void Scoreboard::input_ended(InputFrame& frame) {
   log("input: frame %d ended with %zu lines%s", frame.serial, frame.lines.size(), frame.cut ? ", cut by reset" : "");
+  if (frame.cut) return;
+  kb::Config value = config_at(frame.start);
+  if (!well_formed(frame, value)) {
+    if (irq)
+      irq->event(frame.end_time - kUs / 2, frame.end_time + 2 * kUs, kEventMalformed,
+                 format("frame %d malformed", frame.serial));
+    return;
+  }
+
+  // Luma statistics with the arithmetic of the interface, from the samples driven
+  Luma luma;
+  for (const InputLine& line : frame.lines)
+    for (uint16_t sample : line.samples) {
+      int64_t level = std::max(int(sample & 0x3FF) - value.black_level, 0);
+      uint64_t y = uint64_t(std::min<int64_t>((level * value.gain + 512) >> 10, 255));
+      luma.sum += y;
+      luma.squares += y * y;
+    }
+  luma_[frame.serial] = luma;
+}
+
+bool Scoreboard::luma_expected(Time read_time, Luma& expected, std::string& source) const {
+  if (!inputs) return false;
+  const InputFrame* latest = nullptr;
+  const InputFrame* before = nullptr;
+  for (const InputFrame& frame : *inputs) {
+    if (!frame.ended) continue;
+    if (frame.end_time + 10 * kUs > read_time) {
+      if (frame.end_time <= read_time) return false;
+      continue;
+    }
+    before = latest;
+    latest = &frame;
+  }
+
+  // A malformed frame leaves the statistics of the frame before it.
+  for (const InputFrame* frame : {latest, before}) {
+    if (!frame || frame->cut) return false;
+    auto found = luma_.find(frame->serial);
+    if (found == luma_.end()) continue;
+    expected = found->second;
+    source = format("frame %d", frame->serial);
+    return true;
+  }
+  return false;
 }
 
 Scoreboard::Expected Scoreboard::expectation(const InputFrame& frame) {
@@ -125,6 +185,18 @@ Scoreboard::Expected Scoreboard::expectation(const InputFrame& frame) {
     expected.result = kb::run_frame(model_config, scanned ? state.cascade : nullptr, raw, config.width,
                                     config.height, frame.number);
     expected.base = expected.result.flags;
+    if (skew_limit && (expected.base & kb::kFlagDetectionLimit)) {
+      log("scoreboard: frame %d expected without DETECTION_LIMIT (--skew limit)", frame.serial);
+      expected.base &= uint16_t(~(kb::kFlagWithheld | kb::kFlagDetectionLimit));
+    }
+    auto luma = luma_.find(frame.serial);
+    if (luma != luma_.end() && (luma->second.sum != expected.result.luma_sum ||
+                                luma->second.squares != expected.result.luma_squares))
+      results_.fail(format("frame %d luma reference", frame.serial),
+                    format("testbench sum %llu and squares %llu, model %llu and %llu",
+                           (unsigned long long)luma->second.sum, (unsigned long long)luma->second.squares,
+                           (unsigned long long)expected.result.luma_sum,
+                           (unsigned long long)expected.result.luma_squares));
   } else if (frame.cut) {
     expected.base = kb::kFlagWithheld;
     expected.allowed |= kb::kFlagMalformed | kb::kFlagEngineAbort | kb::kFlagNoModel;
@@ -169,6 +241,9 @@ void Scoreboard::output_frame(OutputFrame& out) {
         break;
       }
   if (!match || out.fv_rise - match->start > uint64_t(max_delay)) {
+    if (irq)
+      irq->maybe_event(out.start_time, out.end_time + 2 * kUs, kEventHeader | kEventWithheld | kEventLate,
+                       "unmatched output frame");
     results_.fail(format("output frame %d", out.serial),
                   "video_fv rose with no accepted input frame start just before it (stale video)");
     return;
@@ -185,6 +260,22 @@ void Scoreboard::output_frame(OutputFrame& out) {
   const kb::Config& config = expected.config;
   uint64_t delay = out.fv_rise - in.start;
   size_t video_lines = std::min(in.lines.size(), size_t(config.height));
+
+  // The header sets HEADER_SENT, and WITHHELD and LATE from its flags, as line H+G+1 starts.
+  if (irq) {
+    if (out.complete && out.lines.size() == video_lines + 4 && out.lines[video_lines].samples.size() >= 10) {
+      const auto& samples = out.lines[video_lines].samples;
+      uint16_t flags = uint16_t((samples[8] >> 2) | (samples[9] >> 2) << 8);
+      uint32_t bits = kEventHeader;
+      if (flags & kb::kFlagWithheld) bits |= kEventWithheld;
+      if (flags & kb::kFlagLate) bits |= kEventLate;
+      Time line = out.lines[video_lines].start_time;
+      irq->event(line - kUs / 2, line + 3 * kUs / 2, bits, format("header of frame %d", in.serial));
+    } else {
+      irq->maybe_event(out.start_time, out.end_time + 2 * kUs, kEventHeader | kEventWithheld | kEventLate,
+                       format("cut output of frame %d", in.serial));
+    }
+  }
 
   // A frame cut by a reset only has to carry the right video so far.
   if (!out.complete || out.lines.size() < video_lines + 4) {
@@ -400,10 +491,25 @@ void Scoreboard::read_registers(const std::string& name, uint32_t number, uint16
   uint32_t early = compare_counts ? uint32_t(result->early_evaluations) : 0;
   uint32_t late = compare_counts ? uint32_t(result->late_evaluations) : 0;
   ++register_reads_pending;
-  SpiHandle transfer = spi_.read(0x10, 6, true);
+  SpiHandle transfer = spi_.read(kFrameNumber, 9, true);
   transfer->on_done = [=](SpiTransfer& done) {
     --register_reads_pending;
     Check check(results_, name + " registers");
+
+    // LUMA_SUM and LUMA_SQUARES of the last well-formed frame that ended
+    Luma luma;
+    std::string source;
+    if (luma_expected(done.started, luma, source)) {
+      if (skew_luma) ++luma.sum;
+      uint64_t squares = uint64_t(done.word(8) & 0xF) << 32 | done.word(7);
+      check.expect(done.word(6) == luma.sum, format("LUMA_SUM %u, %s gives %llu", done.word(6), source.c_str(),
+                                                    (unsigned long long)luma.sum));
+      check.expect(squares == luma.squares && !(done.word(8) >> 4),
+                   format("LUMA_SQUARES 0x%x_%08x, %s gives %llu", done.word(8), done.word(7), source.c_str(),
+                          (unsigned long long)luma.squares));
+    } else {
+      check.error("cannot tell which input frame the luma registers should show");
+    }
     check.expect(done.word(0) == number, format("FRAME_NUMBER %u, header %u", done.word(0), number));
     check.expect(done.word(1) == flags, format("FRAME_FLAGS 0x%x, header 0x%x", done.word(1), flags));
     check.expect(done.word(2) == uint32_t(records), format("FRAME_RECORDS %u, header %d", done.word(2), records));
@@ -411,7 +517,9 @@ void Scoreboard::read_registers(const std::string& name, uint32_t number, uint16
       check.expect(done.word(3) == raw, format("RAW_DETECTIONS %u, model %u", done.word(3), raw));
       check.expect(done.word(4) == early, format("EARLY_EVALUATIONS %u, model %u", done.word(4), early));
       check.expect(done.word(5) == late, format("LATE_EVALUATIONS %u, model %u", done.word(5), late));
-      check.note(format("raw %u, early %u, late %u", raw, early, late));
+      check.note(format("raw %u, early %u, late %u, luma sum %llu", raw, early, late, (unsigned long long)luma.sum));
+    } else {
+      check.note(format("luma sum %llu", (unsigned long long)luma.sum));
     }
   };
 }
@@ -439,6 +547,198 @@ void Scoreboard::finish(Time) {
                  format("delay took values %d to %d clocks across frames", *delays.begin(), *delays.rbegin()));
     check.note(format("%d to %d clocks", *delays.begin(), *delays.rbegin()));
   }
+}
+
+void IrqChecker::observe(Time now, const PinsIn&, const PinsOut& out) {
+  bool low = !out.irq_n;
+  if (started_ && low == level_low_) return;
+  if (started_ && low) ++falls_;
+  started_ = true;
+  level_low_ = low;
+  edges_.emplace_back(now, low);
+}
+
+void IrqChecker::event(Time begin, Time end, uint32_t bits, const std::string& cause) {
+  changes_.push_back(Change{begin, end, kSet, bits, cause});
+}
+
+void IrqChecker::maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause) {
+  changes_.push_back(Change{begin, end, kMaybe, bits, cause});
+}
+
+void IrqChecker::enable(Time begin, Time end, uint32_t bits) {
+  changes_.push_back(Change{begin, end, kEnable, bits, format("IRQ_ENABLE 0x%02x", bits)});
+}
+
+void IrqChecker::control_reset(Time begin, Time end) {
+  changes_.push_back(Change{begin, end, kReset, 0xFF, "control reset"});
+}
+
+Time IrqChecker::bit_time(const SpiTransfer& transfer, size_t bit) const {
+  return transfer.started + transfer.setup + Time(2 * bit) * transfer.half_period;
+}
+
+void IrqChecker::transfer_done(const SpiTransfer& transfer) {
+  if (transfer.mosi.size() < 3) return;
+  uint8_t command = transfer.mosi[0];
+  uint16_t address = uint16_t(transfer.mosi[1] << 8 | transfer.mosi[2]);
+
+  // A read answers from the register at the request edge of each word.
+  if (command == 0x03 && transfer.read_words > 0 && address <= kEvents && kEvents < address + transfer.read_words) {
+    int index = kEvents - address;
+    Time request = bit_time(transfer, index == 0 ? 23 : size_t(31 + 32 * (index - 1)));
+    Change read{request - 100 * kNs, request + 300 * kNs, kRead, transfer.word(index) & 0xFF, "EVENTS read"};
+    changes_.push_back(read);
+    return;
+  }
+  if (command != 0x02) return;
+
+  // A written word takes effect at its 32nd bit.
+  size_t words = (transfer.mosi.size() - 3) / 4;
+  for (size_t k = 0; k < words; ++k) {
+    uint32_t value = 0;
+    for (size_t i = 0; i < 4; ++i) value = value << 8 | transfer.mosi[3 + 4 * k + i];
+    uint16_t target = uint16_t(address + k);
+    Time written = bit_time(transfer, 55 + 32 * k);
+    if (target == kEvents) {
+      changes_.push_back(Change{written, written + kUs, kClear, value & 0xFF, format("EVENTS write 0x%02x", value & 0xFF)});
+    } else if (target == kIrqEnable) {
+      enable(written, written + kUs, value & 0xFF);
+    } else if (target >= kStageParam && target < kStageParam + kb::kMaxStages) {
+      int x = value >> 18 & 31;
+      int y = value >> 23 & 31;
+      int w = value >> 28 & 1 ? 2 : 1;
+      int h = value >> 29 & 1 ? 2 : 1;
+      if (x + 3 * w > kb::kWindow || y + 3 * h > kb::kWindow)
+        event(written, written + kUs, kEventFeatureRefused, format("STAGE_PARAM[%d] leaves the window", target - kStageParam));
+    }
+  }
+}
+
+// Sweep the run in intervals between window edges and irq_n edges. Each bit of
+// EVENTS and IRQ_ENABLE is 0, 1 or unknown (2); it is unknown inside a window
+// that would change it and after windows that overlap with different outcomes.
+void IrqChecker::finish(Results& results, Time end) {
+  Check pin(results, "irq_n against EVENTS and IRQ_ENABLE");
+  Check reads(results, "EVENTS reads against the expected events");
+  if (edges_.empty()) {
+    pin.error("irq_n was never sampled");
+    return;
+  }
+  std::vector<Time> points = {end};
+  for (const Change& change : changes_)
+    for (Time point : {change.begin, change.end})
+      if (point < end) points.push_back(point);
+  for (const auto& edge : edges_) points.push_back(edge.first);
+  std::sort(points.begin(), points.end());
+  points.erase(std::unique(points.begin(), points.end()), points.end());
+
+  // Targets of a change for the event bits (0 to 7) and the enable bits (8 to 15)
+  auto target = [](const Change& change, int bit) -> int {
+    bool event_bit = bit < 8;
+    int b = bit & 7;
+    switch (change.kind) {
+      case kSet: return event_bit && (change.bits >> b & 1) ? 1 : -1;
+      case kMaybe: return event_bit && (change.bits >> b & 1) ? 2 : -1;
+      case kClear: return event_bit && (change.bits >> b & 1) ? 0 : -1;
+      case kEnable: return event_bit ? -1 : change.bits >> b & 1;
+      case kReset: return 0;
+      case kRead: return -1;
+    }
+    return -1;
+  };
+
+  // A change whose window overlaps another with a different outcome settles unknown.
+  std::vector<uint16_t> conflict(changes_.size(), 0);
+  for (size_t i = 0; i < changes_.size(); ++i)
+    for (size_t j = 0; j < changes_.size(); ++j) {
+      if (i == j || changes_[i].begin >= changes_[j].end || changes_[j].begin >= changes_[i].end) continue;
+      for (int bit = 0; bit < 16; ++bit) {
+        int a = target(changes_[i], bit);
+        int b = target(changes_[j], bit);
+        if (a >= 0 && b >= 0 && a != b) conflict[i] |= uint16_t(1u << bit);
+      }
+    }
+
+  int state[16];
+  std::string cause[16];
+  for (int bit = 0; bit < 16; ++bit) state[bit] = bit < 8 && !(kEventsTracked >> bit & 1) ? 2 : 0;
+  size_t edge = 0;
+  bool low = edges_.front().second;
+  Time judged = 0;
+  Time unknown = 0;
+  for (size_t p = 0; p + 1 < points.size(); ++p) {
+    Time now = points[p];
+    while (edge < edges_.size() && edges_[edge].first <= now) low = edges_[edge++].second;
+
+    // settle the changes that end here, then compare the reads that end here
+    for (size_t i = 0; i < changes_.size(); ++i) {
+      const Change& change = changes_[i];
+      if (change.end != now || change.kind == kRead) continue;
+      for (int bit = 0; bit < 16; ++bit) {
+        int value = target(change, bit);
+        if (value < 0 || (bit < 8 && !(kEventsTracked >> bit & 1))) continue;
+        if (conflict[i] >> bit & 1) value = 2;
+        if (value == 2 && state[bit] == 1 && change.kind == kMaybe) value = 1;
+        state[bit] = value;
+        cause[bit] = change.cause;
+      }
+    }
+    for (const Change& read : changes_) {
+      if (read.kind != kRead || read.end != now) continue;
+      for (int bit = 0; bit < 8; ++bit) {
+        if (!(kEventsTracked >> bit & 1)) continue;
+        bool busy = false;
+        for (const Change& change : changes_)
+          if (change.kind != kRead && target(change, bit) >= 0 && change.begin < read.end && read.begin < change.end)
+            busy = true;
+        if (busy) continue;
+        int seen = read.bits >> bit & 1;
+        if (state[bit] == 2) {
+          state[bit] = seen;
+          cause[bit] = read.cause;
+        } else if (state[bit] != seen) {
+          reads.error(format("at %.3f us EVENTS bit %d reads %d, expected %d after %s", read.begin / 1e6, bit, seen,
+                             state[bit], cause[bit].empty() ? "power-up" : cause[bit].c_str()));
+        }
+      }
+    }
+
+    // expected irq_n over this interval
+    int current[16];
+    for (int bit = 0; bit < 16; ++bit) current[bit] = state[bit];
+    for (const Change& change : changes_) {
+      if (change.kind == kRead || change.begin > now || change.end <= now) continue;
+      for (int bit = 0; bit < 16; ++bit) {
+        int value = target(change, bit);
+        if (change.kind == kReset || (value >= 0 && value != current[bit])) current[bit] = 2;
+      }
+    }
+    int asserted = 0;
+    int first = -1;
+    for (int bit = 0; bit < 8; ++bit) {
+      int term = current[bit] == 0 || current[bit + 8] == 0 ? 0 : current[bit] == 1 && current[bit + 8] == 1 ? 1 : 2;
+      if (term == 1 && asserted != 1) first = bit;
+      if (term == 1) asserted = 1;
+      else if (term == 2 && asserted == 0) asserted = 2;
+    }
+    Time length = points[p + 1] - now;
+    if (asserted == 2) {
+      unknown += length;
+      continue;
+    }
+    judged += length;
+    if (asserted == 1 && !low)
+      pin.error(format("irq_n high from %.3f to %.3f us while EVENTS bit %d is set (%s) and enabled", now / 1e6,
+                       points[p + 1] / 1e6, first, cause[first].c_str()));
+    if (asserted == 0 && low)
+      pin.error(format("irq_n low from %.3f to %.3f us with no enabled event", now / 1e6, points[p + 1] / 1e6));
+  }
+  int read_count = 0;
+  for (const Change& change : changes_) read_count += change.kind == kRead;
+  pin.note(format("%d assertions, judged over %.1f%% of %.3f ms", falls_,
+                  100.0 * double(judged) / double(std::max<Time>(1, judged + unknown)), (judged + unknown) / 1e9));
+  reads.note(format("%d reads", read_count));
 }
 
 }  // namespace tb

@@ -9,8 +9,30 @@
 
 namespace tb {
 
+// Register addresses and bits of the interface description
+enum Register : uint16_t {
+  kId = 0x0000,
+  kControl = 0x0001,
+  kStatus = 0x0002,
+  kEvents = 0x0003,
+  kIrqEnable = 0x0004,
+  kWidth = 0x0008,
+  kHeight = 0x0009,
+  kGap = 0x000A,
+  kBlackLevel = 0x000B,
+  kGain = 0x000C,
+  kStageCount = 0x000D,
+  kFvFilter = 0x000E,
+  kFrameNumber = 0x0010,
+  kLumaSum = 0x0016,
+  kLineCount = 0x001A,
+  kStageParam = 0x0400,
+  kResponse = 0x8000,
+};
+
 struct OutputLine {
   uint64_t start = 0;
+  Time start_time = 0;
   std::vector<uint16_t> samples;
 };
 
@@ -44,6 +66,53 @@ class VideoMonitor : public Observer {
   uint64_t rising_ = 0;
   uint64_t last_index_ = 0;
   Time last_rise_time_ = 0;
+};
+
+// EVENTS bits of the interface description
+constexpr uint32_t kEventHeader = 1u << 0;
+constexpr uint32_t kEventWithheld = 1u << 1;
+constexpr uint32_t kEventWriteRefused = 1u << 2;
+constexpr uint32_t kEventFeatureRefused = 1u << 3;
+constexpr uint32_t kEventMalformed = 1u << 4;
+constexpr uint32_t kEventClockLoss = 1u << 5;
+constexpr uint32_t kEventOverrun = 1u << 6;
+constexpr uint32_t kEventLate = 1u << 7;
+
+// Every EVENTS bit except OVERRUN follows from what the pins show.
+constexpr uint32_t kEventsTracked = 0xFF & ~kEventOverrun;
+
+// Expected EVENTS and IRQ_ENABLE over time, and the irq_n level seen on the pin.
+// Each change of the design's state is known only within a time window, so the
+// level of irq_n is judged only where the expectation is settled.
+class IrqChecker : public Observer {
+ public:
+  void observe(Time now, const PinsIn& in, const PinsOut& out) override;
+
+  void event(Time begin, Time end, uint32_t bits, const std::string& cause);
+  void maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause);
+  void enable(Time begin, Time end, uint32_t bits);
+  void control_reset(Time begin, Time end);
+  void transfer_done(const SpiTransfer& transfer);
+  void finish(Results& results, Time end);
+
+  int falls() const { return falls_; }
+
+ private:
+  enum Kind { kSet, kMaybe, kClear, kEnable, kReset, kRead };
+  struct Change {
+    Time begin = 0;
+    Time end = 0;
+    Kind kind = kSet;
+    uint32_t bits = 0;
+    std::string cause;
+  };
+  Time bit_time(const SpiTransfer& transfer, size_t bit) const;
+
+  std::vector<Change> changes_;
+  std::vector<std::pair<Time, bool>> edges_;
+  bool level_low_ = false;
+  bool started_ = false;
+  int falls_ = 0;
 };
 
 // Model state that applies to frames starting from a given pixel clock
@@ -83,6 +152,9 @@ class Scoreboard {
   bool regular_timing = true;
   bool check_registers = true;
   int max_delay = 4096;
+  IrqChecker* irq = nullptr;
+  bool skew_luma = false;
+  bool skew_limit = false;
 
   void set_model(uint64_t from, const kb::Cascade* cascade, bool enable = true);
   void set_config(uint64_t from, const kb::Config& value);
@@ -122,6 +194,8 @@ class Scoreboard {
   void read_registers(const std::string& name, uint32_t number, uint16_t flags, int records,
                       const kb::FrameResult* result);
   void account_missing(const InputFrame& upto);
+  kb::Config config_at(uint64_t index) const;
+  bool well_formed(const InputFrame& frame, const kb::Config& config) const;
 
   Results& results_;
   SpiHost& spi_;
@@ -133,6 +207,14 @@ class Scoreboard {
   std::set<int> output_serials_;
   std::set<int> missing_reported_;
   uint64_t last_header_index_ = 0;
+
+  // luma statistics of every well-formed input frame, by serial
+  struct Luma {
+    uint64_t sum = 0;
+    uint64_t squares = 0;
+  };
+  std::map<int, Luma> luma_;
+  bool luma_expected(Time read_time, Luma& expected, std::string& source) const;
 };
 
 std::string describe_flags(uint16_t flags);

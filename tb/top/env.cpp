@@ -36,13 +36,20 @@ Env::Env(const Options& settings)
   bench.add(&sensor);
   bench.add(&spi);
   bench.add(&monitor);
+  bench.add(&irq);
+  bench.add(&watch_);
 
-  // connect the reference capture and the scoreboard
+  // connect the reference capture, the scoreboard and the interrupt host
   sensor.on_sample = [this](uint64_t index, const Sample& sample) { capture.sample(index, sample, bench.now()); };
   capture.on_start = [this](InputFrame& frame) { board.input_started(frame); };
   capture.on_end = [this](InputFrame& frame) { board.input_ended(frame); };
   monitor.on_frame = [this](OutputFrame& frame) { board.output_frame(frame); };
   board.inputs = &capture.frames;
+  board.irq = &irq;
+  spi.on_finished = [this](const SpiTransfer& transfer) { irq.transfer_done(transfer); };
+  watch_.on_step = [this](Time now, const PinsOut& out) { service_irq(now, out); };
+  board.skew_luma = options.skew == "luma";
+  board.skew_limit = options.skew == "limit";
   log("bench: %s, seed %u, sensor drift %.0f ppm, oscillator drift %.0f ppm", bench.dut().name().c_str(),
       options.seed, options.sensor_ppm, options.oscillator_ppm);
 }
@@ -86,9 +93,50 @@ uint32_t Env::poll(uint16_t address, uint32_t mask, uint32_t value, Time timeout
   }
 }
 
+void Env::enable_irq(uint32_t mask) {
+  irq_enable = mask;
+  if (options.skew == "irq") {
+    mask &= ~kEventHeader;
+    log("irq: IRQ_ENABLE written as 0x%02x, expected as 0x%02x (--skew irq)", mask, irq_enable);
+  }
+  write(kIrqEnable, mask);
+  if (mask != irq_enable) irq.enable(bench.now() + kUs, bench.now() + 2 * kUs, irq_enable);
+}
+
+uint32_t Env::read_events() {
+  uint32_t events = read(kEvents) | serviced_events_;
+  serviced_events_ = 0;
+  return events;
+}
+
+// Interrupt host: on irq_n low, read EVENTS and clear the enabled bits it shows.
+void Env::service_irq(Time now, const PinsOut& out) {
+  if (out.irq_n || !irq_service || servicing_ || now < service_after_) return;
+  servicing_ = true;
+  SpiHandle read = spi.read(kEvents, 1);
+  read->on_done = [this](SpiTransfer& done) {
+    uint32_t value = done.word(0) & irq_enable;
+    if (!value) {
+      servicing_ = false;
+      service_after_ = bench.now() + 2 * kUs;
+      return;
+    }
+    serviced_events_ |= value;
+    SpiHandle clear = spi.write(kEvents, {value});
+    clear->on_done = [this](SpiTransfer&) {
+      servicing_ = false;
+      service_after_ = bench.now() + 2 * kUs;
+      ++services_;
+    };
+  };
+}
+
 void Env::power_up() {
   log("power-up: waiting for the register bus");
   poll(kId, ~0u, kIdValue, 500 * kUs, "ID after power-up");
+
+  // Simulation starts every flop at 0, where the device starts it at its reset value.
+  irq.control_reset(0, bench.now());
   Check check(results, "power-up");
   uint32_t status = poll(kStatus, kSensorPllLock | kCaptureInReset | kEngineInReset | kOutputInReset, kSensorPllLock,
                          20 * kMs, "sensor PLL lock and the domain resets");
@@ -122,6 +170,14 @@ void Env::set_gap(int gap) {
   write(kGap, uint32_t(gap));
   kb::Config config = board.config;
   config.gap = gap;
+  board.set_config(sensor.edges(), config);
+}
+
+void Env::set_luma(int black_level, int gain) {
+  write_burst(kBlackLevel, {uint32_t(black_level), uint32_t(gain)});
+  kb::Config config = board.config;
+  config.black_level = black_level;
+  config.gain = gain;
   board.set_config(sensor.edges(), config);
 }
 
@@ -160,13 +216,13 @@ bool Env::load(const kb::Cascade& cascade, const std::string& name, bool expect_
   if (expect_valid) {
     poll(kStatus, kModelValid, kModelValid, 1 * kMs, "MODEL_VALID after the commit");
     board.set_model(sensor.edges(), &keep(cascade));
-    events = read(kEvents);
+    events = read_events();
     check.expect(!(events & (kEventWriteRefused | kEventFeatureRefused)),
                  format("EVENTS 0x%x shows a refused model write", events));
   } else {
     bench.run_for(50 * kUs);
     check.expect(!(read(kStatus) & kModelValid), "MODEL_VALID set after a load that should fail");
-    events = read(kEvents);
+    events = read_events();
   }
   load_events = events;
   write(kEvents, events);
@@ -261,6 +317,8 @@ int Env::finish() {
   if (!bench.run_until([&] { return board.register_reads_pending == 0 && spi.idle(); }, 5 * kMs))
     results.fail("register reads", "SPI reads still pending at the end");
   board.finish(bench.now());
+  irq.finish(results, bench.now());
+  log("irq: %d assertions, %d serviced", irq.falls(), services_);
   if (monitor.stray_lines) results.fail("output", format("%d video_lv pulses outside video_fv", monitor.stray_lines));
   bench.finish();
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started_).count();

@@ -9,26 +9,6 @@
 
 namespace tb {
 
-// Register addresses and bits of the interface description
-enum Register : uint16_t {
-  kId = 0x0000,
-  kControl = 0x0001,
-  kStatus = 0x0002,
-  kEvents = 0x0003,
-  kIrqEnable = 0x0004,
-  kWidth = 0x0008,
-  kHeight = 0x0009,
-  kGap = 0x000A,
-  kBlackLevel = 0x000B,
-  kGain = 0x000C,
-  kStageCount = 0x000D,
-  kFvFilter = 0x000E,
-  kFrameNumber = 0x0010,
-  kLineCount = 0x001A,
-  kStageParam = 0x0400,
-  kResponse = 0x8000,
-};
-
 constexpr uint32_t kIdValue = 0x4B420001;
 constexpr uint32_t kEngineEnable = 1u << 0;
 constexpr uint32_t kLoadRequest = 1u << 1;
@@ -43,12 +23,7 @@ constexpr uint32_t kSensorClockActive = 1u << 4;
 constexpr uint32_t kCaptureInReset = 1u << 5;
 constexpr uint32_t kEngineInReset = 1u << 6;
 constexpr uint32_t kOutputInReset = 1u << 7;
-constexpr uint32_t kEventWithheld = 1u << 1;
-constexpr uint32_t kEventWriteRefused = 1u << 2;
-constexpr uint32_t kEventFeatureRefused = 1u << 3;
-constexpr uint32_t kEventMalformed = 1u << 4;
-constexpr uint32_t kEventClockLoss = 1u << 5;
-constexpr uint32_t kEventLate = 1u << 7;
+constexpr uint32_t kIrqDefault = 0xFF & ~kEventOverrun;
 
 struct Options {
   std::string scenario;
@@ -58,8 +33,18 @@ struct Options {
   uint32_t seed = 1;
   int fault = 0;
   int frame_count = 0;
+  std::string skew;
   double sensor_ppm = 200.0;
   double oscillator_ppm = 50.0;
+};
+
+// Calls back on every evaluation of the design
+class PinWatch : public Observer {
+ public:
+  void observe(Time now, const PinsIn&, const PinsOut& out) override {
+    if (on_step) on_step(now, out);
+  }
+  std::function<void(Time, const PinsOut&)> on_step;
 };
 
 // A scenario cannot go on, for example a time-out or a missing file
@@ -79,9 +64,12 @@ class Env {
   SensorDriver sensor;
   SpiHost spi;
   VideoMonitor monitor;
+  IrqChecker irq;
   CaptureReference capture;
   Scoreboard board;
   uint32_t control = 0;
+  uint32_t irq_enable = 0;
+  bool irq_service = true;
   uint32_t load_events = 0;
   Shape shape;
 
@@ -93,11 +81,14 @@ class Env {
   void write_burst(uint16_t address, const std::vector<uint32_t>& words);
   void set_control(uint32_t value);
   uint32_t poll(uint16_t address, uint32_t mask, uint32_t value, Time timeout, const std::string& what);
+  void enable_irq(uint32_t mask);
+  uint32_t read_events();
 
   // host procedures
   void power_up();
   void configure(int width, int height, int gap, int fv_filter);
   void set_gap(int gap);
+  void set_luma(int black_level, int gain);
   using Writes = std::vector<std::pair<uint16_t, std::vector<uint32_t>>>;
   bool load(const kb::Cascade& cascade, const std::string& name, bool expect_valid = true,
             const Writes* writes = nullptr, const std::function<void()>& before_commit = nullptr);
@@ -121,9 +112,16 @@ class Env {
  private:
   std::map<std::string, kb::Frame> images_;
   std::map<std::string, kb::Cascade> cascades_;
+  void service_irq(Time now, const PinsOut& out);
+
   std::deque<kb::Cascade> kept_;
+  PinWatch watch_;
   std::chrono::steady_clock::time_point started_ = std::chrono::steady_clock::now();
   uint32_t next_tag_ = 1;
+  uint32_t serviced_events_ = 0;
+  bool servicing_ = false;
+  Time service_after_ = 0;
+  int services_ = 0;
 };
 
 std::vector<uint32_t> stage_words(const kb::Cascade& cascade);

@@ -36,6 +36,11 @@ class MockDut : public Dut {
   // registers and model memory
   uint32_t control_ = 0;
   uint32_t events_ = 0;
+  uint32_t irq_enable_ = 0;
+  int black_level_ = 0, gain_ = 256;
+  uint64_t luma_sum_ = 0, luma_squares_ = 0;
+  uint64_t header_at_ = ~uint64_t(0);
+  uint32_t header_events_ = 0;
   int width_ = 1280, height_ = 720, gap_ = 20, filter_ = 1650, stage_count_ = 8;
   bool model_valid_ = false;
   bool load_failed_ = false;
@@ -63,7 +68,7 @@ void MockDut::eval(Time, const PinsIn& in, PinsOut& out) {
   spi(in, out);
   if (in.sensor_pclk && !last_.sensor_pclk) video_clock(in, out);
   out.video_pclk = !in.sensor_pclk;
-  out.irq_n = 1;
+  out.irq_n = fault_ == 7 || !(events_ & irq_enable_);
   out.sensor_reset_n = !(control_ >> 8 & 1);
   last_ = in;
 }
@@ -109,10 +114,12 @@ uint32_t MockDut::read_register(uint16_t address) {
     case 0x0001: return control_;
     case 0x0002: return uint32_t(load_request) | uint32_t(model_valid_) << 1 | 1u << 3 | 1u << 4;
     case 0x0003: return events_;
+    case 0x0004: return irq_enable_;
     case 0x0008: return uint32_t(width_);
     case 0x0009: return uint32_t(height_);
     case 0x000A: return uint32_t(gap_);
-    case 0x000C: return 256;
+    case 0x000B: return uint32_t(black_level_);
+    case 0x000C: return uint32_t(gain_);
     case 0x000D: return uint32_t(stage_count_);
     case 0x000E: return uint32_t(filter_);
     case 0x0010: return frame_number_reg_;
@@ -121,6 +128,9 @@ uint32_t MockDut::read_register(uint16_t address) {
     case 0x0013: return raw_reg_;
     case 0x0014: return early_reg_;
     case 0x0015: return late_reg_;
+    case 0x0016: return uint32_t(luma_sum_);
+    case 0x0017: return uint32_t(luma_squares_);
+    case 0x0018: return uint32_t(luma_squares_ >> 32);
     default: return 0;
   }
 }
@@ -143,6 +153,12 @@ void MockDut::write_register(uint16_t address, uint32_t value) {
     control_ = value;
   } else if (address == 0x0003) {
     events_ &= ~value;
+  } else if (address == 0x0004) {
+    irq_enable_ = value & 0xFF;
+  } else if (address == 0x000B) {
+    black_level_ = int(value);
+  } else if (address == 0x000C) {
+    gain_ = int(value);
   } else if (address == 0x0008) {
     width_ = int(value);
   } else if (address == 0x0009) {
@@ -220,6 +236,9 @@ void MockDut::video_clock(const PinsIn& in, PinsOut& out) {
     }
   }
 
+  // events of the header as line H+G+1 starts
+  if (index_ == header_at_) events_ |= header_events_;
+
   // output registers
   out.video_fv = index_ >= fv_on_ && index_ < fv_off_;
   auto it = schedule_.find(index_);
@@ -237,6 +256,8 @@ void MockDut::frame_done() {
   config.width = frame_width_;
   config.height = frame_height_;
   config.gap = frame_gap_;
+  config.black_level = black_level_;
+  config.gain = gain_;
   std::vector<uint8_t> payload;
   kb::FrameResult result;
   if (well_formed) {
@@ -247,8 +268,11 @@ void MockDut::frame_done() {
     used.stages.resize(size_t(stage_count_));
     result = kb::run_frame(config, frame_scanned_ ? &used : nullptr, raw, frame_width_, frame_height_, number);
     payload = result.payload;
+    luma_sum_ = result.luma_sum + (fault_ == 6 ? 1 : 0);
+    luma_squares_ = result.luma_squares;
   } else {
     payload = kb::build_payload(number, kb::kFlagWithheld | kb::kFlagMalformed, {}, frame_width_);
+    events_ |= 1u << 4;
   }
   if (fault_ == 1 && number == 2) payload[20] ^= 0x10;
 
@@ -260,6 +284,8 @@ void MockDut::frame_done() {
     for (int x = 0; x < frame_width_; ++x) schedule_[start + x] = uint16_t(payload[size_t(j * frame_width_ + x)] << 2);
   }
   fv_off_ = line1_ + uint64_t(frame_height_ + frame_gap_ + 4) * period;
+  header_at_ = line1_ + uint64_t(frame_height_ + frame_gap_) * period;
+  header_events_ = 1u | (payload[8] & 1u) << 1 | (payload[8] >> 1 & 1u) << 7;
 
   frame_number_reg_ = number;
   frame_flags_reg_ = uint32_t(payload[8] | payload[9] << 8);

@@ -20,6 +20,7 @@ void bring_up(Env& env, const kb::Frame& frame, int gap, const std::string& casc
   env.power_up();
   env.configure(frame.width, frame.height, gap, kFvFilter);
   env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
   if (!cascade.empty()) env.load(env.cascade(cascade), cascade);
 }
 
@@ -54,6 +55,7 @@ void normal(Env& env, const std::string& cascade, const std::vector<std::string>
 void malformed(Env& env) {
   const kb::Frame& frame = env.image("uniform_192x108");
   bring_up(env, frame, 20, "avg3");
+  env.enable_irq(kEventMalformed | kEventWithheld);
   env.shape.vblank_lines = 36;
   int height = frame.height;
 
@@ -93,7 +95,7 @@ void malformed(Env& env) {
     check.expect(words[1] == uint32_t(test.lines), format("LINE_COUNT %u, %d lines sent", words[1], test.lines));
     check.expect(words[0] == uint32_t(frame.width + base.hblank),
                  format("LINE_PERIOD %u, expected %d", words[0], frame.width + base.hblank));
-    uint32_t events = env.read(kEvents);
+    uint32_t events = env.read_events();
     check.expect(events & kEventMalformed, format("EVENTS 0x%x without MALFORMED_INPUT", events));
     env.write(kEvents, events);
 
@@ -126,7 +128,7 @@ void reset_cycle(Env& env, uint32_t bit, const std::string& name, int round) {
 
   log("%s: reset asserted", group.c_str());
   env.set_control(env.control | bit);
-  if (bit == kCaptureReset) env.capture.reset();
+  if (bit == kCaptureReset) env.capture.reset(env.bench.now());
   env.bench.run_for(5 * kUs);
   uint64_t edges = env.monitor.rising_edges();
   env.bench.run_for(15 * kUs);
@@ -200,6 +202,7 @@ void deadline(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"lowthird_256x144"});
   frames.resize(2);
   bring_up(env, frames.front(), 20, "avg5");
+  env.enable_irq(kEventLate);
   Window window;
   window.allowed = kb::kFlagWithheld | kb::kFlagLate;
   window.reason = "deadline sweep";
@@ -256,7 +259,7 @@ void deadline(Env& env) {
                                                in_time));
   check.note(format("crossing at GAP %d with line blanking %d to %d, repeats %s then %s; %d late, %d in time", low,
                     late_blank, early_blank, before ? "late" : "in time", after ? "late" : "in time", late, in_time));
-  uint32_t events = env.read(kEvents);
+  uint32_t events = env.read_events();
   check.expect(events & kEventLate, format("EVENTS 0x%x without LATE", events));
 }
 
@@ -404,9 +407,11 @@ void clock_stop(Env& env) {
 
   // Stop the clock as a sensor reset would, and keep reading registers.
   log("scenario: sensor clock stopped at %.1f us", env.bench.now() / 1e6);
+  Time stopped = env.bench.now();
+  env.irq.event(stopped, stopped + 2 * kUs, kEventClockLoss, "sensor clock stopped");
   env.sensor.stop_clock(env.bench.now());
   env.sensor.clear();
-  env.capture.reset();
+  env.capture.reset(env.bench.now());
   Check bus(env.results, "register bus while the sensor clock is stopped");
   bool inactive = false;
   bool held = false;
@@ -432,7 +437,10 @@ void clock_stop(Env& env) {
   env.capture.release();
   env.board.window(index).end = env.sensor.edges() + 2 * env.period();
   Time released = env.bench.now();
-  uint32_t events = env.read(kEvents);
+
+  // The PLL restart may count as a second loss.
+  env.irq.maybe_event(restart, released + 5 * kUs, kEventClockLoss, "sensor PLL restart");
+  uint32_t events = env.read_events();
   resume.expect(events & kEventClockLoss, format("EVENTS 0x%x without CLOCK_LOSS", events));
 
   size_t before = env.board.outcomes.size();
@@ -455,8 +463,14 @@ void control_reset(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   const kb::Frame& first = frames.front();
   bring_up(env, first, 20, "avg3");
+
+  // Leave HEADER_SENT pending, so that irq_n is low when the reset comes.
+  env.irq_service = false;
   env.play(frames, 12);
   env.wait_outputs(2, "frames before the control reset");
+  Check pending(env.results, "irq_n before the control reset");
+  pending.expect(!env.bench.out.irq_n, "irq_n is high with HEADER_SENT enabled and not cleared");
+  pending.close();
 
   int serial = env.next_serial();
   env.wait_line(serial, first.height / 2, "the middle of a frame");
@@ -470,8 +484,11 @@ void control_reset(Env& env) {
   env.board.set_model(env.sensor.edges(), nullptr, false);
 
   log("scenario: oscillator stopped at %.1f us", env.bench.now() / 1e6);
+  Time stopped = env.bench.now();
+  env.irq.control_reset(stopped, stopped + kUs);
+  env.irq_enable = 0;
   env.oscillator.clock().stop();
-  env.capture.reset();
+  env.capture.reset(env.bench.now());
   env.bench.run_for(5 * kUs);
   env.oscillator.clock().start(env.bench.now() + kNs);
 
@@ -496,18 +513,23 @@ void control_reset(Env& env) {
   Check registers(env.results, "registers after the control reset");
   std::vector<uint32_t> words = env.read_burst(kControl, 14);
   registers.expect(words[0] == 0, format("CONTROL 0x%x", words[0]));
+  registers.expect(words[2] == 0 && words[3] == 0, format("EVENTS 0x%x, IRQ_ENABLE 0x%x", words[2], words[3]));
   registers.expect(!(words[1] & kModelValid), "MODEL_VALID survived the control reset");
   registers.expect(words[7] == 1280 && words[8] == 720 && words[9] == 20,
                    format("WIDTH %u, HEIGHT %u, GAP %u", words[7], words[8], words[9]));
   registers.expect(words[13] == 1650, format("FV_FILTER %u", words[13]));
   registers.close();
   env.control = 0;
+  env.irq_service = true;
 
   // Configure again; frames are withheld with NO_MODEL until a load.
   env.poll(kStatus, kCaptureInReset | kOutputInReset | kEngineInReset, 0, 20 * kMs, "domains leaving reset");
   env.capture.release();
   env.configure(first.width, first.height, 20, kFvFilter);
   env.board.window(index).end = env.sensor.edges() + 2 * env.period();
+
+  // Frames that end before the geometry is written again are malformed at 1280 x 720.
+  env.irq.maybe_event(stopped, env.bench.now() + env.frame_time(), kEventMalformed, "geometry at its reset value");
   env.wait_outputs(3, "frames after the control reset");
   Check outcome(env.results, "frames after the control reset");
   const Outcome& last = env.board.outcomes.back();
@@ -526,9 +548,136 @@ void full_size(Env& env, int count) {
   env.configure(1280, 720, 20, 1650);
   env.capture.set_filter(1650);
   env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
   env.load(env.cascade("avg5"), "avg5");
   env.play(frames, count);
   for (int i = 0; i < count; ++i) env.wait_outputs(1, format("full-size frame %d", i + 1));
+}
+
+// Single bright pixels on a flat field at a pitch of (across, down), at most count of them
+kb::Frame dots(int width, int height, int across, int down, int count) {
+  kb::Frame frame;
+  frame.width = width;
+  frame.height = height;
+  frame.samples.assign(size_t(width) * height, 400);
+  int placed = 0;
+  for (int y = 12; y + 12 <= height && placed < count; y += down)
+    for (int x = 12; x + 12 <= width && placed < count; x += across) {
+      frame.samples[size_t(y) * width + x] = 1000;
+      ++placed;
+    }
+  return frame;
+}
+
+// Nine stages that pass a window whose stage 0 feature has a bright top-left cell with
+// flat cells around it, which a single bright pixel gives once at scale 0. Stages 5 to 8
+// pass everything, so every detection also runs through a late lane.
+kb::Cascade dot_cascade() {
+  kb::Cascade cascade;
+  cascade.stage_count = 9;
+  cascade.stages.resize(9);
+  const int place[5][2] = {{10, 10}, {13, 13}, {7, 7}, {13, 7}, {7, 13}};
+  for (int t = 0; t < 9; ++t) {
+    kb::Stage& stage = cascade.stages[size_t(t)];
+    stage.x = t < 5 ? place[t][0] : 10;
+    stage.y = t < 5 ? place[t][1] : 10;
+    stage.threshold = t < 5 ? t + 1 : -100;
+    for (int code = 0; code < kb::kResponses; ++code)
+      stage.responses[size_t(code)] = t >= 5 ? 0 : (t == 0 ? code == 1 : code == 0) ? 1 : -1;
+  }
+  return cascade;
+}
+
+void limit(Env& env) {
+  const int width = 192;
+  const int height = 108;
+  struct Case {
+    const char* name;
+    kb::Frame frame;
+    size_t raw;
+    size_t records;
+    bool limited;
+  };
+  std::vector<Case> cases = {
+      {"flat field", dots(width, height, 7, 7, 0), 0, 0, false},
+      {"256 raw detections", dots(width, height, 7, 7, 265), 256, 1, false},
+      {"257 raw detections", dots(width, height, 7, 7, 266), 257, 0, true},
+      {"47 groups", dots(width, height, 15, 16, 65), 106, 47, false},
+      {"48 groups", dots(width, height, 15, 16, 66), 107, 0, true},
+      {"398 raw detections", dots(width, height, 6, 6, 1000), 398, 0, true},
+      {"47 groups again", dots(width, height, 15, 16, 65), 106, 47, false},
+  };
+
+  // Confirm with the model that each scene sits where it should.
+  kb::Cascade cascade = dot_cascade();
+  kb::Config config;
+  config.width = width;
+  config.height = height;
+  for (const Case& test : cases) {
+    kb::FrameResult result = kb::run_frame(config, &cascade, test.frame.samples, width, height, 0);
+    bool limited = result.flags & kb::kFlagDetectionLimit;
+    if (result.raw.size() != test.raw || result.records.size() != test.records || limited != test.limited)
+      throw Abort(format("scene %s gives %zu raw detections, %zu records and flags %s in the model", test.name,
+                         result.raw.size(), result.records.size(), describe_flags(result.flags).c_str()));
+  }
+
+  // Long line blanking lets grouping keep up with a detection every seven pixels.
+  bring_up(env, cases.front().frame, 20, "");
+  env.load(cascade, "nine-stage dot cascade");
+  env.shape.hblank = 370;
+  env.enable_irq(kEventWithheld);
+  int assertions = env.irq.falls();
+  int limited = 0;
+  for (const Case& test : cases) {
+    log("scenario: %s", test.name);
+    int serial = env.next_serial();
+    env.play(test.frame);
+    env.wait_outputs(1, test.name);
+    Check check(env.results, std::string("limit ") + test.name);
+    const Outcome* outcome = outcome_of(env, serial);
+    if (!outcome) {
+      check.error("no header");
+      continue;
+    }
+    uint16_t flags = outcome->flags & ~kb::kFlagPreviousLost;
+    if (test.limited) {
+      ++limited;
+      check.expect(flags == (kb::kFlagWithheld | kb::kFlagDetectionLimit) && outcome->records == 0,
+                   format("flags %s with %d records, expected WITHHELD|DETECTION_LIMIT and none",
+                          describe_flags(outcome->flags).c_str(), outcome->records));
+    } else {
+      check.expect(flags == 0 && size_t(outcome->records) == test.records,
+                   format("flags %s with %d records, expected none and %zu", describe_flags(outcome->flags).c_str(),
+                          outcome->records, test.records));
+    }
+    check.note(format("%s, %d records", describe_flags(outcome->flags).c_str(), outcome->records));
+  }
+
+  // Only the withheld headers raise irq_n, because IRQ_ENABLE holds WITHHELD alone.
+  Check interrupts(env.results, "limit interrupts");
+  int raised = env.irq.falls() - assertions;
+  interrupts.expect(raised == limited, format("irq_n asserted %d times for %d withheld frames", raised, limited));
+  uint32_t events = env.read_events();
+  interrupts.expect(events & kEventWithheld, format("EVENTS 0x%x without WITHHELD", events));
+  interrupts.close();
+
+  // A wide frame whose sum of squares needs bit 32, with black level and gain away from unity
+  log("scenario: 1280x64 frame with BLACK_LEVEL 64 and GAIN 700");
+  kb::Frame bright;
+  bright.width = 1280;
+  bright.height = 64;
+  bright.samples.assign(size_t(bright.width) * bright.height, 900);
+  for (int y = 0; y < bright.height; ++y)
+    for (int x = 0; x < 128; ++x) bright.samples[size_t(y) * bright.width + x] = uint16_t((x * 8 + y) & 0x3FF);
+  env.configure(bright.width, bright.height, 20, kFvFilter);
+  env.set_luma(64, 700);
+  env.shape.hblank = 64;
+  int serial = env.next_serial();
+  env.play(bright);
+  env.wait_outputs(1, "the wide frame");
+  Check wide(env.results, "limit wide frame");
+  const Outcome* outcome = outcome_of(env, serial);
+  wide.expect(outcome && !(outcome->flags & kb::kFlagWithheld), "the wide frame was not reported");
 }
 
 }  // namespace
@@ -549,6 +698,7 @@ const std::vector<Scenario>& scenarios() {
       {"load", "model load during video", load_during_video},
       {"clock_stop", "sensor clock stopped and restarted", clock_stop},
       {"control_reset", "oscillator stopped, control domain reset", control_reset},
+      {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
       {"full", "full-size frames at the avg5 cascade",
        [](Env& env) { full_size(env, env.options.frame_count ? env.options.frame_count : 2); }},
   };

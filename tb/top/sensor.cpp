@@ -125,6 +125,7 @@ void CaptureReference::sample(uint64_t index, const Sample& sample, Time now) {
     if (open_) {
       open_->ended = true;
       open_->end = index;
+      open_->end_time = now;
       InputFrame* closed = open_;
       open_ = nullptr;
       if (on_end) on_end(*closed);
@@ -155,12 +156,13 @@ void CaptureReference::sample(uint64_t index, const Sample& sample, Time now) {
   }
 }
 
-void CaptureReference::reset() {
+void CaptureReference::reset(Time now) {
   in_reset_ = true;
   armed_ = false;
   if (open_) {
     open_->cut = true;
     open_->ended = true;
+    open_->end_time = now;
     InputFrame* closed = open_;
     open_ = nullptr;
     if (on_end) on_end(*closed);

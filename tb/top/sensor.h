@@ -75,6 +75,7 @@ struct InputFrame {
   uint64_t start = 0;
   uint64_t end = 0;
   Time start_time = 0;
+  Time end_time = 0;
   bool ended = false;
   bool cut = false;
   std::vector<InputLine> lines;
@@ -85,7 +86,7 @@ class CaptureReference {
  public:
   void set_filter(int clocks) { filter_ = clocks; }
   void sample(uint64_t index, const Sample& sample, Time now);
-  void reset();
+  void reset(Time now);
   void release();
   bool in_reset() const { return in_reset_; }
   int epoch() const { return epoch_; }

@@ -16,6 +16,7 @@ Time SpiHost::next() const { return next_; }
 
 void SpiHost::enqueue(const SpiHandle& transfer, bool urgent) {
   transfer->setup = setup;
+  transfer->half_period = half_period;
   if (urgent)
     queue_.push_front(transfer);
   else
@@ -101,6 +102,7 @@ void SpiHost::fire(Time now, PinsIn& pins) {
       active_.reset();
       finished->ended = now;
       finished->done = true;
+      if (on_finished) on_finished(*finished);
       if (finished->on_done) finished->on_done(*finished);
       break;
     }

@@ -13,6 +13,7 @@ struct SpiTransfer {
   int read_words = 0;
   uint16_t address = 0;
   Time setup = 20 * kNs;
+  Time half_period = 20 * kNs;
   Time started = 0;
   Time ended = 0;
   bool done = false;
@@ -39,6 +40,7 @@ class SpiHost : public Agent {
   Time hold = 20 * kNs;
   Time cs_high = 100 * kNs;
   uint64_t transfers = 0;
+  std::function<void(const SpiTransfer&)> on_finished;
 
  private:
   enum class State { kIdle, kRise, kFall, kEnd };

@@ -9,7 +9,9 @@ namespace {
 
 void usage() {
   printf("usage: tb_top --scenario NAME [--cases DIR] [--frames DIR] [--seed N] [--frame-count N]\n"
-         "              [--coverage FILE] [--fault N] [--sensor-ppm P] [--oscillator-ppm P]\n\nscenarios:\n");
+         "              [--coverage FILE] [--fault N] [--sensor-ppm P] [--oscillator-ppm P]\n"
+         "              [--skew luma|irq|limit]\n\n"
+         "--skew makes one expectation wrong on purpose, so that its check must fail.\n\nscenarios:\n");
   for (const Scenario& scenario : scenarios()) printf("  %-14s %s\n", scenario.name, scenario.summary);
 }
 
@@ -33,6 +35,7 @@ int main(int argc, char** argv) {
     else if (option == "--seed") options.seed = uint32_t(std::stoul(value()));
     else if (option == "--frame-count") options.frame_count = std::stoi(value());
     else if (option == "--fault") options.fault = std::stoi(value());
+    else if (option == "--skew") options.skew = value();
     else if (option == "--sensor-ppm") options.sensor_ppm = std::stod(value());
     else if (option == "--oscillator-ppm") options.oscillator_ppm = std::stod(value());
     else if (option.rfind("+verilator", 0) == 0) continue;
@@ -40,6 +43,11 @@ int main(int argc, char** argv) {
       usage();
       return 2;
     }
+  }
+
+  if (!options.skew.empty() && options.skew != "luma" && options.skew != "irq" && options.skew != "limit") {
+    usage();
+    return 2;
   }
 
   const Scenario* chosen = nullptr;
