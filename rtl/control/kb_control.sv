@@ -227,6 +227,7 @@ module kb_control
   kb_registers registers (
     .clk,
     .rst,
+    .rst_async,
     .write_valid(bus_write_valid),
     .write_address(bus_write_address),
     .write_data(bus_write_data),

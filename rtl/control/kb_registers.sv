@@ -4,6 +4,7 @@ module kb_registers
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_async,
 
   // register bus
   input  logic write_valid,
@@ -296,8 +297,13 @@ module kb_registers
     end
 
   // pins
-  always_ff @(posedge clk)
-    if (rst) begin
+  // Set both pins asynchronously, because the control clock stops while the
+  // engine PLL is unlocked and the pins must be high for the whole reset.
+  always_ff @(posedge clk or posedge rst_async)
+    if (rst_async) begin
+      irq_n <= 1'b1;
+      sensor_reset_n <= 1'b1;
+    end else if (rst) begin
       irq_n <= 1'b1;
       sensor_reset_n <= 1'b1;
     end else begin
