@@ -93,6 +93,14 @@ $(LATE_PLANTED)/lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
 	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_band.sv \
 	  rtl/engine/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
 
+# Plant a ring one tile column too long, which overwrites a column still in use
+$(LATE_PLANTED)/ring/Vtb_late_lane: $(LATE_BUILD)/lane.hash
+	@mkdir -p $(@D)
+	sed "s/ring_end <= 4'd4;/ring_end <= 4'd5;/" rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
+	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
+	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
+	  $(@D)/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
+
 $(LATE_PLANTED)/tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 	@mkdir -p $(@D)
 	sed 's/% group < (lane - base/% group > (lane - base/' rtl/engine/kb_late_tables.sv > $(@D)/kb_late_tables.sv
@@ -124,10 +132,12 @@ $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	  $(@D)/kb_late_lane.sv tb/unit/late/kb_late_band_reference.sv tb/unit/late/kb_late_lane_reference.sv \
 	  tb/unit/late/tb_late_lane_lockstep.sv
 
-late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/tables/Vtb_late_tables \
+late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_lane \
+              $(LATE_PLANTED)/tables/Vtb_late_tables \
               $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler $(LATE_PLANTED)/band/Vtb_late_band \
               $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
+	$(LATE_CHECK) fail $(LATE_PLANTED)/ring.log $(LATE_PLANTED)/ring/Vtb_late_lane +seed=1 +segments=10
 	$(LATE_CHECK) fail $(LATE_PLANTED)/band.log $(LATE_PLANTED)/band/Vtb_late_band +seed=1 +reads=100000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lockstep.log $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=50000

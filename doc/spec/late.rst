@@ -13,21 +13,22 @@ RAMs (``kb_late_tables``), and the accepted windows go to grouping.
 Area
 ~~~~
 
-A lane is above the 4,800 LUTs that the plan gives it. Synthesized alone with
-``synth_ecp5 -nowidelut``, a lane takes 4,055 ``LUT4``, 293 ``CCU2C``, 329
-``TRELLIS_DPR16X4`` and one DP16KD, which is 6,615 LUT sites when a ``CCU2C``
+A lane is below the 4,800 LUTs that the plan gives it. Synthesized alone with
+``synth_ecp5 -nowidelut``, a lane takes 2,817 ``LUT4``, 291 ``CCU2C``, 149
+``TRELLIS_DPR16X4`` and one DP16KD, which is 4,293 LUT sites when a ``CCU2C``
 counts as two and a ``TRELLIS_DPR16X4`` as six (run record
-``runs/late-lane-area.md``). The late tables take 2,895 LUT sites and 31
+``runs/late-ring-band.md``). The late tables take 2,895 LUT sites and 31
 DP16KD, and the scheduler 1,837 LUT sites and 2 DP16KD, synthesized the same
 way (run record ``runs/late-tables-scheduler-area.md``). Two thirds of a lane's ``LUT4`` are its band
 cache: the select of a tile's rows on writes and the selects that put a
-block's pixels in order on reads, beside 288 ``TRELLIS_DPR16X4``. Seven lanes
-do not fit the LFE5U-85F beside the rest of the design. The band cannot move
-into six EBRs a lane (see "Block RAM band" below), and the tables are at the
-floor of their selects (see "Table area"). The late-side study in the rates
-section found no arrangement of fewer or wider lanes that still carries the
-worst split, so you should treat the lane count and the band storage as
-open.
+block's pixels in order on reads, beside 96 ``TRELLIS_DPR16X4``. Seven lanes
+with the previous band of 288 ``TRELLIS_DPR16X4`` did not fit the LFE5U-85F
+beside the rest of the design, and the whole design has not yet been packed
+with this lane. The band cannot move into six EBRs a lane (see "Block RAM
+band" below), and the tables are at the floor of their selects (see "Table
+area"). The late-side study in the rates section found no arrangement of
+fewer or wider lanes that still carries the worst split, so you should treat
+the lane count and the band storage as open.
 
 Segments
 ~~~~~~~~
@@ -225,10 +226,10 @@ which the lane chooses its slot.
        parameter RAM with the slot's next stage, or with the stage that a
        replay takes from the replay queue
    * - 2
-     - Split *s* - 8 into table RAM and slot, block position and the 48 bank
-       addresses
+     - Split *s* - 8 into table RAM and slot, and add the block position to
+       the window offset
    * - 3
-     - Read the 48 banks, turn the column rings
+     - Look up the 48 bank addresses, read the banks, turn the column rings
    * - 4
      - Sum each row across the cells, take each row group's rows and the
        center's rows
@@ -457,9 +458,10 @@ replay, when no other slot can go. It does not issue while a segment's first
 tile columns load (at least 3 tile columns of 6 or 7 tiles, plus
 ``TILE_LATENCY``) or after its last window finishes. In the lane
 testbench (``make late-test`` on 2026-12-21, seed 1, one table read in four
-lost at random) the lane issued in 20,603 of the 21,707 cycles with windows
-in its slots. That run is not a realistic load. The issue share under load
-comes from the cycle model and the full-length runs.
+lost at random) the lane issued in 30,210 of the 35,757 cycles with windows
+in its slots, on segments of which 31 of 40 need more than four tile columns.
+That run is not a realistic load. The issue share under load comes from the
+cycle model and the full-length runs.
 
 With fewer than 10 windows in its slots a lane issues speculatively, and a
 rejection wastes up to 9 issued evaluations of that window. The cycle model
@@ -555,11 +557,12 @@ take the ports that the reads need.
    * - Distributed RAM, this design
      - 0
      - 1
-     - 288 ``TRELLIS_DPR16X4`` a lane for 24 rows, 336 for 28 rows
+     - 96 ``TRELLIS_DPR16X4`` a lane for 24 rows in a ring of four tile
+       columns, 112 for 28 rows
 
 The 28-row band and segments of up to five window rows, which the cycle
 model uses, are not in this RTL. In distributed RAM they would raise a lane
-from 288 to 336 ``TRELLIS_DPR16X4``, so they wait for a decision on the band
+from 96 to 112 ``TRELLIS_DPR16X4``, so they wait for a decision on the band
 storage.
 
 Table area

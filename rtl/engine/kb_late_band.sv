@@ -23,7 +23,6 @@ module kb_late_band (
 
   localparam int ROW_BANKS = 6;
   localparam int COLUMN_BANKS = 8;
-  localparam int CHUNKS = 3;
   localparam int TILE_ROWS = 4;
 
   // Tables are constants indexed directly, because loops of compares mapped to
@@ -118,30 +117,23 @@ module kb_late_band (
 
   assign place = TILE_TABLE[{write_tile_row, row_offset}];
 
-  // Hold the offset, and the offset one word on, for the column words
-  logic [6:0] offset;
-  logic [6:0] offset_next;
+  // Hold the offset, and the offset one word on, for the column words. The ring
+  // has four words of columns, so five bits of the offset are enough.
+  logic [4:0] offset;
+  logic [4:0] offset_next;
 
   always_ff @(posedge clk) begin
-    offset <= read_offset;
-    offset_next <= read_offset + 7'd8;
+    offset <= read_offset[4:0];
+    offset_next <= read_offset[4:0] + 5'd8;
   end
 
-  // Column words and row words. A column bank below the start's bank reads the
-  // next word, so two sums replace an add for each bank.
-  logic [6:0] column_start;
-  logic [6:0] column_next;
-  logic [3:0] column_word [COLUMN_BANKS];
-  block_rows_t block_rows;
+  // Register the feature's column sums and look up the column and row words in
+  // the bank read cycle, which has time to spare. Keep the row add in that cycle
+  // too, because synthesis merges a register at the row table's address into the
+  // table and puts it back at the output, on the path from the parameter RAM.
+  logic [4:0] column_start;
 
-  assign column_start = offset + 7'(read_x);
-  assign column_next = offset_next + 7'(read_x);
-  assign block_rows = ROW_TABLE[5'(row_offset) + read_y];
-
-  always_comb begin
-    for (int bank = 0; bank < COLUMN_BANKS; bank++)
-      column_word[bank] = (3'(bank) < column_start[2:0]) ? column_next[6:3] : column_start[6:3];
-  end
+  assign column_start = offset + read_x;
 
   // Even and odd column banks form two rings of four, each turned to the first
   // column of its parity
@@ -151,9 +143,9 @@ module kb_late_band (
   assign odd_step = column_start[2:1];
   assign even_step = column_start[2:1] + 2'(column_start[0]);
 
-  logic [3:0] read_column_word [COLUMN_BANKS];
-  logic [ROW_BANKS-1:0][1:0] read_row_word;
-  logic [2:0] read_row_start;
+  logic [4:0] read_column_start;
+  logic [4:0] read_column_next;
+  logic [4:0] held_y;
   logic [1:0] held_even_step;
   logic [1:0] held_odd_step;
   logic [1:0] held_swap;
@@ -161,9 +153,9 @@ module kb_late_band (
   logic [2:0] held_h2;
 
   always_ff @(posedge clk) begin
-    read_column_word <= column_word;
-    read_row_word <= block_rows.word;
-    read_row_start <= block_rows.start;
+    read_column_start <= column_start;
+    read_column_next <= offset_next + read_x;
+    held_y <= read_y;
     held_even_step <= even_step;
     held_odd_step <= odd_step;
     held_swap <= {held_swap[0], column_start[0]};
@@ -171,45 +163,51 @@ module kb_late_band (
     held_h2 <= {held_h2[1:0], read_h2};
   end
 
-  // Look up the row groups a cycle later, off the path from the stage parameters
+  // Column words and row words. A column bank below the start's bank reads the
+  // next word, so two sums replace an add for each bank.
+  logic [1:0] column_word [COLUMN_BANKS];
+  block_rows_t block_rows;
+
+  assign block_rows = ROW_TABLE[5'(row_offset) + held_y];
+
+  always_comb begin
+    for (int bank = 0; bank < COLUMN_BANKS; bank++)
+      column_word[bank] = (3'(bank) < read_column_start[2:0]) ? read_column_next[4:3]
+                                                               : read_column_start[4:3];
+  end
+
+  // Look up the row groups
   row_groups_t groups;
   logic held_parity;
   logic [1:0] held_turn;
 
   always_ff @(posedge clk) begin
-    groups <= GROUP_TABLE[{held_h2[0], read_row_start}];
-    held_parity <= read_row_start[0];
+    groups <= GROUP_TABLE[{held_h2[0], block_rows.start}];
+    held_parity <= block_rows.start[0];
     held_turn <= groups.turn;
   end
 
-  // Banks, each in three chunks of sixteen words
+  // Banks of sixteen words, a ring of four tile columns. Tile column k goes to
+  // ring column k mod 4. Columns past the block are read by narrow cells but
+  // never used.
   logic [7:0] bank_pixels [ROW_BANKS][COLUMN_BANKS];
 
   for (genvar row_bank = 0; row_bank < ROW_BANKS; row_bank++) begin : g_row_bank
     for (genvar column_bank = 0; column_bank < COLUMN_BANKS; column_bank++) begin : g_column_bank
-      logic [7:0] chunk_pixels [CHUNKS];
+      logic [7:0] memory [16];
       logic [7:0] write_data;
-      logic [3:0] word;
 
       assign write_data = place.upper[row_bank]
                           ? write_tile[8 * (8 * (row_bank % 2 + 2) + column_bank) +: 8]
                           : write_tile[8 * (8 * (row_bank % 2) + column_bank) +: 8];
-      assign word = read_column_word[column_bank];
 
-      for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
-        logic [7:0] memory [16];
-
-        always_ff @(posedge clk) begin
-          if (write_valid && place.present[row_bank] && write_column[3:2] == 2'(chunk) && !rst)
-            memory[{write_column[1:0], place.word[row_bank]}] <= write_data;
-        end
-
-        assign chunk_pixels[chunk] = memory[{word[1:0], read_row_word[row_bank]}];
+      always_ff @(posedge clk) begin
+        if (write_valid && place.present[row_bank] && !rst)
+          memory[{write_column[1:0], place.word[row_bank]}] <= write_data;
       end
 
-      // Columns past the band are read by narrow cells but never used
       assign bank_pixels[row_bank][column_bank] =
-        word[3] ? chunk_pixels[2] : word[2] ? chunk_pixels[1] : chunk_pixels[0];
+        memory[{column_word[column_bank], block_rows.word[row_bank]}];
     end
   end
 
@@ -319,8 +317,9 @@ module kb_late_band (
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] unused_bits;
-  assign unused_bits = {column_next[2:0], level_bits[1][1]};
+  logic [7:0] unused_bits;
+  assign unused_bits = {write_column[3:2], read_offset[6:5], read_column_next[2:0],
+                        level_bits[1][1]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

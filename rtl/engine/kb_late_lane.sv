@@ -140,7 +140,9 @@ module kb_late_lane
   logic [SLOTS-1:0] slot_more;
   logic [SLOTS-1:0] slot_at_last;
   logic [6:0] slot_offset [SLOTS];
+  logic [3:0] slot_first [SLOTS];
   logic [7:0] slot_next [SLOTS];
+  logic [SLOTS-1:0] slot_fresh;
   score_t slot_start [SLOTS];
   score_t slot_score [SLOTS];
   logic [SLOTS-1:0] slot_scored;
@@ -175,10 +177,49 @@ module kb_late_lane
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
   assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
 
+  // Track the ring. Tile column k overwrites column k - 4, so it is requested only
+  // below ring_end = f + 4, with f the first tile column of the oldest unfinished
+  // window. ring_first trails f. It steps up only when no window in the slots, at
+  // the queue front or last received starts on it, and never in the cycle after a
+  // step, because that test is registered.
+  logic [3:0] last_received;
+  logic [3:0] ring_first;
+  logic [3:0] ring_end;
+  logic ring_busy;
+  logic ring_settled;
+  logic ring_room;
+
+  always_ff @(posedge clk) begin
+    logic busy;
+    busy = last_received == ring_first
+           || (queue_count != 0 && front_offset[6:3] == ring_first);
+    for (int slot = 0; slot < SLOTS; slot++)
+      busy = busy || (slot_valid[slot] && slot_first[slot] == ring_first);
+    ring_busy <= busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort || (entry_fire && !active)) begin
+      ring_first <= '0;
+      ring_end <= 4'd4;
+      ring_settled <= 1'b0;
+    end else if (ring_settled && !ring_busy) begin
+      ring_first <= ring_first + 4'd1;
+      ring_end <= ring_end + 4'd1;
+      ring_settled <= 1'b0;
+    end else begin
+      ring_settled <= 1'b1;
+    end
+    if (entry_fire)
+      last_received <= entry_word;
+  end
+
+  assign ring_room = request_column < ring_end;
+
   // Request band tiles
   logic tile_fire;
 
-  assign tile_request_valid = active && !draining && request_column < needed_columns;
+  assign tile_request_valid = active && !draining && request_column < needed_columns && ring_room;
   assign tile_request.scale = segment_scale;
   assign tile_request.tile_row = segment_y[9:2] + 8'(request_row);
   assign tile_request.tile_column = segment_band + 8'(request_column);
@@ -332,7 +373,8 @@ module kb_late_lane
   logic [7:0] issue_stage;
   evaluation_t p1;
 
-  assign issue_stage = selected_replay ? selected_stage : slot_next[issue_slot];
+  assign issue_stage = selected_replay ? selected_stage
+                       : slot_fresh[issue_slot] ? 8'(EARLY_STAGES) : slot_next[issue_slot];
 
   always_ff @(posedge clk) begin
     p1.valid <= issue && !rst;
@@ -455,30 +497,11 @@ module kb_late_lane
   assign arriving_slot = waiting[LATE_TABLE_LATENCY - 2].slot;
   assign arriving_threshold = waiting[LATE_TABLE_LATENCY - 2].threshold;
 
-  // Decode both slots a cycle ahead, so that each read is an AND-OR of the registers
-  logic [SLOTS-1:0] start_select;
-  logic [SLOTS-1:0] arriving_select;
-
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      start_select[slot] <= p5.slot == 4'(slot);
-      arriving_select[slot] <= waiting[LATE_TABLE_LATENCY - 3].slot == 4'(slot);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    score_t start;
-    score_t result;
     score_t base;
-    start = '0;
-    result = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      start = start | (slot_start[slot] & {$bits(score_t){start_select[slot]}});
-      result = result | (slot_score[slot] & {$bits(score_t){arriving_select[slot]}});
-    end
-    start_score <= start;
+    start_score <= slot_start[waiting[0].slot];
     base = (committed && committing.slot == arriving_slot) ? new_score
-           : slot_scored[arriving_slot] ? result : start_score;
+           : slot_scored[arriving_slot] ? slot_score[arriving_slot] : start_score;
     base_score <= base;
     margin <= 19'(arriving_threshold) - 19'(base);
   end
@@ -591,21 +614,29 @@ module kb_late_lane
     end
   end
 
-  // Write the slot fields. Starting scores and results are kept apart, because a
-  // fill and a commit write different slots in the same cycle, so that each has
-  // one writer and no select.
+  // Write the slot fields. Each of the slot memories has one writer, so that it
+  // maps to distributed RAM. Starting scores and results are kept apart because
+  // a fill and a commit write different slots in the same cycle, and a fill marks
+  // the slot fresh instead of writing its next stage, which the issue writes.
   always_ff @(posedge clk) begin
-    if (fill)
+    if (fill) begin
       slot_offset[free_slot] <= front_offset;
+      slot_start[free_slot] <= queue_front.score;
+    end
+    if (issue)
+      slot_next[issue_slot] <= issue_stage + 8'd1;
+    if (committed)
+      slot_score[committing.slot] <= new_score;
+  end
+
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (fill && free_slot == 4'(slot))
-        slot_next[slot] <= 8'(EARLY_STAGES);
-      else if (issue && issue_slot == 4'(slot))
-        slot_next[slot] <= issue_stage + 8'd1;
+        slot_first[slot] <= front_offset[6:3];
       if (fill && free_slot == 4'(slot))
-        slot_start[slot] <= queue_front.score;
-      if (committed && committing.slot == 4'(slot))
-        slot_score[slot] <= new_score;
+        slot_fresh[slot] <= 1'b1;
+      else if (issue && issue_slot == 4'(slot))
+        slot_fresh[slot] <= 1'b0;
       if (fill && free_slot == 4'(slot))
         slot_scored[slot] <= 1'b0;
       else if (committed && committing.slot == 4'(slot))

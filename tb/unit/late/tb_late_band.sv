@@ -4,6 +4,7 @@ module tb_late_band;
   localparam int ROW_BANKS = 6;
   localparam int COLUMN_BANKS = 8;
   localparam int BAND_TILE_COLUMNS = 12;
+  localparam int RING_COLUMNS = 4;
   localparam int TILE_ROWS = 4;
   // Cycles from the offset of a read to its pattern
   localparam int READ_LATENCY = 4;
@@ -158,6 +159,8 @@ module tb_late_band;
   );
 
   // Track each read to its pattern, with its rotations and cell sizes
+  int wrapped = 0;
+  int ring_start_count [RING_COLUMNS];
   logic read_started;
   logic [7:0] kind;
   logic [READ_LATENCY-2:0] pending;
@@ -190,37 +193,69 @@ module tb_late_band;
     end
   end
 
-  // Load a segment's band tile by tile, reading blocks in between
+  // Load a segment's band tile by tile, reading blocks in between. A block is
+  // read only from whole columns from first up, and tile column k is written
+  // only below first + 4 as it was an iteration earlier, because a read takes
+  // the banks two cycles after its offset. The previous band keeps every column,
+  // so both must agree.
   task automatic run_segment(input int offset, input int read_share, input int write_share,
                              inout int issued);
     int tile_rows;
     int column;
     int tile_row;
+    int first;
+    int write_first;
     tile_rows = (offset == 0) ? 6 : 7;
     column = 0;
     tile_row = 0;
+    first = 0;
+    write_first = 0;
     row_offset = 2'(offset);
     while (column < BAND_TILE_COLUMNS || $urandom_range(999) != 0) begin
       logic w2;
       logic h2;
-      // write the next tile
-      write_valid = column < BAND_TILE_COLUMNS && $urandom_range(99) < write_share;
+      int x;
+      int width;
+      int lowest;
+      int highest;
+      // write the next tile while the ring has room for its column
+      write_valid = column < BAND_TILE_COLUMNS && column < write_first + RING_COLUMNS
+                    && $urandom_range(99) < write_share;
       write_column = 4'(column);
       write_tile_row = 3'(tile_row);
       for (int word = 0; word < 8; word++)
         write_tile[32 * word +: 32] = $urandom;
-      // read a block with a legal feature
+      // read a block with a legal feature inside the whole columns of the ring
       w2 = 1'($urandom_range(1));
       h2 = 1'($urandom_range(1));
-      read_valid = $urandom_range(99) < read_share;
-      read_offset = 7'($urandom_range(72));
+      width = 3 * (int'(w2) + 1);
+      x = $urandom_range(24 - width);
+      lowest = 8 * first - x;
+      highest = 8 * column - x - width;
+      if (lowest < 0)
+        lowest = 0;
+      if (highest > 72)
+        highest = 72;
+      read_valid = column > first && lowest <= highest && $urandom_range(99) < read_share;
+      read_offset = 7'(read_valid ? $urandom_range(highest, lowest) : 0);
+      if (read_valid) begin
+        int start;
+        start = int'(read_offset) + x;
+        ring_start_count[(start / 8) % RING_COLUMNS]++;
+        if ((start / 8) % RING_COLUMNS == RING_COLUMNS - 1 && (start + width - 1) / 8 != start / 8)
+          wrapped++;
+      end
       @(negedge clk);
-      read_x = 5'($urandom_range(24 - 3 * (int'(w2) + 1)));
+      read_x = 5'(x);
       read_y = 5'($urandom_range(24 - 3 * (int'(h2) + 1)));
       read_w2 = w2;
       read_h2 = h2;
       if (read_valid)
         issued++;
+      // let the oldest column go now and then
+      write_first = first;
+      if (first + 1 < column && $urandom_range(99) < 10)
+        first++;
       if (write_valid) begin
         tile_row++;
         if (tile_row == tile_rows) begin
@@ -231,7 +266,11 @@ module tb_late_band;
       if (issued >= reads)
         break;
     end
+
+    // Let the last read take the banks before the next segment writes or moves the rows
     write_valid = 1'b0;
+    read_valid = 1'b0;
+    repeat (2) @(negedge clk);
   endtask
 
   initial begin
@@ -268,6 +307,21 @@ module tb_late_band;
       failed++;
     $display("tb_late_band: %0d reads compared of %0d issued, %0d mismatches", compared, issued,
              mismatches);
+
+    // Every ring column must start a block, and blocks must wrap from the last to the first
+    for (int ring = 0; ring < RING_COLUMNS; ring++) begin
+      if (ring_start_count[ring] > 0) begin
+        passed++;
+      end else begin
+        failed++;
+        $display("FAIL: no block starts in ring column %0d", ring);
+      end
+    end
+    if (wrapped > 0)
+      passed++;
+    else
+      failed++;
+    $display("tb_late_band: %0d reads wrap from ring column %0d to 0", wrapped, RING_COLUMNS - 1);
     for (int index = 0; index < 256; index++) begin
       logic [7:0] bin;
       bin = 8'(index);

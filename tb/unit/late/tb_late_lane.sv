@@ -226,6 +226,28 @@ module tb_late_lane;
     end
   end
 
+  // Count the tile requests that the ring held back, the cycles they waited, and
+  // the tile columns written over an earlier one
+  int ring_holds = 0;
+  int ring_held_cycles = 0;
+  int ring_overwrites = 0;
+  int wide_segments = 0;
+  logic ring_held_last = 1'b0;
+
+  always_ff @(posedge clk) begin
+    bit held;
+    held = !rst && dut.active && !dut.draining && dut.request_column < dut.needed_columns
+           && !dut.ring_room;
+    if (held)
+      ring_held_cycles++;
+    if (held && !ring_held_last)
+      ring_holds++;
+    ring_held_last <= held;
+    if (!rst && dut.tile_response_valid && dut.active && dut.response_row == dut.tile_rows - 3'd1
+        && dut.loaded_columns >= 4'd4)
+      ring_overwrites++;
+  end
+
   // Count committed evaluations and the lane's issue share
   int committed = 0;
   int busy_cycles = 0;
@@ -290,23 +312,34 @@ module tb_late_lane;
     model_write_valid = 1'b0;
   endtask
 
+  // Segment shapes: windows 1 to 4 columns apart, dense windows from an unaligned
+  // start, windows 8 to 24 columns apart over the whole band, and windows that
+  // start with a high score and so run most of the cascade
+  typedef enum int {SPREAD, DENSE, WIDE, LONG} shape_t;
+
   task automatic send_segment(input int scale, input int y, input int count, input bit record,
-                              input int abort_after = -1);
+                              input int abort_after = -1, input shape_t shape = SPREAD);
     int xs [$];
     int x;
     int band;
     x = $urandom_range(WIDTH - 24 - 72);
     band = x & ~7;
+    if (shape == DENSE)
+      x = band + 1 + $urandom_range(6);
     while (xs.size() < count && x <= band + 72 && x <= WIDTH - 24) begin
       xs.push_back(x);
-      x = x + 1 + $urandom_range(3);
+      case (shape)
+        DENSE: x = x + 1;
+        WIDE: x = x + 8 + $urandom_range(16);
+        default: x = x + 1 + $urandom_range(3);
+      endcase
     end
     foreach (xs[index]) begin
       int score;
       bit accepted;
       int final_score;
       int evaluations;
-      score = $urandom_range(200) - 40;
+      score = $urandom_range(200) - 40 + ((shape == LONG) ? 1500 : 0);
       if (record) begin
         evaluate(xs[index], y, score, accepted, final_score, evaluations);
         expected_evaluations += evaluations;
@@ -403,12 +436,21 @@ module tb_late_lane;
     @(negedge clk);
     frame_start = 1'b0;
 
-    // Segments of every size
+    // Segments of every size and shape
     for (int segment = 0; segment < segments; segment++) begin
       int count;
-      count = (segment % 4 == 0) ? 1 : 1 + $urandom_range(31);
-      send_segment($urandom_range(8), $urandom_range(HEIGHT - 24), count, 1'b1);
+      shape_t shape;
+      case (segment % 5)
+        2: shape = DENSE;
+        3: shape = WIDE;
+        4: shape = LONG;
+        default: shape = SPREAD;
+      endcase
+      count = (segment % 5 == 0) ? 1 : (shape == DENSE) ? 32 : 1 + $urandom_range(31);
+      send_segment($urandom_range(8), $urandom_range(HEIGHT - 24), count, 1'b1, -1, shape);
       wait_idle(200000, $sformatf("segment %0d", segment));
+      if (dut.needed_columns > 4'd4)
+        wide_segments++;
       if (segment % 10 == 9)
         $display("tb_late_lane: %0d segments done, %0d detections, %0d evaluations committed",
                  segment + 1, detection_count, committed);
@@ -431,6 +473,11 @@ module tb_late_lane;
     $display("tb_late_lane: %0d table requests, %0d lost", requests, losses);
     $display("tb_late_lane: issued in %0d of %0d cycles with windows in the slots, %0d committed",
              issued, busy_cycles, committed);
+    $display("tb_late_lane: %0d of %0d segments need more than four tile columns", wide_segments,
+             segments);
+    $display("tb_late_lane: the ring held %0d tile requests for %0d cycles", ring_holds,
+             ring_held_cycles);
+    $display("tb_late_lane: %0d tile columns overwrote an earlier one in the ring", ring_overwrites);
 
     // Abort in mid-segment, then run a clean segment
     $display("tb_late_lane: abort in mid-segment");

@@ -5,6 +5,10 @@ module tb_late_lane_lockstep;
   localparam int LANE = 5;
   localparam int WIDTH = 400;
   localparam int HEIGHT = 60;
+  // Keep every window of a segment at offsets up to 8, so that it needs at most
+  // four tile columns. The ring makes the lane wait for windows to finish only
+  // when a segment needs more, and the previous lane never waits.
+  localparam int REACH = 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -211,7 +215,7 @@ module tb_late_lane_lockstep;
     y = $urandom_range(HEIGHT - 24);
     scale = $urandom_range(8);
     count = ($urandom_range(3) == 0) ? 1 : 1 + $urandom_range(31);
-    for (int index = 0; index < count && x <= band + 72 && x <= WIDTH - 24; index++) begin
+    for (int index = 0; index < count && x <= band + REACH && x <= WIDTH - 24; index++) begin
       @(negedge clk);
       while ($urandom_range(99) < 20) @(negedge clk);
       entry_valid = 1'b1;
@@ -220,7 +224,7 @@ module tb_late_lane_lockstep;
       entry_window.y = 10'(y);
       entry_window.score = 18'($urandom_range(300) - 100);
       x = x + 1 + $urandom_range(3);
-      entry_last = index == count - 1 || x > band + 72 || x > WIDTH - 24;
+      entry_last = index == count - 1 || x > band + REACH || x > WIDTH - 24;
       @(posedge clk);
       while (!new_out.entry_ready) @(posedge clk);
       @(negedge clk);
