@@ -112,12 +112,24 @@ FAIL commit: cycle 2123, segment 0: stage 8 pattern 51, read in cycle 2119, fits
 FAIL detection: cycle 2172, segment 0: window at x 17 detected before its last evaluation was committed
 ```
 
+## On the ring RTL
+
+With the ring lane merged, `make late-ring` gives `check_run: pass (617719 passed,
+0 failed)`. The two faults were then planted in copies of the merged RTL under the
+build folder and built and run as above:
+
+| Fault in the merged RTL | Result (`+seed=1 +segments=600`) |
+|---|---|
+| `ring_end` reset to 5 instead of 4 in `kb_late_lane.sv` (gate *k* < *f* + 5) | 297,498 passed, 177,931 failed |
+| Band write address `{2'b00, ...}` instead of `{write_column[1:0], ...}` in `kb_late_band.sv` | 37,616 passed, 563,669 failed |
+
+```
+FAIL ring request: cycle 2226, segment 1: tile column 4 requested while a window of tile column 0 is unfinished
+FAIL commit: cycle 2130, segment 0: stage 8 pattern 61, read in cycle 2126, fits no window with its columns loaded
+```
+
 ## Not checked
 
-- The ring RTL itself. Its gate and ring planted faults are still to be run on it
-  when it is merged. The scratch ring lanes above are stand-ins, not the design.
-- `late-ring` fails on the present RTL by design and is not a listed known miss, so
-  `make test` reports it until the ring RTL is merged.
 - With *T* of 8 or less the present lane loads the band of the windows it drops,
   which takes up to about 1,900 cycles. The specification says only that such windows
   are dropped, so the testbench checks that they give no reads, commits or
