@@ -11,9 +11,9 @@ TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_outpu
   fv_lead load clock_stop control_reset
 TB_FAULTS := 1 2 3 4 5 6 7
 TB_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(CURDIR)/model/include -I$(CURDIR)/tb/top
-TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 2 -O3 -DKB_BEHAVIOURAL_PLL \
+TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 6 --output-split 4000 -O3 -DKB_BEHAVIOURAL_PLL \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kb_top \
-  -CFLAGS "$(TB_CXXFLAGS)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+  -CFLAGS "$(TB_CXXFLAGS)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" \
   $(addprefix $(CURDIR)/,$(TB_COMMON) tb/top/verilated_dut.cpp $(MODEL_LIB)) $(TB_RTL)
 TB_BINARY := $(TB)/obj/tb_top
 TB_COVERAGE_BINARY := $(TB)/coverage/obj/tb_top
