@@ -6,6 +6,7 @@ RTL_FILES = $(shell grep -v '^\#' $(RTL_LIST) | grep -v '^$$')
 TOP := kb_top
 SEED ?= 1
 SEEDS ?= 1 2 3 4
+PNR_THREADS ?= 2
 LPF := constraints/kb_top.lpf
 PY := /usr/bin/python3
 STAMP := $(PY) tools/content_stamp.py
@@ -68,7 +69,7 @@ $(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
 	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS); then echo "pnr: seed $* inputs unchanged, results kept"; else \
 	  echo "pnr: seed $* started $$(date -u +%T)"; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
-	    --placer static --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
+	    --placer static --router router2 --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
 	    --report $(dir $@)report.json --log $(dir $@)pnr.log -q; \
 	  echo $$? > $(dir $@)exit_status; \
 	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
