@@ -28,9 +28,11 @@ the README's known issues. The figures come from the runs recorded in
      - Stages 0 to 7 are streamed by two scanners that need no random
        access. Late stages run in random-access lanes (seven, see C1)
      - Synthesis with ``synth_ecp5 -nowidelut``: scanners of 6,922 and
-       7,652 LUT sites, a late lane of 6,615 (4,055 LUT4 and 329
-       DPR16X4), and the whole design, which packs to 110% of the device
-       (``runs/full-synth-2.md``). Open: the design does not fit
+       7,652 LUT sites, a late lane of 4,290 with its band in a ring of four
+       tile columns (96 DPR16X4), and the whole design, which packs to 90%
+       of the device (``runs/full-synth-3.md``). The design fits. The
+       arrangement that the cycle model carries best (28-row bands of 96
+       columns) would not fit beside it
    * - R2
      - An in-order lane with a 48-column band issues on 63 to 73% of cycles,
        because long-lived windows pin the band
@@ -193,7 +195,9 @@ the README's known issues. The figures come from the runs recorded in
      - Reserve the grouping's worst case and the handoff (about 7,100
        cycles) in the model and rerun its verdicts, or shorten the grouping
        finish
-     - Open. No top-level test combines a late tail near the limit with 256
+     - Fixed in the cycle model, which now keeps 7,066 cycles of the gap
+       (tail limit 15.8 lines, ``runs/late-ring-model.md``). Open: no
+       top-level test combines a late tail near the limit with 256
        detections in 256 groups
    * - D4
      - The late-side study's area estimates use the band readout synthesized
