@@ -14,7 +14,7 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/split.tcl flow/synth_unit.tcl flow/
   flow/stitch.tcl flow/elaborate.tcl rtl/lint.vlt mk/flow.mk
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
-.PHONY: lint synth pack pnr pnr-seeds bitstream doc-check FORCE
+.PHONY: lint synth pack place pnr pnr-seeds bitstream doc-check FORCE
 TEST_TARGETS += lint synth pack doc-check
 FULL_TARGETS += pnr-seeds bitstream
 
@@ -75,6 +75,18 @@ $(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
 	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
 	$(PY) tools/pnr_report.py --log $(dir $@)pnr.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
 	  status=$$?; cat $(dir $@)summary.txt; echo "pnr: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
+
+# placement alone on one seed, with its picture, for when routing does not finish
+place: $(FLOW)/place$(SEED)/place.stamp
+$(FLOW)/place%/place.stamp: $(FLOW)/synth.stamp FORCE
+	@mkdir -p $(dir $@)
+	@if $(STAMP) check $@ $(dir $@)placed.json -- $(PNR_INPUTS); then echo "place: seed $* inputs unchanged, results kept"; else \
+	  echo "place: seed $* started $$(date -u +%T)" && \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
+	    --placer static --no-route --write $(dir $@)placed.json --log $(dir $@)place.log -q && \
+	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
+	grep -E "Max frequency for clock" $(dir $@)place.log
+	$(PY) tools/placement_png.py $(dir $@)placed.json $(dir $@)placement.png --depth 2
 
 pnr-seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.stamp)

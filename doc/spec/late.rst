@@ -23,8 +23,8 @@ way (run record ``runs/late-tables-scheduler-area.md``). Two thirds of a lane's 
 cache: the select of a tile's rows on writes and the selects that put a
 block's pixels in order on reads, beside 96 ``TRELLIS_DPR16X4``. Seven lanes
 with the previous band of 288 ``TRELLIS_DPR16X4`` did not fit the LFE5U-85F
-beside the rest of the design, and the whole design has not yet been packed
-with this lane. The band cannot move into six EBRs a lane (see "Block RAM
+beside the rest of the design. With this lane the whole design packs to
+76,069 of 83,640 ``TRELLIS_COMB`` (run record ``runs/full-synth-3.md``). The band cannot move into six EBRs a lane (see "Block RAM
 band" below), and the tables are at the floor of their selects (see "Table
 area"). The late-side study in the rates section found no arrangement of
 fewer or wider lanes that still carries the worst split, so you should treat

@@ -31,10 +31,13 @@ Other targets, outside CI:
 |---|---|
 | `make model` | The two Murphi models (needs the Debian package `rumur`) |
 | `make full` | Full-size runs: frames and cascades at 1280x720, the cycle model's scenarios, unit tests' long runs, place and route on four seeds, the bitstream |
-| `make pnr SEED=n` | One place and route of `kb_top` |
+| `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2) |
+| `make place SEED=n` | Placement alone, with its picture and the placer's clock estimates |
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
+| `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
+| `make cyclemodel-ring` | The cycle model with the late band ring |
 
 `build/` holds every result. Stages are redone when the content of their
 inputs changes. `make synth` elaborates `kb_top` once with its hierarchy,
@@ -65,44 +68,45 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `make test` on 4636c0d, `doc/spec/model.rst` |
+| The design fits the device | 76,069 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 49,036 flip-flops (58%) | `make pack` on f40a411, `runs/full-synth-3.md` |
+| Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `make test` on f40a411, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
-| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927, `runs/directed-tests.md` |
-| Cycle model, sparse late work at up to 3.9 late evaluations a window | 86.5 to 92.8% useful late-lane issue, no strip overrun, with 28-row bands (the RTL still has 24-row bands, see the known issues) | 48eaa7c; the lane bus limit changes no verdict (`runs/crossbar-lane-groups.md`) |
-| Top-level testbench against the model, short frames | 12 of 13 scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV and the model load during video | `make test` on 4636c0d |
-| Line coverage of the CI scenarios | 94.6% (3,354 of 3,547 lines) | `make tb-coverage` on the RTL of 4636c0d |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock) | scaler 1 128.6 MHz, strips 134.8 to 166.8, crossbar 107.0, scanners 114.4 and 121.0, grouping 104.2, late tables 102.9, scheduler 100.7 (`make late-ooc`), front end 101.9 to 166, control 125 | `runs/scaler-area.md`, `runs/strip-area.md` and `make scaler-ooc` (strips) on b3d7483, `runs/crossbar-lane-groups.md`, `runs/scanner-area.md`, `runs/grouping-area.md`, `runs/late-tables-scheduler-area.md`, `runs/front-ooc.md`, `runs/control-ooc.md` |
+| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `make test` on f40a411, `runs/directed-tests.md` |
+| Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
+| Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `make test` on f40a411, `runs/tb-top-checks.md` |
+| Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411 |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8 | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md` |
+| CI within twenty minutes | `.ci/run` on a fresh clone of bad5a44 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 424 s, with place-and-route runs sharing the machine | `.ci/run` on bad5a44 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `make test` on 4636c0d, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `make test` on f40a411, `doc/spec/planted_faults.rst` |
 
 ### Open
 
 | What | Figure | Source |
 |---|---|---|
-| The design fits the device | 92,362 TRELLIS_COMB of 83,640 (110%), 87,789 LUT sites; 183 of 208 EBRs, 101 of 156 multipliers, 53,810 flip-flops (64%) | `make test` on 4636c0d, `runs/full-synth-2.md` |
-| Place and route, every clock met, hold, four seeds | not possible while the design does not fit | `runs/full-synth-2.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 10 passed, 2 failed | `make tb-full` on 4636c0d |
+| Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed (router2 stalls at about 70,000 to 87,000 overused wires); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `runs/pnr-1.md`, `make pnr` and `make place` on f40a411 |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 12 passed, 2 failed. `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` and `make tb-full60` on f40a411 |
+| Cycle model, worst split that averages 5 (`split-248`) carried | With the corrected grouping reserve and segment close, the best arrangement (28-row bands, 96 columns, 7 lanes) ends 17.0 lines after line 720 against 15.8 allowed; the RTL's arrangement ends 225.9 lines after it | `runs/late-ring-model.md` |
 
 ### Known issues
 
-1. The design does not fit the LFE5U-85F: it packs to 92,362 TRELLIS_COMB, 110% of the device (`make test` on 4636c0d, `runs/full-synth-2.md`). Three attempts have missed this target: the first design packed to 156%; a block-RAM band for the lanes and a single shared crossbar bus were tried and could not be used (known issue 2); and a rewrite of every large unit for area took it from 158% to 110% (`runs/full-synth-2.md`). The cause is the late side: the seven late lanes take 46,308 of the 87,789 LUT sites (6,615 each, 1,728 of them the band's distributed RAM), against 4,800 a lane planned, and for the design to pack to 90% a lane could take about 4,300. The crossbar (3,950 LUT4, aim 3,000), scanner A (6,922 LUT sites, aim 5,766) and the late tables (2,877 LUT4 alone, aim 2,800) also missed the aims of their rewrites. The CI check `pack` fails on it and is a listed known miss.
-2. The late side needs an architecture decision. A band in six block RAMs a lane cannot give a 6x6 block a cycle, because a DP16KD's true dual-port ports are 18 bits wide, and a working 12-EBR layout would need 124 EBRs. The cycle model's study (`runs/late-side-study.md`, rates section of the specification) found that fixed 72-column bins with 28-row bands, and four lanes of one or two evaluations a cycle, all withhold the worst split that averages five evaluations a window, which seven lanes with the present segment rule carry. The study's area estimates are 6 to 11 points of the device too low (review case D4).
-3. No place and route of the whole design has completed, so there is no routed timing, hold check, placement picture, crossing delay bound or bitstream (blocked by known issue 1).
-4. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on 4636c0d). The lanes load a 24-row band once per window row; the cycle model shows that this overruns and that a 28-row band loaded once for up to five window rows does not, but with its present segment rule, which searches the whole survivor queue and has no RTL form yet.
-5. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for. With the lanes' bus limit the cycle model carries dense late work up to 2.05 late evaluations a window, where the specification gave 2.77 before the limit was modelled (`doc/spec/late.rst`, `doc/spec/rates.rst`).
-6. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model (its late work ends 58 to 64 lines after line 720). The requirements promise such frames; the strips cannot hold that much late work.
-7. The late lane places alone at 96.7 MHz (`make late-ooc`) and the segment scheduler at 93.2 MHz when synthesized with `-nowidelut` (100.7 MHz in `make late-ooc`, which still uses the default mapping), below the 100 MHz out-of-context aim, though both clear 75 MHz. `make late-ooc`, `meta-ooc` and `scanner-ooc` do not yet use `-nowidelut` like the whole-design flow. (`runs/late-lane-area.md`, `runs/late-tables-scheduler-area.md`)
-8. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model keeps only 4,096 cycles of the tail for grouping and the handoff, less than the grouping's 6,919-cycle finish for 256 detections in 256 groups, so a late tail that the model calls carried can still be late (review case D3, medium).
-9. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
-10. The four-state Icarus run cannot be made: Icarus 13 rejects the unpacked array parameters of `kb_pkg` and `kb_lanczos_pkg`. The netlist smoke test and the 60-frame runs (`tb-full60`) have not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated.
-11. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
-12. The top-level testbench does not reach `DETECTION_LIMIT` and does not check the luma statistics registers or `irq_n`.
-13. The planted faults F002 and F007 were judged equivalent by reasoning, not by a proof. No row falls on the flow settings yet; with the synthesis now at about four minutes, such a row could be checked within the planted-fault time-out.
-14. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
-15. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
-16. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
-17. CI takes about 23 minutes on this machine (1,365 s for `.ci/run` on a fresh clone of 819c900 with an empty HOME and 12 jobs: 48 checks passed, 2 failed, both listed known misses), above the twenty-minute aim. The synthesis now takes about four minutes instead of about twenty; the longest step is the build of the top-level testbench, in which one Verilator output file compiles for more than 12 minutes.
-18. A late lane can wait without bound for a crossbar port: with scanner A on port 0 in 7 of 8 cycles and two other lanes of its group loading from another port, group 0's round-robin passes the waiting lane in every free cycle (review case D1, low). The wait ends when the other loads finish, far inside the strip slack, and the crossbar test has no maximum-wait check.
-19. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low).
-20. Two sections of the specification disagree on the scanner's keep row: the strip-row rules of "Engine protocols" say the scanner holds the row of any survivor still in its pipeline, while the scanner's keep-row section releases a row once its tiles have arrived. In the directed test `last_column` only the scheduler's count of row ends protected the row.
-21. The cycle model's present segment rule can close a segment before its last window row is scanned (its "scanner has passed the band" test reads the previous row's last column until the next row starts), and it gives every scale 512 survivor entries, where the RTL scheduler has 64 for each of scales 1 to 8 (`runs/late-side-study.md`).
+1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
+2. No arrangement of the late side is known that both fits and carries the worst split that averages five evaluations a window. The model's best (28-row bands of 96 columns, queue-search segments, seven lanes) misses `split-248` by 1.2 lines with the corrected model, needs a band of 2,688 bytes a lane (at least 336 `TRELLIS_DPR16X4` against 96 now, about 10,000 LUT sites more for seven lanes) and has no RTL form for its segment rule. With 28-row bands a ring of 32 columns loses `split-100` and `split-248`, and a ring of 64 columns loses `split-248` (49.2 lines); six or five lanes, and segments narrower than 96 columns, lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`). Fewer lanes of two evaluations a cycle and binned segments also lose it (`runs/late-side-study.md`).
+3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at about 70,000 overused wires. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A lane takes a tile at most every other cycle, so 128-bit lane buses with two beats a tile would halve that wiring; this is not built.
+4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
+5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work.
+6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. `make front-ooc` and `make control-ooc` still use the default mapping.
+7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
+8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
+9. The four-state Icarus run cannot be made: Icarus 13 rejects the unpacked array parameters of `kb_pkg` and `kb_lanczos_pkg`. The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
+10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
+11. The top-level testbench does not judge `irq_n` from power-up to the first `ID` read, never enables `OVERRUN` as an interrupt, and in `normal3`, `deadline` and `malformed` every frame has the same luma sums, so only `limit` would catch a statistics register stuck at an older frame (`runs/tb-top-checks.md`).
+12. The planted faults F002 and F007 were judged equivalent by reasoning, not by a proof. No row falls on the flow settings yet.
+13. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
+14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
+15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
+16. A late lane can wait without bound for a crossbar port: with scanner A on port 0 in 7 of 8 cycles and two other lanes of its group loading from another port, group 0's round-robin passes the waiting lane in every free cycle (review case D1, low). The wait ends when the other loads finish, far inside the strip slack, and the crossbar test has no maximum-wait check.
+17. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
+18. The cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows, and its ring option hands a lane all of a segment's windows at once (`runs/late-side-study.md`, `runs/late-ring-model.md`).
+19. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crosses one `GAP` step later than before (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
+20. With a stage count of 8 or less a lane still loads the band of the windows it drops, for up to about 1,900 cycles; the specification says only that they are dropped (`runs/late-ring-test.md`).
