@@ -68,23 +68,23 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design fits the device | 76,069 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 49,036 flip-flops (58%) | `make pack` on f40a411, `runs/full-synth-3.md` |
-| Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `make test` on f40a411, `doc/spec/model.rst` |
+| The design fits the device | 76,069 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 49,036 flip-flops (58%) | `make pack` in `.ci/run` on bad5a44, `runs/full-synth-3.md` |
+| Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
-| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `make test` on f40a411, `runs/directed-tests.md` |
+| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
 | Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
-| Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `make test` on f40a411, `runs/tb-top-checks.md` |
+| Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `.ci/run` on bad5a44, `runs/tb-top-checks.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8 | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md` |
 | CI within twenty minutes | `.ci/run` on a fresh clone of bad5a44 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 424 s, with place-and-route runs sharing the machine | `.ci/run` on bad5a44 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `make test` on f40a411, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
 
 ### Open
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed (router2 stalls at about 70,000 to 87,000 overused wires); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `runs/pnr-1.md`, `make pnr` and `make place` on f40a411 |
+| Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed (router2 stalls at about 70,000 to 87,000 overused wires); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 12 passed, 2 failed. `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` and `make tb-full60` on f40a411 |
 | Cycle model, worst split that averages 5 (`split-248`) carried | With the corrected grouping reserve and segment close, the best arrangement (28-row bands, 96 columns, 7 lanes) ends 17.0 lines after line 720 against 15.8 allowed; the RTL's arrangement ends 225.9 lines after it | `runs/late-ring-model.md` |
 
