@@ -68,11 +68,12 @@ $(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
 	@mkdir -p $(dir $@)
 	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS); then echo "pnr: seed $* inputs unchanged, results kept"; else \
 	  echo "pnr: seed $* started $$(date -u +%T)"; \
+	  rm -f $(dir $@)report.json; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
 	    --placer static --router router2 --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
 	    --report $(dir $@)report.json --log $(dir $@)pnr.log -q; \
 	  echo $$? > $(dir $@)exit_status; \
-	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
+	  if [ -s $(dir $@)report.json ]; then $(STAMP) write $@ -- $(PNR_INPUTS); fi; fi
 	$(PY) tools/pnr_report.py --log $(dir $@)pnr.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
 	  status=$$?; cat $(dir $@)summary.txt; echo "pnr: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
 
