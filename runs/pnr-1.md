@@ -19,10 +19,10 @@ constraints/kb_top.lpf` on the netlist of `make synth`, nextpnr 0.11.1, on
 |---|---|---|---|
 | T1 | Trial, band only cut to one RAM a bank, 78,666 TRELLIS_COMB (94%) | `--placer static`, router1 (`make pnr SEED=1` before f40a411) | Placed (SA refinement 1,412 s). Router1 had 246,614 of 356,575 arcs left after 2,723 s, with batches of 1,000 arcs taking 8 to 90 s; stopped |
 | T2 | The same | `--placer static --router router2 --threads 4 --parallel-refine` | Placed; overuse 167,837, 117,137, 99,357, 96,535, 99,408 over five passes (about 35 minutes); stopped |
-| S1 | f40a411, 76,069 TRELLIS_COMB (90%) | `make pnr SEED=1` (static placer, router2, two threads) | Placed (SA refinement 1,184 s). Router2 overuse 150,170, 100,130, 79,786, 72,579, 71,937, 73,668, 76,610, 81,468 and 87,212 over nine passes, the last passes taking over 20 minutes each |
-| S2 | The same | `make pnr SEED=2` | Placed (SA refinement 1,099 s). Router2 overuse 151,055, 102,932, 83,585, 77,416, 77,987 and 81,103 over six passes |
+| S1 | f40a411, 76,069 TRELLIS_COMB (90%) | `make pnr SEED=1` (static placer, router2, two threads) | Placed (SA refinement 1,184 s). Router2 overuse 150,170, 100,130, 79,786, 72,579, 71,937, 73,668, 76,610, 81,468 and 87,212 over nine passes, the last passes taking over 20 minutes each; stopped after 1 h 54 min |
+| S2 | The same | `make pnr SEED=2` | Placed (SA refinement 1,099 s). Router2 overuse 151,055, 102,932, 83,585, 77,416, 77,987 and 81,103 over six passes; stopped after 1 h 7 min |
 | P1 | The same | `--placer static --no-route --seed 1`, the options that `make place SEED=1` uses, run by hand into `build/flow/placed1` | Placed; picture `runs/pnr-1-placement.png` |
-| H1 | The same | `--placer heap --router router2 --threads 2 --seed 1` | The heap placer had not finished after 50 minutes |
+| H1 | The same | `--placer heap --router router2 --threads 2 --seed 1` | The heap placer stopped after about 50 minutes: `ERROR: Unable to find legal placement for cell 'control.capture_report_crossing.receive_data_TRELLIS_FF_Q_20' of type 'TRELLIS_FF' after 10001 attempts` |
 | R1 | P1's placement | `--json build/flow/placed1/placed.json --no-place --router router1` | Router1 from the saved placement; 273,027 of about 345,000 arcs left after 657 s, still running when this record was written |
 
 ## Placement
@@ -68,6 +68,8 @@ responses nearer their lanes, are the next steps. They were not made here.
 ## Not done
 
 No routed timing, critical path, hold check, crossing delay bound or
-bitstream exists. `make pnr` fails its report step when routing did not
-complete (`pnr_report: FAIL: ... no routing step`), as it should. Seeds 3 and 4
+bitstream exists. The report step of `make pnr` fails on a run that did
+not finish (`pnr_report: FAIL: no report build/flow/seed1/report.json`), as
+it should. The stopped runs had still written their stamp, which would have
+kept them as results; `make pnr` now writes the stamp only with a report. Seeds 3 and 4
 were not run.
