@@ -206,7 +206,10 @@ With dense windows the ring holds the windows of at most nine consecutive
 offsets (those whose first tile column is *f*, and the aligned one after
 them) before the oldest must finish. With windows further apart it holds one
 window with four tile columns, or two with three. The cost in issue rate is
-measured with the cycle model's ring option (rates chapter).
+measured with the cycle model's ring option (rates chapter). ``make
+late-ring`` checks the ring rule with a testbench of its own, which tracks
+every window's evaluations and fails when a tile column is requested or
+written while the window it replaces is unfinished.
 
 Pipeline
 ^^^^^^^^
