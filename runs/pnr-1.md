@@ -2,10 +2,11 @@
 
 With the late band ring the design packs to 90% of the device
 (`runs/full-synth-3.md`), so the first whole-design place and route could
-start. Placement completes on every seed tried. Routing did not complete in
-this session: nextpnr's router2 leaves about 70,000 overused wires after
-each pass and the count stops falling, and router1 routed less than a third
-of the arcs in 45 minutes on a denser trial netlist. So there is no routed
+start. The static placer places the design on both seeds tried. Routing did
+not complete: nextpnr's router2 leaves 70,000 to 87,000 overused wires after
+each pass and the count stops falling, and router1, started from a saved
+placement, had routed a third of the arcs after 36 minutes, at a rate that
+would have needed about three hours more. So there is no routed
 timing, hold check or bitstream yet, and the clock figures below are the
 placer's estimates.
 
@@ -23,7 +24,7 @@ constraints/kb_top.lpf` on the netlist of `make synth`, nextpnr 0.11.1, on
 | S2 | The same | `make pnr SEED=2` | Placed (SA refinement 1,099 s). Router2 overuse 151,055, 102,932, 83,585, 77,416, 77,987 and 81,103 over six passes; stopped after 1 h 7 min |
 | P1 | The same | `--placer static --no-route --seed 1`, the options that `make place SEED=1` uses, run by hand into `build/flow/placed1` | Placed; picture `runs/pnr-1-placement.png` |
 | H1 | The same | `--placer heap --router router2 --threads 2 --seed 1` | The heap placer stopped after about 50 minutes: `ERROR: Unable to find legal placement for cell 'control.capture_report_crossing.receive_data_TRELLIS_FF_Q_20' of type 'TRELLIS_FF' after 10001 attempts` |
-| R1 | P1's placement | `--json build/flow/placed1/placed.json --no-place --router router1` | Router1 from the saved placement; 273,027 of about 345,000 arcs left after 657 s, still running when this record was written |
+| R1 | P1's placement | `--json build/flow/placed1/placed.json --no-place --router router1` | Router1 from the saved placement; 339,497 arcs to route, 227,386 left after 2,137 s, with the count falling by about 13,000 every ten minutes; stopped |
 
 ## Placement
 
@@ -64,6 +65,15 @@ two 256-bit lane buses (256 nets to each of lanes 4, 5 and 6) and the strips'
 other cycle, so a 128-bit lane bus that carries a tile in two beats would
 halve the crossbar's output wiring. That change, and moving the table
 responses nearer their lanes, are the next steps. They were not made here.
+
+## What follows
+
+`make pnr` uses router2, which was changed from router1 after T1. Neither
+router finishes on this placement, so the next step is to lower the wiring
+demand around the crossbar rather than to try more seeds or settings. A
+placement saved by `make place` can be routed again without placing, as R1
+shows (`--json placed.json --no-place`), which saves the 35 minutes of
+placement for every routing trial.
 
 ## Not done
 
