@@ -76,7 +76,7 @@ The figures below name the commit and the run record they come from.
 | Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `.ci/run` on bad5a44, `runs/tb-top-checks.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8 | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md` |
-| CI within twenty minutes | `.ci/run` on a fresh clone of bad5a44 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 424 s, with place-and-route runs sharing the machine | `.ci/run` on bad5a44 |
+| CI within twenty minutes | `.ci/run` on a fresh clone of e15b078 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 360 s (424 s on bad5a44 with place-and-route runs sharing the machine) | `.ci/run` on e15b078 and bad5a44 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
 
