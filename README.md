@@ -92,7 +92,7 @@ The figures below name the commit and the run record they come from.
 
 1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
 2. No arrangement of the late side is known that both fits and carries the worst split that averages five evaluations a window. The model's best (28-row bands of 96 columns, queue-search segments, seven lanes) misses `split-248` by 1.2 lines with the corrected model, needs a band of 2,688 bytes a lane (at least 336 `TRELLIS_DPR16X4` against 96 now, about 10,000 LUT sites more for seven lanes) and has no RTL form for its segment rule. With 28-row bands a ring of 32 columns loses `split-100` and `split-248`, and a ring of 64 columns loses `split-248` (49.2 lines); six or five lanes, and segments narrower than 96 columns, lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`). Fewer lanes of two evaluations a cycle and binned segments also lose it (`runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A lane takes a tile at most every other cycle, so 128-bit lane buses with two beats a tile would halve that wiring; this is not built.
+3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work.
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. `make front-ooc` and `make control-ooc` still use the default mapping.

@@ -24,6 +24,7 @@ constraints/kb_top.lpf` on the netlist of `make synth`, nextpnr 0.11.1, on
 | S2 | The same | `make pnr SEED=2` | Placed (SA refinement 1,099 s). Router2 overuse 151,055, 102,932, 83,585, 77,416, 77,987 and 81,103 over six passes; stopped after 1 h 7 min |
 | P1 | The same | `--placer static --no-route --seed 1`, the options that `make place SEED=1` uses, run by hand into `build/flow/placed1` | Placed; picture `runs/pnr-1-placement.png` |
 | H1 | The same | `--placer heap --router router2 --threads 2 --seed 1` | The heap placer stopped after about 50 minutes: `ERROR: Unable to find legal placement for cell 'control.capture_report_crossing.receive_data_TRELLIS_FF_Q_20' of type 'TRELLIS_FF' after 10001 attempts` |
+| T3 | f40a411 with the lane buses cut to 128 wires (each lane takes the lower half of its bus twice, so the lanes are unchanged and the results are wrong), 75,023 TRELLIS_COMB (89%) | `make pnr SEED=1` | Placed (SA refinement 1,305 s; engine clock estimated at 34.90 MHz). Router2 overuse 142,805, 90,706, 70,525, 63,034 and 62,287 over five passes; stopped |
 | R1 | P1's placement | `--json build/flow/placed1/placed.json --no-place --router router1` | Router1 from the saved placement; 339,497 arcs to route, 227,386 left after 2,137 s, with the count falling by about 13,000 every ten minutes; stopped |
 
 ## Placement
@@ -63,8 +64,15 @@ the late tables). The nets that cross that region longest are the crossbar's
 two 256-bit lane buses (256 nets to each of lanes 4, 5 and 6) and the strips'
 256-bit port data into the crossbar. Every lane takes a tile at most every
 other cycle, so a 128-bit lane bus that carries a tile in two beats would
-halve the crossbar's output wiring. That change, and moving the table
-responses nearer their lanes, are the next steps. They were not made here.
+halve the crossbar's output wiring. Trial T3 tested that with the wiring of such buses: with
+128 wires a lane bus (and the crossbar 1,046 LUT sites smaller) router2's
+overuse was 5 to 13% lower pass for pass than in S1 and still stopped
+falling, at about 62,000. Narrower lane buses alone therefore do not make
+the design routable. The demand is spread over the whole left half of the
+device (1.3 to 2.1 times the mean), so the next steps are to lower the
+utilization from 90% and to shorten the other long buses (strip ports into
+the crossbar, table responses to the lanes), with a placement saved once and
+routed again for each trial.
 
 ## What follows
 
