@@ -119,7 +119,7 @@ $(CONTROL)/ooc/report.json: $(CONTROL)/sources.digest
 	@mkdir -p $(CONTROL)/ooc
 	@echo "control-ooc: synthesis"
 	yosys -q -l $(CONTROL)/ooc/synth.log -p "read_slang --top kb_control $(CONTROL_SYNTH_RTL); \
-	  synth_ecp5 -top kb_control -json $(CONTROL)/ooc/kb_control.json; tee -o $(CONTROL)/ooc/stat.txt stat"
+	  synth_ecp5 -nowidelut -top kb_control -json $(CONTROL)/ooc/kb_control.json; tee -o $(CONTROL)/ooc/stat.txt stat"
 	@echo "control-ooc: place and route at 100 MHz"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CONTROL)/ooc/kb_control.json \
 	  --freq 100 --seed 1 --report $@.new --log $(CONTROL)/ooc/pnr.log -q

@@ -108,7 +108,7 @@ $(FRONT)/ooc.ok: $(FRONT)/sources.digest
 	  unit=$${entry%%:*}; mhz=$${entry##*:}; \
 	  echo "front-ooc: yosys synth_ecp5 of $$unit"; \
 	  yosys -q -l $(FRONT)/ooc/$$unit.synth.log -p "$(call FRONT_READ,$$unit,$(FRONT_RTL),-D KB_FABRIC_PIN_REGISTERS); \
-	    synth_ecp5 -top $$unit -json $(FRONT)/ooc/$$unit.json; tee -q -o $(FRONT)/ooc/$$unit.stat stat" || exit 1; \
+	    synth_ecp5 -nowidelut -top $$unit -json $(FRONT)/ooc/$$unit.json; tee -q -o $(FRONT)/ooc/$$unit.stat stat" || exit 1; \
 	  echo "front-ooc: nextpnr-ecp5 out of context, $$unit at $$mhz MHz"; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 \
 	    --json $(FRONT)/ooc/$$unit.json --freq $$mhz --log $(FRONT)/ooc/$$unit.pnr.log -q; \

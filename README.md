@@ -75,7 +75,7 @@ The figures below name the commit and the run record they come from.
 | Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
 | Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `.ci/run` on bad5a44, `runs/tb-top-checks.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411 |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8 | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md` |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone of e15b078 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 360 s (424 s on bad5a44 with place-and-route runs sharing the machine) | `.ci/run` on e15b078 and bad5a44 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
@@ -95,7 +95,7 @@ The figures below name the commit and the run record they come from.
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work.
-6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. `make front-ooc` and `make control-ooc` still use the default mapping.
+6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made: Icarus 13 rejects the unpacked array parameters of `kb_pkg` and `kb_lanczos_pkg`. The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).

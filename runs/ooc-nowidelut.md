@@ -150,6 +150,22 @@ of run B, so each needs a few levels removed rather than a new architecture.
   the final enable, or start the next row one cycle after the last tile is
   accepted.
 
+## Front end and control area
+
+`make front-ooc` and `make control-ooc` were changed to `synth_ecp5
+-nowidelut` later and run on the RTL of 36fe538 (seed 1, 100 MHz on every
+clock). Every clock passes.
+
+| Unit | LUT4 | FF | Fmax, routed |
+|---|---|---|---|
+| `kb_sensor_rx` | 508 | 360 | 122.82 MHz |
+| `kb_luma_front` | 105 | 296 | 166.67 MHz |
+| `kb_video_out` | 927 | 448 | 100.05 MHz |
+| `kb_control` | 1,286 (205 CCU2C, 13 DPR16X4) | 2,606 | control 115.62, SPI 171.79, engine 311.92, capture 389.71, output 336.02 MHz |
+
+The video output passes with 0.05 MHz to spare, so it is the unit nearest
+its aim.
+
 ## Not run and not checked
 
 - Hold was not looked at, and only one placement per command was run, so the
@@ -159,6 +175,4 @@ of run B, so each needs a few levels removed rather than a new architecture.
   routes between units are timed only by a whole-design run, which cannot
   complete while the design does not fit.
 - `make scaler-ooc` already used `-nowidelut` and was not run again.
-  `make front-ooc` and `make control-ooc` still use the default mapping and
-  were not changed or run.
 - No RTL changed, so no unit testbench was run.
