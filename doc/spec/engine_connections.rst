@@ -46,7 +46,7 @@ the position. Scale *k* feeds scaler *k* + 1 and strip buffer *k*.
 Strip buffers and tiles
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Strip buffer *k* keeps the last ``STRIP_ROWS[k]`` rows of scale *k* and
+Strip buffer *k* keeps the last ``strip_rows(k)`` rows of scale *k* and
 reports ``rows_written[k]``, the number of complete rows of the current frame.
 Window row *y* is ready when ``rows_written[k]`` ≥ *y* + 24.
 
@@ -60,7 +60,7 @@ scale are undefined.
 
 Every reader states the lowest window row it still needs. The strip buffer
 keeps rows from the minimum of those. Writing row *w* when *w* ≥ that
-minimum + ``STRIP_ROWS[k]`` is an overrun. The strip buffer reports it, the
+minimum + ``strip_rows(k)`` is an overrun. The strip buffer reports it, the
 frame is withheld with ``OVERRUN`` and aborted, and the row is written anyway.
 
 Survivors and detections

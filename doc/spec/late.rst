@@ -611,7 +611,7 @@ came to 3,903.
 Strip depth
 ~~~~~~~~~~~
 
-``STRIP_ROWS`` stays at 64 rows for scales 0 and 1. The strip buffer needs a
+The strip depth (``strip_rows``) stays at 64 rows for scales 0 and 1. The strip buffer needs a
 power of two of 4-row bands, and with 48 rows it stops at "no bank map for
 scale 0". Under Verilator with ``-Wno-fatal`` the build went on and ``make
 strip-test pyramid-test`` failed (strip 0: 7 of 63 checks, strip 1: 5 of 63,

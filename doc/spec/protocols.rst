@@ -18,7 +18,7 @@ readers are the scanner of its scale, which reads the rows of every window
 row, and the late lanes, which load bands. Every reader states the lowest
 row it still needs, and the strip keeps its rows from the minimum of those.
 A producer write of row *w* with *w* at or above that minimum plus
-``STRIP_ROWS`` is an overrun, which withholds and aborts the frame.
+``strip_rows(k)`` is an overrun, which withholds and aborts the frame.
 
 The following rules are required. The model fails without each of the
 first three (planted bugs 1 to 3).

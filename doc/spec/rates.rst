@@ -322,7 +322,7 @@ and the 28-row figures from ``kbcycle --full``, both run on 2026-12-21.
 Strip depths
 ~~~~~~~~~~~~
 
-The strips keep the depths of ``STRIP_ROWS`` in ``kb_pkg``: 64 rows for
+The strips keep the depths of ``strip_rows`` in ``kb_pkg``: 64 rows for
 scales 0 and 1 and 32 for the others. In every carried scenario the peaks
 stay at or below 38 rows on scales 0 and 1. The small scales reach 32 rows
 only where the scheduler closes a segment early because the strip is within

@@ -281,7 +281,7 @@ input line times on average, which gives the following slack.
      - 32 or more
 
 Late-stage work is concentrated at scales 0 and 1, where 32 rows would leave
-only 8 and 11 line times. The depths are those of ``kb_pkg::STRIP_ROWS`` and
+only 8 and 11 line times. The depths are those of ``kb_pkg::strip_rows`` and
 the bank maps below are derived from it, so a change of depth changes the
 maps.
 

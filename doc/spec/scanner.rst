@@ -355,7 +355,7 @@ strip would overrun first. For scale *k* it rates
    d_k = \min(64, \max(1, y_k + R_k - w_k)) \cdot P_k
 
 where *y*\ :sub:`k` is the next window row to fetch, *R*\ :sub:`k` is
-``STRIP_ROWS[k]``, *w*\ :sub:`k` is ``rows_written[k]`` and *P*\ :sub:`k` is
+``strip_rows(k)``, *w*\ :sub:`k` is ``rows_written[k]`` and *P*\ :sub:`k` is
 8, 11, 16, 23, 32, 45, 64, 91 and 128 for scales 0 to 8 (eight times the
 line times per row). The lowest *d*\ :sub:`k` wins, and the lower scale wins
 a tie. The rating and the choice take six pipeline cycles, so a choice is

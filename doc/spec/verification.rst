@@ -470,3 +470,99 @@ same luma statistics, because the variants only mirror and flip one scene, so
 a register that kept an older frame's value would pass there. The
 ``limit`` scenario's consecutive frames differ, and only there is
 ``LUMA_SQUARES_HIGH`` other than 0.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+The four-state run simulates ``kb_top`` in Icarus Verilog 13 with
+``-g2012`` and the behavioural PLLs, so that a flop that no reset reaches
+shows up as X on the pins. The bench (``tb/fourstate/tb_fourstate.sv``)
+starts ``osc_25m`` at 25 MHz and ``sensor_pclk`` at 74.25 MHz at time zero
+and holds the sensor bus low and ``spi_cs_n`` high. It waits until every
+domain has left reset as ``kb_resets`` releases it, which takes about
+1.01 ms for capture and output because of the sensor PLL restart time, and
+fails if one is still in reset after 3 ms. It then runs 4,000 control cycles
+with one SPI read of ``ID`` in the middle, which must return 0x4B420001.
+
+Each pin is sampled 50 ps after every edge of its own domain's clock. Where
+the documents state a value during reset, the bench checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Sampled at
+     - During reset
+     - After reset
+   * - ``irq_n``, ``sensor_reset_n``
+     - Rising edges of the control clock
+     - High
+     - Neither X nor Z
+   * - ``spi_miso``
+     - Rising edges of the control clock while ``spi_cs_n`` is high, every
+       edge of ``spi_sck`` and ``spi_cs_n`` while it is low
+     - Z while ``spi_cs_n`` is high
+     - 0 or 1 while ``spi_cs_n`` is low
+   * - ``video_pclk``, ``video_fv``, ``video_lv``, ``video_data``
+     - Both edges of the output pixel clock
+     - ``video_pclk`` low
+     - Neither X nor Z
+
+The bench prints each reset release, the check count before the ``ID``
+read and the read value as it runs, and ends with a line that begins with
+``PASS`` or ``FAIL``. It exits with status 1 on a failure.
+
+You run it with ``make fourstate``, which checks that the ``iverilog`` on
+``PATH`` is version 13 and writes its logs to ``build/fourstate/``. The
+target is outside CI, because ``kb_top`` does not yet elaborate in Icarus 13
+and the target fails.
+
+Icarus 13 rejects the following constructs of the design. An assertion
+inside Icarus stops elaboration at the first one it meets in a module, so
+the list is complete only for the constructs that the elaboration reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Construct
+     - Where
+   * - Unpacked array parameter
+     - ``kb_lanczos_pkg::MAGNITUDE``
+   * - Assignment pattern with member names (``'{kind: ...}``) or with a
+       type (``window_word_t'{...}``)
+     - ``kb_sensor_rx``, ``kb_grouping``, ``kb_late_lane``, ``kb_scanner``,
+       ``kb_segment_scheduler``, ``kb_strip_buffer``
+   * - Bit select of a function result
+     - ``kb_grouping``, ``kb_late_tables``
+   * - Generate block without ``if`` or ``for``
+     - ``kb_engine`` (``strip0``, ``strip5``)
+   * - Member of an element of an unpacked array of structs
+     - ``kb_sensor_rx``, ``kb_late_lane``, ``kb_scanner``,
+       ``kb_scanner_fetch``, ``kb_segment_scheduler``, ``kb_strip_buffer``,
+       ``kb_strip_crossbar``
+   * - Copy of a whole unpacked array in a procedure
+     - ``kb_scaler``, ``kb_late_band``, ``kb_scanner_fetch``
+   * - Element of a packed multidimensional array indexed by a loop variable
+     - ``kb_grouping``, ``kb_late_band``, ``kb_late_tables``,
+       ``kb_stage_evaluator``, ``kb_scanner_fetch``
+   * - Enum assigned from a conditional of two enum values
+     - ``kb_luma_front``, ``kb_engine_frame``, ``kb_grouping``
+   * - Struct parameter read by member, packed-array parameter
+     - ``kb_strip_buffer`` (``LAYOUT``, ``MEMBER_TILES``), ``kb_late_band``
+       (``TILE_TABLE``, ``ROW_TABLE``, ``GROUP_TABLE``)
+
+Note that Icarus 13 accepts a parameter of a packed struct array type but
+reads its elements as zero, so the tables of ``kb_late_band`` must be read
+through a net or rewritten before a run can be trusted.
+
+The control, capture and output areas elaborate once ``kb_sensor_rx`` and
+``kb_luma_front`` are rewritten. In that state, with an idle stand-in for
+the engine, ``irq_n``, ``sensor_reset_n`` and the video pins pass, but the
+SPI slave does not. Its shift state is cleared by a rising edge of the
+clear, and its toggles and held words by a rising edge of the control
+reset. Both are already high at time zero, and ``spi_sck`` does not run
+before the first transfer, so these flops stay X. ``spi_miso`` is then X for
+the command, address and dummy bytes of the first transfer, and every read
+returns 0. The device starts these flops at their reset values, so the
+failure is one of simulation, but the four-state run cannot pass until the
+slave is reset without an edge.

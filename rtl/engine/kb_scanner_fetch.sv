@@ -54,12 +54,12 @@ module kb_scanner_fetch
     endcase
   endfunction
 
-  // widest deadline among the owned scales, with at most STRIP_ROWS - WINDOW rows of slack
+  // widest deadline among the owned scales, with at most strip_rows - WINDOW rows of slack
   function automatic int deadline_bits();
     int most = 1;
     for (int k = FIRST_SCALE; k <= LAST_SCALE; k++) begin
-      if ($clog2((STRIP_ROWS[k] - WINDOW) * int'(row_period(k)) + 1) > most) begin
-        most = $clog2((STRIP_ROWS[k] - WINDOW) * int'(row_period(k)) + 1);
+      if ($clog2((strip_rows(k) - WINDOW) * int'(row_period(k)) + 1) > most) begin
+        most = $clog2((strip_rows(k) - WINDOW) * int'(row_period(k)) + 1);
       end
     end
     return most;
@@ -182,7 +182,7 @@ module kb_scanner_fetch
   logic [OWNED-1:0][DEADLINE_BITS-1:0] rated;
 
   for (genvar k = 0; k < OWNED; k++) begin : g_rate
-    localparam int ROWS = STRIP_ROWS[FIRST_SCALE + k];
+    localparam int ROWS = strip_rows(FIRST_SCALE + k);
     localparam int SLACK_BITS = $clog2(ROWS - WINDOW + 1);
     localparam logic [7:0] PERIOD = row_period(FIRST_SCALE + k);
 
@@ -192,8 +192,8 @@ module kb_scanner_fetch
     logic [SLACK_BITS-1:0] slack;
 
     // A ready row has WINDOW rows or more written beyond it, so it has at most
-    // STRIP_ROWS - WINDOW rows of headroom and the limit of 64 never applies.
-    // STRIP_ROWS is a multiple of 2 ** SLACK_BITS, so the low bits of
+    // ROWS - WINDOW rows of headroom and the limit of 64 never applies.
+    // ROWS is a multiple of 2 ** SLACK_BITS, so the low bits of
     // next_row - rows_written are the headroom.
     assign headroom = 11'(next_row[k]) - 11'(rows_written[FIRST_SCALE + k]);
 

@@ -52,7 +52,7 @@ module kb_strip_buffer
     return base;
   endfunction
 
-  localparam int DEPTH = STRIP_ROWS[SCALE];
+  localparam int DEPTH = strip_rows(SCALE);
   localparam int DEPTH_BITS = $clog2(DEPTH);
   localparam int BANDS = DEPTH / TILE_ROWS;
   localparam int BAND_BITS = $clog2(BANDS);
@@ -108,7 +108,7 @@ module kb_strip_buffer
     $error("kb_strip_buffer: no bank map for scale %0d", SCALE);
   end
   for (genvar g = 1; g < GROUP; g++) begin : g_depth_check
-    if (STRIP_ROWS[SCALE+g] != DEPTH) begin : g_mismatch
+    if (strip_rows(SCALE + g) != DEPTH) begin : g_mismatch
       $error("kb_strip_buffer: group scales need one strip depth");
     end
   end

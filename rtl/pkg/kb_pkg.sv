@@ -15,7 +15,12 @@ package kb_pkg;
   localparam int STAGES_PER_TABLE_RAM = 8;
 
   // strip depth per scale, rows
-  localparam int STRIP_ROWS [SCALES] = '{64, 64, 32, 32, 32, 32, 32, 32, 32};
+  function automatic int strip_rows(input int scale);
+    case (scale)
+      0, 1: return 64;
+      default: return 32;
+    endcase
+  endfunction
 
   typedef logic [3:0] scale_t;
   typedef logic [10:0] column_t;

@@ -4,7 +4,7 @@ module tb_strip_rows;
 
   localparam int SCALE = 2;
   localparam int PORT = 3;
-  localparam int DEPTH = STRIP_ROWS[SCALE];
+  localparam int DEPTH = strip_rows(SCALE);
   localparam int READERS = 1 + LATE_LANES;
   localparam int MAX_WIDTH_TB = 256;
   localparam int MAX_HEIGHT_TB = 64;
