@@ -36,6 +36,7 @@ Other targets, outside CI:
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
+| `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
 | `make cyclemodel-ring` | The cycle model with the late band ring |
 
@@ -98,7 +99,7 @@ The figures below name the commit and the run record they come from.
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
-9. The four-state Icarus run cannot be made: Icarus 13 rejects the unpacked array parameters of `kb_pkg` and `kb_lanczos_pkg`. The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
+9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) fails at elaboration: Icarus 13 rejects the unpacked array parameter of `kb_lanczos_pkg` and, in the engine, members of elements of unpacked struct arrays (an assertion inside Icarus), assignment patterns with member names and about a dozen other constructs, listed by file and line in `runs/fourstate.md`. With the engine replaced by an idle stand-in in a scratch copy, `irq_n`, `sensor_reset_n` and the video pins pass, but `spi_miso` is X for the first transfer and every read returns 0, because the SPI slave's flops are cleared only by an edge of their clear or reset (a simulation effect, since the device starts them at their reset values). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
 11. The top-level testbench does not judge `irq_n` from power-up to the first `ID` read, never enables `OVERRUN` as an interrupt, and in `normal3`, `deadline` and `malformed` every frame has the same luma sums, so only `limit` would catch a statistics register stuck at an older frame (`runs/tb-top-checks.md`).
 12. The planted faults F002 and F007 were judged equivalent by reasoning, not by a proof. No row falls on the flow settings yet.
