@@ -14,7 +14,7 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/split.tcl flow/synth_unit.tcl flow/
   flow/stitch.tcl flow/elaborate.tcl rtl/lint.vlt mk/flow.mk
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
-.PHONY: lint synth pack place pnr pnr-seeds bitstream doc-check FORCE
+.PHONY: lint synth pack place route pnr pnr-seeds bitstream doc-check FORCE
 TEST_TARGETS += lint synth pack doc-check
 FULL_TARGETS += pnr-seeds bitstream
 
@@ -88,6 +88,20 @@ $(FLOW)/place%/place.stamp: $(FLOW)/synth.stamp FORCE
 	  $(STAMP) write $@ -- $(PNR_INPUTS); fi
 	grep -E "Max frequency for clock" $(dir $@)place.log
 	$(PY) tools/placement_png.py $(dir $@)placed.json $(dir $@)placement.png --depth 2
+
+# route a saved placement with router1, for when router2 does not converge
+route: $(FLOW)/place$(SEED)/route.stamp
+$(FLOW)/place%/route.stamp: $(FLOW)/place%/place.stamp FORCE
+	@if $(STAMP) check $@ $(dir $@)report.json -- $(dir $@)placed.json mk/flow.mk; then echo "route: seed $* inputs unchanged, results kept"; else \
+	  echo "route: seed $* started $$(date -u +%T)"; \
+	  rm -f $(dir $@)report.json; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(dir $@)placed.json --no-place --seed $* \
+	    --router router1 --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
+	    --report $(dir $@)report.json --log $(dir $@)route.log -q; \
+	  echo $$? > $(dir $@)exit_status; \
+	  if [ -s $(dir $@)report.json ]; then $(STAMP) write $@ -- $(dir $@)placed.json mk/flow.mk; fi; fi
+	$(PY) tools/pnr_report.py --log $(dir $@)route.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
+	  status=$$?; cat $(dir $@)summary.txt; echo "route: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
 
 pnr-seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.stamp)

@@ -33,6 +33,7 @@ Other targets, outside CI:
 | `make full` | Full-size runs: frames and cascades at 1280x720, the cycle model's scenarios, unit tests' long runs, place and route on four seeds, the bitstream |
 | `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2) |
 | `make place SEED=n` | Placement alone, with its picture and the placer's clock estimates |
+| `make route SEED=n` | Router1 on the placement that `make place SEED=n` saved |
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
