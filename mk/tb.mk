@@ -8,8 +8,9 @@ TB_RTL_LIST := rtl/files.f
 TB_RTL = $(shell grep -v '^\#' $(TB_RTL_LIST) 2>/dev/null | grep -v '^$$')
 TB_CASES := $(addprefix tests/cases/,uniform_192x108.pgm lowthird_256x144.pgm row_256x144.pgm avg3.cascade avg5.cascade)
 TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature limit \
-  fv_lead load clock_stop control_reset
-TB_FAULTS := 1 2 3 4 5 6 7
+  overrun fv_lead load clock_stop control_reset
+# planted faults of the stand-in design, each with the scenario that must catch it
+TB_FAULTS := 1:fv_lead 2:fv_lead 3:fv_lead 4:fv_lead 5:fv_lead 6:fv_lead 7:fv_lead 8:fv_lead 9:normal3
 TB_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(CURDIR)/model/include -I$(CURDIR)/tb/top
 TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 6 --output-split 4000 -O3 -DKB_BEHAVIOURAL_PLL \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kb_top \
@@ -54,10 +55,13 @@ $(TB)/mock/selftest.ok: $(TB)/mock/tb_top $(TB_CASES)
 	@echo "tb-selftest: clean stand-in design, with and without stalls"
 	$(call tb_run,$(TB)/mock/clean.log,timeout 300 $(TB)/mock/tb_top --scenario normal3)
 	$(call tb_run,$(TB)/mock/regular.log,timeout 300 $(TB)/mock/tb_top --scenario fv_lead)
-	@for fault in $(TB_FAULTS); do \
-	  echo "tb-selftest: planted fault $$fault must fail"; \
-	  if timeout 300 $(TB)/mock/tb_top --scenario fv_lead --fault $$fault > $(TB)/mock/fault$$fault.log 2>&1; then \
+	@for entry in $(TB_FAULTS); do \
+	  fault=$${entry%%:*}; scenario=$${entry#*:}; \
+	  echo "tb-selftest: planted fault $$fault must fail in $$scenario"; \
+	  if timeout 300 $(TB)/mock/tb_top --scenario $$scenario --fault $$fault > $(TB)/mock/fault$$fault.log 2>&1; then \
 	    echo "tb-selftest: FAIL, fault $$fault passed"; exit 1; \
+	  elif ! grep -q '^FAIL' $(TB)/mock/fault$$fault.log; then \
+	    echo "tb-selftest: FAIL, fault $$fault ended without a failing check"; tail -3 $(TB)/mock/fault$$fault.log; exit 1; \
 	  else echo "tb-selftest: fault $$fault caught: $$(grep -m1 '^FAIL' $(TB)/mock/fault$$fault.log)"; fi; \
 	done
 	@touch $@

@@ -58,8 +58,11 @@ Stimulus
        ``irq_n`` again
 
 The frames are the committed scenes of ``tests/cases/``, mirrored and flipped
-so that consecutive frames carry different detections. A 32-stage cascade
-takes 5.3 ms of SPI traffic and a 64-stage cascade 10.6 ms.
+so that consecutive frames carry different detections. Mirroring and flipping
+leave the luma sums as they were, so ``normal3``, ``malformed``, ``deadline``
+and ``overrun`` also change ``BLACK_LEVEL`` or ``GAIN`` between frames, as the
+scenario table gives, and each of their frames has luma statistics of its own.
+A 32-stage cascade takes 5.3 ms of SPI traffic and a 64-stage cascade 10.6 ms.
 
 Checks
 ~~~~~~
@@ -111,6 +114,12 @@ group counts once as passed or failed, and the run ends with the line
      - ``irq_n`` is low exactly while ``EVENTS & IRQ_ENABLE`` is not zero,
        judged wherever the expected bits are settled (below), once for the
        whole run
+   * - ``irq_n from power-up to the first ID read``
+     - ``irq_n`` is high at every evaluation of the design from the first one
+       to the end of the first read that returns the correct ``ID``, because
+       the control reset holds the pin high and ``IRQ_ENABLE`` is 0 after it.
+       The design is evaluated at every edge of the behavioural PLLs' clocks,
+       so every control clock is among the samples
    * - ``EVENTS reads against the expected events``
      - Every read of ``EVENTS``, by a scenario or by the interrupt host,
        shows the expected value of each bit whose expectation is settled at
@@ -168,14 +177,24 @@ read settles every unknown bit to the value read.
      - 1 µs from the word's 32nd rising ``spi_sck`` edge
    * - Control reset: every bit of both registers 0, ``irq_n`` not judged
        inside the window
-     - From power-up to the first correct ``ID``, and 1 µs from the
-       oscillator stop in ``control_reset``
+     - From power-up to the first correct ``ID`` (judged by its own check
+       instead), and 1 µs from the oscillator stop in ``control_reset``
+   * - ``OVERRUN``, for a frame that ``overrun`` scans with its heavy model
+     - 0.5 µs before to 2 µs after the accepted frame end
+   * - ``WRITE_REFUSED``, for the ``STAGE_COUNT`` write that ``overrun`` makes
+       while the engine scans
+     - 1 µs from the word's 32nd rising ``spi_sck`` edge
    * - ``EVENTS`` read
      - 0.1 µs before to 0.3 µs after the request edge of the word
 
-``OVERRUN`` is never expected, because a late frame's header does not show
-it, and no scenario enables it. ``WRITE_REFUSED`` is expected to stay 0,
-because the testbench writes the model only while ``ENGINE_IDLE`` is 1.
+The engine hands an overrun frame off when it takes the frame's ``END``
+mark, so its frame report, which raises ``OVERRUN``, follows the accepted
+frame end. ``OVERRUN`` is tracked only in ``overrun``, where the testbench
+knows which frames overrun. In every other scenario it is unknown
+throughout and not enabled, because a late frame's header does not show it.
+``WRITE_REFUSED`` is expected to stay 0 apart from the one refused write of
+``overrun``, because the testbench otherwise writes the model only while
+``ENGINE_IDLE`` is 1.
 
 A time-out, a missing file, a model error or an output frame that never
 appears ends the scenario with a failure.
@@ -190,7 +209,10 @@ Scenarios
      - Stimulus
      - Scenario checks, beyond those of every frame
    * - ``normal3``
-     - ``avg3`` on ``uniform_192x108``, 6 frames with stalls
+     - ``avg3`` on ``uniform_192x108``, 6 frames with stalls. Frame *k*
+       (from 0) has ``BLACK_LEVEL`` 12 *k* and ``GAIN`` 272 for odd *k* and
+       240 for even *k* (256 for *k* = 0), written in the middle of frame
+       *k* - 1
      - Every frame reported with records
    * - ``normal5``
      - ``avg5`` on ``lowthird_256x144`` and ``row_256x144``, 6 frames with
@@ -198,7 +220,8 @@ Scenarios
      - Every frame reported with records
    * - ``malformed``
      - A short line, a long line, 5 lines missing, 5 lines extra, each
-       followed by a good frame
+       followed by a good frame. Each such pair has the ``BLACK_LEVEL`` and
+       ``GAIN`` of frame *k* of ``normal3``, *k* = 1 to 4, written before it
      - ``MALFORMED`` withheld, ``LINE_COUNT``, ``LINE_PERIOD``,
        ``EVENTS.MALFORMED_INPUT``, the next frame reported normally.
        ``IRQ_ENABLE`` holds ``MALFORMED_INPUT`` and ``WITHHELD``
@@ -219,10 +242,27 @@ Scenarios
        searched between 1 and
        20, then the line blanking at the last late ``GAP``, so that the
        engine's handoff lands on both sides of the start of line
-       *H* + *G* + 1. Both sides are then repeated
+       *H* + *G* + 1. Both sides are then repeated. ``BLACK_LEVEL`` rises by 4
+       from frame to frame at unity ``GAIN``, which lowers every luma value by
+       exactly 1 and leaves the scale 0 LBP codes as they were
      - Every frame is either exact or withheld with ``LATE`` and no records,
        both outcomes occur, and ``EVENTS.LATE`` is set. ``IRQ_ENABLE``
        holds ``LATE`` alone, so ``irq_n`` falls for the late frames only
+   * - ``overrun``
+     - ``avg3`` on ``uniform_192x108`` for one frame. Then, for two frames,
+       the same cascade with every threshold at -131,072 except the last at
+       131,071, loaded as ``STAGE_COUNT`` and the ``STAGE_PARAM`` words alone,
+       so that every window runs all 32 stages (24 late evaluations a
+       window, against the sustained-load limits of 2.76 and 4.32 of the
+       rates section). In the middle of the first of them ``STAGE_COUNT`` is
+       written while the engine scans. Then ``avg3`` again for one frame.
+       Luma settings change between frames as in ``normal3``, and
+       ``IRQ_ENABLE`` holds ``OVERRUN`` and ``WRITE_REFUSED``
+     - The two heavy frames are withheld with ``WITHHELD`` and ``OVERRUN``
+       alone and no records, and ``irq_n`` falls inside each one's
+       ``OVERRUN`` window. The refused write sets ``WRITE_REFUSED`` and leaves
+       ``STAGE_COUNT`` and ``MODEL_VALID`` as they were. The frames before
+       and after are exact, and ``irq_n`` falls exactly three times
    * - ``glitch``
      - At line *H* + 15: a one-clock ``sensor_fv`` pulse, one of
        ``FV_FILTER`` - 1 clocks, one of two line times, and one that holds
@@ -294,11 +334,13 @@ Running
      - Action
    * - ``tb-selftest``
      - Builds the testbench against the stand-in design and runs
-       ``normal3`` and ``fv_lead`` clean, then ``fv_lead`` with each of seven
+       ``normal3`` and ``fv_lead`` clean, then ``fv_lead`` with each of eight
        planted faults (a payload byte, a video pixel, a jump of the
        passthrough delay, a register read bit, a gap one line too long,
-       ``LUMA_SUM`` one too high and ``irq_n`` stuck high). The clean runs
-       must pass and every faulty one must fail (CI)
+       ``LUMA_SUM`` one too high, ``irq_n`` stuck high and ``irq_n`` low
+       until the first ``ID`` read), and ``normal3`` with a ninth (the luma
+       registers one frame behind). The clean runs must pass, and every
+       faulty one must fail with at least one failed check (CI)
    * - ``tb-build``
      - Verilates ``kb_top`` from ``rtl/files.f`` with the testbench into
        ``build/tb/obj/tb_top``
@@ -325,11 +367,12 @@ must make its check fail, which shows that the check can fail.
 Results
 ~~~~~~~
 
-The table gives the CI scenarios as run on 2026-12-21 at 19:18 UTC with
-``make -k -j4 tb-selftest tb-normal3 ... tb-control_reset tb-limit``, on the
-RTL of commit 8a6c20c. Four scenarios ran at a time, one core each, so the
-wall times are longer than on an idle machine. Every planted fault of
-``make tb-selftest`` was caught in the same run.
+The table gives the CI scenarios as run on 2026-12-22 at 00:33 UTC with
+``make -k -j4 tb-selftest tb-normal3 ... tb-control_reset``, on the RTL of
+commit 36fe538, four scenarios at a time on four cores. Every planted fault
+of ``make tb-selftest`` was caught in the same run. After a last change to
+comments and to the stand-in design, ``make -k -j4 tb-selftest tb-normal3
+tb-deadline tb-malformed tb-limit tb-overrun`` gave the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -340,92 +383,94 @@ wall times are longer than on an idle machine. Every planted fault of
      - Simulated
      - Wall time
    * - ``normal3``
-     - 31
+     - 32
      - 0
      - 9.8 ms
-     - 72 s
+     - 62 s
    * - ``normal5``
-     - 27
+     - 28
      - 4
      - 16.9 ms
-     - 129 s
+     - 105 s
    * - ``malformed``
-     - 50
+     - 51
      - 0
      - 10.8 ms
-     - 86 s
+     - 70 s
    * - ``reset_capture``
-     - 40
+     - 41
      - 0
      - 10.6 ms
-     - 79 s
+     - 65 s
    * - ``reset_engine``
-     - 38
+     - 39
      - 0
      - 10.2 ms
-     - 75 s
+     - 56 s
    * - ``reset_output``
-     - 42
+     - 43
      - 0
      - 11.1 ms
-     - 76 s
+     - 62 s
    * - ``deadline``
-     - 67
+     - 64
      - 0
-     - 23.1 ms
-     - 146 s
+     - 22.3 ms
+     - 84 s
    * - ``glitch``
-     - 45
+     - 46
      - 0
      - 10.6 ms
-     - 74 s
+     - 50 s
    * - ``feature``
-     - 24
+     - 25
      - 0
      - 8.3 ms
-     - 56 s
+     - 28 s
    * - ``limit``
-     - 48
+     - 49
      - 0
      - 11.4 ms
-     - 72 s
+     - 39 s
+   * - ``overrun``
+     - 28
+     - 0
+     - 8.4 ms
+     - 35 s
    * - ``fv_lead``
-     - 19
+     - 20
      - 0
      - 7.8 ms
-     - 44 s
+     - 34 s
    * - ``load``
-     - 40
+     - 41
      - 0
      - 10.2 ms
-     - 59 s
+     - 43 s
    * - ``clock_stop``
-     - 29
+     - 30
      - 0
      - 10.6 ms
-     - 60 s
+     - 48 s
    * - ``control_reset``
-     - 31
-     - 1
+     - 33
+     - 0
      - 10.2 ms
-     - 61 s
+     - 45 s
 
 ``normal5`` fails on every ``row_256x144`` frame, which is withheld with
 ``OVERRUN``, although the scene's late load is 0.90 evaluations a window
-over 64 lines. ``control_reset`` fails because ``irq_n`` stays low for
-6.6 µs of the control reset (from 7,495.6 to 7,502.1 µs, the oscillator
-having stopped at 7,494.6 µs), where the control section has it high. The
-flop that drives ``irq_n`` has a synchronous reset, and the control clock
-stops while the upper-right PLL is unlocked, so the pin holds its last value
-until the clock returns. ``sensor_reset_n`` is made the same way. The deadline
-sweep crossed at ``GAP`` 15 with line blanking of 70 and 71 clocks, and the
-repeats fell the other way round (in time, then late), so the crossing moves
-by a clock between runs. After the clock stop the capture and output domains
-left reset 1.01 ms after the clock returned and the output resumed 1.43 ms
-after it, with the behavioural lock and the restart time of 50,000 control
-cycles. The run record of the checks added in this run is
-``runs/tb-top-checks.md``, and that of the earlier runs is
-``runs/tb-first-integration.md``.
+over 64 lines. The deadline sweep crossed at ``GAP`` 17 with line blanking
+of 67 and 68 clocks, and the repeats fell the same way (late, then in time).
+On the same RTL with ``BLACK_LEVEL`` held at 0 it crossed at ``GAP`` 18 with
+64 and 65 clocks, so the crossing moves by a few clocks of blanking with
+small changes of the engine's work. In ``overrun`` ``irq_n`` fell 0.37 µs
+after the accepted end of each heavy frame. After the clock stop the capture
+and output domains left reset 1.01 ms after the clock returned and the
+output resumed 1.43 ms after it, with the behavioural lock and the restart
+time of 50,000 control cycles. The run record of this run is
+``runs/tb-top-gaps.md``, and those of the earlier runs are
+``runs/tb-top-checks.md`` and ``runs/tb-first-integration.md``.
 
 ``make tb-full`` on the RTL of 10:45 UTC ran two 1280 x 720 frames at
 ``avg5`` in 171 s. Video, line timing, registers and the passthrough delay
@@ -435,16 +480,17 @@ cycles. The run record of the checks added in this run is
 
 The line coverage of ``rtl/`` over the CI scenarios was 95.8% (3,221 of
 3,361 lines with coverage points), from ``make -j2 tb-coverage`` on the RTL
-of 10:56 UTC, with the same pass and fail counts as the table. The least
+of 10:56 UTC on 2026-12-21, before ``overrun`` was added. The least
 covered files are the behavioural PLL models (68% and 74%),
 ``kb_strip_buffer`` (80%), ``kb_engine_frame`` (87%) and
 ``kb_clock_monitor`` (89%).
 
-In the run above the fourteen scenarios took 18 minutes of core time, four
-at a time, and 5.1 minutes of wall time with ``tb-selftest``. The ``limit``
-scenario adds 11.4 ms of simulated time, about a minute of one core. The
-Verilator build of ``kb_top`` took 15 minutes on two cores. A change to the
-testbench alone does not verilate again and rebuilds in about 15 s.
+In the run of the table the fifteen scenarios took 14 minutes of core time,
+four at a time, and 3.9 minutes of wall time with ``tb-selftest``. The
+``overrun`` scenario adds 8.4 ms of simulated time, about half a minute of
+one core. The Verilator build of ``kb_top`` took about 2 minutes on four
+cores. A change to the testbench alone does not verilate again and rebuilds
+in about 10 s.
 
 Limits
 ~~~~~~
@@ -458,15 +504,17 @@ control reset. A frame start inside that time would be misjudged. The
 behavioural PLLs have no jitter or phase error, and the SPI pins are
 sampled with no delay, so no setup or hold margin is checked.
 
-``irq_n`` is not judged from power-up to the first correct ``ID``, because
-simulation starts every flop at 0, where the device starts it at its reset
-value. It is not judged either inside the windows of the table of changes,
-or while an expected bit is unknown. It is judged over 78% to 99.9% of each
-scenario (least in ``clock_stop`` and ``reset_output``, whose cut frames
-leave the header bits unknown until the next ``EVENTS`` read).
-``OVERRUN`` is never enabled, because the testbench cannot tell it from the
-pins. In ``normal3``, ``deadline`` and ``malformed`` every frame has the
-same luma statistics, because the variants only mirror and flip one scene, so
-a register that kept an older frame's value would pass there. The
-``limit`` scenario's consecutive frames differ, and only there is
-``LUMA_SQUARES_HIGH`` other than 0.
+From power-up to the first correct ``ID``, ``irq_n`` is judged against high
+by its own check. After that it is not judged inside the windows of the table
+of changes, or while an expected bit is unknown. It is judged over 78%
+to 99.9% of each scenario (least in ``clock_stop`` and ``reset_output``, whose
+cut frames leave the header bits unknown until the next ``EVENTS`` read).
+``OVERRUN`` is enabled and tracked only in ``overrun``. Elsewhere an
+overrun fails the frame's payload check through ``OVERRUN`` or ``LATE`` in
+its header, but ``EVENTS.OVERRUN`` itself is not checked. In the reset
+scenarios, ``glitch``, ``feature``, ``fv_lead``, ``load``, ``clock_stop`` and
+``control_reset`` every frame still has the same luma statistics, and in
+``normal5`` frames two apart do. A register that kept an older frame's value
+is therefore caught in ``normal3``, ``malformed``, ``deadline``, ``overrun``
+and ``limit``, and in ``normal5`` only when it kept the frame just before.
+Only ``limit`` has ``LUMA_SQUARES_HIGH`` other than 0.

@@ -93,6 +93,20 @@ kb::Config Scoreboard::config_at(uint64_t index) const {
   return value;
 }
 
+ModelState Scoreboard::model_at(uint64_t index) const {
+  ModelState state;
+  for (const auto& entry : timeline_)
+    if (entry.first <= index) state = entry.second;
+  return state;
+}
+
+bool Scoreboard::overrun_at(uint64_t index) const {
+  bool expected = false;
+  for (const auto& entry : overruns_)
+    if (entry.first <= index) expected = entry.second;
+  return expected;
+}
+
 bool Scoreboard::well_formed(const InputFrame& frame, const kb::Config& value) const {
   if (frame.cut || frame.lines.size() != size_t(value.height)) return false;
   for (const InputLine& line : frame.lines)
@@ -110,6 +124,12 @@ void Scoreboard::input_ended(InputFrame& frame) {
                  format("frame %d malformed", frame.serial));
     return;
   }
+
+  // An overrun frame is handed off, and its report raises OVERRUN, when its END mark is taken.
+  ModelState state = model_at(frame.start);
+  if (irq && state.cascade && state.enable && overrun_at(frame.start))
+    irq->event(frame.end_time - kUs / 2, frame.end_time + 2 * kUs, kEventOverrun,
+               format("frame %d overrun", frame.serial));
 
   // Luma statistics with the arithmetic of the interface, from the samples driven
   Luma luma;
@@ -151,9 +171,7 @@ bool Scoreboard::luma_expected(Time read_time, Luma& expected, std::string& sour
 
 Scoreboard::Expected Scoreboard::expectation(const InputFrame& frame) {
   Expected expected;
-  ModelState state;
-  for (const auto& entry : timeline_)
-    if (entry.first <= frame.start) state = entry.second;
+  ModelState state = model_at(frame.start);
   kb::Config config = this->config;
   for (const auto& entry : configs_)
     if (entry.first <= frame.start) config = entry.second;
@@ -185,6 +203,7 @@ Scoreboard::Expected Scoreboard::expectation(const InputFrame& frame) {
     expected.result = kb::run_frame(model_config, scanned ? state.cascade : nullptr, raw, config.width,
                                     config.height, frame.number);
     expected.base = expected.result.flags;
+    if (scanned && overrun_at(frame.start)) expected.base = kb::kFlagWithheld | kb::kFlagOverrun;
     if (skew_limit && (expected.base & kb::kFlagDetectionLimit)) {
       log("scoreboard: frame %d expected without DETECTION_LIMIT (--skew limit)", frame.serial);
       expected.base &= uint16_t(~(kb::kFlagWithheld | kb::kFlagDetectionLimit));
@@ -558,6 +577,12 @@ void IrqChecker::observe(Time now, const PinsIn&, const PinsOut& out) {
   edges_.emplace_back(now, low);
 }
 
+Time IrqChecker::first_fall(Time from) const {
+  for (const auto& edge : edges_)
+    if (edge.first >= from && edge.second) return edge.first;
+  return kNever;
+}
+
 void IrqChecker::event(Time begin, Time end, uint32_t bits, const std::string& cause) {
   changes_.push_back(Change{begin, end, kSet, bits, cause});
 }
@@ -662,7 +687,7 @@ void IrqChecker::finish(Results& results, Time end) {
 
   int state[16];
   std::string cause[16];
-  for (int bit = 0; bit < 16; ++bit) state[bit] = bit < 8 && !(kEventsTracked >> bit & 1) ? 2 : 0;
+  for (int bit = 0; bit < 16; ++bit) state[bit] = bit < 8 && !(tracked_ >> bit & 1) ? 2 : 0;
   size_t edge = 0;
   bool low = edges_.front().second;
   Time judged = 0;
@@ -677,7 +702,7 @@ void IrqChecker::finish(Results& results, Time end) {
       if (change.end != now || change.kind == kRead) continue;
       for (int bit = 0; bit < 16; ++bit) {
         int value = target(change, bit);
-        if (value < 0 || (bit < 8 && !(kEventsTracked >> bit & 1))) continue;
+        if (value < 0 || (bit < 8 && !(tracked_ >> bit & 1))) continue;
         if (conflict[i] >> bit & 1) value = 2;
         if (value == 2 && state[bit] == 1 && change.kind == kMaybe) value = 1;
         state[bit] = value;
@@ -687,7 +712,7 @@ void IrqChecker::finish(Results& results, Time end) {
     for (const Change& read : changes_) {
       if (read.kind != kRead || read.end != now) continue;
       for (int bit = 0; bit < 8; ++bit) {
-        if (!(kEventsTracked >> bit & 1)) continue;
+        if (!(tracked_ >> bit & 1)) continue;
         bool busy = false;
         for (const Change& change : changes_)
           if (change.kind != kRead && target(change, bit) >= 0 && change.begin < read.end && read.begin < change.end)

@@ -78,7 +78,8 @@ constexpr uint32_t kEventClockLoss = 1u << 5;
 constexpr uint32_t kEventOverrun = 1u << 6;
 constexpr uint32_t kEventLate = 1u << 7;
 
-// Every EVENTS bit except OVERRUN follows from what the pins show.
+// Every EVENTS bit except OVERRUN follows from what the pins show. A scenario
+// that knows when its frames overrun tracks OVERRUN as well.
 constexpr uint32_t kEventsTracked = 0xFF & ~kEventOverrun;
 
 // Expected EVENTS and IRQ_ENABLE over time, and the irq_n level seen on the pin.
@@ -92,10 +93,14 @@ class IrqChecker : public Observer {
   void maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause);
   void enable(Time begin, Time end, uint32_t bits);
   void control_reset(Time begin, Time end);
+  void track(uint32_t bits) { tracked_ |= bits; }
   void transfer_done(const SpiTransfer& transfer);
   void finish(Results& results, Time end);
 
+  // time at which word k of a write takes effect
+  Time word_time(const SpiTransfer& transfer, size_t word) const { return bit_time(transfer, 55 + 32 * word); }
   int falls() const { return falls_; }
+  Time first_fall(Time from) const;
 
  private:
   enum Kind { kSet, kMaybe, kClear, kEnable, kReset, kRead };
@@ -110,6 +115,7 @@ class IrqChecker : public Observer {
 
   std::vector<Change> changes_;
   std::vector<std::pair<Time, bool>> edges_;
+  uint32_t tracked_ = kEventsTracked;
   bool level_low_ = false;
   bool started_ = false;
   int falls_ = 0;
@@ -157,6 +163,7 @@ class Scoreboard {
   bool skew_limit = false;
 
   void set_model(uint64_t from, const kb::Cascade* cascade, bool enable = true);
+  void set_overrun(uint64_t from, bool expected) { overruns_.emplace_back(from, expected); }
   void set_config(uint64_t from, const kb::Config& value);
   size_t add_window(const Window& window) {
     windows_.push_back(window);
@@ -195,12 +202,15 @@ class Scoreboard {
                       const kb::FrameResult* result);
   void account_missing(const InputFrame& upto);
   kb::Config config_at(uint64_t index) const;
+  ModelState model_at(uint64_t index) const;
+  bool overrun_at(uint64_t index) const;
   bool well_formed(const InputFrame& frame, const kb::Config& config) const;
 
   Results& results_;
   SpiHost& spi_;
   const SensorDriver& sensor_;
   std::vector<std::pair<uint64_t, ModelState>> timeline_;
+  std::vector<std::pair<uint64_t, bool>> overruns_;
   std::vector<std::pair<uint64_t, kb::Config>> configs_;
   std::set<int> headed_serials_;
   std::vector<Window> windows_;

@@ -47,7 +47,10 @@ Env::Env(const Options& settings)
   board.inputs = &capture.frames;
   board.irq = &irq;
   spi.on_finished = [this](const SpiTransfer& transfer) { irq.transfer_done(transfer); };
-  watch_.on_step = [this](Time now, const PinsOut& out) { service_irq(now, out); };
+  watch_.on_step = [this](Time now, const PinsOut& out) {
+    watch_power_up(now, out);
+    service_irq(now, out);
+  };
   board.skew_luma = options.skew == "luma";
   board.skew_limit = options.skew == "limit";
   log("bench: %s, seed %u, sensor drift %.0f ppm, oscillator drift %.0f ppm", bench.dut().name().c_str(),
@@ -131,11 +134,32 @@ void Env::service_irq(Time now, const PinsOut& out) {
   };
 }
 
+// Sample irq_n at every evaluation until the first correct ID read.
+void Env::watch_power_up(Time now, const PinsOut& out) {
+  if (bus_up_) return;
+  if (!power_up_samples_++) power_up_first_ = now;
+  if (out.irq_n) return;
+  ++power_up_lows_;
+  power_up_low_first_ = std::min(power_up_low_first_, now);
+  power_up_low_last_ = now;
+}
+
 void Env::power_up() {
   log("power-up: waiting for the register bus");
   poll(kId, ~0u, kIdValue, 500 * kUs, "ID after power-up");
+  bus_up_ = true;
 
-  // Simulation starts every flop at 0, where the device starts it at its reset value.
+  // The control reset holds irq_n high, and IRQ_ENABLE is 0 after it, so irq_n stays high throughout.
+  Check pin(results, "irq_n from power-up to the first ID read");
+  pin.expect(power_up_samples_ > 0, "irq_n was never sampled before the first ID read");
+  if (power_up_lows_)
+    pin.error(format("irq_n low at %llu of %llu samples, from %.3f to %.3f us", (unsigned long long)power_up_lows_,
+                     (unsigned long long)power_up_samples_, power_up_low_first_ / 1e6, power_up_low_last_ / 1e6));
+  pin.note(format("high at all %llu samples from %.3f to %.3f us", (unsigned long long)power_up_samples_,
+                  power_up_first_ / 1e6, bench.now() / 1e6));
+  pin.close();
+
+  // EVENTS and IRQ_ENABLE are known to be 0 from the first correct ID on.
   irq.control_reset(0, bench.now());
   Check check(results, "power-up");
   uint32_t status = poll(kStatus, kSensorPllLock | kCaptureInReset | kEngineInReset | kOutputInReset, kSensorPllLock,

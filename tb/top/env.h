@@ -113,6 +113,7 @@ class Env {
   std::map<std::string, kb::Frame> images_;
   std::map<std::string, kb::Cascade> cascades_;
   void service_irq(Time now, const PinsOut& out);
+  void watch_power_up(Time now, const PinsOut& out);
 
   std::deque<kb::Cascade> kept_;
   PinWatch watch_;
@@ -122,6 +123,14 @@ class Env {
   bool servicing_ = false;
   Time service_after_ = 0;
   int services_ = 0;
+
+  // irq_n from power-up to the first correct ID
+  bool bus_up_ = false;
+  uint64_t power_up_samples_ = 0;
+  uint64_t power_up_lows_ = 0;
+  Time power_up_first_ = kNever;
+  Time power_up_low_first_ = kNever;
+  Time power_up_low_last_ = 0;
 };
 
 std::vector<uint32_t> stage_words(const kb::Cascade& cascade);

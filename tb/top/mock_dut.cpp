@@ -39,6 +39,8 @@ class MockDut : public Dut {
   uint32_t irq_enable_ = 0;
   int black_level_ = 0, gain_ = 256;
   uint64_t luma_sum_ = 0, luma_squares_ = 0;
+  uint64_t older_sum_ = 0, older_squares_ = 0;
+  bool bus_seen_ = false;
   uint64_t header_at_ = ~uint64_t(0);
   uint32_t header_events_ = 0;
   int width_ = 1280, height_ = 720, gap_ = 20, filter_ = 1650, stage_count_ = 8;
@@ -55,6 +57,7 @@ class MockDut : public Dut {
   uint32_t frame_number_ = 0;
   int frame_serial_ = 0;
   int frame_width_ = 0, frame_height_ = 0, frame_gap_ = 0;
+  int frame_black_level_ = 0, frame_gain_ = 256;
   bool frame_scanned_ = false;
   uint64_t line1_ = 0;
   uint64_t delay_ = 7;
@@ -68,7 +71,7 @@ void MockDut::eval(Time, const PinsIn& in, PinsOut& out) {
   spi(in, out);
   if (in.sensor_pclk && !last_.sensor_pclk) video_clock(in, out);
   out.video_pclk = !in.sensor_pclk;
-  out.irq_n = fault_ == 7 || !(events_ & irq_enable_);
+  out.irq_n = (fault_ == 7 || !(events_ & irq_enable_)) && (fault_ != 8 || bus_seen_);
   out.sensor_reset_n = !(control_ >> 8 & 1);
   last_ = in;
 }
@@ -110,7 +113,9 @@ void MockDut::spi(const PinsIn& in, PinsOut& out) {
 uint32_t MockDut::read_register(uint16_t address) {
   bool load_request = control_ >> 1 & 1;
   switch (address) {
-    case 0x0000: return 0x4B420001;
+    case 0x0000:
+      bus_seen_ = true;
+      return 0x4B420001;
     case 0x0001: return control_;
     case 0x0002: return uint32_t(load_request) | uint32_t(model_valid_) << 1 | 1u << 3 | 1u << 4;
     case 0x0003: return events_;
@@ -214,6 +219,8 @@ void MockDut::video_clock(const PinsIn& in, PinsOut& out) {
     frame_width_ = width_;
     frame_height_ = height_;
     frame_gap_ = gap_ + (fault_ == 5 && frame_serial_ == 2 ? 1 : 0);
+    frame_black_level_ = black_level_;
+    frame_gain_ = gain_;
     frame_scanned_ = model_valid_ && (control_ & 1) && !(control_ & 2);
     line1_ = index_ + delay_;
     fv_on_ = line1_;
@@ -256,8 +263,8 @@ void MockDut::frame_done() {
   config.width = frame_width_;
   config.height = frame_height_;
   config.gap = frame_gap_;
-  config.black_level = black_level_;
-  config.gain = gain_;
+  config.black_level = frame_black_level_;
+  config.gain = frame_gain_;
   std::vector<uint8_t> payload;
   kb::FrameResult result;
   if (well_formed) {
@@ -270,6 +277,15 @@ void MockDut::frame_done() {
     payload = result.payload;
     luma_sum_ = result.luma_sum + (fault_ == 6 ? 1 : 0);
     luma_squares_ = result.luma_squares;
+
+    // Fault 9 shows the statistics of the frame before, once there is one.
+    if (fault_ == 9 && older_sum_) {
+      std::swap(luma_sum_, older_sum_);
+      std::swap(luma_squares_, older_squares_);
+    } else {
+      older_sum_ = luma_sum_;
+      older_squares_ = luma_squares_;
+    }
   } else {
     payload = kb::build_payload(number, kb::kFlagWithheld | kb::kFlagMalformed, {}, frame_width_);
     events_ |= 1u << 4;

@@ -31,6 +31,9 @@ void use_stalls(Env& env) {
   env.board.regular_timing = false;
 }
 
+// Black level and gain for frame index of a run, so that consecutive frames differ in luma
+void step_luma(Env& env, int index) { env.set_luma(12 * index, index % 2 ? 272 : 240); }
+
 // Outcome of one input frame
 const Outcome* outcome_of(Env& env, int serial) {
   for (const Outcome& outcome : env.board.outcomes)
@@ -38,12 +41,22 @@ const Outcome* outcome_of(Env& env, int serial) {
   return nullptr;
 }
 
-void normal(Env& env, const std::string& cascade, const std::vector<std::string>& scenes, int count) {
+void normal(Env& env, const std::string& cascade, const std::vector<std::string>& scenes, int count,
+            bool vary_luma) {
   std::vector<kb::Frame> frames = variants(env, scenes);
   bring_up(env, frames.front(), 20, cascade);
   use_stalls(env);
+  int first = env.next_serial();
+  int outputs = env.board.output_frames;
   env.play(frames, count);
-  env.wait_outputs(count, "the normal frames");
+
+  // Set the next frame's BLACK_LEVEL and GAIN in the middle of each frame.
+  if (vary_luma)
+    for (int i = 1; i < count; ++i) {
+      env.wait_line(first + i - 1, frames.front().height / 2, format("the middle of frame %d", first + i - 1));
+      step_luma(env, i);
+    }
+  env.wait_outputs(count - (env.board.output_frames - outputs), "the normal frames");
 
   Check check(env.results, "scenario normal " + cascade);
   int scanned = 0;
@@ -79,9 +92,11 @@ void malformed(Env& env) {
 
   env.play(env.variant(frame, 1));
   env.wait_outputs(1, "the first good frame");
+  int pair = 0;
   for (const Case& test : cases) {
     log("scenario: malformed frame, %s", test.name);
     int serial = env.next_serial();
+    step_luma(env, ++pair);
     env.shape = test.shape;
     env.play(env.variant(frame, 2));
     env.shape = base;
@@ -212,6 +227,10 @@ void deadline(Env& env) {
   // Play one frame with the given GAP and line blanking and report whether it was late.
   auto attempt = [&](int gap, int hblank) {
     env.set_gap(gap);
+
+    // Raise BLACK_LEVEL by 4 each frame. At unity gain every luma value drops by exactly 1, which leaves
+    // the scale 0 LBP codes, and so nearly all of the engine's work, as they were.
+    env.set_luma(4 * (played % 24), 256);
     env.shape.hblank = hblank;
     int serial = env.next_serial();
     env.play(frames[size_t(played++) % frames.size()]);
@@ -539,6 +558,91 @@ void control_reset(Env& env) {
   env.sensor.clear();
 }
 
+// Every window passes avg3's stages and is rejected at the last one, which is far more late work than the
+// strips can carry, so every frame overruns.
+void overrun(Env& env) {
+  std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
+  int height = frames.front().height;
+  bring_up(env, frames.front(), 20, "avg3");
+  env.irq.track(kEventOverrun);
+  env.enable_irq(kEventOverrun | kEventWriteRefused);
+  const kb::Cascade& carried = env.cascade("avg3");
+  Env::Writes carried_writes = {{kStageCount, {uint32_t(carried.stage_count)}}, {kStageParam, stage_words(carried)}};
+  env.play(frames[0]);
+  env.wait_outputs(1, "the frame before the heavy model");
+  int assertions = env.irq.falls();
+
+  // Load only new thresholds; the responses of avg3 stay in place.
+  kb::Cascade heavy = carried;
+  for (kb::Stage& stage : heavy.stages) stage.threshold = -131072;
+  heavy.stages.back().threshold = 131071;
+  Env::Writes heavy_writes = {{kStageCount, {uint32_t(heavy.stage_count)}}, {kStageParam, stage_words(heavy)}};
+  env.load(heavy, "avg3 passing every window to its last stage", true, &heavy_writes);
+  env.board.set_overrun(env.sensor.edges(), true);
+  int first = env.next_serial();
+  int outputs = env.board.output_frames;
+  step_luma(env, 1);
+  env.play(frames[1]);
+  env.play(frames[2]);
+
+  // A model write while the engine scans is refused and leaves the model as it was.
+  env.wait_line(first, height / 2, "the middle of the first heavy frame");
+  Check refused(env.results, "overrun refused model write");
+  SpiHandle write = env.spi.write(kStageCount, {8});
+  env.wait(write);
+  Time written = env.irq.word_time(*write, 0);
+  env.irq.event(written, written + kUs, kEventWriteRefused, "STAGE_COUNT written while the engine scans");
+  env.bench.run_for(20 * kUs);
+  uint32_t status = env.read(kStatus);
+  uint32_t stage_count = env.read(kStageCount);
+  uint32_t events = env.read_events();
+  refused.expect(events & kEventWriteRefused, format("EVENTS 0x%x without WRITE_REFUSED", events));
+  refused.expect(status & kModelValid, format("STATUS 0x%x lost MODEL_VALID over a refused write", status));
+  refused.expect(stage_count == uint32_t(heavy.stage_count),
+                 format("STAGE_COUNT %u after the refused write, expected %d", stage_count, heavy.stage_count));
+  refused.close();
+  step_luma(env, 2);
+
+  // Each heavy frame is withheld with OVERRUN, and irq_n falls once for it after its accepted end.
+  env.wait_outputs(2 - (env.board.output_frames - outputs), "the frames with the heavy model");
+  Check withheld(env.results, "overrun frames");
+  std::string latencies;
+  for (int serial = first; serial < first + 2; ++serial) {
+    const Outcome* outcome = outcome_of(env, serial);
+    withheld.expect(outcome && (outcome->flags & ~kb::kFlagPreviousLost) == (kb::kFlagWithheld | kb::kFlagOverrun) &&
+                        outcome->records == 0,
+                    format("frame %d flags %s, expected WITHHELD|OVERRUN and no records", serial,
+                           outcome ? describe_flags(outcome->flags).c_str() : "missing"));
+    for (const InputFrame& frame : env.capture.frames) {
+      if (frame.serial != serial) continue;
+      Time fall = env.irq.first_fall(frame.end_time - kUs / 2);
+      withheld.expect(fall <= frame.end_time + 2 * kUs,
+                      format("irq_n did not fall within 2 us of the end of frame %d", serial));
+      if (fall != kNever)
+        latencies += format("%s%.2f us", latencies.empty() ? "" : ", ", (double(fall) - double(frame.end_time)) / 1e6);
+    }
+  }
+  events = env.read_events();
+  withheld.expect(events & kEventOverrun, format("EVENTS 0x%x without OVERRUN", events));
+  withheld.note("irq_n fell " + latencies + " after the accepted frame ends");
+  withheld.close();
+
+  // The carried model again, with no further interrupt
+  env.load(carried, "avg3 again", true, &carried_writes);
+  env.board.set_overrun(env.sensor.edges(), false);
+  int last = env.next_serial();
+  step_luma(env, 3);
+  env.play(frames[3]);
+  env.wait_outputs(1, "the frame after the heavy model");
+  Check after(env.results, "overrun interrupts");
+  const Outcome* outcome = outcome_of(env, last);
+  after.expect(outcome && outcome->matched_model && !(outcome->flags & kb::kFlagWithheld),
+               "the frame after the heavy model was not reported exactly");
+  int raised = env.irq.falls() - assertions;
+  after.expect(raised == 3, format("irq_n asserted %d times for two overruns and one refused write", raised));
+  after.note(format("%d assertions", raised));
+}
+
 void full_size(Env& env, int count) {
   std::vector<kb::Frame> frames;
   for (const char* name : {"uniform_1280x720", "lowthird_1280x720", "row12_1280x720"}) frames.push_back(env.image(name));
@@ -684,9 +788,10 @@ void limit(Env& env) {
 
 const std::vector<Scenario>& scenarios() {
   static const std::vector<Scenario> list = {
-      {"normal3", "avg3 cascade, 192x108, stalls and drift", [](Env& env) { normal(env, "avg3", {"uniform_192x108"}, 6); }},
+      {"normal3", "avg3 cascade, 192x108, stalls and drift, luma settings per frame",
+       [](Env& env) { normal(env, "avg3", {"uniform_192x108"}, 6, true); }},
       {"normal5", "avg5 cascade, 256x144, stalls and drift",
-       [](Env& env) { normal(env, "avg5", {"lowthird_256x144", "row_256x144"}, 6); }},
+       [](Env& env) { normal(env, "avg5", {"lowthird_256x144", "row_256x144"}, 6, false); }},
       {"malformed", "short, long, too few and too many lines", malformed},
       {"reset_capture", "capture reset alone in traffic", [](Env& env) { resets(env, kCaptureReset, "capture"); }},
       {"reset_engine", "engine reset alone in traffic", [](Env& env) { resets(env, kEngineReset, "engine"); }},
@@ -699,6 +804,7 @@ const std::vector<Scenario>& scenarios() {
       {"clock_stop", "sensor clock stopped and restarted", clock_stop},
       {"control_reset", "oscillator stopped, control domain reset", control_reset},
       {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
+      {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"full", "full-size frames at the avg5 cascade",
        [](Env& env) { full_size(env, env.options.frame_count ? env.options.frame_count : 2); }},
   };
