@@ -75,7 +75,7 @@ The figures below name the commit and the run record they come from.
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
 | Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
-| Top-level testbench against the model, short frames | 13 of 14 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video and the detection limit; the luma statistics registers and `irq_n` are checked in every scenario | `.ci/run` on bad5a44, `runs/tb-top-checks.md` |
+| Top-level testbench against the model, short frames | 14 of 15 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `make -k -j4 tb-selftest tb-normal3 ... tb-control_reset` on the RTL of 36fe538, `runs/tb-top-gaps.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone of e15b078 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 360 s (424 s on bad5a44 with place-and-route runs sharing the machine) | `.ci/run` on e15b078 and bad5a44 |
@@ -102,7 +102,7 @@ The figures below name the commit and the run record they come from.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) fails at elaboration: Icarus 13 rejects the unpacked array parameter of `kb_lanczos_pkg` and, in the engine, members of elements of unpacked struct arrays (an assertion inside Icarus), assignment patterns with member names and about a dozen other constructs, listed by file and line in `runs/fourstate.md`. With the engine replaced by an idle stand-in in a scratch copy, `irq_n`, `sensor_reset_n` and the video pins pass, but `spi_miso` is X for the first transfer and every read returns 0, because the SPI slave's flops are cleared only by an edge of their clear or reset (a simulation effect, since the device starts them at their reset values). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
-11. The top-level testbench does not judge `irq_n` from power-up to the first `ID` read, never enables `OVERRUN` as an interrupt, and in `normal3`, `deadline` and `malformed` every frame has the same luma sums, so only `limit` would catch a statistics register stuck at an older frame (`runs/tb-top-checks.md`).
+11. The top-level testbench tracks `EVENTS.OVERRUN` only in the scenario `overrun`, whose heavy frames run all 32 stages on every window; elsewhere an overrun is caught through the frame header. In the reset scenarios, `glitch`, `feature`, `fv_lead`, `load`, `clock_stop` and `control_reset` every frame has the same luma statistics, so a statistics register stuck at an older frame is caught only in `normal3`, `malformed`, `deadline`, `overrun` and `limit`. `sensor_reset_n` is not judged from power-up to the first `ID` read (`runs/tb-top-gaps.md`).
 12. The planted faults F002 and F007 were judged equivalent by reasoning, not by a proof. No row falls on the flow settings yet.
 13. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
 14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
