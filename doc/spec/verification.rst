@@ -472,18 +472,17 @@ time of 50,000 control cycles. The run record of this run is
 ``runs/tb-top-gaps.md``, and those of the earlier runs are
 ``runs/tb-top-checks.md`` and ``runs/tb-first-integration.md``.
 
-``make tb-full`` on the RTL of 10:45 UTC ran two 1280 x 720 frames at
-``avg5`` in 171 s. Video, line timing, registers and the passthrough delay
-(16 clocks) were exact, but ``uniform_1280x720`` was withheld with
-``OVERRUN`` and ``lowthird_1280x720`` with ``LATE``, so the target fails.
-``tb-full60`` has not been run.
+``make tb-full`` on the RTL of f40a411 ran two 1280 x 720 frames at
+``avg5``. Video, line timing, registers and the passthrough delay were exact,
+but both frames were withheld with ``OVERRUN`` (12 checks passed, 2 failed),
+so the target fails. ``make tb-full60`` on the same RTL withheld all 60
+frames with ``OVERRUN`` (186 passed, 60 failed), and every video, gap-line,
+register and interrupt check passed.
 
-The line coverage of ``rtl/`` over the CI scenarios was 95.8% (3,221 of
-3,361 lines with coverage points), from ``make -j2 tb-coverage`` on the RTL
-of 10:56 UTC on 2026-12-21, before ``overrun`` was added. The least
-covered files are the behavioural PLL models (68% and 74%),
-``kb_strip_buffer`` (80%), ``kb_engine_frame`` (87%) and
-``kb_clock_monitor`` (89%).
+The line coverage of ``rtl/`` over the fifteen CI scenarios is 94.8% (3,379
+of 3,564 lines with coverage points), from ``make -j3 tb-coverage`` on
+63abaad. The ``overrun`` scenario adds no covered line, because ``normal5``
+already overruns.
 
 In the run of the table the fifteen scenarios took 14 minutes of core time,
 four at a time, and 3.9 minutes of wall time with ``tb-selftest``. The
