@@ -74,3 +74,45 @@ $(STUDY)/%.txt: $(KBCYCLE)
 	@echo "cyclemodel: study run $*: kbcycle $(STUDY_FLAGS) $(study_$*)"
 	@$(KBCYCLE) $(STUDY_FLAGS) $(study_$*) > $@.new 2>&1; tail -n 1 $@.new | grep -q -E '^[0-9]+ passed, [0-9]+ failed$$'
 	@mv $@.new $@
+
+# late-side arrangements with a ring of 32 columns: the scheduler storage as built, then with six EBRs
+PRESENT_QUEUES := --queue-depth 512,64,64,64,64,64,64,64,64
+WIDER_QUEUES := --queue-depth 1024,1024,384,256,128,64,64,64,64
+ARRANGE_RUNS := arr-present arr-oldest arr-search-32 arr-search-64 arr-search-128 \
+  arr-storage arr-rows-32 arr-tile arr-spread arr-lane arr-scan arr-scan-1 arr-lane-search-128 arr-ring-40 \
+  arr-scan-ring-40 arr-scan-ring-40-rows-28
+study_arr-present := --ring-columns 32 --segment-windows 32 $(PRESENT_QUEUES)
+study_arr-oldest := $(study_arr-present) --issue-oldest
+study_arr-search-32 := $(study_arr-present) --search-entries 32
+study_arr-search-64 := $(study_arr-present) --search-entries 64
+study_arr-search-128 := $(study_arr-present) --search-entries 128
+study_arr-storage := --ring-columns 32 --segment-windows 64 $(WIDER_QUEUES)
+study_arr-rows-32 := --ring-columns 32 --band-rows 32 --segment-windows 128 $(WIDER_QUEUES)
+study_arr-tile := $(study_arr-rows-32) --tile-ring --issue-front-first
+study_arr-spread := $(study_arr-tile) --port-penalty 16000
+study_arr-lane := $(study_arr-spread) --issue-oldest --oldest-after 32 --prefetch
+study_arr-scan := $(study_arr-lane) --row-scan --scan-reads 2
+study_arr-scan-1 := $(study_arr-lane) --row-scan
+study_arr-lane-search-128 := $(study_arr-lane) --search-entries 128
+study_arr-ring-40 := $(subst --ring-columns 32,--ring-columns 40,$(study_arr-lane))
+study_arr-scan-ring-40 := $(subst --ring-columns 32,--ring-columns 40,$(study_arr-scan))
+study_arr-scan-ring-40-rows-28 := $(subst --band-rows 32 --segment-windows 128,--segment-windows 64,$(study_arr-scan-ring-40))
+
+.PHONY: cyclemodel-arrangement
+cyclemodel-arrangement: $(addprefix $(STUDY)/,$(addsuffix .txt,$(ARRANGE_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# reference model load profiles with one arrangement, arr-scan unless given
+ARRANGE_PROFILE_RUN ?= arr-scan
+ARRANGE_KBCYCLE = $(PERF)/kbcycle-$(ARRANGE_PROFILE_RUN)
+
+# The profile script takes no options, so a wrapper adds them.
+$(PERF)/kbcycle-arr-%: $(KBCYCLE) mk/cyclemodel.mk
+	@printf '#!/bin/sh\nexec %s %s "$$@"\n' '$(abspath $(KBCYCLE))' '--loop 10 --table-read 6 $(study_arr-$*)' > $@
+	@chmod +x $@
+
+.PHONY: cyclemodel-profiles-arrangement
+cyclemodel-profiles-arrangement: $(ARRANGE_KBCYCLE) $(BUILD)/model/kbmodel $(BUILD)/model/frames/frames.ok
+	@echo "cyclemodel: reference model load profiles with $(ARRANGE_PROFILE_RUN)"
+	bash cyclemodel/run_profiles.sh $(ARRANGE_KBCYCLE) $(BUILD)/model/kbmodel $(PERF)/profiles-$(ARRANGE_PROFILE_RUN) \
+	  $(KBCYCLE_CASCADES) -- $(KBCYCLE_SCENES)

@@ -29,6 +29,8 @@ struct Entry {
     int y = 0;
     int x = 0;
     int outcome = 0;
+    bool taken = false;
+    int64_t order = 0;
 };
 
 struct Scanner {
@@ -71,11 +73,15 @@ struct Segment {
     int tile_rows = 0;
     int tiles_requested = 0;
     std::vector<int64_t> column_arrival;
+    std::vector<int64_t> tile_arrival;
+    int top_tile_row = 0;
+    std::vector<int> row_front;
     int64_t loaded_at = NEVER;
     bool released = false;
     std::vector<LaneWindow> windows;
     int live = 0;
     int ring_front = -1;
+    bool started = false;
 
     int tiles() const { return tile_columns * tile_rows; }
     int columns_started() const { return (tiles_requested + tile_rows - 1) / tile_rows; }
@@ -118,6 +124,7 @@ public:
         times_ = row_times(sizes_, config.timing);
         for (int k = 0; k < SCALES; ++k) {
             pending_[k].assign(std::max(0, sizes_[k].window_rows()), 0);
+            row_cursor_[k].assign(std::max(0, sizes_[k].window_rows()), 0);
             next_write_[k] = 0;
             scanner_next_[k] = 0;
             lowest_pointer_[k] = 0;
@@ -180,7 +187,10 @@ private:
         return side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
     }
     int ring_front(Segment& segment);
-    bool ring_full(Segment& segment);
+    int row_front(Segment& segment, int tile_row);
+    int ring_held(Segment& segment);
+    bool ring_full(Lane& lane, Segment& segment);
+    bool accepts(const Lane& lane) const;
     void arbitrate_ports();
     void grant_lane(Lane& lane, int port);
     void arbitrate_buses(const std::array<bool, PORTS>& lane_free);
@@ -208,6 +218,9 @@ private:
     std::array<int, SCALES> rows_closed_{};
     std::array<int, SCALES> band_count_{-1, -1, -1, -1, -1, -1, -1, -1, -1};
     std::array<int, SCALES> queue_survivors_{};
+    std::array<int64_t, SCALES> entry_order_{};
+    std::array<std::vector<int64_t>, SCALES> row_cursor_;
+    std::array<int, SCALES> scan_row_{-1, -1, -1, -1, -1, -1, -1, -1, -1};
     std::array<std::vector<BinSegment>, SCALES> bins_;
     int group_rows_ = 0;
 
@@ -215,6 +228,8 @@ private:
     Scanner scanner_b_;
     std::vector<Lane> lanes_;
     int lane_pointer_ = 0;
+    int scan_cycles_ = 0;
+    int64_t dispatch_free_ = 0;
     int64_t next_segment_id_ = 1;
     std::array<int64_t, PORTS> port_busy_{};
     std::array<int, PORTS> port_pointer_{};
@@ -242,7 +257,7 @@ void Engine::fill_queue() {
             int outcome = 0;
             while (outcome < EARLY_STAGES)
                 outcome = workload_.profiles[0].draw(random_);
-            queues_[0].push_back({0, y, i, outcome});
+            queues_[0].push_back({0, y, i, outcome, false, entry_order_[0]++});
             ++result_.survivors;
             ++pending_[0][y];
         }
@@ -343,7 +358,7 @@ void Engine::step_scanner(Scanner& s, int index) {
             s.drawn = true;
         }
         bool survivor = s.outcome >= EARLY_STAGES && config_.stage_count > EARLY_STAGES;
-        if (survivor && queue_survivors_[k] >= config_.queue_depth) {
+        if (survivor && queue_survivors_[k] >= config_.queue_depth[k]) {
             ++result_.scanner_stall[index];
             return;
         }
@@ -360,7 +375,7 @@ void Engine::step_scanner(Scanner& s, int index) {
 
         if (survivor) {
             ++result_.survivors;
-            queues_[k].push_back({now_ + config_.early_pipeline, s.y, x, s.outcome});
+            queues_[k].push_back({now_ + config_.early_pipeline, s.y, x, s.outcome, false, entry_order_[k]++});
             band_count_[k] = -1;
             ++queue_survivors_[k];
             result_.peak_queue[k] = std::max(result_.peak_queue[k], queue_survivors_[k]);
@@ -402,18 +417,39 @@ bool Engine::form_segment(int k, Segment& segment, bool take) {
     int last_row = std::min(first.y + config_.band_rows - WINDOW, sizes_[k].window_rows() - 1);
     // Close on a full queue too, or a scanner waiting on it deadlocks. Close
     // before the strip fills, because the segment holds its first row.
-    bool closed = rows_closed_[k] > last_row || queue_survivors_[k] >= config_.queue_depth ||
+    bool closed = rows_closed_[k] > last_row || queue_survivors_[k] >= config_.queue_depth[k] ||
                   next_write_[k] + config_.strip_guard >= lowest_needed(k) + config_.strip_rows[k] ||
                   (scanner_next_[k] == last_row &&
                    decided_x_[k] >= limit - WINDOW + 1 + config_.early_pipeline);
+
+    // A bounded search sees no new entry once its places are filled.
+    size_t places = queue.size();
+    if (config_.search_entries > 0) {
+        places = std::min(places, size_t(config_.search_entries));
+        closed |= queue.size() >= size_t(config_.search_entries) && queue[places - 1].visible <= now_;
+    }
     if (closed && !take)
         return true;
+
+    // A row scan starts every row but the head's where its last scan
+    // stopped. The cursors go back to the row starts when the head moves to
+    // a new row, because its bands start further left.
+    if (config_.row_scan && first.y != scan_row_[k]) {
+        scan_row_[k] = first.y;
+        for (int r = first.y; r <= last_row; ++r)
+            row_cursor_[k][r] = 0;
+    }
+    auto behind = [&](const Entry& entry) {
+        return config_.row_scan && entry.y != first.y && entry.order < row_cursor_[k][entry.y];
+    };
 
     // count the band's entries again only when the queue has changed
     if (!closed) {
         if (band_count_[k] < 0) {
             int in_band = 0;
-            for (size_t i = 0; i < queue.size() && in_band < config_.segment_windows; ++i) {
+            for (size_t i = 0; i < places && in_band < config_.segment_windows; ++i) {
+                if (queue[i].taken || behind(queue[i]))
+                    continue;
                 if (queue[i].y > last_row)
                     break;
                 in_band += queue[i].x >= band_start && queue[i].x + WINDOW <= limit;
@@ -425,14 +461,45 @@ bool Engine::form_segment(int k, Segment& segment, bool take) {
     if (!closed || !take)
         return closed;
 
+    // A row scan reads every row of the band from its cursor to the band's
+    // end and leaves the cursor after the last entry it read, plus one read
+    // a row for the entry that ends it.
     std::vector<size_t> chosen;
     chosen.reserve(config_.segment_windows);
-    for (size_t i = 0; i < queue.size() && int(chosen.size()) < config_.segment_windows; ++i) {
+    int reads = 0, row = -1;
+    for (size_t i = 0; i < places && int(chosen.size()) < config_.segment_windows; ++i) {
         const Entry& entry = queue[i];
+        if (entry.taken || behind(entry))
+            continue;
         if (entry.visible > now_ || entry.y > last_row)
             break;
+        if (entry.y != row) {
+            row = entry.y;
+            ++reads;
+        }
         if (entry.x >= band_start && entry.x + WINDOW <= limit)
             chosen.push_back(i);
+        if (entry.x + WINDOW <= limit) {
+            ++reads;
+            row_cursor_[k][entry.y] = entry.order + 1;
+        }
+    }
+    scan_cycles_ = reads;
+
+    // check the scan against the search of the whole queue
+    if (config_.row_scan) {
+        std::vector<size_t> whole;
+        for (size_t i = 0; i < places && int(whole.size()) < config_.segment_windows; ++i) {
+            const Entry& entry = queue[i];
+            if (entry.taken)
+                continue;
+            if (entry.visible > now_ || entry.y > last_row)
+                break;
+            if (entry.x >= band_start && entry.x + WINDOW <= limit)
+                whole.push_back(i);
+        }
+        if (whole != chosen)
+            result_.error = "row scan chose other windows than the search of the whole queue";
     }
     band_count_[k] = -1;
     segment = Segment{};
@@ -453,7 +520,18 @@ bool Engine::form_segment(int k, Segment& segment, bool take) {
     segment.first_tile_column = band_start / 8;
     segment.tile_columns = (last_x + WINDOW - 1) / 8 - segment.first_tile_column + 1;
     segment.tile_rows = (lowest_y + WINDOW - 1) / 4 - first.y / 4 + 1;
+    segment.top_tile_row = first.y / 4;
     segment.live = int(chosen.size());
+
+    // mark the taken places and move the head past them
+    if (config_.search_entries > 0) {
+        for (size_t i : chosen)
+            queue[i].taken = true;
+        while (!queue.empty() && queue.front().taken)
+            queue.pop_front();
+        queue_survivors_[k] = int(queue.size());
+        return true;
+    }
 
     std::deque<Entry> kept;
     size_t next = 0;
@@ -478,19 +556,36 @@ void Engine::schedule() {
     backlog_ = false;
     bool lane_free = false;
     for (const Lane& lane : lanes_)
-        lane_free |= int(lane.segments.size()) < config_.band_buffers;
+        lane_free |= accepts(lane);
     if (!lane_free) {
         for (int k = 0; k < SCALES && !backlog_; ++k)
             backlog_ = !queues_[k].empty() && queues_[k].front().visible <= now_;
         return;
     }
 
+    // the row scan forms one segment at a time
+    if (config_.row_scan && now_ < dispatch_free_)
+        return;
+
     int best = -1;
     int64_t best_deadline = NEVER;
+
+    // lanes still loading, by port
+    std::array<int, PORTS> loading{};
+    if (config_.port_penalty > 0)
+        for (const Lane& lane : lanes_)
+            for (const Segment& segment : lane.segments)
+                if (segment.tiles_requested < segment.tiles()) {
+                    int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
+                    ++loading[port_of(segment.scale, column, sizes_[0].width)];
+                    break;
+                }
+
     Segment unused;
     for (int k = 0; k < SCALES; ++k)
         if (form_segment(k, unused, false)) {
             int64_t d = deadline(k, queues_[k].front().y);
+            d += int64_t(config_.port_penalty) * loading[port_of(k, queues_[k].front().x, sizes_[0].width)];
             if (d < best_deadline) {
                 best_deadline = d;
                 best = k;
@@ -499,19 +594,38 @@ void Engine::schedule() {
     if (best < 0)
         return;
 
-    for (int i = 0; i < config_.lanes; ++i) {
-        int l = (lane_pointer_ + i) % config_.lanes;
-        Lane& lane = lanes_[l];
-        if (int(lane.segments.size()) < config_.band_buffers) {
-            Segment segment;
-            form_segment(best, segment, true);
-            lane.segments.push_back(std::move(segment));
-            ++result_.lanes.segments;
-            lane_pointer_ = (l + 1) % config_.lanes;
-            return;
+    // an empty lane first, then one that can take the next band into its ring
+    for (int pass = 0; pass < 2; ++pass)
+        for (int i = 0; i < config_.lanes; ++i) {
+            int l = (lane_pointer_ + i) % config_.lanes;
+            Lane& lane = lanes_[l];
+            bool free = pass == 0 ? int(lane.segments.size()) < config_.band_buffers : accepts(lane);
+            if (free) {
+                Segment segment;
+                form_segment(best, segment, true);
+                lane.segments.push_back(std::move(segment));
+                ++result_.lanes.segments;
+                if (config_.row_scan) {
+                    int cycles = (scan_cycles_ + config_.scan_reads - 1) / config_.scan_reads;
+                    dispatch_free_ = now_ + cycles;
+                    result_.lanes.dispatch_cycles += cycles;
+                }
+                lane_pointer_ = (l + 1) % config_.lanes;
+                return;
+            }
         }
-    }
     backlog_ = true;
+}
+
+// A lane with a free band, or with its one band fully requested when it
+// may prefetch.
+bool Engine::accepts(const Lane& lane) const {
+    if (int(lane.segments.size()) < config_.band_buffers)
+        return true;
+    if (!config_.prefetch || lane.segments.size() != 1)
+        return false;
+    const Segment& segment = lane.segments.front();
+    return segment.tiles_requested == segment.tiles();
 }
 
 // Sort the visible survivors of a scale into segments by column bin and row
@@ -596,7 +710,7 @@ void Engine::force_close(int k) {
     }
     if (oldest == nullptr)
         return;
-    if (queue_survivors_[k] >= config_.queue_depth ||
+    if (queue_survivors_[k] >= config_.queue_depth[k] ||
         next_write_[k] + config_.strip_guard >= lowest_needed(k) + config_.strip_rows[k]) {
         oldest->closed = true;
         note_storage(k, -1);
@@ -699,12 +813,44 @@ int Engine::ring_front(Segment& segment) {
     return front;
 }
 
-// The next tile column would overwrite a column that an unfinished window needs.
-bool Engine::ring_full(Segment& segment) {
-    if (config_.ring_columns == 0 || segment.tiles_requested % segment.tile_rows != 0)
+// First tile column of the oldest unfinished window that covers a tile row
+// of the band, or no limit when none does.
+int Engine::row_front(Segment& segment, int tile_row) {
+    if (segment.row_front.empty()) {
+        segment.row_front.assign(segment.tile_rows, std::numeric_limits<int>::max() / 2);
+        for (const LaneWindow& window : segment.windows) {
+            if (window.done)
+                continue;
+            int top = window.y / 4 - segment.top_tile_row;
+            int bottom = (window.y + WINDOW - 1) / 4 - segment.top_tile_row;
+            for (int t = top; t <= bottom; ++t)
+                segment.row_front[t] = std::min(segment.row_front[t], window.x / 8);
+        }
+    }
+    return segment.row_front[tile_row];
+}
+
+// Ring tile columns from the front to the last one started, none once
+// every window has finished.
+int Engine::ring_held(Segment& segment) {
+    if (segment.live == 0)
+        return 0;
+    return segment.first_tile_column + segment.columns_started() - ring_front(segment);
+}
+
+// The next tile column would overwrite a column that an unfinished window
+// needs. A prefetched band takes only the columns that the band before it
+// has left.
+bool Engine::ring_full(Lane& lane, Segment& segment) {
+    if (config_.ring_columns == 0 || (!config_.tile_ring && segment.tiles_requested % segment.tile_rows != 0))
         return false;
     int column = segment.first_tile_column + segment.tiles_requested / segment.tile_rows;
-    return column >= ring_front(segment) + config_.ring_columns / 8;
+    int room = config_.ring_columns / 8;
+    if (&segment != &lane.segments.front())
+        room -= ring_held(lane.segments.front());
+    if (config_.tile_ring)
+        return column >= row_front(segment, segment.tiles_requested % segment.tile_rows) + room;
+    return column >= ring_front(segment) + room;
 }
 
 // Scanners win their ports. Lanes share what is left, in rotation.
@@ -716,7 +862,7 @@ void Engine::arbitrate_ports() {
             continue;
         for (Segment& segment : lane.segments)
             if (segment.tiles_requested < segment.tiles()) {
-                if (ring_full(segment)) {
+                if (ring_full(lane, segment)) {
                     ++result_.lanes.ring_waits;
                     break;
                 }
@@ -775,7 +921,10 @@ void Engine::grant_lane(Lane& lane, int p) {
             lane.input_free = now_ + std::max(cost, config_.lane_tile_cycles);
             ++segment.tiles_requested;
             ++result_.lanes.tiles;
+            if (&segment != &lane.segments.front())
+                ++result_.lanes.prefetched_tiles;
             int64_t arrival = now_ + config_.tile_latency + std::max(cost, config_.lane_tile_cycles) - 1;
+            segment.tile_arrival.push_back(arrival);
             if (segment.tiles_requested % segment.tile_rows == 0)
                 segment.column_arrival.push_back(arrival);
             if (segment.tiles_requested == segment.tiles())
@@ -944,6 +1093,7 @@ void Engine::result_stage(Lane& lane) {
             window.done = true;
             --segment.live;
             segment.ring_front = -1;
+            segment.row_front.clear();
             discard_later(lane, flight.segment, flight.window, flight.stage,
                           result_.lanes.discarded_after_reject);
         }
@@ -968,17 +1118,34 @@ void Engine::issue(Lane& lane) {
         if (window.done)
             continue;
         size_t column = size_t((window.x + WINDOW - 1) / 8 - segment.first_tile_column);
-        if (column >= segment.column_arrival.size() || segment.column_arrival[column] > now_)
+        if (config_.tile_ring) {
+            size_t tile = column * segment.tile_rows + (window.y + WINDOW - 1) / 4 - segment.top_tile_row;
+            if (tile >= segment.tile_arrival.size() || segment.tile_arrival[tile] > now_)
+                continue;
+        } else if (column >= segment.column_arrival.size() || segment.column_arrival[column] > now_) {
             continue;
+        }
         ++ready;
         if (window.next_issue < window.late_total)
             candidate_[i] = 1;
     }
     if (ready == 0) {
         ++result_.lanes.cycles_loading_only;
+        if (!segment.started)
+            ++result_.lanes.cycles_starting;
+        else if (segment.live == 0)
+            ++result_.lanes.cycles_finishing;
+        else
+            ++result_.lanes.cycles_waiting;
         return;
     }
+    segment.started = true;
     ++result_.lanes.cycles_with_windows;
+
+    // A prefetched band must leave the columns of the unfinished windows alone.
+    if (config_.ring_columns > 0 && lane.segments.size() > 1 &&
+        ring_held(segment) + lane.segments[1].columns_started() > config_.ring_columns / 8)
+        result_.error = "prefetched tile column overwrote a column of the band before it";
 
     // Both issue streams of a wide lane hold the same turn, on ports A and B.
     int lane_index = int(&lane - &lanes_[0]);
@@ -997,6 +1164,32 @@ void Engine::issue(Lane& lane) {
                 (chosen < 0 || window.first_loss < segment.windows[chosen].first_loss))
                 chosen = i;
         }
+
+        // then a window at the ring front, back to back
+        bool front_window = false;
+        if (chosen < 0 && config_.issue_oldest) {
+            int front = ring_front(segment);
+            for (int i = 0; i < count && chosen < 0; ++i) {
+                const LaneWindow& window = segment.windows[i];
+                if (candidate_[i] && window.x / 8 == front && (window.outstanding == 0 || config_.speculate) &&
+                    window.committed >= config_.oldest_after)
+                    chosen = i;
+            }
+            front_window = chosen >= 0;
+        }
+
+        // or the oldest window at the ring front of those with fewest in the loop
+        if (chosen < 0 && config_.issue_front_first) {
+            int front = ring_front(segment);
+            int fewest = config_.speculate ? config_.loop_latency : 1;
+            for (int w = 0; w < count; ++w)
+                if (candidate_[w] && segment.windows[w].x / 8 == front && segment.windows[w].outstanding < fewest) {
+                    fewest = segment.windows[w].outstanding;
+                    chosen = w;
+                }
+            front_window = chosen >= 0;
+        }
+
         for (int i = 0; i < count && chosen < 0; ++i) {
             int w = (lane.round_robin + i) % count;
             if (candidate_[w] && segment.windows[w].outstanding == 0)
@@ -1017,14 +1210,20 @@ void Engine::issue(Lane& lane) {
             return;
 
         LaneWindow& window = segment.windows[chosen];
-        if (config_.ring_columns > 0 &&
-            window.x / 8 - segment.first_tile_column < segment.columns_started() - config_.ring_columns / 8)
+        int first_column = window.x / 8 - segment.first_tile_column;
+        int first_overwrite = (first_column + config_.ring_columns / 8) * segment.tile_rows + window.y / 4 -
+                              segment.top_tile_row;
+        if (config_.ring_columns > 0 && !config_.tile_ring &&
+            first_column < segment.columns_started() - config_.ring_columns / 8)
             result_.error = "window issued after the ring overwrote its first tile column";
+        if (config_.ring_columns > 0 && config_.tile_ring && segment.tiles_requested > first_overwrite)
+            result_.error = "window issued after the ring overwrote one of its first tiles";
         lane.flights.push_back({segment.id, chosen, window.next_issue, now_, false, stream});
         ++window.next_issue;
         ++window.outstanding;
         ++result_.lanes.issued;
-        lane.round_robin = (chosen + 1) % count;
+        if (!front_window)
+            lane.round_robin = (chosen + 1) % count;
 
         // give the other stream another window
         candidate_[chosen] = 0;

@@ -53,6 +53,22 @@ struct Config {
     // of the oldest unfinished window.
     int ring_columns = 0;
 
+    // Gate the ring tile by tile: tile row t of column k loads when no
+    // unfinished window that covers t starts at k - ring_columns / 8 or
+    // before, and a window joins when the tiles under it have arrived.
+    bool tile_ring = false;
+
+    // Issue a window at the ring front back to back, and the windows at
+    // the front ahead of the others, the oldest with fewest in the loop first.
+    bool issue_oldest = false;
+    bool issue_front_first = false;
+    // The back-to-back rule takes only windows with this many late stages committed.
+    int oldest_after = 0;
+
+    // Take the next segment's first tile columns into the ring while the
+    // current segment finishes. Needs a ring.
+    bool prefetch = false;
+
     // lane return buses: lanes below lanes_on_bus_0 share bus 0, the rest bus 1
     bool bus_limit = true;
     int lanes_on_bus_0 = 4;
@@ -61,7 +77,21 @@ struct Config {
     int row_overhead = 8;
     int early_pipeline = 12;
     int fetch_lookahead = 24;
-    int queue_depth = 512;
+    std::array<int, SCALES> queue_depth = {512, 512, 512, 512, 512, 512, 512, 512, 512};
+
+    // Search only this many queue places from the head, 0 for the whole
+    // queue. Taken entries keep their places until the head passes them.
+    int search_entries = 0;
+
+    // Count this many cycles of strip deadline against a segment for every
+    // lane still loading from its strip port, 0 for plain deadline order.
+    int port_penalty = 0;
+
+    // The dispatcher forms one segment at a time and reads the queue for it,
+    // scan_reads entries a cycle. Each row of the band is read from where its
+    // last scan stopped up to the first entry past the band.
+    bool row_scan = false;
+    int scan_reads = 1;
     int strip_guard = 3;
 
     // one lane fed from a full queue, scanners and strips off
@@ -97,6 +127,14 @@ struct LaneCounters {
     int64_t bus_waits = 0;
     int64_t bus_handovers = 0;
     int64_t ring_waits = 0;
+
+    // loading only, split: before the first window, none unfinished, and
+    // unfinished windows waiting for their columns
+    int64_t cycles_starting = 0;
+    int64_t cycles_finishing = 0;
+    int64_t cycles_waiting = 0;
+    int64_t prefetched_tiles = 0;
+    int64_t dispatch_cycles = 0;
 };
 
 struct FrameResult {

@@ -1,4 +1,5 @@
 // Engine cycle model scenarios
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -233,6 +234,11 @@ void add(Totals& totals, const FrameResult& r) {
     s.lanes.bus_waits += r.lanes.bus_waits;
     s.lanes.bus_handovers += r.lanes.bus_handovers;
     s.lanes.ring_waits += r.lanes.ring_waits;
+    s.lanes.cycles_starting += r.lanes.cycles_starting;
+    s.lanes.cycles_finishing += r.lanes.cycles_finishing;
+    s.lanes.cycles_waiting += r.lanes.cycles_waiting;
+    s.lanes.prefetched_tiles += r.lanes.prefetched_tiles;
+    s.lanes.dispatch_cycles += r.lanes.dispatch_cycles;
     s.backlog_cycles += r.backlog_cycles;
     s.backlog_committed += r.backlog_committed;
     s.backlog_lane_cycles += r.backlog_lane_cycles;
@@ -338,9 +344,19 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
                     (long long)(lane.bus_waits / totals.frames), (long long)(lane.bus_handovers / totals.frames));
     else
         std::printf("  lane buses: no limit\n");
-    if (options.config.ring_columns > 0)
+    if (options.config.ring_columns > 0) {
         std::printf("  band ring: %lld lane cycles/frame with the next tile column held back\n",
                     (long long)(lane.ring_waits / totals.frames));
+        std::printf("  loading only: %.1f%% before the first window, %.1f%% with every window finished, "
+                    "%.1f%% with windows waiting for columns; %lld tiles/frame prefetched\n",
+                    100.0 * ratio(lane.cycles_starting, lane.cycles_held),
+                    100.0 * ratio(lane.cycles_finishing, lane.cycles_held),
+                    100.0 * ratio(lane.cycles_waiting, lane.cycles_held),
+                    (long long)(lane.prefetched_tiles / totals.frames));
+    }
+    if (options.config.row_scan)
+        std::printf("  row scan: dispatcher reading the queue %.1f%% of a frame time, %.1f cycles a segment\n",
+                    100.0 * lane.dispatch_cycles / frame_cycles, ratio(lane.dispatch_cycles, lane.segments));
     std::printf("  port use (scanner share):");
     for (int p = 0; p < 7; ++p)
         std::printf(" %.0f%% (%.0f%%)", 100.0 * ratio(totals.port_busy[p], totals.cycles),
@@ -468,8 +484,10 @@ void usage() {
                  "               [--lane-tile-cycles N] [--no-bus-limit]\n"
                  "               [--strip-rows a,b,...] [--no-speculate]\n"
                  "               [--binned-segments] [--bin-columns N] [--issue-width 1|2]\n"
-                 "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N]\n"
-                 "               [--ring-columns N]\n");
+                 "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N|a,b,...]\n"
+                 "               [--ring-columns N] [--issue-oldest] [--issue-front-first] [--prefetch]\n"
+                 "               [--tile-ring] [--port-penalty CYCLES] [--oldest-after N]\n"
+                 "               [--search-entries N] [--row-scan] [--scan-reads N]\n");
     std::exit(2);
 }
 
@@ -534,10 +552,33 @@ int main(int argc, char** argv) {
             options.config.lanes_on_port_a = std::atoi(value());
         else if (arg == "--bus-0-lanes")
             options.config.lanes_on_bus_0 = std::atoi(value());
-        else if (arg == "--queue-depth")
-            options.config.queue_depth = std::atoi(value());
-        else if (arg == "--ring-columns")
+        else if (arg == "--queue-depth") {
+            std::vector<int> depths = parse_list(value());
+            if (depths.size() == 1)
+                depths.assign(SCALES, depths[0]);
+            if (depths.size() != SCALES)
+                usage();
+            std::copy(depths.begin(), depths.end(), options.config.queue_depth.begin());
+        } else if (arg == "--ring-columns")
             options.config.ring_columns = std::atoi(value());
+        else if (arg == "--issue-oldest")
+            options.config.issue_oldest = true;
+        else if (arg == "--issue-front-first")
+            options.config.issue_front_first = true;
+        else if (arg == "--oldest-after")
+            options.config.oldest_after = std::atoi(value());
+        else if (arg == "--port-penalty")
+            options.config.port_penalty = std::atoi(value());
+        else if (arg == "--tile-ring")
+            options.config.tile_ring = true;
+        else if (arg == "--prefetch")
+            options.config.prefetch = true;
+        else if (arg == "--row-scan")
+            options.config.row_scan = true;
+        else if (arg == "--scan-reads")
+            options.config.scan_reads = std::atoi(value());
+        else if (arg == "--search-entries")
+            options.config.search_entries = std::atoi(value());
         else if (arg == "--min-issue")
             options.min_issue = std::atof(value());
         else if (arg == "--strip-rows") {
@@ -558,15 +599,42 @@ int main(int argc, char** argv) {
     Config& config = options.config;
     config.bin_columns = bin_columns > 0 ? bin_columns : (config.band_columns - WINDOW + 1) & ~7;
     if (config.issue_width < 1 || config.issue_width > 2 || config.lanes_on_port_a < 1 ||
-        config.lanes_on_bus_0 < 1 || config.segment_windows < 1 || config.queue_depth < 1 ||
+        config.lanes_on_bus_0 < 1 || config.segment_windows < 1 ||
+        *std::min_element(config.queue_depth.begin(), config.queue_depth.end()) < 1 ||
         (config.binned_segments && (config.bin_columns < 1 || config.band_rows - WINDOW + 1 < 4)))
         usage();
 
     // A window can need four tile columns, so a smaller ring never loads it.
     if (config.ring_columns != 0 && (config.ring_columns < 32 || config.ring_columns % 8 != 0))
         usage();
+
+    // The prefetch and the tile gate need a ring, and the queue rule's options do not apply to bins.
+    if (config.search_entries < 0 || ((config.prefetch || config.tile_ring) && config.ring_columns == 0) ||
+        config.port_penalty < 0 || config.oldest_after < 0 || config.scan_reads < 1 ||
+        (config.binned_segments && (config.search_entries > 0 || config.prefetch || config.row_scan || config.tile_ring ||
+                                    config.port_penalty > 0)))
+        usage();
     if (config.ring_columns > 0)
         std::printf("band ring: %d columns, %d tile columns\n\n", config.ring_columns, config.ring_columns / 8);
+    if (config.issue_oldest || config.issue_front_first || config.prefetch || config.search_entries > 0 || config.row_scan ||
+        config.tile_ring || config.port_penalty > 0 ||
+        *std::min_element(config.queue_depth.begin(), config.queue_depth.end()) != 512 ||
+        *std::max_element(config.queue_depth.begin(), config.queue_depth.end()) != 512)
+    {
+        std::string issue = "round-robin";
+        if (config.issue_oldest)
+            issue = "ring front back to back after " + std::to_string(config.oldest_after) + " late stages";
+        if (config.issue_front_first)
+            issue += std::string(config.issue_oldest ? ", then" : "") + " ring front oldest first";
+        std::string search = config.search_entries > 0 ? "first " + std::to_string(config.search_entries) + " places"
+                                                       : "whole queue";
+        if (config.row_scan)
+            search += " by rows, " + std::to_string(config.scan_reads) + " reads a cycle";
+        std::printf("lane issue %s, %s%s; queue search %s, queue depths %s, %d cycles a lane loading on the port\n\n",
+                    issue.c_str(), config.prefetch ? "next band prefetched into the ring" : "no prefetch",
+                    config.tile_ring ? ", ring gated by tile" : "", search.c_str(), list_of(config.queue_depth).c_str(),
+                    config.port_penalty);
+    }
     if (config.binned_segments)
         std::printf("segment rule: %d-column bins, %d-row groups, %d-column bands of %d rows\n",
                     config.bin_columns, (config.band_rows - WINDOW + 1) & ~3, config.band_columns, config.band_rows);

@@ -1818,3 +1818,457 @@ carries sparse late work up to 3.606, short of the worst split's 3.9.
 No run carries the worst split. Run (a) misses it by 1.2 lines, because
 with the corrected segment close one of its three frames ends 17.0 lines
 after line 720.
+
+Late side, buildable arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section gives a late-side arrangement that the RTL can build within the
+present lane area, and what it carries. It keeps seven lanes and the ring of
+four tile columns, gives a lane at most 128 ``TRELLIS_DPR16X4`` of band and
+the scheduler at most four EBRs more than its present two. Within those
+limits no arrangement was found that carries the 40% band (``band-40``). The
+one recommended below carries ``plan``, ``targets`` and ``split-100`` without
+an overrun and within the tail budget, the first two below the 85% issue
+mark, and it misses ``band-40`` by 12.3 lines and ``split-248`` by 15.2
+lines. The same arrangement with a ring of five
+tile columns and 28-row bands carries every scenario on its tail, with a
+band of 140 ``TRELLIS_DPR16X4`` (see "Outside the limits").
+
+Arrangement
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Band
+     - 32 rows by 32 columns, a ring of four tile columns, in 128
+       ``TRELLIS_DPR16X4`` (8 row banks by 8 column banks). A segment holds
+       windows of up to nine consecutive window rows within 96 columns.
+   * - Ring
+     - Gated by tile. Tile row *t* of tile column *k* is requested only when
+       no unfinished window of the segment that covers tile row *t* starts at
+       tile column *k* - 4 or before. A window joins the issue slots when the
+       tile of its last column and last tile row has arrived.
+   * - Next segment
+     - A lane whose band is fully requested may take its next segment. That
+       segment's tile columns load into the ring columns that the unfinished
+       windows of the current segment leave free.
+   * - Lane window queue
+     - 128 windows a segment
+   * - Issue
+     - Replays first, as before. Then the oldest window at the ring front
+       (first tile column *f*) that has 32 or more late stages committed, back
+       to back. Then the oldest window at the ring front with the fewest
+       evaluations in the loop. Then the other windows round-robin, with the
+       model's speculative rule.
+   * - Survivor storage
+     - Six EBRs: 1,024 entries for scale 0, 1,024 for scale 1, 384, 256 and
+       128 for scales 2 to 4 and 64 for each of scales 5 to 8
+   * - Segment rule
+     - The queue search of "Late lanes" with 32-row bands, built as a row
+       scan that reads two entries a cycle
+   * - Dispatch
+     - The closed segment with the earliest strip deadline, counting 16,000
+       cycles against it for every lane that is still loading from its strip
+       port
+
+Model options
+^^^^^^^^^^^^^
+
+The cycle model has the following options for this arrangement. All are off
+by default, and ``make cyclemodel-test`` gives the same output with them off.
+``--tile-ring`` and ``--prefetch`` need ``--ring-columns``. The options that
+change the segment rule, the ring or the dispatch are refused with
+``--binned-segments``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Rule
+   * - ``--issue-oldest``
+     - After the replays, the first window whose first tile column is the
+       ring front and that has a stage to issue goes, back to back
+   * - ``--oldest-after N``
+     - ``--issue-oldest`` takes only windows with *N* late stages committed
+   * - ``--issue-front-first``
+     - After that, the windows at the ring front go before the others, the
+       oldest of those with the fewest evaluations in the loop first
+   * - ``--search-entries N``
+     - The segment search sees only the first *N* places of its scale's
+       queue. A taken entry keeps its place until the head passes it, and a
+       segment closes once the *N* places are filled.
+   * - ``--queue-depth a,b,...``
+     - Survivor storage of each scale, or one value for all
+   * - ``--row-scan``
+     - The dispatcher forms one segment at a time and reads the queue for
+       it. Each row of the band is read from where its last scan stopped (from
+       its first entry after the head moves to a new row) up to the first
+       entry past the band, plus one read a row. Every segment is checked
+       against the search of the whole queue.
+   * - ``--scan-reads N``
+     - Queue entries the row scan reads a cycle
+   * - ``--tile-ring``
+     - The ring is gated by tile, as in the table above
+   * - ``--prefetch``
+     - A lane takes its next segment into its ring, as in the table above
+   * - ``--port-penalty N``
+     - *N* cycles of strip deadline counted against a segment for every lane
+       that is loading from its strip port
+
+A frame fails with an error when a window issues after the ring has
+overwritten one of its tiles, when a prefetched tile column overwrites a
+column of the band before it, or when the row scan chooses other windows
+than the search of the whole queue.
+
+Runs
+^^^^
+
+Every run is ``kbcycle --full --loop 10 --table-read 6 --ring-columns 32``
+with the options below, three frames of each scenario, made on 2026-12-22.
+You can make them all, and the three of "Outside the limits", with ``make
+-j4 cyclemodel-arrangement``. The first five runs keep the RTL's survivor storage and its 32
+windows a segment, with the model's 28-row band. From run storage to run
+scan each run adds to the one before, and runs scan-1 and lane-search-128
+change run lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Options
+   * - present
+     - ``--segment-windows 32 --queue-depth 512,64,64,64,64,64,64,64,64``
+   * - oldest
+     - present with ``--issue-oldest``
+   * - search-32, search-64, search-128
+     - present with ``--search-entries`` 32, 64 or 128
+   * - storage
+     - ``--segment-windows 64 --queue-depth 1024,1024,384,256,128,64,64,64,64``
+   * - rows-32
+     - storage with ``--band-rows 32 --segment-windows 128``
+   * - tile
+     - rows-32 with ``--tile-ring --issue-front-first``
+   * - spread
+     - tile with ``--port-penalty 16000``
+   * - lane
+     - spread with ``--issue-oldest --oldest-after 32 --prefetch``
+   * - scan (recommended)
+     - lane with ``--row-scan --scan-reads 2``
+   * - scan-1
+     - lane with ``--row-scan``
+   * - lane-search-128
+     - lane with ``--search-entries 128``
+
+Each cell gives the first reason of a failure (overrun, tail or issue) or
+PASS, the worst tail in lines after line 720 (15.8 lines are allowed) and
+the overruns of the three frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``plan``
+     - ``split-100``
+     - ``split-248``
+     - ``targets``
+     - ``band-40``
+     - Summary
+   * - present
+     - overrun, 306.4, 4,663
+     - tail, 61.8, 0
+     - overrun, 147.4, 3,874
+     - overrun, 313.6, 4,663
+     - overrun, 387.1, 3,285
+     - 2 passed, 7 failed
+   * - oldest
+     - overrun, 355.3, 4,867
+     - tail, 30.2, 0
+     - overrun, 79.5, 1,785
+     - overrun, 358.7, 4,867
+     - overrun, 422.2, 3,326
+     - 2, 7
+   * - search-32
+     - overrun, 557.5, 5,415
+     - overrun, 204.5, 4,355
+     - overrun, 182.0, 4,196
+     - overrun, 566.4, 5,415
+     - overrun, 483.1, 3,552
+     - 2, 7
+   * - search-64
+     - overrun, 544.7, 5,276
+     - overrun, 120.2, 2,845
+     - overrun, 156.0, 3,983
+     - overrun, 552.0, 5,276
+     - overrun, 410.3, 3,310
+     - 2, 7
+   * - search-128
+     - overrun, 547.7, 5,288
+     - overrun, 89.6, 1,619
+     - overrun, 146.9, 3,965
+     - overrun, 551.7, 5,288
+     - overrun, 405.1, 3,329
+     - 2, 7
+   * - storage
+     - issue, 9.5, 0
+     - tail, 24.6, 0
+     - overrun, 124.0, 3,846
+     - issue, 9.4, 0
+     - overrun, 133.4, 2,771
+     - 2, 7
+   * - rows-32
+     - issue, 10.0, 0
+     - issue, 9.7, 0
+     - overrun, 109.7, 3,893
+     - issue, 9.0, 0
+     - overrun, 72.0, 1,945
+     - 2, 7
+   * - tile
+     - issue, 8.8, 0
+     - PASS, 9.0, 0
+     - overrun, 69.6, 2,721
+     - issue, 9.9, 0
+     - overrun, 56.5, 1,521
+     - 3, 6
+   * - spread
+     - issue, 7.9, 0
+     - PASS, 8.7, 0
+     - overrun, 65.0, 1,806
+     - issue, 7.9, 0
+     - overrun, 27.7, 259
+     - 3, 6
+   * - lane
+     - issue, 8.0, 0
+     - PASS, 9.3, 0
+     - tail, 31.0, 0
+     - issue, 8.0, 0
+     - tail, 19.3, 0
+     - 3, 6
+   * - scan
+     - issue, 8.0, 0
+     - PASS, 8.3, 0
+     - tail, 31.0, 0
+     - issue, 8.2, 0
+     - overrun, 28.1, 333
+     - 3, 6
+   * - scan-1
+     - issue, 9.2, 0
+     - PASS, 8.5, 0
+     - tail, 32.3, 0
+     - issue, 8.7, 0
+     - overrun, 117.0, 2,919
+     - 3, 6
+   * - lane-search-128
+     - overrun, 268.7, 4,649
+     - PASS, 8.1, 0
+     - overrun, 36.0, 35
+     - overrun, 275.5, 4,649
+     - overrun, 182.9, 3,014
+     - 3, 6
+
+The useful issue of run scan is 60.3% on ``plan``, 61.4% on ``targets``,
+65.3% on ``band-40``, 88.4% on ``split-100`` and 95.2% on ``split-248``, so
+``plan``, ``targets`` and ``band-40`` also miss the 85% mark. Of the other
+scenarios, ``band-40-split`` fails on its issue alone (83.8%, 9.0 lines),
+``lower-third-split`` is 1.7 lines over the budget (17.5 lines, no overrun),
+and the two scenarios that must be withheld are withheld. In the load
+sweep, run scan carries sparse late work up to 3.595 late evaluations a
+window (not at 4.004) and dense late work up to 1.408 (not at 2.054).
+
+What the counters show
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run present fails ``plan`` because its scales 1 to 8 have 64 survivor
+entries each. A scale 1 window row of the plan cascade has about 148
+survivors, so the queue fills before a second window row arrives, segments
+close early and a frame needs 17,010 segments of 16.67 windows and 78.0
+tiles each. The lanes are then held 131.8% of a frame time and load only in
+74.0% of it. With six EBRs of survivor storage and 64 windows a segment (run
+storage) ``plan`` takes 8,230 segments of 34.44 windows and ends 9.5 lines
+after line 720 without an overrun.
+
+A bounded search does not give multi-row segments on dense rows. A scale 0
+window row of the plan cascade has about 211 survivors, so even the first
+128 places of the queue lie within one row. With 128 places ``plan`` takes
+23,729 segments of 11.95 windows and overruns (run search-128), and the
+bound changes little from 32 to 128 places. It also loses ``plan`` with the
+lane of run lane (run lane-search-128).
+
+Oldest-first issue, back to back, takes one window of the ring front at a
+time, so the front column finishes only after each of its windows has run
+its own loop. On the dense scenarios this is worse than round-robin (run
+oldest against present). On the worst split it keeps the lanes on one
+window, and the table reads lost fall from 1.31% to 0.02% of issues, so the
+arrangement uses it only for a window with 32 late stages committed.
+
+The 32-row band shares a band among nine window rows, and ``plan`` takes
+5,421 segments of 52.29 windows. With the tile-gated ring the lane waits for
+columns in 20.3% of its held cycles on ``plan`` instead of 28.0%. The
+strip ports limit the rest. With seven lanes on the ports of scales 0 and 1,
+a segment waits about a quarter of its held time for its first window, and
+spreading the loads over the ports (run spread) halves the tail of
+``band-40``. The prefetch takes few tiles (5,708 a frame on ``band-40``),
+because the last windows of a segment hold all four ring columns.
+
+The row scan costs the dispatcher 36.3% of a frame time on ``plan`` at two
+reads a cycle (85.3 cycles a segment), and 73.4% at one read a cycle. Most
+reads are entries of the lower rows that earlier segments left behind, read
+again each time the head moves to a new row. At one read a cycle the
+dispatcher holds back ``band-40`` (117.0 lines), and at two it still costs
+8.8 lines and 333 overruns against the search without dispatch time (run
+lane).
+
+RTL changes
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Storage and selects
+   * - ``kb_late_band``
+     - 32 rows in 8 row banks (row *g* mod 8), 16 words a bank. A 6 x 6
+       block still lies in 36 banks, and a tile in 32. Rows of a tile outside
+       the segment's 32 rows are not written.
+     - 128 ``TRELLIS_DPR16X4`` instead of 96 (192 LUT sites more a lane).
+       The row levels of a block are selected from 8 banks instead of 6.
+   * - ``kb_late_lane``
+     - Ring gate by tile row. A count of unfinished windows for every tile
+       column and tile row of the segment (12 x 9) gives the front of each
+       tile row. A window joins when its last tile has arrived, in the order
+       of its last tile, not of arrival.
+     - 108 counters of 7 bits, a compare per slot on the tile count
+   * - ``kb_late_lane``
+     - Window queue of 128, kept as one list for each last tile column
+     - One EBR a lane, or four times the present queue in distributed RAM,
+       and 12 list heads
+   * - ``kb_late_lane``
+     - Issue: the first tile column of each slot against *f*, the committed
+       stage against 40, the oldest of the front slots with the fewest
+       evaluations in the loop
+     - 16 compares of 4 bits and 8 bits, a priority select over 16 slots
+   * - ``kb_late_lane``
+     - A second segment's band start, rows and tile count, and the ring
+       column where it starts. ``band_loaded`` is raised once the band is
+       fully requested.
+     - About 40 flip-flops
+   * - ``kb_segment_scheduler``
+     - Survivors of all nine scales in six EBRs, each entry with the low 6
+       bits of its window row (35 bits). A taken bit for every entry, the
+       queue address of the first entry of every row held, and nine row
+       cursors for the scan. The two EBRs of a scale hold the even and odd
+       addresses, so the scan reads two entries a cycle.
+     - 4 DP16KD more, 3,072 taken bits (48 ``TRELLIS_DPR16X4``), a row table
+       of up to 64 rows for scales 0 and 1 and 32 for the others
+   * - ``kb_segment_scheduler``
+     - Descriptors of up to nine window rows and 128 windows. Dispatch by
+       strip deadline with the port count, where the scheduler now picks a
+       scale round-robin.
+     - A 7-bit window count, 7 counters of loading lanes by port, a
+       deadline compare over nine scales
+
+The counts are estimates from the storage sizes. None of these units was
+changed, synthesized or simulated for this study. The whole design would
+use 194 of 208 EBRs (183 now, 4 for the scheduler and 7 for the window
+queues).
+
+Outside the limits
+^^^^^^^^^^^^^^^^^^
+
+A ring of five tile columns carries every scenario on its tail and
+overruns. Three runs were made with ``--ring-columns 40``, in the same way
+as those above: run ring-40 is run lane with the wider ring, run
+scan-ring-40 is run scan with it, and run scan-ring-40-rows-28 is
+scan-ring-40 with 28-row bands and 64 windows a segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Band a lane
+     - ``plan``
+     - ``split-100``
+     - ``split-248``
+     - ``targets``
+     - ``band-40``
+     - Summary
+   * - ring-40
+     - 160 ``TRELLIS_DPR16X4``
+     - issue, 7.9, 0
+     - PASS, 8.2, 0
+     - PASS, 10.7, 0
+     - issue, 7.9, 0
+     - issue, 7.9, 0
+     - 5 passed, 4 failed
+   * - scan-ring-40
+     - 160 ``TRELLIS_DPR16X4``
+     - issue, 7.9, 0
+     - PASS, 8.3, 0
+     - PASS, 10.9, 0
+     - issue, 8.0, 0
+     - issue, 10.4, 0
+     - 5, 4
+   * - scan-ring-40-rows-28
+     - 140 ``TRELLIS_DPR16X4``
+     - issue, 7.9, 0
+     - PASS, 8.1, 0
+     - PASS, 10.9, 0
+     - issue, 7.9, 0
+     - issue, 11.5, 0
+     - 4, 5
+
+Every failure in these three runs is the issue mark. In run
+scan-ring-40-rows-28 ``band-40-split`` (82.4%) and ``lower-third-split``
+(78.5%, 10.4 lines) also miss it, and its sweep carries sparse late work up
+to 4.030 late evaluations a window and dense up to 2.049. A band of 28 rows
+by 40 columns takes 7 row banks by 10 column banks, 140
+``TRELLIS_DPR16X4``, which is 12 more a lane than the limit and 44 more than
+the present band. Rows of a tile outside the 28 rows are not written, as in
+the 32-row band.
+
+Reference model profiles
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make cyclemodel-profiles-arrangement`` feeds the reference model's load
+profiles of the full-size frames (see "Reference model profiles") to the
+cycle model with the options of run scan and the RTL loop, one frame each.
+Set ``ARRANGE_PROFILE_RUN`` to another run's name (for example
+``arr-scan-ring-40-rows-28``) to use its options. Every frame of the 3- and
+5-average cascades and of the full cascade is carried, and on the uniform
+and row scenes every frame that must be carried is. The two frames below
+must be carried, and run scan carries neither:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cascade and scene
+     - Evaluations a window
+     - Tail, run scan
+     - Tail, run scan-ring-40-rows-28
+     - Tail, the model's defaults
+   * - 8-stage average, lower-third scene
+     - 3.311
+     - 49.4 lines
+     - 38.0 lines
+     - 21.2 lines
+   * - Late cascade, lower-third scene
+     - 2.864
+     - 17.8 lines
+     - 12.9 lines (carried)
+     - 12.0 lines (carried)
+
+None of them overruns. The summary lines are ``13 passed, 2 failed`` for
+run scan and ``14 passed, 1 failed`` for the other two. The model's defaults
+are ``make cyclemodel-profiles``, run on the same day.
+
+Not modelled
+^^^^^^^^^^^^
+
+The model gives a lane every window of its segment at once, has no limit of
+16 slots, and makes every loaded window a candidate for issue. The row scan
+does not count reads of taken entries between untaken ones in a row. The
+dispatcher hands over a segment at once, where the RTL sends one window a
+cycle. The model orders dispatch by strip deadline in every run.
