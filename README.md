@@ -88,12 +88,12 @@ The figures below name the commit and the run record they come from.
 |---|---|---|
 | Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed (router2 stalls at about 70,000 to 87,000 overused wires); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 12 passed, 2 failed. `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` and `make tb-full60` on f40a411 |
-| Cycle model, worst split that averages 5 (`split-248`) carried | With the corrected grouping reserve and segment close, the best arrangement (28-row bands, 96 columns, 7 lanes) ends 17.0 lines after line 720 against 15.8 allowed; the RTL's arrangement ends 225.9 lines after it | `runs/late-ring-model.md` |
+| Cycle model, every scenario that averages 5 carried by a buildable arrangement | Run scan (128 band RAMs a lane) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines and `split-248` by 15.2; with a ring of five tile columns and 28-row bands (140 band RAMs) every scenario is carried on its tail; the RTL's arrangement overruns even `plan` | `runs/late-arrangement.md` |
 
 ### Known issues
 
 1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
-2. No arrangement of the late side is known that both fits and carries the worst split that averages five evaluations a window. The model's best (28-row bands of 96 columns, queue-search segments, seven lanes) misses `split-248` by 1.2 lines with the corrected model, needs a band of 2,688 bytes a lane (at least 336 `TRELLIS_DPR16X4` against 96 now, about 10,000 LUT sites more for seven lanes) and has no RTL form for its segment rule. With 28-row bands a ring of 32 columns loses `split-100` and `split-248`, and a ring of 64 columns loses `split-248` (49.2 lines); six or five lanes, and segments narrower than 96 columns, lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`). Fewer lanes of two evaluations a cycle and binned segments also lose it (`runs/late-side-study.md`).
+2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work.
@@ -109,6 +109,6 @@ The figures below name the commit and the run record they come from.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
 16. A late lane can wait without bound for a crossbar port: with scanner A on port 0 in 7 of 8 cycles and two other lanes of its group loading from another port, group 0's round-robin passes the waiting lane in every free cycle (review case D1, low). The wait ends when the other loads finish, far inside the strip slack, and the crossbar test has no maximum-wait check.
 17. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
-18. The cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows, and its ring option hands a lane all of a segment's windows at once (`runs/late-side-study.md`, `runs/late-ring-model.md`).
+18. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
 19. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crosses one `GAP` step later than before (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
 20. With a stage count of 8 or less a lane still loads the band of the windows it drops, for up to about 1,900 cycles; the specification says only that they are dropped (`runs/late-ring-test.md`).
