@@ -674,6 +674,12 @@ cascades. Every frame at 5 evaluations a window or less was carried. The
 8-stage-average cascade is withheld on the two scenes where it averages
 above 8, which the requirements allow.
 
+That run predates the grouping reserve of 7,066 cycles and the segment close
+of "Band ring". Made again on 2026-12-22 with the model's defaults, ``make
+cyclemodel-profiles`` gives 14 passed and 1 failed: ``avg8`` on the
+lower-third scene, which averages 5 or less and must be carried, ends 21.2
+lines after line 720. The table above was not remade.
+
 Late side, next architecture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
