@@ -150,30 +150,110 @@ Late lane
 Band cache
 ^^^^^^^^^^
 
-The band cache (``kb_late_band``, inside the lane) holds 24 rows by 32
-columns of the segment's band in 48 banks of distributed RAM, each 16 words of
-8 bits (96 ``TRELLIS_DPR16X4``). It is a ring of four tile columns, so the
+The band cache (``kb_late_band``, inside the lane) holds 32 rows by 32
+columns of the segment's band, so that one segment can hold windows of up to
+nine consecutive window rows. It is a ring of four tile columns, and the
 segment's band of up to 96 columns passes through it while the lane works.
-Band rows are counted from the first row of the segment's first tile row, so
-band row *g* is row 4 ⌊*y* / 4⌋ + *g* of the scale, and band columns from
-*b*. Row bank *i* holds the rows with *g* mod 6 = *i*, and column bank *j*
-the band columns *c* with *c* mod 8 = *j*. Any 6 x 6 block then lies in 36
-different banks, and a tile writes 32 different banks in one cycle. Band
-pixel (*g*, *c*) is at address 4 (⌊*c* / 8⌋ mod 4) + (⌊*g* / 6⌋ mod 4) of
-its bank, so tile column *k* of the band lands in ring column *k* mod 4.
+The band is stored in 64 banks of distributed RAM, each 16 words of 8 bits
+(128 ``TRELLIS_DPR16X4``).
 
-A block is put in order with small selects. The four even and the four odd
-column banks form two rings, and each ring is turned so that its first bank
-holds the block's first column of that parity. A cell two columns wide
-is then the sum of the same place in both rings, and cells one column wide
-take the rings in turn from the parity of the block's first column. Row banks
-three apart form a row group, and the block's three levels lie one in each
-group, in an order set by the block's first row. A level of single rows is
-the bank of its group that lies in the block, and a level of double rows pairs
-the group's odd bank with the even bank next to it. Every cell is compared
-with the center in group order, and the pattern bits are put in cell order
-last. The center's rows are taken apart a cycle early, so that its sum is
-ready with the others.
+Band rows are counted from the segment's band top *T*, a multiple of 4, so
+band row *g* (0 to 31) is row *T* + *g* of the scale. Band columns are
+counted from the band start *b*, a multiple of 8, so band column *c* is
+column *b* + *c*. Row bank *i* (0 to 7) holds the band rows with *g* mod 8 =
+*i*, and column bank *j* (0 to 7) the band columns with *c* mod 8 = *j*.
+Band pixel (*g*, *c*) is at address 4 (⌊*c* / 8⌋ mod 4) + ⌊*g* / 8⌋ of its
+bank. Tile column *k* of the band (band columns 8 *k* to 8 *k* + 7) therefore
+lands in ring column *k* mod 4 and overwrites tile column *k* - 4. Any 6 x 6
+block lies in 36 different banks, and a tile writes 32 different banks in one
+cycle.
+
+A tile is written in the cycle it arrives, one tile a cycle. Tile row *t*
+fills row banks 4 (*t* mod 2) to 4 (*t* mod 2) + 3 at word 4 (*k* mod 4) +
+⌊*t* / 2⌋. Writes are ignored while ``rst`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``write_valid``
+     - 1
+     - Write the tile in this cycle
+   * - ``write_column``
+     - 4
+     - Tile column *k* of the band (0 to 11). Only *k* mod 4 addresses the
+       ring
+   * - ``write_tile_row``
+     - 3
+     - Tile row *t* (0 to 7), band rows 4 *t* to 4 *t* + 3
+   * - ``write_tile``
+     - 256
+     - The tile of 4 rows by 8 columns. Pixel (*r*, *p*) is at bits
+       8 (8 *r* + *p*) + 7 to 8 (8 *r* + *p*), with *r* counted from the top
+       and *p* from the left, and is band pixel (4 *t* + *r*, 8 *k* + *p*)
+
+A weak classifier's block starts at band row *o* + *fy* and band column
+*x* + *fx*. Here *o* (0 to 8) is the window's row offset from *T*, *x* (0 to
+72) its column offset from *b*, and (*fx*, *fy*) and (*w*, *h*) are the
+stage's feature position (0 to 23) and cell size (1 or 2). The block is
+3 *w* columns by 3 *h* rows of nine cells. Because the feature never leaves
+the window (*fx* + 3 *w* ≤ 24 and *fy* + 3 *h* ≤ 24), the block lies in band
+rows 0 to 31 and band columns 0 to 95. The window's offsets are given one
+cycle before the feature.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Cycle
+     - Description
+   * - ``read_offset``
+     - 7
+     - *n* - 1
+     - Window column offset *x* from *b*
+   * - ``read_row``
+     - 4
+     - *n* - 1
+     - Window row offset *o* from *T* (0 to 8)
+   * - ``read_x``, ``read_y``
+     - 5 each
+     - *n*
+     - Feature position *fx* and *fy*
+   * - ``read_w2``, ``read_h2``
+     - 1 each
+     - *n*
+     - Cell width 2 and cell height 2
+   * - ``pattern``
+     - 8
+     - *n* + 3, not registered
+     - Local binary pattern of the block
+
+The pattern is the one given in the detection arithmetic (section
+"Feature"). Each of the nine cell sums is the sum of its *w* x *h* pixels,
+the eight border cells are compared with the center using "greater than",
+and the results are weighted 1, 2, 4, 8, 16, 32, 64 and 128 in raster order,
+from the top-left cell, with the center skipped.
+
+A read returns the pattern of whatever the banks hold, so the lane must read
+a block only when all its tiles have been written and none has been
+overwritten by the ring. Reads and writes may happen in the same cycle. The
+banks are read in cycle *n* + 1, so a read sees every tile written up to
+cycle *n*, and a bank written in cycle *n* + 1 gives either its old or its
+new word. The lane must not write a tile that the read needs in that cycle.
+
+A block is put in order with small selects. In each direction the even and
+the odd banks form two rings of four, and each ring is turned so that its
+three places hold the block's cells in that direction. A place of double
+cells adds the same place of both rings. For single cells each place takes
+one ring only, which puts the second cell in place 2 and the third in place
+1, and the pattern bits are put back in raster order last. The banks are
+read and the column rings turned in cycle *n* + 1. In cycle *n* + 2 the cells
+of every row bank are summed across and the row rings are turned. In cycle
+*n* + 3 the cells are summed down, the center is picked from the nine sums
+and every cell is compared with it.
 
 Band load
 ^^^^^^^^^
