@@ -258,38 +258,69 @@ and every cell is compared with it.
 Band load
 ^^^^^^^^^
 
-The first window of a segment starts the load. The lane requests the tiles
-column by column, from tile column *b* / 8, each column from tile row
-⌊*y* / 4⌋ down: 6 tile rows when *y* is a multiple of 4 and 7 otherwise.
-It loads only the tile columns that the received windows need, ⌈(*x*\
-:sub:`last` - *b* + 24) / 8⌉ of them, at most 12, so a segment costs at most
-84 tiles. The lane writes a whole tile in the cycle it arrives and issues a
-new request in every cycle that the crossbar accepts one and the ring has
-room. A window joins the issue slots as soon as its last tile column is
-written, so evaluation starts while the band is still loading.
+The scheduler sends a segment's windows in ascending column order, with the
+window rows mixed. Every window comes with the segment's band top *T*
+(``entry_band_top``, a multiple of 4) and the number of tile rows *R*
+(``entry_band_rows``, 6 to 8) that the band needs. The lane takes *b*, *T*
+and *R* from the first window of a segment and ignores the values that come
+with the later windows. A window at column *x* and row *y* then has the column
+offset *c* = *x* - *b* and the row offset *o* = *y* - *T*.
 
-A window at offset *o* from *b* uses tile columns ⌊*o* / 8⌋ to
-⌊(*o* + 23) / 8⌋, three or four of them. Tile column *k* overwrites tile
+The lane drops a window and sets ``entry_error`` when any of these holds:
+
+* *T* is not a multiple of 4, or *R* is below 6 or above 8. Every window of
+  the segment is then dropped.
+* *o* is below 0, or *o* + 24 is above 4 *R*. The largest offset is therefore
+  0, 4 or 8 for *R* of 6, 7 or 8.
+* *c* is below 0 or above 72.
+* *x* is below the column of the last window of the segment that the lane
+  took into its queue.
+
+A dropped window is not evaluated or counted and adds no tile column to the
+load. Its ``entry_last`` still ends the segment, and a segment whose windows
+are all dropped loads nothing. The first window sets *b*, *T* and *R* even
+when it is dropped.
+
+The first window of a segment starts the load. The lane requests the tiles
+column by column from tile column *b* / 8, and in each column tile rows
+*T* / 4 to *T* / 4 + *R* - 1 in that order, which it writes as band tile rows
+0 to *R* - 1. It loads only the tile columns that the windows taken into the
+queue need, ⌈(*x*\ :sub:`last` - *b* + 24) / 8⌉ of them with *x*\
+:sub:`last` the column of the last of them, at most 12. A segment therefore
+costs at most 12 *R* tiles, which is 72, 84 or 96. The lane writes a whole
+tile in the cycle it arrives and issues a new request in every cycle that the
+crossbar accepts one and the ring has room. A window joins the issue slots
+once every tile row of its last tile column is written, so evaluation starts
+while the band is still loading.
+
+A window at column offset *c* uses tile columns ⌊*c* / 8⌋ to
+⌊(*c* + 23) / 8⌋, three or four of them. Tile column *k* overwrites tile
 column *k* - 4 in the ring, so the lane requests its first tile only when
 *k* < *f* + 4, where *f* is the first tile column of the oldest window of the
 segment that is not finished: the lowest of the windows in the slots, or,
 with every slot free, the window at the front of the queue, or, with the
-queue empty too, the last window received. The windows of a segment arrive in
-ascending *x* and fill the slots in that order, so *f* never falls while the
-segment lasts, and a value of *f* that lags by a few cycles only delays a
-request. A window with four tile columns fills the ring, which therefore
-always has room for the window at *f*. Evaluations still in flight for a
-finished window may read a column that a new tile has overwritten, and they
-are discarded by their epoch as before.
+queue empty too, the last window taken into the queue. The windows of a
+segment are taken in ascending *x* and fill the slots in that order, so *f*
+never falls while the segment lasts, and a value of *f* that lags by a few
+cycles only delays a request. A window with four tile columns fills the ring,
+which therefore always has room for the window at *f*. Evaluations still in
+flight for a finished window may read a column that a new tile has
+overwritten, and they are discarded by their epoch as before.
+
+A window reaches the queue's front register three cycles after it is taken
+(see "Issue"), and on its way there it is seen by none of the terms above.
+The lane therefore holds *f* while the queue holds a window and its front
+register is empty. Without this hold, the second of two windows taken in
+consecutive cycles lets *f* pass the first.
 
 With dense windows the ring holds the windows of at most nine consecutive
-offsets (those whose first tile column is *f*, and the aligned one after
-them) before the oldest must finish. With windows further apart it holds one
-window with four tile columns, or two with three. The cost in issue rate is
-measured with the cycle model's ring option (rates chapter). ``make
-late-ring`` checks the ring rule with a testbench of its own, which tracks
-every window's evaluations and fails when a tile column is requested or
-written while the window it replaces is unfinished.
+column offsets (those whose first tile column is *f*, and the aligned one
+after them) before the oldest must finish, in every row of the band. With
+windows further apart it holds one window with four tile columns, or two with
+three. The cost in issue rate is measured with the cycle model's ring option
+(rates chapter). ``make late-ring`` checks the ring rule with a testbench of
+its own, which tracks every window's evaluations and fails when a tile column
+is requested or written while the window it replaces is unfinished.
 
 Pipeline
 ^^^^^^^^
@@ -305,21 +336,20 @@ which the lane chooses its slot.
    * - 0
      - Choose a slot
    * - 1
-     - Read the slot's window, stage and epoch, and address the stage
-       parameter RAM with the slot's next stage, or with the stage that a
-       replay takes from the replay queue
+     - Read the slot's column and row offsets, stage and epoch, and address
+       the stage parameter RAM with the slot's next stage, or with the stage
+       that a replay takes from the replay queue
    * - 2
      - Split *s* - 8 into table RAM and slot, and add the block position to
-       the window offset
+       the window's column and row offsets
    * - 3
-     - Look up the 48 bank addresses, read the banks, turn the column rings
+     - Address the 64 banks, read them and turn the column rings
    * - 4
-     - Sum each row across the cells, take each row group's rows and the
-       center's rows
+     - Sum each row bank's cells across and turn the row rings
    * - 5
-     - Sum down the cells, compare them with the center, put the pattern in
-       cell order, drop evaluations of a finished window, register the table
-       request
+     - Sum down the cells, pick the center and compare every cell with it,
+       put the pattern in raster order, drop evaluations of a finished
+       window, register the table request
    * - 6 to 8
      - Table request and read (``LATE_TABLE_LATENCY`` = 3). In cycle 7 the
        slot's starting score is read, and in cycle 8 its score and the margin
@@ -343,12 +373,22 @@ margin, and a window with no result yet takes its starting score.
 Issue
 ^^^^^
 
-A lane has 16 slots and a queue of 32 windows. A slot holds a window's
-offset in the band, its starting score, its score after its last result, its
-next stage to issue, an epoch bit and a replay flag. The starting score and
-the result have separate registers, because a fill and a commit can write
-different slots in the same cycle. In every cycle the lane chooses at most
-one slot:
+A lane has 16 slots and a queue of 128 windows, so it takes a whole segment
+without holding the scheduler's transfer. The queue is a DP16KD of its own,
+and with the parameter RAM a lane has two DP16KD. A queue word holds the
+window's last tile column, its column in the tile, its row offset and its
+starting score (29 bits). The RAM is read one word ahead into a front and a
+next register, and the fill decides on the front register. A window taken
+into an empty queue in cycle *n* is written in that cycle, read in cycle
+*n* + 1 and in the front register in cycle *n* + 3, which is the first cycle
+in which it can fill a slot. The lane fills at most one slot a cycle, and
+windows behind the front keep that rate.
+
+A slot holds a window's column and row offsets in the band, its starting
+score, its score after its last result, its next stage to issue, an epoch
+bit and a replay flag. The starting score and the result have separate
+registers, because a fill and a commit can write different slots in the
+same cycle. In every cycle the lane chooses at most one slot:
 
 1. The slot that lost a table read earliest among those waiting for a
    replay, if the lane's turn at the tables will come 6 cycles later (the
@@ -357,10 +397,11 @@ one slot:
 2. Otherwise the next slot after the last one issued that has a stage left
    to issue and no replay pending, round-robin.
 
-A slot issues stage after stage without waiting for results, up to stage
-*T* - 1. With 10 or more windows in the slots the round-robin leaves each
-window one evaluation in flight, and with fewer it issues successive stages
-of the same window back to back (speculative issue). The lane stops issuing
+A slot issues stage after stage without waiting for results, up to the
+last stage of the cascade. With 10 or more windows in the slots the
+round-robin leaves each window one evaluation in flight, and with fewer it
+issues successive stages of the same window back to back (speculative
+issue). The lane stops issuing
 while its output queue holds 22 or more of its 32 windows, so accepted
 windows can never overflow it.
 
@@ -372,9 +413,9 @@ bit matches the slot's. In cycle 9:
   issues the lost stage again. The later stages of that window in flight no
   longer match and are discarded.
 * A won read adds the response to the score. When the score is below the
-  stage's threshold the window is rejected, and when the stage is *T* - 1 the
-  window is accepted. Either frees the slot and flips the epoch, so the
-  window's speculative evaluations are discarded.
+  stage's threshold the window is rejected, and when the stage is the last
+  one the window is accepted. Either frees the slot and flips the epoch, so
+  the window's speculative evaluations are discarded.
 
 Cycle 5 drops an evaluation whose epoch no longer matches before it reaches
 the tables. A slot that is chosen in the cycle in which its window finishes
@@ -384,23 +425,31 @@ Counting and output
 ^^^^^^^^^^^^^^^^^^^
 
 ``evaluation_committed`` is high for one cycle for every won read that is
-committed. A window rejected after stage *t* therefore counts *t* + 1 - 8
-late evaluations and an accepted one *T* - 8. Replays and discarded
-speculative evaluations are not counted. The scheduler adds the seven lanes'
-pulses into ``late_evaluations``.
+committed. A window rejected after stage *s* therefore counts *s* + 1 - 8
+late evaluations and an accepted one the stage count less 8. A window that
+the lane drops counts none, and neither do replays and discarded speculative
+evaluations. The scheduler adds the seven lanes' pulses into
+``late_evaluations``.
 
 An accepted window leaves on the detection port as ``window_t`` with its
-scale, *x* = *b* + offset, *y* and the score after stage *T* - 1.
+scale, *x* = *b* + *c* and *y* = *T* + *o* from its column offset *c* and row
+offset *o*, and the score after the last stage.
 
 Frame control
 ^^^^^^^^^^^^^
 
-The lane takes *T* from ``frame_config.stage_count`` at ``frame_start``.
-``frame_abort`` empties the slots, the window queue and the output queue at
-once. The lane then refuses windows for 17 cycles and until its outstanding
-tiles have arrived, and is idle within 64 cycles. A window that reaches a
-lane while *T* ≤ 8 is dropped, because the scanners accept those windows
-themselves.
+The lane takes the stage count from ``frame_config.stage_count`` at
+``frame_start``. ``frame_abort`` empties the slots, the window queue with its
+front and next registers, and the output queue at once. The lane then
+refuses windows for 17 cycles and until its outstanding tiles have arrived,
+and is idle within 64 cycles. While the stage count is 8 or less, every
+window is dropped at the front of the queue once its tile columns are
+loaded, because the scanners accept those windows themselves. Such a window
+does not set ``entry_error``.
+
+``entry_error`` is cleared by reset and by ``frame_start``. Once a window has
+been dropped under the rules of "Band load", it stays set until the next
+``frame_start``.
 
 Model writes
 ^^^^^^^^^^^^
@@ -427,11 +476,26 @@ the field upgrade's verifier weights.
    * - ``band_loaded``
      - out
      - 1 bit
-     - Idle, or the last window received and its columns loaded
+     - Idle, or the last window received and the tile columns of the
+       windows taken loaded
    * - ``entry_valid``, ``entry_ready``, ``entry_window``, ``entry_last``
      - in, out, in, in
-     - ``window_t``
-     - Windows of a segment from the scheduler
+     - 1 bit, 1 bit, ``window_t``, 1 bit
+     - Windows of a segment from the scheduler, in ascending *x*, and the
+       last window of the segment
+   * - ``entry_band_top``
+     - in
+     - ``row_t``
+     - Band top *T* of the segment, a multiple of 4, with every window
+   * - ``entry_band_rows``
+     - in
+     - 4 bits
+     - Tile rows *R* of the segment's band, 6 to 8, with every window
+   * - ``entry_error``
+     - out
+     - 1 bit
+     - A window was dropped under the rules of "Band load" since the last
+       ``frame_start``
    * - ``tile_request_*``, ``tile_response_*``
      - out, in
      - tile port

@@ -22,6 +22,9 @@ module kb_late_lane
   output logic entry_ready,
   input  window_t entry_window,
   input  logic entry_last,
+  input  row_t entry_band_top,
+  input  logic [3:0] entry_band_rows,
+  output logic entry_error,
 
   // crossbar reader port
   output logic tile_request_valid,
@@ -54,7 +57,7 @@ module kb_late_lane
 );
 
   localparam int SLOTS = 16;
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = LATE_SEGMENT_WINDOWS;
   localparam int OUTPUT_DEPTH = 32;
   // Cycles from choosing a slot to its commit, and to its table request
   localparam int PIPELINE = 6 + LATE_TABLE_LATENCY;
@@ -68,6 +71,7 @@ module kb_late_lane
     logic [3:0] slot;
     logic epoch;
     logic [6:0] offset;
+    logic [3:0] row;
     logic [7:0] stage;
     score_t threshold;
   } evaluation_t;
@@ -75,6 +79,7 @@ module kb_late_lane
   typedef struct packed {
     logic [3:0] last_column;
     logic [2:0] column;
+    logic [3:0] row;
     score_t score;
   } queued_window_t;
 
@@ -107,9 +112,12 @@ module kb_late_lane
   logic active;
   logic receiving;
   scale_t segment_scale;
-  row_t segment_y;
+  row_t segment_top;
+  logic [10:0] segment_bottom;
+  logic segment_rows_valid;
   logic [7:0] segment_band;
-  logic [2:0] tile_rows;
+  logic [8:0] segment_reach;
+  logic [2:0] last_tile_row;
   logic [3:0] needed_columns;
   logic [3:0] request_column;
   logic [2:0] request_row;
@@ -119,17 +127,23 @@ module kb_late_lane
   // Tiles still in flight after an abort must land before a new segment starts
   assign draining = drain_count != 0 || (!active && outstanding != 0);
 
-  // Window queue
-  queued_window_t queue_memory [QUEUE_DEPTH];
-  logic [4:0] queue_head;
-  logic [4:0] queue_tail;
-  logic [5:0] queue_count;
+  // Window queue. The block RAM is read a cycle ahead into a front and a next
+  // register, so the fill decides on a register and not on the RAM output.
+  (* no_rw_check *) queued_window_t queue_memory [QUEUE_DEPTH];
+  logic [6:0] queue_tail;
+  logic [6:0] queue_read;
+  logic [7:0] queue_count;
+  logic fetch;
+  logic fetched;
+  queued_window_t fetched_window;
   queued_window_t queue_front;
+  queued_window_t queue_next;
+  logic front_valid;
+  logic next_valid;
   logic [6:0] front_offset;
 
   // A window's offset follows from its last tile column and its column in the tile,
   // which leaves the offset's word out of the queue and its add out of the fill test
-  assign queue_front = queue_memory[queue_head];
   assign front_offset = {queue_front.last_column - 4'd2 - 4'(queue_front.column != 3'd0),
                          queue_front.column};
 
@@ -140,6 +154,7 @@ module kb_late_lane
   logic [SLOTS-1:0] slot_more;
   logic [SLOTS-1:0] slot_at_last;
   logic [6:0] slot_offset [SLOTS];
+  logic [3:0] slot_row [SLOTS];
   logic [3:0] slot_first [SLOTS];
   logic [7:0] slot_next [SLOTS];
   logic [SLOTS-1:0] slot_fresh;
@@ -165,24 +180,66 @@ module kb_late_lane
   logic [4:0] output_tail;
   logic [5:0] output_count;
 
-  // Accept segment windows. The tile count keeps four bits, so the low four bits of
-  // the window's tile column less the band's are enough.
+  // Accept segment windows. The first window sets the band start, top and rows,
+  // and the later ones are checked against them.
   logic entry_fire;
   logic [3:0] entry_word;
   logic [3:0] entry_columns;
+  logic [1:0] top_word;
+  logic [3:0] entry_row;
+  column_t last_x;
+  logic [3:0] last_first;
 
   assign entry_ready = !rst && !draining && (active ? receiving : 1'b1)
-                       && !queue_count[5];
+                       && !queue_count[7];
   assign entry_fire = entry_valid && entry_ready;
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
   assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
+  assign top_word = active ? segment_top[3:2] : entry_band_top[3:2];
+  assign entry_row = {entry_window.y[3:2] - top_word, entry_window.y[1:0]};
+
+  // Check the first window's row against its own band. Bands of 6 to 8 tile rows
+  // allow row offsets up to 4 (R - 6).
+  logic first_rows_valid;
+  logic [3:0] first_row_limit;
+  logic [7:0] first_tile_rows;
+  logic first_fits;
+
+  assign first_rows_valid = entry_band_top[1:0] == 2'd0
+                            && entry_band_rows >= 4'(WINDOW / TILE_ROWS)
+                            && entry_band_rows <= 4'(LATE_BAND_TILE_ROWS);
+  assign first_row_limit = {entry_band_rows[1:0] - 2'd2, 2'b00};
+  assign first_tile_rows = entry_window.y[9:2] - entry_band_top[9:2];
+  assign first_fits = first_rows_valid && first_tile_rows[7:2] == '0
+                      && {first_tile_rows[1:0], entry_window.y[1:0]} <= first_row_limit;
+
+  // Check a later window against registers only, to keep the subtracts off the
+  // accept path. last_x starts at the band start, so one compare also keeps the
+  // columns in ascending order. The bottom row and the reach are one bit wider
+  // than a row and a column, so that they never wrap.
+  logic later_fits;
+  logic entry_fits;
+  logic accept;
+
+  assign later_fits = segment_rows_valid
+                      && entry_window.y >= segment_top && 11'(entry_window.y) <= segment_bottom
+                      && entry_window.x >= last_x && 12'(entry_window.x) <= {segment_reach, 3'd0};
+  assign entry_fits = active ? later_fits : first_fits;
+  assign accept = entry_fire && entry_fits;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start)
+      entry_error <= 1'b0;
+    else if (entry_fire && !entry_fits)
+      entry_error <= 1'b1;
+  end
 
   // Track the ring. Tile column k overwrites column k - 4, so it is requested only
   // below ring_end = f + 4, with f the first tile column of the oldest unfinished
   // window. ring_first trails f. It steps up only when no window in the slots, at
-  // the queue front or last received starts on it, and never in the cycle after a
-  // step, because that test is registered.
-  logic [3:0] last_received;
+  // the queue front or last taken starts on it, and never in the cycle after a
+  // step, because that test is registered. It also holds while the front register
+  // waits for the RAM, because the oldest queued window is then out of sight.
   logic [3:0] ring_first;
   logic [3:0] ring_end;
   logic ring_busy;
@@ -191,8 +248,8 @@ module kb_late_lane
 
   always_ff @(posedge clk) begin
     logic busy;
-    busy = last_received == ring_first
-           || (queue_count != 0 && front_offset[6:3] == ring_first);
+    busy = last_first == ring_first
+           || (queue_count != 0 && (!front_valid || front_offset[6:3] == ring_first));
     for (int slot = 0; slot < SLOTS; slot++)
       busy = busy || (slot_valid[slot] && slot_first[slot] == ring_first);
     ring_busy <= busy;
@@ -210,8 +267,6 @@ module kb_late_lane
     end else begin
       ring_settled <= 1'b1;
     end
-    if (entry_fire)
-      last_received <= entry_word;
   end
 
   assign ring_room = request_column < ring_end;
@@ -221,7 +276,7 @@ module kb_late_lane
 
   assign tile_request_valid = active && !draining && request_column < needed_columns && ring_room;
   assign tile_request.scale = segment_scale;
-  assign tile_request.tile_row = segment_y[9:2] + 8'(request_row);
+  assign tile_request.tile_row = segment_top[9:2] + 8'(request_row);
   assign tile_request.tile_column = segment_band + 8'(request_column);
   assign tile_fire = tile_request_valid && tile_request_ready;
 
@@ -232,7 +287,7 @@ module kb_late_lane
   logic fill;
   logic drop;
 
-  assign front_loaded = queue_count != 0 && queue_front.last_column < loaded_columns;
+  assign front_loaded = front_valid && queue_front.last_column < loaded_columns;
 
   always_comb begin
     any_free = 1'b0;
@@ -381,6 +436,7 @@ module kb_late_lane
     p1.slot <= issue_slot;
     p1.epoch <= slot_epoch[issue_slot];
     p1.offset <= slot_offset[issue_slot];
+    p1.row <= slot_row[issue_slot];
     p1.stage <= issue_stage;
     p1.threshold <= '0;
   end
@@ -428,9 +484,9 @@ module kb_late_lane
     .write_valid(tile_response_valid && active),
     .write_column(loaded_columns),
     .write_tile_row(response_row),
-    .row_offset(segment_y[1:0]),
     .write_tile(tile_response),
     .read_offset(slot_offset[issue_slot]),
+    .read_row(slot_row[issue_slot]),
     .read_x(parameter_word.x),
     .read_y(parameter_word.y),
     .read_w2(parameter_word.w2),
@@ -526,8 +582,6 @@ module kb_late_lane
     if (rst || frame_abort) begin
       active <= 1'b0;
       receiving <= 1'b0;
-      queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
       slot_valid <= '0;
       slot_epoch <= '0;
@@ -537,29 +591,37 @@ module kb_late_lane
       if (drain_count != 0)
         drain_count <= drain_count - 5'd1;
 
-      // start or extend the segment
+      // start or extend the segment. Accepted windows come in ascending column
+      // order, so the last one sets the tile columns.
       if (entry_fire) begin
         if (!active) begin
           active <= 1'b1;
           segment_scale <= entry_window.scale;
-          segment_y <= entry_window.y;
+          segment_top <= entry_band_top;
+          segment_bottom <= 11'(entry_band_top) + 11'(first_row_limit);
+          segment_rows_valid <= first_rows_valid;
           segment_band <= entry_window.x[10:3];
-          tile_rows <= (entry_window.y[1:0] == 2'd0) ? 3'd6 : 3'd7;
-          needed_columns <= entry_columns;
+          segment_reach <= 9'(entry_window.x[10:3]) + 9'(WINDOW * 3 / TILE_COLUMNS);
+          last_tile_row <= entry_band_rows[2:0] - 3'd1;
+          needed_columns <= '0;
+          last_x <= {entry_window.x[10:3], 3'd0};
+          last_first <= '0;
           request_column <= '0;
           request_row <= '0;
           loaded_columns <= '0;
           response_row <= '0;
-        end else if (entry_columns > needed_columns) begin
+        end
+        if (accept) begin
           needed_columns <= entry_columns;
+          last_x <= entry_window.x;
+          last_first <= entry_word;
         end
         receiving <= !entry_last;
-        queue_tail <= queue_tail + 5'd1;
       end
 
       // tile requests and responses
       if (tile_fire) begin
-        if (request_row == tile_rows - 3'd1) begin
+        if (request_row == last_tile_row) begin
           request_row <= '0;
           request_column <= request_column + 4'd1;
         end else begin
@@ -567,7 +629,7 @@ module kb_late_lane
         end
       end
       if (tile_response_valid && active) begin
-        if (response_row == tile_rows - 3'd1) begin
+        if (response_row == last_tile_row) begin
           response_row <= '0;
           loaded_columns <= loaded_columns + 4'd1;
         end else begin
@@ -576,9 +638,7 @@ module kb_late_lane
       end
 
       // queue to slots
-      if (fill || drop)
-        queue_head <= queue_head + 5'd1;
-      queue_count <= queue_count + 6'(entry_fire) - 6'(fill || drop);
+      queue_count <= queue_count + 8'(accept) - 8'(fill || drop);
       if (fill) begin
         slot_valid[free_slot] <= 1'b1;
         slot_replay[free_slot] <= 1'b0;
@@ -621,6 +681,7 @@ module kb_late_lane
   always_ff @(posedge clk) begin
     if (fill) begin
       slot_offset[free_slot] <= front_offset;
+      slot_row[free_slot] <= queue_front.row;
       slot_start[free_slot] <= queue_front.score;
     end
     if (issue)
@@ -644,11 +705,47 @@ module kb_late_lane
     end
   end
 
+  // Write the queue RAM, and read it at every clock at the read address
   always_ff @(posedge clk) begin
-    if (entry_fire)
+    if (accept)
       queue_memory[queue_tail] <= '{last_column: entry_columns - 4'd1,
                                     column: entry_window.x[2:0],
+                                    row: entry_row,
                                     score: entry_window.score};
+    fetched_window <= queue_memory[queue_read];
+  end
+
+  // Fetch a window from the RAM when the front and next registers will have room
+  // for it after this cycle's fill or drop. A window that waits in the RAM for a
+  // cycle leaves a read or a register busy, so the RAM never holds all 128 and
+  // equal addresses mean empty.
+  logic [1:0] held;
+
+  assign held = 2'(front_valid) + 2'(next_valid) + 2'(fetched) - 2'(fill || drop);
+  assign fetch = queue_tail != queue_read && held <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] remaining;
+    remaining = 2'(front_valid) + 2'(next_valid) - 2'(fill || drop);
+    if (rst || frame_abort) begin
+      queue_tail <= '0;
+      queue_read <= '0;
+      fetched <= 1'b0;
+      front_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (accept)
+        queue_tail <= queue_tail + 7'd1;
+      if (fetch)
+        queue_read <= queue_read + 7'd1;
+      fetched <= fetch;
+      front_valid <= remaining != 2'd0 || fetched;
+      next_valid <= remaining == 2'd2 || (remaining == 2'd1 && fetched);
+    end
+    if (fill || drop || !front_valid)
+      queue_front <= next_valid ? queue_next : fetched_window;
+    if (remaining == 2'd1)
+      queue_next <= fetched_window;
   end
 
   // Count outstanding tile requests
@@ -682,7 +779,8 @@ module kb_late_lane
       output_memory[output_tail] <= '{scale: segment_scale,
                                       x: {segment_band + 8'(committing.offset[6:3]),
                                           committing.offset[2:0]},
-                                      y: segment_y,
+                                      y: {segment_top[9:2] + 8'(committing.row[3:2]),
+                                          committing.row[1:0]},
                                       score: new_score};
   end
 

@@ -14,6 +14,11 @@ package kb_pkg;
   localparam int LATE_TABLE_RAMS = 31;
   localparam int STAGES_PER_TABLE_RAM = 8;
 
+  // late segments: window rows, windows and band tile rows at most
+  localparam int LATE_SEGMENT_ROWS = 9;
+  localparam int LATE_SEGMENT_WINDOWS = 128;
+  localparam int LATE_BAND_TILE_ROWS = 8;
+
   // strip depth per scale, rows
   function automatic int strip_rows(input int scale);
     case (scale)
