@@ -30,8 +30,9 @@ $(LATE_BUILD)/%.hash: late-force
 LATE_INPUTS_lane := $(LATE_LANE_RTL) tb/unit/late/tb_late_lane.sv
 LATE_INPUTS_tables := $(LATE_TABLES_RTL) tb/unit/late/tb_late_tables.sv
 LATE_INPUTS_scheduler := $(LATE_SCHEDULER_RTL) tb/unit/late/tb_segment_scheduler.sv
-LATE_INPUTS_band := rtl/engine/kb_late_band.sv tb/unit/late/kb_late_band_reference.sv \
-  tb/unit/late/tb_late_band.sv
+LATE_INPUTS_band := rtl/engine/kb_late_band.sv tb/unit/late/kb_late_band32_reference.sv \
+  tb/unit/late/tb_late_band32.sv
+LATE_INPUTS_band_ring := tb/unit/late/kb_late_band32_reference.sv tb/unit/late/tb_late_band32.sv
 LATE_INPUTS_lockstep := $(LATE_LANE_RTL) tb/unit/late/kb_late_band_reference.sv \
   tb/unit/late/kb_late_lane_reference.sv tb/unit/late/tb_late_lane_lockstep.sv
 LATE_INPUTS_lint := $(LATE_PKG) $(LATE_LINT) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv \
@@ -64,19 +65,25 @@ $(LATE_BUILD)/tb_tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
 	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_INPUTS_scheduler)
 
-# The band against its previous form, and the lane in lockstep with its previous form
-$(LATE_BUILD)/tb_band/Vtb_late_band: $(LATE_BUILD)/band.hash
-	$(LATE_SIM) --top-module tb_late_band -Mdir $(@D) $(LATE_INPUTS_band)
+# The band against its pixels, the band test on a ring made from its own
+# reference, and the lane in lockstep with its previous form
+$(LATE_BUILD)/tb_band32/Vtb_late_band32: $(LATE_BUILD)/band.hash
+	$(LATE_SIM) --top-module tb_late_band32 -Mdir $(@D) $(LATE_INPUTS_band)
+
+$(LATE_BUILD)/tb_band32_ring/Vtb_late_band32: $(LATE_BUILD)/band_ring.hash
+	$(LATE_SIM) --top-module tb_late_band32 -DBAND_SELF_CHECK=3 -Mdir $(@D) $(LATE_INPUTS_band_ring)
 
 $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	$(LATE_SIM) --top-module tb_late_lane_lockstep -Mdir $(@D) $(LATE_INPUTS_lockstep)
 
 late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
-           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band/Vtb_late_band \
-           $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band32/Vtb_late_band32 \
+           $(LATE_BUILD)/tb_band32_ring/Vtb_late_band32 $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=1 +segments=40
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane_long.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=2 +segments=8 +stages=256
-	$(LATE_CHECK) pass $(LATE_BUILD)/band.log $(LATE_BUILD)/tb_band/Vtb_late_band +seed=1 +reads=1000000
+	$(LATE_CHECK) pass $(LATE_BUILD)/band32_ring.log $(LATE_BUILD)/tb_band32_ring/Vtb_late_band32 \
+	  +seed=1 +reads=200000
+	$(LATE_CHECK) pass $(LATE_BUILD)/band32.log $(LATE_BUILD)/tb_band32/Vtb_late_band32 +seed=1 +reads=1000000
 	$(LATE_CHECK) pass $(LATE_BUILD)/lockstep.log $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=300000
 	$(LATE_CHECK) pass $(LATE_BUILD)/tables.log $(LATE_BUILD)/tb_tables/Vtb_late_tables +seed=1 +cycles=20000
@@ -116,12 +123,26 @@ $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
 	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_PKG) \
 	  $(@D)/kb_segment_scheduler.sv tb/unit/late/tb_segment_scheduler.sv
 
-$(LATE_PLANTED)/band/Vtb_late_band: $(LATE_BUILD)/band.hash
+# Plant a row bank index off by one in the write, a column word that does not wrap from
+# ring column 3 to 0, and the center compared with greater or equal
+LATE_BAND_FAULTS := row_bank ring_wrap center
+LATE_PLANT_BAND_row_bank := sed "s|write_tile_row\[0\] == 1'(row_bank / 4)|write_tile_row[0] == 1'((row_bank + 1) / 4)|"
+LATE_PLANT_BAND_ring_wrap := sed "s|2'(3'(bank) < read_column_start\[2:0\]);|2'(3'(bank) < read_column_start[2:0] \&\& read_column_start[4:3] != 2'd3);|"
+LATE_PLANT_BAND_center := sed "s|greater\[level\]\[part\] = center < cell_sums|greater[level][part] = center <= cell_sums|"
+
+$(LATE_PLANTED)/band32_%/Vtb_late_band32: $(LATE_BUILD)/band.hash
 	@mkdir -p $(@D)
-	sed 's/% ROW_BANKS >= 3;/% ROW_BANKS > 3;/' rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
+	$(LATE_PLANT_BAND_$*) rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
 	! cmp -s rtl/engine/kb_late_band.sv $(@D)/kb_late_band.sv
-	$(LATE_SIM) --top-module tb_late_band -Mdir $(@D) $(@D)/kb_late_band.sv \
-	  tb/unit/late/kb_late_band_reference.sv tb/unit/late/tb_late_band.sv
+	$(LATE_SIM) --top-module tb_late_band32 -Mdir $(@D) $(@D)/kb_late_band.sv \
+	  tb/unit/late/kb_late_band32_reference.sv tb/unit/late/tb_late_band32.sv
+
+# Run the band test on a ring of three tile columns made from its reference, which
+# fails only if the test reads a tile after the ring has replaced it
+$(LATE_PLANTED)/band32_ring24/Vtb_late_band32: $(LATE_BUILD)/band_ring.hash
+	@mkdir -p $(@D)
+	$(LATE_SIM) --top-module tb_late_band32 -DBAND_SELF_CHECK=3 -DBAND_SELF_COLUMNS=24 -Mdir $(@D) \
+	  $(LATE_INPUTS_band_ring)
 
 $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	@mkdir -p $(@D)
@@ -134,11 +155,24 @@ $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 
 late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_lane \
               $(LATE_PLANTED)/tables/Vtb_late_tables \
-              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler $(LATE_PLANTED)/band/Vtb_late_band \
+              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler \
+              $(foreach fault,$(LATE_BAND_FAULTS) ring24,$(LATE_PLANTED)/band32_$(fault)/Vtb_late_band32) \
               $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
 	$(LATE_CHECK) fail $(LATE_PLANTED)/ring.log $(LATE_PLANTED)/ring/Vtb_late_lane +seed=1 +segments=10
-	$(LATE_CHECK) fail $(LATE_PLANTED)/band.log $(LATE_PLANTED)/band/Vtb_late_band +seed=1 +reads=100000
+	@for fault in $(LATE_BAND_FAULTS) ring24; do \
+	  log=$(LATE_PLANTED)/band32_$$fault.log; \
+	  echo "late-planted: band fault $$fault"; \
+	  $(LATE_PLANTED)/band32_$$fault/Vtb_late_band32 +seed=1 +reads=100000 > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$|reads compared' $$log; \
+	  if [ $$status -eq 1 ] && grep -qx 'FAIL: patterns differ from the reference' $$log \
+	    && grep -qx 'tb_late_band32: FAIL' $$log; then \
+	    echo "late-planted: band fault $$fault caught"; \
+	  else \
+	    echo "late-planted: band fault $$fault not caught (exit status $$status)"; exit 1; \
+	  fi; \
+	done
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lockstep.log $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=50000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/tables.log $(LATE_PLANTED)/tables/Vtb_late_tables +seed=1 +cycles=2000
@@ -146,7 +180,7 @@ late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_l
 
 # Longer runs outside CI
 late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
-           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band/Vtb_late_band \
+           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band32/Vtb_late_band32 \
            $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
 	for seed in 11 12 13 14; do \
 	  $(LATE_CHECK) pass $(LATE_BUILD)/lane_full_$$seed.log $(LATE_BUILD)/tb_lane/Vtb_late_lane \
@@ -157,7 +191,7 @@ late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_
 	    +seed=$$seed +cycles=400000 || exit 1; \
 	  $(LATE_CHECK) pass $(LATE_BUILD)/scheduler_full_$$seed.log \
 	    $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=$$seed || exit 1; \
-	  $(LATE_CHECK) pass $(LATE_BUILD)/band_full_$$seed.log $(LATE_BUILD)/tb_band/Vtb_late_band \
+	  $(LATE_CHECK) pass $(LATE_BUILD)/band_full_$$seed.log $(LATE_BUILD)/tb_band32/Vtb_late_band32 \
 	    +seed=$$seed +reads=10000000 || exit 1; \
 	  $(LATE_CHECK) pass $(LATE_BUILD)/lockstep_full_$$seed.log \
 	    $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep +seed=$$seed +cycles=3000000 +loss=50 || exit 1; \
