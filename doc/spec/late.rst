@@ -33,47 +33,155 @@ the lane count and the band storage as open.
 Segments
 ~~~~~~~~
 
-A segment is a run of survivors of one window row of one scale whose
-windows fit a 96-column band. The scheduler builds segments in the order the
-survivors arrive, separately for every scale:
+The window rows of a scale are taken in aligned groups of eight. Group *g*
+holds window rows 8 *g* to 8 *g* + 7 and shares the band from row
+*T* = 8 *g*, so that every window of the group lies in a lane's 32-row band.
+The scheduler keeps the survivors of each window row in a list of their
+own, in ascending column order, because the scanner delivers a row from left
+to right. A segment is built from the head group of a scale, which is the
+group of its head row (the lowest window row with a waiting survivor, see
+"Keep row"):
 
-1. A survivor at column *x* that starts a segment sets the band start
-   *b* = 8 ⌊*x* / 8⌋.
-2. A later survivor of the same scale joins the open segment when it is in
-   the same window row, its column is at most *b* + 72 and the segment holds
-   fewer than 32 windows. Otherwise the open segment is closed and the
-   survivor starts a new one.
-3. The ``row_end`` entry of a scale closes that scale's open segment.
+1. The segment starts at the lowest column *x*\ :sub:`0` among the heads of
+   the group's lists, with the band start *b* = 8 ⌊*x*\ :sub:`0` / 8⌋.
+2. It takes from every list of the group the windows with a column of at
+   most *b* + 72, in ascending column order across the lists, up to 128
+   windows. Of two windows in the same column, the one in the upper row goes
+   first.
+3. The band has *R* tile rows, decided from the heads before the first
+   window leaves. With *o* the row offset from *T* of the lowest list whose
+   head column is at most *b* + 72, *R* = ⌈(*o* + 24) / 4⌉, which is 6 for
+   *o* = 0, 7 for *o* = 1 to 4 and 8 for *o* = 5 to 7. When the window limit
+   cuts the segment before it reaches that list, the band has more tile rows
+   than its windows need.
 
-Every window of a segment therefore lies in columns *b* to *b* + 95, and the
-windows are in ascending *x*. A scale-0 window row of 1,257 windows gives at
-most 18 segments when no segment is cut at 32 windows.
+A segment cut at the limit leaves a prefix of every list, and the rest waits
+for the next segment of the group. Every window of a segment lies in columns
+*b* to *b* + 95 and rows *T* to *T* + 7, and the windows are in ascending
+*x*. A segment holds only survivors that had arrived when the scheduler began
+to read the group.
+
+Let *L* be the group's last window row, 8 *g* + 7, or the scale's last
+window row *h* - 24 when that is lower (*h* is the scale's height). A segment
+of the head group may be formed when any of these holds:
+
+* The scanner has moved past row *L*, that is the ``row_end`` of row *L* has
+  arrived.
+* The scanner is in row *L* and its newest survivor in that row has a column
+  above *b* + 72, so every window of row *L* up to *b* + 72 has been decided.
+* The scale's storage is full (see "Segment scheduler").
+* The scale's strip is within 3 rows of an overrun:
+  ``rows_written[k]`` + 3 ≥ *y*\ :sub:`0` + *D*, where *y*\ :sub:`0` is the
+  scale's head row and *D* the strip depth (64 rows for scales 0 and 1, 32 for
+  the others).
+
+The first two conditions are taken when the scheduler begins to read the
+group, and the last two when it decides.
 
 Segment scheduler
 ~~~~~~~~~~~~~~~~~
 
-Input 0 takes scanner A (scale 0) and input 1 scanner B (scales 1 to 8). The
-survivors are written to a queue per scale, scale 0 in one EBR of 512
-entries and scales 1 to 8 in 64-entry regions of a second EBR. A closed
-segment leaves a descriptor (window row and window count) in a 16-entry
-queue of its scale. An input is not ready while the window queue or the
-descriptor queue of the entry's scale is full, whatever the entry is, so
-that the segment rule stays off the ready path. Scanner B may interleave its
-scales at any point, because every scale has its own open segment. The open
-segments of scales 1 to 8 are kept in distributed RAM, read at the scale of
-the entry on input 1.
-
+Input 0 takes scanner A (scale 0) and input 1 scanner B (scales 1 to 8).
 Each input must deliver the entries of a scale in row order, with one
-``row_end`` for every window row, as the scanners do. ``keep_row`` and
-``frame_done`` rely on it. A scale is complete when the ``row_end`` of window
-row *h* - 24 arrives (*h* is the scale's height), or at ``frame_start`` when
-*h* is below 24.
+``row_end`` for every window row, as the scanners do. Scanner B may
+interleave its scales at any point. ``keep_row``, ``frame_done`` and the
+segment rule rely on this order. A scale is complete when the ``row_end`` of
+window row *h* - 24 arrives, or at ``frame_start`` when *h* is below 24.
 
-The dispatcher picks a scale with a closed segment round-robin and the lowest
-lane that is idle and not loading a band. It then sends the segment's windows
-to that lane at one a cycle as ``window_t`` with the scale and window row of
-the segment, and marks the last one with ``lane_last``. A lane that is not
-ready holds the transfer. Only one segment is sent at a time.
+Survivor storage
+^^^^^^^^^^^^^^^^
+
+The survivors are stored in three regions of 1,024 places, one for scale 0,
+one for scale 1 and one shared by scales 2 to 8. A region is two DP16KD used
+as 1,024 words of 33 bits, which hold the column (11 bits), the score after
+stage 7 (12 bits, the width the scanner gives it) and the place of the next
+survivor of the same scale (10 bits). The scheduler therefore has six
+DP16KD. Keeping the pointer in the survivor's own word costs no EBR, where a
+separate pointer memory would take three more.
+
+Each scale keeps one place open for its next survivor. A survivor is written
+into the open place together with a pointer to a newly taken free place,
+which becomes the open place. The survivors of a scale thus form one chain
+in arrival order, and the list of window row *r* runs from its head to the
+place that was open when the ``row_end`` of row *r* arrived. A segment reads
+a list from its head by the pointers and frees each place as its window
+leaves, so a scale fills by the number of its waiting survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scale
+     - Places
+     - Survivors at most
+   * - 0
+     - 1,024
+     - 1,023
+   * - 1
+     - 1,024
+     - 1,023
+   * - 2
+     - 384
+     - 383
+   * - 3
+     - 256
+     - 255
+   * - 4
+     - 128
+     - 127
+   * - 5 to 8
+     - 64 each
+     - 63 each
+
+A scale is full when its waiting survivors and its open place fill its
+places. A region takes a free place from a cache of four, then from the
+places not yet used in the frame, then from a stack threaded through the
+pointers of the free places. A freed place goes into the cache, or onto the
+stack when the cache is full, and the stack is read back into the cache while
+the dispatcher does not read that region.
+
+The window rows of a scale are kept in a ring of 64 rows for scales 0 and 1
+and 16 rows for the others. For every row the ring holds the place at which
+its list ends and whether the row has a waiting survivor. The heads left by
+earlier segments of the head group are kept for each scale. The ring is full
+when the scanner's row is 63 rows (15 for scales 2 to 8) past the head row.
+
+An input is not ready while the entry's scale is full, its ring is full, or
+its region has no place in the cache and no unused place, whatever the entry
+is. A stall while the stack is read back lasts two cycles.
+
+Dispatch
+^^^^^^^^
+
+The dispatcher picks, among the scales whose head group may give a segment,
+the one whose strip would overrun first. It rates one scale a cycle, as
+scanner B does, with
+
+.. math::
+
+   d_k = \min(64, \max(1, y_0 + D - w)) \cdot P_k
+
+where *y*\ :sub:`0` is the scale's head row, *w* is ``rows_written[k]`` and
+*P*\ :sub:`k` is 8, 11, 16, 23, 32, 45, 64, 91 and 128 for scales 0 to 8.
+The lowest *d*\ :sub:`k` wins, and a lower scale wins a tie. The choice is
+made again every nine cycles.
+
+A segment goes to the lowest lane that is idle and no longer loading a band.
+An idle lane has an empty window queue of 128 windows, so it takes the whole
+segment without holding the transfer. The dispatcher first reads the group:
+the list ends of its rows (nine cycles), then the head of each list and the
+entry after it (one read a cycle). It then decides *b*, *R* and whether the
+group may close. When the group may not close, which happens only when the
+scanner is in row *L*, the scale is tried again only when a survivor of row
+*L* arrives beyond that *b* + 72, when another condition of "Segments" holds,
+or when the head group changes. A segment's first
+window leaves about 20 to 30 cycles after the choice.
+
+The windows are merged at one a cycle, except that a row taken in two
+consecutive cycles makes the merge wait a cycle. Each window goes out as
+``window_t`` with its scale, column, row *T* + *o* and score, together with
+``lane_band_top`` = *T* and ``lane_band_rows`` = *R*, and the last window of
+the segment is marked with ``lane_last``. Only one segment is sent at a
+time.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +203,10 @@ ready holds the transfer. Only one segment is sent at a time.
      - in, out, in
      - 2 x ``survivor_t``
      - Survivors and row ends of scanner A (0) and scanner B (1)
+   * - ``rows_written``
+     - in
+     - ``row_t [SCALES]``
+     - Complete rows of each scale's strip
    * - ``lane_valid``, ``lane_ready``
      - out, in
      - 7 bits each
@@ -103,6 +215,10 @@ ready holds the transfer. Only one segment is sent at a time.
      - out
      - ``window_t``, 1 bit
      - Window for the lanes, last window of its segment
+   * - ``lane_band_top``, ``lane_band_rows``
+     - out
+     - ``row_t``, 4 bits
+     - Band top *T* and tile rows *R* of the segment, with every window
    * - ``lane_idle``, ``lane_band_loaded``, ``lane_committed``
      - in
      - 7 bits each
@@ -120,29 +236,37 @@ ready holds the transfer. Only one segment is sent at a time.
 Keep row
 ~~~~~~~~
 
-The late side needs a window row of scale *k* until every segment of that row
-has loaded its band. ``keep_row[k]`` is the lowest of:
+The late side needs a window row of scale *k* until every survivor of that
+row has been sent and its lane's band loaded. ``keep_row[k]`` is the lowest
+of:
 
-* the number of ``row_end`` entries of scale *k* received in the frame (the
-  row the scanner is still producing),
-* the row of the oldest segment of scale *k* that waits for a lane,
-* the row of every segment of scale *k* that a lane is still loading.
+* the scale's head row, which is the row of its oldest waiting survivor, or
+  the row that the scanner is producing when no survivor waits,
+* for every segment of scale *k* that a lane is still loading, the head row
+  that the scale had when the segment was dispatched.
 
-A lane stops counting when it has received its last window and its band
-holds every column those windows need. The lane minimum is gathered by a
-sweep that visits one lane a cycle and also takes in every dispatch, so
+A lane term is a window row and not the band top *T*, because the band rows
+above the segment's first window row are loaded but read by no window. The
+two terms must be of the same kind: a lane term of *T* with a queued term of
+the survivor's row would let ``keep_row`` fall at a dispatch, and the strip
+would flag an overrun of rows that no window needs.
+
+The head row moves down one row a cycle past rows with no waiting survivor,
+and never past the scanner's row, so it never passes a waiting survivor and
+never falls. A lane stops counting when it has received its last window and
+its band holds every column those windows need. The lane minimum is gathered
+by a sweep that visits one lane a cycle and also takes in every dispatch, so
 ``keep_row`` lags the lanes by at most 10 cycles and is never higher than the
 true value. ``keep_row`` is 0 from ``frame_start`` until the first sweep
 ends. It is all ones after reset, after ``frame_abort`` and during a frame
 with ``scan_enable`` low, so that the late side holds no strip rows then.
 
-Because the segments of a scale are dispatched in row order, and a row has
-no segment before the row above it has ended, a dispatch is never below a
-lane or dispatch already taken into the sweep, and the queued term is never
-below either. The sweep therefore compares only the visited lane's row with
-the lowest row of its scale so far, and the queued term is used only for a
-scale that the sweep did not see. The result equals the lowest of the three
-terms for every input in row order.
+A dispatch carries the head row of its scale, which never falls, so a
+dispatch is never below a lane or dispatch already taken into the sweep, and
+the head row is never below either. The sweep therefore compares only the
+visited lane's row with the lowest row of its scale so far, and the head row
+is used only for a scale that the sweep did not see. The result equals the
+lowest of the terms.
 
 Late lane
 ~~~~~~~~~

@@ -297,6 +297,8 @@ module kb_engine
   logic [LATE_LANES-1:0] lane_valid, lane_ready, lane_idle, lane_band_loaded, lane_committed;
   window_t lane_window;
   logic lane_last;
+  row_t lane_band_top;
+  logic [3:0] lane_band_rows;
   logic [0:0][31:0] late_count;
 
   kb_segment_scheduler scheduler (
@@ -309,10 +311,13 @@ module kb_engine
     .survivor_valid,
     .survivor_ready,
     .survivor,
+    .rows_written,
     .lane_valid,
     .lane_ready,
     .lane_window,
     .lane_last,
+    .lane_band_top,
+    .lane_band_rows,
     .lane_idle,
     .lane_band_loaded,
     .lane_committed,
@@ -332,6 +337,11 @@ module kb_engine
   logic [LATE_LANES-1:0][8:0] table_response;
   logic [LATE_LANES-1:0][1:0] table_turn;
 
+  // A dropped window is flagged by its lane but not yet reported
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LATE_LANES-1:0] lane_entry_error;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar l = 0; l < LATE_LANES; l++) begin : lanes
     kb_late_lane #(.LANE(l)) lane (
       .clk,
@@ -345,6 +355,9 @@ module kb_engine
       .entry_ready (lane_ready[l]),
       .entry_window (lane_window),
       .entry_last (lane_last),
+      .entry_band_top (lane_band_top),
+      .entry_band_rows (lane_band_rows),
+      .entry_error (lane_entry_error[l]),
       .tile_request_valid (lane_request_valid[l]),
       .tile_request_ready (lane_request_ready[l]),
       .tile_request (lane_request[l]),

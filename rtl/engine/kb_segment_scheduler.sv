@@ -19,11 +19,16 @@ module kb_segment_scheduler
   output logic [1:0] survivor_ready,
   input  survivor_t [1:0] survivor,
 
+  // strip write rows, for the early close and the dispatch order
+  input  row_t rows_written [SCALES],
+
   // late lanes
   output logic [LATE_LANES-1:0] lane_valid,
   input  logic [LATE_LANES-1:0] lane_ready,
   output window_t lane_window,
   output logic lane_last,
+  output row_t lane_band_top,
+  output logic [3:0] lane_band_rows,
   input  logic [LATE_LANES-1:0] lane_idle,
   input  logic [LATE_LANES-1:0] lane_band_loaded,
   input  logic [LATE_LANES-1:0] lane_committed,
@@ -34,30 +39,69 @@ module kb_segment_scheduler
   output logic [31:0] late_evaluations
 );
 
-  localparam int SEGMENT_WINDOWS = 32;
+  localparam int GROUP = LATE_GROUP_ROWS;
   localparam int BAND_REACH = 72;
-  localparam int SCALE0_DEPTH = 512;
-  localparam int SMALL_DEPTH = 64;
-  localparam int DESCRIPTOR_DEPTH = 16;
+  localparam int REGIONS = 3;
+  localparam int PLACES = 1024;
+  localparam int CACHE = 4;
+  localparam int END_TABLE = 64 + 7 * 16;
+  localparam int GUARD_ROWS = 3;
 
+  typedef logic [9:0] place_t;
+
+  // Stored survivor. The score after stage 7 has 12 bits, which leaves room for
+  // the list pointer in a 36-bit word.
   typedef struct packed {
+    place_t next;
     column_t x;
-    score_t score;
+    logic signed [11:0] score;
   } entry_t;
 
-  typedef struct packed {
-    row_t y;
-    logic [5:0] count;
-  } descriptor_t;
+  // Survivor places of each scale, counting the place kept open for its next survivor
+  function automatic int scale_places(int scale);
+    case (scale)
+      0, 1: return 1024;
+      2: return 384;
+      3: return 256;
+      4: return 128;
+      default: return 64;
+    endcase
+  endfunction
 
-  // Open segment of a scale, with its column limit in units of 8 columns
-  typedef struct packed {
-    row_t y;
-    logic [7:0] limit;
-    logic [5:0] count;
-  } segment_t;
+  function automatic logic [1:0] scale_region(int scale);
+    return (scale < 2) ? 2'(scale) : 2'd2;
+  endfunction
 
-  localparam logic [2:0] LIMIT_LOW = 3'(BAND_REACH % 8);
+  // Window rows of a scale's row ring
+  function automatic int ring_rows(int scale);
+    return (scale < 2) ? 64 : 16;
+  endfunction
+
+  // Group places of a scale's row ring
+  function automatic logic [2:0] slot_mask(int scale);
+    return 3'(ring_rows(scale) / GROUP - 1);
+  endfunction
+
+  function automatic logic [7:0] row_period(int scale);
+    case (scale)
+      0: return 8'd8;
+      1: return 8'd11;
+      2: return 8'd16;
+      3: return 8'd23;
+      4: return 8'd32;
+      5: return 8'd45;
+      6: return 8'd64;
+      7: return 8'd91;
+      default: return 8'd128;
+    endcase
+  endfunction
+
+  // Row end table of scales 1 to 8: scale 1 in places 0 to 63, then 16 a scale
+  function automatic logic [7:0] end_address(scale_t scale, logic [5:0] row);
+    if (scale == 4'd1)
+      return {2'b00, row};
+    return 8'(64 + 16 * (int'(scale) - 2)) + 8'(row[3:0]);
+  endfunction
 
   // Frame state
   logic scanning;
@@ -78,326 +122,809 @@ module kb_segment_scheduler
   logic clear;
   assign clear = rst || frame_start || frame_abort;
 
-  // Window queue pointers carry a wrap bit, so that full and empty need no count
-  logic [9:0] scale0_head;
-  logic [9:0] scale0_tail;
-  logic [SCALES-1:0][6:0] small_head;
-  logic [SCALES-1:0][6:0] small_tail;
-  logic [SCALES-1:0] queue_space;
-  logic [SCALES-1:0] queue_filled;
-
-  logic [SCALES-1:0][4:0] descriptor_head;
-  logic [SCALES-1:0][4:0] descriptor_tail;
-  logic [SCALES-1:0] descriptor_waiting;
-  logic [SCALES-1:0] descriptor_space;
-  descriptor_t descriptor_front [SCALES];
+  // Per-scale input state
+  row_t rows_done [SCALES];
+  row_t head_row [SCALES];
+  place_t open_place [SCALES];
+  logic [10:0] stored [SCALES];
+  logic [GROUP-1:0] listed [SCALES][8];
+  logic [SCALES-1:0] head_listed;
+  column_t last_x [SCALES];
+  logic [SCALES-1:0] row_seen;
+  logic [SCALES-1:0] full;
+  logic [SCALES-1:0] row_space;
+  logic [SCALES-1:0] guard;
+  logic [SCALES-1:0] rows_complete;
 
   always_comb begin
-    queue_space[0] = (scale0_head ^ scale0_tail) != 10'b10_0000_0000;
-    queue_filled[0] = scale0_head != scale0_tail;
-    for (int scale = 1; scale < SCALES; scale++) begin
-      queue_space[scale] = (small_head[scale] ^ small_tail[scale]) != 7'b100_0000;
-      queue_filled[scale] = small_head[scale] != small_tail[scale];
-    end
     for (int scale = 0; scale < SCALES; scale++) begin
-      descriptor_waiting[scale] = descriptor_head[scale] != descriptor_tail[scale];
-      descriptor_space[scale] = descriptor_head[scale] != (descriptor_tail[scale] ^ 5'b10000);
+      full[scale] = stored[scale] == 11'(scale_places(scale) - 1);
+      // the end of row head_row - 1 must stay in the ring
+      row_space[scale] = 11'(rows_done[scale]) <= 11'(head_row[scale]) + 11'(ring_rows(scale) - 2);
+      guard[scale] = 11'(rows_written[scale]) + 11'(GUARD_ROWS)
+                     >= 11'(head_row[scale]) + 11'(strip_rows(scale));
     end
   end
 
-  // Open segments. Scales 1 to 8 share input 1, so their segments are kept in
-  // a distributed RAM read at the entry's scale instead of in registers.
-  logic [SCALES-1:0] open;
-  segment_t scale0_segment;
-  segment_t small_segment [SCALES];
-  segment_t input_segment [2];
-  row_t rows_done [SCALES];
+  // Survivor regions: scale 0, scale 1, and scales 2 to 8
+  logic [REGIONS-1:0] region_write;
+  place_t region_write_place [REGIONS];
+  entry_t region_write_entry [REGIONS];
+  logic [REGIONS-1:0] region_read;
+  place_t region_read_place [REGIONS];
+  entry_t region_data [REGIONS];
 
+  logic [REGIONS-1:0] pool_ready;
+  place_t pool_place [REGIONS];
+  logic [REGIONS-1:0] allocate;
+  logic [REGIONS-1:0] release_place;
+  place_t released_place;
+  logic [REGIONS-1:0] spill;
+  place_t stack_top [REGIONS];
+  place_t stack_link [REGIONS];
+  logic [REGIONS-1:0] refill_landing;
+  logic [REGIONS-1:0] group_reading;
+
+  // Accept survivors and row ends
   scale_t input_scale [2];
-  logic [1:0] input_fits;
-  logic [1:0] input_close;
   logic [1:0] input_fire;
-  logic [1:0] input_write;
-  logic [1:0] input_push;
-  segment_t input_next [2];
-
-  assign input_segment[0] = scale0_segment;
-  assign input_segment[1] = small_segment[survivor[1].window.scale];
+  logic [1:0] input_append;
+  logic [1:0] input_end;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       scale_t scale;
-      column_t x;
-      row_t y;
-      x = survivor[port].window.x;
-      y = survivor[port].window.y;
       scale = (port == 0) ? 4'd0 : survivor[port].window.scale;
       input_scale[port] = scale;
-      // An open segment never holds more than SEGMENT_WINDOWS, so the compare
-      // can be an equality
-      input_fits[port] = open[scale] && input_segment[port].y == y
-                         && x <= {input_segment[port].limit, LIMIT_LOW}
-                         && input_segment[port].count != 6'(SEGMENT_WINDOWS);
-      input_close[port] = open[scale] && (survivor[port].row_end || !input_fits[port]);
-      // Ask for descriptor space even when the entry closes nothing, to keep the
-      // segment compare off the ready path
-      survivor_ready[port] = scanning && !rst && queue_space[scale] && descriptor_space[scale];
+      // Refuse any entry while the scale or its ring is full, whatever the entry is,
+      // so that the list state stays off the ready path
+      survivor_ready[port] = scanning && !rst && !full[scale] && row_space[scale]
+                             && pool_ready[scale_region(int'(scale))];
       input_fire[port] = survivor_valid[port] && survivor_ready[port];
-      input_write[port] = input_fire[port] && !survivor[port].row_end;
-      input_push[port] = input_fire[port] && input_close[port];
-      if (input_fits[port])
-        input_next[port] = '{y: input_segment[port].y, limit: input_segment[port].limit,
-                              count: input_segment[port].count + 6'd1};
-      else
-        input_next[port] = '{y: y, limit: x[10:3] + 8'(BAND_REACH / 8), count: 6'd1};
+      input_append[port] = input_fire[port] && !survivor[port].row_end;
+      input_end[port] = input_fire[port] && survivor[port].row_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_write[0])
-      scale0_segment <= input_next[0];
+  // Write a survivor into its scale's open place, linked to a new open place
+  always_comb begin
+    allocate = '0;
+    for (int port = 0; port < 2; port++)
+      if (input_append[port])
+        allocate[scale_region(int'(input_scale[port]))] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (input_write[1])
-      small_segment[survivor[1].window.scale] <= input_next[1];
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      region_write[region] = spill[region];
+      region_write_place[region] = released_place;
+      region_write_entry[region] = '{next: stack_link[region], x: '0, score: '0};
+    end
+    for (int port = 0; port < 2; port++) begin
+      logic [1:0] region;
+      region = scale_region(int'(input_scale[port]));
+      if (input_append[port]) begin
+        region_write[region] = 1'b1;
+        region_write_place[region] = open_place[input_scale[port]];
+        region_write_entry[region] = '{next: pool_place[region], x: survivor[port].window.x,
+                                       score: 12'(survivor[port].window.score)};
+      end
+    end
   end
 
-  // Dispatch state
-  logic dispatching;
-  scale_t dispatch_scale;
-  row_t dispatch_y;
-  logic [2:0] dispatch_lane;
-  logic [5:0] dispatch_unread;
-  logic output_valid;
-  logic output_last;
-  logic dispatch_start;
-  scale_t start_scale;
-  logic [2:0] start_lane;
-  logic read_enable;
-  logic output_taken;
+  // Row end table, scale 0 alone and scales 1 to 8 together
+  place_t end_table_zero [64];
+  place_t end_table_rest [END_TABLE];
 
+  always_ff @(posedge clk) begin
+    if (input_end[0])
+      end_table_zero[rows_done[0][5:0]] <= open_place[0];
+    if (input_end[1])
+      end_table_rest[end_address(input_scale[1], rows_done[input_scale[1]][5:0])] <= open_place[input_scale[1]];
+  end
+
+  // Dispatcher state, declared here for the list updates
+  typedef enum logic [2:0] {
+    IDLE,
+    OPEN,
+    LOAD,
+    BAND,
+    DECIDE,
+    MERGE
+  } state_t;
+
+  state_t state;
+  scale_t group_scale;
+  row_t group_top;
+  logic pop;
+  logic write_back;
+  logic [GROUP-1:0] row_emptied;
+  logic [GROUP-1:0] row_started;
+  logic [GROUP-1:0] popped [SCALES];
+  logic [SCALES-1:0] blocked;
+  logic [11:0] block_limit [SCALES];
+  logic blocking;
+  logic [11:0] limit;
+  logic [11:0] decide_reach;
+
+  // Per-scale lists: counts, open places, listed rows and the head row
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      for (int scale = 0; scale < SCALES; scale++) begin
+        rows_done[scale] <= '0;
+        head_row[scale] <= '0;
+        open_place[scale] <= (scale < 2) ? place_t'(0) : place_t'(scale - 2);
+        stored[scale] <= '0;
+        for (int slot = 0; slot < 8; slot++)
+          listed[scale][slot] <= '0;
+        popped[scale] <= '0;
+        blocked[scale] <= 1'b0;
+      end
+      row_seen <= '0;
+    end else begin
+      for (int scale = 0; scale < SCALES; scale++) begin
+        logic port;
+        logic [1:0] region;
+        logic [2:0] mask;
+        logic hit;
+        port = scale != 0;
+        region = scale_region(scale);
+        mask = slot_mask(scale);
+        hit = input_scale[port] == 4'(scale);
+
+        // clear the rows that a segment emptied, and mark the input row, which wins
+        for (int slot = 0; slot < 8; slot++)
+          for (int row = 0; row < GROUP; row++) begin
+            if (input_append[port] && hit && (rows_done[scale][5:3] & mask) == 3'(slot)
+                && rows_done[scale][2:0] == 3'(row))
+              listed[scale][slot][row] <= 1'b1;
+            else if (write_back && group_scale == 4'(scale) && (group_top[5:3] & mask) == 3'(slot)
+                     && row_emptied[row])
+              listed[scale][slot][row] <= 1'b0;
+          end
+
+        if (input_append[port] && hit) begin
+          open_place[scale] <= pool_place[region];
+          last_x[scale] <= survivor[port].window.x;
+          row_seen[scale] <= 1'b1;
+        end
+        if (input_end[port] && hit) begin
+          rows_done[scale] <= rows_done[scale] + 10'd1;
+          row_seen[scale] <= 1'b0;
+        end
+
+        stored[scale] <= stored[scale] + 11'(input_append[port] && hit)
+                         - 11'(pop && group_scale == 4'(scale));
+
+        // walk the head row past empty rows, one a cycle
+        if (!head_listed[scale] && head_row[scale] < rows_done[scale]) begin
+          head_row[scale] <= head_row[scale] + 10'd1;
+          if (head_row[scale][2:0] == 3'(GROUP - 1)) begin
+            popped[scale] <= '0;
+            blocked[scale] <= 1'b0;
+          end
+        end
+
+        if (write_back && group_scale == 4'(scale)) begin
+          popped[scale] <= popped[scale] | row_started;
+          blocked[scale] <= 1'b0;
+        end
+        if (blocking && group_scale == 4'(scale)) begin
+          blocked[scale] <= 1'b1;
+          block_limit[scale] <= decide_reach;
+        end
+      end
+    end
+  end
+
+  // Regions and their free places. A free place comes from a small cache, then
+  // from places never used in the frame, then from a stack threaded through the
+  // free places' pointers. The stack is refilled into the cache while the
+  // dispatcher does not read the region.
+  logic [REGIONS-1:0] refill_issue;
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_region
+    // A read and a write of the same place never coincide, because a place is
+    // read only while it is listed or stacked and written only while it is open
+    // or being freed
+    (* no_rw_check *) entry_t memory [PLACES];
+    entry_t data;
+
+    always_ff @(posedge clk) begin
+      if (region_write[region])
+        memory[region_write_place[region]] <= region_write_entry[region];
+      if (region_read[region])
+        data <= memory[region_read_place[region]];
+    end
+
+    assign region_data[region] = data;
+
+    place_t cache [CACHE];
+    logic [2:0] cache_count;
+    logic [10:0] fresh;
+    logic [10:0] stack_size;
+    logic refill_pending;
+    logic [2:0] kept;
+
+    assign pool_ready[region] = cache_count != 0 || !fresh[10];
+    assign pool_place[region] = (cache_count != 0) ? cache[cache_count[1:0] - 2'd1] : fresh[9:0];
+    assign refill_issue[region] = cache_count <= 3'd1 && stack_size != 0 && !refill_pending
+                                  && !group_reading[region];
+    assign refill_landing[region] = refill_pending;
+    assign kept = cache_count - 3'(allocate[region] && cache_count != 0) + 3'(refill_pending);
+    assign spill[region] = release_place[region] && kept == 3'(CACHE);
+    assign region_read[region] = group_reading[region] || refill_issue[region];
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        cache_count <= '0;
+        fresh <= (region < 2) ? 11'd1 : 11'(SCALES - 2);
+        stack_size <= '0;
+        refill_pending <= 1'b0;
+      end else begin
+        logic [2:0] count;
+        count = cache_count;
+
+        // take a place for a survivor
+        if (allocate[region]) begin
+          if (count != 0)
+            count = count - 3'd1;
+          else
+            fresh <= fresh + 11'd1;
+        end
+
+        // take back a place from the stack
+        if (refill_pending) begin
+          cache[count[1:0]] <= stack_top[region];
+          count = count + 3'd1;
+          stack_top[region] <= region_data[region].next;
+        end
+
+        // keep a freed place, or push it on the stack
+        if (release_place[region]) begin
+          if (spill[region]) begin
+            stack_top[region] <= released_place;
+          end else begin
+            cache[count[1:0]] <= released_place;
+            count = count + 3'd1;
+          end
+        end
+
+        stack_size <= stack_size + 11'(spill[region]) - 11'(refill_pending);
+        refill_pending <= refill_issue[region];
+        cache_count <= count;
+      end
+    end
+  end
+
+  // A spill links the freed place to the stack top, which a landing refill has
+  // already replaced with the next place
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++)
+      stack_link[region] = refill_landing[region] ? region_data[region].next : stack_top[region];
+  end
+
+  // Frame heights and the last window row of each scale
+  row_t frame_height [SCALES];
+  logic [10:0] last_window_row [SCALES];
+
+  always_ff @(posedge clk) begin
+    if (frame_start)
+      for (int scale = 0; scale < SCALES; scale++) begin
+        frame_height[scale] <= frame_config.height[scale];
+        last_window_row[scale] <= 11'(frame_config.height[scale]) - 11'(WINDOW);
+      end
+  end
+
+  // A scale can give a segment when its head row holds survivors and the head
+  // group may close
+  logic [SCALES-1:0] candidate;
+
+  always_comb begin
+    for (int scale = 0; scale < SCALES; scale++) begin
+      logic last_row;
+      logic last_done;
+      logic beyond;
+      head_listed[scale] = listed[scale][head_row[scale][5:3] & slot_mask(scale)][head_row[scale][2:0]];
+      // the scanner is past the head group, or in its last row
+      last_done = rows_done[scale][9:3] != head_row[scale][9:3] || rows_complete[scale];
+      last_row = rows_done[scale][2:0] == 3'(GROUP - 1) || 11'(rows_done[scale]) == last_window_row[scale];
+      beyond = !last_done && last_row && row_seen[scale]
+               && (!blocked[scale] || 12'(last_x[scale]) > block_limit[scale]);
+      candidate[scale] = head_listed[scale] && (last_done || full[scale] || guard[scale] || beyond);
+    end
+  end
+
+  // Rate the candidates by strip deadline, one scale a cycle, as the scanner does:
+  // rows of slack (1 to 64) times the scale's row period. The rating takes three
+  // stages: slack rows, their product with the period, and the compare.
+  logic [3:0] rate_scale;
+  logic [14:0] rate_best;
+  scale_t rate_best_scale;
+  logic rate_found;
+  logic choice_valid;
+  scale_t choice_scale;
+  logic choice_taken;
+
+  logic [6:0] rated_rows;
+  logic [7:0] rated_period;
+  scale_t rated_scale;
+  logic rated_candidate;
+  logic [14:0] rating;
+  scale_t rating_scale;
+  logic rating_candidate;
+
+  always_ff @(posedge clk) begin
+    logic [10:0] slack;
+    logic [3:0][14:0] partial;
+    slack = 11'(head_row[rate_scale]) + 11'(strip_rows(int'(rate_scale))) - 11'(rows_written[rate_scale]);
+
+    // slack rows of the scale in turn
+    if (slack[10] || slack == 0)
+      rated_rows <= 7'd1;
+    else if (slack > 11'd64)
+      rated_rows <= 7'd64;
+    else
+      rated_rows <= 7'(slack);
+    rated_period <= row_period(int'(rate_scale));
+    rated_scale <= rate_scale;
+    rated_candidate <= candidate[rate_scale];
+
+    // multiply by the period as a sum of shifted rows
+    for (int pair = 0; pair < 4; pair++)
+      partial[pair] = (rated_period[2 * pair] ? 15'(rated_rows) << (2 * pair) : 15'd0)
+                      + (rated_period[2 * pair + 1] ? 15'(rated_rows) << (2 * pair + 1) : 15'd0);
+    rating <= (partial[0] + partial[1]) + (partial[2] + partial[3]);
+    rating_scale <= rated_scale;
+    rating_candidate <= rated_candidate;
+
+    if (clear)
+      rate_scale <= '0;
+    else
+      rate_scale <= (rate_scale == 4'(SCALES - 1)) ? 4'd0 : rate_scale + 4'd1;
+  end
+
+  // Keep the lowest rating of a round and publish it after the last scale
+  always_ff @(posedge clk) begin
+    logic better;
+    better = rating_candidate && (!rate_found || rating < rate_best);
+    if (clear) begin
+      rate_found <= 1'b0;
+      choice_valid <= 1'b0;
+    end else if (rating_scale == 4'(SCALES - 1)) begin
+      rate_found <= 1'b0;
+      choice_valid <= rate_found || better;
+      choice_scale <= better ? rating_scale : rate_best_scale;
+    end else begin
+      if (better) begin
+        rate_found <= 1'b1;
+        rate_best <= rating;
+        rate_best_scale <= rating_scale;
+      end
+      if (choice_taken)
+        choice_valid <= 1'b0;
+    end
+  end
+
+  // Lanes
   logic [LATE_LANES-1:0] lane_loading;
   logic [LATE_LANES-1:0] lane_sent;
   scale_t lane_scale [LATE_LANES];
   row_t lane_y [LATE_LANES];
-
-  // Advance the queues of the entry and the dispatch
-  logic [5:0] small_write_address;
-  logic [5:0] small_read_address;
-  logic [6:0] small_tail_next;
-  logic [6:0] small_head_next;
-
-  assign small_tail_next = small_tail[input_scale[1]] + 7'd1;
-  assign small_head_next = small_head[dispatch_scale] + 7'd1;
-  assign small_write_address = small_tail[input_scale[1]][5:0];
-  assign small_read_address = small_head[dispatch_scale][5:0];
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      open <= '0;
-      scale0_head <= '0;
-      scale0_tail <= '0;
-      for (int scale = 0; scale < SCALES; scale++) begin
-        rows_done[scale] <= '0;
-        descriptor_head[scale] <= '0;
-        descriptor_tail[scale] <= '0;
-      end
-      small_head <= '0;
-      small_tail <= '0;
-    end else begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        int port;
-        port = (scale == 0) ? 0 : 1;
-        if (input_fire[port] && input_scale[port] == 4'(scale)) begin
-          open[scale] <= !survivor[port].row_end;
-          if (survivor[port].row_end)
-            rows_done[scale] <= survivor[port].window.y + 10'd1;
-        end
-        if (input_push[port] && input_scale[port] == 4'(scale))
-          descriptor_tail[scale] <= descriptor_tail[scale] + 5'd1;
-        if (dispatch_start && start_scale == 4'(scale))
-          descriptor_head[scale] <= descriptor_head[scale] + 5'd1;
-      end
-
-      if (input_write[0])
-        scale0_tail <= scale0_tail + 10'd1;
-      if (input_write[1])
-        small_tail[input_scale[1]] <= small_tail_next;
-      if (read_enable && dispatch_scale == 4'd0)
-        scale0_head <= scale0_head + 10'd1;
-      if (read_enable && dispatch_scale != 4'd0)
-        small_head[dispatch_scale] <= small_head_next;
-    end
-  end
-
-  // Segment descriptors, one small queue a scale
-  for (genvar scale = 0; scale < SCALES; scale++) begin : g_descriptor
-    descriptor_t descriptor_memory [DESCRIPTOR_DEPTH];
-
-    localparam int PORT = (scale == 0) ? 0 : 1;
-
-    always_ff @(posedge clk) begin
-      if (input_push[PORT] && input_scale[PORT] == 4'(scale))
-        descriptor_memory[descriptor_tail[scale][3:0]]
-          <= '{y: input_segment[PORT].y, count: input_segment[PORT].count};
-    end
-
-    assign descriptor_front[scale] = descriptor_memory[descriptor_head[scale][3:0]];
-  end
-
-  // Window queues, scale 0 alone and scales 1 to 8 in 64-entry regions. A read
-  // and a write of the same entry would need a queue both empty and full, so
-  // the queues are marked free of collisions to keep Yosys from adding a bypass.
-  (* no_rw_check *) entry_t scale0_memory [SCALE0_DEPTH];
-  (* no_rw_check *) entry_t small_memory [(SCALES - 1) * SMALL_DEPTH];
-  entry_t scale0_read;
-  entry_t small_read;
-  logic [2:0] small_write_region;
-  logic [2:0] small_read_region;
-
-  assign small_write_region = 3'(input_scale[1] - 4'd1);
-  assign small_read_region = 3'(dispatch_scale - 4'd1);
-
-  always_ff @(posedge clk) begin
-    if (input_write[0])
-      scale0_memory[scale0_tail[8:0]] <= '{x: survivor[0].window.x, score: survivor[0].window.score};
-    if (read_enable && dispatch_scale == 4'd0)
-      scale0_read <= scale0_memory[scale0_head[8:0]];
-  end
-
-  always_ff @(posedge clk) begin
-    if (input_write[1] && input_scale[1] != 4'd0)
-      small_memory[{small_write_region, small_write_address}]
-        <= '{x: survivor[1].window.x, score: survivor[1].window.score};
-    if (read_enable && dispatch_scale != 4'd0)
-      small_read <= small_memory[{small_read_region, small_read_address}];
-  end
-
-  // Choose a scale round robin and a free lane, one cycle before the dispatch
-  logic [3:0] last_scale;
   logic [LATE_LANES-1:0] lane_free;
-  logic [SCALES-1:0] pending;
-  logic choice_valid;
-  scale_t choice_scale;
-  logic [2:0] choice_lane;
-  logic choose;
-  scale_t chosen_scale;
-  logic [2:0] chosen_lane;
+  logic any_lane;
+  logic [2:0] free_lane;
 
   always_comb begin
-    logic [SCALES-1:0] above;
-    logic [SCALES-1:0] candidates;
-    logic any_lane;
-    logic [2:0] lane_pick;
-    scale_t scale_pick;
-
-    for (int lane = 0; lane < LATE_LANES; lane++)
-      lane_free[lane] = lane_idle[lane] && !lane_loading[lane];
     any_lane = 1'b0;
-    lane_pick = '0;
+    free_lane = '0;
     for (int lane = LATE_LANES - 1; lane >= 0; lane--) begin
+      lane_free[lane] = lane_idle[lane] && !lane_loading[lane];
       if (lane_free[lane]) begin
         any_lane = 1'b1;
-        lane_pick = 3'(lane);
+        free_lane = 3'(lane);
       end
     end
+  end
 
-    for (int scale = 0; scale < SCALES; scale++) begin
-      pending[scale] = descriptor_waiting[scale];
-      above[scale] = pending[scale] && 4'(scale) > last_scale;
-    end
-    candidates = (above != '0) ? above : pending;
-    scale_pick = '0;
-    for (int scale = SCALES - 1; scale >= 0; scale--)
-      if (candidates[scale])
-        scale_pick = 4'(scale);
+  // Open group: a head and the entry after it for each of its rows
+  logic [1:0] group_region;
+  logic [3:0] open_step;
+  row_t snap_rows_done;
+  place_t snap_open;
+  column_t snap_last_x;
+  logic snap_seen;
+  row_t snap_head_row;
+  logic snap_done;
+  logic snap_last_row;
+  place_t previous_end;
 
-    choose = !dispatching && !choice_valid && any_lane && pending != '0 && scanning;
-    chosen_scale = scale_pick;
-    chosen_lane = lane_pick;
+  place_t row_head [GROUP];
+  place_t row_end [GROUP];
+  logic [GROUP-1:0] row_complete;
+  logic [GROUP-1:0] row_listed;
+  logic [GROUP-1:0] head_valid;
+  logic [GROUP-1:0] second_valid;
+  entry_t head_entry [GROUP];
+  entry_t second_entry [GROUP];
+  logic [GROUP-1:0] row_live;
+  logic unknown;
+
+  always_comb begin
+    for (int row = 0; row < GROUP; row++)
+      row_live[row] = row_listed[row] && row_head[row] != row_end[row];
+    unknown = (row_live & ~head_valid) != '0;
+  end
+
+  // Listed rows of the open group
+  logic [GROUP-1:0] group_listed;
+
+  assign group_listed = listed[group_scale][group_top[5:3] & slot_mask(int'(group_scale))];
+
+  // Heads left by earlier segments of each scale's head group
+  place_t head_table [GROUP][SCALES];
+  logic [GROUP-1:0] head_popped;
+  place_t table_head [GROUP];
+
+  always_comb begin
+    for (int row = 0; row < GROUP; row++)
+      table_head[row] = head_table[row][group_scale];
+    head_popped = popped[group_scale];
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      choice_valid <= 1'b0;
-    end else begin
-      choice_valid <= choose;
-      choice_scale <= chosen_scale;
-      choice_lane <= chosen_lane;
-    end
+    if (write_back)
+      for (int row = 0; row < GROUP; row++)
+        head_table[row][group_scale] <= row_head[row];
   end
 
-  assign dispatch_start = choice_valid;
-  assign start_scale = choice_scale;
-  assign start_lane = choice_lane;
+  // Row end table read for the open group, one row a step from the row above it
+  place_t end_read;
+  logic [5:0] open_row;
 
-  assign output_taken = output_valid && lane_ready[dispatch_lane];
-  assign read_enable = dispatching && dispatch_unread != 0 && (!output_valid || output_taken);
+  assign open_row = 6'(group_top + row_t'(open_step) - 10'd1);
 
-  // Send the segment's windows
+  always_comb begin
+    if (group_scale == 4'd0)
+      end_read = end_table_zero[open_row];
+    else
+      end_read = end_table_rest[end_address(group_scale, open_row)];
+  end
+
+  // List reads: a missing head first, then a missing second entry
+  logic read_valid;
+  logic [2:0] read_row;
+  place_t read_place;
+  logic read_request;
+  logic [2:0] request_row;
+  place_t request_place;
+  entry_t read_data;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    request_row = '0;
+    request_place = '0;
+    for (int row = GROUP - 1; row >= 0; row--) begin
+      if (row_live[row] && head_valid[row] && !second_valid[row]
+          && head_entry[row].next != row_end[row] && !(read_valid && read_row == 3'(row))) begin
+        found = 1'b1;
+        request_row = 3'(row);
+        request_place = head_entry[row].next;
+      end
+    end
+    for (int row = GROUP - 1; row >= 0; row--) begin
+      if (row_live[row] && !head_valid[row] && !(read_valid && read_row == 3'(row))) begin
+        found = 1'b1;
+        request_row = 3'(row);
+        request_place = row_head[row];
+      end
+    end
+    read_request = found && (state == LOAD || state == BAND || state == DECIDE || state == MERGE);
+    for (int region = 0; region < REGIONS; region++) begin
+      group_reading[region] = read_request && group_region == 2'(region);
+      region_read_place[region] = group_reading[region] ? request_place : stack_top[region];
+    end
+    read_data = region_data[group_region];
+  end
+
+  // Merge the rows in column order: the lowest head in the band, the upper row on a tie
+  logic [GROUP-1:0] in_band;
+  logic any_band;
+  logic [2:0] lowest_row;
+
+  always_comb begin
+    logic [1:0] valid_pair;
+    logic [1:0][2:0] row_pair;
+    column_t [1:0] x_pair;
+    logic [3:0] valid_quad;
+    logic [3:0][2:0] row_quad;
+    column_t [3:0] x_quad;
+    for (int row = 0; row < GROUP; row++)
+      in_band[row] = head_valid[row] && 12'(head_entry[row].x) <= limit;
+    for (int quad = 0; quad < 4; quad++) begin
+      logic take_second;
+      take_second = in_band[2 * quad + 1]
+                    && (!in_band[2 * quad] || head_entry[2 * quad + 1].x < head_entry[2 * quad].x);
+      valid_quad[quad] = in_band[2 * quad] || in_band[2 * quad + 1];
+      row_quad[quad] = take_second ? 3'(2 * quad + 1) : 3'(2 * quad);
+      x_quad[quad] = take_second ? head_entry[2 * quad + 1].x : head_entry[2 * quad].x;
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      logic take_second;
+      take_second = valid_quad[2 * pair + 1]
+                    && (!valid_quad[2 * pair] || x_quad[2 * pair + 1] < x_quad[2 * pair]);
+      valid_pair[pair] = valid_quad[2 * pair] || valid_quad[2 * pair + 1];
+      row_pair[pair] = take_second ? row_quad[2 * pair + 1] : row_quad[2 * pair];
+      x_pair[pair] = take_second ? x_quad[2 * pair + 1] : x_quad[2 * pair];
+    end
+    any_band = valid_pair[0] || valid_pair[1];
+    lowest_row = (valid_pair[1] && (!valid_pair[0] || x_pair[1] < x_pair[0])) ? row_pair[1] : row_pair[0];
+  end
+
+  // Segment band, found from the loaded heads a cycle before the decision. Only
+  // the lowest head's tile column matters for the band start.
+  logic [7:0] first_column;
+  logic [11:0] band_reach;
+  logic [2:0] deepest_row;
+  logic [3:0] band_rows;
+  logic decide_close;
+
+  always_comb begin
+    logic [3:0][7:0] quad_column;
+    logic [1:0][7:0] pair_column;
+    for (int quad = 0; quad < 4; quad++) begin
+      logic [7:0] upper;
+      logic [7:0] lower;
+      upper = head_valid[2 * quad] ? head_entry[2 * quad].x[10:3] : '1;
+      lower = head_valid[2 * quad + 1] ? head_entry[2 * quad + 1].x[10:3] : '1;
+      quad_column[quad] = (lower < upper) ? lower : upper;
+    end
+    for (int pair = 0; pair < 2; pair++)
+      pair_column[pair] = (quad_column[2 * pair + 1] < quad_column[2 * pair]) ? quad_column[2 * pair + 1]
+                                                                           : quad_column[2 * pair];
+    first_column = (pair_column[1] < pair_column[0]) ? pair_column[1] : pair_column[0];
+  end
+
+  always_ff @(posedge clk) begin
+    band_reach <= {1'b0, first_column, 3'b000} + 12'(BAND_REACH);
+  end
+
+  always_comb begin
+    deepest_row = '0;
+    for (int row = 0; row < GROUP; row++)
+      if (head_valid[row] && 12'(head_entry[row].x) <= band_reach)
+        deepest_row = 3'(row);
+    decide_reach = band_reach;
+    band_rows = (deepest_row == 3'd0) ? 4'd6 : (deepest_row <= 3'd4) ? 4'd7 : 4'd8;
+    decide_close = snap_done || full[group_scale] || guard[group_scale]
+                   || (snap_last_row && snap_seen && 12'(snap_last_x) > band_reach);
+  end
+
+  // Windows on their way to the lane: one held until its successor is known, then
+  // the output register
+  typedef struct packed {
+    window_t window;
+    logic [2:0] lane;
+    row_t band_top;
+    logic [3:0] band_rows;
+  } dispatch_t;
+
+  logic held_valid;
+  dispatch_t held;
+  logic held_moves;
+  logic held_last;
+  logic output_valid;
+  logic output_last;
+  dispatch_t output_window;
+  logic output_taken;
+  logic [7:0] sent_count;
+  logic [2:0] segment_lane;
+  logic [3:0] segment_rows;
+
+  assign output_taken = output_valid && lane_ready[output_window.lane];
+  assign held_moves = held_valid && (!output_valid || output_taken) && !unknown;
+  assign held_last = !any_band || sent_count == 8'(LATE_SEGMENT_WINDOWS);
+  assign pop = state == MERGE && !unknown && any_band && sent_count != 8'(LATE_SEGMENT_WINDOWS)
+               && (!held_valid || held_moves);
+  assign write_back = held_moves && held_last;
+  assign blocking = state == DECIDE && !decide_close;
+  assign choice_taken = state == IDLE && choice_valid && any_lane && scanning;
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++)
+      release_place[region] = pop && group_region == 2'(region);
+    released_place = row_head[lowest_row];
+  end
+
+  always_comb begin
+    for (int row = 0; row < GROUP; row++)
+      row_emptied[row] = row_listed[row] && !row_live[row]
+                         && (row_complete[row] || open_place[group_scale] == row_end[row]);
+  end
+
+  // Dispatch start, for the lanes and the keep-row sweep
+  logic dispatch_start;
+  scale_t dispatch_scale;
+  row_t dispatch_y;
+
+  assign dispatch_start = state == DECIDE && decide_close;
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      dispatching <= 1'b0;
+      state <= IDLE;
+      held_valid <= 1'b0;
       output_valid <= 1'b0;
-      last_scale <= '0;
+      read_valid <= 1'b0;
+      head_valid <= '0;
+      second_valid <= '0;
+      row_listed <= '0;
       lane_loading <= '0;
       lane_sent <= '0;
     end else begin
-      if (dispatch_start) begin
-        dispatching <= 1'b1;
-        dispatch_scale <= start_scale;
-        dispatch_y <= descriptor_front[start_scale].y;
-        dispatch_unread <= descriptor_front[start_scale].count;
-        dispatch_lane <= start_lane;
-        last_scale <= start_scale;
-        lane_loading[start_lane] <= 1'b1;
-        lane_sent[start_lane] <= 1'b0;
-        lane_scale[start_lane] <= start_scale;
-        lane_y[start_lane] <= descriptor_front[start_scale].y;
+      // land a list read in the head or the second register of its row
+      if (read_valid) begin
+        for (int row = 0; row < GROUP; row++) begin
+          if (read_row == 3'(row)) begin
+            if (!head_valid[row] && row_head[row] == read_place) begin
+              head_valid[row] <= 1'b1;
+              head_entry[row] <= read_data;
+            end else if (head_valid[row] && !second_valid[row] && head_entry[row].next == read_place) begin
+              second_valid[row] <= 1'b1;
+              second_entry[row] <= read_data;
+            end
+          end
+        end
+      end
+      read_valid <= read_request;
+      read_row <= request_row;
+      read_place <= request_place;
+
+      // take the lowest head, and move its row on
+      if (pop) begin
+        held_valid <= 1'b1;
+        held <= '{window: '{scale: group_scale, x: head_entry[lowest_row].x,
+                            y: group_top + row_t'(lowest_row),
+                            score: score_t'(head_entry[lowest_row].score)},
+                  lane: segment_lane, band_top: group_top, band_rows: segment_rows};
+        sent_count <= sent_count + 8'd1;
+        row_head[lowest_row] <= head_entry[lowest_row].next;
+        if (second_valid[lowest_row]) begin
+          head_entry[lowest_row] <= second_entry[lowest_row];
+          second_valid[lowest_row] <= 1'b0;
+        end else if (read_valid && read_row == lowest_row
+                     && head_entry[lowest_row].next == read_place) begin
+          head_entry[lowest_row] <= read_data;
+          second_valid[lowest_row] <= 1'b0;
+        end else begin
+          head_valid[lowest_row] <= 1'b0;
+        end
+      end else if (held_moves) begin
+        held_valid <= 1'b0;
       end
 
-      if (read_enable) begin
-        dispatch_unread <= dispatch_unread - 6'd1;
+      if (held_moves) begin
         output_valid <= 1'b1;
-        output_last <= dispatch_unread == 6'd1;
+        output_window <= held;
+        output_last <= held_last;
       end else if (output_taken) begin
         output_valid <= 1'b0;
       end
 
-      if (output_taken && output_last) begin
-        dispatching <= 1'b0;
-        lane_sent[dispatch_lane] <= 1'b1;
-      end
-
-      for (int lane = 0; lane < LATE_LANES; lane++) begin
+      if (output_taken && output_last)
+        lane_sent[output_window.lane] <= 1'b1;
+      for (int lane = 0; lane < LATE_LANES; lane++)
         if (lane_loading[lane] && lane_sent[lane] && lane_band_loaded[lane])
           lane_loading[lane] <= 1'b0;
-      end
+
+      case (state)
+        IDLE: begin
+          if (choice_taken && candidate[choice_scale]) begin
+            state <= OPEN;
+            group_scale <= choice_scale;
+            group_region <= 2'(scale_region(int'(choice_scale)));
+            group_top <= {head_row[choice_scale][9:3], 3'b000};
+            snap_head_row <= head_row[choice_scale];
+            snap_rows_done <= rows_done[choice_scale];
+            snap_open <= open_place[choice_scale];
+            snap_last_x <= last_x[choice_scale];
+            snap_seen <= row_seen[choice_scale];
+            snap_done <= rows_done[choice_scale][9:3] != head_row[choice_scale][9:3]
+                         || rows_complete[choice_scale];
+            snap_last_row <= rows_done[choice_scale][2:0] == 3'(GROUP - 1)
+                             || 11'(rows_done[choice_scale]) == last_window_row[choice_scale];
+            open_step <= '0;
+            head_valid <= '0;
+            second_valid <= '0;
+            row_listed <= '0;
+          end
+        end
+
+        // read the row ends and the heads, one row a step
+        OPEN: begin
+          if (open_step == 4'd0) begin
+            previous_end <= (group_top == '0) ? ((group_scale < 4'd2) ? place_t'(0)
+                                                                        : place_t'(group_scale) - 10'd2)
+                                              : end_read;
+          end else begin
+            for (int row = 0; row < GROUP; row++) begin
+              if (open_step == 4'(row + 1)) begin
+                row_t current;
+                current = group_top + row_t'(row);
+                row_started[row] <= current <= snap_rows_done;
+                row_complete[row] <= current < snap_rows_done;
+                row_listed[row] <= current <= snap_rows_done && current >= snap_head_row
+                                   && group_listed[row];
+                row_end[row] <= (current < snap_rows_done) ? end_read : snap_open;
+                row_head[row] <= head_popped[row] ? table_head[row] : previous_end;
+              end
+            end
+            previous_end <= end_read;
+          end
+          open_step <= open_step + 4'd1;
+          if (open_step == 4'(GROUP))
+            state <= LOAD;
+        end
+
+        LOAD: begin
+          if (!unknown)
+            state <= BAND;
+        end
+
+        BAND: state <= DECIDE;
+
+        DECIDE: begin
+          limit <= decide_reach;
+          segment_rows <= band_rows;
+          segment_lane <= free_lane;
+          sent_count <= '0;
+          if (decide_close) begin
+            state <= MERGE;
+            lane_loading[free_lane] <= 1'b1;
+            lane_sent[free_lane] <= 1'b0;
+            lane_scale[free_lane] <= group_scale;
+            lane_y[free_lane] <= head_row[group_scale];
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        MERGE: begin
+          if (write_back)
+            state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
     end
   end
 
+  assign dispatch_scale = group_scale;
+  assign dispatch_y = head_row[group_scale];
+
   always_comb begin
-    entry_t entry;
-    entry = (dispatch_scale == 4'd0) ? scale0_read : small_read;
-    lane_window = '{scale: dispatch_scale, x: entry.x, y: dispatch_y, score: entry.score};
+    lane_window = output_window.window;
     lane_last = output_last;
+    lane_band_top = output_window.band_top;
+    lane_band_rows = output_window.band_rows;
     for (int lane = 0; lane < LATE_LANES; lane++)
-      lane_valid[lane] = output_valid && dispatch_lane == 3'(lane);
+      lane_valid[lane] = output_valid && output_window.lane == 3'(lane);
   end
 
   // Lowest window row each scale still needs. The sweep visits one lane a cycle
   // and takes in every dispatch a cycle after it, then publishes a cycle after
   // its last lane.
   //
-  // A scale's segments are dispatched in row order, and a row has no segment
-  // before the row above it ends. A dispatch therefore never lowers what the
-  // sweep has seen, and the queued term is never below it, so only a visited
-  // lane needs a compare and the queued term counts when the sweep saw nothing.
+  // A dispatch carries its scale's head row, which never falls, so a dispatch
+  // never lowers what the sweep has seen, and the head row is never below it. Only
+  // a visited lane needs a compare, and the head row counts when the sweep saw
+  // nothing.
   logic [2:0] sweep_lane;
   logic sweep_end;
   logic sweep_sample;
   logic dispatch_started;
+  row_t started_y;
+  scale_t started_scale;
   logic closing;
   row_t visited_y;
   scale_t visited_scale;
@@ -443,30 +970,29 @@ module kb_segment_scheduler
         logic lane_hit;
         logic dispatch_hit;
         lane_hit = visited_loading && visited_scale == 4'(scale);
-        dispatch_hit = dispatch_started && dispatch_scale == 4'(scale);
+        dispatch_hit = dispatch_started && started_scale == 4'(scale);
 
         // take in a lower visited lane, or a dispatch when the sweep saw nothing
         if (lane_hit && visited_lower)
           sweep_lowest[scale] <= visited_y;
         else if (dispatch_hit && (closing || !sweep_seen[scale]))
-          sweep_lowest[scale] <= dispatch_y;
+          sweep_lowest[scale] <= started_y;
         sweep_seen[scale] <= (sweep_seen[scale] && !closing) || lane_hit || dispatch_hit;
 
-        // sample the queued term a cycle before the sweep ends
+        // sample the head row a cycle before the sweep ends
         if (sweep_sample)
-          queued_lowest[scale] <= descriptor_waiting[scale] ? descriptor_front[scale].y
-                                                           : rows_done[scale];
+          queued_lowest[scale] <= head_row[scale];
       end
       closing <= sweep_end;
       dispatch_started <= dispatch_start;
+      started_y <= dispatch_y;
+      started_scale <= dispatch_scale;
       sweep_lane <= sweep_end ? 3'd0 : sweep_lane + 3'd1;
     end
   end
 
   // Frame completion. Window rows end in order, so a scale is complete when the
   // row_end of its last window row arrives, or at once when it has none.
-  row_t frame_height [SCALES];
-  logic [SCALES-1:0] rows_complete;
   logic empty;
   row_t input_bottom [2];
 
@@ -477,16 +1003,14 @@ module kb_segment_scheduler
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        frame_height[scale] <= frame_config.height[scale];
+      for (int scale = 0; scale < SCALES; scale++)
         rows_complete[scale] <= frame_config.height[scale][9:5] == '0
                                  && frame_config.height[scale][4:3] < 2'(WINDOW / 8);
-      end
     end else begin
       for (int scale = 0; scale < SCALES; scale++) begin
-        int port;
-        port = (scale == 0) ? 0 : 1;
-        if (input_fire[port] && survivor[port].row_end && input_scale[port] == 4'(scale)
+        logic port;
+        port = scale != 0;
+        if (input_end[port] && input_scale[port] == 4'(scale)
             && input_bottom[port] == frame_height[scale])
           rows_complete[scale] <= 1'b1;
       end
@@ -494,8 +1018,12 @@ module kb_segment_scheduler
   end
 
   always_comb begin
-    empty = !dispatching && lane_loading == '0 && open == '0 && &lane_idle
-            && queue_filled == '0 && descriptor_waiting == '0;
+    logic none_stored;
+    none_stored = 1'b1;
+    for (int scale = 0; scale < SCALES; scale++)
+      none_stored = none_stored && stored[scale] == '0;
+    empty = state == IDLE && !held_valid && !output_valid && lane_loading == '0 && &lane_idle
+            && none_stored;
   end
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ package kb_pkg;
   // late segments: window rows, windows and band tile rows at most
   localparam int LATE_SEGMENT_ROWS = 9;
   localparam int LATE_SEGMENT_WINDOWS = 128;
+  localparam int LATE_GROUP_ROWS = 8;
   localparam int LATE_BAND_TILE_ROWS = 8;
 
   // strip depth per scale, rows
