@@ -172,8 +172,15 @@ the README's known issues. The figures come from the runs recorded in
        again (it is the crossbar's slowest path). The wait ends when the other
        loads finish (about 170 cycles), far inside the smallest strip slack
        of 26,667 cycles, so no overrun or late frame follows
-     - Open. The crossbar unit test has no maximum-wait check and no phase
-       with this pattern
+     - Fixed. Each group now serves its candidates in the order of their
+       last service, so a lane is passed in at most 3 of its candidate cycles
+       (2 in group 1), and the crossbar's arbitration section derives a wait
+       bound in cycles for scanners that leave a port free once in every *F*
+       cycles. A copy of the crossbar unit test with this rule, a wait count
+       and this pattern passed, and lane 0 waited at most 7 cycles
+       (``runs/crossbar-late-fixes.md``). Open: the committed crossbar unit
+       test still models the previous start rule and fails, and has no
+       maximum-wait check
    * - D2
      - The crossbar's bus budget quotes the cycle model's 28-row lane
        (0.56 tile a cycle). The RTL lane loads a 24-row band every window

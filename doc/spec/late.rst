@@ -318,9 +318,16 @@ Frame control
 The lane takes *T* from ``frame_config.stage_count`` at ``frame_start``.
 ``frame_abort`` empties the slots, the window queue and the output queue at
 once. The lane then refuses windows for 17 cycles and until its outstanding
-tiles have arrived, and is idle within 64 cycles. A window that reaches a
-lane while *T* ≤ 8 is dropped, because the scanners accept those windows
-themselves.
+tiles have arrived, and is idle within 64 cycles.
+
+When *T* ≤ 8 the scanners accept or reject every window themselves and send
+no survivors, so the scheduler normally gives the lanes nothing. A window
+that still reaches a lane in such a frame is dropped in the cycle it is
+taken. The lane takes such windows at one a cycle (``entry_ready`` is high
+except during the hold after ``frame_abort``) and starts no segment. It
+requests no tile, reads no table, commits no evaluation and detects no
+window. ``idle`` and ``band_loaded`` stay as they are with no segment, so
+the lane holds no strip rows for these windows.
 
 Model writes
 ^^^^^^^^^^^^

@@ -177,10 +177,10 @@ and tile column of its request select *p*, whether or not the port is free.
 3. A lane request is a candidate when rules 1 and 2 leave its port free and
    the lane's group may take the port. A group may take a port that it owns,
    and a port that no lane of the other group requests in this cycle.
-4. Each group accepts its first candidate, searching its lanes upwards from
-   its start lane and wrapping round within the group. The start then moves
-   to the lane after the accepted one. After reset both starts are the
-   group's lowest lane.
+4. Each group keeps its lanes in a service order and accepts the candidate
+   that comes first in it. The accepted lane then moves to the end of the
+   order, and the other lanes keep their places, whether or not they
+   requested. After reset the order is by ascending lane number.
 
 Every port has an owner group, which is group 0 after reset. The owner of
 port *p* changes for the next cycle when a lane of the other group requests
@@ -192,10 +192,78 @@ and passes to the other group two cycles after that first service.
 Two lanes are never accepted on one port, because a port that both groups
 request may be taken only by its owner. The owner lets each group search
 without waiting for the other group's choice, which keeps the ready path
-short. Within a group the search is round-robin, and a group that wants a
-port held by the other group gets it once the other group has been served
-there. There is no fixed bound on the wait of a single lane, because its
-group's start can pass it while the other group owns its port.
+short. A group that wants a port held by the other group gets it once the
+other group has been served there.
+
+A lane moves ahead of another lane in the service order only when the other
+lane is accepted. A lane that waits is therefore passed only by lanes that
+were ahead of it, and each of them goes behind it when it is accepted. In a
+cycle in which the waiting lane is a candidate, the group accepts either that
+lane or a candidate ahead of it. A lane of group 0 can thus be passed in at
+most 3 of its candidate cycles and a lane of group 1 in at most 2. Cycles in
+which the lane is not a candidate do not count, whatever the scanners and the
+other lanes do in them.
+
+This bound holds for any traffic, also when a lane withdraws or changes its
+request. For every lane, count the cycles in which it requests, is a
+candidate by rules 1 to 3 and is not accepted, and clear the count when the
+lane is accepted and during reset. The count must never exceed 3 for lanes 0
+to 3 and 2 for lanes 4 to 6.
+
+The wait in cycles depends on the scanners, because a scanner always wins
+its own ports (rule 2). A scanner that requests a port in every cycle keeps
+every lane off that port for as long as it does so. The scanners fetch 7
+tiles per 8 columns on average, but nothing bounds the gap between two cycles
+in which a port is free of its scanner. The bound in cycles below assumes the
+following:
+
+* The scanner of port *p* leaves it free in at least one of every *F*
+  consecutive cycles. Such a cycle is a free cycle of *p*.
+* Every port takes a tile every cycle (no port is marked in
+  ``TWO_CYCLE_PORTS``).
+* Every lane keeps its request until it is accepted, as the late lanes do.
+
+Take a lane of group *g* that requests *p* from cycle *t*, with
+*n*\ :sub:`g` lanes in its group and *n*\ :sub:`h` in the other group *h*.
+Group *h* can keep *p* from the lane only while *h* owns *p* and requests
+it. The lanes of *h* on *p* are then candidates in every free cycle, so *h*
+is served on *p* within *n*\ :sub:`h` free cycles, that is within
+*n*\ :sub:`h` *F* cycles. The port passes to group *g* two cycles after
+that service, and the next free cycle follows within *F* cycles, so the
+lane's first candidate cycle comes at most (*n*\ :sub:`h` + 1) *F* cycles
+after *t*. Group *g* then keeps *p* until it is served there, which happens
+only in a candidate cycle of the lane. After each of the at most
+*n*\ :sub:`g` - 1 candidate cycles that the lane loses, *h* may take *p*
+once more, and the next candidate cycle comes at most
+(*n*\ :sub:`h` + 1) *F* + 2 cycles later. The lane is therefore accepted
+by cycle
+
+.. math::
+
+   t + n_g (n_h + 1) F + 2 (n_g - 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Candidate cycles passed, at most
+     - Wait in cycles, at most
+     - Wait for *F* = 8
+   * - 0 to 3
+     - 3
+     - 16 *F* + 6
+     - 134
+   * - 4 to 6
+     - 2
+     - 15 *F* + 4
+     - 124
+
+When no lane of the other group requests *p*, every free cycle is a candidate
+cycle of the lane, and the lane is accepted in one of its first 4 free cycles
+in group 0 (3 in group 1). In review case D1 (scanner A on port 0 in 7 of 8
+cycles, lane 0 alone on port 0, lanes 2 and 3 on port 2) only lanes 2 and 3
+can pass lane 0, at most once each, so lane 0 is accepted in one of its
+first 3 free cycles of port 0, within 24 cycles.
 
 A scanner is not limited by the crossbar. It limits itself, because it
 fetches at most two column groups ahead of its evaluators (see the scanner

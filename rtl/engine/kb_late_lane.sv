@@ -79,22 +79,22 @@ module kb_late_lane
   } queued_window_t;
 
   // Frame settings, with the stage numbers that the slot flags compare against
-  logic [8:0] stage_count;
   logic [8:0] last_stage;
   logic [8:0] second_last_stage;
   logic single_stage;
+  logic early_only;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_count <= 9'd0;
       last_stage <= 9'h1ff;
       second_last_stage <= 9'h1fe;
       single_stage <= 1'b0;
+      early_only <= 1'b1;
     end else if (frame_start) begin
-      stage_count <= frame_config.stage_count;
       last_stage <= frame_config.stage_count - 9'd1;
       second_last_stage <= frame_config.stage_count - 9'd2;
       single_stage <= frame_config.stage_count == 9'(EARLY_STAGES + 1);
+      early_only <= frame_config.stage_count <= 9'(EARLY_STAGES);
     end
   end
 
@@ -168,6 +168,7 @@ module kb_late_lane
   // Accept segment windows. The tile count keeps four bits, so the low four bits of
   // the window's tile column less the band's are enough.
   logic entry_fire;
+  logic entry_take;
   logic [3:0] entry_word;
   logic [3:0] entry_columns;
 
@@ -176,6 +177,10 @@ module kb_late_lane
   assign entry_fire = entry_valid && entry_ready;
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
   assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
+
+  // Drop the windows of a frame that ends by stage 7 as they arrive. They start
+  // no segment, so the lane loads no tiles for them and holds no strip rows.
+  assign entry_take = entry_fire && !early_only;
 
   // Track the ring. Tile column k overwrites column k - 4, so it is requested only
   // below ring_end = f + 4, with f the first tile column of the oldest unfinished
@@ -199,7 +204,7 @@ module kb_late_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_abort || (entry_fire && !active)) begin
+    if (rst || frame_abort || (entry_take && !active)) begin
       ring_first <= '0;
       ring_end <= 4'd4;
       ring_settled <= 1'b0;
@@ -210,7 +215,7 @@ module kb_late_lane
     end else begin
       ring_settled <= 1'b1;
     end
-    if (entry_fire)
+    if (entry_take)
       last_received <= entry_word;
   end
 
@@ -230,7 +235,6 @@ module kb_late_lane
   logic any_free;
   logic [3:0] free_slot;
   logic fill;
-  logic drop;
 
   assign front_loaded = queue_count != 0 && queue_front.last_column < loaded_columns;
 
@@ -245,8 +249,7 @@ module kb_late_lane
     end
   end
 
-  assign drop = active && front_loaded && stage_count <= 9'(EARLY_STAGES);
-  assign fill = active && front_loaded && any_free && !drop;
+  assign fill = active && front_loaded && any_free;
 
   // Choose the next slot to issue, one cycle ahead of the issue
   logic turn_ok;
@@ -538,7 +541,7 @@ module kb_late_lane
         drain_count <= drain_count - 5'd1;
 
       // start or extend the segment
-      if (entry_fire) begin
+      if (entry_take) begin
         if (!active) begin
           active <= 1'b1;
           segment_scale <= entry_window.scale;
@@ -576,9 +579,9 @@ module kb_late_lane
       end
 
       // queue to slots
-      if (fill || drop)
+      if (fill)
         queue_head <= queue_head + 5'd1;
-      queue_count <= queue_count + 6'(entry_fire) - 6'(fill || drop);
+      queue_count <= queue_count + 6'(entry_take) - 6'(fill);
       if (fill) begin
         slot_valid[free_slot] <= 1'b1;
         slot_replay[free_slot] <= 1'b0;
@@ -608,7 +611,7 @@ module kb_late_lane
       end
 
       // segment done
-      if (active && !receiving && !entry_fire && queue_count == 0
+      if (active && !receiving && !entry_take && queue_count == 0
           && slot_valid == '0 && !fill)
         active <= 1'b0;
     end
@@ -645,7 +648,7 @@ module kb_late_lane
   end
 
   always_ff @(posedge clk) begin
-    if (entry_fire)
+    if (entry_take)
       queue_memory[queue_tail] <= '{last_column: entry_columns - 4'd1,
                                     column: entry_window.x[2:0],
                                     score: entry_window.score};

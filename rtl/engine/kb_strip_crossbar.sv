@@ -73,40 +73,52 @@ module kb_strip_crossbar
     return number;
   endfunction
 
-  // Search a group from its start lane as two plain priority searches, the
-  // lanes from the start on and then all lanes, to keep it two LUTs deep.
-  function automatic logic [3:0] from_start(logic [3:0] wants, logic [1:0] start);
-    logic [3:0] upper;
-    for (int l = 0; l < 4; l++) upper[l] = wants[l] && 2'(l) >= start;
-    return upper;
+  // Keep a group's order as one bit a pair of lanes, (0, 1), (0, 2), (0, 3),
+  // (1, 2), (1, 3) and (2, 3), set while the lower lane goes first
+  localparam int PAIRS = 6;
+
+  function automatic int pair_of(int first, int second);
+    int index;
+    index = 5;
+    if (first == 0) index = second - 1;
+    else if (first == 1) index = second + 1;
+    return index;
   endfunction
 
-  function automatic logic [3:0] lowest(logic [3:0] wants);
+  function automatic logic goes_before(logic [PAIRS-1:0] order, int first, int second);
+    return first < second ? order[pair_of(first, second)] : !order[pair_of(second, first)];
+  endfunction
+
+  // take the candidate that goes before every other candidate
+  function automatic logic [3:0] first_in_order(logic [3:0] wants, logic [PAIRS-1:0] order);
     logic [3:0] first;
-    for (int l = 0; l < 4; l++) first[l] = wants[l] && !(|(wants & 4'((1 << l) - 1)));
+    for (int l = 0; l < 4; l++) begin
+      first[l] = wants[l];
+      for (int k = 0; k < 4; k++) begin
+        if (k != l && wants[k] && goes_before(order, k, l)) first[l] = 1'b0;
+      end
+    end
     return first;
   endfunction
 
-  // number of the lowest wanted lane plus STEP, modulo SIZE
-  function automatic logic [1:0] lowest_number(logic [3:0] wants, int size, int step);
+  // put the served lane behind every other lane of its group
+  function automatic logic [PAIRS-1:0] served_last(logic [PAIRS-1:0] order, logic [3:0] served);
+    logic [PAIRS-1:0] next;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        next[pair_of(first, second)] = served[second] || (order[pair_of(first, second)] && !served[first]);
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic logic [1:0] lane_number(logic [3:0] grant);
     logic [1:0] number;
     number = '0;
-    for (int l = 3; l >= 0; l--) begin
-      if (wants[l]) number = 2'((l + step) % size);
+    for (int l = 0; l < 4; l++) begin
+      if (grant[l]) number = number | 2'(l);
     end
     return number;
-  endfunction
-
-  function automatic logic [3:0] first_from(logic [3:0] wants, logic [1:0] start);
-    logic [3:0] upper;
-    upper = from_start(wants, start);
-    return |upper ? lowest(upper) : lowest(wants);
-  endfunction
-
-  function automatic logic [1:0] first_number(logic [3:0] wants, logic [1:0] start, int size, int step);
-    logic [3:0] upper;
-    upper = from_start(wants, start);
-    return |upper ? lowest_number(upper, size, step) : lowest_number(wants, size, step);
   endfunction
 
   tile_request_t request [READERS];
@@ -147,8 +159,8 @@ module kb_strip_crossbar
     for (int l = 0; l < LATE_LANES; l++) candidate[l] = |(target[2 + l] & group_may[l < BUS_1_FIRST ? 0 : 1]);
   end
 
-  logic [1:0] bus_0_start;
-  logic [1:0] bus_1_start;
+  logic [PAIRS-1:0] bus_0_order;
+  logic [PAIRS-1:0] bus_1_order;
   logic [3:0] bus_0_candidate;
   logic [3:0] bus_1_candidate;
   logic [3:0] bus_0_grant;
@@ -157,14 +169,14 @@ module kb_strip_crossbar
   logic [1:0] bus_1_lane;
   logic [LATE_LANES-1:0] lane_grant;
 
-  // take each group's first candidate from its start
+  // take each group's candidate that was served longest ago
   always_comb begin
     bus_0_candidate = candidate[BUS_0_LANES-1:0];
     bus_1_candidate = {1'b0, candidate[LATE_LANES-1:BUS_1_FIRST]};
-    bus_0_grant = first_from(bus_0_candidate, bus_0_start);
-    bus_1_grant = first_from(bus_1_candidate, bus_1_start);
-    bus_0_lane = first_number(bus_0_candidate, bus_0_start, BUS_0_LANES, 0);
-    bus_1_lane = first_number(bus_1_candidate, bus_1_start, BUS_1_LANES, 0);
+    bus_0_grant = first_in_order(bus_0_candidate, bus_0_order);
+    bus_1_grant = first_in_order(bus_1_candidate, bus_1_order);
+    bus_0_lane = lane_number(bus_0_grant);
+    bus_1_lane = lane_number(bus_1_grant);
     lane_grant = {bus_1_grant[BUS_1_LANES-1:0], bus_0_grant};
   end
 
@@ -172,14 +184,16 @@ module kb_strip_crossbar
   assign scanner_b_request_ready = |scanner_b_grant;
   assign lane_request_ready = lane_grant;
 
-  // move each group's start past the lane it served
+  // Move the served lane to the end of its group's order. A lane that waits is
+  // passed only by lanes that then go behind it, so its wait is bounded even
+  // while its port is held.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_0_start <= '0;
-      bus_1_start <= '0;
+      bus_0_order <= '1;
+      bus_1_order <= '1;
     end else begin
-      if (|bus_0_grant) bus_0_start <= first_number(bus_0_candidate, bus_0_start, BUS_0_LANES, 1);
-      if (|bus_1_grant) bus_1_start <= first_number(bus_1_candidate, bus_1_start, BUS_1_LANES, 1);
+      bus_0_order <= served_last(bus_0_order, bus_0_grant);
+      bus_1_order <= served_last(bus_1_order, bus_1_grant);
     end
   end
 
