@@ -132,12 +132,30 @@ $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	  $(@D)/kb_late_lane.sv tb/unit/late/kb_late_band_reference.sv tb/unit/late/kb_late_lane_reference.sv \
 	  tb/unit/late/tb_late_lane_lockstep.sv
 
+# Plant a lane that keeps the windows of a frame of 8 stages or less and loads their band
+$(LATE_PLANTED)/early/Vtb_late_ring: $(LATE_BUILD)/ring.hash
+	@mkdir -p $(@D)
+	sed 's/assign entry_take = entry_fire \&\& !early_only;/assign entry_take = entry_fire;/' \
+	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
+	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
+	$(LATE_SIM) --top-module tb_late_ring -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
+	  $(@D)/kb_late_lane.sv tb/unit/late/tb_late_ring.sv
+
 late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_lane \
-              $(LATE_PLANTED)/tables/Vtb_late_tables \
+              $(LATE_PLANTED)/early/Vtb_late_ring $(LATE_PLANTED)/tables/Vtb_late_tables \
               $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler $(LATE_PLANTED)/band/Vtb_late_band \
               $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
 	$(LATE_CHECK) fail $(LATE_PLANTED)/ring.log $(LATE_PLANTED)/ring/Vtb_late_lane +seed=1 +segments=10
+	@echo "late-planted: early windows kept, the ring testbench must fail with a non-zero status"
+	@$(LATE_PLANTED)/early/Vtb_late_ring +seed=1 +segments=80 > $(LATE_PLANTED)/early.log 2>&1; status=$$?; \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(LATE_PLANTED)/early.log | tail -n 1); \
+	  failures=$$(echo "$$summary" | cut -d' ' -f3); \
+	  if [ $$status -ne 0 ] && [ -n "$$failures" ] && [ "$$failures" -gt 0 ]; then \
+	    echo "late-planted: planted fault caught ($$summary)"; \
+	  else \
+	    echo "late-planted: FAIL, planted fault not caught (status $$status, '$$summary')"; exit 1; \
+	  fi
 	$(LATE_CHECK) fail $(LATE_PLANTED)/band.log $(LATE_PLANTED)/band/Vtb_late_band +seed=1 +reads=100000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lockstep.log $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=50000

@@ -9,7 +9,7 @@ SCANNER_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_s
 SCANNER_VERILATOR := verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2
 SCANNER_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --placer static
 
-.PHONY: scanner-lint scanner-select crossbar-test scanner-test scanner-planted scanner-full scanner-chain scanner-ooc
+.PHONY: scanner-lint scanner-select crossbar-test crossbar-planted scanner-test scanner-planted scanner-full scanner-chain scanner-ooc
 TEST_TARGETS += scanner-lint scanner-select crossbar-test scanner-test
 FULL_TARGETS += scanner-planted scanner-full scanner-chain scanner-ooc
 
@@ -105,13 +105,16 @@ scanner-test: $(SCANNER_TB_A) $(SCANNER_TB_B)
 	$(SCANNER_TB_B) 1
 
 # Every test must fail on a copy of its unit with a planted bug.
-scanner-planted: $(SCANNER_BUILD)/planted.ok
-$(SCANNER_BUILD)/planted.ok: $(CROSSBAR_RTL) $(SCANNER_TB_SOURCES) tb/unit/crossbar/crossbar_harness.sv \
-    tb/unit/crossbar/crossbar_test.cpp tb/unit/scanner/planted.sh tb/unit/scanner/planted.txt \
-    tb/unit/crossbar/planted.txt
+scanner-planted: $(SCANNER_BUILD)/planted.ok $(SCANNER_BUILD)/crossbar_planted.ok
+$(SCANNER_BUILD)/planted.ok: $(SCANNER_TB_SOURCES) tb/unit/scanner/planted.sh tb/unit/scanner/planted.txt
 	@mkdir -p $(SCANNER_BUILD)/planted
 	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/planted
-	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/planted tb/unit/crossbar/planted.txt
+	@touch $@
+
+crossbar-planted: $(SCANNER_BUILD)/crossbar_planted.ok
+$(SCANNER_BUILD)/crossbar_planted.ok: $(CROSSBAR_TB_SOURCES) tb/unit/scanner/planted.sh tb/unit/crossbar/planted.txt
+	@mkdir -p $(SCANNER_BUILD)/crossbar_planted
+	bash tb/unit/scanner/planted.sh $(SCANNER_BUILD)/crossbar_planted tb/unit/crossbar/planted.txt
 	@touch $@
 
 # Full-size frames at the sensor's row rate, and longer crossbar runs

@@ -566,3 +566,157 @@ the command, address and dummy bytes of the first transfer, and every read
 returns 0. The device starts these flops at their reset values, so the
 failure is one of simulation, but the four-state run cannot pass until the
 slave is reset without an edge.
+
+Crossbar and late lane unit tests
+---------------------------------
+
+Crossbar
+~~~~~~~~
+
+The crossbar test runs ``kb_strip_crossbar`` under Verilator with traffic on
+all nine reader ports and answers every strip request with a tile made from
+its port and fields. A reference arbiter, written from the crossbar's
+"Arbitration" subsection, gives the expected ``*_request_ready`` of every
+reader in every cycle. It applies rules 1 to 3, the port owners, and rule 4
+with a service order for each group that starts ascending after reset. The
+strip requests and the responses are checked against the reference's
+grants, and the invariants (one lane of a group and one request on a port
+accepted in a cycle, a response exactly ``TILE_LATENCY`` cycles after its
+request, the tile on every lane of the bus) are checked from the outputs
+alone.
+
+The test also holds the crossbar to the two bounds of that subsection. A
+monitor counts, for every lane, the cycles in which the lane is a candidate
+by rules 1 to 3 and is not accepted, and clears the count when the lane is
+accepted and during reset. The monitor follows the port owners from the
+crossbar's own grants rather than from the reference, so that a wrong grant
+cannot hide in the reference's state. In every phase the count must never
+exceed 3 for lanes 0 to 3 or 2 for lanes 4 to 6. In the two timed phases
+below, every lane request is also timed from its first cycle to its
+acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Traffic
+     - Added checks
+   * - Light, heavy and medium load
+     - Requests on every port, kept, replaced or withdrawn at random
+     -
+   * - Lanes on scale 0 beside scanner A
+     - Most lane requests on ports 0 and 1, held until accepted
+     -
+   * - Lanes on one port
+     - Most lane requests on port 4, held until accepted
+     -
+   * - Scanners free each port once in 8 cycles
+     - Each scanner stays on one of its own ports for at most 7 cycles in a
+       row. Every lane holds its request until it is accepted, and half of
+       the new requests go to port 0 and a fifth to port 2. No request goes
+       to a port marked in ``TWO_CYCLE_PORTS``
+     - The scanners leave each port free once in every *F* = 8 cycles, and
+       every lane is accepted within *n*\ :sub:`g` (*n*\ :sub:`h` + 1) *F*
+       + 2 (*n*\ :sub:`g` - 1) cycles of its first request, 134 for lanes 0
+       to 3 and 124 for lanes 4 to 6
+   * - Review case D1
+     - Scanner A on port 0 in 7 of every 8 cycles, lane 0 on port 0 holding
+       its request, lanes 2 and 3 on port 2 in every cycle, lane 1 idle,
+       scanner B and lanes 4 to 6 on ports 3 and 4
+     - Lane 0 is accepted in one of its first 3 free cycles of port 0 and
+       within 24 cycles of its request
+   * - Short resets, reset in mid-traffic
+     - Resets of 1 to 3 cycles at random, and a reset under heavy load
+     -
+
+The timed phases start with no request in flight. A run fails unless every
+rule was exercised, among them a lane passed in 3 candidate cycles in
+group 0 and in 2 in group 1, a candidate served ahead of a lower-numbered
+one, and a lane without a request keeping its place ahead of the served one.
+The test prints the most candidate cycles passed for each lane after every
+phase, and the longest waits after the timed ones. You can run one seed by
+hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
+*CYCLES* is the length of a full phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``crossbar-test``
+     - Seed 1 with 20,000 cycles a phase, once as built and once with ports
+       5 and 6 taking two cycles a tile (CI)
+   * - ``crossbar-planted``
+     - Builds the test on a copy of the crossbar for each row of
+       ``tb/unit/crossbar/planted.txt`` and requires every run to fail.
+       ``scanner-planted`` runs it too
+   * - ``scanner-full``
+     - Seeds 2 to 4 with 400,000 cycles a phase, and seed 5 with the
+       two-cycle ports
+
+The planted faults on the service order are a group whose order never
+changes (``served-stays``), a group that takes its last candidate in the
+order instead of the first (``last-candidate``) and group 1's order reset
+to descending lane numbers (``order-reset-reversed``).
+
+Late lane
+~~~~~~~~~
+
+The lockstep testbench (``make late-test``) runs ``kb_late_lane`` beside
+its previous form and compares every output in every cycle, for segments
+whose windows need at most four tile columns, where the ring does not
+change the lane's timing. The previous form is kept as it was, except in
+frames with a stage count *T* of 8 or less. There it follows the lane's
+"Frame control" subsection, so a window is dropped in the cycle it is taken
+and starts no segment. A run passes only if it took windows in such frames.
+
+The ring testbench (``make late-ring``) checks the same rule on its own.
+While *T* ≤ 8, from 64 cycles after any ``frame_abort``, the lane must
+present no tile request and hold ``idle`` and ``band_loaded`` high, so that
+the segment scheduler keeps no strip row for it. Each check fails at most
+once a segment. The checks of commits, table reads and detections are the
+same as in other frames. ``late-planted`` builds the ring testbench on a
+lane that keeps such windows (``entry_take`` without the stage-count term)
+and requires it to fail.
+
+Unit test results
+~~~~~~~~~~~~~~~~~
+
+The runs below are on the RTL of commit 1f5d088. The previous crossbar and
+lane are the files of commit 47c48e5, built with the same testbenches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make crossbar-test``
+     - 5,141,898 passed, 0 failed, and 4,780,333 passed, 0 failed with
+       two-cycle ports. At most 3 and 2 candidate cycles passed, longest
+       waits 63 (group 0) and 49 (group 1) cycles in the timed phase, lane
+       0 of case D1 accepted within 7 cycles in its first free cycle
+   * - ``make crossbar-planted``
+     - 11 of 11 planted faults caught. ``served-stays`` and
+       ``last-candidate`` fail both bounds and the reference comparison,
+       ``order-reset-reversed`` the reference comparison only
+   * - Crossbar test on the previous crossbar
+     - 4,662,904 passed, 236,603 failed. 9,075 cycles over the bound in
+       candidate cycles (up to 12 in group 0 and 6 in group 1 outside case
+       D1). Case D1 fails, with lane 0 served once in 10,000 cycles and
+       passed in 1,248 free cycles of port 0. The waits of the timed phase
+       (at most 82 cycles) stay within the bound in cycles
+   * - ``make late-test``
+     - Every run passes. The lockstep run gives 3 passed, 0 failed, with no
+       mismatch in 300,196 cycles and 430 windows taken with *T* ≤ 8
+   * - ``make late-ring``
+     - 544,254 passed, 0 failed, 40 of 600 segments with *T* ≤ 8
+   * - ``make late-directed``
+     - 49, 13 and 365 passed, 0 failed
+   * - ``make late-planted``
+     - Every planted fault caught, the kept windows with 27,088 failures of
+       82,611 checks
+   * - Lockstep and ring tests on the previous lane
+     - The lockstep run mismatches in 182,137 cycles from cycle 43,443, in
+       the first frame with *T* = 8. The ring run gives 617,615 passed and
+       156 failed, 52 each in tile order, ``idle`` and ``band_loaded``, one
+       in each segment with *T* ≤ 8, and no other failure

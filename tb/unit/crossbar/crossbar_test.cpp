@@ -2,6 +2,7 @@
 #include "Vcrossbar_harness.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -63,20 +64,20 @@ struct Decision {
     int winner[PORTS];
     bool wants[GROUPS][PORTS] = {};
     bool free[PORTS];
+    bool candidate[LANES] = {};
     int candidates[GROUPS] = {};
     int accepted_lane[GROUPS] = {-1, -1};
 };
 
-// Reference arbiter
-class Reference {
+// Rules 1 to 3 and the port owners
+class PortRules {
 public:
     int owner[PORTS];
-    int start[GROUPS];
     bool took[PORTS];
     int lane_group_served[PORTS];
     bool owner_new[PORTS];
 
-    Reference() { reset(); }
+    PortRules() { reset(); }
 
     void reset() {
         for (int p = 0; p < PORTS; p++) {
@@ -85,12 +86,9 @@ public:
             took[p] = false;
             lane_group_served[p] = -1;
         }
-        for (int g = 0; g < GROUPS; g++) start[g] = GROUP_FIRST[g];
     }
 
-    Decision decide(const Request* requests) const {
-        Decision d;
-
+    void find_candidates(const Request* requests, Decision& d) const {
         // block two-cycle ports
         for (int p = 0; p < PORTS; p++) {
             d.winner[p] = -1;
@@ -110,14 +108,56 @@ public:
             if (p >= 0) d.wants[group_of(l)][p] = true;
         }
 
-        // search each group from its start
+        // mark the lanes whose group may take their free port
+        for (int l = 0; l < LANES; l++) {
+            const Request& r = requests[FIRST_LANE + l];
+            int p = r.valid ? port_of(r) : -1;
+            int g = group_of(l);
+            d.candidate[l] = p >= 0 && d.free[p] && d.winner[p] < 0 && (owner[p] == g || !d.wants[1 - g][p]);
+        }
+    }
+
+    void advance(const int* winner, const bool wants[GROUPS][PORTS]) {
+        // Move the owners first, because the rule reads the groups served in the
+        // cycle before.
+        for (int p = 0; p < PORTS; p++) {
+            int holder = owner[p];
+            int other = 1 - holder;
+            owner_new[p] = wants[other][p] && (!wants[holder][p] || lane_group_served[p] == holder);
+            if (owner_new[p]) owner[p] = other;
+        }
+
+        for (int p = 0; p < PORTS; p++) {
+            took[p] = winner[p] >= 0;
+            lane_group_served[p] = is_lane(winner[p]) ? group_of(winner[p] - FIRST_LANE) : -1;
+        }
+    }
+};
+
+// Reference arbiter
+class Reference {
+public:
+    PortRules rules;
+    std::vector<int> order[GROUPS];
+
+    Reference() { reset(); }
+
+    void reset() {
+        rules.reset();
         for (int g = 0; g < GROUPS; g++) {
-            for (int i = 0; i < GROUP_SIZE[g]; i++) {
-                int l = GROUP_FIRST[g] + (start[g] - GROUP_FIRST[g] + i) % GROUP_SIZE[g];
-                const Request& r = requests[FIRST_LANE + l];
-                int p = r.valid ? port_of(r) : -1;
-                if (p < 0 || !d.free[p] || d.winner[p] >= 0) continue;
-                if (owner[p] != g && d.wants[1 - g][p]) continue;
+            order[g].clear();
+            for (int i = 0; i < GROUP_SIZE[g]; i++) order[g].push_back(GROUP_FIRST[g] + i);
+        }
+    }
+
+    Decision decide(const Request* requests) const {
+        Decision d;
+        rules.find_candidates(requests, d);
+
+        // take each group's first candidate in its service order
+        for (int g = 0; g < GROUPS; g++) {
+            for (int l : order[g]) {
+                if (!d.candidate[l]) continue;
                 d.candidates[g]++;
                 if (d.accepted_lane[g] < 0) d.accepted_lane[g] = l;
             }
@@ -138,27 +178,65 @@ public:
     }
 
     void advance(const Decision& d) {
-        // Move the owners first, because the rule reads the groups served in the
-        // cycle before.
-        for (int p = 0; p < PORTS; p++) {
-            int holder = owner[p];
-            int other = 1 - holder;
-            owner_new[p] = d.wants[other][p] && (!d.wants[holder][p] || lane_group_served[p] == holder);
-            if (owner_new[p]) owner[p] = other;
-        }
+        rules.advance(d.winner, d.wants);
 
-        for (int p = 0; p < PORTS; p++) {
-            took[p] = d.winner[p] >= 0;
-            lane_group_served[p] = is_lane(d.winner[p]) ? group_of(d.winner[p] - FIRST_LANE) : -1;
-        }
+        // move each accepted lane to the end of its group's order
         for (int g = 0; g < GROUPS; g++) {
             int l = d.accepted_lane[g];
-            if (l >= 0) start[g] = GROUP_FIRST[g] + (l - GROUP_FIRST[g] + 1) % GROUP_SIZE[g];
+            if (l < 0) continue;
+            order[g].erase(std::find(order[g].begin(), order[g].end(), l));
+            order[g].push_back(l);
         }
     }
 };
 
-enum class LaneTraffic { Spread, ScaleZero, OnePort };
+// Candidate cycles each lane has lost since its last service, counted from
+// the crossbar's own grants, so that a wrong grant cannot hide in the
+// reference's state.
+class PassMonitor {
+public:
+    PortRules rules;
+    Decision seen;
+    int lost[LANES] = {};
+
+    void observe(const Request* requests, uint32_t ready, bool in_reset) {
+        if (in_reset) {
+            rules.reset();
+            for (int l = 0; l < LANES; l++) lost[l] = 0;
+            return;
+        }
+        Decision& d = seen;
+        d = Decision();
+        rules.find_candidates(requests, d);
+        int winner[PORTS];
+        for (int p = 0; p < PORTS; p++) winner[p] = -1;
+        for (int r = 0; r < READERS; r++) {
+            int p = requests[r].valid ? port_of(requests[r]) : -1;
+            if (((ready >> r) & 1) && p >= 0 && winner[p] < 0) winner[p] = r;
+        }
+        for (int l = 0; l < LANES; l++) {
+            if ((ready >> (FIRST_LANE + l)) & 1) lost[l] = 0;
+            else if (d.candidate[l]) lost[l]++;
+        }
+        rules.advance(winner, d.wants);
+    }
+};
+
+// Bounded keeps each scanner off each port once in every FREE_PERIOD cycles and
+// lanes on their requests until accepted, which the wait bound in cycles
+// assumes. ReviewD1 is the traffic of review case D1.
+enum class LaneTraffic { Spread, ScaleZero, OnePort, Bounded, ReviewD1 };
+
+constexpr int FREE_PERIOD = 8;
+constexpr int REVIEW_D1_FREE_CYCLES = 3;
+constexpr long REVIEW_D1_WAIT = REVIEW_D1_FREE_CYCLES * FREE_PERIOD;
+
+int pass_bound(int group) { return GROUP_SIZE[group] - 1; }
+
+long wait_bound(int group) {
+    long lanes = GROUP_SIZE[group], others = GROUP_SIZE[1 - group];
+    return lanes * (others + 1) * FREE_PERIOD + 2 * (lanes - 1);
+}
 
 struct Phase {
     const char* name;
@@ -170,10 +248,19 @@ struct Phase {
     int resets_per_mille;
 };
 
+bool timed(const Phase& phase) { return phase.lanes == LaneTraffic::Bounded || phase.lanes == LaneTraffic::ReviewD1; }
+
 struct Grant {
     int reader;
     int port;
     Request request;
+};
+
+struct Wait {
+    bool active = false;
+    bool flagged = false;
+    uint64_t start = 0;
+    int free_cycles = 0;
 };
 
 class Bench {
@@ -185,6 +272,7 @@ public:
     int printed = 0;
 
     Reference reference;
+    PassMonitor monitor;
     Request requests[READERS];
     std::vector<bool> reset_at;
     std::map<uint64_t, std::vector<Grant>> reference_grants;
@@ -196,7 +284,20 @@ public:
     long first_reset_strip[2] = {}, first_reset_response[2] = {};
     int reset_left = 0;
 
+    // timed phases
+    std::vector<int> steady_ports;
+    long phase_cycle = 0;
+    int review_offset = 0;
+    int scanner_port[2] = {-1, -1};
+    int scanner_run[PORTS] = {};
+    Wait waits[LANES];
+    long longest_wait[LANES] = {};
+    int most_free_cycles[LANES] = {};
+    int most_lost[LANES] = {};
+
     explicit Bench(uint32_t seed) : rng(seed) {
+        for (int p = 0; p < PORTS; p++)
+            if (!two_cycle(p)) steady_ports.push_back(p);
         dut->clk = 0;
         dut->rst = 1;
         dut->eval();
@@ -236,8 +337,26 @@ public:
         return r;
     }
 
+    Request request_on(int port) {
+        Request r;
+        r.valid = true;
+        r.tile_row = int(rng() % 256);
+        r.tile_column = int(rng() % 256);
+        if (port == 0) r.tile_column = int(rng() % 80);
+        if (port == 1) r.tile_column = 80 + int(rng() % 176);
+        r.scale = port < 2 ? 0 : port < 6 ? port - 1 : 5 + int(rng() % 4);
+        return r;
+    }
+
+    int steady_port(int first, int last) {
+        std::vector<int> ports;
+        for (int p : steady_ports)
+            if (p >= first && p <= last) ports.push_back(p);
+        return ports.empty() ? -1 : ports[rng() % ports.size()];
+    }
+
     // keep, replace, withdraw or start each request
-    void drive_requests(const Phase& phase) {
+    void drive_random(const Phase& phase) {
         for (int r = 0; r < READERS; r++) {
             int load = is_lane(r) ? phase.lane_load : phase.scanner_load;
             if (requests[r].valid && is_lane(r) && phase.lanes_hold) continue;
@@ -246,6 +365,64 @@ public:
             if (dice < 80 + load / 5 || int(rng() % 100) < load) requests[r] = random_request(r, phase.lanes);
             else requests[r].valid = false;
         }
+    }
+
+    // scanners stay on a port and leave it before FREE_PERIOD cycles are up
+    void drive_bounded(const Phase& phase) {
+        for (int s = 0; s < 2; s++) {
+            int& port = scanner_port[s];
+            if (port < 0 || rng() % 100 < 5) port = rng() % 10 == 0 ? -1 : s == 0 ? steady_port(0, 1) : steady_port(2, 6);
+            bool leave = port < 0 || scanner_run[port] >= FREE_PERIOD - 1 || rng() % 100 < 3;
+            requests[s].valid = false;
+            if (!leave) requests[s] = request_on(port);
+        }
+        for (int l = 0; l < LANES; l++) {
+            Request& r = requests[FIRST_LANE + l];
+            if (r.valid || int(rng() % 100) >= phase.lane_load) continue;
+            int choice = int(rng() % 100);
+            int port = choice < 50 ? steady_port(0, 0) : choice < 70 ? steady_port(2, 2) : steady_port(0, PORTS - 1);
+            if (port >= 0) r = request_on(port);
+        }
+    }
+
+    // scanner A on port 0 in 7 of 8 cycles, lane 0 on port 0, lanes 2 and 3 on
+    // port 2 in every cycle, group 1 away from both ports
+    void drive_review_d1() {
+        bool free_cycle = (phase_cycle + review_offset) % FREE_PERIOD == FREE_PERIOD - 1;
+        requests[0].valid = false;
+        if (!free_cycle) requests[0] = request_on(0);
+        else if (rng() % 2) requests[0] = request_on(1);
+        int port = 3 + int(rng() % 2);
+        requests[1].valid = false;
+        if (rng() % 2 && scanner_run[port] < FREE_PERIOD - 1) requests[1] = request_on(port);
+
+        Request* lane = requests + FIRST_LANE;
+        if (!lane[0].valid && rng() % 4 == 0) lane[0] = request_on(0);
+        lane[1].valid = false;
+        for (int l = 2; l < 4; l++)
+            if (!lane[l].valid) lane[l] = request_on(2);
+        for (int l = 4; l < LANES; l++)
+            if (!lane[l].valid && rng() % 2) lane[l] = request_on(3 + int(rng() % 2));
+    }
+
+    void drive_requests(const Phase& phase) {
+        bool was_valid[READERS];
+        for (int r = 0; r < READERS; r++) was_valid[r] = requests[r].valid;
+        if (phase.lanes == LaneTraffic::Bounded) drive_bounded(phase);
+        else if (phase.lanes == LaneTraffic::ReviewD1) drive_review_d1();
+        else drive_random(phase);
+
+        // start the wait of every new lane request
+        for (int l = 0; l < LANES; l++)
+            if (timed(phase) && requests[FIRST_LANE + l].valid && !was_valid[FIRST_LANE + l]) waits[l] = {true, false, cycle, 0};
+
+        // count the cycles each scanner has held each port
+        for (int p = 0; p < PORTS; p++) {
+            const Request& scanner = requests[scanner_of(p)];
+            scanner_run[p] = scanner.valid && port_of(scanner) == p ? scanner_run[p] + 1 : 0;
+            if (timed(phase)) check(scanner_run[p] < FREE_PERIOD, "stimulus: scanner leaves its port free once in every F cycles");
+        }
+
         dut->request_valid = 0;
         for (int w = 0; w < 6; w++) dut->request_flat[w] = 0;
         for (int r = 0; r < READERS; r++) {
@@ -330,6 +507,57 @@ public:
         if (cycle >= TILE_LATENCY) dut_grants.erase(cycle - TILE_LATENCY);
     }
 
+    // Count the candidate cycles in which each lane is passed, from the
+    // crossbar's grants, and hold the count to the bound of the service order.
+    void check_passes(bool in_reset) {
+        monitor.observe(requests, dut->request_ready, in_reset);
+        if (in_reset) return;
+        for (int l = 0; l < LANES; l++) {
+            int g = group_of(l);
+            most_lost[l] = std::max(most_lost[l], monitor.lost[l]);
+            if (monitor.lost[l] == pass_bound(g)) coverage[g ? "lane passed in 2 candidate cycles in group 1" : "lane passed in 3 candidate cycles in group 0"]++;
+            if (monitor.seen.candidate[l] && monitor.lost[l] > 0)
+                check(monitor.lost[l] <= pass_bound(g), "lane passed in at most 3 (group 0) or 2 (group 1) candidate cycles");
+        }
+    }
+
+    // hold every wait of a timed phase to its bound
+    void check_waits(const Phase& phase, bool in_reset) {
+        if (!timed(phase)) return;
+        bool review = phase.lanes == LaneTraffic::ReviewD1;
+        for (int l = 0; l < LANES; l++) {
+            Wait& w = waits[l];
+            if (!w.active) continue;
+            if (in_reset || !requests[FIRST_LANE + l].valid) {
+                w.active = false;
+                continue;
+            }
+            if (review && l != 0) continue;
+
+            int p = port_of(requests[FIRST_LANE + l]);
+            if (p >= 0 && monitor.seen.free[p] && monitor.seen.winner[p] < 0) w.free_cycles++;
+            long waited = long(cycle - w.start);
+            bool served = (dut->request_ready >> (FIRST_LANE + l)) & 1;
+            long bound = review ? REVIEW_D1_WAIT - 1 : wait_bound(group_of(l));
+            bool late = waited > bound || (!served && waited == bound);
+            if (review) late = late || w.free_cycles > REVIEW_D1_FREE_CYCLES || (!served && w.free_cycles == REVIEW_D1_FREE_CYCLES);
+            const char* what = review ? "review case D1: lane 0 served in one of its first 3 free cycles of port 0, within 24 cycles"
+                                      : "lane served within n_g (n_h + 1) F + 2 (n_g - 1) cycles";
+            if (served || late) {
+                longest_wait[l] = std::max(longest_wait[l], waited);
+                most_free_cycles[l] = std::max(most_free_cycles[l], w.free_cycles);
+            }
+            if (late && !w.flagged) {
+                check(false, what);
+                if (printed < 20) std::printf("    lane %d waited %ld cycles and %d free cycles of port %d\n", l, waited, w.free_cycles, p);
+                w.flagged = true;
+            } else if (served && !w.flagged) {
+                check(true, what);
+            }
+            if (served) w.active = false;
+        }
+    }
+
     void check_strip_requests(bool in_reset) {
         // Accept a withheld request in the first cycle of a reset, where a
         // registered output may still show the grant of the cycle before.
@@ -402,37 +630,49 @@ public:
         check(dut->request_ready == expected, "request_ready matches the reference arbiter");
         if (dut->request_ready != expected && printed < 20) {
             std::printf("    ready %03x, expected %03x, owners", dut->request_ready, expected);
-            for (int p = 0; p < PORTS; p++) std::printf(" %d", reference.owner[p]);
-            std::printf(", starts %d %d, requests", reference.start[0], reference.start[1]);
+            for (int p = 0; p < PORTS; p++) std::printf(" %d", reference.rules.owner[p]);
+            std::printf(", orders");
+            for (int g = 0; g < GROUPS; g++) {
+                std::printf(" ");
+                for (int l : reference.order[g]) std::printf("%d", l);
+            }
+            std::printf(", requests");
             for (int r = 0; r < READERS; r++) std::printf(" %d", requests[r].valid ? port_of(requests[r]) : -1);
             std::printf("\n");
         }
     }
 
     void count_coverage(const Decision& d) {
+        const PortRules& rules = reference.rules;
         for (int p = 0; p < PORTS; p++) {
             bool lane_wants = d.wants[0][p] || d.wants[1][p];
             const Request& scanner = requests[scanner_of(p)];
             bool scanner_wants = scanner.valid && port_of(scanner) == p;
             if (!d.free[p] && (lane_wants || scanner_wants)) coverage["two-cycle port held"]++;
             if (d.winner[p] >= 0 && d.winner[p] < FIRST_LANE && lane_wants) coverage["scanner ahead of a lane"]++;
-            int holder = reference.owner[p];
-            if (d.wants[0][p] && d.wants[1][p] && reference.lane_group_served[p] == holder) {
+            int holder = rules.owner[p];
+            if (d.wants[0][p] && d.wants[1][p] && rules.lane_group_served[p] == holder) {
                 coverage["owner hands over after its service"]++;
-                if (reference.owner_new[p]) coverage["new owner hands over after a service it took unowned"]++;
+                if (rules.owner_new[p]) coverage["new owner hands over after a service it took unowned"]++;
             }
             if (d.wants[1 - holder][p] && !d.wants[holder][p]) coverage["owner hands over a port it does not want"]++;
             if (is_lane(d.winner[p]) && group_of(d.winner[p] - FIRST_LANE) != holder) coverage["group served on a port it does not own"]++;
         }
         for (int g = 0; g < GROUPS; g++) {
             if (d.candidates[g] >= 2) coverage["choice among candidates"]++;
-            int l = d.accepted_lane[g];
-            if (l == GROUP_FIRST[g] + GROUP_SIZE[g] - 1) coverage[g ? "start wraps in group 1" : "start wraps in group 0"]++;
+            int accepted_lane = d.accepted_lane[g];
             for (int lane = GROUP_FIRST[g]; lane < GROUP_FIRST[g] + GROUP_SIZE[g]; lane++) {
                 const Request& r = requests[FIRST_LANE + lane];
                 int p = r.valid ? port_of(r) : -1;
-                if (p >= 0 && d.free[p] && d.winner[p] < 0 && reference.owner[p] != g && d.wants[1 - g][p])
+                if (p >= 0 && d.free[p] && d.winner[p] < 0 && rules.owner[p] != g && d.wants[1 - g][p])
                     coverage["group kept off a free port by the owner"]++;
+                if (accepted_lane >= 0 && lane < accepted_lane && d.candidate[lane])
+                    coverage["candidate served ahead of a lower-numbered one"]++;
+            }
+            if (accepted_lane < 0) continue;
+            for (int lane : reference.order[g]) {
+                if (lane == accepted_lane) break;
+                if (!requests[FIRST_LANE + lane].valid) coverage["idle lane keeps its place ahead of the served one"]++;
             }
         }
         if (d.accepted_lane[0] >= 0 && d.accepted_lane[1] >= 0) coverage["both groups served in a cycle"]++;
@@ -452,6 +692,8 @@ public:
         check_strip_requests(in_reset);
         check_responses(in_reset);
         check_invariants();
+        check_passes(in_reset);
+        check_waits(phase, in_reset);
         if (!in_reset) count_coverage(d);
 
         // step the reference
@@ -473,10 +715,35 @@ public:
         dut->clk = 1;
         dut->eval();
         cycle++;
+        phase_cycle++;
+    }
+
+    void print_lanes(const char* label, const long* values) const {
+        std::printf("  %s:", label);
+        for (int l = 0; l < LANES; l++) std::printf(" %ld", values[l]);
+        std::printf(" (lanes 0 to 6)\n");
     }
 
     bool run(const Phase& phase) {
         long failed_before = failed;
+        uint64_t served_before[READERS];
+        for (int r = 0; r < READERS; r++) served_before[r] = accepted[r];
+        phase_cycle = 0;
+        for (int l = 0; l < LANES; l++) {
+            waits[l] = Wait();
+            longest_wait[l] = 0;
+            most_free_cycles[l] = 0;
+            most_lost[l] = 0;
+        }
+
+        // start a timed phase with no request in flight
+        if (timed(phase)) {
+            for (Request& r : requests) r.valid = false;
+            scanner_port[0] = scanner_port[1] = -1;
+            for (int p = 0; p < PORTS; p++) scanner_run[p] = 0;
+            review_offset = int(rng() % FREE_PERIOD);
+        }
+
         for (long i = 0; i < phase.cycles; i++) {
             if (reset_left == 0 && phase.resets_per_mille > 0 && int(rng() % 1000) < phase.resets_per_mille)
                 reset_left = 1 + int(rng() % 3);
@@ -484,7 +751,20 @@ public:
             if (reset_left > 0) reset_left--;
             tick(phase, in_reset);
         }
+
         std::printf("phase %s: %s (%ld failed)\n", phase.name, failed == failed_before ? "ok" : "FAILED", failed - failed_before);
+        long lost[LANES];
+        for (int l = 0; l < LANES; l++) lost[l] = most_lost[l];
+        print_lanes("most candidate cycles passed, bound 3 and 2", lost);
+        if (phase.lanes == LaneTraffic::Bounded) {
+            std::printf("  longest wait in cycles, bound %ld (group 0) and %ld (group 1):", wait_bound(0), wait_bound(1));
+            for (int l = 0; l < LANES; l++) std::printf(" %ld", longest_wait[l]);
+            std::printf(" (lanes 0 to 6)\n");
+        }
+        if (phase.lanes == LaneTraffic::ReviewD1)
+            std::printf("  lane 0: %llu served, longest wait %ld cycles (bound %ld) and %d free cycles of port 0 (bound %d)\n",
+                        (unsigned long long)(accepted[FIRST_LANE] - served_before[FIRST_LANE]), longest_wait[0],
+                        REVIEW_D1_WAIT - 1, most_free_cycles[0], REVIEW_D1_FREE_CYCLES);
         return failed == failed_before;
     }
 };
@@ -507,6 +787,8 @@ int main(int argc, char** argv) {
         {"medium load", cycles, 50, 50, LaneTraffic::Spread, false, 0},
         {"lanes on scale 0 beside scanner A", cycles, 30, 100, LaneTraffic::ScaleZero, true, 0},
         {"lanes on one port, held until accepted", cycles / 2, 5, 100, LaneTraffic::OnePort, true, 0},
+        {"scanners free each port once in 8 cycles, lanes held", cycles, 0, 60, LaneTraffic::Bounded, true, 0},
+        {"review case D1", cycles / 2, 0, 0, LaneTraffic::ReviewD1, true, 0},
         {"short resets", cycles / 2, 50, 80, LaneTraffic::ScaleZero, false, 20},
     };
     for (const Phase& phase : phases) bench.run(phase);
@@ -519,8 +801,10 @@ int main(int argc, char** argv) {
     // require every rule exercised
     std::vector<std::string> needed = {"scanner ahead of a lane", "owner hands over after its service",
         "owner hands over a port it does not want", "group served on a port it does not own",
-        "group kept off a free port by the owner", "choice among candidates", "start wraps in group 0",
-        "start wraps in group 1", "both groups served in a cycle", "response dropped by a reset",
+        "group kept off a free port by the owner", "choice among candidates",
+        "candidate served ahead of a lower-numbered one", "idle lane keeps its place ahead of the served one",
+        "lane passed in 3 candidate cycles in group 0", "lane passed in 2 candidate cycles in group 1",
+        "both groups served in a cycle", "response dropped by a reset",
         "new owner hands over after a service it took unowned"};
     if (TWO_CYCLE_PORTS != 0) needed.push_back("two-cycle port held");
     std::printf("coverage:");

@@ -83,6 +83,7 @@ module kb_late_lane_reference
 
   // Frame settings
   logic [8:0] stage_count;
+  logic early_only;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -90,6 +91,8 @@ module kb_late_lane_reference
     else if (frame_start)
       stage_count <= frame_config.stage_count;
   end
+
+  assign early_only = stage_count <= 9'(EARLY_STAGES);
 
   // Drain after an abort
   logic [4:0] drain_count;
@@ -152,8 +155,10 @@ module kb_late_lane_reference
   logic [4:0] output_tail;
   logic [5:0] output_count;
 
-  // Accept segment windows
+  // Accept segment windows. A window of a frame with T of 8 or less is dropped
+  // as it is taken and starts no segment.
   logic entry_fire;
+  logic entry_take;
   logic [7:0] entry_band;
   logic [10:0] entry_offset;
   logic [3:0] entry_columns;
@@ -161,6 +166,7 @@ module kb_late_lane_reference
   assign entry_ready = !rst && !draining && (active ? receiving : 1'b1)
                        && queue_count < 6'(QUEUE_DEPTH);
   assign entry_fire = entry_valid && entry_ready;
+  assign entry_take = entry_fire && !early_only;
   assign entry_band = active ? segment_band : entry_window.x[10:3];
   assign entry_offset = entry_window.x - {entry_band, 3'b000};
   assign entry_columns = 4'((entry_offset + 11'd23) >> 3) + 4'd1;
@@ -179,7 +185,6 @@ module kb_late_lane_reference
   logic any_free;
   logic [3:0] free_slot;
   logic fill;
-  logic drop;
 
   assign front_loaded = queue_count != 0 && queue_front.last_column < loaded_columns;
 
@@ -194,8 +199,7 @@ module kb_late_lane_reference
     end
   end
 
-  assign drop = active && front_loaded && stage_count <= 9'(EARLY_STAGES);
-  assign fill = active && front_loaded && any_free && !drop;
+  assign fill = active && front_loaded && any_free;
 
   // Choose the next slot to issue, one cycle ahead of the issue
   logic turn_ok;
@@ -551,7 +555,7 @@ module kb_late_lane_reference
         drain_count <= drain_count - 5'd1;
 
       // start or extend the segment
-      if (entry_fire) begin
+      if (entry_take) begin
         if (!active) begin
           active <= 1'b1;
           segment_scale <= entry_window.scale;
@@ -589,9 +593,9 @@ module kb_late_lane_reference
       end
 
       // queue to slots
-      if (fill || drop)
+      if (fill)
         queue_head <= queue_head + 5'd1;
-      queue_count <= queue_count + 6'(entry_fire) - 6'(fill || drop);
+      queue_count <= queue_count + 6'(entry_take) - 6'(fill);
       if (fill) begin
         slot_valid[free_slot] <= 1'b1;
         slot_replay[free_slot] <= 1'b0;
@@ -626,7 +630,7 @@ module kb_late_lane_reference
       end
 
       // segment done
-      if (active && !receiving && !entry_fire && queue_count == 0
+      if (active && !receiving && !entry_take && queue_count == 0
           && slot_valid == '0 && !fill)
         active <= 1'b0;
     end
@@ -646,7 +650,7 @@ module kb_late_lane_reference
   end
 
   always_ff @(posedge clk) begin
-    if (entry_fire)
+    if (entry_take)
       queue_memory[queue_tail] <= '{offset: entry_offset[6:0],
                                     last_column: entry_columns - 4'd1,
                                     score: entry_window.score};

@@ -131,6 +131,7 @@ module tb_late_lane_lockstep;
   int mismatches = 0;
   int detections = 0;
   int committed = 0;
+  int early_windows = 0;
 
   always_comb begin
     new_seen = new_out;
@@ -150,6 +151,8 @@ module tb_late_lane_lockstep;
         detections <= detections + 1;
       if (new_out.evaluation_committed)
         committed <= committed + 1;
+      if (entry_valid && new_out.entry_ready && frame_config.stage_count <= 9'(EARLY_STAGES))
+        early_windows <= early_windows + 1;
       if (new_seen != old_seen) begin
         mismatches <= mismatches + 1;
         if (mismatches < 10)
@@ -271,7 +274,8 @@ module tb_late_lane_lockstep;
       end
     end
 
-    // Every cycle must match, and the run must have done real work
+    // Every cycle must match, and the run must have done real work, in frames of
+    // 8 stages or less too
     if (mismatches == 0)
       passed++;
     else
@@ -280,8 +284,13 @@ module tb_late_lane_lockstep;
       passed++;
     else
       failed++;
+    if (early_windows > 0)
+      passed++;
+    else
+      failed++;
     $display("tb_late_lane_lockstep: %0d cycles compared, %0d mismatches, %0d segments, %0d detections, %0d evaluations committed",
              compared, mismatches, segments, detections, committed);
+    $display("tb_late_lane_lockstep: %0d windows taken in frames of 8 stages or less", early_windows);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -493,7 +493,7 @@ module tb_late_ring;
     int band_column;
     tile_due_t due;
     if (!tile_request_valid) return;
-    if (!segment_active && now > abort_cycle + 1 && !request_flagged) begin
+    if (!segment_active && now > abort_cycle + 1 && !request_flagged && frame_stage_count > EARLY_STAGES) begin
       fail_check(CHECK_TILE_ORDER, $sformatf("tile request (column %0d, row %0d) with no segment in the lane",
         tile_request.tile_column, tile_request.tile_row));
       request_flagged = 1'b1;
@@ -608,6 +608,8 @@ module tb_late_ring;
     if (!segment_drop) begin
       if (requests_made == segment_tiles) pass_check();
       else fail_check(CHECK_TILE_ORDER, $sformatf("%0d tile requests, %0d expected", requests_made, segment_tiles));
+    end else if (segment_failures[CHECK_TILE_ORDER] == 0) begin
+      pass_check();
     end
     foreach (segment_failures[kind])
       if ((kind == CHECK_RING_REQUEST || kind == CHECK_RING_WRITE || kind == CHECK_IDLE || kind == CHECK_BAND_LOADED)
@@ -655,7 +657,7 @@ module tb_late_ring;
       ring_full_cycles++;
 
     if (now >= first_accept + STATUS_LAG) begin
-      if (idle && pending && segment_failures[CHECK_IDLE] == 0)
+      if (idle && pending && !segment_drop && segment_failures[CHECK_IDLE] == 0)
         fail_check(CHECK_IDLE, $sformatf("idle with work left: %0d of %0d windows received, %0d detections missing",
           received, segment_windows, undetected()));
 
@@ -685,6 +687,20 @@ module tb_late_ring;
         fail_check(CHECK_IDLE, $sformatf("not idle %0d cycles after the last window finished", IDLE_LIMIT));
       if (idle && now >= first_accept + STATUS_LAG) finish_segment();
     end
+  endfunction
+
+  // With 8 stages or less the lane drops every window as it is taken. It requests
+  // no tile, and idle and band_loaded stay high, so it holds no strip row.
+  function automatic void observe_early_frame();
+    if (frame_stage_count > EARLY_STAGES || now < abort_cycle + IDLE_LIMIT) return;
+    if (tile_request_valid && segment_failures[CHECK_TILE_ORDER] == 0)
+      fail_check(CHECK_TILE_ORDER, $sformatf("tile (scale %0d, row %0d, column %0d) requested with %0d stages",
+        tile_request.scale, tile_request.tile_row, tile_request.tile_column, frame_stage_count));
+    if (!idle && segment_failures[CHECK_IDLE] == 0)
+      fail_check(CHECK_IDLE, $sformatf("idle low with %0d stages, %0d windows taken", frame_stage_count, received));
+    if (!band_loaded && segment_failures[CHECK_BAND_LOADED] == 0)
+      fail_check(CHECK_BAND_LOADED, $sformatf("band_loaded low with %0d stages, which holds strip rows",
+        frame_stage_count));
   endfunction
 
   function automatic int undetected();
@@ -749,6 +765,7 @@ module tb_late_ring;
       observe_table_request();
       observe_model_write();
       observe_status();
+      observe_early_frame();
       observe_abort();
       if (now > progress_cycle + STALL_LIMIT && !stop_run) begin
         fail_check(CHECK_PROGRESS, $sformatf("no progress for %0d cycles", STALL_LIMIT));
