@@ -178,9 +178,10 @@ the README's known issues. The figures come from the runs recorded in
        bound in cycles for scanners that leave a port free once in every *F*
        cycles. A copy of the crossbar unit test with this rule, a wait count
        and this pattern passed, and lane 0 waited at most 7 cycles
-       (``runs/crossbar-late-fixes.md``). Open: the committed crossbar unit
-       test still models the previous start rule and fails, and has no
-       maximum-wait check
+       (``runs/crossbar-late-fixes.md``). The crossbar unit test, rewritten
+       to the new rule by an engineer who did not write it, checks both
+       bounds and this pattern and passes; the previous crossbar fails it
+       (``runs/crossbar-late-fixes-test.md``)
    * - D2
      - The crossbar's bus budget quotes the cycle model's 28-row lane
        (0.56 tile a cycle). The RTL lane loads a 24-row band every window

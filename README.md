@@ -97,7 +97,7 @@ The figures below name the commit and the run record they come from.
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
-6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
+6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) fails at elaboration: Icarus 13 rejects the unpacked array parameter of `kb_lanczos_pkg` and, in the engine, members of elements of unpacked struct arrays (an assertion inside Icarus), assignment patterns with member names and about a dozen other constructs, listed by file and line in `runs/fourstate.md`. With the engine replaced by an idle stand-in in a scratch copy, `irq_n`, `sensor_reset_n` and the video pins pass, but `spi_miso` is X for the first transfer and every read returns 0, because the SPI slave's flops are cleared only by an edge of their clear or reset (a simulation effect, since the device starts them at their reset values). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
@@ -107,8 +107,6 @@ The figures below name the commit and the run record they come from.
 13. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
 14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
-16. A late lane can wait without bound for a crossbar port: with scanner A on port 0 in 7 of 8 cycles and two other lanes of its group loading from another port, group 0's round-robin passes the waiting lane in every free cycle (review case D1, low). The wait ends when the other loads finish, far inside the strip slack, and the crossbar test has no maximum-wait check.
-17. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
-18. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
-19. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crosses one `GAP` step later than before (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
-20. With a stage count of 8 or less a lane still loads the band of the windows it drops, for up to about 1,900 cycles; the specification says only that they are dropped (`runs/late-ring-test.md`).
+16. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
+17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
+18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
