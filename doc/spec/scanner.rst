@@ -323,8 +323,8 @@ Size and timing
    * - Measure
      - Value
    * - LUT4 (``synth_ecp5 -nowidelut``)
-     - 4,219: 3,328 in the return selects, 560 in the request selects, 331
-       in the arbitration
+     - 4,224: 3,328 in the return selects, 560 in the request selects and
+       the rest in the arbitration
    * - PFUMX, L6MUX21
      - 1,816 and 908
    * - Flip-flops
@@ -332,13 +332,13 @@ Size and timing
    * - CCU2C, distributed RAM, EBR, multipliers
      - 0
    * - Fmax out of context, ``-nowidelut`` netlist
-     - 107.78 MHz
+     - 113.33 MHz
    * - Fmax out of context, ``make scanner-ooc``
-     - 107.04 MHz (default ``synth_ecp5``, 4,360 LUT4)
+     - 110.88 MHz
 
-The slowest path runs from a lane's request through the port decode, the
-candidate and the group search into the group's start register, ten LUT
-levels. The path to ``*_request_ready`` is one LUT level shorter.
+The slowest path runs from a lane's request through the port decode and
+the candidate search of the service order into ``held_lane``, eight LUT
+levels (``runs/crossbar-late-fixes.md``).
 
 Cell sums and local binary pattern
 ----------------------------------
