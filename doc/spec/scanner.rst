@@ -673,7 +673,10 @@ buses but before the scanners took their present form (run record
      - 17,518
      - 102.10 MHz
 
-The slowest crossbar path alone runs from a lane's request through the
-arbiter into a group's start register (9.28 ns). With the scanners attached
+The slowest crossbar path alone then ran from a lane's request through the
+arbiter into a group's start register (9.28 ns). With the service order of
+"Arbitration", ``make scanner-ooc`` on 1f5d088 (``-nowidelut``) gives the
+crossbar 110.88 MHz and the crossbar with both scanners 92.65 MHz
+(``runs/crossbar-late-fixes.md``). With the scanners attached
 the slowest path lies inside scanner A's fetch. A reader must still act on
 ``*_request_ready`` with little logic after it.
