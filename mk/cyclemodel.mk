@@ -116,3 +116,50 @@ cyclemodel-profiles-arrangement: $(ARRANGE_KBCYCLE) $(BUILD)/model/kbmodel $(BUI
 	@echo "cyclemodel: reference model load profiles with $(ARRANGE_PROFILE_RUN)"
 	bash cyclemodel/run_profiles.sh $(ARRANGE_KBCYCLE) $(BUILD)/model/kbmodel $(PERF)/profiles-$(ARRANGE_PROFILE_RUN) \
 	  $(KBCYCLE_CASCADES) -- $(KBCYCLE_SCENES)
+
+# group sweep segments in place of the row scan, with the lane of arr-lane
+SWEEP_LANE := --ring-columns 32 --tile-ring --issue-front-first --port-penalty 16000 --issue-oldest --oldest-after 32 --prefetch
+SWEEP_4 := $(SWEEP_LANE) --band-rows 28 --group-sweep 4
+SWEEP_8 := $(SWEEP_LANE) --band-rows 32 --group-sweep 8
+SCALE0_1024_QUEUES := --queue-depth 1024,64,64,64,64,64,64,64,64
+SWEEP_RUNS := arr-scan arr-scan-ring-40-rows-28 \
+  sweep-4-64 sweep-4-128 sweep-8-64 sweep-8-128 \
+  sweep-4-64-1024 sweep-4-128-1024 sweep-8-64-1024 sweep-8-128-1024 \
+  sweep-4-64-wide sweep-4-128-wide sweep-8-64-wide sweep-8-128-wide
+
+# the scheduler's storage as built
+study_sweep-4-64 := $(SWEEP_4) --segment-windows 64 $(PRESENT_QUEUES)
+study_sweep-4-128 := $(SWEEP_4) --segment-windows 128 $(PRESENT_QUEUES)
+study_sweep-8-64 := $(SWEEP_8) --segment-windows 64 $(PRESENT_QUEUES)
+study_sweep-8-128 := $(SWEEP_8) --segment-windows 128 $(PRESENT_QUEUES)
+
+# 1,024 entries for scale 0
+study_sweep-4-64-1024 := $(SWEEP_4) --segment-windows 64 $(SCALE0_1024_QUEUES)
+study_sweep-4-128-1024 := $(SWEEP_4) --segment-windows 128 $(SCALE0_1024_QUEUES)
+study_sweep-8-64-1024 := $(SWEEP_8) --segment-windows 64 $(SCALE0_1024_QUEUES)
+study_sweep-8-128-1024 := $(SWEEP_8) --segment-windows 128 $(SCALE0_1024_QUEUES)
+
+# the six EBRs of arr-scan
+study_sweep-4-64-wide := $(SWEEP_4) --segment-windows 64 $(WIDER_QUEUES)
+study_sweep-4-128-wide := $(SWEEP_4) --segment-windows 128 $(WIDER_QUEUES)
+study_sweep-8-64-wide := $(SWEEP_8) --segment-windows 64 $(WIDER_QUEUES)
+study_sweep-8-128-wide := $(SWEEP_8) --segment-windows 128 $(WIDER_QUEUES)
+
+.PHONY: cyclemodel-sweep
+cyclemodel-sweep: $(addprefix $(STUDY)/,$(addsuffix .txt,$(SWEEP_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# fewer lanes where seven carry, split three and the rest over the table ports and lane buses
+SWEEP_LANE_RUNS := sweep-4-128-wide-lanes-6 sweep-4-128-wide-lanes-5 sweep-8-128-wide-lanes-6 sweep-8-128-wide-lanes-5 \
+  sweep-4-128-wide-2
+study_sweep-4-128-wide-lanes-6 := $(study_sweep-4-128-wide) --lanes 6 --port-a-lanes 3 --bus-0-lanes 3
+study_sweep-4-128-wide-lanes-5 := $(study_sweep-4-128-wide) --lanes 5 --port-a-lanes 3 --bus-0-lanes 3
+study_sweep-8-128-wide-lanes-6 := $(study_sweep-8-128-wide) --lanes 6 --port-a-lanes 3 --bus-0-lanes 3
+study_sweep-8-128-wide-lanes-5 := $(study_sweep-8-128-wide) --lanes 5 --port-a-lanes 3 --bus-0-lanes 3
+
+# the merge at two windows a cycle
+study_sweep-4-128-wide-2 := $(study_sweep-4-128-wide) --scan-reads 2
+
+.PHONY: cyclemodel-sweep-lanes
+cyclemodel-sweep-lanes: $(addprefix $(STUDY)/,$(addsuffix .txt,$(SWEEP_LANE_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^

@@ -124,6 +124,8 @@ public:
         times_ = row_times(sizes_, config.timing);
         for (int k = 0; k < SCALES; ++k) {
             pending_[k].assign(std::max(0, sizes_[k].window_rows()), 0);
+            if (config.group_sweep > 0)
+                row_lists_[k].assign(std::max(0, sizes_[k].window_rows()), {});
             row_cursor_[k].assign(std::max(0, sizes_[k].window_rows()), 0);
             next_write_[k] = 0;
             scanner_next_[k] = 0;
@@ -169,6 +171,8 @@ private:
         return y < sizes_[k].window_rows() && times_[k].end[y + WINDOW - 1] <= now_;
     }
     bool form_segment(int k, Segment& segment, bool take);
+    void file_rows(int k);
+    bool sweep_segment(int k, Segment& segment, bool take);
     void collect_bins(int k);
     void note_storage(int k, int bin);
     void force_close(int k);
@@ -222,6 +226,12 @@ private:
     std::array<std::vector<int64_t>, SCALES> row_cursor_;
     std::array<int, SCALES> scan_row_{-1, -1, -1, -1, -1, -1, -1, -1, -1};
     std::array<std::vector<BinSegment>, SCALES> bins_;
+    std::array<std::vector<std::deque<Entry>>, SCALES> row_lists_;
+    std::array<int, SCALES> sweep_row_{};
+    std::array<int, SCALES> listed_{};
+    std::array<int, SCALES> live_rows_{};
+    std::array<int, SCALES> head_row_{};
+    std::array<int, SCALES> head_x_{};
     int group_rows_ = 0;
 
     Scanner scanner_a_;
@@ -547,6 +557,134 @@ bool Engine::form_segment(int k, Segment& segment, bool take) {
     return true;
 }
 
+// Move the visible survivors of a scale into the lists of their window rows.
+void Engine::file_rows(int k) {
+    std::deque<Entry>& queue = queues_[k];
+    std::deque<std::pair<int64_t, int>>& closes = row_closes_[k];
+    while (!closes.empty() && closes.front().first <= now_) {
+        rows_closed_[k] = closes.front().second + 1;
+        closes.pop_front();
+    }
+    while (!queue.empty() && queue.front().visible <= now_) {
+        std::deque<Entry>& list = row_lists_[k][queue.front().y];
+        if (list.empty())
+            ++live_rows_[k];
+        list.push_back(queue.front());
+        queue.pop_front();
+        ++listed_[k];
+        result_.peak_row_lists[k] = std::max(result_.peak_row_lists[k], live_rows_[k]);
+        result_.peak_row_entries[k] = std::max(result_.peak_row_entries[k], int(list.size()));
+    }
+
+    // skip the finished rows with empty lists
+    int rows = int(row_lists_[k].size());
+    int& r = sweep_row_[k];
+    while (r < rows && r < rows_closed_[k] && row_lists_[k][r].empty())
+        ++r;
+
+    // The lowest row with a list holds the oldest entry, because rows arrive in order.
+    int64_t oldest = entry_order_[k];
+    if (r < rows && !row_lists_[k][r].empty())
+        oldest = row_lists_[k][r].front().order;
+    else if (!queue.empty())
+        oldest = queue.front().order;
+    result_.peak_span[k] = std::max(result_.peak_span[k], int(entry_order_[k] - oldest));
+}
+
+// The head group is the one of the lowest row with a list. Its segment
+// starts at the lowest head column and takes, in ascending column order,
+// the prefix of every row list that fits the band. It forms once the
+// scanner has decided the group's last row up to the band's last column,
+// or early on a full store or a strip near its overrun.
+bool Engine::sweep_segment(int k, Segment& segment, bool take) {
+    int group_rows = config_.group_sweep;
+    int rows = int(row_lists_[k].size());
+    int head = sweep_row_[k];
+    if (head >= rows || row_lists_[k][head].empty())
+        return false;
+
+    // band of the head group
+    int group_top = head / group_rows * group_rows;
+    int last_row = std::min(group_top + group_rows - 1, rows - 1);
+    int first_x = std::numeric_limits<int>::max();
+    for (int r = head; r <= last_row; ++r)
+        if (!row_lists_[k][r].empty())
+            first_x = std::min(first_x, row_lists_[k][r].front().x);
+    int band_start = first_x & ~7;
+    int last_column = band_start + config_.band_columns - WINDOW;
+    head_row_[k] = head;
+    head_x_[k] = first_x;
+
+    bool closed = rows_closed_[k] > last_row || queue_survivors_[k] >= config_.queue_depth[k] ||
+                  next_write_[k] + config_.strip_guard >= lowest_needed(k) + config_.strip_rows[k] ||
+                  (scanner_next_[k] == last_row &&
+                   decided_x_[k] >= last_column + 1 + config_.early_pipeline);
+    if (!closed || !take)
+        return closed;
+
+    // merge the row lists up to the window limit
+    std::vector<size_t> taken(size_t(last_row - group_top + 1), 0);
+    std::vector<Entry> chosen;
+    chosen.reserve(config_.segment_windows);
+    while (int(chosen.size()) < config_.segment_windows) {
+        int best = -1;
+        for (int r = head; r <= last_row; ++r) {
+            const std::deque<Entry>& list = row_lists_[k][r];
+            size_t i = taken[r - group_top];
+            if (i < list.size() && list[i].x <= last_column &&
+                (best < 0 || list[i].x < row_lists_[k][best][taken[best - group_top]].x))
+                best = r;
+        }
+        if (best < 0)
+            break;
+        chosen.push_back(row_lists_[k][best][taken[best - group_top]]);
+        ++taken[best - group_top];
+    }
+    for (int r = head; r <= last_row; ++r) {
+        std::deque<Entry>& list = row_lists_[k][r];
+        size_t count = taken[r - group_top];
+        list.erase(list.begin(), list.begin() + std::ptrdiff_t(count));
+        if (count > 0 && list.empty())
+            --live_rows_[k];
+    }
+    listed_[k] -= int(chosen.size());
+    queue_survivors_[k] -= int(chosen.size());
+    scan_cycles_ = int(chosen.size());
+
+    // check every window against the group's band and the column order
+    int band_rows = (group_rows + WINDOW - 1 + 3) & ~3;
+    segment = Segment{};
+    segment.id = next_segment_id_++;
+    segment.scale = k;
+    int lowest_y = rows, highest_y = -1, previous_x = -1;
+    for (const Entry& entry : chosen) {
+        if (entry.x < band_start || entry.x + WINDOW > band_start + config_.band_columns ||
+            entry.y < group_top || entry.y + WINDOW > group_top + band_rows)
+            result_.error = "segment window outside its band";
+        if (entry.x < previous_x)
+            result_.error = "segment windows out of column order";
+        previous_x = entry.x;
+        lowest_y = std::min(lowest_y, entry.y);
+        highest_y = std::max(highest_y, entry.y);
+        LaneWindow window;
+        window.x = entry.x;
+        window.y = entry.y;
+        window.late_total = config_.stage_count - EARLY_STAGES;
+        window.reject_index = entry.outcome < config_.stage_count ? entry.outcome - EARLY_STAGES : -1;
+        segment.windows.push_back(window);
+    }
+
+    // load only the tile rows that the windows cover
+    segment.first_tile_column = band_start / 8;
+    segment.tile_columns = (chosen.back().x + WINDOW - 1) / 8 - segment.first_tile_column + 1;
+    segment.top_tile_row = lowest_y / 4;
+    segment.tile_rows = (highest_y + WINDOW - 1) / 4 - segment.top_tile_row + 1;
+    segment.live = int(chosen.size());
+    if (4 * segment.tile_rows > config_.band_rows)
+        result_.error = "segment rows exceed the lane's band";
+    return true;
+}
+
 // earliest deadline first over the scales' head segments
 void Engine::schedule() {
     if (config_.binned_segments) {
@@ -554,17 +692,21 @@ void Engine::schedule() {
         return;
     }
     backlog_ = false;
+    if (config_.group_sweep > 0)
+        for (int k = 0; k < SCALES; ++k)
+            file_rows(k);
     bool lane_free = false;
     for (const Lane& lane : lanes_)
         lane_free |= accepts(lane);
     if (!lane_free) {
         for (int k = 0; k < SCALES && !backlog_; ++k)
-            backlog_ = !queues_[k].empty() && queues_[k].front().visible <= now_;
+            backlog_ = (!queues_[k].empty() && queues_[k].front().visible <= now_) || listed_[k] > 0;
         return;
     }
 
-    // the row scan forms one segment at a time
-    if (config_.row_scan && now_ < dispatch_free_)
+    // the row scan and the sweep form one segment at a time
+    bool timed = config_.row_scan || config_.group_sweep > 0;
+    if (timed && now_ < dispatch_free_)
         return;
 
     int best = -1;
@@ -583,9 +725,11 @@ void Engine::schedule() {
 
     Segment unused;
     for (int k = 0; k < SCALES; ++k)
-        if (form_segment(k, unused, false)) {
-            int64_t d = deadline(k, queues_[k].front().y);
-            d += int64_t(config_.port_penalty) * loading[port_of(k, queues_[k].front().x, sizes_[0].width)];
+        if (config_.group_sweep > 0 ? sweep_segment(k, unused, false) : form_segment(k, unused, false)) {
+            int head_y = config_.group_sweep > 0 ? head_row_[k] : queues_[k].front().y;
+            int head_x = config_.group_sweep > 0 ? head_x_[k] : queues_[k].front().x;
+            int64_t d = deadline(k, head_y);
+            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width)];
             if (d < best_deadline) {
                 best_deadline = d;
                 best = k;
@@ -602,10 +746,13 @@ void Engine::schedule() {
             bool free = pass == 0 ? int(lane.segments.size()) < config_.band_buffers : accepts(lane);
             if (free) {
                 Segment segment;
-                form_segment(best, segment, true);
+                if (config_.group_sweep > 0)
+                    sweep_segment(best, segment, true);
+                else
+                    form_segment(best, segment, true);
                 lane.segments.push_back(std::move(segment));
                 ++result_.lanes.segments;
-                if (config_.row_scan) {
+                if (timed) {
                     int cycles = (scan_cycles_ + config_.scan_reads - 1) / config_.scan_reads;
                     dispatch_free_ = now_ + cycles;
                     result_.lanes.dispatch_cycles += cycles;
@@ -846,8 +993,12 @@ bool Engine::ring_full(Lane& lane, Segment& segment) {
         return false;
     int column = segment.first_tile_column + segment.tiles_requested / segment.tile_rows;
     int room = config_.ring_columns / 8;
+
+    // Count a prefetched band's columns from its first one. Its own row
+    // front can lie further right in a tile row that its first windows do
+    // not cover, and the band before it holds that row's ring column too.
     if (&segment != &lane.segments.front())
-        room -= ring_held(lane.segments.front());
+        return column - segment.first_tile_column >= room - ring_held(lane.segments.front());
     if (config_.tile_ring)
         return column >= row_front(segment, segment.tiles_requested % segment.tile_rows) + room;
     return column >= ring_front(segment) + room;
@@ -921,8 +1072,11 @@ void Engine::grant_lane(Lane& lane, int p) {
             lane.input_free = now_ + std::max(cost, config_.lane_tile_cycles);
             ++segment.tiles_requested;
             ++result_.lanes.tiles;
-            if (&segment != &lane.segments.front())
+            if (&segment != &lane.segments.front()) {
                 ++result_.lanes.prefetched_tiles;
+                if (ring_held(lane.segments.front()) + segment.columns_started() > config_.ring_columns / 8)
+                    result_.error = "prefetched tile column overwrote a column of the band before it";
+            }
             int64_t arrival = now_ + config_.tile_latency + std::max(cost, config_.lane_tile_cycles) - 1;
             segment.tile_arrival.push_back(arrival);
             if (segment.tiles_requested % segment.tile_rows == 0)
@@ -1264,7 +1418,7 @@ bool Engine::finished() const {
     for (int k = 0; k < SCALES; ++k) {
         if (scanner_next_[k] < sizes_[k].window_rows())
             return false;
-        if (!queues_[k].empty() || !row_closes_[k].empty())
+        if (!queues_[k].empty() || !row_closes_[k].empty() || listed_[k] > 0)
             return false;
     }
     if (scanner_a_.active || scanner_b_.active)

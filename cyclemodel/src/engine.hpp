@@ -94,6 +94,13 @@ struct Config {
     int scan_reads = 1;
     int strip_guard = 3;
 
+    // Form segments from aligned groups of this many window rows instead,
+    // 0 for the queue search. Each window row keeps its survivors in a list
+    // of its own, and a segment takes the prefix of every list of the head
+    // group that fits the band of the lowest head column. The dispatcher
+    // merges the lists at scan_reads windows a cycle.
+    int group_sweep = 0;
+
     // one lane fed from a full queue, scanners and strips off
     int feed_windows = 0;
     int feed_segments = 0;
@@ -175,6 +182,13 @@ struct FrameResult {
     std::array<int, SCALES> peak_open_groups{};
     std::array<int, SCALES> peak_bin_entries{};
     int peak_segment_entries = 0;
+
+    // group sweep storage: window rows with a list, the longest list, and
+    // the span from the oldest entry held to the newest, which a store in
+    // arrival order would need
+    std::array<int, SCALES> peak_row_lists{};
+    std::array<int, SCALES> peak_row_entries{};
+    std::array<int, SCALES> peak_span{};
 
     // end of frame
     int64_t last_row_cycle = 0;

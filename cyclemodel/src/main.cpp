@@ -202,6 +202,9 @@ struct Totals {
     std::array<int, SCALES> open_groups{};
     std::array<int, SCALES> bin_entries{};
     int segment_entries = 0;
+    std::array<int, SCALES> row_lists{};
+    std::array<int, SCALES> row_entries{};
+    std::array<int, SCALES> span{};
     int64_t scanner_busy[2] = {0, 0};
     int64_t scanner_stall[2] = {0, 0};
     int losses_in_a_row = 0;
@@ -258,6 +261,9 @@ void add(Totals& totals, const FrameResult& r) {
         totals.waiting_segments[k] = std::max(totals.waiting_segments[k], r.peak_waiting_segments[k]);
         totals.open_groups[k] = std::max(totals.open_groups[k], r.peak_open_groups[k]);
         totals.bin_entries[k] = std::max(totals.bin_entries[k], r.peak_bin_entries[k]);
+        totals.row_lists[k] = std::max(totals.row_lists[k], r.peak_row_lists[k]);
+        totals.row_entries[k] = std::max(totals.row_entries[k], r.peak_row_entries[k]);
+        totals.span[k] = std::max(totals.span[k], r.peak_span[k]);
     }
     totals.segment_entries = std::max(totals.segment_entries, r.peak_segment_entries);
     totals.scanner_busy[0] += r.scanner_busy[0];
@@ -357,6 +363,14 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
     if (options.config.row_scan)
         std::printf("  row scan: dispatcher reading the queue %.1f%% of a frame time, %.1f cycles a segment\n",
                     100.0 * lane.dispatch_cycles / frame_cycles, ratio(lane.dispatch_cycles, lane.segments));
+    if (options.config.group_sweep > 0) {
+        std::printf("  group sweep: dispatcher merging the row lists %.1f%% of a frame time, %.1f cycles a segment\n",
+                    100.0 * lane.dispatch_cycles / frame_cycles, ratio(lane.dispatch_cycles, lane.segments));
+        std::printf("  group sweep storage peaks: rows with a list %s, entries of one list %s, "
+                    "oldest to newest entry %s\n",
+                    list_of(totals.row_lists).c_str(), list_of(totals.row_entries).c_str(),
+                    list_of(totals.span).c_str());
+    }
     std::printf("  port use (scanner share):");
     for (int p = 0; p < 7; ++p)
         std::printf(" %.0f%% (%.0f%%)", 100.0 * ratio(totals.port_busy[p], totals.cycles),
@@ -425,6 +439,7 @@ void lane_table(const Options& options) {
             config.feed_windows = n;
             config.feed_segments = shape.profile.mean_late() > 50 ? 60 : 400;
             config.binned_segments = false;
+            config.group_sweep = 0;
             Workload workload{{shape.profile}, {}, {}, {}};
             FrameResult r = simulate_frame(config, workload, options.seed);
             int width = config.issue_width;
@@ -487,7 +502,7 @@ void usage() {
                  "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N|a,b,...]\n"
                  "               [--ring-columns N] [--issue-oldest] [--issue-front-first] [--prefetch]\n"
                  "               [--tile-ring] [--port-penalty CYCLES] [--oldest-after N]\n"
-                 "               [--search-entries N] [--row-scan] [--scan-reads N]\n");
+                 "               [--search-entries N] [--row-scan] [--scan-reads N] [--group-sweep G]\n");
     std::exit(2);
 }
 
@@ -579,6 +594,8 @@ int main(int argc, char** argv) {
             options.config.scan_reads = std::atoi(value());
         else if (arg == "--search-entries")
             options.config.search_entries = std::atoi(value());
+        else if (arg == "--group-sweep")
+            options.config.group_sweep = std::atoi(value());
         else if (arg == "--min-issue")
             options.min_issue = std::atof(value());
         else if (arg == "--strip-rows") {
@@ -614,10 +631,16 @@ int main(int argc, char** argv) {
         (config.binned_segments && (config.search_entries > 0 || config.prefetch || config.row_scan || config.tile_ring ||
                                     config.port_penalty > 0)))
         usage();
+
+    // A group starts on a tile row, and its last window row must fit the lane's band.
+    if (config.group_sweep < 0 ||
+        (config.group_sweep > 0 && (config.group_sweep % 4 != 0 || config.group_sweep + WINDOW - 1 > config.band_rows ||
+                                    config.binned_segments || config.row_scan || config.search_entries > 0)))
+        usage();
     if (config.ring_columns > 0)
         std::printf("band ring: %d columns, %d tile columns\n\n", config.ring_columns, config.ring_columns / 8);
     if (config.issue_oldest || config.issue_front_first || config.prefetch || config.search_entries > 0 || config.row_scan ||
-        config.tile_ring || config.port_penalty > 0 ||
+        config.tile_ring || config.port_penalty > 0 || config.group_sweep > 0 ||
         *std::min_element(config.queue_depth.begin(), config.queue_depth.end()) != 512 ||
         *std::max_element(config.queue_depth.begin(), config.queue_depth.end()) != 512)
     {
@@ -630,6 +653,10 @@ int main(int argc, char** argv) {
                                                        : "whole queue";
         if (config.row_scan)
             search += " by rows, " + std::to_string(config.scan_reads) + " reads a cycle";
+        if (config.group_sweep > 0)
+            search = "replaced by a group sweep of " + std::to_string(config.group_sweep) + " window rows, " +
+                     std::to_string(config.scan_reads) + (config.scan_reads == 1 ? " window" : " windows") +
+                     " a cycle";
         std::printf("lane issue %s, %s%s; queue search %s, queue depths %s, %d cycles a lane loading on the port\n\n",
                     issue.c_str(), config.prefetch ? "next band prefetched into the ring" : "no prefetch",
                     config.tile_ring ? ", ring gated by tile" : "", search.c_str(), list_of(config.queue_depth).c_str(),

@@ -1917,6 +1917,9 @@ change the segment rule, the ring or the dispatch are refused with
    * - ``--port-penalty N``
      - *N* cycles of strip deadline counted against a segment for every lane
        that is loading from its strip port
+   * - ``--group-sweep G``
+     - Segments from aligned groups of *G* window rows, as in "Group sweep"
+       below
 
 A frame fails with an error when a window issues after the ring has
 overwritten one of its tiles, when a prefetched tile column overwrites a
@@ -2272,3 +2275,412 @@ The model gives a lane every window of its segment at once, has no limit of
 does not count reads of taken entries between untaken ones in a row. The
 dispatcher hands over a segment at once, where the RTL sends one window a
 cycle. The model orders dispatch by strip deadline in every run.
+
+Group sweep
+^^^^^^^^^^^
+
+The group sweep is a segment rule that the scheduler can build without a
+search of its queue. Window rows of a scale are taken in aligned groups of
+*G* rows, rows *G* *g* to *G* *g* + *G* - 1, and a group shares the band
+from row *G* *g*, which is 28 rows (seven tile rows) for *G* = 4 and 32 rows
+(eight tile rows) for *G* = 8. The scheduler keeps the survivors of every
+window row in a list of their own. A list is in ascending column order,
+because the scanner produces a row from left to right, and the survivor
+storage of a scale is the sum of its lists.
+
+1. The head group of a scale is the group of its lowest window row that has
+   a list. Its segment starts at the lowest column *x0* among the heads of
+   the group's lists, with band start *b* = 8 ⌊*x0* / 8⌋.
+2. The segment takes the windows up to column *b* + 72 from every list of
+   the group, in ascending column order across the lists, up to the window
+   limit. A segment cut at the limit therefore leaves a prefix of every
+   list, and its windows lie in columns *b* to *b* + 95 and in the group's
+   band.
+3. The segment may be formed once the scanner has decided every window of
+   the group's last row up to column *b* + 72, or earlier when the scale's
+   storage is full or its strip is within 3 rows of an overrun. The rows of
+   the group above the scanner's row are complete.
+4. The dispatcher merges the lists at one window a cycle. The lane receives
+   the windows in ascending column order and loads the tile rows from the
+   first row of the segment's highest window to the last row of its lowest
+   one, at most seven for *G* = 4 and eight for *G* = 8.
+
+``--group-sweep G`` makes the cycle model use this rule instead of the queue
+search. *G* must be a multiple of 4, and *G* + 23 must not exceed
+``--band-rows``. It works with the lane and dispatch options above and is
+refused with ``--binned-segments``, ``--row-scan`` and ``--search-entries``.
+``--scan-reads N`` sets the windows the merge gives a cycle. A frame fails
+with an error when a dispatched window lies outside its segment's columns or
+its group's band, or when a segment's windows are not in ascending column
+order. The model hands a segment over at once, as for the other rules, and
+counts the merge as dispatcher time only.
+
+The prefetch gate of the model was corrected with this option. A prefetched
+segment now takes only the ring columns that the segment before it leaves
+free, counted from its own first tile column, and the check runs when each
+tile is granted. The gate used to follow the prefetched segment's own
+windows, tile row by tile row, and so let a tile row that its first windows
+do not cover load into a ring column that the segment before it still held.
+Runs scan and scan-ring-40-rows-28 made again with the corrected gate give
+the same figures as before.
+
+Every run below is ``kbcycle --full --loop 10 --table-read 6`` with the lane
+of run lane (``--ring-columns 32 --tile-ring --issue-front-first
+--port-penalty 16000 --issue-oldest --oldest-after 32 --prefetch``) and the
+options of its row, three frames of each scenario, made on 2026-12-22. You
+can make the runs with seven lanes with ``make -j4 cyclemodel-sweep``, which
+makes runs scan and scan-ring-40-rows-28 again with the same binary, and the
+runs with fewer lanes with ``make -j4 cyclemodel-sweep-lanes``. The runs
+with *G* = 4 use ``--band-rows 28`` and those with *G* = 8 ``--band-rows
+32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Options
+   * - sweep-*G*-*N*
+     - ``--group-sweep G --segment-windows N`` with the scheduler's present
+       storage, ``--queue-depth 512,64,64,64,64,64,64,64,64``
+   * - sweep-*G*-*N*-1024
+     - The same with 1,024 entries for scale 0
+   * - sweep-*G*-*N*-wide
+     - The same with the six EBRs of run scan, ``--queue-depth
+       1024,1024,384,256,128,64,64,64,64``
+   * - sweep-*G*-128-wide-lanes-6, -lanes-5
+     - sweep-*G*-128-wide with ``--lanes 6`` or ``--lanes 5`` and
+       ``--port-a-lanes 3 --bus-0-lanes 3``
+
+The cells give the first reason of a failure or PASS, the worst tail in
+lines after line 720 (15.8 lines are allowed) and the overruns of the three
+frames, as in "Runs" above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``plan``
+     - ``split-100``
+     - ``split-248``
+     - ``targets``
+     - ``band-40``
+     - Summary
+   * - scan
+     - issue, 8.0, 0
+     - PASS, 8.3, 0
+     - tail, 31.0, 0
+     - issue, 8.2, 0
+     - overrun, 28.1, 333
+     - 3, 6
+   * - sweep-4-64
+     - overrun, 109.3, 3,130
+     - PASS, 11.7, 0
+     - overrun, 55.0, 205
+     - overrun, 113.1, 3,275
+     - overrun, 178.0, 3,035
+     - 3, 6
+   * - sweep-4-128
+     - overrun, 110.6, 3,160
+     - PASS, 11.7, 0
+     - overrun, 55.0, 205
+     - overrun, 114.0, 3,355
+     - overrun, 174.5, 3,022
+     - 3, 6
+   * - sweep-8-64
+     - overrun, 131.5, 3,889
+     - tail, 36.3, 0
+     - overrun, 39.4, 1
+     - overrun, 134.2, 3,907
+     - overrun, 199.5, 3,119
+     - 2, 7
+   * - sweep-8-128
+     - overrun, 129.9, 3,848
+     - tail, 36.3, 0
+     - overrun, 39.4, 1
+     - overrun, 136.1, 3,872
+     - overrun, 197.5, 3,113
+     - 2, 7
+   * - sweep-4-64-1024
+     - overrun, 103.9, 2,764
+     - PASS, 11.7, 0
+     - overrun, 56.0, 282
+     - overrun, 105.1, 2,922
+     - overrun, 155.2, 2,934
+     - 3, 6
+   * - sweep-4-128-1024
+     - overrun, 102.2, 2,790
+     - PASS, 11.7, 0
+     - overrun, 56.0, 282
+     - overrun, 106.3, 2,965
+     - overrun, 151.3, 2,903
+     - 3, 6
+   * - sweep-8-64-1024
+     - overrun, 99.5, 2,619
+     - tail, 36.3, 0
+     - overrun, 39.4, 1
+     - overrun, 102.2, 2,763
+     - overrun, 172.6, 3,034
+     - 2, 7
+   * - sweep-8-128-1024
+     - overrun, 98.2, 2,467
+     - tail, 36.3, 0
+     - overrun, 39.4, 1
+     - overrun, 101.8, 2,669
+     - overrun, 168.4, 2,995
+     - 2, 7
+   * - sweep-4-64-wide
+     - issue, 8.1, 0
+     - PASS, 8.3, 0
+     - overrun, 47.0, 394
+     - issue, 8.1, 0
+     - overrun, 28.4, 371
+     - 3, 6
+   * - sweep-4-128-wide
+     - issue, 8.2, 0
+     - PASS, 8.3, 0
+     - overrun, 47.0, 394
+     - issue, 8.2, 0
+     - overrun, 18.1, 2
+     - 3, 6
+   * - sweep-8-64-wide
+     - issue, 8.1, 0
+     - PASS, 9.0, 0
+     - tail, 22.3, 0
+     - issue, 8.1, 0
+     - overrun, 61.8, 2,220
+     - 3, 6
+   * - sweep-8-128-wide
+     - issue, 8.1, 0
+     - PASS, 9.0, 0
+     - tail, 22.3, 0
+     - issue, 8.1, 0
+     - overrun, 51.4, 1,945
+     - 3, 6
+   * - sweep-4-128-wide-lanes-6
+     - issue, 8.7, 0
+     - tail, 31.0, 0
+     - overrun, 142.0, 3,952
+     - issue, 8.7, 0
+     - overrun, 54.3, 1,868
+     - 2, 7
+   * - sweep-4-128-wide-lanes-5
+     - issue, 9.3, 0
+     - overrun, 135.1, 3,877
+     - overrun, 288.6, 5,019
+     - issue, 9.2, 0
+     - overrun, 114.7, 2,635
+     - 2, 7
+   * - sweep-8-128-wide-lanes-6
+     - issue, 8.5, 0
+     - PASS, 12.0, 0
+     - overrun, 105.3, 3,410
+     - issue, 8.3, 0
+     - overrun, 89.9, 2,525
+     - 3, 6
+   * - sweep-8-128-wide-lanes-5
+     - issue, 9.0, 0
+     - overrun, 77.4, 2,726
+     - overrun, 243.7, 4,945
+     - issue, 9.0, 0
+     - overrun, 147.1, 2,903
+     - 2, 7
+
+With the scheduler's present storage the sweep carries neither ``plan`` nor
+``targets``. The 64 entries of scales 1 to 8 hold less than one scale 1
+window row of the plan cascade, as in run present, so segments close on a
+full store. On ``plan`` sweep-4-128 takes 16,042 segments of 17.67 windows a
+frame, the lanes are held 104.7% of a frame time and the strips overrun
+3,160 times. With 1,024 entries for scale 0 the overruns fall only to 2,790,
+because scales 1 to 8 still fill.
+
+With the six EBRs both group sizes carry ``plan``, ``targets`` and
+``split-100`` on their tails without an overrun, and neither carries
+``band-40`` or ``split-248``. The window limit matters only on ``band-40``.
+The figures below compare the two runs with 128 windows a segment and run
+scan. Dispatcher is the share of a frame time that the row scan reads the
+queue or the sweep merges the lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Useful issue
+     - Tail, lines
+     - Overruns
+     - Segments a frame
+     - Windows a segment
+     - Dispatcher
+   * - ``plan``
+     - scan
+     - 60.3%
+     - 8.0
+     - 0
+     - 5,324
+     - 53.24
+     - 36.3%
+   * -
+     - sweep-4-128-wide
+     - 53.0%
+     - 8.2
+     - 0
+     - 6,311
+     - 44.92
+     - 22.7%
+   * -
+     - sweep-8-128-wide
+     - 58.5%
+     - 8.1
+     - 0
+     - 5,238
+     - 54.12
+     - 22.7%
+   * - ``split-248``
+     - scan
+     - 95.2%
+     - 31.0
+     - 0
+     - 4,325
+     - 6.13
+     - 4.8%
+   * -
+     - sweep-4-128-wide
+     - 95.4%
+     - 47.0
+     - 394
+     - 5,213
+     - 5.09
+     - 2.1%
+   * -
+     - sweep-8-128-wide
+     - 95.2%
+     - 22.3
+     - 0
+     - 3,595
+     - 7.38
+     - 2.1%
+   * - ``band-40``
+     - scan
+     - 65.3%
+     - 28.1
+     - 333
+     - 7,176
+     - 38.14
+     - 32.6%
+   * -
+     - sweep-4-128-wide
+     - 63.4%
+     - 18.1
+     - 2
+     - 7,158
+     - 38.24
+     - 21.9%
+   * -
+     - sweep-8-128-wide
+     - 61.8%
+     - 51.4
+     - 1,945
+     - 9,087
+     - 30.13
+     - 21.9%
+
+A group of four rows makes more segments than the 32-row band of the queue
+search, which holds up to nine window rows, so on the sparse worst split the
+lanes load more bands and the strips overrun. A group of eight rows makes
+fewer, and ``split-248`` ends 6.5 lines over the budget instead of 15.2. On
+``band-40`` a dense group of eight rows holds more survivors than the 1,024
+entries of scale 0 (the longest row list reached 456), so its segments close
+on a full store before the group's last row is decided. Segments then hold
+fewer windows, the scale 0 strip peaks at 106 rows against 65 with groups of
+four, and the first overrun comes at line 472 instead of 620. The merge does
+not limit either rule. At two windows a cycle sweep-4-128-wide ends
+``band-40`` at 18.7 lines with one overrun.
+
+Of the other scenarios, ``band-40-split`` fails on its issue alone in both
+runs (80.5% and 83.2%), and ``lower-third-split`` ends at 21.3 lines with
+groups of four and within the budget at 15.1 lines with groups of eight,
+where it misses only the issue mark (79.7%). The scenarios that must be
+withheld are withheld in every run. In the load sweep, sweep-4-128-wide
+carries sparse late work up to 3.597 late evaluations a window (not at
+3.974) and dense up to 2.052 (not at 2.766), and sweep-8-128-wide carries
+sparse work up to 4.018 (not at 4.385) and dense up to 1.403 (not at 2.059).
+
+With six lanes both group sizes still carry ``plan`` and ``targets``, and
+groups of eight also ``split-100`` (12.0 lines). Five lanes carry ``plan``
+and ``targets`` alone. The lanes were split three and the rest over table
+ports A and B and lane buses 0 and 1.
+
+RTL cost
+""""""""
+
+The sweep keeps the lane of run scan and changes the scheduler. With groups
+of four the band needs only 28 rows, in 7 row banks by 8 column banks (112
+``TRELLIS_DPR16X4``, 16 fewer than the 32-row band), and groups of eight
+keep the 32-row band. The figures are estimates from the storage sizes, and
+no RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+     - Storage and logic
+   * - Survivor storage
+     - The row lists of a scale share its entries, so an entry that a
+       segment frees must be reusable by any row. Each entry needs a next
+       pointer, and each scale a free list.
+     - The six EBRs of run scan, and three DP16KD of 1,024 x 18 for the
+       10-bit pointers of 3,072 entries, so seven EBRs more than now
+   * - Row table
+     - Head and tail pointers of every window row with a list. With seven
+       lanes and the six EBRs, the rows with a list peaked at 55 for scale 0
+       and 44 for scale 1 (``split-248``, groups of four) and at 9 or fewer
+       for scales 2 to 8 in the scenarios that must be carried. A withheld
+       frame reached 20 for scale 2, and five lanes 84 for scale 1. A full
+       row table must stall the scanner as a full store does, which the
+       model does not do.
+     - 64 rows for scales 0 and 1 and 16 for the others, 20 bits a row
+   * - Merge
+     - The heads of the group's four or eight lists are compared in every
+       cycle, and the lowest that lies in the band goes to the lane. A pop
+       must not wait for the RAM read of the row's next entry, so the head
+       and the entry after it are kept in registers for every row of the
+       group.
+     - For *G* = 4, three 11-bit compares with their selects and four
+       compares with *b* + 72, and 280 flip-flops of heads. For *G* = 8,
+       seven compares, eight band compares and 560 flip-flops.
+   * - Prefix counts
+     - No count decides a segment. It may be formed from the lowest head
+       column and the scanner's column in the group's last row, and the
+       prefix taken from a row ends where its head pointer stops. The tile
+       rows of the band are known before the merge from the rows whose head
+       lies in the band.
+     - A 7-bit window count against the limit, and the lowest head column
+       of each scale's head group (nine minima of *G* columns)
+   * - Descriptors
+     - A segment is formed when it is dispatched, so the 16-entry
+       descriptor queues of the scales are not needed.
+     - None
+
+The row scan of run scan needs instead a taken bit for each of the 3,072
+entries (48 ``TRELLIS_DPR16X4``), nine row cursors and two queue reads a
+cycle, and it keeps the dispatcher busy 36.3% of a frame time on ``plan``
+against 22.7% for the merge. The next pointers could be avoided with a store
+in arrival order that frees an entry only once every older entry is taken,
+but the span from the oldest entry held to the newest peaked at 2,309 on
+scale 0 and 1,893 on scale 1 (``band-40``, groups of four), more than the
+1,024 entries, and the model does not bound the storage that way.
+
+Neither group size carries all five scenarios. Groups of four with 128
+windows a segment are the closer match to run scan. They carry ``plan``,
+``targets`` and ``split-100`` as run scan does, miss ``band-40`` by 2.3
+lines with 2 overruns instead of 12.3 lines with 333, and miss
+``split-248`` by 31.2 lines with 394 overruns instead of 15.2 lines with
+none. Groups of eight miss ``split-248`` by 6.5 lines without an overrun
+but ``band-40`` by 35.6 lines with 1,945 overruns. On ``plan``,
+``targets`` and ``band-40`` the useful issue stays below the 85% mark in
+every run.
+
+The model takes a scale's storage as the sum of its lists, loads the tile
+rows of the windows that a segment took rather than those of the rows whose
+head lay in the band, and hands a segment to its lane at once.
