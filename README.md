@@ -40,6 +40,9 @@ Other targets, outside CI:
 | `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
 | `make cyclemodel-ring` | The cycle model with the late band ring |
+| `make cyclemodel-arrangement` | The cycle model's buildable late-side arrangements (`runs/late-arrangement.md`) |
+| `make cyclemodel-sweep`, `make cyclemodel-sweep-lanes` | The group-sweep segment rule, and with fewer lanes (`runs/late-group-sweep.md`) |
+| `make cyclemodel-profiles-arrangement` | The reference-model profiles with run scan's options |
 
 `build/` holds every result. Stages are redone when the content of their
 inputs changes. `make synth` elaborates `kb_top` once with its hierarchy,
@@ -93,7 +96,7 @@ The figures below name the commit and the run record they come from.
 ### Known issues
 
 1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
-2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
+2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. A group-sweep rule (aligned groups of eight window rows, each row's survivors in their own list, prefixes merged by column) does about as well with the same storage: `plan`, `targets` and `split-100` carried, `split-248` 6.5 lines over, `band-40` overrun (`runs/late-group-sweep.md`). None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
