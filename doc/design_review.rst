@@ -7,7 +7,9 @@ are fixed in the plan. Cases C1 to C5 came from a second reading of the plan
 and are fixed in the specification. Cases D1 to D4 came from a review of the
 later area changes (the crossbar's two lane buses, the strips' bank map, the
 grouping and scanner rewrites and the late-side study in the cycle model) by
-a reader who had no part in them. Each row names the test or run that
+a reader who had no part in them, and cases E1 to E7 from a review of the
+proposed late-side arrangement (segments of up to nine window rows in a
+32-row band), made in the same way before its RTL was written. Each row names the test or run that
 covers it and what that test gave on the design. A row marked open is among
 the README's known issues. The figures come from the runs recorded in
 ``runs/`` and from the CI run named in the README.
@@ -217,3 +219,94 @@ the README's known issues. The figures come from the runs recorded in
        the whole-design flow. The study's conclusion, that none of the
        options fits, stands
      - Open
+   * - E1
+     - The row scan finds a segment's windows row by row, but the lane's
+       ring needs them in ascending column order. In a segment of 128
+       windows over nine rows sent in row order, tile column 4 replaces tile
+       row 7 of column 0 at about cycle 98, and the windows of row *T* + 8 at
+       offsets 0 to 7 arrive after it (cycles 114 to 128) and read it
+     - high
+     - Merge the rows by column in the scheduler, or hold the lane's ring at
+       its first four tile columns until ``lane_last``, and count the
+       transfer in the model's dispatcher. Counted, ``band-40`` ends 31.7
+       lines after line 720 with the next scan overlapping the transfer and
+       64.8 lines without, against 28.1
+     - Open. The cycle model with the transfer in the dispatcher time, and a
+       lane testbench that sends a dense segment in row order
+       (``runs/late-arrangement-review.md``)
+   * - E2
+     - The model closes a segment 3 rows before its strip overruns, but the
+       scheduler gets no strip write rows. On a 32-row strip, window row
+       *T* + 8 needs the whole strip, and scale 2 row 31 ends only 2,041 cycles
+       before row 32 starts. Without the close the model overruns first at
+       scale 2 row 32 or 33 (line 71 or 72) in every frame of the five
+       scenarios that must be carried (334 to 1,578 overruns)
+     - high
+     - Give the scheduler each strip's write row, which the deadline order
+       also needs, and close the head segment 3 rows before an overrun
+     - Open. A scheduler unit test with a strip 3 rows from an overrun, and
+       the cycle model without the close as a planted fault
+   * - E3
+     - ``keep_row`` has no term for survivors in the store, because the row
+       scan forms a segment only when it dispatches it. With scanner A at
+       row *y* + 9 and no lane loading scale 0, rows *y* + 64 to *y* + 72
+       overwrite rows that the waiting survivors of row *y* will load, with
+       no ``OVERRUN``. Run scan does this at 4 of the 333 overrun row starts
+       of ``band-40``
+     - high
+     - Add the window row of each scale's oldest untaken survivor (the row
+       scan's head) as a fourth term
+     - Open. A scheduler unit test that keeps every lane busy while the
+       scanner runs on and checks ``keep_row`` against the head survivor's
+       row
+   * - E4
+     - A store with a taken bit an entry frees entries only as its head
+       passes them, so it fills at its span, while the model counts untaken
+       entries. In run scan the span of scale 0 reached 1,933 on ``plan`` and
+       2,774 on ``band-40`` against 1,024 entries. Bounded by the span,
+       ``band-40`` ends at 52.7 lines with 2,025 overruns
+     - medium
+     - Bound the model's store by its span and choose the arrangement again,
+       or give the entries next pointers as the group sweep does (three EBRs
+       more)
+     - Open. The cycle model with a span-bounded store
+   * - E5
+     - A lane takes its next segment when its band is fully requested, with
+       windows of the current segment still queued. After a segment of 128
+       windows at offsets 0 to 15, 40 stay queued and the next segment stops
+       after 88 windows. The scheduler sends one segment at a time, so no
+       lane gets a segment until 40 windows finish, at least 5,952 cycles
+       when they run all 248 late stages
+     - medium
+     - Make the queue 256 windows, which fit the same EBR without list
+       pointers, or let a lane take a segment only when its queue has room
+       for all of it
+     - Open. A lane testbench with a dense long-lived segment followed by a
+       full one, checking that ``entry_ready`` stays high through the
+       transfer
+   * - E6
+     - The lane changes are costed as storage only. Synthesized alone, the
+       ring gate's counters take 1,215 (10 x 8) to 1,638 (12 x 9) LUT sites
+       a lane. With the 32-row band and the taken bits the design comes to
+       78,513 LUT sites (93.9%), and with the field upgrade's tenth of the
+       lanes and grouping to 82,479, about 87,750 ``TRELLIS_COMB`` after
+       packing, over the device. The parameter RAM's upper half stays free,
+       and the EBRs come to 194 of 208
+     - high
+     - Set a LUT budget for the lane change and synthesize the ring gate
+       before adopting it, for example with a front taken from the 16 slots
+       and the queue head instead of the counters
+     - Open. Whole-design synthesis and pack with the new lane and
+       scheduler, keeping the field upgrade's allowance free
+   * - E7
+     - The model starts a band at the head survivor's window row and takes
+       the 8 rows below it, which needs 36 rows when that row is not a
+       multiple of 4. In run scan 38.7% of the segments, with 44.1% of the
+       windows, did not fit the 32-row band
+     - low
+     - Start the band at *T* = 4 ⌊*y* / 4⌋ with rows up to *T* + 8 and check
+       the band rows in the queue search as the group sweep does. The
+       verdicts stay, and ``band-40`` ends at 23.9 lines with 133 overruns.
+       The gate then needs 10 by 8 counters, not 12 by 9
+     - Open. The cycle model with the aligned band top and its band-row
+       check
