@@ -113,3 +113,4 @@ The figures below name the commit and the run record they come from.
 16. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
 17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
 18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
+19. The proposed late-side arrangement (known issue 2) has seven open review cases, E1 to E7 of `doc/design_review.rst`, four of them high: its row scan does not deliver a segment's windows in column order across rows, as the lane's ring needs (E1); the scheduler has no strip close (E2); `keep_row` has no term for survivors waiting in the store (E3); a taken-bit store fills by its span, not its count (E4); a 128-window lane queue with prefetch can stall dispatch (E5); with the field upgrade's tenth it does not fit the device, at about 87,750 TRELLIS_COMB (E6); and the model's bands start at any row (E7). With the model's shortcuts replaced, `band-40` ends 68.7 lines after line 720 against 28.1 (`runs/late-arrangement-review.md`).
