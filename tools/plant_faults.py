@@ -779,6 +779,30 @@ def selftest(arguments):
     return 1 if failed or not rows else 0
 
 
+# plant one row into a copy of its file, for a proof that it is equivalent
+
+def plant_one(arguments):
+    rows = {row["id"]: row for row in read_table(ROOT / arguments.table)}
+    if arguments.id not in rows:
+        print(f"plant: FAIL: no row {arguments.id} in {arguments.table}")
+        return 1
+    row = rows[arguments.id]
+    tree = Path(arguments.build) / f"plant_{row['id']}"
+    if tree.exists():
+        shutil.rmtree(tree)
+    (tree / row["file"]).parent.mkdir(parents=True)
+    shutil.copy(ROOT / row["file"], tree / row["file"])
+    try:
+        path, number, new, notes = plant(tree, row)
+    except AnchorError as error:
+        print(f"plant: FAIL: {row['id']}: {error}")
+        return 1
+    for note in notes:
+        say(f"{row['id']}: {note}")
+    print(f"plant: {row['id']} planted in {tree / path} line {number}: {new.strip()}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw planted faults into the table, or run them")
     parser.add_argument("--table", default=TABLE)
@@ -795,6 +819,8 @@ def main():
     run_parser.add_argument("--fresh", action="store_true", help="build every row from scratch")
     run_parser.add_argument("--keep", action="store_true", help="keep every copy of the tree")
     commands.add_parser("selftest")
+    plant_parser = commands.add_parser("plant")
+    plant_parser.add_argument("--id", required=True)
     arguments = parser.parse_args()
 
     # stop the checks' process groups as well when the run is stopped
@@ -808,7 +834,7 @@ def main():
 
     signal.signal(signal.SIGTERM, stop)
     signal.signal(signal.SIGINT, stop)
-    return {"draw": draw, "run": run, "selftest": selftest}[arguments.command](arguments)
+    return {"draw": draw, "run": run, "selftest": selftest, "plant": plant_one}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -239,7 +239,15 @@ Result
 The table was drawn with ``make faults-draw FAULTS_SEED=1 FAULTS_RTL=4
 FAULTS_FLOW=2``. F007 and F008 were added by the same command after F002 and
 F007 were shown equivalent, by reading the code. F007 was removed later,
-because a rewrite of ``kb_late_lane`` deleted its line. The results below are
+because a rewrite of ``kb_late_lane`` deleted its line. F002 is now also
+proven equivalent by ``make faults-equivalence`` (outside CI, about 7
+minutes). It plants the row into a copy of ``kb_scaler.sv`` with
+``tools/plant_faults.py plant``, so the fault follows its line as in a run,
+and proves the copy equal to the design with Yosys (``equiv_make``,
+``equiv_simple``, ``equiv_struct`` and ``equiv_induct``, memories mapped to
+flip-flops) for every ``SCALE`` from 1 to 8. The same proof of a copy whose
+write takes ``stored[t]`` instead of ``stored[t+1]`` must fail, and does
+(32 unproven cells at ``SCALE`` 8). The results below are
 from ``make faults-selftest faults`` on 2026-12-21, which took 4 min 21 s on
 a shared machine with two rows at a time. The self-test passed all seven
 rows, and the rename of ``dispatch_start`` in F004 was not followed (two lines
