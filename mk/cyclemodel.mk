@@ -163,3 +163,14 @@ study_sweep-4-128-wide-2 := $(study_sweep-4-128-wide) --scan-reads 2
 .PHONY: cyclemodel-sweep-lanes
 cyclemodel-sweep-lanes: $(addprefix $(STUDY)/,$(addsuffix .txt,$(SWEEP_LANE_RUNS)))
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# group sweep of eight rows with the plain lane: the ring gated by tile column, round-robin issue
+PLAIN_RUNS := plain-8-128-wide plain-8-128-wide-tile plain-8-128-wide-spread plain-8-128-wide-tile-spread
+study_plain-8-128-wide := --ring-columns 32 --band-rows 32 --group-sweep 8 --segment-windows 128 $(WIDER_QUEUES)
+study_plain-8-128-wide-tile := $(study_plain-8-128-wide) --tile-ring --issue-front-first
+study_plain-8-128-wide-spread := $(study_plain-8-128-wide) --port-penalty 16000
+study_plain-8-128-wide-tile-spread := $(study_plain-8-128-wide) --tile-ring --issue-front-first --port-penalty 16000
+
+.PHONY: cyclemodel-sweep-plain
+cyclemodel-sweep-plain: $(addprefix $(STUDY)/,$(addsuffix .txt,$(PLAIN_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
