@@ -564,9 +564,10 @@ You run it with ``make fourstate``, which checks that the ``iverilog`` on
 target is outside CI, because ``kb_top`` does not yet elaborate in Icarus 13
 and the target fails.
 
-Icarus 13 rejects the following constructs of the design. An assertion
-inside Icarus stops elaboration at the first one it meets in a module, so
-the list is complete only for the constructs that the elaboration reached.
+Icarus 13 still rejects the following constructs of the design. An
+assertion inside Icarus stops elaboration at the first one it meets in a
+module, so the list is complete only for the constructs that the
+elaboration reached.
 
 .. list-table::
    :header-rows: 1
@@ -575,44 +576,72 @@ the list is complete only for the constructs that the elaboration reached.
      - Where
    * - Unpacked array parameter
      - ``kb_lanczos_pkg::MAGNITUDE``
-   * - Assignment pattern with member names (``'{kind: ...}``) or with a
-       type (``window_word_t'{...}``)
-     - ``kb_sensor_rx``, ``kb_grouping``, ``kb_late_lane``, ``kb_scanner``,
-       ``kb_segment_scheduler``, ``kb_strip_buffer``
+   * - Assignment pattern with member names (``'{kind: ...}``)
+     - ``kb_late_lane``, ``kb_segment_scheduler``
    * - Bit select of a function result
-     - ``kb_grouping``, ``kb_late_tables``
-   * - Generate block without ``if`` or ``for``
-     - ``kb_engine`` (``strip0``, ``strip5``)
+     - ``kb_late_tables``
    * - Member of an element of an unpacked array of structs
-     - ``kb_sensor_rx``, ``kb_late_lane``, ``kb_scanner``,
-       ``kb_scanner_fetch``, ``kb_segment_scheduler``, ``kb_strip_buffer``,
-       ``kb_strip_crossbar``
+     - ``kb_late_lane``, ``kb_segment_scheduler``
    * - Copy of a whole unpacked array in a procedure
-     - ``kb_scaler``, ``kb_late_band``, ``kb_scanner_fetch``
-   * - Element of a packed multidimensional array indexed by a loop variable
-     - ``kb_grouping``, ``kb_late_band``, ``kb_late_tables``,
-       ``kb_stage_evaluator``, ``kb_scanner_fetch``
-   * - Enum assigned from a conditional of two enum values
-     - ``kb_luma_front``, ``kb_engine_frame``, ``kb_grouping``
-   * - Struct parameter read by member, packed-array parameter
-     - ``kb_strip_buffer`` (``LAYOUT``, ``MEMBER_TILES``), ``kb_late_band``
-       (``TILE_TABLE``, ``ROW_TABLE``, ``GROUP_TABLE``)
+     - ``kb_late_band``
+   * - Element of a packed multidimensional array indexed by a loop
+       variable, with a further select
+     - ``kb_late_band``, ``kb_late_tables``
+   * - Struct member written by index in a constant function, packed struct
+       array parameter
+     - ``kb_late_band`` (``TILE_TABLE``, ``ROW_TABLE``, ``GROUP_TABLE``)
+   * - Array whose first element is continuously assigned and whose others
+       are assigned in a process
+     - ``kb_scanner`` (``score``, ``count``, ``alive``, ``tags``)
 
 Note that Icarus 13 accepts a parameter of a packed struct array type but
 reads its elements as zero, so the tables of ``kb_late_band`` must be read
 through a net or rewritten before a run can be trusted.
 
-The control, capture and output areas elaborate once ``kb_sensor_rx`` and
-``kb_luma_front`` are rewritten. In that state, with an idle stand-in for
-the engine, ``irq_n``, ``sensor_reset_n`` and the video pins pass, but the
-SPI slave does not. Its shift state is cleared by a rising edge of the
-clear, and its toggles and held words by a rising edge of the control
-reset. Both are already high at time zero, and ``spi_sck`` does not run
-before the first transfer, so these flops stay X. ``spi_miso`` is then X for
-the command, address and dummy bytes of the first transfer, and every read
-returns 0. The device starts these flops at their reset values, so the
-failure is one of simulation, but the four-state run cannot pass until the
-slave is reset without an edge.
+A rewrite for Icarus must keep the cell counts of its unit under
+``synth_ecp5 -nowidelut``. Yosys maps a unit's logic in the order in which
+``read_slang`` created its cells and wires, so a form that only renames or
+reorders them can move the LUT4 count of a unit by several percent in either
+direction. You therefore check a rewrite first by comparing the unit's RTLIL
+after ``proc; opt_clean``, without the source attributes, with that of the
+base, and then by synthesis. The rewrites in the design use forms that give
+the same RTLIL:
+
+- a concatenation, or a cast of one to the struct type, for an assignment
+  pattern,
+- a bit range of the element for a member of an unpacked struct array
+  element, and of the struct for a member of a struct parameter or a member
+  array indexed by a loop variable, with the layout given in a comment,
+- a size cast for a select of a function result or of the low bits of an
+  element,
+- a cast to the enum type for a conditional of two enum values,
+- ``if (1)`` around a named generate block,
+- a packed array with element 0 first (``[0:N-1]``) for an unpacked array
+  that is copied whole, with ``ASCRANGE`` waived for Verilator,
+- an unpacked array declared ``[1:0]`` for a packed one whose element is
+  picked by a signal before a bit is selected,
+- a flat vector for a packed array parameter, and
+- the statements written out where a loop variable indexes a packed array
+  before a further select.
+
+A local copy of an element, a function that takes the element as an
+argument and a shift all give different RTLIL. In the late tables, the
+coefficient table and the scanner's chains every form tried that Icarus
+accepts changed the count, so they keep the constructs listed above.
+
+The SPI slave's shift state, ``spi_miso``, toggles and held words are
+cleared only by an edge of their clear or of the control reset. Both are
+high from time zero and ``spi_sck`` does not run before the first transfer,
+so in a four-state simulation these flops would stay X and every read would
+return 0. The device starts them at their reset values. The slave sets the
+same values in an ``initial`` block between ``pragma translate_off`` and
+``pragma translate_on``, which Verilator and Icarus run and ``read_slang``
+leaves out. Declared initial values are not used, because they change the
+mapping of ``kb_control`` (1,288 LUT4 against 1,265).
+
+With the engine replaced by an idle stand-in, the rest of ``kb_top``
+elaborates and the bench passes: 121,247 checks, no failure, and ``ID``
+reads 0x4B420001.
 
 Crossbar and late lane unit tests
 ---------------------------------

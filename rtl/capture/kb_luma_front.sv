@@ -126,7 +126,7 @@ module kb_luma_front
             default: begin
               in_frame <= 1'b0;
               tag1.mark <= 1'b1;
-              tag1.kind <= word_end.aborted ? MARK_ABORT : MARK_END;
+              tag1.kind <= mark_kind_t'(word_end.aborted ? MARK_ABORT : MARK_END);
               tag1.malformed <= word_end.malformed;
             end
           endcase

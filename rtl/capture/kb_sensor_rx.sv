@@ -237,11 +237,11 @@ module kb_sensor_rx
   // Abort as soon as the frame is known to be malformed, end it otherwise
   always_comb begin
     word_valid = 1'b0;
-    word = '{kind: WORD_PIXEL, payload: pixel};
+    word = {WORD_PIXEL, pixel};
     if (live && !malformed) begin
       if (abort_now || end_event) begin
         word_valid = 1'b1;
-        word = '{kind: WORD_END, payload: end_payload};
+        word = {WORD_END, end_payload};
       end else if (pixel_inside) begin
         word_valid = 1'b1;
       end
@@ -274,6 +274,8 @@ module kb_sensor_rx
   // Engine stream queue
   // A frame start pushes its two number words ahead of the first pixel, so
   // the queue runs two words behind the sensor until the next line gap.
+  // Read the kind of a queue word as bits 17:16, because Icarus fails on a
+  // member of an element of an unpacked struct array.
   capture_word_t queue [QUEUE_DEPTH];
   logic [1:0] queue_read;
   logic [1:0] queue_write;
@@ -299,14 +301,14 @@ module kb_sensor_rx
     push_words[2] = '0;
     push_count = push_word ? 2'd1 : 2'd0;
     if (staged_start && open_now) begin
-      push_words[0] = '{kind: WORD_START_LOW, payload: staged_number_low};
-      push_words[1] = '{kind: WORD_START_HIGH, payload: staged_number_high};
+      push_words[0] = {WORD_START_LOW, staged_number_low};
+      push_words[1] = {WORD_START_HIGH, staged_number_high};
       push_words[2] = staged_word;
       push_count = push_word ? 2'd3 : 2'd2;
     end
   end
 
-  assign owed_word = '{kind: WORD_END, payload: 16'h0002};
+  assign owed_word = {WORD_END, 16'h0002};
   assign engine_write_valid = !engine_fifo_reset_seen && (abort_owed || queue_count != 0);
   assign engine_write_data = abort_owed ? owed_word : queue[queue_read];
   assign pop = engine_write_valid && engine_write_ready && !abort_owed;
@@ -335,9 +337,9 @@ module kb_sensor_rx
         engine_open <= 1'b0;
 
       // Track a frame that the engine has seen start
-      if (pop && queue[queue_read].kind == WORD_START_HIGH)
+      if (pop && queue[queue_read][17:16] == WORD_START_HIGH)
         engine_frame_open <= 1'b1;
-      if (pop && queue[queue_read].kind == WORD_END)
+      if (pop && queue[queue_read][17:16] == WORD_END)
         engine_frame_open <= 1'b0;
       if (abort_owed && engine_write_ready) begin
         abort_owed <= 1'b0;
@@ -351,7 +353,7 @@ module kb_sensor_rx
         queue_write <= '0;
         engine_open <= 1'b0;
         abort_owed <= engine_frame_open
-            || (pop && queue[queue_read].kind == WORD_START_HIGH);
+            || (pop && queue[queue_read][17:16] == WORD_START_HIGH);
       end else begin
         queue_count <= 3'(fill_next);
         queue_write <= queue_write + push_count;

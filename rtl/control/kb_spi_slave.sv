@@ -151,6 +151,28 @@ module kb_spi_slave (
       end
     end
 
+  // Start the shift state, spi_miso, the toggles and the held words at their
+  // reset values in simulation. Their clear and reset are high from time
+  // zero, so no edge reaches them before the first transfer, while the device
+  // starts them at these values. Synthesis leaves the block out, because an
+  // initial value changes the mapping of these flops.
+  // pragma translate_off
+  initial begin
+    phase = COMMAND;
+    count = '0;
+    shift = '0;
+    is_read = 1'b0;
+    address = '0;
+    transmit = '0;
+    spi_miso = 1'b0;
+    write_toggle = 1'b0;
+    write_held_address = '0;
+    write_held_data = '0;
+    read_toggle = 1'b0;
+    read_held_address = '0;
+  end
+  // pragma translate_on
+
   // MISO changes on the falling edge
   always_ff @(negedge spi_sck or posedge clear)
     if (clear) spi_miso <= 1'b0;

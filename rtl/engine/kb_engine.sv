@@ -87,8 +87,9 @@ module kb_engine
     assign strip_request_valid[p] = strip_request_valid_bits[p];
   end
 
-  // strip 0, two ports
-  begin : strip0
+  // Strip 0, two ports. It and strip 5 are if blocks, because Icarus takes no
+  // bare generate block.
+  if (1) begin : strip0
     logic valid [1];
     pixel_t data [1];
     row_t written [1];
@@ -178,7 +179,7 @@ module kb_engine
   end
 
   // strip 5, scales 5 to 8 on one port
-  begin : strip5
+  if (1) begin : strip5
     logic valid [4];
     pixel_t data [4];
     row_t written [4];

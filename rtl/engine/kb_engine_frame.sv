@@ -196,10 +196,10 @@ module kb_engine_frame
           if (event_abort) begin
             frame_abort <= 1'b1;
             abort_count <= ($clog2(ABORT_CYCLES+1))'(ABORT_CYCLES);
-            after_abort <= (take_end || take_abort) ? S_COMMIT : S_RUN;
+            after_abort <= state_t'((take_end || take_abort) ? S_COMMIT : S_RUN);
             state <= S_ABORT;
           end else if (take_end || take_abort) begin
-            state <= next_flags[FLAG_WITHHELD] ? S_COMMIT : S_FLUSH;
+            state <= state_t'(next_flags[FLAG_WITHHELD] ? S_COMMIT : S_FLUSH);
           end
         end
 

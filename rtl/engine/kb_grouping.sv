@@ -329,7 +329,7 @@ module kb_grouping
 
   // full-resolution position, one multiplier for X then Y
   assign arrival_value = state == S_ARRIVE_X ? incoming.x : {1'b0, incoming.y};
-  assign incoming_key = '{scale: incoming.scale, full_y: incoming_full_y, full_x: incoming_full_x};
+  assign incoming_key = {incoming.scale, incoming_full_y, incoming_full_x};
 
   always_ff @(posedge clk) begin
     arrival_operand <= 17'({6'd0, arrival_value} << {incoming.scale[3:2], 1'b0});
@@ -407,13 +407,13 @@ module kb_grouping
       S_ARRIVE_X: begin
         bank_write[incoming_index[0]] = 1'b1;
         write_address = {REGION_WINDOW, incoming_index[7:1]};
-        write_data = window_word_t'{spare: '0, y: incoming.y, x: incoming.x};
+        write_data = window_word_t'({15'd0, incoming.y, incoming.x});
       end
       S_ARRIVE_Y: begin
         bank_write[incoming_index[0]] = 1'b1;
         write_address = {REGION_ORDER, incoming_index[7:1]};
         write_lanes = LANES_SCORE;
-        write_data = order_word_t'{spare_high: '0, score: incoming.score, spare: 1'b0, index: '0};
+        write_data = order_word_t'({9'd0, incoming.score, 1'b0, 8'd0});
       end
       S_ARRIVE_ROUND: begin
         bank_write[incoming_index[0]] = 1'b1;
@@ -423,7 +423,7 @@ module kb_grouping
       S_PASS_END: begin
         bank_write[incoming_index[0]] = 1'b1;
         write_address = {REGION_KEY, incoming_index[7:1]};
-        write_data = key_word_t'{spare_high: 1'b0, rank: incoming_rank, spare: '0, key: incoming_key};
+        write_data = key_word_t'({1'b0, incoming_rank, 2'd0, incoming_key});
         for (int bank = 0; bank < 2; bank++)
           rank_lane_data[bank] = write_data[35:27];
       end
@@ -474,15 +474,17 @@ module kb_grouping
     word_p2 <= word_p1;
     word_p3 <= word_p2;
 
+    // P1: register both ranks, outside the lane loop for Icarus
+    rank_p2 <= {bank_read_data[1][34:27], bank_read_data[0][34:27]};
+
     for (int lane = 0; lane < 2; lane++) begin
       logic [11:0] right_min;
       logic [10:0] bottom_min;
       logic [12:0] width;
       logic [11:0] height;
 
-      // P1: register key, rank and label
-      key_p2[lane] <= bank_read_data[lane][24:0];
-      rank_p2[lane] <= bank_read_data[lane][34:27];
+      // P1: register key and label
+      key_p2[lane] <= 25'(bank_read_data[lane]);
       label_p2[lane] <= label_read[lane];
 
       // P2: rename, rank and square edges
@@ -552,12 +554,13 @@ module kb_grouping
       link_p5[lane] = valid_p5[lane] && !sweeping && overlap_p5[lane] && product_p5[lane] >= {1'b0, area_p5[lane]};
   end
 
-  // mark linked labels, two a cycle
+  // Mark linked labels, two a cycle. The lanes are written out, because Icarus
+  // cannot select bits of an element picked by a loop variable.
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      found_row[lane] = link_p5[lane] && passing ? 16'd1 << label_p5[lane][7:4] : 16'd0;
-      found_column[lane] = 16'd1 << label_p5[lane][3:0];
-    end
+    found_row[0] = link_p5[0] && passing ? 16'd1 << label_p5[0][7:4] : 16'd0;
+    found_column[0] = 16'd1 << label_p5[0][3:0];
+    found_row[1] = link_p5[1] && passing ? 16'd1 << label_p5[1][7:4] : 16'd0;
+    found_column[1] = 16'd1 << label_p5[1][3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -578,7 +581,7 @@ module kb_grouping
   always_comb begin
     merged_entry = stored_entry;
     if (!stored_entry.used) begin
-      merged_entry = '{members: 9'd1, score: member_score, used: 1'b1, best: member_index};
+      merged_entry = {9'd1, member_score, 1'b1, member_index};
     end else begin
       merged_entry.members = stored_entry.members + 9'd1;
       if (member_score > stored_entry.score) begin
@@ -713,13 +716,13 @@ module kb_grouping
           state <= S_ARRIVE_STORE;
         end
         S_ARRIVE_STORE: begin
-          incoming_full_y <= full_position(product, product_value, incoming.scale)[9:0];
+          incoming_full_y <= 10'(full_position(product, product_value, incoming.scale));
           sweeping <= 1'b0;
           incoming_rank <= '0;
           incoming_linked <= 1'b0;
           pass_word <= '0;
           pass_last_word <= 7'(({1'b0, incoming_index} - 9'd1) >> 1);
-          state <= incoming_index == 0 ? S_PASS_END : S_PASS;
+          state <= state_t'(incoming_index == 0 ? S_PASS_END : S_PASS);
         end
 
         // compare against every stored detection, two per cycle

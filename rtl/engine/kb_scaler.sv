@@ -101,8 +101,10 @@ module kb_scaler
   end
 
   // shift the horizontal window, newest sample last
-  logic [7:0] window [TAPS];
-  logic [7:0] window_next [TAPS];
+  /* verilator lint_off ASCRANGE */
+  logic [0:TAPS-1][7:0] window;
+  logic [0:TAPS-1][7:0] window_next;
+  /* verilator lint_on ASCRANGE */
 
   always_comb begin
     window_next = window;
@@ -152,7 +154,9 @@ module kb_scaler
 
   // flush the outputs past the row end
   logic flush_armed;
-  logic [7:0] flush_window [TAPS];
+  /* verilator lint_off ASCRANGE */
+  logic [0:TAPS-1][7:0] flush_window;
+  /* verilator lint_on ASCRANGE */
 
   always_ff @(posedge clk) begin
     if (rst || restart) flush_armed <= 1'b0;

@@ -111,14 +111,8 @@ module kb_scanner
 
   always_ff @(posedge clk) begin
     if (!rst && model_write_valid && model_write.kind == MODEL_PARAM && model_write.stage < 8'(EARLY_STAGES)) begin
-      parameters[model_write.stage[2:0]] <= '{
-        h2: model_write.data[29],
-        w2: model_write.data[28],
-        y_block: write_block,
-        y_offset: write_offset,
-        x: model_write.data[22:18],
-        threshold: write_threshold
-      };
+      parameters[model_write.stage[2:0]] <= {model_write.data[29], model_write.data[28], write_block, write_offset,
+                                             model_write.data[22:18], write_threshold};
     end
   end
 
@@ -176,7 +170,9 @@ module kb_scanner
     else if (pattern_stage[5]) write_slot <= write_slot + 5'd1;
   end
 
-  // evaluate stages 0 to 7
+  // Evaluate stages 0 to 7. The parameters are taken by their bits (h2 24,
+  // w2 23, y_block 22:20, y_offset 19:18, x 17:13, threshold 12:0), because
+  // Icarus fails on a member of an element of an unpacked struct array.
   logic [EARLY_STAGES-1:0][7:0] codes;
   logic signed [8:0] responses [EARLY_STAGES];
 
@@ -184,11 +180,11 @@ module kb_scanner
     kb_stage_evaluator evaluator (
       .clk,
       .rst,
-      .feature_x(parameters[t].x),
-      .feature_block(parameters[t].y_block),
-      .feature_offset(parameters[t].y_offset),
-      .w2(parameters[t].w2),
-      .h2(parameters[t].h2),
+      .feature_x(parameters[t][17:13]),
+      .feature_block(parameters[t][22:20]),
+      .feature_offset(parameters[t][19:18]),
+      .w2(parameters[t][23]),
+      .h2(parameters[t][24]),
       .column_valid,
       .column,
       .column_rotation(column_tag.y[1:0]),
@@ -268,7 +264,7 @@ module kb_scanner
       score[t + 1] <= 12'(partial);
       if (alive[t] && 4'(t) < stage_limit) begin
         count[t + 1] <= 4'(t + 1);
-        alive[t + 1] <= sum >= parameters[t].threshold;
+        alive[t + 1] <= sum >= $signed(parameters[t][12:0]);
       end else begin
         count[t + 1] <= count[t];
         alive[t + 1] <= alive[t];
@@ -334,9 +330,10 @@ module kb_scanner
 
   logic pipeline_busy;
 
+  // take the valid of each tag from its top bit
   always_comb begin
     pipeline_busy = entry_valid;
-    for (int s = 1; s <= TAG_STAGES; s++) pipeline_busy = pipeline_busy || tags[s].valid;
+    for (int s = 1; s <= TAG_STAGES; s++) pipeline_busy = pipeline_busy || tags[s][26];
   end
 
   assign frame_done = !active || (fetch_idle && !pipeline_busy && output_empty);

@@ -119,8 +119,11 @@ module kb_scanner_fetch
   logic [TILE_LATENCY-1:0] expect_final;
   logic [2:0] arrival;
   logic next_full;
-  tile_data_t next_tiles [SLOTS];
-  tile_data_t current_tiles [SLOTS];
+  // The tile slots are packed with slot 0 first, so that Icarus can copy them whole.
+  /* verilator lint_off ASCRANGE */
+  tile_data_t [0:SLOTS-1] next_tiles;
+  tile_data_t [0:SLOTS-1] current_tiles;
+  /* verilator lint_on ASCRANGE */
   scale_t current_scale;
   row_t current_y;
   logic [7:0] current_group;
@@ -152,20 +155,24 @@ module kb_scanner_fetch
   assign start_row = start_allowed && (!request_valid || (accept && last_tile)) &&
       (!row_open || last_group) && choice_valid && settle == 3'd0;
 
-  // capture the frame
+  // Capture the frame. The sizes are read by their bits in frame_config,
+  // because Icarus cannot index a member array with a loop variable.
+  localparam int HEIGHT_LOW = $bits(frame_config_t) - $bits(frame_config.width) - $bits(frame_config.height);
+  localparam int WIDTH_LOW = HEIGHT_LOW + $bits(frame_config.height);
   logic [OWNED-1:0] rows_exist;
 
   always_comb begin
     for (int k = 0; k < OWNED; k++) begin
-      rows_exist[k] = frame_config.width[FIRST_SCALE + k] >= 11'd24 && frame_config.height[FIRST_SCALE + k] >= 10'd24;
+      rows_exist[k] = frame_config[WIDTH_LOW + 11 * (FIRST_SCALE + k) +: 11] >= 11'd24
+          && frame_config[HEIGHT_LOW + 10 * (FIRST_SCALE + k) +: 10] >= 10'd24;
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
       for (int k = 0; k < OWNED; k++) begin
-        width[k] <= frame_config.width[FIRST_SCALE + k];
-        height[k] <= frame_config.height[FIRST_SCALE + k];
+        width[k] <= frame_config[WIDTH_LOW + 11 * (FIRST_SCALE + k) +: 11];
+        height[k] <= frame_config[HEIGHT_LOW + 10 * (FIRST_SCALE + k) +: 10];
         has_rows[k] <= rows_exist[k];
       end
     end
@@ -398,7 +405,10 @@ module kb_scanner_fetch
     end
   end
 
-  // count groups between their first request and their move to the output
+  // Count groups between their first request and their move to the output.
+  // The tag queue is accessed by bits (scale 26:23, y 22:13, group 12:5,
+  // columns 4:1, last_group 0), because Icarus fails on a member of one of its
+  // elements.
   always_ff @(posedge clk) begin
     if (rst || frame_abort || frame_start) begin
       pending <= '0;
@@ -407,11 +417,11 @@ module kb_scanner_fetch
     end else begin
       pending <= pending + 2'(accept && tile == 3'd0) - 2'(transfer);
       if (accept && tile == 3'd0) begin
-        tag_queue[tag_tail].scale <= request.scale;
-        tag_queue[tag_tail].y <= row_y;
-        tag_queue[tag_tail].group <= request.tile_column;
-        tag_queue[tag_tail].columns <= last_group && row_tail != 3'd0 ? 4'(row_tail) : 4'd8;
-        tag_queue[tag_tail].last_group <= last_group;
+        tag_queue[tag_tail][26:23] <= request.scale;
+        tag_queue[tag_tail][22:13] <= row_y;
+        tag_queue[tag_tail][12:5] <= request.tile_column;
+        tag_queue[tag_tail][4:1] <= last_group && row_tail != 3'd0 ? 4'(row_tail) : 4'd8;
+        tag_queue[tag_tail][0:0] <= last_group;
         tag_tail <= !tag_tail;
       end
       if (transfer) tag_head <= !tag_head;
@@ -512,10 +522,10 @@ module kb_scanner_fetch
   always_ff @(posedge clk) begin
     if (transfer) begin
       current_tiles <= next_tiles;
-      current_scale <= tag_queue[tag_head].scale;
-      current_y <= tag_queue[tag_head].y;
-      current_group <= tag_queue[tag_head].group;
-      current_last_group <= tag_queue[tag_head].last_group;
+      current_scale <= tag_queue[tag_head][26:23];
+      current_y <= tag_queue[tag_head][22:13];
+      current_group <= tag_queue[tag_head][12:5];
+      current_last_group <= tag_queue[tag_head][0];
     end
   end
 
@@ -527,7 +537,7 @@ module kb_scanner_fetch
     end else begin
       column_valid <= out_count != 4'd0;
       if (transfer) begin
-        out_count <= tag_queue[tag_head].columns;
+        out_count <= tag_queue[tag_head][4:1];
         out_column <= '0;
       end else if (out_count != 4'd0) begin
         out_count <= out_count - 4'd1;
@@ -539,11 +549,16 @@ module kb_scanner_fetch
   logic [23:0][7:0] group_columns [8];
   logic [23:0][7:0] picked_column;
 
+  // Take the slots one by one, because Icarus cannot index the packed slots
+  // with two loop variables.
   always_comb begin
     for (int c = 0; c < TILE_COLUMNS; c++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        for (int r = 0; r < TILE_ROWS; r++) group_columns[c][TILE_ROWS * i + r] = current_tiles[i][8 * (TILE_COLUMNS * r + c) +: 8];
-      end
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][r] = current_tiles[0][8 * (TILE_COLUMNS * r + c) +: 8];
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][TILE_ROWS + r] = current_tiles[1][8 * (TILE_COLUMNS * r + c) +: 8];
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][2 * TILE_ROWS + r] = current_tiles[2][8 * (TILE_COLUMNS * r + c) +: 8];
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][3 * TILE_ROWS + r] = current_tiles[3][8 * (TILE_COLUMNS * r + c) +: 8];
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][4 * TILE_ROWS + r] = current_tiles[4][8 * (TILE_COLUMNS * r + c) +: 8];
+      for (int r = 0; r < TILE_ROWS; r++) group_columns[c][5 * TILE_ROWS + r] = current_tiles[5][8 * (TILE_COLUMNS * r + c) +: 8];
     end
   end
 

@@ -115,13 +115,27 @@ module kb_stage_evaluator (
 
   // A border cell is greater than the centre exactly when its sum with the
   // inverted centre carries out. Form the carry from the top bits and the top
-  // sum bit, so that the adder needs no extra stage for it.
+  // sum bit, so that the adder needs no extra stage for it. The eight cells are
+  // written out, because Icarus cannot select a bit of an element picked by a
+  // loop variable, and the forms it accepts change the synthesized netlist.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      logic top;
-      top = 1'((borders[k] + centre_inverted) >> 9);
-      pattern[k] <= (borders[k][9] && centre_inverted[9]) || ((borders[k][9] ^ centre_inverted[9]) && !top);
-    end
+    logic top;
+    top = 1'((borders[0] + centre_inverted) >> 9);
+    pattern[0] <= (borders[0][9] && centre_inverted[9]) || ((borders[0][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[1] + centre_inverted) >> 9);
+    pattern[1] <= (borders[1][9] && centre_inverted[9]) || ((borders[1][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[2] + centre_inverted) >> 9);
+    pattern[2] <= (borders[2][9] && centre_inverted[9]) || ((borders[2][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[3] + centre_inverted) >> 9);
+    pattern[3] <= (borders[3][9] && centre_inverted[9]) || ((borders[3][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[4] + centre_inverted) >> 9);
+    pattern[4] <= (borders[4][9] && centre_inverted[9]) || ((borders[4][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[5] + centre_inverted) >> 9);
+    pattern[5] <= (borders[5][9] && centre_inverted[9]) || ((borders[5][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[6] + centre_inverted) >> 9);
+    pattern[6] <= (borders[6][9] && centre_inverted[9]) || ((borders[6][9] ^ centre_inverted[9]) && !top);
+    top = 1'((borders[7] + centre_inverted) >> 9);
+    pattern[7] <= (borders[7][9] && centre_inverted[9]) || ((borders[7][9] ^ centre_inverted[9]) && !top);
   end
 
   always_ff @(posedge clk) begin

@@ -82,19 +82,24 @@ module kb_strip_buffer
   } layout_t;
 
   function automatic layout_t choose_layout();
-    layout_t best = '{lane_bits: 0, sharing: 0, banks: 0};
+    layout_t best = '{0, 0, 0};
+    int fewest = 0;
     for (int sharing = 0; sharing <= WORDS; sharing = sharing == 0 ? 2 : 2 * sharing) begin
       for (int lane_bits = 32; lane_bits >= 8; lane_bits /= 2) begin
         int banks = layout_banks(lane_bits, sharing);
-        if (banks > 0 && (best.banks == 0 || banks < best.banks)) best = '{lane_bits, sharing, banks};
+        if (banks > 0 && (fewest == 0 || banks < fewest)) begin
+          best = '{lane_bits, sharing, banks};
+          fewest = banks;
+        end
       end
     end
     return best;
   endfunction
 
+  // Read the layout by its bits, because Icarus takes no member of a struct parameter.
   localparam layout_t LAYOUT = choose_layout();
-  localparam int LANE_BITS = LAYOUT.lane_bits;
-  localparam int SHARING = LAYOUT.sharing;
+  localparam int LANE_BITS = LAYOUT[64 +: 32];
+  localparam int SHARING = LAYOUT[32 +: 32];
   localparam int LANES = TILE_BITS / LANE_BITS;
   localparam int WORD_LANES = 32 / LANE_BITS;
   localparam int SHARED_BANKS = SHARING > 0 ? LANES / SHARING : 0;
@@ -104,7 +109,7 @@ module kb_strip_buffer
   localparam int SPAN_BITS = SHARING > 0 ? TILE_INDEX_BITS - OFFSET_BITS : 1;
   localparam int BLOCK_BITS = SHARING > 1 ? $clog2(SHARING) : 1;
 
-  if (LAYOUT.banks == 0 || (1 << DEPTH_BITS) != DEPTH || DEPTH < TILE_ROWS) begin : g_map_check
+  if (LAYOUT[0 +: 32] == 0 || (1 << DEPTH_BITS) != DEPTH || DEPTH < TILE_ROWS) begin : g_map_check
     $error("kb_strip_buffer: no bank map for scale %0d", SCALE);
   end
   for (genvar g = 1; g < GROUP; g++) begin : g_depth_check
@@ -169,6 +174,9 @@ module kb_strip_buffer
   logic [GROUP-1:0] overflow;
   logic [GROUP-1:0] too_late;
 
+  // Each pixel is read by its bits (luma 11:4, first_column 3, last_column 2,
+  // first_row 1, last_row 0), because Icarus fails on a member of an element
+  // of an unpacked struct array.
   for (genvar g = 0; g < GROUP; g++) begin : g_member
     logic take;
     logic [10:0] column;
@@ -179,8 +187,8 @@ module kb_strip_buffer
     entry_t incoming;
 
     assign take = pixel_valid[g] && active && !frame_start;
-    assign position = pixel[g].first_column ? 11'd0 : column;
-    assign row_now = pixel[g].first_column ? (pixel[g].first_row ? row_t'(0) : row + row_t'(1)) : row;
+    assign position = pixel[g][3] ? 11'd0 : column;
+    assign row_now = pixel[g][3] ? (pixel[g][1] ? row_t'(0) : row + row_t'(1)) : row;
 
     // Find a row start a full strip ahead of the lowest keep row. The row is
     // compared before its increment to keep the carry chains short, and a first
@@ -193,7 +201,7 @@ module kb_strip_buffer
         distance = {1'b0, row} - {1'b0, keep_row[reader][g]};
         ahead |= !distance[10] && (|distance[9:DEPTH_BITS] || &distance[DEPTH_BITS-1:0]);
       end
-      too_late[g] = take && pixel[g].first_column && !pixel[g].first_row && ahead;
+      too_late[g] = take && pixel[g][3] && !pixel[g][1] && ahead;
     end
 
     // Push a word in the cycle after its last pixel. Each pixel then goes
@@ -206,23 +214,23 @@ module kb_strip_buffer
         push <= 1'b0;
       end else begin
         if (take) begin
-          column <= pixel[g].first_column ? 11'd1 : column + 11'd1;
+          column <= pixel[g][3] ? 11'd1 : column + 11'd1;
           row <= row_now;
         end
-        push <= take && (position[1:0] == 2'd3 || pixel[g].last_column);
+        push <= take && (position[1:0] == 2'd3 || pixel[g][2]);
       end
       if (take) begin
         case (position[1:0])
-          2'd0: incoming.data[7:0] <= pixel[g].luma;
-          2'd1: incoming.data[15:8] <= pixel[g].luma;
-          2'd2: incoming.data[23:16] <= pixel[g].luma;
-          default: incoming.data[31:24] <= pixel[g].luma;
+          2'd0: incoming.data[7:0] <= pixel[g][11:4];
+          2'd1: incoming.data[15:8] <= pixel[g][11:4];
+          2'd2: incoming.data[23:16] <= pixel[g][11:4];
+          default: incoming.data[31:24] <= pixel[g][11:4];
         endcase
         incoming.word <= position[10:2];
         incoming.line <= row_now[1:0];
         incoming.band <= row_now[BAND_BITS+1:2];
-        incoming.row_end <= pixel[g].last_column;
-        incoming.frame_end <= pixel[g].last_column && pixel[g].last_row;
+        incoming.row_end <= pixel[g][2];
+        incoming.frame_end <= pixel[g][2] && pixel[g][0];
       end
     end
 
@@ -285,19 +293,20 @@ module kb_strip_buffer
     else if (chosen_valid && GROUP > 1) turn <= chosen + 2'd1;
   end
 
-  // locate the region, span and offset of a word
+  // Locate the region, span and offset of a word. The member tables are flat
+  // vectors, one byte a member, because Icarus has no packed array parameters.
   typedef logic [7:0] tile_t;
-  typedef logic [GROUP-1:0][7:0] member_table_t;
+  typedef logic [8*GROUP-1:0] member_table_t;
 
   function automatic member_table_t make_member_tiles();
     member_table_t table_value;
-    for (int g = 0; g < GROUP; g++) table_value[g] = tile_t'(scale_tiles(SCALE + g));
+    for (int g = 0; g < GROUP; g++) table_value[8 * g +: 8] = tile_t'(scale_tiles(SCALE + g));
     return table_value;
   endfunction
 
   function automatic member_table_t make_member_bases();
     member_table_t table_value;
-    for (int g = 0; g < GROUP; g++) table_value[g] = tile_t'(tile_base(g));
+    for (int g = 0; g < GROUP; g++) table_value[8 * g +: 8] = tile_t'(tile_base(g));
     return table_value;
   endfunction
 
@@ -345,12 +354,12 @@ module kb_strip_buffer
     else place_valid <= staged_valid;
 
     tile = staged.word[8:1];
-    member_tiles = MEMBER_TILES[0];
-    member_base = MEMBER_BASE[0];
+    member_tiles = MEMBER_TILES[7:0];
+    member_base = MEMBER_BASE[7:0];
     for (int g = 1; g < GROUP; g++) begin
       if (staged_member == 2'(g)) begin
-        member_tiles = MEMBER_TILES[g];
-        member_base = MEMBER_BASE[g];
+        member_tiles = MEMBER_TILES[8 * g +: 8];
+        member_base = MEMBER_BASE[8 * g +: 8];
       end
     end
     high = PORTS == 2 && tile >= tile_t'(REGION_TILES);
@@ -411,16 +420,17 @@ module kb_strip_buffer
     assign accepted = request_valid[p] && request_ready[p];
     assign region_write = place_valid && place_write && place_region[p];
 
-    // decode the tile column
+    // Decode the tile column. The request is read by its bits (scale 19:16,
+    // tile_row 15:8, tile_column 7:0).
     always_comb begin
       tile_index_t tile;
-      tile = tile_index_t'(request[p].tile_column - 8'(p * REGION_TILES));
+      tile = tile_index_t'(request[p][7:0] - 8'(p * REGION_TILES));
       for (int g = 1; g < GROUP; g++)
-        if (request[p].scale == scale_t'(SCALE + g))
-          tile = tile_index_t'(request[p].tile_column + 8'(tile_base(g)));
+        if (request[p][19:16] == scale_t'(SCALE + g))
+          tile = tile_index_t'(request[p][7:0] + 8'(tile_base(g)));
       span = span_t'(tile >> OFFSET_BITS);
       offset = offset_t'(tile);
-      band = request[p].tile_row[BAND_BITS-1:0];
+      band = request[p][8 +: BAND_BITS];
     end
 
     // one bank per lane

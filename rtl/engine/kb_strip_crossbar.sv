@@ -121,9 +121,15 @@ module kb_strip_crossbar
     return number;
   endfunction
 
-  tile_request_t request [READERS];
+  // Requests are packed with reader 0 first, so that Icarus can copy them whole,
+  // and a lane request is read by its bits (scale 19:16, tile_column 7:0).
+  /* verilator lint_off ASCRANGE */
+  tile_request_t [0:READERS-1] request;
+  /* verilator lint_on ASCRANGE */
   logic [READERS-1:0][STRIP_PORTS-1:0] target;
-  logic [1:0][STRIP_PORTS-1:0] group_wants;
+  // The group vectors are unpacked, so that Icarus can select a port of the group
+  // picked by a signal, and declared [1:0] to keep their packed layout.
+  logic [STRIP_PORTS-1:0] group_wants [1:0];
 
   // decode the port of every request
   always_comb begin
@@ -132,9 +138,9 @@ module kb_strip_crossbar
     for (int l = 0; l < LATE_LANES; l++) request[2 + l] = lane_request[l];
     target[0] = scanner_a_request_valid ? port_of(scanner_a_request.scale, scanner_a_request.tile_column) & SCANNER_A_PORTS : '0;
     target[1] = scanner_b_request_valid ? port_of(scanner_b_request.scale, scanner_b_request.tile_column) & SCANNER_B_PORTS : '0;
-    group_wants = '0;
+    group_wants = '{'0, '0};
     for (int l = 0; l < LATE_LANES; l++) begin
-      target[2 + l] = lane_request_valid[l] ? port_of(lane_request[l].scale, lane_request[l].tile_column) : '0;
+      target[2 + l] = lane_request_valid[l] ? port_of(lane_request[l][19:16], lane_request[l][7:0]) : '0;
       group_wants[l < BUS_1_FIRST ? 0 : 1] = group_wants[l < BUS_1_FIRST ? 0 : 1] | target[2 + l];
     end
   end
@@ -198,7 +204,9 @@ module kb_strip_crossbar
   end
 
   // register every request, its port, each group's lane and each port's reader
-  tile_request_t held_request [READERS];
+  /* verilator lint_off ASCRANGE */
+  tile_request_t [0:READERS-1] held_request;
+  /* verilator lint_on ASCRANGE */
   logic [LATE_LANES-1:0][STRIP_PORTS-1:0] held_target;
   logic [1:0][1:0] held_lane;
   logic [STRIP_PORTS-1:0] scanner_taken;
@@ -213,7 +221,7 @@ module kb_strip_crossbar
     for (int l = 0; l < LATE_LANES; l++) held_target[l] <= target[2 + l];
     held_lane <= {bus_1_lane, bus_0_lane};
     for (int p = 0; p < STRIP_PORTS; p++) begin
-      scanner_owns[p] <= target[p < 2 ? 0 : 1][p];
+      scanner_owns[p] <= p < 2 ? target[0][p] : target[1][p];
       bus_1_owns[p] <= group_may[1][p] && group_wants[1][p];
     end
   end
@@ -223,12 +231,12 @@ module kb_strip_crossbar
     else scanner_taken <= scanner_a_grant | scanner_b_grant;
   end
 
-  logic [1:0][STRIP_PORTS-1:0] group_taken;
+  logic [STRIP_PORTS-1:0] group_taken [1:0];
 
   // Form the strip request valids from the registered grants, a cycle
   // after the arbitration, to keep the port decode off the arbitration path.
   always_comb begin
-    group_taken = '0;
+    group_taken = '{'0, '0};
     for (int l = 0; l < LATE_LANES; l++) begin
       if (lane_valid[0][l]) group_taken[l < BUS_1_FIRST ? 0 : 1] = group_taken[l < BUS_1_FIRST ? 0 : 1] | held_target[l];
     end
@@ -307,7 +315,9 @@ module kb_strip_crossbar
   // select each reader's tile from the strip responses
   tile_data_t scanner_a_picked;
   tile_data_t scanner_b_picked;
-  tile_data_t bus_picked [2];
+  /* verilator lint_off ASCRANGE */
+  tile_data_t [0:1] bus_picked;
+  /* verilator lint_on ASCRANGE */
   tile_data_t scanner_b_ports [8];
   tile_data_t lane_ports [8];
 
@@ -334,7 +344,9 @@ module kb_strip_crossbar
     );
   end
 
-  tile_data_t bus [2];
+  /* verilator lint_off ASCRANGE */
+  tile_data_t [0:1] bus;
+  /* verilator lint_on ASCRANGE */
 
   always_ff @(posedge clk) begin
     scanner_a_response <= scanner_a_picked;

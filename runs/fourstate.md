@@ -155,3 +155,176 @@ scaler and strips and the engine connections still name `STRIP_ROWS` as a
 parameter, and were left to their owners. The unit testbenches other than
 `strip-directed` (scanner, crossbar, late lanes) were not rerun after the
 change.
+
+## Rewrites that keep the netlist
+
+The sensor receiver, luma front end, engine, frame control, grouping,
+scaler, scanner, stage evaluator, scanner fetch, strip buffer and crossbar
+were rewritten so that Icarus 13 accepts their listed constructs, and every
+unit synthesizes cell for cell as before. The forms used are given in the
+"Four-state run" subsection of the verification chapter of the
+specification. In short, assignment patterns became concatenations, members
+of unpacked array elements became bit ranges of the element, the copied
+unpacked arrays became packed arrays with element 0 first, and the
+engine's two bare blocks became `if (1)` blocks. Three places write out the
+iterations of a loop (the eight evaluator cells, the six fetch slots and
+the two grouping lanes), because Icarus cannot index a packed array by a
+loop variable before a further select.
+
+The earlier trial changed the late tables by 340 LUT4 because Yosys maps a
+unit's logic in the order in which `read_slang` creates its cells and
+wires. A rewrite that reads the same bits but adds a local variable, a
+function argument or a shift renames or reorders them, and that alone moves
+the count of a unit. The late tables give 2,877 LUT4 alone and 3,239 inside
+`kb_top` from the same RTL, and a copy of `skipped` as a flat vector gave
+3,259 alone. Each rewrite was therefore compared first as RTLIL after
+`proc; opt_clean`, without source attributes, against the base commit, and
+kept only where that text was the same. It is the same in every changed
+unit except the scanner fetch, where the one-bit write of `last_group` into
+the tag queue fills the other bits with copies of the data rather than x.
+Synthesis of both scanners is the same.
+
+Three constructs could not be rewritten that way. The late tables, the
+coefficient package and the scaler filter that reads it are unchanged, and
+the scanner keeps its construct:
+
+| Construct | Forms tried | Result |
+|---|---|---|
+| `kb_late_tables`: function result selected by `turn` (line 104), packed 2-D arrays by two loop variables (137, 139, 212, 241) | local copy of the result, flat `quarter`, `lane_ram`, `grant` and `lane_data`, `skipped` through a function | 2,877 LUT4 alone as before, but 3,165 against 3,239 in `make synth`; a flat copy of `skipped` 3,259 and every array flat 3,375 alone |
+| `kb_lanczos_pkg::MAGNITUDE` | flat packed vector, one net per tap in the filter | 1,028 TRELLIS_FF against 964 in `kb_scaler` with `SCALE=1` |
+| same | flat packed vector, rows through an unpacked net in the filter | 964 TRELLIS_FF as before, LUT4 765, 768, 764, 767, 762, 762, 760, 759 against 769, 766, 760, 762, 759, 759, 757, 754 for scales 1 to 8; the RTLIL differed for each of 19 places of the row assignments in the filter |
+| `kb_scanner`: element 0 of `score`, `count`, `alive` and `tags` continuously assigned, the others in a process (found once the members were rewritten) | `always_comb` for element 0, in place or at the end of the module | scanner A 5,128, 5,119 and 5,136 LUT4 against 5,132, scanner B 5,544 and 5,535 against 5,550 |
+
+The scanner keeps its other rewrites, whose RTLIL is the same, and still
+fails in Icarus on these four arrays. The crossbar's port hand-over, which
+Icarus also rejected once the listed member read was rewritten, kept its
+count with `group_wants` and `group_taken` declared as unpacked `[1:0]`
+arrays; a conditional, a shift and a function each changed it (4,209, 4,219
+and 4,232 LUT4 against 4,224).
+
+The SPI slave was given declared initial values first. `kb_control` then
+had 1,288 LUT4 and 2,605 TRELLIS_FF against 1,265 and 2,606, so they were
+taken out again. The slave now sets its shift state, `spi_miso`, toggles and
+held words in an `initial` block between `pragma translate_off` and
+`pragma translate_on`. `read_slang` leaves it out (the RTLIL of `kb_control`
+is the same), Verilator and Icarus run it.
+
+### Figures
+
+| Figure | Before | After | Command |
+|---|---|---|---|
+| Whole design, LUT4, CCU2C, TRELLIS_FF | 52,314, 5,832, 49,014 | 52,314, 5,832, 49,014 | `make synth SYNTH_JOBS=4`, `build/flow/synth_summary.txt`, before on a copy of 5b1b5f2 |
+| TRELLIS_DPR16X4, DP16KD, MULT18X18D, PFUMX, L6MUX21 | 1,246, 183, 101, 4,564, 2,282 | same | same |
+| Units of `make synth` (27 units and the top level) | | every cell type the same | `build/flow/split/*.log` |
+| `kb_control`, SPI start values declared | 1,265 LUT4, 2,606 FF | 1,288 LUT4, 2,605 FF (not kept) | `yosys -p "read_slang --top kb_control ...; synth_ecp5 -nowidelut -top kb_control; stat"` |
+
+Each changed unit alone, `synth_ecp5 -nowidelut` with the parameters of
+the design, gives the same count of every cell type before and after
+(LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4, DP16KD, MULT18X18D, PFUMX,
+L6MUX21, from `yosys -p "read_slang -G ... --top <unit> <files>;
+synth_ecp5 -nowidelut -top <unit>; tee -o <file> stat"`):
+
+| Unit | Parameters | Before and after |
+|---|---|---|
+| `kb_sensor_rx` | | 497, 76, 360, 0, 0, 0, 0, 0 |
+| `kb_luma_front` | | 105, 46, 296, 0, 0, 2, 0, 0 |
+| `kb_engine`, engine units as black boxes | | 292, 36, 480, 0, 0, 0, 0, 0 |
+| `kb_engine_frame` | `UNITS=17`, `EARLY_UNITS=2`, `LATE_UNITS=1` | 291, 36, 480, 0, 0, 0, 0, 0 |
+| `kb_grouping` | `SOURCES=9` | 2,278, 221, 1,508, 32, 2, 3, 0, 0 |
+| `kb_scaler` | `SCALE=1` to `8` | LUT4 769, 766, 760, 762, 759, 759, 757, 754, FF 964 to 955, 12 multipliers each |
+| `kb_scanner` | scanner A, scanner B | 5,132, 799, 8,336, 32, 5, 0, 1,408, 704 and 5,550, 955, 8,875, 32, 5, 0, 1,470, 735 |
+| `kb_scanner_fetch` | scanner A, scanner B | 947, 39, 3,567, 0, 0, 0, 384, 192 and 1,365, 195, 4,085, 0, 0, 0, 446, 223 |
+| `kb_stage_evaluator` | | 474, 76, 435, 4, 0, 0, 128, 64 |
+| `kb_strip_buffer` | `SCALE=0` to `5`, `READERS=2` | LUT4 629, 71, 345, 73, 73, 648, DP16KD 40, 32, 10, 8, 8, 9 |
+| `kb_strip_crossbar` | | 4,224, 0, 1,354, 0, 0, 0, 1,816, 908 |
+| `kb_control` | | 1,265, 205, 2,606, 13, 0, 0, 0, 0 |
+
+The comparison script reports a difference on a bad input: it flagged the
+SPI initial values above and a first form of the sensor receiver's queue
+read (508 LUT4 and 80 CCU2C against 497 and 76).
+
+### Tests and the four-state run
+
+The unit tests ran before the crossbar's last change (`group_wants` and
+`group_taken` made unpacked), which gives the same RTLIL. `scanner-lint`,
+`crossbar-test`, `make lint`, `make synth` and the top-level runs were
+repeated after it.
+
+| Check | Result |
+|---|---|
+| `make lint` | passes (Verilator `-Wall`, Yosys `read_slang`) |
+| `make front-lint front-unit` | 8 scenarios pass, 65,127 to 129,522 checks each, 0 failed |
+| `make control-lint control-unit` | 200 passed, 0 failed |
+| `make meta-lint meta-test` | crc 3, grouping 51, handoff 15, frame 34 passed, 0 failed |
+| `make scaler-lint scaler-test pyramid-test` | 557 and 65 passed, 0 failed |
+| `make strip-test strip-directed` | strips 0 to 4 63 passed each, strip 5 87, directed 5 of 5, 0 failed |
+| `make scanner-lint scanner-select crossbar-test scanner-test` | select proved; crossbar 5,141,898 and 4,780,333 passed; scanner A 14,663, scanner B 4,312 passed, 0 failed |
+| `make tb-normal3 tb-deadline` (Verilator build with `--build-jobs 4`) | `32 passed, 0 failed` and `64 passed, 0 failed` |
+| `make doc-check` | 3 passed, 0 failed |
+
+`make fourstate` still fails at elaboration, in 0.1 s. The log holds
+these 19 lines and nothing else; no module of the changed files appears in
+it:
+
+```
+rtl/pkg/kb_lanczos_pkg.sv:10: sorry: unpacked array parameters are not supported yet.
+rtl/engine/kb_late_lane.sv:652: syntax error
+rtl/engine/kb_late_lane.sv:654: error: Malformed statement
+rtl/engine/kb_late_lane.sv:685: syntax error
+rtl/engine/kb_late_lane.sv:689: error: Malformed statement
+rtl/engine/kb_late_tables.sv:104: syntax error
+rtl/engine/kb_late_tables.sv:104: error: Malformed conditional expression.
+rtl/engine/kb_segment_scheduler.sv:149: syntax error
+rtl/engine/kb_segment_scheduler.sv:150: error: Malformed statement
+rtl/engine/kb_segment_scheduler.sv:152: syntax error
+rtl/engine/kb_segment_scheduler.sv:152: error: Malformed statement
+rtl/engine/kb_segment_scheduler.sv:243: syntax error
+rtl/engine/kb_segment_scheduler.sv:243: error: Malformed statement
+rtl/engine/kb_segment_scheduler.sv:264: syntax error
+rtl/engine/kb_segment_scheduler.sv:264: error: Malformed statement
+rtl/engine/kb_segment_scheduler.sv:272: syntax error
+rtl/engine/kb_segment_scheduler.sv:272: error: Malformed statement
+rtl/engine/kb_segment_scheduler.sv:383: syntax error
+rtl/engine/kb_segment_scheduler.sv:383: error: Malformed statement
+```
+
+These are parse errors, so Icarus stops before elaborating any module. Each
+unit was therefore also elaborated alone (`iverilog -g2012 -s <unit>` with
+its packages and submodules):
+
+| Unit | Icarus 13 |
+|---|---|
+| `kb_sensor_rx`, `kb_luma_front`, `kb_control`, `kb_engine_frame`, `kb_grouping`, `kb_stage_evaluator`, `kb_scanner_fetch`, `kb_strip_buffer`, `kb_strip_crossbar` | elaborate |
+| `kb_scaler` | `kb_lanczos_pkg.sv:10: sorry: unpacked array parameters are not supported yet.` |
+| `kb_scanner` | `kb_scanner.sv:240` to `242`: `Variable 'score'` (`'count'`, `'alive'`) `cannot be driven by a continuous assignment`; `kb_scanner.sv:217, 219`: `Cannot perform procedural assignment to array word 'tags[s]' because it is also continuously assigned.` |
+| `kb_late_tables` | line 104 as above, the other listed lines not reached |
+| `kb_late_band`, `kb_late_lane`, `kb_segment_scheduler` | unchanged, as listed above |
+
+In a scratch copy with an idle stand-in for `kb_engine` (nothing of it is
+kept), the bench now runs to the end and passes, in 9.8 s:
+
+```
+fourstate: 1047.580 us: 110643 checks, 0 failures, reading ID
+fourstate: 1050.280 us: ID read 0x4b420001
+fourstate: 121247 checks: 54384 control, 12481 output, 54382 spi_miso
+PASS four-state run: no unknown control output after reset
+```
+
+The same copy with the SPI slave of the base commit gives the earlier
+result, `FAIL four-state run: 65 failures in 121247 checks`, with `spi_miso`
+X from the fall of `spi_cs_n` and the `ID` read 0.
+
+### Not checked
+
+No four-state run of the engine was made, so no engine output, embedded-data
+line or engine reset has been checked for X, and the stand-in run says
+nothing about them. The late lane, late band and segment scheduler were not
+touched, and the late tables and the coefficient table keep their
+constructs, so `kb_top` cannot elaborate in Icarus until those change. The
+forms that might keep the late tables' count were not exhausted; every one
+tried is in the table above. Place and route was not run, because the
+netlist is the same cell for cell. The unit testbenches of the late lanes
+(`late-test`) were not run, their RTL being unchanged. Synthesis of the
+units alone was done with `read_slang` of the whole file list and the unit
+as top, which for the late tables gives other counts than the same unit in
+`make synth`, so both were compared.
