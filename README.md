@@ -104,7 +104,7 @@ The figures below name the commit and the run record they come from.
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
-9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) fails at elaboration: Icarus 13 rejects the unpacked array parameter of `kb_lanczos_pkg` and, in the engine, members of elements of unpacked struct arrays (an assertion inside Icarus), assignment patterns with member names and about a dozen other constructs, listed by file and line in `runs/fourstate.md`. With the engine replaced by an idle stand-in in a scratch copy, `irq_n`, `sensor_reset_n` and the video pins pass, but `spi_miso` is X for the first transfer and every read returns 0, because the SPI slave's flops are cleared only by an edge of their clear or reset (a simulation effect, since the device starts them at their reset values). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
+9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated.
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
 11. The top-level testbench tracks `EVENTS.OVERRUN` only in the scenario `overrun`, whose heavy frames run all 32 stages on every window; elsewhere an overrun is caught through the frame header. In the reset scenarios, `glitch`, `feature`, `fv_lead`, `load`, `clock_stop` and `control_reset` every frame has the same luma statistics, so a statistics register stuck at an older frame is caught only in `normal3`, `malformed`, `deadline`, `overrun` and `limit`. `sensor_reset_n` is not judged from power-up to the first `ID` read (`runs/tb-top-gaps.md`).
 12. No planted-fault row falls on the flow settings yet; the two constraint rows are in the pin constraints. The equivalent row F002 is proven equivalent for every scale (`make faults-equivalence`, outside CI).
