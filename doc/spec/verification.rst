@@ -470,3 +470,139 @@ same luma statistics, because the variants only mirror and flip one scene, so
 a register that kept an older frame's value would pass there. The
 ``limit`` scenario's consecutive frames differ, and only there is
 ``LUMA_SQUARES_HIGH`` other than 0.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make tb-netlist`` runs the top-level testbench on the netlist that
+``make synth`` joins from the unit netlists (``build/flow/kb_top.json``), so
+that a fault of the unit-by-unit synthesis or of the join shows up as a
+failing scenario. Yosys writes the netlist as Verilog (``splitnets``, then
+``write_verilog -noattr``), and Verilator builds it with the testbench
+sources of ``tb/top`` and the cell models below. The testbench drives and
+reads the pins only, so every check of the RTL runs keeps its meaning on the
+netlist.
+
+The target runs ``normal3`` and ``deadline`` on the netlist and on the RTL.
+Both builds use ``tb/netlist/recording_dut.cpp`` in place of
+``tb/top/verilated_dut.cpp``. It is the same Verilated design under test,
+and it also writes every output line, sampled on the rising edge of
+``video_pclk``, to the file named by ``KB_VIDEO_RECORD``. A scenario passes
+when the netlist run ends with ``N passed, 0 failed``, its ``PASS`` and
+``FAIL`` lines equal those of the RTL run, and the two video records are the
+same byte for byte, embedded lines included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+     - Behaviour
+   * - ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``,
+       ``TRELLIS_DPR16X4``
+     - ``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` under
+       ``yosys-config --datdir``, read where Yosys installs them
+     - The Yosys models. Every flip-flop starts at its ``REGSET`` value,
+       which is how Yosys models the state after configuration
+   * - ``$_TBUF_`` (``spi_miso``)
+     - ``simcells.v`` under the same directory
+     - The Yosys model
+   * - ``EHXPLLL``
+     - ``tb/netlist/ehxplll.sv``
+     - The behaviour of the two PLL wrappers under ``KB_BEHAVIOURAL_PLL``.
+       Lock comes after ``LOCK_CYCLES`` rising input edges, which the make
+       fragment sets for each instance from the wrapper's own constant (64
+       for the upper-right PLL, 256 for the upper-left), and drops on ``RST``
+       when ``PLLRST_ENA`` is enabled or after two periods without an edge.
+       An output at the input frequency is the input gated by lock. Any
+       other output runs from the measured input period at
+       ``CLKFB_DIV`` x ``CLKOP_DIV`` / (``CLKI_DIV`` x its divider) times
+       the input frequency
+   * - ``DP16KD``
+     - ``tb/netlist/dp16kd.sv``
+     - Widths 1, 2, 4, 9 and 18 on each port, and 36 (written through port A
+       with byte enables on ``ADA[3:0]``, read through port B, low half on
+       ``DOA``). The three write modes, both reset modes, ``CSDECODE`` and
+       ``INITVAL``. A read that meets a write of the other port in the same
+       cycle returns the old data
+   * - ``MULT18X18D``
+     - ``tb/netlist/mult18x18d.sv``
+     - The 36-bit product of the two 18-bit inputs, each signed when its
+       ``SIGNEDA`` or ``SIGNEDB`` is 1
+   * - ``ODDRX1F``
+     - ``tb/netlist/oddrx1f.sv``
+     - ``D0`` and ``D1`` are registered on the rising edge of ``SCLK`` and
+       ``D1`` is retimed to the falling edge, so ``Q`` gives ``D0`` in the
+       high half and ``D1`` in the low half of the next cycle
+
+Yosys ships ``DP16KD``, ``MULT18X18D``, ``ODDRX1F`` and ``EHXPLLL`` as black
+boxes only, which is why the project has its own models of them. A model
+stops the simulation with ``$fatal`` at a setting it does not cover (output
+registers of ``DP16KD`` or ``MULT18X18D``, dynamic phase, ``CLKOS2``), and
+Verilator refuses a cell type that has no model.
+
+The netlist differs from the RTL run in two places that the testbench can
+see. Every flip-flop starts at its ``REGSET`` value where the RTL run starts
+it at 0, and ``video_pclk`` starts one output clock later after the output
+reset, because the ``ODDRX1F`` registers its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``tb-netlist``
+     - Writes and builds the netlist, builds the RTL with the recording
+       testbench, runs ``normal3`` and ``deadline`` on both and compares
+       them, logs in ``build/netlist/joined/run/`` (outside CI)
+   * - ``tb-netlist-build``
+     - The netlist build alone, ``build/netlist/joined/obj/tb_top``
+   * - ``tb-netlist-swapped``
+     - Joins the unit netlists again with those of scalers 1 and 2
+       exchanged (``tb/netlist/swap_units.py``), builds that netlist and
+       runs ``normal3`` on it. It fails unless the run fails or differs
+       from the RTL's
+
+``NETLIST_JSON`` and ``NETLIST_DIR`` select another netlist and build
+folder, and ``NETLIST_SCENARIOS`` other scenarios. Run the target with
+``SYNTH_JOBS=4`` when the synthesis must be redone and only four cores are
+free.
+
+The table gives the run of 2026-12-22 on the netlist of commit 36fe538,
+``make -k -j3 tb-netlist tb-netlist-swapped`` on four shared cores.
+``deadline`` matches the RTL exactly. ``normal3`` fails on the netlist,
+because its first frame after the model load is withheld with ``OVERRUN``
+where the RTL reports 4 records. Its other five frames are exact, and 678 of
+the 679 recorded video lines equal the RTL's, the exception being frame 1's
+first embedded line. The cause has not been found. The starting state of the
+flip-flops is the only difference the models add, but starting the engine
+units' set flip-flops at 0, as the RTL run does, in two groups did not remove
+the failure. The target fails until the cause is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - Netlist build, Verilator
+     - 238 MB of C++, 4.9 GB at most
+     - 14 min alone, 17 min beside a second build
+   * - ``normal3``, netlist
+     - 29 passed, 2 failed (frame 1 payload, and the scenario check that
+       every frame carries records)
+     - 21 min for 9.8 ms
+   * - ``deadline``, netlist
+     - 67 passed, 0 failed, lines and video equal to the RTL's
+     - 51 min for 23.0 ms
+   * - ``normal3``, join with scalers 1 and 2 exchanged
+     - 24 passed, 7 failed, video differs (caught)
+     - 24 min after its own build
+   * - ``tb-netlist`` and ``tb-netlist-swapped`` together, from the joined
+       netlist
+     - ``tb-netlist`` fails on ``normal3``
+     - 1 h 08 min
+
+The netlist simulates about 17 times slower than the RTL. ``tb-netlist``
+alone takes about 70 minutes on four cores from a current synthesis, most of
+it in ``deadline``. The run record is ``runs/netlist-smoke.md``.
