@@ -37,6 +37,7 @@ Other targets, outside CI:
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
+| `make tb-netlist` | The top-level testbench's `normal3` and `deadline` on the joined netlist, against the RTL (fails, see the known issues) |
 | `make faults-equivalence` | A Yosys proof that the equivalent planted fault F002 leaves `kb_scaler` unchanged at every scale |
 | `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
@@ -104,7 +105,7 @@ The figures below name the commit and the run record they come from.
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
-9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated.
+9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
 11. The top-level testbench tracks `EVENTS.OVERRUN` only in the scenario `overrun`, whose heavy frames run all 32 stages on every window; elsewhere an overrun is caught through the frame header. In the reset scenarios, `glitch`, `feature`, `fv_lead`, `load`, `clock_stop` and `control_reset` every frame has the same luma statistics, so a statistics register stuck at an older frame is caught only in `normal3`, `malformed`, `deadline`, `overrun` and `limit`. `sensor_reset_n` is not judged from power-up to the first `ID` read (`runs/tb-top-gaps.md`).
 12. No planted-fault row falls on the flow settings yet; the two constraint rows are in the pin constraints. The equivalent row F002 is proven equivalent for every scale (`make faults-equivalence`, outside CI).
@@ -115,3 +116,4 @@ The figures below name the commit and the run record they come from.
 17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
 18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
 19. The proposed late-side arrangement (known issue 2) has seven open review cases, E1 to E7 of `doc/design_review.rst`, four of them high: its row scan does not deliver a segment's windows in column order across rows, as the lane's ring needs (E1); the scheduler has no strip close (E2); `keep_row` has no term for survivors waiting in the store (E3); a taken-bit store fills by its span, not its count (E4); a 128-window lane queue with prefetch can stall dispatch (E5); with the field upgrade's tenth it does not fit the device, at about 87,750 TRELLIS_COMB (E6); and the model's bands start at any row (E7). With the model's shortcuts replaced, `band-40` ends 68.7 lines after line 720 against 28.1 (`runs/late-arrangement-review.md`).
+20. The netlist smoke test fails (`make tb-netlist`, outside CI, netlist of 36fe538): on the joined netlist `deadline` matches the RTL run line for line, but `normal3` withholds its first frame after the model load with `OVERRUN` where the RTL reports 4 records (29 passed, 2 failed). The cause is not found. The netlist starts every flip-flop at its set or reset value where the RTL run starts it at 0, so a state element without a working reset is the first suspect; two debug builds that started the engine's set flip-flops at 0 still overran. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
