@@ -83,7 +83,7 @@ The figures below name the commit and the run record they come from.
 | Top-level testbench against the model, short frames | 14 of 15 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `make -k -j4 tb-selftest tb-normal3 ... tb-control_reset` on the RTL of 36fe538, `runs/tb-top-gaps.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411, and the same on 63abaad with the `overrun` scenario |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone of e15b078 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 360 s (424 s on bad5a44 with place-and-route runs sharing the machine) | `.ci/run` on e15b078 and bad5a44 |
+| CI within twenty minutes | `.ci/run` on a fresh clone of d22e429 with an empty HOME and 12 jobs: 52 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 479 s with helper runs sharing the machine | `.ci/run` on d22e429 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
 
