@@ -75,17 +75,17 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design fits the device | 76,069 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 49,036 flip-flops (58%) | `make pack` in `.ci/run` on bad5a44, `runs/full-synth-3.md` |
+| The design fits the device | 75,999 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 48,990 flip-flops (58%) | `make pack` in `.ci/run` on d22e429; `runs/full-synth-3.md` for the breakdown on f40a411 |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
 | Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
 | Top-level testbench against the model, short frames | 14 of 15 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `make -k -j4 tb-selftest tb-normal3 ... tb-control_reset` on the RTL of 36fe538, `runs/tb-top-gaps.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411, and the same on 63abaad with the `overrun` scenario |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9 (with its service order, 1f5d088), scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone of d22e429 with an empty HOME and 12 jobs: 52 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 479 s with helper runs sharing the machine | `.ci/run` on d22e429 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent | `.ci/run` on d22e429, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
 ### Open
 
