@@ -92,12 +92,12 @@ The figures below name the commit and the run record they come from.
 | What | Figure | Source |
 |---|---|---|
 | Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed with router2 (stalls at about 66,500 to 87,000 overused wires) or router1 (half the arcs left after 6,846 s); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md`, `runs/pnr-2.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 12 passed, 2 failed. `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` and `make tb-full60` on f40a411 |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 13 passed, 2 failed on 40b9878 (12 and 2 on f40a411). `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` on 40b9878, `make tb-full60` on f40a411 |
 | Cycle model, every scenario that averages 5 carried by a buildable arrangement | Run scan (128 band RAMs a lane) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines and `split-248` by 15.2; with a ring of five tile columns and 28-row bands (140 band RAMs) every scenario is carried on its tail; the RTL's arrangement overruns even `plan` | `runs/late-arrangement.md` |
 
 ### Known issues
 
-1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
+1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on 40b9878: 13 passed, 2 failed). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
 2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. A group-sweep rule (aligned groups of eight window rows, each row's survivors in their own list, prefixes merged by column) does about as well with the same storage: `plan`, `targets` and `split-100` carried, `split-248` 6.5 lines over, `band-40` overrun (`runs/late-group-sweep.md`). The plainest lane (ring gated by tile column, round-robin issue, no prefetch) with the group sweep and that storage carries `plan`, `targets` and `split-100` on their tails, the loads that `tb-normal5` and `tb-full` withhold today (`runs/late-sweep-plain.md`). None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. This target has now missed four different attempts on the placement of f40a411 (76,069 TRELLIS_COMB, 90%): router2 with its default weights on seeds 1 and 2 (stalled at 70,000 to 87,000 overused wires), router2 with its other weights (stalled at about 66,500), router1 twice (the second run had 169,983 of 339,497 arcs left after 6,846 s, about seven hours from the end at its last rate), and a netlist with the lane buses cut to 128 wires (stalled at about 62,000) (`runs/pnr-1.md`, `runs/pnr-2.md`). The cause is the utilization: the lowest overuse falls from 96,535 at 94% to 62,287 at 89%, and the congestion covers the left two thirds of the device, following the units' size. The packer adds 4,571 carry-in and carry-out cells for the 1,129 short `CCU2C` chains. The placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz; nextpnr names no critical path before routing, and the placed netlist has engine nets of 880 to 1,569 sinks spread over most of the device (the engine reset, the scanners' fetch stalls, `frame_start`). The heap placer cannot legalize the design. The next place and route waits for the late side's new arrangement and should aim at about 80%.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
