@@ -566,10 +566,19 @@ The lane takes the stage count from ``frame_config.stage_count`` at
 ``frame_start``. ``frame_abort`` empties the slots, the window queue with its
 front and next registers, and the output queue at once. The lane then
 refuses windows for 17 cycles and until its outstanding tiles have arrived,
-and is idle within 64 cycles. While the stage count is 8 or less, every
-window is dropped at the front of the queue once its tile columns are
-loaded, because the scanners accept those windows themselves. Such a window
-does not set ``entry_error``.
+and is idle within 64 cycles.
+
+When the stage count is 8 or less the scanners accept or reject every window
+themselves and send no survivors, so the scheduler normally gives the lanes
+nothing. A window that still reaches a lane in such a frame is dropped in
+the cycle it is taken, and it does not set ``entry_error``. The lane takes
+such windows at one a cycle (``entry_ready`` is high except during the hold
+after ``frame_abort``) and starts no segment. It requests no tile, reads no
+table, commits no evaluation and detects no window. ``idle`` and
+``band_loaded`` stay as they are with no segment, so the lane holds no strip
+rows for these windows. A window of the previous frame that is still in the
+queue at a ``frame_start`` with a stage count of 8 or less is dropped at the
+front of the queue once its tile columns are loaded.
 
 ``entry_error`` is cleared by reset and by ``frame_start``. Once a window has
 been dropped under the rules of "Band load", it stays set until the next

@@ -564,9 +564,10 @@ You run it with ``make fourstate``, which checks that the ``iverilog`` on
 target is outside CI, because ``kb_top`` does not yet elaborate in Icarus 13
 and the target fails.
 
-Icarus 13 rejects the following constructs of the design. An assertion
-inside Icarus stops elaboration at the first one it meets in a module, so
-the list is complete only for the constructs that the elaboration reached.
+Icarus 13 still rejects the following constructs of the design. An
+assertion inside Icarus stops elaboration at the first one it meets in a
+module, so the list is complete only for the constructs that the
+elaboration reached.
 
 .. list-table::
    :header-rows: 1
@@ -575,41 +576,359 @@ the list is complete only for the constructs that the elaboration reached.
      - Where
    * - Unpacked array parameter
      - ``kb_lanczos_pkg::MAGNITUDE``
-   * - Assignment pattern with member names (``'{kind: ...}``) or with a
-       type (``window_word_t'{...}``)
-     - ``kb_sensor_rx``, ``kb_grouping``, ``kb_late_lane``, ``kb_scanner``,
-       ``kb_segment_scheduler``, ``kb_strip_buffer``
+   * - Assignment pattern with member names (``'{kind: ...}``)
+     - ``kb_late_lane``, ``kb_segment_scheduler``
    * - Bit select of a function result
-     - ``kb_grouping``, ``kb_late_tables``
-   * - Generate block without ``if`` or ``for``
-     - ``kb_engine`` (``strip0``, ``strip5``)
+     - ``kb_late_tables``
    * - Member of an element of an unpacked array of structs
-     - ``kb_sensor_rx``, ``kb_late_lane``, ``kb_scanner``,
-       ``kb_scanner_fetch``, ``kb_segment_scheduler``, ``kb_strip_buffer``,
-       ``kb_strip_crossbar``
+     - ``kb_late_lane``, ``kb_segment_scheduler``
    * - Copy of a whole unpacked array in a procedure
-     - ``kb_scaler``, ``kb_late_band``, ``kb_scanner_fetch``
-   * - Element of a packed multidimensional array indexed by a loop variable
-     - ``kb_grouping``, ``kb_late_band``, ``kb_late_tables``,
-       ``kb_stage_evaluator``, ``kb_scanner_fetch``
-   * - Enum assigned from a conditional of two enum values
-     - ``kb_luma_front``, ``kb_engine_frame``, ``kb_grouping``
-   * - Struct parameter read by member, packed-array parameter
-     - ``kb_strip_buffer`` (``LAYOUT``, ``MEMBER_TILES``), ``kb_late_band``
-       (``TILE_TABLE``, ``ROW_TABLE``, ``GROUP_TABLE``)
+     - ``kb_late_band``
+   * - Element of a packed multidimensional array indexed by a loop
+       variable, with a further select
+     - ``kb_late_band``, ``kb_late_tables``
+   * - Struct member written by index in a constant function, packed struct
+       array parameter
+     - ``kb_late_band`` (``TILE_TABLE``, ``ROW_TABLE``, ``GROUP_TABLE``)
+   * - Array whose first element is continuously assigned and whose others
+       are assigned in a process
+     - ``kb_scanner`` (``score``, ``count``, ``alive``, ``tags``)
 
 Note that Icarus 13 accepts a parameter of a packed struct array type but
 reads its elements as zero, so the tables of ``kb_late_band`` must be read
 through a net or rewritten before a run can be trusted.
 
-The control, capture and output areas elaborate once ``kb_sensor_rx`` and
-``kb_luma_front`` are rewritten. In that state, with an idle stand-in for
-the engine, ``irq_n``, ``sensor_reset_n`` and the video pins pass, but the
-SPI slave does not. Its shift state is cleared by a rising edge of the
-clear, and its toggles and held words by a rising edge of the control
-reset. Both are already high at time zero, and ``spi_sck`` does not run
-before the first transfer, so these flops stay X. ``spi_miso`` is then X for
-the command, address and dummy bytes of the first transfer, and every read
-returns 0. The device starts these flops at their reset values, so the
-failure is one of simulation, but the four-state run cannot pass until the
-slave is reset without an edge.
+A rewrite for Icarus must keep the cell counts of its unit under
+``synth_ecp5 -nowidelut``. Yosys maps a unit's logic in the order in which
+``read_slang`` created its cells and wires, so a form that only renames or
+reorders them can move the LUT4 count of a unit by several percent in either
+direction. You therefore check a rewrite first by comparing the unit's RTLIL
+after ``proc; opt_clean``, without the source attributes, with that of the
+base, and then by synthesis. The rewrites in the design use forms that give
+the same RTLIL:
+
+- a concatenation, or a cast of one to the struct type, for an assignment
+  pattern,
+- a bit range of the element for a member of an unpacked struct array
+  element, and of the struct for a member of a struct parameter or a member
+  array indexed by a loop variable, with the layout given in a comment,
+- a size cast for a select of a function result or of the low bits of an
+  element,
+- a cast to the enum type for a conditional of two enum values,
+- ``if (1)`` around a named generate block,
+- a packed array with element 0 first (``[0:N-1]``) for an unpacked array
+  that is copied whole, with ``ASCRANGE`` waived for Verilator,
+- an unpacked array declared ``[1:0]`` for a packed one whose element is
+  picked by a signal before a bit is selected,
+- a flat vector for a packed array parameter, and
+- the statements written out where a loop variable indexes a packed array
+  before a further select.
+
+A local copy of an element, a function that takes the element as an
+argument and a shift all give different RTLIL. In the late tables, the
+coefficient table and the scanner's chains every form tried that Icarus
+accepts changed the count, so they keep the constructs listed above.
+
+The SPI slave's shift state, ``spi_miso``, toggles and held words are
+cleared only by an edge of their clear or of the control reset. Both are
+high from time zero and ``spi_sck`` does not run before the first transfer,
+so in a four-state simulation these flops would stay X and every read would
+return 0. The device starts them at their reset values. The slave sets the
+same values in an ``initial`` block between ``pragma translate_off`` and
+``pragma translate_on``, which Verilator and Icarus run and ``read_slang``
+leaves out. Declared initial values are not used, because they change the
+mapping of ``kb_control`` (1,288 LUT4 against 1,265).
+
+With the engine replaced by an idle stand-in, the rest of ``kb_top``
+elaborates and the bench passes: 121,247 checks, no failure, and ``ID``
+reads 0x4B420001.
+
+Crossbar and late lane unit tests
+---------------------------------
+
+Crossbar
+~~~~~~~~
+
+The crossbar test runs ``kb_strip_crossbar`` under Verilator with traffic on
+all nine reader ports and answers every strip request with a tile made from
+its port and fields. A reference arbiter, written from the crossbar's
+"Arbitration" subsection, gives the expected ``*_request_ready`` of every
+reader in every cycle. It applies rules 1 to 3, the port owners, and rule 4
+with a service order for each group that starts ascending after reset. The
+strip requests and the responses are checked against the reference's
+grants, and the invariants (one lane of a group and one request on a port
+accepted in a cycle, a response exactly ``TILE_LATENCY`` cycles after its
+request, the tile on every lane of the bus) are checked from the outputs
+alone.
+
+The test also holds the crossbar to the two bounds of that subsection. A
+monitor counts, for every lane, the cycles in which the lane is a candidate
+by rules 1 to 3 and is not accepted, and clears the count when the lane is
+accepted and during reset. The monitor follows the port owners from the
+crossbar's own grants rather than from the reference, so that a wrong grant
+cannot hide in the reference's state. In every phase the count must never
+exceed 3 for lanes 0 to 3 or 2 for lanes 4 to 6. In the two timed phases
+below, every lane request is also timed from its first cycle to its
+acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Traffic
+     - Added checks
+   * - Light, heavy and medium load
+     - Requests on every port, kept, replaced or withdrawn at random
+     -
+   * - Lanes on scale 0 beside scanner A
+     - Most lane requests on ports 0 and 1, held until accepted
+     -
+   * - Lanes on one port
+     - Most lane requests on port 4, held until accepted
+     -
+   * - Scanners free each port once in 8 cycles
+     - Each scanner stays on one of its own ports for at most 7 cycles in a
+       row. Every lane holds its request until it is accepted, and half of
+       the new requests go to port 0 and a fifth to port 2. No request goes
+       to a port marked in ``TWO_CYCLE_PORTS``
+     - The scanners leave each port free once in every *F* = 8 cycles, and
+       every lane is accepted within *n*\ :sub:`g` (*n*\ :sub:`h` + 1) *F*
+       + 2 (*n*\ :sub:`g` - 1) cycles of its first request, 134 for lanes 0
+       to 3 and 124 for lanes 4 to 6
+   * - Review case D1
+     - Scanner A on port 0 in 7 of every 8 cycles, lane 0 on port 0 holding
+       its request, lanes 2 and 3 on port 2 in every cycle, lane 1 idle,
+       scanner B and lanes 4 to 6 on ports 3 and 4
+     - Lane 0 is accepted in one of its first 3 free cycles of port 0 and
+       within 24 cycles of its request
+   * - Short resets, reset in mid-traffic
+     - Resets of 1 to 3 cycles at random, and a reset under heavy load
+     -
+
+The timed phases start with no request in flight. A run fails unless every
+rule was exercised, among them a lane passed in 3 candidate cycles in
+group 0 and in 2 in group 1, a candidate served ahead of a lower-numbered
+one, and a lane without a request keeping its place ahead of the served one.
+The test prints the most candidate cycles passed for each lane after every
+phase, and the longest waits after the timed ones. You can run one seed by
+hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
+*CYCLES* is the length of a full phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``crossbar-test``
+     - Seed 1 with 20,000 cycles a phase, once as built and once with ports
+       5 and 6 taking two cycles a tile (CI)
+   * - ``crossbar-planted``
+     - Builds the test on a copy of the crossbar for each row of
+       ``tb/unit/crossbar/planted.txt`` and requires every run to fail.
+       ``scanner-planted`` runs it too
+   * - ``scanner-full``
+     - Seeds 2 to 4 with 400,000 cycles a phase, and seed 5 with the
+       two-cycle ports
+
+The planted faults on the service order are a group whose order never
+changes (``served-stays``), a group that takes its last candidate in the
+order instead of the first (``last-candidate``) and group 1's order reset
+to descending lane numbers (``order-reset-reversed``).
+
+Late lane
+~~~~~~~~~
+
+The lockstep testbench (``make late-test``) runs ``kb_late_lane`` beside
+its previous form and compares every output in every cycle, for segments
+whose windows need at most four tile columns, where the ring does not
+change the lane's timing. The previous form is kept as it was, except in
+frames with a stage count *T* of 8 or less. There it follows the lane's
+"Frame control" subsection, so a window is dropped in the cycle it is taken
+and starts no segment. A run passes only if it took windows in such frames.
+
+The ring testbench (``make late-ring``) checks the same rule on its own.
+While *T* ≤ 8, from 64 cycles after any ``frame_abort``, the lane must
+present no tile request and hold ``idle`` and ``band_loaded`` high, so that
+the segment scheduler keeps no strip row for it. Each check fails at most
+once a segment. The checks of commits, table reads and detections are the
+same as in other frames. ``late-planted`` builds the ring testbench on a
+lane that keeps such windows (``entry_take`` without the stage-count term)
+and requires it to fail.
+
+Unit test results
+~~~~~~~~~~~~~~~~~
+
+The runs below are on the RTL of commit 1f5d088. The previous crossbar and
+lane are the files of commit 47c48e5, built with the same testbenches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make crossbar-test``
+     - 5,141,898 passed, 0 failed, and 4,780,333 passed, 0 failed with
+       two-cycle ports. At most 3 and 2 candidate cycles passed, longest
+       waits 63 (group 0) and 49 (group 1) cycles in the timed phase, lane
+       0 of case D1 accepted within 7 cycles in its first free cycle
+   * - ``make crossbar-planted``
+     - 11 of 11 planted faults caught. ``served-stays`` and
+       ``last-candidate`` fail both bounds and the reference comparison,
+       ``order-reset-reversed`` the reference comparison only
+   * - Crossbar test on the previous crossbar
+     - 4,662,904 passed, 236,603 failed. 9,075 cycles over the bound in
+       candidate cycles (up to 12 in group 0 and 6 in group 1 outside case
+       D1). Case D1 fails, with lane 0 served once in 10,000 cycles and
+       passed in 1,248 free cycles of port 0. The waits of the timed phase
+       (at most 82 cycles) stay within the bound in cycles
+   * - ``make late-test``
+     - Every run passes. The lockstep run gives 3 passed, 0 failed, with no
+       mismatch in 300,196 cycles and 430 windows taken with *T* ≤ 8
+   * - ``make late-ring``
+     - 544,254 passed, 0 failed, 40 of 600 segments with *T* ≤ 8
+   * - ``make late-directed``
+     - 49, 13 and 365 passed, 0 failed
+   * - ``make late-planted``
+     - Every planted fault caught, the kept windows with 27,088 failures of
+       82,611 checks
+   * - Lockstep and ring tests on the previous lane
+     - The lockstep run mismatches in 182,137 cycles from cycle 43,443, in
+       the first frame with *T* = 8. The ring run gives 617,615 passed and
+       156 failed, 52 each in tile order, ``idle`` and ``band_loaded``, one
+       in each segment with *T* ≤ 8, and no other failure
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make tb-netlist`` runs the top-level testbench on the netlist that
+``make synth`` joins from the unit netlists (``build/flow/kb_top.json``), so
+that a fault of the unit-by-unit synthesis or of the join shows up as a
+failing scenario. Yosys writes the netlist as Verilog (``splitnets``, then
+``write_verilog -noattr``), and Verilator builds it with the testbench
+sources of ``tb/top`` and the cell models below. The testbench drives and
+reads the pins only, so every check of the RTL runs keeps its meaning on the
+netlist.
+
+The target runs ``normal3`` and ``deadline`` on the netlist and on the RTL.
+Both builds use ``tb/netlist/recording_dut.cpp`` in place of
+``tb/top/verilated_dut.cpp``. It is the same Verilated design under test,
+and it also writes every output line, sampled on the rising edge of
+``video_pclk``, to the file named by ``KB_VIDEO_RECORD``. A scenario passes
+when the netlist run ends with ``N passed, 0 failed``, its ``PASS`` and
+``FAIL`` lines equal those of the RTL run, and the two video records are the
+same byte for byte, embedded lines included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+     - Behaviour
+   * - ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``,
+       ``TRELLIS_DPR16X4``
+     - ``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` under
+       ``yosys-config --datdir``, read where Yosys installs them
+     - The Yosys models. Every flip-flop starts at its ``REGSET`` value,
+       which is how Yosys models the state after configuration
+   * - ``$_TBUF_`` (``spi_miso``)
+     - ``simcells.v`` under the same directory
+     - The Yosys model
+   * - ``EHXPLLL``
+     - ``tb/netlist/ehxplll.sv``
+     - The behaviour of the two PLL wrappers under ``KB_BEHAVIOURAL_PLL``.
+       Lock comes after ``LOCK_CYCLES`` rising input edges, which the make
+       fragment sets for each instance from the wrapper's own constant (64
+       for the upper-right PLL, 256 for the upper-left), and drops on ``RST``
+       when ``PLLRST_ENA`` is enabled or after two periods without an edge.
+       An output at the input frequency is the input gated by lock. Any
+       other output runs from the measured input period at
+       ``CLKFB_DIV`` x ``CLKOP_DIV`` / (``CLKI_DIV`` x its divider) times
+       the input frequency
+   * - ``DP16KD``
+     - ``tb/netlist/dp16kd.sv``
+     - Widths 1, 2, 4, 9 and 18 on each port, and 36 (written through port A
+       with byte enables on ``ADA[3:0]``, read through port B, low half on
+       ``DOA``). The three write modes, both reset modes, ``CSDECODE`` and
+       ``INITVAL``. A read that meets a write of the other port in the same
+       cycle returns the old data
+   * - ``MULT18X18D``
+     - ``tb/netlist/mult18x18d.sv``
+     - The 36-bit product of the two 18-bit inputs, each signed when its
+       ``SIGNEDA`` or ``SIGNEDB`` is 1
+   * - ``ODDRX1F``
+     - ``tb/netlist/oddrx1f.sv``
+     - ``D0`` and ``D1`` are registered on the rising edge of ``SCLK`` and
+       ``D1`` is retimed to the falling edge, so ``Q`` gives ``D0`` in the
+       high half and ``D1`` in the low half of the next cycle
+
+Yosys ships ``DP16KD``, ``MULT18X18D``, ``ODDRX1F`` and ``EHXPLLL`` as black
+boxes only, which is why the project has its own models of them. A model
+stops the simulation with ``$fatal`` at a setting it does not cover (output
+registers of ``DP16KD`` or ``MULT18X18D``, dynamic phase, ``CLKOS2``), and
+Verilator refuses a cell type that has no model.
+
+The netlist differs from the RTL run in two places that the testbench can
+see. Every flip-flop starts at its ``REGSET`` value where the RTL run starts
+it at 0, and ``video_pclk`` starts one output clock later after the output
+reset, because the ``ODDRX1F`` registers its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``tb-netlist``
+     - Writes and builds the netlist, builds the RTL with the recording
+       testbench, runs ``normal3`` and ``deadline`` on both and compares
+       them, logs in ``build/netlist/joined/run/`` (outside CI)
+   * - ``tb-netlist-build``
+     - The netlist build alone, ``build/netlist/joined/obj/tb_top``
+   * - ``tb-netlist-swapped``
+     - Joins the unit netlists again with those of scalers 1 and 2
+       exchanged (``tb/netlist/swap_units.py``), builds that netlist and
+       runs ``normal3`` on it. It fails unless the run fails or differs
+       from the RTL's
+
+``NETLIST_JSON`` and ``NETLIST_DIR`` select another netlist and build
+folder, and ``NETLIST_SCENARIOS`` other scenarios. Run the target with
+``SYNTH_JOBS=4`` when the synthesis must be redone and only four cores are
+free.
+
+The table gives the run of 2026-12-22 on the netlist of commit 36fe538,
+``make -k -j3 tb-netlist tb-netlist-swapped`` on four shared cores.
+``deadline`` matches the RTL exactly. ``normal3`` fails on the netlist,
+because its first frame after the model load is withheld with ``OVERRUN``
+where the RTL reports 4 records. Its other five frames are exact, and 678 of
+the 679 recorded video lines equal the RTL's, the exception being frame 1's
+first embedded line. The cause has not been found. The starting state of the
+flip-flops is the only difference the models add, but starting the engine
+units' set flip-flops at 0, as the RTL run does, in two groups did not remove
+the failure. The target fails until the cause is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - Netlist build, Verilator
+     - 238 MB of C++, 4.9 GB at most
+     - 14 min alone, 17 min beside a second build
+   * - ``normal3``, netlist
+     - 29 passed, 2 failed (frame 1 payload, and the scenario check that
+       every frame carries records)
+     - 21 min for 9.8 ms
+   * - ``deadline``, netlist
+     - 67 passed, 0 failed, lines and video equal to the RTL's
+     - 51 min for 23.0 ms
+   * - ``normal3``, join with scalers 1 and 2 exchanged
+     - 24 passed, 7 failed, video differs (caught)
+     - 24 min after its own build
+   * - ``tb-netlist`` and ``tb-netlist-swapped`` together, from the joined
+       netlist
+     - ``tb-netlist`` fails on ``normal3``
+     - 1 h 08 min
+
+The netlist simulates about 17 times slower than the RTL. ``tb-netlist``
+alone takes about 70 minutes on four cores from a current synthesis, most of
+it in ``deadline``. The run record is ``runs/netlist-smoke.md``.

@@ -88,14 +88,17 @@ module kb_late_lane
   logic [8:0] last_stage;
   logic [8:0] second_last_stage;
   logic single_stage;
+  logic early_only;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      early_only <= 1'b1;
       stage_count <= 9'd0;
       last_stage <= 9'h1ff;
       second_last_stage <= 9'h1fe;
       single_stage <= 1'b0;
     end else if (frame_start) begin
+      early_only <= frame_config.stage_count <= 9'(EARLY_STAGES);
       stage_count <= frame_config.stage_count;
       last_stage <= frame_config.stage_count - 9'd1;
       second_last_stage <= frame_config.stage_count - 9'd2;
@@ -225,12 +228,14 @@ module kb_late_lane
                       && entry_window.y >= segment_top && 11'(entry_window.y) <= segment_bottom
                       && entry_window.x >= last_x && 12'(entry_window.x) <= {segment_reach, 3'd0};
   assign entry_fits = active ? later_fits : first_fits;
-  assign accept = entry_fire && entry_fits;
+  // Windows of a frame that the scanners finish themselves are taken and
+  // dropped at once, so that no band loads for them
+  assign accept = entry_fire && entry_fits && !early_only;
 
   always_ff @(posedge clk) begin
     if (rst || frame_start)
       entry_error <= 1'b0;
-    else if (entry_fire && !entry_fits)
+    else if (entry_fire && !entry_fits && !early_only)
       entry_error <= 1'b1;
   end
 

@@ -37,9 +37,14 @@ Other targets, outside CI:
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
+| `make tb-netlist` | The top-level testbench's `normal3` and `deadline` on the joined netlist, against the RTL (fails, see the known issues) |
+| `make faults-equivalence` | A Yosys proof that the equivalent planted fault F002 leaves `kb_scaler` unchanged at every scale |
 | `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
 | `make cyclemodel-ring` | The cycle model with the late band ring |
+| `make cyclemodel-arrangement` | The cycle model's buildable late-side arrangements (`runs/late-arrangement.md`) |
+| `make cyclemodel-sweep`, `make cyclemodel-sweep-lanes`, `make cyclemodel-sweep-plain` | The group-sweep segment rule, with fewer lanes, and with the plainest lane (`runs/late-group-sweep.md`, `runs/late-sweep-plain.md`) |
+| `make cyclemodel-profiles-arrangement` | The reference-model profiles with run scan's options |
 
 `build/` holds every result. Stages are redone when the content of their
 inputs changes. `make synth` elaborates `kb_top` once with its hierarchy,
@@ -70,45 +75,45 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design fits the device | 76,069 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 49,036 flip-flops (58%) | `make pack` in `.ci/run` on bad5a44, `runs/full-synth-3.md` |
+| The design fits the device | 75,999 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 48,990 flip-flops (58%) | `make pack` in `.ci/run` on d22e429; `runs/full-synth-3.md` for the breakdown on f40a411 |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
 | Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
 | Top-level testbench against the model, short frames | 14 of 15 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `make -k -j4 tb-selftest tb-normal3 ... tb-control_reset` on the RTL of 36fe538, `runs/tb-top-gaps.md` |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411, and the same on 63abaad with the `overrun` scenario |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 100.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone of e15b078 with an empty HOME and 12 jobs: 51 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 360 s (424 s on bad5a44 with place-and-route runs sharing the machine) | `.ci/run` on e15b078 and bad5a44 |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9 (with its service order, 1f5d088), scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
+| CI within twenty minutes | `.ci/run` on a fresh clone of d22e429 with an empty HOME and 12 jobs: 52 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 479 s with helper runs sharing the machine | `.ci/run` on d22e429 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught | `.ci/run` on bad5a44, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent | `.ci/run` on d22e429, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
 ### Open
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed (router2 stalls at about 70,000 to 87,000 overused wires); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 12 passed, 2 failed. `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` and `make tb-full60` on f40a411 |
+| Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed with router2 (stalls at about 66,500 to 87,000 overused wires) or router1 (half the arcs left after 6,846 s); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md`, `runs/pnr-2.md` |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 13 passed, 2 failed on 40b9878 (12 and 2 on f40a411). `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` on 40b9878, `make tb-full60` on f40a411 |
 | Cycle model, every scenario that averages 5 carried by a buildable arrangement | Run scan (128 band RAMs a lane) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines and `split-248` by 15.2; with a ring of five tile columns and 28-row bands (140 band RAMs) every scenario is carried on its tail; the RTL's arrangement overruns even `plan` | `runs/late-arrangement.md` |
 
 ### Known issues
 
-1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on f40a411). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
-2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
-3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream (`runs/pnr-1.md`). Placement completes, and the placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz, with a few thousand engine endpoints below zero slack; nextpnr names no critical path before routing. Router2 stops converging at 70,000 to 87,000 overused wires, and router1, started from a saved placement, routed a third of the arcs in 36 minutes. The wiring demand peaks at 2.1 times the mean around the strip read crossbar, whose two 256-bit lane buses and seven 256-bit strip ports cross that region (`tools/congestion_map.py`). A trial with the lane buses cut to 128 wires lowered the overuse by 5 to 13% and still stalled (at about 62,000), so narrower lane buses alone will not make the design routable; the utilization and the other long buses (strip ports into the crossbar, table responses to the lanes) must come down too.
+1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on 40b9878: 13 passed, 2 failed). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
+2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. A group-sweep rule (aligned groups of eight window rows, each row's survivors in their own list, prefixes merged by column) does about as well with the same storage: `plan`, `targets` and `split-100` carried, `split-248` 6.5 lines over, `band-40` overrun (`runs/late-group-sweep.md`). The plainest lane (ring gated by tile column, round-robin issue, no prefetch) with the group sweep and that storage carries `plan`, `targets` and `split-100` on their tails, the loads that `tb-normal5` and `tb-full` withhold today (`runs/late-sweep-plain.md`). None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
+3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. This target has now missed four different attempts on the placement of f40a411 (76,069 TRELLIS_COMB, 90%): router2 with its default weights on seeds 1 and 2 (stalled at 70,000 to 87,000 overused wires), router2 with its other weights (stalled at about 66,500), router1 twice (the second run had 169,983 of 339,497 arcs left after 6,846 s, about seven hours from the end at its last rate), and a netlist with the lane buses cut to 128 wires (stalled at about 62,000) (`runs/pnr-1.md`, `runs/pnr-2.md`). The cause is the utilization: the lowest overuse falls from 96,535 at 94% to 62,287 at 89%, and the congestion covers the left two thirds of the device, following the units' size. The packer adds 4,571 carry-in and carry-out cells for the 1,129 short `CCU2C` chains. The placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz; nextpnr names no critical path before routing, and the placed netlist has engine nets of 880 to 1,569 sinks spread over most of the device (the engine reset, the scanners' fetch stalls, `frame_start`). The heap placer cannot legalize the design. The next place and route waits for the late side's new arrangement and should aim at about 80%.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
-6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 91.5 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`), below the 100 MHz aim though above 75 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
+6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
-9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) fails at elaboration: Icarus 13 rejects the unpacked array parameter of `kb_lanczos_pkg` and, in the engine, members of elements of unpacked struct arrays (an assertion inside Icarus), assignment patterns with member names and about a dozen other constructs, listed by file and line in `runs/fourstate.md`. With the engine replaced by an idle stand-in in a scratch copy, `irq_n`, `sensor_reset_n` and the video pins pass, but `spi_miso` is X for the first transfer and every read returns 0, because the SPI slave's flops are cleared only by an edge of their clear or reset (a simulation effect, since the device starts them at their reset values). The netlist smoke test has not been run, and the joined netlist of the unit-by-unit synthesis has not been simulated. `make tb-full60` ran (all 60 frames withheld with `OVERRUN`, known issue 1).
+9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
 11. The top-level testbench tracks `EVENTS.OVERRUN` only in the scenario `overrun`, whose heavy frames run all 32 stages on every window; elsewhere an overrun is caught through the frame header. In the reset scenarios, `glitch`, `feature`, `fv_lead`, `load`, `clock_stop` and `control_reset` every frame has the same luma statistics, so a statistics register stuck at an older frame is caught only in `normal3`, `malformed`, `deadline`, `overrun` and `limit`. `sensor_reset_n` is not judged from power-up to the first `ID` read (`runs/tb-top-gaps.md`).
-12. The planted faults F002 and F007 were judged equivalent by reasoning, not by a proof. No row falls on the flow settings yet.
+12. No planted-fault row falls on the flow settings yet; the two constraint rows are in the pin constraints. The equivalent row F002 is proven equivalent for every scale (`make faults-equivalence`, outside CI).
 13. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
 14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
-16. A late lane can wait without bound for a crossbar port: with scanner A on port 0 in 7 of 8 cycles and two other lanes of its group loading from another port, group 0's round-robin passes the waiting lane in every free cycle (review case D1, low). The wait ends when the other loads finish, far inside the strip slack, and the crossbar test has no maximum-wait check.
-17. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
-18. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
-19. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crosses one `GAP` step later than before (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
-20. With a stage count of 8 or less a lane still loads the band of the windows it drops, for up to about 1,900 cycles; the specification says only that they are dropped (`runs/late-ring-test.md`).
+16. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
+17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
+18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
+19. The proposed late-side arrangement (known issue 2) has seven open review cases, E1 to E7 of `doc/design_review.rst`, four of them high: its row scan does not deliver a segment's windows in column order across rows, as the lane's ring needs (E1); the scheduler has no strip close (E2); `keep_row` has no term for survivors waiting in the store (E3); a taken-bit store fills by its span, not its count (E4); a 128-window lane queue with prefetch can stall dispatch (E5); with the field upgrade's tenth it does not fit the device, at about 87,750 TRELLIS_COMB (E6); and the model's bands start at any row (E7). With the model's shortcuts replaced, `band-40` ends 68.7 lines after line 720 against 28.1 (`runs/late-arrangement-review.md`).
+20. The netlist smoke test fails (`make tb-netlist`, outside CI, netlist of 36fe538): on the joined netlist `deadline` matches the RTL run line for line, but `normal3` withholds its first frame after the model load with `OVERRUN` where the RTL reports 4 records (29 passed, 2 failed). The cause is not found. The netlist starts every flip-flop at its set or reset value where the RTL run starts it at 0, so a state element without a working reset is the first suspect; two debug builds that started the engine's set flip-flops at 0 still overran. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
