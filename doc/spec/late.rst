@@ -1,11 +1,11 @@
 Late stages
 -----------
 
-The late side evaluates stages 8 to *T* - 1 for the windows that pass stage
-7 in a scanner. It has three units on the engine clock. The segment
-scheduler (``kb_segment_scheduler``) takes the scanners' survivors, groups
-each window row's survivors into segments and hands every segment to a free
-lane. Each of the seven lanes (``kb_late_lane``) copies its segment's band
+The late side evaluates the stages from 8 to the last stage for the windows
+that pass stage 7 in a scanner. It has three units on the engine clock. The
+segment scheduler (``kb_segment_scheduler``) takes the scanners' survivors,
+groups the survivors of eight window rows at a time into segments of up to
+96 columns and hands every segment to an idle lane. Each of the seven lanes (``kb_late_lane``) copies its segment's band
 of the strip into a local cache and evaluates the segment's windows one weak
 classifier per cycle. The lanes read their responses from 31 shared table
 RAMs (``kb_late_tables``), and the accepted windows go to grouping.
@@ -13,22 +13,20 @@ RAMs (``kb_late_tables``), and the accepted windows go to grouping.
 Area
 ~~~~
 
-A lane is below the 4,800 LUTs that the plan gives it. Synthesized alone with
-``synth_ecp5 -nowidelut``, a lane takes 2,817 ``LUT4``, 291 ``CCU2C``, 149
-``TRELLIS_DPR16X4`` and one DP16KD, which is 4,293 LUT sites when a ``CCU2C``
-counts as two and a ``TRELLIS_DPR16X4`` as six (run record
-``runs/late-ring-band.md``). The late tables take 2,895 LUT sites and 31
-DP16KD, and the scheduler 1,837 LUT sites and 2 DP16KD, synthesized the same
-way (run record ``runs/late-tables-scheduler-area.md``). Two thirds of a lane's ``LUT4`` are its band
-cache: the select of a tile's rows on writes and the selects that put a
-block's pixels in order on reads, beside 96 ``TRELLIS_DPR16X4``. Seven lanes
-with the previous band of 288 ``TRELLIS_DPR16X4`` did not fit the LFE5U-85F
-beside the rest of the design. With this lane the whole design packs to
-76,069 of 83,640 ``TRELLIS_COMB`` (run record ``runs/full-synth-3.md``). The band cannot move into six EBRs a lane (see "Block RAM
-band" below), and the tables are at the floor of their selects (see "Table
-area"). The late-side study in the rates section found no arrangement of
-fewer or wider lanes that still carries the worst split, so you should treat
-the lane count and the band storage as open.
+Synthesized alone with ``synth_ecp5 -nowidelut``, a lane takes 4,102 LUT
+sites and two DP16KD, counting a ``CCU2C`` as two sites and a
+``TRELLIS_DPR16X4`` as six (run record ``runs/late-lane-rows.md``). Its
+32-row band takes 2,564 of them, 128 ``TRELLIS_DPR16X4`` among them (run
+record ``runs/late-band-32.md``). The segment scheduler takes 8,979 LUT sites
+and six DP16KD (run record ``runs/late-scheduler-sweep.md``), against 1,837
+and two for the one-row scheduler before it, and the late tables 2,895 LUT
+sites and 31 DP16KD (run record ``runs/late-tables-scheduler-area.md``). In
+the whole-design synthesis the seven lanes take 28,781 LUT sites and the
+scheduler 8,973, and the design packs to 83,013 of 83,640 ``TRELLIS_COMB``
+(99%) with 194 of 208 DP16KD. That leaves no room for the field upgrade's
+tenth and none for routing, so the scheduler's area is open (review case
+E6). The band cannot move into six EBRs a lane (see "Block RAM band"
+below), and the tables are at the floor of their selects (see "Table area").
 
 Segments
 ~~~~~~~~

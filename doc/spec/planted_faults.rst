@@ -247,11 +247,18 @@ and proves the copy equal to the design with Yosys (``equiv_make``,
 ``equiv_simple``, ``equiv_struct`` and ``equiv_induct``, memories mapped to
 flip-flops) for every ``SCALE`` from 1 to 8. The same proof of a copy whose
 write takes ``stored[t]`` instead of ``stored[t+1]`` must fail, and does
-(32 unproven cells at ``SCALE`` 8). The results below are
-from ``make faults-selftest faults`` on 2026-12-21, which took 4 min 21 s on
-a shared machine with two rows at a time. The self-test passed all seven
-rows, and the rename of ``dispatch_start`` in F004 was not followed (two lines
-became equally good).
+(32 unproven cells at ``SCALE`` 8).
+
+F001 and F004 left the table when the segment scheduler was rewritten for
+the group sweep, because their logic (the rows-done count and the dispatch
+start of the one-row scheduler) no longer exists. The same draw command then
+added F009 and F010. F009 was shown equivalent by reading the code:
+``next_has_fv`` is written on every clock after the output reset, and in the
+first clock ``frame_active`` is still 0 from the same reset, so neither
+output reads the reset value that the fault changes. ``front-unit`` passed
+with it planted. The draw then added F011. The results below are from
+``make faults-selftest faults`` on 2026-12-22, two rows at a time. The
+self-test passed all eight rows.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +268,6 @@ became equally good).
      - Line
      - Check
      - Result
-   * - F001
-     - ``constant-off-by-one``
-     - ``kb_segment_scheduler``, rows done
-     - ``late-test``
-     - caught
    * - F002
      - ``constant-off-by-one``
      - ``kb_scaler``, line-buffer word
@@ -275,11 +277,6 @@ became equally good).
      - ``invert-comparison``
      - ``kb_registers``, clamp
      - ``control-unit``
-     - caught
-   * - F004
-     - ``stick-at-zero``
-     - ``kb_segment_scheduler``, dispatch
-     - ``late-test``
      - caught
    * - F005
      - ``drop-line``
@@ -295,6 +292,21 @@ became equally good).
      - ``stick-at-zero``
      - ``kb_luma_front``, square
      - ``front-unit``
+     - caught
+   * - F009
+     - ``constant-off-by-one``
+     - ``kb_video_out``, reset of ``next_has_fv``
+     - ``front-unit``
+     - equivalent
+   * - F010
+     - ``invert-comparison``
+     - ``kb_video_out``, grid due
+     - ``front-unit``
+     - caught
+   * - F011
+     - ``drop-term``
+     - ``kb_scaler``, first column and row
+     - ``scaler-test``
      - caught
 
 No row falls on ``mk/flow.mk`` or a synthesis script yet. Note that their
