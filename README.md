@@ -97,12 +97,12 @@ The figures below name the commit and the run record they come from.
 
 ### Known issues
 
-1. At the 5-per-window cascade the late side overruns the strips: `tb-normal5` (listed known miss) withholds the short target-row scene, and `tb-full` withholds both full-size frames with `OVERRUN` (`make tb-full` on 40b9878: 13 passed, 2 failed). The lanes load a 24-row band for every window row of survivors. In the cycle model this arrangement overruns even the plan cascade (first overrun at line 154, tail 466.8 lines): a frame needs 1.79 million lane tiles against 0.70 million with 28-row bands shared by up to five window rows, and the lanes spend three quarters of their time loading (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`).
-2. No buildable arrangement of the late side is known that both fits the present lane area and carries every scenario that averages five evaluations a window. Within 128 `TRELLIS_DPR16X4` of band a lane, seven lanes and four more scheduler EBRs, the best arrangement found (run scan of `runs/late-arrangement.md`: 32-row bands in the ring of four tile columns, segments of up to nine window rows and 128 windows built by a row scan of the survivor queue at two reads a cycle, 1,024 survivors for scales 0 and 1, a tile-gated ring, front-first issue and segment prefetch) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines (333 overruns) and `split-248` by 15.2 lines. The same arrangement with a ring of five tile columns and 28-row bands (140 `TRELLIS_DPR16X4` a lane) carries every scenario on its tail, with useful issue below 85%. A group-sweep rule (aligned groups of eight window rows, each row's survivors in their own list, prefixes merged by column) does about as well with the same storage: `plan`, `targets` and `split-100` carried, `split-248` 6.5 lines over, `band-40` overrun (`runs/late-group-sweep.md`). The plainest lane (ring gated by tile column, round-robin issue, no prefetch) with the group sweep and that storage carries `plan`, `targets` and `split-100` on their tails, the loads that `tb-normal5` and `tb-full` withhold today (`runs/late-sweep-plain.md`). None of this is in the RTL yet; the RTL costs in the rates chapter ("Late side, buildable arrangement") are estimates from storage sizes. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a queue search bounded to 32 to 128 entries all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`, `runs/late-arrangement.md`).
+1. The late side's segment scheduler, rebuilt for the group sweep of eight window rows, takes 8,973 LUT sites in the design (the one-row scheduler took 1,837) and places at 45.83 MHz out of context, below the 75 MHz engine clock; its slowest path is the merge step (head registers, band compares, the lowest-head tree, the read request). With it the design packs to 83,013 of 83,640 TRELLIS_COMB (99%) and 194 of 208 EBRs, which leaves no room for routing or for the field upgrade's tenth (review case E6). The one-row late side it replaced overran the strips at 5 evaluations a window (`tb-normal5` and `tb-full` withheld their frames with `OVERRUN`); those now pass (`runs/late-scheduler-sweep.md`).
+2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
 3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. This target has now missed four different attempts on the placement of f40a411 (76,069 TRELLIS_COMB, 90%): router2 with its default weights on seeds 1 and 2 (stalled at 70,000 to 87,000 overused wires), router2 with its other weights (stalled at about 66,500), router1 twice (the second run had 169,983 of 339,497 arcs left after 6,846 s, about seven hours from the end at its last rate), and a netlist with the lane buses cut to 128 wires (stalled at about 62,000) (`runs/pnr-1.md`, `runs/pnr-2.md`). The cause is the utilization: the lowest overuse falls from 96,535 at 94% to 62,287 at 89%, and the congestion covers the left two thirds of the device, following the units' size. The packer adds 4,571 carry-in and carry-out cells for the 1,129 short `CCU2C` chains. The placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz; nextpnr names no critical path before routing, and the placed netlist has engine nets of 880 to 1,569 sinks spread over most of the device (the engine reset, the scanners' fetch stalls, `frame_start`). The heap placer cannot legalize the design. The next place and route waits for the late side's new arrangement and should aim at about 80%.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
-6. Out of context with `synth_ecp5 -nowidelut`, the late lane with its ring places at 96.5, 96.3 and 91.3 MHz on seeds 1 to 3 (`runs/late-ring-band.md`), the segment scheduler at 94.5 MHz and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
+6. Out of context with `synth_ecp5 -nowidelut`, the multi-row late lane places at 99.92, 94.82 and 94.53 MHz on seeds 1 to 3 (`runs/late-lane-rows.md`), the segment scheduler at 45.83 MHz (known issue 1) and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
 7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The cycle model now keeps 7,066 cycles of the tail for grouping and the handoff (review case D3), but no top-level test combines a late tail near the limit with 256 detections in 256 groups.
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
@@ -112,8 +112,8 @@ The figures below name the commit and the run record they come from.
 13. The select built from LUT4, PFUMX and L6MUX21 cells in `kb_scanner_select` is used only in synthesis; simulation uses the plain select, and a Yosys proof (`make scanner-select`) shows the two equal.
 14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
-16. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, while the RTL lane needs about 1.43 tiles a cycle on the plan cascade, 72% of both buses (review case D2, low). The ring does not change the tiles a segment loads.
-17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler has 64 entries for each of scales 1 to 8 and segments of at most 32 windows (the options `--queue-depth` and `--segment-windows` set them). Its ring option hands a lane all of a segment's windows at once, it has no 16-slot limit, and it dispatches by strip deadline where the RTL picks scales round-robin (`runs/late-side-study.md`, `runs/late-ring-model.md`, `runs/late-arrangement.md`).
+16. The crossbar's bus budget in the specification quotes the cycle model's 28-row lane, and the lanes' tile need has not been restated for the 32-row bands that up to eight window rows now share (review case D2, low).
+17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler keeps 1,023, 1,023, 383, 255 and 127 entries for scales 0 to 4, 63 for each of scales 5 to 8, and segments of up to 128 windows (the options `--queue-depth` and `--segment-windows` set them). The model hands a lane all of a segment's windows at once, has no 16-slot limit, sees the scanner's column where the RTL scheduler sees only survivors and row ends, and counts its storage without the RTL's list pointers (`runs/late-arrangement.md`, `runs/late-sweep-plain.md`).
 18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
-19. The proposed late-side arrangement (known issue 2) has seven open review cases, E1 to E7 of `doc/design_review.rst`, four of them high: its row scan does not deliver a segment's windows in column order across rows, as the lane's ring needs (E1); the scheduler has no strip close (E2); `keep_row` has no term for survivors waiting in the store (E3); a taken-bit store fills by its span, not its count (E4); a 128-window lane queue with prefetch can stall dispatch (E5); with the field upgrade's tenth it does not fit the device, at about 87,750 TRELLIS_COMB (E6); and the model's bands start at any row (E7). With the model's shortcuts replaced, `band-40` ends 68.7 lines after line 720 against 28.1 (`runs/late-arrangement-review.md`).
+19. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the design packs to 99% and the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built (windows merged by column across the rows of a group, a strip close from `rows_written`, `keep_row` at the head row, per-row lists that fill by count, dispatch to idle lanes only, bands aligned to eight rows), checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-sweep.md`).
 20. The netlist smoke test fails (`make tb-netlist`, outside CI, netlist of 36fe538): on the joined netlist `deadline` matches the RTL run line for line, but `normal3` withholds its first frame after the model load with `OVERRUN` where the RTL reports 4 records (29 passed, 2 failed). The cause is not found. The netlist starts every flip-flop at its set or reset value where the RTL run starts it at 0, so a state element without a working reset is the first suspect; two debug builds that started the engine's set flip-flops at 0 still overran. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
