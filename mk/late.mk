@@ -156,7 +156,7 @@ $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 # Plant a lane that keeps the windows of a frame of 8 stages or less and loads their band
 $(LATE_PLANTED)/early/Vtb_late_ring: $(LATE_BUILD)/ring.hash
 	@mkdir -p $(@D)
-	sed 's/assign accept = entry_fire \&\& entry_fits \&\& !early_only;/assign accept = entry_fire \&\& entry_fits;/' \
+	sed 's/assign entry_take = entry_fire \&\& !early_only;/assign entry_take = entry_fire;/' \
 	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
 	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
 	$(LATE_SIM) --top-module tb_late_ring -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \

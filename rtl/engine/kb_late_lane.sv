@@ -186,6 +186,7 @@ module kb_late_lane
   // Accept segment windows. The first window sets the band start, top and rows,
   // and the later ones are checked against them.
   logic entry_fire;
+  logic entry_take;
   logic [3:0] entry_word;
   logic [3:0] entry_columns;
   logic [1:0] top_word;
@@ -196,6 +197,7 @@ module kb_late_lane
   assign entry_ready = !rst && !draining && (active ? receiving : 1'b1)
                        && !queue_count[7];
   assign entry_fire = entry_valid && entry_ready;
+  assign entry_take = entry_fire && !early_only;
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
   assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
   assign top_word = active ? segment_top[3:2] : entry_band_top[3:2];
@@ -230,12 +232,12 @@ module kb_late_lane
   assign entry_fits = active ? later_fits : first_fits;
   // Windows of a frame that the scanners finish themselves are taken and
   // dropped at once, so that no band loads for them
-  assign accept = entry_fire && entry_fits && !early_only;
+  assign accept = entry_take && entry_fits;
 
   always_ff @(posedge clk) begin
     if (rst || frame_start)
       entry_error <= 1'b0;
-    else if (entry_fire && !entry_fits && !early_only)
+    else if (entry_take && !entry_fits)
       entry_error <= 1'b1;
   end
 
@@ -261,7 +263,7 @@ module kb_late_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_abort || (entry_fire && !active)) begin
+    if (rst || frame_abort || (entry_take && !active)) begin
       ring_first <= '0;
       ring_end <= 4'd4;
       ring_settled <= 1'b0;
@@ -598,7 +600,7 @@ module kb_late_lane
 
       // start or extend the segment. Accepted windows come in ascending column
       // order, so the last one sets the tile columns.
-      if (entry_fire) begin
+      if (entry_take) begin
         if (!active) begin
           active <= 1'b1;
           segment_scale <= entry_window.scale;
@@ -673,7 +675,7 @@ module kb_late_lane
       end
 
       // segment done
-      if (active && !receiving && !entry_fire && queue_count == 0
+      if (active && !receiving && !entry_take && queue_count == 0
           && slot_valid == '0 && !fill)
         active <= 1'b0;
     end
