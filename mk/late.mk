@@ -92,9 +92,10 @@ late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_
 # Planted faults, each must be caught by its testbench
 LATE_PLANTED := $(LATE_BUILD)/planted
 
+# Plant the top-left cell compared with the center by greater or equal
 $(LATE_PLANTED)/lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
 	@mkdir -p $(@D)
-	sed 's/pattern\[0\] = cell_sums\[0\]\[0\] > center;/pattern[0] = cell_sums[0][0] >= center;/' \
+	sed 's/greater\[level\]\[part\] = center < cell_sums\[level\]\[part\];/greater[level][part] = (level == 0 \&\& part == 0) ? center <= cell_sums[level][part] : center < cell_sums[level][part];/' \
 	  rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
 	! cmp -s rtl/engine/kb_late_band.sv $(@D)/kb_late_band.sv
 	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_band.sv \

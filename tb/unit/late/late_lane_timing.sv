@@ -13,6 +13,9 @@ module late_lane_timing
   output logic entry_ready,
   input  window_t entry_window,
   input  logic entry_last,
+  input  row_t entry_band_top,
+  input  logic [3:0] entry_band_rows,
+  output logic entry_error,
   output logic tile_request_valid,
   input  logic tile_request_ready,
   output tile_request_t tile_request,
@@ -40,6 +43,8 @@ module late_lane_timing
   logic held_entry_valid;
   window_t held_entry_window;
   logic held_entry_last;
+  row_t held_entry_band_top;
+  logic [3:0] held_entry_band_rows;
   logic held_tile_request_ready;
   logic held_tile_response_valid;
   tile_data_t held_tile_response;
@@ -58,6 +63,8 @@ module late_lane_timing
     held_entry_valid <= entry_valid;
     held_entry_window <= entry_window;
     held_entry_last <= entry_last;
+    held_entry_band_top <= entry_band_top;
+    held_entry_band_rows <= entry_band_rows;
     held_tile_request_ready <= tile_request_ready;
     held_tile_response_valid <= tile_response_valid;
     held_tile_response <= tile_response;
@@ -72,6 +79,7 @@ module late_lane_timing
   logic lane_idle;
   logic lane_band_loaded;
   logic lane_entry_ready;
+  logic lane_entry_error;
   logic lane_tile_request_valid;
   tile_request_t lane_tile_request;
   logic lane_table_request_valid;
@@ -93,6 +101,9 @@ module late_lane_timing
     .entry_ready(lane_entry_ready),
     .entry_window(held_entry_window),
     .entry_last(held_entry_last),
+    .entry_band_top(held_entry_band_top),
+    .entry_band_rows(held_entry_band_rows),
+    .entry_error(lane_entry_error),
     .tile_request_valid(lane_tile_request_valid),
     .tile_request_ready(held_tile_request_ready),
     .tile_request(lane_tile_request),
@@ -117,6 +128,7 @@ module late_lane_timing
     idle <= lane_idle;
     band_loaded <= lane_band_loaded;
     entry_ready <= lane_entry_ready;
+    entry_error <= lane_entry_error;
     tile_request_valid <= lane_tile_request_valid;
     tile_request <= lane_tile_request;
     table_request_valid <= lane_table_request_valid;

@@ -28,6 +28,14 @@ module tb_late_directed;
   logic [LANES-1:0] entry_ready;
   window_t entry_window [LANES];
   logic [LANES-1:0] entry_last = '0;
+  row_t entry_band_top [LANES];
+  logic [3:0] entry_band_rows [LANES];
+  logic [LANES-1:0] entry_error;
+  logic [LANES-1:0] error_seen = '0;
+
+  // Keep every entry_error seen, because frame_start clears it
+  always_ff @(posedge clk)
+    error_seen <= error_seen | entry_error;
   logic [LANES-1:0] tile_request_valid;
   logic [LANES-1:0] tile_request_ready;
   tile_request_t tile_request [LANES];
@@ -81,6 +89,9 @@ module tb_late_directed;
       .entry_ready (entry_ready[l]),
       .entry_window (entry_window[l]),
       .entry_last (entry_last[l]),
+      .entry_band_top (entry_band_top[l]),
+      .entry_band_rows (entry_band_rows[l]),
+      .entry_error (entry_error[l]),
       .tile_request_valid (tile_request_valid[l]),
       .tile_request_ready (tile_request_ready[l]),
       .tile_request (tile_request[l]),
@@ -344,6 +355,8 @@ module tb_late_directed;
       entry_window[l].x = 11'(x[l]);
       entry_window[l].y = 10'(y);
       entry_window[l].score = 18'(score[l]);
+      entry_band_top[l] = row_t'(4 * (y / 4));
+      entry_band_rows[l] = (y % 4 == 0) ? 4'd6 : 4'd7;
     end
     entry_valid = mask;
     entry_last = last ? mask : '0;
@@ -572,7 +585,8 @@ module tb_late_directed;
     clear_logs();
 
     // The first window is rejected at the stage, the second passes it and needs no
-    // tile column that the first did not load
+    // tile column that the first did not load. The second lies to the right of the
+    // first, because a segment's windows come in ascending column order.
     x = '{20, 0, 0, 0};
     score = '{-50000, 0, 0, 0};
     send_windows(4'b0001, x, 8, score, 1'b0);
@@ -588,7 +602,7 @@ module tb_late_directed;
                  && cycles < 20000);
       repeat (LATE_TABLE_LATENCY - 1) @(negedge clk);
     end
-    x = '{16, 0, 0, 0};
+    x = '{22, 0, 0, 0};
     score = '{50000, 0, 0, 0};
     send_windows(4'b0001, x, 8, score, 1'b1);
     entered = entry_cycle[0];
@@ -613,7 +627,7 @@ module tb_late_directed;
       end
     check(later_reads == 2, $sformatf("set-up: stages %0d and %0d were in the loop at the rejection",
                                       reject_stage + 1, reject_stage + 2));
-    $display("%s: window x 20 rejected at stage %0d (outcome at cycle %0d), window x 16 entered at cycle %0d",
+    $display("%s: window x 20 rejected at stage %0d (outcome at cycle %0d), window x 22 entered at cycle %0d",
              test_name, reject_stage, reject_read + LATE_TABLE_LATENCY, entered);
     check(entered == reject_read + LATE_TABLE_LATENCY, "set-up: the second window entered in the rejection cycle");
 
@@ -640,7 +654,7 @@ module tb_late_directed;
     check(rejected_commits == reject_stage - EARLY_STAGES + 1,
           $sformatf("%0d evaluations committed up to the rejection, expected %0d", rejected_commits,
                     reject_stage - EARLY_STAGES + 1));
-    check_lane(0, '{20, 16}, 8, '{-50000, 50000});
+    check_lane(0, '{20, 22}, 8, '{-50000, 50000});
   endtask
 
   // Lanes 0 to 3 start segments in the same cycle, all reading the stage 8 RAM
@@ -699,8 +713,11 @@ module tb_late_directed;
     for (int row = 0; row < HEIGHT; row++)
       for (int column = 0; column < WIDTH; column++)
         image[row][column] = 8'($urandom_range(255));
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       entry_window[l] = '0;
+      entry_band_top[l] = '0;
+      entry_band_rows[l] = 4'd6;
+    end
 
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -715,6 +732,9 @@ module tb_late_directed;
         $display("FAIL: unknown test '%s'", test_name);
       end
     endcase
+
+    // Check that no window of these one-row segments broke the band rules
+    check(error_seen == '0, $sformatf("entry_error set in lanes %b", error_seen));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

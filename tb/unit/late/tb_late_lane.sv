@@ -4,7 +4,7 @@ module tb_late_lane;
 
   localparam int LANE = 1;
   localparam int WIDTH = 200;
-  localparam int HEIGHT = 48;
+  localparam int HEIGHT = 64;
   localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
   localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
 
@@ -22,6 +22,9 @@ module tb_late_lane;
   logic entry_ready;
   window_t entry_window;
   logic entry_last;
+  row_t entry_band_top;
+  logic [3:0] entry_band_rows;
+  logic entry_error;
   logic tile_request_valid;
   logic tile_request_ready;
   tile_request_t tile_request;
@@ -226,6 +229,31 @@ module tb_late_lane;
     end
   end
 
+  // Band of the segment being sent, as the first window gives it
+  int segment_top = 0;
+  int segment_rows = 6;
+  int segment_start = 0;
+
+  // Count the tile requests of the segment and those outside its band
+  int segment_tiles = 0;
+  int stray_tiles = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst && tile_request_valid && tile_request_ready) begin
+      segment_tiles++;
+      if (int'(tile_request.tile_row) < segment_top / 4
+          || int'(tile_request.tile_row) >= segment_top / 4 + segment_rows
+          || int'(tile_request.tile_column) < segment_start / 8
+          || int'(tile_request.tile_column) >= segment_start / 8 + 12) begin
+        stray_tiles++;
+        if (stray_tiles <= 4)
+          $display("FAIL: tile row %0d column %0d outside the band of top %0d, %0d tile rows, start %0d",
+                   tile_request.tile_row, tile_request.tile_column, segment_top, segment_rows,
+                   segment_start);
+      end
+    end
+  end
+
   // Count the tile requests that the ring held back, the cycles they waited, and
   // the tile columns written over an earlier one
   int ring_holds = 0;
@@ -243,8 +271,9 @@ module tb_late_lane;
     if (held && !ring_held_last)
       ring_holds++;
     ring_held_last <= held;
-    if (!rst && dut.tile_response_valid && dut.active && dut.response_row == dut.tile_rows - 3'd1
-        && dut.loaded_columns >= 4'd4)
+    if (!rst && tile_response_valid
+        && int'(tile_pipe[TILE_LATENCY-1].tile_row) == segment_top / 4 + segment_rows - 1
+        && int'(tile_pipe[TILE_LATENCY-1].tile_column) >= segment_start / 8 + 4)
       ring_overwrites++;
   end
 
@@ -300,6 +329,9 @@ module tb_late_lane;
   int expected [string];
   int expected_count = 0;
   int expected_evaluations = 0;
+  int total_windows = 0;
+  int error_segments = 0;
+  int error_windows = 0;
 
   task automatic write_model(model_write_kind_t kind, int stage, int data);
     @(negedge clk);
@@ -312,40 +344,102 @@ module tb_late_lane;
     model_write_valid = 1'b0;
   endtask
 
-  // Segment shapes: windows 1 to 4 columns apart, dense windows from an unaligned
-  // start, windows 8 to 24 columns apart over the whole band, and windows that
-  // start with a high score and so run most of the cascade
+  // Segment shapes: windows 0 to 4 columns apart, dense windows in most rows of every
+  // column from an unaligned start, windows 8 to 24 columns apart over the whole band,
+  // and windows that start with a high score and so run most of the cascade
   typedef enum int {SPREAD, DENSE, WIDE, LONG} shape_t;
 
-  task automatic send_segment(input int scale, input int y, input int count, input bit record,
-                              input int abort_after = -1, input shape_t shape = SPREAD);
-    int xs [$];
+  // Windows of the next segment in the order sent, and whether the band rules keep them
+  int window_x [$];
+  int window_y [$];
+  bit window_kept [$];
+  int expected_tiles = 0;
+
+  // Place windows in ascending column order, with their rows mixed and ascending
+  // within a column
+  task automatic place_windows(input int top, input int rows, input int count, input shape_t shape);
     int x;
     int band;
-    x = $urandom_range(WIDTH - 24 - 72);
+    int deepest;
+    int first_row;
+    window_x.delete();
+    window_y.delete();
+    deepest = 4 * rows - 24;
+    x = 8 + $urandom_range(WIDTH - 24 - 72 - 8);
     band = x & ~7;
     if (shape == DENSE)
       x = band + 1 + $urandom_range(6);
-    while (xs.size() < count && x <= band + 72 && x <= WIDTH - 24) begin
-      xs.push_back(x);
+    while (window_x.size() < count && x <= band + 72 && x <= WIDTH - 24) begin
+      first_row = $urandom_range(deepest);
+      for (int offset = 0; offset <= deepest && window_x.size() < count; offset++) begin
+        if (offset == first_row || (shape == DENSE ? $urandom_range(99) < 60 : $urandom_range(99) < 10)) begin
+          window_x.push_back(x);
+          window_y.push_back(top + offset);
+        end
+      end
       case (shape)
         DENSE: x = x + 1;
         WIDE: x = x + 8 + $urandom_range(16);
-        default: x = x + 1 + $urandom_range(3);
+        default: x = x + $urandom_range(4);
       endcase
     end
-    foreach (xs[index]) begin
+  endtask
+
+  // Apply the segment rules of the band load. The first window sets the band start,
+  // top and tile rows even when it is dropped.
+  function automatic int apply_band_rules(input int top, input int rows);
+    int start;
+    int last;
+    int kept;
+    int dropped;
+    int offset;
+    int column;
+    bit band_valid;
+    start = window_x[0] & ~7;
+    last = start;
+    kept = 0;
+    dropped = 0;
+    band_valid = top % 4 == 0 && rows >= 6 && rows <= 8;
+    window_kept.delete();
+    foreach (window_x[index]) begin
+      offset = window_y[index] - top;
+      column = window_x[index] - start;
+      if (band_valid && offset >= 0 && offset + 24 <= 4 * rows && column >= 0 && column <= 72
+          && window_x[index] >= last) begin
+        window_kept.push_back(1'b1);
+        last = window_x[index];
+        kept++;
+      end else begin
+        window_kept.push_back(1'b0);
+        dropped++;
+      end
+    end
+    expected_tiles = (kept == 0) ? 0 : rows * ((last - start + 24 + 7) / 8);
+    return dropped;
+  endfunction
+
+  // Send the placed windows. Later windows may carry any band top and row count,
+  // which the lane must ignore.
+  task automatic send_segment(input int scale, input int top, input int rows, input bit record,
+                              input int abort_after = -1, input bit long_life = 1'b0,
+                              input bit scramble = 1'b0);
+    void'(apply_band_rules(top, rows));
+    segment_top = top;
+    segment_rows = rows;
+    segment_start = window_x[0] & ~7;
+    segment_tiles = 0;
+    foreach (window_x[index]) begin
       int score;
       bit accepted;
       int final_score;
       int evaluations;
-      score = $urandom_range(200) - 40 + ((shape == LONG) ? 1500 : 0);
-      if (record) begin
-        evaluate(xs[index], y, score, accepted, final_score, evaluations);
+      score = $urandom_range(200) - 40 + (long_life ? 1500 : 0);
+      if (record && window_kept[index]) begin
+        evaluate(window_x[index], window_y[index], score, accepted, final_score, evaluations);
         expected_evaluations += evaluations;
         if (accepted) begin
           string key;
-          key = $sformatf("%0d/%0d/%0d/%0d", scale, xs[index], y, final_score);
+          key = $sformatf("%0d/%0d/%0d/%0d", scale, window_x[index], window_y[index], final_score);
           if (expected.exists(key))
             expected[key]++;
           else
@@ -357,15 +451,17 @@ module tb_late_lane;
       while ($urandom_range(99) < 30) @(negedge clk);
       entry_valid = 1'b1;
       entry_window.scale = 4'(scale);
-      entry_window.x = 11'(xs[index]);
-      entry_window.y = 10'(y);
+      entry_window.x = 11'(window_x[index]);
+      entry_window.y = 10'(window_y[index]);
       entry_window.score = 18'(score);
-      entry_last = index == xs.size() - 1;
+      entry_band_top = row_t'((index > 0 && scramble) ? $urandom_range(1023) : top);
+      entry_band_rows = 4'((index > 0 && scramble) ? $urandom_range(15) : rows);
+      entry_last = index == window_x.size() - 1;
       @(posedge clk);
       while (!entry_ready) @(posedge clk);
       @(negedge clk);
       entry_valid = 1'b0;
-      if (abort_after >= 0 && (index == abort_after || index == xs.size() - 1)) begin
+      if (abort_after >= 0 && (index == abort_after || index == window_x.size() - 1)) begin
         repeat ($urandom_range(40)) @(negedge clk);
         frame_abort = 1'b1;
         @(negedge clk);
@@ -373,6 +469,68 @@ module tb_late_lane;
         break;
       end
     end
+  endtask
+
+  // Draw a band top and tile row count that fit the image
+  task automatic draw_band(output int top, output int rows);
+    rows = 6 + $urandom_range(2);
+    top = 4 * $urandom_range((HEIGHT - 4 * rows) / 4);
+  endtask
+
+  task automatic start_frame();
+    @(negedge clk);
+    frame_start = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b0;
+  endtask
+
+  // Windows that break the segment rules
+  typedef enum int {ROW_ABOVE, ROW_BELOW, PAST_REACH, BELOW_LAST, BELOW_START, BAD_TOP, BAD_ROWS} breaker_t;
+
+  function automatic string breaker_name(breaker_t kind);
+    case (kind)
+      ROW_ABOVE: return "row above the band top";
+      ROW_BELOW: return "row offset past the band";
+      PAST_REACH: return "column past the reach";
+      BELOW_LAST: return "column below the last window taken";
+      BELOW_START: return "column below the band start";
+      BAD_TOP: return "band top not a multiple of 4";
+      default: return "tile rows outside 6 to 8";
+    endcase
+  endfunction
+
+  // Put one rule breaker into the placed windows and return the band to send
+  task automatic add_breaker(input breaker_t kind, inout int top, inout int rows);
+    int index;
+    int start;
+    index = 1 + $urandom_range(window_x.size() - 1);
+    start = window_x[0] & ~7;
+    case (kind)
+      ROW_ABOVE: begin
+        window_x.insert(index, window_x[index - 1]);
+        window_y.insert(index, top - 1 - $urandom_range(3));
+      end
+      ROW_BELOW: begin
+        window_x.insert(index, window_x[index - 1]);
+        window_y.insert(index, top + 4 * rows - 23 + $urandom_range(3));
+      end
+      PAST_REACH: begin
+        window_x.insert(index, start + 73 + $urandom_range(8));
+        window_y.insert(index, top);
+      end
+      BELOW_LAST: begin
+        window_x.insert(index, window_x[index - 1] - 1);
+        window_y.insert(index, window_y[index - 1]);
+      end
+      BELOW_START: begin
+        // drop the first window by its row, so that the column order still holds
+        window_y[0] = top + 4 * rows - 23;
+        window_x.insert(1, start - 1 - $urandom_range(7));
+        window_y.insert(1, top);
+      end
+      BAD_TOP: top = top + 1 + $urandom_range(2);
+      default: rows = ($urandom_range(1) == 0) ? $urandom_range(5) : 9 + $urandom_range(6);
+    endcase
   endtask
 
   task automatic wait_idle(input int limit, input string what);
@@ -417,6 +575,8 @@ module tb_late_lane;
     frame_config = '0;
     entry_valid = 1'b1;
     entry_window = '0;
+    entry_band_top = '0;
+    entry_band_rows = 4'd6;
     entry_last = 1'b1;
     repeat (3) begin
       @(posedge clk);
@@ -436,9 +596,11 @@ module tb_late_lane;
     @(negedge clk);
     frame_start = 1'b0;
 
-    // Segments of every size and shape
+    // Segments of every size and shape, with up to nine window rows
     for (int segment = 0; segment < segments; segment++) begin
       int count;
+      int top;
+      int rows;
       shape_t shape;
       case (segment % 5)
         2: shape = DENSE;
@@ -446,15 +608,60 @@ module tb_late_lane;
         4: shape = LONG;
         default: shape = SPREAD;
       endcase
-      count = (segment % 5 == 0) ? 1 : (shape == DENSE) ? 32 : 1 + $urandom_range(31);
-      send_segment($urandom_range(8), $urandom_range(HEIGHT - 24), count, 1'b1, -1, shape);
+      count = (segment % 5 == 0) ? 1 : (shape == DENSE) ? 128 : 1 + $urandom_range(127);
+      draw_band(top, rows);
+      place_windows(top, rows, count, shape);
+      send_segment($urandom_range(8), top, rows, 1'b1, -1, shape == LONG, $urandom_range(99) < 20);
       wait_idle(200000, $sformatf("segment %0d", segment));
+      check(segment_tiles == expected_tiles,
+            $sformatf("segment %0d: %0d tile requests, expected %0d", segment, segment_tiles,
+                      expected_tiles));
+      check(!entry_error, $sformatf("segment %0d: entry_error set with no window breaking a rule",
+                                    segment));
       if (dut.needed_columns > 4'd4)
         wide_segments++;
+      total_windows += window_x.size();
       if (segment % 10 == 9)
-        $display("tb_late_lane: %0d segments done, %0d detections, %0d evaluations committed",
-                 segment + 1, detection_count, committed);
+        $display("tb_late_lane: %0d segments done, %0d windows, %0d detections, %0d evaluations committed",
+                 segment + 1, total_windows, detection_count, committed);
     end
+
+    // Windows that break the segment rules are dropped, set entry_error and are
+    // neither evaluated nor loaded, and frame_start clears entry_error
+    $display("tb_late_lane: windows that break the segment rules");
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = ROW_ABOVE; kind <= BAD_ROWS; kind++) begin
+        int top;
+        int rows;
+        int dropped;
+        int send_top;
+        int send_rows;
+        draw_band(top, rows);
+        if (top == 0)
+          top = 4;
+        place_windows(top, rows, 2 + $urandom_range(30), SPREAD);
+        send_top = top;
+        send_rows = rows;
+        add_breaker(breaker_t'(kind), send_top, send_rows);
+        dropped = apply_band_rules(send_top, send_rows);
+        check(dropped > 0, $sformatf("%s: the reference drops a window", breaker_name(breaker_t'(kind))));
+        send_segment($urandom_range(8), send_top, send_rows, 1'b1);
+        wait_idle(200000, breaker_name(breaker_t'(kind)));
+        check(entry_error, $sformatf("%s: entry_error set (%0d of %0d windows dropped)",
+                                     breaker_name(breaker_t'(kind)), dropped, window_x.size()));
+        check(segment_tiles == expected_tiles,
+              $sformatf("%s: %0d tile requests, expected %0d", breaker_name(breaker_t'(kind)),
+                        segment_tiles, expected_tiles));
+        start_frame();
+        @(negedge clk);
+        check(!entry_error, $sformatf("%s: entry_error cleared by frame_start",
+                                      breaker_name(breaker_t'(kind))));
+        error_segments++;
+        error_windows += dropped;
+      end
+    end
+    $display("tb_late_lane: %0d segments with %0d windows that break a rule", error_segments,
+             error_windows);
 
     check(committed == expected_evaluations,
           $sformatf("committed evaluations %0d, expected %0d", committed, expected_evaluations));
@@ -463,6 +670,7 @@ module tb_late_lane;
     foreach (expected[key])
       check(detections.exists(key) && detections[key] == expected[key],
             $sformatf("detection %s", key));
+    check(stray_tiles == 0, $sformatf("%0d tile requests outside the segment's band", stray_tiles));
     check(replays_off_turn == 0, $sformatf("%0d replays issued off turn", replays_off_turn));
     check(replays_out_of_order == 0,
           $sformatf("%0d of %0d replays out of loss order", replays_out_of_order, replays_checked));
@@ -481,7 +689,8 @@ module tb_late_lane;
 
     // Abort in mid-segment, then run a clean segment
     $display("tb_late_lane: abort in mid-segment");
-    send_segment(3, 5, 32, 1'b0, 5 + $urandom_range(20));
+    place_windows(4, 7, 32, SPREAD);
+    send_segment(3, 4, 7, 1'b0, 5 + $urandom_range(20));
     begin
       int cycles;
       cycles = 0;
@@ -501,7 +710,8 @@ module tb_late_lane;
     frame_start = 1'b1;
     @(negedge clk);
     frame_start = 1'b0;
-    send_segment(2, 11, 32, 1'b1);
+    place_windows(8, 8, 32, SPREAD);
+    send_segment(2, 8, 8, 1'b1);
     wait_idle(200000, "segment after abort");
     check(committed == expected_evaluations,
           $sformatf("after abort: committed %0d, expected %0d", committed, expected_evaluations));

@@ -10,6 +10,10 @@ module tb_late_lane_lockstep;
   // when a segment needs more, and the previous lane never waits.
   localparam int REACH = 8;
 
+  // The previous lane takes one window row a segment, with band top 4 floor(y / 4)
+  // and 6 tile rows when y is a multiple of 4, otherwise 7. The present lane must
+  // agree with it on every output in every cycle for such segments.
+
   logic clk = 1'b0;
   logic rst = 1'b1;
   always #5 clk = !clk;
@@ -28,6 +32,9 @@ module tb_late_lane_lockstep;
   logic entry_valid = 1'b0;
   window_t entry_window = '0;
   logic entry_last = 1'b0;
+  row_t entry_band_top;
+  logic [3:0] entry_band_rows;
+  logic entry_error;
   logic tile_request_ready = 1'b0;
   logic tile_response_valid;
   tile_data_t tile_response;
@@ -60,6 +67,7 @@ module tb_late_lane_lockstep;
     .clk, .rst, .frame_start, .frame_abort, .frame_config,
     .idle(new_out.idle), .band_loaded(new_out.band_loaded),
     .entry_valid, .entry_ready(new_out.entry_ready), .entry_window, .entry_last,
+    .entry_band_top, .entry_band_rows, .entry_error,
     .tile_request_valid(new_out.tile_request_valid), .tile_request_ready,
     .tile_request(new_out.tile_request), .tile_response_valid, .tile_response,
     .table_request_valid(new_out.table_request_valid),
@@ -83,6 +91,10 @@ module tb_late_lane_lockstep;
     .detection_valid(old_out.detection_valid), .detection_ready,
     .detection(old_out.detection), .evaluation_committed(old_out.evaluation_committed)
   );
+
+  // Derive the one-row band from the window row
+  assign entry_band_top = {entry_window.y[9:2], 2'b00};
+  assign entry_band_rows = (entry_window.y[1:0] == 2'd0) ? 4'd6 : 4'd7;
 
   // Scale image shared by every scale
   byte unsigned image [HEIGHT][WIDTH];
@@ -132,6 +144,8 @@ module tb_late_lane_lockstep;
   int detections = 0;
   int committed = 0;
   int early_windows = 0;
+  int error_cycles = 0;
+  int early_mismatches = 0;
 
   always_comb begin
     new_seen = new_out;
@@ -153,8 +167,15 @@ module tb_late_lane_lockstep;
         committed <= committed + 1;
       if (entry_valid && new_out.entry_ready && frame_config.stage_count <= 9'(EARLY_STAGES))
         early_windows <= early_windows + 1;
+      if (entry_error) begin
+        error_cycles <= error_cycles + 1;
+        if (error_cycles == 0)
+          $display("FAIL: cycle %0d: entry_error set by a one-row segment", compared);
+      end
       if (new_seen != old_seen) begin
         mismatches <= mismatches + 1;
+        if (frame_config.stage_count <= 9'(EARLY_STAGES))
+          early_mismatches <= early_mismatches + 1;
         if (mismatches < 10)
           $display("FAIL: cycle %0d: outputs %h, previous lane %h", compared, new_seen, old_seen);
       end
@@ -288,9 +309,15 @@ module tb_late_lane_lockstep;
       passed++;
     else
       failed++;
+    if (error_cycles == 0)
+      passed++;
+    else
+      failed++;
     $display("tb_late_lane_lockstep: %0d cycles compared, %0d mismatches, %0d segments, %0d detections, %0d evaluations committed",
              compared, mismatches, segments, detections, committed);
-    $display("tb_late_lane_lockstep: %0d windows taken in frames of 8 stages or less", early_windows);
+    $display("tb_late_lane_lockstep: %0d windows taken in frames of 8 stages or less, %0d mismatches in those frames",
+             early_windows, early_mismatches);
+    $display("tb_late_lane_lockstep: entry_error high in %0d cycles", error_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -6,9 +6,9 @@ module tb_late_ring;
   localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
   localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
 
-  localparam int MAX_WINDOWS = 32;
+  localparam int MAX_WINDOWS = 128;
   localparam int BAND_REACH = 72;
-  localparam int BAND_ROWS = 28;
+  localparam int BAND_ROWS = 32;
   localparam int BAND_COLUMNS = 96;
   localparam int BAND_TILE_COLUMNS = BAND_COLUMNS / TILE_COLUMNS;
   localparam int RING_COLUMNS = 4;
@@ -44,6 +44,9 @@ module tb_late_ring;
   logic entry_ready;
   window_t entry_window = '0;
   logic entry_last = 1'b0;
+  row_t entry_band_top = '0;
+  logic [3:0] entry_band_rows = 4'd6;
+  logic entry_error;
   logic tile_request_valid;
   logic tile_request_ready = 1'b0;
   tile_request_t tile_request;
@@ -65,7 +68,7 @@ module tb_late_ring;
   kb_late_lane #(.LANE(LANE)) dut (
     .clk, .rst,
     .frame_start, .frame_abort, .frame_config, .idle, .band_loaded,
-    .entry_valid, .entry_ready, .entry_window, .entry_last,
+    .entry_valid, .entry_ready, .entry_window, .entry_last, .entry_band_top, .entry_band_rows, .entry_error,
     .tile_request_valid, .tile_request_ready, .tile_request, .tile_response_valid, .tile_response,
     .table_request_valid, .table_request_ram, .table_request_address,
     .table_response_won, .table_response, .table_turn,
@@ -92,7 +95,8 @@ module tb_late_ring;
   localparam int CHECK_ABORT = 8;
   localparam int CHECK_TABLE = 9;
   localparam int CHECK_PROGRESS = 10;
-  localparam int CHECKS = 11;
+  localparam int CHECK_ERROR = 11;
+  localparam int CHECKS = 12;
 
   function automatic string check_name(int kind);
     case (kind)
@@ -106,6 +110,7 @@ module tb_late_ring;
       CHECK_BAND_LOADED: return "band_loaded";
       CHECK_ABORT: return "abort";
       CHECK_TABLE: return "table read";
+      CHECK_ERROR: return "entry_error";
       default: return "progress";
     endcase
   endfunction
@@ -141,7 +146,8 @@ module tb_late_ring;
   // Segment under test, with the reference outcome of every window
   int segment_serial = 0;
   int segment_scale;
-  int segment_y;
+  int segment_top;
+  int segment_deepest;
   int segment_band;
   int segment_windows;
   int segment_tile_row;
@@ -152,6 +158,7 @@ module tb_late_ring;
   int segment_abort_after;
   string segment_kind;
   int segment_offset [MAX_WINDOWS];
+  int segment_row [MAX_WINDOWS];
   int segment_start [MAX_WINDOWS];
   int segment_need [MAX_WINDOWS];
   bit segment_accept [MAX_WINDOWS];
@@ -255,7 +262,7 @@ module tb_late_ring;
   function automatic int window_pattern(int window, int stage);
     int cell_width = cascade_param[stage].w2 ? 2 : 1;
     int cell_height = cascade_param[stage].h2 ? 2 : 1;
-    int top = segment_y - TILE_ROWS * segment_tile_row + int'(cascade_param[stage].y);
+    int top = segment_row[window] + int'(cascade_param[stage].y);
     int left = segment_offset[window] + int'(cascade_param[stage].x);
     int sums [3][3];
     int center;
@@ -411,20 +418,21 @@ module tb_late_ring;
       return;
     end
     for (int w = 0; w < received; w++)
-      if (segment_band + segment_offset[w] == int'(detection.x)) window = w;
+      if (segment_band + segment_offset[w] == int'(detection.x) && segment_top + segment_row[w] == int'(detection.y))
+        window = w;
     detections++;
     progress_cycle = now;
     if (window < 0)
-      fail_check(CHECK_DETECTION, $sformatf("detection at x %0d is no window of the segment", detection.x));
+      fail_check(CHECK_DETECTION, $sformatf("detection at x %0d, y %0d is no window of the segment", detection.x,
+        detection.y));
     else if (!segment_accept[window])
       fail_check(CHECK_DETECTION, $sformatf("window at x %0d is rejected by the reference after %0d late stages",
         detection.x, segment_need[window]));
     else if (detected[window])
       fail_check(CHECK_DETECTION, $sformatf("window at x %0d detected twice", detection.x));
-    else if (int'(detection.scale) != segment_scale || int'(detection.y) != segment_y
-             || int'(detection.score) != segment_final[window])
-      fail_check(CHECK_DETECTION, $sformatf("window at x %0d: scale %0d, y %0d, score %0d, expected %0d, %0d, %0d",
-        detection.x, detection.scale, detection.y, detection.score, segment_scale, segment_y, segment_final[window]));
+    else if (int'(detection.scale) != segment_scale || int'(detection.score) != segment_final[window])
+      fail_check(CHECK_DETECTION, $sformatf("window at x %0d, y %0d: scale %0d, score %0d, expected %0d, %0d",
+        detection.x, detection.y, detection.scale, detection.score, segment_scale, segment_final[window]));
     else if (!window_finished_somewhere(window))
       fail_check(CHECK_DETECTION, $sformatf("window at x %0d detected before its last evaluation was committed",
         detection.x));
@@ -612,8 +620,8 @@ module tb_late_ring;
       pass_check();
     end
     foreach (segment_failures[kind])
-      if ((kind == CHECK_RING_REQUEST || kind == CHECK_RING_WRITE || kind == CHECK_IDLE || kind == CHECK_BAND_LOADED)
-          && segment_failures[kind] == 0)
+      if ((kind == CHECK_RING_REQUEST || kind == CHECK_RING_WRITE || kind == CHECK_IDLE || kind == CHECK_BAND_LOADED
+           || kind == CHECK_ERROR) && segment_failures[kind] == 0)
         pass_check();
 
     total_windows += segment_windows;
@@ -621,8 +629,9 @@ module tb_late_ring;
     total_detections += detections;
     ring_full_total += ring_full_cycles;
     if (ring_full_cycles > 0) segments_ring_full++;
-    $display("tb_late_ring: segment %0d %s, scale %0d row %0d band %0d, %0d windows, %0d stages: %0d evaluations, %0d detections, %0d cycles, %0d waiting for the ring",
-      segment_index, segment_kind, segment_scale, segment_y, segment_band, segment_windows, stage_count, commits, detections,
+    $display("tb_late_ring: segment %0d %s, scale %0d top %0d with %0d tile rows, band %0d, %0d windows, %0d stages: %0d evaluations, %0d detections, %0d cycles, %0d waiting for the ring",
+      segment_index, segment_kind, segment_scale, segment_top, segment_tile_rows, segment_band, segment_windows, stage_count,
+      commits, detections,
       now - first_accept, ring_full_cycles);
     segment_active = 1'b0;
     segment_armed = 1'b0;
@@ -635,6 +644,8 @@ module tb_late_ring;
     bit loaded;
     if (idle && !band_loaded && segment_failures[CHECK_BAND_LOADED] == 0)
       fail_check(CHECK_BAND_LOADED, "idle high with band_loaded low");
+    if (entry_error && segment_failures[CHECK_ERROR] == 0)
+      fail_check(CHECK_ERROR, "entry_error set with no window breaking a segment rule");
 
     // After an abort the lane must be idle within IDLE_LIMIT cycles
     if (!segment_active && abort_cycle >= 0 && !abort_idle_seen) begin
@@ -896,6 +907,19 @@ module tb_late_ring;
     return threshold_base + margin;
   endfunction
 
+  // Place windows in one column of the band, in ascending rows: most rows of a dense
+  // segment, otherwise one row and now and then a few more
+  function automatic void add_column(int offset, inout int count);
+    int chosen = $urandom_range(segment_deepest);
+    int chance = (segment_kind == "dense") ? 40 : 10;
+    for (int row = 0; row <= segment_deepest && count < MAX_WINDOWS; row++)
+      if (row == chosen || $urandom_range(99) < chance) begin
+        segment_offset[count] = offset;
+        segment_row[count] = row;
+        count++;
+      end
+  endfunction
+
   task automatic make_segment();
     int width;
     int height;
@@ -912,9 +936,11 @@ module tb_late_ring;
     segment_scale = $urandom_range(SCALES - 1);
     width = SCALE_WIDTH[segment_scale];
     height = SCALE_HEIGHT[segment_scale];
-    segment_y = $urandom_range(height - WINDOW);
-    segment_tile_row = segment_y / TILE_ROWS;
-    segment_tile_rows = (segment_y % TILE_ROWS == 0) ? 6 : 7;
+    segment_tile_rows = 6 + $urandom_range(2);
+    segment_top = TILE_ROWS * $urandom_range((height - WINDOW) / TILE_ROWS);
+    segment_tile_row = segment_top / TILE_ROWS;
+    segment_deepest = TILE_ROWS * segment_tile_rows - WINDOW;
+    if (segment_deepest > height - WINDOW - segment_top) segment_deepest = height - WINDOW - segment_top;
 
     // Place the windows: dense unaligned runs, sparse over 12 tile columns, random, single
     if (pick < 35) segment_kind = "dense";
@@ -933,22 +959,23 @@ module tb_late_ring;
     if (segment_kind == "dense") begin
       offset = first;
       while (count < MAX_WINDOWS && offset <= reach) begin
-        segment_offset[count++] = offset;
+        add_column(offset, count);
         offset += ($urandom_range(99) < 80) ? 1 : 2 + $urandom_range(1);
       end
     end else if (segment_kind == "sparse") begin
       spread = 2 + $urandom_range(3);
-      segment_offset[count++] = first;
+      add_column(first, count);
       for (int i = 1; i < spread; i++) begin
         offset = first + (reach - first) * i / (spread - 1) - $urandom_range(3);
-        if (offset > segment_offset[count - 1]) segment_offset[count++] = offset;
+        if (offset > segment_offset[count - 1]) add_column(offset, count);
       end
     end else if (segment_kind == "random") begin
       chance = 100 * (1 + $urandom_range(MAX_WINDOWS - 1)) / (reach - first + 1);
       for (offset = first; offset <= reach && count < MAX_WINDOWS; offset++)
-        if (offset == first || $urandom_range(99) < chance) segment_offset[count++] = offset;
+        if (offset == first || $urandom_range(99) < chance) add_column(offset, count);
     end else begin
-      segment_offset[count++] = first;
+      segment_offset[count] = first;
+      segment_row[count++] = $urandom_range(segment_deepest);
     end
     segment_windows = count;
     for (int w = 0; w < segment_windows; w++) begin
@@ -1033,7 +1060,9 @@ module tb_late_ring;
       if (abort_pending || segment_done) break;
       entry_window.scale = scale_t'(segment_scale);
       entry_window.x = column_t'(segment_band + segment_offset[w]);
-      entry_window.y = row_t'(segment_y);
+      entry_window.y = row_t'(segment_top + segment_row[w]);
+      entry_band_top = row_t'(segment_top);
+      entry_band_rows = 4'(segment_tile_rows);
       entry_window.score = score_t'(segment_start[w]);
       entry_last = (w == segment_windows - 1);
       entry_valid = 1'b1;
