@@ -23,7 +23,7 @@ module tb_late_ring;
   localparam int ABORT_DRAIN = 12;
   localparam int IDLE_LIMIT = 64;
   localparam int STALL_LIMIT = 20000;
-  localparam int MAX_ATTRIBUTIONS = 4096;
+  localparam int MAX_ATTRIBUTIONS = 16384;
   localparam int SHOWN_FAILURES = 8;
   localparam int SCORE_LIMIT = (1 << 17) - 1;
 

@@ -128,3 +128,14 @@ folder:
 `late-full` and its longer lockstep and lane runs, other seeds and the
 top-level testbench were not run. The scheduler's testbench and its planted
 fault do not build yet and belong to the scheduler's work.
+
+## After the lane's fix for frames of 8 stages or less
+
+The lane was then changed so that a window it drops in a frame of 8 stages
+or less starts no segment. The ring test's 61 `idle` and `band_loaded`
+failures went away, but one segment then needed 5,535 attributions of its
+commits to windows, above the test's limit of 4,096, and the test failed its
+`progress` check, as it must when it cannot decide. The limit is the test's
+own capacity, not a property of the lane, so it was raised to 16,384:
+`make late-ring` then passed with 1,778,674 checks, 0 failed (at most 5,535
+attributions, 0 capped), in 55 s.
