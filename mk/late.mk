@@ -115,10 +115,14 @@ $(LATE_PLANTED)/tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 	$(LATE_SIM) --top-module tb_late_tables -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_tables.sv \
 	  tb/unit/late/tb_late_tables.sv
 
-$(LATE_PLANTED)/scheduler/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
+# Plant a band reach of 73 columns and a strip guard of 20 rows in the scheduler
+LATE_SCHEDULER_FAULTS := reach guard
+LATE_PLANT_SCHEDULER_reach := sed 's/localparam int BAND_REACH = 72;/localparam int BAND_REACH = 73;/'
+LATE_PLANT_SCHEDULER_guard := sed 's/localparam int GUARD_ROWS = 3;/localparam int GUARD_ROWS = 20;/'
+
+$(LATE_PLANTED)/scheduler_%/Vtb_segment_scheduler: $(LATE_BUILD)/scheduler.hash
 	@mkdir -p $(@D)
-	sed 's/localparam int BAND_REACH = 72;/localparam int BAND_REACH = 73;/' \
-	  rtl/engine/kb_segment_scheduler.sv > $(@D)/kb_segment_scheduler.sv
+	$(LATE_PLANT_SCHEDULER_$*) rtl/engine/kb_segment_scheduler.sv > $(@D)/kb_segment_scheduler.sv
 	! cmp -s rtl/engine/kb_segment_scheduler.sv $(@D)/kb_segment_scheduler.sv
 	$(LATE_SIM) --top-module tb_segment_scheduler -Mdir $(@D) $(LATE_PKG) \
 	  $(@D)/kb_segment_scheduler.sv tb/unit/late/tb_segment_scheduler.sv
@@ -164,7 +168,7 @@ $(LATE_PLANTED)/early/Vtb_late_ring: $(LATE_BUILD)/ring.hash
 
 late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_lane \
               $(LATE_PLANTED)/early/Vtb_late_ring $(LATE_PLANTED)/tables/Vtb_late_tables \
-              $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler \
+              $(foreach fault,$(LATE_SCHEDULER_FAULTS),$(LATE_PLANTED)/scheduler_$(fault)/Vtb_segment_scheduler) \
               $(foreach fault,$(LATE_BAND_FAULTS) ring24,$(LATE_PLANTED)/band32_$(fault)/Vtb_late_band32) \
               $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lane.log $(LATE_PLANTED)/lane/Vtb_late_lane +seed=1 +segments=10
@@ -194,7 +198,18 @@ late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_l
 	$(LATE_CHECK) fail $(LATE_PLANTED)/lockstep.log $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=50000
 	$(LATE_CHECK) fail $(LATE_PLANTED)/tables.log $(LATE_PLANTED)/tables/Vtb_late_tables +seed=1 +cycles=2000
-	$(LATE_CHECK) fail $(LATE_PLANTED)/scheduler.log $(LATE_PLANTED)/scheduler/Vtb_segment_scheduler +seed=1
+	@for fault in $(LATE_SCHEDULER_FAULTS); do \
+	  case $$fault in reach) check="band";; guard) check="segment close";; esac; \
+	  log=$(LATE_PLANTED)/scheduler_$$fault.log; \
+	  echo "late-planted: scheduler fault $$fault, check $$check must fail"; \
+	  $(LATE_PLANTED)/scheduler_$$fault/Vtb_segment_scheduler +seed=1 > $$log 2>&1; status=$$?; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$|failures of check' $$log; \
+	  if [ $$status -ne 0 ] && grep -qE "^tb_segment_scheduler: [0-9]+ failures of check $$check$$" $$log; then \
+	    echo "late-planted: scheduler fault $$fault caught"; \
+	  else \
+	    echo "late-planted: scheduler fault $$fault not caught (exit status $$status)"; exit 1; \
+	  fi; \
+	done
 
 # Longer runs outside CI
 late-full: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
