@@ -77,7 +77,7 @@ $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	$(LATE_SIM) --top-module tb_late_lane_lockstep -Mdir $(@D) $(LATE_INPUTS_lockstep)
 
 late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_tables \
-           $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler $(LATE_BUILD)/tb_band32/Vtb_late_band32 \
+           $(LATE_BUILD)/tb_band32/Vtb_late_band32 \
            $(LATE_BUILD)/tb_band32_ring/Vtb_late_band32 $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=1 +segments=40
 	$(LATE_CHECK) pass $(LATE_BUILD)/lane_long.log $(LATE_BUILD)/tb_lane/Vtb_late_lane +seed=2 +segments=8 +stages=256
@@ -87,6 +87,12 @@ late-test: $(LATE_BUILD)/tb_lane/Vtb_late_lane $(LATE_BUILD)/tb_tables/Vtb_late_
 	$(LATE_CHECK) pass $(LATE_BUILD)/lockstep.log $(LATE_BUILD)/tb_lockstep/Vtb_late_lane_lockstep \
 	  +seed=1 +cycles=300000
 	$(LATE_CHECK) pass $(LATE_BUILD)/tables.log $(LATE_BUILD)/tb_tables/Vtb_late_tables +seed=1 +cycles=20000
+
+# The scheduler's unit test runs as a check of its own, so that a scheduler
+# miss does not hide the other late tests
+.PHONY: late-scheduler
+TEST_TARGETS += late-scheduler
+late-scheduler: $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler
 	$(LATE_CHECK) pass $(LATE_BUILD)/scheduler.log $(LATE_BUILD)/tb_scheduler/Vtb_segment_scheduler +seed=1
 
 # Planted faults, each must be caught by its testbench
