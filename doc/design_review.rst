@@ -231,9 +231,12 @@ the README's known issues. The figures come from the runs recorded in
        transfer in the model's dispatcher. Counted, ``band-40`` ends 31.7
        lines after line 720 with the next scan overlapping the transfer and
        64.8 lines without, against 28.1
-     - Open. The cycle model with the transfer in the dispatcher time, and a
-       lane testbench that sends a dense segment in row order
-       (``runs/late-arrangement-review.md``)
+     - Built with the group sweep instead of the row scan: the scheduler
+       merges a group's rows by column, and the lane drops a window left of
+       the one before it and sets ``entry_error``. The scheduler's unit test
+       checks the column order of every segment and the lane test the drop
+       (``runs/late-scheduler-sweep-test.md``, ``runs/late-lane-rows-test.md``).
+       The cycle model still hands a lane its segment at once
    * - E2
      - The model closes a segment 3 rows before its strip overruns, but the
        scheduler gets no strip write rows. On a 32-row strip, window row
@@ -244,8 +247,10 @@ the README's known issues. The figures come from the runs recorded in
      - high
      - Give the scheduler each strip's write row, which the deadline order
        also needs, and close the head segment 3 rows before an overrun
-     - Open. A scheduler unit test with a strip 3 rows from an overrun, and
-       the cycle model without the close as a planted fault
+     - Built: the scheduler takes ``rows_written`` and closes a segment
+       when its strip is within 3 rows of an overrun. The scheduler's unit
+       test drives the strips to their limit and catches a planted guard of
+       20 rows
    * - E3
      - ``keep_row`` has no term for survivors in the store, because the row
        scan forms a segment only when it dispatches it. With scanner A at
@@ -256,9 +261,11 @@ the README's known issues. The figures come from the runs recorded in
      - high
      - Add the window row of each scale's oldest untaken survivor (the row
        scan's head) as a fourth term
-     - Open. A scheduler unit test that keeps every lane busy while the
-       scanner runs on and checks ``keep_row`` against the head survivor's
-       row
+     - Built: ``keep_row`` holds the head row, the row of the oldest
+       waiting survivor. The scheduler's unit test checks it in every cycle
+       and finds it safe, but a finished lane's row is released 12 cycles
+       after ``band_loaded`` against the stated 10 (known miss
+       ``late-scheduler``)
    * - E4
      - A store with a taken bit an entry frees entries only as its head
        passes them, so it fills at its span, while the model counts untaken
@@ -269,7 +276,10 @@ the README's known issues. The figures come from the runs recorded in
      - Bound the model's store by its span and choose the arrangement again,
        or give the entries next pointers as the group sweep does (three EBRs
        more)
-     - Open. The cycle model with a span-bounded store
+     - Built: per-row linked lists with a free pool in six DP16KD, which fill
+       by count. The scheduler's unit test finds dispatch stopping with
+       survivors waiting and every lane idle when both inputs wait on full
+       scales (known miss ``late-scheduler``)
    * - E5
      - A lane takes its next segment when its band is fully requested, with
        windows of the current segment still queued. After a segment of 128
@@ -281,9 +291,9 @@ the README's known issues. The figures come from the runs recorded in
      - Make the queue 256 windows, which fit the same EBR without list
        pointers, or let a lane take a segment only when its queue has room
        for all of it
-     - Open. A lane testbench with a dense long-lived segment followed by a
-       full one, checking that ``entry_ready`` stays high through the
-       transfer
+     - Built without prefetch: a segment goes only to an idle lane, whose
+       128-window queue takes all of it. The scheduler's unit test checks
+       that every segment goes to an idle lane
    * - E6
      - The lane changes are costed as storage only. Synthesized alone, the
        ring gate's counters take 1,215 (10 x 8) to 1,638 (12 x 9) LUT sites
@@ -296,8 +306,9 @@ the README's known issues. The figures come from the runs recorded in
      - Set a LUT budget for the lane change and synthesize the ring gate
        before adopting it, for example with a front taken from the 16 slots
        and the queue head instead of the counters
-     - Open. Whole-design synthesis and pack with the new lane and
-       scheduler, keeping the field upgrade's allowance free
+     - Open. The design with the new lane and scheduler packs to 83,013 of
+       83,640 TRELLIS_COMB (99%), 194 of 208 EBRs; the scheduler alone takes
+       8,973 LUT sites. The field upgrade's tenth does not fit
    * - E7
      - The model starts a band at the head survivor's window row and takes
        the 8 rows below it, which needs 36 rows when that row is not a
@@ -308,5 +319,7 @@ the README's known issues. The figures come from the runs recorded in
        the band rows in the queue search as the group sweep does. The
        verdicts stay, and ``band-40`` ends at 23.9 lines with 133 overruns.
        The gate then needs 10 by 8 counters, not 12 by 9
-     - Open. The cycle model with the aligned band top and its band-row
-       check
+     - Built: the group sweep takes aligned groups of eight rows, so every
+       window lies in its 32-row band; the lane checks the rows of every
+       window (``entry_error``). The cycle model's queue search still starts
+       bands at any row
