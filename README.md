@@ -75,15 +75,16 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design fits the device | 75,999 TRELLIS_COMB of 83,640 (90%) after packing; 183 of 208 EBRs, 101 of 156 multipliers, 48,990 flip-flops (58%) | `make pack` in `.ci/run` on d22e429; `runs/full-synth-3.md` for the breakdown on f40a411 |
+| The design packs for the device | 82,802 TRELLIS_COMB of 83,640 (98%) after packing, which leaves no room to route (known issues 1 and 3); 194 of 208 EBRs, 101 of 156 multipliers, 52,292 flip-flops (62%) | `make pack` in `.ci/run` on deb2627; `runs/late-scheduler-sweep.md` |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
-| Late band ring | The independent ring testbench (`late-ring`, in CI) passes with 617,719 checks and fails on a gate one tile column too long and on a band that ignores the ring; the band matches its previous form over 1,000,000 reads, 18,099 of them wrapping | 70d6607, `runs/late-ring-test.md`, `runs/late-ring-band.md` |
-| Top-level testbench against the model, short frames | 14 of 15 CI scenarios pass, among them every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `make -k -j4 tb-selftest tb-normal3 ... tb-control_reset` on the RTL of 36fe538, `runs/tb-top-gaps.md` |
+| Late band and lane | The 32-row band matches a plain array over 1,000,000 reads (`tb_late_band32`, written from the specification by an engineer who did not write the band) and catches three planted faults; the ring testbench (`late-ring`) passes with 1,778,674 checks on segments of mixed rows; the lane test, the lockstep test for one-row segments and the directed tests pass | `.ci/run` on deb2627, `runs/late-band-32-test.md`, `runs/late-lane-rows-test.md` |
+| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `.ci/run` on deb2627 |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 15 passed, 0 failed | `make tb-full` on cde85cd |
 | Line coverage of the CI scenarios | 94.8% (3,379 of 3,564 RTL lines), above the 90% bar | `make tb-coverage` on f40a411, and the same on 63abaad with the `overrun` scenario |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9 (with its service order, 1f5d088), scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone of d22e429 with an empty HOME and 12 jobs: 52 checks passed and the one listed known miss (`tb-normal5`) failed, exit 0, in 479 s with helper runs sharing the machine | `.ci/run` on d22e429 |
+| CI within twenty minutes | `.ci/run` on a fresh clone of deb2627 with an empty HOME and 12 jobs: 52 checks passed, the listed known miss `late-scheduler` failed and `strip-directed` failed (its bench still drove the one-row scheduler; see known issues), in 540 s with other runs sharing the machine | `.ci/run` on deb2627 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent | `.ci/run` on d22e429, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
@@ -92,8 +93,8 @@ The figures below name the commit and the run record they come from.
 | What | Figure | Source |
 |---|---|---|
 | Place and route, every clock met, hold, four seeds | Placement completes on seeds 1 and 2; routing has not completed with router2 (stalls at about 66,500 to 87,000 overused wires) or router1 (half the arcs left after 6,846 s); the placer estimates the engine clock at 41.2 and 44.6 MHz against 75, the other clocks above their targets | `make pnr SEED=1` and `SEED=2` on f40a411, `runs/pnr-1.md`, `runs/pnr-2.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames withheld with `OVERRUN` (the model reports 16 and 22 records): 13 passed, 2 failed on 40b9878 (12 and 2 on f40a411). `make tb-full60`: all 60 frames withheld with `OVERRUN`, 186 passed, 60 failed, every video, gap-line, register and interrupt check passing | `make tb-full` on 40b9878, `make tb-full60` on f40a411 |
-| Cycle model, every scenario that averages 5 carried by a buildable arrangement | Run scan (128 band RAMs a lane) carries `plan`, `targets` and `split-100` and misses `band-40` by 12.3 lines and `split-248` by 15.2; with a ring of five tile columns and 28-row bands (140 band RAMs) every scenario is carried on its tail; the RTL's arrangement overruns even `plan` | `runs/late-arrangement.md` |
+| Late-side scheduler at the engine clock | 45.83 MHz out of context against 75 (100 aimed), 8,973 LUT sites in the design; its unit test finds a dispatch stop and a `keep_row` lag of 12 cycles against 10 | `runs/late-scheduler-sweep.md`, `runs/late-scheduler-sweep-test.md` |
+| Cycle model, every scenario that averages 5 carried | The arrangement as built (group sweep of eight rows, plain lane) carries `plan`, `targets` and `split-100` on their tails and overruns `split-248` and `band-40`; no buildable arrangement found carries those two | `runs/late-sweep-plain.md`, `runs/late-group-sweep.md` |
 
 ### Known issues
 
