@@ -194,7 +194,8 @@ the README's known issues. The figures come from the runs recorded in
        decided. These frames are already withheld (README known issues)
      - Open. Cycle model with ``--band-rows 24 --segment-windows 32
        --lane-tile-cycles 1``: first overrun at line 161 with the buses and
-       165 without
+       165 without. The lanes now load 32-row bands shared by up to eight
+       window rows, and the need has not been restated for them
    * - D3
      - The cycle model keeps 4,096 cycles of the 33,333-cycle gap for
        grouping and the handoff, but the grouping finish after the END mark

@@ -835,13 +835,8 @@ take the ports that the reads need.
    * - Distributed RAM, this design
      - 0
      - 1
-     - 96 ``TRELLIS_DPR16X4`` a lane for 24 rows in a ring of four tile
-       columns, 112 for 28 rows
-
-The 28-row band and segments of up to five window rows, which the cycle
-model uses, are not in this RTL. In distributed RAM they would raise a lane
-from 96 to 112 ``TRELLIS_DPR16X4``, so they wait for a decision on the band
-storage.
+     - 128 ``TRELLIS_DPR16X4`` a lane for 32 rows in a ring of four tile
+       columns
 
 Table area
 ~~~~~~~~~~
