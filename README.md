@@ -100,7 +100,7 @@ The figures below name the commit and the run record they come from.
 
 1. The late side's segment scheduler, rebuilt for the group sweep of eight window rows, takes 8,973 LUT sites in the design (the one-row scheduler took 1,837) and places at 45.83 MHz out of context, below the 75 MHz engine clock; its slowest path is the merge step (head registers, band compares, the lowest-head tree, the read request). With it the design packs to 83,013 of 83,640 TRELLIS_COMB (99%) and 194 of 208 EBRs, which leaves no room for routing or for the field upgrade's tenth (review case E6). The one-row late side it replaced overran the strips at 5 evaluations a window (`tb-normal5` and `tb-full` withheld their frames with `OVERRUN`); those now pass (`runs/late-scheduler-sweep.md`).
 2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. This target has now missed four different attempts on the placement of f40a411 (76,069 TRELLIS_COMB, 90%): router2 with its default weights on seeds 1 and 2 (stalled at 70,000 to 87,000 overused wires), router2 with its other weights (stalled at about 66,500), router1 twice (the second run had 169,983 of 339,497 arcs left after 6,846 s, about seven hours from the end at its last rate), and a netlist with the lane buses cut to 128 wires (stalled at about 62,000) (`runs/pnr-1.md`, `runs/pnr-2.md`). The cause is the utilization: the lowest overuse falls from 96,535 at 94% to 62,287 at 89%, and the congestion covers the left two thirds of the device, following the units' size. The packer adds 4,571 carry-in and carry-out cells for the 1,129 short `CCU2C` chains. The placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz; nextpnr names no critical path before routing, and the placed netlist has engine nets of 880 to 1,569 sinks spread over most of the device (the engine reset, the scanners' fetch stalls, `frame_start`). The heap placer cannot legalize the design. The next place and route waits for the late side's new arrangement and should aim at about 80%.
+3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. This target has now missed four different attempts on the placement of f40a411 (76,069 TRELLIS_COMB, 90%): router2 with its default weights on seeds 1 and 2 (stalled at 70,000 to 87,000 overused wires), router2 with its other weights (stalled at about 66,500), router1 twice (the second run had 169,983 of 339,497 arcs left after 6,846 s, about seven hours from the end at its last rate), and a netlist with the lane buses cut to 128 wires (stalled at about 62,000) (`runs/pnr-1.md`, `runs/pnr-2.md`). The cause is the utilization: the lowest overuse falls from 96,535 at 94% to 62,287 at 89%, and the congestion covers the left two thirds of the device, following the units' size. The packer adds 4,571 carry-in and carry-out cells for the 1,129 short `CCU2C` chains. The placer estimates the engine clock at 41.2 MHz (seed 1) and 44.6 MHz (seed 2) against 75 MHz; nextpnr names no critical path before routing, and the placed netlist has engine nets of 880 to 1,569 sinks spread over most of the device (the engine reset, the scanners' fetch stalls, `frame_start`). The heap placer cannot legalize the design. With the multi-row late side the design packs to 98%, further from routable than the 90% that was placed; the next place and route waits for the scheduler's area to come down and should aim at about 80%.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the multi-row late lane places at 99.92, 94.82 and 94.53 MHz on seeds 1 to 3 (`runs/late-lane-rows.md`), the segment scheduler at 45.83 MHz (known issue 1) and the crossbar with both scanners at 92.65 MHz (`make late-ooc`, `make scanner-ooc`, `runs/ooc-nowidelut.md`, `runs/crossbar-late-fixes.md`), below the 100 MHz aim though above 75 MHz. The crossbar alone, with its new service order, reaches 110.9 MHz. The run record names each critical path and what would move it. The front end and the control area now use the same mapping and pass, the video output with 0.05 MHz to spare.
@@ -118,3 +118,4 @@ The figures below name the commit and the run record they come from.
 18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
 19. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the design packs to 99% and the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built (windows merged by column across the rows of a group, a strip close from `rows_written`, `keep_row` at the head row, per-row lists that fill by count, dispatch to idle lanes only, bands aligned to eight rows), checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-sweep.md`).
 20. The netlist smoke test fails (`make tb-netlist`, outside CI, netlist of 36fe538): on the joined netlist `deadline` matches the RTL run line for line, but `normal3` withholds its first frame after the model load with `OVERRUN` where the RTL reports 4 records (29 passed, 2 failed). The cause is not found. The netlist starts every flip-flop at its set or reset value where the RTL run starts it at 0, so a state element without a working reset is the first suspect; two debug builds that started the engine's set flip-flops at 0 still overran. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
+21. The scheduler's unit test (`late-scheduler`, a listed known miss, written from the specification by an engineer who did not write the scheduler) finds two faults of the group-sweep scheduler. Dispatch stops for good, with survivors waiting and every lane idle, when scale 0's store is full and scanner B holds an entry of another full scale (3 of the 9 frames that ran to their end, at 95% survivor density); the top-level scenarios, at lower densities, did not meet it. And `keep_row` releases a finished lane's row about 12 cycles after its `band_loaded`, against the 10 the specification states, which is safe for the strips (`runs/late-scheduler-sweep-test.md`).
