@@ -472,12 +472,13 @@ time of 50,000 control cycles. The run record of this run is
 ``runs/tb-top-gaps.md``, and those of the earlier runs are
 ``runs/tb-top-checks.md`` and ``runs/tb-first-integration.md``.
 
-``make tb-full`` on the RTL of f40a411 ran two 1280 x 720 frames at
-``avg5``. Video, line timing, registers and the passthrough delay were exact,
-but both frames were withheld with ``OVERRUN`` (12 checks passed, 2 failed),
-so the target fails. ``make tb-full60`` on the same RTL withheld all 60
-frames with ``OVERRUN`` (186 passed, 60 failed), and every video, gap-line,
-register and interrupt check passed.
+``make tb-full`` on the RTL of f40a411, with the one-row late side, withheld
+both 1280 x 720 frames at ``avg5`` with ``OVERRUN``. With the multi-row late
+side (group sweep of eight window rows, 32-row bands) ``make tb-full`` on
+cde85cd reported both frames byte for byte with the model (16 and 22
+records, 15 passed, 0 failed), and ``make tb-full60`` on the RTL of 0c3367e
+reported all sixty frames exactly, with every video, gap-line, register and
+interrupt check (247 passed, 0 failed, 1,011.6 ms simulated in 4,695 s).
 
 The line coverage of ``rtl/`` over the fifteen CI scenarios is 94.8% (3,379
 of 3,564 lines with coverage points), from ``make -j3 tb-coverage`` on
