@@ -191,21 +191,21 @@ strip-directed: $(STRIP_ROWS_TB)
 	done; exit $$status
 
 # Each directed test must fail on a copy of one unit with the fault of its
-# counterexample: the late keep row one row high, a lane that states its band
-# loaded when the last tile is accepted, a lane that forgets the tiles still in
-# flight at an abort, a lane whose slots survive an abort, and segments not cut at
-# 32 windows
+# counterexample: a late keep row one above the head row, a lane that states its
+# band loaded when the last tile is accepted, a lane that forgets the tiles still
+# in flight at an abort, a lane whose slots survive an abort, and a group that
+# never closes on a full store
 STRIP_PLANT_last_column := kb_segment_scheduler
 STRIP_PLANT_band_release := kb_late_lane
 STRIP_PLANT_abort_in_flight := kb_late_lane
 STRIP_PLANT_abort_restart := kb_late_lane
 STRIP_PLANT_full_queue := kb_segment_scheduler
-STRIP_PLANT_EDIT_last_column := sed 's/? descriptor_front\[scale\].y : rows_done\[scale\];/? descriptor_front[scale].y : rows_done[scale] + 10'"'"'d1;/'
+STRIP_PLANT_EDIT_last_column := sed 's/queued_lowest\[scale\] <= head_row\[scale\];/queued_lowest[scale] <= head_row[scale] + 10'"'"'d1;/'
 STRIP_PLANT_EDIT_band_release := sed 's/(!receiving \&\& loaded_columns >= needed_columns)/(!receiving \&\& request_column >= needed_columns)/'
 STRIP_PLANT_EDIT_abort_in_flight := sed 's/- 3.(tile_response_valid);/- 3'"'"'(tile_response_valid \&\& active);/'
 STRIP_PLANT_EDIT_abort_restart := sed "s/^      slot_valid <= '0;/      slot_valid <= rst ? '0 : slot_valid;/"
-STRIP_PLANT_EDIT_full_queue := sed -e 's/&& survivor\[port\].window.x <= open_limit\[scale\]$$/&;/' \
-  -e '/^ *&& open_count\[scale\] < 6.(SEGMENT_WINDOWS);$$/d'
+STRIP_PLANT_EDIT_full_queue := sed -e 's/(last_done || full\[scale\] || guard/(last_done || guard/' \
+  -e 's/snap_done || full\[group_scale\] || guard/snap_done || guard/'
 
 $(STRIP_ROWS_BUILD)/planted/%/Vtb_strip_rows: $(STRIP_ROWS_RTL) tb/unit/strip/tb_strip_rows.sv mk/scaler.mk
 	@mkdir -p $(@D)

@@ -13,6 +13,10 @@ module tb_strip_rows;
   // The frame controller holds the luma stream for 64 cycles after an abort and
   // pulses frame_start in the cycle after it takes the next START mark
   localparam int RESTART_CYCLES = 66;
+  // A group closes early once its strip is this close to an overrun
+  localparam int GUARD_ROWS = 3;
+  // Survivors at most in the store of scale 2
+  localparam int STORE_SURVIVORS = 383;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -189,6 +193,9 @@ module tb_strip_rows;
   logic [LATE_LANES-1:0] lane_ready;
   window_t lane_window;
   logic lane_last;
+  row_t lane_band_top;
+  logic [3:0] lane_band_rows;
+  logic [LATE_LANES-1:0] lane_error;
   logic [LATE_LANES-1:0] lane_idle;
   logic [LATE_LANES-1:0] lane_band_loaded;
   logic [LATE_LANES-1:0] lane_committed;
@@ -209,10 +216,13 @@ module tb_strip_rows;
     .survivor_valid,
     .survivor_ready,
     .survivor,
+    .rows_written (scanner_rows),
     .lane_valid,
     .lane_ready,
     .lane_window,
     .lane_last,
+    .lane_band_top,
+    .lane_band_rows,
     .lane_idle,
     .lane_band_loaded,
     .lane_committed,
@@ -248,6 +258,9 @@ module tb_strip_rows;
       .entry_ready (lane_ready[l]),
       .entry_window (lane_window),
       .entry_last (lane_last),
+      .entry_band_top (lane_band_top),
+      .entry_band_rows (lane_band_rows),
+      .entry_error (lane_error[l]),
       .tile_request_valid (lane_request_valid[l]),
       .tile_request_ready (lane_request_ready[l]),
       .tile_request (lane_request[l]),
@@ -400,11 +413,14 @@ module tb_strip_rows;
 
   // Segment of every lane, from the scheduler's side of the lane port
   int segment_y [LATE_LANES];
+  int segment_high [LATE_LANES];
+  int segment_rows [LATE_LANES];
   int segment_band [LATE_LANES];
   int segment_last_x [LATE_LANES];
   bit segment_open [LATE_LANES];
   bit segment_complete [LATE_LANES];
   bit segment_loading [LATE_LANES];
+  bit segment_first [LATE_LANES];
   int segment_accepted [LATE_LANES];
   int segment_delivered [LATE_LANES];
   int first_segment_lane = -1;
@@ -415,7 +431,7 @@ module tb_strip_rows;
   function automatic int segment_tiles(int l);
     int columns;
     columns = (segment_last_x[l] - segment_band[l] + WINDOW + TILE_COLUMNS - 1) / TILE_COLUMNS;
-    return columns * ((segment_y[l] % TILE_ROWS == 0) ? 6 : 7);
+    return columns * segment_rows[l];
   endfunction
 
   // A lane states band_loaded only once the data of its last tile read has arrived
@@ -445,12 +461,21 @@ module tb_strip_rows;
             segment_open[l] <= 1'b1;
             segment_complete[l] <= 1'b0;
             segment_loading[l] <= 1'b1;
+            segment_first[l] <= first_segment_lane < 0;
             segment_y[l] <= int'(lane_window.y);
+            segment_high[l] <= int'(lane_window.y);
+            segment_rows[l] <= int'(lane_band_rows);
             segment_band[l] <= int'(lane_window.x) & ~7;
             segment_accepted[l] <= 0;
             segment_delivered[l] <= 0;
           end
           segment_last_x[l] <= int'(lane_window.x);
+          if (segment_open[l]) begin
+            if (int'(lane_window.y) < segment_y[l])
+              segment_y[l] <= int'(lane_window.y);
+            if (int'(lane_window.y) > segment_high[l])
+              segment_high[l] <= int'(lane_window.y);
+          end
           if (lane_last) begin
             segment_open[l] <= 1'b0;
             segment_complete[l] <= 1'b1;
@@ -460,12 +485,26 @@ module tb_strip_rows;
     end
   end
 
+  // Fail once for every lane that drops a window of the scheduler's segments
+  logic [LATE_LANES-1:0] error_seen = '0;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LATE_LANES; l++)
+      if (lane_error[l] && !error_seen[l]) begin
+        error_seen[l] <= 1'b1;
+        failed++;
+        $display("FAIL: lane %0d set entry_error at cycle %0d", l, cycle);
+      end
+  end
+
   // Compare the band rows that reach the lanes with the rows of this frame
   typedef struct packed {
     logic valid;
     logic [7:0] tile_row;
     logic [7:0] tile_column;
     logic [9:0] y;
+    logic [9:0] high;
+    logic first;
     logic [15:0] serial;
     logic aborted;
   } tag_t;
@@ -478,7 +517,8 @@ module tb_strip_rows;
     for (int l = 0; l < LATE_LANES; l++) begin
       tag_t arriving;
       tile_tags[l][0] <= '{valid: lane_request_valid[l] && lane_request_ready[l], tile_row: lane_request[l].tile_row,
-                           tile_column: lane_request[l].tile_column, y: 10'(segment_y[l]), serial: 16'(serial),
+                           tile_column: lane_request[l].tile_column, y: 10'(segment_y[l]), high: 10'(segment_high[l]),
+                           first: segment_first[l], serial: 16'(serial),
                            aborted: frame_aborted};
       for (int stage = 1; stage < TILE_LATENCY; stage++)
         tile_tags[l][stage] <= tile_tags[l][stage - 1];
@@ -494,7 +534,7 @@ module tb_strip_rows;
           int row;
           bit bad;
           row = TILE_ROWS * int'(arriving.tile_row) + r;
-          if (row < int'(arriving.y) || row > int'(arriving.y) + WINDOW - 1 || row >= height)
+          if (row < int'(arriving.y) || row > int'(arriving.high) + WINDOW - 1 || row >= height)
             continue;
           bad = 1'b0;
           for (int c = 0; c < TILE_COLUMNS; c++) begin
@@ -504,7 +544,7 @@ module tb_strip_rows;
               bad = 1'b1;
           end
           rows_checked++;
-          if (l == first_segment_lane && int'(arriving.y) == first_segment_y)
+          if (arriving.first)
             first_segment_checked++;
           if (bad) begin
             stale_rows++;
@@ -774,7 +814,20 @@ module tb_strip_rows;
       end
     end
     check(gate_holding, $sformatf("set-up: survivor x %0d y %0d reached the scanner's output", gate_x, y));
-    repeat (8) @(negedge clk);
+
+    // Wait for every band to load. The strip guard has closed a segment of row y's
+    // other survivors, and its lane would otherwise hold row y in place of the head
+    // row. The keep-row sweep lags by up to 10 cycles.
+    begin
+      int waited;
+      waited = 0;
+      while (lane_band_loaded != '1 && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    check(lane_band_loaded == '1, $sformatf("set-up: every lane's band loaded (%b)", lane_band_loaded));
+    repeat (16) @(negedge clk);
     started = cycle + 1;
     scanner_keep_then = int'(scanner_keep[SCALE]);
     late_keep_then = int'(late_keep[SCALE]);
@@ -818,18 +871,20 @@ module tb_strip_rows;
     int scanner_keep_then;
     int late_keep_then;
     y = 8;
-    width = 48;
+    width = 96;
     height = 56;
     start_frame(0);
     row_ends_taken = 0;
 
-    // Hold row y's end, so its segment waits until rows up to y + 31 are written
+    // Hold row y's end, so that its group closes only on the strip guard. Every
+    // window of row y then lies within 72 columns of the band start and goes into
+    // one segment, which the ring keeps loading while rows are written.
     gate_row_end = 1'b1;
     gate_y = y;
     gate_armed = 1'b1;
-    write_rows(0, y + DEPTH - 1);
-    check(gate_holding, $sformatf("set-up: row end %0d held while rows up to %0d were written", y, y + DEPTH - 1));
-    gate_release = 1'b1;
+    write_rows(0, y + DEPTH - GUARD_ROWS - 1);
+    check(gate_holding, $sformatf("set-up: row end %0d held while rows up to %0d were written", y,
+                                  y + DEPTH - GUARD_ROWS - 1));
 
     // Find the lane that takes row y's segment
     lane = -1;
@@ -846,6 +901,15 @@ module tb_strip_rows;
     end
     check(lane >= 0, $sformatf("set-up: a lane took the segment of row %0d", y));
     if (lane < 0) return;
+
+    // Release the row end, so that only the lane holds row y, and write the rest
+    gate_release = 1'b1;
+    write_rows(y + DEPTH - GUARD_ROWS, y + DEPTH - 1);
+    check(segment_accepted[lane] < segment_tiles(lane),
+          $sformatf("set-up: lane %0d still loading when row %0d was written (%0d of %0d tiles accepted)", lane,
+                    y + DEPTH - 1, segment_accepted[lane], segment_tiles(lane)));
+    check(segment_complete[lane] && segment_y[lane] == y && segment_high[lane] == y,
+          $sformatf("set-up: lane %0d took every window of row %0d in one segment, and no other row", lane, y));
 
     // Wait for its last tile to be accepted, then start row y + 32 in the next cycle
     last_accept = -1;
@@ -905,7 +969,9 @@ module tb_strip_rows;
     int scanner_late;
     int lane_late [LATE_LANES];
     bit found;
-    width = 64;
+    // Window columns 73 to 76 form a short segment of their own, whose lane loads
+    // while the lane of the segment before it still loads its later tile columns
+    width = 100;
     height = 48;
     start_frame(0);
     row_ends_taken = 0;
@@ -1056,70 +1122,78 @@ module tb_strip_rows;
     finish_frame("next frame", 200000);
   endtask
 
-  // A full survivor queue whose head segment covers a row the scanner has not finished
+  // A full survivor store while the scanner has not finished the head group
   task automatic full_queue();
+    int stalled_at;
+    int stalled;
     int taken;
     int dispatched;
-    int stalled;
-    int head_y;
     int row_ends_then;
+    int head_y;
+    int head_row_ends;
+    int resumed;
     width = 200;
     height = 28;
     start_frame(0);
     row_ends_taken = 0;
 
-    // Grouping is not ready, so the lanes fill up and stop taking segments
-    detection_ready = '0;
-    taken = 0;
-    dispatched = 0;
-    stalled = 0;
+    // All five window rows are in group 0, which waits for its last row, so the
+    // store of scale 2 fills before any segment can leave
+    stalled_at = -1;
     fork
       write_rows(0, height - 1);
-      begin
-        int waited;
-        waited = 0;
-        while (stalled < 200 && waited < 100000) begin
-          @(negedge clk);
-          waited++;
-          if (survivor_valid[1] && !survivor_ready[1])
-            stalled++;
-          else
-            stalled = 0;
-        end
+    join_none
+    begin
+      int waited;
+      waited = 0;
+      while (stalled_at < 0 && waited < 100000) begin
+        @(negedge clk);
+        waited++;
+        if (survivor_valid[1] && !survivor_ready[1] && survivors_taken - windows_dispatched >= STORE_SURVIVORS)
+          stalled_at = cycle;
       end
-    join_any
-    check(stalled >= 200, "set-up: the scheduler stopped taking survivors");
+    end
+    check(stalled_at >= 0, "set-up: the scheduler refused a survivor with the store full");
     taken = survivors_taken;
     dispatched = windows_dispatched;
     row_ends_then = row_ends_taken;
-    $display("%s: scheduler not ready for %0d cycles at cycle %0d, %0d survivors and %0d row ends taken, %0d windows sent to lanes",
-             test_name, stalled, cycle, taken, row_ends_then, dispatched);
-    check(taken - dispatched >= 64, $sformatf("set-up: the scale's window queue is full (%0d windows)", taken - dispatched));
+    $display("%s: store full at cycle %0d, %0d survivors and %0d row ends taken, %0d windows sent to lanes",
+             test_name, stalled_at, taken, row_ends_then, dispatched);
+    check(dispatched == 0, $sformatf("set-up: no segment left before the store was full (%0d windows)", dispatched));
+    check(taken == STORE_SURVIVORS, $sformatf("set-up: the store held %0d survivors, the most that scale 2 holds is %0d",
+                                              taken, STORE_SURVIVORS));
+    check(row_ends_then < window_rows(), $sformatf("set-up: the last row of group 0 not finished (%0d row ends taken)",
+                                                   row_ends_then));
 
-    // The next window to leave the queue shows the head segment
-    detection_ready = '1;
+    // The first window to leave shows the group closed on the full store
     head_y = -1;
+    head_row_ends = -1;
+    resumed = -1;
+    stalled = 0;
     begin
       int waited;
-      int resumed;
       waited = 0;
-      resumed = -1;
       while ((head_y < 0 || resumed < 0) && waited < 100000) begin
         @(negedge clk);
         waited++;
         if (head_y < 0)
           for (int l = 0; l < LATE_LANES; l++)
-            if (lane_valid[l] && lane_ready[l])
+            if (lane_valid[l] && lane_ready[l]) begin
               head_y = int'(lane_window.y);
+              head_row_ends = row_ends_taken;
+            end
         if (resumed < 0 && survivor_valid[1] && survivor_ready[1])
           resumed = cycle;
+        else if (resumed < 0)
+          stalled++;
       end
-      check(resumed >= 0, "the scheduler took survivors again");
-      $display("%s: grouping ready again, the head segment is of row %0d, survivors taken again at cycle %0d",
-               test_name, head_y, resumed);
     end
-    check(head_y >= row_ends_then, $sformatf("set-up: the head segment (row %0d) covers a row not finished (%0d row ends taken)",
-                                             head_y, row_ends_then));
+    check(resumed >= 0, "the scheduler took survivors again");
+    check(head_y >= 0, "a segment left the full store");
+    $display("%s: the first segment starts in row %0d with %0d row ends taken, survivors taken again at cycle %0d (%0d cycles)",
+             test_name, head_y, head_row_ends, resumed, stalled);
+    check(head_y >= 0 && head_row_ends < window_rows(),
+          $sformatf("the segment left before the last row of its group ended (%0d row ends taken)", head_row_ends));
     finish_frame(test_name, 200000);
   endtask
 
