@@ -480,10 +480,10 @@ records, 15 passed, 0 failed), and ``make tb-full60`` on the RTL of 0c3367e
 reported all sixty frames exactly, with every video, gap-line, register and
 interrupt check (247 passed, 0 failed, 1,011.6 ms simulated in 4,695 s).
 
-The line coverage of ``rtl/`` over the fifteen CI scenarios is 94.8% (3,379
-of 3,564 lines with coverage points), from ``make -j3 tb-coverage`` on
-63abaad. The ``overrun`` scenario adds no covered line, because ``normal5``
-already overruns.
+The line coverage of ``rtl/`` over the fifteen CI scenarios is 95.8% (3,709
+of 3,871 lines with coverage points), from ``make -j4 tb-coverage`` on the
+RTL of 281e996, with the multi-row late side. It was 94.8% (3,379 of 3,564)
+on 63abaad with the one-row late side.
 
 In the run of the table the fifteen scenarios took 14 minutes of core time,
 four at a time, and 3.9 minutes of wall time with ``tb-selftest``. The
