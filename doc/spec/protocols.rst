@@ -141,6 +141,10 @@ Directed tests
 ~~~~~~~~~~~~~~
 
 Each counterexample becomes a directed test for the RTL testbenches. The
+table below gives the set-ups as written for the one-row late side. With the
+multi-row scheduler, ``band_release``, ``abort_in_flight`` and
+``full_queue`` changed their set-ups and figures, as the run record
+``runs/directed-tests.md`` gives in "Multi-row segments". The
 late-table tests run in ``tb/unit/late/tb_late_directed.sv``, which holds
 lanes 0 to 3 with the real tables and a tile port for each lane that answers
 every request after ``TILE_LATENCY`` cycles. The strip-row tests run in

@@ -78,7 +78,7 @@ The figures below name the commit and the run record they come from.
 | The design packs for the device | 82,802 TRELLIS_COMB of 83,640 (98%) after packing, which leaves no room to route (known issues 1 and 3); 194 of 208 EBRs, 101 of 156 multipliers, 52,292 flip-flops (62%) | `make pack` in `.ci/run` on deb2627; `runs/late-scheduler-sweep.md` |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
-| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | 8b9a927 and `.ci/run` on bad5a44, `runs/directed-tests.md` |
+| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI), the strip tests brought to the multi-row scheduler and lanes; each fails on its planted fault | `.ci/run` on 6f60f6e, `runs/directed-tests.md` |
 | Late band and lane | The 32-row band matches a plain array over 1,000,000 reads (`tb_late_band32`, written from the specification by an engineer who did not write the band) and catches three planted faults; the ring testbench (`late-ring`) passes with 1,778,674 checks on segments of mixed rows; the lane test, the lockstep test for one-row segments and the directed tests pass | `.ci/run` on deb2627, `runs/late-band-32-test.md`, `runs/late-lane-rows-test.md` |
 | Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `.ci/run` on deb2627 |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 15 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, with every video, gap-line, register and interrupt check, 247 passed, 0 failed, 1,011.6 ms simulated in 4,695 s | `make tb-full` on cde85cd, `make tb-full60` on the RTL of 0c3367e (the later lane change concerns only frames of 8 stages or less) |
