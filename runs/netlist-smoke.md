@@ -107,3 +107,119 @@ output clock is stopped (README known issue 14) are the model's, and
 `clock_stop` was not run. After the runs above, the header comment of
 `mk/netlist.mk` was shortened and the RTL recording build now touches its
 binary, so the next `make tb-netlist` writes and builds the netlist again.
+
+## Cause of the first-frame overrun
+
+The failure is the same on the present RTL. `make tb-netlist` on a fresh
+netlist gave `normal3` 30 passed, 2 failed, with frame 1 withheld with
+`OVERRUN` where the RTL reports 4 records, and `deadline` 64 passed, 0 failed
+with the same video as the RTL. The `deadline` comparison still fails, on one
+line only, because the power-up check of `irq_n` prints its sample count,
+which follows the simulator's event count and not the design:
+
+```
+< PASS irq_n from power-up to the first ID read: high at all 3147 samples from 0.001 to 7.206 us
+> PASS irq_n from power-up to the first ID read: high at all 3010 samples from 0.001 to 7.206 us
+```
+
+To find the unit, a debug build (in the build folder, not a make target) runs
+the RTL `kb_top` with every instance of one unit type present twice, as its
+RTL and as its unit netlist from `make synth`, on the same inputs. The netlist
+drives the design, and every output of every instance is compared with the
+RTL's at each falling clock edge. `normal3` on these builds:
+
+| Unit type as netlist | `normal3` | Outputs that differ from the RTL |
+|---|---|---|
+| Segment scheduler | 32 passed, 0 failed | none |
+| Six strip buffers | 32 passed, 0 failed | none |
+| Two scanners | 32 passed, 0 failed | none |
+| Crossbar | 32 passed, 0 failed | none |
+| Late tables | 32 passed, 0 failed | none |
+| Grouping | 32 passed, 0 failed | none |
+| Eight scalers | 32 passed, 0 failed | `out_pixel` in one cycle of the power-up reset (2.667 us), with `out_valid` the same |
+| Seven late lanes | 30 passed, 2 failed, frame 1 withheld with `OVERRUN` | `tile_request` and `tile_request_valid` of lanes 2 and 3, `table_request_address` of every lane |
+| Lane 2 alone | 30 passed, 2 failed, frame 1 withheld with `OVERRUN` | lane 2 as above |
+
+In this scenario the memories with `no_rw_check` in the strips, the scheduler,
+the grouping and the scalers, and the strips' overrun detection, therefore
+behave as in the RTL. The last three unit types were run after the fix below.
+The overrun is a true one, caused by a lane that holds its strip rows.
+
+The first difference is in lane 2 at 6,457,994 ns, the cycle after the lane
+loaded its first segment since power-up. The segment's *y* is not a multiple
+of 4, so `tile_rows` is 7, and a tile request is accepted in that cycle. The
+netlist flip-flop `request_row_TRELLIS_FF_Q_LSR_LUT4_Z_B_LUT4_Z_C_TRELLIS_FF_Q`,
+which holds the upper bits of `tile_rows`, is 0 there, where the RTL holds
+`tile_rows` = 3'b111. The last-row compare of `request_row` then takes row 0 as
+the column's last row, so at the next edge the netlist has `request_row` 0 and
+`request_column` 1 where the RTL has 1 and 0. The first output that differs
+is `tile_request` at 6,458,007 ns (RTL 0x0010c, tile row 1 of column 12,
+netlist 0x0000d, tile row 0 of column 13). From 6,458,341 ns the netlist lane
+stops requesting tiles that the RTL lane requests, and the frame overruns its
+strip. Lane 3 does the same at 6,481,342 ns. The values come from a dump of
+every net of lane 2's netlist in the cycles around the difference.
+
+The cause is in synthesis. `tile_rows` had no reset and no initial value, and
+the Yosys `fsm` pass extracted it as a state machine of the two values it is
+loaded with (3'b110 and 3'b111), recoded it one-hot in two flip-flops and kept
+the register's upper bits as a flip-flop loaded from the machine's decoded
+output:
+
+```
+Extracting FSM `\tile_rows' from module `\kb_late_lane$kb_top.engine.lanes[2].lane'.
+  found $dff cell for state register: $driver$tile_rows
+  found state code: 3'111
+  found state code: 3'110
+Recoding FSM `$fsm$\tile_rows$33025' ... using `auto' encoding:
+  mapping auto encoding to `one-hot` for this FSM.
+```
+
+The flip-flops start at 0, which is neither state, so for one cycle after the
+first load the netlist reads `tile_rows` as 1. No initial value of the RTL
+gives that behaviour, so the netlist is not equivalent to the RTL from power
+up. On the device these flip-flops also start at their `REGSET` value of 0,
+so the device would show the fault too, in the first segment of a lane whose
+*y* is not a multiple of 4 and whose first tile is accepted in the cycle after
+the load. The cell models play no part. The six other state machines that the synthesis extracts (the
+grouping state, the strips' `turn`, the clock monitor, the SPI phase and the
+two video states) all have a reset state in their logs. The two debug builds
+above that started set flip-flops at 0 could not find this, because these
+flip-flops reset to 0.
+
+`kb_late_lane` now sets `tile_rows` to 6 with `rst` and `frame_abort`, which
+gives the machine a reset state (`found reset state: 3'110 (guessed from mux
+tree)` for all seven lanes), and the engine reset is asserted from power-up.
+
+| Check | Before the fix | After the fix | Command |
+|---|---|---|---|
+| `normal3`, seven lanes as netlists | 30 passed, 2 failed | 32 passed, 0 failed, with `tile_request` and the lane's state the same as the RTL's | debug build above |
+| `normal3`, RTL | 32 passed, 0 failed | 32 passed, 0 failed | before, the RTL run of `make tb-netlist`, after, `make tb-normal3 tb-deadline` |
+| `deadline`, RTL | 64 passed, 0 failed | 64 passed, 0 failed | same |
+| Late unit tests | not run | lint clean, lane 623 and 117, band 198, lockstep 3, tables 503,732, scheduler 228,235 passed, 0 failed | `make late-lint late-test` |
+| `make tb-netlist`, `normal3` on the joined netlist | 30 passed, 2 failed, frame 1 withheld with `OVERRUN`, 1 of 672 video lines differs | 32 passed, 0 failed, video the same as the RTL's. The comparison fails only on the `irq_n` sample count | `make tb-netlist` |
+| `make tb-netlist`, `deadline` on the joined netlist | 64 passed, 0 failed, video the same as the RTL's | 64 passed, 0 failed, video the same as the RTL's. The comparison fails only on the `irq_n` sample count | `make tb-netlist` |
+| Late planted faults | not run | 7 of 7 caught | `make late-planted` |
+| `LUT4` of the whole design | 52,314 | 52,306 | `make synth` |
+| Lane 0 (`LUT4`, `CCU2C`, `TRELLIS_DPR16X4`, `TRELLIS_FF`) | 2,821, 288, 149, 1,406 | 2,817, 288, 149, 1,406 | `make synth`, unit log |
+
+With the fixed lanes, `table_request_address` still differs from the RTL in
+40 to 169 cycles a lane, each time with `table_request_valid` low in both
+(0 of those cycles with the request valid, counted in a second run), so the
+tables do not take the address.
+
+The out-of-context timing of the lane was not run again after the reset was
+added. The debug builds stay in the build folder and are not make targets.
+`make tb-netlist` cannot pass until its line comparison leaves out the sample
+count of the `irq_n` power-up check, and neither the testbench nor
+`mk/netlist.mk` was changed here.
+
+
+## The multi-row lane
+
+The multi-row late lane that replaced this lane has no `tile_rows`
+register: its tile-row count (`last_tile_row`) is loaded from the
+segment's `entry_band_rows`, not from constants, so Yosys's `fsm` pass does
+not take it for a state machine. The fix above went with the one-row lane,
+and the netlist smoke test has not been run on the multi-row late side.
+No check in the flow yet fails a state machine that synthesis extracts
+without a reset state.
