@@ -117,5 +117,5 @@ The figures below name the commit and the run record they come from.
 17. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler keeps 1,023, 1,023, 383, 255 and 127 entries for scales 0 to 4, 63 for each of scales 5 to 8, and segments of up to 128 windows (the options `--queue-depth` and `--segment-windows` set them). The model hands a lane all of a segment's windows at once, has no 16-slot limit, sees the scanner's column where the RTL scheduler sees only survivors and row ends, and counts its storage without the RTL's list pointers (`runs/late-arrangement.md`, `runs/late-sweep-plain.md`).
 18. The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load: the deadline sweep crossed one `GAP` step later than before the ring (`GAP` 17 with line blanking 68 to 69, against 16 and 64 to 65, `runs/late-ring-band.md`). The sweep's crossing also moves with the scene: since `deadline` raises `BLACK_LEVEL` from frame to frame it crosses at `GAP` 17 with line blanking 67 to 68, against `GAP` 18 with 64 to 65 with `BLACK_LEVEL` held at 0 on the same RTL (`runs/tb-top-gaps.md`). The lane lockstep testbench compares with the previous lane only for segments of at most four tile columns, where the two must agree (`runs/late-ring-band.md`).
 19. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the design packs to 99% and the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built (windows merged by column across the rows of a group, a strip close from `rows_written`, `keep_row` at the head row, per-row lists that fill by count, dispatch to idle lanes only, bands aligned to eight rows), checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-sweep.md`).
-20. The netlist smoke test (`make tb-netlist`, outside CI) found a real fault of the one-row lane: `tile_rows` had no reset, Yosys's `fsm` pass recoded it as a two-state machine, and the power-up state was neither state, so on the joined netlist (and on the device) a lane's first segment loaded the wrong tile rows and `normal3`'s first frame was withheld with `OVERRUN`. Resetting the register fixed it on that lane (`normal3` 32 passed, 0 failed, video the same as the RTL's). The multi-row lane that replaced it has no such register, but the netlist smoke test has not been run on the multi-row late side, no check in the flow fails a state machine extracted without a reset state, and `make tb-netlist` still exits with a failure because it compares the `irq_n` power-up line literally, whose sample count differs between the RTL and the netlist (3,147 against 3,010). The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
+20. The netlist smoke test (`make tb-netlist`, outside CI) found a real fault of the one-row lane: `tile_rows` had no reset, Yosys's `fsm` pass recoded it as a two-state machine, and the power-up state was neither state, so on the joined netlist (and on the device) a lane's first segment loaded the wrong tile rows and `normal3`'s first frame was withheld with `OVERRUN`. Resetting the register fixed it on that lane in a working copy (`normal3` 32 passed, 0 failed, video the same as the RTL's); the fix was not committed, because the multi-row lane replaced that lane. The multi-row lane that replaced it has no such register, but the netlist smoke test has not been run on the multi-row late side, no check in the flow fails a state machine extracted without a reset state, and `make tb-netlist` still exits with a failure because it compares the `irq_n` power-up line literally, whose sample count differs between the RTL and the netlist (3,147 against 3,010). The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library (`runs/netlist-smoke.md`).
 21. The scheduler's unit test (`late-scheduler`, a listed known miss, written from the specification by an engineer who did not write the scheduler) finds two faults of the group-sweep scheduler. Dispatch stops for good, with survivors waiting and every lane idle, when scale 0's store is full and scanner B holds an entry of another full scale (3 of the 9 frames that ran to their end, at 95% survivor density); the top-level scenarios, at lower densities, did not meet it. And `keep_row` releases a finished lane's row about 12 cycles after its `band_loaded`, against the 10 the specification states, which is safe for the strips (`runs/late-scheduler-sweep-test.md`).

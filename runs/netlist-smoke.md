@@ -219,7 +219,9 @@ count of the `irq_n` power-up check, and neither the testbench nor
 The multi-row late lane that replaced this lane has no `tile_rows`
 register: its tile-row count (`last_tile_row`) is loaded from the
 segment's `entry_band_rows`, not from constants, so Yosys's `fsm` pass does
-not take it for a state machine. The fix above went with the one-row lane,
-and the netlist smoke test has not been run on the multi-row late side.
+not take it for a state machine. The fix above was made and checked on the one-row lane
+in a working copy and not committed, because the multi-row lane replaced
+that lane, and the netlist smoke test has not been run on the multi-row
+late side.
 No check in the flow yet fails a state machine that synthesis extracts
 without a reset state.
