@@ -75,18 +75,18 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design packs for the device | 82,802 TRELLIS_COMB of 83,640 (98%) after packing, which leaves no room to route (known issues 1 and 3); 194 of 208 EBRs, 101 of 156 multipliers, 52,292 flip-flops (62%) | `make pack` in `.ci/run` on deb2627; `runs/late-scheduler-sweep.md` |
+| The design packs for the device | 82,802 TRELLIS_COMB of 83,640 (98%) after packing, which leaves no room to route (known issues 1 and 3); 194 of 208 EBRs, 101 of 156 multipliers, 52,292 flip-flops (62%) | `make pack` in `.ci/run` on deb2627 and 6f60f6e; `runs/late-scheduler-sweep.md` |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI), the strip tests brought to the multi-row scheduler and lanes; each fails on its planted fault | `.ci/run` on 6f60f6e, `runs/directed-tests.md` |
-| Late band and lane | The 32-row band matches a plain array over 1,000,000 reads (`tb_late_band32`, written from the specification by an engineer who did not write the band) and catches three planted faults; the ring testbench (`late-ring`) passes with 1,778,674 checks on segments of mixed rows; the lane test, the lockstep test for one-row segments and the directed tests pass | `.ci/run` on deb2627, `runs/late-band-32-test.md`, `runs/late-lane-rows-test.md` |
-| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `.ci/run` on deb2627 |
+| Late band and lane | The 32-row band matches a plain array over 1,000,000 reads (`tb_late_band32`, written from the specification by an engineer who did not write the band) and catches three planted faults; the ring testbench (`late-ring`) passes with 1,778,674 checks on segments of mixed rows; the lane test, the lockstep test for one-row segments and the directed tests pass | `.ci/run` on 6f60f6e, `runs/late-band-32-test.md`, `runs/late-lane-rows-test.md` |
+| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; the luma statistics registers and `irq_n` (from power-up on) are checked in every scenario | `.ci/run` on deb2627 and 6f60f6e |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 15 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, with every video, gap-line, register and interrupt check, 247 passed, 0 failed, 1,011.6 ms simulated in 4,695 s | `make tb-full` on cde85cd, `make tb-full60` on the RTL of 0c3367e (the later lane change concerns only frames of 8 stages or less) |
 | Line coverage of the CI scenarios | 95.8% (3,709 of 3,871 RTL lines), above the 90% bar | `make tb-coverage` on the RTL of 281e996 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9 (with its service order, 1f5d088), scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone of deb2627 with an empty HOME and 12 jobs: 52 checks passed, the listed known miss `late-scheduler` failed and `strip-directed` failed (its bench still drove the one-row scheduler; see known issues), in 540 s with other runs sharing the machine | `.ci/run` on deb2627 |
+| CI within twenty minutes | `.ci/run` on a fresh clone of 6f60f6e with an empty HOME and 12 jobs: 53 checks passed and the one listed known miss (`late-scheduler`) failed, exit 0, in 413 s | `.ci/run` on 6f60f6e |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent | `.ci/run` on d22e429, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 6f60f6e, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
 ### Open
 
