@@ -84,7 +84,7 @@ The figures below name the commit and the run record they come from.
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 15 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, with every video, gap-line, register and interrupt check, 247 passed, 0 failed, 1,011.6 ms simulated in 4,695 s | `make tb-full` on cde85cd, `make tb-full60` on the RTL of 0c3367e (the later lane change concerns only frames of 8 stages or less) |
 | Line coverage of the CI scenarios | 95.8% (3,709 of 3,871 RTL lines), above the 90% bar | `make tb-coverage` on the RTL of 281e996 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | late tables 114.2 MHz, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9 (with its service order, 1f5d088), scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone of 6f60f6e with an empty HOME and 12 jobs: 53 checks passed and the one listed known miss (`late-scheduler`) failed, exit 0, in 413 s | `.ci/run` on 6f60f6e |
+| CI within twenty minutes | `.ci/run` on fresh clones with an empty HOME and 12 jobs: 53 checks passed and the one listed known miss (`late-scheduler`) failed, exit 0, in 413 s on 6f60f6e and 430 s on e581bb8 | `.ci/run` on 6f60f6e and e581bb8 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 6f60f6e, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
