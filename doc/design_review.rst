@@ -192,10 +192,11 @@ the README's known issues. The figures come from the runs recorded in
      - low
      - Restate the need from the RTL segment rule once the band storage is
        decided. These frames are already withheld (README known issues)
-     - Open. Cycle model with ``--band-rows 24 --segment-windows 32
-       --lane-tile-cycles 1``: first overrun at line 161 with the buses and
-       165 without. The lanes now load 32-row bands shared by up to eight
-       window rows, and the need has not been restated for them
+     - Restated for the group sweep of eight rows with 32-row bands and
+       the RTL's tile a cycle (``runs/late-sweep-plain.md``): 0.35 tile a
+       cycle on the plan cascade and at most 1.34 on ``band-40``, against
+       the 2 of the buses. ``band-40`` still overruns, with 63,596 lane
+       requests a frame waiting for a busy port
    * - D3
      - The cycle model keeps 4,096 cycles of the 33,333-cycle gap for
        grouping and the handoff, but the grouping finish after the END mark

@@ -69,7 +69,14 @@ cyclemodel-ring: $(addprefix $(STUDY)/,$(addsuffix .txt,$(RING_RUNS)))
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
 
 # A run with failing scenarios still counts, as long as it reached its summary line.
-$(STUDY)/%.txt: $(KBCYCLE)
+# Keep each run's options in a file that changes only with them, so that a
+# run whose options change is made again.
+.PRECIOUS: $(STUDY)/%.options
+$(STUDY)/%.options: cyclemodel-force
+	@mkdir -p $(STUDY)
+	@echo '$(STUDY_FLAGS) $(study_$*)' > $@.new.$$$$; cmp -s $@.new.$$$$ $@ || mv $@.new.$$$$ $@; rm -f $@.new.$$$$
+
+$(STUDY)/%.txt: $(KBCYCLE) $(STUDY)/%.options
 	@mkdir -p $(STUDY)
 	@echo "cyclemodel: study run $*: kbcycle $(STUDY_FLAGS) $(study_$*)"
 	@$(KBCYCLE) $(STUDY_FLAGS) $(study_$*) > $@.new 2>&1; tail -n 1 $@.new | grep -q -E '^[0-9]+ passed, [0-9]+ failed$$'
@@ -165,11 +172,15 @@ cyclemodel-sweep-lanes: $(addprefix $(STUDY)/,$(addsuffix .txt,$(SWEEP_LANE_RUNS
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
 
 # group sweep of eight rows with the plain lane: the ring gated by tile column, round-robin issue
-PLAIN_RUNS := plain-8-128-wide plain-8-128-wide-tile plain-8-128-wide-spread plain-8-128-wide-tile-spread
+PLAIN_RUNS := plain-8-128-wide plain-8-128-wide-tile plain-8-128-wide-spread plain-8-128-wide-tile-spread \
+  plain-8-128-wide-tile-rate
 study_plain-8-128-wide := --ring-columns 32 --band-rows 32 --group-sweep 8 --segment-windows 128 $(WIDER_QUEUES)
 study_plain-8-128-wide-tile := $(study_plain-8-128-wide) --tile-ring --issue-front-first
 study_plain-8-128-wide-spread := $(study_plain-8-128-wide) --port-penalty 16000
 study_plain-8-128-wide-tile-spread := $(study_plain-8-128-wide) --tile-ring --issue-front-first --port-penalty 16000
+
+# the RTL lane takes a whole tile a cycle, where the model's lane takes one every two cycles
+study_plain-8-128-wide-tile-rate := $(study_plain-8-128-wide) --lane-tile-cycles 1
 
 .PHONY: cyclemodel-sweep-plain
 cyclemodel-sweep-plain: $(addprefix $(STUDY)/,$(addsuffix .txt,$(PLAIN_RUNS)))

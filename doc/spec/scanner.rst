@@ -295,12 +295,13 @@ Bandwidth
 
 A late lane takes whole tiles (256 bits), the same as the scanners. A half
 tile a cycle would not carry the band loads, because a port reads a whole
-tile for every request. When every window row of scale 0 has survivors, the
-lanes load each row's band once per 96-column segment, and segments overlap
-by 23 columns. That is 697 x 212 x 7 tiles a frame, 0.83 tile a cycle on the
-two scale 0 ports beside scanner A's 0.62, so 1.45 of the 2 requests a cycle
-that the ports can take. Half tiles would double the lanes' requests to 1.66,
-and 2.28 requests a cycle would exceed the ports.
+tile for every request. The lanes load a 32-row band for a group of eight
+window rows, at most 12 tile columns of 6 to 8 tiles a segment. In the cycle
+model with the built arrangement and a tile a cycle (late stages chapter),
+the plan cascade takes 5,203 segments of 85.0 tiles a frame, 0.35 tile a
+cycle, and the 40% band (``band-40``) 0.54 over the frame and at most 1.34
+within its heavy rows. Half tiles would double those requests, to 2.68 a
+cycle in the band, more than the two buses can return.
 
 The two buses give the lanes at most 2 tiles a cycle, well above their
 average need, but the need comes in bursts. Every lane that takes a segment

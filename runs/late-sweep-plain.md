@@ -44,6 +44,31 @@ group-sweep scheduler with run scan's storage. The tile-gated ring and the
 dispatch penalty follow only if their area fits beside the field upgrade
 (review case E6).
 
+## The lane's tile rate
+
+The model's lane takes a tile every two cycles (`lane_tile_cycles` 2, a
+128-bit input), but the RTL lane writes a whole 256-bit tile in the cycle it
+arrives. The run `plain-8-128-wide-tile-rate` adds `--lane-tile-cycles 1` to
+`plain` and was made on 2026-12-22 on the model of 8e6ae0e (the same binary
+reproduced `plain` line for line first).
+
+| Run | `plan` | `split-100` | `split-248` | `targets` | `band-40` | `band-40-split` | `lower-third-split` |
+|---|---|---|---|---|---|---|---|
+| plain | 11.2, 63.7% | 11.6, 82.7% | overrun, 113.8 | 11.2, 64.7% | overrun, 155.1 | overrun, 57.6 | overrun, 45.9 |
+| tile-rate | 10.5, 63.6% | 10.8, 82.6% | overrun, 97.8 | 10.3, 64.5% | overrun, 143.8 | overrun, 46.3 | overrun, 42.5 |
+
+The faster load shortens every tail by 0.7 to 16 lines but carries no
+scenario that `plain` overran, and useful issue does not move. More lane
+requests now wait for a busy port (32,682 against 18,683 a frame on `plan`),
+because the lanes finish a load sooner and ask again sooner.
+
+The lanes' load on the two buses follows from the same runs. On `plan` the
+lanes take 5,203 segments of 85.0 tiles a frame, 442,000 tiles in the
+1,250,000 cycles of a frame, so 0.35 tile a cycle against the 2 that the
+buses carry. On `band-40` they take 8,659 segments of 77.5 tiles, 0.54 tile a
+cycle over the frame, and at most 1.34 a cycle if all of them fall in the
+heavy 40% of the rows.
+
 ## Not checked
 
 The model still hands a lane a whole segment at once, sees the scanner's
