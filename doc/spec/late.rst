@@ -17,15 +17,16 @@ Synthesized alone with ``synth_ecp5 -nowidelut``, a lane takes 4,102 LUT
 sites and two DP16KD, counting a ``CCU2C`` as two sites and a
 ``TRELLIS_DPR16X4`` as six (run record ``runs/late-lane-rows.md``). Its
 32-row band takes 2,564 of them, 128 ``TRELLIS_DPR16X4`` among them (run
-record ``runs/late-band-32.md``). The segment scheduler takes 8,979 LUT sites
-and six DP16KD (run record ``runs/late-scheduler-sweep.md``), against 1,837
-and two for the one-row scheduler before it, and the late tables 2,895 LUT
-sites and 31 DP16KD (run record ``runs/late-tables-scheduler-area.md``). In
-the whole-design synthesis the seven lanes take 28,781 LUT sites and the
-scheduler 8,973, and the design packs to 83,013 of 83,640 ``TRELLIS_COMB``
-(99%) with 194 of 208 DP16KD. That leaves no room for the field upgrade's
-tenth and none for routing, so the scheduler's area is open (review case
-E6). The band cannot move into six EBRs a lane (see "Block RAM band"
+record ``runs/late-band-32.md``). The segment scheduler takes 3,112 LUT sites,
+seven DP16KD and one ``MULT18X18D`` (run record
+``runs/late-scheduler-compact.md``), against 8,979 sites and six DP16KD for
+the first group-sweep scheduler and 1,837 and two for the one-row scheduler
+before it, and the late tables 2,895 LUT sites and 31 DP16KD (run record
+``runs/late-tables-scheduler-area.md``). In the whole-design synthesis with
+the first group-sweep scheduler the seven lanes take 28,781 LUT sites and
+the scheduler 8,973, and the design packs to 83,013 of 83,640
+``TRELLIS_COMB`` (99%) with 194 of 208 DP16KD. The whole design has not yet
+been synthesized with the present scheduler (review case E6). The band cannot move into six EBRs a lane (see "Block RAM band"
 below), and the tables are at the floor of their selects (see "Table area").
 
 Segments
@@ -73,8 +74,8 @@ of the head group may be formed when any of these holds:
   scale's head row and *D* the strip depth (64 rows for scales 0 and 1, 32 for
   the others).
 
-The first two conditions are taken when the scheduler begins to read the
-group, and the last two when it decides.
+The full scale is taken when the scheduler decides, and the other three
+conditions when it begins to read the group.
 
 Segment scheduler
 ~~~~~~~~~~~~~~~~~
@@ -91,11 +92,9 @@ Survivor storage
 
 The survivors are stored in three regions of 1,024 places, one for scale 0,
 one for scale 1 and one shared by scales 2 to 8. A region is two DP16KD used
-as 1,024 words of 33 bits, which hold the column (11 bits), the score after
-stage 7 (12 bits, the width the scanner gives it) and the place of the next
-survivor of the same scale (10 bits). The scheduler therefore has six
-DP16KD. Keeping the pointer in the survivor's own word costs no EBR, where a
-separate pointer memory would take three more.
+as 1,024 words of 34 bits, which hold the column (11 bits), the score after
+stage 7 (12 bits, the width the scanner gives it), the place of the next
+survivor of the same scale (10 bits) and a link flag for the free stack.
 
 Each scale keeps one place open for its next survivor. A survivor is written
 into the open place together with a pointer to a newly taken free place,
@@ -131,27 +130,35 @@ leaves, so a scale fills by the number of its waiting survivors.
      - 63 each
 
 A scale is full when its waiting survivors and its open place fill its
-places. A region takes a free place from a cache of four, then from the
-places not yet used in the frame, then from a stack threaded through the
-pointers of the free places. A freed place goes into the cache, or onto the
-stack when the cache is full, and the stack is read back into the cache while
-the dispatcher does not read that region.
+places. A region takes a free place from a cache of one place, then from
+the places not yet used in the frame, then from a stack threaded through the
+pointers of the free places, whose link flag marks the bottom of the stack.
+A freed place goes into the cache, or onto the stack when the cache is full.
+The stack is read back into the empty cache while the dispatcher is not
+working on a group of that region.
 
-The window rows of a scale are kept in a ring of 64 rows for scales 0 and 1
-and 16 rows for the others. For every row the ring holds the place at which
-its list ends and whether the row has a waiting survivor. The heads left by
-earlier segments of the head group are kept for each scale. The ring is full
-when the scanner's row is 63 rows (15 for scales 2 to 8) past the head row.
+The row end of every window row goes into a row end table of 64 rows for
+scales 0 and 1 and 16 rows for the others, which is the seventh DP16KD of
+the scheduler. With each row end the scheduler also keeps one bit, set when
+the row holds a survivor that no group read has taken in. The heads left by
+earlier segments of the head group are kept for each scale and row of its
+group in distributed RAM, together with the rows that the last group read
+took in and which of them still hold survivors.
 
-An input is not ready while the entry's scale is full, its ring is full, or
-its region has no place in the cache and no unused place, whatever the entry
-is. A stall while the stack is read back lasts two cycles.
+An input is not ready while the entry's scale is full, while its region has
+no place in the cache and no unused place, or while its ring is full, which
+is when the scanner's row is 62 rows (14 for scales 2 to 8) past the first
+row *T* of the head group. These stalls do not depend on the entry. Input 1
+is also not ready while input 0 offers a ``row_end``, because the two share
+the row end table's write port.
 
 Dispatch
 ^^^^^^^^
 
-The dispatcher picks, among the scales whose head group may give a segment,
-the one whose strip would overrun first. It rates one scale a cycle, as
+The scheduler visits the scales in turn, one a cycle. At each visit it
+moves the scale's head row past the rows of its head group that hold no
+waiting survivor, up to the next group or the scanner's row, and decides
+whether the head group may give a segment. It rates such a scale, as
 scanner B does, with
 
 .. math::
@@ -160,22 +167,27 @@ scanner B does, with
 
 where *y*\ :sub:`0` is the scale's head row, *w* is ``rows_written[k]`` and
 *P*\ :sub:`k` is 8, 11, 16, 23, 32, 45, 64, 91 and 128 for scales 0 to 8.
-The lowest *d*\ :sub:`k` wins, and a lower scale wins a tie. The choice is
-made again every nine cycles.
+The lowest *d*\ :sub:`k` of a round wins, and a lower scale wins a tie. The
+choice is made again every nine cycles, and the group read of the chosen
+scale begins at its next visit when a lane is idle and no longer loading a
+band.
 
-A segment goes to the lowest lane that is idle and no longer loading a band.
-An idle lane has an empty window queue of 128 windows, so it takes the whole
-segment without holding the transfer. The dispatcher first reads the group:
-the list ends of its rows (nine cycles), then the head of each list and the
-entry after it (one read a cycle). It then decides *b*, *R* and whether the
-group may close. When the group may not close, which happens only when the
-scanner is in row *L*, the scale is tried again only when a survivor of row
-*L* arrives beyond that *b* + 72, when another condition of "Segments" holds,
-or when the head group changes. A segment's first
-window leaves about 20 to 30 cycles after the choice.
+The dispatcher first reads the row ends of the group from row *T* - 1 (nine
+cycles), then the first entry of each row and the entry after it. It then
+takes *b* and the band of every head, decides *R* and whether the group may
+close, and sends the first window about 25 cycles after the group read
+began. When the group may not close, which happens only when the scanner is
+in row *L*, the scale is tried again only when a survivor of row *L* arrives
+beyond that *b* + 72, when another condition of "Segments" holds, or when
+the head group changes. A segment goes to the lowest lane that is idle and
+no longer loading a band. An idle lane has an empty window queue of 128
+windows, so it takes the whole segment without holding the transfer.
 
-The windows are merged at one a cycle, except that a row taken in two
-consecutive cycles makes the merge wait a cycle. Each window goes out as
+The windows are merged at one a cycle. The order of the rows' heads is kept
+from one cycle to the next, and only the row that has just given a window
+is compared with the others, so the next window is known a cycle ahead. A
+row taken in two consecutive cycles makes the merge wait a cycle, because
+the entry after its new head is still being read. Each window goes out as
 ``window_t`` with its scale, column, row *T* + *o* and score, together with
 ``lane_band_top`` = *T* and ``lane_band_rows`` = *R*, and the last window of
 the segment is marked with ``lane_last``. Only one segment is sent at a
@@ -241,7 +253,7 @@ of:
 * the scale's head row, which is the row of its oldest waiting survivor, or
   the row that the scanner is producing when no survivor waits,
 * for every segment of scale *k* that a lane is still loading, the head row
-  that the scale had when the segment was dispatched.
+  that the scale had when its group read began.
 
 A lane term is a window row and not the band top *T*, because the band rows
 above the segment's first window row are loaded but read by no window. The
@@ -249,22 +261,20 @@ two terms must be of the same kind: a lane term of *T* with a queued term of
 the survivor's row would let ``keep_row`` fall at a dispatch, and the strip
 would flag an overrun of rows that no window needs.
 
-The head row moves down one row a cycle past rows with no waiting survivor,
-and never past the scanner's row, so it never passes a waiting survivor and
-never falls. A lane stops counting when it has received its last window and
-its band holds every column those windows need. The lane minimum is gathered
-by a sweep that visits one lane a cycle and also takes in every dispatch, so
-``keep_row`` lags the lanes by at most 10 cycles and is never higher than the
-true value. ``keep_row`` is 0 from ``frame_start`` until the first sweep
-ends. It is all ones after reset, after ``frame_abort`` and during a frame
-with ``scan_enable`` low, so that the late side holds no strip rows then.
+The head row never passes a waiting survivor or the scanner's row and never
+falls. A lane stops counting in the cycle in which it has received its last
+window and its ``band_loaded`` is high. ``keep_row[k]`` is set at every visit
+of scale *k* and holds between visits, so it follows the lanes and the head
+row with a lag of at most 10 cycles and is never higher than the true
+value. ``keep_row`` is 0 from ``frame_start`` until the scale's first visit.
+It is all ones after reset, after ``frame_abort`` and during a frame with
+``scan_enable`` low, so that the late side holds no strip rows then.
 
-A dispatch carries the head row of its scale, which never falls, so a
-dispatch is never below a lane or dispatch already taken into the sweep, and
-the head row is never below either. The sweep therefore compares only the
-visited lane's row with the lowest row of its scale so far, and the head row
-is used only for a scale that the sweep did not see. The result equals the
-lowest of the terms.
+The head row of a scale never falls, so a scale's lane terms rise with the
+order of its dispatches and none is above the head row. The lowest lane term
+is therefore the one of the oldest lane still loading a segment of the
+scale, and ``keep_row[k]`` is that term when there is one and the head row
+otherwise.
 
 Late lane
 ~~~~~~~~~

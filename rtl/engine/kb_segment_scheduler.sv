@@ -43,15 +43,16 @@ module kb_segment_scheduler
   localparam int BAND_REACH = 72;
   localparam int REGIONS = 3;
   localparam int PLACES = 1024;
-  localparam int CACHE = 4;
-  localparam int END_TABLE = 64 + 7 * 16;
+  localparam int CACHE = 1;
   localparam int GUARD_ROWS = 3;
 
   typedef logic [9:0] place_t;
+  typedef logic [6:0] group_t;
 
-  // Stored survivor. The score after stage 7 has 12 bits, which leaves room for
-  // the list pointer in a 36-bit word.
+  // Stored survivor. The score after stage 7 has 12 bits, which leaves room in a
+  // 36-bit word for the list pointer and the free stack's link flag.
   typedef struct packed {
+    logic linked;
     place_t next;
     column_t x;
     logic signed [11:0] score;
@@ -68,18 +69,16 @@ module kb_segment_scheduler
     endcase
   endfunction
 
-  function automatic logic [1:0] scale_region(int scale);
-    return (scale < 2) ? 2'(scale) : 2'd2;
+  function automatic int count_bits(int scale);
+    return $clog2(scale_places(scale));
   endfunction
 
-  // Window rows of a scale's row ring
-  function automatic int ring_rows(int scale);
-    return (scale < 2) ? 64 : 16;
+  function automatic logic [1:0] scale_region(scale_t scale);
+    return (scale < 4'd2) ? 2'(scale) : 2'd2;
   endfunction
 
-  // Group places of a scale's row ring
-  function automatic logic [2:0] slot_mask(int scale);
-    return 3'(ring_rows(scale) / GROUP - 1);
+  function automatic place_t first_place(scale_t scale);
+    return (scale < 4'd2) ? '0 : place_t'(scale) - 10'd2;
   endfunction
 
   function automatic logic [7:0] row_period(int scale);
@@ -96,11 +95,27 @@ module kb_segment_scheduler
     endcase
   endfunction
 
-  // Row end table of scales 1 to 8: scale 1 in places 0 to 63, then 16 a scale
+  // Row end table: 64 rows for scales 0 and 1, then 16 rows for each other scale
   function automatic logic [7:0] end_address(scale_t scale, logic [5:0] row);
+    if (scale < 4'd2)
+      return {1'b0, scale[0], row[5:0]};
+    return 8'd128 + {scale[2:0] - 3'd2, 4'd0} + 8'(row[3:0]);
+  endfunction
+
+  // Row-end bits of scales 1 to 8: scale 1 in words 0 to 7, then two words a scale
+  function automatic logic [4:0] seen_address(scale_t scale, logic [2:0] group);
     if (scale == 4'd1)
-      return {2'b00, row};
-    return 8'(64 + 16 * (int'(scale) - 2)) + 8'(row[3:0]);
+      return {2'b00, group};
+    return 5'd8 + {scale[2:0] - 3'd2, 1'b0} + 5'(group[0]);
+  endfunction
+
+  // The ring may take the end of row d while row T - 1 stays in it
+  function automatic logic ring_room(scale_t scale, row_t row, group_t head_group);
+    group_t span;
+    span = row[9:3] - head_group;
+    if (scale < 4'd2)
+      return span < 7'd7 || (span == 7'd7 && row[2:0] != 3'd7);
+    return span == 7'd0 || (span == 7'd1 && row[2:0] != 3'd7);
   endfunction
 
   // Frame state
@@ -122,244 +137,254 @@ module kb_segment_scheduler
   logic clear;
   assign clear = rst || frame_start || frame_abort;
 
-  // Per-scale input state
-  row_t rows_done [SCALES];
-  row_t head_row [SCALES];
-  place_t open_place [SCALES];
-  logic [10:0] stored [SCALES];
-  logic [GROUP-1:0] listed [SCALES][8];
-  logic [SCALES-1:0] head_listed;
-  column_t last_x [SCALES];
-  logic [SCALES-1:0] row_seen;
-  logic [SCALES-1:0] full;
-  logic [SCALES-1:0] row_space;
-  logic [SCALES-1:0] guard;
-  logic [SCALES-1:0] rows_complete;
+  // Input state of a scale: the scanner's row, the open place, the newest column
+  // and whether the scanner's row has a survivor
+  typedef struct packed {
+    row_t rows_done;
+    place_t open;
+    column_t last_x;
+    logic row_seen;
+  } input_state_t;
 
-  always_comb begin
-    for (int scale = 0; scale < SCALES; scale++) begin
-      full[scale] = stored[scale] == 11'(scale_places(scale) - 1);
-      // the end of row head_row - 1 must stay in the ring
-      row_space[scale] = 11'(rows_done[scale]) <= 11'(head_row[scale]) + 11'(ring_rows(scale) - 2);
-      guard[scale] = 11'(rows_written[scale]) + 11'(GUARD_ROWS)
-                     >= 11'(head_row[scale]) + 11'(strip_rows(scale));
-    end
-  end
+  logic [SCALES-1:0] full;
+  logic [SCALES-1:0] fresh;
+  logic fresh_clear;
+  scale_t walk_scale;
+  logic [SCALES-1:0] rows_complete;
+  group_t head_group [SCALES];
 
   // Survivor regions: scale 0, scale 1, and scales 2 to 8
-  logic [REGIONS-1:0] region_write;
-  place_t region_write_place [REGIONS];
-  entry_t region_write_entry [REGIONS];
-  logic [REGIONS-1:0] region_read;
-  place_t region_read_place [REGIONS];
-  entry_t region_data [REGIONS];
-
   logic [REGIONS-1:0] pool_ready;
   place_t pool_place [REGIONS];
   logic [REGIONS-1:0] allocate;
   logic [REGIONS-1:0] release_place;
   place_t released_place;
-  logic [REGIONS-1:0] spill;
-  place_t stack_top [REGIONS];
-  place_t stack_link [REGIONS];
-  logic [REGIONS-1:0] refill_landing;
-  logic [REGIONS-1:0] group_reading;
+  logic [REGIONS-1:0] list_owned;
+  place_t list_place;
+  entry_t region_data [REGIONS];
 
-  // Accept survivors and row ends
+  logic [REGIONS-1:0] append_write;
+  place_t append_place [REGIONS];
+  entry_t append_entry [REGIONS];
+
+  // Scale 0 input state in registers, scales 1 to 8 in distributed RAM
+  input_state_t zero_state;
+  logic [7:0] zero_seen_word;
+  input_state_t rest_state_input [16];
+  input_state_t rest_state_walk [16];
+  logic [7:0] rest_seen_word [16];
+  logic [SCALES-1:1] rest_valid;
+
   scale_t input_scale [2];
+  input_state_t input_state [2];
+  logic [7:0] input_seen_word [2];
   logic [1:0] input_fire;
   logic [1:0] input_append;
   logic [1:0] input_end;
 
   always_comb begin
+    input_scale[0] = '0;
+    input_scale[1] = survivor[1].window.scale;
+    input_state[0] = zero_state;
+    input_seen_word[0] = zero_seen_word;
+    input_state[1] = rest_valid[input_scale[1]] ? rest_state_input[input_scale[1]]
+                                                : '{rows_done: '0, open: first_place(input_scale[1]),
+                                                    last_x: '0, row_seen: 1'b0};
+    input_seen_word[1] = rest_valid[input_scale[1]] ? rest_seen_word[input_scale[1]] : '0;
+  end
+
+  // Refuse any entry while the scale or its ring is full or its region has no
+  // place at hand, whatever the entry is. A row end of input 1 also waits while
+  // input 0 offers one, because both write the row end table.
+  logic end_conflict;
+
+  assign end_conflict = survivor_valid[0] && survivor[0].row_end;
+
+  always_comb begin
     for (int port = 0; port < 2; port++) begin
       scale_t scale;
-      scale = (port == 0) ? 4'd0 : survivor[port].window.scale;
-      input_scale[port] = scale;
-      // Refuse any entry while the scale or its ring is full, whatever the entry is,
-      // so that the list state stays off the ready path
-      survivor_ready[port] = scanning && !rst && !full[scale] && row_space[scale]
-                             && pool_ready[scale_region(int'(scale))];
+      scale = input_scale[port];
+      survivor_ready[port] = scanning && !rst && !full[scale] && pool_ready[scale_region(scale)]
+                             && ring_room(scale, input_state[port].rows_done, head_group[scale])
+                             && (port == 0 || !end_conflict);
       input_fire[port] = survivor_valid[port] && survivor_ready[port];
       input_append[port] = input_fire[port] && !survivor[port].row_end;
       input_end[port] = input_fire[port] && survivor[port].row_end;
     end
   end
 
-  // Write a survivor into its scale's open place, linked to a new open place
-  always_comb begin
-    allocate = '0;
-    for (int port = 0; port < 2; port++)
-      if (input_append[port])
-        allocate[scale_region(int'(input_scale[port]))] = 1'b1;
-  end
+  // Next input state, and the survivor written into the open place
+  input_state_t next_state [2];
+  logic [7:0] next_seen_word [2];
+  logic [7:0] ended_word [2];
 
   always_comb begin
+    allocate = '0;
+    append_write = '0;
     for (int region = 0; region < REGIONS; region++) begin
-      region_write[region] = spill[region];
-      region_write_place[region] = released_place;
-      region_write_entry[region] = '{next: stack_link[region], x: '0, score: '0};
+      append_place[region] = input_state[region == 0 ? 0 : 1].open;
+      append_entry[region] = '0;
     end
     for (int port = 0; port < 2; port++) begin
       logic [1:0] region;
-      region = scale_region(int'(input_scale[port]));
+      region = scale_region(input_scale[port]);
+      next_state[port] = input_state[port];
+      ended_word[port] = input_seen_word[port];
+      ended_word[port][input_state[port].rows_done[2:0]] = fresh[input_scale[port]]
+                                                           && !(fresh_clear && walk_scale == input_scale[port]);
+      next_seen_word[port] = input_seen_word[port];
       if (input_append[port]) begin
-        region_write[region] = 1'b1;
-        region_write_place[region] = open_place[input_scale[port]];
-        region_write_entry[region] = '{next: pool_place[region], x: survivor[port].window.x,
-                                       score: 12'(survivor[port].window.score)};
+        allocate[region] = 1'b1;
+        append_write[region] = 1'b1;
+        append_place[region] = input_state[port].open;
+        append_entry[region] = '{linked: 1'b0, next: pool_place[region], x: survivor[port].window.x,
+                                 score: 12'(survivor[port].window.score)};
+        next_state[port].open = pool_place[region];
+        next_state[port].last_x = survivor[port].window.x;
+        next_state[port].row_seen = 1'b1;
+      end
+      if (input_end[port]) begin
+        next_state[port].rows_done = input_state[port].rows_done + 10'd1;
+        next_state[port].row_seen = 1'b0;
+        next_seen_word[port] = (input_state[port].rows_done[2:0] == 3'd7) ? '0 : ended_word[port];
       end
     end
   end
 
-  // Row end table, scale 0 alone and scales 1 to 8 together
-  place_t end_table_zero [64];
-  place_t end_table_rest [END_TABLE];
+  // Row-end bits: which ended rows had a survivor no segment has read
+  logic [7:0] zero_seen_table [8];
+  logic [7:0] rest_seen_table [32];
 
-  always_ff @(posedge clk) begin
-    if (input_end[0])
-      end_table_zero[rows_done[0][5:0]] <= open_place[0];
-    if (input_end[1])
-      end_table_rest[end_address(input_scale[1], rows_done[input_scale[1]][5:0])] <= open_place[input_scale[1]];
-  end
-
-  // Dispatcher state, declared here for the list updates
-  typedef enum logic [2:0] {
-    IDLE,
-    OPEN,
-    LOAD,
-    BAND,
-    DECIDE,
-    MERGE
-  } state_t;
-
-  state_t state;
-  scale_t group_scale;
-  row_t group_top;
-  logic pop;
-  logic write_back;
-  logic [GROUP-1:0] row_emptied;
-  logic [GROUP-1:0] row_started;
-  logic [GROUP-1:0] popped [SCALES];
-  logic [SCALES-1:0] blocked;
-  logic [11:0] block_limit [SCALES];
-  logic blocking;
-  logic [11:0] limit;
-  logic [11:0] decide_reach;
-
-  // Per-scale lists: counts, open places, listed rows and the head row
   always_ff @(posedge clk) begin
     if (clear) begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        rows_done[scale] <= '0;
-        head_row[scale] <= '0;
-        open_place[scale] <= (scale < 2) ? place_t'(0) : place_t'(scale - 2);
-        stored[scale] <= '0;
-        for (int slot = 0; slot < 8; slot++)
-          listed[scale][slot] <= '0;
-        popped[scale] <= '0;
-        blocked[scale] <= 1'b0;
-      end
-      row_seen <= '0;
+      zero_state <= '{rows_done: '0, open: '0, last_x: '0, row_seen: 1'b0};
+      zero_seen_word <= '0;
+      rest_valid <= '0;
     end else begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        logic port;
-        logic [1:0] region;
-        logic [2:0] mask;
-        logic hit;
-        port = scale != 0;
-        region = scale_region(scale);
-        mask = slot_mask(scale);
-        hit = input_scale[port] == 4'(scale);
+      if (input_fire[0]) begin
+        zero_state <= next_state[0];
+        zero_seen_word <= next_seen_word[0];
+      end
+      if (input_fire[1])
+        rest_valid[input_scale[1]] <= 1'b1;
+    end
+  end
 
-        // clear the rows that a segment emptied, and mark the input row, which wins
-        for (int slot = 0; slot < 8; slot++)
-          for (int row = 0; row < GROUP; row++) begin
-            if (input_append[port] && hit && (rows_done[scale][5:3] & mask) == 3'(slot)
-                && rows_done[scale][2:0] == 3'(row))
-              listed[scale][slot][row] <= 1'b1;
-            else if (write_back && group_scale == 4'(scale) && (group_top[5:3] & mask) == 3'(slot)
-                     && row_emptied[row])
-              listed[scale][slot][row] <= 1'b0;
-          end
+  always_ff @(posedge clk) begin
+    if (input_fire[1]) begin
+      rest_state_input[input_scale[1]] <= next_state[1];
+      rest_state_walk[input_scale[1]] <= next_state[1];
+      rest_seen_word[input_scale[1]] <= next_seen_word[1];
+    end
+    if (input_end[0])
+      zero_seen_table[input_state[0].rows_done[5:3]] <= ended_word[0];
+    if (input_end[1])
+      rest_seen_table[seen_address(input_scale[1], input_state[1].rows_done[5:3])] <= ended_word[1];
+  end
 
-        if (input_append[port] && hit) begin
-          open_place[scale] <= pool_place[region];
-          last_x[scale] <= survivor[port].window.x;
-          row_seen[scale] <= 1'b1;
-        end
-        if (input_end[port] && hit) begin
-          rows_done[scale] <= rows_done[scale] + 10'd1;
-          row_seen[scale] <= 1'b0;
-        end
+  // Row end table
+  logic end_write;
+  logic [7:0] end_write_address;
+  place_t end_write_place;
+  logic [7:0] end_read_address;
+  place_t end_data;
 
-        stored[scale] <= stored[scale] + 11'(input_append[port] && hit)
-                         - 11'(pop && group_scale == 4'(scale));
+  (* ram_style = "block" *) place_t end_table [256];
 
-        // walk the head row past empty rows, one a cycle
-        if (!head_listed[scale] && head_row[scale] < rows_done[scale]) begin
-          head_row[scale] <= head_row[scale] + 10'd1;
-          if (head_row[scale][2:0] == 3'(GROUP - 1)) begin
-            popped[scale] <= '0;
-            blocked[scale] <= 1'b0;
-          end
-        end
+  always_comb begin
+    end_write = input_end[0] || input_end[1];
+    end_write_address = input_end[0] ? end_address(4'd0, input_state[0].rows_done[5:0])
+                                     : end_address(input_scale[1], input_state[1].rows_done[5:0]);
+    end_write_place = input_end[0] ? input_state[0].open : input_state[1].open;
+  end
 
-        if (write_back && group_scale == 4'(scale)) begin
-          popped[scale] <= popped[scale] | row_started;
-          blocked[scale] <= 1'b0;
-        end
-        if (blocking && group_scale == 4'(scale)) begin
-          blocked[scale] <= 1'b1;
-          block_limit[scale] <= decide_reach;
-        end
+  always_ff @(posedge clk) begin
+    if (end_write)
+      end_table[end_write_address] <= end_write_place;
+    end_data <= end_table[end_read_address];
+  end
+
+  // Survivors a scale holds, and whether it is full
+  logic [SCALES-1:0] stored_zero;
+  logic pop;
+  scale_t group_scale;
+
+  for (genvar scale = 0; scale < SCALES; scale++) begin : g_stored
+    localparam int BITS = count_bits(scale);
+    logic [BITS-1:0] stored;
+    logic up;
+    logic down;
+    logic [BITS-1:0] next;
+
+    assign up = input_append[scale == 0 ? 0 : 1] && input_scale[scale == 0 ? 0 : 1] == 4'(scale);
+    assign down = pop && group_scale == 4'(scale);
+    assign next = stored + ((down && !up) ? '1 : BITS'(up && !down));
+    assign stored_zero[scale] = stored == '0;
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        stored <= '0;
+        full[scale] <= 1'b0;
+      end else begin
+        stored <= next;
+        full[scale] <= next == BITS'(scale_places(scale) - 1);
       end
     end
   end
 
-  // Regions and their free places. A free place comes from a small cache, then
+  // Regions and their free places. A free place comes from a cache of one, then
   // from places never used in the frame, then from a stack threaded through the
-  // free places' pointers. The stack is refilled into the cache while the
-  // dispatcher does not read the region.
-  logic [REGIONS-1:0] refill_issue;
-
+  // free places' pointers. The stack is read back into the empty cache while the
+  // dispatcher does not work on the region.
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     // A read and a write of the same place never coincide, because a place is
     // read only while it is listed or stacked and written only while it is open
     // or being freed
     (* no_rw_check *) entry_t memory [PLACES];
     entry_t data;
+    logic write;
+    place_t write_place;
+    entry_t write_entry;
+    place_t read_place;
+
+    place_t cache [CACHE];
+    logic [2:0] cache_count;
+    logic [10:0] fresh_place;
+    place_t stack_top;
+    logic stack_full;
+    logic refill_pending;
+    logic refill;
+    logic spill;
+    logic [2:0] kept;
+
+    assign pool_ready[region] = cache_count != 0 || !fresh_place[10];
+    assign pool_place[region] = (cache_count != 0) ? cache[0] : fresh_place[9:0];
+    assign refill = cache_count == 3'd0 && stack_full && !refill_pending && !list_owned[region];
+    assign kept = cache_count - 3'(allocate[region] && cache_count != 0) + 3'(refill_pending);
+    assign spill = release_place[region] && kept == 3'(CACHE);
+
+    // A spill never meets an append, because the cache is full only while nothing
+    // is taken, and never meets a refill, which starts only with the cache empty
+    assign write = append_write[region] || spill;
+    assign write_place = append_write[region] ? append_place[region] : released_place;
+    assign write_entry = append_write[region] ? append_entry[region]
+                       : '{linked: stack_full, next: stack_top, x: append_entry[region].x,
+                           score: append_entry[region].score};
+    assign read_place = list_owned[region] ? list_place : stack_top;
 
     always_ff @(posedge clk) begin
-      if (region_write[region])
-        memory[region_write_place[region]] <= region_write_entry[region];
-      if (region_read[region])
-        data <= memory[region_read_place[region]];
+      if (write)
+        memory[write_place] <= write_entry;
+      data <= memory[read_place];
     end
 
     assign region_data[region] = data;
 
-    place_t cache [CACHE];
-    logic [2:0] cache_count;
-    logic [10:0] fresh;
-    logic [10:0] stack_size;
-    logic refill_pending;
-    logic [2:0] kept;
-
-    assign pool_ready[region] = cache_count != 0 || !fresh[10];
-    assign pool_place[region] = (cache_count != 0) ? cache[cache_count[1:0] - 2'd1] : fresh[9:0];
-    assign refill_issue[region] = cache_count <= 3'd1 && stack_size != 0 && !refill_pending
-                                  && !group_reading[region];
-    assign refill_landing[region] = refill_pending;
-    assign kept = cache_count - 3'(allocate[region] && cache_count != 0) + 3'(refill_pending);
-    assign spill[region] = release_place[region] && kept == 3'(CACHE);
-    assign region_read[region] = group_reading[region] || refill_issue[region];
-
     always_ff @(posedge clk) begin
       if (clear) begin
         cache_count <= '0;
-        fresh <= (region < 2) ? 11'd1 : 11'(SCALES - 2);
-        stack_size <= '0;
+        fresh_place <= (region < 2) ? 11'd1 : 11'(SCALES - 2);
+        stack_full <= 1'b0;
         refill_pending <= 1'b0;
       end else begin
         logic [2:0] count;
@@ -370,82 +395,236 @@ module kb_segment_scheduler
           if (count != 0)
             count = count - 3'd1;
           else
-            fresh <= fresh + 11'd1;
+            fresh_place <= fresh_place + 11'd1;
         end
 
         // take back a place from the stack
         if (refill_pending) begin
-          cache[count[1:0]] <= stack_top[region];
+          cache[0] <= stack_top;
           count = count + 3'd1;
-          stack_top[region] <= region_data[region].next;
+          stack_top <= data.next;
+          stack_full <= data.linked;
         end
 
         // keep a freed place, or push it on the stack
         if (release_place[region]) begin
-          if (spill[region]) begin
-            stack_top[region] <= released_place;
+          if (spill) begin
+            stack_top <= released_place;
+            stack_full <= 1'b1;
           end else begin
-            cache[count[1:0]] <= released_place;
+            cache[0] <= released_place;
             count = count + 3'd1;
           end
         end
 
-        stack_size <= stack_size + 11'(spill[region]) - 11'(refill_pending);
-        refill_pending <= refill_issue[region];
+        refill_pending <= refill;
         cache_count <= count;
       end
     end
   end
 
-  // A spill links the freed place to the stack top, which a landing refill has
-  // already replaced with the next place
+  // Lanes
+  logic [LATE_LANES-1:0] lane_loading;
+  logic [LATE_LANES-1:0] lane_sent;
+  logic [LATE_LANES-1:0] lane_counted;
+  scale_t lane_scale [LATE_LANES];
+  row_t lane_y [LATE_LANES];
+  logic [LATE_LANES-1:0] lane_older [LATE_LANES];
+  logic any_lane;
+  logic [2:0] free_lane;
+
   always_comb begin
-    for (int region = 0; region < REGIONS; region++)
-      stack_link[region] = refill_landing[region] ? region_data[region].next : stack_top[region];
-  end
-
-  // Frame heights and the last window row of each scale
-  row_t frame_height [SCALES];
-  logic [10:0] last_window_row [SCALES];
-
-  always_ff @(posedge clk) begin
-    if (frame_start)
-      for (int scale = 0; scale < SCALES; scale++) begin
-        frame_height[scale] <= frame_config.height[scale];
-        last_window_row[scale] <= 11'(frame_config.height[scale]) - 11'(WINDOW);
+    any_lane = 1'b0;
+    free_lane = '0;
+    for (int lane = LATE_LANES - 1; lane >= 0; lane--) begin
+      lane_counted[lane] = lane_loading[lane] && !(lane_sent[lane] && lane_band_loaded[lane]);
+      if (lane_idle[lane] && !lane_loading[lane]) begin
+        any_lane = 1'b1;
+        free_lane = 3'(lane);
       end
-  end
-
-  // A scale can give a segment when its head row holds survivors and the head
-  // group may close
-  logic [SCALES-1:0] candidate;
-
-  always_comb begin
-    for (int scale = 0; scale < SCALES; scale++) begin
-      logic last_row;
-      logic last_done;
-      logic beyond;
-      head_listed[scale] = listed[scale][head_row[scale][5:3] & slot_mask(scale)][head_row[scale][2:0]];
-      // the scanner is past the head group, or in its last row
-      last_done = rows_done[scale][9:3] != head_row[scale][9:3] || rows_complete[scale];
-      last_row = rows_done[scale][2:0] == 3'(GROUP - 1) || 11'(rows_done[scale]) == last_window_row[scale];
-      beyond = !last_done && last_row && row_seen[scale]
-               && (!blocked[scale] || 12'(last_x[scale]) > block_limit[scale]);
-      candidate[scale] = head_listed[scale] && (last_done || full[scale] || guard[scale] || beyond);
     end
   end
 
-  // Rate the candidates by strip deadline, one scale a cycle, as the scanner does:
-  // rows of slack (1 to 64) times the scale's row period. The rating takes three
-  // stages: slack rows, their product with the period, and the compare.
-  logic [3:0] rate_scale;
-  logic [14:0] rate_best;
-  scale_t rate_best_scale;
-  logic rate_found;
-  logic choice_valid;
-  scale_t choice_scale;
-  logic choice_taken;
+  // Group state of a scale's head group, written when the dispatcher leaves the
+  // group: rows read so far, rows with survivors left, and the reach of a
+  // group that could not close
+  typedef struct packed {
+    group_t group;
+    logic [3:0] touched;
+    logic open_row;
+    logic [GROUP-1:0] remaining;
+    logic blocked;
+    logic [11:0] limit;
+  } group_state_t;
 
+  group_state_t group_table [16];
+  logic [SCALES-1:0] group_valid;
+  logic group_write;
+  group_state_t group_written;
+
+  always_ff @(posedge clk) begin
+    if (group_write)
+      group_table[group_scale] <= group_written;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      group_valid <= '0;
+    else if (group_write)
+      group_valid[group_scale] <= 1'b1;
+  end
+
+  // Walk the scales, one a cycle: move the head row, find the candidates, rate
+  // them by strip deadline and take the lanes into keep_row
+  row_t head_table_walk [16];
+  logic [SCALES-1:0] head_valid;
+  row_t walk_head;
+  input_state_t walk_state;
+  group_state_t walk_group;
+  logic walk_group_valid;
+  logic [7:0] walk_seen_word;
+  row_t walk_height;
+  row_t walk_written;
+  logic walk_busy;
+  logic [3:0] walk_touched;
+  logic [GROUP-1:0] walk_waiting;
+  logic [GROUP-1:0] walk_stop;
+  row_t walk_next_head;
+  logic walk_last_done;
+  logic walk_last_row;
+  logic walk_guard;
+  logic walk_candidate;
+  logic walk_complete;
+  logic [3:0] walk_ended;
+  logic signed [10:0] walk_slack;
+
+  always_comb begin
+    walk_head = head_valid[walk_scale] ? head_table_walk[walk_scale] : '0;
+    if (walk_scale == 4'd0)
+      walk_state = zero_state;
+    else
+      walk_state = rest_valid[walk_scale] ? rest_state_walk[walk_scale]
+                                          : '{rows_done: '0, open: first_place(walk_scale),
+                                              last_x: '0, row_seen: 1'b0};
+    walk_group = group_table[walk_scale];
+    walk_group_valid = group_valid[walk_scale] && walk_group.group == walk_head[9:3];
+    walk_seen_word = (walk_scale == 4'd0) ? zero_seen_table[walk_head[5:3]]
+                                          : rest_seen_table[seen_address(walk_scale, walk_head[5:3])];
+    walk_height = frame_config.height[walk_scale];
+    walk_written = rows_written[walk_scale];
+    walk_touched = walk_group_valid ? walk_group.touched : '0;
+
+    // rows of the head group still holding survivors, and where the head must stop
+    for (int row = 0; row < GROUP; row++) begin
+      logic ended;
+      logic current;
+      logic touched;
+      logic open_row;
+      ended = walk_state.rows_done[9:3] != walk_head[9:3] || 3'(row) < walk_state.rows_done[2:0];
+      current = walk_state.rows_done[9:3] == walk_head[9:3] && 3'(row) == walk_state.rows_done[2:0];
+      touched = 4'(row) < walk_touched;
+      open_row = touched && walk_group.open_row && 4'(row) == walk_touched - 4'd1;
+      if (ended)
+        walk_waiting[row] = touched ? walk_group.remaining[row] || (open_row && walk_seen_word[row])
+                                    : walk_seen_word[row];
+      else
+        walk_waiting[row] = current && ((touched && walk_group.remaining[row]) || fresh[walk_scale]);
+      walk_stop[row] = walk_waiting[row] || !ended;
+    end
+
+    walk_next_head = {walk_head[9:3] + 7'd1, 3'd0};
+    for (int row = GROUP - 1; row >= 0; row--)
+      if (walk_stop[row] && 3'(row) >= walk_head[2:0])
+        walk_next_head = {walk_head[9:3], 3'(row)};
+
+    // close conditions of the head group
+    walk_complete = 11'(walk_state.rows_done) + 11'(WINDOW) > 11'(walk_height);
+    walk_last_done = walk_state.rows_done[9:3] != walk_head[9:3] || walk_complete;
+    walk_last_row = walk_state.rows_done[2:0] == 3'd7
+                    || 11'(walk_state.rows_done) + 11'(WINDOW) == 11'(walk_height);
+    walk_ended = (walk_state.rows_done[9:3] != walk_head[9:3]) ? 4'(GROUP) : 4'(walk_state.rows_done[2:0]);
+    walk_slack = 11'(walk_head) + 11'(strip_rows(int'(walk_scale))) - 11'(walk_written);
+    walk_guard = walk_slack <= $signed(11'(GUARD_ROWS));
+    walk_candidate = walk_waiting[walk_head[2:0]] && !walk_busy
+                     && (walk_last_done || full[walk_scale] || walk_guard
+                         || (walk_last_row && walk_state.row_seen
+                             && (!walk_group_valid || !walk_group.blocked
+                                 || 12'(walk_state.last_x) > walk_group.limit)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!walk_busy) begin
+      head_table_walk[walk_scale] <= walk_next_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      walk_scale <= '0;
+      head_valid <= '0;
+      rows_complete <= '0;
+      for (int scale = 0; scale < SCALES; scale++)
+        head_group[scale] <= '0;
+    end else begin
+      walk_scale <= (walk_scale == 4'(SCALES - 1)) ? 4'd0 : walk_scale + 4'd1;
+      if (!walk_busy) begin
+        head_valid[walk_scale] <= 1'b1;
+        head_group[walk_scale] <= walk_next_head[9:3];
+      end
+      if (walk_complete)
+        rows_complete[walk_scale] <= 1'b1;
+    end
+  end
+
+  // Lowest row of the lanes loading a segment of the walked scale. A scale's
+  // dispatches carry its head row, which never falls, so the oldest such lane has
+  // the lowest row, and that row is never above the head row.
+  logic [LATE_LANES-1:0] walk_lanes;
+  logic [LATE_LANES-1:0] oldest_lane;
+  row_t walk_lane_row;
+  scale_t keep_scale;
+  row_t keep_head;
+  row_t keep_lane_row;
+  logic keep_lane;
+  logic keep_visit;
+
+  always_comb begin
+    for (int lane = 0; lane < LATE_LANES; lane++)
+      walk_lanes[lane] = lane_counted[lane] && lane_scale[lane] == walk_scale;
+    walk_lane_row = '0;
+    for (int lane = 0; lane < LATE_LANES; lane++) begin
+      oldest_lane[lane] = walk_lanes[lane] && (walk_lanes & lane_older[lane]) == '0;
+      if (oldest_lane[lane])
+        walk_lane_row = walk_lane_row | lane_y[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    keep_scale <= walk_scale;
+    keep_head <= walk_busy ? walk_head : walk_next_head;
+    keep_lane_row <= walk_lane_row;
+    keep_lane <= walk_lanes != '0;
+    keep_visit <= !clear;
+  end
+
+  // A frame that is not scanned holds no strip rows
+  logic keep_all;
+
+  assign keep_all = frame_start ? !frame_config.scan_enable : rst || frame_abort || !scanning;
+
+  always_ff @(posedge clk) begin
+    for (int scale = 0; scale < SCALES; scale++) begin
+      if (keep_all)
+        keep_row[scale] <= '1;
+      else if (frame_start)
+        keep_row[scale] <= '0;
+      else if (keep_visit && keep_scale == 4'(scale))
+        keep_row[scale] <= keep_lane ? keep_lane_row : keep_head;
+    end
+  end
+
+  // Rate the candidates by strip deadline, as the scanner does: rows of slack
+  // (1 to 64) times the scale's row period, in three stages
   logic [6:0] rated_rows;
   logic [7:0] rated_period;
   scale_t rated_scale;
@@ -453,35 +632,29 @@ module kb_segment_scheduler
   logic [14:0] rating;
   scale_t rating_scale;
   logic rating_candidate;
+  logic [14:0] rate_best;
+  scale_t rate_best_scale;
+  logic rate_found;
+  logic choice_valid;
+  scale_t choice_scale;
+  logic choice_taken;
 
   always_ff @(posedge clk) begin
-    logic [10:0] slack;
-    logic [3:0][14:0] partial;
-    slack = 11'(head_row[rate_scale]) + 11'(strip_rows(int'(rate_scale))) - 11'(rows_written[rate_scale]);
-
-    // slack rows of the scale in turn
-    if (slack[10] || slack == 0)
+    // slack rows of the walked scale
+    if (walk_slack <= 11'sd0)
       rated_rows <= 7'd1;
-    else if (slack > 11'd64)
+    else if (walk_slack > 11'sd64)
       rated_rows <= 7'd64;
     else
-      rated_rows <= 7'(slack);
-    rated_period <= row_period(int'(rate_scale));
-    rated_scale <= rate_scale;
-    rated_candidate <= candidate[rate_scale];
+      rated_rows <= 7'(walk_slack);
+    rated_period <= row_period(int'(walk_scale));
+    rated_scale <= walk_scale;
+    rated_candidate <= walk_candidate && !clear;
 
-    // multiply by the period as a sum of shifted rows
-    for (int pair = 0; pair < 4; pair++)
-      partial[pair] = (rated_period[2 * pair] ? 15'(rated_rows) << (2 * pair) : 15'd0)
-                      + (rated_period[2 * pair + 1] ? 15'(rated_rows) << (2 * pair + 1) : 15'd0);
-    rating <= (partial[0] + partial[1]) + (partial[2] + partial[3]);
+    // multiply by the period
+    rating <= 15'(rated_rows) * 15'(rated_period);
     rating_scale <= rated_scale;
-    rating_candidate <= rated_candidate;
-
-    if (clear)
-      rate_scale <= '0;
-    else
-      rate_scale <= (rate_scale == 4'(SCALES - 1)) ? 4'd0 : rate_scale + 4'd1;
+    rating_candidate <= rated_candidate && !clear;
   end
 
   // Keep the lowest rating of a round and publish it after the last scale
@@ -506,199 +679,154 @@ module kb_segment_scheduler
     end
   end
 
-  // Lanes
-  logic [LATE_LANES-1:0] lane_loading;
-  logic [LATE_LANES-1:0] lane_sent;
-  scale_t lane_scale [LATE_LANES];
-  row_t lane_y [LATE_LANES];
-  logic [LATE_LANES-1:0] lane_free;
-  logic any_lane;
-  logic [2:0] free_lane;
+  // Dispatcher: read the group, load two entries of each row, decide, merge
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    DECIDE,
+    MERGE
+  } state_t;
 
-  always_comb begin
-    any_lane = 1'b0;
-    free_lane = '0;
-    for (int lane = LATE_LANES - 1; lane >= 0; lane--) begin
-      lane_free[lane] = lane_idle[lane] && !lane_loading[lane];
-      if (lane_free[lane]) begin
-        any_lane = 1'b1;
-        free_lane = 3'(lane);
-      end
-    end
-  end
+  typedef struct packed {
+    logic last;
+    place_t next;
+    column_t x;
+    logic signed [11:0] score;
+  } head_t;
 
-  // Open group: a head and the entry after it for each of its rows
+  typedef struct packed {
+    place_t next;
+    column_t x;
+    logic signed [11:0] score;
+  } head_entry_t;
+
+  state_t state;
+  logic [4:0] step;
+  row_t group_top;
   logic [1:0] group_region;
-  logic [3:0] open_step;
-  row_t snap_rows_done;
+  row_t snap_head;
   place_t snap_open;
   column_t snap_last_x;
   logic snap_seen;
-  row_t snap_head_row;
   logic snap_done;
   logic snap_last_row;
-  place_t previous_end;
+  logic snap_guard;
+  logic [3:0] snap_touched;
+  logic [3:0] snap_ended;
+  logic [3:0] snap_started;
 
-  place_t row_head [GROUP];
+  assign choice_taken = state == IDLE && choice_valid && choice_scale == walk_scale && walk_candidate
+                        && any_lane && scanning && !clear;
+  assign walk_busy = state != IDLE && group_scale == walk_scale;
+
+  // Heads of the group's rows left by earlier segments
+  place_t row_head_table [SCALES * GROUP];
+  logic head_write;
+  logic [6:0] head_write_address;
+  place_t head_write_place;
+  place_t table_head;
+  logic [2:0] lowest_index;
+  logic [2:0] open_index;
+
+  assign table_head = row_head_table[7'(group_scale) * 7'(GROUP)
+                                    + 7'((state == LOAD) ? open_index : lowest_index)];
+
+  always_ff @(posedge clk) begin
+    if (head_write)
+      row_head_table[head_write_address] <= head_write_place;
+  end
+
+  // Rows of the group: the end of each list, a head and the entry after it
   place_t row_end [GROUP];
-  logic [GROUP-1:0] row_complete;
-  logic [GROUP-1:0] row_listed;
-  logic [GROUP-1:0] head_valid;
-  logic [GROUP-1:0] second_valid;
-  entry_t head_entry [GROUP];
-  entry_t second_entry [GROUP];
-  logic [GROUP-1:0] row_live;
-  logic unknown;
-
-  always_comb begin
-    for (int row = 0; row < GROUP; row++)
-      row_live[row] = row_listed[row] && row_head[row] != row_end[row];
-    unknown = (row_live & ~head_valid) != '0;
-  end
-
-  // Listed rows of the open group
-  logic [GROUP-1:0] group_listed;
-
-  assign group_listed = listed[group_scale][group_top[5:3] & slot_mask(int'(group_scale))];
-
-  // Heads left by earlier segments of each scale's head group
-  place_t head_table [GROUP][SCALES];
-  logic [GROUP-1:0] head_popped;
-  place_t table_head [GROUP];
-
-  always_comb begin
-    for (int row = 0; row < GROUP; row++)
-      table_head[row] = head_table[row][group_scale];
-    head_popped = popped[group_scale];
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_back)
-      for (int row = 0; row < GROUP; row++)
-        head_table[row][group_scale] <= row_head[row];
-  end
-
-  // Row end table read for the open group, one row a step from the row above it
-  place_t end_read;
-  logic [5:0] open_row;
-
-  assign open_row = 6'(group_top + row_t'(open_step) - 10'd1);
-
-  always_comb begin
-    if (group_scale == 4'd0)
-      end_read = end_table_zero[open_row];
-    else
-      end_read = end_table_rest[end_address(group_scale, open_row)];
-  end
-
-  // List reads: a missing head first, then a missing second entry
-  logic read_valid;
-  logic [2:0] read_row;
-  place_t read_place;
-  logic read_request;
-  logic [2:0] request_row;
-  place_t request_place;
-  entry_t read_data;
-
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    request_row = '0;
-    request_place = '0;
-    for (int row = GROUP - 1; row >= 0; row--) begin
-      if (row_live[row] && head_valid[row] && !second_valid[row]
-          && head_entry[row].next != row_end[row] && !(read_valid && read_row == 3'(row))) begin
-        found = 1'b1;
-        request_row = 3'(row);
-        request_place = head_entry[row].next;
-      end
-    end
-    for (int row = GROUP - 1; row >= 0; row--) begin
-      if (row_live[row] && !head_valid[row] && !(read_valid && read_row == 3'(row))) begin
-        found = 1'b1;
-        request_row = 3'(row);
-        request_place = row_head[row];
-      end
-    end
-    read_request = found && (state == LOAD || state == BAND || state == DECIDE || state == MERGE);
-    for (int region = 0; region < REGIONS; region++) begin
-      group_reading[region] = read_request && group_region == 2'(region);
-      region_read_place[region] = group_reading[region] ? request_place : stack_top[region];
-    end
-    read_data = region_data[group_region];
-  end
-
-  // Merge the rows in column order: the lowest head in the band, the upper row on a tie
+  logic row_end_write;
+  column_t head_x [GROUP];
+  logic [GROUP-1:0] head_present;
+  logic [GROUP-1:0] second_present;
+  logic [GROUP-1:0] second_pending;
   logic [GROUP-1:0] in_band;
-  logic any_band;
-  logic [2:0] lowest_row;
+  head_entry_t head_memory [GROUP];
+  head_t second_memory [GROUP];
+  logic [GROUP-1:0] ahead [GROUP];
+  logic [11:0] limit;
+  logic [3:0] segment_rows;
+  logic [2:0] segment_lane;
+  logic [7:0] sent_count;
+
+  // Row start, end and the first list read during the group read
+  place_t current_start;
+  logic current_started;
+  logic land_valid;
+  logic [2:0] land_index;
+  place_t land_end;
+  // The free stack's link flag of a list entry is never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t land_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign land_data = region_data[group_region];
+
+  // Lowest head of the rows taking part: the one ordered before every other
+  logic [GROUP-1:0] taking;
+  logic [GROUP-1:0] lowest;
+  logic any_taking;
 
   always_comb begin
-    logic [1:0] valid_pair;
-    logic [1:0][2:0] row_pair;
-    column_t [1:0] x_pair;
-    logic [3:0] valid_quad;
-    logic [3:0][2:0] row_quad;
-    column_t [3:0] x_quad;
-    for (int row = 0; row < GROUP; row++)
-      in_band[row] = head_valid[row] && 12'(head_entry[row].x) <= limit;
-    for (int quad = 0; quad < 4; quad++) begin
-      logic take_second;
-      take_second = in_band[2 * quad + 1]
-                    && (!in_band[2 * quad] || head_entry[2 * quad + 1].x < head_entry[2 * quad].x);
-      valid_quad[quad] = in_band[2 * quad] || in_band[2 * quad + 1];
-      row_quad[quad] = take_second ? 3'(2 * quad + 1) : 3'(2 * quad);
-      x_quad[quad] = take_second ? head_entry[2 * quad + 1].x : head_entry[2 * quad].x;
+    taking = head_present & ((state == LOAD) ? '1 : in_band);
+    for (int row = 0; row < GROUP; row++) begin
+      lowest[row] = taking[row];
+      for (int other = 0; other < GROUP; other++)
+        if (other != row && taking[other])
+          lowest[row] = lowest[row] && ((row < other) ? ahead[row][other] : !ahead[other][row]);
     end
-    for (int pair = 0; pair < 2; pair++) begin
-      logic take_second;
-      take_second = valid_quad[2 * pair + 1]
-                    && (!valid_quad[2 * pair] || x_quad[2 * pair + 1] < x_quad[2 * pair]);
-      valid_pair[pair] = valid_quad[2 * pair] || valid_quad[2 * pair + 1];
-      row_pair[pair] = take_second ? row_quad[2 * pair + 1] : row_quad[2 * pair];
-      x_pair[pair] = take_second ? x_quad[2 * pair + 1] : x_quad[2 * pair];
-    end
-    any_band = valid_pair[0] || valid_pair[1];
-    lowest_row = (valid_pair[1] && (!valid_pair[0] || x_pair[1] < x_pair[0])) ? row_pair[1] : row_pair[0];
+    any_taking = taking != '0;
   end
 
-  // Segment band, found from the loaded heads a cycle before the decision. Only
-  // the lowest head's tile column matters for the band start.
-  logic [7:0] first_column;
-  logic [11:0] band_reach;
-  logic [2:0] deepest_row;
-  logic [3:0] band_rows;
-  logic decide_close;
+  // Selected row: the lowest head while merging, the loaded row during the load.
+  // Its head, the entry after it and its list end are read from distributed RAM.
+  logic [GROUP-1:0] advance_row;
+  logic [2:0] advance_index;
+  logic advance;
+  head_entry_t advance_head;
+  head_t advance_second;
+  logic advance_second_pending;
+  place_t advance_end;
 
-  always_comb begin
-    logic [3:0][7:0] quad_column;
-    logic [1:0][7:0] pair_column;
-    for (int quad = 0; quad < 4; quad++) begin
-      logic [7:0] upper;
-      logic [7:0] lower;
-      upper = head_valid[2 * quad] ? head_entry[2 * quad].x[10:3] : '1;
-      lower = head_valid[2 * quad + 1] ? head_entry[2 * quad + 1].x[10:3] : '1;
-      quad_column[quad] = (lower < upper) ? lower : upper;
-    end
-    for (int pair = 0; pair < 2; pair++)
-      pair_column[pair] = (quad_column[2 * pair + 1] < quad_column[2 * pair]) ? quad_column[2 * pair + 1]
-                                                                           : quad_column[2 * pair];
-    first_column = (pair_column[1] < pair_column[0]) ? pair_column[1] : pair_column[0];
-  end
+  assign advance_head = head_memory[advance_index];
+  assign advance_second = second_memory[advance_index];
+  assign advance_end = row_end[advance_index];
+  assign advance_second_pending = (advance_row & second_pending) != '0;
+
+  // Entries of the rows and their list ends
+  assign row_end_write = state == LOAD && step >= 5'd2 && step <= 5'd9;
 
   always_ff @(posedge clk) begin
-    band_reach <= {1'b0, first_column, 3'b000} + 12'(BAND_REACH);
+    if (land_valid)
+      second_memory[land_index] <= '{last: land_data.next == land_end, next: land_data.next, x: land_data.x,
+                                     score: land_data.score};
+    if (advance)
+      head_memory[advance_index] <= '{next: advance_second.next, x: advance_second.x,
+                                     score: advance_second.score};
+    if (row_end_write)
+      row_end[3'(step - 5'd2)] <= (4'(step - 5'd2) < snap_ended) ? end_data : snap_open;
   end
 
+  // Order the incoming head against every other head: ahead[a][b], kept for
+  // a < b, when row a goes first, the upper row first on a tie. The same
+  // compares give the band of every head against the limit.
+  column_t order_x;
+  logic [GROUP-1:0] order_first;
+  logic [GROUP-1:0] order_row;
+  logic order_in_band;
+
   always_comb begin
-    deepest_row = '0;
-    for (int row = 0; row < GROUP; row++)
-      if (head_valid[row] && 12'(head_entry[row].x) <= band_reach)
-        deepest_row = 3'(row);
-    decide_reach = band_reach;
-    band_rows = (deepest_row == 3'd0) ? 4'd6 : (deepest_row <= 3'd4) ? 4'd7 : 4'd8;
-    decide_close = snap_done || full[group_scale] || guard[group_scale]
-                   || (snap_last_row && snap_seen && 12'(snap_last_x) > band_reach);
+    order_x = (state == DECIDE) ? limit[10:0] : advance_second.x;
+    order_row = (state == DECIDE) ? '0 : advance_row;
+    for (int row = 0; row < GROUP; row++) begin
+      logic upper;
+      upper = (order_row & ((GROUP'(1) << row) - GROUP'(1))) != '0;
+      order_first[row] = {order_x, !upper} < {head_x[row], 1'b1};
+    end
+    order_in_band = 12'(advance_second.x) <= limit;
   end
 
   // Windows on their way to the lane: one held until its successor is known, then
@@ -718,87 +846,170 @@ module kb_segment_scheduler
   logic output_last;
   dispatch_t output_window;
   logic output_taken;
-  logic [7:0] sent_count;
-  logic [2:0] segment_lane;
-  logic [3:0] segment_rows;
+
+  always_comb begin
+    lowest_index = '0;
+    for (int row = 0; row < GROUP; row++)
+      if (lowest[row])
+        lowest_index = lowest_index | 3'(row);
+  end
 
   assign output_taken = output_valid && lane_ready[output_window.lane];
-  assign held_moves = held_valid && (!output_valid || output_taken) && !unknown;
-  assign held_last = !any_band || sent_count == 8'(LATE_SEGMENT_WINDOWS);
-  assign pop = state == MERGE && !unknown && any_band && sent_count != 8'(LATE_SEGMENT_WINDOWS)
-               && (!held_valid || held_moves);
-  assign write_back = held_moves && held_last;
-  assign blocking = state == DECIDE && !decide_close;
-  assign choice_taken = state == IDLE && choice_valid && any_lane && scanning;
+  assign held_moves = held_valid && (!output_valid || output_taken);
+  assign held_last = !any_taking || sent_count == 8'(LATE_SEGMENT_WINDOWS);
+  assign pop = state == MERGE && any_taking && sent_count != 8'(LATE_SEGMENT_WINDOWS)
+               && !advance_second_pending && (!held_valid || held_moves);
 
+  // Load step of a row: the second entry of row (step - 11) moves into its head
+  logic load_shift;
+
+  assign load_shift = state == LOAD && step >= 5'd11 && step <= 5'd18;
+
+  always_comb begin
+    advance_row = '0;
+    advance_index = lowest_index;
+    if (state == MERGE) begin
+      advance_row = lowest;
+    end else if (load_shift) begin
+      advance_index = 3'(step - 5'd11);
+      advance_row[advance_index] = 1'b1;
+    end
+    advance = pop || (load_shift && advance_second_pending == 1'b0);
+  end
+
+  // List reads: the first entry of a row during the group read, then the entry
+  // after each head
+  logic list_read;
+
+  always_comb begin
+    list_read = 1'b0;
+    list_place = advance_second.next;
+    if (state == LOAD && step >= 5'd2 && step <= 5'd9) begin
+      list_read = current_started && current_start != ((4'(step - 5'd2) < snap_ended) ? end_data : snap_open);
+      list_place = current_start;
+    end else if (advance && (advance_row & second_present) != '0 && !advance_second.last) begin
+      list_read = 1'b1;
+    end
+    for (int region = 0; region < REGIONS; region++)
+      list_owned[region] = state != IDLE && group_region == 2'(region);
+  end
+
+  // Release the place of a window as it leaves
   always_comb begin
     for (int region = 0; region < REGIONS; region++)
       release_place[region] = pop && group_region == 2'(region);
-    released_place = row_head[lowest_row];
+    released_place = table_head;
   end
+
+  // Group state left behind: rows read, rows with survivors left, the open row
+  logic deciding;
+  logic group_leave;
+
+  assign deciding = state == DECIDE && step == 5'd21;
+
+  logic decide_close;
+  logic [3:0] touched_rows;
 
   always_comb begin
-    for (int row = 0; row < GROUP; row++)
-      row_emptied[row] = row_listed[row] && !row_live[row]
-                         && (row_complete[row] || open_place[group_scale] == row_end[row]);
+    touched_rows = snap_started;
+    decide_close = snap_done || full[group_scale] || snap_guard
+                   || (snap_last_row && snap_seen && 12'(snap_last_x) > limit);
+    group_leave = (deciding && !(decide_close && any_taking)) || (held_moves && held_last);
+    group_write = group_leave;
+    group_written = '{group: group_top[9:3], touched: touched_rows,
+                      open_row: snap_ended != 4'(GROUP),
+                      remaining: head_present, blocked: state == DECIDE && !decide_close,
+                      limit: limit};
   end
 
-  // Dispatch start, for the lanes and the keep-row sweep
-  logic dispatch_start;
-  scale_t dispatch_scale;
-  row_t dispatch_y;
+  // Tile rows of the band, from the deepest row with a head in the band
+  logic [3:0] band_rows;
 
-  assign dispatch_start = state == DECIDE && decide_close;
+  always_comb begin
+    logic [2:0] deepest;
+    deepest = '0;
+    for (int row = 0; row < GROUP; row++)
+      if (taking[row])
+        deepest = 3'(row);
+    band_rows = (deepest == 3'd0) ? 4'd6 : (deepest <= 3'd4) ? 4'd7 : 4'd8;
+  end
+
+  // Head table writes: the start of every row read, then the head a window leaves
+  always_comb begin
+    head_write = 1'b0;
+    head_write_address = 7'(group_scale) * 7'(GROUP) + 7'(open_index);
+    head_write_place = '0;
+    if (state == LOAD && step >= 5'd1 && step <= 5'd8) begin
+      head_write = 4'(open_index) < snap_started;
+      head_write_place = (4'(open_index) < snap_touched) ? table_head
+                       : (group_top == '0 && open_index == '0) ? first_place(group_scale) : end_data;
+    end else if (pop) begin
+      head_write = 1'b1;
+      head_write_address = 7'(group_scale) * 7'(GROUP) + 7'(lowest_index);
+      head_write_place = advance_head.next;
+    end
+  end
+
+  assign open_index = 3'(step - 5'd1);
+  assign end_read_address = end_address(group_scale, 6'(group_top + row_t'(step) - 10'd1));
+
+  // Dispatch start, for the lanes
+  logic dispatch_start;
+
+  assign dispatch_start = deciding && decide_close && any_taking;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       state <= IDLE;
       held_valid <= 1'b0;
       output_valid <= 1'b0;
-      read_valid <= 1'b0;
-      head_valid <= '0;
-      second_valid <= '0;
-      row_listed <= '0;
+      land_valid <= 1'b0;
+      head_present <= '0;
+      second_present <= '0;
+      second_pending <= '0;
       lane_loading <= '0;
       lane_sent <= '0;
+      for (int lane = 0; lane < LATE_LANES; lane++)
+        lane_older[lane] <= '0;
     end else begin
-      // land a list read in the head or the second register of its row
-      if (read_valid) begin
+      // land a list read in the second entry of its row
+      land_valid <= list_read;
+      land_index <= (state == LOAD && step >= 5'd2 && step <= 5'd9) ? 3'(step - 5'd2) : advance_index;
+      land_end <= (state == LOAD && step >= 5'd2 && step <= 5'd9)
+                  ? ((4'(step - 5'd2) < snap_ended) ? end_data : snap_open)
+                  : advance_end;
+      if (land_valid) begin
+        second_present[land_index] <= 1'b1;
+        second_pending[land_index] <= 1'b0;
+      end
+
+      // move a row on: its second entry becomes its head
+      if (advance) begin
         for (int row = 0; row < GROUP; row++) begin
-          if (read_row == 3'(row)) begin
-            if (!head_valid[row] && row_head[row] == read_place) begin
-              head_valid[row] <= 1'b1;
-              head_entry[row] <= read_data;
-            end else if (head_valid[row] && !second_valid[row] && head_entry[row].next == read_place) begin
-              second_valid[row] <= 1'b1;
-              second_entry[row] <= read_data;
+          if (advance_row[row]) begin
+            head_present[row] <= second_present[row];
+            head_x[row] <= advance_second.x;
+            second_present[row] <= 1'b0;
+            second_pending[row] <= second_present[row] && !advance_second.last;
+            if (state == MERGE)
+              in_band[row] <= order_in_band;
+            for (int other = 0; other < GROUP; other++) begin
+              if (row < other)
+                ahead[row][other] <= order_first[other];
+              else if (other < row)
+                ahead[other][row] <= !order_first[other];
             end
           end
         end
       end
-      read_valid <= read_request;
-      read_row <= request_row;
-      read_place <= request_place;
 
-      // take the lowest head, and move its row on
+      // take the lowest head
       if (pop) begin
         held_valid <= 1'b1;
-        held <= '{window: '{scale: group_scale, x: head_entry[lowest_row].x,
-                            y: group_top + row_t'(lowest_row),
-                            score: score_t'(head_entry[lowest_row].score)},
+        held <= '{window: '{scale: group_scale, x: advance_head.x, y: group_top + row_t'(lowest_index),
+                            score: score_t'(advance_head.score)},
                   lane: segment_lane, band_top: group_top, band_rows: segment_rows};
         sent_count <= sent_count + 8'd1;
-        row_head[lowest_row] <= head_entry[lowest_row].next;
-        if (second_valid[lowest_row]) begin
-          head_entry[lowest_row] <= second_entry[lowest_row];
-          second_valid[lowest_row] <= 1'b0;
-        end else if (read_valid && read_row == lowest_row
-                     && head_entry[lowest_row].next == read_place) begin
-          head_entry[lowest_row] <= read_data;
-          second_valid[lowest_row] <= 1'b0;
-        end else begin
-          head_valid[lowest_row] <= 1'b0;
-        end
       end else if (held_moves) begin
         held_valid <= 1'b0;
       end
@@ -819,78 +1030,74 @@ module kb_segment_scheduler
 
       case (state)
         IDLE: begin
-          if (choice_taken && candidate[choice_scale]) begin
-            state <= OPEN;
-            group_scale <= choice_scale;
-            group_region <= 2'(scale_region(int'(choice_scale)));
-            group_top <= {head_row[choice_scale][9:3], 3'b000};
-            snap_head_row <= head_row[choice_scale];
-            snap_rows_done <= rows_done[choice_scale];
-            snap_open <= open_place[choice_scale];
-            snap_last_x <= last_x[choice_scale];
-            snap_seen <= row_seen[choice_scale];
-            snap_done <= rows_done[choice_scale][9:3] != head_row[choice_scale][9:3]
-                         || rows_complete[choice_scale];
-            snap_last_row <= rows_done[choice_scale][2:0] == 3'(GROUP - 1)
-                             || 11'(rows_done[choice_scale]) == last_window_row[choice_scale];
-            open_step <= '0;
-            head_valid <= '0;
-            second_valid <= '0;
-            row_listed <= '0;
-          end
-        end
-
-        // read the row ends and the heads, one row a step
-        OPEN: begin
-          if (open_step == 4'd0) begin
-            previous_end <= (group_top == '0) ? ((group_scale < 4'd2) ? place_t'(0)
-                                                                        : place_t'(group_scale) - 10'd2)
-                                              : end_read;
-          end else begin
-            for (int row = 0; row < GROUP; row++) begin
-              if (open_step == 4'(row + 1)) begin
-                row_t current;
-                current = group_top + row_t'(row);
-                row_started[row] <= current <= snap_rows_done;
-                row_complete[row] <= current < snap_rows_done;
-                row_listed[row] <= current <= snap_rows_done && current >= snap_head_row
-                                   && group_listed[row];
-                row_end[row] <= (current < snap_rows_done) ? end_read : snap_open;
-                row_head[row] <= head_popped[row] ? table_head[row] : previous_end;
-              end
-            end
-            previous_end <= end_read;
-          end
-          open_step <= open_step + 4'd1;
-          if (open_step == 4'(GROUP))
+          if (choice_taken) begin
             state <= LOAD;
+            step <= '0;
+            group_scale <= walk_scale;
+            group_region <= scale_region(walk_scale);
+            group_top <= {walk_head[9:3], 3'b000};
+            snap_head <= walk_head;
+            snap_ended <= walk_ended;
+            snap_started <= walk_ended + 4'(walk_ended != 4'(GROUP));
+            snap_open <= walk_state.open;
+            snap_last_x <= walk_state.last_x;
+            snap_seen <= walk_state.row_seen;
+            snap_done <= walk_last_done;
+            snap_last_row <= walk_last_row;
+            snap_guard <= walk_guard;
+            snap_touched <= walk_touched;
+            head_present <= '0;
+            second_present <= '0;
+            second_pending <= '0;
+          end
         end
 
+        // Steps 0 to 8 read the row ends from row T - 1, steps 2 to 9 read the
+        // first entry of each row, steps 11 to 18 move them into the heads and
+        // read the entries after them, step 19 takes the band from the lowest head
         LOAD: begin
-          if (!unknown)
-            state <= BAND;
+          current_start <= head_write_place;
+          current_started <= 4'(open_index) < snap_started;
+          if (step == 5'd19) begin
+            logic [10:0] start_x;
+            start_x = '0;
+            for (int row = 0; row < GROUP; row++)
+              if (lowest[row])
+                start_x = start_x | head_x[row];
+            limit <= {1'b0, start_x[10:3], 3'b000} + 12'(BAND_REACH);
+            state <= DECIDE;
+          end
+          step <= step + 5'd1;
         end
 
-        BAND: state <= DECIDE;
-
+        // Take the band of every head, then decide on the next cycle
         DECIDE: begin
-          limit <= decide_reach;
-          segment_rows <= band_rows;
-          segment_lane <= free_lane;
-          sent_count <= '0;
-          if (decide_close) begin
-            state <= MERGE;
-            lane_loading[free_lane] <= 1'b1;
-            lane_sent[free_lane] <= 1'b0;
-            lane_scale[free_lane] <= group_scale;
-            lane_y[free_lane] <= head_row[group_scale];
+          if (!deciding) begin
+            for (int row = 0; row < GROUP; row++)
+              in_band[row] <= !order_first[row];
+            step <= step + 5'd1;
           end else begin
-            state <= IDLE;
+            segment_rows <= band_rows;
+            segment_lane <= free_lane;
+            sent_count <= '0;
+            if (dispatch_start) begin
+              state <= MERGE;
+              lane_loading[free_lane] <= 1'b1;
+              lane_sent[free_lane] <= 1'b0;
+              lane_scale[free_lane] <= group_scale;
+              lane_y[free_lane] <= snap_head;
+              for (int lane = 0; lane < LATE_LANES; lane++) begin
+                lane_older[free_lane][lane] <= lane != int'(free_lane);
+                lane_older[lane][free_lane] <= 1'b0;
+              end
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
         MERGE: begin
-          if (write_back)
+          if (held_moves && held_last)
             state <= IDLE;
         end
 
@@ -899,8 +1106,23 @@ module kb_segment_scheduler
     end
   end
 
-  assign dispatch_scale = group_scale;
-  assign dispatch_y = head_row[group_scale];
+  // Clear the fresh flag of the scanner's row when a group read takes it in
+  assign fresh_clear = choice_taken && walk_state.rows_done[9:3] == walk_head[9:3];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fresh <= '0;
+    end else begin
+      if (fresh_clear)
+        fresh[walk_scale] <= 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        if (input_end[port])
+          fresh[input_scale[port]] <= 1'b0;
+        if (input_append[port])
+          fresh[input_scale[port]] <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     lane_window = output_window.window;
@@ -911,119 +1133,12 @@ module kb_segment_scheduler
       lane_valid[lane] = output_valid && output_window.lane == 3'(lane);
   end
 
-  // Lowest window row each scale still needs. The sweep visits one lane a cycle
-  // and takes in every dispatch a cycle after it, then publishes a cycle after
-  // its last lane.
-  //
-  // A dispatch carries its scale's head row, which never falls, so a dispatch
-  // never lowers what the sweep has seen, and the head row is never below it. Only
-  // a visited lane needs a compare, and the head row counts when the sweep saw
-  // nothing.
-  logic [2:0] sweep_lane;
-  logic sweep_end;
-  logic sweep_sample;
-  logic dispatch_started;
-  row_t started_y;
-  scale_t started_scale;
-  logic closing;
-  row_t visited_y;
-  scale_t visited_scale;
-  logic visited_loading;
-
-  row_t sweep_lowest [SCALES];
-  logic [SCALES-1:0] sweep_seen;
-  row_t queued_lowest [SCALES];
-  logic visited_lower;
-
-  assign visited_y = lane_y[sweep_lane];
-  assign visited_scale = lane_scale[sweep_lane];
-  assign visited_loading = lane_loading[sweep_lane];
-  assign sweep_end = sweep_lane == 3'(LATE_LANES - 1);
-  assign sweep_sample = sweep_lane == 3'(LATE_LANES - 2);
-  assign visited_lower = closing || !sweep_seen[visited_scale]
-                         || visited_y < sweep_lowest[visited_scale];
-
-  // A frame that is not scanned holds no strip rows
-  logic keep_all;
-
-  assign keep_all = frame_start ? !frame_config.scan_enable : rst || frame_abort || !scanning;
-
-  always_ff @(posedge clk) begin
-    for (int scale = 0; scale < SCALES; scale++) begin
-      if (keep_all)
-        keep_row[scale] <= '1;
-      else if (frame_start)
-        keep_row[scale] <= '0;
-      else if (closing)
-        keep_row[scale] <= sweep_seen[scale] ? sweep_lowest[scale] : queued_lowest[scale];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      sweep_lane <= '0;
-      closing <= 1'b0;
-      dispatch_started <= 1'b0;
-      sweep_seen <= '0;
-    end else begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        logic lane_hit;
-        logic dispatch_hit;
-        lane_hit = visited_loading && visited_scale == 4'(scale);
-        dispatch_hit = dispatch_started && started_scale == 4'(scale);
-
-        // take in a lower visited lane, or a dispatch when the sweep saw nothing
-        if (lane_hit && visited_lower)
-          sweep_lowest[scale] <= visited_y;
-        else if (dispatch_hit && (closing || !sweep_seen[scale]))
-          sweep_lowest[scale] <= started_y;
-        sweep_seen[scale] <= (sweep_seen[scale] && !closing) || lane_hit || dispatch_hit;
-
-        // sample the head row a cycle before the sweep ends
-        if (sweep_sample)
-          queued_lowest[scale] <= head_row[scale];
-      end
-      closing <= sweep_end;
-      dispatch_started <= dispatch_start;
-      started_y <= dispatch_y;
-      started_scale <= dispatch_scale;
-      sweep_lane <= sweep_end ? 3'd0 : sweep_lane + 3'd1;
-    end
-  end
-
-  // Frame completion. Window rows end in order, so a scale is complete when the
-  // row_end of its last window row arrives, or at once when it has none.
+  // Frame completion
   logic empty;
-  row_t input_bottom [2];
 
   always_comb begin
-    for (int port = 0; port < 2; port++)
-      input_bottom[port] = survivor[port].window.y + 10'(WINDOW);
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      for (int scale = 0; scale < SCALES; scale++)
-        rows_complete[scale] <= frame_config.height[scale][9:5] == '0
-                                 && frame_config.height[scale][4:3] < 2'(WINDOW / 8);
-    end else begin
-      for (int scale = 0; scale < SCALES; scale++) begin
-        logic port;
-        port = scale != 0;
-        if (input_end[port] && input_scale[port] == 4'(scale)
-            && input_bottom[port] == frame_height[scale])
-          rows_complete[scale] <= 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    logic none_stored;
-    none_stored = 1'b1;
-    for (int scale = 0; scale < SCALES; scale++)
-      none_stored = none_stored && stored[scale] == '0;
     empty = state == IDLE && !held_valid && !output_valid && lane_loading == '0 && &lane_idle
-            && none_stored;
+            && &stored_zero;
   end
 
   always_ff @(posedge clk) begin
