@@ -10,7 +10,8 @@ TB_CASES := $(addprefix tests/cases/,uniform_192x108.pgm lowthird_256x144.pgm ro
 TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature limit \
   overrun fv_lead load clock_stop control_reset
 # planted faults of the stand-in design, each with the scenario that must catch it
-TB_FAULTS := 1:fv_lead 2:fv_lead 3:fv_lead 4:fv_lead 5:fv_lead 6:fv_lead 7:fv_lead 8:fv_lead 9:normal3
+TB_FAULTS := 1:fv_lead 2:fv_lead 3:fv_lead 4:fv_lead 5:fv_lead 6:fv_lead 7:fv_lead 8:fv_lead 9:normal3 \
+  9:fv_lead 10:fv_lead 11:fv_lead
 TB_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(CURDIR)/model/include -I$(CURDIR)/tb/top
 TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 6 --output-split 4000 -O3 -DKB_BEHAVIOURAL_PLL \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kb_top \
@@ -19,9 +20,9 @@ TB_VERILATOR = verilator --cc --exe --build --timing -j 2 --build-jobs 6 --outpu
 TB_BINARY := $(TB)/obj/tb_top
 TB_COVERAGE_BINARY := $(TB)/coverage/obj/tb_top
 
-.PHONY: tb-build tb-selftest tb-full tb-full60 tb-coverage tb-force $(addprefix tb-,$(TB_SCENARIOS))
+.PHONY: tb-build tb-selftest tb-full tb-full60 tb-tail256 tb-coverage tb-force $(addprefix tb-,$(TB_SCENARIOS))
 TEST_TARGETS += tb-selftest $(addprefix tb-,$(TB_SCENARIOS))
-FULL_TARGETS += tb-full tb-coverage
+FULL_TARGETS += tb-full tb-tail256 tb-coverage
 
 # Keep a digest of each stage's inputs that changes only with their content.
 TB_DIGEST_mock = $(TB_COMMON) $(TB_HEADERS) tb/top/mock_dut.cpp mk/tb.mk
@@ -58,11 +59,12 @@ $(TB)/mock/selftest.ok: $(TB)/mock/tb_top $(TB_CASES)
 	@for entry in $(TB_FAULTS); do \
 	  fault=$${entry%%:*}; scenario=$${entry#*:}; \
 	  echo "tb-selftest: planted fault $$fault must fail in $$scenario"; \
-	  if timeout 300 $(TB)/mock/tb_top --scenario $$scenario --fault $$fault > $(TB)/mock/fault$$fault.log 2>&1; then \
+	  log=$(TB)/mock/fault$$fault-$$scenario.log; \
+	  if timeout 300 $(TB)/mock/tb_top --scenario $$scenario --fault $$fault > $$log 2>&1; then \
 	    echo "tb-selftest: FAIL, fault $$fault passed"; exit 1; \
-	  elif ! grep -q '^FAIL' $(TB)/mock/fault$$fault.log; then \
-	    echo "tb-selftest: FAIL, fault $$fault ended without a failing check"; tail -3 $(TB)/mock/fault$$fault.log; exit 1; \
-	  else echo "tb-selftest: fault $$fault caught: $$(grep -m1 '^FAIL' $(TB)/mock/fault$$fault.log)"; fi; \
+	  elif ! grep -q '^FAIL' $$log; then \
+	    echo "tb-selftest: FAIL, fault $$fault ended without a failing check"; tail -3 $$log; exit 1; \
+	  else echo "tb-selftest: fault $$fault caught: $$(grep -m1 '^FAIL' $$log)"; fi; \
 	done
 	@touch $@
 
@@ -91,6 +93,13 @@ tb-full60: $(TB)/full/full60.ok
 $(TB)/full/full60.ok: $(TB_BINARY) $(MODEL_FRAMES)/frames.ok tests/cases/avg5.cascade
 	@echo "tb-full60: sixty 1280x720 frames at avg5"
 	$(call tb_run,$(TB)/full/full60.log,$(TB_BINARY) --scenario full --frame-count 60 --frames $(MODEL_FRAMES))
+	@touch $@
+
+# 256 groups at the end of a full-size frame and the deadline's margin, outside CI
+tb-tail256: $(TB)/tail/tail256.ok
+$(TB)/tail/tail256.ok: $(TB_BINARY) $(TB_CASES) tests/cases/full.cascade
+	@echo "tb-tail256: 256 detections in 256 groups at the end of a 1280x720 frame"
+	$(call tb_run,$(TB)/tail/tail256.log,timeout 5400 $(TB_BINARY) --scenario tail256 --cases tests/cases)
 	@touch $@
 
 # RTL line coverage of the CI scenarios

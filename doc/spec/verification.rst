@@ -52,16 +52,21 @@ Stimulus
        ``LOAD_REQUEST`` and wait for ``MODEL_VALID``
    * - Interrupts
      - ``IRQ_ENABLE`` is written right after ``ENGINE_ENABLE``, with every
-       bit except ``OVERRUN`` unless the scenario table gives other bits.
+       bit unless the scenario table gives other bits.
        While ``irq_n`` is low the testbench reads ``EVENTS`` and writes back
        the enabled bits it read, then waits 2 µs before it looks at
        ``irq_n`` again
 
 The frames are the committed scenes of ``tests/cases/``, mirrored and flipped
 so that consecutive frames carry different detections. Mirroring and flipping
-leave the luma sums as they were, so ``normal3``, ``malformed``, ``deadline``
-and ``overrun`` also change ``BLACK_LEVEL`` or ``GAIN`` between frames, as the
-scenario table gives, and each of their frames has luma statistics of its own.
+leave the luma sums as they were, so every scenario except ``normal5``,
+``limit`` and ``tail256`` also changes ``BLACK_LEVEL`` or ``GAIN`` between
+frames. In ``normal3``, ``malformed``, ``deadline`` and ``overrun`` the
+scenario table gives the settings. In the other scenarios the testbench
+writes them a quarter of the way into every accepted frame, for the next
+one: ``BLACK_LEVEL`` 12 *k* and ``GAIN`` 272 for odd *k* and 240 for even *k*,
+with *k* running from 1 to 6 and starting again, so each frame's luma
+statistics differ from those of the five frames before it.
 A 32-stage cascade takes 5.3 ms of SPI traffic and a 64-stage cascade 10.6 ms.
 
 Checks
@@ -120,6 +125,15 @@ group counts once as passed or failed, and the run ends with the line
        the control reset holds the pin high and ``IRQ_ENABLE`` is 0 after it.
        The design is evaluated at every edge of the behavioural PLLs' clocks,
        so every control clock is among the samples
+   * - ``sensor_reset_n from power-up to the first ID read``
+     - The same for ``sensor_reset_n``, because the control reset holds it
+       high and ``CONTROL`` is 0 after it
+   * - ``sensor_reset_n against CONTROL.SENSOR_RESET``
+     - ``sensor_reset_n`` is low exactly while ``CONTROL.SENSOR_RESET`` is 1,
+       over the whole run, and high from 1 µs after the oscillator stops in
+       ``control_reset`` on, through the control reset and after it. It is
+       not judged for 1 µs after the 32nd ``spi_sck`` edge of a ``CONTROL``
+       word or after the oscillator stops
    * - ``EVENTS reads against the expected events``
      - Every read of ``EVENTS``, by a scenario or by the interrupt host,
        shows the expected value of each bit whose expectation is settled at
@@ -181,6 +195,14 @@ read settles every unknown bit to the value read.
        instead), and 1 µs from the oscillator stop in ``control_reset``
    * - ``OVERRUN``, for a frame that ``overrun`` scans with its heavy model
      - 0.5 µs before to 2 µs after the accepted frame end
+   * - ``OVERRUN``, for any other frame whose header carries ``OVERRUN``
+     - 0.5 µs before the accepted frame end to 1.5 µs after the first sample
+       of line *H* + *G* + 1
+   * - ``OVERRUN`` may be set (a frame whose header carries ``LATE``, whose
+       output is cut, or which gets no output frame)
+     - From 0.5 µs before the frame's accepted end (its start, if it has
+       not ended when its output is judged) to 10 µs after the next accepted
+       frame start
    * - ``WRITE_REFUSED``, for the ``STAGE_COUNT`` write that ``overrun`` makes
        while the engine scans
      - 1 µs from the word's 32nd rising ``spi_sck`` edge
@@ -189,9 +211,15 @@ read settles every unknown bit to the value read.
 
 The engine hands an overrun frame off when it takes the frame's ``END``
 mark, so its frame report, which raises ``OVERRUN``, follows the accepted
-frame end. ``OVERRUN`` is tracked only in ``overrun``, where the testbench
-knows which frames overrun. In every other scenario it is unknown
-throughout and not enabled, because a late frame's header does not show it.
+frame end and comes before the header that shows the flag. A header without
+``OVERRUN`` means that the frame report had none, so the bit must not be
+raised for that frame. A late header carries none of the engine's flags,
+and a frame that gets no header may still have been reported, so after such
+a frame the bit is unknown until the next ``EVENTS`` read. The engine reports
+an overrun frame when it takes the frame's ``END`` or ``ABORT`` mark, and any
+frame at the latest when it takes the next frame's ``START`` mark, which
+bounds that window. ``OVERRUN`` is tracked this way in every scenario, and a
+frame that the model scans is expected to overrun only in ``overrun``.
 ``WRITE_REFUSED`` is expected to stay 0 apart from the one refused write of
 ``overrun``, because the testbench otherwise writes the model only while
 ``ENGINE_IDLE`` is 1.
@@ -224,12 +252,13 @@ Scenarios
        ``GAIN`` of frame *k* of ``normal3``, *k* = 1 to 4, written before it
      - ``MALFORMED`` withheld, ``LINE_COUNT``, ``LINE_PERIOD``,
        ``EVENTS.MALFORMED_INPUT``, the next frame reported normally.
-       ``IRQ_ENABLE`` holds ``MALFORMED_INPUT`` and ``WITHHELD``
+       ``IRQ_ENABLE`` holds ``MALFORMED_INPUT``, ``WITHHELD`` and ``OVERRUN``
    * - ``reset_capture``, ``reset_engine``, ``reset_output``
      - ``CONTROL`` bit 4, 5 or 6 held for 20 µs, once at input line *H* / 2
        after an even number of headers and once at line *H* + 8 after an odd
        number. The release is followed by a read of ``ID`` and ``CONTROL``
-       at the minimum ``spi_cs_n`` high time and setup
+       at the minimum ``spi_cs_n`` high time and setup. Luma settings change
+       in every frame
      - Frames in flight may be cut (capture and output), or withheld with
        ``ENGINE_ABORT`` (capture and engine, with ``LATE`` or ``NO_MODEL``
        after an engine reset). ``STATUS`` shows the domain in reset, its
@@ -244,10 +273,13 @@ Scenarios
        engine's handoff lands on both sides of the start of line
        *H* + *G* + 1. Both sides are then repeated. ``BLACK_LEVEL`` rises by 4
        from frame to frame at unity ``GAIN``, which lowers every luma value by
-       exactly 1 and leaves the scale 0 LBP codes as they were
+       exactly 1 and leaves the scale 0 LBP codes as they were. ``EVENTS`` is
+       read at line 4 of every frame, so that an ``OVERRUN`` hidden by the
+       late header before it is settled
      - Every frame is either exact or withheld with ``LATE`` and no records,
        both outcomes occur, and ``EVENTS.LATE`` is set. ``IRQ_ENABLE``
-       holds ``LATE`` alone, so ``irq_n`` falls for the late frames only
+       holds ``LATE`` and ``OVERRUN``, so ``irq_n`` falls for the late frames
+       only
    * - ``overrun``
      - ``avg3`` on ``uniform_192x108`` for one frame. Then, for two frames,
        the same cascade with every threshold at -131,072 except the last at
@@ -266,27 +298,31 @@ Scenarios
    * - ``glitch``
      - At line *H* + 15: a one-clock ``sensor_fv`` pulse, one of
        ``FV_FILTER`` - 1 clocks, one of two line times, and one that holds
-       three lines
+       three lines. Luma settings change in every frame
      - Pulses without lines change nothing. The frame with lines is
        refused, and the header of the frame before it, which is the next
        header sent, carries ``PREVIOUS_LOST``
    * - ``feature``
      - ``avg3`` with stage 3 at *X* = 20, *w* = 2, then a second load that
-       writes only stage 3's correct parameter
+       writes only stage 3's correct parameter. Luma settings change in
+       every frame
      - ``FEATURE_REFUSED``, ``MODEL_VALID`` stays 0, frames withheld with
        ``NO_MODEL``, then exact frames with the corrected model
    * - ``fv_lead``
-     - ``sensor_fv`` rises 6 clocks before the first line, 3 frames
+     - ``sensor_fv`` rises 6 clocks before the first line, 3 frames. Luma
+       settings change in every frame
      - Line 1 is passed through and every frame is exact
    * - ``load``
      - ``LOAD_REQUEST`` at line *H* / 2 of a frame, ``STAGE_COUNT`` 20 written
-       as the only change, commit at line *H* / 2 two frames later
+       as the only change, commit at line *H* / 2 two frames later. Luma
+       settings change in every frame
      - The frame in flight is exact with the old model, the two frames
        started during the load are withheld with ``NO_MODEL``, the next one
        is exact with the new model
    * - ``clock_stop``
      - ``sensor_pclk`` stopped at line *H* / 2 for 200 µs, with ``ID`` and
-       ``STATUS`` read every 10 µs, then restarted
+       ``STATUS`` read every 10 µs, then restarted. Luma settings change in
+       every frame
      - ``ID`` always correct, ``SENSOR_CLOCK_ACTIVE`` clears, capture and
        output held in reset, ``video_pclk`` low, ``CLOCK_LOSS`` within 2 µs
        of the stop, output resumes within two frame times of the release
@@ -296,11 +332,15 @@ Scenarios
      - ``osc_25m`` stopped for 5 µs, so that the behavioural upper-right PLL
        loses lock, then ``ID`` read back to back at the minimum
        ``spi_cs_n`` timing. The interrupt host is off until the reset, so
-       that ``HEADER_SENT`` holds ``irq_n`` low when the oscillator stops
+       that ``HEADER_SENT`` holds ``irq_n`` low when the oscillator stops, and
+       ``CONTROL.SENSOR_RESET`` is set 2 µs before the stop, so that
+       ``sensor_reset_n`` is low then too. Luma settings change in every
+       frame
      - Every read returns 0 or the correct ``ID``, registers at their reset
-       values (``EVENTS`` and ``IRQ_ENABLE`` 0), frames withheld with
-       ``NO_MODEL`` afterwards. ``irq_n`` is high from 1 µs after the stop,
-       as the control section requires for the control reset
+       values (``EVENTS`` and ``IRQ_ENABLE`` 0, ``BLACK_LEVEL`` 0, ``GAIN``
+       256), frames withheld with ``NO_MODEL`` afterwards. ``irq_n`` and
+       ``sensor_reset_n`` are high from 1 µs after the stop, as the control
+       section requires for the control reset
    * - ``limit``
      - A nine-stage cascade that the testbench builds. Stage 0 passes a
        window whose top-left feature cell is brighter than the others,
@@ -314,7 +354,7 @@ Scenarios
        pitch of 6 (398 detections), and the 47-group scene again. Then one
        1280 x 64 frame with ``BLACK_LEVEL`` 64 and ``GAIN`` 700, a ramp in
        its first 128 columns and raw 900 elsewhere. ``IRQ_ENABLE`` holds
-       ``WITHHELD`` alone
+       ``WITHHELD`` and ``OVERRUN``
      - The model must give each scene those counts, or the scenario stops.
        The 257, 48-group and 398 scenes are withheld with ``WITHHELD`` and
        ``DETECTION_LIMIT`` alone and no records. The 256 scene gives one
@@ -323,6 +363,26 @@ Scenarios
        the 257 and the 398 scenes are exact. ``irq_n`` falls once for each withheld
        frame. The flat scene gives ``LUMA_SUM`` 2,073,600 and the wide frame
        20,377,536 with ``LUMA_SQUARES_HIGH`` 1 (5,163,930,912 in all)
+   * - ``tail256`` (outside CI)
+     - A 1280 x 720 frame at the requirements' timing (1650 x 750 clocks,
+       ``FV_FILTER`` 1650, ``GAP`` 20): a flat field at raw 400 with 256
+       copies of the 24 x 24 centre windows of four scale 0 targets of
+       ``row_256x144`` and ``uniform_192x108``, 40 to a row at a pitch of 32
+       pixels, the bottom row on the last window row of the frame and the
+       rows 32 lines apart. ``full`` (256 stages) with its last threshold
+       raised to one above the best score of any other window, so that the
+       placed windows are the only detections and each runs every stage. Two
+       frames back to back, then one frame at a time with the rows 48, 64 and
+       96 lines apart until the frame does not overrun, then a search of
+       ``GAP`` for the crossing of the deadline, from 1 to 20 if the frame is
+       in time at ``GAP`` 20 and from 20 to 63 if it is late
+     - The model must give 256 raw detections in 256 records, or the
+       scenario stops. Both frames with the rows 32 lines apart are exact
+       with 256 records, and the first frame's ``video_fv`` falls before the
+       second frame's first active line. The first spacing without
+       ``OVERRUN`` is reported at ``GAP`` 20. The search reports the two
+       ``GAP`` values around the crossing, which bound the records' margin
+       at ``GAP`` 20 to within one line (1,666.7 engine cycles)
 
 Running
 ~~~~~~~
@@ -338,9 +398,12 @@ Running
        planted faults (a payload byte, a video pixel, a jump of the
        passthrough delay, a register read bit, a gap one line too long,
        ``LUMA_SUM`` one too high, ``irq_n`` stuck high and ``irq_n`` low
-       until the first ``ID`` read), and ``normal3`` with a ninth (the luma
-       registers one frame behind). The clean runs must pass, and every
-       faulty one must fail with at least one failed check (CI)
+       until the first ``ID`` read), ``normal3`` and ``fv_lead`` with a
+       ninth (the luma registers one frame behind), and ``fv_lead`` with a
+       tenth (``sensor_reset_n`` low until the first ``ID`` read) and an
+       eleventh (``OVERRUN`` raised with a header that does not carry it).
+       The clean runs must pass, and every faulty one must fail with at
+       least one failed check (CI)
    * - ``tb-build``
      - Verilates ``kb_top`` from ``rtl/files.f`` with the testbench into
        ``build/tb/obj/tb_top``
@@ -350,6 +413,8 @@ Running
      - Two 1280 x 720 frames at ``avg5`` from ``make model-frames``
    * - ``tb-full60``
      - Sixty 1280 x 720 frames at ``avg5``
+   * - ``tb-tail256``
+     - The scenario ``tail256``, log in ``build/tb/tail/`` (in ``make full``)
    * - ``tb-coverage``
      - Builds with ``--coverage-line``, runs every CI scenario and reports
        the line coverage of ``rtl/``, failing below 90%. A scenario counts
@@ -361,18 +426,19 @@ You can run a scenario by hand with
 scenarios and options. ``--skew luma`` adds one to every expected
 ``LUMA_SUM``, ``--skew irq`` writes ``IRQ_ENABLE`` without ``HEADER_SENT``
 while the testbench still expects it, and ``--skew limit`` expects the
-frames that the model withholds with ``DETECTION_LIMIT`` to be reported. Each
-must make its check fail, which shows that the check can fail.
+frames that the model withholds with ``DETECTION_LIMIT`` to be reported.
+``--skew tail`` gives the first two frames of ``tail256`` only 21 lines of
+vertical blanking, so that the next frame starts before the records have
+left, and ends the scenario after that check. Each must make its check fail,
+which shows that the check can fail.
 
 Results
 ~~~~~~~
 
-The table gives the CI scenarios as run on 2026-12-22 at 00:33 UTC with
-``make -k -j4 tb-selftest tb-normal3 ... tb-control_reset``, on the RTL of
-commit 36fe538, four scenarios at a time on four cores. Every planted fault
-of ``make tb-selftest`` was caught in the same run. After a last change to
-comments and to the stand-in design, ``make -k -j4 tb-selftest tb-normal3
-tb-deadline tb-malformed tb-limit tb-overrun`` gave the same counts.
+The table gives the CI scenarios as run on 2026-12-22 at 07:05 UTC with
+``make -k -j3 tb-selftest tb-normal3 ... tb-control_reset``, on the RTL of
+commit 8e6ae0e, three scenarios at a time on three cores. Every planted
+fault of ``make tb-selftest`` was caught in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -383,94 +449,103 @@ tb-deadline tb-malformed tb-limit tb-overrun`` gave the same counts.
      - Simulated
      - Wall time
    * - ``normal3``
-     - 32
+     - 34
      - 0
      - 9.8 ms
-     - 62 s
+     - 39 s
    * - ``normal5``
-     - 28
-     - 4
+     - 34
+     - 0
      - 16.9 ms
-     - 105 s
+     - 77 s
    * - ``malformed``
-     - 51
+     - 53
      - 0
      - 10.8 ms
-     - 70 s
+     - 42 s
    * - ``reset_capture``
-     - 41
+     - 43
      - 0
      - 10.6 ms
-     - 65 s
+     - 46 s
    * - ``reset_engine``
-     - 39
+     - 41
+     - 0
+     - 10.2 ms
+     - 44 s
+   * - ``reset_output``
+     - 45
+     - 0
+     - 11.1 ms
+     - 56 s
+   * - ``deadline``
+     - 78
+     - 0
+     - 24.8 ms
+     - 127 s
+   * - ``glitch``
+     - 48
+     - 0
+     - 10.6 ms
+     - 55 s
+   * - ``feature``
+     - 27
+     - 0
+     - 8.3 ms
+     - 43 s
+   * - ``limit``
+     - 51
+     - 0
+     - 11.4 ms
+     - 56 s
+   * - ``overrun``
+     - 30
+     - 0
+     - 8.4 ms
+     - 41 s
+   * - ``fv_lead``
+     - 22
+     - 0
+     - 7.8 ms
+     - 36 s
+   * - ``load``
+     - 43
+     - 0
+     - 10.2 ms
+     - 50 s
+   * - ``clock_stop``
+     - 32
+     - 0
+     - 10.6 ms
+     - 55 s
+   * - ``control_reset``
+     - 35
      - 0
      - 10.2 ms
      - 56 s
-   * - ``reset_output``
-     - 43
-     - 0
-     - 11.1 ms
-     - 62 s
-   * - ``deadline``
-     - 64
-     - 0
-     - 22.3 ms
-     - 84 s
-   * - ``glitch``
-     - 46
-     - 0
-     - 10.6 ms
-     - 50 s
-   * - ``feature``
-     - 25
-     - 0
-     - 8.3 ms
-     - 28 s
-   * - ``limit``
-     - 49
-     - 0
-     - 11.4 ms
-     - 39 s
-   * - ``overrun``
-     - 28
-     - 0
-     - 8.4 ms
-     - 35 s
-   * - ``fv_lead``
-     - 20
-     - 0
-     - 7.8 ms
-     - 34 s
-   * - ``load``
-     - 41
-     - 0
-     - 10.2 ms
-     - 43 s
-   * - ``clock_stop``
-     - 30
-     - 0
-     - 10.6 ms
-     - 48 s
-   * - ``control_reset``
-     - 33
-     - 0
-     - 10.2 ms
-     - 45 s
 
-``normal5`` fails on every ``row_256x144`` frame, which is withheld with
-``OVERRUN``, although the scene's late load is 0.90 evaluations a window
-over 64 lines. The deadline sweep crossed at ``GAP`` 17 with line blanking
-of 67 and 68 clocks, and the repeats fell the same way (late, then in time).
-On the same RTL with ``BLACK_LEVEL`` held at 0 it crossed at ``GAP`` 18 with
-64 and 65 clocks, so the crossing moves by a few clocks of blanking with
-small changes of the engine's work. In ``overrun`` ``irq_n`` fell 0.37 µs
-after the accepted end of each heavy frame. After the clock stop the capture
-and output domains left reset 1.01 ms after the clock returned and the
-output resumed 1.43 ms after it, with the behavioural lock and the restart
-time of 50,000 control cycles. The run record of this run is
-``runs/tb-top-gaps.md``, and those of the earlier runs are
+The deadline sweep crossed at ``GAP`` 8 with line blanking of 83 and 84
+clocks, and the repeats fell the same way (late, then in time). It crossed
+at ``GAP`` 17 on the RTL of 36fe538, so the handoff of this scene now comes
+about nine lines earlier. ``irq_n`` is judged over 77.7% to
+99.9% of each scenario (least in ``clock_stop`` and ``reset_output``, whose
+cut frames leave the header bits unknown until the next ``EVENTS`` read, and
+in ``reset_engine``, whose late headers leave ``OVERRUN`` unknown until the
+next frame starts). ``sensor_reset_n`` is judged over 99.9% to 100% of each
+scenario. In ``overrun`` ``irq_n`` fell 0.37 µs after the accepted end of
+each heavy frame. The run record of this run is ``runs/tb-top-gaps-2.md``,
+and those of the earlier runs are ``runs/tb-top-gaps.md``,
 ``runs/tb-top-checks.md`` and ``runs/tb-first-integration.md``.
+
+``make tb-tail256`` on the same RTL (50 passed, 4 failed, 261.9 ms
+simulated in 1,259 s) finds that the design withholds the frame of 256
+detections in 256 groups. With the rows 32, 48 and 64 lines apart the frame
+is withheld with ``OVERRUN``, although it averages 2.7 to 3.0 evaluations a
+window. With the rows 96 lines apart it is withheld with ``LATE``: it was late
+at ``GAP`` 23 and in time at ``GAP`` 24, so at ``GAP`` 20 the records were
+ready 5,000 to 6,667 engine cycles after the first cycle of line
+*H* + *G* + 1. At ``GAP`` 20 the first frame's ``video_fv`` fell 133.1 µs
+before the next frame's first active line.
 
 ``make tb-full`` on the RTL of f40a411, with the one-row late side, withheld
 both 1280 x 720 frames at ``avg5`` with ``OVERRUN``. With the multi-row late
@@ -485,12 +560,10 @@ of 3,871 lines with coverage points), from ``make -j4 tb-coverage`` on the
 RTL of 281e996, with the multi-row late side. It was 94.8% (3,379 of 3,564)
 on 63abaad with the one-row late side.
 
-In the run of the table the fifteen scenarios took 14 minutes of core time,
-four at a time, and 3.9 minutes of wall time with ``tb-selftest``. The
-``overrun`` scenario adds 8.4 ms of simulated time, about half a minute of
-one core. The Verilator build of ``kb_top`` took about 2 minutes on four
-cores. A change to the testbench alone does not verilate again and rebuilds
-in about 10 s.
+In the run of the table the fifteen scenarios took 14.2 minutes of core
+time, three at a time, and 5.1 minutes of wall time with ``tb-selftest``. The
+Verilator build of ``kb_top`` took about 2 minutes on four cores. A change to
+the testbench alone does not verilate again and rebuilds in about 10 s.
 
 Limits
 ~~~~~~
@@ -504,20 +577,18 @@ control reset. A frame start inside that time would be misjudged. The
 behavioural PLLs have no jitter or phase error, and the SPI pins are
 sampled with no delay, so no setup or hold margin is checked.
 
-From power-up to the first correct ``ID``, ``irq_n`` is judged against high
-by its own check. After that it is not judged inside the windows of the table
-of changes, or while an expected bit is unknown. It is judged over 78%
-to 99.9% of each scenario (least in ``clock_stop`` and ``reset_output``, whose
-cut frames leave the header bits unknown until the next ``EVENTS`` read).
-``OVERRUN`` is enabled and tracked only in ``overrun``. Elsewhere an
-overrun fails the frame's payload check through ``OVERRUN`` or ``LATE`` in
-its header, but ``EVENTS.OVERRUN`` itself is not checked. In the reset
-scenarios, ``glitch``, ``feature``, ``fv_lead``, ``load``, ``clock_stop`` and
-``control_reset`` every frame still has the same luma statistics, and in
-``normal5`` frames two apart do. A register that kept an older frame's value
-is therefore caught in ``normal3``, ``malformed``, ``deadline``, ``overrun``
-and ``limit``, and in ``normal5`` only when it kept the frame just before.
-Only ``limit`` has ``LUMA_SQUARES_HIGH`` other than 0.
+From power-up to the first correct ``ID``, ``irq_n`` and ``sensor_reset_n``
+are judged against high by their own checks. After that ``irq_n`` is not
+judged inside the windows of the table of changes, or while an expected bit
+is unknown. ``EVENTS.OVERRUN`` is known only from the headers, so after a
+late, cut or missing header it stays unknown until an ``EVENTS`` read after
+the next frame's start, and an overrun in such a frame is not caught by the
+bit. ``CONTROL.SENSOR_RESET`` is set only in ``control_reset``, and the
+testbench's sensor does not react to ``sensor_reset_n``. In ``normal5``
+frames two apart have the same luma statistics, and ``tail256`` repeats one
+scene, so a register that kept an older frame's value is caught there only
+when it kept the frame just before or a frame of another scene. Only
+``limit`` has ``LUMA_SQUARES_HIGH`` other than 0.
 
 Four-state run
 ~~~~~~~~~~~~~~

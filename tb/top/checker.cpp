@@ -84,6 +84,32 @@ uint64_t Scoreboard::line_period_estimate() const { return uint64_t(config.width
 
 void Scoreboard::input_started(InputFrame& frame) {
   log("input: frame %d started, number %u, at %.1f us", frame.serial, frame.number, frame.start_time / 1e6);
+  close_overrun_windows();
+}
+
+// A frame whose header cannot show OVERRUN may still have raised it. An overrun frame is
+// reported when its END or ABORT mark is taken, and any frame at the latest when the next
+// START mark is, so the bit is unknown from the frame's end to 10 us after the next start.
+void Scoreboard::overrun_unknown(const InputFrame& frame, const std::string& cause) {
+  if (!irq) return;
+  Time begin = frame.ended ? frame.end_time - kUs / 2 : frame.start_time;
+  open_overruns_.emplace_back(frame.serial, irq->maybe_event(begin, kNever, kEventOverrun, cause));
+  close_overrun_windows();
+}
+
+void Scoreboard::close_overrun_windows() {
+  if (!inputs) return;
+  for (auto it = open_overruns_.begin(); it != open_overruns_.end();) {
+    const InputFrame* next = nullptr;
+    for (const InputFrame& frame : *inputs)
+      if (frame.serial == it->first + 1) next = &frame;
+    if (!next) {
+      ++it;
+      continue;
+    }
+    irq->close(it->second, next->start_time + 10 * kUs);
+    it = open_overruns_.erase(it);
+  }
 }
 
 kb::Config Scoreboard::config_at(uint64_t index) const {
@@ -237,6 +263,7 @@ void Scoreboard::account_missing(const InputFrame& upto) {
     bool allowed = frame.cut;
     for (const Window& window : windows_)
       if (window.begin <= span_end && window.end >= frame.start && (window.missing || window.cut)) allowed = true;
+    overrun_unknown(frame, format("frame %d without a header", frame.serial));
     if (allowed) {
       log("scoreboard: frame %d (number %u) not output, allowed", frame.serial, frame.number);
     } else {
@@ -290,9 +317,19 @@ void Scoreboard::output_frame(OutputFrame& out) {
       if (flags & kb::kFlagLate) bits |= kEventLate;
       Time line = out.lines[video_lines].start_time;
       irq->event(line - kUs / 2, line + 3 * kUs / 2, bits, format("header of frame %d", in.serial));
+
+      // The engine's frame report raises OVERRUN between the accepted frame end and the header.
+      // A late header carries none of the engine's flags.
+      ModelState state = model_at(in.start);
+      bool predicted = state.cascade && state.enable && overrun_at(in.start);
+      if ((flags & kb::kFlagOverrun) && !predicted)
+        irq->event((in.ended ? in.end_time : in.start_time) - kUs / 2, line + 3 * kUs / 2, kEventOverrun,
+                   format("header of frame %d with OVERRUN", in.serial));
+      if (flags & kb::kFlagLate) overrun_unknown(in, format("late header of frame %d", in.serial));
     } else {
       irq->maybe_event(out.start_time, out.end_time + 2 * kUs, kEventHeader | kEventWithheld | kEventLate,
                        format("cut output of frame %d", in.serial));
+      overrun_unknown(in, format("cut output of frame %d", in.serial));
     }
   }
 
@@ -587,8 +624,9 @@ void IrqChecker::event(Time begin, Time end, uint32_t bits, const std::string& c
   changes_.push_back(Change{begin, end, kSet, bits, cause});
 }
 
-void IrqChecker::maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause) {
+size_t IrqChecker::maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause) {
   changes_.push_back(Change{begin, end, kMaybe, bits, cause});
+  return changes_.size() - 1;
 }
 
 void IrqChecker::enable(Time begin, Time end, uint32_t bits) {
@@ -599,7 +637,7 @@ void IrqChecker::control_reset(Time begin, Time end) {
   changes_.push_back(Change{begin, end, kReset, 0xFF, "control reset"});
 }
 
-Time IrqChecker::bit_time(const SpiTransfer& transfer, size_t bit) const {
+Time spi_bit_time(const SpiTransfer& transfer, size_t bit) {
   return transfer.started + transfer.setup + Time(2 * bit) * transfer.half_period;
 }
 
@@ -611,7 +649,7 @@ void IrqChecker::transfer_done(const SpiTransfer& transfer) {
   // A read answers from the register at the request edge of each word.
   if (command == 0x03 && transfer.read_words > 0 && address <= kEvents && kEvents < address + transfer.read_words) {
     int index = kEvents - address;
-    Time request = bit_time(transfer, index == 0 ? 23 : size_t(31 + 32 * (index - 1)));
+    Time request = spi_bit_time(transfer, index == 0 ? 23 : size_t(31 + 32 * (index - 1)));
     Change read{request - 100 * kNs, request + 300 * kNs, kRead, transfer.word(index) & 0xFF, "EVENTS read"};
     changes_.push_back(read);
     return;
@@ -624,7 +662,7 @@ void IrqChecker::transfer_done(const SpiTransfer& transfer) {
     uint32_t value = 0;
     for (size_t i = 0; i < 4; ++i) value = value << 8 | transfer.mosi[3 + 4 * k + i];
     uint16_t target = uint16_t(address + k);
-    Time written = bit_time(transfer, 55 + 32 * k);
+    Time written = spi_bit_time(transfer, 55 + 32 * k);
     if (target == kEvents) {
       changes_.push_back(Change{written, written + kUs, kClear, value & 0xFF, format("EVENTS write 0x%02x", value & 0xFF)});
     } else if (target == kIrqEnable) {
@@ -687,7 +725,7 @@ void IrqChecker::finish(Results& results, Time end) {
 
   int state[16];
   std::string cause[16];
-  for (int bit = 0; bit < 16; ++bit) state[bit] = bit < 8 && !(tracked_ >> bit & 1) ? 2 : 0;
+  for (int bit = 0; bit < 16; ++bit) state[bit] = 0;
   size_t edge = 0;
   bool low = edges_.front().second;
   Time judged = 0;
@@ -702,7 +740,7 @@ void IrqChecker::finish(Results& results, Time end) {
       if (change.end != now || change.kind == kRead) continue;
       for (int bit = 0; bit < 16; ++bit) {
         int value = target(change, bit);
-        if (value < 0 || (bit < 8 && !(tracked_ >> bit & 1))) continue;
+        if (value < 0) continue;
         if (conflict[i] >> bit & 1) value = 2;
         if (value == 2 && state[bit] == 1 && change.kind == kMaybe) value = 1;
         state[bit] = value;
@@ -712,7 +750,6 @@ void IrqChecker::finish(Results& results, Time end) {
     for (const Change& read : changes_) {
       if (read.kind != kRead || read.end != now) continue;
       for (int bit = 0; bit < 8; ++bit) {
-        if (!(tracked_ >> bit & 1)) continue;
         bool busy = false;
         for (const Change& change : changes_)
           if (change.kind != kRead && target(change, bit) >= 0 && change.begin < read.end && read.begin < change.end)
@@ -764,6 +801,72 @@ void IrqChecker::finish(Results& results, Time end) {
   pin.note(format("%d assertions, judged over %.1f%% of %.3f ms", falls_,
                   100.0 * double(judged) / double(std::max<Time>(1, judged + unknown)), (judged + unknown) / 1e9));
   reads.note(format("%d reads", read_count));
+}
+
+
+void ResetPinChecker::observe(Time now, const PinsIn&, const PinsOut& out) {
+  bool high = out.sensor_reset_n;
+  if (started_ && high == high_) return;
+  started_ = true;
+  high_ = high;
+  edges_.emplace_back(now, high);
+}
+
+void ResetPinChecker::transfer_done(const SpiTransfer& transfer) {
+  if (transfer.mosi.size() < 7 || transfer.mosi[0] != 0x02) return;
+  uint16_t address = uint16_t(transfer.mosi[1] << 8 | transfer.mosi[2]);
+  size_t words = (transfer.mosi.size() - 3) / 4;
+  for (size_t k = 0; k < words; ++k) {
+    if (address + k != kControl) continue;
+    uint32_t value = 0;
+    for (size_t i = 0; i < 4; ++i) value = value << 8 | transfer.mosi[3 + 4 * k + i];
+    Time written = spi_bit_time(transfer, 55 + 32 * k);
+    changes_.push_back(Change{written, written + kUs, !(value & kSensorReset), format("CONTROL 0x%x", value)});
+  }
+}
+
+// The pin is unknown inside each change's window and takes the change's level at its end.
+void ResetPinChecker::finish(Results& results, Time end) {
+  Check pin(results, "sensor_reset_n against CONTROL.SENSOR_RESET");
+  if (edges_.empty()) {
+    pin.error("sensor_reset_n was never sampled");
+    return;
+  }
+  std::vector<Time> points = {edges_.front().first, end};
+  for (const Change& change : changes_)
+    for (Time point : {change.begin, change.end})
+      if (point < end && point > edges_.front().first) points.push_back(point);
+  for (const auto& edge : edges_) points.push_back(edge.first);
+  std::sort(points.begin(), points.end());
+  points.erase(std::unique(points.begin(), points.end()), points.end());
+
+  bool expected = true;
+  std::string cause = "power-up";
+  size_t edge = 0;
+  bool high = true;
+  Time judged = 0;
+  Time low_time = 0;
+  for (size_t p = 0; p + 1 < points.size(); ++p) {
+    Time now = points[p];
+    while (edge < edges_.size() && edges_[edge].first <= now) high = edges_[edge++].second;
+    for (const Change& change : changes_)
+      if (change.end == now) {
+        expected = change.high;
+        cause = change.cause;
+      }
+    bool busy = false;
+    for (const Change& change : changes_) busy |= change.begin <= now && now < change.end;
+    if (busy) continue;
+    Time length = points[p + 1] - now;
+    judged += length;
+    if (!expected) low_time += length;
+    if (high != expected)
+      pin.error(format("sensor_reset_n %s from %.3f to %.3f us, expected %s after %s", high ? "high" : "low",
+                       now / 1e6, points[p + 1] / 1e6, expected ? "high" : "low", cause.c_str()));
+  }
+  Time span = end - edges_.front().first;
+  pin.note(format("judged over %.1f%% of %.3f ms, %.3f ms of it with SENSOR_RESET set",
+                  100.0 * double(judged) / double(std::max<Time>(1, span)), span / 1e9, low_time / 1e9));
 }
 
 }  // namespace tb

@@ -30,6 +30,8 @@ enum Register : uint16_t {
   kResponse = 0x8000,
 };
 
+constexpr uint32_t kSensorReset = 1u << 8;
+
 struct OutputLine {
   uint64_t start = 0;
   Time start_time = 0;
@@ -78,9 +80,8 @@ constexpr uint32_t kEventClockLoss = 1u << 5;
 constexpr uint32_t kEventOverrun = 1u << 6;
 constexpr uint32_t kEventLate = 1u << 7;
 
-// Every EVENTS bit except OVERRUN follows from what the pins show. A scenario
-// that knows when its frames overrun tracks OVERRUN as well.
-constexpr uint32_t kEventsTracked = 0xFF & ~kEventOverrun;
+// Time of the rising SCK edge of bit n of a transfer, counted from the command byte
+Time spi_bit_time(const SpiTransfer& transfer, size_t bit);
 
 // Expected EVENTS and IRQ_ENABLE over time, and the irq_n level seen on the pin.
 // Each change of the design's state is known only within a time window, so the
@@ -90,15 +91,15 @@ class IrqChecker : public Observer {
   void observe(Time now, const PinsIn& in, const PinsOut& out) override;
 
   void event(Time begin, Time end, uint32_t bits, const std::string& cause);
-  void maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause);
+  size_t maybe_event(Time begin, Time end, uint32_t bits, const std::string& cause);
+  void close(size_t change, Time end) { changes_[change].end = end; }
   void enable(Time begin, Time end, uint32_t bits);
   void control_reset(Time begin, Time end);
-  void track(uint32_t bits) { tracked_ |= bits; }
   void transfer_done(const SpiTransfer& transfer);
   void finish(Results& results, Time end);
 
   // time at which word k of a write takes effect
-  Time word_time(const SpiTransfer& transfer, size_t word) const { return bit_time(transfer, 55 + 32 * word); }
+  Time word_time(const SpiTransfer& transfer, size_t word) const { return spi_bit_time(transfer, 55 + 32 * word); }
   int falls() const { return falls_; }
   Time first_fall(Time from) const;
 
@@ -111,14 +112,34 @@ class IrqChecker : public Observer {
     uint32_t bits = 0;
     std::string cause;
   };
-  Time bit_time(const SpiTransfer& transfer, size_t bit) const;
 
   std::vector<Change> changes_;
   std::vector<std::pair<Time, bool>> edges_;
-  uint32_t tracked_ = kEventsTracked;
   bool level_low_ = false;
   bool started_ = false;
   int falls_ = 0;
+};
+
+// sensor_reset_n against CONTROL.SENSOR_RESET over the whole run. The pin is high
+// during the control reset and CONTROL resets to 0, so it is high from power-up.
+class ResetPinChecker : public Observer {
+ public:
+  void observe(Time now, const PinsIn& in, const PinsOut& out) override;
+  void transfer_done(const SpiTransfer& transfer);
+  void control_reset(Time begin, Time end) { changes_.push_back(Change{begin, end, true, "control reset"}); }
+  void finish(Results& results, Time end);
+
+ private:
+  struct Change {
+    Time begin = 0;
+    Time end = 0;
+    bool high = true;
+    std::string cause;
+  };
+  std::vector<Change> changes_;
+  std::vector<std::pair<Time, bool>> edges_;
+  bool started_ = false;
+  bool high_ = true;
 };
 
 // Model state that applies to frames starting from a given pixel clock
@@ -205,6 +226,8 @@ class Scoreboard {
   ModelState model_at(uint64_t index) const;
   bool overrun_at(uint64_t index) const;
   bool well_formed(const InputFrame& frame, const kb::Config& config) const;
+  void overrun_unknown(const InputFrame& frame, const std::string& cause);
+  void close_overrun_windows();
 
   Results& results_;
   SpiHost& spi_;
@@ -217,6 +240,7 @@ class Scoreboard {
   std::set<int> output_serials_;
   std::set<int> missing_reported_;
   uint64_t last_header_index_ = 0;
+  std::vector<std::pair<int, size_t>> open_overruns_;
 
   // luma statistics of every well-formed input frame, by serial
   struct Luma {

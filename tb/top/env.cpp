@@ -37,6 +37,7 @@ Env::Env(const Options& settings)
   bench.add(&spi);
   bench.add(&monitor);
   bench.add(&irq);
+  bench.add(&reset_pin);
   bench.add(&watch_);
 
   // connect the reference capture, the scoreboard and the interrupt host
@@ -46,10 +47,14 @@ Env::Env(const Options& settings)
   monitor.on_frame = [this](OutputFrame& frame) { board.output_frame(frame); };
   board.inputs = &capture.frames;
   board.irq = &irq;
-  spi.on_finished = [this](const SpiTransfer& transfer) { irq.transfer_done(transfer); };
+  spi.on_finished = [this](const SpiTransfer& transfer) {
+    irq.transfer_done(transfer);
+    reset_pin.transfer_done(transfer);
+  };
   watch_.on_step = [this](Time now, const PinsOut& out) {
     watch_power_up(now, out);
     service_irq(now, out);
+    step_luma();
   };
   board.skew_luma = options.skew == "luma";
   board.skew_limit = options.skew == "limit";
@@ -134,14 +139,51 @@ void Env::service_irq(Time now, const PinsOut& out) {
   };
 }
 
-// Sample irq_n at every evaluation until the first correct ID read.
+// A quarter of the way into each frame, write the luma settings of the next one.
+void Env::step_luma() {
+  if (!vary_luma || luma_writing_ || capture.frames.empty() || capture.in_reset()) return;
+  const InputFrame& frame = capture.frames.back();
+  if (frame.serial == luma_serial_ || frame.ended) return;
+  if (sensor.edges() < frame.start + uint64_t(board.config.height / 4) * period()) return;
+  luma_serial_ = frame.serial;
+  luma_writing_ = true;
+  int step = luma_steps_++ % 6 + 1;
+  int black_level = 12 * step;
+  int gain = step % 2 ? 272 : 240;
+  SpiHandle write = spi.write(kBlackLevel, {uint32_t(black_level), uint32_t(gain)});
+  write->on_done = [this, black_level, gain](SpiTransfer&) {
+    luma_writing_ = false;
+    kb::Config config = board.config;
+    config.black_level = black_level;
+    config.gain = gain;
+    board.set_config(sensor.edges(), config);
+  };
+}
+
+// Sample irq_n and sensor_reset_n at every evaluation until the first correct ID read.
+void Env::PowerUpPin::sample(Time now, bool high) {
+  if (high) return;
+  ++lows;
+  low_first = std::min(low_first, now);
+  low_last = now;
+}
+
 void Env::watch_power_up(Time now, const PinsOut& out) {
   if (bus_up_) return;
   if (!power_up_samples_++) power_up_first_ = now;
-  if (out.irq_n) return;
-  ++power_up_lows_;
-  power_up_low_first_ = std::min(power_up_low_first_, now);
-  power_up_low_last_ = now;
+  power_up_irq_.sample(now, out.irq_n);
+  power_up_reset_.sample(now, out.sensor_reset_n);
+}
+
+void Env::judge_power_up(const std::string& pin, const PowerUpPin& samples, const std::string& reason) {
+  Check check(results, pin + " from power-up to the first ID read");
+  check.expect(power_up_samples_ > 0, pin + " was never sampled before the first ID read");
+  if (samples.lows)
+    check.error(format("%s low at %llu of %llu samples, from %.3f to %.3f us (%s)", pin.c_str(),
+                       (unsigned long long)samples.lows, (unsigned long long)power_up_samples_,
+                       samples.low_first / 1e6, samples.low_last / 1e6, reason.c_str()));
+  check.note(format("high at all %llu samples from %.3f to %.3f us", (unsigned long long)power_up_samples_,
+                    power_up_first_ / 1e6, bench.now() / 1e6));
 }
 
 void Env::power_up() {
@@ -149,15 +191,9 @@ void Env::power_up() {
   poll(kId, ~0u, kIdValue, 500 * kUs, "ID after power-up");
   bus_up_ = true;
 
-  // The control reset holds irq_n high, and IRQ_ENABLE is 0 after it, so irq_n stays high throughout.
-  Check pin(results, "irq_n from power-up to the first ID read");
-  pin.expect(power_up_samples_ > 0, "irq_n was never sampled before the first ID read");
-  if (power_up_lows_)
-    pin.error(format("irq_n low at %llu of %llu samples, from %.3f to %.3f us", (unsigned long long)power_up_lows_,
-                     (unsigned long long)power_up_samples_, power_up_low_first_ / 1e6, power_up_low_last_ / 1e6));
-  pin.note(format("high at all %llu samples from %.3f to %.3f us", (unsigned long long)power_up_samples_,
-                  power_up_first_ / 1e6, bench.now() / 1e6));
-  pin.close();
+  // The control reset holds both pins high, and IRQ_ENABLE and CONTROL are 0 after it.
+  judge_power_up("irq_n", power_up_irq_, "IRQ_ENABLE is 0");
+  judge_power_up("sensor_reset_n", power_up_reset_, "CONTROL.SENSOR_RESET is 0");
 
   // EVENTS and IRQ_ENABLE are known to be 0 from the first correct ID on.
   irq.control_reset(0, bench.now());
@@ -342,6 +378,7 @@ int Env::finish() {
     results.fail("register reads", "SPI reads still pending at the end");
   board.finish(bench.now());
   irq.finish(results, bench.now());
+  reset_pin.finish(results, bench.now());
   log("irq: %d assertions, %d serviced", irq.falls(), services_);
   if (monitor.stray_lines) results.fail("output", format("%d video_lv pulses outside video_fv", monitor.stray_lines));
   bench.finish();

@@ -15,7 +15,6 @@ constexpr uint32_t kLoadRequest = 1u << 1;
 constexpr uint32_t kCaptureReset = 1u << 4;
 constexpr uint32_t kEngineReset = 1u << 5;
 constexpr uint32_t kOutputReset = 1u << 6;
-constexpr uint32_t kSensorReset = 1u << 8;
 constexpr uint32_t kEngineIdle = 1u << 0;
 constexpr uint32_t kModelValid = 1u << 1;
 constexpr uint32_t kSensorPllLock = 1u << 3;
@@ -23,7 +22,7 @@ constexpr uint32_t kSensorClockActive = 1u << 4;
 constexpr uint32_t kCaptureInReset = 1u << 5;
 constexpr uint32_t kEngineInReset = 1u << 6;
 constexpr uint32_t kOutputInReset = 1u << 7;
-constexpr uint32_t kIrqDefault = 0xFF & ~kEventOverrun;
+constexpr uint32_t kIrqDefault = 0xFF;
 
 struct Options {
   std::string scenario;
@@ -65,11 +64,13 @@ class Env {
   SpiHost spi;
   VideoMonitor monitor;
   IrqChecker irq;
+  ResetPinChecker reset_pin;
   CaptureReference capture;
   Scoreboard board;
   uint32_t control = 0;
   uint32_t irq_enable = 0;
   bool irq_service = true;
+  bool vary_luma = false;
   uint32_t load_events = 0;
   Shape shape;
 
@@ -114,6 +115,7 @@ class Env {
   std::map<std::string, kb::Cascade> cascades_;
   void service_irq(Time now, const PinsOut& out);
   void watch_power_up(Time now, const PinsOut& out);
+  void step_luma();
 
   std::deque<kb::Cascade> kept_;
   PinWatch watch_;
@@ -124,13 +126,24 @@ class Env {
   Time service_after_ = 0;
   int services_ = 0;
 
-  // irq_n from power-up to the first correct ID
+  // BLACK_LEVEL and GAIN written in every frame for the next one
+  int luma_steps_ = 0;
+  int luma_serial_ = 0;
+  bool luma_writing_ = false;
+
+  // irq_n and sensor_reset_n from power-up to the first correct ID
+  struct PowerUpPin {
+    uint64_t lows = 0;
+    Time low_first = kNever;
+    Time low_last = 0;
+    void sample(Time now, bool high);
+  };
   bool bus_up_ = false;
   uint64_t power_up_samples_ = 0;
-  uint64_t power_up_lows_ = 0;
   Time power_up_first_ = kNever;
-  Time power_up_low_first_ = kNever;
-  Time power_up_low_last_ = 0;
+  PowerUpPin power_up_irq_;
+  PowerUpPin power_up_reset_;
+  void judge_power_up(const std::string& pin, const PowerUpPin& samples, const std::string& reason);
 };
 
 std::vector<uint32_t> stage_words(const kb::Cascade& cascade);

@@ -72,7 +72,7 @@ void MockDut::eval(Time, const PinsIn& in, PinsOut& out) {
   if (in.sensor_pclk && !last_.sensor_pclk) video_clock(in, out);
   out.video_pclk = !in.sensor_pclk;
   out.irq_n = (fault_ == 7 || !(events_ & irq_enable_)) && (fault_ != 8 || bus_seen_);
-  out.sensor_reset_n = !(control_ >> 8 & 1);
+  out.sensor_reset_n = !(control_ >> 8 & 1) && (fault_ != 10 || bus_seen_);
   last_ = in;
 }
 
@@ -301,7 +301,10 @@ void MockDut::frame_done() {
   }
   fv_off_ = line1_ + uint64_t(frame_height_ + frame_gap_ + 4) * period;
   header_at_ = line1_ + uint64_t(frame_height_ + frame_gap_) * period;
-  header_events_ = 1u | (payload[8] & 1u) << 1 | (payload[8] >> 1 & 1u) << 7;
+  header_events_ = 1u | (payload[8] & 1u) << 1 | (payload[8] >> 2 & 1u) << 6 | (payload[8] >> 1 & 1u) << 7;
+
+  // Fault 11 raises OVERRUN with a header that does not carry it.
+  if (fault_ == 11 && number == 1) header_events_ |= 1u << 6;
 
   frame_number_reg_ = number;
   frame_flags_reg_ = uint32_t(payload[8] | payload[9] << 8);

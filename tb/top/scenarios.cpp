@@ -2,6 +2,8 @@
 #include "scenarios.h"
 
 #include <algorithm>
+#include <climits>
+#include <set>
 
 namespace tb {
 namespace {
@@ -68,7 +70,7 @@ void normal(Env& env, const std::string& cascade, const std::vector<std::string>
 void malformed(Env& env) {
   const kb::Frame& frame = env.image("uniform_192x108");
   bring_up(env, frame, 20, "avg3");
-  env.enable_irq(kEventMalformed | kEventWithheld);
+  env.enable_irq(kEventMalformed | kEventWithheld | kEventOverrun);
   env.shape.vblank_lines = 36;
   int height = frame.height;
 
@@ -195,6 +197,7 @@ void reset_cycle(Env& env, uint32_t bit, const std::string& name, int round) {
 void resets(Env& env, uint32_t bit, const std::string& name) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   bring_up(env, frames.front(), 20, "avg3");
+  env.vary_luma = true;
   int height = frames.front().height;
   env.play(frames, 18);
   env.wait_outputs(2, "frames before the first reset");
@@ -217,7 +220,7 @@ void deadline(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"lowthird_256x144"});
   frames.resize(2);
   bring_up(env, frames.front(), 20, "avg5");
-  env.enable_irq(kEventLate);
+  env.enable_irq(kEventLate | kEventOverrun);
   Window window;
   window.allowed = kb::kFlagWithheld | kb::kFlagLate;
   window.reason = "deadline sweep";
@@ -234,6 +237,10 @@ void deadline(Env& env) {
     env.shape.hblank = hblank;
     int serial = env.next_serial();
     env.play(frames[size_t(played++) % frames.size()]);
+
+    // Read EVENTS early in the frame, which settles an OVERRUN that the late header before it could not show.
+    env.wait_line(serial, 4, format("line 4 of the frame with GAP %d", gap));
+    env.read(kEvents);
     env.wait_outputs(1, format("frame with GAP %d", gap));
     const Outcome* outcome = outcome_of(env, serial);
     if (!outcome) throw Abort(format("no header for the frame with GAP %d", gap));
@@ -285,6 +292,7 @@ void deadline(Env& env) {
 void glitch(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   bring_up(env, frames.front(), 20, "avg3");
+  env.vary_luma = true;
   int height = frames.front().height;
   env.play(frames[0]);
   env.wait_outputs(1, "the first frame");
@@ -340,6 +348,7 @@ void glitch(Env& env) {
 void feature(Env& env) {
   const kb::Frame& frame = env.image("uniform_192x108");
   bring_up(env, frame, 20, "");
+  env.vary_luma = true;
   const kb::Cascade& good = env.cascade("avg3");
   kb::Cascade bad = good;
   bad.stages[3].x = 20;
@@ -368,6 +377,7 @@ void feature(Env& env) {
 void fv_lead(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   bring_up(env, frames.front(), 20, "avg3");
+  env.vary_luma = true;
   env.shape.fv_lead = 6;
   env.play(frames, 3);
   env.wait_outputs(3, "frames with FV 6 clocks ahead of LV");
@@ -379,6 +389,7 @@ void fv_lead(Env& env) {
 void load_during_video(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   bring_up(env, frames.front(), 20, "avg3");
+  env.vary_luma = true;
   int height = frames.front().height;
   env.play(frames, 10);
   env.wait_outputs(2, "frames before the load");
@@ -411,6 +422,7 @@ void load_during_video(Env& env) {
 void clock_stop(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   bring_up(env, frames.front(), 20, "avg3");
+  env.vary_luma = true;
   int height = frames.front().height;
   env.play(frames, 3);
   env.wait_outputs(2, "frames before the clock stops");
@@ -482,13 +494,17 @@ void control_reset(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   const kb::Frame& first = frames.front();
   bring_up(env, first, 20, "avg3");
+  env.vary_luma = true;
 
-  // Leave HEADER_SENT pending, so that irq_n is low when the reset comes.
+  // Leave HEADER_SENT pending and assert SENSOR_RESET, so that both pins are low when the reset comes.
   env.irq_service = false;
   env.play(frames, 12);
   env.wait_outputs(2, "frames before the control reset");
-  Check pending(env.results, "irq_n before the control reset");
+  env.set_control(env.control | kSensorReset);
+  env.bench.run_for(2 * kUs);
+  Check pending(env.results, "pins before the control reset");
   pending.expect(!env.bench.out.irq_n, "irq_n is high with HEADER_SENT enabled and not cleared");
+  pending.expect(!env.bench.out.sensor_reset_n, "sensor_reset_n is high with CONTROL.SENSOR_RESET set");
   pending.close();
 
   int serial = env.next_serial();
@@ -505,7 +521,9 @@ void control_reset(Env& env) {
   log("scenario: oscillator stopped at %.1f us", env.bench.now() / 1e6);
   Time stopped = env.bench.now();
   env.irq.control_reset(stopped, stopped + kUs);
+  env.reset_pin.control_reset(stopped, stopped + kUs);
   env.irq_enable = 0;
+  env.vary_luma = false;
   env.oscillator.clock().stop();
   env.capture.reset(env.bench.now());
   env.bench.run_for(5 * kUs);
@@ -537,6 +555,8 @@ void control_reset(Env& env) {
   registers.expect(words[7] == 1280 && words[8] == 720 && words[9] == 20,
                    format("WIDTH %u, HEIGHT %u, GAP %u", words[7], words[8], words[9]));
   registers.expect(words[13] == 1650, format("FV_FILTER %u", words[13]));
+  registers.expect(words[10] == 0 && words[11] == 256, format("BLACK_LEVEL %u, GAIN %u", words[10], words[11]));
+  registers.expect(env.bench.out.sensor_reset_n, "sensor_reset_n low after the control reset");
   registers.close();
   env.control = 0;
   env.irq_service = true;
@@ -546,6 +566,7 @@ void control_reset(Env& env) {
   env.capture.release();
   env.configure(first.width, first.height, 20, kFvFilter);
   env.board.window(index).end = env.sensor.edges() + 2 * env.period();
+  env.vary_luma = true;
 
   // Frames that end before the geometry is written again are malformed at 1280 x 720.
   env.irq.maybe_event(stopped, env.bench.now() + env.frame_time(), kEventMalformed, "geometry at its reset value");
@@ -564,7 +585,6 @@ void overrun(Env& env) {
   std::vector<kb::Frame> frames = variants(env, {"uniform_192x108"});
   int height = frames.front().height;
   bring_up(env, frames.front(), 20, "avg3");
-  env.irq.track(kEventOverrun);
   env.enable_irq(kEventOverrun | kEventWriteRefused);
   const kb::Cascade& carried = env.cascade("avg3");
   Env::Writes carried_writes = {{kStageCount, {uint32_t(carried.stage_count)}}, {kStageParam, stage_words(carried)}};
@@ -729,7 +749,7 @@ void limit(Env& env) {
   bring_up(env, cases.front().frame, 20, "");
   env.load(cascade, "nine-stage dot cascade");
   env.shape.hblank = 370;
-  env.enable_irq(kEventWithheld);
+  env.enable_irq(kEventWithheld | kEventOverrun);
   int assertions = env.irq.falls();
   int limited = 0;
   for (const Case& test : cases) {
@@ -757,7 +777,7 @@ void limit(Env& env) {
     check.note(format("%s, %d records", describe_flags(outcome->flags).c_str(), outcome->records));
   }
 
-  // Only the withheld headers raise irq_n, because IRQ_ENABLE holds WITHHELD alone.
+  // Only the withheld headers raise irq_n, because IRQ_ENABLE holds WITHHELD and OVERRUN and nothing overruns.
   Check interrupts(env.results, "limit interrupts");
   int raised = env.irq.falls() - assertions;
   interrupts.expect(raised == limited, format("irq_n asserted %d times for %d withheld frames", raised, limited));
@@ -784,6 +804,192 @@ void limit(Env& env) {
   wide.expect(outcome && !(outcome->flags & kb::kFlagWithheld), "the wide frame was not reported");
 }
 
+// The centre windows of four scale-0 targets of the frame generator, 256 copies 32 pixels apart in rows
+// from the bottom of a flat field at the generator's flat level, the rows spacing lines apart
+kb::Frame tail_scene(Env& env, int spacing, std::set<std::pair<int, int>>& origins) {
+  struct Patch {
+    const char* scene;
+    int x;
+    int y;
+  };
+  const Patch sources[] = {{"row_256x144", 68, 72}, {"row_256x144", 108, 72}, {"row_256x144", 148, 72},
+                           {"uniform_192x108", 34, 31}};
+  const int pitch = 32;
+  kb::Frame frame;
+  frame.width = 1280;
+  frame.height = 720;
+  frame.samples.assign(size_t(frame.width) * frame.height, 400);
+  origins.clear();
+  for (int y = frame.height - kb::kWindow; int(origins.size()) < kb::kMaxRecords; y -= spacing)
+    for (int x = (frame.width - kb::kWindow) % pitch / 2;
+         x + kb::kWindow <= frame.width && int(origins.size()) < kb::kMaxRecords; x += pitch) {
+      const Patch& patch = sources[origins.size() % 4];
+      const kb::Frame& scene = env.image(patch.scene);
+      for (int row = 0; row < kb::kWindow; ++row)
+        for (int column = 0; column < kb::kWindow; ++column)
+          frame.samples[size_t(y + row) * frame.width + x + column] =
+              scene.samples[size_t(patch.y - 11 + row) * scene.width + patch.x - 11 + column];
+      origins.emplace(x, y);
+    }
+  return frame;
+}
+
+// Set the last threshold of the cascade just above every window that is not a placed centre, and confirm
+// with the model that the scene then gives 256 detections in 256 groups.
+kb::Cascade isolate_centres(const kb::Frame& scene, const std::set<std::pair<int, int>>& origins,
+                            const kb::Cascade& source) {
+  kb::Config config;
+  config.width = scene.width;
+  config.height = scene.height;
+  kb::Cascade cascade = source;
+  kb::FrameResult result = kb::run_frame(config, &cascade, scene.samples, scene.width, scene.height, 0);
+  int32_t centre_low = INT32_MAX;
+  int32_t other_high = INT32_MIN;
+  for (const kb::Detection& detection : result.raw)
+    if (detection.scale == 0 && origins.count({detection.x, detection.y}))
+      centre_low = std::min(centre_low, detection.score);
+    else
+      other_high = std::max(other_high, detection.score);
+  cascade.stages.back().threshold = other_high + 1;
+  result = kb::run_frame(config, &cascade, scene.samples, scene.width, scene.height, 0);
+  if (result.raw.size() != origins.size() || result.records.size() != origins.size() || result.flags)
+    throw Abort(format("the scene gives %zu raw detections, %zu records and flags %s in the model", result.raw.size(),
+                       result.records.size(), describe_flags(result.flags).c_str()));
+  log("tail256: last threshold %d, centres from %d, %llu early and %llu late evaluations",
+      cascade.stages.back().threshold, centre_low, (unsigned long long)result.early_evaluations,
+      (unsigned long long)result.late_evaluations);
+  return cascade;
+}
+
+// 256 detections in 256 groups in the last window rows of a full-size frame, each running all 256 stages.
+// The rows are then spread until the frame no longer overruns, and a GAP search measures the deadline's margin.
+void tail256(Env& env) {
+  std::set<std::pair<int, int>> origins;
+  const std::vector<int> spacings = {32, 48, 64, 96};
+  kb::Frame scene = tail_scene(env, spacings.front(), origins);
+  kb::Cascade cascade = isolate_centres(scene, origins, env.cascade("full"));
+
+  // Full-size timing, as the requirements give it. With --skew tail the vertical blanking is only 21 lines,
+  // so that the records cannot leave before the next frame's first active line.
+  bool skew = env.options.skew == "tail";
+  env.shape.hblank = 370;
+  env.shape.frame_clocks = 1650 * (skew ? 741 : 750);
+  env.power_up();
+  env.configure(scene.width, scene.height, 20, 1650);
+  env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
+  env.load(env.keep(cascade), format("full with its last threshold at %d", cascade.stages.back().threshold));
+
+  // Two frames back to back at GAP 20: the records must leave before the next frame's first active line.
+  log("scenario: rows of detections %d lines apart", spacings.front());
+  int first = env.next_serial();
+  env.play(scene, 2);
+  env.wait_outputs(1, "the first frame at GAP 20");
+  env.wait_input_end(first + 1, "the second frame at GAP 20");
+  Check leave(env.results, "tail256 records before the next frame");
+  const Outcome* reported = outcome_of(env, first);
+  const InputFrame* next = nullptr;
+  for (const InputFrame& frame : env.capture.frames)
+    if (frame.serial == first + 1) next = &frame;
+  if (reported && next) {
+    double ahead = (double(next->start_time) - double(reported->output_time)) / 1e6;
+    leave.expect(ahead >= 0, format("video_fv of frame %d fell %.1f us after the next frame's first active line",
+                                    first, -ahead));
+    leave.note(format("video_fv fell %.1f us before the next frame's first active line", ahead));
+  } else {
+    leave.error("the first frame got no header");
+  }
+  leave.close();
+  if (skew) return;
+  env.wait_outputs(1, "the second frame at GAP 20");
+  Check whole(env.results, "tail256 frames at GAP 20");
+  for (int serial = first; serial < first + 2; ++serial) {
+    const Outcome* outcome = outcome_of(env, serial);
+    whole.expect(outcome && outcome->matched_model && !outcome->flags && outcome->records == kb::kMaxRecords,
+                 format("frame %d flags %s with %d records, expected none and %d exactly", serial,
+                        outcome ? describe_flags(outcome->flags).c_str() : "missing", outcome ? outcome->records : 0,
+                        kb::kMaxRecords));
+  }
+  whole.close();
+
+  // Spread the rows until the frame no longer overruns, one frame at a time.
+  Window window;
+  window.allowed = kb::kFlagWithheld | kb::kFlagLate | kb::kFlagOverrun;
+  window.begin = env.sensor.edges();
+  window.reason = "spacing and GAP search";
+  env.board.add_window(window);
+  auto outcome_at = [&](int gap) {
+    env.set_gap(gap);
+    int serial = env.next_serial();
+
+    // Start the frame two lines after the last output line at the earliest, because a start in
+    // the line after video_fv falls is refused.
+    env.sensor.append_idle(2 * int(env.period()));
+    env.play(scene);
+    env.wait_outputs(1, format("the frame at GAP %d", gap));
+    const Outcome* outcome = outcome_of(env, serial);
+    if (!outcome) throw Abort(format("no header for the frame at GAP %d", gap));
+    log("tail256: GAP %d: %s", gap, describe_flags(outcome->flags).c_str());
+    return uint16_t(outcome->flags & ~kb::kFlagPreviousLost);
+  };
+  Check spread(env.results, "tail256 rows spread until the frame is reported");
+  int spacing = 0;
+  uint16_t flags = outcome_at(20);
+  if (!(flags & kb::kFlagOverrun)) spacing = spacings.front();
+  for (size_t i = 1; i < spacings.size() && !spacing; ++i) {
+    scene = tail_scene(env, spacings[i], origins);
+    kb::Cascade next_cascade = isolate_centres(scene, origins, env.cascade("full"));
+    if (next_cascade.stages.back().threshold != cascade.stages.back().threshold) {
+      cascade = next_cascade;
+      Env::Writes writes = {{uint16_t(kStageParam + cascade.stage_count - 1), {stage_words(cascade).back()}}};
+      env.load(cascade, format("last threshold at %d", cascade.stages.back().threshold), true, &writes);
+    }
+    log("scenario: rows of detections %d lines apart", spacings[i]);
+    flags = outcome_at(20);
+    if (!(flags & kb::kFlagOverrun)) spacing = spacings[i];
+  }
+  if (!spacing) {
+    spread.error(format("withheld with OVERRUN at every spacing up to %d lines", spacings.back()));
+    return;
+  }
+  int top = scene.height;
+  for (const auto& origin : origins) top = std::min(top, origin.second);
+  spread.expect(flags == 0, format("rows %d lines apart, the first without OVERRUN, give %s at GAP 20", spacing,
+                                   describe_flags(flags).c_str()));
+  spread.note(format("rows %d lines apart, the detections from line %d on", spacing, top + 1));
+  spread.close();
+
+  // Search GAP for the crossing of the deadline with that frame, below GAP 20 or above it.
+  Check margin(env.results, "tail256 GAP search");
+  auto late_at = [&](int gap) {
+    uint16_t seen = outcome_at(gap);
+    if (seen && seen != (kb::kFlagWithheld | kb::kFlagLate))
+      throw Abort(format("frame at GAP %d withheld with %s", gap, describe_flags(seen).c_str()));
+    return seen != 0;
+  };
+  bool late = flags != 0;
+  int low = late ? 20 : 1;
+  int high = late ? 63 : 20;
+  if (late ? late_at(high) : !late_at(low)) {
+    margin.note(late ? "late even at GAP 63" : "in time even at GAP 1");
+    if (late) margin.error("late even at GAP 63");
+    return;
+  }
+  while (high - low > 1) {
+    int middle = (low + high) / 2;
+    (late_at(middle) ? low : high) = middle;
+  }
+  double line = 1650.0 * 75.0 / 74.25;
+  if (late)
+    margin.note(format("late at GAP %d, in time at GAP %d: at GAP 20 the records were ready %.0f to %.0f engine "
+                       "cycles after the first cycle of line H+G+1",
+                       low, high, (low - 20) * line, (high - 20) * line));
+  else
+    margin.note(format("late at GAP %d, in time at GAP %d: at GAP 20 the records were ready %.0f to %.0f engine "
+                       "cycles before the first cycle of line H+G+1",
+                       low, high, (20 - high) * line, (20 - low) * line));
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -805,6 +1011,7 @@ const std::vector<Scenario>& scenarios() {
       {"control_reset", "oscillator stopped, control domain reset", control_reset},
       {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
+      {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",
        [](Env& env) { full_size(env, env.options.frame_count ? env.options.frame_count : 2); }},
   };

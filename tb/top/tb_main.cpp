@@ -10,8 +10,8 @@ namespace {
 void usage() {
   printf("usage: tb_top --scenario NAME [--cases DIR] [--frames DIR] [--seed N] [--frame-count N]\n"
          "              [--coverage FILE] [--fault N] [--sensor-ppm P] [--oscillator-ppm P]\n"
-         "              [--skew luma|irq|limit]\n\n"
-         "--skew makes one expectation wrong on purpose, so that its check must fail.\n\nscenarios:\n");
+         "              [--skew luma|irq|limit|tail]\n\n"
+         "--skew makes one expectation or, for tail, the blanking wrong on purpose, so that its check must fail.\n\nscenarios:\n");
   for (const Scenario& scenario : scenarios()) printf("  %-14s %s\n", scenario.name, scenario.summary);
 }
 
@@ -45,7 +45,8 @@ int main(int argc, char** argv) {
     }
   }
 
-  if (!options.skew.empty() && options.skew != "luma" && options.skew != "irq" && options.skew != "limit") {
+  if (!options.skew.empty() && options.skew != "luma" && options.skew != "irq" && options.skew != "limit" &&
+      options.skew != "tail") {
     usage();
     return 2;
   }
