@@ -8,7 +8,9 @@ set rtl $::env(RTL)
 set pll [lsearch -all -inline -glob $rtl *kb_pll_*]
 set rest [lsearch -all -inline -not -glob $rtl *kb_pll_*]
 read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-read_verilog -sv {*}$pll
+if {[llength $pll]} {
+  read_verilog -sv {*}$pll
+}
 read_slang --keep-hierarchy --top $top {*}$rest
 hierarchy -check -top $top
 write_rtlil $::env(OUT)

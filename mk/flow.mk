@@ -14,8 +14,8 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/split.tcl flow/synth_unit.tcl flow/
   flow/stitch.tcl flow/elaborate.tcl rtl/lint.vlt mk/flow.mk
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
-.PHONY: lint synth pack place route pnr pnr-seeds bitstream doc-check FORCE
-TEST_TARGETS += lint synth pack doc-check
+.PHONY: lint synth synth-fsm-check pack place route pnr pnr-seeds bitstream doc-check FORCE
+TEST_TARGETS += lint synth synth-fsm-check pack doc-check
 FULL_TARGETS += pnr-seeds bitstream
 
 # lint with both front ends
@@ -29,7 +29,8 @@ $(FLOW)/lint.stamp: FORCE
 	  TOP=$(TOP) RTL="$(RTL_FILES)" yosys -q -l $(FLOW)/lint_slang.log -c flow/elaborate.tcl && \
 	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
 
-# synthesis of the whole design: the engine units one by one in parallel, then the top level around them
+# synthesis of the whole design: the engine units one by one in parallel, then the top level around them,
+# then the check for state machines without a reset
 SYNTH_JOBS ?= 8
 SPLIT := $(FLOW)/split
 export UNIT_TYPES := kb_late_lane kb_scanner kb_scaler kb_strip_buffer kb_strip_crossbar kb_late_tables \
@@ -53,6 +54,44 @@ $(FLOW)/synth.stamp: FORCE
 	    yosys -q -l $(FLOW)/synth.log -c flow/stitch.tcl && \
 	  $(STAMP) write $@ -- $(SYNTH_INPUTS); fi
 	$(PY) tools/synth_report.py $(FLOW)/synth.log | tee $(FLOW)/synth_summary.txt
+	$(PY) tools/fsm_check.py --split $(SPLIT)
+
+# state-machine check on scratch registers, where the unreset and forced ones and a damaged log must fail
+FSM_CASE := $(FLOW)/fsm_case
+FSM_CASE_RTL := tests/cases/fsm_reset/fsm_cases.sv
+
+synth-fsm-check: $(FSM_CASE_RTL) tools/fsm_check.py flow/split.tcl flow/synth_unit.tcl flow/synth_one.sh
+	@rm -rf $(FSM_CASE)
+	@for case in fsm_unreset fsm_reset fsm_initial fsm_forced; do \
+	  mkdir -p $(FSM_CASE)/$$case/units && \
+	  echo "synth-fsm-check: elaborating $$case" && \
+	  TOP=$$case OUT=$(FSM_CASE)/$$case/elaborated.il RTL=$(FSM_CASE_RTL) \
+	    yosys -q -l $(FSM_CASE)/$$case/elaborate.log -c flow/split.tcl && \
+	  sh flow/synth_one.sh $(FSM_CASE)/$$case $$case 1 $$case > /dev/null || exit 1; \
+	done
+	@echo "synth-fsm-check: a register without a reset must fail"
+	@if $(PY) tools/fsm_check.py $(FSM_CASE)/fsm_unreset/units/unit1.log > $(FSM_CASE)/unreset.out; then \
+	  cat $(FSM_CASE)/unreset.out; echo "synth-fsm-check: FAIL, the unreset register passed"; exit 1; fi
+	@cat $(FSM_CASE)/unreset.out
+	@grep -q "FAIL, fsm_unreset: state register rows " $(FSM_CASE)/unreset.out || \
+	  { echo "synth-fsm-check: FAIL, the register and unit are not named"; exit 1; }
+	@echo "synth-fsm-check: a register with a reset and one with an initial value must pass"
+	$(PY) tools/fsm_check.py $(FSM_CASE)/fsm_reset/units/unit1.log
+	$(PY) tools/fsm_check.py $(FSM_CASE)/fsm_initial/units/unit1.log
+	@echo "synth-fsm-check: an initial value that a forced encoding drops must fail"
+	@if $(PY) tools/fsm_check.py $(FSM_CASE)/fsm_forced/units/unit1.log > $(FSM_CASE)/forced.out; then \
+	  cat $(FSM_CASE)/forced.out; echo "synth-fsm-check: FAIL, the forced encoding passed"; exit 1; fi
+	@cat $(FSM_CASE)/forced.out
+	@grep -q "fsm_encoding attribute of fsm_forced.rows drops its initial value" $(FSM_CASE)/forced.out || \
+	  { echo "synth-fsm-check: FAIL, the forced register is not named"; exit 1; }
+	@echo "synth-fsm-check: a line the check does not know must fail"
+	@sed '/^Extracting FSM/a\  found something new' $(FSM_CASE)/fsm_reset/units/unit1.log > $(FSM_CASE)/damaged.log
+	@if $(PY) tools/fsm_check.py $(FSM_CASE)/damaged.log > $(FSM_CASE)/damaged.out; then \
+	  cat $(FSM_CASE)/damaged.out; echo "synth-fsm-check: FAIL, the damaged log passed"; exit 1; fi
+	@cat $(FSM_CASE)/damaged.out
+	@grep -q "not understood:   found something new" $(FSM_CASE)/damaged.out || \
+	  { echo "synth-fsm-check: FAIL, the unknown line is not named"; exit 1; }
+	@echo "synth-fsm-check: 5 passed, 0 failed"
 
 # packing for the device, with the pin manifest
 pack: $(FLOW)/synth.stamp

@@ -77,16 +77,17 @@ $(NETLIST_DIR)/run/%.ok: $(NETLIST_DIR)/obj/tb_top $(NETLIST_CASES)
 	@grep -E "Elapsed|Maximum resident" $(dir $@)$*.time
 	@touch $@
 
-# Compare the pass and fail lines and the recorded video with the RTL's.
-$(NETLIST_DIR)/%.same: $(NETLIST_DIR)/run/%.ok $(NETLIST_BUILD)/rtl/run/%.ok
-	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(NETLIST_BUILD)/rtl/run/$*.log > $(NETLIST_DIR)/run/$*.rtl-lines
-	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(NETLIST_DIR)/run/$*.log > $(NETLIST_DIR)/run/$*.lines
-	@diff $(NETLIST_DIR)/run/$*.rtl-lines $(NETLIST_DIR)/run/$*.lines || \
+# Compare the pass and fail lines and the recorded video with the RTL's. The
+# irq_n power-up line is compared by level and time, without its sample count.
+NETLIST_COMPARE := tb/netlist/compare_lines.py
+
+$(NETLIST_DIR)/%.same: $(NETLIST_DIR)/run/%.ok $(NETLIST_BUILD)/rtl/run/%.ok $(NETLIST_COMPARE)
+	@$(PY) $(NETLIST_COMPARE) $(NETLIST_BUILD)/rtl/run/$*.log $(NETLIST_DIR)/run/$*.log || \
 	  { echo "tb-netlist: FAIL, $* pass and fail lines differ from the RTL's"; exit 1; }
 	@cmp $(NETLIST_BUILD)/rtl/run/$*.video $(NETLIST_DIR)/run/$*.video || \
 	  { echo "tb-netlist: FAIL, $* video differs from the RTL's"; exit 1; }
-	@echo "tb-netlist: $* matches the RTL: $$(wc -l < $(NETLIST_DIR)/run/$*.lines) pass and fail lines," \
-	  "$$(grep -c '^frame' $(NETLIST_DIR)/run/$*.video) frames of video"
+	@echo "tb-netlist: $* matches the RTL: $$(grep -cE '^(PASS|FAIL|[0-9]+ passed)' $(NETLIST_DIR)/run/$*.log)" \
+	  "pass and fail lines, $$(grep -c '^frame' $(NETLIST_DIR)/run/$*.video) frames of video"
 	@touch $@
 
 # Run the test on a join with the netlists of scalers 1 and 2 exchanged. It
@@ -94,16 +95,14 @@ $(NETLIST_DIR)/%.same: $(NETLIST_DIR)/run/%.ok $(NETLIST_BUILD)/rtl/run/%.ok
 NETLIST_SWAPPED := $(NETLIST_BUILD)/swapped
 NETLIST_SWAP := kb_scaler$$kb_top.engine.scalers[1].scaler kb_scaler$$kb_top.engine.scalers[2].scaler
 
-tb-netlist-swapped: $(NETLIST_SWAPPED)/$(TOP).json $(NETLIST_BUILD)/rtl/run/normal3.ok
+tb-netlist-swapped: $(NETLIST_SWAPPED)/$(TOP).json $(NETLIST_BUILD)/rtl/run/normal3.ok $(NETLIST_COMPARE)
 	$(MAKE) --no-print-directory $(NETLIST_SWAPPED)/obj/tb_top NETLIST_JSON=$< NETLIST_DIR=$(NETLIST_SWAPPED)
 	@echo "tb-netlist-swapped: normal3 on the swapped join, started $$(date -u +%T)"
 	@{ KB_VIDEO_RECORD=$(NETLIST_SWAPPED)/normal3.video timeout $(NETLIST_TIMEOUT) $(NETLIST_SWAPPED)/obj/tb_top \
 	  --scenario normal3 --cases tests/cases; echo $$? > $(NETLIST_SWAPPED)/normal3.status; } 2>&1 | \
 	  tee $(NETLIST_SWAPPED)/normal3.log
-	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(NETLIST_SWAPPED)/normal3.log > $(NETLIST_SWAPPED)/normal3.lines || true
-	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(NETLIST_BUILD)/rtl/run/normal3.log > $(NETLIST_SWAPPED)/normal3.rtl-lines
 	@if grep -qE '^[0-9]+ passed, 0 failed$$' $(NETLIST_SWAPPED)/normal3.log && \
-	  cmp -s $(NETLIST_SWAPPED)/normal3.rtl-lines $(NETLIST_SWAPPED)/normal3.lines && \
+	  $(PY) $(NETLIST_COMPARE) $(NETLIST_BUILD)/rtl/run/normal3.log $(NETLIST_SWAPPED)/normal3.log > /dev/null && \
 	  cmp -s $(NETLIST_BUILD)/rtl/run/normal3.video $(NETLIST_SWAPPED)/normal3.video; then \
 	  echo "tb-netlist-swapped: FAIL, the swapped join matches the RTL"; exit 1; fi
 	@echo "tb-netlist-swapped: caught, exit status $$(cat $(NETLIST_SWAPPED)/normal3.status)," \

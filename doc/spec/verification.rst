@@ -819,6 +819,14 @@ when the netlist run ends with ``N passed, 0 failed``, its ``PASS`` and
 ``FAIL`` lines equal those of the RTL run, and the two video records are the
 same byte for byte, embedded lines included.
 
+``tb/netlist/compare_lines.py`` compares the lines. It reduces the line of
+the ``irq_n`` power-up check to its verdict and to the level of ``irq_n``
+over time, high from the first sample to the first correct ``ID`` read or
+low from one time to another, and leaves out the number of samples. The
+testbench samples ``irq_n`` at every time slot of the simulation, and the
+two builds have different time slots with the same pin levels. A power-up
+line in any other form fails the comparison.
+
 .. list-table::
    :header-rows: 1
 
@@ -873,6 +881,16 @@ see. Every flip-flop starts at its ``REGSET`` value where the RTL run starts
 it at 0, and ``video_pclk`` starts one output clock later after the output
 reset, because the ``ODDRX1F`` registers its inputs.
 
+The starting value of ``sensor_pll_reset`` in the clock monitor also changes
+the number of time slots before the first ``ID`` read. The RTL run starts it
+at 0 until the first edge of the control clock applies the control reset
+(2.59 µs), so the behavioural sensor PLL counts ``sensor_pclk`` edges, and
+its stall poll adds a time slot 1 ps before 137 of the 191 rising edges
+between 0.047 and 2.592 µs. In the netlist the flip-flop starts at 1 and
+holds the PLL model in reset. The power-up check of ``irq_n`` therefore
+takes 3,147 samples on the RTL and 3,010 on the netlist over the same
+7.206 µs, and the two runs have the same time slots apart from those 137.
+
 .. list-table::
    :header-rows: 1
 
@@ -895,16 +913,11 @@ folder, and ``NETLIST_SCENARIOS`` other scenarios. Run the target with
 ``SYNTH_JOBS=4`` when the synthesis must be redone and only four cores are
 free.
 
-The table gives the run of 2026-12-22 on the netlist of commit 36fe538,
-``make -k -j3 tb-netlist tb-netlist-swapped`` on four shared cores.
-``deadline`` matches the RTL exactly. ``normal3`` fails on the netlist,
-because its first frame after the model load is withheld with ``OVERRUN``
-where the RTL reports 4 records. Its other five frames are exact, and 678 of
-the 679 recorded video lines equal the RTL's, the exception being frame 1's
-first embedded line. The cause has not been found. The starting state of the
-flip-flops is the only difference the models add, but starting the engine
-units' set flip-flops at 0, as the RTL run does, in two groups did not remove
-the failure. The target fails until the cause is found.
+The table gives the run of 2026-12-22 on the netlist of commit 8e6ae0e,
+with the multi-row late side, ``make tb-netlist-build``, then
+``make -j2 tb-netlist`` and ``make tb-netlist-swapped`` on four shared
+cores. Both scenarios pass on the netlist, with their ``PASS`` and
+``FAIL`` lines and their video equal to the RTL's.
 
 .. list-table::
    :header-rows: 1
@@ -913,23 +926,107 @@ the failure. The target fails until the cause is found.
      - Result
      - Wall time
    * - Netlist build, Verilator
-     - 238 MB of C++, 4.9 GB at most
-     - 14 min alone, 17 min beside a second build
+     - 123,018 cells, 231 MB of C++, 5.2 GB at most
+     - 12 min
    * - ``normal3``, netlist
-     - 29 passed, 2 failed (frame 1 payload, and the scenario check that
-       every frame carries records)
-     - 21 min for 9.8 ms
+     - 32 passed, 0 failed, lines and 6 frames of video equal to the RTL's
+     - 18 min for 9.8 ms
    * - ``deadline``, netlist
-     - 67 passed, 0 failed, lines and video equal to the RTL's
-     - 51 min for 23.0 ms
+     - 76 passed, 0 failed, lines and 17 frames of video equal to the
+       RTL's
+     - 44 min for 24.8 ms
    * - ``normal3``, join with scalers 1 and 2 exchanged
-     - 24 passed, 7 failed, video differs (caught)
-     - 24 min after its own build
-   * - ``tb-netlist`` and ``tb-netlist-swapped`` together, from the joined
-       netlist
-     - ``tb-netlist`` fails on ``normal3``
-     - 1 h 08 min
+     - 25 passed, 7 failed, every frame withheld with ``LATE``, video
+       differs (caught)
+     - 18 min after its own build of 10 min
 
-The netlist simulates about 17 times slower than the RTL. ``tb-netlist``
-alone takes about 70 minutes on four cores from a current synthesis, most of
-it in ``deadline``. The run record is ``runs/netlist-smoke.md``.
+The netlist simulates about 21 times slower than the RTL. ``tb-netlist``
+takes about an hour on four cores from a current synthesis, most of it in
+``deadline``. The run record is ``runs/netlist-smoke.md``.
+
+Netlist state machines
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fsm`` pass of ``synth_ecp5`` extracts a register as a state machine
+when it is loaded only with constants and read only through comparisons
+with constants, and recodes it one-hot. Yosys does not extract a register
+with an initial value. A register without a reset then starts at 0 on the
+device, which after recoding is none of the machine's states, so the
+machine's outputs no longer follow what the register held at power-up.
+Stopping the recoding alone (``fsm_encoding`` set to ``none`` on the
+machine) does not avoid this, because ``fsm_map`` still decodes only the
+extracted states. Such a register must therefore get a reset in the RTL.
+
+``make synth`` ends with ``tools/fsm_check.py``, which reads the log of the
+top level and of every engine unit and fails when a machine was extracted
+with no reset state. It takes the reset state from the lines of
+``fsm_extract`` (``found reset state: ... (from async reset)`` or
+``(guessed from mux tree)``) and checks it against the ``<RESET STATE>``
+mark that ``fsm_info`` prints. It knows every line that the ``fsm`` pass and
+its sub-passes write, and fails on any other line in that part of a log, on
+a missing log or ``fsm`` pass, and on an ``fsm_encoding`` attribute that
+makes Yosys ignore an initial value. A failure names the unit and the
+register, as here for the one-row lane of commit 1f5d088:
+
+.. code-block:: text
+
+   fsm_check: FAIL, kb_late_lane: state register tile_rows extracted with no reset state ($dff, recoded one-hot)
+
+Note that Yosys takes a constant at the root of the register's next-state
+selection for a synchronous reset. A register whose first-priority
+assignment loads a constant therefore passes the check whether or not that
+condition is a reset.
+
+``make synth-fsm-check`` (in CI, about 6 s) runs the registers of
+``tests/cases/fsm_reset/fsm_cases.sv`` through ``flow/split.tcl`` and
+``flow/synth_one.sh`` and then through the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Register
+     - Required result
+   * - ``fsm_unreset``
+     - ``rows``, loaded with 6 or 7, no reset
+     - Fails, naming ``fsm_unreset`` and ``rows``
+   * - ``fsm_reset``
+     - The same with a synchronous reset to 6
+     - Passes, reset state 3'110
+   * - ``fsm_initial``
+     - The same with the initial value 6
+     - Passes, not extracted
+   * - ``fsm_forced``
+     - The same with the initial value 6 and ``fsm_encoding`` set to
+       ``auto``
+     - Fails, because Yosys ignores the initial value, naming
+       ``fsm_forced.rows``
+   * - Damaged log
+     - The log of ``fsm_reset`` with an unknown line after
+       ``Extracting FSM``
+     - Fails, naming the line
+
+On the design of commit 8e6ae0e the check passes. It lists six machines,
+each with a reset state, and the netlist is the same as without the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register
+     - Reset state
+   * - ``kb_top``
+     - ``control.spi.phase``
+     - 3'000, asynchronous
+   * - ``kb_top``
+     - ``control.monitor.state``
+     - 2'01, synchronous
+   * - ``kb_top``
+     - ``front.video.read_state``, ``front.video.grid_state``
+     - 2'00, asynchronous
+   * - ``kb_segment_scheduler``
+     - ``state``
+     - 3'000, synchronous
+   * - ``kb_grouping``
+     - ``state``
+     - 5'00000, synchronous

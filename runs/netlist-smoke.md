@@ -225,3 +225,175 @@ that lane, and the netlist smoke test has not been run on the multi-row
 late side.
 No check in the flow yet fails a state machine that synthesis extracts
 without a reset state.
+
+## A check for state machines without a reset
+
+`make synth` now ends with `tools/fsm_check.py --split build/flow/split`,
+which reads the log of the top level and of each of the 27 engine units and
+fails when the `fsm` pass extracted a state register with no reset state.
+It takes the reset state from the `found reset state: ... (from async
+reset)` and `(guessed from mux tree)` lines of `fsm_extract`, checks it
+against the `<RESET STATE>` mark of `fsm_info`, and fails on any line of the
+`fsm` pass that it does not know, on a missing log, and on the warning that
+an `fsm_encoding` attribute drops an initial value. Registers with an
+initial value never reach the pass, because `fsm_detect` skips them
+("Register has an initialization value").
+
+The check parses the logs and does not change the synthesis. Stopping the
+recoding is not enough. `fsm_map` decodes only the extracted states, so a
+power-up value outside them is lost with or without recoding. The test
+case `fsm_unreset` below loads `rows` with 6 or 7 and drives `empty` with
+`rows == 0`. From a zero start with `load` low, `empty` is proven 1 in the
+RTL, and the same proof fails after the pass with or without recoding:
+
+```
+yosys -p "read_slang --top fsm_unreset tests/cases/fsm_reset/fsm_cases.sv; proc; opt -nodffe -nosdff;
+          <pass>; opt; sat -seq 1 -set-init-zero -set-at 1 load 0 -prove empty 1"
+no fsm pass:     SAT proof finished - no model found: SUCCESS!
+fsm -norecode:   SAT proof finished - model found: FAIL!
+fsm:             SAT proof finished - model found: FAIL!
+```
+
+Stopping the extraction (`fsm_encoding` set to `none` before `fsm_detect`)
+would need the same decision about which registers lack a reset, and it
+would hide an RTL register whose power-up value matters. A failing synthesis
+that names the register, followed by a reset in the RTL, was chosen instead.
+
+On the one-row lane of commit 1f5d088 (`git archive 1f5d088 rtl`, the lane
+elaborated with `flow/split.tcl` and synthesized with `flow/synth_one.sh`)
+the check gives
+
+```
+fsm_check: FAIL, kb_late_lane: state register tile_rows extracted with no reset state ($dff, recoded one-hot)
+fsm_check: 1 state machines extracted, 1 failures
+```
+
+`make synth-fsm-check` (in CI, 6 s) runs four scratch registers of
+`tests/cases/fsm_reset/fsm_cases.sv` and a damaged log through the check.
+The register without a reset, the initial value dropped by a forced
+`fsm_encoding` and the unknown line fail, as they must:
+
+```
+fsm_check: FAIL, fsm_unreset: state register rows extracted with no reset state ($dff, recoded one-hot)
+fsm_check: fsm_reset: rows, reset state 3'110 guessed from mux tree, recoded one-hot
+fsm_check: 0 state machines extracted, 0 failures
+fsm_check: FAIL, build/flow/fsm_case/fsm_forced/units/unit1.log: line 383: the fsm_encoding attribute of fsm_forced.rows drops its initial value
+fsm_check: FAIL, build/flow/fsm_case/damaged.log: line 417 not understood:   found something new
+synth-fsm-check: 5 passed, 0 failed
+```
+
+On the present design (commit 8e6ae0e) the check passes and lists six
+machines: `control.spi.phase`, `front.video.read_state` and
+`front.video.grid_state` with an asynchronous reset, `control.monitor.state`
+and the `state` of the segment scheduler and of the grouping with a reset
+guessed from the mux tree, in each case a root selection on `rst` or on a
+signal that contains it. The extraction of the strips' `turn` fails because
+it has one state. The netlist does not change:
+
+| Figure | Before | After | Command |
+|---|---|---|---|
+| `LUT4` | 55,261 | 55,261 | `make synth`, `tools/synth_report.py` |
+| `CCU2C`, `TRELLIS_DPR16X4`, `TRELLIS_FF` | 6,914, 1,382, 52,316 | the same | same |
+| `DP16KD`, `MULT18X18D` | 194, 101 | the same | same |
+| `build/flow/kb_top.json` | 142,126,733 bytes | byte for byte the same | `cmp` |
+| State machines listed | | 6, 0 failures | `tools/fsm_check.py` |
+
+`flow/split.tcl` now reads the PLL wrappers only when the file list has
+any, so that a scratch module elaborates through it.
+
+The check cannot tell a reset from any other condition. Yosys takes a
+constant at the root of the next-state selection for a reset, so a register
+whose first-priority assignment loads a constant under a condition that is
+not asserted from power-up passes. The check reads the logs of Yosys 0.69.
+A later version that words its lines differently fails the check until the
+patterns are updated.
+
+## The multi-row late side
+
+`make tb-netlist` passes on the netlist of commit 8e6ae0e, the present RTL
+with the multi-row late lane, synthesized with `synth_ecp5 -nowidelut`
+(`make synth`, 123,018 cells after `splitnets`). The netlist was written and
+built with `make tb-netlist-build build/netlist/rtl/obj/tb_top`, and the runs
+were made with `make -j2 -k tb-netlist NETLIST_JSON=build/netlist/base.json`,
+where `base.json` is `build/flow/kb_top.json` copied with its time kept. The
+copy kept the later edits to the synthesis scripts from starting a new
+synthesis and build under the running test, and `cmp` shows it is the same
+file as the netlist that `make synth` gives with the check above.
+
+```
+tb-netlist: normal3 on the netlist, started 06:05:58
+PASS irq_n from power-up to the first ID read: high at all 3010 samples from 0.001 to 7.206 us
+...
+32 passed, 0 failed
+compare_lines: 33 netlist lines, 33 RTL lines, 0 lines differ
+tb-netlist: normal3 matches the RTL: 33 pass and fail lines, 6 frames of video
+...
+76 passed, 0 failed
+compare_lines: 77 netlist lines, 77 RTL lines, 0 lines differ
+tb-netlist: deadline matches the RTL: 77 pass and fail lines, 17 frames of video
+```
+
+| Scenario | RTL (recording build) | Netlist | Lines and video against the RTL |
+|---|---|---|---|
+| `normal3` | 32 passed, 0 failed, 53 s | 32 passed, 0 failed, 17 min 56 s | 33 lines the same, video record (679 lines) the same |
+| `deadline` | 76 passed, 0 failed, 118 s | 76 passed, 0 failed, 44 min 06 s | 77 lines the same, 17 frames of video the same |
+
+| Step | Wall time | Peak memory |
+|---|---|---|
+| Write the netlist as Verilog (81.7 MB) | 15 s | 1.5 GB |
+| Verilator build of the netlist (231 MB of C++) | 12 min 03 s | 5.2 GB |
+| Verilator build of the RTL | 41 s | 0.34 GB |
+| Both scenarios on both builds, two at a time | 45 min | 32 MB a run |
+
+The comparison of pass and fail lines is now `tb/netlist/compare_lines.py`.
+It compares every line as text except the `irq_n` power-up line, which it
+reduces to its verdict and to the level of `irq_n` over time (high from the
+first sample to the first ID read, or low from one time to another). A
+power-up line in another form fails. It was seen to fail on copies of the
+netlist's `normal3` log with frame 1's payload line set to the old `OVERRUN`
+failure, with the end time of the power-up line moved by 0.1 us, and with the
+power-up line in another form, and to pass on the real log.
+`tb-netlist-swapped` uses the same comparison, and it still catches the
+join with the netlists of scalers 1 and 2 exchanged (`make
+tb-netlist-swapped SYNTH_JOBS=4`, 31 min with a new synthesis and a 10 min
+build):
+
+```
+FAIL frame 1 payload: withheld with WITHHELD|LATE, the model reports it with 4 records
+...
+FAIL scenario normal avg3: 0 of 6 frames reported with records
+25 passed, 7 failed
+tb-netlist-swapped: caught, exit status 1, 7 failed groups, video differs from the RTL's
+```
+
+`compare_lines.py` finds 28 of its 33 lines different from the RTL's.
+
+## Why the sample counts differ
+
+The power-up check samples `irq_n` at every evaluation of the design, and
+the testbench evaluates at every time slot of the simulation, so the count
+follows the simulator and not the pins. Two debug builds (relinks of the two
+testbench builds with a copy of `recording_dut.cpp` that logs the time of
+every evaluation up to 7.3 us, kept in the build folder and not made a
+target) give 3,146 time slots up to 7.206 us on the RTL and 3,009 on the
+netlist. Every slot of the netlist is also one of the RTL's, and the 137
+extra slots of the RTL lie between 0.047 and 2.592 us, each 1 ps before a
+rising edge of `sensor_pclk` (137 of the 191 edges in that time).
+
+They are the stall poll of the behavioural sensor PLL, a `#(period)` loop
+that starts once two edges have been counted and so falls on an edge or
+1 ps before one. The RTL run starts `sensor_pll_reset` of the clock monitor
+at 0, so the PLL counts edges and polls until the first edge of the control
+clock applies the control reset at 2.59 us. The netlist flip-flop of that
+signal has `REGSET` = `SET`, starts at 1 and holds the PLL model in reset,
+so it does not poll before that reset. The pin levels are the same, and
+`irq_n` is high throughout in both.
+
+## Not checked
+
+Only `normal3` and `deadline` ran on the netlist. The models of the vendor
+cells are as described in the earlier sections and were not changed. The
+state-machine check reads the `fsm` pass only. It does not look at other
+passes that could use an undefined power-up value, and it trusts Yosys's
+guess of a synchronous reset. The out-of-context timing was not run, because
+neither the RTL nor the netlist changed.
