@@ -6,21 +6,22 @@ import sys
 from pathlib import Path
 
 RESULT = re.compile(r"^(PASS|FAIL|[0-9]+ passed)")
-POWER_UP = re.compile(r"^(PASS|FAIL) irq_n from power-up to the first ID read: (.*)$")
+POWER_UP = re.compile(r"^(PASS|FAIL) (irq_n|sensor_reset_n) from power-up to the first ID read: (.*)$")
 HIGH = re.compile(r"^high at all [0-9]+ samples from ([0-9.]+) to ([0-9.]+) us$")
-LOW = re.compile(r"^irq_n low at [0-9]+ of [0-9]+ samples, from ([0-9.]+) to ([0-9.]+) us$")
+LOW = re.compile(r"^(irq_n|sensor_reset_n) low at [0-9]+ of [0-9]+ samples, from ([0-9.]+) to ([0-9.]+) us"
+                 r"( \([^()]*\))?$")
 
 
-# Reduce the power-up line to the level of irq_n over time. The sample count
-# is left out because it counts the simulator's time slots, which differ
-# between the RTL and the netlist with the same pin levels.
-def power_up_level(verdict, text):
+# Reduce a power-up line to the pin's level over time. The sample count is
+# left out because it counts the simulator's time slots, which differ between
+# the RTL and the netlist with the same pin levels.
+def power_up_level(verdict, pin, text):
     match = HIGH.match(text)
     if match:
-        return f"{verdict} irq_n from power-up to the first ID read: high from {match[1]} to {match[2]} us"
+        return f"{verdict} {pin} from power-up to the first ID read: high from {match[1]} to {match[2]} us"
     match = LOW.match(text)
-    if match:
-        return f"{verdict} irq_n from power-up to the first ID read: low from {match[1]} to {match[2]} us"
+    if match and match[1] == pin:
+        return f"{verdict} {pin} from power-up to the first ID read: low from {match[2]} to {match[3]} us"
     return None
 
 
@@ -31,7 +32,7 @@ def result_lines(path):
             continue
         match = POWER_UP.match(line)
         if match:
-            level = power_up_level(match[1], match[2])
+            level = power_up_level(match[1], match[2], match[3])
             if level is None:
                 print(f"compare_lines: FAIL, {path}:{number}: power-up line not understood: {line}")
                 sys.exit(2)
