@@ -56,12 +56,49 @@ def summarize(log_path, report_path):
         fail("the log shows no routing step, so hold was never analysed")
     print(f"hold violations: {hold_count}")
     failed |= hold_count > 0
+    print()
+    print_critical_paths(report)
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     print()
     print(f"errors in log: {len(errors)}")
     for line in errors[:10]:
         print("  " + line)
     return not failed and not errors
+
+
+# Name a cell by its unit path, without the names that synthesis added
+def cell_unit(cell):
+    parts = cell.split(".")
+    return ".".join(parts[:-1]) if len(parts) > 1 else "(top)"
+
+
+def print_critical_paths(report):
+    if "critical_paths" not in report:
+        fail("report section 'critical_paths' missing")
+    paths = report["critical_paths"]
+    if not paths:
+        fail("the report has no critical path")
+    for path in paths:
+        steps = path.get("path")
+        if not steps or "from" not in path or "to" not in path:
+            fail("a critical path without its steps or clocks")
+        total = sum(step["delay"] for step in steps)
+        logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+        start = steps[0]["from"]["cell"]
+        end = steps[-1]["to"]["cell"]
+        units = []
+        for step in steps:
+            unit = cell_unit(step["to"]["cell"])
+            if not units or units[-1] != unit:
+                units.append(unit)
+        print(f"critical path {path['from']} -> {path['to']}: {total:.2f} ns, {logic:.2f} ns in cells, "
+              f"{len(steps)} steps")
+        print(f"  from {start}")
+        print(f"  to   {end}")
+        print(f"  through {' > '.join(units)}")
+        longest = sorted((step for step in steps if step["type"] == "routing"), key=lambda step: -step["delay"])[:3]
+        for step in longest:
+            print(f"  wire {step['delay']:.2f} ns, {step.get('net', '?')}")
 
 
 def pack_check(log_path):
