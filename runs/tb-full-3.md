@@ -1,0 +1,25 @@
+# Full-length frames with the compact scheduler
+
+The full-length runs were repeated after the segment scheduler was rewritten
+(`runs/late-scheduler-compact.md`) and the top-level testbench gained its new
+checks (`runs/tb-top-gaps-2.md`). They ran on a clean clone of 8d519ff with
+`make -k -j3 tb-full tb-full60 tb-coverage`, three cores, on 2026-12-22.
+
+| Run | Result | Before (run, commit) |
+|---|---|---|
+| `tb-full` | 17 passed, 0 failed; both 1280x720 frames reported byte for byte (16 and 22 records) | 15 passed, 0 failed (cde85cd) |
+| `tb-full60` | 249 passed, 0 failed; 1,011.6 ms simulated in 3,432 s, every frame reported with no flag | 247 passed, 0 failed, 4,695 s (0c3367e) |
+| `tb-coverage` | 95.7% of RTL lines (3,724 of 3,890) over the 15 CI scenarios, bar 90% | 95.8%, 3,709 of 3,871 (281e996) |
+
+The two more checks of each run are the new `sensor_reset_n` checks.
+
+    PASS sensor_reset_n against CONTROL.SENSOR_RESET: judged over 100.0% of 1011.565 ms, 0.000 ms of it with SENSOR_RESET set
+    irq: 60 assertions, 60 serviced
+    simulated 1011.565 ms, 75107369 sensor clocks, 448 SPI transfers in 3432 s
+    249 passed, 0 failed
+
+The lowest line coverage is in the behavioural PLL models (`kb_pll_engine`
+73.7%, `kb_pll_sensor` 68.4%), which only simulation uses.
+
+The later changes of the scheduler's timing, the lane and the grouping were
+not in these runs.
