@@ -286,9 +286,8 @@ late-directed: $(LATE_DIRECTED)
 
 # Each directed test must fail on a lane with the fault that its counterexample needs
 LATE_DIRECTED_PLANTED := $(LATE_BUILD)/directed_planted
-LATE_PLANT_lost_read := sed '/if (lost) begin/,/end/{/slot_epoch\[committing.slot\] <= !slot_epoch/d}'
-LATE_PLANT_rejection := sed -e 's/assign current = committing.valid && slot_valid\[committing.slot\]$$/&;/' \
-  -e '/^ *&& slot_epoch\[committing.slot\] == committing.epoch;$$/d'
+LATE_PLANT_lost_read := sed 's/if (slot_lost\[slot\] || slot_finished\[slot\])$$/if (slot_finished[slot])/'
+LATE_PLANT_rejection := sed "s/assign commit_epoch_match = .*/assign commit_epoch_match = '1;/"
 LATE_PLANT_segment_starts := sed 's/table_turn == REPLAY_TURN_BEFORE;/table_turn == REPLAY_TURN;/'
 
 $(LATE_DIRECTED_PLANTED)/%/Vtb_late_directed: $(LATE_BUILD)/directed.hash

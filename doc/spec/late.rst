@@ -13,18 +13,19 @@ RAMs (``kb_late_tables``), and the accepted windows go to grouping.
 Area
 ~~~~
 
-Synthesized alone with ``synth_ecp5 -nowidelut``, a lane takes 4,102 LUT
-sites and two DP16KD, counting a ``CCU2C`` as two sites and a
-``TRELLIS_DPR16X4`` as six (run record ``runs/late-lane-rows.md``). Its
+Synthesized alone with ``synth_ecp5 -nowidelut``, a lane takes 3,884 LUT
+sites and three DP16KD, counting a ``CCU2C`` as two sites and a
+``TRELLIS_DPR16X4`` as six (run record ``runs/late-lane-compact.md``),
+against 4,102 LUT sites and two DP16KD before that change. Its
 32-row band takes 2,564 of them, 128 ``TRELLIS_DPR16X4`` among them (run
 record ``runs/late-band-32.md``). The segment scheduler takes 8,979 LUT sites
 and six DP16KD (run record ``runs/late-scheduler-sweep.md``), against 1,837
 and two for the one-row scheduler before it, and the late tables 2,895 LUT
 sites and 31 DP16KD (run record ``runs/late-tables-scheduler-area.md``). In
-the whole-design synthesis the seven lanes take 28,781 LUT sites and the
-scheduler 8,973, and the design packs to 83,013 of 83,640 ``TRELLIS_COMB``
-(99%) with 194 of 208 DP16KD. That leaves no room for the field upgrade's
-tenth and none for routing, so the scheduler's area is open (review case
+the whole-design synthesis the seven lanes take 27,343 LUT sites (28,779
+before) and the scheduler 8,973, and the design packs to 81,514 of 83,640
+``TRELLIS_COMB`` (97%) with 201 of 208 DP16KD. That leaves no room for the
+field upgrade's tenth and none for routing, so the scheduler's area is open (review case
 E6). The band cannot move into six EBRs a lane (see "Block RAM band"
 below), and the tables are at the floor of their selects (see "Table area").
 
@@ -490,14 +491,18 @@ less score) registered in cycle 8, so the score select and the add stay out
 of the commit cycle. A score never leaves 18 bits, because 256 responses of
 9 bits sum to less than 2\ :sup:`17` in magnitude, so the comparison is
 exact. When the same slot commits in cycle 8, its new score is taken for the
-margin, and a window with no result yet takes its starting score.
+margin, and a window with no result yet takes its starting score. The lane
+takes the new score whenever an evaluation of the same slot is in cycle 9,
+without waiting for its outcome, because when that evaluation is lost or no
+longer current, the one behind it is not current either.
 
 Issue
 ^^^^^
 
 A lane has 16 slots and a queue of 128 windows, so it takes a whole segment
 without holding the scheduler's transfer. The queue is a DP16KD of its own,
-and with the parameter RAM a lane has two DP16KD. A queue word holds the
+and with the parameter RAM and the output queue (see "Counting and output") a
+lane has three DP16KD. A queue word holds the
 window's last tile column, its column in the tile, its row offset and its
 starting score (29 bits). The RAM is read one word ahead into a front and a
 next register, and the fill decides on the front register. A window taken
@@ -556,6 +561,14 @@ evaluations. The scheduler adds the seven lanes' pulses into
 An accepted window leaves on the detection port as ``window_t`` with its
 scale, *x* = *b* + *c* and *y* = *T* + *o* from its column offset *c* and row
 offset *o*, and the score after the last stage.
+
+The output queue keeps the low 36 bits of each window (the score, *y* and the
+low 8 bits of *x*) in a DP16KD and the other 7 in distributed RAM. The block
+RAM is read at the head that the next cycle will have, and a window written
+to that place in the same cycle is taken from a register instead, so
+``detection`` shows the window at the head in every cycle, also while
+``detection_valid`` is low, as it did with the whole queue in distributed
+RAM.
 
 Frame control
 ^^^^^^^^^^^^^

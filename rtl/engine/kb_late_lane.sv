@@ -69,6 +69,7 @@ module kb_late_lane
   typedef struct packed {
     logic valid;
     logic [3:0] slot;
+    logic [SLOTS-1:0] owner;
     logic epoch;
     logic [6:0] offset;
     logic [3:0] row;
@@ -83,8 +84,17 @@ module kb_late_lane
     score_t score;
   } queued_window_t;
 
+  // Compare small unsigned values in LUTs. A carry chain of one to three CCU2C
+  // costs more than the few LUTs, because packing adds a cell at each end.
+  function automatic logic less_than(logic [8:0] low, logic [8:0] high);
+    logic result;
+    result = 1'b0;
+    for (int index = 0; index < 9; index++)
+      result = (high[index] && !low[index]) || (high[index] == low[index] && result);
+    return result;
+  endfunction
+
   // Frame settings, with the stage numbers that the slot flags compare against
-  logic [8:0] stage_count;
   logic [8:0] last_stage;
   logic [8:0] second_last_stage;
   logic single_stage;
@@ -93,13 +103,11 @@ module kb_late_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       early_only <= 1'b1;
-      stage_count <= 9'd0;
       last_stage <= 9'h1ff;
       second_last_stage <= 9'h1fe;
       single_stage <= 1'b0;
     end else if (frame_start) begin
-      early_only <= frame_config.stage_count <= 9'(EARLY_STAGES);
-      stage_count <= frame_config.stage_count;
+      early_only <= less_than(frame_config.stage_count, 9'(EARLY_STAGES + 1));
       last_stage <= frame_config.stage_count - 9'd1;
       second_last_stage <= frame_config.stage_count - 9'd2;
       single_stage <= frame_config.stage_count == 9'(EARLY_STAGES + 1);
@@ -115,8 +123,8 @@ module kb_late_lane
   logic active;
   logic receiving;
   scale_t segment_scale;
-  row_t segment_top;
-  logic [10:0] segment_bottom;
+  logic [7:0] segment_top_tile;
+  logic [8:0] segment_bottom;
   logic segment_rows_valid;
   logic [7:0] segment_band;
   logic [8:0] segment_reach;
@@ -153,12 +161,16 @@ module kb_late_lane
   // Slots
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_epoch;
+  // The lane issues from the ready flags, and the replay flags stay for the lane
+  // testbench, which checks replays through them
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SLOTS-1:0] slot_replay;
-  logic [SLOTS-1:0] slot_more;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLOTS-1:0] slot_ready;
   logic [SLOTS-1:0] slot_at_last;
   logic [6:0] slot_offset [SLOTS];
   logic [3:0] slot_row [SLOTS];
-  logic [3:0] slot_first [SLOTS];
+  logic [SLOTS-1:0] slot_on_first;
   logic [7:0] slot_next [SLOTS];
   logic [SLOTS-1:0] slot_fresh;
   score_t slot_start [SLOTS];
@@ -175,10 +187,15 @@ module kb_late_lane
   logic committed;
   logic rejected;
   logic accepted;
+  logic commit_last;
   score_t new_score;
 
-  // Accepted-window queue
-  window_t output_memory [OUTPUT_DEPTH];
+  // Accepted-window queue. The low 36 bits of a window are kept in a DP16KD and
+  // the rest in distributed RAM.
+  localparam int OUTPUT_BLOCK_BITS = 36;
+
+  (* no_rw_check, ram_style = "block" *) logic [OUTPUT_BLOCK_BITS-1:0] output_block [OUTPUT_DEPTH];
+  logic [$bits(window_t)-OUTPUT_BLOCK_BITS-1:0] output_rest [OUTPUT_DEPTH];
   logic [4:0] output_head;
   logic [4:0] output_tail;
   logic [5:0] output_count;
@@ -189,7 +206,6 @@ module kb_late_lane
   logic entry_take;
   logic [3:0] entry_word;
   logic [3:0] entry_columns;
-  logic [1:0] top_word;
   logic [3:0] entry_row;
   column_t last_x;
   logic [3:0] last_first;
@@ -200,35 +216,39 @@ module kb_late_lane
   assign entry_take = entry_fire && !early_only;
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
   assign entry_columns = entry_word + 4'd3 + 4'(entry_window.x[2:0] != 3'd0);
-  assign top_word = active ? segment_top[3:2] : entry_band_top[3:2];
-  assign entry_row = {entry_window.y[3:2] - top_word, entry_window.y[1:0]};
 
   // Check the first window's row against its own band. Bands of 6 to 8 tile rows
   // allow row offsets up to 4 (R - 6).
   logic first_rows_valid;
-  logic [3:0] first_row_limit;
+  logic [1:0] first_row_limit;
   logic [7:0] first_tile_rows;
   logic first_fits;
 
   assign first_rows_valid = entry_band_top[1:0] == 2'd0
-                            && entry_band_rows >= 4'(WINDOW / TILE_ROWS)
-                            && entry_band_rows <= 4'(LATE_BAND_TILE_ROWS);
-  assign first_row_limit = {entry_band_rows[1:0] - 2'd2, 2'b00};
+                            && !less_than(9'(entry_band_rows), 9'(WINDOW / TILE_ROWS))
+                            && less_than(9'(entry_band_rows), 9'(LATE_BAND_TILE_ROWS + 1));
+  assign first_row_limit = entry_band_rows[1:0] - 2'd2;
   assign first_tile_rows = entry_window.y[9:2] - entry_band_top[9:2];
   assign first_fits = first_rows_valid && first_tile_rows[7:2] == '0
-                      && {first_tile_rows[1:0], entry_window.y[1:0]} <= first_row_limit;
+                      && !less_than(9'({first_row_limit, 2'b00}), 9'({first_tile_rows[1:0], entry_window.y[1:0]}));
+  assign entry_row = {entry_window.y[3:2] - (active ? segment_top_tile[1:0] : entry_band_top[3:2]),
+                      entry_window.y[1:0]};
 
   // Check a later window against registers only, to keep the subtracts off the
   // accept path. last_x starts at the band start, so one compare also keeps the
   // columns in ascending order. The bottom row and the reach are one bit wider
-  // than a row and a column, so that they never wrap.
+  // than a row and a column, so that they never wrap. A valid band starts and
+  // ends on a tile row, so rows are compared by tile row and columns by tile
+  // column, each with one bit for a window that starts inside the tile.
   logic later_fits;
   logic entry_fits;
   logic accept;
 
   assign later_fits = segment_rows_valid
-                      && entry_window.y >= segment_top && 11'(entry_window.y) <= segment_bottom
-                      && entry_window.x >= last_x && 12'(entry_window.x) <= {segment_reach, 3'd0};
+                      && entry_window.y[9:2] >= segment_top_tile
+                      && {1'b0, entry_window.y[9:2], entry_window.y[1:0] != 2'd0} <= {segment_bottom, 1'b0}
+                      && entry_window.x >= last_x
+                      && {1'b0, entry_window.x[10:3], entry_window.x[2:0] != 3'd0} <= {segment_reach, 1'b0};
   assign entry_fits = active ? later_fits : first_fits;
   // Windows of a frame that the scanners finish themselves are taken and
   // dropped at once, so that no band loads for them
@@ -252,14 +272,19 @@ module kb_late_lane
   logic ring_busy;
   logic ring_settled;
   logic ring_room;
+  logic ring_step;
+  logic front_on_first;
+
+  // A window is filled only once its last tile column, f + 2 or f + 3, is below
+  // ring_end, so every slot starts on ring_first or the column after it. Each slot
+  // keeps one bit for the first case, which a step sets in every slot.
+  assign ring_step = ring_settled && !ring_busy;
+  assign front_on_first = front_offset[3] == ring_first[0];
 
   always_ff @(posedge clk) begin
-    logic busy;
-    busy = last_first == ring_first
-           || (queue_count != 0 && (!front_valid || front_offset[6:3] == ring_first));
-    for (int slot = 0; slot < SLOTS; slot++)
-      busy = busy || (slot_valid[slot] && slot_first[slot] == ring_first);
-    ring_busy <= busy;
+    ring_busy <= last_first == ring_first
+                 || (queue_count != 0 && (!front_valid || front_offset[6:3] == ring_first))
+                 || (slot_valid & slot_on_first) != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -267,7 +292,7 @@ module kb_late_lane
       ring_first <= '0;
       ring_end <= 4'd4;
       ring_settled <= 1'b0;
-    end else if (ring_settled && !ring_busy) begin
+    end else if (ring_step) begin
       ring_first <= ring_first + 4'd1;
       ring_end <= ring_end + 4'd1;
       ring_settled <= 1'b0;
@@ -276,14 +301,15 @@ module kb_late_lane
     end
   end
 
-  assign ring_room = request_column < ring_end;
+  assign ring_room = less_than(9'(request_column), 9'(ring_end));
 
   // Request band tiles
   logic tile_fire;
 
-  assign tile_request_valid = active && !draining && request_column < needed_columns && ring_room;
+  assign tile_request_valid = active && !draining && less_than(9'(request_column), 9'(needed_columns))
+                              && ring_room;
   assign tile_request.scale = segment_scale;
-  assign tile_request.tile_row = segment_top[9:2] + 8'(request_row);
+  assign tile_request.tile_row = segment_top_tile + 8'(request_row);
   assign tile_request.tile_column = segment_band + 8'(request_column);
   assign tile_fire = tile_request_valid && tile_request_ready;
 
@@ -291,23 +317,27 @@ module kb_late_lane
   logic front_loaded;
   logic any_free;
   logic [3:0] free_slot;
+  logic [SLOTS-1:0] free_mask;
   logic fill;
   logic drop;
 
-  assign front_loaded = front_valid && queue_front.last_column < loaded_columns;
+  assign front_loaded = front_valid && less_than(9'(queue_front.last_column), 9'(loaded_columns));
 
   always_comb begin
-    any_free = 1'b0;
-    free_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (!slot_valid[slot]) begin
-        any_free = 1'b1;
-        free_slot = 4'(slot);
-      end
+    logic lower_full;
+    lower_full = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      free_mask[slot] = lower_full && !slot_valid[slot];
+      lower_full = lower_full && slot_valid[slot];
     end
+    any_free = !lower_full;
+    free_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (free_mask[slot])
+        free_slot = free_slot | 4'(slot);
   end
 
-  assign drop = active && front_loaded && stage_count <= 9'(EARLY_STAGES);
+  assign drop = active && front_loaded && early_only;
   assign fill = active && front_loaded && any_free && !drop;
 
   // Choose the next slot to issue, one cycle ahead of the issue
@@ -335,7 +365,7 @@ module kb_late_lane
   always_ff @(posedge clk) begin
     turn_ok <= !rst && table_turn == REPLAY_TURN_BEFORE;
   end
-  assign issue_enable = !draining && output_count < 6'(OUTPUT_DEPTH - PIPELINE - 1);
+  assign issue_enable = !draining && less_than(9'(output_count), 9'(OUTPUT_DEPTH - PIPELINE - 1));
 
   // Keep lost slots and their stages in the order of their losses. A slot enters
   // once, because it has nothing current in flight until its replay issues.
@@ -366,12 +396,12 @@ module kb_late_lane
     end
   end
 
-  // The slot chosen last cycle issues now, so it can go again only if it has stages left
-  // after this one and no replay pending
+  // A slot is ready while it holds a window with a stage left to issue and no
+  // replay pending. The slot chosen last cycle issues now, so it can go again only
+  // if it has stages left after this one.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++)
-      eligible[slot] = slot_valid[slot] && slot_more[slot] && !slot_replay[slot]
-                       && !(selected_mask[slot] && slot_at_last[slot]);
+      eligible[slot] = slot_ready[slot] && !(selected_mask[slot] && slot_at_last[slot]);
   end
 
   // Take the oldest replay on the lane's turn first, otherwise round robin from the
@@ -441,7 +471,8 @@ module kb_late_lane
   always_ff @(posedge clk) begin
     p1.valid <= issue && !rst;
     p1.slot <= issue_slot;
-    p1.epoch <= slot_epoch[issue_slot];
+    p1.owner <= selected_mask;
+    p1.epoch <= (selected_mask & slot_epoch) != '0;
     p1.offset <= slot_offset[issue_slot];
     p1.row <= slot_row[issue_slot];
     p1.stage <= issue_stage;
@@ -454,7 +485,7 @@ module kb_late_lane
 
   always_ff @(posedge clk) begin
     if (model_write_valid && model_write.kind == MODEL_PARAM
-        && model_write.stage >= 8'(EARLY_STAGES))
+        && model_write.stage[7:3] != '0)
       parameter_memory[model_write.stage] <= model_write.data[29:0];
     parameter_word <= parameter_memory[issue_stage];
   end
@@ -523,7 +554,7 @@ module kb_late_lane
   // Drop evaluations of a window that was already rejected or is replaying
   logic p4_alive;
 
-  assign p4_alive = p4.valid && slot_valid[p4.slot] && slot_epoch[p4.slot] == p4.epoch;
+  assign p4_alive = p4.valid && (p4.owner & slot_valid & ~(slot_epoch ^ {SLOTS{p4.epoch}})) != '0;
 
   // P5: request at the tables, then wait for the response
   evaluation_t p5;
@@ -549,39 +580,65 @@ module kb_late_lane
 
   // Read the slot's score and the threshold margin a cycle before the response,
   // taking the score of a commit of the same slot in that cycle. A window that has
-  // no result yet takes its starting score, read a cycle earlier.
+  // no result yet takes its starting score, read a cycle earlier. The bypass does
+  // not wait for the commit's outcome: when the evaluation ahead of the same slot
+  // is lost or no longer current, the arriving one, issued a cycle later with the
+  // same epoch, is not current either and its score is never used.
   logic [3:0] arriving_slot;
+  logic [SLOTS-1:0] arriving_owner;
   score_t arriving_threshold;
   score_t start_score;
   score_t base_score;
   logic signed [18:0] margin;
 
   assign committing = waiting[LATE_TABLE_LATENCY - 1];
+  assign commit_last = {1'b0, committing.stage} == last_stage;
   assign arriving_slot = waiting[LATE_TABLE_LATENCY - 2].slot;
+  assign arriving_owner = waiting[LATE_TABLE_LATENCY - 2].owner;
   assign arriving_threshold = waiting[LATE_TABLE_LATENCY - 2].threshold;
 
   always_ff @(posedge clk) begin
     score_t base;
     start_score <= slot_start[waiting[0].slot];
-    base = (committed && committing.slot == arriving_slot) ? new_score
-           : slot_scored[arriving_slot] ? slot_score[arriving_slot] : start_score;
+    base = (committing.valid && committing.slot == arriving_slot) ? new_score
+           : (arriving_owner & slot_scored) != '0 ? slot_score[arriving_slot] : start_score;
     base_score <= base;
     margin <= 19'(arriving_threshold) - 19'(base);
   end
 
   // Commit in stage order. A score never leaves 18 bits (256 responses of 9 bits),
   // so comparing the response with the margin is exact.
-  assign current = committing.valid && slot_valid[committing.slot]
-                   && slot_epoch[committing.slot] == committing.epoch;
+  logic [SLOTS-1:0] commit_epoch_match;
+
+  assign commit_epoch_match = ~(slot_epoch ^ {SLOTS{committing.epoch}});
+  assign current = committing.valid && (committing.owner & slot_valid & commit_epoch_match) != '0;
   assign lost = current && !table_response_won;
   assign committed = current && table_response_won;
   assign new_score = base_score + score_t'(signed'(table_response));
   assign rejected = committed && 19'(signed'(table_response)) < margin;
-  assign accepted = committed && !rejected && {1'b0, committing.stage} == last_stage;
+  assign accepted = committed && !rejected && commit_last;
 
   always_ff @(posedge clk) begin
     changed <= (lost || rejected || accepted) && !rst;
     changed_slot <= committing.slot;
+  end
+
+  // Decode the slot of each update
+  logic [SLOTS-1:0] slot_filled;
+  logic [SLOTS-1:0] slot_issued;
+  logic [SLOTS-1:0] slot_lost;
+  logic [SLOTS-1:0] slot_finished;
+  logic issue_before_last;
+
+  assign issue_before_last = {1'b0, issue_stage} == second_last_stage;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_filled[slot] = fill && free_mask[slot];
+      slot_issued[slot] = issue && selected_mask[slot];
+      slot_lost[slot] = lost && committing.owner[slot];
+      slot_finished[slot] = committed && (rejected || accepted) && committing.owner[slot];
+    end
   end
 
   // Update segment, queue and slots
@@ -593,6 +650,7 @@ module kb_late_lane
       slot_valid <= '0;
       slot_epoch <= '0;
       slot_replay <= '0;
+      slot_ready <= '0;
       drain_count <= rst ? 5'd0 : 5'(DRAIN_CYCLES);
     end else begin
       if (drain_count != 0)
@@ -604,8 +662,8 @@ module kb_late_lane
         if (!active) begin
           active <= 1'b1;
           segment_scale <= entry_window.scale;
-          segment_top <= entry_band_top;
-          segment_bottom <= 11'(entry_band_top) + 11'(first_row_limit);
+          segment_top_tile <= entry_band_top[9:2];
+          segment_bottom <= 9'(entry_band_top[9:2]) + 9'(first_row_limit);
           segment_rows_valid <= first_rows_valid;
           segment_band <= entry_window.x[10:3];
           segment_reach <= 9'(entry_window.x[10:3]) + 9'(WINDOW * 3 / TILE_COLUMNS);
@@ -646,32 +704,29 @@ module kb_late_lane
 
       // queue to slots
       queue_count <= queue_count + 8'(accept) - 8'(fill || drop);
-      if (fill) begin
-        slot_valid[free_slot] <= 1'b1;
-        slot_replay[free_slot] <= 1'b0;
-        slot_more[free_slot] <= 1'b1;
-        slot_at_last[free_slot] <= single_stage;
-      end
-
-      // issue
-      if (issue) begin
-        slot_more[issue_slot] <= !slot_at_last[issue_slot];
-        slot_at_last[issue_slot] <= {1'b0, issue_stage} == second_last_stage;
-        slot_replay[issue_slot] <= 1'b0;
-      end
-
-      // results
-      if (lost) begin
-        slot_more[committing.slot] <= 1'b1;
-        slot_at_last[committing.slot] <= {1'b0, committing.stage} == last_stage;
-        slot_epoch[committing.slot] <= !slot_epoch[committing.slot];
-        slot_replay[committing.slot] <= 1'b1;
-      end
-      if (committed) begin
-        if (rejected || accepted) begin
-          slot_valid[committing.slot] <= 1'b0;
-          slot_epoch[committing.slot] <= !slot_epoch[committing.slot];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_filled[slot]) begin
+          slot_valid[slot] <= 1'b1;
+          slot_replay[slot] <= 1'b0;
+          slot_ready[slot] <= 1'b1;
+          slot_at_last[slot] <= single_stage;
         end
+        if (slot_issued[slot]) begin
+          slot_ready[slot] <= !slot_at_last[slot];
+          slot_at_last[slot] <= issue_before_last;
+          slot_replay[slot] <= 1'b0;
+        end
+        if (slot_lost[slot]) begin
+          slot_ready[slot] <= 1'b0;
+          slot_at_last[slot] <= commit_last;
+          slot_replay[slot] <= 1'b1;
+        end
+        if (slot_finished[slot]) begin
+          slot_valid[slot] <= 1'b0;
+          slot_ready[slot] <= 1'b0;
+        end
+        if (slot_lost[slot] || slot_finished[slot])
+          slot_epoch[slot] <= !slot_epoch[slot];
       end
 
       // segment done
@@ -699,15 +754,15 @@ module kb_late_lane
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (fill && free_slot == 4'(slot))
-        slot_first[slot] <= front_offset[6:3];
-      if (fill && free_slot == 4'(slot))
+      if (ring_step || slot_filled[slot])
+        slot_on_first[slot] <= !slot_filled[slot] || front_on_first || ring_step;
+      if (slot_filled[slot])
         slot_fresh[slot] <= 1'b1;
-      else if (issue && issue_slot == 4'(slot))
+      else if (slot_issued[slot])
         slot_fresh[slot] <= 1'b0;
-      if (fill && free_slot == 4'(slot))
+      if (slot_filled[slot])
         slot_scored[slot] <= 1'b0;
-      else if (committed && committing.slot == 4'(slot))
+      else if (committed && committing.owner[slot])
         slot_scored[slot] <= 1'b1;
     end
   end
@@ -764,38 +819,53 @@ module kb_late_lane
   end
 
   // Accepted windows out
+  logic [4:0] output_head_next;
+  window_t accepted_window;
+  logic [OUTPUT_BLOCK_BITS-1:0] output_read;
+  logic [OUTPUT_BLOCK_BITS-1:0] output_written;
+  logic output_bypass;
+
   assign detection_valid = output_count != 0;
-  assign detection = output_memory[output_head];
+  assign output_head_next = (rst || frame_abort) ? 5'd0
+                            : output_head + 5'(detection_valid && detection_ready);
 
   always_ff @(posedge clk) begin
     if (rst || frame_abort) begin
-      output_head <= '0;
       output_tail <= '0;
       output_count <= '0;
     end else begin
       if (accepted)
         output_tail <= output_tail + 5'd1;
-      if (detection_valid && detection_ready)
-        output_head <= output_head + 5'd1;
       output_count <= output_count + 6'(accepted) - 6'(detection_valid && detection_ready);
     end
+    output_head <= output_head_next;
   end
 
+  // Write at the tail and read the block RAM at the next head. The read is
+  // registered, so a window written to that head in the same cycle is taken from
+  // a copy of the write instead.
+  assign accepted_window = '{scale: segment_scale,
+                             x: {segment_band + 8'(committing.offset[6:3]), committing.offset[2:0]},
+                             y: {segment_top_tile + 8'(committing.row[3:2]), committing.row[1:0]},
+                             score: new_score};
+
   always_ff @(posedge clk) begin
-    if (accepted)
-      output_memory[output_tail] <= '{scale: segment_scale,
-                                      x: {segment_band + 8'(committing.offset[6:3]),
-                                          committing.offset[2:0]},
-                                      y: {segment_top[9:2] + 8'(committing.row[3:2]),
-                                          committing.row[1:0]},
-                                      score: new_score};
+    if (accepted) begin
+      output_block[output_tail] <= accepted_window[OUTPUT_BLOCK_BITS-1:0];
+      output_rest[output_tail] <= accepted_window[$bits(window_t)-1:OUTPUT_BLOCK_BITS];
+    end
+    output_read <= output_block[output_head_next];
+    output_written <= accepted_window[OUTPUT_BLOCK_BITS-1:0];
+    output_bypass <= accepted && output_tail == output_head_next;
   end
+
+  assign detection = {output_rest[output_head], output_bypass ? output_written : output_read};
 
   always_ff @(posedge clk) begin
     evaluation_committed <= committed && !rst && !frame_abort;
   end
 
   assign idle = !active && !draining && output_count == 0;
-  assign band_loaded = !active || (!receiving && loaded_columns >= needed_columns);
+  assign band_loaded = !active || (!receiving && !less_than(9'(loaded_columns), 9'(needed_columns)));
 
 endmodule
