@@ -32,8 +32,6 @@ $(FLOW)/lint.stamp: FORCE
 # synthesis of the whole design: the engine units one by one in parallel, then the top level around them,
 # then the check for state machines without a reset
 SYNTH_JOBS ?= 8
-# adders and comparisons up to this width are mapped to LUTs instead of CCU2C chains
-export SMALL_ALU_WIDTH ?= 8
 SPLIT := $(FLOW)/split
 export UNIT_TYPES := kb_late_lane kb_scanner kb_scaler kb_strip_buffer kb_strip_crossbar kb_late_tables \
   kb_segment_scheduler kb_grouping
