@@ -308,9 +308,11 @@ the README's known issues. The figures come from the runs recorded in
      - Set a LUT budget for the lane change and synthesize the ring gate
        before adopting it, for example with a front taken from the 16 slots
        and the queue head instead of the counters
-     - Open. The design with the new lane and scheduler packs to 83,013 of
-       83,640 TRELLIS_COMB (99%), 194 of 208 EBRs; the scheduler alone takes
-       8,973 LUT sites. The field upgrade's tenth does not fit
+     - Open. With the compact scheduler and the smaller lane the design
+       packs to 74,755 of 83,640 TRELLIS_COMB (89%) and 202 of 208 EBRs
+       (977b090, ``runs/pnr-4.md``), down from 83,013 (99%) with the first
+       group-sweep scheduler. It does not route, and the field upgrade's
+       tenth does not fit
    * - E7
      - The model starts a band at the head survivor's window row and takes
        the 8 rows below it, which needs 36 rows when that row is not a

@@ -27,9 +27,10 @@ before it, and the late tables 2,895 LUT sites and 31 DP16KD (run record
 the first group-sweep scheduler the seven lanes took 28,781 LUT sites and
 the scheduler 8,973, and the design packed to 83,013 of 83,640
 ``TRELLIS_COMB`` (99%) with 194 of 208 DP16KD. With the present scheduler
-and the lane before the change above, it packs to 76,346 (91%) with 195
-DP16KD (commit 3c8e186, run record ``runs/pnr-3.md``), which leaves too
-little room for routing (review case E6). The band cannot move into six EBRs
+it packed to 76,346 (91%) with 195 DP16KD (commit 3c8e186, run record
+``runs/pnr-3.md``), and with the smaller lane as well to 74,755 (89%) with
+202 DP16KD (commit 977b090, run record ``runs/pnr-4.md``). That does not
+route (review case E6). The band cannot move into six EBRs
 a lane (see "Block RAM band"
 below), and the tables are at the floor of their selects (see "Table area").
 
