@@ -63,3 +63,12 @@ fabric globals would not be enough either. That was not tried.
 
 No routed design, routed timing, hold check or bitstream. The overuse heat
 map was not made for these runs.
+
+## Heap placer
+
+A fourth run, H3, tried the heap placer without its control-set awareness on
+the netlist of 977b090 (74,755 TRELLIS_COMB, 89%): `nextpnr-ecp5 --placer
+heap --placer-heap-no-ctrl-set --router router2 --threads 2 --seed 1`. It
+stopped in legalization, as H1 and H2 of the earlier records did:
+
+    ERROR: Unable to find legal placement for cell 'engine.lanes[1].lane.slot_scored_TRELLIS_FF_Q_13' of type 'TRELLIS_FF' after 10001 attempts
