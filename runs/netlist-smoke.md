@@ -397,3 +397,13 @@ state-machine check reads the `fsm` pass only. It does not look at other
 passes that could use an undefined power-up value, and it trusts Yosys's
 guess of a synchronous reset. The out-of-context timing was not run, because
 neither the RTL nor the netlist changed.
+
+## Netlist of 977b090
+
+`make tb-netlist` on the netlist of 977b090 (compact scheduler, smaller late
+lane) on 2026-12-22:
+
+    tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
+    tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
+
+Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist.
