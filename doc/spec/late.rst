@@ -17,9 +17,9 @@ Synthesized alone with ``synth_ecp5 -nowidelut``, a lane takes 4,102 LUT
 sites and two DP16KD, counting a ``CCU2C`` as two sites and a
 ``TRELLIS_DPR16X4`` as six (run record ``runs/late-lane-rows.md``). Its
 32-row band takes 2,564 of them, 128 ``TRELLIS_DPR16X4`` among them (run
-record ``runs/late-band-32.md``). The segment scheduler takes 3,112 LUT sites,
+record ``runs/late-band-32.md``). The segment scheduler takes 3,101 LUT sites,
 seven DP16KD and one ``MULT18X18D`` (run record
-``runs/late-scheduler-compact.md``), against 8,979 sites and six DP16KD for
+``runs/late-scheduler-timing.md``), against 8,979 sites and six DP16KD for
 the first group-sweep scheduler and 1,837 and two for the one-row scheduler
 before it, and the late tables 2,895 LUT sites and 31 DP16KD (run record
 ``runs/late-tables-scheduler-area.md``). In the whole-design synthesis with
@@ -57,8 +57,8 @@ group of its head row (the lowest window row with a waiting survivor, see
 A segment cut at the limit leaves a prefix of every list, and the rest waits
 for the next segment of the group. Every window of a segment lies in columns
 *b* to *b* + 95 and rows *T* to *T* + 7, and the windows are in ascending
-*x*. A segment holds only survivors that had arrived when the scheduler began
-to read the group.
+*x*. A segment holds only survivors that had arrived when the scheduler read
+the scale's state at the visit that began the group read.
 
 Let *L* be the group's last window row, 8 *g* + 7, or the scale's last
 window row *h* - 24 when that is lower (*h* is the scale's height). A segment
@@ -74,8 +74,9 @@ of the head group may be formed when any of these holds:
   scale's head row and *D* the strip depth (64 rows for scales 0 and 1, 32 for
   the others).
 
-The full scale is taken when the scheduler decides, and the other three
-conditions when it begins to read the group.
+The full scale is taken when the scheduler checks the band, a cycle before it
+decides, and the other three conditions from the scale's state as the visit
+that starts the group read found it (see "Dispatch").
 
 Segment scheduler
 ~~~~~~~~~~~~~~~~~
@@ -135,7 +136,9 @@ the places not yet used in the frame, then from a stack threaded through the
 pointers of the free places, whose link flag marks the bottom of the stack.
 A freed place goes into the cache, or onto the stack when the cache is full.
 The stack is read back into the empty cache while the dispatcher is not
-working on a group of that region.
+working on a group of that region. A region's memory is written a cycle after
+the survivor is taken or the place freed, and the stack is not read in that
+cycle.
 
 The row end of every window row goes into a row end table of 64 rows for
 scales 0 and 1 and 16 rows for the others, which is the seventh DP16KD of
@@ -148,18 +151,24 @@ took in and which of them still hold survivors.
 An input is not ready while the entry's scale is full, while its region has
 no place in the cache and no unused place, or while its ring is full, which
 is when the scanner's row is 62 rows (14 for scales 2 to 8) past the first
-row *T* of the head group. These stalls do not depend on the entry. Input 1
-is also not ready while input 0 offers a ``row_end``, because the two share
-the row end table's write port.
+row *T* of the head group. The row end that fills the ring marks it full,
+and the visit that moves the head group on clears the mark. These stalls do
+not depend on the entry. Input 1 is also not ready while input 0 offers a
+``row_end``, because the two share the row end table's write port.
 
 Dispatch
 ^^^^^^^^
 
-The scheduler visits the scales in turn, one a cycle. At each visit it
-moves the scale's head row past the rows of its head group that hold no
-waiting survivor, up to the next group or the scanner's row, and decides
-whether the head group may give a segment. It rates such a scale, as
-scanner B does, with
+The scheduler visits the scales in turn, one a cycle, and every visit takes
+three cycles. The first reads the scale's input state, head row, group state
+and row-end bits. The second moves the head row past the rows of its head
+group that hold no waiting survivor, up to the next group or the scanner's
+row, and decides whether the head group may give a segment, which it may
+when a row at or after the head row holds a waiting survivor and a condition
+of "Segments" holds. The strip condition counts only when the head row stays
+where it was, because it is judged from the head row before the move, and it
+is judged again at the next visit otherwise. The third cycle may begin the
+group read. The scheduler rates such a scale, as scanner B does, with
 
 .. math::
 
@@ -169,29 +178,37 @@ where *y*\ :sub:`0` is the scale's head row, *w* is ``rows_written[k]`` and
 *P*\ :sub:`k` is 8, 11, 16, 23, 32, 45, 64, 91 and 128 for scales 0 to 8.
 The lowest *d*\ :sub:`k` of a round wins, and a lower scale wins a tie. The
 choice is made again every nine cycles, and the group read of the chosen
-scale begins at its next visit when a lane is idle and no longer loading a
-band.
+scale begins in the third cycle of its next visit when a lane is idle and no
+longer loading a band. That visit must have read the scale after the
+dispatcher left it, and a ``row_end`` of the scale taken during the first two
+cycles of the visit defers the group read to the following visit. A scale
+whose group is being merged is rated as well once a head of the group has
+passed the band or the window limit has cut the segment, so that the next
+segment of the group is already chosen when the dispatcher leaves. Its
+*y*\ :sub:`0` is then the head row that the group read began with.
 
 The dispatcher first reads the row ends of the group from row *T* - 1 (nine
 cycles), then the first entry of each row and the entry after it. It then
 takes *b* and the band of every head, decides *R* and whether the group may
 close, and sends the first window about 25 cycles after the group read
-began. When the group may not close, which happens only when the scanner is
-in row *L*, the scale is tried again only when a survivor of row *L* arrives
-beyond that *b* + 72, when another condition of "Segments" holds, or when
-the head group changes. A segment goes to the lowest lane that is idle and
-no longer loading a band. An idle lane has an empty window queue of 128
-windows, so it takes the whole segment without holding the transfer.
+began. The lane is taken a cycle before the decision. When the group may not
+close, which happens only when the scanner is in row *L*, the scale is tried
+again only when a survivor of row *L* arrives beyond that *b* + 72, when
+another condition of "Segments" holds, or when the head group changes. A
+segment goes to the lowest lane that is idle and no longer loading a band.
+An idle lane has an empty window queue of 128 windows, so it takes the whole
+segment without holding the transfer.
 
 The windows are merged at one a cycle. The order of the rows' heads is kept
-from one cycle to the next, and only the row that has just given a window
-is compared with the others, so the next window is known a cycle ahead. A
-row taken in two consecutive cycles makes the merge wait a cycle, because
-the entry after its new head is still being read. Each window goes out as
-``window_t`` with its scale, column, row *T* + *o* and score, together with
-``lane_band_top`` = *T* and ``lane_band_rows`` = *R*, and the last window of
-the segment is marked with ``lane_last``. Only one segment is sent at a
-time.
+from one cycle to the next, and only the row that has just given a window is
+compared with the others. The row that goes next is held in a register, the
+row after it is found from the kept order, and the compare of the new head
+only chooses between the two. A row taken in two consecutive cycles makes
+the merge wait a cycle, because the entry after its new head is still being
+read. Each window goes out as ``window_t`` with its scale, column, row *T* +
+*o* and score, together with ``lane_band_top`` = *T* and ``lane_band_rows`` =
+*R*, and the last window of the segment is marked with ``lane_last``. Only
+one segment is sent at a time.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +280,13 @@ would flag an overrun of rows that no window needs.
 
 The head row never passes a waiting survivor or the scanner's row and never
 falls. A lane stops counting in the cycle in which it has received its last
-window and its ``band_loaded`` is high. ``keep_row[k]`` is set at every visit
-of scale *k* and holds between visits, so it follows the lanes and the head
-row with a lag of at most 10 cycles and is never higher than the true
-value. ``keep_row`` is 0 from ``frame_start`` until the scale's first visit.
-It is all ones after reset, after ``frame_abort`` and during a frame with
-``scan_enable`` low, so that the late side holds no strip rows then.
+window and its ``band_loaded`` is high. ``keep_row[k]`` is set at every
+visit of scale *k* and holds between visits, so it follows the lanes with a
+lag of at most 10 cycles and the head row with a lag of at most 12 cycles,
+and it is never higher than the true value. ``keep_row`` is 0 from
+``frame_start`` until the scale's first visit. It is all ones after reset,
+after ``frame_abort`` and during a frame with ``scan_enable`` low, so that
+the late side holds no strip rows then.
 
 The head row of a scale never falls, so a scale's lane terms rise with the
 order of its dispatches and none is above the head row. The lowest lane term

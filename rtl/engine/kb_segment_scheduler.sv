@@ -99,7 +99,7 @@ module kb_segment_scheduler
   function automatic logic [7:0] end_address(scale_t scale, logic [5:0] row);
     if (scale < 4'd2)
       return {1'b0, scale[0], row[5:0]};
-    return 8'd128 + {scale[2:0] - 3'd2, 4'd0} + 8'(row[3:0]);
+    return {1'b1, scale[2:0] - 3'd2, row[3:0]};
   endfunction
 
   // Row-end bits of scales 1 to 8: scale 1 in words 0 to 7, then two words a scale
@@ -109,13 +109,9 @@ module kb_segment_scheduler
     return 5'd8 + {scale[2:0] - 3'd2, 1'b0} + 5'(group[0]);
   endfunction
 
-  // The ring may take the end of row d while row T - 1 stays in it
-  function automatic logic ring_room(scale_t scale, row_t row, group_t head_group);
-    group_t span;
-    span = row[9:3] - head_group;
-    if (scale < 4'd2)
-      return span < 7'd7 || (span == 7'd7 && row[2:0] != 3'd7);
-    return span == 7'd0 || (span == 7'd1 && row[2:0] != 3'd7);
+  // First group whose rows the ring cannot take while row T - 1 of the head group stays in it
+  function automatic group_t ring_group(scale_t scale, group_t head_group);
+    return head_group + ((scale < 4'd2) ? 7'd7 : 7'd1);
   endfunction
 
   // Frame state
@@ -150,8 +146,10 @@ module kb_segment_scheduler
   logic [SCALES-1:0] fresh;
   logic fresh_clear;
   scale_t walk_scale;
+  scale_t judged_scale;
   logic [SCALES-1:0] rows_complete;
-  group_t head_group [SCALES];
+  group_t ring_limit [SCALES];
+  logic [SCALES-1:0] ring_full;
 
   // Survivor regions: scale 0, scale 1, and scales 2 to 8
   logic [REGIONS-1:0] pool_ready;
@@ -197,16 +195,23 @@ module kb_segment_scheduler
   // place at hand, whatever the entry is. A row end of input 1 also waits while
   // input 0 offers one, because both write the row end table.
   logic end_conflict;
+  logic [1:0] ring_closing;
 
   assign end_conflict = survivor_valid[0] && survivor[0].row_end;
+
+  // Scales that take no entry, found before the entry's scale selects one
+  logic [SCALES-1:0] scale_closed;
+
+  always_comb
+    for (int scale = 0; scale < SCALES; scale++)
+      scale_closed[scale] = full[scale] || ring_full[scale] || !pool_ready[scale_region(4'(scale))];
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       scale_t scale;
       scale = input_scale[port];
-      survivor_ready[port] = scanning && !rst && !full[scale] && pool_ready[scale_region(scale)]
-                             && ring_room(scale, input_state[port].rows_done, head_group[scale])
-                             && (port == 0 || !end_conflict);
+      survivor_ready[port] = scanning && !rst && !scale_closed[scale] && (port == 0 || !end_conflict);
+      ring_closing[port] = input_state[port].rows_done == {ring_limit[scale], 3'd6};
       input_fire[port] = survivor_valid[port] && survivor_ready[port];
       input_append[port] = input_fire[port] && !survivor[port].row_end;
       input_end[port] = input_fire[port] && survivor[port].row_end;
@@ -227,23 +232,29 @@ module kb_segment_scheduler
     end
     for (int port = 0; port < 2; port++) begin
       logic [1:0] region;
-      region = scale_region(input_scale[port]);
+      // Give input 1 the region of scale 1 for any scale below 2, so that its
+      // idle entry never overwrites the data of input 0
+      region = (port == 0) ? 2'd0 : (input_scale[port] <= 4'd1) ? 2'd1 : 2'd2;
       next_state[port] = input_state[port];
       ended_word[port] = input_seen_word[port];
       ended_word[port][input_state[port].rows_done[2:0]] = fresh[input_scale[port]]
-                                                           && !(fresh_clear && walk_scale == input_scale[port]);
+                                                           && !(fresh_clear && judged_scale == input_scale[port]);
       next_seen_word[port] = input_seen_word[port];
       if (input_append[port]) begin
         allocate[region] = 1'b1;
         append_write[region] = 1'b1;
-        append_place[region] = input_state[port].open;
-        append_entry[region] = '{linked: 1'b0, next: pool_place[region], x: survivor[port].window.x,
-                                 score: 12'(survivor[port].window.score)};
+      end
+
+      // The data follow the kind of entry, because they are written only when the
+      // entry is taken, which is known late
+      append_place[region] = input_state[port].open;
+      append_entry[region] = '{linked: 1'b0, next: pool_place[region], x: survivor[port].window.x,
+                               score: 12'(survivor[port].window.score)};
+      if (!survivor[port].row_end) begin
         next_state[port].open = pool_place[region];
         next_state[port].last_x = survivor[port].window.x;
         next_state[port].row_seen = 1'b1;
-      end
-      if (input_end[port]) begin
+      end else begin
         next_state[port].rows_done = input_state[port].rows_done + 10'd1;
         next_state[port].row_seen = 1'b0;
         next_seen_word[port] = (input_state[port].rows_done[2:0] == 3'd7) ? '0 : ended_word[port];
@@ -307,6 +318,8 @@ module kb_segment_scheduler
   // Survivors a scale holds, and whether it is full
   logic [SCALES-1:0] stored_zero;
   logic pop;
+  logic dispatching;
+  logic group_more;
   scale_t group_scale;
 
   for (genvar scale = 0; scale < SCALES; scale++) begin : g_stored
@@ -321,13 +334,18 @@ module kb_segment_scheduler
     assign next = stored + ((down && !up) ? '1 : BITS'(up && !down));
     assign stored_zero[scale] = stored == '0;
 
+    // Judge the scale full from the count before the step, which the late pop
+    // then only selects
     always_ff @(posedge clk) begin
       if (clear) begin
         stored <= '0;
         full[scale] <= 1'b0;
       end else begin
         stored <= next;
-        full[scale] <= next == BITS'(scale_places(scale) - 1);
+        if (up && !down)
+          full[scale] <= stored == BITS'(scale_places(scale) - 2);
+        else if (down && !up)
+          full[scale] <= 1'b0;
       end
     end
   end
@@ -339,12 +357,17 @@ module kb_segment_scheduler
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     // A read and a write of the same place never coincide, because a place is
     // read only while it is listed or stacked and written only while it is open
-    // or being freed
+    // or being freed. The write is registered and lands a cycle late, which is
+    // safe because a group read never takes a survivor that has just arrived and
+    // the stack is read back only after the group that freed its top has ended.
     (* no_rw_check *) entry_t memory [PLACES];
     entry_t data;
     logic write;
     place_t write_place;
     entry_t write_entry;
+    logic write_pending;
+    place_t pending_place;
+    entry_t pending_entry;
     place_t read_place;
 
     place_t cache [CACHE];
@@ -356,12 +379,16 @@ module kb_segment_scheduler
     logic refill;
     logic spill;
     logic [2:0] kept;
+    logic ready;
 
-    assign pool_ready[region] = cache_count != 0 || !fresh_place[10];
+    assign pool_ready[region] = ready;
     assign pool_place[region] = (cache_count != 0) ? cache[0] : fresh_place[9:0];
-    assign refill = cache_count == 3'd0 && stack_full && !refill_pending && !list_owned[region];
-    assign kept = cache_count - 3'(allocate[region] && cache_count != 0) + 3'(refill_pending);
-    assign spill = release_place[region] && kept == 3'(CACHE);
+    assign refill = cache_count == 3'd0 && stack_full && !refill_pending && !write_pending
+                    && !list_owned[region];
+    // Decide the spill for both outcomes of the input, which arrives late
+    assign kept = cache_count + 3'(refill_pending);
+    assign spill = release_place[region]
+                   && (allocate[region] ? kept - 3'(cache_count != 0) == 3'(CACHE) : kept == 3'(CACHE));
 
     // A spill never meets an append, because the cache is full only while nothing
     // is taken, and never meets a refill, which starts only with the cache empty
@@ -373,8 +400,10 @@ module kb_segment_scheduler
     assign read_place = list_owned[region] ? list_place : stack_top;
 
     always_ff @(posedge clk) begin
-      if (write)
-        memory[write_place] <= write_entry;
+      pending_place <= write_place;
+      pending_entry <= write_entry;
+      if (write_pending)
+        memory[pending_place] <= pending_entry;
       data <= memory[read_place];
     end
 
@@ -386,16 +415,20 @@ module kb_segment_scheduler
         fresh_place <= (region < 2) ? 11'd1 : 11'(SCALES - 2);
         stack_full <= 1'b0;
         refill_pending <= 1'b0;
+        write_pending <= 1'b0;
+        ready <= 1'b1;
       end else begin
         logic [2:0] count;
+        logic [10:0] unused;
         count = cache_count;
+        unused = fresh_place;
 
         // take a place for a survivor
         if (allocate[region]) begin
           if (count != 0)
             count = count - 3'd1;
           else
-            fresh_place <= fresh_place + 11'd1;
+            unused = unused + 11'd1;
         end
 
         // take back a place from the stack
@@ -418,7 +451,10 @@ module kb_segment_scheduler
         end
 
         refill_pending <= refill;
+        write_pending <= write;
         cache_count <= count;
+        fresh_place <= unused;
+        ready <= count != 0 || !unused[10];
       end
     end
   end
@@ -433,15 +469,17 @@ module kb_segment_scheduler
   logic any_lane;
   logic [2:0] free_lane;
 
+  // A lane turns busy only by a dispatch, which leaves the dispatcher away from
+  // IDLE for longer than this register's lag
+  always_ff @(posedge clk)
+    any_lane <= (lane_idle & ~lane_loading) != '0;
+
   always_comb begin
-    any_lane = 1'b0;
     free_lane = '0;
     for (int lane = LATE_LANES - 1; lane >= 0; lane--) begin
       lane_counted[lane] = lane_loading[lane] && !(lane_sent[lane] && lane_band_loaded[lane]);
-      if (lane_idle[lane] && !lane_loading[lane]) begin
-        any_lane = 1'b1;
+      if (lane_idle[lane] && !lane_loading[lane])
         free_lane = 3'(lane);
-      end
     end
   end
 
@@ -474,137 +512,274 @@ module kb_segment_scheduler
       group_valid[group_scale] <= 1'b1;
   end
 
-  // Walk the scales, one a cycle: move the head row, find the candidates, rate
-  // them by strip deadline and take the lanes into keep_row
+  // Walk the scales, one a cycle, in three stages: read the scale's state, judge
+  // its head group, then start a group read. The judging stage moves the head
+  // row, the last stage sets the ring limit and takes the lanes into keep_row.
   row_t head_table_walk [16];
   logic [SCALES-1:0] head_valid;
-  row_t walk_head;
-  input_state_t walk_state;
-  group_state_t walk_group;
-  logic walk_group_valid;
-  logic [7:0] walk_seen_word;
-  row_t walk_height;
-  row_t walk_written;
+  row_t read_head;
+  input_state_t read_state;
+  group_state_t read_group;
+  logic [7:0] read_seen_word;
   logic walk_busy;
+
+  always_comb begin
+    read_head = head_valid[walk_scale] ? head_table_walk[walk_scale] : '0;
+    if (walk_scale == 4'd0)
+      read_state = zero_state;
+    else
+      read_state = rest_valid[walk_scale] ? rest_state_walk[walk_scale]
+                                          : '{rows_done: '0, open: first_place(walk_scale),
+                                              last_x: '0, row_seen: 1'b0};
+    read_group = group_table[walk_scale];
+    read_seen_word = (walk_scale == 4'd0) ? zero_seen_table[read_head[5:3]]
+                                          : rest_seen_table[seen_address(walk_scale, read_head[5:3])];
+  end
+
+  // Read stage
+  scale_t visit_scale;
+  logic visit_valid;
+  row_t visit_head;
+  group_t visit_next_group;
+  input_state_t visit_state;
+  logic [3:0] visit_touched;
+  logic [GROUP-1:0] visit_touched_rows;
+  logic [GROUP-1:0] visit_open_rows;
+  logic [GROUP-1:0] visit_ended_rows;
+  logic [GROUP-1:0] visit_current_rows;
+  logic [GROUP-1:0] visit_remaining;
+  logic visit_blocked;
+  logic [7:0] visit_seen_word;
+  logic visit_same_group;
+  logic visit_complete;
+  logic visit_last_row;
+  logic [11:0] visit_limit;
+  logic [11:0] visit_deadline_row;
+  row_t visit_written;
+  logic visit_full;
+  logic visit_fresh;
+  logic visit_appended;
+  logic visit_ended;
+  logic visit_busy;
+  logic [1:0] walk_input;
+  logic [1:0] judge_input;
+
+  // Entries that the read stage misses: a survivor or a row end of the read scale
+  always_comb begin
+    logic port;
+    port = walk_scale != 4'd0;
+    walk_input[0] = input_append[port] && input_scale[port] == walk_scale;
+    walk_input[1] = input_end[port] && input_scale[port] == walk_scale;
+    port = visit_scale != 4'd0;
+    judge_input[0] = input_append[port] && input_scale[port] == visit_scale;
+    judge_input[1] = input_end[port] && input_scale[port] == visit_scale;
+  end
+
+  // Last window row of the scale read next, from the height of the scale after
+  // it, so that the read stage only compares. The two visits after a clear read
+  // rows that the new frame's heights have not reached yet, so they are void.
+  scale_t next_scale;
+  scale_t later_scale;
+  row_t later_height;
+  logic signed [11:0] last_window_row;
+  logic cleared;
+
+  assign next_scale = (walk_scale == 4'(SCALES - 1)) ? 4'd0 : walk_scale + 4'd1;
+  assign later_scale = (next_scale == 4'(SCALES - 1)) ? 4'd0 : next_scale + 4'd1;
+
+  always_ff @(posedge clk) begin
+    later_height <= frame_config.height[later_scale];
+    last_window_row <= $signed(12'(later_height)) - 12'(WINDOW);
+    cleared <= clear;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [GROUP-1:0] touched_rows;
+    logic group_match;
+    group_match = group_valid[walk_scale] && read_group.group == read_head[9:3];
+    for (int row = 0; row < GROUP; row++) begin
+      touched_rows[row] = group_match && 4'(row) < read_group.touched;
+      visit_open_rows[row] <= group_match && read_group.open_row && 4'(row) == read_group.touched - 4'd1;
+      visit_ended_rows[row] <= read_state.rows_done[9:3] != read_head[9:3] || 3'(row) < read_state.rows_done[2:0];
+      visit_current_rows[row] <= read_state.rows_done[9:3] == read_head[9:3] && 3'(row) == read_state.rows_done[2:0];
+    end
+    visit_touched_rows <= touched_rows;
+    visit_scale <= walk_scale;
+    visit_valid <= !clear && !cleared;
+    visit_head <= read_head;
+    visit_next_group <= read_head[9:3] + 7'd1;
+    visit_state <= read_state;
+    visit_touched <= (group_valid[walk_scale] && read_group.group == read_head[9:3]) ? read_group.touched : '0;
+    visit_remaining <= read_group.remaining;
+    visit_blocked <= group_valid[walk_scale] && read_group.group == read_head[9:3] && read_group.blocked;
+    visit_seen_word <= read_seen_word;
+    visit_same_group <= read_state.rows_done[9:3] == read_head[9:3];
+    visit_complete <= $signed(12'(read_state.rows_done)) > last_window_row;
+    visit_last_row <= read_state.rows_done[2:0] == 3'd7 || $signed(12'(read_state.rows_done)) == last_window_row;
+    visit_limit <= read_group.limit;
+    visit_deadline_row <= 12'(read_head) + 12'(strip_rows(int'(walk_scale)));
+    visit_written <= rows_written[walk_scale];
+    visit_full <= full[walk_scale];
+    visit_fresh <= fresh[walk_scale];
+    visit_appended <= walk_input[0];
+    visit_ended <= walk_input[1];
+    visit_busy <= walk_busy;
+  end
+
+  // Judging stage: rows of the head group still holding survivors, where the
+  // head must stop, and the close conditions
+  logic judge_busy;
   logic [3:0] walk_touched;
   logic [GROUP-1:0] walk_waiting;
   logic [GROUP-1:0] walk_stop;
   row_t walk_next_head;
+  logic [GROUP-1:0] stop_from;
+  logic [2:0] stop_row;
   logic walk_last_done;
-  logic walk_last_row;
   logic walk_guard;
   logic walk_candidate;
-  logic walk_complete;
   logic [3:0] walk_ended;
-  logic signed [10:0] walk_slack;
+  logic signed [11:0] walk_slack;
+
+  assign judge_busy = visit_busy || (dispatching && group_scale == visit_scale);
 
   always_comb begin
-    walk_head = head_valid[walk_scale] ? head_table_walk[walk_scale] : '0;
-    if (walk_scale == 4'd0)
-      walk_state = zero_state;
-    else
-      walk_state = rest_valid[walk_scale] ? rest_state_walk[walk_scale]
-                                          : '{rows_done: '0, open: first_place(walk_scale),
-                                              last_x: '0, row_seen: 1'b0};
-    walk_group = group_table[walk_scale];
-    walk_group_valid = group_valid[walk_scale] && walk_group.group == walk_head[9:3];
-    walk_seen_word = (walk_scale == 4'd0) ? zero_seen_table[walk_head[5:3]]
-                                          : rest_seen_table[seen_address(walk_scale, walk_head[5:3])];
-    walk_height = frame_config.height[walk_scale];
-    walk_written = rows_written[walk_scale];
-    walk_touched = walk_group_valid ? walk_group.touched : '0;
-
-    // rows of the head group still holding survivors, and where the head must stop
+    walk_touched = visit_touched;
     for (int row = 0; row < GROUP; row++) begin
-      logic ended;
-      logic current;
-      logic touched;
-      logic open_row;
-      ended = walk_state.rows_done[9:3] != walk_head[9:3] || 3'(row) < walk_state.rows_done[2:0];
-      current = walk_state.rows_done[9:3] == walk_head[9:3] && 3'(row) == walk_state.rows_done[2:0];
-      touched = 4'(row) < walk_touched;
-      open_row = touched && walk_group.open_row && 4'(row) == walk_touched - 4'd1;
-      if (ended)
-        walk_waiting[row] = touched ? walk_group.remaining[row] || (open_row && walk_seen_word[row])
-                                    : walk_seen_word[row];
+      if (visit_ended_rows[row])
+        walk_waiting[row] = visit_touched_rows[row]
+                            ? visit_remaining[row] || (visit_open_rows[row] && visit_seen_word[row])
+                            : visit_seen_word[row];
       else
-        walk_waiting[row] = current && ((touched && walk_group.remaining[row]) || fresh[walk_scale]);
-      walk_stop[row] = walk_waiting[row] || !ended;
+        walk_waiting[row] = visit_current_rows[row]
+                            && ((visit_touched_rows[row] && visit_remaining[row]) || visit_fresh);
+      walk_stop[row] = walk_waiting[row] || !visit_ended_rows[row];
     end
 
-    walk_next_head = {walk_head[9:3] + 7'd1, 3'd0};
-    for (int row = GROUP - 1; row >= 0; row--)
-      if (walk_stop[row] && 3'(row) >= walk_head[2:0])
-        walk_next_head = {walk_head[9:3], 3'(row)};
+    // first stop at or after the head row, or the next group
+    stop_from = walk_stop & (8'hff << visit_head[2:0]);
+    stop_row[2] = stop_from[3:0] == '0;
+    stop_row[1] = stop_row[2] ? stop_from[5:4] == '0 : stop_from[1:0] == '0;
+    stop_row[0] = !stop_from[{stop_row[2:1], 1'b0}];
+    walk_next_head = (stop_from != '0) ? {visit_head[9:3], stop_row} : {visit_next_group, 3'd0};
 
-    // close conditions of the head group
-    walk_complete = 11'(walk_state.rows_done) + 11'(WINDOW) > 11'(walk_height);
-    walk_last_done = walk_state.rows_done[9:3] != walk_head[9:3] || walk_complete;
-    walk_last_row = walk_state.rows_done[2:0] == 3'd7
-                    || 11'(walk_state.rows_done) + 11'(WINDOW) == 11'(walk_height);
-    walk_ended = (walk_state.rows_done[9:3] != walk_head[9:3]) ? 4'(GROUP) : 4'(walk_state.rows_done[2:0]);
-    walk_slack = 11'(walk_head) + 11'(strip_rows(int'(walk_scale))) - 11'(walk_written);
-    walk_guard = walk_slack <= $signed(11'(GUARD_ROWS));
-    walk_candidate = walk_waiting[walk_head[2:0]] && !walk_busy
-                     && (walk_last_done || full[walk_scale] || walk_guard
-                         || (walk_last_row && walk_state.row_seen
-                             && (!walk_group_valid || !walk_group.blocked
-                                 || 12'(walk_state.last_x) > walk_group.limit)));
+    walk_last_done = !visit_same_group || visit_complete;
+    walk_ended = visit_same_group ? 4'(visit_state.rows_done[2:0]) : 4'(GROUP);
+    walk_slack = $signed(visit_deadline_row) - $signed(12'(visit_written));
+    walk_guard = walk_slack <= $signed(12'(GUARD_ROWS)) && walk_waiting[visit_head[2:0]];
+
+    // A waiting row at or after the head is the row the head moves to, because
+    // the rows that have not ended lie above every ended row. The guard holds
+    // only for a head that stays, because it was judged from the head before
+    // the move.
+    walk_candidate = (walk_waiting & (8'hff << visit_head[2:0])) != '0 && !judge_busy
+                     && (walk_last_done || visit_full || walk_guard
+                         || (visit_last_row && visit_state.row_seen
+                             && (!visit_blocked || 12'(visit_state.last_x) > visit_limit)));
+  end
+
+  // Judged scale, for the group read, the rating and keep_row
+  logic judged_valid;
+  logic judged_candidate;
+  logic judged_rated;
+  group_t judged_group;
+  row_t judged_keep;
+  logic judged_moved;
+  logic [3:0] judged_ended;
+  logic [3:0] judged_touched;
+  place_t judged_open;
+  column_t judged_last_x;
+  logic judged_seen;
+  logic judged_done;
+  logic judged_last_row;
+  logic judged_guard;
+  logic judged_fresh_clear;
+  row_t judged_written;
+
+  always_ff @(posedge clk) begin
+    judged_scale <= visit_scale;
+    judged_valid <= visit_valid && !clear;
+    // A row end that the read stage missed would leave the ended row's flag set by
+    // survivors that this group read takes, so that scale waits for its next visit
+    judged_candidate <= visit_valid && walk_candidate && !visit_ended && !judge_input[1] && !clear;
+    // Rate the scale being dispatched while its group keeps survivors for a
+    // further segment, so that the choice is ready when the dispatcher leaves
+    judged_rated <= visit_valid && (walk_candidate || (group_more && group_scale == visit_scale)) && !clear;
+    judged_group <= visit_head[9:3];
+    judged_keep <= judge_busy ? visit_head : walk_next_head;
+    judged_moved <= visit_valid && !judge_busy && !clear;
+    judged_ended <= walk_ended;
+    judged_touched <= walk_touched;
+    judged_open <= visit_state.open;
+    judged_last_x <= visit_state.last_x;
+    judged_seen <= visit_state.row_seen;
+    judged_done <= walk_last_done;
+    judged_last_row <= visit_last_row;
+    judged_guard <= walk_guard;
+    // The read stage missed a survivor that arrived while it read, so the
+    // scanner's row keeps its fresh flag then
+    judged_fresh_clear <= visit_same_group && !visit_appended && !judge_input[0];
+    judged_written <= visit_written;
+  end
+
+  // Move the head row, and open the ring when the head group moves on
+  always_ff @(posedge clk) begin
+    if (visit_valid && !judge_busy)
+      head_table_walk[visit_scale] <= walk_next_head;
   end
 
   always_ff @(posedge clk) begin
-    if (!walk_busy) begin
-      head_table_walk[walk_scale] <= walk_next_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst)
       walk_scale <= '0;
+    else
+      walk_scale <= next_scale;
+    if (clear) begin
       head_valid <= '0;
       rows_complete <= '0;
+      ring_full <= '0;
       for (int scale = 0; scale < SCALES; scale++)
-        head_group[scale] <= '0;
+        ring_limit[scale] <= ring_group(4'(scale), '0);
     end else begin
-      walk_scale <= (walk_scale == 4'(SCALES - 1)) ? 4'd0 : walk_scale + 4'd1;
-      if (!walk_busy) begin
-        head_valid[walk_scale] <= 1'b1;
-        head_group[walk_scale] <= walk_next_head[9:3];
+      for (int port = 0; port < 2; port++)
+        if (input_end[port] && ring_closing[port])
+          ring_full[input_scale[port]] <= 1'b1;
+      if (visit_valid && !judge_busy)
+        head_valid[visit_scale] <= 1'b1;
+      if (judged_moved) begin
+        ring_limit[judged_scale] <= ring_group(judged_scale, judged_keep[9:3]);
+        if (judged_keep[9:3] != judged_group)
+          ring_full[judged_scale] <= 1'b0;
       end
-      if (walk_complete)
-        rows_complete[walk_scale] <= 1'b1;
+      if (visit_valid && visit_complete)
+        rows_complete[visit_scale] <= 1'b1;
     end
   end
 
-  // Lowest row of the lanes loading a segment of the walked scale. A scale's
+  // Lowest row of the lanes loading a segment of the judged scale. A scale's
   // dispatches carry its head row, which never falls, so the oldest such lane has
   // the lowest row, and that row is never above the head row.
-  logic [LATE_LANES-1:0] walk_lanes;
+  logic [LATE_LANES-1:0] keep_lanes;
   logic [LATE_LANES-1:0] oldest_lane;
-  row_t walk_lane_row;
+  row_t keep_lane_row;
   scale_t keep_scale;
   row_t keep_head;
-  row_t keep_lane_row;
-  logic keep_lane;
   logic keep_visit;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LATE_LANES; lane++)
-      walk_lanes[lane] = lane_counted[lane] && lane_scale[lane] == walk_scale;
-    walk_lane_row = '0;
-    for (int lane = 0; lane < LATE_LANES; lane++) begin
-      oldest_lane[lane] = walk_lanes[lane] && (walk_lanes & lane_older[lane]) == '0;
-      if (oldest_lane[lane])
-        walk_lane_row = walk_lane_row | lane_y[lane];
-    end
+      keep_lanes[lane] <= lane_counted[lane] && lane_scale[lane] == judged_scale;
+    keep_scale <= judged_scale;
+    keep_head <= judged_keep;
+    keep_visit <= judged_valid && !clear;
   end
 
-  always_ff @(posedge clk) begin
-    keep_scale <= walk_scale;
-    keep_head <= walk_busy ? walk_head : walk_next_head;
-    keep_lane_row <= walk_lane_row;
-    keep_lane <= walk_lanes != '0;
-    keep_visit <= !clear;
+  always_comb begin
+    keep_lane_row = '0;
+    for (int lane = 0; lane < LATE_LANES; lane++) begin
+      oldest_lane[lane] = keep_lanes[lane] && (keep_lanes & lane_older[lane]) == '0;
+      if (oldest_lane[lane])
+        keep_lane_row = keep_lane_row | lane_y[lane];
+    end
   end
 
   // A frame that is not scanned holds no strip rows
@@ -619,7 +794,7 @@ module kb_segment_scheduler
       else if (frame_start)
         keep_row[scale] <= '0;
       else if (keep_visit && keep_scale == 4'(scale))
-        keep_row[scale] <= keep_lane ? keep_lane_row : keep_head;
+        keep_row[scale] <= (keep_lanes != '0) ? keep_lane_row : keep_head;
     end
   end
 
@@ -640,16 +815,18 @@ module kb_segment_scheduler
   logic choice_taken;
 
   always_ff @(posedge clk) begin
-    // slack rows of the walked scale
-    if (walk_slack <= 11'sd0)
+    // slack rows of the judged scale, from its head row after the move
+    logic signed [11:0] slack;
+    slack = $signed(12'(judged_keep) + 12'(strip_rows(int'(judged_scale)))) - $signed(12'(judged_written));
+    if (slack[11] || slack == '0)
       rated_rows <= 7'd1;
-    else if (walk_slack > 11'sd64)
+    else if (slack[10:7] != '0 || (slack[6] && slack[5:0] != '0))
       rated_rows <= 7'd64;
     else
-      rated_rows <= 7'(walk_slack);
-    rated_period <= row_period(int'(walk_scale));
-    rated_scale <= walk_scale;
-    rated_candidate <= walk_candidate && !clear;
+      rated_rows <= 7'(slack);
+    rated_period <= row_period(int'(judged_scale));
+    rated_scale <= judged_scale;
+    rated_candidate <= judged_rated && !clear;
 
     // multiply by the period
     rating <= 15'(rated_rows) * 15'(rated_period);
@@ -688,19 +865,14 @@ module kb_segment_scheduler
   } state_t;
 
   typedef struct packed {
-    logic last;
-    place_t next;
-    column_t x;
-    logic signed [11:0] score;
-  } head_t;
-
-  typedef struct packed {
     place_t next;
     column_t x;
     logic signed [11:0] score;
   } head_entry_t;
 
   state_t state;
+  logic deciding;
+  logic band_check;
   logic [4:0] step;
   row_t group_top;
   logic [1:0] group_region;
@@ -715,9 +887,10 @@ module kb_segment_scheduler
   logic [3:0] snap_ended;
   logic [3:0] snap_started;
 
-  assign choice_taken = state == IDLE && choice_valid && choice_scale == walk_scale && walk_candidate
+  assign choice_taken = state == IDLE && choice_valid && choice_scale == judged_scale && judged_candidate
                         && any_lane && scanning && !clear;
-  assign walk_busy = state != IDLE && group_scale == walk_scale;
+  assign dispatching = state != IDLE;
+  assign walk_busy = dispatching && group_scale == walk_scale;
 
   // Heads of the group's rows left by earlier segments
   place_t row_head_table [SCALES * GROUP];
@@ -725,11 +898,11 @@ module kb_segment_scheduler
   logic [6:0] head_write_address;
   place_t head_write_place;
   place_t table_head;
-  logic [2:0] lowest_index;
+  logic [2:0] merge_index;
   logic [2:0] open_index;
+  logic [5:0] end_row;
 
-  assign table_head = row_head_table[7'(group_scale) * 7'(GROUP)
-                                    + 7'((state == LOAD) ? open_index : lowest_index)];
+  assign table_head = row_head_table[{group_scale, (state == LOAD) ? open_index : merge_index}];
 
   always_ff @(posedge clk) begin
     if (head_write)
@@ -745,9 +918,13 @@ module kb_segment_scheduler
   logic [GROUP-1:0] second_pending;
   logic [GROUP-1:0] in_band;
   head_entry_t head_memory [GROUP];
-  head_t second_memory [GROUP];
+  head_entry_t second_memory [2 * GROUP];
   logic [GROUP-1:0] ahead [GROUP];
   logic [11:0] limit;
+  column_t load_low_x;
+  logic load_any;
+  logic band_any;
+  logic decide_close;
   logic [3:0] segment_rows;
   logic [2:0] segment_lane;
   logic [7:0] sent_count;
@@ -756,6 +933,9 @@ module kb_segment_scheduler
   place_t current_start;
   logic current_started;
   logic land_valid;
+  logic land_request;
+  logic land_check;
+  place_t land_start;
   logic [2:0] land_index;
   place_t land_end;
   // The free stack's link flag of a list entry is never read
@@ -765,20 +945,46 @@ module kb_segment_scheduler
 
   assign land_data = region_data[group_region];
 
-  // Lowest head of the rows taking part: the one ordered before every other
+  // The first read of a row during the group read lands only when the row is not
+  // empty, which is known from its end only when the read lands
+  assign land_valid = land_request && !(land_check && land_start == land_end);
+
+  // Lowest head of the rows taking part: the one ordered before every other.
+  // While merging, the row that goes next is held in pick_row, and the row after
+  // it is found from the order, so that a window only has to be compared with the
+  // next row's new head.
   logic [GROUP-1:0] taking;
   logic [GROUP-1:0] lowest;
-  logic any_taking;
+  logic [GROUP-1:0] others;
+  logic [GROUP-1:0] runner_up;
+  logic [GROUP-1:0] pick_row;
+  logic [GROUP-1:0] pick_upper;
+  logic merge_any;
+  logic segment_full;
+  logic [2:0] lowest_index;
+  logic [2:0] runner_up_index;
 
   always_comb begin
     taking = head_present & ((state == LOAD) ? '1 : in_band);
+    others = taking & ~pick_row;
+    lowest_index = '0;
+    runner_up_index = '0;
     for (int row = 0; row < GROUP; row++) begin
       lowest[row] = taking[row];
-      for (int other = 0; other < GROUP; other++)
+      runner_up[row] = others[row];
+      for (int other = 0; other < GROUP; other++) begin
+        logic goes_first;
+        goes_first = (row < other) ? ahead[row][other] : !ahead[other][row];
         if (other != row && taking[other])
-          lowest[row] = lowest[row] && ((row < other) ? ahead[row][other] : !ahead[other][row]);
+          lowest[row] = lowest[row] && goes_first;
+        if (other != row && others[other])
+          runner_up[row] = runner_up[row] && goes_first;
+      end
+      if (lowest[row])
+        lowest_index = lowest_index | 3'(row);
+      if (runner_up[row])
+        runner_up_index = runner_up_index | 3'(row);
     end
-    any_taking = taking != '0;
   end
 
   // Selected row: the lowest head while merging, the loaded row during the load.
@@ -787,22 +993,27 @@ module kb_segment_scheduler
   logic [2:0] advance_index;
   logic advance;
   head_entry_t advance_head;
-  head_t advance_second;
+  head_entry_t advance_second;
+  logic advance_second_last;
   logic advance_second_pending;
   place_t advance_end;
 
   assign advance_head = head_memory[advance_index];
-  assign advance_second = second_memory[advance_index];
+  // While the band is checked, the read returns the limit stored after the rows,
+  // so that no select sits in front of the order compares
+  assign advance_second = second_memory[{band_check, advance_index}];
   assign advance_end = row_end[advance_index];
-  assign advance_second_pending = (advance_row & second_pending) != '0;
+  assign advance_second_last = advance_second.next == advance_end;
+  assign advance_second_pending = second_pending[merge_index];
 
   // Entries of the rows and their list ends
   assign row_end_write = state == LOAD && step >= 5'd2 && step <= 5'd9;
 
   always_ff @(posedge clk) begin
     if (land_valid)
-      second_memory[land_index] <= '{last: land_data.next == land_end, next: land_data.next, x: land_data.x,
-                                     score: land_data.score};
+      second_memory[{1'b0, land_index}] <= '{next: land_data.next, x: land_data.x, score: land_data.score};
+    else if (state == LOAD && step == 5'd19)
+      second_memory[4'd8] <= '{next: '0, x: limit[10:0], score: '0};
     if (advance)
       head_memory[advance_index] <= '{next: advance_second.next, x: advance_second.x,
                                      score: advance_second.score};
@@ -813,19 +1024,15 @@ module kb_segment_scheduler
   // Order the incoming head against every other head: ahead[a][b], kept for
   // a < b, when row a goes first, the upper row first on a tie. The same
   // compares give the band of every head against the limit.
-  column_t order_x;
   logic [GROUP-1:0] order_first;
-  logic [GROUP-1:0] order_row;
   logic order_in_band;
 
   always_comb begin
-    order_x = (state == DECIDE) ? limit[10:0] : advance_second.x;
-    order_row = (state == DECIDE) ? '0 : advance_row;
-    for (int row = 0; row < GROUP; row++) begin
-      logic upper;
-      upper = (order_row & ((GROUP'(1) << row) - GROUP'(1))) != '0;
-      order_first[row] = {order_x, !upper} < {head_x[row], 1'b1};
-    end
+    // A row that takes no part in the merge reads as ordered after the new head,
+    // which leaves merge_keeps a plain AND of the compares
+    for (int row = 0; row < GROUP; row++)
+      order_first[row] = {1'b0, advance_second.x, !pick_upper[row]}
+                         < {!band_check && !others[row], head_x[row], 1'b1};
     order_in_band = 12'(advance_second.x) <= limit;
   end
 
@@ -845,36 +1052,89 @@ module kb_segment_scheduler
   logic output_valid;
   logic output_last;
   dispatch_t output_window;
+  logic [LATE_LANES-1:0] output_lanes;
   logic output_taken;
 
-  always_comb begin
-    lowest_index = '0;
-    for (int row = 0; row < GROUP; row++)
-      if (lowest[row])
-        lowest_index = lowest_index | 3'(row);
-  end
-
-  assign output_taken = output_valid && lane_ready[output_window.lane];
+  assign output_taken = output_valid && (lane_ready & output_lanes) != '0;
   assign held_moves = held_valid && (!output_valid || output_taken);
-  assign held_last = !any_taking || sent_count == 8'(LATE_SEGMENT_WINDOWS);
-  assign pop = state == MERGE && any_taking && sent_count != 8'(LATE_SEGMENT_WINDOWS)
-               && !advance_second_pending && (!held_valid || held_moves);
+  assign held_last = !merge_any || segment_full;
+  assign pop = state == MERGE && merge_any && !segment_full && !advance_second_pending
+               && (!held_valid || held_moves);
 
-  // Load step of a row: the second entry of row (step - 11) moves into its head
+  // Load step of a row: the second entry of row (step - 10) moves into its head.
+  // pick_row holds that row during the load, and none while deciding.
   logic load_shift;
 
-  assign load_shift = state == LOAD && step >= 5'd11 && step <= 5'd18;
+  always_comb begin
+    advance_row = pick_row;
+    advance_index = merge_index;
+    advance = pop || (load_shift && advance_second_pending == 1'b0);
+  end
+
+  // A segment leaves survivors of its group when a head has passed the band or
+  // the window limit has cut it
+  assign group_more = state == MERGE && ((head_present & ~in_band) != '0 || segment_full);
+
+  // The merged row goes next again when its new head is in the band and goes
+  // before the head of every other row taking part. The two halves of the order
+  // are kept as nets of their own to keep the logic after the compares shallow.
+  logic merge_keeps;
+  (* keep *) logic order_low;
+  (* keep *) logic order_high;
+
+  assign order_low = &order_first[3:0];
+  assign order_high = &order_first[7:4];
+  assign merge_keeps = second_present[merge_index] && order_in_band && order_low && order_high;
+
+  // Next picked row: the load row during the load, the lowest head from the
+  // decision on, then the runner-up whenever the merged row does not go next
+  // again. The late merge_keeps only selects between holding and the new row.
+  function automatic logic [GROUP-1:0] rows_above(logic [GROUP-1:0] rows);
+    logic [GROUP-1:0] above;
+    above[0] = 1'b0;
+    for (int row = 1; row < GROUP; row++)
+      above[row] = above[row - 1] || rows[row - 1];
+    return above;
+  endfunction
+
+  logic pick_keep;
+  logic [GROUP-1:0] pick_other;
+  logic [2:0] pick_other_index;
+  logic pick_other_any;
 
   always_comb begin
-    advance_row = '0;
-    advance_index = lowest_index;
-    if (state == MERGE) begin
-      advance_row = lowest;
-    end else if (load_shift) begin
-      advance_index = 3'(step - 5'd11);
-      advance_row[advance_index] = 1'b1;
+    logic hold;
+    hold = 1'b0;
+    pick_other = runner_up;
+    pick_other_index = runner_up_index;
+    pick_other_any = others != '0;
+    case (state)
+      IDLE: begin
+        hold = !choice_taken;
+        pick_other = '0;
+      end
+      LOAD: begin
+        pick_other = (step == 5'd9) ? GROUP'(1) : pick_row << 1;
+        pick_other_index = (step == 5'd19) ? 3'd0 : 3'(step - 5'd9);
+      end
+      DECIDE: begin
+        hold = !deciding;
+        pick_other = lowest;
+        pick_other_index = lowest_index;
+        pick_other_any = taking != '0;
+      end
+      default: hold = !pop;
+    endcase
+    pick_keep = hold || (state == MERGE && merge_keeps);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pick_keep) begin
+      pick_row <= pick_other;
+      pick_upper <= rows_above(pick_other);
+      merge_index <= pick_other_index;
+      merge_any <= pick_other_any;
     end
-    advance = pop || (load_shift && advance_second_pending == 1'b0);
   end
 
   // List reads: the first entry of a row during the group read, then the entry
@@ -885,9 +1145,9 @@ module kb_segment_scheduler
     list_read = 1'b0;
     list_place = advance_second.next;
     if (state == LOAD && step >= 5'd2 && step <= 5'd9) begin
-      list_read = current_started && current_start != ((4'(step - 5'd2) < snap_ended) ? end_data : snap_open);
+      list_read = current_started;
       list_place = current_start;
-    end else if (advance && (advance_row & second_present) != '0 && !advance_second.last) begin
+    end else if (advance && (advance_row & second_present) != '0 && !advance_second_last) begin
       list_read = 1'b1;
     end
     for (int region = 0; region < REGIONS; region++)
@@ -902,19 +1162,15 @@ module kb_segment_scheduler
   end
 
   // Group state left behind: rows read, rows with survivors left, the open row
-  logic deciding;
   logic group_leave;
 
-  assign deciding = state == DECIDE && step == 5'd21;
+  assign deciding = state == DECIDE && step[0];
 
-  logic decide_close;
   logic [3:0] touched_rows;
 
   always_comb begin
     touched_rows = snap_started;
-    decide_close = snap_done || full[group_scale] || snap_guard
-                   || (snap_last_row && snap_seen && 12'(snap_last_x) > limit);
-    group_leave = (deciding && !(decide_close && any_taking)) || (held_moves && held_last);
+    group_leave = (deciding && !(decide_close && band_any)) || (held_moves && held_last);
     group_write = group_leave;
     group_written = '{group: group_top[9:3], touched: touched_rows,
                       open_row: snap_ended != 4'(GROUP),
@@ -934,36 +1190,37 @@ module kb_segment_scheduler
     band_rows = (deepest == 3'd0) ? 4'd6 : (deepest <= 3'd4) ? 4'd7 : 4'd8;
   end
 
-  // Head table writes: the start of every row read, then the head a window leaves
+  // Head table writes: the start of every row read, then the head a window
+  // leaves. The row end table's output arrives late, so it is chosen last.
   always_comb begin
-    head_write = 1'b0;
-    head_write_address = 7'(group_scale) * 7'(GROUP) + 7'(open_index);
-    head_write_place = '0;
-    if (state == LOAD && step >= 5'd1 && step <= 5'd8) begin
-      head_write = 4'(open_index) < snap_started;
-      head_write_place = (4'(open_index) < snap_touched) ? table_head
-                       : (group_top == '0 && open_index == '0) ? first_place(group_scale) : end_data;
-    end else if (pop) begin
-      head_write = 1'b1;
-      head_write_address = 7'(group_scale) * 7'(GROUP) + 7'(lowest_index);
-      head_write_place = advance_head.next;
-    end
+    logic row_step;
+    logic from_table;
+    logic from_end;
+    place_t early_place;
+    row_step = state == LOAD && step >= 5'd1 && step <= 5'd8;
+    from_table = 4'(open_index) < snap_touched;
+    from_end = row_step && !from_table && !(group_top == '0 && open_index == '0);
+    early_place = !row_step ? advance_head.next : from_table ? table_head : first_place(group_scale);
+    head_write = row_step ? 4'(open_index) < snap_started : pop;
+    head_write_address = {group_scale, row_step ? open_index : merge_index};
+    head_write_place = from_end ? end_data : early_place;
   end
 
-  assign open_index = 3'(step - 5'd1);
-  assign end_read_address = end_address(group_scale, 6'(group_top + row_t'(step) - 10'd1));
+  assign end_read_address = end_address(group_scale, end_row);
 
   // Dispatch start, for the lanes
   logic dispatch_start;
 
-  assign dispatch_start = deciding && decide_close && any_taking;
+  assign dispatch_start = deciding && decide_close && band_any;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       state <= IDLE;
+      load_shift <= 1'b0;
+      band_check <= 1'b0;
       held_valid <= 1'b0;
       output_valid <= 1'b0;
-      land_valid <= 1'b0;
+      land_request <= 1'b0;
       head_present <= '0;
       second_present <= '0;
       second_pending <= '0;
@@ -973,11 +1230,11 @@ module kb_segment_scheduler
         lane_older[lane] <= '0;
     end else begin
       // land a list read in the second entry of its row
-      land_valid <= list_read;
+      land_request <= list_read;
+      land_check <= state == LOAD && step >= 5'd2 && step <= 5'd9;
+      land_start <= current_start;
       land_index <= (state == LOAD && step >= 5'd2 && step <= 5'd9) ? 3'(step - 5'd2) : advance_index;
-      land_end <= (state == LOAD && step >= 5'd2 && step <= 5'd9)
-                  ? ((4'(step - 5'd2) < snap_ended) ? end_data : snap_open)
-                  : advance_end;
+      land_end <= (4'(step - 5'd2) < snap_ended) ? end_data : snap_open;
       if (land_valid) begin
         second_present[land_index] <= 1'b1;
         second_pending[land_index] <= 1'b0;
@@ -990,7 +1247,7 @@ module kb_segment_scheduler
             head_present[row] <= second_present[row];
             head_x[row] <= advance_second.x;
             second_present[row] <= 1'b0;
-            second_pending[row] <= second_present[row] && !advance_second.last;
+            second_pending[row] <= second_present[row] && !advance_second_last;
             if (state == MERGE)
               in_band[row] <= order_in_band;
             for (int other = 0; other < GROUP; other++) begin
@@ -1006,10 +1263,11 @@ module kb_segment_scheduler
       // take the lowest head
       if (pop) begin
         held_valid <= 1'b1;
-        held <= '{window: '{scale: group_scale, x: advance_head.x, y: group_top + row_t'(lowest_index),
+        held <= '{window: '{scale: group_scale, x: advance_head.x, y: group_top + row_t'(merge_index),
                             score: score_t'(advance_head.score)},
                   lane: segment_lane, band_top: group_top, band_rows: segment_rows};
         sent_count <= sent_count + 8'd1;
+        segment_full <= sent_count == 8'(LATE_SEGMENT_WINDOWS - 1);
       end else if (held_moves) begin
         held_valid <= 1'b0;
       end
@@ -1017,6 +1275,7 @@ module kb_segment_scheduler
       if (held_moves) begin
         output_valid <= 1'b1;
         output_window <= held;
+        output_lanes <= LATE_LANES'(1) << held.lane;
         output_last <= held_last;
       end else if (output_taken) begin
         output_valid <= 1'b0;
@@ -1033,19 +1292,22 @@ module kb_segment_scheduler
           if (choice_taken) begin
             state <= LOAD;
             step <= '0;
-            group_scale <= walk_scale;
-            group_region <= scale_region(walk_scale);
-            group_top <= {walk_head[9:3], 3'b000};
-            snap_head <= walk_head;
-            snap_ended <= walk_ended;
-            snap_started <= walk_ended + 4'(walk_ended != 4'(GROUP));
-            snap_open <= walk_state.open;
-            snap_last_x <= walk_state.last_x;
-            snap_seen <= walk_state.row_seen;
-            snap_done <= walk_last_done;
-            snap_last_row <= walk_last_row;
-            snap_guard <= walk_guard;
-            snap_touched <= walk_touched;
+            group_scale <= judged_scale;
+            group_region <= scale_region(judged_scale);
+            group_top <= {judged_keep[9:3], 3'b000};
+            open_index <= 3'd7;
+            end_row <= {judged_keep[5:3], 3'b000} - 6'd1;
+            snap_head <= judged_keep;
+            snap_ended <= judged_ended;
+            snap_started <= judged_ended + 4'(judged_ended != 4'(GROUP));
+            snap_open <= judged_open;
+            snap_last_x <= judged_last_x;
+            snap_seen <= judged_seen;
+            snap_done <= judged_done;
+            snap_last_row <= judged_last_row;
+            snap_guard <= judged_guard;
+            snap_touched <= judged_touched;
+            load_any <= 1'b0;
             head_present <= '0;
             second_present <= '0;
             second_pending <= '0;
@@ -1053,42 +1315,56 @@ module kb_segment_scheduler
         end
 
         // Steps 0 to 8 read the row ends from row T - 1, steps 2 to 9 read the
-        // first entry of each row, steps 11 to 18 move them into the heads and
-        // read the entries after them, step 19 takes the band from the lowest head
+        // first entry of each row, steps 10 to 17 move them into the heads and
+        // read the entries after them, step 18 sets the reach from the lowest head
+        // and step 19 stores it for the band compares
         LOAD: begin
           current_start <= head_write_place;
           current_started <= 4'(open_index) < snap_started;
+          open_index <= 3'(step);
+          end_row <= end_row + 6'd1;
+          load_shift <= step >= 5'd9 && step <= 5'd16;
+
+          // keep the lowest head column as the rows load, for the band start
+          if (load_shift && second_present[merge_index]) begin
+            load_any <= 1'b1;
+            if (!load_any || advance_second.x < load_low_x)
+              load_low_x <= advance_second.x;
+          end
+          if (step == 5'd18)
+            limit <= {1'b0, load_any ? load_low_x[10:3] : 8'd0, 3'b000} + 12'(BAND_REACH);
           if (step == 5'd19) begin
-            logic [10:0] start_x;
-            start_x = '0;
-            for (int row = 0; row < GROUP; row++)
-              if (lowest[row])
-                start_x = start_x | head_x[row];
-            limit <= {1'b0, start_x[10:3], 3'b000} + 12'(BAND_REACH);
+            band_check <= 1'b1;
             state <= DECIDE;
           end
           step <= step + 5'd1;
         end
 
-        // Take the band of every head, then decide on the next cycle
+        // Take the band of every head, the lane and the close conditions, then
+        // decide on the next cycle
         DECIDE: begin
           if (!deciding) begin
             for (int row = 0; row < GROUP; row++)
               in_band[row] <= !order_first[row];
+            band_any <= (head_present & ~order_first) != '0;
+            segment_lane <= free_lane;
+            decide_close <= snap_done || full[group_scale] || snap_guard
+                            || (snap_last_row && snap_seen && 12'(snap_last_x) > limit);
+            band_check <= 1'b0;
             step <= step + 5'd1;
           end else begin
             segment_rows <= band_rows;
-            segment_lane <= free_lane;
             sent_count <= '0;
+            segment_full <= 1'b0;
             if (dispatch_start) begin
               state <= MERGE;
-              lane_loading[free_lane] <= 1'b1;
-              lane_sent[free_lane] <= 1'b0;
-              lane_scale[free_lane] <= group_scale;
-              lane_y[free_lane] <= snap_head;
+              lane_loading[segment_lane] <= 1'b1;
+              lane_sent[segment_lane] <= 1'b0;
+              lane_scale[segment_lane] <= group_scale;
+              lane_y[segment_lane] <= snap_head;
               for (int lane = 0; lane < LATE_LANES; lane++) begin
-                lane_older[free_lane][lane] <= lane != int'(free_lane);
-                lane_older[lane][free_lane] <= 1'b0;
+                lane_older[segment_lane][lane] <= lane != int'(segment_lane);
+                lane_older[lane][segment_lane] <= 1'b0;
               end
             end else begin
               state <= IDLE;
@@ -1107,14 +1383,14 @@ module kb_segment_scheduler
   end
 
   // Clear the fresh flag of the scanner's row when a group read takes it in
-  assign fresh_clear = choice_taken && walk_state.rows_done[9:3] == walk_head[9:3];
+  assign fresh_clear = choice_taken && judged_fresh_clear;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       fresh <= '0;
     end else begin
       if (fresh_clear)
-        fresh[walk_scale] <= 1'b0;
+        fresh[judged_scale] <= 1'b0;
       for (int port = 0; port < 2; port++) begin
         if (input_end[port])
           fresh[input_scale[port]] <= 1'b0;
@@ -1130,7 +1406,7 @@ module kb_segment_scheduler
     lane_band_top = output_window.band_top;
     lane_band_rows = output_window.band_rows;
     for (int lane = 0; lane < LATE_LANES; lane++)
-      lane_valid[lane] = output_valid && output_window.lane == 3'(lane);
+      lane_valid[lane] = output_valid && output_lanes[lane];
   end
 
   // Frame completion
