@@ -106,7 +106,7 @@ With the scheduler of 8e6ae0e and every other file of the present tree, the
 sweep crosses at line blanking 83 to 84, not at the 75 to 76 of
 `runs/late-scheduler-sweep.md`. About half of the shift therefore comes
 from other changes made between that run and 8e6ae0e, which were not traced.
-The new scheduler crosses at 89 to 90, as the compact one did.
+The compact scheduler of 3c8e186 and the new one both cross at 89 to 90.
 
 The sweep plays the scene and its mirror image in turn, so every step of
 the fine search plays the other frame. At the crossing the late attempts are
@@ -115,22 +115,24 @@ new scheduler the plain scene is late at 89 and in time at 94, and the
 mirror image is in time at 90 and 91. The crossing thus mixes a change of
 blanking with a change of frame.
 
-Per frame the scheduler is idle for about 92% of the cycles, and every
-frame has 38 segments with either scheduler. The late side's tail, from the
-last `row_end` to `frame_done`, is 1,022 to 1,036 cycles for the plain scene
-with the new scheduler against 967 to 1,000 with the scheduler of 8e6ae0e,
-and the same or shorter for the mirror image. The extra time is spent before
-each segment starts. The group read and decision take 1,056 to 1,078 cycles
-a frame (about 28 a segment) against 904 to 920 (about 24), and the
-dispatcher waits with a choice made but no group read started for 531 to 620
-cycles a frame against 374 to 457. The merge itself is shorter (1,978 to
-2,083 cycles against 2,026 to 2,126). The later start of each segment, the
-first suspect of `runs/late-scheduler-compact.md`, is therefore the cause. The
-later `frame_done` is not, because the time from the last row end to
-`frame_done` is set by the lanes and is the same within about 40 cycles.
-Nothing was changed for it, because shortening the wait for the chosen
-scale's visit needs the group read to start from a state that was not read
-at that visit.
+Per frame the scheduler is idle for about 92% of the cycles, and nearly
+every frame has 38 segments with each scheduler. For the plain scene the
+time from the last `row_end` to `frame_done` is 983 to 1,036 cycles with the
+new scheduler and 1,031 to 1,076 with the compact one, against 967 to 1,014
+with the scheduler of 8e6ae0e. For the mirror image the new scheduler is not
+slower. The extra time is spent before each segment starts. The group read
+and decision take 1,056 to 1,078 cycles a frame (about 28 a segment) against
+904 to 920 (about 24), and the dispatcher waits with a choice made but no
+group read started for 531 to 620 cycles a frame against 374 to 457. The
+merge itself is shorter (1,978 to 2,083 cycles against 2,026 to 2,126).
+
+The later start of each segment, the first suspect of
+`runs/late-scheduler-compact.md`, is therefore the larger part of the cause.
+The later `frame_done` adds at most one round of visits after the last scale
+is complete, which the counters above do not include, and was not measured
+on its own. Nothing was changed for either, because a shorter wait for the
+chosen scale's visit needs the group read to start from a state that was not
+read at that visit, and a shorter group read is a change of its own.
 
 ## Not run or not checked
 
