@@ -7,6 +7,7 @@ TOP := kb_top
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 PNR_THREADS ?= 2
+ROUTER ?= router2
 LPF := constraints/kb_top.lpf
 PY := /usr/bin/python3
 STAMP := $(PY) tools/content_stamp.py
@@ -14,8 +15,8 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/split.tcl flow/synth_unit.tcl flow/
   flow/stitch.tcl flow/elaborate.tcl rtl/lint.vlt mk/flow.mk
 PNR_INPUTS = $(FLOW)/$(TOP).json $(LPF) mk/flow.mk
 
-.PHONY: lint synth synth-fsm-check pack place route pnr pnr-seeds bitstream doc-check FORCE
-TEST_TARGETS += lint synth synth-fsm-check pack doc-check
+.PHONY: lint synth synth-fsm-check pack place route pnr pnr-seeds bitstream doc-check pnr-report-check FORCE
+TEST_TARGETS += lint synth synth-fsm-check pack doc-check pnr-report-check
 FULL_TARGETS += pnr-seeds bitstream
 
 # lint with both front ends
@@ -105,14 +106,15 @@ pack: $(FLOW)/synth.stamp
 pnr: $(FLOW)/seed$(SEED)/pnr.stamp
 $(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
 	@mkdir -p $(dir $@)
-	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS); then echo "pnr: seed $* inputs unchanged, results kept"; else \
+	@echo $(ROUTER) > $(dir $@)router.txt
+	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS) $(dir $@)router.txt; then echo "pnr: seed $* inputs unchanged, results kept"; else \
 	  echo "pnr: seed $* started $$(date -u +%T)"; \
 	  rm -f $(dir $@)report.json; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
-	    --placer static --router router2 --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
+	    --placer static --router $(ROUTER) --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
 	    --report $(dir $@)report.json --log $(dir $@)pnr.log -q; \
 	  echo $$? > $(dir $@)exit_status; \
-	  if [ -s $(dir $@)report.json ]; then $(STAMP) write $@ -- $(PNR_INPUTS); fi; fi
+	  if [ -s $(dir $@)report.json ]; then $(STAMP) write $@ -- $(PNR_INPUTS) $(dir $@)router.txt; fi; fi
 	$(PY) tools/pnr_report.py --log $(dir $@)pnr.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
 	  status=$$?; cat $(dir $@)summary.txt; echo "pnr: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
 
@@ -129,6 +131,8 @@ $(FLOW)/place%/place.stamp: $(FLOW)/synth.stamp FORCE
 	$(PY) tools/placement_png.py $(dir $@)placed.json $(dir $@)placement.png --depth 2
 
 # route a saved placement with router1, for when router2 does not converge
+# A saved placement comes back without its clock constraints, so the summary of this target fails and its
+# frequencies are achieved figures only; make pnr ROUTER=router1 routes with the constraints.
 route: $(FLOW)/place$(SEED)/route.stamp
 $(FLOW)/place%/route.stamp: $(FLOW)/place%/place.stamp FORCE
 	@if $(STAMP) check $@ $(dir $@)report.json -- $(dir $@)placed.json mk/flow.mk; then echo "route: seed $* inputs unchanged, results kept"; else \
@@ -158,3 +162,15 @@ doc-check:
 	$(PY) tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst
 
 FORCE:
+
+# the place-and-route summary on hand-written logs: all clocks met, one missing, targets lost, one failing
+PNR_CASES := tests/cases/pnr_report
+pnr-report-check: tools/pnr_report.py $(wildcard $(PNR_CASES)/*)
+	@echo "pnr-report-check: every clock on its target must pass"
+	$(PY) tools/pnr_report.py --log $(PNR_CASES)/good.log --report $(PNR_CASES)/report.json > /dev/null
+	@for bad in missing_clock lost_targets engine_fails; do \
+	  echo "pnr-report-check: $$bad must fail"; \
+	  if $(PY) tools/pnr_report.py --log $(PNR_CASES)/$$bad.log --report $(PNR_CASES)/report.json > /dev/null; then \
+	    echo "pnr-report-check: FAIL, $$bad passed"; exit 1; fi; \
+	done
+	@echo "pnr-report-check: 4 passed, 0 failed"

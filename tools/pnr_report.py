@@ -8,7 +8,11 @@ from pathlib import Path
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
              "EHXPLLL", "TRELLIS_IO", "DCCA"]
-FMAX_LINE = re.compile(r"(Info|ERROR): Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX_LINE = re.compile(r"(Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+
+# every clock of the design with its target in MHz, as the constraints give it
+CLOCK_TARGETS = {"sensor_pclk": 74.25, "clk_capture": 74.25, "clk_output": 74.25, "clk_engine": 75.0,
+                 "clk_control": 50.0, "spi_sck": 25.0}
 
 
 def fail(message):
@@ -36,6 +40,7 @@ def summarize(log_path, report_path):
             fail(f"report section '{section}' missing")
     if not clocks:
         fail("no 'Max frequency' lines in the log")
+    check_targets(clocks)
 
     print("clock                                        achieved  target  result")
     failed = False
@@ -64,6 +69,19 @@ def summarize(log_path, report_path):
     for line in errors[:10]:
         print("  " + line)
     return not failed and not errors
+
+
+# Each clock must be reported once, against its own target
+def check_targets(clocks):
+    for clock, target in CLOCK_TARGETS.items():
+        names = [name for name in clocks if re.search(rf"\b{clock}\b", name.replace("$", " "))]
+        if len(names) != 1:
+            fail(f"clock {clock} reported {len(names)} times, expected once")
+        if abs(clocks[names[0]][1] - target) > 0.005:
+            fail(f"clock {clock} timed against {clocks[names[0]][1]:.2f} MHz, its constraint is {target:.2f} MHz")
+    extra = [name for name in clocks if not any(re.search(rf"\b{clock}\b", name.replace("$", " ")) for clock in CLOCK_TARGETS)]
+    if extra:
+        fail(f"clocks without a known constraint: {' '.join(extra)}")
 
 
 # Name a cell by its unit path, without the names that synthesis added

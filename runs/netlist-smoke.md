@@ -407,3 +407,15 @@ lane) on 2026-12-22:
     tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
 
 Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist.
+
+## Netlist of ae6435e
+
+`make tb-netlist` on the netlist of ae6435e (the segment scheduler's visit in
+three cycles, RTL of d24e479) on 2026-12-22. The Verilator build of the
+netlist took 6 minutes.
+
+    compare_lines: 35 netlist lines, 35 RTL lines, 0 lines differ
+    compare_lines: 79 netlist lines, 79 RTL lines, 0 lines differ
+
+Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist. The
+deadline sweep crosses at `GAP` 8 with line blanking 89 to 90 on both.
