@@ -92,9 +92,12 @@ describes the input and the reference model sets it together with
 ``NO_MODEL``.
 
 A ``START`` mark is also preceded by an abort when the previous frame was
-handed off but some bit of ``unit_done`` is still low, which can happen after
-a withheld frame. Such a ``START`` is taken right after the abort whatever
-``unit_done`` shows, so an abort never repeats.
+handed off but some bit of ``unit_done`` was low in the cycle before, which
+can happen after a withheld frame. The controller reads ``unit_done`` through
+a register, to keep it off the path to ``luma_ready``, so a ``START`` in the
+first cycle after the last unit finishes is also preceded by an abort. Such a
+``START`` is taken right after the abort whatever ``unit_done`` shows, so an
+abort never repeats.
 
 Model loads
 ~~~~~~~~~~~

@@ -89,7 +89,12 @@ module kb_engine_frame
   frame_flags_t  next_flags;
 
   assign frame_open = state == S_RUN || state == S_FLUSH || state == S_GROUP || state == S_COMMIT;
-  assign start_needs_abort = frame_open || (!clean && !(&unit_done));
+
+  // A registered copy keeps the units' done flags off the luma ready path, which
+  // spans the device. It lags by a cycle, so a START in that cycle takes an abort.
+  logic units_done;
+  always_ff @(posedge clk) units_done <= !rst && (&unit_done);
+  assign start_needs_abort = frame_open || (!clean && !units_done);
 
   // hold a START that must wait for an abort
   always_comb begin
