@@ -31,9 +31,10 @@ Other targets, outside CI:
 |---|---|
 | `make model` | The two Murphi models (needs the Debian package `rumur`) |
 | `make full` | Full-size runs: frames and cascades at 1280x720, the cycle model's scenarios, unit tests' long runs, place and route on four seeds, the bitstream |
-| `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2) |
+| `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2, or the router that `ROUTER` names) |
 | `make place SEED=n` | Placement alone, with its picture and the placer's clock estimates |
 | `make route SEED=n` | Router1 on the placement that `make place SEED=n` saved |
+| `make probe-lanes PROBE_LANES=n` | Synthesis, packing and place and route of the design with lanes *n* to 6 tied off, a routing probe that is not a working design (`runs/pnr-5.md`) |
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
@@ -82,9 +83,9 @@ The figures below name the commit and the run record they come from.
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
 | Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,778,674 checks; the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
 | Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/tb-top-gaps-2.md` |
-| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 3,432 s | `make tb-full` on 8f2d4f3; `make tb-full60` on 8d519ff, `runs/tb-full-3.md` (the later lane change keeps the lane's cycles) |
-| Line coverage of the CI scenarios | 95.7% (3,724 of 3,890 RTL lines), above the 90% bar | `make tb-coverage` on 8d519ff, `runs/tb-full-3.md` |
-| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlist of 977b090, `runs/netlist-smoke.md` |
+| Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 3,094 s | `make tb-full` and `make tb-full60` on ae6435e, `runs/tb-full-3.md` |
+| Line coverage of the CI scenarios | 95.9% (3,851 of 4,017 RTL lines), above the 90% bar | `make tb-coverage` on ae6435e, `runs/tb-full-3.md` |
+| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlists of 977b090 and ae6435e, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 102.93, 102.86 and 98.99 MHz (static placer, seeds 1 to 3), late tables 114.2, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/late-lane-compact.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME and 12 jobs: 55 checks passed, 0 failed, no known misses, exit 0, in 278 s on fffa8e4 and 221 s on 8f2d4f3 | `.ci/run` on fffa8e4 and 8f2d4f3 |

@@ -23,3 +23,18 @@ The lowest line coverage is in the behavioural PLL models (`kb_pll_engine`
 
 The later changes of the scheduler's timing, the lane and the grouping were
 not in these runs.
+
+## Repeated on ae6435e
+
+`make tb-full`, `make tb-full60` and `make tb-coverage` ran again on the RTL
+of ae6435e (smaller lane, segment scheduler with its visit in three cycles)
+on 2026-12-22, beside place-and-route runs on the same machine.
+
+| Run | Result |
+|---|---|
+| `tb-full` | 17 passed, 0 failed; both frames reported byte for byte (16 and 22 records), 44.878 ms simulated in 138 s |
+| `tb-full60` | 249 passed, 0 failed; 1,011.6 ms simulated in 3,094 s, every frame reported with no flag |
+| `tb-coverage` | 95.9% of RTL lines (3,851 of 4,017), bar 90% |
+
+The frame controller's registered done flags (db35d08) came after these
+runs and were checked by the CI scenarios only.
