@@ -99,7 +99,10 @@ module kb_late_tables
       group = (lane < PORT_A_LANES) ? PORT_A_LANES : PORT_B_LANES;
       base = (lane < PORT_A_LANES) ? 0 : PORT_A_LANES;
       turn = (lane < PORT_A_LANES) ? turn_a : turn_b;
-      won[lane] = request_valid[lane] && !rst && !write_pending;
+
+      // Reads go ahead in reset, which keeps the reset off the address path. They
+      // are harmless, because held_valid clears their responses.
+      won[lane] = request_valid[lane] && !write_pending;
       for (int other = base; other < base + group; other++) begin
         if (other != lane && ahead_by_turn(lane, other)[turn] && request_valid[other]
             && request_ram[other] == request_ram[lane])
