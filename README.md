@@ -80,23 +80,23 @@ The figures below name the commit and the run record they come from.
 | The design packs for the device | 74,456 TRELLIS_COMB of 83,640 (89%) after packing, 202 of 208 EBRs, 102 of 156 multipliers, 51,077 flip-flops (61%); it does not route (known issues 1 and 3) | `make synth pack` on d24e479; `runs/pnr-4.md` for 977b090 |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
-| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
-| Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,778,674 checks; the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
-| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario | `.ci/run` on fffa8e4 and 8f2d4f3, `runs/tb-top-gaps-2.md` |
+| Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
+| Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,778,674 checks; the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on 033802a and fffa8e4, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
+| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario | `.ci/run` on 033802a and fffa8e4, `runs/tb-top-gaps-2.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records (16 and 22), 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 3,094 s | `make tb-full` and `make tb-full60` on ae6435e, `runs/tb-full-3.md` |
 | Line coverage of the CI scenarios | 95.9% (3,851 of 4,017 RTL lines), above the 90% bar | `make tb-coverage` on ae6435e, `runs/tb-full-3.md` |
 | Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlists of 977b090 and ae6435e, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 102.93, 102.86 and 98.99 MHz (static placer, seeds 1 to 3), late tables 114.2, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/late-lane-compact.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME and 12 jobs: 55 checks passed, 0 failed, no known misses, exit 0, in 278 s on fffa8e4 and 221 s on 8f2d4f3 | `.ci/run` on fffa8e4 and 8f2d4f3 |
+| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 57 checks passed, 0 failed, no known misses, exit 0, in 224 s on 033802a (55 checks in 278 s on fffa8e4) | `.ci/run` on 033802a and fffa8e4; the commits after 033802a change only documents and run records |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
-| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on fffa8e4 and 8f2d4f3, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
+| Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
 ### Open
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | Placement completes; routing has not completed in twelve runs on five netlists (88% to 94% of the TRELLIS_COMB). Router2 stalls or turns back up at a lowest overuse of 62,287 to 103,630, router1 is far from done after one to two hours. The placer estimates the engine clock at 24.3 to 44.6 MHz against 75 and, on the latest netlist, the capture clock at 66.1 to 68.0 MHz against 74.25 | `runs/pnr-1.md` to `runs/pnr-4.md` |
+| Place and route, every clock met, hold, four seeds | The whole design places and does not route: fourteen runs on six netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two hours. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-5.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 50 passed, 4 failed; the frames are withheld with `OVERRUN` or `LATE`, because grouping takes 26,370 cycles for the burst | `runs/tb-top-gaps-2.md` on 9abf3bd |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (group sweep of eight rows, plain lane) carries `plan`, `targets` and `split-100` on their tails and overruns `split-248` and `band-40`; no buildable arrangement found carries those two | `runs/late-sweep-plain.md`, `runs/late-group-sweep.md` |
 
@@ -104,7 +104,7 @@ The figures below name the commit and the run record they come from.
 
 1. The design packs to 74,755 of 83,640 TRELLIS_COMB (89%) and 202 of 208 EBRs (977b090), and that does not route (known issue 3). The seven late lanes take 27,289 LUT sites in the design, two thirds of it their band caches, the two scanners 14,526 and the scalers 7,711, against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth does not fit (review case E6). Mapping the adders of up to 8 bits to LUTs saved 962 cells and did not make routing converge (`runs/pnr-4.md`).
 2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing, hold check, crossing delay bound or bitstream. It has missed in twelve runs on five netlists: at 94% and 90% (`runs/pnr-1.md`: router2 on two seeds, router1), at 90% again with router2's other weights and router1 for 6,846 s, and at 89% with 128-wire lane buses (`runs/pnr-1.md`, `runs/pnr-2.md`), at 91% with the compact scheduler (`runs/pnr-3.md`) and at 88% with the smaller lane and LUT adders on three seeds (`runs/pnr-4.md`). The best figure is router2's lowest overuse of 62,287 with the 128-wire buses. At 88% router2 turns back up after its fourth or fifth pass with a lowest overuse of 78,137, no lower than at 90%, so utilization alone does not explain the stall; the congestion follows the units' size over the whole device, and the lanes, the scanners and the crossbar carry most of it (`runs/pnr-2.md`). The placer estimates the engine clock at 24.3 to 44.6 MHz against 75; nextpnr names no critical path before routing, and the engine nets of 880 to 1,569 sinks spread over the device (engine reset, fetch stalls, `frame_start`) are the likely limits. The heap placer cannot legalize the design. What would change the outcome is a late side of about half its present LUT sites, which needs an architecture decision (known issue 1).
+3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls. The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the crossbar with both scanners places at 92.65 MHz and the late lane at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/crossbar-late-fixes.md`, `runs/late-lane-compact.md`). The video output passes with 0.05 MHz to spare.
@@ -119,5 +119,7 @@ The figures below name the commit and the run record they come from.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
 16. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler keeps 1,023, 1,023, 383, 255 and 127 entries for scales 0 to 4, 63 for each of scales 5 to 8, and segments of up to 128 windows (the options `--queue-depth` and `--segment-windows` set them). The model hands a lane all of a segment's windows at once, has no 16-slot limit, sees the scanner's column where the RTL scheduler sees only survivors and row ends, counts its storage without the RTL's list pointers, and by default lets a lane take a tile every two cycles where the RTL lane takes one a cycle. With the RTL's tile rate (`--lane-tile-cycles 1`) the built arrangement's tails shorten by 0.7 to 16 lines, and `split-248` (97.8 lines) and `band-40` (143.8 lines) still overrun (`runs/late-arrangement.md`, `runs/late-sweep-plain.md`).
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
-18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). The netlist runs and `tb-full` were not repeated with the three-cycle scheduler, and the whole design was not placed with it.
-19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlist of 977b090. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
+18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). The netlist runs, `tb-full`, `tb-full60` and the coverage run were repeated with the three-cycle scheduler (ae6435e) and pass (`runs/netlist-smoke.md`, `runs/tb-full-3.md`); the two timing changes after it (db35d08 and ab33369) were checked by the CI scenarios only.
+19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090 and ae6435e. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
+20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). Each change moved the worst path elsewhere. The worst path is now scanner B's request through the crossbar's grant and back as its ready, 14.88 ns, which needs a registered ready between the two and was not tried; the rest of the engine's paths are not known (`runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
+21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
