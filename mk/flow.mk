@@ -8,6 +8,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 PNR_THREADS ?= 2
 ROUTER ?= router2
+PNR_OPTIONS ?=
 LPF := constraints/kb_top.lpf
 PY := /usr/bin/python3
 STAMP := $(PY) tools/content_stamp.py
@@ -106,12 +107,12 @@ pack: $(FLOW)/synth.stamp
 pnr: $(FLOW)/seed$(SEED)/pnr.stamp
 $(FLOW)/seed%/pnr.stamp: $(FLOW)/synth.stamp FORCE
 	@mkdir -p $(dir $@)
-	@echo $(ROUTER) > $(dir $@)router.txt
+	@echo $(ROUTER) $(PNR_OPTIONS) > $(dir $@)router.txt
 	@if $(STAMP) check $@ $(dir $@)report.json -- $(PNR_INPUTS) $(dir $@)router.txt; then echo "pnr: seed $* inputs unchanged, results kept"; else \
 	  echo "pnr: seed $* started $$(date -u +%T)"; \
 	  rm -f $(dir $@)report.json; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW)/$(TOP).json --seed $* \
-	    --placer static --router $(ROUTER) --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
+	    --placer static --router $(ROUTER) $(PNR_OPTIONS) --threads $(PNR_THREADS) --write $(dir $@)routed.json --textcfg $(dir $@)$(TOP).config \
 	    --report $(dir $@)report.json --log $(dir $@)pnr.log -q; \
 	  echo $$? > $(dir $@)exit_status; \
 	  if [ -s $(dir $@)report.json ]; then $(STAMP) write $@ -- $(PNR_INPUTS) $(dir $@)router.txt; fi; fi
