@@ -27,8 +27,8 @@ module kb_engine
   // record handoff, engine side
   input  logic          buffer_ready,
   output logic          record_write,
-  output logic [11:0]   record_write_address,
-  output logic [7:0]    record_write_byte,
+  output logic [9:0]    record_write_address,
+  output logic [31:0]   record_write_word,
   output logic          commit_valid,
   input  logic          commit_ready,
   output frame_number_t commit_frame,
@@ -418,7 +418,7 @@ module kb_engine
     .buffer_ready,
     .record_write,
     .record_write_address,
-    .record_write_byte
+    .record_write_word
   );
 
   // frame control

@@ -26,13 +26,14 @@ module kb_grouping
 
   input  logic                      buffer_ready,
   output logic                      record_write,
-  output logic [11:0]               record_write_address,
-  output logic [7:0]                record_write_byte
+  output logic [9:0]                record_write_address,
+  output logic [31:0]               record_write_word
 );
 
   localparam int MAX_DETECTIONS = 256;
   localparam int PIPE_DEPTH = 5;
   localparam int SWEEP_DEPTH = 3;
+  localparam int FOUND_LABELS = 4;
 
   // bank regions, word address within a bank
   localparam logic [1:0] REGION_KEY = 2'd0;
@@ -110,6 +111,13 @@ module kb_grouping
     logic used;
     logic [7:0] best;
   } group_entry_t;
+
+  // block of 16 indices: range of (scale, Y) and rank offset
+  typedef struct packed {
+    logic [13:0] low;
+    logic [13:0] high;
+    logic [7:0]  offset;
+  } block_t;
 
   state_t state;
 
@@ -190,6 +198,19 @@ module kb_grouping
     assign label_read[bank] = labels[label_read_address];
   end
 
+  // block summaries in distributed RAM
+  logic [3:0] block_read_address;
+  logic [3:0] block_write_address;
+  logic       block_write;
+  block_t     block_read;
+  block_t     block_write_data;
+  block_t     blocks [16];
+
+  always_ff @(posedge clk)
+    if (block_write)
+      blocks[block_write_address] <= block_write_data;
+  assign block_read = blocks[block_read_address];
+
   // frame state
   logic         collecting;
   logic         finish_request;
@@ -216,14 +237,34 @@ module kb_grouping
   logic [7:0]   incoming_rank;
   logic [7:0]   incoming_label;
   logic         incoming_linked;
+  logic [8:0]   arrival_count;
 
-  // label merging
-  logic [MAX_DETECTIONS-1:0] pending_mask;
-  logic [7:0]                pending_label;
-  logic [MAX_DETECTIONS-1:0] found_mask;
-  logic [1:0][15:0]          found_row;
-  logic [1:0][15:0]          found_column;
-  logic                      sweeping;
+  // label merging: labels linked in this pass, and those to rename in the next
+  logic [FOUND_LABELS-1:0][7:0] found_label;
+  logic [2:0]                   found_count;
+  logic                         found_overflow;
+  logic [FOUND_LABELS-1:0][7:0] pending_label;
+  logic [2:0]                   pending_count;
+  logic [1:0]                   found_hit;
+  logic [1:0]                   found_add;
+  logic [2:0]                   found_slot;
+  logic                         relinking;
+  logic                         sweeping;
+
+  // block skipping
+  logic         skip_enable;
+  logic         block_start;
+  logic         block_below;
+  logic         block_above;
+  logic         block_skip;
+  logic         block_own;
+  logic [4:0]   block_size;
+  logic [3:0]   scale_low;
+  logic [3:0]   scale_high;
+  logic [10:0]  y_low;
+  logic [8:0]   incoming_side;
+  logic [7:0]   stored_rank;
+  logic         block_first;
 
   // pass issue
   logic [6:0]   pass_word;
@@ -267,7 +308,7 @@ module kb_grouping
   key_t         record_key;
   logic [20:0]  record_window;
   logic [8:0]   record_side;
-  logic [3:0]   byte_index;
+  logic [1:0]   word_index;
   logic [8:0]   records_written;
 
   group_entry_t stored_entry;
@@ -276,15 +317,15 @@ module kb_grouping
   logic [7:0]   group_label;
   group_entry_t group_entry;
 
-  // CRC over the record bytes
+  // CRC over the record bytes, four a cycle
   logic         crc_load;
-  kb_crc32 u_crc (
+  kb_crc32 #(.BYTES(4)) u_crc (
     .clk        (clk),
     .rst        (rst),
     .load       (crc_load),
     .load_value (32'hFFFFFFFF),
     .update     (record_write),
-    .data       (record_write_byte),
+    .data       (record_write_word),
     .state      (record_crc)
   );
 
@@ -307,7 +348,10 @@ module kb_grouping
         grant = ($clog2(SOURCES))'(source);
   end
 
-  assign accept_enable = !rst && state == S_IDLE && !finish_request && !frame_start && !frame_abort;
+  // Take the next detection in the last cycle of a pass as well, unless the pass must run again.
+  assign accept_enable = !rst && (state == S_IDLE || (state == S_PASS_END && !found_overflow))
+                         && !finish_request && !frame_start && !frame_abort;
+  assign arrival_count = state == S_PASS_END ? stored + 9'd1 : stored;
 
   always_comb begin
     detection_ready = '0;
@@ -349,7 +393,7 @@ module kb_grouping
 
   always_comb begin
     issue_valid = '0;
-    if (state == S_PASS)
+    if (state == S_PASS && !block_skip)
       issue_valid = {!(pass_word == pass_last_word && incoming_index[0]), 1'b1};
     else if (state == S_SWEEP)
       issue_valid = {order_index[0], !order_index[0]};
@@ -377,7 +421,7 @@ module kb_grouping
         read_address = {REGION_ORDER, order_next[7:1]};
         read_bank_next = order_next[0];
         if ((state == S_RECORD_CHECK && stored_entry.best == member_index)
-            || (state == S_RECORD_WRITE && byte_index != 4'd15)) begin
+            || (state == S_RECORD_WRITE && word_index != 2'd3)) begin
           read_address = {REGION_WINDOW, member_index[7:1]};
           read_bank_next = member_index[0];
         end
@@ -389,6 +433,56 @@ module kb_grouping
   always_ff @(posedge clk)
     read_bank <= read_bank_next;
   assign read_word = bank_read_data[read_bank];
+
+  // Skip a block of 16 stored detections whose (scale, Y) range lies wholly
+  // below or above every key that could link with the new one. Only scales
+  // next to each other can link, and 8 to 15 share one side. A skip is taken
+  // only when the last pass renamed no label, because a skipped block keeps
+  // its labels as they are.
+  assign incoming_side = side(incoming.scale);
+  assign scale_low = incoming.scale == 4'd0 ? 4'd0 : incoming.scale >= 4'd8 ? 4'd7 : incoming.scale - 4'd1;
+  assign scale_high = incoming.scale >= 4'd7 ? 4'd15 : incoming.scale + 4'd1;
+  assign y_low = {1'b0, incoming_full_y} < {2'd0, incoming_side} ? 11'd0
+                 : {1'b0, incoming_full_y} - {2'd0, incoming_side};
+  assign skip_enable = !relinking && pending_count < 3'd2;
+  assign block_start = pass_word[2:0] == 3'd0;
+  assign block_below = {block_read.high[13:10], 1'b0, block_read.high[9:0]} < {scale_low, y_low};
+  assign block_above = {block_read.low[13:10], 1'b0, block_read.low[9:0]}
+                       > {scale_high, {1'b0, incoming_full_y} + {2'd0, incoming_side}};
+  assign block_skip = state == S_PASS && skip_enable && block_start && (block_below || block_above);
+  assign block_own = pass_word[6:3] == incoming_index[7:4];
+  assign block_size = block_own ? {1'b0, incoming_index[3:0]} : 5'd16;
+
+  // block reads and writes
+  assign block_first = incoming_index[3:0] == 4'd0;
+  assign stored_rank = incoming_rank - (block_first ? 8'd0 : block_read.offset);
+
+  always_comb begin
+    block_read_address = pass_word[6:3];
+    if (state == S_PASS_END)
+      block_read_address = incoming_index[7:4];
+    else if (state == S_SWEEP || state == S_SWEEP_DRAIN)
+      block_read_address = word_p2[6:3];
+
+    block_write = 1'b0;
+    block_write_address = block_read_address;
+    block_write_data = block_read;
+    if (block_skip && block_above) begin
+      block_write = 1'b1;
+      block_write_data.offset = block_read.offset + 8'd1;
+    end
+    if (state == S_PASS_END && !found_overflow) begin
+      block_write = 1'b1;
+      if (block_first) begin
+        block_write_data = {{incoming.scale, incoming_full_y}, {incoming.scale, incoming_full_y}, 8'd0};
+      end else begin
+        if ({incoming.scale, incoming_full_y} < block_read.low)
+          block_write_data.low = {incoming.scale, incoming_full_y};
+        if ({incoming.scale, incoming_full_y} > block_read.high)
+          block_write_data.high = {incoming.scale, incoming_full_y};
+      end
+    end
+  end
 
   // sweep lane and its rank
   assign sweep_lane = valid_p3[1];
@@ -421,9 +515,9 @@ module kb_grouping
         write_lanes = LANES_INDEX;
       end
       S_PASS_END: begin
-        bank_write[incoming_index[0]] = 1'b1;
+        bank_write[incoming_index[0]] = !found_overflow;
         write_address = {REGION_KEY, incoming_index[7:1]};
-        write_data = key_word_t'({1'b0, incoming_rank, 2'd0, incoming_key});
+        write_data = key_word_t'({1'b0, stored_rank, 2'd0, incoming_key});
         for (int bank = 0; bank < 2; bank++)
           rank_lane_data[bank] = write_data[35:27];
       end
@@ -440,7 +534,7 @@ module kb_grouping
     end
 
     // P3: write back ranks of a pass, or the order table in the sweep
-    if (passing && !sweeping) begin
+    if (passing && !sweeping && !relinking) begin
       bank_write = valid_p3;
       write_lanes = LANES_RANK;
     end
@@ -488,8 +582,11 @@ module kb_grouping
       label_p2[lane] <= label_read[lane];
 
       // P2: rename, rank and square edges
-      label_p3[lane] <= pending_mask[label_p2[lane]] ? pending_label : label_p2[lane];
-      rank_p3[lane] <= rank_p2[lane] + {7'd0, greater_p2[lane]};
+      label_p3[lane] <= label_p2[lane];
+      for (int slot = 1; slot < FOUND_LABELS; slot++)
+        if (3'(slot) < pending_count && pending_label[slot] == label_p2[lane])
+          label_p3[lane] <= pending_label[0];
+      rank_p3[lane] <= rank_p2[lane] + (sweeping ? block_read.offset : {7'd0, greater_p2[lane]});
       right_p3[lane] <= {1'b0, key_p2[lane].full_x} + {3'd0, side(key_p2[lane].scale)};
       bottom_p3[lane] <= {1'b0, key_p2[lane].full_y} + {2'd0, side(key_p2[lane].scale)};
       left_p3[lane] <= x_greater[lane] ? key_p2[lane].full_x : incoming_full_x;
@@ -523,8 +620,8 @@ module kb_grouping
       key_greater[lane] = key_p2[lane].scale > incoming.scale
                           || (key_p2[lane].scale == incoming.scale
                               && (y_greater[lane] || (key_p2[lane].full_y == incoming_full_y && x_greater[lane])));
-      greater_p2[lane] = !sweeping && key_greater[lane];
-      lower_count[lane] = valid_p2[lane] && !sweeping && !key_greater[lane];
+      greater_p2[lane] = !sweeping && !relinking && key_greater[lane];
+      lower_count[lane] = valid_p2[lane] && !sweeping && !relinking && !key_greater[lane];
     end
   end
 
@@ -554,28 +651,20 @@ module kb_grouping
       link_p5[lane] = valid_p5[lane] && !sweeping && overlap_p5[lane] && product_p5[lane] >= {1'b0, area_p5[lane]};
   end
 
-  // Mark linked labels, two a cycle. The lanes are written out, because Icarus
-  // cannot select bits of an element picked by a loop variable.
+  // P5: list the distinct linked labels, the first one being the new label
   always_comb begin
-    found_row[0] = link_p5[0] && passing ? 16'd1 << label_p5[0][7:4] : 16'd0;
-    found_column[0] = 16'd1 << label_p5[0][3:0];
-    found_row[1] = link_p5[1] && passing ? 16'd1 << label_p5[1][7:4] : 16'd0;
-    found_column[1] = 16'd1 << label_p5[1][3:0];
+    found_hit = '0;
+    for (int slot = 0; slot < FOUND_LABELS; slot++)
+      for (int lane = 0; lane < 2; lane++)
+        if (3'(slot) < found_count && found_label[slot] == label_p5[lane])
+          found_hit[lane] = 1'b1;
+    found_add[0] = passing && link_p5[0] && !found_hit[0];
+    found_add[1] = passing && link_p5[1] && !found_hit[1] && !(found_add[0] && label_p5[1] == label_p5[0]);
+    found_slot = found_count + {2'd0, found_add[0]};
   end
 
-  always_ff @(posedge clk) begin
-    for (int label = 0; label < MAX_DETECTIONS; label++)
-      if (rst || state == S_ARRIVE_STORE)
-        found_mask[label] <= 1'b0;
-      else if ((found_row[0][label / 16] && found_column[0][label % 16])
-               || (found_row[1][label / 16] && found_column[1][label % 16]))
-        found_mask[label] <= 1'b1;
-
-    if (rst || frame_start)
-      pending_mask <= '0;
-    else if (state == S_PASS_END)
-      pending_mask <= found_mask;
-  end
+  assign incoming_linked = found_count != 0;
+  assign incoming_label = found_label[0];
 
   // fold one member into its group entry
   always_comb begin
@@ -601,29 +690,17 @@ module kb_grouping
     group_entry <= merged_entry;
   end
 
-  // record byte stream
+  // record words, bytes in address order from the low end
   assign record_write = state == S_RECORD_WRITE && buffer_ready;
-  assign record_write_address = {records_written[7:0], byte_index};
+  assign record_write_address = {records_written[7:0], word_index};
   assign record_side = side(record_key.scale);
 
   always_comb begin
-    case (byte_index)
-      4'd0: record_write_byte = record_key.full_x[7:0];
-      4'd1: record_write_byte = {5'd0, record_key.full_x[10:8]};
-      4'd2: record_write_byte = record_key.full_y[7:0];
-      4'd3: record_write_byte = {6'd0, record_key.full_y[9:8]};
-      4'd4: record_write_byte = record_side[7:0];
-      4'd5: record_write_byte = {7'd0, record_side[8]};
-      4'd6: record_write_byte = record_window[7:0];
-      4'd7: record_write_byte = {5'd0, record_window[10:8]};
-      4'd8: record_write_byte = record_window[18:11];
-      4'd9: record_write_byte = {6'd0, record_window[20:19]};
-      4'd10: record_write_byte = {4'd0, record_key.scale};
-      4'd11: record_write_byte = stored_entry.members[7:0];
-      4'd12: record_write_byte = {7'd0, stored_entry.members[8]};
-      4'd13: record_write_byte = stored_entry.score[7:0];
-      4'd14: record_write_byte = stored_entry.score[15:8];
-      default: record_write_byte = {{6{stored_entry.score[17]}}, stored_entry.score[17:16]};
+    case (word_index)
+      2'd0: record_write_word = {6'd0, record_key.full_y, 5'd0, record_key.full_x};
+      2'd1: record_write_word = {5'd0, record_window[10:0], 7'd0, record_side};
+      2'd2: record_write_word = {stored_entry.members[7:0], 4'd0, record_key.scale, 6'd0, record_window[20:11]};
+      default: record_write_word = {{6{stored_entry.score[17]}}, stored_entry.score, 7'd0, stored_entry.members[8]};
     endcase
   end
 
@@ -658,15 +735,18 @@ module kb_grouping
       incoming_full_x <= '0;
       incoming_full_y <= '0;
       incoming_rank <= '0;
-      incoming_label <= '0;
-      incoming_linked <= 1'b0;
+      found_label <= '0;
+      found_count <= '0;
+      found_overflow <= 1'b0;
       pending_label <= '0;
+      pending_count <= '0;
+      relinking <= 1'b0;
       sweeping <= 1'b0;
       pass_word <= '0;
       pass_last_word <= '0;
       drain_count <= '0;
       order_index <= '0;
-      byte_index <= '0;
+      word_index <= '0;
       records_written <= '0;
       crc_load <= 1'b0;
     end else begin
@@ -691,20 +771,6 @@ module kb_grouping
               order_index <= '0;
               state <= S_SWEEP;
             end
-          end else if (accept_enable && grant_valid) begin
-            for (int source = 0; source < SOURCES; source++)
-              priority_mask[source] <= source > int'(grant);
-            if (collecting) begin
-              if (raw_detections != 16'hFFFF)
-                raw_detections <= raw_detections + 16'd1;
-              if (stored == 9'(MAX_DETECTIONS)) begin
-                limit_reached <= 1'b1;
-              end else if (!limit_reached) begin
-                incoming <= detection[grant];
-                incoming_index <= stored[7:0];
-                state <= S_ARRIVE_X;
-              end
-            end
           end
         end
 
@@ -719,7 +785,9 @@ module kb_grouping
           incoming_full_y <= 10'(full_position(product, product_value, incoming.scale));
           sweeping <= 1'b0;
           incoming_rank <= '0;
-          incoming_linked <= 1'b0;
+          found_count <= '0;
+          found_overflow <= 1'b0;
+          relinking <= 1'b0;
           pass_word <= '0;
           pass_last_word <= 7'(({1'b0, incoming_index} - 9'd1) >> 1);
           state <= state_t'(incoming_index == 0 ? S_PASS_END : S_PASS);
@@ -727,9 +795,11 @@ module kb_grouping
 
         // compare against every stored detection, two per cycle
         S_PASS: begin
-          if (pass_word == pass_last_word) begin
-            drain_count <= 3'(PIPE_DEPTH);
+          if (block_skip ? pass_word[6:3] == pass_last_word[6:3] : pass_word == pass_last_word) begin
+            drain_count <= 3'(PIPE_DEPTH - 1);
             state <= S_PASS_DRAIN;
+          end else if (block_skip) begin
+            pass_word <= {pass_word[6:3] + 4'd1, 3'd0};
           end else begin
             pass_word <= pass_word + 7'd1;
           end
@@ -740,10 +810,21 @@ module kb_grouping
           else
             drain_count <= drain_count - 3'd1;
         end
+        // Run the pass again when it found more labels than the list holds. The
+        // rerun renames the listed ones to the first and counts no ranks.
         S_PASS_END: begin
-          pending_label <= incoming_linked ? incoming_label : incoming_index;
-          stored <= stored + 9'd1;
-          state <= S_IDLE;
+          pending_label <= found_label;
+          pending_count <= found_count;
+          if (found_overflow) begin
+            found_count <= 3'd1;
+            found_overflow <= 1'b0;
+            relinking <= 1'b1;
+            pass_word <= '0;
+            state <= S_PASS;
+          end else begin
+            stored <= stored + 9'd1;
+            state <= S_IDLE;
+          end
         end
 
         // rename every label and write the order table, rank to index
@@ -792,7 +873,7 @@ module kb_grouping
         S_RECORD_LABEL: state <= S_RECORD_ENTRY;
         S_RECORD_ENTRY: state <= S_RECORD_CHECK;
         S_RECORD_CHECK: begin
-          byte_index <= '0;
+          word_index <= '0;
           if (stored_entry.best == member_index) begin
             state <= S_RECORD_WRITE;
           end else if (order_last) begin
@@ -804,8 +885,8 @@ module kb_grouping
         end
         S_RECORD_WRITE: begin
           if (buffer_ready) begin
-            byte_index <= byte_index + 4'd1;
-            if (byte_index == 4'd15) begin
+            word_index <= word_index + 2'd1;
+            if (word_index == 2'd3) begin
               records_written <= records_written + 9'd1;
               if (order_last) begin
                 state <= S_FINISH;
@@ -826,18 +907,37 @@ module kb_grouping
         default: state <= S_IDLE;
       endcase
 
-      // collect links found in the pass
-      if (passing) begin
-        incoming_rank <= incoming_rank + {6'd0, {1'b0, lower_count[0]} + {1'b0, lower_count[1]}};
-        if (!incoming_linked) begin
-          if (link_p5[0]) begin
-            incoming_linked <= 1'b1;
-            incoming_label <= label_p5[0];
-          end else if (link_p5[1]) begin
-            incoming_linked <= 1'b1;
-            incoming_label <= label_p5[1];
+      // take a detection, in the last cycle of a pass too
+      if (accept_enable && grant_valid) begin
+        for (int source = 0; source < SOURCES; source++)
+          priority_mask[source] <= source > int'(grant);
+        if (collecting) begin
+          if (raw_detections != 16'hFFFF)
+            raw_detections <= raw_detections + 16'd1;
+          if (arrival_count == 9'(MAX_DETECTIONS)) begin
+            limit_reached <= 1'b1;
+          end else if (!limit_reached) begin
+            incoming <= detection[grant];
+            incoming_index <= arrival_count[7:0];
+            state <= S_ARRIVE_X;
           end
         end
+      end
+
+      // count ranks and collect links found in the pass
+      if (passing) begin
+        incoming_rank <= incoming_rank + {6'd0, {1'b0, lower_count[0]} + {1'b0, lower_count[1]}}
+                         + (block_skip && block_below ? {3'd0, block_size} : 8'd0);
+        for (int slot = 0; slot < FOUND_LABELS; slot++) begin
+          if (found_add[0] && found_count == 3'(slot))
+            found_label[slot] <= label_p5[0];
+          if (found_add[1] && found_slot == 3'(slot))
+            found_label[slot] <= label_p5[1];
+        end
+        if ((found_add[0] && found_count == 3'(FOUND_LABELS)) || (found_add[1] && found_slot == 3'(FOUND_LABELS)))
+          found_overflow <= 1'b1;
+        found_count <= found_slot + {2'd0, found_add[1]} > 3'(FOUND_LABELS) ? 3'(FOUND_LABELS)
+                       : found_slot + {2'd0, found_add[1]};
       end
 
       // start and abort
@@ -846,6 +946,7 @@ module kb_grouping
         collecting <= 1'b1;
         finish_request <= 1'b0;
         stored <= '0;
+        pending_count <= '0;
         limit_reached <= 1'b0;
         capacity_exceeded <= 1'b0;
         raw_detections <= '0;

@@ -10,8 +10,8 @@ module kb_record_handoff
   // engine side, record fill
   output logic          buffer_ready,
   input  logic          record_write,
-  input  logic [11:0]   record_write_address,
-  input  logic [7:0]    record_write_byte,
+  input  logic [9:0]    record_write_address,
+  input  logic [31:0]   record_write_word,
 
   // engine side, commit and answer
   input  logic          commit_valid,
@@ -42,8 +42,10 @@ module kb_record_handoff
     BUFFER_HELD
   } buffer_state_t;
 
-  // record RAM, one write port per engine clock, one read port per output clock
-  logic [7:0] record_ram [8192];
+  // record RAM, a word write port on the engine clock and a word read port on the output clock
+  logic [31:0] record_ram [2048];
+  logic [31:0] record_word;
+  logic [1:0]  record_lane;
 
   // engine side state
   buffer_state_t buffer_state [2];
@@ -79,7 +81,7 @@ module kb_record_handoff
   // write records into the fill buffer
   always_ff @(posedge engine_clk) begin
     if (record_write && buffer_ready)
-      record_ram[{fill_buffer, record_write_address}] <= record_write_byte;
+      record_ram[{fill_buffer, record_write_address}] <= record_write_word;
   end
 
   // synchronize the answer toggle
@@ -198,9 +200,12 @@ module kb_record_handoff
     end
   end
 
-  // read one byte per output clock
+  // read one byte per output clock, picked from its word after the block RAM
   always_ff @(posedge output_clk) begin
-    record_byte <= record_ram[{read_buffer, record_address}];
+    record_word <= record_ram[{read_buffer, record_address[11:2]}];
+    record_lane <= record_address[1:0];
   end
+
+  assign record_byte = record_word[8 * record_lane +: 8];
 
 endmodule

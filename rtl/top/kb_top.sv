@@ -238,8 +238,8 @@ module kb_top
 
   // detection engine
   logic buffer_ready, record_write;
-  logic [11:0] record_write_address;
-  logic [7:0] record_write_byte;
+  logic [9:0] record_write_address;
+  logic [31:0] record_write_word;
   logic commit_valid, commit_ready;
   frame_number_t commit_frame;
   frame_flags_t commit_flags;
@@ -265,7 +265,7 @@ module kb_top
     .buffer_ready,
     .record_write,
     .record_write_address,
-    .record_write_byte,
+    .record_write_word,
     .commit_valid,
     .commit_ready,
     .commit_frame,
@@ -289,7 +289,7 @@ module kb_top
     .buffer_ready,
     .record_write,
     .record_write_address,
-    .record_write_byte,
+    .record_write_word,
     .commit_valid,
     .commit_ready,
     .commit_frame,

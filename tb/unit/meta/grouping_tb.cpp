@@ -20,6 +20,7 @@ struct Bench {
   int passed = 0;
   int failed = 0;
   bool buffer_stalls = false;
+  bool in_order = false;
   std::vector<uint8_t> written = std::vector<uint8_t>(4096, 0);
 
   explicit Bench(uint32_t seed) : random(seed) {}
@@ -65,7 +66,7 @@ struct Bench {
     top.frame_start = 0;
 
     std::vector<std::vector<meta::Detection>> queues(SOURCES);
-    for (const auto &d : detections) queues[random() % SOURCES].push_back(d);
+    for (const auto &d : detections) queues[in_order ? 0 : random() % SOURCES].push_back(d);
     std::vector<size_t> next(SOURCES, 0);
     size_t remaining = detections.size();
     uint32_t valid = 0;
@@ -104,7 +105,9 @@ struct Bench {
     while (!top.group_done) {
       top.buffer_ready = buffer_stalls ? (random() % 4 != 0) : 1;
       top.eval();
-      if (top.record_write && top.buffer_ready) written[top.record_write_address] = top.record_write_byte;
+      if (top.record_write && top.buffer_ready)
+        for (int lane = 0; lane < 4; lane++)
+          written[top.record_write_address * 4 + lane] = (top.record_write_word >> (8 * lane)) & 0xFF;
       tick();
       if (cycle - start > 200000) {
         std::printf("FAIL: group_done never came\n");
@@ -207,6 +210,23 @@ int main(int argc, char **argv) {
   bench.check("chain", {{0, 0, 0, 1}, {0, 6, 0, 2}, {0, 12, 0, 3}, {0, 18, 0, 4}}, 1280, false);
   bench.check("scale 7 rounding", {{7, 87, 38, 9}, {7, 1, 1, -9}}, 1280, false);
   bench.check("negative scores", {{3, 20, 20, -131072}, {3, 21, 20, -131071}}, 1280, false);
+
+  // join more groups in one pass than the unit lists: four scale-1 squares 12 pixels off a
+  // fifth on each side and a scale-0 square inside it are linked to it and not to each other
+  std::vector<meta::Detection> star = {{1, 62, 71, 10}, {1, 79, 71, 11}, {1, 71, 62, 12}, {1, 71, 79, 13},
+                                       {0, 105, 105, 14}, {1, 71, 71, 3}};
+  std::vector<meta::Detection> stars;
+  for (int copy = 0; copy < 3; copy++)
+    for (auto d : star) {
+      d.x += copy * 200 * (d.scale ? 65536 : 92682) / 92682;
+      stars.push_back(d);
+    }
+  bench.in_order = true;
+  bench.check("five groups joined at once", star, 1280, false);
+  bench.check("three stars in turn", stars, 1280, true);
+  std::reverse(stars.begin(), stars.end());
+  bench.check("three stars reversed", stars, 1280, true);
+  bench.in_order = false;
 
   // check random clustered frames, then the same set in another order
   std::printf("grouping: %d random frames with a reordered copy each\n", frames);

@@ -86,9 +86,11 @@ struct Bench {
       if (top.buffer_ready && random() % 4 != 0) {
         if (fill_index < current.bytes.size()) {
           top.record_write = 1;
-          top.record_write_address = fill_index;
-          top.record_write_byte = current.bytes[fill_index];
-          fill_index++;
+          top.record_write_address = fill_index / 4;
+          top.record_write_word = 0;
+          for (int lane = 0; lane < 4; lane++)
+            top.record_write_word |= static_cast<uint32_t>(current.bytes[fill_index + lane]) << (8 * lane);
+          fill_index += 4;
         } else {
           engine_state = COMMIT;
         }
