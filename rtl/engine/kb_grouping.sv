@@ -259,9 +259,12 @@ module kb_grouping
   logic         block_skip;
   logic         block_own;
   logic [4:0]   block_size;
+  logic [4:0]   skipped_below;
   logic [3:0]   scale_low;
   logic [3:0]   scale_high;
   logic [10:0]  y_low;
+  logic [14:0]  link_low;
+  logic [14:0]  link_high;
   logic [8:0]   incoming_side;
   logic [7:0]   stored_rank;
   logic         block_first;
@@ -371,8 +374,9 @@ module kb_grouping
     capacity = quarter > 11'd256 ? 9'd256 : quarter[8:0];
   end
 
-  // full-resolution position, one multiplier for X then Y
-  assign arrival_value = state == S_ARRIVE_X ? incoming.x : {1'b0, incoming.y};
+  // Compute Y before X in the one multiplier, so that the skip bounds below
+  // are registered by the first cycle of the pass.
+  assign arrival_value = state == S_ARRIVE_X ? {1'b0, incoming.y} : incoming.x;
   assign incoming_key = {incoming.scale, incoming_full_y, incoming_full_x};
 
   always_ff @(posedge clk) begin
@@ -383,6 +387,8 @@ module kb_grouping
     product_value <= operand_value;
     incoming_right <= {1'b0, incoming_full_x} + {3'd0, side(incoming.scale)};
     incoming_bottom <= {1'b0, incoming_full_y} + {2'd0, side(incoming.scale)};
+    link_low <= {scale_low, y_low};
+    link_high <= {scale_high, {1'b0, incoming_full_y} + {2'd0, incoming_side}};
   end
 
   // pass issue, two stored detections a cycle, or one in the sweep
@@ -446,9 +452,8 @@ module kb_grouping
                  : {1'b0, incoming_full_y} - {2'd0, incoming_side};
   assign skip_enable = !relinking && pending_count < 3'd2;
   assign block_start = pass_word[2:0] == 3'd0;
-  assign block_below = {block_read.high[13:10], 1'b0, block_read.high[9:0]} < {scale_low, y_low};
-  assign block_above = {block_read.low[13:10], 1'b0, block_read.low[9:0]}
-                       > {scale_high, {1'b0, incoming_full_y} + {2'd0, incoming_side}};
+  assign block_below = {block_read.high[13:10], 1'b0, block_read.high[9:0]} < link_low;
+  assign block_above = {block_read.low[13:10], 1'b0, block_read.low[9:0]} > link_high;
   assign block_skip = state == S_PASS && skip_enable && block_start && (block_below || block_above);
   assign block_own = pass_word[6:3] == incoming_index[7:4];
   assign block_size = block_own ? {1'b0, incoming_index[3:0]} : 5'd16;
@@ -735,6 +740,7 @@ module kb_grouping
       incoming_full_x <= '0;
       incoming_full_y <= '0;
       incoming_rank <= '0;
+      skipped_below <= '0;
       found_label <= '0;
       found_count <= '0;
       found_overflow <= 1'b0;
@@ -778,11 +784,11 @@ module kb_grouping
         S_ARRIVE_X: state <= S_ARRIVE_Y;
         S_ARRIVE_Y: state <= S_ARRIVE_ROUND;
         S_ARRIVE_ROUND: begin
-          incoming_full_x <= full_position(product, product_value, incoming.scale);
+          incoming_full_y <= 10'(full_position(product, product_value, incoming.scale));
           state <= S_ARRIVE_STORE;
         end
         S_ARRIVE_STORE: begin
-          incoming_full_y <= 10'(full_position(product, product_value, incoming.scale));
+          incoming_full_x <= full_position(product, product_value, incoming.scale);
           sweeping <= 1'b0;
           incoming_rank <= '0;
           found_count <= '0;
@@ -907,6 +913,9 @@ module kb_grouping
         default: state <= S_IDLE;
       endcase
 
+      // Add a skipped block's count to the rank a cycle later, to keep the block compare off the adder.
+      skipped_below <= block_skip && block_below ? block_size : 5'd0;
+
       // take a detection, in the last cycle of a pass too
       if (accept_enable && grant_valid) begin
         for (int source = 0; source < SOURCES; source++)
@@ -927,7 +936,7 @@ module kb_grouping
       // count ranks and collect links found in the pass
       if (passing) begin
         incoming_rank <= incoming_rank + {6'd0, {1'b0, lower_count[0]} + {1'b0, lower_count[1]}}
-                         + (block_skip && block_below ? {3'd0, block_size} : 8'd0);
+                         + {3'd0, skipped_below};
         for (int slot = 0; slot < FOUND_LABELS; slot++) begin
           if (found_add[0] && found_count == 3'(slot))
             found_label[slot] <= label_p5[0];

@@ -260,6 +260,15 @@ int main(int argc, char **argv) {
   std::printf("tail: %lu cycles from first offer to group_done, %lu of them after group_finish\n",
               bench.cycle - arrival_start, finish_cycles);
 
+  // measure a burst that no block can skip: five rows of scale-0 windows 5 pixels apart, each
+  // row shifted so that no two windows link
+  std::vector<meta::Detection> band;
+  for (int i = 0; i < 256; i++) band.push_back({0, (i / 5) * 24 + (i % 5) * 10 % 24, (i % 5) * 5, i - 128});
+  arrival_start = bench.cycle;
+  bench.check("256 isolated in one band, burst", band, 1280, true, &finish_cycles);
+  std::printf("band: %lu cycles from first offer to group_done, %lu of them after group_finish\n",
+              bench.cycle - arrival_start, finish_cycles);
+
   // abort in the middle of a frame, then a clean frame
   std::printf("grouping: abort\n");
   bench.top.frame_start = 1;
