@@ -136,12 +136,12 @@ among the valid inputs round robin, and its ready is high only while it can
 take one. Ready stays low during reset and in the cycles of ``frame_start``
 and ``frame_abort``. Between an abort and the next ``frame_start``, and after
 the 256th detection, detections are taken and dropped, so no producer waits.
-While a pass runs, ready is low and the producers wait. A detection that
-arrives as the *i*-th of its frame holds them for ⌈*i* / 2⌉ + 12 cycles, at
-most 140. Each detection is stored at the next index
-*i* and then compared with every stored detection before the next one is
-taken. Each of the two block RAMs (512 x 36) holds the entries of one index
-parity in four regions of 128 words. The unit keeps these values:
+While a pass runs, ready is low and the producers wait. Ready is high again
+in the last cycle of the pass, so a waiting detection is taken at once. Each
+detection is stored at the next index *i* and then compared with the stored
+detections before the next one is taken. Each of the two block RAMs
+(512 x 36) holds the entries of one index parity in four regions of 128
+words. The unit keeps these values:
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +151,8 @@ parity in four regions of 128 words. The unit keeps these values:
      - Contents
    * - Key word
      - Block RAM, one bank per index parity
-     - Scale, full-resolution *X* and *Y*, and in its top byte lane the rank,
-       the number of stored detections ahead of this one in record order
+     - Scale, full-resolution *X* and *Y*, and in its top byte lane the
+       stored rank (see below)
    * - Window word
      - Block RAM, same bank
      - Window column *x* and row *y*
@@ -166,9 +166,14 @@ parity in four regions of 128 words. The unit keeps these values:
    * - Label
      - Distributed RAM, 256 x 8
      - Index of a member of the detection's group, shared by the whole group
-   * - Merge masks
-     - Two 256-bit registers
-     - Labels to be renamed after the current pass, and those found in it
+   * - Block summary
+     - Distributed RAM, 16 x 36
+     - Per block of 16 indices: lowest and highest (scale, *Y*) of its
+       detections, and a rank offset
+   * - Linked labels
+     - Two lists of four labels
+     - Labels linked in the current pass, and those to be renamed in the
+       next one
 
 The order word is written one byte lane at a time, so the order table and the
 scores share the region. No block RAM read that meets a write at its own
@@ -186,33 +191,50 @@ exactly as (scale, *y*, *x*).
 The pass of detection *i* reads two stored detections per cycle, one from
 each bank. For each stored detection *j* it does three things:
 
-* It renames *j*'s label to the pending label if the label is in the pending
-  mask, and writes the label back.
+* It renames *j*'s label to the first label of the pending list if the label
+  is one of the others in that list, and writes the label back.
 * It adds one to *j*'s rank if *i*'s key is lower, and otherwise adds one to
   *i*'s rank. A key equal to *j*'s counts as lower for *j*. The rank is
   written back into *j*'s key word through the block RAM's write port, which
   a pass does not otherwise use.
 * It tests the link rule of the detection arithmetic with *j*'s renamed label.
-  If they are linked, it sets that label in the new mask. The first linked
-  label of the pass becomes *i*'s label.
+  If they are linked and the label is not yet in the linked list, the label
+  is added. The first linked label of the pass becomes *i*'s label.
 
 At the end of the pass, *i*'s label is the first linked label, or *i* if
-nothing was linked. The new mask becomes the pending mask and *i*'s label
-the pending label. The next pass therefore renames every member of the merged
-groups while it compares, and the labels always give exactly the connected
-components of the detections stored so far. Because every side is even, the
-link test compares the overlap area with (*Z*\ :sub:`a` / 2)\ :sup:`2` +
-(*Z*\ :sub:`b` / 2)\ :sup:`2`, which is exact. It uses one multiplier
-(MULT18X18D) per bank for the overlap area, so the unit has three
-multipliers in all.
+nothing was linked, and the linked list becomes the pending list. The next
+pass therefore renames every member of the merged groups while it compares,
+and the labels always give exactly the connected components of the
+detections stored so far. If a pass links more than four different labels,
+the list keeps the first four and the pass is run again before *i* is
+stored. The rerun renames the listed labels to the first, counts no ranks
+and starts its list with *i*'s label, so each rerun merges at least three
+more groups. Because every side is even, the link test compares the overlap
+area with (*Z*\ :sub:`a` / 2)\ :sup:`2` + (*Z*\ :sub:`b` / 2)\ :sup:`2`,
+which is exact. It uses one multiplier (MULT18X18D) per bank for the overlap
+area, so the unit has three multipliers in all.
+
+A pass skips a block of 16 stored detections when the block's (scale, *Y*)
+range lies wholly outside the range of keys that can link with *i*. The
+link rule needs the larger side to be at most √3 times the smaller, so only
+neighbouring scales link, and scales 8 to 15 share one side. The range runs
+from scale *k* - 1 (7 for *k* ≥ 8) and *Y* - *Z* up to scale *k* + 1 (15
+for *k* ≥ 7) and *Y* + *Z*, with *k*, *Y* and *Z* those of *i*. A block
+below the range adds its count to *i*'s rank, and a block above it adds one
+to the block's rank offset instead of to each of its ranks. A stored rank
+is the rank less the offset of its block when it was stored, so the rank
+of any detection is its stored rank plus its block's offset. A skipped block
+keeps its labels, so no block is skipped in the pass after one that merged
+groups or in a rerun. A skipped block takes one cycle and a visited block
+eight.
 
 When the controller pulses ``group_finish``, the unit finishes the pass in
 progress and then runs three steps:
 
-1. Sweep. In index order, one detection per cycle, the pending mask is
+1. Sweep. In index order, one detection per cycle, the pending list is
    applied to the label, and the order table entry at the detection's rank
-   is written with its index, so the table lists the detections in record
-   order.
+   (stored rank plus block offset) is written with its index, so the table
+   lists the detections in record order.
 2. Group pass. In record order, each detection is added to its label's entry
    in the group table: the member count, and the best member, which is
    replaced only by a strictly higher score. Because the pass runs in record
@@ -220,8 +242,8 @@ progress and then runs three steps:
    The number of groups is counted here. A group table entry was cleared
    when the detection with its index arrived.
 3. Record pass. In record order, each detection that is its group's best
-   member gives one record, written byte by byte into the record RAM and
-   into the CRC. If the number of groups exceeds
+   member gives one record, written four bytes a cycle into the record RAM
+   and into the CRC. If the number of groups exceeds
    min(256, ⌊``WIDTH`` / 4⌋ - 1), which is ⌊(4 ``WIDTH`` - 16) / 16⌋ capped
    at 256, this pass is skipped and the frame is flagged
    ``DETECTION_LIMIT`` with no records.
@@ -237,7 +259,11 @@ Grouping cycles
 The cycle counts below follow from the state sequence of ``kb_grouping``.
 The last column was measured by the grouping testbench (``make meta-test``)
 with 256 detections that form 256 groups, all offered at once, which is the
-worst case.
+worst case for the finish. The testbench spreads them over its nine inputs
+at random, so they arrive nearly, but not exactly, in raster order, and its
+closing line (``tail:``) gives the total and the cycles after
+``group_finish``. The arrival figure is the total less those cycles, which
+include the end of the last pass.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +272,10 @@ worst case.
      - Cycles for *n* detections in *g* groups
      - *n* = *g* = 256
    * - Arrival and pass of detection *i* (0 to *n* - 1)
-     - ⌈*i* / 2⌉ + 12 (6 for *i* = 0)
-     - 19,450 in all
+     - 10 + *w* + *b*, where the pass visits *w* of the ⌈*i* / 2⌉ words
+       and skips *b* blocks, so at most ⌈*i* / 2⌉ + 10 (5 for *i* = 0),
+       one more when the unit was idle, and ⌈*i* / 2⌉ + 6 for each rerun
+     - 11,225 in all
    * - Sweep
      - *n* + 4
      - 260
@@ -255,34 +283,46 @@ worst case.
      - 5 *n* + 1
      - 1,281
    * - Record pass
-     - 5 *n* + 16 *g* + 1, plus cycles with ``buffer_ready`` low
-     - 5,377
+     - 5 *n* + 4 *g* + 1, plus cycles with ``buffer_ready`` low
+     - 2,305
    * - Total from the first detection to ``group_done``
      -
-     - 26,370 (measured)
+     - 15,146 (measured), 3,921 of them after ``group_finish``
+
+A detection therefore holds the producers for at most ⌈*i* / 2⌉ + 10
+cycles, 138 for the 256th, unless its pass runs again. The same testbench at
+full length (``make meta-full``, 400 frames) gives 14,690 cycles for the
+same burst in another arrival order.
 
 Everything up to the sweep is done while detections arrive. In a frame whose
 detections are spread over its rows, only the finish remains after the
-``END`` mark, at most 6,919 cycles for 256 detections in 256 groups and
-about 900 cycles for 50 detections in 20 groups. If all 256 detections come
-in one burst at the end of the frame, grouping needs 26,370 cycles of the
-engine's tail budget of about 33,000 cycles. The scaler flush and the last
-window rows overlap the arrival passes, because the detections come out of
-those rows.
+``END`` mark, about 3,850 cycles for 256 detections in 256 groups. If all
+256 detections come in one burst at the end of the frame, grouping needs
+about 15,000 cycles of the engine's tail budget of about 33,000 cycles, as
+long as they arrive in about raster order. A burst in which every pair could
+link by scale and row skips no block and needs the full ⌈*i* / 2⌉ + 10 for
+each pass. The testbench measures 22,788 cycles (``band:``) for 256
+isolated scale-0 windows in five rows 5 pixels apart. The scaler flush and
+the last window rows overlap the arrival passes, because the detections
+come out of those rows.
 
 Records
 ~~~~~~~
 
 Record *r* (0 to count - 1) occupies bytes 16 *r* to 16 *r* + 15 of its
 buffer, in the layout of the group record in the interface description. The
-grouping unit writes each byte at its address, one byte per cycle. Bytes at
+grouping unit writes it as four 32-bit words, one a cycle, each holding the
+bytes of four consecutive addresses with the lowest address in bits 7 to 0.
+The output side reads the buffer a byte at a time. Bytes at
 and above 16 times the record count are left as they were and are undefined.
 
 The CRC state handed off is the CRC-32 register (reflected, polynomial
 0xEDB88320) after the record bytes in address order, starting from
 0xFFFFFFFF, not complemented. With no records it is 0xFFFFFFFF. The output
 continues the same register over header bytes 0 to 11 and complements the
-result. ``kb_crc32`` is the byte engine that both sides use:
+result. The grouping unit advances the register with ``kb_crc32``, set to
+four bytes a cycle (``BYTES`` = 4), and the output with a byte function of
+its own:
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +336,10 @@ result. ``kb_crc32`` is the byte engine that both sides use:
    * - ``load``, ``load_value[31:0]``
      - in
      - Set ``state`` to ``load_value`` at the next edge. Wins over ``update``
-   * - ``update``, ``data[7:0]``
+   * - ``update``, ``data[8 BYTES - 1:0]``
      - in
-     - Advance ``state`` by one byte at the next edge
+     - Advance ``state`` by ``BYTES`` bytes at the next edge, the byte in
+       bits 7 to 0 first
    * - ``state[31:0]``
      - out
      - Register state, not complemented
@@ -379,9 +420,10 @@ leaks records into another frame.
    * - ``buffer_ready``
      - out
      - The fill buffer may be written
-   * - ``record_write``, ``record_write_address[11:0]``, ``record_write_byte[7:0]``
+   * - ``record_write``, ``record_write_address[9:0]``, ``record_write_word[31:0]``
      - in
-     - Write one byte of the fill buffer. Ignored while ``buffer_ready`` is low
+     - Write one word (bytes 4 *a* to 4 *a* + 3, the first in bits 7 to 0) of
+       the fill buffer. Ignored while ``buffer_ready`` is low
    * - ``commit_valid``, ``commit_ready``
      - in, out
      - Hand off the fill buffer. ``commit_ready`` is ``buffer_ready`` and no

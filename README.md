@@ -39,7 +39,7 @@ Other targets, outside CI:
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
 | `make tb-netlist` | The top-level testbench's `normal3` and `deadline` on the joined netlist, against the RTL |
-| `make tb-tail256` | 256 detections in 256 groups at the end of a full-size frame (fails, known issue 7) |
+| `make tb-tail256` | 256 detections in 256 groups at the end of a full-size frame (fails on a strip overrun and a late frame, known issue 7) |
 | `make faults-equivalence` | A Yosys proof that the equivalent planted fault F002 leaves `kb_scaler` unchanged at every scale |
 | `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
@@ -87,7 +87,7 @@ The figures below name the commit and the run record they come from.
 | Line coverage of the CI scenarios | 95.9% (3,851 of 4,017 RTL lines), above the 90% bar | `make tb-coverage` on ae6435e, `runs/tb-full-3.md` |
 | Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlists of 977b090 and ae6435e, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 102.93, 102.86 and 98.99 MHz (static placer, seeds 1 to 3), late tables 114.2, grouping 108.4, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/late-lane-compact.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 102.93, 102.86 and 98.99 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/late-lane-compact.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 57 checks passed, 0 failed, no known misses, exit 0, in 224 s on 033802a (55 checks in 278 s on fffa8e4) | `.ci/run` on 033802a and fffa8e4; the commits after 033802a change only documents and run records |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
@@ -97,7 +97,7 @@ The figures below name the commit and the run record they come from.
 | What | Figure | Source |
 |---|---|---|
 | Place and route, every clock met, hold, four seeds | The whole design places and does not route: fourteen runs on six netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two and a half hours. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-5.md` |
-| 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 50 passed, 4 failed; the frames are withheld with `OVERRUN` or `LATE`, because grouping takes 26,370 cycles for the burst | `runs/tb-top-gaps-2.md` on 9abf3bd |
+| 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 50 passed, 4 failed; with the rows 32 to 64 lines apart a strip overruns, with the lanes never waiting for grouping, and with the rows 96 lines apart the frame is still late at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before). Grouping now takes 15,146 cycles for the burst and 3,848 after `group_finish` | `runs/grouping-tail.md` on 1ab05f9 and d2c49f7 |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (group sweep of eight rows, plain lane) carries `plan`, `targets` and `split-100` on their tails and overruns `split-248` and `band-40`; no buildable arrangement found carries those two | `runs/late-sweep-plain.md`, `runs/late-group-sweep.md` |
 
 ### Known issues
@@ -108,7 +108,7 @@ The figures below name the commit and the run record they come from.
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the crossbar with both scanners places at 92.65 MHz and the late lane at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/crossbar-late-fixes.md`, `runs/late-lane-compact.md`). The video output passes with 0.05 MHz to spare.
-7. Grouping takes 26,370 cycles for 256 detections that arrive in one burst, most of the 33,333-cycle tail, and uses three multipliers that the plan did not budget (`runs/grouping-area.md`). The scenario `tail256` (`make tb-tail256`, outside CI), 256 detections in 256 groups at the end of a frame, fails with 50 passed and 4 failed: its frames are withheld with `OVERRUN` or `LATE`, about 5,000 to 6,700 cycles late at `GAP` 20 (`runs/tb-top-gaps-2.md`). Worked out from grouping's state sequence, not profiled: each arriving detection is compared with every stored one, two a cycle, about 19,300 cycles for 256 (ready is low meanwhile, so the lanes wait too), and the finish takes 7,057, 4,096 of them record bytes. More compare lanes cost about 900 LUT sites each and still miss 13,000 cycles; comparing only detections of neighbouring scales and rows at the finish would, but a frame with every detection in one row stays quadratic. An unfinished eight-lane rewrite was not taken.
+7. The frame of 256 detections in 256 groups at the end of the frame is still withheld (`make tb-tail256`, outside CI, 50 passed and 4 failed on 1ab05f9). With the rows 32, 48 and 64 lines apart a strip overruns (`strip5`), and the late lanes' output queues never held more than one detection, so grouping does not cause it. With the rows 96 lines apart the frame is `LATE` at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before), because `group_finish` waits for the lanes until about 1,236,000 cycles after the frame start and grouping then needs 3,848 more. Grouping itself takes 15,146 cycles for a burst of 256 (26,370 before) in 2,721 LUT sites (2,906 before): it skips blocks of stored detections that cannot link and writes records a word a cycle. A burst in which every pair could link by scale and row still takes 22,788 cycles, a pass that links more than four groups runs again, and the unit places at 94.30 to 97.13 MHz out of context, below the 100 MHz aim (`runs/grouping-tail.md`). It still uses three multipliers that the plan did not budget (`runs/grouping-area.md`).
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
