@@ -208,7 +208,9 @@ the README's known issues. The figures come from the runs recorded in
        cycles) in the model and rerun its verdicts, or shorten the grouping
        finish
      - Fixed in the cycle model, which now keeps 7,066 cycles of the gap
-       (tail limit 15.8 lines, ``runs/late-ring-model.md``). Open: no
+       (tail limit 15.8 lines, ``runs/late-ring-model.md``). The grouping
+       finish itself is now at most 3,921 cycles (``runs/grouping-tail.md``),
+       and the model's reserve was left at 7,066. Open: no
        top-level test combines a late tail near the limit with 256
        detections in 256 groups
    * - D4

@@ -379,7 +379,10 @@ after the last lane finishes, which is 26,267 cycles or 15.8 lines. The
 reserve follows the grouping cycles of the frame control chapter for 256
 detections in 256 groups: 140 cycles for the pass of the last detection,
 6,919 for the finish after ``group_finish``, and 7 for the commit and its
-crossing to the output clock. The table below and the other results before
+crossing to the output clock. Grouping now finishes in 3,921 cycles at
+most (``runs/grouping-tail.md``), so this reserve is about 3,000 cycles
+larger than needed and the verdicts err on the withheld side. They were not
+run again with the smaller reserve. The table below and the other results before
 "Band ring" were judged against 29,237 cycles (4,096 kept, 17.5 lines), and
 the queue-search runs among them used the earlier segment close. Run again
 with this reserve and the corrected close (``kbcycle --full``), the lower
