@@ -185,3 +185,32 @@ study_plain-8-128-wide-tile-rate := $(study_plain-8-128-wide) --lane-tile-cycles
 .PHONY: cyclemodel-sweep-plain
 cyclemodel-sweep-plain: $(addprefix $(STUDY)/,$(addsuffix .txt,$(PLAIN_RUNS)))
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# the built arrangement at the RTL's tile rate with fewer lanes
+PLAIN_LANE_RUNS := plain-rate-lanes-5 plain-rate-lanes-4 plain-rate-lanes-3 \
+  lanes-4-prefetch lanes-4-free-bus lanes-4-tile-ring lanes-4-buffers-2 lanes-4-ring-64 lanes-4-all lanes-3-free-bus \
+  lanes-3-ring-64 lanes-5-ring-64 lanes-4-ring-64-half-tile lanes-7-half-tile
+LANES_5 := --lanes 5 --port-a-lanes 3 --bus-0-lanes 3
+LANES_4 := --lanes 4 --port-a-lanes 2 --bus-0-lanes 2
+LANES_3 := --lanes 3 --port-a-lanes 2 --bus-0-lanes 2
+study_plain-rate-lanes-5 := $(study_plain-8-128-wide-tile-rate) $(LANES_5)
+study_plain-rate-lanes-4 := $(study_plain-8-128-wide-tile-rate) $(LANES_4)
+study_plain-rate-lanes-3 := $(study_plain-8-128-wide-tile-rate) $(LANES_3)
+
+# the same on the three scenarios that seven lanes carry, with one change each
+LANE_SCENARIOS := $(study_plain-8-128-wide-tile-rate) --scenario plan --scenario targets --scenario split-100
+study_lanes-4-prefetch := $(LANE_SCENARIOS) $(LANES_4) --prefetch
+study_lanes-4-free-bus := $(LANE_SCENARIOS) $(LANES_4) --no-bus-limit
+study_lanes-4-tile-ring := $(LANE_SCENARIOS) $(LANES_4) --tile-ring --issue-front-first
+study_lanes-4-buffers-2 := $(LANE_SCENARIOS) $(LANES_4) --band-buffers 2
+study_lanes-4-ring-64 := $(LANE_SCENARIOS) $(LANES_4) --ring-columns 64
+study_lanes-4-all := $(LANE_SCENARIOS) $(LANES_4) --prefetch --tile-ring --issue-front-first --no-bus-limit
+study_lanes-3-free-bus := $(LANE_SCENARIOS) $(LANES_3) --no-bus-limit
+study_lanes-3-ring-64 := $(LANE_SCENARIOS) $(LANES_3) --ring-columns 64
+study_lanes-5-ring-64 := $(LANE_SCENARIOS) $(LANES_5) --ring-columns 64
+study_lanes-4-ring-64-half-tile := $(LANE_SCENARIOS) $(LANES_4) --ring-columns 64 --lane-tile-cycles 2
+study_lanes-7-half-tile := $(LANE_SCENARIOS) --lane-tile-cycles 2
+
+.PHONY: cyclemodel-plain-lanes
+cyclemodel-plain-lanes: $(addprefix $(STUDY)/,$(addsuffix .txt,$(PLAIN_LANE_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^

@@ -46,6 +46,7 @@ Other targets, outside CI:
 | `make cyclemodel-ring` | The cycle model with the late band ring |
 | `make cyclemodel-arrangement` | The cycle model's buildable late-side arrangements (`runs/late-arrangement.md`) |
 | `make cyclemodel-sweep`, `make cyclemodel-sweep-lanes`, `make cyclemodel-sweep-plain` | The group-sweep segment rule, with fewer lanes, and with the plainest lane (`runs/late-group-sweep.md`, `runs/late-sweep-plain.md`) |
+| `make cyclemodel-plain-lanes` | The built late side with five, four and three lanes, and four lanes with one change each (`runs/late-lanes-fewer.md`) |
 | `make cyclemodel-profiles-arrangement` | The reference-model profiles with run scan's options |
 
 `build/` holds every result. Stages are redone when the content of their
