@@ -9,7 +9,9 @@ later area changes (the crossbar's two lane buses, the strips' bank map, the
 grouping and scanner rewrites and the late-side study in the cycle model) by
 a reader who had no part in them, and cases E1 to E7 from a review of the
 proposed late-side arrangement (segments of up to nine window rows in a
-32-row band), made in the same way before its RTL was written. Each row names the test or run that
+32-row band), made in the same way before its RTL was written. Case F1
+came from place and route, not from a review, and reopens the plan's area
+budget. Each row names the test or run that
 covers it and what that test gave on the design. A row marked open is among
 the README's known issues. The figures come from the runs recorded in
 ``runs/`` and from the CI run named in the README.
@@ -329,3 +331,21 @@ the README's known issues. The figures come from the runs recorded in
        window lies in its 32-row band; the lane checks the rows of every
        window (``entry_error``). The cycle model's queue search still starts
        bands at any row
+   * - F1
+     - The whole design packs to 74,264 of 83,640 ``TRELLIS_COMB`` (89%) and
+       does not route in nextpnr. With late lanes tied off, router1 routes
+       the design at 67% and 63% and does not finish at 72% or above in two
+       and a half hours, also with the placement's timing weights off. The
+       plan's own table comes to 70%. The late side (lanes, their buses,
+       scheduler and tables) takes about 37,000 LUT sites, yet on the tuned
+       cascade the seven lanes issue in 16% of their cycles, because they
+       hold a segment mostly to load its band
+     - high
+     - Bring the whole design to about 56,000 ``TRELLIS_COMB`` (67%), which
+       leaves the late side about 20,000 LUT sites. Fewer lanes of today's
+       kind do not reach it: four lanes carry the tuned cascades only with a
+       ring of 64 columns, which puts the design near 83%, and three lanes
+       carry neither. The late side must load bands for less lane time, for
+       example with one load shared by the lanes of a bus group
+     - Open (README known issues 1 and 3). ``runs/pnr-5.md``,
+       ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``

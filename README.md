@@ -78,7 +78,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The design packs for the device | 74,456 TRELLIS_COMB of 83,640 (89%) after packing, 202 of 208 EBRs, 102 of 156 multipliers, 51,077 flip-flops (61%); it does not route (known issues 1 and 3) | `make synth pack` on d24e479; `runs/pnr-4.md` for 977b090 |
+| The design packs for the device | 74,264 TRELLIS_COMB of 83,640 (88.8%) after packing, 202 of 208 EBRs, 102 of 156 multipliers, 50,645 flip-flops (61%); it does not route (known issues 1 and 3) | `make synth pack` on c673821; `runs/pnr-4.md` for 977b090 |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
@@ -97,15 +97,15 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | The whole design places and does not route: fourteen runs on six netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two and a half hours. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-5.md` |
+| Place and route, every clock met, hold, four seeds | The whole design places and does not route: fourteen runs on six netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two and a half hours. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-6.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 50 passed, 4 failed; with the rows 32 to 64 lines apart a strip overruns, with the lanes never waiting for grouping, and with the rows 96 lines apart the frame is still late at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before). Grouping now takes 15,146 cycles for the burst and 3,848 after `group_finish` | `runs/grouping-tail.md` on 1ab05f9 and d2c49f7 |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (group sweep of eight rows, plain lane) carries `plan`, `targets` and `split-100` on their tails and overruns `split-248` and `band-40`; no buildable arrangement found carries those two | `runs/late-sweep-plain.md`, `runs/late-group-sweep.md` |
 
 ### Known issues
 
-1. The design packs to 74,755 of 83,640 TRELLIS_COMB (89%) and 202 of 208 EBRs (977b090), and that does not route (known issue 3). The seven late lanes take 27,289 LUT sites in the design, two thirds of it their band caches, the two scanners 14,526 and the scalers 7,711, against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth does not fit (review case E6). Mapping the adders of up to 8 bits to LUTs saved 962 cells and did not make routing converge (`runs/pnr-4.md`).
+1. The design packs to 74,264 of 83,640 TRELLIS_COMB (88.8%) and 202 of 208 EBRs (c673821), and that does not route (known issue 3, review case F1). The seven late lanes take 27,289 LUT sites in the design, two thirds of it their band caches, the two scanners 14,526 and the scalers 7,711, against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth does not fit (review case E6). Mapping the adders of up to 8 bits to LUTs saved 962 cells and did not make routing converge (`runs/pnr-4.md`).
 2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls. The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer.
+3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each lane about 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the crossbar with both scanners places at 92.65 MHz and the late lane at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/crossbar-late-fixes.md`, `runs/late-lane-compact.md`). The video output passes with 0.05 MHz to spare.
