@@ -13,7 +13,10 @@ namespace {
 constexpr int PORTS = 7;
 constexpr int64_t NEVER = std::numeric_limits<int64_t>::max() / 4;
 
-int port_of(int scale, int column, int top_width) {
+// Scale 0 has two ports, by halves of the row or by even and odd tile columns.
+int port_of(int scale, int column, int top_width, bool interleave) {
+    if (scale == 0 && interleave)
+        return column / 8 % 2;
     if (scale == 0)
         return column < top_width / 2 ? 0 : 1;
     return scale <= 4 ? scale + 1 : 6;
@@ -98,6 +101,7 @@ struct Flight {
 
 struct Request {
     int lane;
+    int position;
     Flight* flight;
 };
 
@@ -108,12 +112,22 @@ struct BinSegment {
     std::vector<Entry> entries;
 };
 
+// ring columns left from the last finished band
+struct KeptBand {
+    int scale = -1;
+    int top_tile_row = 0;
+    int tile_rows = 0;
+    int first_column = 0;
+    int end_column = 0;
+};
+
 struct Lane {
     std::deque<Segment> segments;
     std::deque<Flight> flights;
     int64_t input_free = 0;
     int round_robin = 0;
     int port_request = -1;
+    KeptBand kept;
 };
 
 class Engine {
@@ -181,20 +195,28 @@ private:
     void schedule();
     int table_side(int lane, int stream) const {
         if (config_.issue_width > 1)
-            return stream;
+            return (lane * config_.issue_width + stream) % 2;
         return lane < config_.lanes_on_port_a ? 0 : 1;
     }
     int side_first(int side) const { return config_.issue_width > 1 || side == 0 ? 0 : config_.lanes_on_port_a; }
     int side_lanes(int side) const {
         if (config_.issue_width > 1)
-            return config_.lanes;
+            return (config_.lanes * config_.issue_width + 1 - side) / 2;
         return side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
+    }
+    // place of a stream in its port's turn
+    int table_position(int lane, int stream) const {
+        if (config_.issue_width > 1)
+            return (lane * config_.issue_width + stream) / 2;
+        return lane - side_first(table_side(lane, stream));
     }
     int ring_front(Segment& segment);
     int row_front(Segment& segment, int tile_row);
     int ring_held(Segment& segment);
     bool ring_full(Lane& lane, Segment& segment);
     bool accepts(const Lane& lane) const;
+    int kept_columns(const Lane& lane, const Segment& segment) const;
+    void keep_columns(Lane& lane, Segment& segment);
     void arbitrate_ports();
     void grant_lane(Lane& lane, int port);
     void arbitrate_buses(const std::array<bool, PORTS>& lane_free);
@@ -249,6 +271,7 @@ private:
     std::vector<std::vector<Request>> requests_;
     std::vector<int> touched_;
     std::vector<char> candidate_;
+    std::vector<int> held_;
     bool backlog_ = false;
 
     std::array<int64_t, PORTS> port_use_{};
@@ -347,7 +370,7 @@ void Engine::step_scanner(Scanner& s, int index) {
 
     // fetch tile columns ahead of the stream
     if (s.fetched < s.width && s.fetched - s.stream < config_.fetch_lookahead)
-        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width);
+        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width, config_.interleave_scale0);
 
     // take arrived columns
     while (!s.arrivals.empty() && s.arrivals.front().first <= now_) {
@@ -719,7 +742,7 @@ void Engine::schedule() {
             for (const Segment& segment : lane.segments)
                 if (segment.tiles_requested < segment.tiles()) {
                     int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                    ++loading[port_of(segment.scale, column, sizes_[0].width)];
+                    ++loading[port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0)];
                     break;
                 }
 
@@ -729,7 +752,7 @@ void Engine::schedule() {
             int head_y = config_.group_sweep > 0 ? head_row_[k] : queues_[k].front().y;
             int head_x = config_.group_sweep > 0 ? head_x_[k] : queues_[k].front().x;
             int64_t d = deadline(k, head_y);
-            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width)];
+            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width, config_.interleave_scale0)];
             if (d < best_deadline) {
                 best_deadline = d;
                 best = k;
@@ -737,6 +760,39 @@ void Engine::schedule() {
         }
     if (best < 0)
         return;
+
+    // Form the segment first, then take the free lane that still holds its
+    // first columns, or the next free lane in rotation.
+    if (config_.continue_band) {
+        Segment segment;
+        if (config_.group_sweep > 0)
+            sweep_segment(best, segment, true);
+        else
+            form_segment(best, segment, true);
+        int chosen = -1;
+        for (int i = 0; i < config_.lanes; ++i) {
+            int l = (lane_pointer_ + i) % config_.lanes;
+            if (!lanes_[l].segments.empty())
+                continue;
+            if (chosen < 0)
+                chosen = l;
+            if (kept_columns(lanes_[l], segment) > 0) {
+                chosen = l;
+                break;
+            }
+        }
+        Lane& lane = lanes_[chosen];
+        keep_columns(lane, segment);
+        lane.segments.push_back(std::move(segment));
+        ++result_.lanes.segments;
+        if (timed) {
+            int cycles = (scan_cycles_ + config_.scan_reads - 1) / config_.scan_reads;
+            dispatch_free_ = now_ + cycles;
+            result_.lanes.dispatch_cycles += cycles;
+        }
+        lane_pointer_ = (chosen + 1) % config_.lanes;
+        return;
+    }
 
     // an empty lane first, then one that can take the next band into its ring
     for (int pass = 0; pass < 2; ++pass)
@@ -762,6 +818,34 @@ void Engine::schedule() {
             }
         }
     backlog_ = true;
+}
+
+// Leading tile columns of a segment that the lane's ring still holds.
+int Engine::kept_columns(const Lane& lane, const Segment& segment) const {
+    const KeptBand& kept = lane.kept;
+    if (kept.scale != segment.scale || segment.top_tile_row < kept.top_tile_row ||
+        segment.top_tile_row + segment.tile_rows > kept.top_tile_row + kept.tile_rows ||
+        segment.first_tile_column < kept.first_column || segment.first_tile_column >= kept.end_column)
+        return 0;
+    return std::min(kept.end_column, segment.first_tile_column + segment.tile_columns) - segment.first_tile_column;
+}
+
+// Count the kept columns as loaded now. Any other segment overwrites the ring.
+void Engine::keep_columns(Lane& lane, Segment& segment) {
+    int columns = kept_columns(lane, segment);
+    lane.kept.scale = -1;
+    if (columns == 0)
+        return;
+    ++result_.lanes.continued_segments;
+    result_.lanes.kept_tiles += int64_t(columns) * segment.tile_rows;
+    for (int c = 0; c < columns; ++c) {
+        for (int r = 0; r < segment.tile_rows; ++r)
+            segment.tile_arrival.push_back(now_);
+        segment.column_arrival.push_back(now_);
+    }
+    segment.tiles_requested = columns * segment.tile_rows;
+    if (segment.tiles_requested == segment.tiles())
+        segment.loaded_at = now_;
 }
 
 // A lane with a free band, or with its one band fully requested when it
@@ -1018,7 +1102,7 @@ void Engine::arbitrate_ports() {
                     break;
                 }
                 int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                lane.port_request = port_of(segment.scale, column, sizes_[0].width);
+                lane.port_request = port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0);
                 break;
             }
     }
@@ -1161,7 +1245,7 @@ void Engine::table_stage() {
                 int r = side * config_.table_rams + flight.stage % config_.table_rams;
                 if (requests[r].empty())
                     touched_.push_back(r);
-                requests[r].push_back({l, &flight});
+                requests[r].push_back({l, table_position(l, flight.stream), &flight});
             }
         }
 
@@ -1171,15 +1255,14 @@ void Engine::table_stage() {
         if (group.size() > 1)
             any_loss = true;
         int side = r / config_.table_rams;
-        int first = side_first(side);
         int count = side_lanes(side);
         // The turn moves every cycle, and the lane on turn wins.
         int winner = -1;
         for (int i = 0; i < count && winner < 0; ++i) {
-            int l = first + int((now_ + i) % count);
+            int p = int((now_ + i) % count);
             for (const Request& request : group)
-                if (request.lane == l)
-                    winner = l;
+                if (request.position == p)
+                    winner = p;
         }
 
         for (const Request& request : group) {
@@ -1190,7 +1273,7 @@ void Engine::table_stage() {
             if (segment.id != flight.segment || flight.discarded)
                 continue;
             LaneWindow& window = segment.windows[flight.window];
-            if (request.lane == winner) {
+            if (request.position == winner) {
                 window.losses_in_a_row = 0;
                 if (window.first_loss >= 0) {
                     result_.lanes.longest_replay_wait =
@@ -1266,6 +1349,7 @@ void Engine::issue(Lane& lane) {
 
     int count = int(segment.windows.size());
     int ready = 0;
+    std::array<int, 8> stream_ready{};
     candidate_.assign(count, 0);
     for (int i = 0; i < count; ++i) {
         LaneWindow& window = segment.windows[i];
@@ -1280,6 +1364,8 @@ void Engine::issue(Lane& lane) {
             continue;
         }
         ++ready;
+        if (config_.windows_by_stream)
+            ++stream_ready[size_t(i % config_.issue_width)];
         if (window.next_issue < window.late_total)
             candidate_[i] = 1;
     }
@@ -1301,19 +1387,33 @@ void Engine::issue(Lane& lane) {
         ring_held(segment) + lane.segments[1].columns_started() > config_.ring_columns / 8)
         result_.error = "prefetched tile column overwrote a column of the band before it";
 
-    // Both issue streams of a wide lane hold the same turn, on ports A and B.
+    // Two streams of a lane hold the same turn, on ports A and B. Wider
+    // lanes have a turn a stream, so a window held back from one stream is
+    // offered to the next one again.
     int lane_index = int(&lane - &lanes_[0]);
-    int side = table_side(lane_index, 0);
-    int group = side_lanes(side);
-    int position = lane_index - side_first(side);
-    bool on_turn = (now_ + config_.table_read_stage) % group == position;
+    bool restore = config_.issue_width > 2 || config_.windows_by_stream;
     for (int stream = 0; stream < config_.issue_width; ++stream) {
+        int side = table_side(lane_index, stream);
+        bool on_turn = (now_ + config_.table_read_stage) % side_lanes(side) == table_position(lane_index, stream);
+
+        // hide the other streams' windows
+        held_.clear();
+        if (config_.windows_by_stream)
+            for (int i = 0; i < count; ++i)
+                if (candidate_[i] && i % config_.issue_width != stream) {
+                    candidate_[i] = 0;
+                    held_.push_back(i);
+                }
+
         // replay first, on the lane's turn only, oldest loss first
         int chosen = -1;
         for (int i = 0; i < count; ++i) {
             LaneWindow& window = segment.windows[i];
-            if (window.first_loss >= 0 && candidate_[i] && (!on_turn || window.outstanding > 0))
+            if (window.first_loss >= 0 && candidate_[i] && (!on_turn || window.outstanding > 0)) {
                 candidate_[i] = 0;
+                if (restore)
+                    held_.push_back(i);
+            }
             if (window.first_loss >= 0 && candidate_[i] &&
                 (chosen < 0 || window.first_loss < segment.windows[chosen].first_loss))
                 chosen = i;
@@ -1349,7 +1449,8 @@ void Engine::issue(Lane& lane) {
             if (candidate_[w] && segment.windows[w].outstanding == 0)
                 chosen = w;
         }
-        if (chosen < 0 && config_.speculate && ready < config_.loop_latency * config_.issue_width) {
+        int ready_here = config_.windows_by_stream ? stream_ready[size_t(stream)] * config_.issue_width : ready;
+        if (chosen < 0 && config_.speculate && ready_here < config_.loop_latency * config_.issue_width) {
             int fewest = config_.loop_latency;
             for (int i = 0; i < count; ++i) {
                 int w = (lane.round_robin + i) % count;
@@ -1360,8 +1461,10 @@ void Engine::issue(Lane& lane) {
                 }
             }
         }
+        for (int i : held_)
+            candidate_[i] = 1;
         if (chosen < 0)
-            return;
+            continue;
 
         LaneWindow& window = segment.windows[chosen];
         int first_column = window.x / 8 - segment.first_tile_column;
@@ -1409,6 +1512,13 @@ void Engine::release_strips(Lane& lane) {
                 if (flight.segment != id)
                     kept.push_back(flight);
             lane.flights.swap(kept);
+            if (config_.continue_band) {
+                const Segment& done = lane.segments.front();
+                int end = done.first_tile_column + done.tile_columns;
+                int room = config_.ring_columns > 0 ? config_.ring_columns / 8 : done.tile_columns;
+                lane.kept = {done.scale, done.top_tile_row, done.tile_rows,
+                             std::max(done.first_tile_column, end - room), end};
+            }
             lane.segments.pop_front();
         }
     }

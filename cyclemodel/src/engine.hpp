@@ -35,7 +35,12 @@ struct Config {
     int table_read_stage = 4;
     bool speculate = true;
     int segment_windows = 64;
+
+    // Issue streams a lane, each reading its own copy of the one band. Wider
+    // than two, stream u = lane * issue_width + stream takes table port u % 2.
     int issue_width = 1;
+    // Each stream issues only every issue_width-th window of the segment.
+    bool windows_by_stream = false;
 
     // Fixed column bins and row groups instead of the search of the queue.
     bool binned_segments = false;
@@ -68,6 +73,15 @@ struct Config {
     // Take the next segment's first tile columns into the ring while the
     // current segment finishes. Needs a ring.
     bool prefetch = false;
+
+    // A lane keeps the ring columns of the last band it finished. A segment
+    // of the same scale whose first tile column and tile rows lie in them
+    // goes to that lane when it is free, and loads only the columns past them.
+    bool continue_band = false;
+
+    // Split the scale 0 strip between its two ports by tile column parity
+    // instead of by halves of the row.
+    bool interleave_scale0 = false;
 
     // lane return buses: lanes below lanes_on_bus_0 share bus 0, the rest bus 1
     bool bus_limit = true;
@@ -142,6 +156,8 @@ struct LaneCounters {
     int64_t cycles_waiting = 0;
     int64_t prefetched_tiles = 0;
     int64_t dispatch_cycles = 0;
+    int64_t continued_segments = 0;
+    int64_t kept_tiles = 0;
 };
 
 struct FrameResult {

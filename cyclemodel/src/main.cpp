@@ -242,6 +242,8 @@ void add(Totals& totals, const FrameResult& r) {
     s.lanes.cycles_waiting += r.lanes.cycles_waiting;
     s.lanes.prefetched_tiles += r.lanes.prefetched_tiles;
     s.lanes.dispatch_cycles += r.lanes.dispatch_cycles;
+    s.lanes.continued_segments += r.lanes.continued_segments;
+    s.lanes.kept_tiles += r.lanes.kept_tiles;
     s.backlog_cycles += r.backlog_cycles;
     s.backlog_committed += r.backlog_committed;
     s.backlog_lane_cycles += r.backlog_lane_cycles;
@@ -360,6 +362,9 @@ bool run_scenario(const Scenario& scenario, const Options& options) {
                     100.0 * ratio(lane.cycles_waiting, lane.cycles_held),
                     (long long)(lane.prefetched_tiles / totals.frames));
     }
+    if (options.config.continue_band)
+        std::printf("  continued bands: %lld segments/frame started on kept ring columns, %lld tiles/frame not loaded again\n",
+                    (long long)(lane.continued_segments / totals.frames), (long long)(lane.kept_tiles / totals.frames));
     if (options.config.row_scan)
         std::printf("  row scan: dispatcher reading the queue %.1f%% of a frame time, %.1f cycles a segment\n",
                     100.0 * lane.dispatch_cycles / frame_cycles, ratio(lane.dispatch_cycles, lane.segments));
@@ -498,11 +503,12 @@ void usage() {
                  "               [--band-buffers N] [--segment-windows N] [--loop N] [--table-read N]\n"
                  "               [--lane-tile-cycles N] [--no-bus-limit]\n"
                  "               [--strip-rows a,b,...] [--no-speculate]\n"
-                 "               [--binned-segments] [--bin-columns N] [--issue-width 1|2]\n"
+                 "               [--binned-segments] [--bin-columns N] [--issue-width 1-8] [--windows-by-stream]\n"
                  "               [--port-a-lanes N] [--bus-0-lanes N] [--queue-depth N|a,b,...]\n"
                  "               [--ring-columns N] [--issue-oldest] [--issue-front-first] [--prefetch]\n"
                  "               [--tile-ring] [--port-penalty CYCLES] [--oldest-after N]\n"
-                 "               [--search-entries N] [--row-scan] [--scan-reads N] [--group-sweep G]\n");
+                 "               [--search-entries N] [--row-scan] [--scan-reads N] [--group-sweep G]\n"
+                 "               [--continue-band] [--interleave-scale0]\n");
     std::exit(2);
 }
 
@@ -563,6 +569,8 @@ int main(int argc, char** argv) {
             bin_columns = std::atoi(value());
         else if (arg == "--issue-width")
             options.config.issue_width = std::atoi(value());
+        else if (arg == "--windows-by-stream")
+            options.config.windows_by_stream = true;
         else if (arg == "--port-a-lanes")
             options.config.lanes_on_port_a = std::atoi(value());
         else if (arg == "--bus-0-lanes")
@@ -588,6 +596,10 @@ int main(int argc, char** argv) {
             options.config.tile_ring = true;
         else if (arg == "--prefetch")
             options.config.prefetch = true;
+        else if (arg == "--interleave-scale0")
+            options.config.interleave_scale0 = true;
+        else if (arg == "--continue-band")
+            options.config.continue_band = true;
         else if (arg == "--row-scan")
             options.config.row_scan = true;
         else if (arg == "--scan-reads")
@@ -615,7 +627,8 @@ int main(int argc, char** argv) {
     // the window rows of the band in whole tile rows.
     Config& config = options.config;
     config.bin_columns = bin_columns > 0 ? bin_columns : (config.band_columns - WINDOW + 1) & ~7;
-    if (config.issue_width < 1 || config.issue_width > 2 || config.lanes_on_port_a < 1 ||
+    if (config.issue_width < 1 || config.issue_width > 8 || (config.windows_by_stream && config.issue_width < 2) ||
+        config.lanes_on_port_a < 1 ||
         config.lanes_on_bus_0 < 1 || config.segment_windows < 1 ||
         *std::min_element(config.queue_depth.begin(), config.queue_depth.end()) < 1 ||
         (config.binned_segments && (config.bin_columns < 1 || config.band_rows - WINDOW + 1 < 4)))
@@ -630,6 +643,10 @@ int main(int argc, char** argv) {
         config.port_penalty < 0 || config.oldest_after < 0 || config.scan_reads < 1 ||
         (config.binned_segments && (config.search_entries > 0 || config.prefetch || config.row_scan || config.tile_ring ||
                                     config.port_penalty > 0)))
+        usage();
+
+    // A kept ring belongs to a lane with one band and no prefetch.
+    if (config.continue_band && (config.prefetch || config.band_buffers > 1 || config.binned_segments))
         usage();
 
     // A group starts on a tile row, and its last window row must fit the lane's band.
@@ -665,9 +682,15 @@ int main(int argc, char** argv) {
     if (config.binned_segments)
         std::printf("segment rule: %d-column bins, %d-row groups, %d-column bands of %d rows\n",
                     config.bin_columns, (config.band_rows - WINDOW + 1) & ~3, config.band_columns, config.band_rows);
-    if (config.issue_width > 1)
+    if (config.issue_width == 2)
         std::printf("issue width %d: stream 0 of every lane on table port A, stream 1 on port B; "
                     "issue figures count slots\n", config.issue_width);
+    if (config.issue_width > 2)
+        std::printf("issue width %d: stream s of lane l on table port A when l * %d + s is even, B when odd; "
+                    "issue figures count slots\n", config.issue_width, config.issue_width);
+    if (config.windows_by_stream)
+        std::printf("every stream issues only its own windows, window i of a segment on stream i %% %d\n",
+                    config.issue_width);
     if (config.binned_segments || config.issue_width > 1)
         std::printf("lanes %d, table port A lanes %d, lane bus 0 lanes %d\n\n", config.lanes,
                     config.issue_width > 1 ? config.lanes : config.lanes_on_port_a,
