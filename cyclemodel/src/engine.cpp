@@ -13,10 +13,14 @@ namespace {
 constexpr int PORTS = 7;
 constexpr int64_t NEVER = std::numeric_limits<int64_t>::max() / 4;
 
-// Scale 0 has two ports, by halves of the row or by even and odd tile columns.
-int port_of(int scale, int column, int top_width, bool interleave) {
+// Scale 0 has two ports, by halves of the row or by even and odd tile
+// columns. Paired, scales 1 and 2 share ports 2 and 3 and scales 3 and 4
+// ports 4 and 5, by tile column parity.
+int port_of(int scale, int column, int top_width, bool interleave, bool pairs) {
     if (scale == 0 && interleave)
         return column / 8 % 2;
+    if (scale >= 1 && scale <= 4 && pairs)
+        return (scale + 1) / 2 * 2 + column / 8 % 2;
     if (scale == 0)
         return column < top_width / 2 ? 0 : 1;
     return scale <= 4 ? scale + 1 : 6;
@@ -370,7 +374,7 @@ void Engine::step_scanner(Scanner& s, int index) {
 
     // fetch tile columns ahead of the stream
     if (s.fetched < s.width && s.fetched - s.stream < config_.fetch_lookahead)
-        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width, config_.interleave_scale0);
+        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs);
 
     // take arrived columns
     while (!s.arrivals.empty() && s.arrivals.front().first <= now_) {
@@ -742,7 +746,7 @@ void Engine::schedule() {
             for (const Segment& segment : lane.segments)
                 if (segment.tiles_requested < segment.tiles()) {
                     int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                    ++loading[port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0)];
+                    ++loading[port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs)];
                     break;
                 }
 
@@ -752,7 +756,7 @@ void Engine::schedule() {
             int head_y = config_.group_sweep > 0 ? head_row_[k] : queues_[k].front().y;
             int head_x = config_.group_sweep > 0 ? head_x_[k] : queues_[k].front().x;
             int64_t d = deadline(k, head_y);
-            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width, config_.interleave_scale0)];
+            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs)];
             if (d < best_deadline) {
                 best_deadline = d;
                 best = k;
@@ -1102,21 +1106,26 @@ void Engine::arbitrate_ports() {
                     break;
                 }
                 int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                lane.port_request = port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0);
+                lane.port_request = port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs);
                 break;
             }
     }
 
     Scanner* scanners[2] = {&scanner_a_, &scanner_b_};
     std::array<bool, PORTS> lane_free{};
+    std::array<bool, PORTS> lane_turn{};
+    if (config_.lane_port_turn > 0 && now_ % config_.lane_port_turn == 0)
+        for (const Lane& lane : lanes_)
+            if (lane.port_request >= 0)
+                lane_turn[size_t(lane.port_request)] = true;
     for (int p = 0; p < PORTS; ++p) {
         if (port_busy_[p] > now_)
             continue;
 
-        // scanner first
+        // scanner first, but for the lanes' turn
         bool granted = false;
         for (Scanner* s : scanners)
-            if (!granted && s->port_request == p) {
+            if (!granted && !lane_turn[size_t(p)] && s->port_request == p) {
                 granted = true;
                 port_scanner_[p] += port_cost(s->scale);
                 port_use_[p] += port_cost(s->scale);

@@ -82,6 +82,11 @@ struct Config {
     // Split the scale 0 strip between its two ports by tile column parity
     // instead of by halves of the row.
     bool interleave_scale0 = false;
+    bool interleave_pairs = false;
+
+    // Every this many cycles a port that a lane asks for goes to the lanes
+    // even if a scanner asks too, 0 for the scanners always first.
+    int lane_port_turn = 0;
 
     // lane return buses: lanes below lanes_on_bus_0 share bus 0, the rest bus 1
     bool bus_limit = true;

@@ -508,7 +508,7 @@ void usage() {
                  "               [--ring-columns N] [--issue-oldest] [--issue-front-first] [--prefetch]\n"
                  "               [--tile-ring] [--port-penalty CYCLES] [--oldest-after N]\n"
                  "               [--search-entries N] [--row-scan] [--scan-reads N] [--group-sweep G]\n"
-                 "               [--continue-band] [--interleave-scale0]\n");
+                 "               [--continue-band] [--interleave-scale0] [--interleave-pairs] [--lane-port-turn N]\n");
     std::exit(2);
 }
 
@@ -598,6 +598,10 @@ int main(int argc, char** argv) {
             options.config.prefetch = true;
         else if (arg == "--interleave-scale0")
             options.config.interleave_scale0 = true;
+        else if (arg == "--interleave-pairs")
+            options.config.interleave_pairs = true;
+        else if (arg == "--lane-port-turn")
+            options.config.lane_port_turn = std::atoi(value());
         else if (arg == "--continue-band")
             options.config.continue_band = true;
         else if (arg == "--row-scan")
@@ -643,6 +647,9 @@ int main(int argc, char** argv) {
         config.port_penalty < 0 || config.oldest_after < 0 || config.scan_reads < 1 ||
         (config.binned_segments && (config.search_entries > 0 || config.prefetch || config.row_scan || config.tile_ring ||
                                     config.port_penalty > 0)))
+        usage();
+
+    if (config.lane_port_turn < 0)
         usage();
 
     // A kept ring belongs to a lane with one band and no prefetch.
