@@ -214,3 +214,124 @@ study_lanes-7-half-tile := $(LANE_SCENARIOS) --lane-tile-cycles 2
 .PHONY: cyclemodel-plain-lanes
 cyclemodel-plain-lanes: $(addprefix $(STUDY)/,$(addsuffix .txt,$(PLAIN_LANE_RUNS)))
 	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# lean late side on plan, targets and split-100: lanes of several streams that share one band load,
+# deeper rings with prefetch, one or narrower lane buses, kept ring columns and strip ports split by tile column
+LEAN_ONE_BUS = --bus-0-lanes $(1)
+LEAN_RUNS := lanes-3-ring-64 lanes-4-ring-64 lanes-5-ring-64 lanes-2-width-2 lanes-3-width-2 lanes-3-width-2-fixed lanes-2-width-3 lanes-1-width-5 \
+  lanes-2-width-2-ring-64 lanes-2-width-2-ring-64-prefetch lanes-3-width-2-ring-64 lanes-3-width-2-ring-64-prefetch \
+  lanes-3-width-2-ring-64-prefetch-fixed \
+  lanes-2-ring-64-prefetch lanes-3-ring-64-prefetch lanes-3-ring-64-prefetch-tile lanes-4-ring-64-prefetch \
+  lanes-5-ring-64-prefetch lanes-5-ring-64-prefetch-one-bus lanes-5-ring-64-prefetch-half-tile \
+  lanes-3-ring-64-prefetch-one-bus lanes-3-ring-64-prefetch-half-tile \
+  lanes-5 lanes-6 lanes-5-front lanes-6-front \
+  lanes-7-continue lanes-5-continue lanes-4-ring-64-continue lanes-5-ring-64-continue \
+  interleave-lanes-7 interleave-lanes-6 interleave-lanes-5 interleave-lanes-4 interleave-lanes-4-front \
+  interleave-lanes-3 interleave-lanes-6-front interleave-lanes-5-front interleave-lanes-6-continue \
+  interleave-lanes-3-ring-64-prefetch interleave-lanes-3-ring-64-prefetch-one-bus \
+  interleave-lanes-4-ring-64-prefetch interleave-lanes-5-ring-64-prefetch \
+  interleave-lanes-5-ring-64-prefetch-one-bus interleave-lanes-5-ring-64-prefetch-one-bus-half-tile \
+  turn-lanes-5 turn-lanes-4 pairs-lanes-7 pairs-lanes-6 pairs-lanes-5 pairs-lanes-4 pairs-lanes-5-turn \
+  pairs-lanes-3-ring-64-prefetch pairs-lanes-4-ring-64-prefetch \
+  $(foreach seed,2 3,$(addprefix seed-$(seed)-,pairs-lanes-6 pairs-lanes-4 pairs-lanes-3-ring-64-prefetch))
+
+# streams of one lane, each on its own copy of the band, from a shared window pool or fixed by window
+study_lanes-2-width-2 := $(LANE_SCENARIOS) --lanes 2 --issue-width 2 --bus-0-lanes 1
+study_lanes-3-width-2 := $(LANE_SCENARIOS) --lanes 3 --issue-width 2 --bus-0-lanes 2
+study_lanes-3-width-2-fixed := $(study_lanes-3-width-2) --windows-by-stream
+study_lanes-2-width-3 := $(LANE_SCENARIOS) --lanes 2 --issue-width 3 --bus-0-lanes 1
+study_lanes-1-width-5 := $(LANE_SCENARIOS) --lanes 1 --issue-width 5 --bus-0-lanes 1
+study_lanes-2-width-2-ring-64 := $(study_lanes-2-width-2) --ring-columns 64
+study_lanes-2-width-2-ring-64-prefetch := $(study_lanes-2-width-2-ring-64) --prefetch
+study_lanes-3-width-2-ring-64 := $(study_lanes-3-width-2) --ring-columns 64
+study_lanes-3-width-2-ring-64-prefetch := $(study_lanes-3-width-2-ring-64) --prefetch
+study_lanes-3-width-2-ring-64-prefetch-fixed := $(study_lanes-3-width-2-ring-64-prefetch) --windows-by-stream
+
+# one stream a lane with a ring of eight tile columns and the next band prefetched
+study_lanes-2-ring-64-prefetch := $(LANE_SCENARIOS) --lanes 2 --port-a-lanes 1 --bus-0-lanes 1 --ring-columns 64 --prefetch
+study_lanes-3-ring-64-prefetch := $(LANE_SCENARIOS) $(LANES_3) --ring-columns 64 --prefetch
+study_lanes-3-ring-64-prefetch-tile := $(study_lanes-3-ring-64-prefetch) --tile-ring --issue-front-first
+study_lanes-4-ring-64-prefetch := $(LANE_SCENARIOS) $(LANES_4) --ring-columns 64 --prefetch
+study_lanes-5-ring-64-prefetch := $(LANE_SCENARIOS) $(LANES_5) --ring-columns 64 --prefetch
+
+# one lane bus, or a tile every two cycles on a 128-bit bus
+study_lanes-5-ring-64-prefetch-one-bus := $(study_lanes-5-ring-64-prefetch) $(call LEAN_ONE_BUS,5)
+study_lanes-5-ring-64-prefetch-half-tile := $(study_lanes-5-ring-64-prefetch) --lane-tile-cycles 2
+study_lanes-3-ring-64-prefetch-one-bus := $(study_lanes-3-ring-64-prefetch) $(call LEAN_ONE_BUS,3)
+study_lanes-3-ring-64-prefetch-half-tile := $(study_lanes-3-ring-64-prefetch) --lane-tile-cycles 2
+
+# plain lanes, with front-first issue, with kept ring columns
+LANES_6 := --lanes 6 --port-a-lanes 3 --bus-0-lanes 3
+study_lanes-5 := $(LANE_SCENARIOS) $(LANES_5)
+study_lanes-6 := $(LANE_SCENARIOS) $(LANES_6)
+study_lanes-5-front := $(study_lanes-5) --issue-front-first
+study_lanes-6-front := $(study_lanes-6) --issue-front-first
+study_lanes-7-continue := $(LANE_SCENARIOS) --continue-band
+study_lanes-5-continue := $(study_lanes-5) --continue-band
+study_lanes-4-ring-64-continue := $(LANE_SCENARIOS) $(LANES_4) --ring-columns 64 --continue-band
+study_lanes-5-ring-64-continue := $(LANE_SCENARIOS) $(LANES_5) --ring-columns 64 --continue-band
+
+# scale 0 ports by tile column parity
+study_interleave-lanes-7 := $(LANE_SCENARIOS) --interleave-scale0
+study_interleave-lanes-6 := $(study_lanes-6) --interleave-scale0
+study_interleave-lanes-5 := $(study_lanes-5) --interleave-scale0
+study_interleave-lanes-4 := $(LANE_SCENARIOS) $(LANES_4) $(call LEAN_ONE_BUS,4) --interleave-scale0
+study_interleave-lanes-4-front := $(study_interleave-lanes-4) --issue-front-first
+study_interleave-lanes-3 := $(LANE_SCENARIOS) $(LANES_3) $(call LEAN_ONE_BUS,3) --interleave-scale0
+study_interleave-lanes-6-front := $(study_interleave-lanes-6) --issue-front-first
+study_interleave-lanes-5-front := $(study_interleave-lanes-5) --issue-front-first
+study_interleave-lanes-6-continue := $(LANE_SCENARIOS) $(LANES_6) $(call LEAN_ONE_BUS,6) --interleave-scale0 --continue-band
+study_interleave-lanes-3-ring-64-prefetch := $(study_lanes-3-ring-64-prefetch) --interleave-scale0
+study_interleave-lanes-3-ring-64-prefetch-one-bus := $(study_lanes-3-ring-64-prefetch-one-bus) --interleave-scale0
+study_interleave-lanes-4-ring-64-prefetch := $(study_lanes-4-ring-64-prefetch) --interleave-scale0
+study_interleave-lanes-5-ring-64-prefetch := $(study_lanes-5-ring-64-prefetch) --interleave-scale0
+study_interleave-lanes-5-ring-64-prefetch-one-bus := $(study_lanes-5-ring-64-prefetch-one-bus) --interleave-scale0
+study_interleave-lanes-5-ring-64-prefetch-one-bus-half-tile := $(study_interleave-lanes-5-ring-64-prefetch-one-bus) --lane-tile-cycles 2
+
+# the lanes' turn at a port every fourth cycle, and scales 1 to 4 on paired ports by tile column parity
+study_turn-lanes-5 := $(LANE_SCENARIOS) $(LANES_5) $(call LEAN_ONE_BUS,5) --interleave-scale0 --lane-port-turn 4
+study_turn-lanes-4 := $(study_interleave-lanes-4) --lane-port-turn 4
+study_pairs-lanes-7 := $(study_interleave-lanes-7) --interleave-pairs
+study_pairs-lanes-6 := $(LANE_SCENARIOS) $(LANES_6) $(call LEAN_ONE_BUS,6) --interleave-scale0 --interleave-pairs
+study_pairs-lanes-5 := $(LANE_SCENARIOS) $(LANES_5) $(call LEAN_ONE_BUS,5) --interleave-scale0 --interleave-pairs
+study_pairs-lanes-4 := $(study_interleave-lanes-4) --interleave-pairs
+study_pairs-lanes-5-turn := $(study_pairs-lanes-5) --lane-port-turn 4
+study_pairs-lanes-3-ring-64-prefetch := $(study_interleave-lanes-3-ring-64-prefetch-one-bus) --interleave-pairs
+study_pairs-lanes-4-ring-64-prefetch := $(study_interleave-lanes-4-ring-64-prefetch) $(call LEAN_ONE_BUS,4) --interleave-pairs
+
+# the same candidates on two more seeds
+$(foreach seed,2 3,$(foreach run,pairs-lanes-6 pairs-lanes-4 pairs-lanes-3-ring-64-prefetch,\
+  $(eval study_seed-$(seed)-$(run) := $$(study_$(run)) --seed $(seed))))
+
+.PHONY: cyclemodel-lean
+cyclemodel-lean: $(addprefix $(STUDY)/,$(addsuffix .txt,$(LEAN_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
+
+# the lean candidates on every scenario
+LEAN_ALL_RUNS := plain-8-128-wide-tile-rate all-interleave-lanes-7 all-interleave-lanes-6 all-interleave-lanes-6-one-bus \
+  all-lanes-5-ring-64-prefetch all-interleave-lanes-5-ring-64-prefetch-one-bus \
+  all-interleave-lanes-3-ring-64-prefetch all-interleave-lanes-3-ring-64-prefetch-one-bus \
+  all-lanes-3-width-2-ring-64-prefetch all-pairs-lanes-7 all-pairs-lanes-6 all-pairs-lanes-5-ring-64-prefetch \
+  all-pairs-lanes-3-ring-64-prefetch all-pairs-lanes-4
+study_all-interleave-lanes-7 := $(study_plain-8-128-wide-tile-rate) --interleave-scale0
+study_all-interleave-lanes-6 := $(study_plain-8-128-wide-tile-rate) $(LANES_6) --interleave-scale0
+study_all-interleave-lanes-6-one-bus := $(study_all-interleave-lanes-6) $(call LEAN_ONE_BUS,6)
+study_all-lanes-5-ring-64-prefetch := $(study_plain-8-128-wide-tile-rate) $(LANES_5) --ring-columns 64 --prefetch
+study_all-interleave-lanes-5-ring-64-prefetch-one-bus := $(study_all-lanes-5-ring-64-prefetch) $(call LEAN_ONE_BUS,5) \
+  --interleave-scale0
+study_all-interleave-lanes-3-ring-64-prefetch := $(study_plain-8-128-wide-tile-rate) $(LANES_3) --ring-columns 64 \
+  --prefetch --interleave-scale0
+study_all-interleave-lanes-3-ring-64-prefetch-one-bus := $(study_all-interleave-lanes-3-ring-64-prefetch) \
+  $(call LEAN_ONE_BUS,3)
+study_all-lanes-3-width-2-ring-64-prefetch := $(study_plain-8-128-wide-tile-rate) --lanes 3 --issue-width 2 \
+  --bus-0-lanes 2 --ring-columns 64 --prefetch
+study_all-pairs-lanes-7 := $(study_all-interleave-lanes-7) --interleave-pairs
+study_all-pairs-lanes-6 := $(study_all-interleave-lanes-6-one-bus) --interleave-pairs
+study_all-pairs-lanes-5-ring-64-prefetch := $(study_all-interleave-lanes-5-ring-64-prefetch-one-bus) --interleave-pairs
+study_all-pairs-lanes-3-ring-64-prefetch := $(study_all-interleave-lanes-3-ring-64-prefetch-one-bus) --interleave-pairs
+study_all-pairs-lanes-4 := $(study_plain-8-128-wide-tile-rate) $(LANES_4) $(call LEAN_ONE_BUS,4) --interleave-scale0 \
+  --interleave-pairs
+
+.PHONY: cyclemodel-lean-all
+cyclemodel-lean-all: $(addprefix $(STUDY)/,$(addsuffix .txt,$(LEAN_ALL_RUNS)))
+	@grep -H -E '^(PASS|FAIL) |passed, ' $^
