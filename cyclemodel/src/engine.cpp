@@ -208,6 +208,9 @@ private:
             return (config_.lanes * config_.issue_width + 1 - side) / 2;
         return side == 0 ? config_.lanes_on_port_a : config_.lanes - config_.lanes_on_port_a;
     }
+    int port_for(int scale, int column) const {
+        return port_of(scale, column, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs);
+    }
     // place of a stream in its port's turn
     int table_position(int lane, int stream) const {
         if (config_.issue_width > 1)
@@ -374,7 +377,7 @@ void Engine::step_scanner(Scanner& s, int index) {
 
     // fetch tile columns ahead of the stream
     if (s.fetched < s.width && s.fetched - s.stream < config_.fetch_lookahead)
-        s.port_request = port_of(s.scale, s.fetched, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs);
+        s.port_request = port_for(s.scale, s.fetched);
 
     // take arrived columns
     while (!s.arrivals.empty() && s.arrivals.front().first <= now_) {
@@ -746,7 +749,7 @@ void Engine::schedule() {
             for (const Segment& segment : lane.segments)
                 if (segment.tiles_requested < segment.tiles()) {
                     int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                    ++loading[port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs)];
+                    ++loading[port_for(segment.scale, column)];
                     break;
                 }
 
@@ -756,7 +759,7 @@ void Engine::schedule() {
             int head_y = config_.group_sweep > 0 ? head_row_[k] : queues_[k].front().y;
             int head_x = config_.group_sweep > 0 ? head_x_[k] : queues_[k].front().x;
             int64_t d = deadline(k, head_y);
-            d += int64_t(config_.port_penalty) * loading[port_of(k, head_x, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs)];
+            d += int64_t(config_.port_penalty) * loading[port_for(k, head_x)];
             if (d < best_deadline) {
                 best_deadline = d;
                 best = k;
@@ -1106,7 +1109,7 @@ void Engine::arbitrate_ports() {
                     break;
                 }
                 int column = (segment.first_tile_column + segment.tiles_requested / segment.tile_rows) * 8;
-                lane.port_request = port_of(segment.scale, column, sizes_[0].width, config_.interleave_scale0, config_.interleave_pairs);
+                lane.port_request = port_for(segment.scale, column);
                 break;
             }
     }

@@ -38,8 +38,10 @@ To rebuild a figure, you run one of these targets:
 | `make cyclemodel-lean` | Every idea on `plan`, `targets` and `split-100`, and three candidates on seeds 2 and 3 |
 | `make cyclemodel-lean-all` | The candidates on every scenario |
 
-The 74 runs, four of them from earlier records, take about 11 minutes with
-`make -j5`.
+The 74 runs, four of them from earlier records, took 10 min 0 s with `make
+-j5`. They were made first with the model of 0512090 and again with the final
+model, whose port lookup was only tidied, and all 74 outputs came out
+byte-identical.
 
 ## What holds the present lanes
 
