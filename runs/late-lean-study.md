@@ -327,8 +327,10 @@ c673821:
 | `kbcycle --full --loop 10 --table-read 6 --binned-segments --lanes 4 --issue-width 2 --bus-0-lanes 2` (run bins-4x2) | reference output | byte-identical |
 
 `make test CI_JOBS=5` (the CI set) ended with `57 passed, 0 failed` on
-0512090 (454 s) and again on 33022a2, the final model and make files (63 s,
-with the checks whose inputs had not changed taken from their stamps).
+0512090 from an empty build folder (454 s), and again on ed385c0, the final
+model and make files (60 s). In the second run `cyclemodel-test` ran again
+and the checks whose inputs had not changed since the first were taken from
+their stamps.
 
 ## Not run and not checked
 
