@@ -345,7 +345,13 @@ the README's known issues. The figures come from the runs recorded in
        leaves the late side about 20,000 LUT sites. Fewer lanes of today's
        kind do not reach it: four lanes carry the tuned cascades only with a
        ring of 64 columns, which puts the design near 83%, and three lanes
-       carry neither. The late side must load bands for less lane time, for
-       example with one load shared by the lanes of a bus group
+       carry neither. In the model no arrangement found carries
+       ``split-100`` within about 20,000 LUT sites, because it needs five
+       evaluation streams and each needs its own band copy, whose read side
+       alone is about 2,284 LUT sites. Four plain lanes on one bus, with the
+       strip ports split by tile column, carry the tuned cascades in about
+       21,200 (estimates). The budget therefore needs either ``split-100``
+       withheld or area from the rest of the design as well
      - Open (README known issues 1 and 3). ``runs/pnr-5.md``,
-       ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``
+       ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``,
+       ``runs/late-lean-study.md``

@@ -47,6 +47,7 @@ Other targets, outside CI:
 | `make cyclemodel-arrangement` | The cycle model's buildable late-side arrangements (`runs/late-arrangement.md`) |
 | `make cyclemodel-sweep`, `make cyclemodel-sweep-lanes`, `make cyclemodel-sweep-plain` | The group-sweep segment rule, with fewer lanes, and with the plainest lane (`runs/late-group-sweep.md`, `runs/late-sweep-plain.md`) |
 | `make cyclemodel-plain-lanes` | The built late side with five, four and three lanes, and four lanes with one change each (`runs/late-lanes-fewer.md`) |
+| `make cyclemodel-lean`, `make cyclemodel-lean-all` | The lean late-side study: several streams on one band, split strip ports, one lane bus, deeper rings (`runs/late-lean-study.md`) |
 | `make cyclemodel-profiles-arrangement` | The reference-model profiles with run scan's options |
 
 `build/` holds every result. Stages are redone when the content of their
@@ -105,7 +106,7 @@ The figures below name the commit and the run record they come from.
 
 1. The design packs to 74,264 of 83,640 TRELLIS_COMB (88.8%) and 202 of 208 EBRs (c673821), and that does not route (known issue 3, review case F1). The seven late lanes take 27,289 LUT sites in the design, two thirds of it their band caches, the two scanners 14,526 and the scalers 7,711, against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth does not fit (review case E6). Mapping the adders of up to 8 bits to LUTs saved 962 cells and did not make routing converge (`runs/pnr-4.md`).
 2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each lane about 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
+3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each band copy about 1,300 to 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). No late-side arrangement found in the model carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own. Splitting the strip ports by tile column instead of by half row shortens every tail in the model without lane area, and four plain lanes on one bus with it carry the tuned cascades in about 21,200 LUT sites, estimated (`runs/late-lean-study.md`). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the crossbar with both scanners places at 92.65 MHz and the late lane at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/crossbar-late-fixes.md`, `runs/late-lane-compact.md`). The video output passes with 0.05 MHz to spare.

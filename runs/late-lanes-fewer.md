@@ -58,7 +58,9 @@ throughput here.
 A ring of eight tile columns doubles the band's distributed RAM (128 more
 `TRELLIS_DPR16X4`, 768 LUT sites) and makes every column-ring select twice
 as wide (896 `LUT4` a lane today), so a lane grows by roughly 1,700 LUT
-sites, an estimate that was not synthesized. Four such lanes take about
+sites, an estimate that was not synthesized. The later lean study puts it
+at 1,280 a copy, because the column rotation does not depend on the ring's
+depth (`runs/late-lean-study.md`). Four such lanes take about
 22,300 LUT sites against 27,200 for the seven of today, about 4,900 fewer,
 and leave the design near 83% of the TRELLIS_COMB, where no probe routed.
 Fewer lanes alone therefore do not give a routable design, and they withhold
