@@ -98,7 +98,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | The whole design places and does not route: fourteen runs on six netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two and a half hours. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-6.md` |
+| Place and route, every clock met, hold, four seeds | The whole design places and does not route: sixteen runs on seven netlists (88% to 94% of the TRELLIS_COMB) missed, router2 stalling at a lowest overuse of 62,287 to 103,630 and router1 far from done after one to two and a half hours, also with the placement's timing weights off. The only routed design is a probe with two of the seven lanes (62.6%), where every clock but the engine clock is met and nextpnr reports no hold violation; the engine clock reaches 67.21 MHz against 75 | `runs/pnr-1.md` to `runs/pnr-6.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 50 passed, 4 failed; with the rows 32 to 64 lines apart a strip overruns, with the lanes never waiting for grouping, and with the rows 96 lines apart the frame is still late at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before). Grouping now takes 15,146 cycles for the burst and 3,848 after `group_finish` | `runs/grouping-tail.md` on 1ab05f9 and d2c49f7 |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (group sweep of eight rows, plain lane) carries `plan`, `targets` and `split-100` on their tails and overruns `split-248` and `band-40`; no buildable arrangement found carries those two | `runs/late-sweep-plain.md`, `runs/late-group-sweep.md` |
 
