@@ -419,3 +419,11 @@ netlist took 6 minutes.
 
 Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist. The
 deadline sweep crosses at `GAP` 8 with line blanking 89 to 90 on both.
+
+## Netlist of 6d1414d
+
+`make tb-netlist` ran again on the netlist of 6d1414d (grouping with record
+words, the frame controller's registered done flags and the late tables'
+grant without the reset) on 2026-12-23. `normal3` gave 34 passed, 0 failed
+and matched the RTL in 35 pass and fail lines and 6 frames of video.
+`deadline` gave 78 passed, 0 failed and matched in 79 lines and 17 frames.

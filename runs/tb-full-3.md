@@ -38,3 +38,20 @@ on 2026-12-22, beside place-and-route runs on the same machine.
 
 The frame controller's registered done flags (db35d08) came after these
 runs and were checked by the CI scenarios only.
+
+## Repeated on 6d1414d
+
+The grouping rewrite (`runs/grouping-tail.md`) changed the record path, so
+`make -k -j4 tb-full tb-full60 tb-netlist tb-coverage` ran again on
+6d1414d (the RTL of 1482b84, with both engine timing changes db35d08 and
+ab33369) on 2026-12-23, beside cycle-model runs on the same machine.
+
+| Run | Result |
+|---|---|
+| `tb-full` | 17 passed, 0 failed, 44.878 ms simulated in 140 s |
+| `tb-full60` | 249 passed, 0 failed; 1,011.6 ms simulated in 2,899 s |
+| `tb-coverage` | 95.8% of RTL lines (3,887 of 4,059), bar 90% |
+| `tb-netlist` | `normal3` 34 passed, 0 failed and `deadline` 78 passed, 0 failed on the joined netlist, both matching the RTL line for line |
+
+    simulated 1011.565 ms, 75107369 sensor clocks, 448 SPI transfers in 2899 s
+    249 passed, 0 failed
