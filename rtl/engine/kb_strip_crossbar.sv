@@ -186,8 +186,13 @@ module kb_strip_crossbar
     lane_grant = {bus_1_grant[BUS_1_LANES-1:0], bus_0_grant};
   end
 
-  assign scanner_a_request_ready = |scanner_a_grant;
-  assign scanner_b_request_ready = |scanner_b_grant;
+  // Decide a scanner's ready from its request directly rather than as the OR
+  // of its grants, which the mapper builds several LUTs deep. The ready goes
+  // back to the scanner late in the cycle.
+  assign scanner_a_request_ready = scanner_a_request_valid && !rst &&
+      |(port_of(scanner_a_request.scale, scanner_a_request.tile_column) & SCANNER_A_PORTS & ~port_busy);
+  assign scanner_b_request_ready = scanner_b_request_valid && !rst &&
+      |(port_of(scanner_b_request.scale, scanner_b_request.tile_column) & SCANNER_B_PORTS & ~port_busy);
   assign lane_request_ready = lane_grant;
 
   // Move the served lane to the end of its group's order. A lane that waits is
