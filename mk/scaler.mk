@@ -168,7 +168,7 @@ STRIP_ROWS_BUILD := $(SCALER_BUILD)/strip_rows
 STRIP_ROWS_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_strip_buffer.sv rtl/engine/kb_scanner_select.sv \
   rtl/engine/kb_strip_crossbar.sv rtl/engine/kb_stage_evaluator.sv \
   rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
-  rtl/engine/kb_scanner.sv rtl/engine/kb_segment_scheduler.sv rtl/engine/kb_late_band.sv \
+  rtl/engine/kb_scanner_pick.sv rtl/engine/kb_scanner.sv rtl/engine/kb_segment_scheduler.sv rtl/engine/kb_late_band.sv \
   rtl/engine/kb_late_lane.sv rtl/engine/kb_late_tables.sv
 STRIP_ROWS_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O2"

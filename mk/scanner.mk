@@ -5,7 +5,7 @@ SCANNER_VLT := tb/unit/scanner/kb_pkg.vlt
 CROSSBAR_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv
 SCANNER_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv \
   rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv \
-  rtl/engine/kb_scanner.sv
+  rtl/engine/kb_scanner_pick.sv rtl/engine/kb_scanner.sv
 SCANNER_VERILATOR := verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2
 SCANNER_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --placer static
 
@@ -32,20 +32,23 @@ $(SCANNER_BUILD)/lint.ok: $(CROSSBAR_RTL) $(SCANNER_RTL) $(SCANNER_VLT) mk/scann
 # with the cell models of the installed Yosys
 SELECT_BUILD := $(SCANNER_BUILD)/select
 scanner-select: $(SELECT_BUILD)/proof.ok
-$(SELECT_BUILD)/proof.ok: rtl/engine/kb_scanner_select.sv tb/unit/scanner/select_wrap.sv mk/scanner.mk
+$(SELECT_BUILD)/proof.ok: rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv tb/unit/scanner/select_wrap.sv mk/scanner.mk
 	@mkdir -p $(SELECT_BUILD)
-	@echo "scanner-select: equivalence of the cell-built select"
+	@echo "scanner-select: equivalence of the cell-built select and pick"
 	awk '/^module (LUT4|PFUMX|L6MUX21)/,/^endmodule/' $$(yosys-config --datdir)/ecp5/common_sim.vh \
 	  | sed '/specify/,/endspecify/d' > $(SELECT_BUILD)/cells.sv
 	@test $$(grep -c '^module' $(SELECT_BUILD)/cells.sv) -eq 3 || { echo "scanner-select: FAIL: cell models not found"; exit 1; }
 	awk '{print} /^endmodule/{exit}' rtl/engine/kb_scanner_select.sv > $(SELECT_BUILD)/gate.sv
-	sed 's/^module kb_scanner_select/module select_gold/' $(SELECT_BUILD)/gate.sv > $(SELECT_BUILD)/gold.sv
+	cat rtl/engine/kb_scanner_pick.sv >> $(SELECT_BUILD)/gate.sv
+	sed -e 's/^module kb_scanner_select/module select_gold/' -e 's/^module kb_scanner_pick/module pick_gold/' \
+	  $(SELECT_BUILD)/gate.sv > $(SELECT_BUILD)/gold.sv
+	@test $$(grep -c '^module' $(SELECT_BUILD)/gate.sv) -eq 2 || { echo "scanner-select: FAIL: select or pick not found"; exit 1; }
 	yosys -l $(SELECT_BUILD)/proof.log -q -p "read_slang -U SYNTHESIS -D GOLD --top wrap_gold $(SELECT_BUILD)/gold.sv tb/unit/scanner/select_wrap.sv; \
 	  read_slang -D SYNTHESIS --top wrap_gate $(SELECT_BUILD)/cells.sv $(SELECT_BUILD)/gate.sv tb/unit/scanner/select_wrap.sv; \
 	  proc; opt_clean; miter -equiv -flatten -make_assert wrap_gold wrap_gate miter; hierarchy -top miter; \
 	  sat -verify -prove-asserts miter"
 	@grep -q "SUCCESS" $(SELECT_BUILD)/proof.log || { echo "scanner-select: FAIL: no proof"; exit 1; }
-	@echo "scanner-select: proved for every select value and input"
+	@echo "scanner-select: select and pick proved for every select value and input"
 	@touch $@
 
 # Crossbar against its own reference arbiter and strips, once as built and

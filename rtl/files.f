@@ -28,6 +28,7 @@ rtl/engine/kb_scaler_filter.sv
 rtl/engine/kb_scanner.sv
 rtl/engine/kb_scanner_fetch.sv
 rtl/engine/kb_scanner_output.sv
+rtl/engine/kb_scanner_pick.sv
 rtl/engine/kb_scanner_select.sv
 rtl/engine/kb_scanner_table.sv
 rtl/engine/kb_segment_scheduler.sv

@@ -134,26 +134,213 @@ module kb_scanner_fetch
   logic accept;
   logic arrive;
   logic transfer;
-  logic last_tile;
   logic last_group;
-  logic start_allowed;
-  logic start_group;
   logic start_row;
 
   assign accept = request_valid && request_ready;
   assign arrive = response_valid && expect_tile[TILE_LATENCY-1];
   assign transfer = next_full && out_count <= 4'd1;
-  assign last_tile = tile == 3'(TILES - 1);
   assign last_group = group + 8'd1 == group_count;
 
-  // Start a group only when its first tile cannot land before the group ahead
-  // has moved to the output, because both would need the same buffer.
-  assign start_allowed = active && room &&
-      (pending == 2'd0 || (pending == 2'd1 && out_count <= 4'(TILE_LATENCY + 1)));
-  assign start_group = start_allowed && (!request_valid || (accept && last_tile)) &&
-      row_open && !last_group;
-  assign start_row = start_allowed && (!request_valid || (accept && last_tile)) &&
-      (!row_open || last_group) && choice_valid && settle == 3'd0;
+  // Registers that request_ready can change
+  typedef struct packed {
+    logic valid;
+    logic [2:0] tile;
+    logic [7:0] group;
+    logic [7:0] group_count;
+    logic row_open;
+    logic [1:0] pending;
+    logic [2:0] settle;
+  } control_t;
+
+  // Request conditions, without the output queue's room
+  typedef struct packed {
+    logic more;
+    logic last;
+    logic first;
+    logic row_end;
+    logic group_idle;
+    logic group_chained;
+    logic row_idle;
+    logic row_chained;
+  } due_t;
+
+  function automatic due_t due_of(control_t state, logic is_active, logic [3:0] columns_left, logic chosen);
+    logic final_tile;
+    logic final_group;
+    logic allowed;
+    logic group_due;
+    logic row_due;
+    due_t due_now;
+    final_tile = state.tile == 3'(TILES - 1);
+    final_group = state.group + 8'd1 == state.group_count;
+
+    // Start a group only when its first tile cannot land before the group
+    // ahead has moved to the output, because both would need the same buffer.
+    allowed = is_active && (state.pending == 2'd0 || (state.pending == 2'd1 && columns_left <= 4'(TILE_LATENCY + 1)));
+    group_due = allowed && state.row_open && !final_group;
+    row_due = allowed && (!state.row_open || final_group) && chosen && state.settle == 3'd0;
+    due_now.more = state.valid && !final_tile;
+    due_now.last = state.valid && final_tile;
+    due_now.first = state.valid && state.tile == 3'd0;
+    due_now.row_end = state.valid && final_tile && final_group;
+    due_now.group_idle = group_due && !state.valid;
+    due_now.group_chained = group_due && state.valid && final_tile;
+    due_now.row_idle = row_due && !state.valid;
+    due_now.row_chained = row_due && state.valid && final_tile;
+    return due_now;
+  endfunction
+
+  // Changes in a cycle, for a request left waiting or taken
+  typedef struct packed {
+    logic step;
+    logic group;
+    logic row;
+    logic finish;
+    logic close;
+    logic count;
+  } move_t;
+
+  function automatic move_t move_of(due_t due_now, logic taken, logic room_now);
+    move_t move;
+    move.step = taken && due_now.more;
+    move.group = room_now && (due_now.group_idle || (taken && due_now.group_chained));
+    move.row = room_now && (due_now.row_idle || (taken && due_now.row_chained));
+    move.finish = taken && due_now.last;
+    move.close = taken && due_now.row_end;
+    move.count = taken && due_now.first;
+    return move;
+  endfunction
+
+  // step the request registers for a request left waiting or taken
+  function automatic control_t advance(control_t state, move_t move, logic clear, logic restart, logic moved,
+      logic [7:0] row_groups);
+    control_t next;
+    next = state;
+    if (clear) begin
+      next.valid = 1'b0;
+      next.tile = '0;
+      next.group = '0;
+      next.group_count = '0;
+      next.row_open = 1'b0;
+      next.pending = '0;
+    end else begin
+      if (move.step) begin
+        next.tile = state.tile + 3'd1;
+      end else if (move.group) begin
+        next.valid = 1'b1;
+        next.tile = '0;
+        next.group = state.group + 8'd1;
+      end else if (move.row) begin
+        next.valid = 1'b1;
+        next.tile = '0;
+        next.group = '0;
+        next.group_count = row_groups;
+        next.row_open = 1'b1;
+      end else if (move.finish) begin
+        next.valid = 1'b0;
+        if (move.close) next.row_open = 1'b0;
+      end
+      next.pending = state.pending + 2'(move.count) - 2'(moved);
+    end
+    // wait for the choice to see the last row start
+    if (restart || move.row) next.settle = 3'd6;
+    else if (state.settle != 3'd0) next.settle = state.settle - 3'd1;
+    return next;
+  endfunction
+
+  function automatic tile_request_t request_after(tile_request_t now, logic step, logic group_go, logic row_go,
+      logic clear, logic [7:0] at_group, logic [7:0] group_row, logic [2:0] index, logic [7:0] row_start);
+    tile_request_t next;
+    next = now;
+    if (clear) begin
+      next = '0;
+    end else if (step) begin
+      next.tile_row = now.tile_row + 8'd1;
+    end else if (group_go) begin
+      next.tile_row = group_row;
+      next.tile_column = at_group + 8'd1;
+    end else if (row_go) begin
+      next.scale = 4'(FIRST_SCALE) + 4'(index);
+      next.tile_column = '0;
+      next.tile_row = row_start;
+    end
+    return next;
+  endfunction
+
+  // Work out the next registers and conditions for both outcomes of the
+  // request, because request_ready comes back late from the crossbar. It picks
+  // the next registers through one LUT each, and the conditions are registered
+  // for both outcomes and picked a cycle later, so that it never enters their
+  // logic.
+  logic clear;
+  control_t control;
+  control_t held_next;
+  control_t taken_next;
+  control_t picked_next;
+  move_t held_move;
+  move_t taken_move;
+  tile_request_t request_held;
+  tile_request_t request_taken;
+  tile_request_t request_next;
+  due_t due;
+  due_t due_if_held;
+  due_t due_if_taken;
+  logic taken_before;
+  logic active_next;
+  logic [3:0] out_count_next;
+  logic choice_next;
+
+  assign clear = rst || frame_abort || frame_start;
+  assign control = {request_valid, tile, group, group_count, row_open, pending, settle};
+  assign due = taken_before ? due_if_taken : due_if_held;
+
+  always_comb begin
+    held_move = move_of(due, 1'b0, room);
+    taken_move = move_of(due, 1'b1, room);
+    held_next = advance(control, held_move, clear, rst || frame_start, transfer, 8'((chosen_width + 11'd7) >> 3));
+    taken_next = advance(control, taken_move, clear, rst || frame_start, transfer, 8'((chosen_width + 11'd7) >> 3));
+    request_held = request_after(request, held_move.step, held_move.group, held_move.row, clear, group,
+        8'(row_y[9:2]), choice, 8'(chosen_row[9:2]));
+    request_taken = request_after(request, taken_move.step, taken_move.group, taken_move.row, clear, group,
+        8'(row_y[9:2]), choice, 8'(chosen_row[9:2]));
+  end
+
+  kb_scanner_pick #(.WIDTH($bits(control_t) + $bits(tile_request_t))) control_pick (
+    .held({held_next, request_held}),
+    .taken({taken_next, request_taken}),
+    .pick(request_ready),
+    .picked({picked_next, request_next})
+  );
+
+  always_ff @(posedge clk) begin
+    {request_valid, tile, group, group_count, row_open, pending, settle} <= picked_next;
+    request <= request_next;
+    due_if_held <= due_of(held_next, active_next, out_count_next, choice_next);
+    due_if_taken <= due_of(taken_next, active_next, out_count_next, choice_next);
+    taken_before <= request_ready;
+  end
+
+  // pick the row start, alone and for each scale
+  logic [OWNED:0] row_start_held;
+  logic [OWNED:0] row_start_taken;
+  logic [OWNED-1:0] row_starts;
+
+  always_comb begin
+    row_start_held[OWNED] = held_move.row;
+    row_start_taken[OWNED] = taken_move.row;
+    for (int k = 0; k < OWNED; k++) begin
+      row_start_held[k] = row_start_held[OWNED] && choice == 3'(k);
+      row_start_taken[k] = row_start_taken[OWNED] && choice == 3'(k);
+    end
+  end
+
+  kb_scanner_pick #(.WIDTH(OWNED + 1)) row_start_pick (
+    .held(row_start_held),
+    .taken(row_start_taken),
+    .pick(request_ready),
+    .picked({start_row, row_starts})
+  );
 
   // Capture the frame. The sizes are read by their bits in frame_config,
   // because Icarus cannot index a member array with a loop variable.
@@ -178,10 +365,13 @@ module kb_scanner_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || frame_abort) active <= 1'b0;
-    else if (frame_start) active <= frame_config.scan_enable;
+  always_comb begin
+    if (rst || frame_abort) active_next = 1'b0;
+    else if (frame_start) active_next = frame_config.scan_enable;
+    else active_next = active;
   end
+
+  always_ff @(posedge clk) active <= active_next;
 
   // rate each scale by the time left before its strip overruns
   logic [OWNED-1:0] headroom_ready;
@@ -316,14 +506,10 @@ module kb_scanner_fetch
 
   always_ff @(posedge clk) begin
     choice <= final_left ? quad_index[0] : quad_index[1];
-    choice_valid <= quad_valid[0] || quad_valid[1];
+    choice_valid <= choice_next;
   end
 
-  // wait for the choice to see the last row start
-  always_ff @(posedge clk) begin
-    if (rst || frame_start || start_row) settle <= 3'd6;
-    else if (settle != 3'd0) settle <= settle - 3'd1;
-  end
+  assign choice_next = quad_valid[0] || quad_valid[1];
 
   // issue tile requests
   if (OWNED == 1) begin : g_single
@@ -353,54 +539,28 @@ module kb_scanner_fetch
 
   always_ff @(posedge clk) begin
     if (rst || frame_abort || frame_start) begin
-      request_valid <= 1'b0;
-      row_open <= 1'b0;
-      tile <= '0;
-      group <= '0;
-      group_count <= '0;
       row_y <= '0;
       row_tail <= '0;
       row_after <= '0;
       row_final <= 1'b0;
       row_index <= '0;
-      request <= '0;
       for (int k = 0; k < OWNED; k++) begin
         next_row[k] <= '0;
         rows_started[k] <= frame_start ? !rows_exist[k] : !has_rows[k];
       end
     end else begin
-      if (accept && !last_tile) begin
-        tile <= tile + 3'd1;
-        request.tile_row <= request.tile_row + 8'd1;
-      end else if (start_group) begin
-        request_valid <= 1'b1;
-        tile <= '0;
-        group <= group + 8'd1;
-        request.tile_row <= 8'(row_y[9:2]);
-        request.tile_column <= group + 8'd1;
-      end else if (start_row) begin
-        request_valid <= 1'b1;
-        tile <= '0;
-        group <= '0;
-        row_open <= 1'b1;
+      if (start_row) begin
         row_index <= choice;
-        request.scale <= 4'(FIRST_SCALE) + 4'(choice);
-        request.tile_column <= '0;
-        request.tile_row <= 8'(chosen_row[9:2]);
-        group_count <= 8'((chosen_width + 11'd7) >> 3);
         row_tail <= chosen_width[2:0];
         row_y <= chosen_row;
         row_after <= chosen_row + 10'd1;
         row_final <= chosen_final;
-        for (int k = 0; k < OWNED; k++) begin
-          if (choice == 3'(k)) begin
-            next_row[k] <= chosen_row + 10'd1;
-            rows_started[k] <= chosen_final;
-          end
+      end
+      for (int k = 0; k < OWNED; k++) begin
+        if (row_starts[k]) begin
+          next_row[k] <= chosen_row + 10'd1;
+          rows_started[k] <= chosen_final;
         end
-      end else if (accept) begin
-        request_valid <= 1'b0;
-        if (last_group) row_open <= 1'b0;
       end
     end
   end
@@ -411,12 +571,10 @@ module kb_scanner_fetch
   // elements.
   always_ff @(posedge clk) begin
     if (rst || frame_abort || frame_start) begin
-      pending <= '0;
       tag_head <= 1'b0;
       tag_tail <= 1'b0;
     end else begin
-      pending <= pending + 2'(accept && tile == 3'd0) - 2'(transfer);
-      if (accept && tile == 3'd0) begin
+      if (request_ready && due.first) begin
         tag_queue[tag_tail][26:23] <= request.scale;
         tag_queue[tag_tail][22:13] <= row_y;
         tag_queue[tag_tail][12:5] <= request.tile_column;
@@ -435,7 +593,7 @@ module kb_scanner_fetch
       expect_row_end <= '0;
     end else begin
       expect_tile <= {expect_tile[TILE_LATENCY-2:0], accept};
-      expect_row_end <= {expect_row_end[TILE_LATENCY-2:0], accept && last_tile && last_group};
+      expect_row_end <= {expect_row_end[TILE_LATENCY-2:0], request_ready && due.row_end};
     end
   end
 
@@ -529,20 +687,22 @@ module kb_scanner_fetch
     end
   end
 
+  always_comb begin
+    if (rst || frame_abort || frame_start) out_count_next = '0;
+    else if (transfer) out_count_next = tag_queue[tag_head][4:1];
+    else if (out_count != 4'd0) out_count_next = out_count - 4'd1;
+    else out_count_next = out_count;
+  end
+
   always_ff @(posedge clk) begin
+    out_count <= out_count_next;
     if (rst || frame_abort || frame_start) begin
-      out_count <= '0;
       out_column <= '0;
       column_valid <= 1'b0;
     end else begin
       column_valid <= out_count != 4'd0;
-      if (transfer) begin
-        out_count <= tag_queue[tag_head][4:1];
-        out_column <= '0;
-      end else if (out_count != 4'd0) begin
-        out_count <= out_count - 4'd1;
-        out_column <= out_column + 3'd1;
-      end
+      if (transfer) out_column <= '0;
+      else if (out_count != 4'd0) out_column <= out_column + 3'd1;
     end
   end
 
@@ -587,7 +747,33 @@ module kb_scanner_fetch
       !next_full && out_count == 4'd0 && !column_valid;
 
   // pragma translate_off
+  logic last_tile;
+  logic start_allowed;
+  logic step;
+  logic start_group;
+
+  assign last_tile = tile == 3'(TILES - 1);
+  assign start_allowed = active && room &&
+      (pending == 2'd0 || (pending == 2'd1 && out_count <= 4'(TILE_LATENCY + 1)));
+  assign step = request_ready && due.more;
+  assign start_group = room && (due.group_idle || (request_ready && due.group_chained));
+
   always_ff @(posedge clk) begin
+    if (!rst && due != due_of(control, active, out_count, choice_valid)) begin
+      $error("registered request conditions differ from the state");
+    end
+    if (!rst && step != (accept && !last_tile)) $error("tile step differs from the accept");
+    if (!rst && (request_ready && due.first) != (accept && tile == 3'd0)) $error("group's first tile differs from the accept");
+    if (!rst && (request_ready && due.row_end) != (accept && last_tile && last_group)) begin
+      $error("row's last tile differs from the accept");
+    end
+    if (!rst && start_group != (start_allowed && (!request_valid || (accept && last_tile)) && row_open && !last_group)) begin
+      $error("group start differs from the accept");
+    end
+    if (!rst && start_row != (start_allowed && (!request_valid || (accept && last_tile)) &&
+        (!row_open || last_group) && choice_valid && settle == 3'd0)) begin
+      $error("row start differs from the accept");
+    end
     if (!rst && arrive && next_full && arrival == 3'd0 && !transfer) begin
       $error("tile arrived before the group ahead moved to the output");
     end

@@ -4,7 +4,7 @@ set -u
 build=$1
 table=${2:-tb/unit/scanner/planted.txt}
 verilate="verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2"
-scanner_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv rtl/engine/kb_scanner.sv"
+scanner_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv rtl/engine/kb_scanner_pick.sv rtl/engine/kb_scanner.sv"
 caught=0
 missed=0
 
