@@ -61,13 +61,14 @@ while read -r line; do
     continue
   fi
 
-  # the test must end with failures and a non-zero status
+  # The test must end with failures, or stop at an RTL assertion, and a non-zero status.
   $run > "$work/run.log" 2>&1
   status=$?
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run.log" | tail -1)
   failures=$(echo "$summary" | awk '{print $3}')
-  if [ "$status" -ne 0 ] && [ -n "$failures" ] && [ "$failures" -gt 0 ]; then
-    echo "scanner-planted: $unit: caught ($summary)"
+  assertion=$(grep -m 1 -o 'Assertion failed in .*' "$work/run.log")
+  if [ "$status" -ne 0 ] && { [ -n "$assertion" ] || { [ -n "$failures" ] && [ "$failures" -gt 0 ]; }; }; then
+    echo "scanner-planted: $unit: caught (${assertion:-$summary})"
     caught=$((caught + 1))
   else
     echo "scanner-planted: $unit: FAIL: not caught (status $status, '${summary:-no summary}')"
