@@ -153,7 +153,7 @@ module kb_scanner_fetch
     logic [2:0] settle;
   } control_t;
 
-  // Request conditions, without the output queue's room
+  // Request conditions, without the room for another group
   typedef struct packed {
     logic more;
     logic last;
@@ -165,29 +165,25 @@ module kb_scanner_fetch
     logic row_chained;
   } due_t;
 
-  function automatic due_t due_of(control_t state, logic is_active, logic [3:0] columns_left, logic chosen);
+  function automatic due_t due_of(logic valid, logic [2:0] at_tile, logic [7:0] at_group, logic [7:0] groups,
+      logic open, logic [2:0] wait_cycles, logic chosen);
     logic final_tile;
     logic final_group;
-    logic allowed;
     logic group_due;
     logic row_due;
     due_t due_now;
-    final_tile = state.tile == 3'(TILES - 1);
-    final_group = state.group + 8'd1 == state.group_count;
-
-    // Start a group only when its first tile cannot land before the group
-    // ahead has moved to the output, because both would need the same buffer.
-    allowed = is_active && (state.pending == 2'd0 || (state.pending == 2'd1 && columns_left <= 4'(TILE_LATENCY + 1)));
-    group_due = allowed && state.row_open && !final_group;
-    row_due = allowed && (!state.row_open || final_group) && chosen && state.settle == 3'd0;
-    due_now.more = state.valid && !final_tile;
-    due_now.last = state.valid && final_tile;
-    due_now.first = state.valid && state.tile == 3'd0;
-    due_now.row_end = state.valid && final_tile && final_group;
-    due_now.group_idle = group_due && !state.valid;
-    due_now.group_chained = group_due && state.valid && final_tile;
-    due_now.row_idle = row_due && !state.valid;
-    due_now.row_chained = row_due && state.valid && final_tile;
+    final_tile = at_tile == 3'(TILES - 1);
+    final_group = at_group + 8'd1 == groups;
+    group_due = open && !final_group;
+    row_due = (!open || final_group) && chosen && wait_cycles == 3'd0;
+    due_now.more = valid && !final_tile;
+    due_now.last = valid && final_tile;
+    due_now.first = valid && at_tile == 3'd0;
+    due_now.row_end = valid && final_tile && final_group;
+    due_now.group_idle = group_due && !valid;
+    due_now.group_chained = group_due && valid && final_tile;
+    due_now.row_idle = row_due && !valid;
+    due_now.row_chained = row_due && valid && final_tile;
     return due_now;
   endfunction
 
@@ -201,11 +197,11 @@ module kb_scanner_fetch
     logic count;
   } move_t;
 
-  function automatic move_t move_of(due_t due_now, logic taken, logic room_now);
+  function automatic move_t move_of(due_t due_now, logic taken, logic allowed);
     move_t move;
     move.step = taken && due_now.more;
-    move.group = room_now && (due_now.group_idle || (taken && due_now.group_chained));
-    move.row = room_now && (due_now.row_idle || (taken && due_now.row_chained));
+    move.group = allowed && (due_now.group_idle || (taken && due_now.group_chained));
+    move.row = allowed && (due_now.row_idle || (taken && due_now.row_chained));
     move.finish = taken && due_now.last;
     move.close = taken && due_now.row_end;
     move.count = taken && due_now.first;
@@ -274,6 +270,7 @@ module kb_scanner_fetch
   // for both outcomes and picked a cycle later, so that it never enters their
   // logic.
   logic clear;
+  logic start_allowed;
   control_t control;
   control_t held_next;
   control_t taken_next;
@@ -287,17 +284,20 @@ module kb_scanner_fetch
   due_t due_if_held;
   due_t due_if_taken;
   logic taken_before;
-  logic active_next;
-  logic [3:0] out_count_next;
   logic choice_next;
 
   assign clear = rst || frame_abort || frame_start;
+
+  // Start a group only when its first tile cannot land before the group ahead
+  // has moved to the output, because both would need the same buffer.
+  assign start_allowed = active && room &&
+      (pending == 2'd0 || (pending == 2'd1 && out_count <= 4'(TILE_LATENCY + 1)));
   assign control = {request_valid, tile, group, group_count, row_open, pending, settle};
   assign due = taken_before ? due_if_taken : due_if_held;
 
   always_comb begin
-    held_move = move_of(due, 1'b0, room);
-    taken_move = move_of(due, 1'b1, room);
+    held_move = move_of(due, 1'b0, start_allowed);
+    taken_move = move_of(due, 1'b1, start_allowed);
     held_next = advance(control, held_move, clear, rst || frame_start, transfer, 8'((chosen_width + 11'd7) >> 3));
     taken_next = advance(control, taken_move, clear, rst || frame_start, transfer, 8'((chosen_width + 11'd7) >> 3));
     request_held = request_after(request, held_move.step, held_move.group, held_move.row, clear, group,
@@ -316,8 +316,10 @@ module kb_scanner_fetch
   always_ff @(posedge clk) begin
     {request_valid, tile, group, group_count, row_open, pending, settle} <= picked_next;
     request <= request_next;
-    due_if_held <= due_of(held_next, active_next, out_count_next, choice_next);
-    due_if_taken <= due_of(taken_next, active_next, out_count_next, choice_next);
+    due_if_held <= due_of(held_next.valid, held_next.tile, held_next.group, held_next.group_count,
+        held_next.row_open, held_next.settle, choice_next);
+    due_if_taken <= due_of(taken_next.valid, taken_next.tile, taken_next.group, taken_next.group_count,
+        taken_next.row_open, taken_next.settle, choice_next);
     taken_before <= request_ready;
   end
 
@@ -365,13 +367,10 @@ module kb_scanner_fetch
     end
   end
 
-  always_comb begin
-    if (rst || frame_abort) active_next = 1'b0;
-    else if (frame_start) active_next = frame_config.scan_enable;
-    else active_next = active;
+  always_ff @(posedge clk) begin
+    if (rst || frame_abort) active <= 1'b0;
+    else if (frame_start) active <= frame_config.scan_enable;
   end
-
-  always_ff @(posedge clk) active <= active_next;
 
   // rate each scale by the time left before its strip overruns
   logic [OWNED-1:0] headroom_ready;
@@ -648,17 +647,19 @@ module kb_scanner_fetch
   end
 
   // collect the seven tiles of a column group
+  logic next_full_next;
+
+  always_comb begin
+    if (clear) next_full_next = 1'b0;
+    else if (arrive && arrival == 3'(TILES - 1)) next_full_next = 1'b1;
+    else if (transfer) next_full_next = 1'b0;
+    else next_full_next = next_full;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || frame_abort || frame_start) begin
-      arrival <= '0;
-      next_full <= 1'b0;
-    end else begin
-      if (arrive) begin
-        arrival <= arrival == 3'(TILES - 1) ? 3'd0 : arrival + 3'd1;
-      end
-      if (arrive && arrival == 3'(TILES - 1)) next_full <= 1'b1;
-      else if (transfer) next_full <= 1'b0;
-    end
+    next_full <= next_full_next;
+    if (clear) arrival <= '0;
+    else if (arrive) arrival <= arrival == 3'(TILES - 1) ? 3'd0 : arrival + 3'd1;
   end
 
   // Store the rows of tile 6 in slot 0 above the window's first row, where
@@ -676,10 +677,19 @@ module kb_scanner_fetch
     end
   end
 
+  // Load the tile slots on a registered copy of transfer. Their 1,536 enables
+  // draw the driver of transfer far from the counters that also read it.
+  logic [3:0] out_count_next;
+  logic load_tiles;
+
+  always_ff @(posedge clk) begin
+    load_tiles <= next_full_next && out_count_next <= 4'd1;
+    if (load_tiles) current_tiles <= next_tiles;
+  end
+
   // move a complete group to the output and stream its columns
   always_ff @(posedge clk) begin
     if (transfer) begin
-      current_tiles <= next_tiles;
       current_scale <= tag_queue[tag_head][26:23];
       current_y <= tag_queue[tag_head][22:13];
       current_group <= tag_queue[tag_head][12:5];
@@ -688,7 +698,7 @@ module kb_scanner_fetch
   end
 
   always_comb begin
-    if (rst || frame_abort || frame_start) out_count_next = '0;
+    if (clear) out_count_next = '0;
     else if (transfer) out_count_next = tag_queue[tag_head][4:1];
     else if (out_count != 4'd0) out_count_next = out_count - 4'd1;
     else out_count_next = out_count;
@@ -696,7 +706,7 @@ module kb_scanner_fetch
 
   always_ff @(posedge clk) begin
     out_count <= out_count_next;
-    if (rst || frame_abort || frame_start) begin
+    if (clear) begin
       out_column <= '0;
       column_valid <= 1'b0;
     end else begin
@@ -748,18 +758,15 @@ module kb_scanner_fetch
 
   // pragma translate_off
   logic last_tile;
-  logic start_allowed;
   logic step;
   logic start_group;
 
   assign last_tile = tile == 3'(TILES - 1);
-  assign start_allowed = active && room &&
-      (pending == 2'd0 || (pending == 2'd1 && out_count <= 4'(TILE_LATENCY + 1)));
   assign step = request_ready && due.more;
-  assign start_group = room && (due.group_idle || (request_ready && due.group_chained));
+  assign start_group = start_allowed && (due.group_idle || (request_ready && due.group_chained));
 
   always_ff @(posedge clk) begin
-    if (!rst && due != due_of(control, active, out_count, choice_valid)) begin
+    if (!rst && due != due_of(request_valid, tile, group, group_count, row_open, settle, choice_valid)) begin
       $error("registered request conditions differ from the state");
     end
     if (!rst && step != (accept && !last_tile)) $error("tile step differs from the accept");
@@ -774,6 +781,7 @@ module kb_scanner_fetch
         (!row_open || last_group) && choice_valid && settle == 3'd0)) begin
       $error("row start differs from the accept");
     end
+    if (!rst && load_tiles != transfer) $error("tile load differs from the transfer");
     if (!rst && arrive && next_full && arrival == 3'd0 && !transfer) begin
       $error("tile arrived before the group ahead moved to the output");
     end
