@@ -651,6 +651,19 @@ whole-design flow, and placed and timed at 100 MHz out of context inside
      - 7,652
      - 120.95 MHz
 
+The fetch receives ``request_ready`` late in the cycle, after the round trip
+through the crossbar. It therefore works out its next request, its counters
+and its row starts for a request that is taken and for one that waits, and
+``request_ready`` picks between them in ``kb_scanner_pick``, one LUT4 a bit.
+The conditions for the next group or row start are registered for both
+outcomes and picked by the registered ready. ``request_ready`` thus reaches a
+flip-flop of the fetch through at most two LUTs. The six tile slots load on
+``load_tiles``, a registered copy of the transfer, so that their 1,536
+enables do not draw the transfer's LUT away from the counters. Simulation
+assertions compare these registers and starts with the state in every
+cycle. On 5cbdcab scanner A takes 5,304 LUT4 and 8,390 FF at 118.98 MHz and
+scanner B 5,737 LUT4 and 8,900 FF at 118.22 MHz out of context.
+
 Each of the eight evaluators takes 650 LUT sites, 352 of them for the row
 selects. The slowest scanner path runs from one stage's ``alive`` register
 through the score adder and the threshold comparison to the next stage's
@@ -678,6 +691,10 @@ The slowest crossbar path alone then ran from a lane's request through the
 arbiter into a group's start register (9.28 ns). With the service order of
 "Arbitration", ``make scanner-ooc`` on 1f5d088 (``-nowidelut``) gives the
 crossbar 110.88 MHz and the crossbar with both scanners 92.65 MHz
-(``runs/crossbar-late-fixes.md``). With the scanners attached
-the slowest path lies inside scanner A's fetch. A reader must still act on
-``*_request_ready`` with little logic after it.
+(``runs/crossbar-late-fixes.md``). The crossbar now forms each scanner's
+ready from the request directly rather than as the OR of its grants, two LUT
+levels for scanner B and three for scanner A. On 5cbdcab ``make scanner-ooc``
+gives the crossbar 112.12 MHz (4,227 LUT4) and the crossbar with both
+scanners 105.04 MHz (15,058 LUT4), whose slowest path runs from a lane's
+request into ``held_lane`` (``runs/engine-ready-path.md``). A reader must
+still act on ``*_request_ready`` with little logic after it.
