@@ -5,7 +5,7 @@ The late side evaluates the stages from 8 to the last stage for the windows
 that pass stage 7 in a scanner. It has three units on the engine clock. The
 segment scheduler (``kb_segment_scheduler``) takes the scanners' survivors,
 groups the survivors of eight window rows at a time into segments of up to
-96 columns and hands every segment to an idle lane. Each of the seven lanes (``kb_late_lane``) copies its segment's band
+96 columns and hands every segment to an idle lane. Each of the four lanes (``kb_late_lane``) copies its segment's band
 of the strip into a local cache and evaluates the segment's windows one weak
 classifier per cycle. The lanes read their responses from 31 shared table
 RAMs (``kb_late_tables``), and the accepted windows go to grouping.
@@ -706,22 +706,26 @@ Late tables
 
 Stage *s* (8 to 255) has its 256 responses in table RAM (*s* - 8) mod 31 at
 slot ⌊(*s* - 8) / 31⌋, address 256 x slot + pattern. Consecutive stages are
-in different RAMs. Each RAM is one DP16KD of 2048 x 9. Port A serves lanes 0
-to 3 and port B lanes 4 to 6, one read per port per cycle.
+in different RAMs. Each RAM is one DP16KD of 2048 x 9. Port A serves the
+first ``LATE_PORT_A_LANES`` lanes (half of ``LATE_LANES``, rounded up) and
+port B the others, one read per port per cycle. With four lanes, port A
+serves lanes 0 and 1 and port B lanes 2 and 3.
 
 Arbitration
 ^^^^^^^^^^^
 
-Each port group has a turn counter that advances every cycle from reset:
-0 to 3 for port A and 0 to 2 for port B. The lane whose position in its
+Each port group has a turn counter that advances every cycle from reset and
+counts from 0 to one less than the lanes on its port, 0 to 1 for each port
+with four lanes. The lane whose position in its
 group equals the counter holds the turn. Among the lanes of a group that
 request the same RAM in a cycle, the first one counted from the turn holder
 wins and the others lose. The turn counters are outputs (``lane_turn``), and
 a lane issues a replay only when its request will meet its own turn. A
 replayed evaluation therefore always wins, so an evaluation loses at most
-once. A lane starts a pending replay within 4 cycles of its loss when it has
-only one, and within 17 turns of its port (68 cycles on port A) in the worst
-case of all 16 slots replaying.
+once. A lane starts a pending replay within one turn of its port (as many
+cycles as the port has lanes) of its loss when it has only one, and within
+17 turns of its port (34 cycles with two lanes a port) in the worst case of
+all 16 slots replaying.
 
 A lane learns the outcome with the data: ``response_valid`` and
 ``response_won`` arrive ``LATE_TABLE_LATENCY`` (3) cycles after the request.

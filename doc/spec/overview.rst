@@ -24,7 +24,7 @@ buffer of its most recent rows. Two early-stage scanners stream every ready
 window row out of the strips, one window per engine cycle, and evaluate
 stages 0 to 7 of every window with eight stage evaluators each. Scanner A
 takes scale 0 and scanner B scales 1 to 8. The windows that pass stage 7 are
-grouped into segments by window row and handed to seven late-stage lanes.
+grouped into segments by window row and handed to four late-stage lanes.
 Each lane copies the segment's 24-row by 96-column band into a local cache
 and evaluates stages 8 and later, reading their responses from 31 shared
 table RAMs. Raw detections from the scanners (when the cascade has 8 stages

@@ -80,7 +80,7 @@ Late tables
 ~~~~~~~~~~~
 
 Stage *s* of a window reads table RAM (*s* - 8) mod 31. Port A of every
-table RAM serves lanes 0 to 3 and port B lanes 4 to 6, one read a port a
+table RAM serves lanes 0 and 1 and port B lanes 2 and 3, one read a port a
 cycle. A lane issues one stage a cycle. With fewer windows ready than the
 loop latency, it may issue the next stage of a window before the previous
 threshold is known. The following rules are required.

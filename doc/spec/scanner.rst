@@ -2,12 +2,13 @@ Strip read crossbar
 -------------------
 
 The crossbar (``kb_strip_crossbar``, engine clock) connects the seven strip
-ports to nine readers: scanner A, scanner B and the seven late lanes. Every
-response carries one whole tile (``tile_data_t``, 256 bits). Each scanner has
-its own return path. The lanes share two return buses, lanes 0 to 3 on bus 0
-and lanes 4 to 6 on bus 1, which is the grouping of the late tables' ports.
-A bus carries one tile a cycle, so the crossbar accepts at most one request
-of each lane group in a cycle. A port serves one request per cycle. A port
+ports to six readers: scanner A, scanner B and the four late lanes
+(``LATE_LANES``). Every response carries one whole tile (``tile_data_t``, 256
+bits). Each scanner has its own return path. The lanes share one return bus.
+The crossbar is written for up to eight lanes in groups of four
+(``LANE_BUS_LANES``), lanes 0 to 3 on bus 0 and lanes 4 to 7 on bus 1, and
+with four lanes bus 1 and group 1 are empty. A bus carries one tile a cycle,
+so the crossbar accepts at most one request of each lane group in a cycle. A port serves one request per cycle. A port
 that is marked in ``PORT_TWO_CYCLES`` serves one every second cycle, for a
 strip that needs two cycles per tile. No port is marked, because every strip
 buffer gives a tile every cycle.
@@ -167,7 +168,8 @@ Arbitration
 ~~~~~~~~~~~
 
 In every cycle the crossbar serves the scanners first and then at most one
-lane of each group. Group 0 is lanes 0 to 3 and group 1 is lanes 4 to 6. A
+lane of each group. Group 0 is lanes 0 to 3 and group 1 is lanes 4 to 7, if
+there are any. A
 lane requests port *p* when its ``lane_request_valid`` is high and the scale
 and tile column of its request select *p*, whether or not the port is free.
 
@@ -199,16 +201,17 @@ A lane moves ahead of another lane in the service order only when the other
 lane is accepted. A lane that waits is therefore passed only by lanes that
 were ahead of it, and each of them goes behind it when it is accepted. In a
 cycle in which the waiting lane is a candidate, the group accepts either that
-lane or a candidate ahead of it. A lane of group 0 can thus be passed in at
-most 3 of its candidate cycles and a lane of group 1 in at most 2. Cycles in
+lane or a candidate ahead of it. A lane can thus be passed in at most as
+many of its candidate cycles as its group has other lanes, 3 with four lanes
+in group 0. Cycles in
 which the lane is not a candidate do not count, whatever the scanners and the
 other lanes do in them.
 
 This bound holds for any traffic, also when a lane withdraws or changes its
 request. For every lane, count the cycles in which it requests, is a
 candidate by rules 1 to 3 and is not accepted, and clear the count when the
-lane is accepted and during reset. The count must never exceed 3 for lanes 0
-to 3 and 2 for lanes 4 to 6.
+lane is accepted and during reset. The count must never exceed the number
+of other lanes in the lane's group, 3 for lanes 0 to 3.
 
 The wait in cycles depends on the scanners, because a scanner always wins
 its own ports (rule 2). A scanner that requests a port in every cycle keeps

@@ -24,8 +24,12 @@ module kb_late_tables
 );
 
   localparam int RAMS = LATE_TABLE_RAMS;
-  localparam int PORT_A_LANES = 4;
+  localparam int PORT_A_LANES = LATE_PORT_A_LANES;
   localparam int PORT_B_LANES = LATE_LANES - PORT_A_LANES;
+
+  if (LATE_LANES < 2 || PORT_A_LANES > 4 || PORT_B_LANES > 4) begin : g_size_check
+    $error("the late tables need 2 to 8 lanes, at most 4 on a port");
+  end
 
   // Rotating priority
   logic [1:0] turn_a;
@@ -36,7 +40,7 @@ module kb_late_tables
       turn_a <= '0;
       turn_b <= '0;
     end else begin
-      turn_a <= turn_a + 2'd1;
+      turn_a <= (turn_a == 2'(PORT_A_LANES - 1)) ? 2'd0 : turn_a + 2'd1;
       turn_b <= (turn_b == 2'(PORT_B_LANES - 1)) ? 2'd0 : turn_b + 2'd1;
     end
   end
@@ -143,9 +147,10 @@ module kb_late_tables
     end
   end
 
-  // Select each RAM port's address with 2:1 muxes on select bits shared by the
-  // eleven address bits. Yosys maps an AND-OR of the grants to about a thousand
-  // more LUTs, because it copies the grant decode into every address bit.
+  // Select each RAM port's address with a chain of 2:1 muxes on the grants.
+  // Yosys maps an AND-OR of the grants to many more LUTs, because it copies
+  // the grant decode into every address bit. At most one lane of a port holds
+  // a RAM's grant, so the order of the chain does not matter.
   logic [RAMS-1:0] enable_a;
   logic [RAMS-1:0] enable_b;
   logic [RAMS-1:0][10:0] address_a;
@@ -153,22 +158,19 @@ module kb_late_tables
 
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
-      logic odd;
-      logic upper;
-      logic late;
-      logic [10:0] lower_word;
-      logic [10:0] upper_word;
+      address_a[ram] = lane_address[0];
+      enable_a[ram] = grant[0][ram];
+      for (int lane = 1; lane < PORT_A_LANES; lane++) begin
+        if (grant[lane][ram]) address_a[ram] = lane_address[lane];
+        enable_a[ram] = enable_a[ram] || grant[lane][ram];
+      end
 
-      odd = grant[1][ram] || grant[3][ram];
-      upper = grant[2][ram] || grant[3][ram];
-      lower_word = odd ? lane_address[1] : lane_address[0];
-      upper_word = odd ? lane_address[3] : lane_address[2];
-      address_a[ram] = upper ? upper_word : lower_word;
-      enable_a[ram] = odd || upper || grant[0][ram];
-
-      late = grant[5][ram] || grant[6][ram];
-      address_b[ram] = grant[6][ram] ? lane_address[6] : late ? lane_address[5] : lane_address[4];
-      enable_b[ram] = late || grant[4][ram];
+      address_b[ram] = lane_address[PORT_A_LANES];
+      enable_b[ram] = grant[PORT_A_LANES][ram];
+      for (int lane = PORT_A_LANES + 1; lane < LATE_LANES; lane++) begin
+        if (grant[lane][ram]) address_b[ram] = lane_address[lane];
+        enable_b[ram] = enable_b[ram] || grant[lane][ram];
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module kb_segment_scheduler
   localparam int PLACES = 1024;
   localparam int CACHE = 1;
   localparam int GUARD_ROWS = 3;
+  localparam int LANE_BITS = LATE_LANES > 1 ? $clog2(LATE_LANES) : 1;
 
   typedef logic [9:0] place_t;
   typedef logic [6:0] group_t;
@@ -1282,7 +1283,7 @@ module kb_segment_scheduler
       end
 
       if (output_taken && output_last)
-        lane_sent[output_window.lane] <= 1'b1;
+        lane_sent[output_window.lane[LANE_BITS-1:0]] <= 1'b1;
       for (int lane = 0; lane < LATE_LANES; lane++)
         if (lane_loading[lane] && lane_sent[lane] && lane_band_loaded[lane])
           lane_loading[lane] <= 1'b0;
@@ -1358,13 +1359,13 @@ module kb_segment_scheduler
             segment_full <= 1'b0;
             if (dispatch_start) begin
               state <= MERGE;
-              lane_loading[segment_lane] <= 1'b1;
-              lane_sent[segment_lane] <= 1'b0;
-              lane_scale[segment_lane] <= group_scale;
-              lane_y[segment_lane] <= snap_head;
+              lane_loading[segment_lane[LANE_BITS-1:0]] <= 1'b1;
+              lane_sent[segment_lane[LANE_BITS-1:0]] <= 1'b0;
+              lane_scale[segment_lane[LANE_BITS-1:0]] <= group_scale;
+              lane_y[segment_lane[LANE_BITS-1:0]] <= snap_head;
               for (int lane = 0; lane < LATE_LANES; lane++) begin
-                lane_older[segment_lane][lane] <= lane != int'(segment_lane);
-                lane_older[lane][segment_lane] <= 1'b0;
+                lane_older[segment_lane[LANE_BITS-1:0]][lane] <= lane != int'(segment_lane);
+                lane_older[lane][segment_lane[LANE_BITS-1:0]] <= 1'b0;
               end
             end else begin
               state <= IDLE;

@@ -37,13 +37,12 @@ module kb_strip_crossbar
   localparam logic [STRIP_PORTS-1:0] SCANNER_A_PORTS = 7'b0000011;
   localparam logic [STRIP_PORTS-1:0] SCANNER_B_PORTS = 7'b1111100;
 
-  // lanes 0 to 3 share bus 0 and lanes 4 to 6 share bus 1, as at the late tables
-  localparam int BUS_1_FIRST = 4;
-  localparam int BUS_0_LANES = BUS_1_FIRST;
-  localparam int BUS_1_LANES = LATE_LANES - BUS_1_FIRST;
+  // lanes 0 to 3 share bus 0 and any further lanes share bus 1
+  localparam int BUS_1_FIRST = LANE_BUS_LANES;
 
-  if (TILE_LATENCY != STRIP_LATENCY + 2 || LATE_LANES != 7 || STRIP_PORTS != 7) begin : g_size_check
-    $error("the crossbar is built for 7 lanes, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
+  if (TILE_LATENCY != STRIP_LATENCY + 2 || LATE_LANES < 1 || LATE_LANES > 2 * LANE_BUS_LANES
+      || LANE_BUS_LANES != 4 || STRIP_PORTS != 7) begin : g_size_check
+    $error("the crossbar is built for 1 to 8 lanes in buses of 4, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
   end
 
   function automatic logic [STRIP_PORTS-1:0] port_of(scale_t scale, logic [7:0] tile_column);
@@ -177,13 +176,18 @@ module kb_strip_crossbar
 
   // take each group's candidate that was served longest ago
   always_comb begin
-    bus_0_candidate = candidate[BUS_0_LANES-1:0];
-    bus_1_candidate = {1'b0, candidate[LATE_LANES-1:BUS_1_FIRST]};
+    bus_0_candidate = '0;
+    bus_1_candidate = '0;
+    for (int l = 0; l < LATE_LANES; l++) begin
+      if (l < BUS_1_FIRST) bus_0_candidate[l] = candidate[l];
+      else bus_1_candidate[l - BUS_1_FIRST] = candidate[l];
+    end
     bus_0_grant = first_in_order(bus_0_candidate, bus_0_order);
     bus_1_grant = first_in_order(bus_1_candidate, bus_1_order);
     bus_0_lane = lane_number(bus_0_grant);
     bus_1_lane = lane_number(bus_1_grant);
-    lane_grant = {bus_1_grant[BUS_1_LANES-1:0], bus_0_grant};
+    for (int l = 0; l < LATE_LANES; l++)
+      lane_grant[l] = l < BUS_1_FIRST ? bus_0_grant[l] : bus_1_grant[l - BUS_1_FIRST];
   end
 
   // Decide a scanner's ready from its request directly rather than as the OR
@@ -254,6 +258,7 @@ module kb_strip_crossbar
     logic [2:0] reader;
 
     always_comb begin
+      for (int l = 0; l < 7; l++) candidates[l] = '0;
       for (int l = 0; l < LATE_LANES; l++) candidates[l] = held_request[2 + l];
       candidates[7] = p < 2 ? held_request[0] : held_request[1];
       if (scanner_owns[p]) reader = 3'd7;

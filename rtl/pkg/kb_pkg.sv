@@ -10,7 +10,9 @@ package kb_pkg;
   // cascade
   localparam int MAX_STAGES = 256;
   localparam int EARLY_STAGES = 8;
-  localparam int LATE_LANES = 7;
+  localparam int LATE_LANES = 4;
+  localparam int LATE_PORT_A_LANES = (LATE_LANES + 1) / 2;
+  localparam int LANE_BUS_LANES = 4;
   localparam int LATE_TABLE_RAMS = 31;
   localparam int STAGES_PER_TABLE_RAM = 8;
 
