@@ -34,7 +34,7 @@ Other targets, outside CI:
 | `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2, or the router that `ROUTER` names, with any nextpnr options in `PNR_OPTIONS`) |
 | `make place SEED=n` | Placement alone, with its picture and the placer's clock estimates |
 | `make route SEED=n` | Router1 on the placement that `make place SEED=n` saved |
-| `make probe-lanes PROBE_LANES=n` | Synthesis, packing and place and route of the design with lanes *n* to 6 tied off, a routing probe that is not a working design (`runs/pnr-5.md`) |
+| `make probe-lanes PROBE_LANES=n` | Synthesis, packing and place and route of the design built with *n* late lanes instead of `LATE_LANES`, a routing probe |
 | `make tb-full` | Two 1280x720 frames end to end through the top-level testbench |
 | `make tb-full60` | Sixty 1280x720 frames through the same testbench |
 | `make tb-coverage` | Line coverage of the top-level testbench |
