@@ -5,32 +5,104 @@ build=$1
 table=${2:-tb/unit/scanner/planted.txt}
 verilate="verilator --cc --exe --build -j 2 -Wno-fatal -CFLAGS -O2"
 scanner_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_stage_evaluator.sv rtl/engine/kb_scanner_table.sv rtl/engine/kb_scanner_output.sv rtl/engine/kb_scanner_fetch.sv rtl/engine/kb_scanner_pick.sv rtl/engine/kb_scanner.sv"
+crossbar_rtl="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv"
+
+# Split a row into unit, file, line, faulty line, test and reason.
+fields=()
+split_row() {
+  mapfile -t fields < <(awk -F ' @@ ' '{for (i = 1; i <= NF; i++) print $i}' <<< "$1")
+}
+
+sources_of() {
+  case $1 in
+    crossbar) echo "$crossbar_rtl" ;;
+    scanner_a|scanner_b) echo "$scanner_rtl" ;;
+  esac
+}
+
+# Count the lines of a file that read as the given text, indentation aside.
+count_lines() {
+  LINE_TEXT=$2 awk '
+    { text = $0; sub(/^[ \t]+/, "", text); sub(/[ \t\r]+$/, "", text) }
+    text == ENVIRON["LINE_TEXT"] { found++ }
+    END { print found + 0 }' "$1"
+}
+
+# Replace that line with the faulty one, keeping its indentation.
+plant() {
+  LINE_TEXT=$2 FAULTY_TEXT=$3 awk '
+    {
+      text = $0; sub(/^[ \t]+/, "", text); sub(/[ \t\r]+$/, "", text)
+      if (text == ENVIRON["LINE_TEXT"]) {
+        match($0, /^[ \t]*/)
+        print substr($0, 1, RLENGTH) ENVIRON["FAULTY_TEXT"]
+        next
+      }
+      print
+    }' "$1"
+}
+
+# Check every row before building anything. A row whose line is missing or
+# not unique stops the run, because a skipped row would look like a pass.
+echo "scanner-planted: checking the rows of $table"
+[ -f "$table" ] || { echo "scanner-planted: FAIL: no table $table"; exit 1; }
+bad=0
+rows=0
+while IFS= read -r line; do
+  [ -z "$line" ] || [ "${line:0:1}" = "#" ] && continue
+  rows=$((rows + 1))
+  split_row "$line"
+  if [ "${#fields[@]}" -ne 6 ]; then
+    echo "scanner-planted: FAIL: row $rows has ${#fields[@]} fields, expected 6: $line"
+    bad=$((bad + 1))
+    continue
+  fi
+  unit=${fields[0]} file=${fields[1]} original=${fields[2]} faulty=${fields[3]} test=${fields[4]} reason=${fields[5]}
+  if [ -z "$(sources_of "$test")" ]; then
+    echo "scanner-planted: $unit: FAIL: unknown test $test"
+    bad=$((bad + 1))
+  elif [[ " $(sources_of "$test") " != *" $file "* ]]; then
+    echo "scanner-planted: $unit: FAIL: $file is not a source of the $test test"
+    bad=$((bad + 1))
+  elif [ ! -f "$file" ]; then
+    echo "scanner-planted: $unit: FAIL: no file $file"
+    bad=$((bad + 1))
+  elif [ "$original" = "$faulty" ] || [ -z "$faulty" ] || [ -z "$reason" ]; then
+    echo "scanner-planted: $unit: FAIL: the faulty line or the reason is missing"
+    bad=$((bad + 1))
+  else
+    found=$(count_lines "$file" "$original")
+    if [ "$found" -ne 1 ]; then
+      echo "scanner-planted: $unit: FAIL: the line is found $found times in $file, expected exactly once: $original"
+      bad=$((bad + 1))
+    fi
+  fi
+done < "$table"
+if [ "$bad" -ne 0 ] || [ "$rows" -eq 0 ]; then
+  echo "scanner-planted: FAIL: $bad of $rows rows are wrong, no test was built"
+  exit 1
+fi
+echo "scanner-planted: $rows rows, each naming exactly one line"
+
 caught=0
 missed=0
-
-while read -r line; do
+while IFS= read -r line; do
   [ -z "$line" ] || [ "${line:0:1}" = "#" ] && continue
-  unit=$(echo "$line" | awk -F ' @@ ' '{print $1}')
-  file=$(echo "$line" | awk -F ' @@ ' '{print $2}')
-  expression=$(echo "$line" | awk -F ' @@ ' '{print $3}')
-  test=$(echo "$line" | awk -F ' @@ ' '{print $4}')
+  split_row "$line"
+  unit=${fields[0]} file=${fields[1]} original=${fields[2]} faulty=${fields[3]} test=${fields[4]}
   work=$build/$unit
+  copy=$work/$(basename "$file")
   rm -rf "$work"
   mkdir -p "$work"
 
-  # plant the bug in a copy
-  sed "$expression" "$file" > "$work/$(basename "$file")"
-  if cmp -s "$file" "$work/$(basename "$file")"; then
-    echo "scanner-planted: $unit: FAIL: the bug was not planted"
-    missed=$((missed + 1))
-    continue
+  # plant the bug in a copy and make sure exactly that line changed
+  plant "$file" "$original" "$faulty" > "$copy"
+  changed=$(diff "$file" "$copy" | grep -c '^>')
+  if [ "$changed" -ne 1 ] || [ "$(wc -l < "$file")" -ne "$(wc -l < "$copy")" ]; then
+    echo "scanner-planted: $unit: FAIL: $changed lines changed in the copy, expected 1"
+    exit 1
   fi
-  sources=""
-  case $test in
-    crossbar) sources="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv" ;;
-    scanner_a|scanner_b) sources="$scanner_rtl" ;;
-  esac
-  sources=$(echo "$sources" | sed "s#$file#$work/$(basename "$file")#")
+  sources=$(sources_of "$test" | sed "s#$file#$copy#")
 
   # build and run the test on the copy
   echo "scanner-planted: $unit: building the $test test with the bug"
@@ -49,10 +121,6 @@ while read -r line; do
         --prefix Vscanner_harness -Mdir "$work/obj" -o test tb/unit/scanner/kb_pkg.vlt $sources \
         tb/unit/scanner/scanner_harness.sv "$PWD/tb/unit/scanner/scanner_test.cpp" > "$work/build.log" 2>&1
       run="$work/obj/test 1" ;;
-    *)
-      echo "scanner-planted: $unit: FAIL: unknown test $test"
-      missed=$((missed + 1))
-      continue ;;
   esac
   if [ ! -x "$work/obj/test" ]; then
     echo "scanner-planted: $unit: FAIL: the test did not build"
