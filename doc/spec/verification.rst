@@ -797,7 +797,8 @@ hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
    * - ``crossbar-planted``
      - Builds the test on a copy of the crossbar for each row of
        ``tb/unit/crossbar/planted.txt`` and requires every run to fail.
-       ``scanner-planted`` runs it too
+       ``scanner-planted`` runs it too, with the scanner faults of
+       ``tb/unit/scanner/planted.txt``
    * - ``scanner-full``
      - Seeds 2 to 4 with 400,000 cycles a phase, and seed 5 with the
        two-cycle ports
@@ -806,6 +807,13 @@ The planted faults on the service order are a group whose order never
 changes (``served-stays``), a group that takes its last candidate in the
 order instead of the first (``last-candidate``) and group 1's order reset
 to descending lane numbers (``order-reset-reversed``).
+
+Each row of a planted-fault table gives one whole line of the RTL, without
+its indentation, the faulty line that replaces it, the test and what the
+fault does. Before it builds anything, ``tb/unit/scanner/planted.sh`` checks
+that every row's line is found exactly once in a source of its test, and it
+exits with a failure otherwise. When you change a line that a row names,
+you must update the row as well.
 
 Late lane
 ~~~~~~~~~
@@ -830,8 +838,9 @@ and requires it to fail.
 Unit test results
 ~~~~~~~~~~~~~~~~~
 
-The runs below are on the RTL of commit 1f5d088. The previous crossbar and
-lane are the files of commit 47c48e5, built with the same testbenches.
+The runs below are on the RTL of commit 1f5d088 unless the row names
+another. The previous crossbar and lane are the files of commit 47c48e5,
+built with the same testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -843,10 +852,12 @@ lane are the files of commit 47c48e5, built with the same testbenches.
        two-cycle ports. At most 3 and 2 candidate cycles passed, longest
        waits 63 (group 0) and 49 (group 1) cycles in the timed phase, lane
        0 of case D1 accepted within 7 cycles in its first free cycle
-   * - ``make crossbar-planted``
-     - 11 of 11 planted faults caught. ``served-stays`` and
-       ``last-candidate`` fail both bounds and the reference comparison,
-       ``order-reset-reversed`` the reference comparison only
+   * - ``make scanner-planted`` on 3fc56ef
+     - 11 of 11 crossbar faults and 5 of 5 scanner faults caught.
+       ``served-stays`` and ``last-candidate`` fail both bounds and the
+       reference comparison, ``order-reset-reversed`` the reference
+       comparison only. With ``lane-valid-ignored`` a lane's ready is high
+       without its request in 2,627 cycles
    * - Crossbar test on the previous crossbar
      - 4,662,904 passed, 236,603 failed. 9,075 cycles over the bound in
        candidate cycles (up to 12 in group 0 and 6 in group 1 outside case

@@ -125,4 +125,3 @@ The figures below name the commit and the run record they come from.
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e and 6d1414d. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
 20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping and is not yet worked on. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
-22. Two planted-fault rows of the scanner unit tests no longer match their lines (`scanner` in `kb_scanner.sv` and the crossbar's `lane-valid-ignored`), so `make scanner-planted`, outside CI, stops early, and the verification chapter still gives 11 of 11 crossbar faults caught. The six live rows of the CI table are caught (`make test`).
