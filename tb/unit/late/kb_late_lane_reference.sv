@@ -62,8 +62,8 @@ module kb_late_lane_reference
   // Cycles from choosing a slot to its commit, and to its table request
   localparam int PIPELINE = 6 + LATE_TABLE_LATENCY;
   localparam int REQUEST_DELAY = 6;
-  localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
-  localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
+  localparam int GROUP = (LANE < LATE_PORT_A_LANES) ? LATE_PORT_A_LANES : LATE_LANES - LATE_PORT_A_LANES;
+  localparam int POSITION = (LANE < LATE_PORT_A_LANES) ? LANE : LANE - LATE_PORT_A_LANES;
   localparam int DRAIN_CYCLES = PIPELINE + TILE_LATENCY + 4;
 
   typedef struct packed {

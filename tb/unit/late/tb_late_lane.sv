@@ -5,8 +5,8 @@ module tb_late_lane;
   localparam int LANE = 1;
   localparam int WIDTH = 200;
   localparam int HEIGHT = 64;
-  localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
-  localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
+  localparam int POSITION = (LANE < LATE_PORT_A_LANES) ? LANE : LANE - LATE_PORT_A_LANES;
+  localparam int GROUP = (LANE < LATE_PORT_A_LANES) ? LATE_PORT_A_LANES : LATE_LANES - LATE_PORT_A_LANES;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

@@ -2,7 +2,9 @@
 module tb_late_lane_lockstep;
   import kb_pkg::*;
 
-  localparam int LANE = 5;
+  // last lane, on port B
+  localparam int LANE = LATE_LANES - 1;
+  localparam int GROUP = (LANE < LATE_PORT_A_LANES) ? LATE_PORT_A_LANES : LATE_LANES - LATE_PORT_A_LANES;
   localparam int WIDTH = 400;
   localparam int HEIGHT = 60;
   // Keep every window of a segment at offsets up to 8, so that it needs at most
@@ -129,7 +131,7 @@ module tb_late_lane_lockstep;
 
   // Tables with random data and random losses, and a free-running turn
   always_ff @(posedge clk) begin
-    table_turn <= rst ? 2'd0 : (table_turn == 2'(LATE_LANES - 4 - 1)) ? 2'd0 : table_turn + 2'd1;
+    table_turn <= rst ? 2'd0 : (table_turn == 2'(GROUP - 1)) ? 2'd0 : table_turn + 2'd1;
     table_response <= 9'($urandom);
     table_response_won <= $urandom_range(99) >= loss_percent;
     detection_ready <= $urandom_range(99) < 60;

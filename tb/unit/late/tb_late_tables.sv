@@ -2,7 +2,7 @@
 module tb_late_tables;
   import kb_pkg::*;
 
-  localparam int PORT_A_LANES = 4;
+  localparam int PORT_A_LANES = LATE_PORT_A_LANES;
   localparam int PORT_B_LANES = LATE_LANES - PORT_A_LANES;
 
   logic clk = 1'b0;
