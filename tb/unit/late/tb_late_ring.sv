@@ -2,9 +2,10 @@
 module tb_late_ring;
   import kb_pkg::*;
 
-  parameter int LANE = 5;
-  localparam int POSITION = (LANE < 4) ? LANE : LANE - 4;
-  localparam int GROUP = (LANE < 4) ? 4 : LATE_LANES - 4;
+  // last lane, on port B
+  parameter int LANE = LATE_LANES - 1;
+  localparam int POSITION = (LANE < LATE_PORT_A_LANES) ? LANE : LANE - LATE_PORT_A_LANES;
+  localparam int GROUP = (LANE < LATE_PORT_A_LANES) ? LATE_PORT_A_LANES : LATE_LANES - LATE_PORT_A_LANES;
 
   localparam int MAX_WINDOWS = 128;
   localparam int BAND_REACH = 72;
@@ -827,9 +828,14 @@ module tb_late_ring;
   endtask
 
   // Draw a cascade whose thresholds rise by a slope, so that a window's margin sets its life
+  int drop_cascades = 0;
+
   task automatic new_cascade();
     int pick = $urandom_range(99);
-    if (frame_index % 16 == 15) begin
+    // Draw a drop cascade once in 16 frames. A restart after an abort starts a
+    // frame without a new cascade, so a drop that fell on it is drawn next.
+    if ((frame_index + 1) / 16 > drop_cascades) begin
+      drop_cascades++;
       frame_kind = "drop";
       stage_count = 1 + $urandom_range(EARLY_STAGES - 1);
     end else if (pick < 30) begin
@@ -1086,6 +1092,9 @@ module tb_late_ring;
     $display("tb_late_ring: idle at most %0d cycles after frame_abort", slowest_abort_idle);
     $display("tb_late_ring: %0d commits with more than one window to take them, at most %0d attributions, %0d capped",
       ambiguous_commits, widest_attributions, capped_attributions);
+    // Require a frame with 8 stages or less, in which the lane must drop every window
+    if (drop_segments == 0)
+      fail_check(CHECK_PROGRESS, "no segment with the stage count 8 or less");
     foreach (failures[kind])
       if (failures[kind] > 0) $display("tb_late_ring: %0d failures of check %s", failures[kind], check_name(kind));
     $display("%0d passed, %0d failed", passed, failed);
