@@ -111,8 +111,8 @@ and each stage exactly once, that a finished window has decided exactly the
 stages up to its rejection (or all of them), that no window loses two table
 reads in a row, and that a window ready to issue is passed over at most once
 in a row by its own lane. Together these bound the time from a loss to the
-replayed read at one turn of the port (4 cycles on port A, 3 on port B)
-plus the loop.
+replayed read at one turn of the port (as many cycles as the port has
+lanes, 2 with four lanes) plus the loop.
 
 The model has 2 lanes on one port, 2 windows a lane, 3 late stages, 2 table
 RAMs and a loop of 3 cycles with the table read 2 cycles after issue. At
@@ -146,7 +146,7 @@ multi-row scheduler, ``band_release``, ``abort_in_flight`` and
 ``full_queue`` changed their set-ups and figures, as the run record
 ``runs/directed-tests.md`` gives in "Multi-row segments". The
 late-table tests run in ``tb/unit/late/tb_late_directed.sv``, which holds
-lanes 0 to 3 with the real tables and a tile port for each lane that answers
+every lane with the real tables and a tile port for each lane that answers
 every request after ``TILE_LATENCY`` cycles. The strip-row tests run in
 ``tb/unit/strip/tb_strip_rows.sv``, which holds strip 2 (32 rows) with the
 crossbar, scanner B, the scheduler, the seven lanes and the tables. There
@@ -165,7 +165,9 @@ fails if it did not. You can run them with ``make late-directed`` and ``make
 strip-directed``, which are CI checks. ``make late-directed-planted`` and
 ``make strip-directed-planted`` build each test against a copy of the RTL
 with the fault that its counterexample needs and pass only when the test
-fails. The results below are from seed 1 on 2026-12-21.
+fails. The results below are from seed 1 on 2026-12-21. The late-table
+tests were run again with four lanes on 2026-12-23, which changed only the
+figures of ``segment_starts``.
 
 .. list-table::
    :header-rows: 1
@@ -243,12 +245,12 @@ fails. The results below are from seed 1 on 2026-12-21.
        rejection cycle. The lane committed 21 evaluations (5 and 16), and
        the second window's score matched
    * - Segment starts on all lanes
-     - Lanes 0 to 3 start segments in the same cycle, so all read the
-       stage 8 RAM
+     - Every lane starts a segment in the same cycle, so all read the
+       stage 8 RAM on both ports
      - Every lost read wins with its replay, on its lane's next turn. The
        frame completes
      - ``late-directed``, ``segment_starts``: passed. In each of 4 rounds
-       all four lanes read table RAM 0 in one cycle and three lost. Each of
-       the 36 lost reads was replayed on the first turn of its lane at
-       least 7 cycles after the lost read's response (one cycle to choose
-       the slot and six to the request), and won
+       all four lanes read table RAM 0 in one cycle and one lane of each
+       port lost. Each of the 256 lost reads was replayed on the first turn
+       of its lane at least 7 cycles after the lost read's response (one
+       cycle to choose the slot and six to the request), and won

@@ -2,7 +2,9 @@
 module tb_late_directed;
   import kb_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = LATE_LANES;
+  localparam int PORT_B_LANES = LATE_LANES - LATE_PORT_A_LANES;
+  localparam int PORTS = (PORT_B_LANES > 0) ? 2 : 1;
   localparam int WIDTH = 160;
   localparam int HEIGHT = 48;
   localparam int MAX_EVENTS = 4096;
@@ -49,25 +51,22 @@ module tb_late_directed;
   window_t detection [LANES];
   logic [LANES-1:0] evaluation_committed;
 
-  // Tables, with the lanes of port B silent
-  logic [LATE_LANES-1:0] request_valid;
-  logic [LATE_LANES-1:0][4:0] request_ram;
-  logic [LATE_LANES-1:0][10:0] request_address;
-  logic [LATE_LANES-1:0] response_valid;
-  logic [LATE_LANES-1:0] response_won;
-  logic [LATE_LANES-1:0][8:0] response;
-  logic [LATE_LANES-1:0][1:0] lane_turn;
+  // Tables with every lane on its port
+  logic [LANES-1:0] response_valid;
+  logic [LANES-1:0] response_won;
+  logic [LANES-1:0][8:0] response;
+  logic [LANES-1:0][1:0] lane_turn;
 
-  assign request_valid = {(LATE_LANES - LANES)'(0), lane_table_valid};
-  assign request_ram = {(5 * (LATE_LANES - LANES))'(0), lane_table_ram};
-  assign request_address = {(11 * (LATE_LANES - LANES))'(0), lane_table_address};
+  if (LATE_PORT_A_LANES < 2) begin : g_lane_check
+    $error("lost_read needs two lanes on port A");
+  end
 
   kb_late_tables tables (
     .clk,
     .rst,
-    .request_valid,
-    .request_ram,
-    .request_address,
+    .request_valid (lane_table_valid),
+    .request_ram (lane_table_ram),
+    .request_address (lane_table_address),
     .response_valid,
     .response_won,
     .response,
@@ -185,6 +184,15 @@ module tb_late_directed;
     final_score = score;
   endfunction
 
+  // Port grouping of the late tables
+  function automatic int port_of(input int l);
+    return (l < LATE_PORT_A_LANES) ? 0 : 1;
+  endfunction
+
+  function automatic int position_of(input int l);
+    return (l < LATE_PORT_A_LANES) ? l : l - LATE_PORT_A_LANES;
+  endfunction
+
   function automatic int stage_of(logic [4:0] ram, logic [10:0] address);
     return int'(address[10:8]) * LATE_TABLE_RAMS + int'(ram) + EARLY_STAGES;
   endfunction
@@ -231,15 +239,18 @@ module tb_late_directed;
   bit read_won [LANES][MAX_EVENTS];
   bit read_on_turn [LANES][MAX_EVENTS];
   int read_count [LANES];
-  int turn_log [MAX_CYCLES];
+  int turn_log [PORTS][MAX_CYCLES];
 
   always_ff @(posedge clk) begin
-    if (cycle < MAX_CYCLES)
-      turn_log[cycle] <= int'(lane_turn[0]);
+    if (cycle < MAX_CYCLES) begin
+      turn_log[0][cycle] <= int'(lane_turn[0]);
+      if (PORTS > 1)
+        turn_log[PORTS-1][cycle] <= int'(lane_turn[LANES-1]);
+    end
     for (int l = 0; l < LANES; l++) begin
       read_pipe[l][0] <= '{valid: lane_table_valid[l] && !rst, cycle: 32'(cycle),
                            stage: 9'(stage_of(lane_table_ram[l], lane_table_address[l])),
-                           on_turn: int'(lane_turn[l]) == l};
+                           on_turn: int'(lane_turn[l]) == position_of(l)};
       for (int stage = 1; stage < LATE_TABLE_LATENCY; stage++)
         read_pipe[l][stage] <= read_pipe[l][stage - 1];
       if (read_pipe[l][LATE_TABLE_LATENCY-1].valid && read_count[l] < MAX_EVENTS) begin
@@ -416,10 +427,10 @@ module tb_late_directed;
              commit_count[l], expected_evaluations, detected_count[l]);
   endtask
 
-  // First cycle at or after a given one where the port A turn is at a lane
+  // First cycle at or after a given one where the turn of the lane's port is at the lane
   function automatic int next_turn(input int from, input int l);
     for (int at = from; at < from + 8 && at < MAX_CYCLES; at++)
-      if (turn_log[at] == l)
+      if (turn_log[port_of(l)][at] == position_of(l))
         return at;
     return -1;
   endfunction
@@ -486,9 +497,13 @@ module tb_late_directed;
     write_cascade();
     start_frame();
     clear_logs();
-    x = '{16, 16, 0, 0};
-    score = '{100, 100, 0, 0};
-    send_windows(4'b0011, x, 8, score, 1'b1);
+    x = '{default: 0};
+    score = '{default: 0};
+    x[0] = 16;
+    x[1] = 16;
+    score[0] = 100;
+    score[1] = 100;
+    send_windows(LANES'(2'b11), x, 8, score, 1'b1);
     wait_idle(20000);
 
     // Find the first cycle where both lanes read the same stage
@@ -514,7 +529,7 @@ module tb_late_directed;
     if (collision < 0 || loser < 0) return;
     winner = 1 - loser;
     $display("%s: cycle %0d, lanes 0 and 1 both read stage %0d (table RAM %0d), turn at lane %0d, lane %0d lost",
-             test_name, collision, stage, (stage - 8) % LATE_TABLE_RAMS, turn_log[collision], loser);
+             test_name, collision, stage, (stage - 8) % LATE_TABLE_RAMS, turn_log[0][collision], loser);
 
     // Both lanes must have their next stage in the loop behind the collision
     for (int l = 0; l < 2; l++) begin
@@ -587,9 +602,11 @@ module tb_late_directed;
     // The first window is rejected at the stage, the second passes it and needs no
     // tile column that the first did not load. The second lies to the right of the
     // first, because a segment's windows come in ascending column order.
-    x = '{20, 0, 0, 0};
-    score = '{-50000, 0, 0, 0};
-    send_windows(4'b0001, x, 8, score, 1'b0);
+    x = '{default: 0};
+    score = '{default: 0};
+    x[0] = 20;
+    score[0] = -50000;
+    send_windows(LANES'(1), x, 8, score, 1'b0);
 
     // Send the second window so that it enters in the cycle of the rejection
     begin
@@ -602,9 +619,9 @@ module tb_late_directed;
                  && cycles < 20000);
       repeat (LATE_TABLE_LATENCY - 1) @(negedge clk);
     end
-    x = '{22, 0, 0, 0};
-    score = '{50000, 0, 0, 0};
-    send_windows(4'b0001, x, 8, score, 1'b1);
+    x[0] = 22;
+    score[0] = 50000;
+    send_windows(LANES'(1), x, 8, score, 1'b1);
     entered = entry_cycle[0];
     wait_idle(20000);
 
@@ -657,7 +674,10 @@ module tb_late_directed;
     check_lane(0, '{20, 22}, 8, '{-50000, 50000});
   endtask
 
-  // Lanes 0 to 3 start segments in the same cycle, all reading the stage 8 RAM
+  // Every lane starts a segment in the same cycle, all reading the stage 8 RAM.
+  // Port A once held four of these lanes and gave three losers a round. With
+  // two lanes a port, each port gives one loser, so the lanes of both ports
+  // collide at once and every loser must still replay on its own port's turn.
   task automatic segment_starts();
     int x [LANES];
     int score [LANES];
@@ -676,10 +696,10 @@ module tb_late_directed;
         x[l] = 8 + 24 * round + 8 * l;
         score[l] = 20 * l;
       end
-      send_windows(4'b1111, x, 4 * round + 1, score, 1'b1);
+      send_windows('1, x, 4 * round + 1, score, 1'b1);
       wait_idle(20000);
 
-      // The first reads of all four lanes
+      // The first reads of every lane, which lose on each port except at the turn holder
       first = read_count[0] > 0 ? read_cycle[0][0] : -1;
       readers = 0;
       lost = 0;
@@ -688,11 +708,13 @@ module tb_late_directed;
           readers++;
           lost += !read_won[l][0];
         end
-      check(readers == LANES, $sformatf("set-up: round %0d, %0d of 4 lanes read stage 8 at cycle %0d",
-                                        round, readers, first));
-      check(lost == LANES - 1, $sformatf("set-up: round %0d, %0d of 4 first reads lost", round, lost));
-      $display("%s: round %0d, cycle %0d, %0d lanes read table RAM 0 (stage 8), turn at lane %0d, %0d lost",
-               test_name, round, first, readers, first >= 0 ? turn_log[first] : -1, lost);
+      check(readers == LANES, $sformatf("set-up: round %0d, %0d of %0d lanes read stage 8 at cycle %0d",
+                                        round, readers, LANES, first));
+      check(lost == LANES - PORTS, $sformatf("set-up: round %0d, %0d of %0d first reads lost, expected %0d",
+                                             round, lost, LANES, LANES - PORTS));
+      $display("%s: round %0d, cycle %0d, %0d lanes read table RAM 0 (stage 8), port turns %0d and %0d, %0d lost",
+               test_name, round, first, readers, first >= 0 ? turn_log[0][first] : -1,
+               first >= 0 ? turn_log[PORTS-1][first] : -1, lost);
       for (int l = 0; l < LANES; l++) begin
         int lane_losses;
         check_replays(l, lane_losses);
@@ -700,7 +722,7 @@ module tb_late_directed;
         check_lane(l, '{x[l]}, 4 * round + 1, '{score[l]});
       end
     end
-    check(losses >= 4 * (LANES - 1), $sformatf("set-up: %0d reads lost in 4 rounds", losses));
+    check(losses >= 4 * (LANES - PORTS), $sformatf("set-up: %0d reads lost in 4 rounds", losses));
     $display("%s: %0d lost reads in 4 rounds", test_name, losses);
   endtask
 
