@@ -56,8 +56,22 @@ Expected decide(const Frame &frame) {
   return expected;
 }
 
+// Set one 32-bit word of a packed port, which Verilator holds as an integer up
+// to 64 bits and as a VlWide above
+template <typename Packed>
+void set_word(Packed &packed, int index, uint32_t value) {
+  if constexpr (VlIsVlWide<Packed>::value) {
+    packed.at(index) = value;
+  } else {
+    packed = (packed & ~(static_cast<Packed>(0xFFFFFFFFu) << (32 * index))) |
+             (static_cast<Packed>(value) << (32 * index));
+  }
+}
+
 struct Bench {
   Vkb_engine_frame top;
+  // one counter a late lane, from the width of late_count
+  static constexpr int late_units = sizeof(Vkb_engine_frame::late_count) / sizeof(uint32_t);
   std::mt19937 random{2024};
   uint64_t cycle = 0;
   int passed = 0;
@@ -164,7 +178,7 @@ struct Bench {
     top.load_request = 0;
     top.raw_detections = 7;
     top.early_count = (1001ull << 32) | 1000ull;
-    for (int unit = 0; unit < 7; unit++) top.late_count[unit] = 10 + unit;
+    for (int unit = 0; unit < late_units; unit++) set_word(top.late_count, unit, 10 + unit);
     // config_in: scan_enable is bit 0
     for (int word = 0; word < 7; word++) top.config_in[word] = 0;
     top.config_in[0] = 1;
@@ -329,7 +343,10 @@ int main(int argc, char **argv) {
   // report sums
   std::printf("frame: report\n");
   bench.run({"report frame"});
-  bench.expect(bench.top.report.at(0) == 10 + 11 + 12 + 13 + 14 + 15 + 16, "late evaluation sum");
+  uint32_t late_sum = 0;
+  for (int unit = 0; unit < Bench::late_units; unit++) late_sum += 10 + unit;
+  std::printf("frame: %d late counters, sum %u\n", Bench::late_units, late_sum);
+  bench.expect(bench.top.report.at(0) == late_sum, "late evaluation sum");
   bench.expect(bench.top.report.at(1) == 1000 + 1001, "early evaluation sum");
 
   // handoff busy, then a START while the commit waits
