@@ -810,8 +810,39 @@ to descending lane numbers (``order-reset-reversed``).
 Late lane
 ~~~~~~~~~
 
-The lockstep testbench (``make late-test``) runs ``kb_late_lane`` beside
-its previous form and compares every output in every cycle, for segments
+The late testbenches take the port and turn of a lane from ``LATE_LANES``
+and ``LATE_PORT_A_LANES`` in ``kb_pkg``, as the late tables do. Port A holds
+lanes 0 to ``LATE_PORT_A_LANES`` - 1 and port B the others, and a lane's
+position on its port is its number less that of the port's first lane. The
+turn counter of a port counts from 0 to one less than the lanes on the port.
+With four lanes that gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Lane
+     - Port, position
+     - Turn counter
+   * - ``tb_late_lane.sv``
+     - 1
+     - A, 1
+     - 0 to 1
+   * - ``tb_late_lane_lockstep.sv``, ``tb_late_ring.sv``
+     - 3 (the last lane)
+     - B, 1
+     - 0 to 1
+   * - ``tb_late_tables.sv``, ``tb_late_directed.sv``
+     - 0 to 3
+     - A for 0 and 1, B for 2 and 3
+     - 0 to 1 on each port
+
+``tb_late_lane.sv`` requires every replay to reach the tables on the lane's
+turn and to start within 17 turns of the port after its loss, which is 34
+cycles with two lanes a port.
+
+The lockstep testbench (``make late-test``) runs ``kb_late_lane`` beside its
+previous form and compares every output in every cycle, for segments
 whose windows need at most four tile columns, where the ring does not
 change the lane's timing. The previous form is kept as it was, except in
 frames with a stage count *T* of 8 or less. There it follows the lane's
@@ -823,9 +854,23 @@ While *T* ≤ 8, from 64 cycles after any ``frame_abort``, the lane must
 present no tile request and hold ``idle`` and ``band_loaded`` high, so that
 the segment scheduler keeps no strip row for it. Each check fails at most
 once a segment. The checks of commits, table reads and detections are the
-same as in other frames. ``late-planted`` builds the ring testbench on a
-lane that keeps such windows (``entry_take`` without the stage-count term)
-and requires it to fail.
+same as in other frames. The testbench draws a cascade of 8 stages or less
+once in every 16 frames, also when a restart after an abort took the frame
+that was due, and a run without a segment in such a frame fails.
+``late-planted`` builds the ring testbench on a lane that keeps such windows
+(``entry_take`` without the stage-count term) and requires it to fail.
+
+The late-table directed tests (``make late-directed``) run every lane with
+the real tables. With seven lanes they ran lanes 0 to 3 on port A and kept
+port B silent, and ``segment_starts`` made the four lanes of port A read the
+stage 8 RAM in one cycle, so that three lost. With two lanes a port only one
+lane of a port can lose such a contest. ``segment_starts`` therefore starts
+a segment on every lane in the same cycle, so that both ports contend at
+once, and it requires ``LATE_LANES`` - 2 lost first reads in each of its 4
+rounds (2 with four lanes). Every loser must replay on the first turn of its
+own port at least 7 cycles after the lost read's response, and win.
+``lost_read`` still uses lanes 0 and 1, which are both on port A, and
+``rejection`` lane 0.
 
 Unit test results
 ~~~~~~~~~~~~~~~~~
@@ -868,6 +913,38 @@ lane are the files of commit 47c48e5, built with the same testbenches.
        the first frame with *T* = 8. The ring run gives 617,615 passed and
        156 failed, 52 each in tile order, ``idle`` and ``band_loaded``, one
        in each segment with *T* ≤ 8, and no other failure
+
+Unit test results with four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below are on the RTL of commit 7a4f4ec (``LATE_LANES`` 4), with
+the late and frame testbenches as described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make late-test``
+     - Every run passes. The lane run gives 1,461 passed, 0 failed, with no
+       replay off its turn and the longest wait from a loss to its replay 3
+       cycles (bound 34). The lockstep run gives 4 passed, 0 failed, with
+       no mismatch in 300,055 cycles and 453 windows taken with *T* ≤ 8.
+       The tables run gives 292,197 passed, 0 failed
+   * - ``make late-ring``
+     - 1,415,514 passed, 0 failed, 37 of 600 segments with *T* ≤ 8
+   * - ``make late-directed``
+     - 88, 14 and 1,826 passed, 0 failed. ``segment_starts`` lost 2 first
+       reads in each round and 256 reads in all, each replayed on its turn
+   * - ``make late-planted``
+     - Every planted fault caught. The kept windows fail 6 times each in
+       tile order, ``idle`` and ``band_loaded``, once in each of the 6
+       segments with *T* ≤ 8
+   * - ``make late-directed-planted``
+     - Every planted fault caught, with 8, 3 and 512 failures
+   * - ``make meta-test``
+     - Every unit passes. The frame testbench sums 4 late counters (34
+       passed, 0 failed)
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
