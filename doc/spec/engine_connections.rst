@@ -41,13 +41,14 @@ Scale streams
 The luma front end and each scaler deliver their scale as a stream of
 ``pixel_t`` in raster order, with no ready (a producer never stalls). The
 marks ``first_column``, ``last_column``, ``first_row`` and ``last_row`` give
-the position. Scale *k* feeds scaler *k* + 1 and strip buffer *k*.
+the position. Scale *k* feeds scaler *k* + 1 and the strip buffer that holds
+scale *k*.
 
 Strip buffers and tiles
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Strip buffer *k* keeps the last ``strip_rows(k)`` rows of scale *k* and
-reports ``rows_written[k]``, the number of complete rows of the current frame.
+The strip buffers keep the last ``strip_rows(k)`` rows of every scale *k* and
+report ``rows_written[k]``, the number of complete rows of the current frame.
 Window row *y* is ready when ``rows_written[k]`` ≥ *y* + 24.
 
 Readers fetch tiles of 4 rows by 8 columns, aligned to multiples of 4 rows

@@ -19,8 +19,9 @@ domain. The other carries the active pixels to the engine clock domain, where
 the luma front end makes 8-bit scale 0.
 
 Eight scalers make scales 1 to 8, each from the one above, with a separable
-Lanczos-3 filter. Every scale is written to its own strip buffer, a circular
-buffer of its most recent rows. Two early-stage scanners stream every ready
+Lanczos-3 filter. Every scale is written to a strip buffer, a circular
+buffer of its most recent rows, which scales 1 and 2, 3 and 4, and 5 to 8
+share. Two early-stage scanners stream every ready
 window row out of the strips, one window per engine cycle, and evaluate
 stages 0 to 7 of every window with eight stage evaluators each. Scanner A
 takes scale 0 and scanner B scales 1 to 8. The windows that pass stage 7 are

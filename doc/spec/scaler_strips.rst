@@ -4,10 +4,10 @@ Scalers and strip buffers
 Eight scalers (``kb_scaler``, parameter ``SCALE`` from 1 to 8) build the
 pyramid. Scaler *k* takes the ``pixel_t`` stream of scale *k* - 1 and
 delivers the stream of scale *k* with the arithmetic of the section
-"Lanczos-3 scalers" above, bit for bit. Six strip buffers
-(``kb_strip_buffer``, parameter ``SCALE`` of 0 to 5) keep the recent rows of
-the nine scales in block RAM and give the readers tiles of 4 rows by 8
-columns. Every unit runs on the engine clock.
+"Lanczos-3 scalers" above, bit for bit. Four strip buffers
+(``kb_strip_buffer``, parameter ``SCALE`` of 0, 1, 3 and 5) keep the recent
+rows of the nine scales in block RAM and give the readers tiles of 4 rows by
+8 columns. Every unit runs on the engine clock.
 
 Scaler
 ~~~~~~
@@ -241,9 +241,38 @@ Strip buffers
      - out
      - Tile data of port *p*
 
-Strip 0 has two ports and strip 5 buffers scales 5 to 8 (*g* = 0 to 3). The
-other strips hold one scale and have one port. The parameter ``READERS``
-(default 2) sets the number of keep rows per scale.
+A strip buffer holds the scales ``SCALE`` to ``SCALE`` + ``MEMBERS`` - 1,
+which are its members *g*. ``MEMBERS`` follows from ``SCALE`` unless you set
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Members
+     - Ports
+     - Crossbar ports
+   * - 0
+     - Scale 0
+     - 2, even and odd tile columns
+     - 0, 1
+   * - 1
+     - Scales 1 and 2
+     - 2, even and odd tile columns
+     - 2, 3
+   * - 3
+     - Scales 3 and 4
+     - 2, even and odd tile columns
+     - 4, 5
+   * - 5
+     - Scales 5 to 8
+     - 1
+     - 6
+
+A strip of scales up to 4 has two ports, and port *r* serves the tile
+columns whose low bit is *r*. The group strip of scales 5 to 8 has one port.
+The parameter ``READERS`` (default 2) sets the number of keep rows per
+scale.
 
 Depths
 ^^^^^^
@@ -289,15 +318,21 @@ Bank map
 ^^^^^^^^
 
 Every bank is one EBR with one write port and one read port. A region is one
-port's share of a strip. Strip 0 has two regions, tile columns 0 to 79 for
-port 0 and 80 to 159 for port 1, and a request on port 1 gives its tile column
-in scale coordinates. The group strip lays its scales side by side in one
-region. Scale 5 starts at tile column 0, scale 6 at 28, scale 7 at 48 and
-scale 8 at 62, and the ``scale`` field of the request selects the offset.
-Below, *t* is the tile column in the region and *n* = ⌊*y* / 4⌋ mod (*D* / 4)
-is the band of pixel row *y*. The bits of a tile are numbered as in the
-response, so byte 8 *r* + *c* is the pixel in row *r* and column *c* of the
-tile.
+port's share of a strip. In a strip of two ports, region *r* holds the tile
+columns *u* with *u* mod 2 = *r*, at region column ⌊*u* / 2⌋, and a request
+gives its tile column in scale coordinates. The members of a strip lie side by
+side in each region, and the ``scale`` field of the request selects the
+member's offset: scale 2 starts at slot 57 of strip 1, scale 4 at slot 29 of
+strip 3, and scales 6, 7 and 8 at slots 28, 48 and 62 of strip 5. Scale 2
+keeps 32 rows in a strip of 64, so two of its region columns share one slot.
+Region column *v* of scale 2 takes slot 57 + ⌊*v* / 2⌋ and the bands
+8 (*v* mod 2) to 8 (*v* mod 2) + 7 of it.
+
+Below, *t* is the slot in the region and *n* the band of pixel row *y*,
+⌊*y* / 4⌋ mod (*D* / 4) for the strip depth *D*, or
+⌊*y* / 4⌋ mod 8 + 8 (*v* mod 2) for scale 2. The bits of a tile are numbered
+as in the response, so byte 8 *r* + *c* is the pixel in row *r* and column
+*c* of the tile.
 
 The banks are arranged by lanes. Lane *l* of width *w* holds bits *w* *l* to
 *w* *l* + *w* - 1 of every tile of the region, and its bank is 512 x 32,
@@ -307,10 +342,10 @@ with the leftmost pixel in the low byte, and a narrower lane is a part of a
 word. Every lane has its own bank, so a tile is one read of every bank of its
 region, and each response bit comes from one bank or from one of two.
 
-When the own banks can hold the whole region, tile column *t* of band *n* is
-at address 2\ :sup:`k` *n* + *t*, where 2\ :sup:`k` is the number of tile
-columns rounded up to a power of two. Otherwise the tile columns are cut into
-spans of *T* columns, numbered 0 to *S* from the left, and the lanes of word
+When the own banks can hold the whole region, slot *t* of band *n* is at
+address 2\ :sup:`k` *n* + *t*, where 2\ :sup:`k` is the number of slots
+rounded up to a power of two. Otherwise the slots are cut into spans of *T*
+slots, numbered 0 to *S* from the left, and the lanes of word
 *q* have the shared span *s* = *q* mod *S*. The own bank of a lane holds every
 span but *s*, span *k* in block *k* and the last span *S* in block *s*. Span
 *s* of the lane is in a shared bank, in block *s*. A shared bank serves *S*
@@ -330,6 +365,8 @@ to their shared banks when *k* is their shared span.
 
 Each strip takes the layout with the fewest banks over lanes of 32, 16 and 8
 bits and an *S* of 2, 4 or 8. On a tie it takes a layout without shared banks.
+A region that gives a tile every cycle needs at least eight banks, because a
+bank reads at most 36 bits a cycle and a tile has 256.
 
 .. list-table::
    :header-rows: 1
@@ -337,66 +374,43 @@ bits and an *S* of 2, 4 or 8. On a tie it takes a layout without shared banks.
    * - Strip
      - Scales
      - Depth
-     - Tile columns
+     - Slots a region
      - Lane width
      - Spans
      - Banks
      - EBRs
-     - Tile rate
    * - 0
      - 0
      - 64
-     - 2 x 80
+     - 80
      - 16
-     - 5 of 16 columns, *S* = 4
+     - 5 of 16 slots, *S* = 4
      - 2 x (16 + 4)
      - 40
-     - 1 per cycle on each port
    * - 1
-     - 1
+     - 1, 2
      - 64
-     - 114
-     - 8
-     - none
-     - 32
-     - 32
-     - 1 per cycle
-   * - 2
-     - 2
-     - 32
-     - 80
-     - 32
-     - 5 of 16 columns, *S* = 4
-     - 8 + 2
-     - 10
-     - 1 per cycle
-   * - 3
-     - 3
-     - 32
-     - 57
-     - 32
-     - none
-     - 8
-     - 8
-     - 1 per cycle
-   * - 4
-     - 4
-     - 32
+     - 57 + 20
+     - 16
+     - 5 of 16 slots, *S* = 4
+     - 2 x (16 + 4)
      - 40
+   * - 3
+     - 3, 4
+     - 32
+     - 29 + 20
      - 32
      - none
-     - 8
-     - 8
-     - 1 per cycle
+     - 2 x 8
+     - 16
    * - 5
      - 5 to 8
      - 32
      - 28 + 20 + 14 + 10
      - 32
-     - 9 of 8 columns, *S* = 8
+     - 9 of 8 slots, *S* = 8
      - 8 + 1
      - 9
-     - 1 per cycle
    * - Total
      -
      -
@@ -404,16 +418,19 @@ bits and an *S* of 2, 4 or 8. On a tie it takes a layout without shared banks.
      -
      -
      -
-     - 107
-     -
+     - 105
 
-Strips 0, 2 and 5 fill their banks exactly, with 20, 10 and 9 EBRs of data in
-a region. Scale 1 has 28.5 EBRs of data in 32, because no layout with shared
-banks fits it in fewer, and with 8-bit lanes it needs no select. Scale 3 has
-7.1 EBRs of data in 8, and scale 4 takes 3 more than its data needs, because
-both keep the full tile rate. With five banks and two cycles per tile scale 4
-would fit in 5 EBRs, and it needs only about one pixel a cycle. The strips
-take 107 EBRs against the 104 of the device budget.
+Strips 0 and 5 fill their banks exactly, with 20 and 9 EBRs of data in a
+region, and strip 1 holds 19.25 in 20. Strip 3 holds 6.1 EBRs of data in a
+region of 8, the least a full tile rate allows. Every region gives a tile
+every cycle.
+
+The scales of a pair share their banks because they share their ports. A
+port reads one tile a cycle, of one scale or the other, so one set of banks
+serves both. With a strip of its own and two ports, each of scales 2, 3 and 4
+would need 16 EBRs for its 5, 3.6 and 2.5 EBRs of data, and the strips would
+take 129 EBRs instead of 105. The pairs cost one write port for two scales,
+which the queues of the section "Writing and row count" share.
 
 A read and a write of the same bank address in one cycle give an undefined
 read word. They can only meet in a row that is not complete yet or no longer
@@ -432,8 +449,8 @@ lane is taken from its own or its shared bank into the response register. The
 crossbar adds 2 stages to reach ``kb_pkg::TILE_LATENCY``. Byte 8 *r* + *c* of
 the response is the pixel at row 4 ``tile_row`` + *r* and column 8
 ``tile_column`` + *c*. Bytes outside the scale, rows that are not written yet
-and rows already overwritten are undefined, and so is a tile column outside
-the port's region. Responses to requests accepted before a ``frame_abort`` are
+and rows already overwritten are undefined, and so is a tile column of the
+other port's parity. Responses to requests accepted before a ``frame_abort`` are
 still delivered on time.
 
 Writing and row count
@@ -443,27 +460,30 @@ Each scale's pixels are gathered into a word register, one byte a pixel, and
 the word moves on in the cycle after its last pixel. The last word of a row
 moves on even when it is partial, and its bytes past the row end hold pixels
 of the previous word. The words of all buffered scales pass through a queue of
-1 entry per scale (4 in the group strip, held in distributed RAM), a
+1 entry per scale (4 in a strip of several scales, held in distributed RAM), a
 round-robin choice of one word per cycle and one stage that works out the
 region, span, block and address. ``rows_written`` counts up in the cycle in
 which the row's last word is written, so every row below ``rows_written`` can
-be read in that cycle. In a single-scale strip this is 4 cycles after the
-row's last pixel. Pixels of a scale beyond its largest width are not written,
-which keeps the scales of the group apart. ``frame_start`` clears the counts,
+be read in that cycle. In strip 0 this is 4 cycles after the row's last
+pixel, and in the other strips it is later by the wait in the queue. Pixels of
+a scale beyond its largest width are not written, which keeps the scales of a
+strip apart. ``frame_start`` clears the counts,
 and ``frame_abort`` clears them and stops writing until the next
 ``frame_start``. A pixel presented with ``frame_start`` is ignored.
 
 The write rate of a scale is at most one word per four pixels, plus the
-partial word at a row end. In the group, round robin serves each non-empty
-queue at least once every four cycles, so the queues do not overflow for the
+partial word at a row end. Round robin serves each non-empty queue at least
+once every ``MEMBERS`` cycles (four in the group), so the queues do not
+overflow for the
 streams that the scalers deliver. An overflow is still reported as an overrun.
 
 Overrun
 ^^^^^^^
 
-The strip keeps rows from the minimum of ``keep_row`` over the readers. When
-the first pixel of row *w* arrives and *w* ≥ that minimum + *D*, the strip sets
-``overrun``, and the row is written anyway. ``overrun`` stays high until the
+The strip keeps the rows of each scale from the minimum of its ``keep_row``
+over the readers. When the first pixel of row *w* arrives and *w* ≥ that
+minimum + ``strip_rows`` of the scale (32 for scale 2 in strip 1), the strip
+sets ``overrun``, and the row is written anyway. ``overrun`` stays high until the
 next ``frame_start``. The frame controller withholds the frame with
 ``OVERRUN`` and aborts it. A reader must set its keep row to 0, or to the
 first row it needs, from ``frame_start`` on, because a keep row left over from

@@ -16,9 +16,11 @@ buffer gives a tile every cycle.
 Strip ports
 ~~~~~~~~~~~
 
-Scale 0 is split into a left and a right half at tile column
-``SCALE0_SPLIT_TILE`` (80, pixel column 640) with one port each. A request is
-routed by its ``scale`` and, for scale 0, by its ``tile_column``.
+A request is routed by its ``scale`` and by the low bit of its
+``tile_column`` alone. Scales 0 to 4 are split by tile column parity, so a
+scanner that fetches a row moves to the other port of its scale with every
+tile column and leaves each port free in turn. Scales 1 and 2 share one pair
+of ports and scales 3 and 4 another.
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +29,35 @@ routed by its ``scale`` and, for scale 0, by its ``tile_column``.
      - Requests
      - Fixed reader
    * - 0
-     - Scale 0, tile columns 0 to 79
+     - Scale 0, even tile columns
      - Scanner A
    * - 1
-     - Scale 0, tile columns from 80
+     - Scale 0, odd tile columns
      - Scanner A
    * - 2
-     - Scale 1
+     - Scales 1 and 2, even tile columns
      - Scanner B
    * - 3
-     - Scale 2
+     - Scales 1 and 2, odd tile columns
      - Scanner B
    * - 4
-     - Scale 3
+     - Scales 3 and 4, even tile columns
      - Scanner B
    * - 5
-     - Scale 4
+     - Scales 3 and 4, odd tile columns
      - Scanner B
    * - 6
      - Scales 5 to 8
      - Scanner B
 
-``STRIP_PORTS``, ``SCALE0_SPLIT_TILE``, ``STRIP_LATENCY`` and
-``PORT_TWO_CYCLES`` are in ``kb_pkg``. The strip buffers must agree with
-them. The crossbar takes ``PORT_TWO_CYCLES`` as the default of its parameter
+Port 2 + *r* (*r* = ``tile_column[0]``) is read region *r* of the strip
+buffer of scales 1 and 2, and port 4 + *r* read region *r* of the strip
+buffer of scales 3 and 4. Both scales of a pair keep their rows in the same
+banks, so the strip buffer picks the scale from the request and every port
+has exactly one strip source (section "Strip buffers").
+
+``STRIP_PORTS``, ``STRIP_LATENCY`` and ``PORT_TWO_CYCLES`` are in
+``kb_pkg``. The strip buffers must agree with them. The crossbar takes ``PORT_TWO_CYCLES`` as the default of its parameter
 ``TWO_CYCLE_PORTS``.
 
 The crossbar drives ``strip_request_valid[p]`` from registers, as the OR of
@@ -272,6 +279,13 @@ A scanner is not limited by the crossbar. It limits itself, because it
 fetches at most two column groups ahead of its evaluators (see the scanner
 schedule), which is 7 tiles per 8 columns.
 
+Consecutive column groups of a row lie at adjacent tile columns, so they go
+to the two ports of their scale in turn. A scanner that streams a row
+therefore requests each of the two ports in about 7 of every 16 cycles, and
+a lane that waits for one of them finds it free in about half of the cycles.
+The bound above still takes *F* = 8, because the 7 requests of a group can
+come in consecutive cycles.
+
 Bandwidth
 ~~~~~~~~~
 
@@ -284,12 +298,12 @@ Bandwidth
      - Need at 1280 x 720, 60 frames a second
    * - Scanner A
      - 0, 1
-     - 0.875 on the port of the current half
+     - 0.875 on the port of the current tile column
      - 697 x 160 column groups of 7 tiles a frame, 0.62 tile a cycle on
        average
    * - Scanner B
      - 2 to 6
-     - 0.875 on the port of the current scale
+     - 0.875 on the port of the current scale and tile column
      - 0.60 tile a cycle on average
    * - Each lane group
      - 0 to 6
@@ -440,7 +454,8 @@ of a row sends only the columns below the scale's width. Rows follow each
 other with no gap, so the row overhead is zero cycles and a row of width *W*
 takes exactly *W* column cycles. A group needs 7 tile cycles on a port that
 gives a tile every cycle, which keeps up with 8 columns. On a two-cycle port
-it would need 14.
+it would need 14. The groups of a row alternate between the two ports of
+their scale, by the parity of their tile column.
 
 The scanner holds at most three groups: one sending columns, one complete
 and waiting, and one in flight. It starts a new group when no group is
