@@ -37,7 +37,7 @@ module kb_engine
   output logic [31:0]   commit_crc
 );
 
-  localparam int STRIPS = 6;
+  localparam int STRIPS = 4;
   localparam int SOURCES = 2 + LATE_LANES;
   localparam int UNITS = (SCALES - 1) + STRIPS + 2 + 1;
 
@@ -87,8 +87,8 @@ module kb_engine
     assign strip_request_valid[p] = strip_request_valid_bits[p];
   end
 
-  // Strip 0, two ports. It and strip 5 are if blocks, because Icarus takes no
-  // bare generate block.
+  // Strip 0, even and odd tile columns on two ports. It and strip 5 are if
+  // blocks, because Icarus takes no bare generate block.
   if (1) begin : strip0
     logic valid [1];
     pixel_t data [1];
@@ -135,30 +135,34 @@ module kb_engine
     );
   end
 
-  // strips 1 to 4, one scale and one port each
-  for (genvar k = 1; k <= 4; k++) begin : strips
-    logic valid [1];
-    pixel_t data [1];
-    row_t written [1];
-    row_t keep [2][1];
+  // strips of scales 1 and 2 and of scales 3 and 4, even and odd tile columns on two ports
+  for (genvar k = 1; k <= 2; k++) begin : strips
+    localparam int FIRST = 2 * k - 1;
+
+    logic valid [2];
+    pixel_t data [2];
+    row_t written [2];
+    row_t keep [2][2];
     /* verilator lint_off UNUSEDSIGNAL */
-    logic ready [1];
-    logic response_valid [1];
+    logic ready [2];
+    logic response_valid [2];
     /* verilator lint_on UNUSEDSIGNAL */
-    logic request_valid [1];
-    tile_request_t request [1];
-    tile_data_t response [1];
+    logic request_valid [2];
+    tile_request_t request [2];
+    tile_data_t response [2];
 
-    assign valid[0] = scale_valid[k];
-    assign data[0] = scale_pixel[k];
-    assign rows_written[k] = written[0];
-    assign keep[0][0] = scanner_keep[1][k];
-    assign keep[1][0] = late_keep_packed[k];
-    assign request_valid[0] = strip_request_valid[k+1];
-    assign request[0] = strip_request[k+1];
-    assign strip_response[k+1] = response[0];
+    for (genvar g = 0; g < 2; g++) begin : pair
+      assign valid[g] = scale_valid[FIRST+g];
+      assign data[g] = scale_pixel[FIRST+g];
+      assign rows_written[FIRST+g] = written[g];
+      assign keep[0][g] = scanner_keep[1][FIRST+g];
+      assign keep[1][g] = late_keep_packed[FIRST+g];
+      assign request_valid[g] = strip_request_valid[2*k+g];
+      assign request[g] = strip_request[2*k+g];
+      assign strip_response[2*k+g] = response[g];
+    end
 
-    kb_strip_buffer #(.SCALE(k), .READERS(2)) buffer (
+    kb_strip_buffer #(.SCALE(FIRST), .MEMBERS(2), .READERS(2)) buffer (
       .clk,
       .rst,
       .frame_start,
@@ -213,8 +217,8 @@ module kb_engine
       .pixel (data),
       .rows_written (written),
       .keep_row (keep),
-      .overrun (strip_overrun[5]),
-      .frame_done (unit_done[SCALES-1+5]),
+      .overrun (strip_overrun[3]),
+      .frame_done (unit_done[SCALES-1+3]),
       .request_valid,
       .request_ready (ready),
       .request,
@@ -223,7 +227,7 @@ module kb_engine
     );
   end
 
-  assign strip_overrun[SCALES-1:6] = '0;
+  assign strip_overrun[SCALES-1:STRIPS] = '0;
 
   // crossbar
   logic [1:0] scanner_request_valid, scanner_request_ready, scanner_response_valid;

@@ -1,11 +1,12 @@
-// Strip buffer of one scale or of the small-scale group
+// Strip buffer of one scale, a pair of scales or the small-scale group
 module kb_strip_buffer
   import kb_pkg::*;
 #(
   parameter int SCALE = 0,
+  parameter int MEMBERS = SCALE == 5 ? 4 : SCALE == 1 || SCALE == 3 ? 2 : 1,
   parameter int READERS = 2,
-  localparam int GROUP = SCALE == 5 ? 4 : 1,
-  localparam int PORTS = SCALE == 0 ? 2 : 1
+  localparam int GROUP = MEMBERS,
+  localparam int PORTS = SCALE + MEMBERS <= 5 ? 2 : 1
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -46,18 +47,29 @@ module kb_strip_buffer
     return (side + TILE_COLUMNS - 1) / TILE_COLUMNS;
   endfunction
 
-  function automatic int tile_base(input int member);
-    int base = 0;
-    for (int g = 0; g < member; g++) base += scale_tiles(SCALE + g);
-    return base;
-  endfunction
-
   localparam int DEPTH = strip_rows(SCALE);
   localparam int DEPTH_BITS = $clog2(DEPTH);
   localparam int BANDS = DEPTH / TILE_ROWS;
   localparam int BAND_BITS = $clog2(BANDS);
-  localparam int TOTAL_TILES = tile_base(GROUP);
-  localparam int REGION_TILES = TOTAL_TILES / PORTS;
+
+  // A member of half the strip depth puts two region columns in one slot.
+  function automatic int member_fold(input int member);
+    return DEPTH / strip_rows(SCALE + member);
+  endfunction
+
+  // count the slots of a member in the larger region
+  function automatic int member_slots(input int member);
+    int columns = (scale_tiles(SCALE + member) + PORTS - 1) / PORTS;
+    return (columns + member_fold(member) - 1) / member_fold(member);
+  endfunction
+
+  function automatic int slot_base(input int member);
+    int base = 0;
+    for (int g = 0; g < member; g++) base += member_slots(g);
+    return base;
+  endfunction
+
+  localparam int REGION_TILES = slot_base(GROUP);
   localparam int TILE_INDEX_BITS = $clog2(REGION_TILES);
   localparam int WORDS = TILE_ROWS * TILE_COLUMNS / 4;
   localparam int EBR_BITS = 16384;
@@ -112,10 +124,14 @@ module kb_strip_buffer
   if (LAYOUT[0 +: 32] == 0 || (1 << DEPTH_BITS) != DEPTH || DEPTH < TILE_ROWS) begin : g_map_check
     $error("kb_strip_buffer: no bank map for scale %0d", SCALE);
   end
-  for (genvar g = 1; g < GROUP; g++) begin : g_depth_check
-    if (strip_rows(SCALE + g) != DEPTH) begin : g_mismatch
-      $error("kb_strip_buffer: group scales need one strip depth");
+  for (genvar g = 0; g < GROUP; g++) begin : g_depth_check
+    if (member_fold(g) * strip_rows(SCALE + g) != DEPTH || member_fold(g) > 2
+        || (member_fold(g) == 2 && PORTS != 2)) begin : g_mismatch
+      $error("kb_strip_buffer: a member needs the strip depth or half of it, on two ports");
     end
+  end
+  if (SCALE + GROUP > SCALES) begin : g_scale_check
+    $error("kb_strip_buffer: scales %0d to %0d cannot share a strip", SCALE, SCALE + GROUP - 1);
   end
 
   typedef logic [ADDRESS_BITS-1:0] address_t;
@@ -178,6 +194,8 @@ module kb_strip_buffer
   // first_row 1, last_row 0), because Icarus fails on a member of an element
   // of an unpacked struct array.
   for (genvar g = 0; g < GROUP; g++) begin : g_member
+    localparam int MEMBER_DEPTH_BITS = $clog2(strip_rows(SCALE + g));
+    localparam int MEMBER_BAND_BITS = MEMBER_DEPTH_BITS - 2;
     logic take;
     logic [10:0] column;
     logic [10:0] position;
@@ -199,7 +217,7 @@ module kb_strip_buffer
       for (int reader = 0; reader < READERS; reader++) begin
         logic [10:0] distance;
         distance = {1'b0, row} - {1'b0, keep_row[reader][g]};
-        ahead |= !distance[10] && (|distance[9:DEPTH_BITS] || &distance[DEPTH_BITS-1:0]);
+        ahead |= !distance[10] && (|distance[9:MEMBER_DEPTH_BITS] || &distance[MEMBER_DEPTH_BITS-1:0]);
       end
       too_late[g] = take && pixel[g][3] && !pixel[g][1] && ahead;
     end
@@ -228,7 +246,7 @@ module kb_strip_buffer
         endcase
         incoming.word <= position[10:2];
         incoming.line <= row_now[1:0];
-        incoming.band <= row_now[BAND_BITS+1:2];
+        incoming.band <= band_t'(row_now[MEMBER_BAND_BITS+1:2]);
         incoming.row_end <= pixel[g][2];
         incoming.frame_end <= pixel[g][2] && pixel[g][0];
       end
@@ -306,12 +324,32 @@ module kb_strip_buffer
 
   function automatic member_table_t make_member_bases();
     member_table_t table_value;
-    for (int g = 0; g < GROUP; g++) table_value[8 * g +: 8] = tile_t'(tile_base(g));
+    for (int g = 0; g < GROUP; g++) table_value[8 * g +: 8] = tile_t'(slot_base(g));
     return table_value;
+  endfunction
+
+  function automatic logic [GROUP-1:0] make_member_folds();
+    logic [GROUP-1:0] folds;
+    for (int g = 0; g < GROUP; g++) folds[g] = member_fold(g) == 2;
+    return folds;
   endfunction
 
   localparam member_table_t MEMBER_TILES = make_member_tiles();
   localparam member_table_t MEMBER_BASE = make_member_bases();
+  localparam logic [GROUP-1:0] MEMBER_FOLD = make_member_folds();
+
+  // find the slot of a tile column in its region
+  function automatic tile_index_t slot_of(input tile_t tile_column, input tile_t base, input logic fold);
+    tile_t column;
+    column = PORTS == 2 ? tile_column >> 1 : tile_column;
+    return tile_index_t'((fold ? column >> 1 : column) + base);
+  endfunction
+
+  // take the upper bands of a folded slot for odd region columns
+  function automatic band_t band_of(input logic odd_column, input band_t band, input logic fold);
+    if (!fold) return band;
+    return {odd_column, band[BAND_BITS-2:0]};
+  endfunction
 
   // Clear the offer of every member not chosen. The chosen word is then the
   // OR of the offers, which is cheaper than a select of the queue heads.
@@ -348,7 +386,7 @@ module kb_strip_buffer
     tile_t tile;
     tile_t member_tiles;
     tile_t member_base;
-    logic high;
+    logic fold;
     tile_index_t index;
     if (rst || restart) place_valid <= 1'b0;
     else place_valid <= staged_valid;
@@ -356,21 +394,22 @@ module kb_strip_buffer
     tile = staged.word[8:1];
     member_tiles = MEMBER_TILES[7:0];
     member_base = MEMBER_BASE[7:0];
+    fold = MEMBER_FOLD[0];
     for (int g = 1; g < GROUP; g++) begin
       if (staged_member == 2'(g)) begin
         member_tiles = MEMBER_TILES[8 * g +: 8];
         member_base = MEMBER_BASE[8 * g +: 8];
+        fold = MEMBER_FOLD[g];
       end
     end
-    high = PORTS == 2 && tile >= tile_t'(REGION_TILES);
-    index = tile_index_t'((high ? tile - tile_t'(REGION_TILES) : tile) + member_base);
+    index = slot_of(tile, member_base, fold);
 
     place_write <= tile < member_tiles;
-    place_region <= PORTS'(high ? 2 : 1);
+    for (int p = 0; p < PORTS; p++) place_region[p] <= PORTS == 1 || tile[0] == 1'(p);
     place_span <= span_t'(index >> OFFSET_BITS);
     place_offset <= offset_t'(index);
     place_word <= {staged.line, staged.word[0]};
-    place_band <= staged.band;
+    place_band <= band_of(tile[1], staged.band, fold);
     place_data <= staged.data;
     place_member <= staged_member;
     place_row_end <= staged.row_end;
@@ -423,14 +462,21 @@ module kb_strip_buffer
     // Decode the tile column. The request is read by its bits (scale 19:16,
     // tile_row 15:8, tile_column 7:0).
     always_comb begin
+      tile_t base;
+      logic fold;
       tile_index_t tile;
-      tile = tile_index_t'(request[p][7:0] - 8'(p * REGION_TILES));
-      for (int g = 1; g < GROUP; g++)
-        if (request[p][19:16] == scale_t'(SCALE + g))
-          tile = tile_index_t'(request[p][7:0] + 8'(tile_base(g)));
+      base = MEMBER_BASE[7:0];
+      fold = MEMBER_FOLD[0];
+      for (int g = 1; g < GROUP; g++) begin
+        if (request[p][19:16] == scale_t'(SCALE + g)) begin
+          base = MEMBER_BASE[8 * g +: 8];
+          fold = MEMBER_FOLD[g];
+        end
+      end
+      tile = slot_of(request[p][7:0], base, fold);
       span = span_t'(tile >> OFFSET_BITS);
       offset = offset_t'(tile);
-      band = request[p][8 +: BAND_BITS];
+      band = band_of(request[p][1], request[p][8 +: BAND_BITS], fold);
     end
 
     // one bank per lane

@@ -45,18 +45,14 @@ module kb_strip_crossbar
     $error("the crossbar is built for 1 to 8 lanes in buses of 4, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
   end
 
-  function automatic logic [STRIP_PORTS-1:0] port_of(scale_t scale, logic [7:0] tile_column);
+  // route by the scale and the parity of the tile column
+  function automatic logic [STRIP_PORTS-1:0] port_of(scale_t scale, logic odd);
     logic [STRIP_PORTS-1:0] port;
     port = '0;
     case (scale)
-      4'd0: begin
-        if (tile_column < 8'(SCALE0_SPLIT_TILE)) port[0] = 1'b1;
-        else port[1] = 1'b1;
-      end
-      4'd1: port[2] = 1'b1;
-      4'd2: port[3] = 1'b1;
-      4'd3: port[4] = 1'b1;
-      4'd4: port[5] = 1'b1;
+      4'd0: port[1:0] = {odd, !odd};
+      4'd1, 4'd2: port[3:2] = {odd, !odd};
+      4'd3, 4'd4: port[5:4] = {odd, !odd};
       4'd5, 4'd6, 4'd7, 4'd8: port[6] = 1'b1;
       default: port = '0;
     endcase
@@ -135,11 +131,11 @@ module kb_strip_crossbar
     request[0] = scanner_a_request;
     request[1] = scanner_b_request;
     for (int l = 0; l < LATE_LANES; l++) request[2 + l] = lane_request[l];
-    target[0] = scanner_a_request_valid ? port_of(scanner_a_request.scale, scanner_a_request.tile_column) & SCANNER_A_PORTS : '0;
-    target[1] = scanner_b_request_valid ? port_of(scanner_b_request.scale, scanner_b_request.tile_column) & SCANNER_B_PORTS : '0;
+    target[0] = scanner_a_request_valid ? port_of(scanner_a_request.scale, scanner_a_request.tile_column[0]) & SCANNER_A_PORTS : '0;
+    target[1] = scanner_b_request_valid ? port_of(scanner_b_request.scale, scanner_b_request.tile_column[0]) & SCANNER_B_PORTS : '0;
     group_wants = '{'0, '0};
     for (int l = 0; l < LATE_LANES; l++) begin
-      target[2 + l] = lane_request_valid[l] ? port_of(lane_request[l][19:16], lane_request[l][7:0]) : '0;
+      target[2 + l] = lane_request_valid[l] ? port_of(lane_request[l][19:16], lane_request[l][0]) : '0;
       group_wants[l < BUS_1_FIRST ? 0 : 1] = group_wants[l < BUS_1_FIRST ? 0 : 1] | target[2 + l];
     end
   end
@@ -194,9 +190,9 @@ module kb_strip_crossbar
   // of its grants, which the mapper builds several LUTs deep. The ready goes
   // back to the scanner late in the cycle.
   assign scanner_a_request_ready = scanner_a_request_valid && !rst &&
-      |(port_of(scanner_a_request.scale, scanner_a_request.tile_column) & SCANNER_A_PORTS & ~port_busy);
+      |(port_of(scanner_a_request.scale, scanner_a_request.tile_column[0]) & SCANNER_A_PORTS & ~port_busy);
   assign scanner_b_request_ready = scanner_b_request_valid && !rst &&
-      |(port_of(scanner_b_request.scale, scanner_b_request.tile_column) & SCANNER_B_PORTS & ~port_busy);
+      |(port_of(scanner_b_request.scale, scanner_b_request.tile_column[0]) & SCANNER_B_PORTS & ~port_busy);
   assign lane_request_ready = lane_grant;
 
   // Move the served lane to the end of its group's order. A lane that waits is
@@ -292,17 +288,17 @@ module kb_strip_crossbar
   end
 
   // carry the port of every accepted request to its response
-  logic [SELECT_STAGES-1:0] scanner_a_right;
+  logic [SELECT_STAGES-1:0] scanner_a_odd;
   logic [SELECT_STAGES-1:0][2:0] scanner_b_port;
   logic [SELECT_STAGES-1:1][1:0][2:0] bus_port;
   logic [SELECT_STAGES-1:0][1:0] scanner_valid;
 
   always_ff @(posedge clk) begin
-    scanner_a_right[0] <= scanner_a_grant[1];
+    scanner_a_odd[0] <= scanner_a_grant[1];
     scanner_b_port[0] <= port_number(scanner_b_grant) - 3'd2;
     for (int g = 0; g < 2; g++) bus_port[1][g] <= port_number(group_taken[g]);
     for (int s = 1; s < SELECT_STAGES; s++) begin
-      scanner_a_right[s] <= scanner_a_right[s - 1];
+      scanner_a_odd[s] <= scanner_a_odd[s - 1];
       scanner_b_port[s] <= scanner_b_port[s - 1];
     end
     for (int s = 2; s < SELECT_STAGES; s++) bus_port[s] <= bus_port[s - 1];
@@ -331,7 +327,7 @@ module kb_strip_crossbar
   tile_data_t scanner_b_ports [8];
   tile_data_t lane_ports [8];
 
-  assign scanner_a_picked = scanner_a_right[SELECT_STAGES-1] ? strip_response[1] : strip_response[0];
+  assign scanner_a_picked = scanner_a_odd[SELECT_STAGES-1] ? strip_response[1] : strip_response[0];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin

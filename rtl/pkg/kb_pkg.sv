@@ -120,9 +120,8 @@ package kb_pkg;
   // cycles from an accepted tile request to its data at the reader
   localparam int TILE_LATENCY = 4;
 
-  // strip ports of the crossbar: scale 0 left and right half, scales 1 to 4, scales 5 to 8
+  // strip ports of the crossbar: scale 0, scales 1 and 2, scales 3 and 4 by tile column parity, scales 5 to 8
   localparam int STRIP_PORTS = 7;
-  localparam int SCALE0_SPLIT_TILE = 80;
   localparam int STRIP_LATENCY = 2;
   localparam logic [STRIP_PORTS-1:0] PORT_TWO_CYCLES = 7'b0000000;
 

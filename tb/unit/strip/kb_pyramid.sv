@@ -11,7 +11,7 @@ module kb_pyramid
   input  pixel_t        in_pixel,
   input  row_t          keep_row [SCALES],
   output row_t          rows_written [SCALES],
-  output logic [5:0]    overrun,
+  output logic [3:0]    overrun,
   output logic          frame_done,
   input  logic          request_valid [7],
   output logic          request_ready [7],
@@ -23,7 +23,7 @@ module kb_pyramid
   logic scale_valid [SCALES];
   pixel_t scale_pixel [SCALES];
   logic scaler_done [SCALES];
-  logic [5:0] strip_done;
+  logic [3:0] strip_done;
 
   kb_scaler_chain chain (
     .clk,
@@ -38,11 +38,12 @@ module kb_pyramid
     .frame_done(scaler_done)
   );
 
-  // strips 0 to 4 hold one scale, strip 5 holds scales 5 to 8
-  for (genvar s = 0; s < 6; s++) begin : g_strip
-    localparam int GROUP = s == 5 ? 4 : 1;
-    localparam int PORTS = s == 0 ? 2 : 1;
-    localparam int FIRST_PORT = s == 0 ? 0 : s + 1;
+  // strips of scale 0, scales 1 and 2, scales 3 and 4, and scales 5 to 8
+  for (genvar s = 0; s < 4; s++) begin : g_strip
+    localparam int FIRST = s == 0 ? 0 : 2 * s - 1;
+    localparam int GROUP = s == 3 ? 4 : s == 0 ? 1 : 2;
+    localparam int PORTS = s == 3 ? 1 : 2;
+    localparam int FIRST_PORT = 2 * s;
 
     logic valid [GROUP];
     pixel_t pixel [GROUP];
@@ -55,10 +56,10 @@ module kb_pyramid
     tile_data_t port_response [PORTS];
 
     for (genvar g = 0; g < GROUP; g++) begin : g_member
-      assign valid[g] = scale_valid[s + g];
-      assign pixel[g] = scale_pixel[s + g];
-      assign keep[0][g] = keep_row[s + g];
-      assign rows_written[s + g] = written[g];
+      assign valid[g] = scale_valid[FIRST + g];
+      assign pixel[g] = scale_pixel[FIRST + g];
+      assign keep[0][g] = keep_row[FIRST + g];
+      assign rows_written[FIRST + g] = written[g];
     end
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -69,7 +70,7 @@ module kb_pyramid
       assign response[FIRST_PORT + p] = port_response[p];
     end
 
-    kb_strip_buffer #(.SCALE(s), .READERS(1)) strip (
+    kb_strip_buffer #(.SCALE(FIRST), .MEMBERS(GROUP), .READERS(1)) strip (
       .clk,
       .rst,
       .frame_start,

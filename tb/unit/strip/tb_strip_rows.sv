@@ -3,7 +3,7 @@ module tb_strip_rows;
   import kb_pkg::*;
 
   localparam int SCALE = 2;
-  localparam int PORT = 3;
+  localparam int FIRST_PORT = 2;
   localparam int DEPTH = strip_rows(SCALE);
   localparam int READERS = 1 + LATE_LANES;
   localparam int MAX_WIDTH_TB = 256;
@@ -41,22 +41,23 @@ module tb_strip_rows;
     pixel[0] = '0;
   end
 
-  // Strip 2 on crossbar port 3
-  logic strip_valid [1];
-  logic strip_ready [1];
-  tile_request_t strip_tile [1];
-  logic strip_response_valid [1];
-  tile_data_t strip_data [1];
+  // Strip 2 alone on crossbar ports 2 and 3, even and odd tile columns
+  logic strip_valid [2];
+  logic strip_ready [2];
+  tile_request_t strip_tile [2];
+  logic strip_response_valid [2];
+  tile_data_t strip_data [2];
   logic [STRIP_PORTS-1:0] port_valid;
   tile_request_t port_request [STRIP_PORTS];
   tile_data_t port_response [STRIP_PORTS];
 
-  assign strip_valid[0] = port_valid[PORT];
-  assign strip_tile[0] = port_request[PORT];
-
   always_comb begin
-    for (int p = 0; p < STRIP_PORTS; p++)
-      port_response[p] = (p == PORT) ? strip_data[0] : '0;
+    for (int r = 0; r < 2; r++) begin
+      strip_valid[r] = port_valid[FIRST_PORT + r];
+      strip_tile[r] = port_request[FIRST_PORT + r];
+    end
+    for (int p = 0; p < STRIP_PORTS; p++) port_response[p] = '0;
+    for (int r = 0; r < 2; r++) port_response[FIRST_PORT + r] = strip_data[r];
   end
 
   kb_strip_buffer #(.SCALE(SCALE), .READERS(2)) strip (
