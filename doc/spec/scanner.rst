@@ -714,5 +714,9 @@ ready from the request directly rather than as the OR of its grants, two LUT
 levels for scanner B and three for scanner A. On 5cbdcab ``make scanner-ooc``
 gives the crossbar 112.12 MHz (4,227 LUT4) and the crossbar with both
 scanners 105.04 MHz (15,058 LUT4), whose slowest path runs from a lane's
-request into ``held_lane`` (``runs/engine-ready-path.md``). A reader must
-still act on ``*_request_ready`` with little logic after it.
+request into ``held_lane`` (``runs/engine-ready-path.md``). With four lanes
+on one bus (7a4f4ec) the crossbar with both scanners gives 95.30 MHz, and
+with the ports split by tile column parity 96.52 MHz, on a path from scanner
+A's request through the port decode and the candidate search of bus 0 into
+``held_lane`` (``runs/strip-ports-parity.md``). A reader must still act on
+``*_request_ready`` with little logic after it.

@@ -106,7 +106,7 @@ The figures below name the commit and the run record they come from.
 
 1. The design packs to 74,264 of 83,640 TRELLIS_COMB (88.8%) and 202 of 208 EBRs (c673821), and that does not route (known issue 3, review case F1). The seven late lanes take 27,289 LUT sites in the design, two thirds of it their band caches, the two scanners 14,526 and the scalers 7,711, against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth does not fit (review case E6). Mapping the adders of up to 8 bits to LUTs saved 962 cells and did not make routing converge (`runs/pnr-4.md`).
 2. The late side as built (group sweep of eight window rows, 32-row bands in the ring of four tile columns, round-robin issue, seven lanes) carries `plan`, `targets` and `split-100` on their tails in the cycle model but not the worst split that averages five (`split-248`, 113.8 lines after line 720) or the 40% band (`band-40`, 155.1 lines), and useful issue stays below 85% on dense work (`runs/late-sweep-plain.md`). No buildable arrangement found carries those two: adding a tile-gated ring, front-first issue, prefetch and a dispatch penalty gets `split-248` to 6.5 lines over and `band-40` still overruns (`runs/late-group-sweep.md`, `runs/late-arrangement.md`), and a ring of five tile columns with 28-row bands, which carries every scenario on its tail in the model, needs 140 band RAMs a lane. Six or five lanes, narrower segments, fewer lanes of two evaluations a cycle, binned segments and a bounded queue search all lose more (`runs/late-lanes-bands.md`, `runs/late-ring-model.md`, `runs/late-side-study.md`).
-3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each band copy about 1,300 to 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). No late-side arrangement found in the model carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own. Splitting the strip ports by tile column instead of by half row shortens every tail in the model without lane area, and four plain lanes on one bus with it carry the tuned cascades in about 21,200 LUT sites, estimated (`runs/late-lean-study.md`). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
+3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each band copy about 1,300 to 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). No late-side arrangement found in the model carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own. Splitting the strip ports by tile column instead of by half row shortens every tail in the model without lane area, and four plain lanes on one bus with it carry the tuned cascades in about 21,200 LUT sites, estimated (`runs/late-lean-study.md`). The RTL has split them since 6f35c27, with 191 EBRs and 59,856 TRELLIS_COMB after packing (`runs/strip-ports-parity.md`). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane places at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). The crossbar with both scanners, at 92.65 MHz before, now places at 105.04 MHz (`runs/engine-ready-path.md`). The video output passes with 0.05 MHz to spare.
@@ -120,7 +120,7 @@ The figures below name the commit and the run record they come from.
 14. Whether `video_pclk` stays low while the output PLL's clock is stopped depends on the ODDRX1F holding its last input, which simulation cannot show.
 15. A cascade generated by `tools/gen_cascade.cpp` is reproduced byte for byte only on x86-64 with g++ 12; the committed cases are the reference.
 16. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler keeps 1,023, 1,023, 383, 255 and 127 entries for scales 0 to 4, 63 for each of scales 5 to 8, and segments of up to 128 windows (the options `--queue-depth` and `--segment-windows` set them). The model hands a lane all of a segment's windows at once, has no 16-slot limit, sees the scanner's column where the RTL scheduler sees only survivors and row ends, counts its storage without the RTL's list pointers, and by default lets a lane take a tile every two cycles where the RTL lane takes one a cycle. With the RTL's tile rate (`--lane-tile-cycles 1`) the built arrangement's tails shorten by 0.7 to 16 lines, and `split-248` (97.8 lines) and `band-40` (143.8 lines) still overrun (`runs/late-arrangement.md`, `runs/late-sweep-plain.md`).
-17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
+17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). With four lanes on one bus it crosses at `GAP` 8 with 76 to 77 (7a4f4ec), and with the strip ports split by tile column parity at 75 to 76 (`runs/strip-ports-parity.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). The netlist runs, `tb-full`, `tb-full60` and the coverage run were repeated on 6d1414d, which has the three-cycle scheduler, both engine timing changes (db35d08 and ab33369) and the faster grouping, and pass (`runs/netlist-smoke.md`, `runs/tb-full-3.md`).
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e and 6d1414d. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
 20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping and is not yet worked on. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
