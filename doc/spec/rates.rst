@@ -113,6 +113,11 @@ that lanes on different ports load in the same cycle.
      - 1 every 2 cycles
      - 7% (5%)
 
+These runs split scale 0 by halves. The crossbar now splits the ports of
+scales 0 to 4 by tile column parity (section "Strip ports"), which the model
+runs with ``--interleave-scale0 --interleave-pairs``, and the runs of this
+section were not repeated with it.
+
 The buses change no scenario verdict. The table gives the scenario lines
 of ``kbcycle --full --loop 10 --table-read 6`` (the loop of the RTL lane),
 three frames each, with the buses and with ``--no-bus-limit``, run on
