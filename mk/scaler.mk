@@ -72,24 +72,29 @@ scaler-planted: $(SCALER_PLANTED)/tb_scaler
 	  echo "scaler-planted: FAIL: the planted bug was not caught"; exit 1; \
 	else echo "scaler-planted: the planted bug was caught ($$(tail -n 1 $(SCALER_PLANTED)/run.log | sed 's/.*, //'))"; fi
 
-# Strip buffer testbench, one build per strip
-STRIP_TBS := $(foreach s,$(STRIP_SCALES),$(SCALER_BUILD)/strip$(s)/tb_strip)
+# Strip buffer testbench, one build for each strip of the engine with its members
+STRIP_TEST_STRIPS := 0 1 3 5
+STRIP_MEMBERS_0 := 1
+STRIP_MEMBERS_1 := 2
+STRIP_MEMBERS_3 := 2
+STRIP_MEMBERS_5 := 4
+STRIP_TBS := $(foreach s,$(STRIP_TEST_STRIPS),$(SCALER_BUILD)/strip$(s)/tb_strip)
 $(SCALER_BUILD)/strip%/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
 	@mkdir -p $(dir $@)
 	@echo "strip-test: building the testbench for strip $*"
-	$(SCALER_VERILATOR) -GSCALE=$* -CFLAGS -DSTRIP_SCALE=$* --top-module kb_strip_buffer \
+	$(SCALER_VERILATOR) -GSCALE=$* -CFLAGS "-DSTRIP_SCALE=$* -DSTRIP_MEMBERS=$(STRIP_MEMBERS_$*)" --top-module kb_strip_buffer \
 	  -Mdir $(dir $@)obj -o $(abspath $@) \
 	  $(STRIP_RTL) $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(dir $@)build.log 2>&1 \
 	  || (tail -30 $(dir $@)build.log; exit 1)
 
 strip-test: $(STRIP_TBS)
-	@status=0; for scale in $(STRIP_SCALES); do \
+	@status=0; for scale in $(STRIP_TEST_STRIPS); do \
 	  echo "strip-test: strip $$scale short run"; \
 	  $(SCALER_BUILD)/strip$$scale/tb_strip short 1 || status=1; \
 	done; exit $$status
 
 strip-full: $(STRIP_TBS)
-	@status=0; for scale in $(STRIP_SCALES); do \
+	@status=0; for scale in $(STRIP_TEST_STRIPS); do \
 	  echo "strip-full: strip $$scale full run"; \
 	  $(SCALER_BUILD)/strip$$scale/tb_strip full 11 || status=1; \
 	done; exit $$status
@@ -101,7 +106,7 @@ $(STRIP_PLANTED)/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
 	@mkdir -p $(STRIP_PLANTED)
 	sed 's/wrapped ? own_span : block_t.(span)/block_t'"'"'(span)/' rtl/engine/kb_strip_buffer.sv > $(STRIP_PLANTED)/kb_strip_buffer.sv
 	@cmp -s rtl/engine/kb_strip_buffer.sv $(STRIP_PLANTED)/kb_strip_buffer.sv && { echo "strip-planted: FAIL: bug not planted"; exit 1; } || true
-	$(SCALER_VERILATOR) -GSCALE=5 -CFLAGS -DSTRIP_SCALE=5 --top-module kb_strip_buffer \
+	$(SCALER_VERILATOR) -GSCALE=5 -CFLAGS "-DSTRIP_SCALE=5 -DSTRIP_MEMBERS=4" --top-module kb_strip_buffer \
 	  -Mdir $(STRIP_PLANTED)/obj -o $(abspath $@) \
 	  rtl/pkg/kb_pkg.sv $(STRIP_PLANTED)/kb_strip_buffer.sv $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(STRIP_PLANTED)/build.log 2>&1 \
 	  || (tail -30 $(STRIP_PLANTED)/build.log; exit 1)

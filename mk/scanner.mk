@@ -74,11 +74,29 @@ $(CROSSBAR_TB_SLOW): $(CROSSBAR_TB_SOURCES)
 	  tb/unit/crossbar/crossbar_harness.sv $(CURDIR)/tb/unit/crossbar/crossbar_test.cpp \
 	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
 
-crossbar-test: $(CROSSBAR_TB) $(CROSSBAR_TB_SLOW)
+# The same test with 2 and 7 lanes, on a copy of kb_pkg with another LATE_LANES
+CROSSBAR_LANE_COUNTS := 2 7
+CROSSBAR_TB_LANES := $(foreach n,$(CROSSBAR_LANE_COUNTS),$(SCANNER_BUILD)/crossbar_lanes$(n)/crossbar_test)
+
+$(SCANNER_BUILD)/crossbar_lanes%/crossbar_test: $(CROSSBAR_TB_SOURCES)
+	@mkdir -p $(dir $@)
+	@echo "crossbar-test: building the testbench with $* lanes"
+	sed 's/localparam int LATE_LANES = [0-9]*;/localparam int LATE_LANES = $*;/' rtl/pkg/kb_pkg.sv > $(dir $@)kb_pkg.sv
+	@grep -q 'localparam int LATE_LANES = $*;' $(dir $@)kb_pkg.sv || { echo "crossbar-test: FAIL: LATE_LANES not set to $*"; exit 1; }
+	$(SCANNER_VERILATOR) --top-module crossbar_harness --prefix Vcrossbar_harness \
+	  -Mdir $(dir $@)obj -o $(abspath $@) $(SCANNER_VLT) $(dir $@)kb_pkg.sv $(filter-out rtl/pkg/kb_pkg.sv,$(CROSSBAR_RTL)) \
+	  tb/unit/crossbar/crossbar_harness.sv $(CURDIR)/tb/unit/crossbar/crossbar_test.cpp \
+	  >$(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+crossbar-test: $(CROSSBAR_TB) $(CROSSBAR_TB_SLOW) $(CROSSBAR_TB_LANES)
 	@echo "crossbar-test: short run"
 	$(CROSSBAR_TB) 1 20000
 	@echo "crossbar-test: short run with two-cycle ports"
 	$(CROSSBAR_TB_SLOW) 1 20000
+	@for n in $(CROSSBAR_LANE_COUNTS); do \
+	  echo "crossbar-test: short run with $$n lanes"; \
+	  $(SCANNER_BUILD)/crossbar_lanes$$n/crossbar_test 1 20000 || exit 1; \
+	done
 
 # Scanner A and scanner B against their own cascade reference
 SCANNER_TB_A := $(SCANNER_BUILD)/scanner_a/scanner_test

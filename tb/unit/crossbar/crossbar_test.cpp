@@ -13,13 +13,13 @@
 
 namespace {
 
-constexpr int READERS = 9;
-constexpr int LANES = 7;
+constexpr int MAX_LANES = 8;
+constexpr int MAX_READERS = 2 + MAX_LANES;
 constexpr int PORTS = 7;
+constexpr int STRIPS = 6;
 constexpr int GROUPS = 2;
+constexpr int BUS_LANES = 4;
 constexpr int FIRST_LANE = 2;
-constexpr int GROUP_FIRST[GROUPS] = {0, 4};
-constexpr int GROUP_SIZE[GROUPS] = {4, 3};
 constexpr int STRIP_LATENCY = 2;
 constexpr int TILE_LATENCY = 4;
 constexpr int TILE_WORDS = 8;
@@ -28,13 +28,19 @@ constexpr int REQUEST_BITS = 20;
 #define TWO_CYCLE_PORTS 0
 #endif
 
+// lanes of the design, read from the harness before the first cycle
+int LANES = 0;
+int READERS = FIRST_LANE;
+
 bool two_cycle(int port) { return (TWO_CYCLE_PORTS >> port) & 1; }
-int group_of(int lane) { return lane < GROUP_FIRST[1] ? 0 : 1; }
+int group_of(int lane) { return lane / BUS_LANES; }
+int group_first(int group) { return BUS_LANES * group; }
+int group_size(int group) { return std::max(0, std::min(BUS_LANES, LANES - BUS_LANES * group)); }
 int scanner_of(int port) { return port < 2 ? 0 : 1; }
 bool is_lane(int reader) { return reader >= FIRST_LANE; }
 
 uint32_t group_readers(int group) {
-    return ((1u << GROUP_SIZE[group]) - 1) << (FIRST_LANE + GROUP_FIRST[group]);
+    return ((1u << group_size(group)) - 1) << (FIRST_LANE + group_first(group));
 }
 
 int bit_count(uint32_t bits) { return __builtin_popcount(bits); }
@@ -45,16 +51,33 @@ struct Request {
     uint32_t bits() const { return uint32_t(scale) << 16 | uint32_t(tile_row) << 8 | uint32_t(tile_column); }
 };
 
+// Scale 0 on ports 0 and 1, scales 1 and 2 on ports 2 and 3, scales 3 and 4
+// on ports 4 and 5, each by the low bit of the tile column, and scales 5 to 8
+// on port 6
+int parity_of(const Request& r) { return r.tile_column & 1; }
+
 int port_of(const Request& r) {
-    if (r.scale == 0) return r.tile_column < 80 ? 0 : 1;
-    if (r.scale <= 4) return r.scale + 1;
+    if (r.scale == 0) return parity_of(r);
+    if (r.scale <= 2) return 2 + parity_of(r);
+    if (r.scale <= 4) return 4 + parity_of(r);
     if (r.scale <= 8) return 6;
     return -1;
 }
 
-// the tile a strip returns for a request on a port
-uint32_t tile_word(int port, const Request& r, int word) {
-    uint32_t h = r.bits() * 2654435761u ^ uint32_t(port + 1) * 40503u ^ uint32_t(word) * 97u;
+int strip_of(const Request& r) { return r.scale <= 4 ? r.scale : 5; }
+int region_of(const Request& r) { return r.scale <= 4 ? parity_of(r) : 0; }
+
+// the reader that owns a port, and whether a reader may take a request at all
+bool may_take(int reader, const Request& r) {
+    int p = port_of(r);
+    if (p < 0) return false;
+    return is_lane(reader) || scanner_of(p) == reader;
+}
+
+// the tile that region region_of(r) of strip strip_of(r) holds for a request
+uint32_t tile_word(const Request& r, int word) {
+    uint32_t place = uint32_t(strip_of(r) * 2 + region_of(r) + 1);
+    uint32_t h = r.bits() * 2654435761u ^ place * 40503u ^ uint32_t(word) * 97u;
     h ^= h >> 13;
     h *= 0x5bd1e995u;
     return h ^ (h >> 15);
@@ -64,7 +87,7 @@ struct Decision {
     int winner[PORTS];
     bool wants[GROUPS][PORTS] = {};
     bool free[PORTS];
-    bool candidate[LANES] = {};
+    bool candidate[MAX_LANES] = {};
     int candidates[GROUPS] = {};
     int accepted_lane[GROUPS] = {-1, -1};
 };
@@ -146,7 +169,7 @@ public:
         rules.reset();
         for (int g = 0; g < GROUPS; g++) {
             order[g].clear();
-            for (int i = 0; i < GROUP_SIZE[g]; i++) order[g].push_back(GROUP_FIRST[g] + i);
+            for (int i = 0; i < group_size(g); i++) order[g].push_back(group_first(g) + i);
         }
     }
 
@@ -197,7 +220,7 @@ class PassMonitor {
 public:
     PortRules rules;
     Decision seen;
-    int lost[LANES] = {};
+    int lost[MAX_LANES] = {};
 
     void observe(const Request* requests, uint32_t ready, bool in_reset) {
         if (in_reset) {
@@ -221,20 +244,20 @@ public:
         rules.advance(winner, d.wants);
     }
 };
-
 // Bounded keeps each scanner off each port once in every FREE_PERIOD cycles and
 // lanes on their requests until accepted, which the wait bound in cycles
-// assumes. ReviewD1 is the traffic of review case D1.
-enum class LaneTraffic { Spread, ScaleZero, OnePort, Bounded, ReviewD1 };
+// assumes. ReviewD1 is the traffic of review case D1. Script leaves the
+// requests to the directed cases.
+enum class LaneTraffic { Spread, ScaleZero, OnePort, Bounded, ReviewD1, Script };
 
 constexpr int FREE_PERIOD = 8;
 constexpr int REVIEW_D1_FREE_CYCLES = 3;
 constexpr long REVIEW_D1_WAIT = REVIEW_D1_FREE_CYCLES * FREE_PERIOD;
 
-int pass_bound(int group) { return GROUP_SIZE[group] - 1; }
+int pass_bound(int group) { return group_size(group) - 1; }
 
 long wait_bound(int group) {
-    long lanes = GROUP_SIZE[group], others = GROUP_SIZE[1 - group];
+    long lanes = group_size(group), others = group_size(1 - group);
     return lanes * (others + 1) * FREE_PERIOD + 2 * (lanes - 1);
 }
 
@@ -247,6 +270,8 @@ struct Phase {
     bool lanes_hold;
     int resets_per_mille;
 };
+
+const Phase SCRIPT = {"directed", 0, 0, 0, LaneTraffic::Script, true, 0};
 
 bool timed(const Phase& phase) { return phase.lanes == LaneTraffic::Bounded || phase.lanes == LaneTraffic::ReviewD1; }
 
@@ -263,6 +288,15 @@ struct Wait {
     int free_cycles = 0;
 };
 
+// what the directed cases look back on
+struct Snapshot {
+    uint32_t ready = 0;
+    uint32_t strip_valid = 0;
+    Request strip[PORTS];
+    uint32_t response_valid = 0;
+    uint32_t response_right = 0;
+};
+
 class Bench {
 public:
     Vcrossbar_harness* dut = new Vcrossbar_harness;
@@ -273,14 +307,14 @@ public:
 
     Reference reference;
     PassMonitor monitor;
-    Request requests[READERS];
+    Request requests[MAX_READERS];
     std::vector<bool> reset_at;
     std::map<uint64_t, std::vector<Grant>> reference_grants;
     std::map<uint64_t, std::vector<Grant>> dut_grants;
     std::map<uint64_t, std::vector<Grant>> strip_data;
     std::map<std::string, long> failures;
     std::map<std::string, long> coverage;
-    uint64_t accepted[READERS] = {};
+    uint64_t accepted[MAX_READERS] = {};
     long first_reset_strip[2] = {}, first_reset_response[2] = {};
     int reset_left = 0;
 
@@ -290,10 +324,15 @@ public:
     int review_offset = 0;
     int scanner_port[2] = {-1, -1};
     int scanner_run[PORTS] = {};
-    Wait waits[LANES];
-    long longest_wait[LANES] = {};
-    int most_free_cycles[LANES] = {};
-    int most_lost[LANES] = {};
+    Wait waits[MAX_LANES];
+    long longest_wait[MAX_LANES] = {};
+    int most_free_cycles[MAX_LANES] = {};
+    int most_lost[MAX_LANES] = {};
+
+    // directed cases
+    bool recording = false;
+    uint32_t response_right = 0;
+    std::map<uint64_t, Snapshot> history;
 
     explicit Bench(uint32_t seed) : rng(seed) {
         for (int p = 0; p < PORTS; p++)
@@ -320,6 +359,8 @@ public:
     Request random_request(int reader, LaneTraffic lanes) {
         Request r;
         r.valid = true;
+        r.tile_row = int(rng() % 256);
+        r.tile_column = int(rng() % 256);
         int choice = int(rng() % 100);
         if (reader == 0) {
             r.scale = choice < 2 ? 9 + int(rng() % 7) : choice < 5 ? 1 : 0;
@@ -328,12 +369,11 @@ public:
         } else if (lanes == LaneTraffic::ScaleZero && choice < 90) {
             r.scale = 0;
         } else if (lanes == LaneTraffic::OnePort && choice < 90) {
-            r.scale = 3;
+            r.scale = 3 + int(rng() % 2);
+            r.tile_column &= ~1;
         } else {
             r.scale = choice < 2 ? 9 + int(rng() % 7) : int(rng() % 9);
         }
-        r.tile_row = int(rng() % 256);
-        r.tile_column = int(rng() % 256);
         return r;
     }
 
@@ -342,9 +382,17 @@ public:
         r.valid = true;
         r.tile_row = int(rng() % 256);
         r.tile_column = int(rng() % 256);
-        if (port == 0) r.tile_column = int(rng() % 80);
-        if (port == 1) r.tile_column = 80 + int(rng() % 176);
-        r.scale = port < 2 ? 0 : port < 6 ? port - 1 : 5 + int(rng() % 4);
+        if (port < 6) r.tile_column = (r.tile_column & ~1) | (port & 1);
+        r.scale = port < 2 ? 0 : port < 4 ? 1 + int(rng() % 2) : port < 6 ? 3 + int(rng() % 2) : 5 + int(rng() % 4);
+        return r;
+    }
+
+    Request request_at(int scale, int parity) {
+        Request r;
+        r.valid = true;
+        r.scale = scale;
+        r.tile_row = int(rng() % 256);
+        r.tile_column = 2 * int(rng() % 128) + parity;
         return r;
     }
 
@@ -406,11 +454,11 @@ public:
     }
 
     void drive_requests(const Phase& phase) {
-        bool was_valid[READERS];
+        bool was_valid[MAX_READERS];
         for (int r = 0; r < READERS; r++) was_valid[r] = requests[r].valid;
         if (phase.lanes == LaneTraffic::Bounded) drive_bounded(phase);
         else if (phase.lanes == LaneTraffic::ReviewD1) drive_review_d1();
-        else drive_random(phase);
+        else if (phase.lanes != LaneTraffic::Script) drive_random(phase);
 
         // start the wait of every new lane request
         for (int l = 0; l < LANES; l++)
@@ -424,7 +472,7 @@ public:
         }
 
         dut->request_valid = 0;
-        for (int w = 0; w < 6; w++) dut->request_flat[w] = 0;
+        for (int w = 0; w < (MAX_READERS * REQUEST_BITS + 31) / 32; w++) dut->request_flat[w] = 0;
         for (int r = 0; r < READERS; r++) {
             if (requests[r].valid) dut->request_valid |= 1u << r;
             uint32_t bits = requests[r].bits();
@@ -435,13 +483,20 @@ public:
         }
     }
 
-    // answer the strip requests of two cycles ago, noise elsewhere
+    // Answer the strip requests of two cycles ago with noise elsewhere. A port
+    // reads one region of a strip, so a request that its region does not hold
+    // gets noise as well.
     void drive_strips() {
         for (int w = 0; w < PORTS * TILE_WORDS; w++) dut->strip_response_flat[w] = rng();
         auto due = strip_data.find(cycle);
         if (due == strip_data.end()) return;
-        for (const Grant& g : due->second)
-            for (int w = 0; w < TILE_WORDS; w++) dut->strip_response_flat[g.port * TILE_WORDS + w] = tile_word(g.port, g.request, w);
+        for (const Grant& g : due->second) {
+            if (port_of(g.request) != g.port) {
+                coverage["request presented on a port that does not hold it"]++;
+                continue;
+            }
+            for (int w = 0; w < TILE_WORDS; w++) dut->strip_response_flat[g.port * TILE_WORDS + w] = tile_word(g.request, w);
+        }
         strip_data.erase(due);
     }
 
@@ -459,9 +514,9 @@ public:
         return r;
     }
 
-    bool response_is(int reader, int port, const Request& request) const {
+    bool response_is(int reader, const Request& request) const {
         for (int w = 0; w < TILE_WORDS; w++)
-            if (dut->response_flat[reader * TILE_WORDS + w] != tile_word(port, request, w)) return false;
+            if (dut->response_flat[reader * TILE_WORDS + w] != tile_word(request, w)) return false;
         return true;
     }
 
@@ -476,8 +531,10 @@ public:
         uint32_t ready = dut->request_ready;
         uint32_t valid = dut->request_valid;
         uint32_t response_valid = dut->response_valid;
+        response_right = 0;
 
         check((ready & ~valid) == 0, "ready only with a request");
+        check((response_valid >> READERS) == 0, "no response to a reader that does not exist");
         for (int g = 0; g < GROUPS; g++) {
             check(bit_count(ready & group_readers(g)) <= 1, "at most one lane of a group accepted a cycle");
             check(bit_count(response_valid & group_readers(g)) <= 1, "at most one lane response of a group a cycle");
@@ -485,8 +542,8 @@ public:
         int on_port[PORTS] = {};
         for (int r = 0; r < READERS; r++) {
             if (!((ready >> r) & 1)) continue;
+            check(may_take(r, requests[r]), "ready only for a request on a port the reader may take");
             int p = port_of(requests[r]);
-            check(p >= 0, "ready only for a request with a port");
             if (p < 0) continue;
             on_port[p]++;
             dut_grants[cycle].push_back({r, p, requests[r]});
@@ -502,7 +559,10 @@ public:
                 for (const Grant& g : due->second)
                     if (g.reader == r) grant = &g;
             check(grant != nullptr, "response only TILE_LATENCY after an accepted request");
-            if (grant) check(response_is(r, grant->port, grant->request), "response is the tile requested");
+            if (!grant) continue;
+            bool right = response_is(r, grant->request);
+            check(right, "response is the tile requested, from the strip and region of its scale and tile column");
+            if (right) response_right |= 1u << r;
         }
         if (cycle >= TILE_LATENCY) dut_grants.erase(cycle - TILE_LATENCY);
     }
@@ -515,10 +575,14 @@ public:
         for (int l = 0; l < LANES; l++) {
             int g = group_of(l);
             most_lost[l] = std::max(most_lost[l], monitor.lost[l]);
-            if (monitor.lost[l] == pass_bound(g)) coverage[g ? "lane passed in 2 candidate cycles in group 1" : "lane passed in 3 candidate cycles in group 0"]++;
+            if (monitor.lost[l] == pass_bound(g) && pass_bound(g) > 0) coverage[passed_label(g)]++;
             if (monitor.seen.candidate[l] && monitor.lost[l] > 0)
-                check(monitor.lost[l] <= pass_bound(g), "lane passed in at most 3 (group 0) or 2 (group 1) candidate cycles");
+                check(monitor.lost[l] <= pass_bound(g), "lane passed in at most as many candidate cycles as its group has other lanes");
         }
+    }
+
+    static std::string passed_label(int group) {
+        return "lane passed in " + std::to_string(pass_bound(group)) + " candidate cycles in group " + std::to_string(group);
     }
 
     // hold every wait of a timed phase to its bound
@@ -613,12 +677,12 @@ public:
         for (const Grant& g : due) {
             if (!((shown >> g.reader) & 1)) continue;
             if (!is_lane(g.reader)) {
-                check(response_is(g.reader, g.port, g.request), "scanner response tile from the right port");
+                check(response_is(g.reader, g.request), "scanner response is the tile of its request");
                 continue;
             }
             int group = group_of(g.reader - FIRST_LANE);
-            for (int l = GROUP_FIRST[group]; l < GROUP_FIRST[group] + GROUP_SIZE[group]; l++)
-                check(response_is(FIRST_LANE + l, g.port, g.request), "lane response tile on every lane of the group");
+            for (int l = group_first(group); l < group_first(group) + group_size(group); l++)
+                check(response_is(FIRST_LANE + l, g.request), "lane response tile on every lane of the group");
         }
     }
 
@@ -658,10 +722,20 @@ public:
             if (d.wants[1 - holder][p] && !d.wants[holder][p]) coverage["owner hands over a port it does not want"]++;
             if (is_lane(d.winner[p]) && group_of(d.winner[p] - FIRST_LANE) != holder) coverage["group served on a port it does not own"]++;
         }
+
+        // the pairs of ports that split a scale by tile column parity
+        for (int pair = 0; pair < 3; pair++) {
+            int even = d.winner[2 * pair], odd = d.winner[2 * pair + 1];
+            if (even < 0 || odd < 0) continue;
+            if (requests[even].scale == requests[odd].scale) coverage["both parities of one scale taken in a cycle"]++;
+            if (is_lane(even) != is_lane(odd) && requests[even].scale == requests[odd].scale)
+                coverage["scanner and lane on one scale, both parities, in a cycle"]++;
+        }
+
         for (int g = 0; g < GROUPS; g++) {
             if (d.candidates[g] >= 2) coverage["choice among candidates"]++;
             int accepted_lane = d.accepted_lane[g];
-            for (int lane = GROUP_FIRST[g]; lane < GROUP_FIRST[g] + GROUP_SIZE[g]; lane++) {
+            for (int lane = group_first(g); lane < group_first(g) + group_size(g); lane++) {
                 const Request& r = requests[FIRST_LANE + lane];
                 int p = r.valid ? port_of(r) : -1;
                 if (p >= 0 && d.free[p] && d.winner[p] < 0 && rules.owner[p] != g && d.wants[1 - g][p])
@@ -696,6 +770,15 @@ public:
         check_waits(phase, in_reset);
         if (!in_reset) count_coverage(d);
 
+        if (recording) {
+            Snapshot& s = history[cycle];
+            s.ready = dut->request_ready;
+            s.strip_valid = dut->strip_request_valid;
+            for (int p = 0; p < PORTS; p++) s.strip[p] = strip_request(p);
+            s.response_valid = dut->response_valid;
+            s.response_right = response_right;
+        }
+
         // step the reference
         if (in_reset) {
             reference.reset();
@@ -721,12 +804,12 @@ public:
     void print_lanes(const char* label, const long* values) const {
         std::printf("  %s:", label);
         for (int l = 0; l < LANES; l++) std::printf(" %ld", values[l]);
-        std::printf(" (lanes 0 to 6)\n");
+        std::printf(" (lanes 0 to %d)\n", LANES - 1);
     }
 
     bool run(const Phase& phase) {
         long failed_before = failed;
-        uint64_t served_before[READERS];
+        uint64_t served_before[MAX_READERS];
         for (int r = 0; r < READERS; r++) served_before[r] = accepted[r];
         phase_cycle = 0;
         for (int l = 0; l < LANES; l++) {
@@ -753,19 +836,210 @@ public:
         }
 
         std::printf("phase %s: %s (%ld failed)\n", phase.name, failed == failed_before ? "ok" : "FAILED", failed - failed_before);
-        long lost[LANES];
+        long lost[MAX_LANES];
         for (int l = 0; l < LANES; l++) lost[l] = most_lost[l];
-        print_lanes("most candidate cycles passed, bound 3 and 2", lost);
+        std::string label = "most candidate cycles passed, bound " + std::to_string(pass_bound(0));
+        if (group_size(1) > 0) label += " and " + std::to_string(pass_bound(1));
+        print_lanes(label.c_str(), lost);
         if (phase.lanes == LaneTraffic::Bounded) {
-            std::printf("  longest wait in cycles, bound %ld (group 0) and %ld (group 1):", wait_bound(0), wait_bound(1));
-            for (int l = 0; l < LANES; l++) std::printf(" %ld", longest_wait[l]);
-            std::printf(" (lanes 0 to 6)\n");
+            std::string bound = "longest wait in cycles, bound " + std::to_string(wait_bound(0));
+            if (group_size(1) > 0) bound += " and " + std::to_string(wait_bound(1));
+            for (int l = 0; l < LANES; l++) lost[l] = longest_wait[l];
+            print_lanes(bound.c_str(), lost);
         }
         if (phase.lanes == LaneTraffic::ReviewD1)
             std::printf("  lane 0: %llu served, longest wait %ld cycles (bound %ld) and %d free cycles of port 0 (bound %d)\n",
                         (unsigned long long)(accepted[FIRST_LANE] - served_before[FIRST_LANE]), longest_wait[0],
                         REVIEW_D1_WAIT - 1, most_free_cycles[0], REVIEW_D1_FREE_CYCLES);
         return failed == failed_before;
+    }
+
+    // directed cases
+
+    void clear_requests() {
+        for (Request& r : requests) r.valid = false;
+    }
+
+    // withdraw what is left and wait until every response is out
+    void settle() {
+        clear_requests();
+        for (int i = 0; i < TILE_LATENCY + 2; i++) tick(SCRIPT, false);
+    }
+
+    const Snapshot& seen(uint64_t at) { return history[at]; }
+    bool ready_at(uint64_t at, int reader) { return (seen(at).ready >> reader) & 1; }
+
+    // a request accepted in cycle at: presented on its port, answered with its tile
+    bool delivered(uint64_t at, int reader, const Request& r) {
+        int p = port_of(r);
+        const Snapshot& next = seen(at + 1);
+        const Snapshot& answer = seen(at + TILE_LATENCY);
+        return ((next.strip_valid >> p) & 1) && next.strip[p].bits() == r.bits() && ((answer.response_valid >> reader) & 1) &&
+               ((answer.response_right >> reader) & 1);
+    }
+
+    void begin_directed() {
+        settle();
+        history.clear();
+        recording = true;
+    }
+
+    void end_directed(const char* name, long failed_before) {
+        settle();
+        recording = false;
+        history.clear();
+        std::printf("directed %s: %s (%ld failed)\n", name, failed == failed_before ? "ok" : "FAILED", failed - failed_before);
+    }
+
+    // Every reader asks alone for every scale and parity. Its request must be
+    // accepted exactly when the reader may take the port, presented on that
+    // port only and answered from the strip and region of the request.
+    void map_sweep() {
+        long failed_before = failed;
+        begin_directed();
+        int taken = 0, refused = 0;
+        for (int kind = 0; kind < 3; kind++) {
+            for (int scale = 0; scale < 16; scale++) {
+                for (int parity = 0; parity < 2; parity++) {
+                    int reader = kind < 2 ? kind : FIRST_LANE + (2 * scale + parity) % LANES;
+                    Request r = request_at(scale, parity);
+                    requests[reader] = r;
+                    uint64_t at = cycle;
+                    tick(SCRIPT, false);
+                    settle();
+
+                    bool expected = may_take(reader, r);
+                    bool took = ready_at(at, reader);
+                    expected ? taken++ : refused++;
+                    check(took == expected, "map: a request is accepted exactly when its reader may take its port");
+                    if (took != expected && printed < 20)
+                        std::printf("    reader %d scale %d parity %d: %s\n", reader, scale, parity, took ? "accepted" : "refused");
+                    if (!expected) {
+                        check(seen(at + 1).strip_valid == 0, "map: no strip request for a refused request");
+                        continue;
+                    }
+                    int p = port_of(r);
+                    check(seen(at + 1).strip_valid == 1u << p, "map: strip request on the port of its scale and tile column parity");
+                    if (seen(at + 1).strip_valid != 1u << p && printed < 20)
+                        std::printf("    scale %d parity %d: strip requests %02x, expected port %d\n", scale, parity, seen(at + 1).strip_valid, p);
+                    check(delivered(at, reader, r), "map: response is the tile of the request's strip and region");
+                }
+            }
+        }
+        std::printf("map sweep: %d requests to accept and %d to refuse over scales 0 to 15, both parities\n", taken, refused);
+        end_directed("map sweep", failed_before);
+    }
+
+    // Scanner A walks a row of tile columns, one a cycle, while two lanes
+    // keep asking for scale 0 at random columns.
+    void scanner_a_walk() {
+        long failed_before = failed;
+        begin_directed();
+        int row = int(rng() % 256);
+        int stalls = 0, beside = 0, lanes_on_scanner_port = 0;
+        std::vector<std::pair<uint64_t, int>> walk;
+        for (int column = 0; column < 160 && stalls < 100;) {
+            requests[0] = {true, 0, row, column};
+            for (int l = 0; l < std::min(LANES, 2); l++)
+                if (!requests[FIRST_LANE + l].valid) requests[FIRST_LANE + l] = request_at(0, int(rng() % 2));
+            Request lane_requests[MAX_LANES];
+            for (int l = 0; l < LANES; l++) lane_requests[l] = requests[FIRST_LANE + l];
+            uint64_t at = cycle;
+            tick(SCRIPT, false);
+            if (!ready_at(at, 0)) {
+                stalls++;
+                continue;
+            }
+            walk.push_back({at, column});
+            for (int l = 0; l < LANES; l++) {
+                if (!ready_at(at, FIRST_LANE + l)) continue;
+                if (port_of(lane_requests[l]) == 1 - (column & 1)) beside++;
+                if (port_of(lane_requests[l]) == (column & 1)) lanes_on_scanner_port++;
+            }
+            column++;
+        }
+        settle();
+        check(stalls == 0, "scanner A accepted in every cycle of a row walk");
+        for (const auto& [at, column] : walk) {
+            Request r = {true, 0, row, column};
+            check(delivered(at, 0, r), "scanner A alternates ports 0 and 1 tile column by tile column");
+        }
+        check(lanes_on_scanner_port == 0, "no lane accepted on the port scanner A takes");
+        if (LANES > 0) check(beside > 0, "a lane on scale 0 accepted beside scanner A on the other parity");
+        std::printf("scanner A walk: %zu columns, %d stalls, %d lane tiles beside it\n", walk.size(), stalls, beside);
+        end_directed("scanner A walk", failed_before);
+    }
+
+    // A scanner and a lane, or two lanes, on one scale with both parities
+    void scale_pairs() {
+        long failed_before = failed;
+        begin_directed();
+        int same_group_pairs = 0, two_group_pairs = 0;
+        for (int round = 0; round < 8; round++) {
+            for (int scale = 0; scale <= 4; scale++) {
+                int scanner = scale == 0 ? 0 : 1;
+                int parity = int(rng() % 2);
+                int lane = FIRST_LANE + int(rng() % LANES);
+
+                // scanner and lane on the other parity
+                Request own = request_at(scale, parity), other = request_at(scale, 1 - parity);
+                requests[scanner] = own;
+                requests[lane] = other;
+                uint64_t at = cycle;
+                tick(SCRIPT, false);
+                settle();
+                check(ready_at(at, scanner) && ready_at(at, lane), "a scanner and a lane on one scale and different parities are accepted in one cycle");
+                check(delivered(at, scanner, own) && delivered(at, lane, other), "a scanner and a lane on one scale and different parities are served on both ports");
+
+                // scanner and lane on the same parity
+                Request same = request_at(scale, parity);
+                requests[scanner] = own;
+                requests[lane] = same;
+                at = cycle;
+                int gap = two_cycle(port_of(same)) ? 2 : 1;
+                for (int i = 0; i < gap + 1; i++) tick(SCRIPT, false);
+                settle();
+                check(ready_at(at, scanner) && !ready_at(at, lane), "a scanner wins its port over a lane of the same scale and parity");
+                check(ready_at(at + gap, lane), "the lane takes the port once the scanner leaves it");
+
+                // two lanes of one group on both parities, one tile a cycle on the bus
+                int group = group_of(lane - FIRST_LANE);
+                if (group_size(group) >= 2) {
+                    int second = FIRST_LANE + group_first(group) + (lane - FIRST_LANE - group_first(group) + 1 + int(rng() % (group_size(group) - 1))) % group_size(group);
+                    Request even = request_at(scale, 0), odd = request_at(scale, 1);
+                    requests[lane] = even;
+                    requests[second] = odd;
+                    at = cycle;
+                    for (int i = 0; i < 2; i++) tick(SCRIPT, false);
+                    settle();
+                    bool first_now = ready_at(at, lane), second_now = ready_at(at, second);
+                    check(first_now != second_now && ready_at(at + 1, first_now ? second : lane),
+                          "two lanes of one group on one scale and different parities are accepted in consecutive cycles");
+                    check(delivered(at + (first_now ? 0 : 1), lane, even) && delivered(at + (second_now ? 0 : 1), second, odd),
+                          "two lanes of one group on one scale and different parities are served on both ports");
+                    same_group_pairs++;
+                }
+
+                // two lanes of different groups on both parities, in one cycle
+                if (group_size(1) > 0) {
+                    int low = FIRST_LANE + int(rng() % group_size(0));
+                    int high = FIRST_LANE + group_first(1) + int(rng() % group_size(1));
+                    Request low_request = request_at(scale, parity), high_request = request_at(scale, 1 - parity);
+                    requests[low] = low_request;
+                    requests[high] = high_request;
+                    at = cycle;
+                    tick(SCRIPT, false);
+                    settle();
+                    check(ready_at(at, low) && ready_at(at, high), "two lanes of different groups on one scale and different parities are accepted in one cycle");
+                    check(delivered(at, low, low_request) && delivered(at, high, high_request),
+                          "two lanes of different groups on one scale and different parities are served on both ports");
+                    two_group_pairs++;
+                }
+            }
+        }
+        std::printf("scale pairs: 40 scanner and lane pairs, %d lane pairs in one group, %d across the groups\n", same_group_pairs,
+                    two_group_pairs);
+        end_directed("scale pairs", failed_before);
     }
 };
 
@@ -775,13 +1049,22 @@ int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     uint32_t seed = argc > 1 ? uint32_t(std::strtoul(argv[1], nullptr, 0)) : 1;
     long cycles = argc > 2 ? std::strtol(argv[2], nullptr, 0) : 20000;
-    std::printf("crossbar, two-cycle ports %02x, seed %u, %ld cycles a phase\n", TWO_CYCLE_PORTS, seed, cycles);
     Bench bench(seed);
+    LANES = bench.dut->lane_count;
+    READERS = FIRST_LANE + LANES;
+    std::printf("crossbar, %d lanes, two-cycle ports %02x, seed %u, %ld cycles a phase\n", LANES, TWO_CYCLE_PORTS, seed, cycles);
+    if (LANES < 1 || LANES > MAX_LANES) {
+        std::printf("FAIL: the harness reports %d lanes\n0 passed, 1 failed\n", LANES);
+        return 1;
+    }
 
-    // start in reset, then every traffic shape
+    // start in reset, then the directed map cases and every traffic shape
     const Phase quiet = {"reset", 0, 0, 0, LaneTraffic::Spread, false, 0};
     for (int i = 0; i < 3; i++) bench.tick(quiet, true);
-    const Phase phases[] = {
+    bench.map_sweep();
+    bench.scanner_a_walk();
+    bench.scale_pairs();
+    std::vector<Phase> phases = {
         {"light load", cycles, 10, 10, LaneTraffic::Spread, false, 0},
         {"heavy load", cycles, 100, 100, LaneTraffic::Spread, false, 0},
         {"medium load", cycles, 50, 50, LaneTraffic::Spread, false, 0},
@@ -791,6 +1074,8 @@ int main(int argc, char** argv) {
         {"review case D1", cycles / 2, 0, 0, LaneTraffic::ReviewD1, true, 0},
         {"short resets", cycles / 2, 50, 80, LaneTraffic::ScaleZero, false, 20},
     };
+    // case D1 needs lanes 0, 2 and 3 in one group
+    if (LANES < 4) phases.erase(phases.begin() + 6);
     for (const Phase& phase : phases) bench.run(phase);
 
     // reset in mid-traffic, then requests in the first cycle after it
@@ -799,13 +1084,20 @@ int main(int argc, char** argv) {
     bench.run(heavy);
 
     // require every rule exercised
-    std::vector<std::string> needed = {"scanner ahead of a lane", "owner hands over after its service",
-        "owner hands over a port it does not want", "group served on a port it does not own",
-        "group kept off a free port by the owner", "choice among candidates",
-        "candidate served ahead of a lower-numbered one", "idle lane keeps its place ahead of the served one",
-        "lane passed in 3 candidate cycles in group 0", "lane passed in 2 candidate cycles in group 1",
-        "both groups served in a cycle", "response dropped by a reset",
-        "new owner hands over after a service it took unowned"};
+    std::vector<std::string> needed = {"scanner ahead of a lane", "response dropped by a reset",
+        "both parities of one scale taken in a cycle", "scanner and lane on one scale, both parities, in a cycle"};
+    if (group_size(0) >= 2) {
+        needed.push_back("choice among candidates");
+        needed.push_back("candidate served ahead of a lower-numbered one");
+        needed.push_back("idle lane keeps its place ahead of the served one");
+        needed.push_back(Bench::passed_label(0));
+    }
+    if (group_size(1) > 0) {
+        needed.insert(needed.end(), {"owner hands over after its service", "owner hands over a port it does not want",
+            "group served on a port it does not own", "group kept off a free port by the owner", "both groups served in a cycle",
+            "new owner hands over after a service it took unowned"});
+        if (group_size(1) >= 2) needed.push_back(Bench::passed_label(1));
+    }
     if (TWO_CYCLE_PORTS != 0) needed.push_back("two-cycle port held");
     std::printf("coverage:");
     for (const std::string& name : needed) std::printf(" %s %ld,", name.c_str(), bench.coverage[name]);
@@ -816,7 +1108,7 @@ int main(int argc, char** argv) {
                 bench.first_reset_strip[1], bench.first_reset_strip[0], bench.first_reset_response[1], bench.first_reset_response[0]);
     std::printf("accepted:");
     for (int r = 0; r < READERS; r++) std::printf(" %llu", (unsigned long long)bench.accepted[r]);
-    std::printf(" (scanner A, scanner B, lanes 0 to 6)\n");
+    std::printf(" (scanner A, scanner B, lanes 0 to %d)\n", LANES - 1);
     for (const auto& [what, count] : bench.failures) std::printf("failed %ld: %s\n", count, what.c_str());
     std::printf("%ld passed, %ld failed\n", bench.passed, bench.failed);
     return bench.failed == 0 ? 0 : 1;

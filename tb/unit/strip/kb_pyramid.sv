@@ -11,7 +11,7 @@ module kb_pyramid
   input  pixel_t        in_pixel,
   input  row_t          keep_row [SCALES],
   output row_t          rows_written [SCALES],
-  output logic [5:0]    overrun,
+  output logic [3:0]    overrun,
   output logic          frame_done,
   input  logic          request_valid [7],
   output logic          request_ready [7],
@@ -23,7 +23,7 @@ module kb_pyramid
   logic scale_valid [SCALES];
   pixel_t scale_pixel [SCALES];
   logic scaler_done [SCALES];
-  logic [5:0] strip_done;
+  logic [3:0] strip_done;
 
   kb_scaler_chain chain (
     .clk,
@@ -38,11 +38,17 @@ module kb_pyramid
     .frame_done(scaler_done)
   );
 
-  // strips 0 to 4 hold one scale, strip 5 holds scales 5 to 8
-  for (genvar s = 0; s < 6; s++) begin : g_strip
-    localparam int GROUP = s == 5 ? 4 : 1;
-    localparam int PORTS = s == 0 ? 2 : 1;
-    localparam int FIRST_PORT = s == 0 ? 0 : s + 1;
+  // Strip 0 holds scale 0, strip 1 scales 1 and 2, strip 3 scales 3 and 4 and
+  // strip 5 scales 5 to 8. Strips 0, 1 and 3 read even tile columns on their
+  // first port and odd ones on the second.
+  localparam int STRIP_FIRST [4] = '{0, 1, 3, 5};
+  localparam int STRIP_MEMBERS [4] = '{1, 2, 2, 4};
+
+  for (genvar i = 0; i < 4; i++) begin : g_strip
+    localparam int s = STRIP_FIRST[i];
+    localparam int GROUP = STRIP_MEMBERS[i];
+    localparam int PORTS = s == 5 ? 1 : 2;
+    localparam int FIRST_PORT = 2 * i;
 
     logic valid [GROUP];
     pixel_t pixel [GROUP];
@@ -79,8 +85,8 @@ module kb_pyramid
       .pixel(pixel),
       .rows_written(written),
       .keep_row(keep),
-      .overrun(overrun[s]),
-      .frame_done(strip_done[s]),
+      .overrun(overrun[i]),
+      .frame_done(strip_done[i]),
       .request_valid(port_valid),
       .request_ready(port_ready),
       .request(port_request),

@@ -42,9 +42,11 @@ void set_bits(uint32_t* words, int lsb, int width, uint32_t value) {
 
 int depth(int scale) { return scale <= 1 ? 64 : 32; }
 
-// port to scale: strip 0 has ports 0 and 1, scales 5 to 8 share port 6
-int port_first_scale(int port) { return port <= 1 ? 0 : port == 6 ? 5 : port - 1; }
-int port_scales(int port) { return port == 6 ? 4 : 1; }
+// Ports 0 and 1 read scale 0, ports 2 and 3 scales 1 and 2, ports 4 and 5
+// scales 3 and 4, each pair by tile column parity, and port 6 scales 5 to 8
+int port_first_scale(int port) { return port <= 1 ? 0 : port <= 3 ? 1 : port <= 5 ? 3 : 5; }
+int port_scales(int port) { return port <= 1 ? 1 : port <= 5 ? 2 : 4; }
+int port_parity(int port) { return port <= 5 ? port & 1 : -1; }
 
 struct Pending {
   uint64_t due;
@@ -141,14 +143,14 @@ class Bench {
         if (written[scale] <= low || image.width == 0) continue;
         int tile_row = (low + int(random() % (written[scale] - low))) / 4;
         int tiles = (image.width + 7) / 8;
-        int first = scale == 0 ? port * 80 : 0;
-        int last = scale == 0 ? std::min(tiles, first + 80) : tiles;
-        if (last <= first) continue;
+        int parity = port_parity(port);
+        int choices = parity < 0 ? tiles : (tiles - parity + 1) / 2;
+        if (choices <= 0) continue;
         Pending e;
         e.due = cycle_ + kLatency;
         e.scale = scale;
         e.tile_row = tile_row;
-        e.tile_column = first + int(random() % (last - first));
+        e.tile_column = parity < 0 ? int(random() % choices) : 2 * int(random() % choices) + parity;
         for (int r = 0; r < 4; ++r) {
           for (int c = 0; c < 8; ++c) {
             int row = 4 * tile_row + r;

@@ -13,19 +13,22 @@
 #include "Vkb_strip_buffer.h"
 #include "verilated.h"
 
-#ifndef STRIP_SCALE
-#error "STRIP_SCALE must be defined"
+#if !defined(STRIP_SCALE) || !defined(STRIP_MEMBERS)
+#error "STRIP_SCALE and STRIP_MEMBERS must be defined"
 #endif
 
 namespace {
 
+// Strips of scales up to 4 read even tile columns on port 0 and odd ones on port 1
 constexpr int kScale = STRIP_SCALE;
-constexpr int kGroup = kScale == 5 ? 4 : 1;
-constexpr int kPorts = kScale == 0 ? 2 : 1;
+constexpr int kGroup = STRIP_MEMBERS;
+constexpr int kPorts = kScale <= 4 ? 2 : 1;
 constexpr int kReaders = 2;
-constexpr int kDepth = kScale <= 1 ? 64 : 32;
 constexpr int kLatency = 2;
 constexpr int kRowLatency = 4;
+
+// rows kept of each member, kb_pkg::strip_rows
+constexpr int depth(int member) { return kScale + member <= 1 ? 64 : 32; }
 
 int passed = 0;
 int failed = 0;
@@ -92,12 +95,14 @@ struct FrameOptions {
   bool keep_zero = false;
   bool abort = false;
   long abort_after = 0;
-  bool quiet_members = false;
+  int only_member = -1;
 };
 
 class Bench {
  public:
   Bench() : context_(new VerilatedContext), top_(new Vkb_strip_buffer(context_.get())) {
+    static_assert(sizeof(top_->pixel_valid) / sizeof(top_->pixel_valid[0]) == kGroup, "members of the strip");
+    static_assert(sizeof(top_->request_valid) / sizeof(top_->request_valid[0]) == kPorts, "ports of the strip");
     top_->clk = 0;
     top_->rst = 1;
     clear_inputs();
@@ -152,11 +157,12 @@ class Bench {
       Producer& p = producers[g];
       p.width = std::uniform_int_distribution<int>(1, widest)(random);
       if (random() % 3 == 0) p.width = widest;
-      p.height = std::uniform_int_distribution<int>(1, kDepth * 3 + 20)(random);
+      p.height = std::uniform_int_distribution<int>(1, depth(g) * 3 + 20)(random);
       p.duty = kGroup == 1 ? 0.6 + 0.4 * unit(random) : 0.2 + 0.5 * unit(random);
-      if (options.quiet_members && g > 0) p.height = 0;
+      if (options.only_member >= 0 && g != options.only_member) p.height = 0;
     }
-    if (options.keep_zero) producers[0].height = std::max(producers[0].height, kDepth + 2);
+    int tested = std::max(options.only_member, 0);
+    if (options.keep_zero) producers[tested].height = std::max(producers[tested].height, depth(tested) + 2);
     configure(producers);
     top_->frame_start = 1;
     tick();
@@ -166,6 +172,7 @@ class Bench {
     std::vector<int> keep(kReaders * kGroup, 0);
     std::deque<Expected> pending[kPorts];
     long compared = 0, mismatches = 0, latency_errors = 0, rows_errors = 0, overrun_early = 0;
+    long region_tiles[2] = {0, 0};
     long pixels = 0;
     bool overrun_seen = false;
     uint64_t overrun_due = 0;
@@ -192,8 +199,8 @@ class Bench {
         if (p.column == 0) {
           int lowest = 1 << 20;
           for (int r = 0; r < kReaders; ++r) lowest = std::min(lowest, keep[r * kGroup + g]);
-          if (!options.keep_zero && p.row >= lowest + kDepth) continue;
-          if (options.keep_zero && p.row >= kDepth && !overrun_seen) {
+          if (!options.keep_zero && p.row >= lowest + depth(g)) continue;
+          if (options.keep_zero && p.row >= depth(g) && !overrun_seen) {
             overrun_seen = true;
             overrun_due = cycle_ + 1;
           }
@@ -232,14 +239,16 @@ class Bench {
         Producer& p = producers[g];
         int rows = written_rows[g];
         if (rows == 0 || p.width == 0) continue;
-        int low_row = std::max(0, rows - kDepth);
+        int low_row = std::max(0, rows - depth(g));
         int tile_row = (low_row + int(random() % (rows - low_row))) / 4;
         int tiles = (p.width + 7) / 8;
-        int region_tiles = kPorts == 2 ? 80 : tiles;
-        int first_tile = port * region_tiles;
-        int last_tile = std::min(tiles, first_tile + region_tiles);
-        if (last_tile <= first_tile) continue;
-        int tile_column = first_tile + int(random() % (last_tile - first_tile));
+        int tile_column = int(random() % tiles);
+        if (kPorts == 2) {
+          // pick a tile column whose low bit is the port
+          int choices = (tiles - port + 1) / 2;
+          if (choices <= 0) continue;
+          tile_column = 2 * int(random() % choices) + port;
+        }
         Expected e;
         e.due = cycle_ + kLatency;
         e.member = g;
@@ -249,7 +258,7 @@ class Bench {
           for (int c = 0; c < 8; ++c) {
             int row = 4 * tile_row + r;
             int column = 8 * tile_column + c;
-            bool held = row < rows && row + kDepth > p.started && column < p.width;
+            bool held = row < rows && row + depth(g) > p.started && column < p.width;
             e.checked[8 * r + c] = held;
             e.bytes[8 * r + c] = held ? pixel_value(frame_, g, row, column) : 0;
           }
@@ -277,6 +286,7 @@ class Bench {
           Expected e = pending[port].front();
           pending[port].pop_front();
           if (!valid || aborted) continue;
+          if (kPorts == 2) region_tiles[e.tile_column & 1]++;
           for (int b = 0; b < 32; ++b) {
             if (!e.checked[b]) continue;
             uint8_t got = uint8_t(top_->response[port][b / 4] >> (8 * (b % 4)));
@@ -296,16 +306,19 @@ class Bench {
         int rows = top_->rows_written[g];
         // frame_abort clears the count with the rest of the frame
         if (!aborted && (rows < rows_model[g] || rows > producers[g].row)) ++rows_errors;
-        // a single-scale strip counts a row a fixed time after its last pixel
-        if (kGroup == 1 && !aborted && rows == rows_model[g] + 1 &&
-            cycle_ != row_end_cycle[g][size_t(rows_model[g])] + kRowLatency)
-          ++row_latency_errors;
+        // A single-scale strip counts a row a fixed time after its last pixel,
+        // and a strip of several scales no sooner.
+        if (!aborted && rows == rows_model[g] + 1) {
+          uint64_t due = row_end_cycle[g][size_t(rows_model[g])] + kRowLatency;
+          if (kGroup == 1 ? cycle_ != due : cycle_ < due) ++row_latency_errors;
+        }
         rows_model[g] = rows;
       }
 
       if (options.keep_zero && !overrun_seen && top_->overrun) ++overrun_early;
       if (options.keep_zero && overrun_seen && cycle_ == overrun_due)
-        check(top_->overrun, name + ": overrun raised with the first pixel of row " + std::to_string(kDepth));
+        check(top_->overrun, name + ": overrun raised with the first pixel of row " + std::to_string(depth(tested)) +
+                                 " of scale " + std::to_string(kScale + tested));
     }
 
     if (options.abort) {
@@ -329,14 +342,18 @@ class Bench {
     check(row_latency_errors == 0, name + ": " + std::to_string(row_latency_errors) +
                                        " rows counted off the fixed delay");
     if (options.keep_zero) {
-      check(overrun_early == 0, name + ": no overrun before row " + std::to_string(kDepth));
+      check(overrun_early == 0, name + ": no overrun before row " + std::to_string(depth(tested)) + " of scale " +
+                                    std::to_string(kScale + tested));
     } else if (!options.abort) {
       check(!top_->overrun, name + ": no overrun");
     }
+    if (kPorts == 2 && !aborted && compared > 0)
+      check(region_tiles[0] > 0 && region_tiles[1] > 0, name + ": tiles read from both parity regions");
     std::printf("%s: sizes", name.c_str());
     for (auto& p : producers) std::printf(" %dx%d", p.width, p.height);
-    std::printf(", %ld pixels, %ld tile bytes compared, %llu cycles%s\n", pixels, compared,
-                (unsigned long long)(cycle_ - first_cycle), aborted ? ", aborted" : "");
+    std::printf(", %ld pixels, %ld tile bytes compared", pixels, compared);
+    if (kPorts == 2) std::printf(", %ld and %ld tiles on the even and odd regions", region_tiles[0], region_tiles[1]);
+    std::printf(", %llu cycles%s\n", (unsigned long long)(cycle_ - first_cycle), aborted ? ", aborted" : "");
   }
 
   Vkb_strip_buffer* top() { return top_.get(); }
@@ -354,17 +371,22 @@ int main(int argc, char** argv) {
   bool full = argc > 1 && std::string(argv[1]) == "full";
   unsigned seed = argc > 2 ? unsigned(std::strtoul(argv[2], nullptr, 0)) : 1u;
   std::mt19937 random(seed + kScale);
-  std::printf("tb_strip: strip %d, seed %u, %s run\n", kScale, seed, full ? "full" : "short");
+  std::printf("tb_strip: strip %d, scales %d to %d, %d ports, seed %u, %s run\n", kScale, kScale, kScale + kGroup - 1,
+              kPorts, seed, full ? "full" : "short");
   Bench bench;
 
   int frames = full ? 40 : 5;
   for (int i = 0; i < frames; ++i) bench.run_frame(random, "frame " + std::to_string(i), FrameOptions{});
 
-  FrameOptions overrun;
-  overrun.keep_zero = true;
-  overrun.quiet_members = true;
-  bench.run_frame(random, "overrun", overrun);
-  bench.run_frame(random, "after overrun", FrameOptions{});
+  // overrun of each scale alone, at its own depth
+  for (int g = 0; g < kGroup; ++g) {
+    FrameOptions overrun;
+    overrun.keep_zero = true;
+    overrun.only_member = g;
+    std::string scale = std::to_string(kScale + g);
+    bench.run_frame(random, "overrun of scale " + scale, overrun);
+    bench.run_frame(random, "after overrun of scale " + scale, FrameOptions{});
+  }
 
   FrameOptions abort;
   abort.abort = true;

@@ -3,7 +3,9 @@ module tb_strip_rows;
   import kb_pkg::*;
 
   localparam int SCALE = 2;
-  localparam int PORT = 3;
+  localparam int STRIP = 1;
+  localparam int MEMBER = SCALE - STRIP;
+  localparam int FIRST_PORT = 2;
   localparam int DEPTH = strip_rows(SCALE);
   localparam int READERS = 1 + LATE_LANES;
   localparam int MAX_WIDTH_TB = 256;
@@ -28,38 +30,39 @@ module tb_strip_rows;
   logic model_write_valid = 1'b0;
   model_write_t model_write = '0;
 
-  // Producer of scale 2
-  logic pixel_valid [1];
-  pixel_t pixel [1];
-  row_t rows_written [1];
-  row_t keep_rows [2][1];
+  // Producer of scale 2, with scale 1 of the same strip idle
+  logic pixel_valid [2];
+  pixel_t pixel [2];
+  row_t rows_written [2];
+  row_t keep_rows [2][2];
   logic overrun;
   logic strip_done;
 
   initial begin
-    pixel_valid[0] = 1'b0;
-    pixel[0] = '0;
+    pixel_valid = '{1'b0, 1'b0};
+    pixel = '{'0, '0};
   end
 
-  // Strip 2 on crossbar port 3
-  logic strip_valid [1];
-  logic strip_ready [1];
-  tile_request_t strip_tile [1];
-  logic strip_response_valid [1];
-  tile_data_t strip_data [1];
+  // Strip 1 of scales 1 and 2 on crossbar ports 2 and 3, even and odd tile columns
+  logic strip_valid [2];
+  logic strip_ready [2];
+  tile_request_t strip_tile [2];
+  logic strip_response_valid [2];
+  tile_data_t strip_data [2];
   logic [STRIP_PORTS-1:0] port_valid;
   tile_request_t port_request [STRIP_PORTS];
   tile_data_t port_response [STRIP_PORTS];
 
-  assign strip_valid[0] = port_valid[PORT];
-  assign strip_tile[0] = port_request[PORT];
-
   always_comb begin
-    for (int p = 0; p < STRIP_PORTS; p++)
-      port_response[p] = (p == PORT) ? strip_data[0] : '0;
+    for (int p = 0; p < STRIP_PORTS; p++) port_response[p] = '0;
+    for (int r = 0; r < 2; r++) begin
+      strip_valid[r] = port_valid[FIRST_PORT + r];
+      strip_tile[r] = port_request[FIRST_PORT + r];
+      port_response[FIRST_PORT + r] = strip_data[r];
+    end
   end
 
-  kb_strip_buffer #(.SCALE(SCALE), .READERS(2)) strip (
+  kb_strip_buffer #(.SCALE(STRIP), .READERS(2)) strip (
     .clk,
     .rst,
     .frame_start,
@@ -129,7 +132,7 @@ module tb_strip_rows;
 
   always_comb begin
     for (int k = 0; k < SCALES; k++)
-      scanner_rows[k] = (k == SCALE) ? rows_written[0] : '0;
+      scanner_rows[k] = (k == SCALE) ? rows_written[MEMBER] : '0;
   end
 
   kb_scanner #(.FIRST_SCALE(1), .LAST_SCALE(SCALES - 1)) scanner (
@@ -230,8 +233,10 @@ module tb_strip_rows;
     .late_evaluations
   );
 
-  assign keep_rows[0][0] = scanner_keep[SCALE];
-  assign keep_rows[1][0] = late_keep[SCALE];
+  assign keep_rows[0][MEMBER] = scanner_keep[SCALE];
+  assign keep_rows[1][MEMBER] = late_keep[SCALE];
+  assign keep_rows[0][1 - MEMBER] = '0;
+  assign keep_rows[1][1 - MEMBER] = '0;
 
   // Lanes and tables
   logic [LATE_LANES-1:0] table_valid;
@@ -387,7 +392,7 @@ module tb_strip_rows;
   endfunction
 
   function automatic int min_keep();
-    return (int'(keep_rows[0][0]) < int'(keep_rows[1][0])) ? int'(keep_rows[0][0]) : int'(keep_rows[1][0]);
+    return (int'(keep_rows[0][MEMBER]) < int'(keep_rows[1][MEMBER])) ? int'(keep_rows[0][MEMBER]) : int'(keep_rows[1][MEMBER]);
   endfunction
 
   // Tile reads of scanner B (reader 0) and of lane l (reader 1 + l)
@@ -716,16 +721,16 @@ module tb_strip_rows;
 
   // Drive one pixel at the current negedge
   task automatic drive_pixel(input int row, input int column);
-    pixel_valid[0] = 1'b1;
-    pixel[0].luma = 8'(pixel_at(frame, row, column));
-    pixel[0].first_column = column == 0;
-    pixel[0].last_column = column == width - 1;
-    pixel[0].first_row = row == 0;
-    pixel[0].last_row = row == height - 1;
+    pixel_valid[MEMBER] = 1'b1;
+    pixel[MEMBER].luma = 8'(pixel_at(frame, row, column));
+    pixel[MEMBER].first_column = column == 0;
+    pixel[MEMBER].last_column = column == width - 1;
+    pixel[MEMBER].first_row = row == 0;
+    pixel[MEMBER].last_row = row == height - 1;
   endtask
 
   task automatic idle_pixel();
-    pixel_valid[0] = 1'b0;
+    pixel_valid[MEMBER] = 1'b0;
   endtask
 
   // Write one row, waiting first if the row would overrun and it is paced
@@ -834,10 +839,10 @@ module tb_strip_rows;
     $display("%s: survivor x %0d y %0d held at the scanner's output since cycle %0d", test_name, gate_x, y,
              gate_since);
     $display("%s: row %0d started at cycle %0d, scanner keep_row %0d, late keep_row %0d, %0d rows written",
-             test_name, y + DEPTH, started, scanner_keep_then, late_keep_then, rows_written[0]);
+             test_name, y + DEPTH, started, scanner_keep_then, late_keep_then, rows_written[MEMBER]);
     check(scanner_keep_then > y, $sformatf("set-up: the scanner had released row %0d (keep_row %0d)", y,
                                            scanner_keep_then));
-    check(int'(rows_written[0]) == y + DEPTH, $sformatf("set-up: rows 0 to %0d written before row %0d", y + DEPTH - 1,
+    check(int'(rows_written[MEMBER]) == y + DEPTH, $sformatf("set-up: rows 0 to %0d written before row %0d", y + DEPTH - 1,
                                                         y + DEPTH));
     write_row(y + DEPTH, 1'b0);
     repeat (4) @(negedge clk);
