@@ -75,7 +75,7 @@ module kb_pyramid
       assign response[FIRST_PORT + p] = port_response[p];
     end
 
-    kb_strip_buffer #(.SCALE(s), .READERS(1)) strip (
+    kb_strip_buffer #(.SCALE(s), .MEMBERS(GROUP), .READERS(1)) strip (
       .clk,
       .rst,
       .frame_start,

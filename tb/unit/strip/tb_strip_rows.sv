@@ -62,7 +62,7 @@ module tb_strip_rows;
     end
   end
 
-  kb_strip_buffer #(.SCALE(STRIP), .READERS(2)) strip (
+  kb_strip_buffer #(.SCALE(STRIP), .MEMBERS(2), .READERS(2)) strip (
     .clk,
     .rst,
     .frame_start,
