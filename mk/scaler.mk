@@ -99,23 +99,44 @@ strip-full: $(STRIP_TBS)
 	  $(SCALER_BUILD)/strip$$scale/tb_strip full 11 || status=1; \
 	done; exit $$status
 
-# The strip testbench must fail on the group strip when a lane reads its last
-# span from the span's own block instead of the shared bank's block.
+# The strip testbench must fail on a copy of the strip with each planted bug: a
+# group strip whose lane reads its last span from the span's own block instead
+# of the shared bank's block, a strip that writes each tile to the region of bit
+# 1 of its tile column, a pair strip that reads scale 2 from the slots of scale
+# 1, a pair strip that reads the folded bands of scale 2 by the wrong bit, and
+# one that keeps scale 2 to the 64 rows of the strip in the overrun rule.
 STRIP_PLANTED := $(SCALER_BUILD)/strip-planted
-$(STRIP_PLANTED)/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
-	@mkdir -p $(STRIP_PLANTED)
-	sed 's/wrapped ? own_span : block_t.(span)/block_t'"'"'(span)/' rtl/engine/kb_strip_buffer.sv > $(STRIP_PLANTED)/kb_strip_buffer.sv
-	@cmp -s rtl/engine/kb_strip_buffer.sv $(STRIP_PLANTED)/kb_strip_buffer.sv && { echo "strip-planted: FAIL: bug not planted"; exit 1; } || true
-	$(SCALER_VERILATOR) -GSCALE=5 -CFLAGS "-DSTRIP_SCALE=5 -DSTRIP_MEMBERS=4" --top-module kb_strip_buffer \
-	  -Mdir $(STRIP_PLANTED)/obj -o $(abspath $@) \
-	  rtl/pkg/kb_pkg.sv $(STRIP_PLANTED)/kb_strip_buffer.sv $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(STRIP_PLANTED)/build.log 2>&1 \
-	  || (tail -30 $(STRIP_PLANTED)/build.log; exit 1)
+STRIP_FAULTS := shared-span region-bit member-select fold-band member-depth
+STRIP_FAULT_STRIP_shared-span := 5
+STRIP_FAULT_STRIP_region-bit := 0
+STRIP_FAULT_STRIP_member-select := 1
+STRIP_FAULT_STRIP_fold-band := 1
+STRIP_FAULT_STRIP_member-depth := 1
+STRIP_FAULT_EDIT_shared-span := sed 's/wrapped ? own_span : block_t.(span)/block_t'"'"'(span)/'
+STRIP_FAULT_EDIT_region-bit := sed 's/place_region\[p\] <= PORTS == 1 || tile\[0\] == 1.(p);/place_region[p] <= PORTS == 1 || tile[1] == 1'"'"'(p);/'
+STRIP_FAULT_EDIT_member-select := sed 's/if (request\[p\]\[19:16\] == scale_t.(SCALE + g)) begin/if (request[p][19:16] == scale_t'"'"'(SCALE + g + 1)) begin/'
+STRIP_FAULT_EDIT_fold-band := sed 's/band = band_of(request\[p\]\[1\],/band = band_of(request[p][2],/'
+STRIP_FAULT_EDIT_member-depth := sed 's/distance\[9:MEMBER_DEPTH_BITS\] || &distance\[MEMBER_DEPTH_BITS-1:0\]/distance[9:DEPTH_BITS] || \&distance[DEPTH_BITS-1:0]/'
 
-strip-planted: $(STRIP_PLANTED)/tb_strip
-	@echo "strip-planted: running the group strip testbench with the shared-bank span bug"
-	@if $(STRIP_PLANTED)/tb_strip short 1 > $(STRIP_PLANTED)/run.log 2>&1; then \
-	  echo "strip-planted: FAIL: the planted bug was not caught"; exit 1; \
-	else echo "strip-planted: the planted bug was caught ($$(tail -n 1 $(STRIP_PLANTED)/run.log | sed 's/.*, //'))"; fi
+$(STRIP_PLANTED)/%/tb_strip: $(STRIP_RTL) tb/unit/strip/tb_strip.cpp mk/scaler.mk
+	@mkdir -p $(@D)
+	$(STRIP_FAULT_EDIT_$*) rtl/engine/kb_strip_buffer.sv > $(@D)/kb_strip_buffer.sv
+	@cmp -s rtl/engine/kb_strip_buffer.sv $(@D)/kb_strip_buffer.sv && { echo "strip-planted: FAIL: $* not planted"; exit 1; } || true
+	$(SCALER_VERILATOR) -GSCALE=$(STRIP_FAULT_STRIP_$*) \
+	  -CFLAGS "-DSTRIP_SCALE=$(STRIP_FAULT_STRIP_$*) -DSTRIP_MEMBERS=$(STRIP_MEMBERS_$(STRIP_FAULT_STRIP_$*))" \
+	  --top-module kb_strip_buffer -Mdir $(@D)/obj -o $(abspath $@) \
+	  rtl/pkg/kb_pkg.sv $(@D)/kb_strip_buffer.sv $(CURDIR)/tb/unit/strip/tb_strip.cpp >$(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; exit 1)
+
+strip-planted: $(foreach fault,$(STRIP_FAULTS),$(STRIP_PLANTED)/$(fault)/tb_strip)
+	@status=0; for fault in $(STRIP_FAULTS); do \
+	  echo "strip-planted: $$fault"; \
+	  if $(STRIP_PLANTED)/$$fault/tb_strip short 1 > $(STRIP_PLANTED)/$$fault/run.log 2>&1; then \
+	    echo "strip-planted: $$fault: FAIL: the planted bug was not caught"; status=1; \
+	  elif ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(STRIP_PLANTED)/$$fault/run.log; then \
+	    echo "strip-planted: $$fault: FAIL: the run ended without a result line"; status=1; \
+	  else echo "strip-planted: $$fault: caught ($$(tail -n 1 $(STRIP_PLANTED)/$$fault/run.log))"; fi; \
+	done; exit $$status
 
 # Scaler chain feeding every strip, with a reader on every port
 PYRAMID_TB := $(SCALER_BUILD)/pyramid/tb_pyramid

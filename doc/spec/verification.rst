@@ -715,23 +715,68 @@ With the engine replaced by an idle stand-in, the rest of ``kb_top``
 elaborates and the bench passes: 121,247 checks, no failure, and ``ID``
 reads 0x4B420001.
 
-Crossbar and late lane unit tests
----------------------------------
+Crossbar, strip and late lane unit tests
+----------------------------------------
 
 Crossbar
 ~~~~~~~~
 
 The crossbar test runs ``kb_strip_crossbar`` under Verilator with traffic on
-all nine reader ports and answers every strip request with a tile made from
-its port and fields. A reference arbiter, written from the crossbar's
-"Arbitration" subsection, gives the expected ``*_request_ready`` of every
-reader in every cycle. It applies rules 1 to 3, the port owners, and rule 4
-with a service order for each group that starts ascending after reset. The
-strip requests and the responses are checked against the reference's
-grants, and the invariants (one lane of a group and one request on a port
-accepted in a cycle, a response exactly ``TILE_LATENCY`` cycles after its
-request, the tile on every lane of the bus) are checked from the outputs
-alone.
+both scanner ports and every lane port. The harness reports ``LATE_LANES``
+from ``kb_pkg``, and the test forms the lane groups, their service orders and
+both bounds from that count, group 0 being lanes 0 to 3 and group 1 lanes 4
+to 7. A reference port map, written from the table of "Strip ports", routes
+a request by its scale and the low bit of its tile column. The test answers a
+strip request only when the port's region holds the tile (scale 0 on ports 0
+and 1, scales 1 and 2 on ports 2 and 3, scales 3 and 4 on ports 4 and 5,
+each by parity, and scales 5 to 8 on port 6), with a tile made from the
+strip, the region and the request. A request presented on any other port
+gets noise, so a response is right only when its request reached the region
+that holds it and the tile came back to the reader that asked.
+
+A reference arbiter, written from the crossbar's "Arbitration" subsection,
+gives the expected ``*_request_ready`` of every reader in every cycle. It
+applies rules 1 to 3, the port owners, and rule 4 with a service order for
+each group that starts ascending after reset. The strip requests and the
+responses are checked against the reference's grants, and the invariants
+(one lane of a group and one request on a port accepted in a cycle, ready
+only for a port the reader may take, a response exactly ``TILE_LATENCY``
+cycles after its request, the tile on every lane of the bus) are checked
+from the outputs alone.
+
+Three directed cases run before the random phases and check the port map by
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - Map sweep
+     - Scanner A, scanner B and a lane each ask alone for every scale from
+       0 to 15 with an even and an odd tile column
+     - The request is accepted exactly when its reader may take the port
+       (scale 0 for scanner A, 1 to 8 for scanner B, 0 to 8 for a lane). The
+       next cycle shows it on that port and no other, and 4 cycles after
+       acceptance the reader gets the tile of the right strip and region
+   * - Scanner A walk
+     - Scanner A asks for tile columns 0 to 159 of a row, one a cycle, while
+       lanes 0 and 1 keep asking for scale 0 at random columns
+     - Scanner A is accepted in every cycle, and column *u* goes to port
+       *u* mod 2. No lane is accepted on scanner A's port, and lanes are
+       accepted on the other one
+   * - Scale pairs
+     - For each of scales 0 to 4, eight times: the scale's scanner and a
+       lane on the two parities, both on one parity, two lanes of one group
+       on the two parities and, with two groups, one lane of each group on
+       the two parities
+     - A scanner and a lane on different parities are accepted in the same
+       cycle. On the same parity the scanner wins and the lane follows in the
+       next free cycle of the port. Two lanes of one group are accepted in
+       consecutive cycles, because the bus carries one tile a cycle, and two
+       lanes of different groups in the same cycle. Every tile comes back
+       from its own port
 
 The test also holds the crossbar to the two bounds of that subsection. A
 monitor counts, for every lane, the cycles in which the lane is a candidate
@@ -739,9 +784,9 @@ by rules 1 to 3 and is not accepted, and clears the count when the lane is
 accepted and during reset. The monitor follows the port owners from the
 crossbar's own grants rather than from the reference, so that a wrong grant
 cannot hide in the reference's state. In every phase the count must never
-exceed 3 for lanes 0 to 3 or 2 for lanes 4 to 6. In the two timed phases
-below, every lane request is also timed from its first cycle to its
-acceptance.
+exceed the number of other lanes in the group, 3 with four lanes. In the two
+timed phases below, every lane request is also timed from its first cycle
+to its acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +801,8 @@ acceptance.
      - Most lane requests on ports 0 and 1, held until accepted
      -
    * - Lanes on one port
-     - Most lane requests on port 4, held until accepted
+     - Most lane requests on port 4 (scales 3 and 4, even tile columns),
+       held until accepted
      -
    * - Scanners free each port once in 8 cycles
      - Each scanner stays on one of its own ports for at most 7 cycles in a
@@ -765,12 +811,13 @@ acceptance.
        to a port marked in ``TWO_CYCLE_PORTS``
      - The scanners leave each port free once in every *F* = 8 cycles, and
        every lane is accepted within *n*\ :sub:`g` (*n*\ :sub:`h` + 1) *F*
-       + 2 (*n*\ :sub:`g` - 1) cycles of its first request, 134 for lanes 0
-       to 3 and 124 for lanes 4 to 6
+       + 2 (*n*\ :sub:`g` - 1) cycles of its first request, 38 with four
+       lanes in group 0 and none in group 1
    * - Review case D1
      - Scanner A on port 0 in 7 of every 8 cycles, lane 0 on port 0 holding
        its request, lanes 2 and 3 on port 2 in every cycle, lane 1 idle,
-       scanner B and lanes 4 to 6 on ports 3 and 4
+       scanner B and any lanes from 4 on ports 3 and 4. It needs at least
+       four lanes
      - Lane 0 is accepted in one of its first 3 free cycles of port 0 and
        within 24 cycles of its request
    * - Short resets, reset in mid-traffic
@@ -778,9 +825,12 @@ acceptance.
      -
 
 The timed phases start with no request in flight. A run fails unless every
-rule was exercised, among them a lane passed in 3 candidate cycles in
-group 0 and in 2 in group 1, a candidate served ahead of a lower-numbered
-one, and a lane without a request keeping its place ahead of the served one.
+rule was exercised, among them a lane passed in as many candidate cycles as
+its group has other lanes, a candidate served ahead of a lower-numbered one,
+a lane without a request keeping its place ahead of the served one, both
+parities of one scale taken in one cycle and a scanner and a lane on one
+scale taken in one cycle. The rules of the port owners and of two groups
+served in a cycle are required only when group 1 has lanes.
 The test prints the most candidate cycles passed for each lane after every
 phase, and the longest waits after the timed ones. You can run one seed by
 hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
@@ -792,8 +842,10 @@ hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
    * - Target
      - Action
    * - ``crossbar-test``
-     - Seed 1 with 20,000 cycles a phase, once as built and once with ports
-       5 and 6 taking two cycles a tile (CI)
+     - Seed 1 with 20,000 cycles a phase, once as built, once with ports
+       5 and 6 taking two cycles a tile, and once each with 2 and 7 lanes
+       (CI). The lane counts are set in a copy of ``kb_pkg`` under
+       ``build/``
    * - ``crossbar-planted``
      - Builds the test on a copy of the crossbar for each row of
        ``tb/unit/crossbar/planted.txt`` and requires every run to fail.
@@ -805,7 +857,101 @@ hand with ``build/scanner/crossbar/crossbar_test SEED CYCLES``, where
 The planted faults on the service order are a group whose order never
 changes (``served-stays``), a group that takes its last candidate in the
 order instead of the first (``last-candidate``) and group 1's order reset
-to descending lane numbers (``order-reset-reversed``).
+to descending lane numbers (``order-reset-reversed``). A row whose last
+field is ``crossbar_lanes7`` builds the test with 7 lanes in a copy of
+``kb_pkg``. The faults of the port owners and of group 1 use it, because
+with four lanes group 1 is empty and its logic cannot be seen.
+
+The faults of the port map are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+   * - ``lane-parity-ignored``
+     - A lane request goes to the even port of its scale whatever its tile
+       column
+   * - ``scanner-a-parity-ignored``
+     - Scanner A's requests all go to port 0
+   * - ``scale-2-ports-swapped``
+     - Scale 2 takes port 3 for even tile columns and port 2 for odd ones
+   * - ``scale-4-own-port``
+     - Scale 4 goes to port 6 instead of sharing ports 4 and 5 with scale 3
+   * - ``scanner-a-return-swapped``
+     - Scanner A takes its tile from the other port of the pair
+   * - ``bus-return-other-region``
+     - The lane bus takes the tile of port 3 for a request served on port 2
+   * - ``scanner-a-one-port``
+     - Scanner A owns port 0 only, so its odd tile columns are refused
+   * - ``scanner-a-holds-pair``
+     - A request of scanner A keeps the lanes off both scale 0 ports
+   * - ``bus-idle-after-grant``
+     - A group accepts no lane in the cycle after it accepted one
+   * - ``group-1-yields-everywhere``
+     - Group 1 takes no port while group 0 requests any port (7 lanes)
+
+Every port has one strip source (section "Strip ports"), so the crossbar
+has no select between two strips. The select between the two scales of a
+pair strip is in the strip buffer and is planted there (``member-select``
+under "Strip buffers").
+
+Strip buffers
+~~~~~~~~~~~~~
+
+``make strip-test`` builds ``tb/unit/strip/tb_strip.cpp`` once for each
+strip buffer of the engine, with its default members: strip 0 (scale 0),
+strip 1 (scales 1 and 2), strip 3 (scales 3 and 4) and strip 5 (scales 5
+to 8). The testbench checks the member and port counts of the build at
+compile time. It writes random frames with random widths, heights and pixel
+gaps, moves the keep rows behind the writer and compares every held byte of
+every tile it reads, 2 cycles after the request. Each scale keeps its own
+``strip_rows`` depth, so scale 2 is held to 32 rows in the 64-row strip 1.
+
+Strips 0, 1 and 3 have two ports. Port *r* is asked only for tile columns
+whose low bit is *r*, and every byte must come from that tile column in
+scale coordinates. A frame that reads tiles must read both regions. A strip
+that placed a tile in the other region, or read the wrong member's slots,
+returns bytes of another tile and fails the comparison.
+
+The overrun frame runs once for each member alone, with the keep rows held
+at 0, and requires ``overrun`` exactly with the first pixel of the row at the
+member's depth. Row counts must never run ahead of the writer, and a row is
+counted exactly 4 cycles after its last pixel in strip 0 and no sooner in the
+others, where the write queue adds a wait. ``make pyramid-test`` runs the
+scaler chain into the four strips with a reader on each of the 7 ports,
+port *p* < 6 on the parity *p* mod 2 of its pair of scales.
+
+``make strip-directed`` runs the strip-row directed tests with scale 2 in
+strip 1, read through crossbar ports 2 and 3, and scale 1 idle.
+
+``make strip-planted`` builds the testbench on a copy of the strip buffer
+for each planted fault and requires every run to end with failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Strip
+     - Planted bug
+   * - ``shared-span``
+     - 5
+     - A lane reads its last span from the span's own block instead of the
+       shared bank's block
+   * - ``region-bit``
+     - 0
+     - A tile is written to the region of bit 1 of its tile column
+   * - ``member-select``
+     - 1
+     - A request of scale 2 reads the slots of scale 1
+   * - ``fold-band``
+     - 1
+     - The folded bands of scale 2 are picked by bit 2 of the tile column
+       instead of bit 1
+   * - ``member-depth``
+     - 1
+     - The overrun rule holds scale 2 to the 64 rows of the strip instead
+       of its own 32
 
 Late lane
 ~~~~~~~~~

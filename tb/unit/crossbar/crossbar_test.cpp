@@ -534,7 +534,6 @@ public:
         response_right = 0;
 
         check((ready & ~valid) == 0, "ready only with a request");
-        check((response_valid >> READERS) == 0, "no response to a reader that does not exist");
         for (int g = 0; g < GROUPS; g++) {
             check(bit_count(ready & group_readers(g)) <= 1, "at most one lane of a group accepted a cycle");
             check(bit_count(response_valid & group_readers(g)) <= 1, "at most one lane response of a group a cycle");

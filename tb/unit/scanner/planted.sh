@@ -27,15 +27,28 @@ while read -r line; do
   fi
   sources=""
   case $test in
-    crossbar) sources="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv" ;;
+    crossbar|crossbar_lanes*) sources="rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine/kb_strip_crossbar.sv" ;;
     scanner_a|scanner_b) sources="$scanner_rtl" ;;
   esac
   sources=$(echo "$sources" | sed "s#$file#$work/$(basename "$file")#")
 
+  # Build crossbar_lanesN with N lanes in a copy of the package, for faults
+  # that only a second lane group can show.
+  if [ "${test#crossbar_lanes}" != "$test" ]; then
+    lanes=${test#crossbar_lanes}
+    sed "s/localparam int LATE_LANES = [0-9]*;/localparam int LATE_LANES = $lanes;/" rtl/pkg/kb_pkg.sv > "$work/kb_pkg.sv"
+    if ! grep -q "localparam int LATE_LANES = $lanes;" "$work/kb_pkg.sv"; then
+      echo "scanner-planted: $unit: FAIL: LATE_LANES not set to $lanes"
+      missed=$((missed + 1))
+      continue
+    fi
+    sources=$(echo "$sources" | sed "s#rtl/pkg/kb_pkg.sv#$work/kb_pkg.sv#")
+  fi
+
   # build and run the test on the copy
   echo "scanner-planted: $unit: building the $test test with the bug"
   case $test in
-    crossbar)
+    crossbar|crossbar_lanes*)
       $verilate --top-module crossbar_harness --prefix Vcrossbar_harness -Mdir "$work/obj" -o test \
         tb/unit/scanner/kb_pkg.vlt $sources tb/unit/crossbar/crossbar_harness.sv "$PWD/tb/unit/crossbar/crossbar_test.cpp" > "$work/build.log" 2>&1
       run="$work/obj/test 1 5000" ;;

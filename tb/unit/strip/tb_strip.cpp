@@ -340,7 +340,7 @@ class Bench {
     check(latency_errors == 0, name + ": " + std::to_string(latency_errors) + " responses off the fixed latency");
     check(rows_errors == 0, name + ": " + std::to_string(rows_errors) + " cycles with rows_written out of order");
     check(row_latency_errors == 0, name + ": " + std::to_string(row_latency_errors) +
-                                       " rows counted off the fixed delay");
+                                       " rows counted off their delay after the last pixel");
     if (options.keep_zero) {
       check(overrun_early == 0, name + ": no overrun before row " + std::to_string(depth(tested)) + " of scale " +
                                     std::to_string(kScale + tested));
@@ -371,8 +371,8 @@ int main(int argc, char** argv) {
   bool full = argc > 1 && std::string(argv[1]) == "full";
   unsigned seed = argc > 2 ? unsigned(std::strtoul(argv[2], nullptr, 0)) : 1u;
   std::mt19937 random(seed + kScale);
-  std::printf("tb_strip: strip %d, scales %d to %d, %d ports, seed %u, %s run\n", kScale, kScale, kScale + kGroup - 1,
-              kPorts, seed, full ? "full" : "short");
+  std::printf("tb_strip: strip %d, scales %d to %d, %d port%s, seed %u, %s run\n", kScale, kScale, kScale + kGroup - 1,
+              kPorts, kPorts == 1 ? "" : "s", seed, full ? "full" : "short");
   Bench bench;
 
   int frames = full ? 40 : 5;
