@@ -976,6 +976,43 @@ and requires it to fail.
 Unit test results
 ~~~~~~~~~~~~~~~~~
 
+The runs of the parity port map below are on the RTL of commit 6f35c27,
+with four lanes in ``kb_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make crossbar-test``
+     - 4,783,935 passed, 0 failed as built, 4,538,079 with two-cycle ports,
+       3,909,152 with 2 lanes and 5,262,765 with 7 lanes, 0 failed in each.
+       With four lanes at most 3 candidate cycles passed, the longest wait
+       of the timed phase 31 cycles (bound 38), and lane 0 of case D1
+       accepted within 7 cycles
+   * - ``crossbar_test 2 400000``
+     - 95,013,482 passed, 0 failed
+   * - ``make crossbar-planted``
+     - 16 of 17 rows caught. ``lane-valid-ignored`` is not planted, because
+       its expression no longer matches the crossbar
+   * - ``make strip-test``, ``make strip-full``
+     - 71, 98, 98 and 150 passed for strips 0, 1, 3 and 5, and 351, 413,
+       413 and 500 in the full run, 0 failed
+   * - ``make strip-planted``
+     - 5 of 5 faults caught
+   * - ``make pyramid-test``, ``make strip-directed``
+     - 65 passed, 0 failed, and all five directed tests pass
+
+On the RTL of commit 7a4f4ec, with the old port map, the same crossbar test
+gives 3,734,232 passed and 832,670 failed, and every directed case fails.
+Strip 0 gives 62 passed and 9 failed, because port 1 is asked for odd tile
+columns below 80, which the old map keeps in the region of port 0. Strips 1 and 3 do not build, since their
+strip buffers have one member and one port, and strip 5 passes. With 8 lanes
+in a copy of ``kb_pkg`` the crossbar of 6f35c27 gives 5,307,374 passed and
+140,539 failed. Lane 7 then shares input 7 of the request select with the
+port's scanner, and the select of "Strip ports" has inputs for lanes 0 to 6
+only, so 8 lanes are not run in CI.
+
 The runs below are on the RTL of commit 1f5d088. The previous crossbar and
 lane are the files of commit 47c48e5, built with the same testbenches.
 
