@@ -23,7 +23,7 @@ probe-check: tools/set_lanes.py rtl/pkg/kb_pkg.sv
 	@echo "probe-check: a file without LATE_LANES must fail"
 	@if $(PY) tools/set_lanes.py rtl/engine/kb_grouping.sv $(BUILD)/probe-check/bad.sv --lanes 3; then \
 	  echo "probe-check: FAIL, the file without LATE_LANES passed"; exit 1; fi
-	@echo "probe-check: nine lanes must fail"
-	@if $(PY) tools/set_lanes.py rtl/pkg/kb_pkg.sv $(BUILD)/probe-check/bad.sv --lanes 9; then \
-	  echo "probe-check: FAIL, nine lanes passed"; exit 1; fi
+	@echo "probe-check: eight lanes must fail"
+	@if $(PY) tools/set_lanes.py rtl/pkg/kb_pkg.sv $(BUILD)/probe-check/bad.sv --lanes 8; then \
+	  echo "probe-check: FAIL, eight lanes passed"; exit 1; fi
 	@echo "probe-check: 3 passed, 0 failed"

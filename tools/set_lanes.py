@@ -14,9 +14,9 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     args = parser.parse_args()
 
-    # the crossbar and the late tables take 2 to 8 lanes
-    if not 2 <= args.lanes <= 8:
-        sys.exit(f"set_lanes: FAIL: {args.lanes} lanes, expected 2 to 8")
+    # the late tables take 2 lanes or more and the crossbar 7 at most
+    if not 2 <= args.lanes <= 7:
+        sys.exit(f"set_lanes: FAIL: {args.lanes} lanes, expected 2 to 7")
     text = open(args.package).read()
     found = LINE.findall(text)
     if len(found) != 1:

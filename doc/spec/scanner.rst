@@ -5,8 +5,8 @@ The crossbar (``kb_strip_crossbar``, engine clock) connects the seven strip
 ports to six readers: scanner A, scanner B and the four late lanes
 (``LATE_LANES``). Every response carries one whole tile (``tile_data_t``, 256
 bits). Each scanner has its own return path. The lanes share one return bus.
-The crossbar is written for up to eight lanes in groups of four
-(``LANE_BUS_LANES``), lanes 0 to 3 on bus 0 and lanes 4 to 7 on bus 1, and
+The crossbar is written for up to seven lanes in groups of four
+(``LANE_BUS_LANES``), lanes 0 to 3 on bus 0 and lanes 4 to 6 on bus 1, and
 with four lanes bus 1 and group 1 are empty. A bus carries one tile a cycle,
 so the crossbar accepts at most one request of each lane group in a cycle. A port serves one request per cycle. A port
 that is marked in ``PORT_TWO_CYCLES`` serves one every second cycle, for a
@@ -175,7 +175,7 @@ Arbitration
 ~~~~~~~~~~~
 
 In every cycle the crossbar serves the scanners first and then at most one
-lane of each group. Group 0 is lanes 0 to 3 and group 1 is lanes 4 to 7, if
+lane of each group. Group 0 is lanes 0 to 3 and group 1 is lanes 4 to 6, if
 there are any. A
 lane requests port *p* when its ``lane_request_valid`` is high and the scale
 and tile column of its request select *p*, whether or not the port is free.

@@ -40,9 +40,10 @@ module kb_strip_crossbar
   // lanes 0 to 3 share bus 0 and any further lanes share bus 1
   localparam int BUS_1_FIRST = LANE_BUS_LANES;
 
-  if (TILE_LATENCY != STRIP_LATENCY + 2 || LATE_LANES < 1 || LATE_LANES > 2 * LANE_BUS_LANES
+  // The port request select has eight inputs, lanes 0 to 6 and the scanner.
+  if (TILE_LATENCY != STRIP_LATENCY + 2 || LATE_LANES < 1 || LATE_LANES > 7
       || LANE_BUS_LANES != 4 || STRIP_PORTS != 7) begin : g_size_check
-    $error("the crossbar is built for 1 to 8 lanes in buses of 4, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
+    $error("the crossbar is built for 1 to 7 lanes in buses of 4, 7 ports and TILE_LATENCY = STRIP_LATENCY + 2");
   end
 
   // route by the scale and the parity of the tile column

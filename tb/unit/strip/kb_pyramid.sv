@@ -38,12 +38,17 @@ module kb_pyramid
     .frame_done(scaler_done)
   );
 
-  // strips of scale 0, scales 1 and 2, scales 3 and 4, and scales 5 to 8
-  for (genvar s = 0; s < 4; s++) begin : g_strip
-    localparam int FIRST = s == 0 ? 0 : 2 * s - 1;
-    localparam int GROUP = s == 3 ? 4 : s == 0 ? 1 : 2;
-    localparam int PORTS = s == 3 ? 1 : 2;
-    localparam int FIRST_PORT = 2 * s;
+  // Strip 0 holds scale 0, strip 1 scales 1 and 2, strip 3 scales 3 and 4 and
+  // strip 5 scales 5 to 8. Strips 0, 1 and 3 read even tile columns on their
+  // first port and odd ones on the second.
+  localparam int STRIP_FIRST [4] = '{0, 1, 3, 5};
+  localparam int STRIP_MEMBERS [4] = '{1, 2, 2, 4};
+
+  for (genvar i = 0; i < 4; i++) begin : g_strip
+    localparam int s = STRIP_FIRST[i];
+    localparam int GROUP = STRIP_MEMBERS[i];
+    localparam int PORTS = s == 5 ? 1 : 2;
+    localparam int FIRST_PORT = 2 * i;
 
     logic valid [GROUP];
     pixel_t pixel [GROUP];
@@ -56,10 +61,10 @@ module kb_pyramid
     tile_data_t port_response [PORTS];
 
     for (genvar g = 0; g < GROUP; g++) begin : g_member
-      assign valid[g] = scale_valid[FIRST + g];
-      assign pixel[g] = scale_pixel[FIRST + g];
-      assign keep[0][g] = keep_row[FIRST + g];
-      assign rows_written[FIRST + g] = written[g];
+      assign valid[g] = scale_valid[s + g];
+      assign pixel[g] = scale_pixel[s + g];
+      assign keep[0][g] = keep_row[s + g];
+      assign rows_written[s + g] = written[g];
     end
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -70,7 +75,7 @@ module kb_pyramid
       assign response[FIRST_PORT + p] = port_response[p];
     end
 
-    kb_strip_buffer #(.SCALE(FIRST), .MEMBERS(GROUP), .READERS(1)) strip (
+    kb_strip_buffer #(.SCALE(s), .MEMBERS(GROUP), .READERS(1)) strip (
       .clk,
       .rst,
       .frame_start,
@@ -80,8 +85,8 @@ module kb_pyramid
       .pixel(pixel),
       .rows_written(written),
       .keep_row(keep),
-      .overrun(overrun[s]),
-      .frame_done(strip_done[s]),
+      .overrun(overrun[i]),
+      .frame_done(strip_done[i]),
       .request_valid(port_valid),
       .request_ready(port_ready),
       .request(port_request),
