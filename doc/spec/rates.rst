@@ -6,8 +6,20 @@ at 74.25 MHz in 1,250,000 engine cycles. An input line is 1,666.7 engine
 cycles, the 720 active lines take 1,200,000 and the 20-line gap after them
 takes 33,333. Early stages 0 to 7 are evaluated by two scanners at a cost
 that does not depend on the cascade. Stages 8 and later are evaluated by
-seven late lanes, whose load depends on how many windows survive stage 7
-and for how long. The model figures come from the engine cycle model in
+four late lanes, whose load depends on how many windows survive stage 7
+and for how long.
+
+The design had seven late lanes until the whole design failed to route at
+89% of the device (review case F1). It now has four lanes on one lane bus,
+and the strip ports are split by tile column parity so that a scanner holds
+a port for one tile column at a time. In the cycle model (run record *A
+leaner late side, in the cycle model*, run ``all-pairs-lanes-4``) that
+arrangement carries the two tuned cascades at 5 evaluations a window, with
+tails of 12.5 lines (``plan``) and 13.0 lines (``targets``) against 15.8
+allowed. It withholds ``split-100`` (201.8 lines) and every heavier scenario
+that must be carried, so the requirement to carry every frame that averages
+5 is not met (README known issues). Where the sections below give figures
+for seven lanes, they come from the studies that led to this choice. The model figures come from the engine cycle model in
 ``cyclemodel/`` as committed in 48eaa7c, run with the commands named beside
 each table.
 
