@@ -7,7 +7,7 @@ LATE_CHECK := tb/unit/late/check_run.sh
 LATE_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O2"
 
-LATE_LANE_RTL := $(LATE_PKG) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv
+LATE_LANE_RTL := $(LATE_PKG) rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv
 LATE_TABLES_RTL := $(LATE_PKG) rtl/engine/kb_late_tables.sv
 LATE_SCHEDULER_RTL := $(LATE_PKG) rtl/engine/kb_segment_scheduler.sv
 
@@ -35,7 +35,7 @@ LATE_INPUTS_band := rtl/engine/kb_late_band.sv tb/unit/late/kb_late_band32_refer
 LATE_INPUTS_band_ring := tb/unit/late/kb_late_band32_reference.sv tb/unit/late/tb_late_band32.sv
 LATE_INPUTS_lockstep := $(LATE_LANE_RTL) tb/unit/late/kb_late_band_reference.sv \
   tb/unit/late/kb_late_lane_reference.sv tb/unit/late/tb_late_lane_lockstep.sv
-LATE_INPUTS_lint := $(LATE_PKG) $(LATE_LINT) rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv \
+LATE_INPUTS_lint := $(LATE_PKG) $(LATE_LINT) rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv rtl/engine/kb_late_band.sv rtl/engine/kb_late_lane.sv \
   rtl/engine/kb_late_tables.sv rtl/engine/kb_segment_scheduler.sv
 LATE_INPUTS_ooc_lane := $(LATE_LANE_RTL) tb/unit/late/late_lane_timing.sv
 LATE_INPUTS_ooc_tables := $(LATE_TABLES_RTL) tb/unit/late/late_tables_timing.sv
@@ -105,7 +105,7 @@ $(LATE_PLANTED)/lane/Vtb_late_lane: $(LATE_BUILD)/lane.hash
 	  rtl/engine/kb_late_band.sv > $(@D)/kb_late_band.sv
 	! cmp -s rtl/engine/kb_late_band.sv $(@D)/kb_late_band.sv
 	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) $(@D)/kb_late_band.sv \
-	  rtl/engine/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
+	  rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv rtl/engine/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
 
 # Plant a ring one tile column too long, which overwrites a column still in use
 $(LATE_PLANTED)/ring/Vtb_late_lane: $(LATE_BUILD)/lane.hash
@@ -113,7 +113,7 @@ $(LATE_PLANTED)/ring/Vtb_late_lane: $(LATE_BUILD)/lane.hash
 	sed "s/ring_end <= 4'd4;/ring_end <= 4'd5;/" rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
 	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
 	$(LATE_SIM) --top-module tb_late_lane -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
-	  $(@D)/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
+	  rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv $(@D)/kb_late_lane.sv tb/unit/late/tb_late_lane.sv
 
 $(LATE_PLANTED)/tables/Vtb_late_tables: $(LATE_BUILD)/tables.hash
 	@mkdir -p $(@D)
@@ -161,7 +161,7 @@ $(LATE_PLANTED)/lockstep/Vtb_late_lane_lockstep: $(LATE_BUILD)/lockstep.hash
 	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
 	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
 	$(LATE_SIM) --top-module tb_late_lane_lockstep -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
-	  $(@D)/kb_late_lane.sv tb/unit/late/kb_late_band_reference.sv tb/unit/late/kb_late_lane_reference.sv \
+	  rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv $(@D)/kb_late_lane.sv tb/unit/late/kb_late_band_reference.sv tb/unit/late/kb_late_lane_reference.sv \
 	  tb/unit/late/tb_late_lane_lockstep.sv
 
 # Plant a lane that keeps the windows of a frame of 8 stages or less and loads their band
@@ -171,7 +171,7 @@ $(LATE_PLANTED)/early/Vtb_late_ring: $(LATE_BUILD)/ring.hash
 	  rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
 	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
 	$(LATE_SIM) --top-module tb_late_ring -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
-	  $(@D)/kb_late_lane.sv tb/unit/late/tb_late_ring.sv
+	  rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv $(@D)/kb_late_lane.sv tb/unit/late/tb_late_ring.sv
 
 late-planted: $(LATE_PLANTED)/lane/Vtb_late_lane $(LATE_PLANTED)/ring/Vtb_late_lane \
               $(LATE_PLANTED)/early/Vtb_late_ring $(LATE_PLANTED)/tables/Vtb_late_tables \
@@ -295,7 +295,7 @@ $(LATE_DIRECTED_PLANTED)/%/Vtb_late_directed: $(LATE_BUILD)/directed.hash
 	$(LATE_PLANT_$*) rtl/engine/kb_late_lane.sv > $(@D)/kb_late_lane.sv
 	! cmp -s rtl/engine/kb_late_lane.sv $(@D)/kb_late_lane.sv
 	$(LATE_SIM) --top-module tb_late_directed -Mdir $(@D) $(LATE_PKG) rtl/engine/kb_late_band.sv \
-	  $(@D)/kb_late_lane.sv rtl/engine/kb_late_tables.sv tb/unit/late/tb_late_directed.sv
+	  rtl/engine/kb_scanner_select.sv rtl/engine/kb_scanner_pick.sv $(@D)/kb_late_lane.sv rtl/engine/kb_late_tables.sv tb/unit/late/tb_late_directed.sv
 
 late-directed-planted: $(addprefix $(LATE_DIRECTED_PLANTED)/,$(addsuffix /Vtb_late_directed,$(LATE_DIRECTED_TESTS)))
 	@status=0; for test in $(LATE_DIRECTED_TESTS); do \

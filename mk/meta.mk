@@ -8,7 +8,7 @@ META_UNITS := crc grouping handoff frame
 
 META_RTL_crc := rtl/engine/kb_crc32.sv
 META_RTL_handoff := $(META_PKG) rtl/engine/kb_record_handoff.sv
-META_RTL_grouping := $(META_PKG) rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv
+META_RTL_grouping := $(META_PKG) rtl/engine/kb_scanner_select.sv rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv
 META_RTL_frame := $(META_PKG) rtl/engine/kb_engine_frame.sv
 META_TOP_crc := kb_crc32
 META_TOP_handoff := kb_record_handoff
@@ -74,7 +74,7 @@ meta-plant:
 # whole-design flow
 META_OOC_UNITS := grouping handoff frame
 meta-ooc: $(foreach unit,$(META_OOC_UNITS),$(META)/ooc/$(unit)/summary.txt)
-$(META)/ooc/%/summary.txt: $(META_PKG) rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv rtl/engine/kb_record_handoff.sv \
+$(META)/ooc/%/summary.txt: $(META_PKG) rtl/engine/kb_scanner_select.sv rtl/engine/kb_crc32.sv rtl/engine/kb_grouping.sv rtl/engine/kb_record_handoff.sv \
     rtl/engine/kb_engine_frame.sv mk/meta.mk
 	@mkdir -p $(dir $@)
 	@echo "meta-ooc: synthesizing $(META_TOP_$*)"

@@ -71,7 +71,10 @@ order it classifies them, followed by a ``row_end`` entry when a window row of
 a scale is complete. When *T* ≤ 8 the scanner's accepted windows are raw
 detections instead and go to grouping. Late lanes send their accepted windows
 to grouping as ``window_t``. Grouping accepts raw detections from all of them
-in any order.
+in any order. A producer must keep ``detection_valid`` high until grouping
+takes the detection, and only reset, ``frame_start`` and ``frame_abort`` may
+withdraw it, because grouping raises ready from the valids of the cycle
+before (see Grouping in the metadata chapter).
 
 Model writes
 ~~~~~~~~~~~~

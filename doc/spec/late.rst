@@ -600,7 +600,12 @@ RAM is read at the head that the next cycle will have, and a window written
 to that place in the same cycle is taken from a register instead, so
 ``detection`` shows the window at the head in every cycle, also while
 ``detection_valid`` is low, as it did with the whole queue in distributed
-RAM.
+RAM. The queue works out its next head, count, valid and bypass both for a
+window taken and for one held, and ``detection_ready`` picks between them in
+``kb_scanner_pick``, one LUT4 a bit, so the ready from grouping reaches the
+queue's registers and the block RAM's read address through one LUT.
+``detection_valid`` is a register. Simulation assertions compare the picked
+state with the plain form in every cycle.
 
 Frame control
 ^^^^^^^^^^^^^

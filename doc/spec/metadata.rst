@@ -131,13 +131,23 @@ Grouping
 ~~~~~~~~
 
 The grouping unit has nine detection inputs (``window_t``, valid and ready):
-two scanners and seven late lanes. It takes one detection at a time, choosing
-among the valid inputs round robin, and its ready is high only while it can
-take one. Ready stays low during reset and in the cycles of ``frame_start``
-and ``frame_abort``. Between an abort and the next ``frame_start``, and after
-the 256th detection, detections are taken and dropped, so no producer waits.
-While a pass runs, ready is low and the producers wait. Ready is high again
-in the last cycle of the pass, so a waiting detection is taken at once. Each
+two scanners and seven late lanes. It takes one detection at a time, and its
+ready is high for one input at a time and only while it can take one. The
+unit registers the valids and chooses the next input round robin among those
+that were valid, a cycle before it raises that input's ready. Ready is a
+register gated with ``rst``, ``frame_start`` and ``frame_abort`` in one LUT,
+and no input's valid reaches a ready or the unit's control in the same cycle.
+An input must therefore keep its valid high until the transfer, and only
+reset, ``frame_start`` and ``frame_abort`` may withdraw it. Ready stays low
+during reset and in the cycles of ``frame_start`` and ``frame_abort``, and in
+the two cycles after them. Once an input's ready has been high, it stays low
+for that input for the next two cycles. A detection that reaches an idle
+unit is taken two cycles after its valid rises. Between an abort and the next ``frame_start``,
+and after the 256th detection, detections are taken and dropped, so no
+producer waits for a pass. While a pass runs, ready is low and the producers
+wait. The unit works out a cycle ahead whether it can take a detection, and
+ready is high again in the last cycle of the pass for an input that was
+valid two cycles earlier, so a waiting detection is taken at once. Each
 detection is stored at the next index *i* and then compared with the stored
 detections before the next one is taken. Each of the two block RAMs
 (512 x 36) holds the entries of one index parity in four regions of 128
@@ -263,7 +273,11 @@ worst case for the finish. The testbench spreads them over its nine inputs
 at random, so they arrive nearly, but not exactly, in raster order, and its
 closing line (``tail:``) gives the total and the cycles after
 ``group_finish``. The arrival figure is the total less those cycles, which
-include the end of the last pass.
+include the end of the last pass. The order, and with it the total, follows
+the testbench's random draws, which move with the cycle count of every case
+before it. With the same draws the total is 2 cycles above that of a unit
+that raises ready in the cycle a valid rises, and over six draws it ranges
+from 14,463 to 17,626 cycles (``runs/detection-ready-path.md``).
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +288,8 @@ include the end of the last pass.
    * - Arrival and pass of detection *i* (0 to *n* - 1)
      - 10 + *w* + *b*, where the pass visits *w* of the ⌈*i* / 2⌉ words
        and skips *b* blocks, so at most ⌈*i* / 2⌉ + 10 (5 for *i* = 0),
-       one more when the unit was idle, and ⌈*i* / 2⌉ + 6 for each rerun
-     - 11,225 in all
+       three more when the unit was idle, and ⌈*i* / 2⌉ + 6 for each rerun
+     - 13,705 in all
    * - Sweep
      - *n* + 4
      - 260
@@ -287,21 +301,21 @@ include the end of the last pass.
      - 2,305
    * - Total from the first detection to ``group_done``
      -
-     - 15,146 (measured), 3,921 of them after ``group_finish``
+     - 17,626 (measured), 3,921 of them after ``group_finish``
 
 A detection therefore holds the producers for at most ⌈*i* / 2⌉ + 10
 cycles, 138 for the 256th, unless its pass runs again. The same testbench at
-full length (``make meta-full``, 400 frames) gives 14,690 cycles for the
+full length (``make meta-full``, 400 frames) gives 15,143 cycles for the
 same burst in another arrival order.
 
 Everything up to the sweep is done while detections arrive. In a frame whose
 detections are spread over its rows, only the finish remains after the
 ``END`` mark, about 3,850 cycles for 256 detections in 256 groups. If all
 256 detections come in one burst at the end of the frame, grouping needs
-about 15,000 cycles of the engine's tail budget of about 33,000 cycles, as
-long as they arrive in about raster order. A burst in which every pair could
+about 14,500 to 17,600 cycles of the engine's tail budget of about 33,000
+cycles, as long as they arrive in about raster order. A burst in which every pair could
 link by scale and row skips no block and needs the full ⌈*i* / 2⌉ + 10 for
-each pass. The testbench measures 22,788 cycles (``band:``) for 256
+each pass. The testbench measures 22,790 cycles (``band:``) for 256
 isolated scale-0 windows in five rows 5 pixels apart. The scaler flush and
 the last window rows overlap the arrival passes, because the detections
 come out of those rows.
@@ -492,7 +506,7 @@ Where requests meet
    * - Two detection inputs valid in the same cycle
      - One is taken, round robin. The other waits
    * - Detection input valid in the cycle of ``frame_start``
-     - Waits one cycle and is taken as part of the new frame
+     - Waits three cycles and is taken as part of the new frame
    * - ``handoff_valid`` rises in the first cycle of line *H* + *G* + 1
      - Accepted if the output's decision in that cycle sees it, else
        answered late. The engine learns which from ``answer_seen_accept``

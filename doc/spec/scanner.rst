@@ -574,7 +574,12 @@ is the order above.
 
 Entries wait in a 512-entry queue in one EBR (row starts, windows and row
 ends, 31 bits). Every entry passes through a fabric register before it is
-decoded for the output ports. When the queue holds more than 448 entries the
+decoded for the output ports. The queue works out its next read, count, head
+and row-end phase both for a detection taken and for one held, and
+``detection_ready`` picks between them in ``kb_scanner_pick``, so the ready
+from grouping reaches the queue's registers and the EBR's clock enable
+through one LUT. A simulation assertion compares the picked state with the
+plain handshake in every cycle. When the queue holds more than 448 entries the
 scanner starts no new column group, and it resumes when the queue drains.
 
 A stall of the survivor or detection port costs the scanner one cycle of its

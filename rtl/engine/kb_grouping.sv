@@ -332,35 +332,92 @@ module kb_grouping
     .state      (record_crc)
   );
 
-  // pick one input round robin
+  // Offer ready to one input at a time, chosen round robin from registered
+  // valids, so that no input's valid reaches a ready or the control in the
+  // same cycle. A detection is taken when it is offered, because an input
+  // keeps its valid until the transfer. Only reset, frame_start and
+  // frame_abort can withdraw a valid, so no offer follows them for two cycles,
+  // and an input is not offered again for two cycles after its own offer.
+  logic [SOURCES-1:0]         valid_seen;
+  logic [SOURCES-1:0]         candidates;
+  logic [SOURCES-1:0]         offer;
+  logic                       offer_any;
   logic [SOURCES-1:0]         priority_mask;
   logic [SOURCES-1:0]         priority_valid;
-  logic [$clog2(SOURCES)-1:0] grant;
-  logic                       grant_valid;
-  logic                       accept_enable;
+  logic [SOURCES-1:0]         choice;
+  window_t                    offered;
+  logic                       blocked;
+  logic                       take;
+  logic                       storing;
+  logic                       overflow_set;
+  logic                       idle_next;
+  logic                       pass_end_next;
+  logic                       finish_next;
+  logic                       state_accepts;
+  logic                       accept_next;
 
+  // choose the first valid input above the last one offered, else the first
   always_comb begin
-    priority_valid = detection_valid & priority_mask;
-    grant = '0;
-    grant_valid = |detection_valid;
-    for (int source = SOURCES - 1; source >= 0; source--)
-      if (detection_valid[source])
-        grant = ($clog2(SOURCES))'(source);
-    for (int source = SOURCES - 1; source >= 0; source--)
-      if (priority_valid[source])
-        grant = ($clog2(SOURCES))'(source);
+    logic [SOURCES-1:0] below;
+    candidates = valid_seen & ~offer;
+    priority_valid = candidates & priority_mask;
+    for (int source = 0; source < SOURCES; source++) begin
+      below = (SOURCES)'((1 << source) - 1);
+      if (priority_valid != '0)
+        choice[source] = priority_valid[source] && (priority_valid & below) == '0;
+      else
+        choice[source] = candidates[source] && (candidates & below) == '0;
+    end
   end
 
-  // Take the next detection in the last cycle of a pass as well, unless the pass must run again.
-  assign accept_enable = !rst && (state == S_IDLE || (state == S_PASS_END && !found_overflow))
-                         && !finish_request && !frame_start && !frame_abort;
+  // detection of the input offered
+  always_comb begin
+    offered = '0;
+    for (int source = 0; source < SOURCES; source++)
+      if (offer[source])
+        offered = offered | detection[source];
+  end
+
+  // Work out whether the next cycle can take a detection, from the transitions
+  // of the control block below. Take the next detection in the last cycle of a
+  // pass as well, unless the pass must run again.
+  assign blocked = rst || frame_start || frame_abort;
+  assign take = !blocked && offer_any;
   assign arrival_count = state == S_PASS_END ? stored + 9'd1 : stored;
+  assign storing = collecting && !limit_reached && arrival_count != 9'(MAX_DETECTIONS);
+  assign overflow_set = (found_add[0] && found_count == 3'(FOUND_LABELS))
+                        || (found_add[1] && found_slot == 3'(FOUND_LABELS));
 
   always_comb begin
-    detection_ready = '0;
-    if (accept_enable && grant_valid)
-      detection_ready[grant] = 1'b1;
+    case (state)
+      S_IDLE: idle_next = !finish_request;
+      S_PASS_END: idle_next = !found_overflow;
+      S_ARRIVE_X, S_ARRIVE_Y, S_ARRIVE_ROUND, S_ARRIVE_STORE, S_PASS, S_PASS_DRAIN, S_SWEEP, S_SWEEP_DRAIN,
+      S_GROUP_ORDER, S_GROUP_INDEX, S_GROUP_FETCH, S_GROUP_LABEL, S_GROUP_ENTRY, S_GROUP_MERGE,
+      S_RECORD_ORDER, S_RECORD_INDEX, S_RECORD_FETCH, S_RECORD_LABEL, S_RECORD_ENTRY, S_RECORD_CHECK,
+      S_RECORD_WRITE: idle_next = 1'b0;
+      default: idle_next = 1'b1;
+    endcase
   end
+
+  assign pass_end_next = (state == S_ARRIVE_STORE && incoming_index == 0)
+                         || (state == S_PASS_DRAIN && drain_count == 0 && !found_overflow && !overflow_set);
+  assign finish_next = state != S_FINISH && (finish_request || group_finish);
+  assign state_accepts = frame_start || frame_abort
+                         || ((idle_next || pass_end_next) && !finish_next && !(take && storing));
+  assign accept_next = !blocked && state_accepts;
+
+`ifdef SYNTHESIS
+  // Build each ready from one LUT on the offer and the three blocking inputs,
+  // because the mapper otherwise chains them off this unit's critical path.
+  for (genvar source = 0; source < SOURCES; source++) begin : g_ready
+    LUT4 #(.INIT(16'h0002)) ready_lut (
+      .A(offer[source]), .B(rst), .C(frame_start), .D(frame_abort), .Z(detection_ready[source])
+    );
+  end
+`else
+  assign detection_ready = blocked ? '0 : offer;
+`endif
 
   assign group_idle = state == S_IDLE && !finish_request;
   assign group_limit = limit_reached || capacity_exceeded;
@@ -735,6 +792,9 @@ module kb_grouping
       group_done <= 1'b0;
       raw_detections <= '0;
       priority_mask <= '1;
+      valid_seen <= '0;
+      offer <= '0;
+      offer_any <= 1'b0;
       incoming <= '0;
       incoming_index <= '0;
       incoming_full_x <= '0;
@@ -916,17 +976,23 @@ module kb_grouping
       // Add a skipped block's count to the rank a cycle later, to keep the block compare off the adder.
       skipped_below <= block_skip && block_below ? block_size : 5'd0;
 
-      // take a detection, in the last cycle of a pass too
-      if (accept_enable && grant_valid) begin
+      // offer the next detection, and move the round robin past the input offered
+      valid_seen <= blocked ? '0 : detection_valid & ~offer;
+      offer <= accept_next ? choice : '0;
+      offer_any <= accept_next && choice != '0;
+      if (offer_any)
         for (int source = 0; source < SOURCES; source++)
-          priority_mask[source] <= source > int'(grant);
+          priority_mask[source] <= (offer >> source) == '0;
+
+      // take a detection, in the last cycle of a pass too
+      if (take) begin
         if (collecting) begin
           if (raw_detections != 16'hFFFF)
             raw_detections <= raw_detections + 16'd1;
           if (arrival_count == 9'(MAX_DETECTIONS)) begin
             limit_reached <= 1'b1;
           end else if (!limit_reached) begin
-            incoming <= detection[grant];
+            incoming <= offered;
             incoming_index <= arrival_count[7:0];
             state <= S_ARRIVE_X;
           end
@@ -966,5 +1032,21 @@ module kb_grouping
       end
     end
   end
+
+  // pragma translate_off
+  // Check every take against the offered input's valid, and the predicted
+  // acceptance against the state it predicts
+  logic accept_predicted;
+
+  always_ff @(posedge clk) begin
+    if (take && (offer & detection_valid) == '0)
+      $error("grouping: input %b offered and taken without a detection", offer);
+    if (offer_any != (offer != '0))
+      $error("grouping: offer flag %0d for offer %b", offer_any, offer);
+    accept_predicted <= rst || state_accepts;
+    if (!rst && accept_predicted != ((state == S_IDLE || (state == S_PASS_END && !found_overflow)) && !finish_request))
+      $error("grouping: predicted acceptance %0d in state %0d", accept_predicted, state);
+  end
+  // pragma translate_on
 
 endmodule

@@ -820,25 +820,75 @@ module kb_late_lane
 
   // Accepted windows out
   logic [4:0] output_head_next;
+  logic [4:0] output_head_after;
+  logic output_valid;
+  logic output_clear;
+  logic [4:0] head_held;
+  logic [4:0] head_taken;
+  logic [4:0] after_held;
+  logic [4:0] after_taken;
+  logic [5:0] count_held;
+  logic [5:0] count_taken;
+  logic valid_held;
+  logic valid_taken;
+  logic bypass_held;
+  logic bypass_taken;
+  logic [5:0] count_up;
+  logic [5:0] count_down;
+  logic [4:0] output_after_next;
+  logic [5:0] output_count_next;
+  logic output_valid_next;
+  logic output_bypass_next;
   window_t accepted_window;
   logic [OUTPUT_BLOCK_BITS-1:0] output_read;
   logic [OUTPUT_BLOCK_BITS-1:0] output_written;
   logic output_bypass;
 
-  assign detection_valid = output_count != 0;
-  assign output_head_next = (rst || frame_abort) ? 5'd0
-                            : output_head + 5'(detection_valid && detection_ready);
+  assign detection_valid = output_valid;
+  assign output_clear = rst || frame_abort;
+
+  // Work out the queue's next state for a window taken and for one held, so
+  // that detection_ready, which comes late from grouping, only picks between
+  // them. The count steps are added ahead of the commit's outcome to keep the
+  // table response off the adders.
+  assign count_up = output_count + 6'd1;
+  assign count_down = output_count - 6'd1;
+
+  always_comb begin
+    head_held = output_clear ? 5'd0 : output_head;
+    after_held = output_clear ? 5'd1 : output_head_after;
+    count_held = output_clear ? 6'd0 : accepted ? count_up : output_count;
+    valid_held = !output_clear && (output_count != 0 || accepted);
+    head_taken = head_held;
+    after_taken = after_held;
+    count_taken = count_held;
+    valid_taken = valid_held;
+    if (output_valid && !output_clear) begin
+      head_taken = output_head_after;
+      after_taken = output_head_after + 5'd1;
+      count_taken = accepted ? output_count : count_down;
+      valid_taken = output_count != 6'd1 || accepted;
+    end
+    bypass_held = accepted && output_tail == head_held;
+    bypass_taken = accepted && output_tail == head_taken;
+  end
+
+  kb_scanner_pick #(.WIDTH(18)) output_pick (
+    .held({head_held, after_held, count_held, valid_held, bypass_held}),
+    .taken({head_taken, after_taken, count_taken, valid_taken, bypass_taken}),
+    .pick(detection_ready),
+    .picked({output_head_next, output_after_next, output_count_next, output_valid_next, output_bypass_next})
+  );
 
   always_ff @(posedge clk) begin
-    if (rst || frame_abort) begin
+    if (output_clear)
       output_tail <= '0;
-      output_count <= '0;
-    end else begin
-      if (accepted)
-        output_tail <= output_tail + 5'd1;
-      output_count <= output_count + 6'(accepted) - 6'(detection_valid && detection_ready);
-    end
+    else if (accepted)
+      output_tail <= output_tail + 5'd1;
     output_head <= output_head_next;
+    output_head_after <= output_after_next;
+    output_count <= output_count_next;
+    output_valid <= output_valid_next;
   end
 
   // Write at the tail and read the block RAM at the next head. The read is
@@ -856,10 +906,31 @@ module kb_late_lane
     end
     output_read <= output_block[output_head_next];
     output_written <= accepted_window[OUTPUT_BLOCK_BITS-1:0];
-    output_bypass <= accepted && output_tail == output_head_next;
+    output_bypass <= output_bypass_next;
   end
 
   assign detection = {output_rest[output_head], output_bypass ? output_written : output_read};
+
+  // pragma translate_off
+  // Compare the picked queue state with its plain form
+  logic output_take_plain;
+  logic [4:0] output_head_plain;
+
+  assign output_take_plain = detection_valid && detection_ready;
+  assign output_head_plain = output_clear ? 5'd0 : output_head + 5'(output_take_plain);
+
+  always_ff @(posedge clk) begin
+    if (!rst && output_valid != (output_count != 0))
+      $error("late lane %0d: output valid %0d with %0d windows", LANE, output_valid, output_count);
+    if (!rst && output_head_after != output_head + 5'd1)
+      $error("late lane %0d: output head %0d, next %0d", LANE, output_head, output_head_after);
+    if (!rst && {output_head_next, output_count_next, output_bypass_next}
+                != {output_head_plain,
+                    output_clear ? 6'd0 : output_count + 6'(accepted) - 6'(output_take_plain),
+                    accepted && output_tail == output_head_plain})
+      $error("late lane %0d: picked output queue state differs from its plain form", LANE);
+  end
+  // pragma translate_on
 
   always_ff @(posedge clk) begin
     evaluation_committed <= committed && !rst && !frame_abort;

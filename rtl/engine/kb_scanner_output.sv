@@ -44,11 +44,9 @@ module kb_scanner_output
   logic ram_valid;
   logic [30:0] head;
   logic head_valid;
-  logic take;
   logic row_end_phase;
   scale_t row_scale;
   row_t row_y;
-  logic consume;
   logic read;
 
   logic [1:0] entry_kind;
@@ -76,12 +74,69 @@ module kb_scanner_output
     if (read) ram_entry <= memory[read_address];
   end
 
-  always_ff @(posedge clk) begin
-    if (take) head <= ram_entry;
+  // Work out the queue's next state both for a detection taken and for one
+  // held, and let detection_ready only pick between them, because it comes late
+  // from grouping.
+  logic consume_held;
+  logic consume_taken;
+  logic take_held;
+  logic take_taken;
+  logic read_held;
+  logic read_taken;
+  logic [8:0] read_address_after;
+  logic [9:0] count_more;
+  logic [9:0] count_less;
+  logic [30:0] head_held;
+  logic [30:0] head_taken;
+  logic [8:0] read_address_held;
+  logic [8:0] read_address_taken;
+  logic [9:0] count_held;
+  logic [9:0] count_taken;
+  logic head_valid_held;
+  logic head_valid_taken;
+  logic ram_valid_held;
+  logic ram_valid_taken;
+  logic phase_held;
+  logic phase_taken;
+  logic [30:0] head_next;
+  logic [8:0] read_address_next;
+  logic [9:0] count_next;
+  logic head_valid_next;
+  logic ram_valid_next;
+  logic phase_next;
+
+  assign take_held = ram_valid && (!head_valid || consume_held);
+  assign take_taken = ram_valid && (!head_valid || consume_taken);
+  assign read_held = count != 10'd0 && (!ram_valid || take_held);
+  assign read_taken = count != 10'd0 && (!ram_valid || take_taken);
+  assign read_address_after = read_address + 9'd1;
+  assign count_more = count + 10'(entry_valid);
+  assign count_less = count + 10'(entry_valid) - 10'd1;
+
+  always_comb begin
+    head_held = take_held ? ram_entry : head;
+    head_taken = take_taken ? ram_entry : head;
+    read_address_held = read_held ? read_address_after : read_address;
+    read_address_taken = read_taken ? read_address_after : read_address;
+    count_held = read_held ? count_less : count_more;
+    count_taken = read_taken ? count_less : count_more;
+    head_valid_held = take_held || (head_valid && !consume_held);
+    head_valid_taken = take_taken || (head_valid && !consume_taken);
+    ram_valid_held = read_held || (ram_valid && !take_held);
+    ram_valid_taken = read_taken || (ram_valid && !take_taken);
   end
 
-  assign take = ram_valid && (!head_valid || consume);
-  assign read = count != 10'd0 && (!ram_valid || take);
+  kb_scanner_pick #(.WIDTH(31 + 9 + 10 + 4)) queue_pick (
+    .held({head_held, read_address_held, count_held, head_valid_held, ram_valid_held, phase_held, read_held}),
+    .taken({head_taken, read_address_taken, count_taken, head_valid_taken, ram_valid_taken, phase_taken,
+            read_taken}),
+    .pick(detection_ready),
+    .picked({head_next, read_address_next, count_next, head_valid_next, ram_valid_next, phase_next, read})
+  );
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -91,15 +146,15 @@ module kb_scanner_output
       ram_valid <= 1'b0;
       head_valid <= 1'b0;
       room <= 1'b0;
+      row_end_phase <= 1'b0;
     end else begin
       if (entry_valid) write_address <= write_address + 9'd1;
-      if (read) read_address <= read_address + 9'd1;
-      count <= count + 10'(entry_valid) - 10'(read);
-      if (read) ram_valid <= 1'b1;
-      else if (take) ram_valid <= 1'b0;
-      if (take) head_valid <= 1'b1;
-      else if (consume) head_valid <= 1'b0;
+      read_address <= read_address_next;
+      count <= count_next;
+      ram_valid <= ram_valid_next;
+      head_valid <= head_valid_next;
       room <= count <= 10'(DEPTH - MARGIN);
+      row_end_phase <= phase_next;
     end
   end
 
@@ -109,35 +164,74 @@ module kb_scanner_output
   always_ff @(posedge clk) begin
     if (!rst && !clear && entry_valid && count == 10'(DEPTH)) $error("survivor queue overflow");
   end
+
+  // Compare the picked next state with the plain handshake it replaces
+  logic consume_plain;
+  logic take_plain;
+  logic read_plain;
+  logic phase_plain;
+
+  always_comb begin
+    consume_plain = head_valid && (head_kind == ROW_START || (is_row_end && survivor_ready)
+                                   || (!is_row_end && head_kind == SURVIVOR
+                                       && (direct ? detection_ready : survivor_ready)));
+    take_plain = ram_valid && (!head_valid || consume_plain);
+    read_plain = count != 10'd0 && (!ram_valid || take_plain);
+    phase_plain = row_end_phase;
+    if (head_valid && head_kind == SURVIVOR_LAST) begin
+      if (!row_end_phase && (direct ? detection_ready : survivor_ready)) phase_plain = 1'b1;
+      else if (row_end_phase && survivor_ready) phase_plain = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !clear
+        && {read, count_next, read_address_next, head_valid_next, ram_valid_next, phase_next}
+           != {read_plain, count + 10'(entry_valid) - 10'(read_plain), read_address + 9'(read_plain),
+               take_plain || (head_valid && !consume_plain), read_plain || (ram_valid && !take_plain), phase_plain})
+      $error("scanner output: picked queue state differs from the plain handshake");
+    if (!rst && !clear && head_valid_next && take_plain && head_next != ram_entry)
+      $error("scanner output: head not loaded from the read register");
+  end
   // pragma translate_on
 
   // hand out the head entry
   always_comb begin
     survivor_valid = 1'b0;
     detection_valid = 1'b0;
-    consume = 1'b0;
+    consume_held = 1'b0;
+    consume_taken = 1'b0;
     if (head_valid) begin
       if (head_kind == ROW_START) begin
-        consume = 1'b1;
+        consume_held = 1'b1;
+        consume_taken = 1'b1;
       end else if (is_row_end) begin
         survivor_valid = 1'b1;
-        consume = survivor_ready;
+        consume_held = survivor_ready;
+        consume_taken = survivor_ready;
       end else if (direct) begin
         detection_valid = 1'b1;
-        consume = detection_ready && head_kind == SURVIVOR;
+        consume_taken = head_kind == SURVIVOR;
       end else begin
         survivor_valid = 1'b1;
-        consume = survivor_ready && head_kind == SURVIVOR;
+        consume_held = survivor_ready && head_kind == SURVIVOR;
+        consume_taken = consume_held;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      row_end_phase <= 1'b0;
-    end else if (head_valid && head_kind == SURVIVOR_LAST) begin
-      if (!row_end_phase && (direct ? detection_ready : survivor_ready)) row_end_phase <= 1'b1;
-      else if (row_end_phase && survivor_ready) row_end_phase <= 1'b0;
+  // leave a last survivor for its row end once it is handed out
+  always_comb begin
+    phase_held = row_end_phase;
+    phase_taken = row_end_phase;
+    if (head_valid && head_kind == SURVIVOR_LAST) begin
+      if (!row_end_phase) begin
+        phase_held = !direct && survivor_ready;
+        phase_taken = direct || survivor_ready;
+      end else if (survivor_ready) begin
+        phase_held = 1'b0;
+        phase_taken = 1'b0;
+      end
     end
   end
 

@@ -276,13 +276,50 @@ int main(int argc, char **argv) {
   bench.top.frame_start = 0;
   bench.set_window(0, {0, 5, 5, 5});
   bench.top.detection_valid = 1;
-  bench.tick();
+  bool taken = false;
+  for (int i = 0; i < 8 && !taken; i++) {
+    bench.top.eval();
+    taken = bench.top.detection_ready & 1;
+    bench.tick();
+  }
+  if (!taken) {
+    std::printf("FAIL: the detection before the abort was not taken\n");
+    bench.failed++;
+  }
   bench.top.detection_valid = 0;
   bench.top.frame_abort = 1;
   bench.tick();
   bench.top.frame_abort = 0;
   for (int i = 0; i < 10; i++) bench.tick();
   bench.check("after abort", {{2, 30, 30, 3}, {2, 31, 31, 4}}, 1280, false);
+
+  // detections between an abort and the next frame are taken and dropped, one input at a time
+  std::printf("grouping: drops after an abort\n");
+  bench.top.frame_abort = 1;
+  bench.tick();
+  bench.top.frame_abort = 0;
+  int dropped = 0;
+  for (int i = 0; i < 3; i++) {
+    bench.set_window(3, {1, 10 + i, 10, i});
+    bench.top.detection_valid = 1u << 3;
+    bool taken = false;
+    for (int wait = 0; wait < 8 && !taken; wait++) {
+      bench.top.eval();
+      taken = bench.top.detection_ready & (1u << 3);
+      bench.tick();
+    }
+    dropped += taken;
+  }
+  bench.top.detection_valid = 0;
+  for (int i = 0; i < 10; i++) bench.tick();
+  if (dropped == 3) {
+    std::printf("PASS 3 detections dropped after an abort\n");
+    bench.passed++;
+  } else {
+    std::printf("FAIL %d of 3 detections dropped after an abort\n", dropped);
+    bench.failed++;
+  }
+  bench.check("after drops", {{2, 30, 30, 3}}, 1280, false);
 
   std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
   return bench.failed == 0 ? 0 : 1;
