@@ -1101,3 +1101,40 @@ each with a reset state, and the netlist is the same as without the check.
    * - ``kb_grouping``
      - ``state``
      - 5'00000, synchronous
+
+Detection handshake levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grouping's ready and the sources' use of it cross three units, and the
+mapper sees neither end of that path, because each unit is synthesized
+alone. ``make ready-levels`` (in CI) synthesizes ``kb_grouping``,
+``kb_late_lane`` and ``kb_scanner_output`` alone with ``synth_ecp5
+-nowidelut`` and counts the LUT levels between their ports and registers
+with ``tools/lut_levels.py``. A LUT4 and a distributed RAM read count one
+level each, and a carry cell fails the check. The check fails when any of
+these paths has more than one level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Path
+   * - ``kb_grouping``
+     - Any register or input to ``detection_ready``
+   * - ``kb_grouping``
+     - ``detection_valid`` to any register. ``detection_valid`` must not
+       reach ``detection_ready`` at all
+   * - ``kb_late_lane``
+     - ``detection_ready`` to any register or block RAM input, and any
+       register to ``detection_valid``
+   * - ``kb_scanner_output``
+     - ``detection_ready`` to any register or block RAM input
+
+So ``detection_ready`` reaches a source's register through two LUTs from
+grouping's registers. In the engine the scanner output is synthesized
+inside ``kb_scanner``, so its standalone netlist stands in for that part.
+On the RTL of commit 2bf100f (``make -i ready-levels``) the check fails in
+every unit: 8 levels from grouping's registers to its ready, 11 from
+``detection_valid`` into grouping's registers, 6 levels and 2 carry cells
+from ready to a lane register, and 4 levels and 5 carry cells from ready into
+the scanner output.
