@@ -131,25 +131,28 @@ Grouping
 ~~~~~~~~
 
 The grouping unit has nine detection inputs (``window_t``, valid and ready):
-two scanners and seven late lanes. It takes one detection at a time, and its
-ready is high for one input at a time and only while it can take one. The
-unit registers the valids and chooses the next input round robin among those
-that were valid, a cycle before it raises that input's ready. Ready is a
-register gated with ``rst``, ``frame_start`` and ``frame_abort`` in one LUT,
-and no input's valid reaches a ready or the unit's control in the same cycle.
-An input must therefore keep its valid high until the transfer, and only
-reset, ``frame_start`` and ``frame_abort`` may withdraw it. Ready stays low
-during reset and in the cycles of ``frame_start`` and ``frame_abort``, and in
-the two cycles after them. Once an input's ready has been high, it stays low
-for that input for the next two cycles. A detection that reaches an idle
-unit is taken two cycles after its valid rises. Between an abort and the next ``frame_start``,
+two scanners and seven late lanes. It takes one detection at a time. Its
+ready is high for one input at a time, and only while the unit can take a
+detection. The unit registers the valids, chooses the next input round robin
+among those that were valid, and raises that input's ready in the next cycle
+from a register, gated with ``rst``, ``frame_start`` and ``frame_abort`` in
+one LUT. No input's valid therefore reaches a ready or the unit's control in
+the same cycle, and an input must keep its valid high until the transfer.
+Only reset, ``frame_start`` and ``frame_abort`` may withdraw a valid.
+
+Ready stays low during reset and in the cycles of ``frame_start`` and
+``frame_abort``, and in the two cycles after them. Once an input's ready has
+been high, it stays low for that input for the next two cycles. A detection
+that reaches an idle unit is taken two cycles after its valid rises. While a
+pass runs, ready is low and the producers wait. The unit works out a cycle
+ahead whether it can take a detection, and in the last cycle of a pass ready
+is high for an input that was valid two cycles earlier, so a waiting
+detection is taken at once. Between an abort and the next ``frame_start``,
 and after the 256th detection, detections are taken and dropped, so no
-producer waits for a pass. While a pass runs, ready is low and the producers
-wait. The unit works out a cycle ahead whether it can take a detection, and
-ready is high again in the last cycle of the pass for an input that was
-valid two cycles earlier, so a waiting detection is taken at once. Each
-detection is stored at the next index *i* and then compared with the stored
-detections before the next one is taken. Each of the two block RAMs
+producer waits for a pass.
+
+Each detection is stored at the next index *i* and then compared with the
+stored detections before the next one is taken. Each of the two block RAMs
 (512 x 36) holds the entries of one index parity in four regions of 128
 words. The unit keeps these values:
 

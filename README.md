@@ -89,7 +89,7 @@ The figures below name the commit and the run record they come from.
 | Line coverage of the CI scenarios | 95.8% (3,887 of 4,059 RTL lines), above the 90% bar | `make tb-coverage` on 6d1414d, `runs/tb-full-3.md` |
 | Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlists of 977b090, ae6435e and 6d1414d, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
-| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 102.93, 102.86 and 98.99 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/late-lane-compact.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
+| Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 103.18, 102.35 and 105.65 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/detection-ready-path.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 57 checks passed, 0 failed, no known misses, exit 0, in 229 s on 9a4660b (224 s on 033802a) | `.ci/run` on 9a4660b and 033802a |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 9a4660b, 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
@@ -109,8 +109,8 @@ The figures below name the commit and the run record they come from.
 3. Routing of the whole design has not completed, so there is no routed timing of it, hold check, crossing delay bound or bitstream. It missed in twelve runs on five netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-4.md`), and on ae6435e (89%) router2 stalled at an overuse of 90,608 and router1 had 170,163 of 339,918 arcs left after 5,405 s (`runs/pnr-5.md`). Routing probes with late lanes tied off (`make probe-lanes`) show where the fabric gives out: router2 stalls at every size down to 62% (lowest overuse 48,048 with five lanes at 79%, 31,004 with four at 73%, 24,583 with three at 67% and 14,182 with two at 63%), while router1 routes the three-lane probe (67.3%) in 6,824 s and the two-lane probe in 1,742 s, from saved placements. At 62% the congestion lies where the crossbar's cells are, and the crossbar, the strips and the scanners carry two thirds of it; at 89% it covers the left two thirds of the device and the lanes carry a quarter. A routable whole design therefore needs about 18,000 fewer TRELLIS_COMB than now, or much less wire in the crossbar, the strips and the scanners, which is an architecture decision (known issue 1). Lanes alone cannot give it: four lanes leave 73%, where router2 stalls, and in the cycle model four lanes of today's kind carry the tuned cascades only with a ring of 64 columns, which makes each band copy about 1,300 to 1,700 LUT sites larger, while three lanes carry neither (`runs/late-lanes-fewer.md`, review case F1). No late-side arrangement found in the model carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own. Splitting the strip ports by tile column instead of by half row shortens every tail in the model without lane area, and four plain lanes on one bus with it carry the tuned cascades in about 21,200 LUT sites, estimated (`runs/late-lean-study.md`). The heap placer cannot legalize the whole design and placed the four-lane probe with 29% more wire than the static placer. Placing without the timing weights (`--no-tmdriv`) left more arcs unrouted than the default on the whole design and on the four- and five-lane probes after the same time (`runs/pnr-6.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
-6. Out of context with `synth_ecp5 -nowidelut`, the late lane places at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). The crossbar with both scanners, at 92.65 MHz before, now places at 105.04 MHz (`runs/engine-ready-path.md`). The video output passes with 0.05 MHz to spare.
-7. The frame of 256 detections in 256 groups at the end of the frame is still withheld (`make tb-tail256`, outside CI, 50 passed and 4 failed on 1ab05f9). With the rows 32, 48 and 64 lines apart a strip overruns (`strip5`), and the late lanes' output queues never held more than one detection, so grouping does not cause it. With the rows 96 lines apart the frame is `LATE` at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before), because `group_finish` waits for the lanes until about 1,236,000 cycles after the frame start and grouping then needs 3,848 more. Grouping itself takes 15,146 cycles for a burst of 256 (26,370 before) in 2,721 LUT sites (2,906 before): it skips blocks of stored detections that cannot link and writes records a word a cycle. A burst in which every pair could link by scale and row still takes 22,788 cycles, a pass that links more than four groups runs again, and the unit places at 94.30 to 97.13 MHz out of context, below the 100 MHz aim (`runs/grouping-tail.md`). It still uses three multipliers that the plan did not budget (`runs/grouping-area.md`).
+6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before, now places at 105.04 MHz (`runs/engine-ready-path.md`). The video output passes with 0.05 MHz to spare.
+7. The frame of 256 detections in 256 groups at the end of the frame is still withheld (`make tb-tail256`, outside CI, 50 passed and 4 failed on 1ab05f9). With the rows 32, 48 and 64 lines apart a strip overruns (`strip5`), and the late lanes' output queues never held more than one detection, so grouping does not cause it. With the rows 96 lines apart the frame is `LATE` at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before), because `group_finish` waits for the lanes until about 1,236,000 cycles after the frame start and grouping then needs 3,848 more. Grouping itself takes 14,463 to 17,626 cycles for a burst of 256, depending on how the testbench spreads it over the inputs (26,370 before the block skip), in 2,741 LUT sites (2,906 before): it skips blocks of stored detections that cannot link and writes records a word a cycle. A burst in which every pair could link by scale and row still takes 22,790 cycles, a pass that links more than four groups runs again, and the unit places at 86.30 to 95.82 MHz out of context on three seeds, below the 100 MHz aim (`runs/grouping-tail.md`, `runs/detection-ready-path.md`). It still uses three multipliers that the plan did not budget (`runs/grouping-area.md`).
 8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
@@ -123,6 +123,6 @@ The figures below name the commit and the run record they come from.
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). The netlist runs, `tb-full`, `tb-full60` and the coverage run were repeated on 6d1414d, which has the three-cycle scheduler, both engine timing changes (db35d08 and ab33369) and the faster grouping, and pass (`runs/netlist-smoke.md`, `runs/tb-full-3.md`).
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e and 6d1414d. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
-20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping and is not yet worked on. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
+20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping. Grouping now takes the valids through a register and raises each ready from a register through one LUT, and the lanes and scanners use the ready in one LUT, so a valid reaches a register through 3 LUT levels and the ready a source's register through 2, against 17 levels and 2 carry cells in the unit netlists (`make ready-levels`, in CI). Records are unchanged, and a detection that reaches an idle grouping unit is taken two cycles later (`runs/detection-ready-path.md`). No probe has been routed with that change. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
 22. Two planted-fault rows of the scanner unit tests no longer match their lines (`scanner` in `kb_scanner.sv` and the crossbar's `lane-valid-ignored`), so `make scanner-planted`, outside CI, stops early, and the verification chapter still gives 11 of 11 crossbar faults caught. The six live rows of the CI table are caught (`make test`).
