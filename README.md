@@ -123,6 +123,6 @@ The figures below name the commit and the run record they come from.
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). The netlist runs, `tb-full`, `tb-full60` and the coverage run were repeated on 6d1414d, which has the three-cycle scheduler, both engine timing changes (db35d08 and ab33369) and the faster grouping, and pass (`runs/netlist-smoke.md`, `runs/tb-full-3.md`).
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e and 6d1414d. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
-20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping. Grouping now takes the valids through a register and raises each ready from a register through one LUT, and the lanes and scanners use the ready in one LUT, so a valid reaches a register through 3 LUT levels and the ready a source's register through 2, against 17 levels and 2 carry cells in the unit netlists (`make ready-levels`, in CI). Records are unchanged, and a detection that reaches an idle grouping unit is taken two cycles later (`runs/detection-ready-path.md`). No probe has been routed with that change. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
+20. The engine clock misses 75 MHz in the only routed design, the two-lane probe: 55.53 MHz on 75b12bc, 59.94 MHz once the frame controller reads the units' done flags through a register (db35d08), and 67.21 MHz once the late tables' grant no longer looks at the reset (ab33369). On c673821 the same probe gives 58.68 MHz, and its worst path runs from scanner B's output queue through grouping's detection ready to lane 1's output queue (17.04 ns), a path that came with the faster grouping. Grouping now takes the valids through a register and raises each ready from a register through one LUT, and the lanes and scanners use the ready in one LUT, so a valid reaches a register through 4 LUT levels and the ready a source's register through 2, against 17 levels and one carry cell in the engine's unit netlists (`make ready-levels` checks the units alone in CI). Records are unchanged, and a detection that reaches an idle grouping unit is taken two cycles later (`runs/detection-ready-path.md`). No probe has been routed with that change. The scanner handshake through the crossbar, worst on ab33369 at 14.88 ns, now reaches a flip-flop through 2 LUT levels in the crossbar and 2 in the fetch instead of 6 and 5, with the same cycles (aa68399, 5cbdcab), and the crossbar with both scanners places at 105.04 MHz out of context instead of 92.65. The probe on aa68399 reached 64.48 MHz, limited by scanner A's transfer path (15.51 ns), which 5cbdcab registers; the probe on 5cbdcab has not been routed to the end (`runs/engine-ready-path.md`, `runs/pnr-5.md`). The paths of the whole design, with seven lanes and longer wires, will be worse.
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
 22. Two planted-fault rows of the scanner unit tests no longer match their lines (`scanner` in `kb_scanner.sv` and the crossbar's `lane-valid-ignored`), so `make scanner-planted`, outside CI, stops early, and the verification chapter still gives 11 of 11 crossbar faults caught. The six live rows of the CI table are caught (`make test`).

@@ -45,6 +45,17 @@ reaches a register through 4 LUTs from scanner B's queue, and
 grouping's offer. The scanner's valid logic is unchanged, and its count
 moves by one level with the mapping.
 
+From `make ready-levels` before and after:
+
+    kb_grouping: registers -> detection_ready: 8 levels, 0 CCU2C
+    kb_late_lane: detection_ready -> TRELLIS_FF output_bypass_TRELLIS_FF_Q.DI: 6 levels, 2 CCU2C
+    kb_scanner_output: detection_ready -> TRELLIS_FF count_TRELLIS_FF_Q_8.DI: 4 levels, 5 CCU2C
+
+    kb_grouping: registers -> detection_ready: 1 levels, 0 CCU2C
+    kb_grouping: detection_valid does not reach detection_ready
+    kb_late_lane: detection_ready -> TRELLIS_FF output_bypass_TRELLIS_FF_Q.DI: 1 levels, 0 CCU2C
+    kb_scanner_output: detection_ready -> DP16KD memory.0.0.CEB: 1 levels, 0 CCU2C
+
 ## Fix
 
 Grouping now keeps a registered copy of the valids and chooses the next
@@ -94,6 +105,11 @@ netlist with the same `nextpnr-ecp5` command and `--seed 2` and `--seed 3`.
 | `kb_late_lane` in harness | LUT4 (nextpnr) | 3,908 | 3,964 |
 | `kb_late_lane` in harness | Fmax, seeds 1, 2, 3 | 102.93, 102.86, 98.99 MHz | 103.18, 102.35, 105.65 MHz |
 
+From the lane's log after the change, seed 1:
+
+    Info:     Total LUT4s:      3964/83640     4%
+    Info: Max frequency for clock 'clk': 103.18 MHz (PASS at 100.00 MHz)
+
 Grouping's worst path is its pass control before and after (from
 `pass_word` or `state` into the enable of `drain_count` or `pass_word`,
 11.2 to 11.6 ns with about 9 ns of routing), and the lane's is in its issue
@@ -122,7 +138,9 @@ testbench draws each case after the cases before it, whose cycle counts
 changed, so the burst is spread over the inputs differently.
 
 `make test CI_JOBS=4` on ff7ca36: 58 passed, 0 failed, no known misses, in
-454 s, `ready-levels` among them.
+454 s, `ready-levels` among them. Run again on 4a7c260, whose changes are
+documents only, it gives 58 passed, 0 failed in 75 s, with the targets whose
+inputs were unchanged kept from the first run.
 
 ## Not checked
 
