@@ -351,7 +351,13 @@ the README's known issues. The figures come from the runs recorded in
        alone is about 2,284 LUT sites. Four plain lanes on one bus, with the
        strip ports split by tile column, carry the tuned cascades in about
        21,200 (estimates). The budget therefore needs either ``split-100``
-       withheld or area from the rest of the design as well
-     - Open (README known issues 1 and 3). ``runs/pnr-5.md``,
-       ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``,
+       withheld or area from the rest of the design as well. Built: four
+       plain lanes on one lane bus (``LATE_LANES`` = 4), with the strip
+       ports split by tile column parity, and ``split-100`` withheld
+     - The whole design packs to 59,856 ``TRELLIS_COMB`` (71.6%) with 191
+       EBRs (``runs/strip-ports-parity.md``). In the cycle model the
+       arrangement carries ``plan`` and ``targets`` (12.5 and 13.0 lines)
+       and withholds ``split-100`` and every heavier scenario, a miss of the
+       requirement (README known issue 2). Routing: ``runs/pnr-7.md``.
+       ``runs/pnr-5.md``, ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``,
        ``runs/late-lean-study.md``

@@ -31,7 +31,7 @@ Other targets, outside CI:
 |---|---|
 | `make model` | The two Murphi models (needs the Debian package `rumur`) |
 | `make full` | Full-size runs: frames and cascades at 1280x720, the cycle model's scenarios, unit tests' long runs, place and route on four seeds, the bitstream |
-| `make pnr SEED=n` | One place and route of `kb_top` (static placer, router2, or the router that `ROUTER` names, with any nextpnr options in `PNR_OPTIONS`) |
+| `make pnr SEED=n` | One place and route of `kb_top` (static placer, router1, or the router that `ROUTER` names, with any nextpnr options in `PNR_OPTIONS`) |
 | `make place SEED=n` | Placement alone, with its picture and the placer's clock estimates |
 | `make route SEED=n` | Router1 on the placement that `make place SEED=n` saved |
 | `make probe-lanes PROBE_LANES=n` | Synthesis, packing and place and route of the design built with *n* late lanes instead of `LATE_LANES`, a routing probe |
