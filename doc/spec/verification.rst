@@ -1045,9 +1045,11 @@ with four lanes in ``kb_pkg``.
        accepted within 7 cycles
    * - ``crossbar_test 2 400000``
      - 95,013,482 passed, 0 failed
-   * - ``make crossbar-planted``
-     - 16 of 17 rows caught. ``lane-valid-ignored`` is not planted, because
-       its expression no longer matches the crossbar
+   * - ``make scanner-planted`` on d71eae8
+     - 21 of 21 crossbar rows and 5 of 5 scanner rows caught, with
+       ``owner-ignored``, ``owner-kept``, ``order-reset-reversed`` and
+       ``group-1-yields-everywhere`` built with 7 lanes, because with four
+       lanes group 1 is empty
    * - ``make strip-test``, ``make strip-full``
      - 71, 98, 98 and 150 passed for strips 0, 1, 3 and 5, and 351, 413,
        413 and 500 in the full run, 0 failed
