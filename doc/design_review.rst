@@ -354,10 +354,12 @@ the README's known issues. The figures come from the runs recorded in
        withheld or area from the rest of the design as well. Built: four
        plain lanes on one lane bus (``LATE_LANES`` = 4), with the strip
        ports split by tile column parity, and ``split-100`` withheld
-     - The whole design packs to 59,856 ``TRELLIS_COMB`` (71.6%) with 191
-       EBRs (``runs/strip-ports-parity.md``). In the cycle model the
-       arrangement carries ``plan`` and ``targets`` (12.5 and 13.0 lines)
-       and withholds ``split-100`` and every heavier scenario, a miss of the
-       requirement (README known issue 2). Routing: ``runs/pnr-7.md``.
-       ``runs/pnr-5.md``, ``runs/pnr-6.md``, ``runs/late-lanes-fewer.md``,
-       ``runs/late-lean-study.md``
+     - The whole design of 8c97282 packs to 60,467 ``TRELLIS_COMB``
+       (72.3%) with 191 EBRs and routes on seed 1, with every clock but the
+       engine clock met (54.26 MHz) and no hold violation
+       (``runs/pnr-7.md``). In the cycle model the arrangement carries
+       ``plan`` and ``targets`` (12.5 and 13.0 lines) and withholds
+       ``split-100`` and every heavier scenario, a miss of the requirement.
+       Open for the rates and the engine clock (README known issues 2 and
+       20). ``runs/pnr-5.md``, ``runs/pnr-6.md``,
+       ``runs/late-lanes-fewer.md``, ``runs/late-lean-study.md``

@@ -5,14 +5,19 @@ READY_OUTPUT_RTL := rtl/pkg/kb_pkg.sv rtl/engine/kb_scanner_select.sv rtl/engine
   rtl/engine/kb_scanner_output.sv
 READY_LEVELS := $(PY) tools/lut_levels.py --max-levels 1
 
+# grouping as the engine builds it, with the scanners and every lane as inputs
+READY_LANES := $(shell sed -n 's/^  localparam int LATE_LANES = \([0-9][0-9]*\);$$/\1/p' rtl/pkg/kb_pkg.sv)
+READY_SOURCES := $(if $(READY_LANES),$(shell expr 2 + $(READY_LANES)),)
+
 .PHONY: ready-levels
 TEST_TARGETS += ready-levels
 
 # synthesize each unit alone, with the mapping of the whole-design flow
 $(READY_BUILD)/grouping.json: $(META_RTL_grouping) mk/ready.mk
 	@mkdir -p $(@D)
-	@echo "ready-levels: synthesizing kb_grouping"
-	yosys -q -l $(@D)/grouping.log -p "read_slang --top kb_grouping $(META_RTL_grouping); \
+	@test -n "$(READY_SOURCES)" || { echo "ready-levels: FAIL, no LATE_LANES in rtl/pkg/kb_pkg.sv"; exit 1; }
+	@echo "ready-levels: synthesizing kb_grouping with $(READY_SOURCES) sources"
+	yosys -q -l $(@D)/grouping.log -p "read_slang --top kb_grouping -G SOURCES=$(READY_SOURCES) $(META_RTL_grouping); \
 	  synth_ecp5 -nowidelut -top kb_grouping -json $@"
 
 $(READY_BUILD)/lane.json: $(LATE_LANE_RTL) mk/ready.mk

@@ -487,8 +487,13 @@ def draw(arguments):
 
 def copy_tree(source, destination):
     destination.mkdir(parents=True, exist_ok=True)
+    target = destination.resolve()
     for entry in source.iterdir():
         if entry.name in COPY_SKIP:
+            continue
+        # Skip a folder that holds the copy, such as a build folder of another name,
+        # because copying it would copy the copy again.
+        if entry.is_dir() and target.is_relative_to(entry.resolve()):
             continue
         if entry.is_dir():
             shutil.copytree(entry, destination / entry.name, symlinks=True,

@@ -587,7 +587,7 @@ Counting and output
 committed. A window rejected after stage *s* therefore counts *s* + 1 - 8
 late evaluations and an accepted one the stage count less 8. A window that
 the lane drops counts none, and neither do replays and discarded speculative
-evaluations. The scheduler adds the seven lanes' pulses into
+evaluations. The scheduler adds the lanes' pulses into
 ``late_evaluations``.
 
 An accepted window leaves on the detection port as ``window_t`` with its
@@ -781,7 +781,10 @@ A cascade that averages five evaluations per window and passes a share *p*
 of windows to stage 8 leaves at most 4 - 7 *p* late evaluations per window,
 and at most 248 *p*. The worst split is at *p* = 4/255, with 3.9 late
 evaluations per window, or 395 million a second at 101.4 million windows a
-second. Seven lanes issuing on 85% of the cycles at 75 MHz give 446 million.
+second. Four lanes issuing on 85% of the cycles at 75 MHz give 255 million,
+so the worst split is not carried and such a frame is withheld (README known
+issue 2). Seven lanes gave 446 million, but the design with them did not
+route.
 
 A lane issues in every cycle in which a slot has a stage left to issue,
 except while a pending replay waits for its turn, while its output queue is
@@ -895,8 +898,9 @@ take the ports that the reads need.
 Table area
 ~~~~~~~~~~
 
-The tables cannot come down to 1,500 LUTs while every lane may read every
-RAM in every cycle. Mapped to ``LUT4`` without wide muxes (``synth_ecp5
+The figures of this section are for seven lanes, four on port A and three on
+port B, except the last row of the table. The tables cannot come down to
+1,500 LUTs while every lane may read every RAM in every cycle. Mapped to ``LUT4`` without wide muxes (``synth_ecp5
 -nowidelut``), a 4:1 select takes 3 LUTs a bit and a 3:1 select 2, so the
 62 RAM ports' 11-bit addresses take 31 x 11 x (3 + 2) = 1,705 LUTs. A lane's
 response is an OR of 31 cleared registers (see "Late tables"), which is 10
@@ -922,9 +926,16 @@ about 2,800 ``LUT4``.
      - 9
      - 2,320
      - 31
+   * - 3, as 2 with four lanes, two a port, and a chain of 2:1 address selects
+     - 1,393
+     - 9
+     - 1,338
+     - 31
 
-Both figures come from ``yosys -p "read_slang --top kb_late_tables ...;
-synth_ecp5 -nowidelut -top kb_late_tables; stat"``. Version 2 trades 1,549
+The first two figures come from ``yosys -p "read_slang --top kb_late_tables ...;
+synth_ecp5 -nowidelut -top kb_late_tables; stat"``, and the third from the
+whole-design ``make synth`` of 7a4f4ec (``tools/unit_breakdown.py``,
+``runs/late-four-lanes.md``). Version 2 trades 1,549
 flip-flops for 1,101 ``LUT4``, and it reads no more RAM ports than version 1.
 It misses the 2,800 ``LUT4`` target by 77. The count moves by up to 350
 ``LUT4`` with small logic changes elsewhere in the unit, such as the reset of

@@ -130,8 +130,9 @@ from ``frame_abort``) until the next ``frame_start``, and clear them at
 Grouping
 ~~~~~~~~
 
-The grouping unit has nine detection inputs (``window_t``, valid and ready):
-two scanners and seven late lanes. It takes one detection at a time. Its
+The grouping unit has 2 + ``LATE_LANES`` detection inputs (``window_t``,
+valid and ready), six in the design: two scanners and four late lanes. Its
+unit testbench builds it with nine. It takes one detection at a time. Its
 ready is high for one input at a time, and only while the unit can take a
 detection. The unit registers the valids, chooses the next input round robin
 among those that were valid, and raises that input's ready in the next cycle

@@ -149,7 +149,7 @@ late-table tests run in ``tb/unit/late/tb_late_directed.sv``, which holds
 every lane with the real tables and a tile port for each lane that answers
 every request after ``TILE_LATENCY`` cycles. The strip-row tests run in
 ``tb/unit/strip/tb_strip_rows.sv``, which holds strip 2 (32 rows) with the
-crossbar, scanner B, the scheduler, the seven lanes and the tables. There
+crossbar, scanner B, the scheduler, the lanes and the tables. There
 the producer writes a row only when no reader would lose a row it holds,
 except the row a test starts on purpose. A gate between the scanner and the
 scheduler can hold one chosen entry at the scanner's output, as a scheduler

@@ -318,17 +318,18 @@ model with the built arrangement and a tile a cycle (late stages chapter),
 the plan cascade takes 5,203 segments of 85.0 tiles a frame, 0.35 tile a
 cycle, and the 40% band (``band-40``) 0.54 over the frame and at most 1.34
 within its heavy rows. Half tiles would double those requests, to 2.68 a
-cycle in the band, more than the two buses can return.
+cycle in the band, more than one bus can return. These figures are for seven
+lanes.
 
-The two buses give the lanes at most 2 tiles a cycle, well above their
-average need, but the need comes in bursts. Every lane that takes a segment
-loads its first tile columns at once, and with one bus for all seven lanes
-the top-level ``deadline`` scenario missed its deadline. With two buses, two
-lanes of different groups can load in the same cycle on different ports.
+The four lanes share one bus, which gives them at most one tile a cycle. The
+need comes in bursts, because every lane that takes a segment loads its first
+tile columns at once. With seven lanes on one bus the top-level ``deadline``
+scenario missed its deadline, so seven lanes had two buses. With four lanes
+on one bus it passes (``runs/late-four-lanes.md``).
 
 The price is one return select for each 256-bit return path: 256 LUTs for
-scanner A's two ports and 1,024 LUTs each for scanner B and the two buses,
-3,328 LUTs in all. A LUT4 can pass at most two of its inputs as data, so a
+scanner A's two ports and 1,024 LUTs each for scanner B and the lane bus,
+2,304 LUTs in all (3,328 with the second bus of seven lanes). A LUT4 can pass at most two of its inputs as data, so a
 select of five or more ports takes at least three LUTs a bit, and a select
 of seven takes four.
 
@@ -341,8 +342,10 @@ Size and timing
    * - Measure
      - Value
    * - LUT4 (``synth_ecp5 -nowidelut``)
-     - 4,224: 3,328 in the return selects, 560 in the request selects and
-       the rest in the arbitration
+     - 4,224 with seven lanes: 3,328 in the return selects, 560 in the
+       request selects and the rest in the arbitration. With four lanes and
+       the parity ports the crossbar takes 2,829 in the whole design
+       (``runs/strip-ports-parity.md``)
    * - PFUMX, L6MUX21
      - 1,816 and 908
    * - Flip-flops
@@ -354,9 +357,13 @@ Size and timing
    * - Fmax out of context, ``make scanner-ooc``
      - 110.88 MHz
 
-The slowest path runs from a lane's request through the port decode and
-the candidate search of the service order into ``held_lane``, eight LUT
-levels (``runs/crossbar-late-fixes.md``).
+The other rows of the table are for seven lanes. The slowest path ran from a
+lane's request through the port decode and the candidate search of the
+service order into ``held_lane``, eight LUT levels
+(``runs/crossbar-late-fixes.md``). With four lanes and the parity ports the
+crossbar with both scanners places at 96.52 MHz out of context, and its
+slowest path runs from scanner A's request through the port decode into
+``held_lane``, 9 LUT levels (``runs/strip-ports-parity.md``).
 
 Cell sums and local binary pattern
 ----------------------------------

@@ -111,7 +111,7 @@ The figures below name the commit and the run record they come from.
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before the registered handshake and 105.04 MHz after it (`runs/engine-ready-path.md`), places at 95.30 MHz with four lanes (7a4f4ec) and 96.52 MHz with the parity ports, on one placement each, below the 100 MHz aim; its worst path runs from scanner A's request through the port decode into the held lane number, 9 LUT levels (`runs/strip-ports-parity.md`). The video output passes with 0.05 MHz to spare.
 7. The frame of 256 detections in 256 groups at the end of the frame is still withheld (`make tb-tail256`, outside CI). On 8c97282, with four lanes, it gives 28 passed and 4 failed, and every spacing of the rows up to 96 lines overruns a strip (`runs/tb-full-4.md`); the strip was not identified. The figures that follow are those of seven lanes (50 passed and 4 failed on 1ab05f9). With the rows 32, 48 and 64 lines apart a strip overruns (`strip5`), and the late lanes' output queues never held more than one detection, so grouping does not cause it. With the rows 96 lines apart the frame is `LATE` at `GAP` 20 (late at 23, in time at 24, against 26 and 27 before), because `group_finish` waits for the lanes until about 1,236,000 cycles after the frame start and grouping then needs 3,848 more. Grouping itself takes 14,463 to 17,626 cycles for a burst of 256, depending on how the testbench spreads it over the inputs (26,370 before the block skip), in 2,741 LUT sites (2,906 before): it skips blocks of stored detections that cannot link and writes records a word a cycle. A burst in which every pair could link by scale and row still takes 22,790 cycles, a pass that links more than four groups runs again, and the unit places at 86.30 to 95.82 MHz out of context on three seeds, below the 100 MHz aim (`runs/grouping-tail.md`, `runs/detection-ready-path.md`). It still uses three multipliers that the plan did not budget (`runs/grouping-area.md`).
-8. The directed tests leave out the late lanes on table port B, the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
+8. The directed tests leave out the 64-row strips, scanner A and the scalers, and compare the frame after an abort with the testbench's own cascade reference rather than the C++ model. Their planted-fault builds (`late-directed-planted`, `strip-directed-planted`) run outside CI. (`runs/directed-tests.md`)
 9. The four-state Icarus run cannot be made. Its bench (`make fourstate`, outside CI) stops at Icarus 13's parse of the late lane, the late tables, the segment scheduler and the Lanczos table `MAGNITUDE` of `kb_lanczos_pkg` (`runs/fourstate.md`); eleven other units were rewritten so that Icarus elaborates them, with the same synthesized cells. The late tables and the Lanczos table were rewritten too, but every Icarus-ready form changed their synthesis, so they were reverted, and `kb_scanner` keeps one construct that Icarus rejects. With the engine replaced by an idle stand-in in a scratch copy, the bench passes (no unknown control output after reset, 121,247 checks).
 10. The two-frame resume after a sensor clock stop rests on an assumed PLL lock time of at most 15 ms, with 0.6 ms to spare. The SPI, sensor and video timing budgets use assumed external figures and have not been checked against routed delays. (`doc/spec/control.rst`, `doc/spec/pins.rst`, `doc/spec/video_io.rst`)
 11. The top-level testbench leaves `OVERRUN` unknown from a late, cut or missing frame's end to 10 µs after the next frame start, a margin that no document bounds, so `irq_n` is judged over 89.2% of `reset_engine`, 95.4% of `deadline` and 77.7% of `clock_stop` (`runs/tb-top-gaps-2.md`).
@@ -129,3 +129,7 @@ The figures below name the commit and the run record they come from.
 23. The planted crossbar row `scanner-a-parity-ignored` changes scanner A's port decode on the grant line only, because a row names exactly one line; its ready line still follows the parity. The row is caught (`make scanner-planted` on d71eae8, 26 of 26 rows caught over the scanner and crossbar tables), but it is not the fault of both lines together.
 24. The crossbar refuses more than seven lanes, because its port request select has eight inputs (lanes 0 to 6 and the scanner); a test with eight lanes failed on it before the limit was added (`doc/spec/verification.rst`).
 25. Scales 1 and 2, and scales 3 and 4, share one strip buffer each, so scale 2 is folded two tile columns to a slot in a 64-row strip, and the strips take 736 more LUT sites than before, 512 of them the response select of the scales 1 and 2 strip (`runs/strip-ports-parity.md`). The strip buffers place at 130.46 to 146.89 MHz out of context on one placement each.
+26. No test checks the engine's keep-row wiring of the paired strips. With scale 2 given the lanes' keep row of scale 1 (`kb_engine.sv`, `keep[1][g]`), every CI scenario and `tb-full` still passed with the same records, because the unit benches build their own wiring. Such a fault would let a scale 2 row be overwritten under a loading lane without `OVERRUN`. A top-level check of every tile the crossbar returns against the model's scale image would catch it, and was not written.
+27. The strip unit bench checks the row count of a paired strip only for rows counted too early; a strip that counted its rows arbitrarily late would pass it (`tb/unit/strip/tb_strip.cpp`).
+28. The late tables, the lane and the scheduler are simulated only at the package's lane count (four). Other counts are built by `make probe-lanes` and by the crossbar test (2, 3, 5 and 7 lanes), and were not run through the top-level testbench, so a probe at another count is a routing figure only.
+29. The planted crossbar rows run outside CI (`make scanner-planted`, 21 of 21 caught on d71eae8).

@@ -142,6 +142,14 @@ changed, so the burst is spread over the inputs differently.
 documents only, it gives 58 passed, 0 failed in 75 s, with the targets whose
 inputs were unchanged kept from the first run.
 
+These figures were made on the tree with seven lanes and the old port map.
+After the merge with four lanes and the parity ports (8c97282), `make test`
+gave 58 passed, 0 failed, the five top-level scenarios passed with the deadline
+sweep crossing at `GAP` 8 with line blanking 75 to 76, and `make tb-full` gave
+17 passed, 0 failed. `ready-levels` builds grouping with 2 + `LATE_LANES`
+inputs since then, six in the design. In the routed whole design of 8c97282
+the handshake is not on the worst engine path (`runs/pnr-7.md`).
+
 ## Not checked
 
 No probe was routed, so there is no routed figure for the engine clock, and

@@ -7,7 +7,7 @@ strip ports are split by tile column parity (`runs/late-lean-study.md`, runs
 a right half at tile column 80, and scales 1 to 4 had a port each. A scanner
 wins its own port in every cycle it asks, and scanner A asks for about 7
 tiles in 8 for a whole half row, so a lane that loads from that half waits
-for hundreds of cycles.
+for hundreds of cycles in the cycle model.
 
 ## Change
 
