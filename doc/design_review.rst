@@ -11,7 +11,9 @@ a reader who had no part in them, and cases E1 to E7 from a review of the
 proposed late-side arrangement (segments of up to nine window rows in a
 32-row band), made in the same way before its RTL was written. Case F1
 came from place and route, not from a review, and reopens the plan's area
-budget. Each row names the test or run that
+budget. Cases F2 to F5 came from a review of the answer to F1 (four lanes,
+the strip ports split by tile column parity, the registered detection
+handshake) by a reader who had no part in it. Each row names the test or run that
 covers it and what that test gave on the design. A row marked open is among
 the README's known issues. The figures come from the runs recorded in
 ``runs/`` and from the CI run named in the README.
@@ -363,3 +365,31 @@ the README's known issues. The figures come from the runs recorded in
        Open for the rates and the engine clock (README known issues 2 and
        20). ``runs/pnr-5.md``, ``runs/pnr-6.md``,
        ``runs/late-lanes-fewer.md``, ``runs/late-lean-study.md``
+   * - F2
+     - The engine's keep-row wiring of the paired strips has no check. With
+       scale 2 given the lanes' keep row of scale 1, every CI scenario and
+       ``tb-full`` still passed, so a scale 2 row could be overwritten under
+       a loading lane without ``OVERRUN``
+     - medium
+     - Compare every tile that the crossbar returns with the model's scale
+       image in the top-level testbench, and plant the wiring fault
+     - Open (README known issue 26)
+   * - F3
+     - ``make ready-levels`` built grouping with its default of nine inputs
+       rather than the engine's six
+     - low
+     - Build it with 2 + ``LATE_LANES`` inputs, read from the package
+     - Fixed. The check fails when the package gives no lane count
+   * - F4
+     - The fault runner copied the tree into a build folder of another name
+       inside it, and the copy grew until the disk was full
+     - low
+     - Skip any folder that holds the copy
+     - Fixed in ``tools/plant_faults.py``. A copy into a folder of the tree
+       leaves that folder out
+   * - F5
+     - The strip unit bench checks a paired strip's row count only for rows
+       counted too early
+     - low
+     - Bound the count by the row's due cycle as well
+     - Open (README known issue 27)
