@@ -12,7 +12,7 @@ were made in copies of the tree, side by side with simulation jobs.
 | W1 | 8c97282 | `make synth pack pnr SEED=1 ROUTER=router1` | 60,467 (72.3%) | Routed, 433 s of annealing and 2,591 s of routing |
 | P3 | 7a4f4ec, `LATE_LANES` = 3 | `make probe-lanes PROBE_LANES=3 ROUTER=router1` | 54,315 (64.9%) | Routed, 583 s of annealing and 5,659 s of routing |
 | A1 | 7a4f4ec | `make pnr SEED=1 ROUTER=router1` | 59,063 (70.6%) | 61,097 arcs left after 6,926 s, stopped |
-| A2 | 7a4f4ec | `make pnr SEED=2 ROUTER=router1` | 59,063 (70.6%) | Still routing when this record was written (19,048 arcs left after 7,067 s) |
+| A2 | 7a4f4ec | `make pnr SEED=2 ROUTER=router1` | 59,063 (70.6%) | Routed; nextpnr wrote the routed design and its report at 06:55, about 10,000 s after the start, but its log was cut (below) |
 
 W1 is the design as built: four lanes, the strip ports split by tile column
 parity and the registered detection handshake. P3 is the design of 7a4f4ec
@@ -65,6 +65,27 @@ reaches the scheduler's pop in the same cycle, and the scheduler sits at the
 far left edge while lane 2 sits at the right. P3's worst path is the same
 kind, from the engine reset through lane 2 to the scheduler's `ahead` flags
 (16.97 ns). A registered lane ready, without the reset in it, would cut both.
+
+A2 routed, but the disk of the machine filled for a few minutes while it ran,
+and its log stops at 13,179 arcs left after 7,693 s of routing. Its summary
+therefore fails (`pnr_report: FAIL: the log shows no routing step, so hold
+was never analysed`), and its hold result and routing time are unknown.
+nextpnr's report, written at the end, gives the routed frequencies:
+
+| Clock | A2 achieved | Target |
+|---|---|---|
+| `clk_engine` | 63.15 MHz | 75 MHz, fails |
+| `clk_capture` | 98.66 MHz | 74.25 MHz |
+| `clk_control` | 85.36 MHz | 50 MHz |
+| `clk_output` | 100.59 MHz | 74.25 MHz |
+| `sensor_pclk` | 663.57 MHz | 74.25 MHz |
+| `spi_sck` | 157.80 MHz | 25 MHz |
+
+Its worst engine path is the detection handshake, from lane 0's output count
+through grouping's choice to lane 1's output bypass, with wires of 2.50 and
+1.93 ns. 8c97282 registers that handshake (`runs/detection-ready-path.md`),
+and it is not on W1's worst path. The two netlists differ, so the seeds
+cannot be compared with each other.
 
 ## Placement
 
