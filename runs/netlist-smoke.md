@@ -427,3 +427,15 @@ words, the frame controller's registered done flags and the late tables'
 grant without the reset) on 2026-12-23. `normal3` gave 34 passed, 0 failed
 and matched the RTL in 35 pass and fail lines and 6 frames of video.
 `deadline` gave 78 passed, 0 failed and matched in 79 lines and 17 frames.
+
+## Netlist of 8c97282
+
+`make tb-netlist` ran on the netlist of 8c97282 (four late lanes on one bus,
+strip ports split by tile column parity, registered detection handshake) on
+2026-12-23, in a copy of the tree. The first run stopped without a result
+while the machine's disk was full, and the second ran to the end:
+
+    compare_lines: 35 netlist lines, 35 RTL lines, 0 lines differ
+    tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
+    compare_lines: 79 netlist lines, 79 RTL lines, 0 lines differ
+    tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
