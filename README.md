@@ -98,7 +98,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | The whole design routes on seed 1 (8c97282), with capture 87.62, control 96.76 and output 96.82 MHz met and no hold violation, but the engine clock reaches 54.26 MHz against 75. Its worst path runs from the engine reset through a lane's entry ready into the scheduler's survivor pop (18.43 ns, 9.1 ns of it in two wires across the device). Seeds 2 and 3 were started after it and are not reported | `runs/pnr-7.md` |
+| Place and route, every clock met, hold, four seeds | The whole design routes on seed 1 (8c97282), with capture 87.62, control 96.76 and output 96.82 MHz met and no hold violation, but the engine clock reaches 54.26 MHz against 75. Its worst path runs from the engine reset through a lane's entry ready into the scheduler's survivor pop (18.43 ns, 9.1 ns of it in two wires across the device). Seed 2 routes too (engine 61.70 MHz, other clocks met, no hold violation); seeds 3 and 4 had not finished | `runs/pnr-7.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 28 passed, 4 failed on 8c97282; with four lanes every spacing of the rows up to 96 lines overruns a strip (with seven lanes, 32 to 64 lines overran and 96 lines was late at `GAP` 20) | `runs/tb-full-4.md`, `runs/grouping-tail.md` |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (four plain lanes on one bus, strip ports split by tile column parity) carries `plan` and `targets` (12.5 and 13.0 lines) and withholds `split-100` (201.8), `split-248` (478.8), `band-40` (251.2), `band-40-split` (211.9) and `lower-third-split` (167.6); `lower-third-overload` does not finish within two frame times in the model | run `all-pairs-lanes-4` of `make cyclemodel-lean-all`, `runs/late-lean-study.md` |
 
@@ -106,7 +106,7 @@ The figures below name the commit and the run record they come from.
 
 1. The whole design packs to 60,467 of 83,640 TRELLIS_COMB (72.3%) and 191 of 208 EBRs with four late lanes (8c97282), and routes (known issue 3). It had seven lanes until c673821, which packed to 74,264 (88.8%) and never routed (review case F1). The four lanes take 15,585 LUT sites, the two scanners 14,853 and the scalers 7,723 (`runs/late-four-lanes.md`), against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth has not been placed beside it (review case E6).
 2. The late side as built (four plain lanes on one lane bus, group sweep of eight window rows, 32-row bands in a ring of four tile columns, strip ports split by tile column parity) carries the two tuned cascades at 5 evaluations a window in the cycle model (`plan` 12.5 lines, `targets` 13.0 lines after line 720, against 15.8) but withholds `split-100` (201.8 lines), the worst split that averages five (`split-248`, 478.8), the 40% band (`band-40`, 251.2) and the split scenarios (`band-40-split` 211.9, `lower-third-split` 167.6), all of which the requirements promise; `lower-third-overload` does not finish within two frame times in the model (run `all-pairs-lanes-4`, `runs/late-lean-study.md`). Seven lanes carried `split-100` but did not route (review case F1). No arrangement found carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own; six plain lanes with the split ports carry it in about 30,000 (an estimate), which would put the design near 80%. The model's port map for the built arrangement is its `--interleave-scale0 --interleave-pairs` options, run before the RTL's paired strips existed, and was not run again on the RTL's layout.
-3. The whole design routes on seed 1 of 8c97282 but does not close: the engine clock reaches 54.26 MHz against 75 (known issue 20), the other clocks are met and nextpnr reports no hold violation (`runs/pnr-7.md`). Seeds 2 and 3 of 8c97282 had not finished when this was written, and the release's four seeds have not been run. The same design one commit before the parity ports and the handshake (7a4f4ec, 70.6%) had 61,097 arcs left after 6,926 s on seed 1 and was stopped, and its seed 2 was still routing, so routing at this size still depends on the seed and the netlist. The three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. The clock crossings' routed delays have not been compared with their bounds. With seven lanes the design missed in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
+3. The whole design routes on seed 1 of 8c97282 but does not close: the engine clock reaches 54.26 MHz against 75 (known issue 20), the other clocks are met and nextpnr reports no hold violation (`runs/pnr-7.md`). Seed 2 of 8c97282 routes too, in 7,953 s, with the engine clock at 61.70 MHz, the other clocks met and no hold violation; seeds 3 and 4 had not finished when this was written, so the release's four seeds are not reported. The same design one commit before the parity ports and the handshake (7a4f4ec, 70.6%) had 61,097 arcs left after 6,926 s on seed 1 and was stopped, and its seed 2 was still routing, so routing at this size still depends on the seed and the netlist. The three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. The clock crossings' routed delays have not been compared with their bounds. With seven lanes the design missed in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before the registered handshake and 105.04 MHz after it (`runs/engine-ready-path.md`), places at 95.30 MHz with four lanes (7a4f4ec) and 96.52 MHz with the parity ports, on one placement each, below the 100 MHz aim; its worst path runs from scanner A's request through the port decode into the held lane number, 9 LUT levels (`runs/strip-ports-parity.md`). The video output passes with 0.05 MHz to spare.
@@ -123,7 +123,7 @@ The figures below name the commit and the run record they come from.
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). With four lanes on one bus it crosses at `GAP` 8 with 76 to 77 (7a4f4ec), and with the strip ports split by tile column parity at 75 to 76 (`runs/strip-ports-parity.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). `tb-full`, `tb-full60` and the coverage run were repeated on 8c97282, with four lanes, the parity ports and the registered detection handshake, and pass (`runs/tb-full-4.md`). The review cases were written for seven lanes and were not reviewed again for four.
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e, 6d1414d and 8c97282. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
-20. The engine clock misses 75 MHz in the routed whole design: 54.26 MHz on 8c97282 (`runs/pnr-7.md`). Its worst path, 18.43 ns with 2.75 ns in 13 LUTs, runs from the engine reset through lane 2's entry ready into the scheduler's survivor pop and the ready flag of survivor region 0; the reset wire to the lane (4.37 ns) and the ready wire from the lane at the right edge to the scheduler at the left (4.75 ns) carry half of it. The lane's entry ready depends on the reset and reaches the scheduler's pop in the same cycle; a registered ready without the reset would cut it, and was not tried. The three-lane build of 7a4f4ec had the same kind of path (16.97 ns, 58.94 MHz). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping now takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels instead of 17 (`make ready-levels`, `runs/detection-ready-path.md`); it is not on the worst path of 8c97282.
+20. The engine clock misses 75 MHz in the routed whole design: 54.26 MHz on seed 1 and 61.70 MHz on seed 2 of 8c97282 (`runs/pnr-7.md`). On seed 2 the worst path runs from scanner B's output queue through its `frame_done` into the frame controller's state (16.21 ns, a 4.74 ns wire to the frame controller). Its worst path, 18.43 ns with 2.75 ns in 13 LUTs, runs from the engine reset through lane 2's entry ready into the scheduler's survivor pop and the ready flag of survivor region 0; the reset wire to the lane (4.37 ns) and the ready wire from the lane at the right edge to the scheduler at the left (4.75 ns) carry half of it. The lane's entry ready depends on the reset and reaches the scheduler's pop in the same cycle; a registered ready without the reset would cut it, and was not tried. The three-lane build of 7a4f4ec had the same kind of path (16.97 ns, 58.94 MHz). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping now takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels instead of 17 (`make ready-levels`, `runs/detection-ready-path.md`); it is not on the worst path of 8c97282.
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
 22. The late lockstep bench checks windows in frames of 8 stages or less, and such a frame is drawn by chance (about one in ten of some nine frame starts a run). Seed 1 draws them, another seed could fail that check (`runs/late-tests-four-lanes.md`).
 23. The planted crossbar row `scanner-a-parity-ignored` changes scanner A's port decode on the grant line only, because a row names exactly one line; its ready line still follows the parity. The row is caught (`make scanner-planted` on d71eae8, 26 of 26 rows caught over the scanner and crossbar tables), but it is not the fault of both lines together.

@@ -11,6 +11,9 @@ were made in copies of the tree, side by side with simulation jobs.
 |---|---|---|---|---|
 | W1 | 8c97282 | `make synth pack pnr SEED=1 ROUTER=router1` | 60,467 (72.3%) | Routed, 433 s of annealing and 2,591 s of routing |
 | P3 | 7a4f4ec, `LATE_LANES` = 3 | `make probe-lanes PROBE_LANES=3 ROUTER=router1` | 54,315 (64.9%) | Routed, 583 s of annealing and 5,659 s of routing |
+| W2 | 8c97282 | `make pnr SEED=2 ROUTER=router1` | 60,467 (72.3%) | Routed, 623 s of annealing and 7,953 s of routing |
+| W3 | 8c97282 | `make pnr SEED=3 ROUTER=router1` | 60,467 (72.3%) | 44,703 arcs left after 8,096 s of routing, still running when this record was written |
+| W4 | 8c97282 | `make pnr SEED=4 ROUTER=router1` | 60,467 (72.3%) | Log cut in placement when the disk filled, still running when this record was written |
 | A1 | 7a4f4ec | `make pnr SEED=1 ROUTER=router1` | 59,063 (70.6%) | 61,097 arcs left after 6,926 s, stopped |
 | A2 | 7a4f4ec | `make pnr SEED=2 ROUTER=router1` | 59,063 (70.6%) | Routed; nextpnr wrote the routed design and its report at 06:55, about 10,000 s after the start, but its log was cut (below) |
 
@@ -87,6 +90,26 @@ through grouping's choice to lane 1's output bypass, with wires of 2.50 and
 and it is not on W1's worst path. The two netlists differ, so the seeds
 cannot be compared with each other.
 
+## Seed 2 of 8c97282
+
+W2 routed on the same netlist as W1, three times slower, with every clock
+but the engine clock met and no hold violation:
+
+| Clock | W1 (seed 1) | W2 (seed 2) | Target |
+|---|---|---|---|
+| `clk_engine` | 54.26 MHz | 61.70 MHz | 75 MHz, fails |
+| `clk_capture` | 87.62 MHz | 79.38 MHz | 74.25 MHz |
+| `clk_control` | 96.76 MHz | 76.46 MHz | 50 MHz |
+| `clk_output` | 96.82 MHz | 98.21 MHz | 74.25 MHz |
+| `sensor_pclk` | 729.39 MHz | 663.57 MHz | 74.25 MHz |
+| `spi_sck` | 149.79 MHz | 136.09 MHz | 25 MHz |
+
+W2's worst engine path, 16.21 ns with 2.96 ns in cells, runs from scanner
+B's output queue (`head_valid`) through its fetch and `frame_done` into the
+frame controller's state, with a 4.74 ns wire to the frame controller's
+`group_idle` term. The engine's worst paths thus change with the seed, and
+each has one or two wires of 4 to 5 ns across the device.
+
 ## Placement
 
 `pnr-7-placement.png` is W1 (`tools/placement_png.py` on the routed design,
@@ -97,7 +120,8 @@ is P3.
 
 ## Not done
 
-Only seed 1 of W1 routed before this record. Seeds 2 and 3 of 8c97282 were
-started after it and are not reported here. The engine clock misses by 28%,
+Seeds 1 and 2 of 8c97282 routed. Seeds 3 and 4 had not finished when this
+record was written, and the log of seed 4 was cut in placement when the
+disk filled, so the release's four seeds are not reported. The engine clock misses by 28%,
 so the design does not close. The clock crossings' routed delays were not
 compared with their bounds, and the routed netlist was not simulated.
