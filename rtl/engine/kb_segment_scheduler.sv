@@ -8,7 +8,7 @@ module kb_segment_scheduler
   // frame control
   input  logic frame_start,
   input  logic frame_abort,
-  // The scheduler takes only heights and the scan enable from the configuration
+  // The scheduler takes only sizes and the scan enable from the configuration
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_config_t frame_config,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -588,8 +588,9 @@ module kb_segment_scheduler
   assign next_scale = (walk_scale == 4'(SCALES - 1)) ? 4'd0 : walk_scale + 4'd1;
   assign later_scale = (next_scale == 4'(SCALES - 1)) ? 4'd0 : next_scale + 4'd1;
 
+  // A scale narrower than a window has no window rows, so it reads as height 0
   always_ff @(posedge clk) begin
-    later_height <= frame_config.height[later_scale];
+    later_height <= (frame_config.width[later_scale] < 11'(WINDOW)) ? '0 : frame_config.height[later_scale];
     last_window_row <= $signed(12'(later_height)) - 12'(WINDOW);
     cleared <= clear;
   end
@@ -783,18 +784,29 @@ module kb_segment_scheduler
     end
   end
 
-  // A frame that is not scanned holds no strip rows
+  // A frame that is not scanned, and a scale without windows, hold no strip rows
   logic keep_all;
+  logic [SCALES-1:0] windowless;
+  logic [SCALES-1:0] windowless_now;
 
   assign keep_all = frame_start ? !frame_config.scan_enable : rst || frame_abort || !scanning;
 
+  always_comb begin
+    for (int scale = 0; scale < SCALES; scale++)
+      windowless_now[scale] = frame_config.width[scale] < 11'(WINDOW) || frame_config.height[scale] < 10'(WINDOW);
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) windowless <= windowless_now;
+  end
+
   always_ff @(posedge clk) begin
     for (int scale = 0; scale < SCALES; scale++) begin
-      if (keep_all)
+      if (keep_all || (frame_start && windowless_now[scale]))
         keep_row[scale] <= '1;
       else if (frame_start)
         keep_row[scale] <= '0;
-      else if (keep_visit && keep_scale == 4'(scale))
+      else if (keep_visit && keep_scale == 4'(scale) && !windowless[scale])
         keep_row[scale] <= (keep_lanes != '0) ? keep_lane_row : keep_head;
     end
   end
