@@ -106,11 +106,18 @@ module kb_sensor_rx
   // accept a start in the middle of a frame.
   assign config_seen = capture_config.fv_filter != '0;
   assign low_run_now = fv ? 12'd0 : (low_run == 12'hFFF ? low_run : low_run + 1'b1);
-  assign low_run_done = config_seen && low_run_now >= capture_config.fv_filter;
+
+  // Judge a frame's end with the filter taken at its start, and the gap
+  // between frames with the filter in effect at each sample
+  logic [11:0] frame_fv_filter;
+  logic frame_low_done;
+
+  assign frame_low_done = low_run_now >= frame_fv_filter;
+  assign low_run_done = in_frame ? frame_low_done : config_seen && low_run_now >= capture_config.fv_filter;
   assign lv_rise = lv && !lv_last;
   assign lv_fall = !lv && lv_last;
   assign start_event = !in_frame && qualified && fv && lv_rise;
-  assign end_event = in_frame && low_run_done;
+  assign end_event = in_frame && frame_low_done;
   assign live = in_frame || start_event;
 
   // Geometry of the current sample
@@ -157,6 +164,7 @@ module kb_sensor_rx
       in_frame <= 1'b0;
       width <= '0;
       height <= '0;
+      frame_fv_filter <= '0;
       line_count <= '0;
       pixel_count <= '0;
       malformed <= 1'b0;
@@ -186,6 +194,7 @@ module kb_sensor_rx
       if (!live) begin
         width <= capture_config.width;
         height <= capture_config.height;
+        frame_fv_filter <= capture_config.fv_filter;
         line_count <= '0;
         pixel_count <= '0;
         malformed <= 1'b0;
