@@ -6,6 +6,7 @@ module kb_record_handoff
   input  logic          engine_rst,
   input  logic          output_clk,
   input  logic          output_rst,
+  input  logic          read_rst,
 
   // engine side, record fill
   output logic          buffer_ready,
@@ -174,7 +175,6 @@ module kb_record_handoff
       handoff_count <= '0;
       handoff_crc <= '0;
       handoff_buffer <= 1'b0;
-      read_buffer <= 1'b0;
       answer_toggle <= 1'b0;
       answer_frame <= '0;
       answer_accepted <= 1'b0;
@@ -194,10 +194,17 @@ module kb_record_handoff
         answer_toggle <= !answer_toggle;
         answer_frame <= handoff_frame;
         answer_accepted <= answer_accept;
-        if (answer_accept)
-          read_buffer <= handoff_buffer;
       end
     end
+  end
+
+  // Keep the buffer being read through a crossing reset, which comes with an
+  // engine reset alone while the output may still be sending its records
+  always_ff @(posedge output_clk) begin
+    if (read_rst)
+      read_buffer <= 1'b0;
+    else if (!output_rst && request_sync[1] == request_toggle_seen && answer_valid && handoff_valid && answer_accept)
+      read_buffer <= handoff_buffer;
   end
 
   // read one byte per output clock, picked from its word after the block RAM

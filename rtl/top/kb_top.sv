@@ -286,6 +286,7 @@ module kb_top
     .engine_rst (rst_engine_output_send),
     .output_clk (clk_output),
     .output_rst (rst_engine_output_receive),
+    .read_rst (rst_output),
     .buffer_ready,
     .record_write,
     .record_write_address,

@@ -193,8 +193,10 @@ struct Bench {
     read_pending = false;
     top.engine_rst = 1;
     top.output_rst = 1;
+    top.read_rst = 1;
     for (int i = 0; i < 2 * cycles; i++) step();
     top.output_rst = 0;
+    top.read_rst = 0;
     for (int i = 0; i < 4; i++) step();
     top.engine_rst = 0;
     committed.clear();
