@@ -69,15 +69,19 @@ module kb_clock_monitor #(
   localparam int TIMER_BITS = $clog2(LOCK_TIMEOUT + RESTART_CYCLES + 1);
   localparam logic [TIMER_BITS-1:0] RESTART_LAST = TIMER_BITS'(RESTART_CYCLES - 1);
   localparam logic [TIMER_BITS-1:0] LOCK_LAST = TIMER_BITS'(LOCK_TIMEOUT - 1);
-  localparam logic [TIMER_BITS-1:0] STABLE_LAST = TIMER_BITS'(LOCK_STABLE - 1);
+
+  localparam int STABLE_BITS = $clog2(LOCK_STABLE + 1);
+  localparam logic [STABLE_BITS-1:0] STABLE_LAST = STABLE_BITS'(LOCK_STABLE - 1);
 
   state_t state;
   logic [TIMER_BITS-1:0] timer;
+  logic [STABLE_BITS-1:0] stable;
 
   always_ff @(posedge clk)
     if (rst) begin
       state <= LOST;
       timer <= '0;
+      stable <= '0;
       sensor_pll_reset <= 1'b1;
       loss_hold <= 1'b1;
       loss_event <= 1'b0;
@@ -100,22 +104,25 @@ module kb_clock_monitor #(
           end else if (timer == RESTART_LAST) begin
             state <= WAIT_LOCK;
             timer <= '0;
+            stable <= '0;
             sensor_pll_reset <= 1'b0;
           end else begin
             timer <= timer + 1'b1;
           end
 
         // release the domains after LOCK_STABLE cycles of lock, or restart
+        // when LOCK_TIMEOUT cycles pass without that
         WAIT_LOCK:
           if (!sensor_active || timer == LOCK_LAST) begin
             state <= LOST;
             timer <= '0;
             sensor_pll_reset <= 1'b1;
-          end else if (sensor_locked && timer >= STABLE_LAST) begin
+          end else if (sensor_locked && stable == STABLE_LAST) begin
             state <= RUN;
             loss_hold <= 1'b0;
           end else begin
-            timer <= sensor_locked ? timer + 1'b1 : '0;
+            timer <= timer + 1'b1;
+            stable <= sensor_locked ? stable + 1'b1 : '0;
           end
 
         default:
