@@ -232,9 +232,15 @@ module kb_registers
   logic committing;
   logic load_failed;
   logic new_load_request;
+  logic load_active;
 
   assign new_load_request = write_valid && write_address == CONTROL ? write_data[1] : load_request;
-  assign engine_load_request = load_request || committing;
+  assign load_active = load_request || committing;
+
+  // Drive the engine's synchronizer from a flop, never through a gate
+  always_ff @(posedge clk)
+    if (rst) engine_load_request <= 1'b0;
+    else engine_load_request <= load_active;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -254,7 +260,7 @@ module kb_registers
       end
 
       if (load_request && (write_refused || feature_refused)) load_failed <= 1'b1;
-      if (engine_load_request && (engine_reset || engine_in_reset)) load_failed <= 1'b1;
+      if (load_active && (engine_reset || engine_in_reset)) load_failed <= 1'b1;
     end
 
   // read mux
