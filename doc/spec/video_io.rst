@@ -433,9 +433,11 @@ Input timing budget
 
 The capture clock comes from the upper-left PLL, which compensates the clock
 tree, so the input register clocks at the phase of ``sensor_pclk`` at the pin
-plus the PLL phase setting. The figures marked (A) are assumed and must be
-replaced by the sensor's data sheet and the device's I/O timing before
-release.
+plus the PLL phase setting. The PLL runs its VCO at 594 MHz, and
+``CLKOS_CPHASE`` 9 with ``CLKOS_DIV`` 8 delays ``CLKOS`` by two VCO periods,
+which centres the sampling edge in the data window. The figures marked (A)
+are assumed and must be replaced by the sensor's data sheet and the device's
+I/O timing before release.
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +456,15 @@ release.
      - ±0.3 ns (A)
    * - Input register setup and hold
      - 0.5 ns, 0.5 ns (A)
-   * - Setup slack at zero PLL phase, 13.47 / 2 − 5.0 − 0.3 − 0.3 − 0.5
-     - 0.63 ns
-   * - Hold slack at zero PLL phase, 13.47 / 2 + 1.0 − 0.3 − 0.3 − 0.5
-     - 6.63 ns
+   * - Capture clock delay, 2 × 1.684 ns
+     - 3.37 ns
+   * - Setup slack, 13.47 / 2 + 3.37 − 5.0 − 0.3 − 0.3 − 0.5
+     - 4.00 ns
+   * - Hold slack, 13.47 / 2 − 3.37 + 1.0 − 0.3 − 0.3 − 0.5
+     - 3.27 ns
 
-The window is unbalanced, so you should delay the capture clock by about
-3 ns with the PLL phase setting, which gives about 3.6 ns of setup and hold
-slack.
+The delay is set in whole VCO periods. One period less would leave 2.32 ns of
+setup slack, and one more 1.58 ns of hold slack.
 
 Output timing budget
 ~~~~~~~~~~~~~~~~~~~~

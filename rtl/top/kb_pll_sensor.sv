@@ -58,7 +58,9 @@ module kb_pll_sensor (
 
 `else
 
-  // 74.25 MHz x 1 / 1 at CLKOP and CLKOS, VCO 74.25 x 8 = 594 MHz
+  // 74.25 MHz x 1 / 1 at CLKOP and CLKOS, VCO 74.25 x 8 = 594 MHz.
+  // CLKOS_CPHASE 9 delays the capture clock by two VCO periods (3.37 ns) to
+  // centre the sampling point in the input data window.
   (* FREQUENCY_PIN_CLKI = "74.25" *)
   (* FREQUENCY_PIN_CLKOP = "74.25" *)
   (* FREQUENCY_PIN_CLKOS = "74.25" *)
@@ -82,7 +84,7 @@ module kb_pll_sensor (
     .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV(8),
-    .CLKOS_CPHASE(7),
+    .CLKOS_CPHASE(9),
     .CLKOS_FPHASE(0)
   ) pll (
     .RST(pll_reset),

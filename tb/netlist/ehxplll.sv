@@ -76,6 +76,10 @@ module EHXPLLL #(
       $fatal(1, "EHXPLLL %m: dynamic phase and standby are not modelled");
     if (CLKOS2_ENABLE == "ENABLED" || CLKOS3_ENABLE == "ENABLED")
       $fatal(1, "EHXPLLL %m: CLKOS2 and CLKOS3 are not modelled");
+    if (CLKOP_CPHASE != CLKOP_DIV - 1 || CLKOP_FPHASE != 0)
+      $fatal(1, "EHXPLLL %m: a CLKOP phase offset is not modelled");
+    if (OS_STEPS < 0 || (OS_STEPS != 0 && !OS_FOLLOWS))
+      $fatal(1, "EHXPLLL %m: CLKOS phase of %0d eighths is modelled only at the input frequency", OS_STEPS);
   end
 
   // Output frequency over input frequency is CLKFB_DIV * CLKOP_DIV over
@@ -83,6 +87,11 @@ module EHXPLLL #(
   localparam integer NUMERATOR = 2 * CLKFB_DIV * CLKOP_DIV;
   localparam bit OP_FOLLOWS = 2 * CLKI_DIV * CLKOP_DIV == NUMERATOR;
   localparam bit OS_FOLLOWS = 2 * CLKI_DIV * CLKOS_DIV == NUMERATOR;
+
+  // CLKOS phase offset in eighths of a VCO period, which is the input period
+  // over CLKFB_DIV * CLKOP_DIV / CLKI_DIV
+  localparam integer OS_STEPS = 8 * (CLKOS_CPHASE - (CLKOS_DIV - 1)) + CLKOS_FPHASE;
+  localparam real OS_SHIFT = real'(OS_STEPS) * real'(CLKI_DIV) / real'(8 * CLKFB_DIV * CLKOP_DIV);
 
   // half periods of each output in one input period
   localparam real OP_HALVES = real'(NUMERATOR) / real'(CLKI_DIV * CLKOP_DIV);
@@ -162,10 +171,22 @@ module EHXPLLL #(
     end
   end
 
+  // delay CLKOS by its phase setting
+  logic os_follow;
+
+  initial begin
+    os_follow = 1'b0;
+    if (OS_FOLLOWS) forever begin
+      @(CLKI or LOCK);
+      if (OS_STEPS == 0) os_follow = CLKI && LOCK;
+      else os_follow <= #(period * OS_SHIFT) CLKI && LOCK;
+    end
+  end
+
   // select each output, held low while it is disabled or unlocked
   always_comb begin
     CLKOP = CLKOP_ENABLE == "ENABLED" && (OP_FOLLOWS ? CLKI && LOCK : op_free);
-    CLKOS = CLKOS_ENABLE == "ENABLED" && (OS_FOLLOWS ? CLKI && LOCK : os_free);
+    CLKOS = CLKOS_ENABLE == "ENABLED" && (OS_FOLLOWS ? os_follow : os_free);
     CLKOS2 = 1'b0;
     CLKOS3 = 1'b0;
   end
