@@ -147,9 +147,10 @@ $(FLOW)/place%/route.stamp: $(FLOW)/place%/place.stamp FORCE
 	$(PY) tools/pnr_report.py --log $(dir $@)route.log --report $(dir $@)report.json > $(dir $@)summary.txt; \
 	  status=$$?; cat $(dir $@)summary.txt; echo "route: seed $* nextpnr exit status $$(cat $(dir $@)exit_status)"; exit $$status
 
+# every seed is reported, and the committed seed and one other must meet every clock
 pnr-seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.stamp)
-	$(PY) tools/pnr_report.py --compare $(foreach s,$(SEEDS),$(FLOW)/seed$(s))
+	$(PY) tools/pnr_report.py --committed $(FLOW)/seed$(SEED) --compare $(foreach s,$(SEEDS),$(FLOW)/seed$(s))
 
 placement-png: $(FLOW)/seed$(SEED)/pnr.stamp
 	$(PY) tools/placement_png.py $(FLOW)/seed$(SEED)/routed.json $(FLOW)/seed$(SEED)/placement.png
