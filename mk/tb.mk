@@ -22,7 +22,7 @@ TB_COVERAGE_BINARY := $(TB)/coverage/obj/tb_top
 
 .PHONY: tb-build tb-selftest tb-full tb-full60 tb-tail256 tb-coverage tb-force $(addprefix tb-,$(TB_SCENARIOS))
 TEST_TARGETS += tb-selftest $(addprefix tb-,$(TB_SCENARIOS))
-FULL_TARGETS += tb-full tb-tail256 tb-coverage
+FULL_TARGETS += tb-full tb-full60 tb-tail256 tb-coverage
 
 # Keep a digest of each stage's inputs that changes only with their content.
 TB_DIGEST_mock = $(TB_COMMON) $(TB_HEADERS) tb/top/mock_dut.cpp mk/tb.mk

@@ -15,6 +15,24 @@ CLOCK_TARGETS = {"sensor_pclk": 74.25, "clk_capture": 74.25, "clk_output": 74.25
                  "clk_control": 50.0, "spi_sck": 25.0}
 
 
+# Smallest routed-delay bound in ns of the crossings from one clock to another, from the
+# Crossings table under Clocks, resets and control in the specification. nextpnr prints the longest path of
+# each pair, so a pair passes only when that path meets the smallest bound of the pair.
+CROSSING_BOUNDS = {
+    ("clk_capture", "clk_engine"): 10.0, ("clk_engine", "clk_capture"): 10.0,
+    ("clk_capture", "clk_output"): 10.0, ("clk_output", "clk_capture"): 10.0,
+    ("clk_engine", "clk_output"): 10.0, ("clk_output", "clk_engine"): 10.0,
+    ("clk_control", "clk_engine"): 10.0, ("clk_engine", "clk_control"): 10.0,
+    ("clk_control", "clk_capture"): 10.0, ("clk_capture", "clk_control"): 10.0,
+    ("clk_control", "clk_output"): 10.0, ("clk_output", "clk_control"): 10.0,
+    ("spi_sck", "clk_control"): 10.0, ("clk_control", "spi_sck"): 100.0,
+    ("clk_control", "spi_cs_n"): 100.0, ("spi_cs_n", "spi_sck"): 15.0,
+    ("sensor_pclk", "clk_control"): 10.0, ("clk_control", "sensor_pclk"): 20.0,
+}
+CROSSING_CLOCKS = sorted({clock for pair in CROSSING_BOUNDS for clock in pair})
+MAX_DELAY_LINE = re.compile(r"Max delay (.+?)\s*->\s*(.+?)\s*:\s*([0-9.]+) ns")
+
+
 def fail(message):
     print(f"pnr_report: FAIL: {message}")
     sys.exit(1)
@@ -62,6 +80,8 @@ def summarize(log_path, report_path):
     print(f"hold violations: {hold_count}")
     failed |= hold_count > 0
     print()
+    failed |= not check_crossings(text, report)
+    print()
     print_critical_paths(report)
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     print()
@@ -82,6 +102,58 @@ def check_targets(clocks):
     extra = [name for name in clocks if not any(re.search(rf"\b{clock}\b", name.replace("$", " ")) for clock in CLOCK_TARGETS)]
     if extra:
         fail(f"clocks without a known constraint: {' '.join(extra)}")
+
+
+# Name the clock of a Max delay end, or None for a pin
+def crossing_clock(end):
+    if end.strip() == "<async>":
+        return None
+    match = re.fullmatch(r"(posedge|negedge) (\S+)", end.strip())
+    if not match:
+        fail(f"Max delay end not understood: {end}")
+    names = [clock for clock in CROSSING_CLOCKS if re.search(rf"\b{clock}\b", match.group(2).replace("$", " "))]
+    if len(names) != 1:
+        fail(f"Max delay end {end} matches {len(names)} known clocks")
+    return names[0]
+
+
+# Compare the routed longest path of each pair of clocks with its crossing bound
+def check_crossings(text, report):
+    routed = text.rsplit("Routing complete.", 1)
+    if len(routed) != 2:
+        fail("the log shows no routing step, so no routed crossing delay")
+    lines = MAX_DELAY_LINE.findall(routed[1])
+    if not lines:
+        fail("no 'Max delay' lines after routing")
+    paths = {(path.get("from"), path.get("to")): path for path in report.get("critical_paths", [])}
+    seen = set()
+    passed = True
+    print("crossing                                  routed   bound  result")
+    for start, end, delay in lines:
+        pair = (crossing_clock(start), crossing_clock(end))
+        label = f"{pair[0] or 'pin'} -> {pair[1] or 'pin'}"
+        if None in pair:
+            print(f"{label:40s} {float(delay):7.2f}      --  pin path, in the I/O budgets")
+            continue
+        if pair not in CROSSING_BOUNDS:
+            fail(f"no crossing bound for {label}")
+        if pair in seen:
+            fail(f"{label} reported twice after routing")
+        seen.add(pair)
+        bound = CROSSING_BOUNDS[pair]
+        result = "PASS" if float(delay) <= bound else "FAIL"
+        print(f"{label:40s} {float(delay):7.2f} {bound:7.2f}  {result}")
+        if result == "FAIL":
+            passed = False
+            path = paths.get((start.strip(), end.strip()))
+            if path and path.get("path"):
+                print(f"  from {path['path'][0]['from']['cell']}")
+                print(f"  to   {path['path'][-1]['to']['cell']}")
+    for pair in sorted(set(CROSSING_BOUNDS) - seen):
+        print(f"{pair[0] + ' -> ' + pair[1]:40s}      --  {CROSSING_BOUNDS[pair]:6.2f}  FAIL, not reported")
+        passed = False
+    print(f"crossings: {len(seen)} clock pairs bounded, {'all' if passed else 'not all'} within their bounds")
+    return passed
 
 
 # Name a cell by its unit path, without the names that synthesis added
@@ -138,20 +210,48 @@ def pack_check(log_path):
     return True
 
 
-def compare(folders):
-    print("seed  " + "  ".join(f"{Path(f).name:>10s}" for f in folders))
-    ok = 0
+# A seed passes when nextpnr exited cleanly and its summary shows no failure
+def seed_passes(folder):
+    summary = Path(folder) / "summary.txt"
+    status = Path(folder) / "exit_status"
+    if not summary.exists():
+        return False, "no summary"
+    if not status.exists():
+        return False, "no exit status"
+    text = summary.read_text()
+    if status.read_text().strip() != "0":
+        return False, f"nextpnr exit status {status.read_text().strip()}"
+    if "FAIL" in text or "errors in log: 0" not in text or "hold violations: 0" not in text:
+        return False, "a clock, hold, crossing or log check failed"
+    return True, "every clock, hold and crossing met"
+
+
+def compare(folders, committed):
+    if committed not in folders:
+        fail(f"the committed seed {committed} is not among the compared seeds")
+    results = {}
     for folder in folders:
         summary = Path(folder) / "summary.txt"
-        if not summary.exists():
-            print(f"{folder}: no summary")
-            continue
-        text = summary.read_text()
         print(f"--- {folder}")
-        print(text)
-        ok += "FAIL" not in text and "errors in log: 0" in text
-    print(f"seeds meeting every clock: {ok} of {len(folders)}")
-    return ok > 0
+        print(summary.read_text() if summary.exists() else "no summary\n")
+        results[folder] = seed_passes(folder)
+    print("seed results")
+    for folder, (passed, reason) in results.items():
+        print(f"  {Path(folder).name:10s} {'PASS' if passed else 'FAIL'}  {reason}")
+    others = sum(1 for folder, (passed, _) in results.items() if passed and folder != committed)
+    reported = sum(1 for folder in folders if (Path(folder) / "summary.txt").exists())
+    ok = True
+    if reported != len(folders):
+        print(f"pnr_report: FAIL: {len(folders) - reported} of {len(folders)} seeds have no summary")
+        ok = False
+    if not results[committed][0]:
+        print(f"pnr_report: FAIL: the committed seed {Path(committed).name} does not meet every target")
+        ok = False
+    if others < 1:
+        print("pnr_report: FAIL: no other seed meets every target")
+        ok = False
+    print(f"seeds meeting every target: {sum(1 for passed, _ in results.values() if passed)} of {len(folders)}")
+    return ok
 
 
 def main():
@@ -160,11 +260,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--pack-log")
     parser.add_argument("--compare", nargs="+")
+    parser.add_argument("--committed")
     args = parser.parse_args()
     if args.pack_log:
         sys.exit(0 if pack_check(args.pack_log) else 1)
     if args.compare:
-        sys.exit(0 if compare(args.compare) else 1)
+        if not args.committed:
+            fail("give --committed with --compare")
+        sys.exit(0 if compare(args.compare, args.committed) else 1)
     if not (args.log and args.report):
         fail("give --log and --report, --pack-log or --compare")
     sys.exit(0 if summarize(args.log, args.report) else 1)

@@ -51,9 +51,9 @@ EHXPLLL limits used for the check are a phase detector input of 3.125 MHz to
 PLL calculator (``ecppll``), which finds the same dividers for both PLLs.
 Every value above is inside those limits.
 
-The engine and control clocks come from one PLL, so nextpnr times the paths
-between them (the closest edges are 6.67 ns apart). They still cross through
-synchronizers. All other pairs of clocks are asynchronous.
+The engine and control clocks come from one PLL, but every path between them
+crosses through a synchronizer or a snapshot, as between any other pair of
+clocks. All other pairs of clocks are asynchronous.
 
 Behavioural PLLs
 ~~~~~~~~~~~~~~~~
@@ -150,7 +150,8 @@ receiving flop.
      - ``frame_config`` snapshot, ``load_request`` two-flop level, loader
        FIFO of 8 words with Gray pointers
      - ``rst_control_engine_send``, ``rst_control_engine_receive``
-     - Timed by nextpnr (same PLL)
+     - 13 ns on the held data and the FIFO words, 10 ns on the toggles, the
+       level and each pointer bit
    * - Control to capture
      - ``capture_config`` snapshot
      - ``rst_control_capture_send``, ``rst_control_capture_receive``
@@ -162,7 +163,7 @@ receiving flop.
    * - Engine to control
      - Frame report and luma snapshots, ``engine_idle`` two-flop level
      - ``rst_engine_control_send``, ``rst_engine_control_receive``
-     - Timed by nextpnr (same PLL)
+     - 20 ns on the held data, 10 ns on the toggles and the level
    * - Capture to control
      - Capture report snapshot
      - ``rst_capture_control_send``, ``rst_capture_control_receive``
@@ -191,9 +192,18 @@ receiving flop.
 
 The held-data bounds are one period of the receiving clock, because the
 receiver copies the data at least two of its cycles after the toggle left the
-sender. The SPI bounds follow from the word timing below. nextpnr cannot
-check a bound across asynchronous clocks, so the routed delays of these nets
-must be read from the routed design.
+sender. The SPI bounds follow from the word timing below.
+
+nextpnr times paths only within one clock net. After routing it prints the
+longest path from each clock to each other clock as a ``Max delay`` line, and
+``tools/pnr_report.py`` fails a seed when that path is longer than the
+smallest bound of the crossings between the two clocks, when a pair of clocks
+has no bound in this table, or when a pair is not reported. A pair that
+passes has every crossing within its bound. The CS_N clear of the SPI slave
+(``armed`` to the slave's flops) is held to 15 ns there, measured from the
+``armed`` flop's clock pin, and the control reset that ``armed`` samples is
+held to 100 ns, because that sample may see a change anyway. Paths from and
+to pins are budgeted in the pin plan and are not judged there.
 
 Signals to the other areas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -502,6 +502,5 @@ Clock crossings
 The only paths between clock domains in these units are the Gray pointers of
 the two FIFOs, the crossing resets observed through two flops, and the FIFO
 RAM itself, whose data is written at least three reading clocks before its
-pointer can be seen. The routed delay of each Gray pointer bit must stay
-below one period of the faster clock of its FIFO (13.3 ns). nextpnr does not
-check this bound by itself, so it has to be read from the routed report.
+pointer can be seen. The routed-delay bound of each Gray pointer bit is in
+the Crossings table under Clocks, resets and control.
