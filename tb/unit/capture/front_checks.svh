@@ -20,7 +20,7 @@
   // Build the plan of one scenario
   task automatic build_plans();
     frame_plan_t p;
-    p = '{plan: PLAN_NORMAL, handoff: HANDOFF_EARLY, delta: 0, records: 2, flags: 0};
+    p = '{plan: PLAN_NORMAL, handoff: HANDOFF_EARLY, delta: 0, records: 2, flags: 0, filter: 0};
     case (scenario)
       "normal": begin
         for (int i = 0; i < 5; i++) begin
@@ -79,6 +79,27 @@
           p.handoff = (i == 2 && reset_domain == "engine") ? HANDOFF_NEVER : HANDOFF_EARLY;
           plans.push_back(p);
         end
+      end
+      // FV_FILTER written inside a frame takes effect at the next frame start
+      "filter_raised": begin
+        fv_filter = 40;
+        gap = 8;
+        period = width + 100;
+        p.plan = PLAN_FILTER_TAIL;
+        p.filter = 400;
+        plans.push_back(p);
+        p.plan = PLAN_NORMAL;
+        p.filter = 0;
+        p.records = 3;
+        plans.push_back(p);
+      end
+      "filter_lowered": begin
+        fv_filter = 400;
+        gap = 8;
+        period = width + 100;
+        p.plan = PLAN_FILTER_PULSE;
+        p.filter = 40;
+        plans.push_back(p);
       end
       default: begin
         $display("front_tb: unknown scenario %s", scenario);
@@ -140,6 +161,8 @@
     bit accepted;
     longint deadline_cycle;
     int d;
+    int grid_lines;
+    int grid;
     output_index++;
     if (k >= frame_of_output.size()) begin
       check(0, $sformatf("output frame %0d not expected", k));
@@ -183,11 +206,19 @@
                                           r.number, i + 1, f.lines[i].size(), want.size()));
     end
 
+    // Find the grid period, round(T / (L - 1)) half up over lines 1 to L
+    grid_lines = r.lines < height ? r.lines : height;
+    grid = period;
+    if (grid_lines >= 2)
+      grid = (2 * (r.last_line_start - r.first_line_start) + grid_lines - 1) / (2 * (grid_lines - 1));
+    if (grid != period)
+      $display("front_tb: frame %0d, grid period %0d over %0d lines", r.number, grid, grid_lines);
+
     // Embedded line positions, on the grid of line 1 whatever the frame's shape
     for (int j = 0; j < 4; j++)
-      check(f.line_start[video_lines + j] == f.fv_rise + longint'(height + gap + j) * period,
+      check(f.line_start[video_lines + j] == f.fv_rise + longint'(height + gap + j) * grid,
             $sformatf("frame %0d: embedded line %0d starts at %0d, expected %0d", r.number, j,
-                      f.line_start[video_lines + j] - f.fv_rise, (height + gap + j) * period));
+                      f.line_start[video_lines + j] - f.fv_rise, (height + gap + j) * grid));
 
     // Embedded bytes
     for (int j = 0; j < 4; j++) begin
@@ -201,7 +232,7 @@
     end
 
     // Decision: valid in the deadline cycle or earlier
-    deadline_cycle = f.fv_rise - 2 + longint'(height + gap) * period;
+    deadline_cycle = f.fv_rise - 2 + longint'(height + gap) * grid;
     accepted = (p.handoff == HANDOFF_EARLY || p.handoff == HANDOFF_AT)
         && handoff_raised >= 0 && handoff_raised <= deadline_cycle;
     if (p.handoff == HANDOFF_AT)
@@ -321,6 +352,25 @@
                         capture_reports[i].line_count, capture_reports[i].line_period,
                         capture_reports[i].malformed));
     end
+
+    // Report every frame end at the same distance from its sample, a few
+    // samples for the input stages and the report register
+    foreach (capture_reports[i]) begin
+      int distance;
+      if (i >= ended.size())
+        break;
+      distance = capture_report_samples[i] - ended[i].end_sample;
+      if (i == 0) begin
+        $display("front_tb: capture report %0d samples after the frame end", distance);
+        check(distance >= 1 && distance <= 8,
+              $sformatf("capture report 0: %0d samples after the end of frame %0d, expected 1 to 8",
+                        distance, ended[0].number));
+      end else begin
+        check(distance == capture_report_samples[0] - ended[0].end_sample,
+              $sformatf("capture report %0d: %0d samples after the end of frame %0d, expected %0d",
+                        i, distance, ended[i].number, capture_report_samples[0] - ended[0].end_sample));
+      end
+    end
     foreach (expected_items[i]) begin
       if (expected_items[i].kind == ITEM_START) begin
         sum = 0;
@@ -345,6 +395,8 @@
 
   initial begin
     int pre_low;
+    int tail;
+    int largest_filter;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready=%d", ready_chance));
@@ -352,19 +404,31 @@
     void'($urandom(seed));
     black_level = $urandom_range(0, 40);
     gain = $urandom_range(200, 1200);
-    $display("front_tb: scenario %s, seed %0d, %0dx%0d, line period %0d, black level %0d, gain %0d",
-             scenario, seed, width, height, period, black_level, gain);
 
     // Stimulus and reference
     build_plans();
+    $display("front_tb: scenario %s, seed %0d, %0dx%0d, line period %0d, gap %0d, FV_FILTER %0d, black level %0d, gain %0d",
+             scenario, seed, width, height, period, gap, fv_filter, black_level, gain);
     foreach (plans[i]) begin
       pre_low = i == 0 ? fv_filter + 50 : (plans[i].plan == PLAN_EARLY ? plans[i].delta * period : 12 * period);
       // A short frame ends its output lines later, so leave it more blanking
       if (i > 0 && plans[i - 1].plan == PLAN_FEW_LINES)
         pre_low += 4 * period;
-      add_frame(plans[i].plan, pre_low);
+      // Keep the low run between the old and the new FV_FILTER
+      if (i > 0 && plans[i - 1].plan == PLAN_FILTER_TAIL)
+        pre_low = 200;
+      add_frame(plans[i].plan, pre_low, plans[i].filter);
     end
-    for (int i = 0; i < 3 * period; i++)
+
+    // End the last frame with a low run longer than any FV_FILTER in use
+    largest_filter = fv_filter;
+    foreach (filter_writes[t])
+      if (filter_writes[t] > largest_filter)
+        largest_filter = filter_writes[t];
+    tail = 3 * period;
+    if (tail < largest_filter + period)
+      tail = largest_filter + period;
+    for (int i = 0; i < tail; i++)
       samples.push_back('{fv: 0, lv: 0, data: '0});
     if (reset_domain != "")
       reset_sample = reset_cuts ? first_sample[2] + 20 * period : first_sample[2] - 150;

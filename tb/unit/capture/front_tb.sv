@@ -157,7 +157,9 @@ module front_tb;
     PLAN_GLITCH_HIGH,
     PLAN_GLITCH_LOW,
     PLAN_SHORT_PERIOD,
-    PLAN_EARLY
+    PLAN_EARLY,
+    PLAN_FILTER_TAIL,
+    PLAN_FILTER_PULSE
   } plan_t;
 
   typedef enum {
@@ -173,13 +175,17 @@ module front_tb;
     int delta;
     int records;
     int flags;
+    int filter;
   } frame_plan_t;
 
   frame_plan_t plans [$];
   int first_sample [$];
 
+  // FV_FILTER writes, keyed by the sample that is driven with the new value
+  int filter_writes [int];
+
   // Append one frame: FV low, FV high, lines, FV high tail
-  task automatic add_frame(plan_t plan, int pre_low);
+  task automatic add_frame(plan_t plan, int pre_low, int filter = 0);
     int lines = height;
     int bad_line = -1;
     sample_t s;
@@ -210,9 +216,20 @@ module front_tb;
         // A short FV low pulse inside the frame is ignored
         if (plan == PLAN_GLITCH_LOW && line == 7 && i >= length && i < length + fv_filter / 4)
           s.fv = 0;
+        // Write FV_FILTER in the middle of line 10, with FV high
+        if (filter != 0 && line == 9 && i == width / 2)
+          filter_writes[samples.size()] = filter;
         samples.push_back(s);
       end
+      // Drop FV for 200 samples after line 31, then raise it ahead of line 32
+      if (plan == PLAN_FILTER_PULSE && line == 30) begin
+        repeat (200) samples.push_back('{fv: 0, lv: 0, data: 10'($urandom)});
+        repeat (10) samples.push_back('{fv: 1, lv: 0, data: 10'($urandom)});
+      end
     end
+    // Hold FV high for 16 line periods after the last line
+    if (plan == PLAN_FILTER_TAIL)
+      repeat (16 * period) samples.push_back('{fv: 1, lv: 0, data: 10'($urandom)});
   endtask
 
   // Reference: sensor acceptance, cropping and geometry checks
@@ -246,6 +263,9 @@ module front_tb;
     int video_first;
     int video_count;
     int cut;
+    int first_line_start;
+    int last_line_start;
+    int end_sample;
   } frame_result_t;
 
   frame_result_t expected_frames [$];
@@ -269,6 +289,8 @@ module front_tb;
     int counter = 0;
     int last_rise = 0;
     int line_period = 0;
+    int filter = fv_filter;
+    int frame_filter = fv_filter;
     frame_result_t frame;
     logic [9:0] video_line [$];
     for (int t = 0; t < samples.size(); t++) begin
@@ -295,41 +317,50 @@ module front_tb;
         expected_items.push_back('{kind: ITEM_CUT, number: frame.number, malformed: 0, luma: 0, marks: 0});
         closed = 1;
       end
+      // A frame keeps the FV_FILTER of its start, and between frames the latest value counts
+      if (filter_writes.exists(t))
+        filter = filter_writes[t];
       rise = s.lv && !lv_last;
       fall = !s.lv && lv_last;
       low_run = s.fv ? 0 : (low_run < 4095 ? low_run + 1 : 4095);
       if (!in_frame && qualified && s.fv && rise) begin
         in_frame = 1;
         qualified = 0;
+        frame_filter = filter;
         frame = '{number: counter, start_sample: t, lines: 0, malformed: 0, line_period: 0,
-                  video_first: expected_video.size(), video_count: 0, cut: 0};
+                  video_first: expected_video.size(), video_count: 0, cut: 0,
+                  first_line_start: t, last_line_start: t, end_sample: -1};
         counter++;
         line = 0;
         bad = 0;
         closed = 0;
         line_period = 0;
         expected_items.push_back('{kind: ITEM_START, number: frame.number, malformed: 0, luma: 0, marks: 0});
-      end else if (low_run >= fv_filter) begin
+      end else if (!in_frame && low_run >= filter) begin
         qualified = 1;
       end
-      if (in_frame && low_run >= fv_filter) begin
+      if (in_frame && low_run >= frame_filter) begin
         // Frame end
         bit open_short = lv_last && line <= height && index < width;
         frame.lines = line;
         frame.malformed = bad || line < height || open_short;
         frame.line_period = line_period;
+        frame.end_sample = t;
         frame.video_count = expected_video.size() - frame.video_first;
         if (!closed)
           expected_items.push_back('{kind: ITEM_END, number: frame.number,
                                      malformed: frame.malformed, luma: 0, marks: 0});
         expected_frames.push_back(frame);
         in_frame = 0;
+        qualified = 1;
       end else if (in_frame) begin
         if (rise) begin
           if (line > 0) line_period = t - last_rise;
           last_rise = t;
           line++;
           index = 0;
+          if (line <= height)
+            frame.last_line_start = t;
           if (line == height + 1 && !bad) begin
             bad = 1;
             if (!closed)
@@ -373,8 +404,14 @@ module front_tb;
 
   realtime sample_time [$];
 
+  // A write lands inside a line with FV high, so the two input stages of the
+  // receiver, which the configuration does not pass, change nothing.
   always @(negedge clk_capture) begin
     if (sample_index < samples.size()) begin
+      if (filter_writes.exists(sample_index)) begin
+        fv_filter = filter_writes[sample_index];
+        $display("front_tb: FV_FILTER written to %0d at sample %0d", fv_filter, sample_index);
+      end
       sample_time.push_back($realtime + CAPTURE_PERIOD / 2);
       sensor_fv <= samples[sample_index].fv;
       sensor_lv <= samples[sample_index].lv;
@@ -494,6 +531,7 @@ module front_tb;
 
   // Reports
   capture_report_t capture_reports [$];
+  int capture_report_samples [$];
   header_report_t header_reports [$];
   luma_report_t luma_reports [$];
   logic capture_toggle_last = 0;
@@ -502,8 +540,10 @@ module front_tb;
 
   // A domain reset returns its toggle to 0 together with the receiving end
   always @(posedge clk_capture) begin
-    if (!rst_capture && capture_report_toggle != capture_toggle_last)
+    if (!rst_capture && capture_report_toggle != capture_toggle_last) begin
       capture_reports.push_back(capture_report);
+      capture_report_samples.push_back(sample_index);
+    end
     capture_toggle_last <= capture_report_toggle;
   end
 

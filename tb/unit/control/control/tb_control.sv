@@ -71,9 +71,12 @@ module tb_control;
   logic header_report_toggle = 1'b0;
   header_report_t header_report = '0;
 
+  // Shorten the PLL restart to 500 control cycles, but keep the design's own
+  // lock time-out, because the lock tests measure it against 20 ms.
+  localparam int RESTART_CYCLES = 500;
+
   kb_control #(
-    .RESTART_CYCLES(500),
-    .LOCK_TIMEOUT(20_000)
+    .RESTART_CYCLES(RESTART_CYCLES)
   ) control (
     .clk(clk_control),
     .rst(rst_control),
@@ -166,6 +169,15 @@ module tb_control;
     logic [31:0] words [];
     spi_read(address, 1, words);
     value = words[0];
+  endtask
+
+  task automatic check_range(input string name, input longint got, input longint low, input longint high);
+    if (got >= low && got <= high) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: got %0d, expected %0d to %0d at %0t", name, got, low, high, $realtime);
+    end
   endtask
 
   task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] expected);
@@ -263,6 +275,55 @@ module tb_control;
     luma_report_toggle = !luma_report_toggle;
   endtask
 
+  // Lock time-out of 20 ms on the 50 MHz control clock. The figure is given
+  // in milliseconds, so 0.1% either way is accepted.
+  localparam real CONTROL_PERIOD = 20.0;
+  localparam int LOCK_WAIT_CYCLES = 1_000_000;
+  localparam int LOCK_WAIT_TOLERANCE = 1_000;
+  localparam int LOCK_STABLE_CYCLES = 64;
+
+  // Override the lock seen by the control domain, withheld or dropping for
+  // 4 of every 52 cycles. A PLL in reset shows no lock.
+  localparam int FLAP_PERIOD = 52;
+  localparam int FLAP_LOW = 4;
+
+  bit lock_flapping = 1'b0;
+  int flap_phase = 0;
+  logic lock_override;
+
+  always @(posedge clk_control)
+    flap_phase <= flap_phase == FLAP_PERIOD - 1 ? 0 : flap_phase + 1;
+
+  assign lock_override = lock_flapping && flap_phase >= FLAP_LOW && !sensor_pll_reset;
+
+  // Time the PLL reset in control cycles
+  longint control_cycle = 0;
+  longint pll_reset_rise [$];
+  longint pll_reset_fall [$];
+
+  always @(posedge clk_control)
+    control_cycle++;
+
+  always @(posedge sensor_pll_reset)
+    pll_reset_rise.push_back(control_cycle);
+
+  always @(negedge sensor_pll_reset)
+    pll_reset_fall.push_back(control_cycle);
+
+  // Count cycles in which capture or output leave reset without lock, or
+  // return to it after lock
+  bit hold_watch = 1'b0;
+  bit run_watch = 1'b0;
+  int hold_breaks = 0;
+  int run_breaks = 0;
+
+  always @(posedge clk_control) begin
+    if (hold_watch && (!rst_capture || !rst_output))
+      hold_breaks++;
+    if (run_watch && (rst_capture || rst_output))
+      run_breaks++;
+  end
+
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] CONTROL = 16'h0001;
   localparam logic [15:0] STATUS = 16'h0002;
@@ -279,6 +340,108 @@ module tb_control;
   logic [31:0] value;
   logic [31:0] words [];
   realtime resume_start;
+
+  // Lose the sensor clock, bring it back with the lock withheld or flapping,
+  // sit through two lock time-outs, then let the PLL lock.
+  task automatic lock_test(input string name, input bit flapping, input bit watch_after);
+    realtime clock_back;
+    realtime limit;
+    realtime lock_time;
+    realtime clock_start;
+    longint lock_cycle;
+    longint waited;
+    longint restarted;
+    int resets;
+
+    $display("control: sensor PLL lock %s", name);
+    write_register(EVENTS, 32'hFF);
+
+    // Measure the control clock, since the time-out is counted in its cycles
+    @(posedge clk_control);
+    clock_start = $realtime;
+    repeat (1000) @(posedge clk_control);
+    check_range($sformatf("%s: control clock period in ps", name), longint'(($realtime - clock_start) + 0.5),
+                longint'(1000.0 * CONTROL_PERIOD * 0.999), longint'(1000.0 * CONTROL_PERIOD * 1.001));
+
+    // Lose the sensor clock
+    sensor_running = 1'b0;
+    #(3000.0);
+
+    // Override the lock and restart the clock
+    lock_flapping = flapping;
+    force sensor_pll_lock = lock_override;
+    pll_reset_rise.delete();
+    pll_reset_fall.delete();
+    hold_breaks = 0;
+    hold_watch = 1'b1;
+    sensor_running = 1'b1;
+    clock_back = $realtime;
+
+    // Read STATUS a millisecond after the first restart
+    while (pll_reset_fall.size() == 0 && $realtime < clock_back + 100_000.0)
+      #(100.0);
+    check($sformatf("%s: PLL released after the restart delay", name), pll_reset_fall.size(), 1);
+    #(1ms);
+    read_register(STATUS, value);
+    check($sformatf("%s: STATUS clock active, capture and output in reset", name), value & 32'hF0, 32'hB0);
+    if (!flapping)
+      check($sformatf("%s: STATUS no lock", name), value & 32'h08, 0);
+
+    // Wait for two time-outs and the restart after each
+    $display("control: %s, waiting for two lock time-outs", name);
+    limit = clock_back + 2.0 * (LOCK_WAIT_CYCLES + RESTART_CYCLES + LOCK_WAIT_TOLERANCE) * CONTROL_PERIOD + 1ms;
+    while (pll_reset_fall.size() < 3 && $realtime < limit)
+      #(1000.0);
+    resets = pll_reset_rise.size();
+    $display("control: %s, %0d PLL resets in %0.1f ms after the clock returned", name, resets,
+             ($realtime - clock_back) / 1.0e6);
+    check_range($sformatf("%s: PLL resets after two time-outs", name), resets, 2, 2);
+    for (int k = 0; k < resets && k < pll_reset_fall.size(); k++) begin
+      waited = pll_reset_rise[k] - pll_reset_fall[k];
+      $display("control: %s, time-out %0d after %0d control cycles without held lock", name, k + 1, waited);
+      check_range($sformatf("%s: time-out %0d, control cycles from PLL release to reset", name, k + 1),
+                  waited, LOCK_WAIT_CYCLES - LOCK_WAIT_TOLERANCE, LOCK_WAIT_CYCLES + LOCK_WAIT_TOLERANCE);
+      if (k + 1 < pll_reset_fall.size()) begin
+        restarted = pll_reset_fall[k + 1] - pll_reset_rise[k];
+        check_range($sformatf("%s: restart %0d, control cycles of PLL reset", name, k + 1),
+                    restarted, RESTART_CYCLES, RESTART_CYCLES + 4);
+      end
+    end
+    check($sformatf("%s: capture and output held in reset without lock", name), hold_breaks, 0);
+
+    // Let the PLL lock a millisecond into the next wait
+    if (pll_reset_fall.size() > 0)
+      while (control_cycle < pll_reset_fall[pll_reset_fall.size() - 1] + 50_000)
+        #(1000.0);
+    resets = pll_reset_rise.size();
+    hold_watch = 1'b0;
+    lock_flapping = 1'b0;
+    release sensor_pll_lock;
+    lock_time = $realtime;
+    lock_cycle = control_cycle;
+    check($sformatf("%s: PLL model locked", name), 32'(sensor_pll_lock), 1);
+    while ((rst_capture || rst_output) && $realtime < lock_time + 100_000.0)
+      #(10.0);
+    $display("control: %s, capture and output released %0.2f us after the lock", name,
+             ($realtime - lock_time) / 1000.0);
+    check_range($sformatf("%s: control cycles from held lock to release", name),
+                control_cycle - lock_cycle, LOCK_STABLE_CYCLES, LOCK_STABLE_CYCLES + 50);
+    check($sformatf("%s: no PLL reset after the lock", name), pll_reset_rise.size(), resets);
+
+    // Stay past the time-out that a wait without lock would have reached
+    if (watch_after) begin
+      run_breaks = 0;
+      run_watch = 1'b1;
+      while (control_cycle < lock_cycle + LOCK_WAIT_CYCLES + LOCK_WAIT_TOLERANCE)
+        #(10_000.0);
+      run_watch = 1'b0;
+      $display("control: %s, %0d PLL resets in the 20 ms after the lock", name, pll_reset_rise.size() - resets);
+      check($sformatf("%s: no PLL reset once lock is held", name), pll_reset_rise.size(), resets);
+      check($sformatf("%s: cycles with capture or output in reset after the lock", name), run_breaks, 0);
+    end
+    expect_register($sformatf("%s: STATUS after lock", name), STATUS, 32'h1A);
+    expect_register($sformatf("%s: EVENTS clock loss", name), EVENTS, 32'h20);
+  endtask
 
   initial begin
     $display("control: power-up");
@@ -527,6 +690,9 @@ module tb_control;
     expect_register("STATUS after resume", STATUS, 32'h1A);
     check("output previous_lost clear after loss", 32'(output_config.previous_lost), 0);
 
+    lock_test("withheld", 1'b0, 1'b1);
+    lock_test("flapping", 1'b1, 1'b0);
+
     $display("control: control reset from the oscillator");
     osc_running = 1'b0;
     #(1000.0);
@@ -546,7 +712,7 @@ module tb_control;
   end
 
   initial begin
-    #(5ms);
+    #(150ms);
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
