@@ -319,7 +319,7 @@ its rising edge.
      - After the dummy byte, 4 bytes per word
 
 The address is a word address. Each further word of a transfer goes to the
-next address. A word is written when its 32nd bit has been received. A word
+next address, wrapping from 0xFFFF to 0x0000. A word is written when its 32nd bit has been received. A word
 cut short by ``spi_cs_n`` rising is discarded. A transfer with any other
 command byte is ignored until ``spi_cs_n`` rises.
 
@@ -368,7 +368,8 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - ``irq_n`` is low while ``EVENTS & IRQ_ENABLE`` is not zero
+     - ``irq_n`` is low while ``EVENTS & IRQ_ENABLE`` is not zero. Bits 7:0
+       enable the ``EVENTS`` bits of the same number. Bits 31:8 are reserved
    * - 0x0008
      - ``WIDTH``
      - RW
@@ -563,7 +564,8 @@ written.
      - An input frame was malformed
    * - 5
      - ``CLOCK_LOSS``
-     - The sensor clock was lost
+     - The sensor clock stopped or its PLL lost lock while capture and output
+       were running. Not set at power-up
    * - 6
      - ``OVERRUN``
      - A strip buffer overran
@@ -597,7 +599,8 @@ written.
      - Cell height is 2 when set, 1 when clear
 
 A ``STAGE_PARAM`` write with ``X`` + 3 *w* > 24 or ``Y`` + 3 *h* > 24 is
-refused, sets ``EVENTS.FEATURE_REFUSED`` and makes the load fail.
+refused, sets ``EVENTS.FEATURE_REFUSED`` and makes the load fail. A write
+refused with ``WRITE_REFUSED`` is not checked for ``FEATURE_REFUSED``.
 
 Model load
 ----------

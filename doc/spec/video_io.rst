@@ -30,8 +30,10 @@ reset). A run of *F* low samples is remembered until the start is accepted,
 so a high pulse of ``sensor_fv`` with no ``sensor_lv`` rise is ignored. A frame
 end is accepted at the *F*-th consecutive low sample of ``sensor_fv`` after the
 start, so a shorter low pulse inside a frame is ignored. The sample that ends
-a frame also qualifies the next start. *W* and *H* are taken up when the frame
-starts and hold until it ends.
+a frame also qualifies the next start. *W*, *H* and *F* are taken up when the
+frame starts and hold until it ends, so a frame's end is judged with the *F*
+taken at its start. Between frames the low run is compared with the
+``FV_FILTER`` value in effect at each sample.
 
 After a capture reset, ``capture_config`` reads zero until the first
 snapshot from the control domain arrives, a few capture clocks after the
@@ -285,6 +287,12 @@ words without touching its timeline, and the next header sent carries
 lines 2 to *H* of a frame whose stream has ended cuts that frame (it gets no
 header, and the next header carries ``PREVIOUS_LOST``) and starts the new
 one.
+
+Start the next frame after output line *H* + *G* + 5 has ended, that is more
+than *G* + 6 line periods after the start of input line *H*. An earlier start
+is refused, and its ``START`` mark still ends the engine's work on the frame
+before it, so that frame is withheld with ``LATE`` if the engine had not
+handed it off yet.
 
 Deadline and header
 ~~~~~~~~~~~~~~~~~~~
