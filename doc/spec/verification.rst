@@ -363,6 +363,35 @@ Scenarios
        the 257 and the 398 scenes are exact. ``irq_n`` falls once for each withheld
        frame. The flat scene gives ``LUMA_SUM`` 2,073,600 and the wide frame
        20,377,536 with ``LUMA_SQUARES_HIGH`` 1 (5,163,930,912 in all)
+   * - ``portrait``
+     - The first four stages of the ``limit`` cascade, so that about one
+       evaluation a window is made. One frame at each of 48 x 48, 48 x 49,
+       48 x 100, 48 x 300, 64 x 300, 96 x 200 and 160 x 100, with bright
+       pixels 37 lines apart on alternate sides and one in the last window
+       row. ``sensor_fv`` rises 10 clocks before the first line and falls 10
+       clocks after the last, with 370 clocks of line blanking, 30 blank
+       lines, ``FV_FILTER`` 100 and ``GAP`` 20. Every size but 48 x 48 and
+       160 x 100 has a scale narrower than 24 and at least 24 tall (scale 2
+       of 48 x 49 is 23 x 24)
+     - The model must give each scene two or more records at no more than
+       1.05 evaluations a window, or the scenario stops. Every frame is
+       exact, with flags 0 and the model's records
+   * - ``reset_embedded``
+     - The first three stages of the ``limit`` cascade on two 128 x 64
+       scenes of bright pixels, five in one row and nine in two rows, which
+       alternate from frame to frame, so that the odd frames are held in
+       record buffer 1. 100 clocks of line blanking, ``FV_FILTER`` 50,
+       ``GAP`` 20, ``IRQ_ENABLE`` without ``HEADER_SENT``. ``CONTROL`` is
+       written with ``ENGINE_RESET`` so that the word takes effect at byte
+       46 of the first embedded line of frame 3 (buffer 1), and again of
+       frame 6, the third commit after that reset (buffer 0). Each reset is
+       cleared 3 µs after it is written
+     - The model must give the scenes five and nine records, or the scenario
+       stops. Frames 0 to 2 are exact. The two frames hit by a reset carry
+       flags 0, their own records in the model's bytes, and a header CRC
+       that matches the bytes sent. A later frame is exact, or, if it
+       started before the engine left reset, withheld with ``WITHHELD``,
+       ``LATE`` and ``ENGINE_ABORT`` alone
    * - ``tail256`` (outside CI)
      - A 1280 x 720 frame at the requirements' timing (1650 x 750 clocks,
        ``FV_FILTER`` 1650, ``GAP`` 20): a flat field at raw 400 with 256

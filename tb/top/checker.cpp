@@ -532,6 +532,7 @@ void Scoreboard::check_payload(const OutputFrame& out, const InputFrame& in, siz
   outcome.output_start = out.start_time;
   outcome.output_time = out.end_time;
   outcome.matched_model = check.ok();
+  outcome.payload = payload;
   outcomes.push_back(outcome);
   check.note(format("number %u, flags %s, %d records", number, describe_flags(flags).c_str(), records));
   check.close();

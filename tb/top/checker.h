@@ -168,6 +168,7 @@ struct Outcome {
   Time output_start = 0;
   Time output_time = 0;
   bool matched_model = false;
+  std::vector<uint8_t> payload;
 };
 
 class Scoreboard {

@@ -693,15 +693,15 @@ kb::Frame dots(int width, int height, int across, int down, int count) {
   return frame;
 }
 
-// Nine stages that pass a window whose stage 0 feature has a bright top-left cell with
-// flat cells around it, which a single bright pixel gives once at scale 0. Stages 5 to 8
-// pass everything, so every detection also runs through a late lane.
-kb::Cascade dot_cascade() {
+// Stages that pass a window whose stage 0 feature has a bright top-left cell with flat
+// cells around it, which a single bright pixel gives once at scale 0. Stages 5 to 8 pass
+// everything, so with all nine every detection also runs through a late lane.
+kb::Cascade dot_cascade(int stages = 9) {
   kb::Cascade cascade;
-  cascade.stage_count = 9;
-  cascade.stages.resize(9);
+  cascade.stage_count = stages;
+  cascade.stages.resize(size_t(stages));
   const int place[5][2] = {{10, 10}, {13, 13}, {7, 7}, {13, 7}, {7, 13}};
-  for (int t = 0; t < 9; ++t) {
+  for (int t = 0; t < stages; ++t) {
     kb::Stage& stage = cascade.stages[size_t(t)];
     stage.x = t < 5 ? place[t][0] : 10;
     stage.y = t < 5 ? place[t][1] : 10;
@@ -802,6 +802,287 @@ void limit(Env& env) {
   Check wide(env.results, "limit wide frame");
   const Outcome* outcome = outcome_of(env, serial);
   wide.expect(outcome && !(outcome->flags & kb::kFlagWithheld), "the wide frame was not reported");
+}
+
+// Bright pixels (raw 1000) on a flat field (raw 400), each the stage 0 dot of one scale 0 window of dot_cascade
+kb::Frame planted(int width, int height, const std::vector<std::pair<int, int>>& pixels) {
+  kb::Frame frame;
+  frame.width = width;
+  frame.height = height;
+  frame.samples.assign(size_t(width) * height, 400);
+  for (const auto& pixel : pixels) frame.samples[size_t(pixel.second) * width + pixel.first] = 1000;
+  return frame;
+}
+
+// First scale narrower than a window but at least a window tall, -1 if there is none
+int narrow_scale(int width, int height) {
+  std::array<kb::ScaleSize, kb::kScales> sizes = kb::scale_sizes(width, height);
+  for (int k = 0; k < kb::kScales; ++k)
+    if (sizes[size_t(k)].width < kb::kWindow && sizes[size_t(k)].height >= kb::kWindow) return k;
+  return -1;
+}
+
+// One frame at each size at the standard line timing, with a cascade that rejects nearly every window at stage 0.
+// The scale that is narrower than a window but taller than one has no windows, so it must not hold the frame back.
+void portrait(Env& env) {
+  struct Size {
+    int width;
+    int height;
+  };
+  const std::vector<Size> sizes = {{48, 48}, {48, 49}, {48, 100}, {48, 300}, {64, 300}, {96, 200}, {160, 100}};
+  kb::Cascade cascade = dot_cascade(4);
+
+  // Plant a pixel in the top-left window, then one every 37 lines on alternate sides, and one in the last window row.
+  std::vector<kb::Frame> scenes;
+  std::vector<kb::FrameResult> results;
+  for (const Size& size : sizes) {
+    std::vector<std::pair<int, int>> pixels;
+    int right = size.width - 16;
+    for (int y = 12; y <= size.height - 14; y += 37) pixels.emplace_back(pixels.size() % 2 ? right : 12, y);
+    if (pixels.back().second + 20 < size.height - 14)
+      pixels.emplace_back(pixels.size() % 2 ? right : 12, size.height - 14);
+    scenes.push_back(planted(size.width, size.height, pixels));
+
+    // Confirm with the model that the scene is light and gives records.
+    kb::Config config;
+    config.width = size.width;
+    config.height = size.height;
+    results.push_back(kb::run_frame(config, &cascade, scenes.back().samples, size.width, size.height, 0));
+    const kb::FrameResult& result = results.back();
+    double load = double(result.early_evaluations + result.late_evaluations) / double(result.windows);
+    if (result.flags || result.records.size() < 2 || load > 1.05)
+      throw Abort(format("the %dx%d scene gives flags %s, %zu records and %.3f evaluations a window in the model",
+                         size.width, size.height, describe_flags(result.flags).c_str(), result.records.size(), load));
+  }
+
+  env.shape.fv_lead = 10;
+  env.shape.hblank = 370;
+  env.shape.fv_tail = 10;
+  env.shape.vblank_lines = 30;
+  env.power_up();
+  env.configure(sizes.front().width, sizes.front().height, 20, 100);
+  env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
+  env.load(cascade, "four-stage dot cascade");
+
+  for (size_t i = 0; i < sizes.size(); ++i) {
+    int width = sizes[i].width;
+    int height = sizes[i].height;
+    int narrow = narrow_scale(width, height);
+    std::array<kb::ScaleSize, kb::kScales> scales = kb::scale_sizes(width, height);
+    std::string shape = narrow < 0 ? "no scale narrower than a window and taller"
+                                   : format("scale %d is %dx%d", narrow, scales[size_t(narrow)].width,
+                                            scales[size_t(narrow)].height);
+    log("scenario: %dx%d, %s, %zu records in the model", width, height, shape.c_str(), results[i].records.size());
+    if (i > 0) env.configure(width, height, 20, 100);
+    int serial = env.next_serial();
+    env.play(scenes[i]);
+    env.wait_outputs(1, format("the %dx%d frame", width, height));
+
+    Check check(env.results, format("portrait %dx%d", width, height));
+    const Outcome* outcome = outcome_of(env, serial);
+    if (!outcome) {
+      check.error("no header");
+      continue;
+    }
+    check.expect(outcome->flags == 0 && outcome->matched_model && size_t(outcome->records) == results[i].records.size(),
+                 format("flags %s with %d records, expected none and the model's %zu records (%s)",
+                        describe_flags(outcome->flags).c_str(), outcome->records, results[i].records.size(),
+                        shape.c_str()));
+    check.note(format("%s, %d records, %s", describe_flags(outcome->flags).c_str(), outcome->records, shape.c_str()));
+  }
+}
+
+// Bytes of the records as the embedded lines carry them
+std::vector<uint8_t> record_stream(const std::vector<kb::Record>& records) {
+  std::vector<uint8_t> bytes;
+  for (const kb::Record& record : records) {
+    std::array<uint8_t, kb::kRecordBytes> one = kb::record_bytes(record);
+    bytes.insert(bytes.end(), one.begin(), one.end());
+  }
+  return bytes;
+}
+
+// Set CONTROL.ENGINE_RESET so that the word is written while the output sends byte `byte` of the frame's first
+// embedded line, and clear it 3 us later. Returns the sensor clock once the engine is out of reset.
+uint64_t reset_in_embedded_line(Env& env, int serial, int byte) {
+  const kb::Config& config = env.board.config;
+  env.wait_line(serial, 2, format("line 2 of frame %d", serial));
+  const InputFrame* frame = nullptr;
+  for (const InputFrame& candidate : env.capture.frames)
+    if (candidate.serial == serial) frame = &candidate;
+  if (!frame) throw Abort(format("frame %d was never accepted", serial));
+  if (env.board.delays.empty()) throw Abort("no passthrough delay measured before the engine reset");
+  uint64_t embedded = frame->start + uint64_t(*env.board.delays.rbegin()) +
+                      uint64_t(config.height + config.gap) * env.period();
+
+  // Start the write early by its length, because the word takes effect at its 32nd data bit.
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
+  uint64_t target = embedded + uint64_t(byte) - uint64_t(double(lead) / kPixelPeriodPs);
+  if (!env.bench.run_until([&] { return env.sensor.edges() >= target; }, env.frame_time()))
+    throw Abort(format("time-out waiting for the embedded lines of frame %d", serial));
+  if (!env.spi.idle())
+    throw Abort(format("the register bus was busy when the engine reset of frame %d was due", serial));
+
+  Window window;
+  window.begin = env.sensor.edges();
+  window.allowed = kb::kFlagWithheld | kb::kFlagLate | kb::kFlagEngineAbort;
+  window.reason = format("engine reset in the embedded lines of frame %d", serial);
+  size_t index = env.board.add_window(window);
+  SpiHandle set = env.spi.write(kControl, {env.control | kEngineReset});
+  env.wait(set);
+  Time written = env.irq.word_time(*set, 0);
+  double at = double(env.sensor.edges()) - double(env.bench.now() - written) / kPixelPeriodPs - double(embedded);
+  log("scenario: ENGINE_RESET written at byte %.0f of the first embedded line of frame %d", at, serial);
+
+  // Clear it 3 us after it was written.
+  Time due = written + 3 * kUs - lead;
+  if (due > env.bench.now()) env.bench.run_for(due - env.bench.now());
+  SpiHandle clear = env.spi.write(kControl, {env.control});
+  env.wait(clear);
+  Time cleared = env.irq.word_time(*clear, 0);
+  env.poll(kStatus, kEngineInReset, 0, 100 * kUs, "the engine leaving reset");
+  Check check(env.results, format("reset_embedded reset in frame %d", serial));
+  check.expect(at >= kb::kHeaderBytes && at < config.width,
+               format("ENGINE_RESET written at byte %.0f, outside the records of line H+G+1", at));
+  check.expect(env.read(kStatus) & kModelValid, "MODEL_VALID lost over an engine reset with no load open");
+  check.note(format("ENGINE_RESET written at byte %.0f of line H+G+1, held %.2f us", at, (cleared - written) / 1e6));
+  check.close();
+  uint64_t released = env.sensor.edges();
+  env.board.window(index).end = released + 2 * env.period();
+  return released;
+}
+
+// The frame whose embedded lines the reset hit keeps its header and is followed by its own records.
+void check_hit(Env& env, int serial, int buffer, const std::vector<uint8_t>& own, const std::vector<uint8_t>& other) {
+  const Outcome* outcome = outcome_of(env, serial);
+  Check check(env.results, format("reset_embedded frame %d (number %u) records from buffer %d", serial,
+                                  outcome ? outcome->number : 0u, buffer));
+  if (!outcome) {
+    check.error("no header");
+    return;
+  }
+  const std::vector<uint8_t>& payload = outcome->payload;
+  size_t count = size_t(outcome->records);
+  if (payload.size() < kb::kHeaderBytes + kb::kRecordBytes * count) {
+    check.error(format("payload of %zu bytes cannot hold %zu records", payload.size(), count));
+    return;
+  }
+  check.expect(outcome->flags == 0 && count * kb::kRecordBytes == own.size(),
+               format("flags %s with %zu records, expected none and %zu", describe_flags(outcome->flags).c_str(), count,
+                      own.size() / kb::kRecordBytes));
+
+  // Records as sent against the frame's own records in the model
+  auto records = payload.begin() + kb::kHeaderBytes;
+  std::vector<uint8_t> sent(records, records + long(kb::kRecordBytes * count));
+  if (sent != own) {
+    size_t at = 0;
+    while (at < sent.size() && at < own.size() && sent[at] == own[at]) ++at;
+    size_t end = std::min(sent.size(), other.size());
+    bool borrowed = at < end && std::equal(sent.begin() + long(at), sent.begin() + long(end), other.begin() + long(at));
+    std::string source = borrowed ? format(", bytes %zu to %zu are those of frame %d (number %u) in the other buffer",
+                                           kb::kHeaderBytes + at, kb::kHeaderBytes + end - 1, serial - 1,
+                                           outcome->number - 1)
+                                  : "";
+    check.error(format("payload byte %zu (record %zu) differs from the frame's own records%s", kb::kHeaderBytes + at,
+                       at / kb::kRecordBytes, source.c_str()));
+  }
+
+  // CRC of the bytes as sent: records, then header bytes 0 to 11
+  uint32_t state = kb::crc32(sent.data(), sent.size());
+  uint32_t crc = ~kb::crc32(payload.data(), 12, state);
+  uint32_t header = payload[12] | payload[13] << 8 | payload[14] << 16 | uint32_t(payload[15]) << 24;
+  check.expect(crc == header, format("header CRC 0x%08x, the bytes sent give 0x%08x", header, crc));
+  check.note(format("%zu records, CRC 0x%08x", count, header));
+}
+
+// Frames after a reset: one in flight at the release may lose its handoff, every later one is carried.
+void check_after(Env& env, int first, int last, uint64_t released) {
+  Check check(env.results, format("reset_embedded frames %d to %d after the reset", first, last));
+  const uint16_t lost = kb::kFlagWithheld | kb::kFlagLate | kb::kFlagEngineAbort;
+  int carried = 0;
+  for (int serial = first; serial <= last; ++serial) {
+    const Outcome* outcome = outcome_of(env, serial);
+    if (!outcome) {
+      check.error(format("frame %d got no header", serial));
+      continue;
+    }
+    bool exact = outcome->flags == 0 && outcome->matched_model;
+    bool in_flight = outcome->start < released;
+    carried += exact;
+    if (in_flight)
+      check.expect(exact || (outcome->flags == lost && outcome->records == 0),
+                   format("frame %d, in flight at the release, has flags %s, expected none or %s", serial,
+                          describe_flags(outcome->flags).c_str(), describe_flags(lost).c_str()));
+    else
+      check.expect(exact, format("frame %d, started after the release, has flags %s%s", serial,
+                                 describe_flags(outcome->flags).c_str(),
+                                 outcome->matched_model ? "" : " and differs from the model"));
+  }
+  check.note(format("%d of %d carried", carried, last - first + 1));
+}
+
+// Two scenes that alternate, so that every second frame is held in record buffer 1. ENGINE_RESET lands 30 bytes
+// after the header of a frame in buffer 1, and later of one in buffer 0.
+void reset_embedded(Env& env) {
+  const int width = 128;
+  const int height = 64;
+  std::vector<std::pair<int, int>> five;
+  std::vector<std::pair<int, int>> nine;
+  for (int i = 0; i < 5; ++i) five.emplace_back(12 + 25 * i, 14);
+  for (int i = 0; i < 5; ++i) nine.emplace_back(14 + 25 * i, 20);
+  for (int i = 0; i < 4; ++i) nine.emplace_back(26 + 25 * i, 46);
+  std::vector<kb::Frame> scenes = {planted(width, height, five), planted(width, height, nine)};
+  kb::Cascade cascade = dot_cascade(3);
+
+  // Confirm with the model that the scenes give five and nine records.
+  std::vector<std::vector<uint8_t>> streams;
+  kb::Config config;
+  config.width = width;
+  config.height = height;
+  for (size_t i = 0; i < scenes.size(); ++i) {
+    kb::FrameResult result = kb::run_frame(config, &cascade, scenes[i].samples, width, height, 0);
+    size_t wanted = i ? 9 : 5;
+    if (result.flags || result.records.size() != wanted)
+      throw Abort(format("scene %zu gives flags %s and %zu records in the model, expected %zu", i,
+                         describe_flags(result.flags).c_str(), result.records.size(), wanted));
+    streams.push_back(record_stream(result.records));
+  }
+
+  env.power_up();
+  env.configure(width, height, 20, 50);
+  env.set_control(kEngineEnable);
+
+  // Leave HEADER_SENT disabled, so that no interrupt service holds the bus when a reset is due.
+  env.enable_irq(kIrqDefault & ~kEventHeader);
+  env.load(cascade, "three-stage dot cascade");
+  env.shape.hblank = 100;
+  int first = env.next_serial();
+  env.play(scenes, 9);
+
+  // Frames 0 to 3 are the first four commits, so frame 3 (nine records) is in buffer 1 and frame 2 in buffer 0.
+  int hit = first + 3;
+  uint64_t released = reset_in_embedded_line(env, hit, kb::kHeaderBytes + 30);
+
+  // The reset sends the fill pointer back to buffer 0, so frame 6 (five records), the third commit after it,
+  // is in buffer 0 and frame 5 in buffer 1.
+  int second = first + 6;
+  uint64_t released_second = reset_in_embedded_line(env, second, kb::kHeaderBytes + 30);
+  int last = first + 8;
+  if (!env.bench.run_until([&] { return outcome_of(env, last) != nullptr; }, 4 * env.frame_time() + 2 * kMs))
+    throw Abort(format("time-out waiting for the header of frame %d", last));
+
+  Check before(env.results, "reset_embedded frames before the first reset");
+  for (int serial = first; serial < hit; ++serial) {
+    const Outcome* outcome = outcome_of(env, serial);
+    before.expect(outcome && outcome->flags == 0 && outcome->matched_model,
+                  format("frame %d not carried, so the buffer of frame %d is not known", serial, hit));
+  }
+  before.close();
+  check_hit(env, hit, 1, streams[1], streams[0]);
+  check_after(env, hit + 1, second - 1, released);
+  check_hit(env, second, 0, streams[0], streams[1]);
+  check_after(env, second + 1, last, released_second);
 }
 
 // The centre windows of four scale-0 targets of the frame generator, 256 copies 32 pixels apart in rows
@@ -1010,6 +1291,8 @@ const std::vector<Scenario>& scenarios() {
       {"clock_stop", "sensor clock stopped and restarted", clock_stop},
       {"control_reset", "oscillator stopped, control domain reset", control_reset},
       {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
+      {"portrait", "portrait sizes whose narrow scale has no windows, at the standard line timing", portrait},
+      {"reset_embedded", "engine reset during the embedded lines of a frame in each record buffer", reset_embedded},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",
