@@ -140,3 +140,16 @@ check fails on the unmodified tree (F003, F008 and F010 use these two
 targets). The specification does not say whether the 20 ms is counted from
 the PLL's release or from the clock's return. With the bench's restart of
 500 cycles the two differ by 0.05%, inside the accepted 0.1%.
+
+## On the corrected RTL
+
+The receiver now holds the frame's `FV_FILTER` with *W* and *H* and judges
+the frame's end with it (9fb87fb), and the clock monitor counts the lock
+time-out apart from the stable-lock count (0ec8331). On 805433d, which
+merges these tests onto that RTL:
+
+| Target | Result |
+|---|---|
+| `make front-unit` | every scenario passes, `filter_raised` 46,398 and `filter_lowered` 25,461 checks, 0 failed |
+| `make control-unit` | 231 passed, 0 failed |
+| `make test` on 3fd79c2 (with the top-level scenarios below) | run after the merge, see `runs/pnr-8.md` |

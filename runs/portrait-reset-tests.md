@@ -99,3 +99,16 @@ run.
 Both scenarios are in `TB_SCENARIOS` and not in `tests/known_misses.tsv`, so
 `make test` reports them as failures until the RTL is corrected. `make
 tb-selftest` still passes against the stand-in design.
+
+## On the corrected RTL
+
+The segment scheduler now reads a scale narrower than a window as height 0,
+so it is complete at frame start, and loads its keep row with all ones,
+as the scanner does for every scale without windows (9bdbe2b). The record
+handoff's read buffer is now reset only by the output domain's own reset
+(f4f84b5). On 3fd79c2:
+
+```
+make tb-portrait        50 passed, 0 failed
+make tb-reset_embedded  50 passed, 0 failed
+```
