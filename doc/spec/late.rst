@@ -91,7 +91,8 @@ Each input must deliver the entries of a scale in row order, with one
 ``row_end`` for every window row, as the scanners do. Scanner B may
 interleave its scales at any point. ``keep_row``, ``frame_done`` and the
 segment rule rely on this order. A scale is complete when the ``row_end`` of
-window row *h* - 24 arrives, or at ``frame_start`` when *h* is below 24.
+window row *h* - 24 arrives, or at ``frame_start`` when its width or *h* is
+below 24, because the scanner skips a scale without windows.
 
 Survivor storage
 ^^^^^^^^^^^^^^^^
@@ -290,8 +291,9 @@ visit of scale *k* and holds between visits, so it follows the lanes with a
 lag of at most 10 cycles and the head row with a lag of at most 12 cycles,
 and it is never higher than the true value. ``keep_row`` is 0 from
 ``frame_start`` until the scale's first visit. It is all ones after reset,
-after ``frame_abort`` and during a frame with ``scan_enable`` low, so that
-the late side holds no strip rows then.
+after ``frame_abort``, during a frame with ``scan_enable`` low and, for the
+whole frame, for a scale with a side below 24, so that the late side holds
+no strip rows then.
 
 The head row of a scale never falls, so a scale's lane terms rise with the
 order of its dispatches and none is above the head row. The lowest lane term

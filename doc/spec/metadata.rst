@@ -488,6 +488,11 @@ the joint reset together rule out. While ``engine_rst`` is high,
 ``buffer_ready`` and ``commit_ready`` are low. While ``output_rst`` is high,
 ``handoff_valid`` is low and answers are ignored.
 
+The buffer that the output reads records from is cleared only by
+``read_rst``, the output domain's own reset. An engine reset alone asserts
+``output_rst`` but leaves the output running, so a frame whose header has
+left is still followed by its own records.
+
 An engine reset loses the frame in progress and any handoff that has not been
 answered. The output then finds no handoff for that frame and sends a
 withheld header with ``ENGINE_ABORT``. An output reset loses any waiting
