@@ -439,3 +439,22 @@ while the machine's disk was full, and the second ran to the end:
     tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
     compare_lines: 79 netlist lines, 79 RTL lines, 0 lines differ
     tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
+
+## Netlist of b060a8b
+
+`make tb-netlist` ran on the netlist of b060a8b (the portrait-scale, frame
+filter, read buffer, lock time-out and load-request corrections, and the
+capture clock delayed by `CLKOS_CPHASE` 9) on 2026-12-24. The project's
+`EHXPLLL` model now delays `CLKOS` by its phase setting, 3.37 ns here, and
+stops on a phase it does not model. The netlist build took 5 min 28 s.
+
+    compare_lines: 35 netlist lines, 35 RTL lines, 0 lines differ
+    tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
+    PASS deadline sweep: crossing at GAP 8 with line blanking 75 to 76, repeats late then in time; 9 late, 8 in time
+    compare_lines: 79 netlist lines, 79 RTL lines, 0 lines differ
+    tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
+
+Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist. The
+behavioural PLL of the RTL runs keeps the capture clock at zero phase, so
+the comparison shows that the delayed capture clock samples the same data in
+the testbench, whose sensor drives on the falling edge of `sensor_pclk`.
