@@ -120,3 +120,21 @@ tb-coverage: $(TB_COVERAGE_RUNS)
 	verilator_coverage --write $(TB)/coverage/merged.dat $(TB_COVERAGE_RUNS)
 	verilator_coverage --write-info $(TB)/coverage/merged.info $(TB)/coverage/merged.dat
 	$(TB_PY) tb/top/coverage_summary.py --bar 90 --under rtl/ $(TB)/coverage/merged.info
+
+# small geometries at GAP 12 and blanking 370 in CI, their GAP and blanking margins outside it
+TB_SMALL_INPUTS := $(TB_BINARY) $(MODEL_FRAMES)/frames.ok tests/cases/avg5.cascade
+TEST_TARGETS += tb-small-geometry
+FULL_TARGETS += tb-small-margins
+.PHONY: tb-small-geometry tb-small-margins
+
+tb-small-geometry: $(TB)/small/geometry.ok
+$(TB)/small/geometry.ok: $(TB_SMALL_INPUTS)
+	@echo "tb-small-geometry: eight geometries, row scene at avg5 and 64 dot detections"
+	$(call tb_run,$(TB)/small/geometry.log,timeout 1500 $(TB_BINARY) --scenario small_geometry --cases tests/cases --frames $(MODEL_FRAMES))
+	@touch $@
+
+tb-small-margins: $(TB)/small/margins.ok
+$(TB)/small/margins.ok: $(TB_SMALL_INPUTS)
+	@echo "tb-small-margins: smallest GAP and line blanking for every geometry"
+	$(call tb_run,$(TB)/small/margins.log,timeout 7200 $(TB_BINARY) --scenario small_margins --cases tests/cases --frames $(MODEL_FRAMES))
+	@touch $@

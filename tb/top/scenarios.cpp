@@ -992,8 +992,235 @@ void tail256(Env& env) {
 
 }  // namespace
 
+namespace {
+
+// Small geometries
+
+struct Geometry {
+  int width;
+  int height;
+};
+
+constexpr int kSmallGap = 12;
+constexpr int kSmallBlanking = 370;
+const std::vector<Geometry> kSmallGeometries = {{48, 48},   {48, 49},   {96, 200}, {160, 100},
+                                                {320, 240}, {640, 360}, {1280, 96}, {64, 720}};
+
+struct SmallScene {
+  std::string name;
+  kb::Frame frame;
+  const kb::Cascade* cascade;
+  size_t raw;
+  size_t records;
+};
+
+// A piece of the full-size row scene around its target at (587, 360), so that every piece holds one
+kb::Frame crop_row_scene(Env& env, const Geometry& geometry) {
+  const kb::Frame& source = env.image("row12_1280x720");
+  int left = std::clamp(587 - geometry.width / 2, 0, source.width - geometry.width);
+  int top = std::clamp(360 - geometry.height / 2, 0, source.height - geometry.height);
+  kb::Frame frame;
+  frame.width = geometry.width;
+  frame.height = geometry.height;
+  frame.samples.resize(size_t(frame.width) * frame.height);
+  for (int y = 0; y < frame.height; ++y)
+    std::copy_n(&source.samples[size_t(top + y) * source.width + left], frame.width,
+                &frame.samples[size_t(y) * frame.width]);
+  return frame;
+}
+
+// Sixteen bright pixels in the last window rows, 16 columns apart when one row holds them all, else 7
+kb::Frame dot_rows(const Geometry& geometry) {
+  int across = geometry.width - 25 >= 15 * 16 ? 16 : 7;
+  kb::Frame frame;
+  frame.width = geometry.width;
+  frame.height = geometry.height;
+  frame.samples.assign(size_t(frame.width) * frame.height, 400);
+  int placed = 0;
+  for (int y = frame.height - 14; y >= 11 && placed < 16; y -= 7)
+    for (int x = 11; x + 14 <= frame.width && placed < 16; x += across) {
+      frame.samples[size_t(y) * frame.width + x] = 1000;
+      ++placed;
+    }
+  return frame;
+}
+
+// The dot cascade with 2x2 cells at stage 0, so that a bright pixel passes the four windows
+// whose first cell holds it
+kb::Cascade block_dot_cascade() {
+  kb::Cascade cascade = dot_cascade();
+  cascade.stages[0].w = 2;
+  cascade.stages[0].h = 2;
+  return cascade;
+}
+
+// Refuse a scene that the model would withhold, or a dot scene without exactly 64 raw detections.
+SmallScene small_scene(const std::string& name, kb::Frame frame, const kb::Cascade& cascade, bool dots) {
+  kb::Config config;
+  config.width = frame.width;
+  config.height = frame.height;
+  config.gap = kSmallGap;
+  kb::FrameResult result = kb::run_frame(config, &cascade, frame.samples, frame.width, frame.height, 0);
+  if (result.flags || (dots && result.raw.size() != 64))
+    throw Abort(format("scene %s gives %zu raw detections and flags %s in the model", name.c_str(),
+                       result.raw.size(), describe_flags(result.flags).c_str()));
+  double evaluations = double(result.early_evaluations + result.late_evaluations) / double(result.windows);
+  log("small geometry: %s, %zu raw detections, %zu records, %.2f evaluations a window", name.c_str(),
+      result.raw.size(), result.records.size(), evaluations);
+  return SmallScene{name, std::move(frame), &cascade, result.raw.size(), result.records.size()};
+}
+
+// The row scene at avg5 for every geometry, then the dot scene for every geometry
+std::vector<SmallScene> small_scenes(Env& env, const std::vector<Geometry>& geometries) {
+  std::vector<SmallScene> scenes;
+  const kb::Cascade& natural = env.cascade("avg5");
+  for (const Geometry& geometry : geometries)
+    scenes.push_back(small_scene(format("%dx%d row scene", geometry.width, geometry.height),
+                                 crop_row_scene(env, geometry), natural, false));
+  const kb::Cascade& dots = env.keep(block_dot_cascade());
+  for (const Geometry& geometry : geometries)
+    scenes.push_back(small_scene(format("%dx%d dots", geometry.width, geometry.height), dot_rows(geometry), dots,
+                                 true));
+  return scenes;
+}
+
+// Set the scene's geometry, loading its cascade when it changes
+void small_setup(Env& env, const SmallScene& scene, const kb::Cascade*& loaded) {
+  if (scene.cascade != loaded) {
+    env.load(*scene.cascade, scene.cascade == &env.cascade("avg5") ? "avg5" : "block dot cascade");
+    loaded = scene.cascade;
+  }
+  env.configure(scene.frame.width, scene.frame.height, kSmallGap, kFvFilter);
+}
+
+// Play one frame at the given GAP and line blanking and return its outcome.
+Outcome small_frame(Env& env, const SmallScene& scene, int gap, int hblank) {
+  if (gap != env.board.config.gap) env.set_gap(gap);
+  env.shape.hblank = hblank;
+  int serial = env.next_serial();
+
+  // Start two of the longest line periods after video_fv falls, because a start in the line after
+  // the fall is refused and the line before may have been longer. The shape carries no vertical
+  // blanking of its own.
+  env.shape.vblank_lines = 0;
+  env.sensor.append_idle(2 * (1280 + kSmallBlanking));
+  env.play(scene.frame);
+
+  // Read EVENTS early in the frame, which settles an OVERRUN that a late header before it could not show.
+  env.wait_line(serial, 4, format("line 4 of %s", scene.name.c_str()));
+  env.read(kEvents);
+  env.wait_outputs(1, scene.name);
+  const Outcome* outcome = outcome_of(env, serial);
+  if (!outcome) throw Abort(format("no header for %s at GAP %d, blanking %d", scene.name.c_str(), gap, hblank));
+  log("small geometry: %s, GAP %d, blanking %d: %s, %d records", scene.name.c_str(), gap, hblank,
+      describe_flags(outcome->flags).c_str(), outcome->records);
+  return *outcome;
+}
+
+bool carried(const Outcome& outcome) { return outcome.flags == 0 && outcome.matched_model; }
+
+void small_geometry(Env& env, const std::vector<Geometry>& geometries) {
+  std::vector<SmallScene> scenes = small_scenes(env, geometries);
+  env.shape.hblank = kSmallBlanking;
+  bring_up(env, scenes.front().frame, kSmallGap, "");
+  const kb::Cascade* loaded = nullptr;
+  size_t whole = 0;
+  for (const SmallScene& scene : scenes) {
+    small_setup(env, scene, loaded);
+    Outcome outcome = small_frame(env, scene, kSmallGap, kSmallBlanking);
+    Check check(env.results, "small geometry " + scene.name);
+    check.expect(carried(outcome) && size_t(outcome.records) == scene.records,
+                 format("flags %s with %d records%s, expected none and the model's %zu",
+                        describe_flags(outcome.flags).c_str(), outcome.records,
+                        outcome.matched_model ? "" : " not matching the model", scene.records));
+    check.note(format("GAP %d, blanking %d, %zu raw detections, %d records", kSmallGap, kSmallBlanking, scene.raw,
+                      outcome.records));
+    whole += check.ok();
+  }
+  Check summary(env.results, "small geometry frames carried");
+  summary.expect(whole == scenes.size(), format("%zu of %zu frames carried", whole, scenes.size()));
+  summary.note(format("%zu of %zu frames carried at GAP %d and blanking %d", whole, scenes.size(), kSmallGap,
+                      kSmallBlanking));
+}
+
+// Smallest GAP at full blanking and smallest blanking at GAP 12 that carry each scene
+void small_margins(Env& env) {
+  std::vector<SmallScene> scenes = small_scenes(env, kSmallGeometries);
+  env.shape.hblank = kSmallBlanking;
+  bring_up(env, scenes.front().frame, kSmallGap, "");
+  env.enable_irq(kEventLate | kEventOverrun);
+  Window window;
+  window.allowed = kb::kFlagWithheld | kb::kFlagLate | kb::kFlagOverrun;
+  window.reason = "GAP and blanking search";
+  env.board.add_window(window);
+  const kb::Cascade* loaded = nullptr;
+
+  for (const SmallScene& scene : scenes) {
+    small_setup(env, scene, loaded);
+    Check check(env.results, "small margins " + scene.name);
+
+    // Find the smallest value in [low, high] that carries the frame, with the flags one below it.
+    auto search = [&](int low, int high, const std::function<Outcome(int)>& play, uint16_t& below) {
+      Outcome outcome = play(low);
+      if (carried(outcome)) {
+        below = 0;
+        return low;
+      }
+      below = outcome.flags;
+      if (!carried(play(high))) return -1;
+      while (high - low > 1) {
+        int middle = (low + high) / 2;
+        outcome = play(middle);
+        if (carried(outcome)) {
+          high = middle;
+        } else {
+          low = middle;
+          below = outcome.flags;
+        }
+      }
+      return high;
+    };
+    auto at_gap = [&](int gap) { return small_frame(env, scene, gap, kSmallBlanking); };
+    auto at_blanking = [&](int hblank) { return small_frame(env, scene, kSmallGap, hblank); };
+
+    uint16_t gap_flags = 0;
+    uint16_t blank_flags = 0;
+    int gap = search(1, kSmallGap, at_gap, gap_flags);
+    if (gap < 0) gap = search(kSmallGap, 63, at_gap, gap_flags);
+    int hblank = search(1, kSmallBlanking, at_blanking, blank_flags);
+    check.expect(gap > 0 && gap <= kSmallGap, format("smallest GAP %d at blanking %d", gap, kSmallBlanking));
+    check.expect(hblank > 0, format("not carried at any blanking up to %d", kSmallBlanking));
+
+    // Repeat both sides of each crossing
+    std::string repeats;
+    if (gap > 1) {
+      bool before = carried(at_gap(gap - 1));
+      bool after = carried(at_gap(gap));
+      repeats += format("GAP %s then %s", before ? "carried" : "withheld", after ? "carried" : "withheld");
+    }
+    if (hblank > 1) {
+      bool before = carried(at_blanking(hblank - 1));
+      bool after = carried(at_blanking(hblank));
+      repeats += format("%sblanking %s then %s", repeats.empty() ? "" : ", ", before ? "carried" : "withheld",
+                        after ? "carried" : "withheld");
+    }
+    log("small margins: %s: smallest GAP %d (%s below), smallest blanking %d (%s below); repeats %s",
+        scene.name.c_str(), gap, describe_flags(gap_flags).c_str(), hblank, describe_flags(blank_flags).c_str(),
+        repeats.empty() ? "none" : repeats.c_str());
+    check.note(format("smallest GAP %d at blanking %d (%s below), smallest blanking %d at GAP %d (%s below); %s",
+                      gap, kSmallBlanking, describe_flags(gap_flags).c_str(), hblank, kSmallGap,
+                      describe_flags(blank_flags).c_str(), repeats.empty() ? "no repeats" : repeats.c_str()));
+    env.shape.hblank = kSmallBlanking;
+  }
+}
+
+}  // namespace
+
 const std::vector<Scenario>& scenarios() {
   static const std::vector<Scenario> list = {
+      {"small_geometry", "small geometries at GAP 12 and blanking 370, avg5 row scene and 64 dot detections",
+       [](Env& env) { small_geometry(env, kSmallGeometries); }},
+      {"small_margins", "smallest GAP and line blanking that carry small geometries", small_margins},
       {"normal3", "avg3 cascade, 192x108, stalls and drift, luma settings per frame",
        [](Env& env) { normal(env, "avg3", {"uniform_192x108"}, 6, true); }},
       {"normal5", "avg5 cascade, 256x144, stalls and drift",
