@@ -19,8 +19,10 @@ Each geometry is played with two scenes.
 | Dots | The nine-stage dot cascade of `limit` with 2x2 cells at stage 0 | Sixteen bright pixels in the last window rows of the frame, 16 columns apart where one row holds all of them and 7 apart otherwise. Each pixel passes the four windows whose first cell holds it, which gives exactly 64 raw detections at scale 0, all run through a late lane |
 
 The dot cascade of `limit` passes one window a pixel, and its flat cells keep
-the pixels at least 4 apart, so a 48x48 frame holds at most 49 of its
-detections. The 2x2 cell at stage 0 is what brings every geometry to 64.
+the pixels apart. The densest square grid that it accepts, 4 pixels apart,
+gives 49 detections in a 48x48 frame, short of 64. The 2x2 cell at stage 0
+brings every geometry to 64.
+
 Each scene is run through the model before it is played, and a scene that the
 model would withhold, or a dot scene without exactly 64 raw detections,
 stops the scenario.
