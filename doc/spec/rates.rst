@@ -9,6 +9,16 @@ that does not depend on the cascade. Stages 8 and later are evaluated by
 four late lanes, whose load depends on how many windows survive stage 7
 and for how long.
 
+A frame of a smaller geometry is carried when its lines have at least 370
+clocks of blanking, ``GAP`` is at least 12, it has at most 64 raw detections
+and its cascade load is one that a full frame carries (below). With less it
+may be withheld with ``LATE`` or ``OVERRUN``. On eight geometries from
+48 x 48 to 1280 x 96 and 64 x 720, at the tuned 5-evaluation cascade and with
+64 raw detections, the frames needed at most ``GAP`` 7 at 370 clocks of
+blanking, and at most 109 clocks of blanking at ``GAP`` 12 (run record
+*Small geometries at GAP 12 and 370 clocks of line blanking*,
+``make tb-small-geometry`` and ``make tb-small-margins``).
+
 The design had seven late lanes until the whole design failed to route at
 89% of the device (review case F1). It now has four lanes on one lane bus,
 and the strip ports are split by tile column parity so that a scanner holds
