@@ -127,6 +127,7 @@ def check_crossings(text, report):
         fail("no 'Max delay' lines after routing")
     paths = {(path.get("from"), path.get("to")): path for path in report.get("critical_paths", [])}
     seen = set()
+    edges = set()
     passed = True
     print("crossing                                  routed   bound  result")
     for start, end, delay in lines:
@@ -137,9 +138,11 @@ def check_crossings(text, report):
             continue
         if pair not in CROSSING_BOUNDS:
             fail(f"no crossing bound for {label}")
-        if pair in seen:
-            fail(f"{label} reported twice after routing")
+        if (start.strip(), end.strip()) in edges:
+            fail(f"{start.strip()} -> {end.strip()} reported twice after routing")
+        edges.add((start.strip(), end.strip()))
         seen.add(pair)
+        label = f"{start.strip().split()[0][:3]} {pair[0]} -> {end.strip().split()[0][:3]} {pair[1]}"
         bound = CROSSING_BOUNDS[pair]
         result = "PASS" if float(delay) <= bound else "FAIL"
         print(f"{label:40s} {float(delay):7.2f} {bound:7.2f}  {result}")
