@@ -38,3 +38,10 @@ pnr-compare-check: tools/pnr_report.py $(wildcard $(PNR_SEED_CASES)/*/*)
 	    echo "pnr-compare-check: FAIL, $$case passed"; exit 1; fi; \
 	done
 	@echo "pnr-compare-check: 5 passed, 0 failed"
+
+# pins of the routed design against the manifest, on the committed seed
+.PHONY: pnr-pins
+FULL_TARGETS += pnr-pins
+
+pnr-pins: $(FLOW)/seed$(SEED)/pnr.stamp
+	$(PNR_CHECK_PY) tools/check_manifest.py --lpf $(LPF) --json $(FLOW)/seed$(SEED)/routed.json
