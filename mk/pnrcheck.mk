@@ -43,5 +43,7 @@ pnr-compare-check: tools/pnr_report.py $(wildcard $(PNR_SEED_CASES)/*/*)
 .PHONY: pnr-pins
 FULL_TARGETS += pnr-pins
 
-pnr-pins: $(FLOW)/seed$(SEED)/pnr.stamp
+# It reads the routed design whether or not the seed met its clocks, so run make pnr first.
+pnr-pins:
+	@test -s $(FLOW)/seed$(SEED)/routed.json || { echo "pnr-pins: FAIL, no routed design for seed $(SEED)"; exit 1; }
 	$(PNR_CHECK_PY) tools/check_manifest.py --lpf $(LPF) --json $(FLOW)/seed$(SEED)/routed.json
