@@ -152,4 +152,4 @@ merges these tests onto that RTL:
 |---|---|
 | `make front-unit` | every scenario passes, `filter_raised` 46,398 and `filter_lowered` 25,461 checks, 0 failed |
 | `make control-unit` | 231 passed, 0 failed |
-| `make test` on 3fd79c2 (with the top-level scenarios below) | run after the merge, see `runs/pnr-8.md` |
+| `.ci/run` on a fresh clone of 668a26d | 63 passed, 0 failed, in 330 s |
