@@ -80,18 +80,20 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The whole design places and routes | 8c97282 (four late lanes) routes on the committed seed 1 with router1 in 2,591 s: 60,467 TRELLIS_COMB of 83,640 (72.3%), 191 of 208 EBRs, 102 of 156 multipliers, 44,288 flip-flops (53%); every clock but the engine clock met, no hold violation, and the routed configuration packs with `ecppack` (known issues 1 and 3) | `make synth pack pnr SEED=1 ROUTER=router1` on 8c97282, `runs/pnr-7.md` |
+| The whole design places and routes | b060a8b (the corrected RTL) packs to 60,802 TRELLIS_COMB of 83,640 (72.7%), 191 of 208 EBRs, 102 of 156 multipliers and 44,309 flip-flops (53%). Seeds 2 and 3 route with router1 in 3,288 s and 4,930 s; the engine clock misses on both (59.68 and 61.11 MHz); every other clock met, no hold violation, every clock crossing within its bound, the routed pins match the manifest, and a routed configuration packs with `ecppack` (known issues 1 and 3) | `make pnr-seeds` on b060a8b, `runs/pnr-8.md` |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
 | Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,415,514 checks at four lanes (1,778,674 at seven, `runs/late-tests-four-lanes.md`); the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
-| Top-level testbench against the model, short frames | 15 of 15 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/tb-top-gaps-2.md` |
+| Top-level testbench against the model, short frames | 18 of 18 CI scenarios pass, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, an engine reset during a frame's embedded lines, portrait sizes whose narrow scales have no windows, eight small geometries at `GAP` 12 with 370 clocks of blanking, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario. `portrait` and `reset_embedded` failed on f71be63 and pass on the corrected RTL | `.ci/run` on cb0cc04 and 668a26d, `runs/portrait-reset-tests.md`, `runs/small-geometry.md`, `runs/tb-top-gaps-2.md` |
+| Frame filter and lock time-out | The capture bench's `filter_raised` and `filter_lowered` (an `FV_FILTER` write inside a frame) and the control bench's lock withheld and flapping (a new PLL reset every 20 ms, 1,000,000 control cycles) failed on f71be63 and pass on the corrected RTL | `.ci/run` on cb0cc04 and 668a26d, `runs/fv-filter-lock-tests.md` |
+| Smaller geometries | Eight geometries from 48x48 to 1280x96 and 64x720 are carried at `GAP` 12 with 370 clocks of line blanking, at the 5-evaluation cascade and with 64 raw detections; they need at most `GAP` 7 at 370 clocks, and at most 109 clocks of blanking at `GAP` 12 | `make tb-small-geometry` (CI) and `make tb-small-margins` on ac36960, `runs/small-geometry.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records, 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 2,018 s | `make tb-full` and `make tb-full60` on 8c97282 (and 6d1414d with seven lanes before), `runs/tb-full-4.md` |
 | Line coverage of the CI scenarios | 95.7% (4,041 of 4,222 RTL lines), above the 90% bar | `make tb-coverage` on 8c97282, `runs/tb-full-4.md` |
-| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video) | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d and 8c97282, `runs/netlist-smoke.md` |
+| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 103.18, 102.35 and 105.65 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/detection-ready-path.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 58 checks passed, 0 failed, no known misses, exit 0, in 214 s on c44126b and 330 s on 92e3813 (229 s on 9a4660b with seven lanes) | `.ci/run` on c44126b, 92e3813 and 9a4660b |
+| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 63 checks passed, 0 failed, no known misses, exit 0, in 330 s on 668a26d (286 s on cb0cc04, 214 s on c44126b with 58 checks) | `.ci/run` on 668a26d, cb0cc04 and c44126b |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
@@ -99,7 +101,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | The whole design routes on seed 1 (8c97282), with capture 87.62, control 96.76 and output 96.82 MHz met and no hold violation, but the engine clock reaches 54.26 MHz against 75. Its worst path runs from the engine reset through a lane's entry ready into the scheduler's survivor pop (18.43 ns, 9.1 ns of it in two wires across the device). Seed 2 routes too (engine 61.70 MHz, other clocks met, no hold violation); seeds 3 and 4 had not finished | `runs/pnr-7.md` |
+| Place and route, every clock met, hold, four seeds | `make pnr-seeds` fails: the engine clock misses 75 MHz on every routed seed of b060a8b (59.68 MHz on seed 2 and 61.11 MHz on seed 3), and the committed seed 1 and seed 4 did not finish routing (19,987 and 19,658 arcs left when stopped). Its worst path runs from the engine reset through a lane's entry ready into the scheduler's survivor pop (16.76 ns on seed 2, 5.00 ns of it on the reset wire). The other clocks, hold and the clock crossings are met on every routed seed | `runs/pnr-8.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 28 passed, 4 failed on 8c97282; with four lanes every spacing of the rows up to 96 lines overruns a strip (with seven lanes, 32 to 64 lines overran and 96 lines was late at `GAP` 20) | `runs/tb-full-4.md`, `runs/grouping-tail.md` |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (four plain lanes on one bus, strip ports split by tile column parity) carries `plan` and `targets` (12.5 and 13.0 lines) and withholds `split-100` (201.8), `split-248` (478.8), `band-40` (251.2), `band-40-split` (211.9) and `lower-third-split` (167.6); `lower-third-overload` does not finish within two frame times in the model | run `all-pairs-lanes-4` of `make cyclemodel-lean-all`, `runs/late-lean-study.md` |
 
@@ -107,7 +109,7 @@ The figures below name the commit and the run record they come from.
 
 1. The whole design packs to 60,467 of 83,640 TRELLIS_COMB (72.3%) and 191 of 208 EBRs with four late lanes (8c97282), and routes (known issue 3). It had seven lanes until c673821, which packed to 74,264 (88.8%) and never routed (review case F1). The four lanes take 15,585 LUT sites, the two scanners 14,853 and the scalers 7,723 (`runs/late-four-lanes.md`), against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth has not been placed beside it (review case E6).
 2. The late side as built (four plain lanes on one lane bus, group sweep of eight window rows, 32-row bands in a ring of four tile columns, strip ports split by tile column parity) carries the two tuned cascades at 5 evaluations a window in the cycle model (`plan` 12.5 lines, `targets` 13.0 lines after line 720, against 15.8) but withholds `split-100` (201.8 lines), the worst split that averages five (`split-248`, 478.8), the 40% band (`band-40`, 251.2) and the split scenarios (`band-40-split` 211.9, `lower-third-split` 167.6), all of which the requirements promise; `lower-third-overload` does not finish within two frame times in the model (run `all-pairs-lanes-4`, `runs/late-lean-study.md`). Seven lanes carried `split-100` but did not route (review case F1). No arrangement found carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own; six plain lanes with the split ports carry it in about 30,000 (an estimate), which would put the design near 80%. The model's port map for the built arrangement is its `--interleave-scale0 --interleave-pairs` options, run before the RTL's paired strips existed, and was not run again on the RTL's layout.
-3. The whole design routes on seed 1 of 8c97282 but does not close: the engine clock reaches 54.26 MHz against 75 (known issue 20), the other clocks are met and nextpnr reports no hold violation (`runs/pnr-7.md`). Seed 2 of 8c97282 routes too, in 7,953 s, with the engine clock at 61.70 MHz, the other clocks met and no hold violation; seeds 3 and 4 had not finished when this was written, so the release's four seeds are not reported. The same design one commit before the parity ports and the handshake (7a4f4ec, 70.6%) had 61,097 arcs left after 6,926 s on seed 1 and was stopped, and its seed 2 was still routing, so routing at this size still depends on the seed and the netlist. The three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. The clock crossings' routed delays have not been compared with their bounds. With seven lanes the design missed in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
+3. The whole design routes but does not close. On b060a8b, the corrected RTL laid out on four seeds side by side, seeds 2 and 3 routed (engine clock 59.68 and 61.11 MHz against 75, known issue 20), and seeds 1 (the committed seed) and 4 had 19,987 and 19,658 arcs left after 16,590 s and 16,884 s of routing and were stopped, so the committed seed is not routed and `make pnr-seeds` fails on that count as well as on the engine clock. The other clocks are met, nextpnr reports no hold violation and every clock crossing is within its bound on every routed seed (`runs/pnr-8.md`). Before that, 8c97282 routed on seeds 1 and 2 (54.26 and 61.70 MHz) and its seeds 3 and 4 were stopped (`runs/pnr-7.md`); the three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. With seven lanes the design missed routing in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before the registered handshake and 105.04 MHz after it (`runs/engine-ready-path.md`), places at 95.30 MHz with four lanes (7a4f4ec) and 96.52 MHz with the parity ports, on one placement each, below the 100 MHz aim; its worst path runs from scanner A's request through the port decode into the held lane number, 9 LUT levels (`runs/strip-ports-parity.md`). The video output passes with 0.05 MHz to spare.
@@ -123,8 +125,8 @@ The figures below name the commit and the run record they come from.
 16. By default the cycle model gives every scale 512 survivor entries and a segment up to 64 windows, where the RTL scheduler keeps 1,023, 1,023, 383, 255 and 127 entries for scales 0 to 4, 63 for each of scales 5 to 8, and segments of up to 128 windows (the options `--queue-depth` and `--segment-windows` set them). The model hands a lane all of a segment's windows at once, has no 16-slot limit, sees the scanner's column where the RTL scheduler sees only survivors and row ends, counts its storage without the RTL's list pointers, and by default lets a lane take a tile every two cycles where the RTL lane takes one a cycle. With the RTL's tile rate (`--lane-tile-cycles 1`) the built arrangement's tails shorten by 0.7 to 16 lines, and `split-248` (97.8 lines) and `band-40` (143.8 lines) still overrun (`runs/late-arrangement.md`, `runs/late-sweep-plain.md`).
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). With four lanes on one bus it crosses at `GAP` 8 with 76 to 77 (7a4f4ec), and with the strip ports split by tile column parity at 75 to 76 (`runs/strip-ports-parity.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). `tb-full`, `tb-full60` and the coverage run were repeated on 8c97282, with four lanes, the parity ports and the registered detection handshake, and pass (`runs/tb-full-4.md`). The review cases were written for seven lanes and were not reviewed again for four.
-19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e, 6d1414d and 8c97282. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
-20. The engine clock misses 75 MHz in the routed whole design: 54.26 MHz on seed 1 and 61.70 MHz on seed 2 of 8c97282 (`runs/pnr-7.md`). On seed 2 the worst path runs from scanner B's output queue through its `frame_done` into the frame controller's state (16.21 ns, a 4.74 ns wire to the frame controller). Its worst path, 18.43 ns with 2.75 ns in 13 LUTs, runs from the engine reset through lane 2's entry ready into the scheduler's survivor pop and the ready flag of survivor region 0; the reset wire to the lane (4.37 ns) and the ready wire from the lane at the right edge to the scheduler at the left (4.75 ns) carry half of it. The lane's entry ready depends on the reset and reaches the scheduler's pop in the same cycle; a registered ready without the reset would cut it, and was not tried. The three-lane build of 7a4f4ec had the same kind of path (16.97 ns, 58.94 MHz). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping now takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels instead of 17 (`make ready-levels`, `runs/detection-ready-path.md`); it is not on the worst path of 8c97282.
+19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
+20. The engine clock misses 75 MHz in the routed whole design: 59.68 MHz on seed 2 and 61.11 MHz on seed 3 of b060a8b (`runs/pnr-8.md`), and 54.26 MHz on seed 1 and 61.70 MHz on seed 2 of 8c97282 (`runs/pnr-7.md`). On seeds 2 and 3 of b060a8b the worst path runs from the frame controller's reset register through a lane's entry ready into the scheduler's survivor pop (16.76 and 16.36 ns, with 5.00 and 5.60 ns on the reset wire `engine.crossbar.rst`). On seed 2 of 8c97282 the worst path runs from scanner B's output queue through its `frame_done` into the frame controller's state (16.21 ns, a 4.74 ns wire to the frame controller). Its worst path, 18.43 ns with 2.75 ns in 13 LUTs, runs from the engine reset through lane 2's entry ready into the scheduler's survivor pop and the ready flag of survivor region 0; the reset wire to the lane (4.37 ns) and the ready wire from the lane at the right edge to the scheduler at the left (4.75 ns) carry half of it. The lane's entry ready depends on the reset and reaches the scheduler's pop in the same cycle; a registered ready without the reset would cut it, and was not tried. The three-lane build of 7a4f4ec had the same kind of path (16.97 ns, 58.94 MHz). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping now takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels instead of 17 (`make ready-levels`, `runs/detection-ready-path.md`); it is not on the worst path of 8c97282.
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
 22. The late lockstep bench checks windows in frames of 8 stages or less, and such a frame is drawn by chance (about one in ten of some nine frame starts a run). Seed 1 draws them, another seed could fail that check (`runs/late-tests-four-lanes.md`).
 23. The planted crossbar row `scanner-a-parity-ignored` changes scanner A's port decode on the grant line only, because a row names exactly one line; its ready line still follows the parity. The row is caught (`make scanner-planted` on d71eae8, 26 of 26 rows caught over the scanner and crossbar tables), but it is not the fault of both lines together.
@@ -134,3 +136,8 @@ The figures below name the commit and the run record they come from.
 27. The strip unit bench checks the row count of a paired strip only for rows counted too early; a strip that counted its rows arbitrarily late would pass it (`tb/unit/strip/tb_strip.cpp`).
 28. The late tables, the lane and the scheduler are simulated only at the package's lane count (four). Other counts are built by `make probe-lanes` and by the crossbar test (2, 3, 5 and 7 lanes), and were not run through the top-level testbench, so a probe at another count is a routing figure only.
 29. The planted crossbar rows run outside CI (`make scanner-planted`, 21 of 21 caught on d71eae8).
+30. The behavioural sensor PLL of the RTL simulations keeps the capture clock at zero phase; only the netlist's `EHXPLLL` model delays it by the 3.37 ns of `CLKOS_CPHASE` 9, and `tb-netlist` matches the RTL with it. The input timing budget at that phase rests on the assumed sensor and board figures (known issue 10), and nextpnr reports no I/O timing, so the phase has not been checked against routed pin delays.
+31. The crossing check reads nextpnr's longest path for each pair of clocks, so it judges every crossing of a pair against the pair's smallest bound. It can fail a pair whose longest path is held data with a larger bound of its own. The nearest is output to engine (7.67 and 8.72 ns on seeds 2 and 3, against 10 ns), where the engine compares the held `answer_frame` (26.6 ns bound) in the cycle its toggle arrives.
+32. An engine reset frees both record buffers on the engine side, while the output may still be reading one. The engine writes records only at the end of its next frame, at least *H* lines later, so it cannot reach a buffer the output is still reading; that rests on reasoning, and `reset_embedded` resets the engine with no frame in flight.
+33. The capture receiver takes *W*, *H* and *F* at its accepted frame start, the engine takes the scale sizes, `BLACK_LEVEL` and `GAIN` when it takes that frame's `START` mark, and the output takes *G* at its own frame start. Each takes its own snapshot, so a configuration write that lands between those moments (for `WIDTH` and `HEIGHT` the engine's snapshot comes about 2.4 µs after the others) can give one frame two geometries. No test writes the configuration near a frame start.
+34. The rule for smaller geometries (370 clocks of blanking, `GAP` 12, at most 64 raw detections) rests on eight geometries with one scene each at the 5-evaluation cascade, and on one seed; reduced `GAP` and reduced blanking together, heavier cascades and 64 separate groups were not run (`runs/small-geometry.md`).
