@@ -27,6 +27,7 @@ module kb_front
   output pixel_t pixel,
   output logic mark_valid,
   output frame_mark_t mark,
+  output tagged_geometry_t mark_geometry,
   output luma_report_t luma_report,
   output logic luma_report_toggle,
 
@@ -63,6 +64,8 @@ module kb_front
   logic output_write_valid;
   logic output_write_ready;
   passthrough_word_t output_write_data;
+  logic frame_started;
+  tagged_geometry_t frame_geometry;
 
   kb_sensor_rx receiver (
     .clk(clk_capture),
@@ -80,8 +83,27 @@ module kb_front
     .output_write_ready(output_write_ready),
     .output_write_data(output_write_data),
     .report(capture_report),
-    .report_toggle(capture_report_toggle)
+    .report_toggle(capture_report_toggle),
+    .frame_started(frame_started),
+    .frame_geometry(frame_geometry)
   );
+
+  // Frame sizes to the engine
+  // They cross beside the stream and are reset with it. The engine matches
+  // them to a START by the tag, so the two paths may differ in latency.
+  /* verilator lint_off PINCONNECTEMPTY */
+  kb_snapshot #(.WIDTH($bits(tagged_geometry_t))) geometry_crossing (
+    .clk_send(clk_capture),
+    .rst_send(rst_capture_engine_write),
+    .send_valid(frame_started),
+    .send_ready(),
+    .send_data(frame_geometry),
+    .clk_receive(clk_engine),
+    .rst_receive(rst_capture_engine_read),
+    .receive_update(),
+    .receive_data(mark_geometry)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Capture to engine
   logic engine_read_valid;

@@ -23,7 +23,11 @@ module kb_sensor_rx
   output passthrough_word_t output_write_data,
 
   output capture_report_t report,
-  output logic report_toggle
+  output logic report_toggle,
+
+  // the frame's sizes for the engine
+  output logic frame_started,
+  output tagged_geometry_t frame_geometry
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -123,6 +127,7 @@ module kb_sensor_rx
   // Geometry of the current sample
   // Between frames the size follows the configuration and the counters stay
   // clear, so the start sample needs no special case.
+  geometry_t geometry;
   logic [10:0] width;
   logic [9:0] height;
   logic [10:0] line_count;
@@ -150,6 +155,9 @@ module kb_sensor_rx
   assign open_line_short = lv_last && line_count <= 11'(height) && pixel_count < 12'(width);
   assign end_malformed = malformed || abort_now || line_count < 11'(height) || open_line_short;
 
+  assign width = geometry.width[0];
+  assign height = geometry.height[0];
+
   // Frame numbering and line period
   frame_number_t frame_counter;
   logic [15:0] number_high;
@@ -162,8 +170,7 @@ module kb_sensor_rx
       low_run <= '0;
       qualified <= 1'b0;
       in_frame <= 1'b0;
-      width <= '0;
-      height <= '0;
+      geometry <= '0;
       frame_fv_filter <= '0;
       line_count <= '0;
       pixel_count <= '0;
@@ -192,8 +199,8 @@ module kb_sensor_rx
       end
 
       if (!live) begin
-        width <= capture_config.width;
-        height <= capture_config.height;
+        geometry.width <= capture_config.width;
+        geometry.height <= capture_config.height;
         frame_fv_filter <= capture_config.fv_filter;
         line_count <= '0;
         pixel_count <= '0;
@@ -279,6 +286,11 @@ module kb_sensor_rx
       staged_number_high <= frame_counter[31:16];
     end
   end
+
+  // Offer the frame's sizes as its START goes into the queue
+  assign frame_started = staged_start;
+  assign frame_geometry.tag = staged_number_low[GEOMETRY_TAG_BITS-1:0];
+  assign frame_geometry.geometry = geometry;
 
   // Engine stream queue
   // A frame start pushes its two number words ahead of the first pixel, so

@@ -45,8 +45,8 @@ module kb_control
   input  logic rst_engine_control_send,
   input  logic engine_idle,
   output logic load_request,
-  output frame_config_t frame_config,
-  output logic frame_config_update,
+  output engine_setting_t engine_setting,
+  output logic engine_setting_update,
   output logic model_write_valid,
   output model_write_t model_write,
   input  logic engine_report_valid,
@@ -300,34 +300,32 @@ module kb_control
     .heights
   );
 
-  // engine configuration crossing, sent whenever it differs from the last one sent
-  frame_config_t engine_config;
-  frame_config_t engine_config_sent;
-  logic engine_config_ready;
+  // engine settings crossing, sent whenever they differ from the last ones sent
+  engine_setting_t engine_values;
+  engine_setting_t engine_values_sent;
+  logic engine_values_ready;
 
   always_comb begin
-    engine_config.width = widths;
-    engine_config.height = heights;
-    engine_config.stage_count = stage_count;
-    engine_config.black_level = black_level;
-    engine_config.gain = gain;
-    engine_config.scan_enable = engine_enable && model_valid && !engine_load_request;
+    engine_values.stage_count = stage_count;
+    engine_values.black_level = black_level;
+    engine_values.gain = gain;
+    engine_values.scan_enable = engine_enable && model_valid && !engine_load_request;
   end
 
   always_ff @(posedge clk)
-    if (rst_control_engine_send) engine_config_sent <= '0;
-    else if (engine_config_ready && geometry_current) engine_config_sent <= engine_config;
+    if (rst_control_engine_send) engine_values_sent <= '0;
+    else if (engine_values_ready) engine_values_sent <= engine_values;
 
-  kb_snapshot #(.WIDTH($bits(frame_config_t))) engine_config_crossing (
+  kb_snapshot #(.WIDTH($bits(engine_setting_t))) engine_setting_crossing (
     .clk_send(clk),
     .rst_send(rst_control_engine_send),
-    .send_valid(geometry_current && engine_config != engine_config_sent),
-    .send_ready(engine_config_ready),
-    .send_data(engine_config),
+    .send_valid(engine_values != engine_values_sent),
+    .send_ready(engine_values_ready),
+    .send_data(engine_values),
     .clk_receive(clk_engine),
     .rst_receive(rst_control_engine_receive),
-    .receive_update(frame_config_update),
-    .receive_data(frame_config)
+    .receive_update(engine_setting_update),
+    .receive_data(engine_setting)
   );
 
   kb_sync load_request_sync (
@@ -338,24 +336,30 @@ module kb_control
   );
 
   // capture configuration crossing
+  // The capture takes a frame's size with its scale sizes and hands them on
+  // to the engine, so the size goes out only with the scale sizes worked
+  // out for it.
   capture_config_t capture_setting;
   capture_config_t capture_setting_sent;
   logic capture_setting_ready;
+  logic capture_setting_send;
 
   always_comb begin
-    capture_setting.width = width;
-    capture_setting.height = height;
+    capture_setting.width = widths;
+    capture_setting.height = heights;
     capture_setting.fv_filter = fv_filter;
   end
 
+  assign capture_setting_send = geometry_current && capture_setting != capture_setting_sent;
+
   always_ff @(posedge clk)
     if (rst_control_capture_send) capture_setting_sent <= '0;
-    else if (capture_setting_ready) capture_setting_sent <= capture_setting;
+    else if (capture_setting_ready && capture_setting_send) capture_setting_sent <= capture_setting;
 
   kb_snapshot #(.WIDTH($bits(capture_config_t))) capture_config_crossing (
     .clk_send(clk),
     .rst_send(rst_control_capture_send),
-    .send_valid(capture_setting != capture_setting_sent),
+    .send_valid(capture_setting_send),
     .send_ready(capture_setting_ready),
     .send_data(capture_setting),
     .clk_receive(clk_capture),

@@ -10,10 +10,11 @@ module kb_engine
   input  pixel_t        pixel,
   input  logic          mark_valid,
   input  frame_mark_t   mark,
+  input  tagged_geometry_t mark_geometry,
   output logic          luma_ready,
 
   // configuration and model
-  input  frame_config_t config_in,
+  input  engine_setting_t config_in,
   input  logic          load_request,
   output logic          engine_idle,
   output frame_config_t frame_config,
@@ -435,6 +436,7 @@ module kb_engine
     .rst,
     .mark_valid,
     .mark,
+    .mark_geometry,
     .luma_ready,
     .config_in,
     .load_request,

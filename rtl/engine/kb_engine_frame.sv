@@ -5,7 +5,8 @@ module kb_engine_frame
   parameter int UNITS = 4,
   parameter int EARLY_UNITS = 2,
   parameter int LATE_UNITS = LATE_LANES,
-  parameter int ABORT_CYCLES = 64
+  parameter int ABORT_CYCLES = 64,
+  parameter int GEOMETRY_WAIT = 64
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -13,10 +14,11 @@ module kb_engine_frame
   // luma front end marks
   input  logic                          mark_valid,
   input  frame_mark_t                   mark,
+  input  tagged_geometry_t              mark_geometry,
   output logic                          luma_ready,
 
   // configuration from the control domain
-  input  frame_config_t                 config_in,
+  input  engine_setting_t               config_in,
   input  logic                          load_request,
   output logic                          engine_idle,
 
@@ -96,11 +98,40 @@ module kb_engine_frame
   always_ff @(posedge clk) units_done <= !rst && (&unit_done);
   assign start_needs_abort = frame_open || (!clean && !units_done);
 
-  // hold a START that must wait for an abort
+  // sizes of the START in view
+  // The match is registered to keep the tag compare off the luma ready path.
+  // It is formed only while a START waits untaken, so it always belongs to
+  // the START in view. A START whose sizes never come is taken unscanned.
+  logic start_waiting;
+  logic start_matched;
+  logic start_lost;
+  logic [$clog2(GEOMETRY_WAIT+1)-1:0] start_wait;
+  geometry_t start_geometry;
+
+  assign start_waiting = mark_valid && mark.kind == MARK_START && !mark_take;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      start_matched <= 1'b0;
+      start_lost <= 1'b0;
+      start_wait <= '0;
+    end else begin
+      start_matched <= start_waiting && mark_geometry.tag == mark.frame_number[GEOMETRY_TAG_BITS-1:0];
+      start_lost <= start_waiting && start_wait == ($clog2(GEOMETRY_WAIT+1))'(GEOMETRY_WAIT);
+      if (!start_waiting)
+        start_wait <= '0;
+      else if (start_wait != ($clog2(GEOMETRY_WAIT+1))'(GEOMETRY_WAIT))
+        start_wait <= start_wait + 1'b1;
+    end
+
+  always_ff @(posedge clk) start_geometry <= mark_geometry.geometry;
+
+  // hold a START that must wait for an abort or for its sizes
   always_comb begin
     luma_ready = 1'b0;
     if (!rst && (state == S_WAIT || frame_open))
-      luma_ready = !(mark_valid && mark.kind == MARK_START && start_needs_abort);
+      luma_ready = !(mark_valid && mark.kind == MARK_START
+                     && (start_needs_abort || !(start_matched || start_lost)));
   end
 
   assign mark_take = mark_valid && luma_ready;
@@ -174,15 +205,22 @@ module kb_engine_frame
       case (state)
         S_WAIT: begin
           if (take_start) begin
-            frame_config <= config_in;
-            frame_config.scan_enable <= config_in.scan_enable && !load_request;
-            scanning <= config_in.scan_enable && !load_request;
+            frame_config.width <= start_geometry.width;
+            frame_config.height <= start_geometry.height;
+            frame_config.stage_count <= config_in.stage_count;
+            frame_config.black_level <= config_in.black_level;
+            frame_config.gain <= config_in.gain;
+            frame_config.scan_enable <= config_in.scan_enable && !load_request && start_matched;
+            scanning <= config_in.scan_enable && !load_request && start_matched;
             aborted <= 1'b0;
             clean <= 1'b0;
             flags <= '0;
             if (!(config_in.scan_enable && !load_request)) begin
               flags[FLAG_WITHHELD] <= 1'b1;
               flags[FLAG_NO_MODEL] <= 1'b1;
+            end else if (!start_matched) begin
+              flags[FLAG_WITHHELD] <= 1'b1;
+              flags[FLAG_ENGINE_ABORT] <= 1'b1;
             end
             count <= '0;
             crc <= 32'hFFFFFFFF;

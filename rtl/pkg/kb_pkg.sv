@@ -58,6 +58,29 @@ package kb_pkg;
     logic scan_enable;
   } frame_config_t;
 
+  // engine settings from the control domain
+  typedef struct packed {
+    logic [8:0] stage_count;
+    logic [9:0] black_level;
+    logic [11:0] gain;
+    logic scan_enable;
+  } engine_setting_t;
+
+  // scale sizes of one frame, scale 0 being the input size
+  typedef struct packed {
+    logic [SCALES-1:0][10:0] width;
+    logic [SCALES-1:0][9:0] height;
+  } geometry_t;
+
+  // A frame's sizes travel to the engine beside its START mark, tagged with
+  // the low bits of its frame number.
+  localparam int GEOMETRY_TAG_BITS = 4;
+
+  typedef struct packed {
+    logic [GEOMETRY_TAG_BITS-1:0] tag;
+    geometry_t geometry;
+  } tagged_geometry_t;
+
   // one pixel of a scale's row stream
   typedef struct packed {
     logic [7:0] luma;
@@ -172,8 +195,8 @@ package kb_pkg;
 
   // capture and output configuration, taken up at frame start
   typedef struct packed {
-    logic [10:0] width;
-    logic [9:0] height;
+    logic [SCALES-1:0][10:0] width;
+    logic [SCALES-1:0][9:0] height;
     logic [11:0] fv_filter;
   } capture_config_t;
 

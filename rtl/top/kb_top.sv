@@ -94,11 +94,11 @@ module kb_top
   // control domain
   logic spi_miso_data, spi_miso_enable;
   logic engine_idle, load_request;
-  frame_config_t config_engine;
+  engine_setting_t engine_setting;
 
   // Each domain takes its configuration up at a frame start, so the update strobes go unused
   /* verilator lint_off UNUSEDSIGNAL */
-  logic config_engine_update;
+  logic engine_setting_update;
   logic model_write_valid;
   model_write_t model_write;
   logic engine_report_valid;
@@ -146,8 +146,8 @@ module kb_top
     .rst_engine_control_send,
     .engine_idle,
     .load_request,
-    .frame_config (config_engine),
-    .frame_config_update (config_engine_update),
+    .engine_setting,
+    .engine_setting_update,
     .model_write_valid,
     .model_write,
     .engine_report_valid,
@@ -176,6 +176,7 @@ module kb_top
   logic luma_ready, pixel_valid, mark_valid;
   pixel_t pixel;
   frame_mark_t mark;
+  tagged_geometry_t mark_geometry;
 
   // The front end takes only the luma settings of the engine's frame configuration
   /* verilator lint_off UNUSEDSIGNAL */
@@ -211,6 +212,7 @@ module kb_top
     .pixel,
     .mark_valid,
     .mark,
+    .mark_geometry,
     .luma_report,
     .luma_report_toggle,
     .rst_capture_output_write,
@@ -253,8 +255,9 @@ module kb_top
     .pixel,
     .mark_valid,
     .mark,
+    .mark_geometry,
     .luma_ready,
-    .config_in (config_engine),
+    .config_in (engine_setting),
     .load_request,
     .engine_idle,
     .frame_config,
