@@ -210,8 +210,9 @@ module kb_late_lane
   column_t last_x;
   logic [3:0] last_first;
 
-  assign entry_ready = !rst && !draining && (active ? receiving : 1'b1)
-                       && !queue_count[7];
+  // The ready leaves the reset out, because the reset wire spans the device
+  // and the scheduler's output valid is cleared by the same reset.
+  assign entry_ready = !draining && (active ? receiving : 1'b1) && !queue_count[7];
   assign entry_fire = entry_valid && entry_ready;
   assign entry_take = entry_fire && !early_only;
   assign entry_word = active ? entry_window.x[6:3] - segment_band[3:0] : 4'd0;
