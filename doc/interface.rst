@@ -243,7 +243,7 @@ Flags
    * - 7
      - ``ENGINE_ABORT``
      - The engine's work on the frame was cut by an engine reset or by a
-       capture reset
+       capture reset, or the frame's sizes did not reach the engine
    * - 8 to 15
      - Reserved
      - 0
@@ -475,7 +475,11 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
 Registers marked "model" are accepted only while ``STATUS.ENGINE_IDLE`` is 1.
 Write-only locations read 0. A change of ``WIDTH``, ``HEIGHT``, ``GAP``,
 ``BLACK_LEVEL``, ``GAIN`` or ``FV_FILTER`` takes effect at the next accepted
-frame start. A value outside its range is clamped to the range when it is
+frame start. To take effect for a frame, a write of ``WIDTH``, ``HEIGHT`` or
+``FV_FILTER`` must end at least 2.5 µs before the frame's first
+``sensor_lv`` rise, and a write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` at
+least 0.3 µs before it. A later write takes effect at the frame start after
+that, because the scale sizes are worked out before a new size is sent on. A value outside its range is clamped to the range when it is
 written.
 
 ``CONTROL``

@@ -6,7 +6,7 @@ FRONT_PY := /usr/bin/python3
 FRONT_RTL := rtl/pkg/kb_pkg.sv rtl/capture/kb_front_pkg.sv \
   rtl/capture/kb_pin_input.sv rtl/capture/kb_video_fifo.sv rtl/capture/kb_sensor_rx.sv \
   rtl/capture/kb_luma_front.sv rtl/output/kb_pin_output.sv rtl/output/kb_clock_forward.sv \
-  rtl/output/kb_video_out.sv rtl/capture/kb_front.sv
+  rtl/output/kb_video_out.sv rtl/top/kb_sync.sv rtl/control/kb_snapshot.sv rtl/capture/kb_front.sv
 FRONT_UNITS := kb_video_fifo kb_sensor_rx kb_luma_front kb_video_out kb_front
 FRONT_TB := tb/unit/capture/front_tb.sv tb/unit/capture/front_checks.svh
 FRONT_SCENARIOS := normal malformed deadline refuse capture_reset engine_reset output_reset output_idle \

@@ -135,9 +135,9 @@ receiving flop.
      - Reset ends
      - Routed-delay bound
    * - Capture to engine
-     - Asynchronous FIFO, Gray pointers (capture area)
+     - Asynchronous FIFO, Gray pointers (capture area), frame sizes snapshot
      - ``rst_capture_engine_write``, ``rst_capture_engine_read``
-     - 10 ns on each pointer bit
+     - 10 ns on each pointer bit and the toggles, 13 ns on the held sizes
    * - Capture to output
      - Asynchronous FIFO, Gray pointers (capture area)
      - ``rst_capture_output_write``, ``rst_capture_output_read``
@@ -147,7 +147,7 @@ receiving flop.
      - ``rst_engine_output_send``, ``rst_engine_output_receive``
      - 10 ns on the toggles
    * - Control to engine
-     - ``frame_config`` snapshot, ``load_request`` two-flop level, loader
+     - ``engine_setting`` snapshot, ``load_request`` two-flop level, loader
        FIFO of 8 words with Gray pointers
      - ``rst_control_engine_send``, ``rst_control_engine_receive``
      - 13 ns on the held data and the FIFO words, 10 ns on the toggles, the
@@ -214,11 +214,11 @@ Signals to the other areas
    * - Signal
      - Domain
      - Meaning
-   * - ``frame_config``, ``frame_config_update``
+   * - ``engine_setting``, ``engine_setting_update``
      - engine
-     - Scale sizes, ``STAGE_COUNT``, ``BLACK_LEVEL``, ``GAIN`` and
-       ``scan_enable``. Changes in one cycle, flagged by the update pulse.
-       Resets to all zero, so ``scan_enable`` is low until the first snapshot
+     - ``STAGE_COUNT``, ``BLACK_LEVEL``, ``GAIN`` and ``scan_enable``.
+       Changes in one cycle, flagged by the update pulse. Resets to all zero,
+       so ``scan_enable`` is low until the first snapshot
    * - ``load_request``
      - engine
      - High from the host's ``LOAD_REQUEST`` until the host clears it and
@@ -238,7 +238,9 @@ Signals to the other areas
      - ``luma_report_t`` of each complete frame
    * - ``capture_config``, ``capture_config_update``
      - capture
-     - ``WIDTH``, ``HEIGHT`` and ``FV_FILTER``
+     - The nine scale sizes, scale 0 being ``WIDTH`` and ``HEIGHT``, and
+       ``FV_FILTER``. Sent only once the scale sizes of the written size
+       are worked out
    * - ``capture_report_toggle``, ``capture_report``
      - capture, input
      - ``capture_report_t`` at each accepted frame end
@@ -250,12 +252,16 @@ Signals to the other areas
      - ``header_report_t`` of each header sent
 
 ``scan_enable`` is ``ENGINE_ENABLE`` and ``MODEL_VALID`` and not
-``load_request``. The engine frame controller takes ``frame_config`` at each
-frame start. A configuration write reaches ``frame_config`` about 0.2 µs
-after the SPI word ends, or about 2.4 µs when it changes ``WIDTH`` or
-``HEIGHT``, because the scale sizes are recomputed first (11 control cycles
-to square each side and 12 for each of the eight smaller scales). A frame
-that starts in that time uses the previous configuration.
+``load_request``. The engine frame controller takes ``engine_setting`` at
+each frame start, and the frame's scale sizes from the capture side, which
+took them with the frame's size (Frame control and metadata, Frame sizes).
+A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` reaches its domain about
+0.2 µs after the SPI word ends. A write of ``WIDTH`` or ``HEIGHT`` reaches
+the capture domain about 2.4 µs after it, because the scale sizes are
+worked out first (11 control cycles to square each side and 12 for each of
+the eight smaller scales), and a write of ``FV_FILTER`` that follows it
+waits as well. A frame that starts in that time uses the previous
+configuration in every domain.
 
 The frame report is a one-cycle valid pulse. The other three reports are
 held in a register, and their toggle flips in the cycle that the register

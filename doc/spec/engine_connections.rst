@@ -24,7 +24,8 @@ the luma stream's frame marks, captures the per-frame configuration
      - One-cycle pulse. Every unit drops the frame's work and is idle within
        64 cycles. ``frame_abort`` and ``frame_start`` never share a cycle
    * - ``frame_config``
-     - ``frame_config_t``, scale sizes, stage count and luma settings
+     - ``frame_config_t``, the frame's scale sizes from the capture side,
+       stage count and luma settings
 
 Each unit answers with ``frame_done``, high while it holds no work of the
 current frame and has seen the frame's last input. The controller hands the

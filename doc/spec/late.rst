@@ -665,7 +665,9 @@ the field upgrade's verifier weights.
      - in, out, in, in
      - 1 bit, 1 bit, ``window_t``, 1 bit
      - Windows of a segment from the scheduler, in ascending *x*, and the
-       last window of the segment
+       last window of the segment. ``entry_ready`` does not look at the
+       reset, so it can be high in reset, where the scheduler's
+       ``entry_valid`` is low and a window taken changes nothing
    * - ``entry_band_top``
      - in
      - ``row_t``

@@ -19,10 +19,10 @@ when ``mark_valid`` and its ``luma_ready`` output are both high. It drives
 ``luma_ready`` low to pause the luma stream, so pixels and marks wait in the
 capture FIFO. In normal operation a frame goes through these steps:
 
-1. A ``START`` mark is taken. The controller copies the configuration input
-   into ``frame_config`` with ``scan_enable`` set to the input's
-   ``scan_enable`` AND NOT ``load_request``, and keeps the mark's frame
-   number. In the next cycle it pulses ``frame_start`` and holds
+1. A ``START`` mark is taken once the frame's sizes are there (below). The
+   controller copies the frame's sizes and the engine settings input into
+   ``frame_config``, with ``scan_enable`` set to the input's ``scan_enable``
+   AND NOT ``load_request``, and keeps the mark's frame number. In the next cycle it pulses ``frame_start`` and holds
    ``luma_ready`` low for that one cycle, so every unit sees ``frame_start``
    before the frame's first pixel.
 2. The frame runs. Detections reach the grouping unit as they are found.
@@ -71,6 +71,10 @@ then be idle and must ignore its inputs until the next ``frame_start``.
    * - ``ABORT`` mark with ``malformed`` clear (capture reset)
      - Abort, then hand off
      - ``WITHHELD``, ``ENGINE_ABORT``
+   * - ``START`` mark whose sizes have not come 64 cycles after it
+     - Taken unscanned. Handed off when its ``END`` or ``ABORT`` mark is taken
+     - ``WITHHELD``, ``ENGINE_ABORT``, and ``MALFORMED`` when its mark has
+       ``malformed`` set
    * - ``START`` mark before the frame is handed off
      - Abort, then take the new ``START``. The old frame is never handed off
      - none (the output marks it)
@@ -98,6 +102,26 @@ a register, to keep it off the path to ``luma_ready``, so a ``START`` in the
 first cycle after the last unit finishes is also preceded by an abort. Such a
 ``START`` is taken right after the abort whatever ``unit_done`` shows, so an
 abort never repeats.
+
+Frame sizes
+~~~~~~~~~~~
+
+A frame's scale sizes come from the capture domain, so the frame is
+captured, scanned and output with one size. The sensor receiver takes *W*
+and *H* with the eight smaller scale sizes worked out for them, all in one
+``capture_config`` snapshot. At the frame start it sends the nine sizes to
+the engine in a snapshot beside the luma stream (``mark_geometry``,
+``tagged_geometry_t``), tagged with the low four bits of the frame number.
+The controller holds a ``START`` mark until the tag equals the mark's frame
+number. The compare goes through a register to keep it off the path to
+``luma_ready``, so a ``START`` waits at least one cycle. The snapshot is
+reset with the capture FIFO.
+
+The sizes come a few cycles after the frame start, and in normal operation
+before the ``START`` mark. They can fail to come only when the capture side
+is reset between the start and the mark, or when the engine has fallen a
+whole frame behind the sensor. A ``START`` mark that has waited 64 cycles is
+then taken unscanned and the frame is withheld with ``ENGINE_ABORT``.
 
 Model loads
 ~~~~~~~~~~~

@@ -32,7 +32,9 @@ end is accepted at the *F*-th consecutive low sample of ``sensor_fv`` after the
 start, so a shorter low pulse inside a frame is ignored. The sample that ends
 a frame also qualifies the next start. *W*, *H* and *F* are taken up when the
 frame starts and hold until it ends, so a frame's end is judged with the *F*
-taken at its start. Between frames the low run is compared with the
+taken at its start. The eight smaller scale sizes are taken with *W* and
+*H* and sent to the engine with the frame's ``START`` (Frame control and
+metadata, Frame sizes). Between frames the low run is compared with the
 ``FV_FILTER`` value in effect at each sample.
 
 After a capture reset, ``capture_config`` reads zero until the first
