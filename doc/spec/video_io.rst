@@ -39,7 +39,8 @@ metadata, Frame sizes). Between frames the low run is compared with the
 
 After a capture reset, ``capture_config`` reads zero until the first
 snapshot from the control domain arrives, a few capture clocks after the
-release. While ``FV_FILTER`` reads zero the receiver neither qualifies a
+release (about 2.3 µs after a control reset, which works out the scale sizes
+first). While ``FV_FILTER`` reads zero the receiver neither qualifies a
 start nor accepts an end. The low run is counted from the release, so a
 start is accepted only after ``sensor_fv`` has been low for *F* samples
 after the release, however long it was low before the reset. A frame that is

@@ -573,18 +573,47 @@ module tb_late_lane;
 
     // Check that nothing is accepted in reset
     frame_config = '0;
-    entry_valid = 1'b1;
+    frame_config.stage_count = 9'(stage_count);
     entry_window = '0;
     entry_band_top = '0;
     entry_band_rows = 4'd6;
     entry_last = 1'b1;
     repeat (3) begin
       @(posedge clk);
-      check(!entry_ready, "entry_ready low in reset");
+      check(!(entry_valid && entry_ready), "no window accepted in reset with entry_valid low");
     end
-    entry_valid = 1'b0;
-    @(negedge clk);
-    rst = 1'b0;
+
+    // Offer a window in reset and release the reset just after an edge that took it,
+    // so that anything the window left behind would still be there
+    begin
+      bit taken;
+      int offered;
+      taken = 1'b0;
+      offered = 0;
+      @(negedge clk);
+      entry_valid = 1'b1;
+      while (!taken && offered < 8) begin
+        @(negedge clk);
+        taken = entry_ready;
+        offered++;
+        @(posedge clk);
+      end
+      #1;
+      entry_valid = 1'b0;
+      rst = 1'b0;
+      if (taken)
+        $display("tb_late_lane: window offered in reset for %0d cycles, taken at the last reset edge", offered);
+      else
+        $display("tb_late_lane: window offered in reset for %0d cycles, never taken", offered);
+    end
+
+    // Check that the lane comes out of reset empty
+    repeat (8) begin
+      @(posedge clk);
+      check(idle && band_loaded && !entry_error && !tile_request_valid && !table_request_valid
+            && !detection_valid && !evaluation_committed,
+            "lane empty after a reset with a window offered");
+    end
 
     $display("tb_late_lane: loading %0d stage parameters", stage_count - EARLY_STAGES);
     for (int stage = EARLY_STAGES; stage < 256; stage++)

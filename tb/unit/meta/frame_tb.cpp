@@ -155,6 +155,7 @@ struct Bench {
   void send_mark(int kind, bool malformed, uint32_t number = 0) {
     top.mark_valid = 1;
     top.mark = (static_cast<uint64_t>(kind) << 33) | (static_cast<uint64_t>(number) << 1) | (malformed ? 1 : 0);
+    set_tag(number);
     int waited = 0;
     while (true) {
       top.eval();
@@ -170,6 +171,13 @@ struct Bench {
     top.mark_valid = 0;
   }
 
+  // Give the sizes snapshot the tag of frame `number` (bits 192:189)
+  void set_tag(uint32_t number) {
+    uint32_t tag = number & 0xF;
+    top.mark_geometry[5] = (top.mark_geometry[5] & 0x1FFFFFFFu) | ((tag & 7u) << 29);
+    top.mark_geometry[6] = (top.mark_geometry[6] & ~1u) | (tag >> 3);
+  }
+
   void reset() {
     top.rst = 1;
     top.mark_valid = 0;
@@ -180,8 +188,7 @@ struct Bench {
     top.early_count = (1001ull << 32) | 1000ull;
     for (int unit = 0; unit < late_units; unit++) set_word(top.late_count, unit, 10 + unit);
     // config_in: scan_enable is bit 0
-    for (int word = 0; word < 7; word++) top.config_in[word] = 0;
-    top.config_in[0] = 1;
+    top.config_in = 1;
     idle(4);
     top.rst = 0;
     done_delay = 0;
@@ -193,7 +200,7 @@ struct Bench {
     int commits_before = commits, aborts_before = aborts, reports_before = reports;
     group_limit = frame.group_limit;
     records = frame.records;
-    top.config_in[0] = frame.scan ? 1 : 0;
+    top.config_in = frame.scan ? 1 : 0;
     top.load_request = frame.load_request;
     uint32_t number = frame_number++;
 

@@ -54,8 +54,8 @@ module tb_control;
   // engine, capture and output sides
   logic engine_idle = 1'b0;
   logic load_request;
-  frame_config_t frame_config;
-  logic frame_config_update;
+  engine_setting_t engine_setting;
+  logic engine_setting_update;
   logic model_write_valid;
   model_write_t model_write;
   logic engine_report_valid = 1'b0;
@@ -201,8 +201,8 @@ module tb_control;
         w = shrink(w);
         h = shrink(h);
       end
-      check($sformatf("frame_config width %0d scale %0d", width, k), 32'(frame_config.width[k]), 32'(w));
-      check($sformatf("frame_config height %0d scale %0d", height, k), 32'(frame_config.height[k]), 32'(h));
+      check($sformatf("capture_config width %0d scale %0d", width, k), 32'(capture_config.width[k]), 32'(w));
+      check($sformatf("capture_config height %0d scale %0d", height, k), 32'(capture_config.height[k]), 32'(h));
     end
   endtask
 
@@ -474,8 +474,8 @@ module tb_control;
 
     $display("control: default geometry in the engine configuration");
     check_geometry(1280, 720);
-    check("scan_enable off", 32'(frame_config.scan_enable), 0);
-    check("capture width", 32'(capture_config.width), 1280);
+    check("scan_enable off", 32'(engine_setting.scan_enable), 0);
+    check("capture width", 32'(capture_config.width[0]), 1280);
     check("capture fv_filter", 32'(capture_config.fv_filter), 1650);
     check("output gap", 32'(output_config.gap), 20);
 
@@ -498,10 +498,10 @@ module tb_control;
     spi_write(WIDTH, words);
     #(5000.0);
     check_geometry(640, 480);
-    check("capture height", 32'(capture_config.height), 480);
+    check("capture height", 32'(capture_config.height[0]), 480);
     check("output width", 32'(output_config.width), 640);
-    check("engine black level", 32'(frame_config.black_level), 1023);
-    check("engine gain", 32'(frame_config.gain), 4095);
+    check("engine black level", 32'(engine_setting.black_level), 1023);
+    check("engine gain", 32'(engine_setting.gain), 4095);
     words = '{32'd1279, 32'd719};
     spi_write(WIDTH, words);
     #(5000.0);
@@ -561,8 +561,8 @@ module tb_control;
     #(1000.0);
     expect_register("MODEL_VALID set", STATUS, 32'h1A);
     expect_register("STAGE_COUNT clamped", STAGE_COUNT, 256);
-    check("scan_enable on", 32'(frame_config.scan_enable), 1);
-    check("stage_count config", 32'(frame_config.stage_count), 256);
+    check("scan_enable on", 32'(engine_setting.scan_enable), 1);
+    check("stage_count config", 32'(engine_setting.stage_count), 256);
     check("load_request dropped", 32'(load_request), 0);
     check("writes reaching the engine", 32'(model_writes.size()), 4);
     if (model_writes.size() == 4) begin
@@ -586,7 +586,7 @@ module tb_control;
     write_register(CONTROL, 32'h1);
     #(1000.0);
     expect_register("MODEL_VALID clear after engine reset", STATUS, 32'h18);
-    check("scan_enable off", 32'(frame_config.scan_enable), 0);
+    check("scan_enable off", 32'(engine_setting.scan_enable), 0);
     write_register(CONTROL, 32'h3);
     #(500.0);
     write_register(CONTROL, 32'h1);
@@ -705,6 +705,9 @@ module tb_control;
     read_register(STATUS, value);
     check("MODEL_VALID cleared by control reset", value & 32'h2, 0);
     wait (!capture_in_reset && !output_in_reset && !engine_in_reset);
+
+    // Wait for the scale sizes, which are worked out before the first capture snapshot
+    repeat (200) @(posedge clk_control);
     check_geometry(1280, 720);
 
     $display("%0d passed, %0d failed", passed, failed);

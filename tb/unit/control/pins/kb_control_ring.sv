@@ -40,8 +40,8 @@ module kb_control_ring
   // stand-ins for the engine, capture and output domains
   logic engine_idle;
   logic load_request;
-  frame_config_t frame_config;
-  logic frame_config_update;
+  engine_setting_t engine_setting;
+  logic engine_setting_update;
   logic model_write_valid;
   model_write_t model_write;
   logic engine_report_valid;
@@ -68,10 +68,10 @@ module kb_control_ring
       luma_report <= '0;
     end else begin
       engine_idle <= load_request;
-      engine_report_valid <= frame_config_update || model_write_valid;
-      engine_report <= frame_config[127:0] ^ 128'(model_write);
-      luma_report_toggle <= luma_report_toggle ^ frame_config_update;
-      luma_report <= frame_config[220:153];
+      engine_report_valid <= engine_setting_update || model_write_valid;
+      engine_report <= {engine_setting, capture_config[95:0]} ^ 128'(model_write);
+      luma_report_toggle <= luma_report_toggle ^ engine_setting_update;
+      luma_report <= capture_config[200:133];
     end
 
   logic [9:0] capture_data;
@@ -90,7 +90,7 @@ module kb_control_ring
       capture_lv <= sensor_lv;
       capture_fv <= sensor_fv;
       capture_report_toggle <= capture_report_toggle ^ (capture_config_update || (sensor_fv && !capture_fv));
-      capture_report <= capture_config ^ 33'(sensor_data);
+      capture_report <= capture_config[32:0] ^ 33'(sensor_data);
     end
 
   always_ff @(posedge clk_output)
