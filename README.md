@@ -80,7 +80,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| The whole design places and routes | b060a8b (the corrected RTL) packs to 60,802 TRELLIS_COMB of 83,640 (72.7%), 191 of 208 EBRs, 102 of 156 multipliers and 44,309 flip-flops (53%). Seeds 2 and 3 route with router1 in 3,288 s and 4,930 s; the engine clock misses on both (59.68 and 61.11 MHz); every other clock met, no hold violation, every clock crossing within its bound, the routed pins match the manifest, and a routed configuration packs with `ecppack` (known issues 1 and 3) | `make pnr-seeds` on b060a8b, `runs/pnr-8.md` |
+| The whole design places and routes, the committed seed among them | 7ea03da packs to 60,959 TRELLIS_COMB of 83,640 (72.9%), 191 of 208 EBRs, 102 of 156 multipliers and 44,783 flip-flops (54%). The committed seed 1 routes with router1 in 12,196 s and seed 3 in 6,016 s; the engine clock misses on both (67.36 and 70.51 MHz, against 54.26 MHz on seed 1 before); every other clock met, no hold violation, every clock crossing within its bound, the routed pins match the manifest. Seeds 2 and 4 were stopped in router1's tail (known issues 1 and 3). 2d56c2d, without the lane ready change, routed on all four seeds (60.54 to 65.65 MHz) | `make pnr-seeds` on 7ea03da and 2d56c2d, `runs/pnr-9.md` |
 | Reference model, bit-exact at the embedded-data bytes | 26 unit tests pass; cascades tuned to 3.001, 5.001 and 8.001 evaluations a window on the full-size uniform scene | `.ci/run` on bad5a44, `doc/spec/model.rst` |
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
@@ -101,7 +101,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | `make pnr-seeds` fails: the engine clock misses 75 MHz on every routed seed of b060a8b (59.68 MHz on seed 2 and 61.11 MHz on seed 3), and the committed seed 1 and seed 4 did not finish routing (19,987 and 19,658 arcs left when stopped). Its worst path runs from the engine reset through a lane's entry ready into the scheduler's survivor pop (16.76 ns on seed 2, 5.00 ns of it on the reset wire). The other clocks, hold and the clock crossings are met on every routed seed | `runs/pnr-8.md` |
+| Place and route, every clock met, hold, four seeds | `make pnr-seeds` fails: the engine clock misses 75 MHz on every routed seed of 7ea03da (67.36 MHz on the committed seed 1 and 70.51 MHz on seed 3), and seeds 2 and 4 did not finish routing (about 111,000 and 34,000 arcs left when stopped). Its worst path now runs inside lane 1, through the tile request and the crossbar's target decode (14.85 ns on seed 1). The other clocks, hold and the clock crossings are met on every routed seed | `runs/pnr-9.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 28 passed, 4 failed on 8c97282; with four lanes every spacing of the rows up to 96 lines overruns a strip (with seven lanes, 32 to 64 lines overran and 96 lines was late at `GAP` 20) | `runs/tb-full-4.md`, `runs/grouping-tail.md` |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (four plain lanes on one bus, strip ports split by tile column parity) carries `plan` and `targets` (12.5 and 13.0 lines) and withholds `split-100` (201.8), `split-248` (478.8), `band-40` (251.2), `band-40-split` (211.9) and `lower-third-split` (167.6); `lower-third-overload` does not finish within two frame times in the model | run `all-pairs-lanes-4` of `make cyclemodel-lean-all`, `runs/late-lean-study.md` |
 
@@ -109,7 +109,7 @@ The figures below name the commit and the run record they come from.
 
 1. The whole design packs to 60,467 of 83,640 TRELLIS_COMB (72.3%) and 191 of 208 EBRs with four late lanes (8c97282), and routes (known issue 3). It had seven lanes until c673821, which packed to 74,264 (88.8%) and never routed (review case F1). The four lanes take 15,585 LUT sites, the two scanners 14,853 and the scalers 7,723 (`runs/late-four-lanes.md`), against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth has not been placed beside it (review case E6).
 2. The late side as built (four plain lanes on one lane bus, group sweep of eight window rows, 32-row bands in a ring of four tile columns, strip ports split by tile column parity) carries the two tuned cascades at 5 evaluations a window in the cycle model (`plan` 12.5 lines, `targets` 13.0 lines after line 720, against 15.8) but withholds `split-100` (201.8 lines), the worst split that averages five (`split-248`, 478.8), the 40% band (`band-40`, 251.2) and the split scenarios (`band-40-split` 211.9, `lower-third-split` 167.6), all of which the requirements promise; `lower-third-overload` does not finish within two frame times in the model (run `all-pairs-lanes-4`, `runs/late-lean-study.md`). Seven lanes carried `split-100` but did not route (review case F1). No arrangement found carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own; six plain lanes with the split ports carry it in about 30,000 (an estimate), which would put the design near 80%. The model's port map for the built arrangement is its `--interleave-scale0 --interleave-pairs` options, run before the RTL's paired strips existed, and was not run again on the RTL's layout.
-3. The whole design routes but does not close. On b060a8b, the corrected RTL laid out on four seeds side by side, seeds 2 and 3 routed (engine clock 59.68 and 61.11 MHz against 75, known issue 20), and seeds 1 (the committed seed) and 4 had 19,987 and 19,658 arcs left after 16,590 s and 16,884 s of routing and were stopped, so the committed seed is not routed and `make pnr-seeds` fails on that count as well as on the engine clock. The other clocks are met, nextpnr reports no hold violation and every clock crossing is within its bound on every routed seed (`runs/pnr-8.md`). Before that, 8c97282 routed on seeds 1 and 2 (54.26 and 61.70 MHz) and its seeds 3 and 4 were stopped (`runs/pnr-7.md`); the three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. With seven lanes the design missed routing in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
+3. The whole design routes but does not close. On 7ea03da, laid out on four seeds side by side, the committed seed 1 routed in 12,196 s (engine clock 67.36 MHz against 75, known issue 20) and seed 3 in 6,016 s (70.51 MHz), and seeds 2 and 4 had about 111,000 and 34,000 arcs left after about 17,400 s of routing and were stopped, so `make pnr-seeds` fails on the engine clock. The other clocks are met, nextpnr reports no hold violation and every clock crossing is within its bound on every routed seed (`runs/pnr-9.md`). The same RTL without the lane ready change (2d56c2d) routed on all four seeds, so which seeds finish depends on the netlist. Before that, b060a8b routed on seeds 2 and 3 only (`runs/pnr-8.md`), and 8c97282 on seeds 1 and 2 (54.26 and 61.70 MHz, `runs/pnr-7.md`); the three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. With seven lanes the design missed routing in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before the registered handshake and 105.04 MHz after it (`runs/engine-ready-path.md`), places at 95.30 MHz with four lanes (7a4f4ec) and 96.52 MHz with the parity ports, on one placement each, below the 100 MHz aim; its worst path runs from scanner A's request through the port decode into the held lane number, 9 LUT levels (`runs/strip-ports-parity.md`). The video output passes with 0.05 MHz to spare.
@@ -126,7 +126,7 @@ The figures below name the commit and the run record they come from.
 17. The deadline sweep's crossing has moved later with each late-side change: `GAP` 17 with line blanking 67 to 68 on 36fe538, `GAP` 8 with 83 to 84 on 8e6ae0e, and `GAP` 8 with 89 to 90 with the compact scheduler (`runs/tb-top-gaps-2.md`, `runs/late-scheduler-compact.md`). With four lanes on one bus it crosses at `GAP` 8 with 76 to 77 (7a4f4ec), and with the strip ports split by tile column parity at 75 to 76 (`runs/strip-ports-parity.md`). The ring makes a lane hold its strip rows longer, because `band_loaded` waits for the older windows to finish before the last tile columns load (`runs/late-ring-band.md`); with the scheduler of 8e6ae0e and today's other files the sweep crosses at 83 to 84, and the compact scheduler's later segment start (about 28 cycles a segment against 24, and a longer wait between choice and group read) gives the rest (`runs/late-scheduler-timing.md`). The sweep alternates the scene and its mirror image, so its crossing mixes a change of blanking with a change of frame. The sweep's crossing also moves with the scene (`runs/tb-top-gaps.md`).
 18. Of the review cases of the multi-row late side (E1 to E7 of `doc/design_review.rst`), E6 stands: the field upgrade's tenth does not fit (known issue 1). The scheduler answers E1 to E5 and E7 as built, checked by the top-level scenarios and the scheduler's unit test; the early close on the scanner's column is not modelled (`runs/late-arrangement-review.md`, `runs/late-scheduler-timing.md`). `tb-full`, `tb-full60` and the coverage run were repeated on 8c97282, with four lanes, the parity ports and the registered detection handshake, and pass (`runs/tb-full-4.md`). The review cases were written for seven lanes and were not reviewed again for four.
 19. The netlist smoke test (`make tb-netlist`, outside CI) runs only `normal3` and `deadline`. Both match the RTL on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b. The project's models of `DP16KD`, `MULT18X18D`, `ODDRX1F` and `EHXPLLL` have not been compared with the vendor's library, and the state-machine check reads only Yosys's `fsm` pass (`runs/netlist-smoke.md`).
-20. The engine clock misses 75 MHz in the routed whole design: 59.68 MHz on seed 2 and 61.11 MHz on seed 3 of b060a8b (`runs/pnr-8.md`), and 54.26 MHz on seed 1 and 61.70 MHz on seed 2 of 8c97282 (`runs/pnr-7.md`). On seeds 2 and 3 of b060a8b the worst path runs from the frame controller's reset register through a lane's entry ready into the scheduler's survivor pop (16.76 and 16.36 ns, with 5.00 and 5.60 ns on the reset wire `engine.crossbar.rst`). On seed 2 of 8c97282 the worst path runs from scanner B's output queue through its `frame_done` into the frame controller's state (16.21 ns, a 4.74 ns wire to the frame controller). Its worst path, 18.43 ns with 2.75 ns in 13 LUTs, runs from the engine reset through lane 2's entry ready into the scheduler's survivor pop and the ready flag of survivor region 0; the reset wire to the lane (4.37 ns) and the ready wire from the lane at the right edge to the scheduler at the left (4.75 ns) carry half of it. The lane's entry ready depends on the reset and reaches the scheduler's pop in the same cycle; a registered ready without the reset would cut it, and was not tried. The three-lane build of 7a4f4ec had the same kind of path (16.97 ns, 58.94 MHz). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping now takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels instead of 17 (`make ready-levels`, `runs/detection-ready-path.md`); it is not on the worst path of 8c97282.
+20. The engine clock misses 75 MHz in the routed whole design: 67.36 MHz on the committed seed 1 and 70.51 MHz on seed 3 of 7ea03da (`runs/pnr-9.md`). Taking the engine reset out of the late lane's `entry_ready` removed the path that was worst on every earlier routed seed (from the frame controller's reset through a lane's entry ready into the scheduler's survivor pop, 16.36 to 18.43 ns with 4.4 to 5.6 ns on the reset wire, `runs/pnr-7.md`, `runs/pnr-8.md`); without it the same RTL reached 60.54 to 65.65 MHz (2d56c2d). The worst path now runs inside lane 1, from its `active` or `request_column` register through the tile request and the crossbar's target decode back to `request_column` (14.85 ns on seed 1 with 3.37 ns in cells, 14.18 ns on seed 3). Before the whole design routed, the two-lane probe went from 55.53 MHz (75b12bc) to 67.21 MHz (ab33369) as the frame controller's done flags, the late tables' grant and the scanner handshake were registered (`runs/pnr-5.md`, `runs/engine-ready-path.md`). Grouping takes the valids through a register and raises each ready from a register through one LUT, so the detection handshake reaches a register through at most 4 LUT levels (`make ready-levels`, `runs/detection-ready-path.md`).
 21. A placement saved by `make place` comes back without its clock constraints, so `make route` times every clock against nextpnr's default of 12 MHz and its summary fails. Its frequencies are achieved figures only; `make pnr ROUTER=router1` routes with the constraints.
 22. The late lockstep bench checks windows in frames of 8 stages or less, and such a frame is drawn by chance (about one in ten of some nine frame starts a run). Seed 1 draws them, another seed could fail that check (`runs/late-tests-four-lanes.md`).
 23. The planted crossbar row `scanner-a-parity-ignored` changes scanner A's port decode on the grant line only, because a row names exactly one line; its ready line still follows the parity. The row is caught (`make scanner-planted` on d71eae8, 26 of 26 rows caught over the scanner and crossbar tables), but it is not the fault of both lines together.
