@@ -392,6 +392,25 @@ Scenarios
        that matches the bytes sent. A later frame is exact, or, if it
        started before the engine left reset, withheld with ``WITHHELD``,
        ``LATE`` and ``ENGINE_ABORT`` alone
+   * - ``size_write``
+     - The first three stages of the ``limit`` cascade on crops of one
+       128 x 64 scene of bright pixels at 96 x 56, 128 x 56, 128 x 64 and
+       96 x 64, at the timing of ``portrait``. Each crop has records that the
+       others lack, and the scale 0 window at (95, 36) is in 128 x 64 alone.
+       ``WIDTH``, ``HEIGHT``, or both as two transfers with ``WIDTH`` first,
+       are written so that the last bit of the last word lands 3.0, 2.2, 1.5,
+       1.0, 0.5 and 0.2 µs before a frame's first ``sensor_lv`` rise, at it,
+       and 0.3 and 1.0 µs after it. Each point has three cases, in turn
+       ``WIDTH`` up, ``HEIGHT`` up and both down, or both up, ``WIDTH`` down
+       and ``HEIGHT`` down (27 cases, 33 frames). Each frame is sent with the
+       size of the words that landed before its start
+     - The model must give each crop flags 0, two or more records, record
+       bytes and early evaluations of its own, or the scenario stops. Each
+       word lands from 2 ns before to 12 ns after its point, on the planned
+       side of the start. The frames of each case, from the one the write lands in to
+       the first of the new size, are exact, with flags 0, the model's
+       records and the model's ``RAW_DETECTIONS`` and
+       ``EARLY_EVALUATIONS``
    * - ``tail256`` (outside CI)
      - A 1280 x 720 frame at the requirements' timing (1650 x 750 clocks,
        ``FV_FILTER`` 1650, ``GAP`` 20): a flat field at raw 400 with 256

@@ -1495,6 +1495,281 @@ void small_margins(Env& env) {
   }
 }
 
+// Size writes around a frame start
+
+struct SizeWord {
+  uint16_t address = 0;
+  uint32_t value = 0;
+  long long offset = 0;
+  Time landed = 0;
+};
+
+struct SizeCase {
+  std::string change;
+  Geometry from;
+  Geometry to;
+  int offset_ns = 0;
+  std::vector<SizeWord> words;
+  int anchor = 0;
+  int effect = 0;
+  bool judged = false;
+};
+
+bool same_size(const Geometry& a, const Geometry& b) { return a.width == b.width && a.height == b.height; }
+
+std::string size_change(const Geometry& from, const Geometry& to) {
+  if (from.height == to.height) return format("WIDTH %d to %d", from.width, to.width);
+  if (from.width == to.width) return format("HEIGHT %d to %d", from.height, to.height);
+  return format("WIDTH and HEIGHT %dx%d to %dx%d", from.width, from.height, to.width, to.height);
+}
+
+kb::Frame top_left(const kb::Frame& scene, const Geometry& size) {
+  kb::Frame frame;
+  frame.width = size.width;
+  frame.height = size.height;
+  frame.samples.resize(size_t(size.width) * size.height);
+  for (int y = 0; y < size.height; ++y)
+    std::copy_n(&scene.samples[size_t(y) * scene.width], size.width, &frame.samples[size_t(y) * size.width]);
+  return frame;
+}
+
+const InputFrame* input_of(Env& env, int serial) {
+  for (const InputFrame& frame : env.capture.frames)
+    if (frame.serial == serial) return &frame;
+  return nullptr;
+}
+
+// Time of the sensor_pclk rising edge that samples sample `index`, from the clock's present rate
+Time edge_time(Env& env, uint64_t index) {
+  DriftClock& clock = env.sensor.clock();
+  double period = clock.period_ps() * (1.0 + clock.ppm() * 1e-6);
+  double next_rise = double(clock.next_edge()) + (clock.level() ? period / 2 : 0.0);
+  return Time(next_rise + double((long long)index - (long long)env.sensor.edges() - 1) * period);
+}
+
+// WIDTH and HEIGHT written so that the last bit lands at nine points from 3 us before a frame's first sensor_lv rise
+// to 1 us after it. The frames are crops of one 128x64 scene, and each size holds detections that the others lack.
+void size_write(Env& env) {
+  const Geometry small{96, 56};
+  const Geometry wide{128, 56};
+  const Geometry large{128, 64};
+  const Geometry tall{96, 64};
+  const std::vector<Geometry> sizes = {small, wide, large, tall};
+  const std::vector<int> offsets = {-3000, -2200, -1500, -1000, -500, -200, 0, 300, 1000};
+  const std::vector<std::pair<Geometry, Geometry>> cycles[2] = {{{small, wide}, {wide, large}, {large, small}},
+                                                                {{small, large}, {large, tall}, {tall, small}}};
+
+  // Plant windows that every size holds, that need WIDTH 128, that need HEIGHT 64, and (95, 36) of 128x64 alone.
+  kb::Frame scene = planted(128, 64, {{22, 18}, {60, 30}, {100, 24}, {40, 48}, {105, 46}});
+  kb::Cascade cascade = dot_cascade(3);
+
+  // Confirm with the model that each size is light and has records of its own.
+  std::vector<kb::FrameResult> results;
+  std::vector<std::vector<uint8_t>> streams;
+  for (const Geometry& size : sizes) {
+    kb::Frame frame = top_left(scene, size);
+    kb::Config config;
+    config.width = size.width;
+    config.height = size.height;
+    results.push_back(kb::run_frame(config, &cascade, frame.samples, size.width, size.height, 0));
+    const kb::FrameResult& result = results.back();
+    bool corner = false;
+    for (const kb::Detection& detection : result.raw)
+      corner |= detection.scale == 0 && detection.x == 95 && detection.y == 36;
+    if (result.flags || result.records.size() < 2 || corner != same_size(size, large))
+      throw Abort(format("the %dx%d crop gives flags %s and %zu records in the model, %s the window at (95, 36)",
+                         size.width, size.height, describe_flags(result.flags).c_str(), result.records.size(),
+                         corner ? "with" : "without"));
+    streams.push_back(record_stream(result.records));
+    log("size_write: %dx%d crop, %zu raw detections, %zu records, %llu early evaluations", size.width, size.height,
+        result.raw.size(), result.records.size(), (unsigned long long)result.early_evaluations);
+  }
+  for (size_t a = 0; a < sizes.size(); ++a)
+    for (size_t b = a + 1; b < sizes.size(); ++b)
+      if (streams[a] == streams[b] || results[a].early_evaluations == results[b].early_evaluations)
+        throw Abort(format("the %dx%d and %dx%d crops cannot be told apart in the model", sizes[a].width,
+                           sizes[a].height, sizes[b].width, sizes[b].height));
+  auto result_of = [&](const Geometry& size) -> const kb::FrameResult& {
+    for (size_t i = 0; i < sizes.size(); ++i)
+      if (same_size(sizes[i], size)) return results[i];
+    throw Abort("size without a model result");
+  };
+
+  env.shape.fv_lead = 10;
+  env.shape.hblank = 370;
+  env.shape.fv_tail = 10;
+  env.shape.vblank_lines = 30;
+  env.power_up();
+  env.configure(small.width, small.height, 20, 100);
+  env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
+  env.load(cascade, "three-stage dot cascade");
+
+  // Each write takes effect at the next frame start, so a frame has the size of the words landed before it starts.
+  // WIDTH goes first when both change, one transfer each, and the HEIGHT word lands at the case's offset.
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
+  Time pitch = lead + env.spi.half_period + env.spi.hold + env.spi.cs_high;
+  std::vector<Geometry> plan = {small, small};
+  std::vector<SizeCase> cases;
+  int previous = 1;
+  bool previous_before = false;
+  for (size_t i = 0; i < offsets.size(); ++i)
+    for (const auto& step : cycles[i % 2]) {
+      SizeCase test;
+      test.change = size_change(step.first, step.second);
+      test.from = step.first;
+      test.to = step.second;
+      test.offset_ns = offsets[i];
+      if (step.first.width != step.second.width) test.words.push_back({kWidth, uint32_t(step.second.width)});
+      if (step.first.height != step.second.height) test.words.push_back({kHeight, uint32_t(step.second.height)});
+      long long landing = (long long)offsets[i] * (long long)kNs;
+      for (auto word = test.words.rbegin(); word != test.words.rend(); ++word, landing -= (long long)pitch)
+        word->offset = landing;
+
+      // Move to the next frame when a word lands before the start, or when the last case's writes end just
+      // before this frame starts, because its own transfer would begin inside them.
+      test.anchor = test.words.front().offset < 0 || previous_before ? previous + 1 : previous;
+      test.effect = test.anchor + (test.words.back().offset >= 0 ? 1 : 0);
+      Geometry last = plan.back();
+      plan.resize(size_t(test.effect) + 1, last);
+      for (const SizeWord& word : test.words)
+        for (size_t f = size_t(test.anchor + (word.offset >= 0 ? 1 : 0)); f < plan.size(); ++f)
+          (word.address == kWidth ? plan[f].width : plan[f].height) = int(word.value);
+      if (!same_size(plan[size_t(test.effect)], test.to))
+        throw Abort(format("case %s at %d ns does not reach its size in the plan", test.change.c_str(), offsets[i]));
+      previous = test.effect;
+      previous_before = test.words.back().offset < 0;
+      cases.push_back(test);
+    }
+
+  // Queue every frame, noting the clock that samples its first sensor_lv rise.
+  int first_serial = env.next_serial();
+  std::vector<uint64_t> starts;
+  for (const Geometry& size : plan) {
+    uint64_t first = env.sensor.edges() + env.sensor.queued() + (env.sensor.clock().level() ? 1 : 2);
+    starts.push_back(first + uint64_t(env.shape.fv_lead));
+    env.play(top_left(scene, size));
+  }
+  log("size_write: %zu cases over %zu frames, frame %d first", cases.size(), plan.size(), first_serial);
+
+  auto config_of = [&](const Geometry& size) {
+    kb::Config config = env.board.config;
+    config.width = size.width;
+    config.height = size.height;
+    return config;
+  };
+  auto frame_name = [&](int index) {
+    return format("frame %d (%dx%d)", first_serial + index, plan[size_t(index)].width, plan[size_t(index)].height);
+  };
+
+  // Judge a case once its frames are out and their registers read.
+  auto judge = [&](SizeCase& test) {
+    test.judged = true;
+    Check check(env.results, format("size_write %s at %+.1f us", test.change.c_str(), test.offset_ns / 1e3));
+    const InputFrame* anchor = input_of(env, first_serial + test.anchor);
+    if (!anchor) {
+      check.error(frame_name(test.anchor) + " was never accepted");
+      return;
+    }
+    check.expect(anchor->start == starts[size_t(test.anchor)],
+                 format("%s started at sensor clock %llu, planned %llu", frame_name(test.anchor).c_str(),
+                        (unsigned long long)anchor->start, (unsigned long long)starts[size_t(test.anchor)]));
+    std::string landings;
+    for (const SizeWord& word : test.words) {
+      long long actual = (long long)word.landed - (long long)anchor->start_time;
+      bool side = word.offset < 0 ? actual < 0 : actual > 0;
+      if (!side || actual < word.offset - 2 * (long long)kNs || actual > word.offset + 12 * (long long)kNs)
+        check.error(format("%s word landed %+.3f us from the start, planned %+.3f us",
+                           word.address == kWidth ? "WIDTH" : "HEIGHT", actual / 1e6, word.offset / 1e6));
+      landings += format("%s%s %+.3f us", landings.empty() ? "" : ", ", word.address == kWidth ? "WIDTH" : "HEIGHT",
+                         actual / 1e6);
+    }
+
+    // Every frame from the anchor to the first with the new size is exact, and so is each of its checks.
+    std::string frames;
+    for (int f = test.anchor; f <= test.effect; ++f) {
+      int serial = first_serial + f;
+      const Geometry& size = plan[size_t(f)];
+      const kb::FrameResult& model = result_of(size);
+      const Outcome* outcome = outcome_of(env, serial);
+      if (!outcome) {
+        check.error(frame_name(f) + " got no header");
+        continue;
+      }
+      if (outcome->flags || !outcome->matched_model || size_t(outcome->records) != model.records.size())
+        check.error(format("%s has flags %s and %d records%s, expected none and the model's %zu",
+                           frame_name(f).c_str(), describe_flags(outcome->flags).c_str(), outcome->records,
+                           outcome->matched_model ? "" : " not matching the model", model.records.size()));
+      std::string prefix = format("frame %d ", serial);
+      int failed = 0;
+      for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
+      if (failed) check.error(format("%s failed %d of its own checks", frame_name(f).c_str(), failed));
+      frames += format("%s%dx%d", frames.empty() ? "" : " then ", size.width, size.height);
+    }
+    check.note(format("%s; frames %d to %d: %s", landings.c_str(), first_serial + test.anchor,
+                      first_serial + test.effect, frames.c_str()));
+  };
+  auto judge_ready = [&] {
+    for (SizeCase& test : cases) {
+      if (test.judged || test.words.front().landed == 0) continue;
+      if (!outcome_of(env, first_serial + test.effect) || env.board.register_reads_pending) return;
+      judge(test);
+    }
+  };
+
+  Time timeout = 3 * env.frame_time() + 2 * kMs;
+  int registered = 0;
+  for (size_t k = 0; k < cases.size(); ++k) {
+    SizeCase& test = cases[k];
+    uint64_t start = starts[size_t(test.anchor)];
+
+    // Run to a few microseconds before the first transfer, then start it so that its last bit lands on time.
+    long long begin_offset = test.words.front().offset - (long long)lead;
+    uint64_t ahead = uint64_t(-std::min(begin_offset, 0LL) / (long long)kPixelPeriodPs) + 300;
+    if (!env.bench.run_until([&] { return env.sensor.edges() + ahead >= start; }, timeout))
+      throw Abort(format("time-out waiting for %s", frame_name(test.anchor).c_str()));
+    judge_ready();
+    if (!env.spi.idle())
+      throw Abort(format("the register bus was busy when the writes before %s were due", frame_name(test.anchor).c_str()));
+    Time begin = Time((long long)edge_time(env, start) + begin_offset);
+    if (begin <= env.bench.now())
+      throw Abort(format("too late to place the writes before %s", frame_name(test.anchor).c_str()));
+    env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
+    std::vector<SpiHandle> transfers;
+    for (const SizeWord& word : test.words) transfers.push_back(env.spi.write(word.address, {word.value}));
+    for (int f = std::max(test.anchor, registered + 1); f <= test.effect; ++f)
+      if (!same_size(plan[size_t(f)], plan[size_t(f) - 1])) env.board.set_config(starts[size_t(f)], config_of(plan[size_t(f)]));
+    registered = test.effect;
+    log("size_write: case %zu of %zu, %s, last bit due %+.2f us from the start of %s", k + 1, cases.size(),
+        test.change.c_str(), test.offset_ns / 1e3, frame_name(test.anchor).c_str());
+    env.wait(transfers.back());
+    for (size_t w = 0; w < transfers.size(); ++w) test.words[w].landed = env.irq.word_time(*transfers[w], 0);
+  }
+
+  // Wait for the last header and its registers, then judge what is left.
+  int last = first_serial + int(plan.size()) - 1;
+  if (!env.bench.run_until(
+          [&] { return outcome_of(env, last) && env.board.register_reads_pending == 0 && env.spi.idle(); }, timeout))
+    log("size_write: time-out waiting for the header of frame %d", last);
+  for (SizeCase& test : cases)
+    if (!test.judged) judge(test);
+
+  // Summary by landing point
+  for (int offset : offsets) {
+    std::string failing;
+    int count = 0;
+    for (const SizeCase& test : cases) {
+      if (test.offset_ns != offset) continue;
+      ++count;
+      std::string group = format("size_write %s at %+.1f us: ", test.change.c_str(), offset / 1e3);
+      for (const std::string& failure : env.results.failures())
+        if (failure.compare(0, group.size(), group) == 0) failing += (failing.empty() ? "" : ", ") + test.change;
+    }
+    log("size_write: %+.1f us: %d cases, %s", offset / 1e3, count,
+        failing.empty() ? "all exact" : ("failed " + failing).c_str());
+  }
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -1520,6 +1795,7 @@ const std::vector<Scenario>& scenarios() {
       {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
       {"portrait", "portrait sizes whose narrow scale has no windows, at the standard line timing", portrait},
       {"reset_embedded", "engine reset during the embedded lines of a frame in each record buffer", reset_embedded},
+      {"size_write", "WIDTH and HEIGHT written from 3 us before a frame start to 1 us after it", size_write},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",
