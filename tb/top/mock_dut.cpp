@@ -16,9 +16,9 @@ class MockDut : public Dut {
   void eval(Time now, const PinsIn& in, PinsOut& out) override;
 
  private:
-  void spi(const PinsIn& in, PinsOut& out);
+  void spi(Time now, const PinsIn& in, PinsOut& out);
   uint32_t read_register(uint16_t address);
-  void write_register(uint16_t address, uint32_t value);
+  void write_register(Time now, uint16_t address, uint32_t value);
   void video_clock(const PinsIn& in, PinsOut& out);
   void frame_done();
 
@@ -44,6 +44,17 @@ class MockDut : public Dut {
   uint64_t header_at_ = ~uint64_t(0);
   uint32_t header_events_ = 0;
   int width_ = 1280, height_ = 720, gap_ = 20, filter_ = 1650, stage_count_ = 8;
+
+  // Frame settings as the frame start sees them. A write reaches them 0.2 us after its last bit,
+  // or 2.35 us for WIDTH, HEIGHT and FV_FILTER, as the design's scale sizes are worked out first.
+  struct Pending {
+    Time due;
+    int* target;
+    int value;
+  };
+  std::vector<Pending> pending_;
+  int active_width_ = 1280, active_height_ = 720, active_gap_ = 20, active_filter_ = 1650;
+  int active_black_level_ = 0, active_gain_ = 256;
   bool model_valid_ = false;
   bool load_failed_ = false;
   kb::Cascade cascade_;
@@ -67,8 +78,16 @@ class MockDut : public Dut {
   uint64_t fv_on_ = ~uint64_t(0), fv_off_ = ~uint64_t(0);
 };
 
-void MockDut::eval(Time, const PinsIn& in, PinsOut& out) {
-  spi(in, out);
+void MockDut::eval(Time now, const PinsIn& in, PinsOut& out) {
+  spi(now, in, out);
+  for (auto it = pending_.begin(); it != pending_.end();) {
+    if (it->due > now) {
+      ++it;
+      continue;
+    }
+    *it->target = it->value;
+    it = pending_.erase(it);
+  }
   if (in.sensor_pclk && !last_.sensor_pclk) video_clock(in, out);
   out.video_pclk = !in.sensor_pclk;
   out.irq_n = (fault_ == 7 || !(events_ & irq_enable_)) && (fault_ != 8 || bus_seen_);
@@ -76,7 +95,7 @@ void MockDut::eval(Time, const PinsIn& in, PinsOut& out) {
   last_ = in;
 }
 
-void MockDut::spi(const PinsIn& in, PinsOut& out) {
+void MockDut::spi(Time now, const PinsIn& in, PinsOut& out) {
   if (in.spi_cs_n) {
     bits_ = 0;
     out.spi_miso = 0;
@@ -93,7 +112,7 @@ void MockDut::spi(const PinsIn& in, PinsOut& out) {
     ++bits_;
     if (bits_ == 8) command_ = uint8_t(shift_);
     if (bits_ == 24) address_ = uint16_t(shift_);
-    if (command_ == 0x02 && bits_ > 24 && (bits_ - 24) % 32 == 0) write_register(address_++, shift_);
+    if (command_ == 0x02 && bits_ > 24 && (bits_ - 24) % 32 == 0) write_register(now, address_++, shift_);
     if (command_ == 0x03 && bits_ >= 32 && (bits_ - 32) % 32 == 0) {
       transmit_ = read_register(address_++);
       if (fault_ == 4 && address_ == 0x14) transmit_ ^= 1;
@@ -140,7 +159,7 @@ uint32_t MockDut::read_register(uint16_t address) {
   }
 }
 
-void MockDut::write_register(uint16_t address, uint32_t value) {
+void MockDut::write_register(Time now, uint16_t address, uint32_t value) {
   bool load_request = control_ >> 1 & 1;
   bool model = address == 0x000D || (address >= 0x0400 && address < 0x0500) || address >= 0x8000;
   if (model && !load_request) {
@@ -162,18 +181,24 @@ void MockDut::write_register(uint16_t address, uint32_t value) {
     irq_enable_ = value & 0xFF;
   } else if (address == 0x000B) {
     black_level_ = int(value);
+    pending_.push_back({now + 200 * kNs, &active_black_level_, black_level_});
   } else if (address == 0x000C) {
     gain_ = int(value);
+    pending_.push_back({now + 200 * kNs, &active_gain_, gain_});
   } else if (address == 0x0008) {
     width_ = int(value);
+    pending_.push_back({now + 2350 * kNs, &active_width_, width_});
   } else if (address == 0x0009) {
     height_ = int(value);
+    pending_.push_back({now + 2350 * kNs, &active_height_, height_});
   } else if (address == 0x000A) {
     gap_ = int(value);
+    pending_.push_back({now + 200 * kNs, &active_gap_, gap_});
   } else if (address == 0x000D) {
     stage_count_ = int(value);
   } else if (address == 0x000E) {
     filter_ = int(value);
+    pending_.push_back({now + 2350 * kNs, &active_filter_, filter_});
   } else if (address >= 0x0400 && address < 0x0500) {
     kb::Stage& stage = cascade_.stages[address - 0x0400];
     stage.threshold = int32_t(value << 14) >> 14;
@@ -203,10 +228,10 @@ void MockDut::video_clock(const PinsIn& in, PinsOut& out) {
   last_lv_ = lv;
 
   // frame-valid filter and frame start
-  if (fv_rose && low_run_ >= uint64_t(filter_)) armed_ = true;
+  if (fv_rose && low_run_ >= uint64_t(active_filter_)) armed_ = true;
   if (fv) {
     low_run_ = 0;
-  } else if (++low_run_ == uint64_t(filter_)) {
+  } else if (++low_run_ == uint64_t(active_filter_)) {
     armed_ = false;
     if (in_frame_) frame_done();
     in_frame_ = false;
@@ -216,11 +241,11 @@ void MockDut::video_clock(const PinsIn& in, PinsOut& out) {
     in_frame_ = true;
     ++frame_serial_;
     if (fault_ == 3 && frame_serial_ == 3) delay_ += 2;
-    frame_width_ = width_;
-    frame_height_ = height_;
-    frame_gap_ = gap_ + (fault_ == 5 && frame_serial_ == 2 ? 1 : 0);
-    frame_black_level_ = black_level_;
-    frame_gain_ = gain_;
+    frame_width_ = active_width_;
+    frame_height_ = active_height_;
+    frame_gap_ = active_gap_ + (fault_ == 5 && frame_serial_ == 2 ? 1 : 0);
+    frame_black_level_ = active_black_level_;
+    frame_gain_ = active_gain_;
     frame_scanned_ = model_valid_ && (control_ & 1) && !(control_ & 2);
     line1_ = index_ + delay_;
     fv_on_ = line1_;
