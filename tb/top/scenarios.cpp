@@ -3,7 +3,9 @@
 
 #include <algorithm>
 #include <climits>
+#include <map>
 #include <set>
+#include <tuple>
 
 namespace tb {
 namespace {
@@ -1495,41 +1497,99 @@ void small_margins(Env& env) {
   }
 }
 
-// Size writes around a frame start
+// Register writes around a frame start
 
-struct SizeWord {
+// Documented write leads
+constexpr long long kSizeLeadNs = 2500;
+constexpr long long kSettingLeadNs = 300;
+
+// Never place a size word between 2.2 and 2.5 us ahead of a frame start. The design needs about 2.3 us,
+// so such a word could take effect in either frame.
+constexpr long long kSizeUnsureNs = 2200;
+constexpr long long kSizeMovedNs = 2600;
+
+struct Setting {
+  int width = 0;
+  int height = 0;
+  int gap = 20;
+  int black_level = 0;
+  int gain = 256;
+
+  auto key() const { return std::tie(width, height, gap, black_level, gain); }
+  bool operator==(const Setting& other) const { return key() == other.key(); }
+  bool operator!=(const Setting& other) const { return key() != other.key(); }
+  bool operator<(const Setting& other) const { return key() < other.key(); }
+};
+
+int& field(Setting& setting, uint16_t address) {
+  switch (address) {
+    case kWidth: return setting.width;
+    case kHeight: return setting.height;
+    case kGap: return setting.gap;
+    case kBlackLevel: return setting.black_level;
+    default: return setting.gain;
+  }
+}
+
+int field(const Setting& setting, uint16_t address) { return field(const_cast<Setting&>(setting), address); }
+
+const char* register_name(uint16_t address) {
+  switch (address) {
+    case kWidth: return "WIDTH";
+    case kHeight: return "HEIGHT";
+    case kGap: return "GAP";
+    case kBlackLevel: return "BLACK_LEVEL";
+    case kGain: return "GAIN";
+    default: return "register";
+  }
+}
+
+bool size_register(uint16_t address) { return address == kWidth || address == kHeight || address == kFvFilter; }
+
+// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us.
+long long lead_needed(const Env& env, uint16_t address) {
+  if (size_register(address)) return env.options.skew == "size" ? 900 : kSizeLeadNs;
+  return kSettingLeadNs;
+}
+
+kb::Config config_of(const Env& env, const Setting& setting) {
+  kb::Config config = env.board.config;
+  config.width = setting.width;
+  config.height = setting.height;
+  config.gap = setting.gap;
+  config.black_level = setting.black_level;
+  config.gain = setting.gain;
+  return config;
+}
+
+std::string describe(const Setting& setting) {
+  return format("%dx%d GAP %d BLACK_LEVEL %d GAIN %d", setting.width, setting.height, setting.gap,
+                setting.black_level, setting.gain);
+}
+
+struct TimedWord {
   uint16_t address = 0;
   uint32_t value = 0;
   long long offset = 0;
   Time landed = 0;
 };
 
-struct SizeCase {
+struct TimedCase {
   std::string change;
-  Geometry from;
-  Geometry to;
-  int offset_ns = 0;
-  std::vector<SizeWord> words;
+  int point_ns = 0;
+  std::vector<TimedWord> words;
   int anchor = 0;
   int effect = 0;
   bool judged = false;
 };
 
-bool same_size(const Geometry& a, const Geometry& b) { return a.width == b.width && a.height == b.height; }
-
-std::string size_change(const Geometry& from, const Geometry& to) {
-  if (from.height == to.height) return format("WIDTH %d to %d", from.width, to.width);
-  if (from.width == to.width) return format("HEIGHT %d to %d", from.height, to.height);
-  return format("WIDTH and HEIGHT %dx%d to %dx%d", from.width, from.height, to.width, to.height);
-}
-
-kb::Frame top_left(const kb::Frame& scene, const Geometry& size) {
+kb::Frame top_left(const kb::Frame& scene, int width, int height) {
   kb::Frame frame;
-  frame.width = size.width;
-  frame.height = size.height;
-  frame.samples.resize(size_t(size.width) * size.height);
-  for (int y = 0; y < size.height; ++y)
-    std::copy_n(&scene.samples[size_t(y) * scene.width], size.width, &frame.samples[size_t(y) * size.width]);
+  frame.width = width;
+  frame.height = height;
+  frame.samples.resize(size_t(width) * height);
+  for (int y = 0; y < height; ++y)
+    std::copy_n(&scene.samples[size_t(y) * scene.width], width, &frame.samples[size_t(y) * width]);
   return frame;
 }
 
@@ -1547,125 +1607,104 @@ Time edge_time(Env& env, uint64_t index) {
   return Time(next_rise + double((long long)index - (long long)env.sensor.edges() - 1) * period);
 }
 
-// WIDTH and HEIGHT written so that the last bit lands at nine points from 3 us before a frame's first sensor_lv rise
-// to 1 us after it. The frames are crops of one 128x64 scene, and each size holds detections that the others lack.
-void size_write(Env& env) {
-  const Geometry small{96, 56};
-  const Geometry wide{128, 56};
-  const Geometry large{128, 64};
-  const Geometry tall{96, 64};
-  const std::vector<Geometry> sizes = {small, wide, large, tall};
-  const std::vector<int> offsets = {-3000, -2200, -1500, -1000, -500, -200, 0, 300, 1000};
-  const std::vector<std::pair<Geometry, Geometry>> cycles[2] = {{{small, wide}, {wide, large}, {large, small}},
-                                                                {{small, large}, {large, tall}, {tall, small}}};
+// Clock of the next queued frame's first sensor_lv rise
+uint64_t next_start(Env& env) {
+  return env.sensor.edges() + env.sensor.queued() + (env.sensor.clock().level() ? 1 : 2) + uint64_t(env.shape.fv_lead);
+}
 
-  // Plant windows that every size holds, that need WIDTH 128, that need HEIGHT 64, and (95, 36) of 128x64 alone.
-  kb::Frame scene = planted(128, 64, {{22, 18}, {60, 30}, {100, 24}, {40, 48}, {105, 46}});
-  kb::Cascade cascade = dot_cascade(3);
+// Windows that every crop holds, that need WIDTH 128, that need HEIGHT 64, and (95, 36) of 128 x 64 alone
+kb::Frame size_scene() { return planted(128, 64, {{22, 18}, {60, 30}, {100, 24}, {40, 48}, {105, 46}}); }
 
-  // Confirm with the model that each size is light and has records of its own.
-  std::vector<kb::FrameResult> results;
-  std::vector<std::vector<uint8_t>> streams;
-  for (const Geometry& size : sizes) {
-    kb::Frame frame = top_left(scene, size);
-    kb::Config config;
-    config.width = size.width;
-    config.height = size.height;
-    results.push_back(kb::run_frame(config, &cascade, frame.samples, size.width, size.height, 0));
-    const kb::FrameResult& result = results.back();
-    bool corner = false;
-    for (const kb::Detection& detection : result.raw)
-      corner |= detection.scale == 0 && detection.x == 95 && detection.y == 36;
-    if (result.flags || result.records.size() < 2 || corner != same_size(size, large))
-      throw Abort(format("the %dx%d crop gives flags %s and %zu records in the model, %s the window at (95, 36)",
-                         size.width, size.height, describe_flags(result.flags).c_str(), result.records.size(),
-                         corner ? "with" : "without"));
-    streams.push_back(record_stream(result.records));
-    log("size_write: %dx%d crop, %zu raw detections, %zu records, %llu early evaluations", size.width, size.height,
-        result.raw.size(), result.records.size(), (unsigned long long)result.early_evaluations);
-  }
-  for (size_t a = 0; a < sizes.size(); ++a)
-    for (size_t b = a + 1; b < sizes.size(); ++b)
-      if (streams[a] == streams[b] || results[a].early_evaluations == results[b].early_evaluations)
-        throw Abort(format("the %dx%d and %dx%d crops cannot be told apart in the model", sizes[a].width,
-                           sizes[a].height, sizes[b].width, sizes[b].height));
-  auto result_of = [&](const Geometry& size) -> const kb::FrameResult& {
-    for (size_t i = 0; i < sizes.size(); ++i)
-      if (same_size(sizes[i], size)) return results[i];
-    throw Abort("size without a model result");
-  };
-
+// Portrait timing and the dot cascade
+void timed_bench(Env& env, const Setting& first, const kb::Cascade& cascade) {
   env.shape.fv_lead = 10;
   env.shape.hblank = 370;
   env.shape.fv_tail = 10;
   env.shape.vblank_lines = 30;
   env.power_up();
-  env.configure(small.width, small.height, 20, 100);
+  env.configure(first.width, first.height, first.gap, 100);
+  if (first.black_level != 0 || first.gain != 256) env.set_luma(first.black_level, first.gain);
   env.set_control(kEngineEnable);
   env.enable_irq(kIrqDefault);
   env.load(cascade, "three-stage dot cascade");
+}
 
-  // Each write takes effect at the next frame start, so a frame has the size of the words landed before it starts.
-  // WIDTH goes first when both change, one transfer each, and the HEIGHT word lands at the case's offset.
-  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
-  Time pitch = lead + env.spi.half_period + env.spi.hold + env.spi.cs_high;
-  std::vector<Geometry> plan = {small, small};
-  std::vector<SizeCase> cases;
-  int previous = 1;
-  bool previous_before = false;
-  for (size_t i = 0; i < offsets.size(); ++i)
-    for (const auto& step : cycles[i % 2]) {
-      SizeCase test;
-      test.change = size_change(step.first, step.second);
-      test.from = step.first;
-      test.to = step.second;
-      test.offset_ns = offsets[i];
-      if (step.first.width != step.second.width) test.words.push_back({kWidth, uint32_t(step.second.width)});
-      if (step.first.height != step.second.height) test.words.push_back({kHeight, uint32_t(step.second.height)});
-      long long landing = (long long)offsets[i] * (long long)kNs;
-      for (auto word = test.words.rbegin(); word != test.words.rend(); ++word, landing -= (long long)pitch)
-        word->offset = landing;
+// Give each case its frames. A case may start in the frame the case before took effect in, when none of
+// its words takes effect there and the writes before were a frame earlier.
+std::vector<Setting> plan_cases(const Env& env, const Setting& start, std::vector<TimedCase>& cases) {
+  std::vector<Setting> plan = {start, start};
+  int previous_anchor = 1;
+  int previous_effect = 1;
+  auto takes = [&](const TimedWord& word) { return -word.offset >= lead_needed(env, word.address) * (long long)kNs; };
+  for (TimedCase& test : cases) {
+    bool any = std::any_of(test.words.begin(), test.words.end(), takes);
+    test.anchor = previous_anchor < previous_effect && !any ? previous_effect : previous_effect + 1;
+    test.effect = test.anchor;
+    for (const TimedWord& word : test.words) test.effect = std::max(test.effect, test.anchor + (takes(word) ? 0 : 1));
+    plan.resize(size_t(test.effect) + 1, plan.back());
+    for (const TimedWord& word : test.words)
+      for (size_t f = size_t(test.anchor + (takes(word) ? 0 : 1)); f < plan.size(); ++f)
+        field(plan[f], word.address) = int(word.value);
+    previous_anchor = test.anchor;
+    previous_effect = test.effect;
+  }
+  return plan;
+}
 
-      // Move to the next frame when a word lands before the start, or when the last case's writes end just
-      // before this frame starts, because its own transfer would begin inside them.
-      test.anchor = test.words.front().offset < 0 || previous_before ? previous + 1 : previous;
-      test.effect = test.anchor + (test.words.back().offset >= 0 ? 1 : 0);
-      Geometry last = plan.back();
-      plan.resize(size_t(test.effect) + 1, last);
-      for (const SizeWord& word : test.words)
-        for (size_t f = size_t(test.anchor + (word.offset >= 0 ? 1 : 0)); f < plan.size(); ++f)
-          (word.address == kWidth ? plan[f].width : plan[f].height) = int(word.value);
-      if (!same_size(plan[size_t(test.effect)], test.to))
-        throw Abort(format("case %s at %d ns does not reach its size in the plan", test.change.c_str(), offsets[i]));
-      previous = test.effect;
-      previous_before = test.words.back().offset < 0;
-      cases.push_back(test);
-    }
+// Model result of every planned setting
+std::map<Setting, kb::FrameResult> plan_results(const std::string& name, const kb::Frame& scene,
+                                                const kb::Cascade& cascade, const std::vector<Setting>& plan) {
+  std::map<Setting, kb::FrameResult> results;
+  for (const Setting& setting : plan) {
+    if (results.count(setting)) continue;
+    kb::Frame frame = top_left(scene, setting.width, setting.height);
+    kb::Config config;
+    config.width = setting.width;
+    config.height = setting.height;
+    config.gap = setting.gap;
+    config.black_level = setting.black_level;
+    config.gain = setting.gain;
+    kb::FrameResult result = kb::run_frame(config, &cascade, frame.samples, setting.width, setting.height, 0);
+    if (result.flags || result.records.size() < 2)
+      throw Abort(format("%s gives flags %s and %zu records in the model", describe(setting).c_str(),
+                         describe_flags(result.flags).c_str(), result.records.size()));
+    log("%s: %s, %zu raw detections, %zu records, %llu early evaluations, luma sum %llu", name.c_str(),
+        describe(setting).c_str(), result.raw.size(), result.records.size(),
+        (unsigned long long)result.early_evaluations, (unsigned long long)result.luma_sum);
+    results[setting] = result;
+  }
+  return results;
+}
 
-  // Queue every frame, noting the clock that samples its first sensor_lv rise.
+// Place every case's words and judge its frames
+void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const std::vector<Setting>& plan,
+               const std::map<Setting, kb::FrameResult>& results, std::vector<TimedCase>& cases,
+               const std::vector<int>& points) {
+  // Queue every frame
   int first_serial = env.next_serial();
   std::vector<uint64_t> starts;
-  for (const Geometry& size : plan) {
-    uint64_t first = env.sensor.edges() + env.sensor.queued() + (env.sensor.clock().level() ? 1 : 2);
-    starts.push_back(first + uint64_t(env.shape.fv_lead));
-    env.play(top_left(scene, size));
+  for (const Setting& setting : plan) {
+    starts.push_back(next_start(env));
+    env.play(top_left(scene, setting.width, setting.height));
   }
-  log("size_write: %zu cases over %zu frames, frame %d first", cases.size(), plan.size(), first_serial);
+  log("%s: %zu cases over %zu frames, frame %d first", name.c_str(), cases.size(), plan.size(), first_serial);
 
-  auto config_of = [&](const Geometry& size) {
-    kb::Config config = env.board.config;
-    config.width = size.width;
-    config.height = size.height;
-    return config;
+  auto frame_setting = [&](int index) {
+    const Setting& setting = plan[size_t(index)];
+    std::string text = format("%dx%d", setting.width, setting.height);
+    for (uint16_t address : {kGap, kBlackLevel, kGain}) {
+      int value = field(setting, address);
+      if (value != field(plan.front(), address))
+        text += format(" %s %d", register_name(address), value);
+    }
+    return text;
   };
-  auto frame_name = [&](int index) {
-    return format("frame %d (%dx%d)", first_serial + index, plan[size_t(index)].width, plan[size_t(index)].height);
-  };
+  auto frame_name = [&](int index) { return format("frame %d (%s)", first_serial + index, frame_setting(index).c_str()); };
 
-  // Judge a case once its frames are out and their registers read.
-  auto judge = [&](SizeCase& test) {
+  // Judge a case once its registers are read
+  auto judge = [&](TimedCase& test) {
     test.judged = true;
-    Check check(env.results, format("size_write %s at %+.1f us", test.change.c_str(), test.offset_ns / 1e3));
+    Check check(env.results, format("%s %s at %+.1f us", name.c_str(), test.change.c_str(), test.point_ns / 1e3));
     const InputFrame* anchor = input_of(env, first_serial + test.anchor);
     if (!anchor) {
       check.error(frame_name(test.anchor) + " was never accepted");
@@ -1675,22 +1714,20 @@ void size_write(Env& env) {
                  format("%s started at sensor clock %llu, planned %llu", frame_name(test.anchor).c_str(),
                         (unsigned long long)anchor->start, (unsigned long long)starts[size_t(test.anchor)]));
     std::string landings;
-    for (const SizeWord& word : test.words) {
+    for (const TimedWord& word : test.words) {
       long long actual = (long long)word.landed - (long long)anchor->start_time;
       bool side = word.offset < 0 ? actual < 0 : actual > 0;
       if (!side || actual < word.offset - 2 * (long long)kNs || actual > word.offset + 12 * (long long)kNs)
-        check.error(format("%s word landed %+.3f us from the start, planned %+.3f us",
-                           word.address == kWidth ? "WIDTH" : "HEIGHT", actual / 1e6, word.offset / 1e6));
-      landings += format("%s%s %+.3f us", landings.empty() ? "" : ", ", word.address == kWidth ? "WIDTH" : "HEIGHT",
-                         actual / 1e6);
+        check.error(format("%s word landed %+.3f us from the start, planned %+.3f us", register_name(word.address),
+                           actual / 1e6, word.offset / 1e6));
+      landings += format("%s%s %+.3f us", landings.empty() ? "" : ", ", register_name(word.address), actual / 1e6);
     }
 
-    // Every frame from the anchor to the first with the new size is exact, and so is each of its checks.
     std::string frames;
     for (int f = test.anchor; f <= test.effect; ++f) {
       int serial = first_serial + f;
-      const Geometry& size = plan[size_t(f)];
-      const kb::FrameResult& model = result_of(size);
+      const Setting& setting = plan[size_t(f)];
+      const kb::FrameResult& model = results.at(setting);
       const Outcome* outcome = outcome_of(env, serial);
       if (!outcome) {
         check.error(frame_name(f) + " got no header");
@@ -1704,26 +1741,27 @@ void size_write(Env& env) {
       int failed = 0;
       for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
       if (failed) check.error(format("%s failed %d of its own checks", frame_name(f).c_str(), failed));
-      frames += format("%s%dx%d", frames.empty() ? "" : " then ", size.width, size.height);
+      frames += (frames.empty() ? "" : " then ") + frame_setting(f);
     }
     check.note(format("%s; frames %d to %d: %s", landings.c_str(), first_serial + test.anchor,
                       first_serial + test.effect, frames.c_str()));
   };
   auto judge_ready = [&] {
-    for (SizeCase& test : cases) {
+    for (TimedCase& test : cases) {
       if (test.judged || test.words.front().landed == 0) continue;
       if (!outcome_of(env, first_serial + test.effect) || env.board.register_reads_pending) return;
       judge(test);
     }
   };
 
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
   Time timeout = 3 * env.frame_time() + 2 * kMs;
   int registered = 0;
   for (size_t k = 0; k < cases.size(); ++k) {
-    SizeCase& test = cases[k];
+    TimedCase& test = cases[k];
     uint64_t start = starts[size_t(test.anchor)];
 
-    // Run to a few microseconds before the first transfer, then start it so that its last bit lands on time.
+    // Start each transfer so that its last bit lands on time
     long long begin_offset = test.words.front().offset - (long long)lead;
     uint64_t ahead = uint64_t(-std::min(begin_offset, 0LL) / (long long)kPixelPeriodPs) + 300;
     if (!env.bench.run_until([&] { return env.sensor.edges() + ahead >= start; }, timeout))
@@ -1731,43 +1769,110 @@ void size_write(Env& env) {
     judge_ready();
     if (!env.spi.idle())
       throw Abort(format("the register bus was busy when the writes before %s were due", frame_name(test.anchor).c_str()));
-    Time begin = Time((long long)edge_time(env, start) + begin_offset);
-    if (begin <= env.bench.now())
-      throw Abort(format("too late to place the writes before %s", frame_name(test.anchor).c_str()));
-    env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
-    std::vector<SpiHandle> transfers;
-    for (const SizeWord& word : test.words) transfers.push_back(env.spi.write(word.address, {word.value}));
     for (int f = std::max(test.anchor, registered + 1); f <= test.effect; ++f)
-      if (!same_size(plan[size_t(f)], plan[size_t(f) - 1])) env.board.set_config(starts[size_t(f)], config_of(plan[size_t(f)]));
+      if (plan[size_t(f)] != plan[size_t(f) - 1]) env.board.set_config(starts[size_t(f)], config_of(env, plan[size_t(f)]));
     registered = test.effect;
-    log("size_write: case %zu of %zu, %s, last bit due %+.2f us from the start of %s", k + 1, cases.size(),
-        test.change.c_str(), test.offset_ns / 1e3, frame_name(test.anchor).c_str());
+    log("%s: case %zu of %zu, %s, last bit due %+.2f us from the start of %s", name.c_str(), k + 1, cases.size(),
+        test.change.c_str(), test.point_ns / 1e3, frame_name(test.anchor).c_str());
+
+    Time zero = edge_time(env, start);
+    std::vector<SpiHandle> transfers;
+    for (const TimedWord& word : test.words) {
+      Time begin = Time((long long)zero + word.offset - (long long)lead);
+      if (begin <= env.bench.now())
+        throw Abort(format("too late to place the %s word before %s", register_name(word.address),
+                           frame_name(test.anchor).c_str()));
+      env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
+      transfers.push_back(env.spi.write(word.address, {word.value}));
+    }
     env.wait(transfers.back());
     for (size_t w = 0; w < transfers.size(); ++w) test.words[w].landed = env.irq.word_time(*transfers[w], 0);
   }
 
-  // Wait for the last header and its registers, then judge what is left.
+  // Judge the rest after the last header
   int last = first_serial + int(plan.size()) - 1;
   if (!env.bench.run_until(
           [&] { return outcome_of(env, last) && env.board.register_reads_pending == 0 && env.spi.idle(); }, timeout))
-    log("size_write: time-out waiting for the header of frame %d", last);
-  for (SizeCase& test : cases)
+    log("%s: time-out waiting for the header of frame %d", name.c_str(), last);
+  for (TimedCase& test : cases)
     if (!test.judged) judge(test);
 
   // Summary by landing point
-  for (int offset : offsets) {
+  for (int point : points) {
     std::string failing;
     int count = 0;
-    for (const SizeCase& test : cases) {
-      if (test.offset_ns != offset) continue;
+    for (const TimedCase& test : cases) {
+      if (test.point_ns != point) continue;
       ++count;
-      std::string group = format("size_write %s at %+.1f us: ", test.change.c_str(), offset / 1e3);
+      std::string group = format("%s %s at %+.1f us: ", name.c_str(), test.change.c_str(), point / 1e3);
       for (const std::string& failure : env.results.failures())
         if (failure.compare(0, group.size(), group) == 0) failing += (failing.empty() ? "" : ", ") + test.change;
     }
-    log("size_write: %+.1f us: %d cases, %s", offset / 1e3, count,
+    log("%s: %+.1f us: %d cases, %s", name.c_str(), point / 1e3, count,
         failing.empty() ? "all exact" : ("failed " + failing).c_str());
   }
+}
+
+std::string size_change(const Geometry& from, const Geometry& to) {
+  if (from.height == to.height) return format("WIDTH %d to %d", from.width, to.width);
+  if (from.width == to.width) return format("HEIGHT %d to %d", from.height, to.height);
+  return format("WIDTH and HEIGHT %dx%d to %dx%d", from.width, from.height, to.width, to.height);
+}
+
+// Size writes from 3 us before a frame start to 1 us after it
+void size_write(Env& env) {
+  const Geometry small{96, 56};
+  const Geometry wide{128, 56};
+  const Geometry large{128, 64};
+  const Geometry tall{96, 64};
+  const std::vector<int> points = {-3000, -2600, -2200, -1500, -1000, -500, -200, 0, 300, 1000};
+  const std::vector<std::pair<Geometry, Geometry>> cycles[2] = {{{small, wide}, {wide, large}, {large, small}},
+                                                                {{small, large}, {large, tall}, {tall, small}}};
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+
+  // Build the cases, one transfer a word
+  Time pitch = env.spi.setup + 2 * 55 * env.spi.half_period + env.spi.half_period + env.spi.hold + env.spi.cs_high;
+  std::vector<TimedCase> cases;
+  for (size_t i = 0; i < points.size(); ++i)
+    for (const auto& step : cycles[i % 2]) {
+      TimedCase test;
+      test.change = size_change(step.first, step.second);
+      test.point_ns = points[i];
+      if (step.first.width != step.second.width) test.words.push_back({kWidth, uint32_t(step.second.width)});
+      if (step.first.height != step.second.height) test.words.push_back({kHeight, uint32_t(step.second.height)});
+      long long landing = (long long)points[i] * (long long)kNs;
+      for (auto word = test.words.rbegin(); word != test.words.rend(); ++word, landing -= (long long)pitch) {
+        if (-landing > kSizeUnsureNs * (long long)kNs && -landing < kSizeLeadNs * (long long)kNs)
+          landing = -kSizeMovedNs * (long long)kNs;
+        word->offset = landing;
+      }
+      cases.push_back(test);
+    }
+
+  Setting start;
+  start.width = small.width;
+  start.height = small.height;
+  std::vector<Setting> plan = plan_cases(env, start, cases);
+
+  // Check that the model tells the sizes apart
+  std::map<Setting, kb::FrameResult> results = plan_results("size_write", scene, cascade, plan);
+  for (auto a = results.begin(); a != results.end(); ++a) {
+    bool corner = false;
+    for (const kb::Detection& detection : a->second.raw)
+      corner |= detection.scale == 0 && detection.x == 95 && detection.y == 36;
+    if (corner != (a->first.width == large.width && a->first.height == large.height))
+      throw Abort(format("the %dx%d crop %s the window at (95, 36) in the model", a->first.width, a->first.height,
+                         corner ? "has" : "lacks"));
+    for (auto b = std::next(a); b != results.end(); ++b)
+      if (record_stream(a->second.records) == record_stream(b->second.records) ||
+          a->second.early_evaluations == b->second.early_evaluations)
+        throw Abort(format("the %dx%d and %dx%d crops cannot be told apart in the model", a->first.width,
+                           a->first.height, b->first.width, b->first.height));
+  }
+
+  timed_bench(env, start, cascade);
+  run_cases(env, "size_write", scene, plan, results, cases, points);
 }
 
 }  // namespace

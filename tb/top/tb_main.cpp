@@ -1,5 +1,6 @@
 // Top-level testbench entry
 #include <cstring>
+#include <set>
 
 #include "scenarios.h"
 
@@ -10,7 +11,7 @@ namespace {
 void usage() {
   printf("usage: tb_top --scenario NAME [--cases DIR] [--frames DIR] [--seed N] [--frame-count N]\n"
          "              [--coverage FILE] [--fault N] [--sensor-ppm P] [--oscillator-ppm P]\n"
-         "              [--skew luma|irq|limit|tail]\n\n"
+         "              [--skew luma|irq|limit|tail|size]\n\n"
          "--skew makes one expectation or, for tail, the blanking wrong on purpose, so that its check must fail.\n\nscenarios:\n");
   for (const Scenario& scenario : scenarios()) printf("  %-14s %s\n", scenario.name, scenario.summary);
 }
@@ -45,8 +46,8 @@ int main(int argc, char** argv) {
     }
   }
 
-  if (!options.skew.empty() && options.skew != "luma" && options.skew != "irq" && options.skew != "limit" &&
-      options.skew != "tail") {
+  const std::set<std::string> skews = {"luma", "irq", "limit", "tail", "size"};
+  if (!options.skew.empty() && !skews.count(options.skew)) {
     usage();
     return 2;
   }
