@@ -8,7 +8,7 @@ TB_RTL_LIST := rtl/files.f
 TB_RTL = $(shell grep -v '^\#' $(TB_RTL_LIST) 2>/dev/null | grep -v '^$$')
 TB_CASES := $(addprefix tests/cases/,uniform_192x108.pgm lowthird_256x144.pgm row_256x144.pgm avg3.cascade avg5.cascade)
 TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature limit \
-  overrun fv_lead load clock_stop control_reset portrait reset_embedded size_write
+  overrun fv_lead load clock_stop control_reset portrait reset_embedded size_write setting_write
 # planted faults of the stand-in design, each with the scenario that must catch it
 TB_FAULTS := 1:fv_lead 2:fv_lead 3:fv_lead 4:fv_lead 5:fv_lead 6:fv_lead 7:fv_lead 8:fv_lead 9:normal3 \
   9:fv_lead 10:fv_lead 11:fv_lead

@@ -1546,10 +1546,11 @@ const char* register_name(uint16_t address) {
 
 bool size_register(uint16_t address) { return address == kWidth || address == kHeight || address == kFvFilter; }
 
-// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us.
+// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us and
+// --skew setting expects none.
 long long lead_needed(const Env& env, uint16_t address) {
   if (size_register(address)) return env.options.skew == "size" ? 900 : kSizeLeadNs;
-  return kSettingLeadNs;
+  return env.options.skew == "setting" ? 0 : kSettingLeadNs;
 }
 
 kb::Config config_of(const Env& env, const Setting& setting) {
@@ -1875,6 +1876,45 @@ void size_write(Env& env) {
   run_cases(env, "size_write", scene, plan, results, cases, points);
 }
 
+// Gap and luma writes from 0.4 us before a frame start to 0.3 us after it
+void setting_write(Env& env) {
+  const std::vector<int> points = {-400, -100, 0, 300};
+  const std::vector<std::pair<uint16_t, std::pair<int, int>>> registers = {
+      {kGap, {20, 14}}, {kBlackLevel, {0, 24}}, {kGain, {256, 320}}};
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+
+  Setting start;
+  start.width = 128;
+  start.height = 64;
+  Setting current = start;
+  std::vector<TimedCase> cases;
+  for (int point : points)
+    for (const auto& entry : registers) {
+      int& value = field(current, entry.first);
+      int next = value == entry.second.first ? entry.second.second : entry.second.first;
+      TimedCase test;
+      test.change = format("%s %d to %d", register_name(entry.first), value, next);
+      test.point_ns = point;
+      test.words.push_back({entry.first, uint32_t(next), (long long)point * (long long)kNs});
+      cases.push_back(test);
+      value = next;
+    }
+  std::vector<Setting> plan = plan_cases(env, start, cases);
+
+  // Check that each luma setting has statistics of its own
+  std::map<Setting, kb::FrameResult> results = plan_results("setting_write", scene, cascade, plan);
+  for (auto a = results.begin(); a != results.end(); ++a)
+    for (auto b = std::next(a); b != results.end(); ++b)
+      if ((a->first.black_level != b->first.black_level || a->first.gain != b->first.gain) &&
+          a->second.luma_sum == b->second.luma_sum)
+        throw Abort(format("%s and %s give the same luma sum in the model", describe(a->first).c_str(),
+                           describe(b->first).c_str()));
+
+  timed_bench(env, start, cascade);
+  run_cases(env, "setting_write", scene, plan, results, cases, points);
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -1901,6 +1941,8 @@ const std::vector<Scenario>& scenarios() {
       {"portrait", "portrait sizes whose narrow scale has no windows, at the standard line timing", portrait},
       {"reset_embedded", "engine reset during the embedded lines of a frame in each record buffer", reset_embedded},
       {"size_write", "WIDTH and HEIGHT written from 3 us before a frame start to 1 us after it", size_write},
+      {"setting_write", "GAP, BLACK_LEVEL and GAIN written from 0.4 us before a frame start to 0.3 us after it",
+       setting_write},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",
