@@ -138,3 +138,13 @@ $(TB)/small/margins.ok: $(TB_SMALL_INPUTS)
 	@echo "tb-small-margins: smallest GAP and line blanking for every geometry"
 	$(call tb_run,$(TB)/small/margins.log,timeout 7200 $(TB_BINARY) --scenario small_margins --cases tests/cases --frames $(MODEL_FRAMES))
 	@touch $@
+
+# lead of a WIDTH write before a frame start, by bisection, outside CI
+FULL_TARGETS += tb-size_lead
+.PHONY: tb-size_lead
+
+tb-size_lead: $(TB)/lead/size_lead.ok
+$(TB)/lead/size_lead.ok: $(TB_BINARY)
+	@echo "tb-size_lead: latest WIDTH write before a frame start that still takes effect in it, 96 to 128 and back"
+	$(call tb_run,$(TB)/lead/size_lead.log,timeout 1800 $(TB_BINARY) --scenario size_lead)
+	@touch $@

@@ -1,6 +1,10 @@
 // Top-level test scenarios
 #include "scenarios.h"
 
+#include <fcntl.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include <algorithm>
 #include <climits>
 #include <map>
@@ -1915,6 +1919,243 @@ void setting_write(Env& env) {
   run_cases(env, "setting_write", scene, plan, results, cases, points);
 }
 
+// Play the next frame at `setting` in a forked copy of the simulation and report whether it comes out
+// exact. The run then sends the frame at the width that the design took, so no frame is malformed on purpose.
+bool probe_frame(Env& env, const kb::Frame& scene, const Setting& setting, const kb::FrameResult& model,
+                 std::string& seen) {
+  int serial = env.next_serial();
+  uint64_t start = next_start(env);
+  int channel[2];
+  if (pipe(channel) != 0) throw Abort("cannot open a pipe to the probe");
+  fflush(stdout);
+  pid_t child = fork();
+  if (child < 0) throw Abort("cannot fork the probe");
+  if (child == 0) {
+    close(channel[0]);
+    int quiet = open("/dev/null", O_WRONLY);
+    if (quiet >= 0) dup2(quiet, STDOUT_FILENO);
+    std::string verdict;
+    try {
+      env.board.set_config(start, config_of(env, setting));
+      env.play(top_left(scene, setting.width, setting.height));
+      Time timeout = 3 * env.frame_time() + 2 * kMs;
+      bool done = env.bench.run_until(
+          [&] { return outcome_of(env, serial) && env.board.register_reads_pending == 0; }, timeout);
+      const Outcome* outcome = outcome_of(env, serial);
+      std::string prefix = format("frame %d ", serial);
+      std::string first;
+      int failed = 0;
+      for (const std::string& failure : env.results.failures())
+        if (failure.compare(0, prefix.size(), prefix) == 0 && !failed++) first = failure;
+      if (!done || !outcome) {
+        verdict = "0 " + (first.empty() ? std::string("no output frame") : first);
+      } else {
+        bool exact = !outcome->flags && outcome->matched_model && size_t(outcome->records) == model.records.size() &&
+                     !failed;
+        verdict = format("%d flags %s, %d records, %d failed checks", exact, describe_flags(outcome->flags).c_str(),
+                         outcome->records, failed);
+      }
+    } catch (const std::exception& error) {
+      verdict = std::string("0 probe stopped: ") + error.what();
+    }
+    ssize_t written = write(channel[1], verdict.data(), verdict.size());
+    _exit(written == ssize_t(verdict.size()) ? 0 : 1);
+  }
+
+  close(channel[1]);
+  std::string text;
+  char buffer[256];
+  for (ssize_t got; (got = read(channel[0], buffer, sizeof buffer)) > 0;) text.append(buffer, size_t(got));
+  close(channel[0]);
+  int status = 0;
+  waitpid(child, &status, 0);
+  if (!WIFEXITED(status) || WEXITSTATUS(status) != 0 || text.size() < 2)
+    throw Abort(format("the probe of frame %d ended without a verdict", serial));
+  seen = text.substr(2);
+  return text[0] == '1';
+}
+
+// WIDTH write lead by bisection, 96 to 128 and back
+void size_lead(Env& env) {
+  const long long bound_ns = env.options.skew == "lead" ? 2000 : kSizeLeadNs;
+  const long long resolution_ns = 20;
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+  Setting small;
+  small.width = 96;
+  small.height = 56;
+  Setting wide = small;
+  wide.width = 128;
+  std::map<Setting, kb::FrameResult> results = plan_results("size_lead", scene, cascade, {small, wide});
+
+  struct Trial {
+    int serial = 0;
+    Setting from;
+    Setting to;
+    Setting sent;
+    long long lead_ns = 0;
+    Time landed = 0;
+    Time zero = 0;
+    std::string probe;
+  };
+  struct Search {
+    Setting from;
+    Setting to;
+    long long takes_ns = 3000;
+    long long misses_ns = 1000;
+    int takes_trial = -1;
+    int misses_trial = -1;
+    std::string repeats;
+  };
+  std::vector<Search> searches(2);
+  searches[0].from = small;
+  searches[0].to = wide;
+  searches[1].from = wide;
+  searches[1].to = small;
+  std::vector<Trial> trials;
+
+  timed_bench(env, small, cascade);
+  int first_serial = env.next_serial();
+  env.play(top_left(scene, small.width, small.height), 2);
+
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
+  Time timeout = 3 * env.frame_time() + 2 * kMs;
+
+  // Run one trial
+  auto trial = [&](Search& search, long long lead_ns) {
+    Trial run;
+    run.from = search.from;
+    run.to = search.to;
+    run.lead_ns = lead_ns;
+    uint64_t start = next_start(env);
+    uint64_t ahead = uint64_t((lead_ns * (long long)kNs + (long long)lead) / (long long)kPixelPeriodPs) + 300;
+    if (!env.bench.run_until([&] { return env.sensor.edges() + ahead >= start; }, timeout))
+      throw Abort(format("time-out waiting for the frame of the trial at %lld ns", lead_ns));
+    if (!env.spi.idle()) throw Abort(format("the register bus was busy before the trial at %lld ns", lead_ns));
+    run.zero = edge_time(env, start);
+    Time begin = run.zero - Time(lead_ns * (long long)kNs) - lead;
+    env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
+    SpiHandle transfer = env.spi.write(kWidth, {uint32_t(search.to.width)});
+    env.wait(transfer);
+    run.landed = env.irq.word_time(*transfer, 0);
+    if (env.sensor.queued() < 2 || next_start(env) != start)
+      throw Abort(format("the blanking before the trial at %lld ns ran out during the write", lead_ns));
+
+    run.serial = env.next_serial();
+    bool took = probe_frame(env, scene, search.to, results.at(search.to), run.probe);
+    run.sent = took ? search.to : search.from;
+    env.board.set_config(start, config_of(env, run.sent));
+    env.play(top_left(scene, run.sent.width, run.sent.height));
+    log("size_lead: WIDTH %d to %d, %lld ns ahead: frame %d sent at %dx%d (%s); probe at %dx%d gave %s",
+        search.from.width, search.to.width, lead_ns, run.serial, run.sent.width, run.sent.height,
+        took ? "took" : "kept the old width", search.to.width, search.to.height, run.probe.c_str());
+    trials.push_back(run);
+    return took;
+  };
+
+  // Bracket, bisect, then repeat both sides of each crossing. The directions alternate, so each trial
+  // starts from the width that the one before wrote.
+  for (int round = 0;; ++round) {
+    bool open = false;
+    for (Search& search : searches) {
+      long long at = round == 0 ? search.takes_ns : round == 1 ? search.misses_ns
+                                                               : (search.takes_ns + search.misses_ns) / 2;
+      bool took = trial(search, at);
+      if (round == 0 && !took) throw Abort(format("WIDTH %d to %d did not take effect 3.0 us ahead", search.from.width,
+                                                  search.to.width));
+      if (round == 1 && took) throw Abort(format("WIDTH %d to %d took effect 1.0 us ahead, below the search",
+                                                 search.from.width, search.to.width));
+      (took ? search.takes_ns : search.misses_ns) = at;
+      (took ? search.takes_trial : search.misses_trial) = int(trials.size()) - 1;
+      open |= search.takes_ns - search.misses_ns > resolution_ns;
+    }
+    if (round >= 1 && !open) break;
+  }
+  for (long long side : {0, 1})
+    for (Search& search : searches) {
+      long long at = side ? search.takes_ns : search.misses_ns;
+      bool took = trial(search, at);
+      search.repeats += format("%s%lld ns %s", search.repeats.empty() ? "" : ", ", at, took ? "took" : "missed");
+    }
+
+  // Add one settled frame
+  int tail = trials.back().serial + 1;
+  env.board.set_config(next_start(env), config_of(env, searches.back().to));
+  env.play(top_left(scene, searches.back().to.width, searches.back().to.height));
+  if (!env.bench.run_until(
+          [&] { return outcome_of(env, tail) && env.board.register_reads_pending == 0 && env.spi.idle(); }, timeout))
+    throw Abort(format("time-out waiting for the header of frame %d", tail));
+
+  // Check every frame
+  for (int serial = first_serial; serial <= tail; ++serial) {
+    const Trial* run = nullptr;
+    for (const Trial& candidate : trials)
+      if (candidate.serial == serial) run = &candidate;
+    Setting sent = run ? run->sent : serial == tail ? searches.back().to : small;
+    Check check(env.results, run ? format("size_lead WIDTH %d to %d, %lld ns ahead", run->from.width, run->to.width,
+                                          run->lead_ns)
+                                 : format("size_lead frame %d", serial));
+    const Outcome* outcome = outcome_of(env, serial);
+    const InputFrame* input = input_of(env, serial);
+    if (!outcome || !input) {
+      check.error(format("frame %d got no header", serial));
+      continue;
+    }
+    const kb::FrameResult& model = results.at(sent);
+    if (outcome->flags || !outcome->matched_model || size_t(outcome->records) != model.records.size())
+      check.error(format("frame %d (%dx%d) has flags %s and %d records%s, expected none and the model's %zu", serial,
+                         sent.width, sent.height, describe_flags(outcome->flags).c_str(), outcome->records,
+                         outcome->matched_model ? "" : " not matching the model", model.records.size()));
+    std::string prefix = format("frame %d ", serial);
+    int failed = 0;
+    for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
+    if (failed) check.error(format("frame %d failed %d of its own checks", serial, failed));
+    if (!run) {
+      check.note(format("frame %d at %dx%d", serial, sent.width, sent.height));
+      continue;
+    }
+    long long actual = (long long)run->landed - (long long)input->start_time;
+    long long planned = -run->lead_ns * (long long)kNs;
+    if (actual < planned - 2 * (long long)kNs || actual > planned + 12 * (long long)kNs)
+      check.error(format("WIDTH word landed %+.3f us from the start, planned %+.3f us", actual / 1e6, planned / 1e6));
+    check.note(format("WIDTH %+.3f us; frame %d sent at %dx%d, %s", actual / 1e6, serial, sent.width, sent.height,
+                      sent == run->to ? "new width" : "old width"));
+  }
+
+  // Judge each direction's lead. Near the crossing a write can go either way from one trial to the next,
+  // so the lead is the smallest at which it took with no miss at a larger one.
+  for (const Search& search : searches) {
+    Check check(env.results, format("size_lead WIDTH %d to %d lead", search.from.width, search.to.width));
+    double missed = 0.0;
+    double took_low = 1e9;
+    std::vector<std::pair<double, bool>> leads;
+    for (const Trial& run : trials) {
+      const InputFrame* input = input_of(env, run.serial);
+      if (run.from != search.from || !input) continue;
+      double ahead = double((long long)input->start_time - (long long)run.landed) / 1e6;
+      leads.emplace_back(ahead, run.sent == run.to);
+      if (run.sent == run.to)
+        took_low = std::min(took_low, ahead);
+      else
+        missed = std::max(missed, ahead);
+    }
+    double lead_us = 1e9;
+    for (const auto& entry : leads)
+      if (entry.second && entry.first > missed) lead_us = std::min(lead_us, entry.first);
+    if (search.takes_trial < 0 || search.misses_trial < 0 || lead_us > 1e8) {
+      check.error("the search did not bracket the lead");
+      continue;
+    }
+    check.expect(lead_us * 1e3 < double(bound_ns),
+                 format("takes effect only from %.3f us ahead, the interface allows %.3f us", lead_us, bound_ns / 1e3));
+    check.note(format("took at every trial from %.3f us ahead, missed as far as %.3f us ahead, took as near as %.3f us; "
+                      "repeats %s; interface %.3f us",
+                      lead_us, missed, took_low, search.repeats.c_str(), bound_ns / 1e3));
+    log("size_lead: WIDTH %d to %d: %zu trials, lead %.3f us, missed at %.3f us", search.from.width,
+        search.to.width, leads.size(), lead_us, missed);
+  }
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -1943,6 +2184,7 @@ const std::vector<Scenario>& scenarios() {
       {"size_write", "WIDTH and HEIGHT written from 3 us before a frame start to 1 us after it", size_write},
       {"setting_write", "GAP, BLACK_LEVEL and GAIN written from 0.4 us before a frame start to 0.3 us after it",
        setting_write},
+      {"size_lead", "latest WIDTH write before a frame start that still takes effect in it, by bisection", size_lead},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",

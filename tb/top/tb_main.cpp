@@ -11,7 +11,7 @@ namespace {
 void usage() {
   printf("usage: tb_top --scenario NAME [--cases DIR] [--frames DIR] [--seed N] [--frame-count N]\n"
          "              [--coverage FILE] [--fault N] [--sensor-ppm P] [--oscillator-ppm P]\n"
-         "              [--skew luma|irq|limit|tail|size|setting]\n\n"
+         "              [--skew luma|irq|limit|tail|size|setting|lead]\n\n"
          "--skew makes one expectation or, for tail, the blanking wrong on purpose, so that its check must fail.\n\nscenarios:\n");
   for (const Scenario& scenario : scenarios()) printf("  %-14s %s\n", scenario.name, scenario.summary);
 }
@@ -46,7 +46,7 @@ int main(int argc, char** argv) {
     }
   }
 
-  const std::set<std::string> skews = {"luma", "irq", "limit", "tail", "size", "setting"};
+  const std::set<std::string> skews = {"luma", "irq", "limit", "tail", "size", "setting", "lead"};
   if (!options.skew.empty() && !skews.count(options.skew)) {
     usage();
     return 2;
