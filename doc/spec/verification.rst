@@ -12,7 +12,9 @@ the design's next delayed event, and evaluates the design there.
 
 The same testbench also runs against a small C++ stand-in of the design
 (``tb/top/mock_dut.cpp``), so that you can check the testbench without the
-RTL and see it fail on planted faults.
+RTL and see it fail on planted faults. The stand-in takes a written
+``WIDTH``, ``HEIGHT`` or ``FV_FILTER`` 2.35 µs after the word's last bit and a
+written ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` 0.2 µs after it.
 
 Stimulus
 ~~~~~~~~
@@ -398,19 +400,47 @@ Scenarios
        96 x 64, at the timing of ``portrait``. Each crop has records that the
        others lack, and the scale 0 window at (95, 36) is in 128 x 64 alone.
        ``WIDTH``, ``HEIGHT``, or both as two transfers with ``WIDTH`` first,
-       are written so that the last bit of the last word lands 3.0, 2.2, 1.5,
-       1.0, 0.5 and 0.2 µs before a frame's first ``sensor_lv`` rise, at it,
-       and 0.3 and 1.0 µs after it. Each point has three cases, in turn
+       are written so that the last bit of the last word lands 3.0, 2.6, 2.2,
+       1.5, 1.0, 0.5 and 0.2 µs before a frame's first ``sensor_lv`` rise, at
+       it, and 0.3 and 1.0 µs after it. Each point has three cases, in turn
        ``WIDTH`` up, ``HEIGHT`` up and both down, or both up, ``WIDTH`` down
-       and ``HEIGHT`` down (27 cases, 33 frames). Each frame is sent with the
-       size of the words that landed before its start
-     - The model must give each crop flags 0, two or more records, record
+       and ``HEIGHT`` down (30 cases, 39 frames). A word that lands 2.5 µs or
+       more before a frame start applies to that frame, and a later one to
+       the next, so a frame can have the new ``WIDTH`` with the old
+       ``HEIGHT``. No word lands between 2.2 and 2.5 µs ahead, where the
+       design's own lead lies, so the ``WIDTH`` word of the both-up case at
+       0 µs is moved to 2.6 µs ahead
+     - The model must give each size flags 0, two or more records, record
        bytes and early evaluations of its own, or the scenario stops. Each
        word lands from 2 ns before to 12 ns after its point, on the planned
-       side of the start. The frames of each case, from the one the write lands in to
-       the first of the new size, are exact, with flags 0, the model's
-       records and the model's ``RAW_DETECTIONS`` and
-       ``EARLY_EVALUATIONS``
+       side of the start. The frames of each case, from the one its first
+       word lands before to the one its last word takes effect in, are
+       exact, with flags 0, the model's records and the model's
+       ``RAW_DETECTIONS`` and ``EARLY_EVALUATIONS``
+   * - ``setting_write``
+     - The 128 x 64 crop of ``size_write`` at the same timing. ``GAP`` (20
+       and 14), ``BLACK_LEVEL`` (0 and 24) or ``GAIN`` (256 and 320) is
+       written alone so that the word lands 0.4 and 0.1 µs before a frame's
+       first ``sensor_lv`` rise, at it, and 0.3 µs after it (12 cases, 15
+       frames). A word 0.3 µs or more ahead applies to that frame and a later
+       one to the next
+     - The model must give each luma setting a luma sum of its own, or the
+       scenario stops. Each word lands as in ``size_write``, and the frames
+       of each case are exact, with flags 0, the model's records, line
+       *H* + *G* + 1 at the frame's own ``GAP`` and the luma registers of its
+       own ``BLACK_LEVEL`` and ``GAIN``
+   * - ``size_lead`` (outside CI)
+     - The 96 x 56 and 128 x 56 crops of ``size_write`` at the same timing.
+       ``WIDTH`` is written 96 to 128 and back in turn, one trial frame each,
+       to land at a chosen lead before the frame's first ``sensor_lv`` rise.
+       Each trial frame is first played with the new width in a forked copy
+       of the simulation and then sent with the width that came out exact.
+       Each direction is tried 3.0 and 1.0 µs ahead, bisected to 16 ns, and
+       both sides of the crossing are tried again
+     - The write must take effect 3.0 µs ahead and not 1.0 µs ahead. Every
+       frame is exact at the width it was sent with, so none is withheld or
+       mixed. The lead of each direction, the smallest at which a write took
+       with no miss at a larger one, is reported and must be below 2.5 µs
    * - ``tail256`` (outside CI)
      - A 1280 x 720 frame at the requirements' timing (1650 x 750 clocks,
        ``FV_FILTER`` 1650, ``GAP`` 20): a flat field at raw 400 with 256
@@ -463,6 +493,8 @@ Running
      - Sixty 1280 x 720 frames at ``avg5``
    * - ``tb-tail256``
      - The scenario ``tail256``, log in ``build/tb/tail/`` (in ``make full``)
+   * - ``tb-size_lead``
+     - The scenario ``size_lead``, log in ``build/tb/lead/`` (in ``make full``)
    * - ``tb-coverage``
      - Builds with ``--coverage-line``, runs every CI scenario and reports
        the line coverage of ``rtl/``, failing below 90%. A scenario counts
@@ -477,8 +509,14 @@ while the testbench still expects it, and ``--skew limit`` expects the
 frames that the model withholds with ``DETECTION_LIMIT`` to be reported.
 ``--skew tail`` gives the first two frames of ``tail256`` only 21 lines of
 vertical blanking, so that the next frame starts before the records have
-left, and ends the scenario after that check. Each must make its check fail,
-which shows that the check can fail.
+left, and ends the scenario after that check. ``--skew size`` lets a size
+word 0.9 µs ahead apply to its frame in ``size_write``, ``--skew setting``
+lets a ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` word placed up to the start apply
+to that frame in ``setting_write``, and ``--skew lead`` judges the lead of
+``size_lead`` against 2.0 µs. Each must make its check fail, which shows that
+the check can fail. ``--skew setting`` fails against the stand-in design but
+passes on the RTL of f477a1c, which takes those words until shortly after the
+start (``runs/size-write-test.md``).
 
 Results
 ~~~~~~~

@@ -41,6 +41,7 @@ Other targets, outside CI:
 | `make tb-netlist` | The top-level testbench's `normal3` and `deadline` on the joined netlist, against the RTL |
 | `make tb-tail256` | 256 detections in 256 groups at the end of a full-size frame (fails on a strip overrun and a late frame, known issue 7) |
 | `make tb-small-margins` | The smallest `GAP` and line blanking that carry each small geometry of `tb-small-geometry` (`runs/small-geometry.md`) |
+| `make tb-size_lead` | The lead before a frame start that a `WIDTH` write needs to take effect in that frame, by bisection (`runs/size-write-test.md`) |
 | `make faults-equivalence` | A Yosys proof that the equivalent planted fault F002 leaves `kb_scaler` unchanged at every scale |
 | `make fourstate` | The four-state Icarus run of `kb_top` after reset (fails at elaboration, known issue 9) |
 | `make cyclemodel-study` | The cycle model's late-side study (binned segments, fewer and wider lanes) |
