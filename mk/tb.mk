@@ -8,7 +8,7 @@ TB_RTL_LIST := rtl/files.f
 TB_RTL = $(shell grep -v '^\#' $(TB_RTL_LIST) 2>/dev/null | grep -v '^$$')
 TB_CASES := $(addprefix tests/cases/,uniform_192x108.pgm lowthird_256x144.pgm row_256x144.pgm avg3.cascade avg5.cascade)
 TB_SCENARIOS := normal3 normal5 malformed reset_capture reset_engine reset_output deadline glitch feature limit \
-  overrun fv_lead load clock_stop control_reset portrait reset_embedded
+  overrun fv_lead load clock_stop control_reset portrait reset_embedded size_write setting_write
 # planted faults of the stand-in design, each with the scenario that must catch it
 TB_FAULTS := 1:fv_lead 2:fv_lead 3:fv_lead 4:fv_lead 5:fv_lead 6:fv_lead 7:fv_lead 8:fv_lead 9:normal3 \
   9:fv_lead 10:fv_lead 11:fv_lead
@@ -137,4 +137,14 @@ tb-small-margins: $(TB)/small/margins.ok
 $(TB)/small/margins.ok: $(TB_SMALL_INPUTS)
 	@echo "tb-small-margins: smallest GAP and line blanking for every geometry"
 	$(call tb_run,$(TB)/small/margins.log,timeout 7200 $(TB_BINARY) --scenario small_margins --cases tests/cases --frames $(MODEL_FRAMES))
+	@touch $@
+
+# lead of a WIDTH write before a frame start, by bisection, outside CI
+FULL_TARGETS += tb-size_lead
+.PHONY: tb-size_lead
+
+tb-size_lead: $(TB)/lead/size_lead.ok
+$(TB)/lead/size_lead.ok: $(TB_BINARY)
+	@echo "tb-size_lead: latest WIDTH write before a frame start that still takes effect in it, 96 to 128 and back"
+	$(call tb_run,$(TB)/lead/size_lead.log,timeout 1800 $(TB_BINARY) --scenario size_lead)
 	@touch $@

@@ -1,9 +1,15 @@
 // Top-level test scenarios
 #include "scenarios.h"
 
+#include <fcntl.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include <algorithm>
 #include <climits>
+#include <map>
 #include <set>
+#include <tuple>
 
 namespace tb {
 namespace {
@@ -1495,6 +1501,661 @@ void small_margins(Env& env) {
   }
 }
 
+// Register writes around a frame start
+
+// Documented write leads
+constexpr long long kSizeLeadNs = 2500;
+constexpr long long kSettingLeadNs = 300;
+
+// Never place a size word between 2.2 and 2.5 us ahead of a frame start. The design needs about 2.3 us,
+// so such a word could take effect in either frame.
+constexpr long long kSizeUnsureNs = 2200;
+constexpr long long kSizeMovedNs = 2600;
+
+struct Setting {
+  int width = 0;
+  int height = 0;
+  int gap = 20;
+  int black_level = 0;
+  int gain = 256;
+
+  auto key() const { return std::tie(width, height, gap, black_level, gain); }
+  bool operator==(const Setting& other) const { return key() == other.key(); }
+  bool operator!=(const Setting& other) const { return key() != other.key(); }
+  bool operator<(const Setting& other) const { return key() < other.key(); }
+};
+
+int& field(Setting& setting, uint16_t address) {
+  switch (address) {
+    case kWidth: return setting.width;
+    case kHeight: return setting.height;
+    case kGap: return setting.gap;
+    case kBlackLevel: return setting.black_level;
+    default: return setting.gain;
+  }
+}
+
+int field(const Setting& setting, uint16_t address) { return field(const_cast<Setting&>(setting), address); }
+
+const char* register_name(uint16_t address) {
+  switch (address) {
+    case kWidth: return "WIDTH";
+    case kHeight: return "HEIGHT";
+    case kGap: return "GAP";
+    case kBlackLevel: return "BLACK_LEVEL";
+    case kGain: return "GAIN";
+    default: return "register";
+  }
+}
+
+bool size_register(uint16_t address) { return address == kWidth || address == kHeight || address == kFvFilter; }
+
+// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us and
+// --skew setting expects none.
+long long lead_needed(const Env& env, uint16_t address) {
+  if (size_register(address)) return env.options.skew == "size" ? 900 : kSizeLeadNs;
+  return env.options.skew == "setting" ? 0 : kSettingLeadNs;
+}
+
+kb::Config config_of(const Env& env, const Setting& setting) {
+  kb::Config config = env.board.config;
+  config.width = setting.width;
+  config.height = setting.height;
+  config.gap = setting.gap;
+  config.black_level = setting.black_level;
+  config.gain = setting.gain;
+  return config;
+}
+
+std::string describe(const Setting& setting) {
+  return format("%dx%d GAP %d BLACK_LEVEL %d GAIN %d", setting.width, setting.height, setting.gap,
+                setting.black_level, setting.gain);
+}
+
+struct TimedWord {
+  uint16_t address = 0;
+  uint32_t value = 0;
+  long long offset = 0;
+  Time landed = 0;
+};
+
+struct TimedCase {
+  std::string change;
+  int point_ns = 0;
+  std::vector<TimedWord> words;
+  int anchor = 0;
+  int effect = 0;
+  bool judged = false;
+};
+
+kb::Frame top_left(const kb::Frame& scene, int width, int height) {
+  kb::Frame frame;
+  frame.width = width;
+  frame.height = height;
+  frame.samples.resize(size_t(width) * height);
+  for (int y = 0; y < height; ++y)
+    std::copy_n(&scene.samples[size_t(y) * scene.width], width, &frame.samples[size_t(y) * width]);
+  return frame;
+}
+
+const InputFrame* input_of(Env& env, int serial) {
+  for (const InputFrame& frame : env.capture.frames)
+    if (frame.serial == serial) return &frame;
+  return nullptr;
+}
+
+// Time of the sensor_pclk rising edge that samples sample `index`, from the clock's present rate
+Time edge_time(Env& env, uint64_t index) {
+  DriftClock& clock = env.sensor.clock();
+  double period = clock.period_ps() * (1.0 + clock.ppm() * 1e-6);
+  double next_rise = double(clock.next_edge()) + (clock.level() ? period / 2 : 0.0);
+  return Time(next_rise + double((long long)index - (long long)env.sensor.edges() - 1) * period);
+}
+
+// Clock of the next queued frame's first sensor_lv rise
+uint64_t next_start(Env& env) {
+  return env.sensor.edges() + env.sensor.queued() + (env.sensor.clock().level() ? 1 : 2) + uint64_t(env.shape.fv_lead);
+}
+
+// Windows that every crop holds, that need WIDTH 128, that need HEIGHT 64, and (95, 36) of 128 x 64 alone
+kb::Frame size_scene() { return planted(128, 64, {{22, 18}, {60, 30}, {100, 24}, {40, 48}, {105, 46}}); }
+
+// Portrait timing and the dot cascade
+void timed_bench(Env& env, const Setting& first, const kb::Cascade& cascade) {
+  env.shape.fv_lead = 10;
+  env.shape.hblank = 370;
+  env.shape.fv_tail = 10;
+  env.shape.vblank_lines = 30;
+  env.power_up();
+  env.configure(first.width, first.height, first.gap, 100);
+  if (first.black_level != 0 || first.gain != 256) env.set_luma(first.black_level, first.gain);
+  env.set_control(kEngineEnable);
+  env.enable_irq(kIrqDefault);
+  env.load(cascade, "three-stage dot cascade");
+}
+
+// Give each case its frames. A case may start in the frame the case before took effect in, when none of
+// its words takes effect there and the writes before were a frame earlier.
+std::vector<Setting> plan_cases(const Env& env, const Setting& start, std::vector<TimedCase>& cases) {
+  std::vector<Setting> plan = {start, start};
+  int previous_anchor = 1;
+  int previous_effect = 1;
+  auto takes = [&](const TimedWord& word) { return -word.offset >= lead_needed(env, word.address) * (long long)kNs; };
+  for (TimedCase& test : cases) {
+    bool any = std::any_of(test.words.begin(), test.words.end(), takes);
+    test.anchor = previous_anchor < previous_effect && !any ? previous_effect : previous_effect + 1;
+    test.effect = test.anchor;
+    for (const TimedWord& word : test.words) test.effect = std::max(test.effect, test.anchor + (takes(word) ? 0 : 1));
+    plan.resize(size_t(test.effect) + 1, plan.back());
+    for (const TimedWord& word : test.words)
+      for (size_t f = size_t(test.anchor + (takes(word) ? 0 : 1)); f < plan.size(); ++f)
+        field(plan[f], word.address) = int(word.value);
+    previous_anchor = test.anchor;
+    previous_effect = test.effect;
+  }
+  return plan;
+}
+
+// Model result of every planned setting
+std::map<Setting, kb::FrameResult> plan_results(const std::string& name, const kb::Frame& scene,
+                                                const kb::Cascade& cascade, const std::vector<Setting>& plan) {
+  std::map<Setting, kb::FrameResult> results;
+  for (const Setting& setting : plan) {
+    if (results.count(setting)) continue;
+    kb::Frame frame = top_left(scene, setting.width, setting.height);
+    kb::Config config;
+    config.width = setting.width;
+    config.height = setting.height;
+    config.gap = setting.gap;
+    config.black_level = setting.black_level;
+    config.gain = setting.gain;
+    kb::FrameResult result = kb::run_frame(config, &cascade, frame.samples, setting.width, setting.height, 0);
+    if (result.flags || result.records.size() < 2)
+      throw Abort(format("%s gives flags %s and %zu records in the model", describe(setting).c_str(),
+                         describe_flags(result.flags).c_str(), result.records.size()));
+    log("%s: %s, %zu raw detections, %zu records, %llu early evaluations, luma sum %llu", name.c_str(),
+        describe(setting).c_str(), result.raw.size(), result.records.size(),
+        (unsigned long long)result.early_evaluations, (unsigned long long)result.luma_sum);
+    results[setting] = result;
+  }
+  return results;
+}
+
+// Place every case's words and judge its frames
+void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const std::vector<Setting>& plan,
+               const std::map<Setting, kb::FrameResult>& results, std::vector<TimedCase>& cases,
+               const std::vector<int>& points) {
+  // Queue every frame
+  int first_serial = env.next_serial();
+  std::vector<uint64_t> starts;
+  for (const Setting& setting : plan) {
+    starts.push_back(next_start(env));
+    env.play(top_left(scene, setting.width, setting.height));
+  }
+  log("%s: %zu cases over %zu frames, frame %d first", name.c_str(), cases.size(), plan.size(), first_serial);
+
+  auto frame_setting = [&](int index) {
+    const Setting& setting = plan[size_t(index)];
+    std::string text = format("%dx%d", setting.width, setting.height);
+    for (uint16_t address : {kGap, kBlackLevel, kGain}) {
+      int value = field(setting, address);
+      if (value != field(plan.front(), address))
+        text += format(" %s %d", register_name(address), value);
+    }
+    return text;
+  };
+  auto frame_name = [&](int index) { return format("frame %d (%s)", first_serial + index, frame_setting(index).c_str()); };
+
+  // Judge a case once its registers are read
+  auto judge = [&](TimedCase& test) {
+    test.judged = true;
+    Check check(env.results, format("%s %s at %+.1f us", name.c_str(), test.change.c_str(), test.point_ns / 1e3));
+    const InputFrame* anchor = input_of(env, first_serial + test.anchor);
+    if (!anchor) {
+      check.error(frame_name(test.anchor) + " was never accepted");
+      return;
+    }
+    check.expect(anchor->start == starts[size_t(test.anchor)],
+                 format("%s started at sensor clock %llu, planned %llu", frame_name(test.anchor).c_str(),
+                        (unsigned long long)anchor->start, (unsigned long long)starts[size_t(test.anchor)]));
+    std::string landings;
+    for (const TimedWord& word : test.words) {
+      long long actual = (long long)word.landed - (long long)anchor->start_time;
+      bool side = word.offset < 0 ? actual < 0 : actual > 0;
+      if (!side || actual < word.offset - 2 * (long long)kNs || actual > word.offset + 12 * (long long)kNs)
+        check.error(format("%s word landed %+.3f us from the start, planned %+.3f us", register_name(word.address),
+                           actual / 1e6, word.offset / 1e6));
+      landings += format("%s%s %+.3f us", landings.empty() ? "" : ", ", register_name(word.address), actual / 1e6);
+    }
+
+    std::string frames;
+    for (int f = test.anchor; f <= test.effect; ++f) {
+      int serial = first_serial + f;
+      const Setting& setting = plan[size_t(f)];
+      const kb::FrameResult& model = results.at(setting);
+      const Outcome* outcome = outcome_of(env, serial);
+      if (!outcome) {
+        check.error(frame_name(f) + " got no header");
+        continue;
+      }
+      if (outcome->flags || !outcome->matched_model || size_t(outcome->records) != model.records.size())
+        check.error(format("%s has flags %s and %d records%s, expected none and the model's %zu",
+                           frame_name(f).c_str(), describe_flags(outcome->flags).c_str(), outcome->records,
+                           outcome->matched_model ? "" : " not matching the model", model.records.size()));
+      std::string prefix = format("frame %d ", serial);
+      int failed = 0;
+      for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
+      if (failed) check.error(format("%s failed %d of its own checks", frame_name(f).c_str(), failed));
+      frames += (frames.empty() ? "" : " then ") + frame_setting(f);
+    }
+    check.note(format("%s; frames %d to %d: %s", landings.c_str(), first_serial + test.anchor,
+                      first_serial + test.effect, frames.c_str()));
+  };
+  auto judge_ready = [&] {
+    for (TimedCase& test : cases) {
+      if (test.judged || test.words.front().landed == 0) continue;
+      if (!outcome_of(env, first_serial + test.effect) || env.board.register_reads_pending) return;
+      judge(test);
+    }
+  };
+
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
+  Time timeout = 3 * env.frame_time() + 2 * kMs;
+  int registered = 0;
+  for (size_t k = 0; k < cases.size(); ++k) {
+    TimedCase& test = cases[k];
+    uint64_t start = starts[size_t(test.anchor)];
+
+    // Start each transfer so that its last bit lands on time
+    long long begin_offset = test.words.front().offset - (long long)lead;
+    uint64_t ahead = uint64_t(-std::min(begin_offset, 0LL) / (long long)kPixelPeriodPs) + 300;
+    if (!env.bench.run_until([&] { return env.sensor.edges() + ahead >= start; }, timeout))
+      throw Abort(format("time-out waiting for %s", frame_name(test.anchor).c_str()));
+    judge_ready();
+    if (!env.spi.idle())
+      throw Abort(format("the register bus was busy when the writes before %s were due", frame_name(test.anchor).c_str()));
+    for (int f = std::max(test.anchor, registered + 1); f <= test.effect; ++f)
+      if (plan[size_t(f)] != plan[size_t(f) - 1]) env.board.set_config(starts[size_t(f)], config_of(env, plan[size_t(f)]));
+    registered = test.effect;
+    log("%s: case %zu of %zu, %s, last bit due %+.2f us from the start of %s", name.c_str(), k + 1, cases.size(),
+        test.change.c_str(), test.point_ns / 1e3, frame_name(test.anchor).c_str());
+
+    Time zero = edge_time(env, start);
+    std::vector<SpiHandle> transfers;
+    for (const TimedWord& word : test.words) {
+      Time begin = Time((long long)zero + word.offset - (long long)lead);
+      if (begin <= env.bench.now())
+        throw Abort(format("too late to place the %s word before %s", register_name(word.address),
+                           frame_name(test.anchor).c_str()));
+      env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
+      transfers.push_back(env.spi.write(word.address, {word.value}));
+    }
+    env.wait(transfers.back());
+    for (size_t w = 0; w < transfers.size(); ++w) test.words[w].landed = env.irq.word_time(*transfers[w], 0);
+  }
+
+  // Judge the rest after the last header
+  int last = first_serial + int(plan.size()) - 1;
+  if (!env.bench.run_until(
+          [&] { return outcome_of(env, last) && env.board.register_reads_pending == 0 && env.spi.idle(); }, timeout))
+    log("%s: time-out waiting for the header of frame %d", name.c_str(), last);
+  for (TimedCase& test : cases)
+    if (!test.judged) judge(test);
+
+  // Summary by landing point
+  for (int point : points) {
+    std::string failing;
+    int count = 0;
+    for (const TimedCase& test : cases) {
+      if (test.point_ns != point) continue;
+      ++count;
+      std::string group = format("%s %s at %+.1f us: ", name.c_str(), test.change.c_str(), point / 1e3);
+      for (const std::string& failure : env.results.failures())
+        if (failure.compare(0, group.size(), group) == 0) failing += (failing.empty() ? "" : ", ") + test.change;
+    }
+    log("%s: %+.1f us: %d cases, %s", name.c_str(), point / 1e3, count,
+        failing.empty() ? "all exact" : ("failed " + failing).c_str());
+  }
+}
+
+std::string size_change(const Geometry& from, const Geometry& to) {
+  if (from.height == to.height) return format("WIDTH %d to %d", from.width, to.width);
+  if (from.width == to.width) return format("HEIGHT %d to %d", from.height, to.height);
+  return format("WIDTH and HEIGHT %dx%d to %dx%d", from.width, from.height, to.width, to.height);
+}
+
+// Size writes from 3 us before a frame start to 1 us after it
+void size_write(Env& env) {
+  const Geometry small{96, 56};
+  const Geometry wide{128, 56};
+  const Geometry large{128, 64};
+  const Geometry tall{96, 64};
+  const std::vector<int> points = {-3000, -2600, -2200, -1500, -1000, -500, -200, 0, 300, 1000};
+  const std::vector<std::pair<Geometry, Geometry>> cycles[2] = {{{small, wide}, {wide, large}, {large, small}},
+                                                                {{small, large}, {large, tall}, {tall, small}}};
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+
+  // Build the cases, one transfer a word
+  Time pitch = env.spi.setup + 2 * 55 * env.spi.half_period + env.spi.half_period + env.spi.hold + env.spi.cs_high;
+  std::vector<TimedCase> cases;
+  for (size_t i = 0; i < points.size(); ++i)
+    for (const auto& step : cycles[i % 2]) {
+      TimedCase test;
+      test.change = size_change(step.first, step.second);
+      test.point_ns = points[i];
+      if (step.first.width != step.second.width) test.words.push_back({kWidth, uint32_t(step.second.width)});
+      if (step.first.height != step.second.height) test.words.push_back({kHeight, uint32_t(step.second.height)});
+      long long landing = (long long)points[i] * (long long)kNs;
+      for (auto word = test.words.rbegin(); word != test.words.rend(); ++word, landing -= (long long)pitch) {
+        if (-landing > kSizeUnsureNs * (long long)kNs && -landing < kSizeLeadNs * (long long)kNs)
+          landing = -kSizeMovedNs * (long long)kNs;
+        word->offset = landing;
+      }
+      cases.push_back(test);
+    }
+
+  Setting start;
+  start.width = small.width;
+  start.height = small.height;
+  std::vector<Setting> plan = plan_cases(env, start, cases);
+
+  // Check that the model tells the sizes apart
+  std::map<Setting, kb::FrameResult> results = plan_results("size_write", scene, cascade, plan);
+  for (auto a = results.begin(); a != results.end(); ++a) {
+    bool corner = false;
+    for (const kb::Detection& detection : a->second.raw)
+      corner |= detection.scale == 0 && detection.x == 95 && detection.y == 36;
+    if (corner != (a->first.width == large.width && a->first.height == large.height))
+      throw Abort(format("the %dx%d crop %s the window at (95, 36) in the model", a->first.width, a->first.height,
+                         corner ? "has" : "lacks"));
+    for (auto b = std::next(a); b != results.end(); ++b)
+      if (record_stream(a->second.records) == record_stream(b->second.records) ||
+          a->second.early_evaluations == b->second.early_evaluations)
+        throw Abort(format("the %dx%d and %dx%d crops cannot be told apart in the model", a->first.width,
+                           a->first.height, b->first.width, b->first.height));
+  }
+
+  timed_bench(env, start, cascade);
+  run_cases(env, "size_write", scene, plan, results, cases, points);
+}
+
+// Gap and luma writes from 0.4 us before a frame start to 0.3 us after it
+void setting_write(Env& env) {
+  const std::vector<int> points = {-400, -100, 0, 300};
+  const std::vector<std::pair<uint16_t, std::pair<int, int>>> registers = {
+      {kGap, {20, 14}}, {kBlackLevel, {0, 24}}, {kGain, {256, 320}}};
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+
+  Setting start;
+  start.width = 128;
+  start.height = 64;
+  Setting current = start;
+  std::vector<TimedCase> cases;
+  for (int point : points)
+    for (const auto& entry : registers) {
+      int& value = field(current, entry.first);
+      int next = value == entry.second.first ? entry.second.second : entry.second.first;
+      TimedCase test;
+      test.change = format("%s %d to %d", register_name(entry.first), value, next);
+      test.point_ns = point;
+      test.words.push_back({entry.first, uint32_t(next), (long long)point * (long long)kNs});
+      cases.push_back(test);
+      value = next;
+    }
+  std::vector<Setting> plan = plan_cases(env, start, cases);
+
+  // Check that each luma setting has statistics of its own
+  std::map<Setting, kb::FrameResult> results = plan_results("setting_write", scene, cascade, plan);
+  for (auto a = results.begin(); a != results.end(); ++a)
+    for (auto b = std::next(a); b != results.end(); ++b)
+      if ((a->first.black_level != b->first.black_level || a->first.gain != b->first.gain) &&
+          a->second.luma_sum == b->second.luma_sum)
+        throw Abort(format("%s and %s give the same luma sum in the model", describe(a->first).c_str(),
+                           describe(b->first).c_str()));
+
+  timed_bench(env, start, cascade);
+  run_cases(env, "setting_write", scene, plan, results, cases, points);
+}
+
+// Play the next frame at `setting` in a forked copy of the simulation and report whether it comes out
+// exact. The run then sends the frame at the width that the design took, so no frame is malformed on purpose.
+bool probe_frame(Env& env, const kb::Frame& scene, const Setting& setting, const kb::FrameResult& model,
+                 std::string& seen) {
+  int serial = env.next_serial();
+  uint64_t start = next_start(env);
+  int channel[2];
+  if (pipe(channel) != 0) throw Abort("cannot open a pipe to the probe");
+  fflush(stdout);
+  pid_t child = fork();
+  if (child < 0) throw Abort("cannot fork the probe");
+  if (child == 0) {
+    close(channel[0]);
+    int quiet = open("/dev/null", O_WRONLY);
+    if (quiet >= 0) dup2(quiet, STDOUT_FILENO);
+    std::string verdict;
+    try {
+      env.board.set_config(start, config_of(env, setting));
+      env.play(top_left(scene, setting.width, setting.height));
+      Time timeout = 3 * env.frame_time() + 2 * kMs;
+      bool done = env.bench.run_until(
+          [&] { return outcome_of(env, serial) && env.board.register_reads_pending == 0; }, timeout);
+      const Outcome* outcome = outcome_of(env, serial);
+      std::string prefix = format("frame %d ", serial);
+      std::string first;
+      int failed = 0;
+      for (const std::string& failure : env.results.failures())
+        if (failure.compare(0, prefix.size(), prefix) == 0 && !failed++) first = failure;
+      if (!done || !outcome) {
+        verdict = "0 " + (first.empty() ? std::string("no output frame") : first);
+      } else {
+        bool exact = !outcome->flags && outcome->matched_model && size_t(outcome->records) == model.records.size() &&
+                     !failed;
+        verdict = format("%d flags %s, %d records, %d failed checks", exact, describe_flags(outcome->flags).c_str(),
+                         outcome->records, failed);
+      }
+    } catch (const std::exception& error) {
+      verdict = std::string("0 probe stopped: ") + error.what();
+    }
+    ssize_t written = write(channel[1], verdict.data(), verdict.size());
+    _exit(written == ssize_t(verdict.size()) ? 0 : 1);
+  }
+
+  close(channel[1]);
+  std::string text;
+  char buffer[256];
+  for (ssize_t got; (got = read(channel[0], buffer, sizeof buffer)) > 0;) text.append(buffer, size_t(got));
+  close(channel[0]);
+  int status = 0;
+  waitpid(child, &status, 0);
+  if (!WIFEXITED(status) || WEXITSTATUS(status) != 0 || text.size() < 2)
+    throw Abort(format("the probe of frame %d ended without a verdict", serial));
+  seen = text.substr(2);
+  return text[0] == '1';
+}
+
+// WIDTH write lead by bisection, 96 to 128 and back
+void size_lead(Env& env) {
+  const long long bound_ns = env.options.skew == "lead" ? 2000 : kSizeLeadNs;
+  const long long resolution_ns = 20;
+  kb::Frame scene = size_scene();
+  kb::Cascade cascade = dot_cascade(3);
+  Setting small;
+  small.width = 96;
+  small.height = 56;
+  Setting wide = small;
+  wide.width = 128;
+  std::map<Setting, kb::FrameResult> results = plan_results("size_lead", scene, cascade, {small, wide});
+
+  struct Trial {
+    int serial = 0;
+    Setting from;
+    Setting to;
+    Setting sent;
+    long long lead_ns = 0;
+    Time landed = 0;
+    Time zero = 0;
+    std::string probe;
+  };
+  struct Search {
+    Setting from;
+    Setting to;
+    long long takes_ns = 3000;
+    long long misses_ns = 1000;
+    int takes_trial = -1;
+    int misses_trial = -1;
+    std::string repeats;
+  };
+  std::vector<Search> searches(2);
+  searches[0].from = small;
+  searches[0].to = wide;
+  searches[1].from = wide;
+  searches[1].to = small;
+  std::vector<Trial> trials;
+
+  timed_bench(env, small, cascade);
+  int first_serial = env.next_serial();
+  env.play(top_left(scene, small.width, small.height), 2);
+
+  Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
+  Time timeout = 3 * env.frame_time() + 2 * kMs;
+
+  // Run one trial
+  auto trial = [&](Search& search, long long lead_ns) {
+    Trial run;
+    run.from = search.from;
+    run.to = search.to;
+    run.lead_ns = lead_ns;
+    uint64_t start = next_start(env);
+    uint64_t ahead = uint64_t((lead_ns * (long long)kNs + (long long)lead) / (long long)kPixelPeriodPs) + 300;
+    if (!env.bench.run_until([&] { return env.sensor.edges() + ahead >= start; }, timeout))
+      throw Abort(format("time-out waiting for the frame of the trial at %lld ns", lead_ns));
+    if (!env.spi.idle()) throw Abort(format("the register bus was busy before the trial at %lld ns", lead_ns));
+    run.zero = edge_time(env, start);
+    Time begin = run.zero - Time(lead_ns * (long long)kNs) - lead;
+    env.bench.run_until([&] { return env.bench.now() >= begin; }, timeout);
+    SpiHandle transfer = env.spi.write(kWidth, {uint32_t(search.to.width)});
+    env.wait(transfer);
+    run.landed = env.irq.word_time(*transfer, 0);
+    if (env.sensor.queued() < 2 || next_start(env) != start)
+      throw Abort(format("the blanking before the trial at %lld ns ran out during the write", lead_ns));
+
+    run.serial = env.next_serial();
+    bool took = probe_frame(env, scene, search.to, results.at(search.to), run.probe);
+    run.sent = took ? search.to : search.from;
+    env.board.set_config(start, config_of(env, run.sent));
+    env.play(top_left(scene, run.sent.width, run.sent.height));
+    log("size_lead: WIDTH %d to %d, %lld ns ahead: frame %d sent at %dx%d (%s); probe at %dx%d gave %s",
+        search.from.width, search.to.width, lead_ns, run.serial, run.sent.width, run.sent.height,
+        took ? "took" : "kept the old width", search.to.width, search.to.height, run.probe.c_str());
+    trials.push_back(run);
+    return took;
+  };
+
+  // Bracket, bisect, then repeat both sides of each crossing. The directions alternate, so each trial
+  // starts from the width that the one before wrote.
+  for (int round = 0;; ++round) {
+    bool open = false;
+    for (Search& search : searches) {
+      long long at = round == 0 ? search.takes_ns : round == 1 ? search.misses_ns
+                                                               : (search.takes_ns + search.misses_ns) / 2;
+      bool took = trial(search, at);
+      if (round == 0 && !took) throw Abort(format("WIDTH %d to %d did not take effect 3.0 us ahead", search.from.width,
+                                                  search.to.width));
+      if (round == 1 && took) throw Abort(format("WIDTH %d to %d took effect 1.0 us ahead, below the search",
+                                                 search.from.width, search.to.width));
+      (took ? search.takes_ns : search.misses_ns) = at;
+      (took ? search.takes_trial : search.misses_trial) = int(trials.size()) - 1;
+      open |= search.takes_ns - search.misses_ns > resolution_ns;
+    }
+    if (round >= 1 && !open) break;
+  }
+  for (long long side : {0, 1})
+    for (Search& search : searches) {
+      long long at = side ? search.takes_ns : search.misses_ns;
+      bool took = trial(search, at);
+      search.repeats += format("%s%lld ns %s", search.repeats.empty() ? "" : ", ", at, took ? "took" : "missed");
+    }
+
+  // Add one settled frame
+  int tail = trials.back().serial + 1;
+  env.board.set_config(next_start(env), config_of(env, searches.back().to));
+  env.play(top_left(scene, searches.back().to.width, searches.back().to.height));
+  if (!env.bench.run_until(
+          [&] { return outcome_of(env, tail) && env.board.register_reads_pending == 0 && env.spi.idle(); }, timeout))
+    throw Abort(format("time-out waiting for the header of frame %d", tail));
+
+  // Check every frame
+  for (int serial = first_serial; serial <= tail; ++serial) {
+    const Trial* run = nullptr;
+    for (const Trial& candidate : trials)
+      if (candidate.serial == serial) run = &candidate;
+    Setting sent = run ? run->sent : serial == tail ? searches.back().to : small;
+    Check check(env.results, run ? format("size_lead WIDTH %d to %d, %lld ns ahead", run->from.width, run->to.width,
+                                          run->lead_ns)
+                                 : format("size_lead frame %d", serial));
+    const Outcome* outcome = outcome_of(env, serial);
+    const InputFrame* input = input_of(env, serial);
+    if (!outcome || !input) {
+      check.error(format("frame %d got no header", serial));
+      continue;
+    }
+    const kb::FrameResult& model = results.at(sent);
+    if (outcome->flags || !outcome->matched_model || size_t(outcome->records) != model.records.size())
+      check.error(format("frame %d (%dx%d) has flags %s and %d records%s, expected none and the model's %zu", serial,
+                         sent.width, sent.height, describe_flags(outcome->flags).c_str(), outcome->records,
+                         outcome->matched_model ? "" : " not matching the model", model.records.size()));
+    std::string prefix = format("frame %d ", serial);
+    int failed = 0;
+    for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
+    if (failed) check.error(format("frame %d failed %d of its own checks", serial, failed));
+    if (!run) {
+      check.note(format("frame %d at %dx%d", serial, sent.width, sent.height));
+      continue;
+    }
+    long long actual = (long long)run->landed - (long long)input->start_time;
+    long long planned = -run->lead_ns * (long long)kNs;
+    if (actual < planned - 2 * (long long)kNs || actual > planned + 12 * (long long)kNs)
+      check.error(format("WIDTH word landed %+.3f us from the start, planned %+.3f us", actual / 1e6, planned / 1e6));
+    check.note(format("WIDTH %+.3f us; frame %d sent at %dx%d, %s", actual / 1e6, serial, sent.width, sent.height,
+                      sent == run->to ? "new width" : "old width"));
+  }
+
+  // Judge each direction's lead. Near the crossing a write can go either way from one trial to the next,
+  // so the lead is the smallest at which it took with no miss at a larger one.
+  for (const Search& search : searches) {
+    Check check(env.results, format("size_lead WIDTH %d to %d lead", search.from.width, search.to.width));
+    double missed = 0.0;
+    double took_low = 1e9;
+    std::vector<std::pair<double, bool>> leads;
+    for (const Trial& run : trials) {
+      const InputFrame* input = input_of(env, run.serial);
+      if (run.from != search.from || !input) continue;
+      double ahead = double((long long)input->start_time - (long long)run.landed) / 1e6;
+      leads.emplace_back(ahead, run.sent == run.to);
+      if (run.sent == run.to)
+        took_low = std::min(took_low, ahead);
+      else
+        missed = std::max(missed, ahead);
+    }
+    double lead_us = 1e9;
+    for (const auto& entry : leads)
+      if (entry.second && entry.first > missed) lead_us = std::min(lead_us, entry.first);
+    if (search.takes_trial < 0 || search.misses_trial < 0 || lead_us > 1e8) {
+      check.error("the search did not bracket the lead");
+      continue;
+    }
+    check.expect(lead_us * 1e3 < double(bound_ns),
+                 format("takes effect only from %.3f us ahead, the interface allows %.3f us", lead_us, bound_ns / 1e3));
+    check.note(format("took at every trial from %.3f us ahead, missed as far as %.3f us ahead, took as near as %.3f us; "
+                      "repeats %s; interface %.3f us",
+                      lead_us, missed, took_low, search.repeats.c_str(), bound_ns / 1e3));
+    log("size_lead: WIDTH %d to %d: %zu trials, lead %.3f us, missed at %.3f us", search.from.width,
+        search.to.width, leads.size(), lead_us, missed);
+  }
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -1520,6 +2181,10 @@ const std::vector<Scenario>& scenarios() {
       {"limit", "DETECTION_LIMIT on both counts and at both edges", limit},
       {"portrait", "portrait sizes whose narrow scale has no windows, at the standard line timing", portrait},
       {"reset_embedded", "engine reset during the embedded lines of a frame in each record buffer", reset_embedded},
+      {"size_write", "WIDTH and HEIGHT written from 3 us before a frame start to 1 us after it", size_write},
+      {"setting_write", "GAP, BLACK_LEVEL and GAIN written from 0.4 us before a frame start to 0.3 us after it",
+       setting_write},
+      {"size_lead", "latest WIDTH write before a frame start that still takes effect in it, by bisection", size_lead},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
       {"tail256", "256 detections in 256 groups at the end of a full-size frame, deadline margin", tail256},
       {"full", "full-size frames at the avg5 cascade",
