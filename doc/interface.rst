@@ -477,10 +477,15 @@ Write-only locations read 0. A change of ``WIDTH``, ``HEIGHT``, ``GAP``,
 ``BLACK_LEVEL``, ``GAIN`` or ``FV_FILTER`` takes effect at the next accepted
 frame start. To take effect for a frame, a write of ``WIDTH``, ``HEIGHT`` or
 ``FV_FILTER`` must end at least 2.5 µs before the frame's first
-``sensor_lv`` rise, and a write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` at
-least 0.3 µs before it. A later write takes effect at the frame start after
-that, because the scale sizes are worked out before a new size is sent on. A value outside its range is clamped to the range when it is
-written.
+``sensor_lv`` rise, because the scale sizes of a new size are worked out
+before it is sent on. A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` must
+end at least 0.3 µs before that rise. A write that ends later takes effect
+at that frame start or at the next one, and each frame is captured, scanned
+and output with one value of each setting. A write of ``GAP``,
+``BLACK_LEVEL`` or ``GAIN`` that ends up to 0.1 µs after the rise can still
+take effect in that frame, because the output and the engine take these
+settings at their own frame starts. A value outside its range is clamped to
+the range when it is written.
 
 ``CONTROL``
 ~~~~~~~~~~~

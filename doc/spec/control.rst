@@ -257,7 +257,8 @@ each frame start, and the frame's scale sizes from the capture side, which
 took them with the frame's size (Frame control and metadata, Frame sizes).
 A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` reaches its domain about
 0.2 µs after the SPI word ends. A write of ``WIDTH`` or ``HEIGHT`` reaches
-the capture domain about 2.4 µs after it, because the scale sizes are
+the capture domain about 2.3 µs after it (2.29 to 2.31 µs before a frame
+start in ``make tb-size_lead``), because the scale sizes are
 worked out first (11 control cycles to square each side and 12 for each of
 the eight smaller scales), and a write of ``FV_FILTER`` that follows it
 waits as well. A frame that starts in that time uses the previous
