@@ -86,15 +86,15 @@ The figures below name the commit and the run record they come from.
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
 | Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,415,514 checks at four lanes (1,778,674 at seven, `runs/late-tests-four-lanes.md`); the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
-| Top-level testbench against the model, short frames | 19 of 20 CI scenarios pass (`setting_write` is a listed miss, known issue 33), `size_write` (size writes from 3 µs before a frame start to 1 µs after it, each frame exact) among them, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, an engine reset during a frame's embedded lines, portrait sizes whose narrow scales have no windows, eight small geometries at `GAP` 12 with 370 clocks of blanking, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario. `portrait` and `reset_embedded` failed on f71be63 and pass on the corrected RTL | `.ci/run` on cb0cc04 and 668a26d, `runs/portrait-reset-tests.md`, `runs/small-geometry.md`, `runs/tb-top-gaps-2.md` |
+| Top-level testbench against the model, short frames | 19 of 20 CI scenarios pass (`setting_write` is a listed miss, known issue 33), `size_write` (size writes from 3 µs before a frame start to 1 µs after it, each frame exact) among them, `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, an engine reset during a frame's embedded lines, portrait sizes whose narrow scales have no windows, eight small geometries at `GAP` 12 with 370 clocks of blanking, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario. `portrait` and `reset_embedded` failed on f71be63 and pass on the corrected RTL, and `size_write` gave 133 passed, 35 failed on 5de37d0 and passes on 7ea03da | `.ci/run` on f1794ad, cb0cc04 and 668a26d, `runs/size-write-test.md`, `runs/portrait-reset-tests.md`, `runs/small-geometry.md`, `runs/tb-top-gaps-2.md` |
 | Frame filter and lock time-out | The capture bench's `filter_raised` and `filter_lowered` (an `FV_FILTER` write inside a frame) and the control bench's lock withheld and flapping (a new PLL reset every 20 ms, 1,000,000 control cycles) failed on f71be63 and pass on the corrected RTL | `.ci/run` on cb0cc04 and 668a26d, `runs/fv-filter-lock-tests.md` |
 | Smaller geometries | Eight geometries from 48x48 to 1280x96 and 64x720 are carried at `GAP` 12 with 370 clocks of line blanking, at the 5-evaluation cascade and with 64 raw detections; they need at most `GAP` 7 at 370 clocks, and at most 109 clocks of blanking at `GAP` 12 | `make tb-small-geometry` (CI) and `make tb-small-margins` on ac36960, `runs/small-geometry.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records, 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 2,018 s | `make tb-full` and `make tb-full60` on 8c97282 (and 6d1414d with seven lanes before), `runs/tb-full-4.md` |
 | Line coverage of the CI scenarios | 95.7% (4,041 of 4,222 RTL lines), above the 90% bar | `make tb-coverage` on 8c97282, `runs/tb-full-4.md` |
-| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b, `runs/netlist-smoke.md` |
+| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b (and `normal3` alone on 7ea03da), `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 103.18, 102.35 and 105.65 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/detection-ready-path.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 63 checks passed, 0 failed, no known misses, exit 0, in 330 s on 668a26d (286 s on cb0cc04, 214 s on c44126b with 58 checks) | `.ci/run` on 668a26d, cb0cc04 and c44126b |
+| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 64 checks passed, 1 known miss (`tb-setting_write`, known issue 33), no unexpected failure, exit 0, in 363 s on f1794ad (330 s on 668a26d with 63 checks) | `.ci/run` on f1794ad and 668a26d |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
@@ -102,7 +102,7 @@ The figures below name the commit and the run record they come from.
 
 | What | Figure | Source |
 |---|---|---|
-| Place and route, every clock met, hold, four seeds | `make pnr-seeds` fails: the engine clock misses 75 MHz on every routed seed of 7ea03da (67.36 MHz on the committed seed 1 and 70.51 MHz on seed 3), and seeds 2 and 4 did not finish routing (about 111,000 and 34,000 arcs left when stopped). Its worst path now runs inside lane 1, through the tile request and the crossbar's target decode (14.85 ns on seed 1). The other clocks, hold and the clock crossings are met on every routed seed | `runs/pnr-9.md` |
+| Place and route, every clock met, hold, four seeds | `make pnr-seeds` fails: the engine clock misses 75 MHz on every routed seed of 7ea03da (67.36 MHz on the committed seed 1 and 70.51 MHz on seed 3), and seeds 2 and 4 did not finish routing (110,269 and 33,303 arcs left when stopped). Its worst path now runs inside lane 1, through the tile request and the crossbar's target decode (14.85 ns on seed 1). The other clocks, hold and the clock crossings are met on every routed seed | `runs/pnr-9.md` |
 | 256 detections in 256 groups at the end of a frame | `make tb-tail256`: 28 passed, 4 failed on 8c97282; with four lanes every spacing of the rows up to 96 lines overruns a strip (with seven lanes, 32 to 64 lines overran and 96 lines was late at `GAP` 20) | `runs/tb-full-4.md`, `runs/grouping-tail.md` |
 | Cycle model, every scenario that averages 5 carried | The arrangement as built (four plain lanes on one bus, strip ports split by tile column parity) carries `plan` and `targets` (12.5 and 13.0 lines) and withholds `split-100` (201.8), `split-248` (478.8), `band-40` (251.2), `band-40-split` (211.9) and `lower-third-split` (167.6); `lower-third-overload` does not finish within two frame times in the model | run `all-pairs-lanes-4` of `make cyclemodel-lean-all`, `runs/late-lean-study.md` |
 
@@ -110,7 +110,7 @@ The figures below name the commit and the run record they come from.
 
 1. The whole design packs to 60,467 of 83,640 TRELLIS_COMB (72.3%) and 191 of 208 EBRs with four late lanes (8c97282), and routes (known issue 3). It had seven lanes until c673821, which packed to 74,264 (88.8%) and never routed (review case F1). The four lanes take 15,585 LUT sites, the two scanners 14,853 and the scalers 7,723 (`runs/late-four-lanes.md`), against 20,000 for ten lanes with their early tables in the requirements' estimate. The field upgrade's tenth has not been placed beside it (review case E6).
 2. The late side as built (four plain lanes on one lane bus, group sweep of eight window rows, 32-row bands in a ring of four tile columns, strip ports split by tile column parity) carries the two tuned cascades at 5 evaluations a window in the cycle model (`plan` 12.5 lines, `targets` 13.0 lines after line 720, against 15.8) but withholds `split-100` (201.8 lines), the worst split that averages five (`split-248`, 478.8), the 40% band (`band-40`, 251.2) and the split scenarios (`band-40-split` 211.9, `lower-third-split` 167.6), all of which the requirements promise; `lower-third-overload` does not finish within two frame times in the model (run `all-pairs-lanes-4`, `runs/late-lean-study.md`). Seven lanes carried `split-100` but did not route (review case F1). No arrangement found carries `split-100` in about 20,000 LUT sites, because it needs five evaluation streams and each needs a band copy of its own; six plain lanes with the split ports carry it in about 30,000 (an estimate), which would put the design near 80%. The model's port map for the built arrangement is its `--interleave-scale0 --interleave-pairs` options, run before the RTL's paired strips existed, and was not run again on the RTL's layout.
-3. The whole design routes but does not close. On 7ea03da, laid out on four seeds side by side, the committed seed 1 routed in 12,196 s (engine clock 67.36 MHz against 75, known issue 20) and seed 3 in 6,016 s (70.51 MHz), and seeds 2 and 4 had about 111,000 and 34,000 arcs left after about 17,400 s of routing and were stopped, so `make pnr-seeds` fails on the engine clock. The other clocks are met, nextpnr reports no hold violation and every clock crossing is within its bound on every routed seed (`runs/pnr-9.md`). The same RTL without the lane ready change (2d56c2d) routed on all four seeds, so which seeds finish depends on the netlist. Before that, b060a8b routed on seeds 2 and 3 only (`runs/pnr-8.md`), and 8c97282 on seeds 1 and 2 (54.26 and 61.70 MHz, `runs/pnr-7.md`); the three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. With seven lanes the design missed routing in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
+3. The whole design routes but does not close. On 7ea03da, laid out on four seeds side by side, the committed seed 1 routed in 12,196 s (engine clock 67.36 MHz against 75, known issue 20) and seed 3 in 6,016 s (70.51 MHz), and seeds 2 and 4 had 110,269 and 33,303 arcs left after 18,455 s and 18,286 s of routing and were stopped, so `make pnr-seeds` fails on the engine clock. The other clocks are met, nextpnr reports no hold violation and every clock crossing is within its bound on every routed seed (`runs/pnr-9.md`). The same RTL without the lane ready change (2d56c2d) routed on all four seeds, so which seeds finish depends on the netlist. Before that, b060a8b routed on seeds 2 and 3 only (`runs/pnr-8.md`), and 8c97282 on seeds 1 and 2 (54.26 and 61.70 MHz, `runs/pnr-7.md`); the three-lane build of 7a4f4ec (64.9%) routed in 5,659 s with the engine clock at 58.94 MHz. With seven lanes the design missed routing in eighteen runs on eight netlists at 88% to 94% (`runs/pnr-1.md` to `runs/pnr-6.md`). The routing probes of `runs/pnr-5.md` and `runs/pnr-6.md` tied the absent lanes off with `lane_idle` low, so their frames could never finish and some logic behind the scheduler's empty flag may have been removed; `make probe-lanes` now builds the design with another `LATE_LANES` instead (`runs/late-four-lanes.md`).
 4. Useful late-lane issue is 70 to 81% when survivors are dense and die within a few stages, below the 85% the review asked for (`doc/spec/late.rst`, `doc/spec/rates.rst`).
 5. A frame that averages 5 but whose lower third averages 9 is withheld in the cycle model. The requirements promise such frames; the strips cannot hold that much late work. With the corrected grouping reserve and segment close, the reference-model profile of `avg8` on the lower-third scene, which must be carried, is also withheld (21.2 lines after line 720 with the model's defaults, 49.4 with run scan's options; `make cyclemodel-profiles`, `runs/late-arrangement.md`).
 6. Out of context with `synth_ecp5 -nowidelut`, the late lane placed at 98.99 MHz on one of three seeds, below the 100 MHz aim though above 75 MHz (`runs/late-lane-compact.md`). With the picked output queue it places at 103.18, 102.35 and 105.65 MHz on the same three seeds, a spread larger than the change (`runs/detection-ready-path.md`). The crossbar with both scanners, at 92.65 MHz before the registered handshake and 105.04 MHz after it (`runs/engine-ready-path.md`), places at 95.30 MHz with four lanes (7a4f4ec) and 96.52 MHz with the parity ports, on one placement each, below the 100 MHz aim; its worst path runs from scanner A's request through the port decode into the held lane number, 9 LUT levels (`runs/strip-ports-parity.md`). The video output passes with 0.05 MHz to spare.

@@ -458,3 +458,15 @@ Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist. The
 behavioural PLL of the RTL runs keeps the capture clock at zero phase, so
 the comparison shows that the delayed capture clock samples the same data in
 the testbench, whose sensor drives on the falling edge of `sensor_pclk`.
+
+## Netlist of 7ea03da
+
+`make tb-netlist` ran on the netlist of 7ea03da (a frame's sizes sent from
+the capture to the engine beside its `START` mark, the lane's `entry_ready`
+without the reset) on 2026-12-24, in the tree of the place-and-route run,
+with three place-and-route seeds and CI beside it:
+
+    compare_lines: 35 netlist lines, 35 RTL lines, 0 lines differ
+    tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
+
+`normal3` gave 34 passed, 0 failed on the RTL and on the netlist.

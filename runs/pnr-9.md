@@ -20,9 +20,9 @@ flip-flops on b060a8b. The frame sizes path adds about 470 flip-flops.
 | Seed | Routing | Engine | Capture | Control | Output | Hold | Crossings | Result |
 |---|---|---|---|---|---|---|---|---|
 | 1 (committed) | 12,196 s | 67.36 MHz | 85.73 | 85.89 | 98.52 | 0 | 18 of 18 pairs within | Engine misses |
-| 2 | about 111,000 arcs left after 17,500 s, stopped | not routed | | | | | | Not finished |
+| 2 | 110,269 arcs left after 18,455 s, stopped | not routed | | | | | | Not finished |
 | 3 | 6,016 s | 70.51 MHz | 98.51 | 82.10 | 97.90 | 0 | 18 of 18 pairs within | Engine misses |
-| 4 | about 34,000 arcs left after 17,400 s, stopped | not routed | | | | | | Not finished |
+| 4 | 33,303 arcs left after 18,286 s, stopped | not routed | | | | | | Not finished |
 
 Clock figures are in MHz against 75 (engine), 74.25 (capture and output)
 and 50 (control). The committed seed routes again, with the engine clock at
@@ -75,5 +75,15 @@ on seed 3), with wires of 1.3 to 1.7 ns between the lane and the crossbar.
 
 The frame sizes crossing is judged with the capture-to-engine pair against
 the pair's 10 ns bound (1.86 and 1.85 ns on the routed seeds); its held
-sizes have a bound of 13 ns of their own. `tb-netlist` was run on this
-netlist (`runs/netlist-smoke.md`).
+sizes have a bound of 13 ns of their own. `tb-netlist` on this netlist is
+in `runs/netlist-smoke.md`. The routed configuration was not packed into a
+bitstream, because `make bitstream` needs a seed that meets every clock.
+
+`make pnr-seeds` on 7ea03da ended as it must while the engine misses:
+
+```
+  seed4      FAIL  nextpnr exit status 143
+pnr_report: FAIL: the committed seed seed1 does not meet every target
+pnr_report: FAIL: no other seed meets every target
+seeds meeting every target: 0 of 4
+```
