@@ -10,7 +10,7 @@ FRONT_RTL := rtl/pkg/kb_pkg.sv rtl/capture/kb_front_pkg.sv \
 FRONT_UNITS := kb_video_fifo kb_sensor_rx kb_luma_front kb_video_out kb_front
 FRONT_TB := tb/unit/capture/front_tb.sv tb/unit/capture/front_checks.svh
 FRONT_SCENARIOS := normal malformed deadline refuse capture_reset engine_reset output_reset output_idle \
-  filter_raised filter_lowered
+  filter_raised filter_lowered size_written
 FRONT_PINS_TOP := tb/unit/output/pins/kb_front_pins.sv
 
 # The I/O register cells are Yosys techmap cells, so they are read as a library first

@@ -101,6 +101,13 @@
         p.filter = 40;
         plans.push_back(p);
       end
+      // Another size written inside frames 1 and 2 changes neither frame
+      "size_written": begin
+        for (int i = 0; i < 4; i++) begin
+          p.records = $urandom_range(0, 6);
+          plans.push_back(p);
+        end
+      end
       default: begin
         $display("front_tb: unknown scenario %s", scenario);
         failed++;
@@ -331,6 +338,40 @@
     $display("front_tb: luma stream, %0d items compared", i);
   endtask
 
+  // Place the size writes of the size_written scenario. The other size is
+  // written and taken back inside frame 1, then written inside frame 2 and
+  // taken back in the blanking before frame 3.
+  task automatic plan_size_writes();
+    geometry_t other = sizes_of(width - 16, height - 8);
+    if (scenario != "size_written")
+      return;
+    size_writes[first_sample[1] + 2 * period + width / 2] = other;
+    size_writes[first_sample[1] + 20 * period + width / 2] = written_sizes;
+    size_writes[first_sample[2] + 10 * period + width / 2] = other;
+    size_writes[first_sample[3] - 6 * period] = written_sizes;
+  endtask
+
+  // Compare the frame sizes sent to the engine with those of each frame start
+  task automatic check_geometry();
+    check(geometry_seen.size() == expected_geometry.size(),
+          $sformatf("%0d frame sizes sent to the engine, expected %0d", geometry_seen.size(),
+                    expected_geometry.size()));
+    foreach (geometry_seen[i])
+      if (i < expected_geometry.size())
+        check(geometry_seen[i] == expected_geometry[i],
+              $sformatf("frame sizes %0d: tag %0d, %0dx%0d, scale 8 %0dx%0d, expected tag %0d, %0dx%0d, scale 8 %0dx%0d",
+                        i, geometry_seen[i].tag, geometry_seen[i].geometry.width[0],
+                        geometry_seen[i].geometry.height[0], geometry_seen[i].geometry.width[SCALES-1],
+                        geometry_seen[i].geometry.height[SCALES-1], expected_geometry[i].tag,
+                        expected_geometry[i].geometry.width[0], expected_geometry[i].geometry.height[0],
+                        expected_geometry[i].geometry.width[SCALES-1],
+                        expected_geometry[i].geometry.height[SCALES-1]));
+    check(starts_shown == expected_geometry.size(),
+          $sformatf("%0d START marks shown, expected %0d", starts_shown, expected_geometry.size()));
+    $display("front_tb: frame sizes, %0d sent to the engine, %0d START marks checked, sizes at least %0d engine cycles ahead",
+             geometry_seen.size(), starts_shown, geometry_lead);
+  endtask
+
   // Compare the capture and luma reports
   task automatic check_reports();
     longint sum = 0;
@@ -407,6 +448,7 @@
 
     // Stimulus and reference
     build_plans();
+    written_sizes = sizes_of(width, height);
     $display("front_tb: scenario %s, seed %0d, %0dx%0d, line period %0d, gap %0d, FV_FILTER %0d, black level %0d, gain %0d",
              scenario, seed, width, height, period, gap, fv_filter, black_level, gain);
     foreach (plans[i]) begin
@@ -432,6 +474,7 @@
       samples.push_back('{fv: 0, lv: 0, data: '0});
     if (reset_domain != "")
       reset_sample = reset_cuts ? first_sample[2] + 20 * period : first_sample[2] - 150;
+    plan_size_writes();
     reference();
     foreach (plans[i])
       if (plans[i].plan != PLAN_EARLY) begin
@@ -459,6 +502,7 @@
 
     check_luma();
     check_reports();
+    check_geometry();
     check(output_index == frame_of_output.size(),
           $sformatf("%0d output frames, expected %0d", output_index, frame_of_output.size()));
     check(d_high - d_low <= 1, $sformatf("passthrough delay from %0d to %0d", d_low, d_high));

@@ -54,6 +54,7 @@ module front_tb;
   pixel_t pixel;
   logic mark_valid;
   frame_mark_t mark;
+  tagged_geometry_t mark_geometry;
   luma_report_t luma_report;
   logic luma_report_toggle;
   logic handoff_valid = 0;
@@ -72,11 +73,30 @@ module front_tb;
   header_report_t header_report;
   logic header_report_toggle;
 
+  // Scale sizes of a size, each side shrunk by the square root of two
+  function automatic int shrink(int side);
+    int n = 0;
+    while (2 * (n + 1) * (n + 1) <= side * side) n++;
+    return n;
+  endfunction
+
+  function automatic geometry_t sizes_of(int w, int h);
+    geometry_t sizes;
+    for (int k = 0; k < SCALES; k++) begin
+      sizes.width[k] = 11'(w);
+      sizes.height[k] = 10'(h);
+      w = shrink(w);
+      h = shrink(h);
+    end
+    return sizes;
+  endfunction
+
   // The configuration crossing reads zero until its first snapshot after a capture reset
   bit config_ready = 1;
+  geometry_t written_sizes = '0;
 
-  assign capture_config.width = config_ready ? 11'(width) : '0;
-  assign capture_config.height = config_ready ? 10'(height) : '0;
+  assign capture_config.width = config_ready ? written_sizes.width : '0;
+  assign capture_config.height = config_ready ? written_sizes.height : '0;
   assign capture_config.fv_filter = config_ready ? 12'(fv_filter) : '0;
 
   kb_front dut (
@@ -99,6 +119,7 @@ module front_tb;
     .pixel(pixel),
     .mark_valid(mark_valid),
     .mark(mark),
+    .mark_geometry(mark_geometry),
     .luma_report(luma_report),
     .luma_report_toggle(luma_report_toggle),
     .rst_capture_output_write(rst_capture_output_write),
@@ -181,8 +202,9 @@ module front_tb;
   frame_plan_t plans [$];
   int first_sample [$];
 
-  // FV_FILTER writes, keyed by the sample that is driven with the new value
+  // FV_FILTER and size writes, keyed by the sample that is driven with the new value
   int filter_writes [int];
+  geometry_t size_writes [int];
 
   // Append one frame: FV low, FV high, lines, FV high tail
   task automatic add_frame(plan_t plan, int pre_low, int filter = 0);
@@ -270,6 +292,7 @@ module front_tb;
 
   frame_result_t expected_frames [$];
   logic [9:0] expected_video [$][$];
+  tagged_geometry_t expected_geometry [$];
 
   function automatic int luma_of(int raw);
     int level = raw > black_level ? raw - black_level : 0;
@@ -291,6 +314,7 @@ module front_tb;
     int line_period = 0;
     int filter = fv_filter;
     int frame_filter = fv_filter;
+    geometry_t sizes = written_sizes;
     frame_result_t frame;
     logic [9:0] video_line [$];
     for (int t = 0; t < samples.size(); t++) begin
@@ -320,6 +344,8 @@ module front_tb;
       // A frame keeps the FV_FILTER of its start, and between frames the latest value counts
       if (filter_writes.exists(t))
         filter = filter_writes[t];
+      if (size_writes.exists(t))
+        sizes = size_writes[t];
       rise = s.lv && !lv_last;
       fall = !s.lv && lv_last;
       low_run = s.fv ? 0 : (low_run < 4095 ? low_run + 1 : 4095);
@@ -336,6 +362,7 @@ module front_tb;
         closed = 0;
         line_period = 0;
         expected_items.push_back('{kind: ITEM_START, number: frame.number, malformed: 0, luma: 0, marks: 0});
+        expected_geometry.push_back('{tag: frame.number[GEOMETRY_TAG_BITS-1:0], geometry: sizes});
       end else if (!in_frame && low_run >= filter) begin
         qualified = 1;
       end
@@ -412,6 +439,11 @@ module front_tb;
         fv_filter = filter_writes[sample_index];
         $display("front_tb: FV_FILTER written to %0d at sample %0d", fv_filter, sample_index);
       end
+      if (size_writes.exists(sample_index)) begin
+        written_sizes = size_writes[sample_index];
+        $display("front_tb: size written to %0dx%0d at sample %0d", written_sizes.width[0],
+                 written_sizes.height[0], sample_index);
+      end
       sample_time.push_back($realtime + CAPTURE_PERIOD / 2);
       sensor_fv <= samples[sample_index].fv;
       sensor_lv <= samples[sample_index].lv;
@@ -436,6 +468,38 @@ module front_tb;
                              luma: 0, marks: 0});
     check(!(pixel_valid && mark_valid), "pixel and mark in one cycle");
     luma_ready <= $urandom_range(99) < ready_chance;
+  end
+
+  // Frame sizes on the engine side. Each accepted frame start brings one new
+  // value, and its START mark is shown only once the value is there.
+  tagged_geometry_t geometry_last = '0;
+  tagged_geometry_t geometry_seen [$];
+  int starts_shown = 0;
+  bit start_in_view = 0;
+  longint engine_cycle = 0;
+  longint geometry_cycle = 0;
+  longint geometry_lead = -1;
+
+  always @(posedge clk_engine) begin
+    engine_cycle++;
+    if (!rst_capture_engine_read && mark_geometry != geometry_last) begin
+      geometry_seen.push_back(mark_geometry);
+      geometry_cycle = engine_cycle;
+    end
+    geometry_last = mark_geometry;
+    if (mark_valid && mark.kind == MARK_START && !start_in_view) begin
+      if (geometry_lead < 0 || engine_cycle - geometry_cycle < geometry_lead)
+        geometry_lead = engine_cycle - geometry_cycle;
+      if (starts_shown < expected_geometry.size())
+        check(mark_geometry == expected_geometry[starts_shown],
+              $sformatf("START of frame %0d shown with sizes tag %0d, %0dx%0d, expected tag %0d, %0dx%0d",
+                        mark.frame_number, mark_geometry.tag, mark_geometry.geometry.width[0],
+                        mark_geometry.geometry.height[0], expected_geometry[starts_shown].tag,
+                        expected_geometry[starts_shown].geometry.width[0],
+                        expected_geometry[starts_shown].geometry.height[0]));
+      starts_shown++;
+    end
+    start_in_view = mark_valid && mark.kind == MARK_START && !luma_ready;
   end
 
   // Output cycle count

@@ -11,6 +11,7 @@ bugs=(
   "events-clear-wins@rtl/control/kb_registers.sv@(events & ~cleared_events) | new_events@(events | new_events) & ~cleared_events@control"
   "spi-command-bit@rtl/control/kb_spi_slave.sv@count == 5'd7) begin@count == 5'd6) begin@control"
   "reset-order@rtl/top/kb_resets.sv@(|recent_hold) | !receive_released[1]@1'b0@control"
+  "sizes-unfinished@rtl/control/kb_control.sv@assign capture_setting_send = geometry_current && @assign capture_setting_send = @control"
 )
 
 caught=0

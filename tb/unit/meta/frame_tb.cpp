@@ -14,9 +14,13 @@ enum Ending { END_CLEAN, END_MALFORMED, ABORT_MALFORMED, ABORT_CLEAN, NEXT_START
 const int WITHHELD = 1 << 0, OVERRUN = 1 << 2, MALFORMED = 1 << 3, DETECTION_LIMIT = 1 << 4,
           NO_MODEL = 1 << 5, ENGINE_ABORT = 1 << 7;
 
+// sizes that reach the controller with the START: in time, some cycles late, or never
+const int SIZES_LOST = -1;
+
 struct Frame {
   std::string name;
   bool scan = true;
+  int sizes_delay = 0;
   bool overrun = false;
   bool overrun_with_end = false;
   bool limit = false;
@@ -39,16 +43,19 @@ struct Expected {
 Expected decide(const Frame &frame) {
   Expected expected{frame.ending != NEXT_START && !frame.commit_blocked, 0, 0, 0};
   bool scan = frame.scan && !frame.load_request;
+  // a START whose sizes never come is taken unscanned, withheld with ENGINE_ABORT
+  bool scanned = scan && frame.sizes_delay != SIZES_LOST;
   // a frame that is not scanned takes no scan reason, only MALFORMED from its input
   if (!scan) expected.flags |= WITHHELD | NO_MODEL;
-  if (scan && (frame.overrun || frame.overrun_with_end)) expected.flags |= WITHHELD | OVERRUN;
-  if (scan && frame.limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
+  if (scan && !scanned) expected.flags |= WITHHELD | ENGINE_ABORT;
+  if (scanned && (frame.overrun || frame.overrun_with_end)) expected.flags |= WITHHELD | OVERRUN;
+  if (scanned && frame.limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
   if (frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED) expected.flags |= WITHHELD | MALFORMED;
-  if (scan && frame.ending == ABORT_CLEAN) expected.flags |= WITHHELD | ENGINE_ABORT;
+  if (scanned && frame.ending == ABORT_CLEAN) expected.flags |= WITHHELD | ENGINE_ABORT;
   bool abort_reason = frame.overrun || frame.overrun_with_end || frame.limit ||
                       frame.ending == END_MALFORMED || frame.ending == ABORT_MALFORMED ||
                       frame.ending == ABORT_CLEAN;
-  if (scan && abort_reason) expected.aborts = 1;
+  if (scanned && abort_reason) expected.aborts = 1;
   if (frame.after_open) expected.aborts += 1;
   if (!(expected.flags & WITHHELD) && frame.group_limit) expected.flags |= WITHHELD | DETECTION_LIMIT;
   if (!(expected.flags & WITHHELD)) expected.count = frame.records;
@@ -66,6 +73,55 @@ void set_word(Packed &packed, int index, uint32_t value) {
     packed = (packed & ~(static_cast<Packed>(0xFFFFFFFFu) << (32 * index))) |
              (static_cast<Packed>(value) << (32 * index));
   }
+}
+
+// Read or write a bit field of a packed port held as a VlWide
+template <typename Wide>
+uint32_t get_bits(const Wide &wide, int low, int width) {
+  uint32_t value = 0;
+  for (int bit = 0; bit < width; bit++)
+    value |= ((wide.at((low + bit) / 32) >> ((low + bit) % 32)) & 1u) << bit;
+  return value;
+}
+
+template <typename Wide>
+void set_bits(Wide &wide, int low, int width, uint32_t value) {
+  for (int bit = 0; bit < width; bit++) {
+    uint32_t mask = 1u << ((low + bit) % 32);
+    uint32_t &word = wide.at((low + bit) / 32);
+    word = ((value >> bit) & 1u) ? (word | mask) : (word & ~mask);
+  }
+}
+
+// Scale sizes: each side shrunk by the square root of two
+int shrink(int side) {
+  int n = 0;
+  while (2 * (n + 1) * (n + 1) <= side * side) n++;
+  return n;
+}
+
+const int SCALES = 9;
+
+// Field positions. mark_geometry is the tag above nine widths of 11 bits and
+// nine heights of 10 bits. frame_config has the same sizes above the settings.
+const int SETTING_BITS = 32;
+const int HEIGHT_BITS = 10, WIDTH_BITS = 11;
+const int GEOMETRY_BITS = SCALES * (WIDTH_BITS + HEIGHT_BITS);
+
+struct Sizes {
+  int width[SCALES];
+  int height[SCALES];
+};
+
+Sizes sizes_of(int width, int height) {
+  Sizes sizes;
+  for (int k = 0; k < SCALES; k++) {
+    sizes.width[k] = width;
+    sizes.height[k] = height;
+    width = shrink(width);
+    height = shrink(height);
+  }
+  return sizes;
 }
 
 struct Bench {
@@ -95,6 +151,8 @@ struct Bench {
   int records = 0;
   int commit_stall = 0;
   int violations = 0;
+  Sizes presented = sizes_of(1280, 720);
+  int start_wait = 0;
 
   void tick() {
     // model the units, the grouping unit and the handoff
@@ -152,10 +210,53 @@ struct Bench {
     for (int i = 0; i < cycles; i++) tick();
   }
 
+  void present_sizes(uint32_t tag, const Sizes &sizes) {
+    set_bits(top.mark_geometry, GEOMETRY_BITS, 4, tag & 0xF);
+    for (int k = 0; k < SCALES; k++) {
+      set_bits(top.mark_geometry, SCALES * HEIGHT_BITS + WIDTH_BITS * k, WIDTH_BITS, sizes.width[k]);
+      set_bits(top.mark_geometry, HEIGHT_BITS * k, HEIGHT_BITS, sizes.height[k]);
+    }
+  }
+
+  bool config_sizes_equal(const Sizes &sizes) {
+    for (int k = 0; k < SCALES; k++) {
+      if (get_bits(top.frame_config, SETTING_BITS + SCALES * HEIGHT_BITS + WIDTH_BITS * k, WIDTH_BITS) !=
+              static_cast<uint32_t>(sizes.width[k]) ||
+          get_bits(top.frame_config, SETTING_BITS + HEIGHT_BITS * k, HEIGHT_BITS) !=
+              static_cast<uint32_t>(sizes.height[k]))
+        return false;
+    }
+    return true;
+  }
+
+  // Send a START with the sizes of its frame number after a delay. Until then
+  // the sizes of the previous frame are shown.
+  void send_start(uint32_t number, int sizes_delay) {
+    Sizes sizes = sizes_of(64 + 8 * (number % 100), 48 + 4 * (number % 150));
+    present_sizes(number - 1, sizes_of(1280, 720));
+    if (sizes_delay == 0) present_sizes(number, sizes);
+    top.mark_valid = 1;
+    top.mark = static_cast<uint64_t>(number) << 1;
+    start_wait = 0;
+    while (true) {
+      if (start_wait == sizes_delay && sizes_delay > 0) present_sizes(number, sizes);
+      top.eval();
+      bool ready = top.luma_ready;
+      tick();
+      if (ready) break;
+      if (++start_wait > 1000) {
+        std::printf("FAIL: START never taken\n");
+        violations++;
+        break;
+      }
+    }
+    top.mark_valid = 0;
+    presented = sizes;
+  }
+
   void send_mark(int kind, bool malformed, uint32_t number = 0) {
     top.mark_valid = 1;
     top.mark = (static_cast<uint64_t>(kind) << 33) | (static_cast<uint64_t>(number) << 1) | (malformed ? 1 : 0);
-    set_tag(number);
     int waited = 0;
     while (true) {
       top.eval();
@@ -171,13 +272,6 @@ struct Bench {
     top.mark_valid = 0;
   }
 
-  // Give the sizes snapshot the tag of frame `number` (bits 192:189)
-  void set_tag(uint32_t number) {
-    uint32_t tag = number & 0xF;
-    top.mark_geometry[5] = (top.mark_geometry[5] & 0x1FFFFFFFu) | ((tag & 7u) << 29);
-    top.mark_geometry[6] = (top.mark_geometry[6] & ~1u) | (tag >> 3);
-  }
-
   void reset() {
     top.rst = 1;
     top.mark_valid = 0;
@@ -189,6 +283,8 @@ struct Bench {
     for (int unit = 0; unit < late_units; unit++) set_word(top.late_count, unit, 10 + unit);
     // config_in: scan_enable is bit 0
     top.config_in = 1;
+    set_bits(top.mark_geometry, 0, 32, 0);
+    present_sizes(0, sizes_of(0, 0));
     idle(4);
     top.rst = 0;
     done_delay = 0;
@@ -204,7 +300,11 @@ struct Bench {
     top.load_request = frame.load_request;
     uint32_t number = frame_number++;
 
-    send_mark(0, false, number);
+    send_start(number, frame.sizes_delay);
+    bool scanned = frame.scan && !frame.load_request && frame.sizes_delay != SIZES_LOST;
+    int waited = start_wait;
+    bool sizes_taken = frame.sizes_delay == SIZES_LOST || config_sizes_equal(presented);
+    bool scan_taken = (get_bits(top.frame_config, 0, 1) != 0) == scanned;
     done_delay = -1;
     idle(20);
     if (frame.overrun) {
@@ -232,6 +332,28 @@ struct Bench {
 
     bool ok = violations == 0;
     std::string detail;
+    // every START waits a cycle for the registered compare, one that never
+    // gets its sizes waits 64 cycles
+    if (waited < 1) {
+      ok = false;
+      detail += " START taken at once";
+    }
+    if (frame.sizes_delay == SIZES_LOST && (waited < 64 || waited > 68)) {
+      ok = false;
+      detail += " START taken without sizes after " + std::to_string(waited) + " cycles";
+    }
+    if (frame.sizes_delay > 0 && waited < frame.sizes_delay + 1) {
+      ok = false;
+      detail += " START taken before its sizes";
+    }
+    if (!sizes_taken) {
+      ok = false;
+      detail += " frame_config sizes";
+    }
+    if (!scan_taken) {
+      ok = false;
+      detail += " frame_config scan_enable";
+    }
     int handoffs = commits - commits_before;
     if (handoffs != (expected.handoff ? 1 : 0)) {
       ok = false;
@@ -265,8 +387,9 @@ struct Bench {
       ok = false;
       detail += " aborts " + std::to_string(frame_aborts) + "/" + std::to_string(expected.aborts);
     }
-    std::printf("%s %s: flags 0x%02x count %d%s\n", ok ? "PASS" : "FAIL", frame.name.c_str(),
-                handoffs ? last_flags : 0, handoffs ? last_count : 0, detail.c_str());
+    std::printf("%s %s: flags 0x%02x count %d, START waited %d cycles%s\n", ok ? "PASS" : "FAIL",
+                frame.name.c_str(), handoffs ? last_flags : 0, handoffs ? last_count : 0, waited,
+                detail.c_str());
     if (ok)
       passed++;
     else
@@ -347,6 +470,36 @@ int main(int argc, char **argv) {
   frames.push_back({"clean frame again"});
   for (const auto &frame : frames) bench.run(frame);
 
+  // frame sizes that come after the START, or never
+  std::printf("frame: sizes\n");
+  std::vector<Frame> sized;
+  Frame late{"sizes 10 cycles after the START"};
+  late.sizes_delay = 10;
+  sized.push_back(late);
+  Frame later{"sizes 60 cycles after the START"};
+  later.sizes_delay = 60;
+  sized.push_back(later);
+  Frame lost_sizes{"sizes never come"};
+  lost_sizes.sizes_delay = SIZES_LOST;
+  sized.push_back(lost_sizes);
+  Frame lost_malformed{"sizes never come, end malformed"};
+  lost_malformed.sizes_delay = SIZES_LOST;
+  lost_malformed.ending = END_MALFORMED;
+  sized.push_back(lost_malformed);
+  Frame lost_abort{"sizes never come, abort malformed"};
+  lost_abort.sizes_delay = SIZES_LOST;
+  lost_abort.ending = ABORT_MALFORMED;
+  sized.push_back(lost_abort);
+  Frame lost_cut{"sizes never come, capture reset"};
+  lost_cut.sizes_delay = SIZES_LOST;
+  lost_cut.ending = ABORT_CLEAN;
+  sized.push_back(lost_cut);
+  Frame lost_no_model{"sizes never come, without scan", false};
+  lost_no_model.sizes_delay = SIZES_LOST;
+  sized.push_back(lost_no_model);
+  sized.push_back({"sizes in time after a lost frame"});
+  for (const auto &frame : sized) bench.run(frame);
+
   // report sums
   std::printf("frame: report\n");
   bench.run({"report frame"});
@@ -371,7 +524,7 @@ int main(int argc, char **argv) {
 
   // model load: idle only after the scanned frame is handed off
   std::printf("frame: model load\n");
-  bench.send_mark(0, false, bench.frame_number++);
+  bench.send_start(bench.frame_number++, 0);
   bench.done_delay = -1;
   bench.idle(30);
   bench.top.load_request = 1;
@@ -392,7 +545,7 @@ int main(int argc, char **argv) {
 
   // reset in the middle of a frame
   std::printf("frame: reset\n");
-  bench.send_mark(0, false, bench.frame_number++);
+  bench.send_start(bench.frame_number++, 0);
   bench.idle(10);
   int commits_at_reset = bench.commits;
   bench.top.rst = 1;

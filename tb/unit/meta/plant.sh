@@ -5,13 +5,13 @@ here=$(dirname "$0")
 root=$(cd "$here/../../.." && pwd)
 status=0
 
-# plant UNIT TOP FILE PATTERN REPLACEMENT OTHER_FILES...
+# plant NAME UNIT TOP FILE PATTERN REPLACEMENT OTHER_FILES...
 plant() {
-  unit=$1 top=$2 file=$3 pattern=$4 replacement=$5
-  shift 5
-  dir=$out/$unit
+  name=$1 unit=$2 top=$3 file=$4 pattern=$5 replacement=$6
+  shift 6
+  dir=$out/$name
   mkdir -p "$dir"
-  echo "plant: $unit, '$pattern' -> '$replacement' in $file"
+  echo "plant: $name, '$pattern' -> '$replacement' in $file"
   sed "s/$pattern/$replacement/" "$root/$file" > "$dir/$(basename "$file")"
   if cmp -s "$root/$file" "$dir/$(basename "$file")"; then
     echo "plant: pattern not found, the bug was not planted"
@@ -29,20 +29,26 @@ plant() {
   result=$?
   tail -n 1 "$dir/test.log"
   if [ "$result" -eq 0 ]; then
-    echo "plant: $unit testbench passed with the bug in place"
+    echo "plant: $unit testbench passed with $name in place"
     status=1
   else
-    echo "plant: $unit testbench caught the bug"
+    echo "plant: $unit testbench caught $name"
   fi
 }
 
-plant crc kb_crc32 rtl/engine/kb_crc32.sv "32'hEDB88320" "32'hEDB88321"
-plant grouping kb_grouping rtl/engine/kb_grouping.sv "member_score > stored_entry.score" "member_score >= stored_entry.score" \
+plant crc crc kb_crc32 rtl/engine/kb_crc32.sv "32'hEDB88320" "32'hEDB88321"
+plant grouping grouping kb_grouping rtl/engine/kb_grouping.sv "member_score > stored_entry.score" "member_score >= stored_entry.score" \
   "$root/rtl/pkg/kb_pkg.sv" "$root/rtl/engine/kb_crc32.sv"
-plant handoff kb_record_handoff rtl/engine/kb_record_handoff.sv "buffer_state\[request_buffer\] <= BUFFER_HELD" "buffer_state[request_buffer] <= BUFFER_FREE" \
+plant handoff handoff kb_record_handoff rtl/engine/kb_record_handoff.sv "buffer_state\[request_buffer\] <= BUFFER_HELD" "buffer_state[request_buffer] <= BUFFER_FREE" \
   "$root/rtl/pkg/kb_pkg.sv"
-plant frame kb_engine_frame rtl/engine/kb_engine_frame.sv "take_abort \&\& !mark.malformed" "take_abort \&\& mark.malformed" \
+plant frame frame kb_engine_frame rtl/engine/kb_engine_frame.sv "take_abort \&\& !mark.malformed" "take_abort \&\& mark.malformed" \
   "$root/rtl/pkg/kb_pkg.sv"
+
+# a START taken with the sizes of another frame, and one given up too soon
+plant frame_tag frame kb_engine_frame rtl/engine/kb_engine_frame.sv \
+  "mark_geometry.tag == mark.frame_number\[GEOMETRY_TAG_BITS-1:0\]" "1'b1" "$root/rtl/pkg/kb_pkg.sv"
+plant frame_wait frame kb_engine_frame rtl/engine/kb_engine_frame.sv \
+  "parameter int GEOMETRY_WAIT = 64" "parameter int GEOMETRY_WAIT = 32" "$root/rtl/pkg/kb_pkg.sv"
 
 if [ "$status" -ne 0 ]; then
   echo "plant: failed"

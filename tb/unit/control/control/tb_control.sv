@@ -138,12 +138,15 @@ module tb_control;
     #(CS_HIGH);
   endtask
 
+  realtime write_end;
+
   task automatic spi_write(input logic [15:0] address, input logic [31:0] words [], input real setup = CS_SETUP);
     logic [31:0] unused;
     spi_start(setup);
     spi_bits(32'h02, 8, unused);
     spi_bits({16'd0, address}, 16, unused);
     foreach (words[i]) spi_bits(words[i], 32, unused);
+    write_end = $realtime;
     spi_stop();
   endtask
 
@@ -205,6 +208,58 @@ module tb_control;
       check($sformatf("capture_config height %0d scale %0d", height, k), 32'(capture_config.height[k]), 32'(h));
     end
   endtask
+
+  function automatic bit sizes_consistent(input capture_config_t setting);
+    int w = setting.width[0];
+    int h = setting.height[0];
+    for (int k = 1; k < SCALES; k++) begin
+      w = shrink(w);
+      h = shrink(h);
+      if (int'(setting.width[k]) != w || int'(setting.height[k]) != h)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sample capture_config every capture cycle. Its scale sizes must be those
+  // of its own scale 0, and it may change only with its update pulse.
+  bit size_pending = 1'b0;
+  int size_samples = 0;
+  int capture_samples = 0;
+  int capture_mixed = 0;
+  int capture_silent = 0;
+  bit capture_seen = 1'b0;
+  capture_config_t capture_last;
+
+  always @(posedge clk_capture) begin
+    capture_samples++;
+    if (size_pending)
+      size_samples++;
+    if (!sizes_consistent(capture_config)) begin
+      capture_mixed++;
+      if (capture_mixed <= 5)
+        $display("FAIL capture_config scale 0 %0dx%0d with scale 1 %0dx%0d at %0t", capture_config.width[0],
+                 capture_config.height[0], capture_config.width[1], capture_config.height[1], $realtime);
+    end
+    if (capture_seen && !rst_control_capture_receive && capture_config != capture_last
+        && !capture_config_update)
+      capture_silent++;
+    capture_last = capture_config;
+    capture_seen = 1'b1;
+  end
+
+  // engine_setting may change only with its update pulse
+  int engine_silent = 0;
+  bit engine_seen = 1'b0;
+  engine_setting_t engine_last;
+
+  always @(posedge clk_engine) begin
+    if (engine_seen && !rst_control_engine_receive && engine_setting != engine_last
+        && !engine_setting_update)
+      engine_silent++;
+    engine_last = engine_setting;
+    engine_seen = 1'b1;
+  end
 
   // both ends of a crossing: the sending end is released after the receiving end
   task automatic order_check(input string name, input logic send, input logic receive);
@@ -336,6 +391,44 @@ module tb_control;
   localparam logic [15:0] GAIN = 16'h000C;
   localparam logic [15:0] STAGE_COUNT = 16'h000D;
   localparam logic [15:0] FV_FILTER = 16'h000E;
+
+  // Wait for a written size in capture_config. A write of one size register
+  // must get there within the 2.5 us lead time.
+  localparam real SIZE_LEAD = 2500.0;
+  localparam real SETTING_LEAD = 300.0;
+
+  task automatic expect_capture_size(input int width, input int height, input bit timed,
+                                     input string since = "the write");
+    realtime written = write_end;
+    size_pending = 1'b1;
+    while (!(int'(capture_config.width[0]) == width && int'(capture_config.height[0]) == height)
+           && $realtime < written + 4.0 * SIZE_LEAD)
+      @(posedge clk_capture);
+    size_pending = 1'b0;
+    $display("control: %0dx%0d in capture_config %0.0f ns after %s", width, height, $realtime - written, since);
+    if (timed)
+      check_range($sformatf("%0dx%0d in capture_config, ns after %s", width, height, since),
+                  longint'($realtime - written), 0, longint'(SIZE_LEAD));
+    check_geometry(width, height);
+  endtask
+
+  // Write BLACK_LEVEL or GAIN and wait for it in engine_setting, which must
+  // come within the 0.3 us lead time
+  task automatic expect_engine_setting(input string name, input logic [15:0] address, input int value);
+    logic [31:0] words [] = '{value};
+    realtime written;
+    int seen;
+    spi_write(address, words);
+    written = write_end;
+    do begin
+      @(posedge clk_engine);
+      seen = address == BLACK_LEVEL ? int'(engine_setting.black_level) : int'(engine_setting.gain);
+    end while (seen != value && $realtime < written + 10.0 * SETTING_LEAD);
+    $display("control: %s %0d in engine_setting %0.0f ns after the write", name, value, $realtime - written);
+    check($sformatf("engine_setting %s", name), 32'(seen), 32'(value));
+    check_range($sformatf("%s in engine_setting, ns after the write", name), longint'($realtime - written),
+                0, longint'(SETTING_LEAD));
+  endtask
 
   logic [31:0] value;
   logic [31:0] words [];
@@ -472,9 +565,11 @@ module tb_control;
     check("irq_n idle", 32'(irq_n), 1);
     check("sensor_reset_n idle", 32'(sensor_reset_n), 1);
 
-    $display("control: default geometry in the engine configuration");
+    $display("control: default scale sizes in the capture configuration");
     check_geometry(1280, 720);
     check("scan_enable off", 32'(engine_setting.scan_enable), 0);
+    check("engine stage count", 32'(engine_setting.stage_count), 8);
+    check("engine gain", 32'(engine_setting.gain), 256);
     check("capture width", 32'(capture_config.width[0]), 1280);
     check("capture fv_filter", 32'(capture_config.fv_filter), 1650);
     check("output gap", 32'(output_config.gap), 20);
@@ -493,19 +588,46 @@ module tb_control;
     write_register(FV_FILTER, 3);
     expect_register("FV_FILTER clamp", FV_FILTER, 16);
 
-    $display("control: geometry follows WIDTH and HEIGHT");
+    // Time only single writes against the lead time. In a burst that changes
+    // both sides the HEIGHT word lands while the WIDTH sizes are worked out.
+    $display("control: scale sizes follow WIDTH and HEIGHT");
     words = '{32'd640, 32'd480};
     spi_write(WIDTH, words);
-    #(5000.0);
-    check_geometry(640, 480);
+    expect_capture_size(640, 480, 1'b0);
+    #(2000.0);
     check("capture height", 32'(capture_config.height[0]), 480);
     check("output width", 32'(output_config.width), 640);
     check("engine black level", 32'(engine_setting.black_level), 1023);
     check("engine gain", 32'(engine_setting.gain), 4095);
+    words = '{32'd600};
+    spi_write(HEIGHT, words);
+    expect_capture_size(640, 600, 1'b1);
+    words = '{32'd800};
+    spi_write(WIDTH, words);
+    expect_capture_size(800, 600, 1'b1);
+
+    $display("control: FV_FILTER written while a size is worked out waits for it");
     words = '{32'd1279, 32'd719};
     spi_write(WIDTH, words);
-    #(5000.0);
+    words = '{32'd1000};
+    spi_write(FV_FILTER, words);
+    begin
+      realtime written;
+      written = write_end;
+      check("size still worked out when FV_FILTER is written", 32'(capture_config.width[0]), 800);
+      size_pending = 1'b1;
+      while (int'(capture_config.fv_filter) != 1000 && $realtime < written + 4.0 * SIZE_LEAD)
+        @(posedge clk_capture);
+      size_pending = 1'b0;
+      $display("control: FV_FILTER in capture_config %0.0f ns after its write", $realtime - written);
+      check("FV_FILTER in capture_config", 32'(capture_config.fv_filter), 1000);
+      check("width with the new FV_FILTER", 32'(capture_config.width[0]), 1279);
+      check("height with the new FV_FILTER", 32'(capture_config.height[0]), 719);
+      check_range("FV_FILTER in capture_config, ns after the write", longint'($realtime - written), 0,
+                  longint'(SIZE_LEAD));
+    end
     check_geometry(1279, 719);
+    check("sampled capture_config while sizes were worked out", 32'(size_samples > 400), 1);
 
     $display("control: a word cut by CS_N is discarded, an unknown command is ignored");
     spi_start(CS_SETUP);
@@ -519,6 +641,11 @@ module tb_control;
     spi_bits(32'd77, 32, value);
     spi_stop();
     expect_register("GAIN unchanged", GAIN, 4095);
+
+    $display("control: engine settings follow BLACK_LEVEL and GAIN");
+    expect_engine_setting("BLACK_LEVEL", BLACK_LEVEL, 77);
+    expect_engine_setting("GAIN", GAIN, 300);
+    check("capture sizes kept", 32'(capture_config.width[0]), 1279);
 
     $display("control: model write refused while the engine runs");
     write_register(16'h0400, 32'h0);
@@ -661,6 +788,8 @@ module tb_control;
     write_register(CONTROL, 32'h1);
     #(1000.0);
     expect_register("MODEL_VALID survives an engine reset", STATUS, 32'h1A);
+    check("scan_enable sent again after an engine reset", 32'(engine_setting.scan_enable), 1);
+    check("GAIN sent again after an engine reset", 32'(engine_setting.gain), 300);
     check_geometry(1279, 719);
 
     $display("control: sensor reset pin");
@@ -706,9 +835,14 @@ module tb_control;
     check("MODEL_VALID cleared by control reset", value & 32'h2, 0);
     wait (!capture_in_reset && !output_in_reset && !engine_in_reset);
 
-    // Wait for the scale sizes, which are worked out before the first capture snapshot
-    repeat (200) @(posedge clk_control);
-    check_geometry(1280, 720);
+    // The sizes are worked out again after the control reset before they are sent
+    write_end = $realtime;
+    expect_capture_size(1280, 720, 1'b1, "the release");
+
+    $display("control: %0d capture cycles sampled, %0d while a size was worked out", capture_samples, size_samples);
+    check("capture_config samples with scale sizes of another size", 32'(capture_mixed), 0);
+    check("capture_config changes without an update pulse", 32'(capture_silent), 0);
+    check("engine_setting changes without an update pulse", 32'(engine_silent), 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -69,14 +69,22 @@ module kb_control_ring
     end else begin
       engine_idle <= load_request;
       engine_report_valid <= engine_setting_update || model_write_valid;
-      engine_report <= {engine_setting, capture_config[95:0]} ^ 128'(model_write);
+      engine_report <= 128'(engine_setting) ^ 128'(model_write);
       luma_report_toggle <= luma_report_toggle ^ engine_setting_update;
-      luma_report <= capture_config[200:133];
+      luma_report <= {36'(model_write), engine_setting};
     end
 
   logic [9:0] capture_data;
   logic capture_lv;
   logic capture_fv;
+  logic [$bits(capture_report_t)-1:0] capture_folded;
+
+  // Fold the scale sizes into the report width, so that every bit is kept
+  always_comb begin
+    capture_folded = $bits(capture_report_t)'(sensor_data);
+    for (int base = 0; base < $bits(capture_config_t); base += $bits(capture_report_t))
+      capture_folded ^= $bits(capture_report_t)'(capture_config >> base);
+  end
 
   always_ff @(posedge clk_capture)
     if (rst_capture) begin
@@ -90,7 +98,7 @@ module kb_control_ring
       capture_lv <= sensor_lv;
       capture_fv <= sensor_fv;
       capture_report_toggle <= capture_report_toggle ^ (capture_config_update || (sensor_fv && !capture_fv));
-      capture_report <= capture_config[32:0] ^ 33'(sensor_data);
+      capture_report <= capture_folded;
     end
 
   always_ff @(posedge clk_output)

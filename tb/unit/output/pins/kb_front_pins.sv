@@ -21,6 +21,7 @@ module kb_front_pins
   pixel_t pixel;
   logic mark_valid;
   frame_mark_t mark;
+  tagged_geometry_t mark_geometry;
   luma_report_t luma_report;
   logic luma_report_toggle;
   logic [11:0] record_address;
@@ -29,7 +30,10 @@ module kb_front_pins
   header_report_t header_report;
   logic header_report_toggle;
 
-  assign capture_config = '{width: 11'd1280, height: 10'd720, fv_filter: 12'd1650};
+  // default size, 1280 x 720, with its scale sizes
+  assign capture_config.width = {11'd78, 11'd111, 11'd158, 11'd224, 11'd318, 11'd451, 11'd639, 11'd905, 11'd1280};
+  assign capture_config.height = {10'd43, 10'd62, 10'd88, 10'd125, 10'd178, 10'd253, 10'd359, 10'd509, 10'd720};
+  assign capture_config.fv_filter = 12'd1650;
 
   kb_front front (
     .clk_capture(sensor_pclk),
@@ -51,6 +55,7 @@ module kb_front_pins
     .pixel(pixel),
     .mark_valid(mark_valid),
     .mark(mark),
+    .mark_geometry(mark_geometry),
     .luma_report(luma_report),
     .luma_report_toggle(luma_report_toggle),
     .rst_capture_output_write(1'b0),
@@ -81,7 +86,7 @@ module kb_front_pins
   logic fold_capture;
 
   always_ff @(posedge osc_25m)
-    fold_engine <= ^{pixel_valid, pixel, mark_valid, mark, luma_report, luma_report_toggle};
+    fold_engine <= ^{pixel_valid, pixel, mark_valid, mark, mark_geometry, luma_report, luma_report_toggle};
 
   always_ff @(posedge sensor_pclk)
     fold_capture <= ^{capture_report, capture_report_toggle, answer_valid, answer_accept,

@@ -142,4 +142,4 @@ The figures below name the commit and the run record they come from.
 32. An engine reset frees both record buffers on the engine side, while the output may still be reading one. The engine writes records only at the end of its next frame, at least *H* lines later, so it cannot reach a buffer the output is still reading; that rests on reasoning, and `reset_embedded` resets the engine with no frame in flight.
 33. `GAP`, `BLACK_LEVEL` and `GAIN` are taken by the output and the engine at their own frame starts, after the capture's, so a write of one of them that lands up to about 0.1 µs after a frame's first `sensor_lv` rise still takes effect in that frame, against the rule that a change takes effect at the next accepted frame start. `tb-setting_write` (CI, listed in `tests/known_misses.tsv`) fails on it: 67 passed, 14 failed, all six cases at -0.1 µs and at the start (`runs/size-write-test.md`). The mend is to take these three with the size at the capture's frame start, as `WIDTH` and `HEIGHT` now are, and send them on with the frame; it changes the layout and was not made in this round. Within a frame the output, the engine and the luma statistics each use one value, and a `GAP` and `GAIN` pair written near a frame start was not tested. `WIDTH` and `HEIGHT` now travel with the frame: the capture takes the scale sizes with the size and sends them to the engine beside the `START` mark, so a frame is captured, scanned and output with one size (`size_write`, 195 passed, 0 failed on 7ea03da, and 133 passed, 35 failed on 5de37d0). A size write takes effect in a frame when it lands at least 2.31 µs before its first `sensor_lv` rise (`make tb-size_lead`, 2.29 to 2.31 µs, one seed, `WIDTH` only), inside the documented 2.5 µs. `FV_FILTER`, documented at 2.5 µs with the size, was not written near a frame start in any test.
 34. The rule for smaller geometries (370 clocks of blanking, `GAP` 12, at most 64 raw detections) rests on eight geometries with one scene each at the 5-evaluation cascade, and on one seed; reduced `GAP` and reduced blanking together, heavier cascades and 64 separate groups were not run (`runs/small-geometry.md`).
-35. The frame controller's wait for a frame's sizes and its 64-cycle limit, after which a `START` is taken unscanned with `ENGINE_ABORT` (`doc/spec/metadata.rst`, Frame sizes), have no unit check and are reached by no top-level scenario, which only takes the normal path. The control, front-end and frame-controller unit benches were adapted to the new ports by the engineer who wrote the change; the lane bench's new reset check was written by another.
+35. The unit checks of the frame sizes path (the frame controller's wait for a frame's sizes and its 64-cycle loss rule, the sizes the front end sends, the control domain's sizes and lead times) were written by an engineer who did not write the change and pass, but only the top-level `size_write` and `size_lead` run the whole path, and no top-level scenario reaches the 64-cycle loss.
