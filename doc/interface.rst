@@ -478,7 +478,9 @@ Write-only locations read 0. A change of ``WIDTH``, ``HEIGHT``, ``GAP``,
 frame start. To take effect for a frame, a write of ``WIDTH``, ``HEIGHT`` or
 ``FV_FILTER`` must end at least 2.5 µs before the frame's first
 ``sensor_lv`` rise, because the scale sizes of a new size are worked out
-before it is sent on. A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` must
+before it is sent on. A write of ``WIDTH`` or ``HEIGHT`` that ends less
+than 2.3 µs after another one waits for the first to be worked out, so it
+needs up to 4.5 µs. A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` must
 end at least 0.3 µs before that rise. A write that ends later takes effect
 at that frame start or at the next one, and each frame is captured, scanned
 and output with one value of each setting. A write of ``GAP``,

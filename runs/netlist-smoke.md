@@ -469,4 +469,7 @@ with three place-and-route seeds and CI beside it:
     compare_lines: 35 netlist lines, 35 RTL lines, 0 lines differ
     tb-netlist: normal3 matches the RTL: 35 pass and fail lines, 6 frames of video
 
-`normal3` gave 34 passed, 0 failed on the RTL and on the netlist.
+    compare_lines: 79 netlist lines, 79 RTL lines, 0 lines differ
+    tb-netlist: deadline matches the RTL: 79 pass and fail lines, 17 frames of video
+
+Both runs gave 34 and 78 passed, 0 failed on the RTL and on the netlist.
