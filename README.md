@@ -91,7 +91,7 @@ The figures below name the commit and the run record they come from.
 | Smaller geometries | Eight geometries from 48x48 to 1280x96 and 64x720 are carried at `GAP` 12 with 370 clocks of line blanking, at the 5-evaluation cascade and with 64 raw detections; they need at most `GAP` 7 at 370 clocks, and at most 109 clocks of blanking at `GAP` 12 | `make tb-small-geometry` (CI) and `make tb-small-margins` on ac36960, `runs/small-geometry.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records, 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 2,018 s | `make tb-full` and `make tb-full60` on 8c97282 (and 6d1414d with seven lanes before), `runs/tb-full-4.md` |
 | Line coverage of the CI scenarios | 95.7% (4,041 of 4,222 RTL lines), above the 90% bar | `make tb-coverage` on 8c97282, `runs/tb-full-4.md` |
-| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282 and b060a8b and 7ea03da, `runs/netlist-smoke.md` |
+| Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282, b060a8b and 7ea03da, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 103.18, 102.35 and 105.65 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/detection-ready-path.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
 | CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 64 checks passed, 1 known miss (`tb-setting_write`, known issue 33), no unexpected failure, exit 0, in 355 s on 7fc33c0 (363 s on f1794ad, 330 s on 668a26d with 63 checks) | `.ci/run` on 7fc33c0, f1794ad and 668a26d |

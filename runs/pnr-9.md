@@ -76,8 +76,9 @@ on seed 3), with wires of 1.3 to 1.7 ns between the lane and the crossbar.
 The frame sizes crossing is judged with the capture-to-engine pair against
 the pair's 10 ns bound (1.86 and 1.85 ns on the routed seeds); its held
 sizes have a bound of 13 ns of their own. `tb-netlist` on this netlist is
-in `runs/netlist-smoke.md`. The routed configuration was not packed into a
-bitstream, because `make bitstream` needs a seed that meets every clock.
+in `runs/netlist-smoke.md`. Seed 1's routed configuration packs with
+`ecppack --compress` (1.8 MB), run by hand because `make bitstream` needs a
+seed that meets every clock; the bitstream was not kept.
 
 `make pnr-seeds` on 7ea03da ended as it must while the engine misses:
 
