@@ -320,8 +320,8 @@ reset values, because the control end of that crossing is reset too.
      - ``LINE_PERIOD`` and ``LINE_COUNT`` read 0, ``CAPTURE_IN_RESET`` is 1
    * - Engine
      - The engine's work and the loader FIFO are dropped. Video passes
-       through. ``frame_config`` reads zero until the control domain resends
-       it
+       through. ``engine_setting`` reads zero until the control domain
+       resends it, and the frame sizes come with the next frame start
      - ``WITHHELD``, ``LATE`` and ``ENGINE_ABORT`` for each frame whose
        handoff never arrives
      - ``RAW_DETECTIONS``, ``EARLY_EVALUATIONS``, ``LATE_EVALUATIONS``, the
