@@ -474,20 +474,19 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
 
 Registers marked "model" are accepted only while ``STATUS.ENGINE_IDLE`` is 1.
 Write-only locations read 0. A change of ``WIDTH``, ``HEIGHT``, ``GAP``,
-``BLACK_LEVEL``, ``GAIN`` or ``FV_FILTER`` takes effect at the next accepted
-frame start. To take effect for a frame, a write of ``WIDTH``, ``HEIGHT`` or
-``FV_FILTER`` must end at least 2.5 µs before the frame's first
-``sensor_lv`` rise, because the scale sizes of a new size are worked out
-before it is sent on. A write of ``WIDTH`` or ``HEIGHT`` that ends less
-than 2.3 µs after another one waits for the first to be worked out, so it
-needs up to 4.5 µs. A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` must
-end at least 0.3 µs before that rise. A write that ends later takes effect
-at that frame start or at the next one, and each frame is captured, scanned
-and output with one value of each setting. A write of ``GAP``,
-``BLACK_LEVEL`` or ``GAIN`` that ends up to 0.1 µs after the rise can still
-take effect in that frame, because the output and the engine take these
-settings at their own frame starts. A value outside its range is clamped to
-the range when it is written.
+``BLACK_LEVEL``, ``GAIN`` or ``FV_FILTER`` takes effect at a frame start,
+and each frame is captured, scanned and output with one value of each
+setting. A write takes effect in a frame when it ends at least 2.5 µs
+(``WIDTH``, ``HEIGHT``, ``FV_FILTER``) or 0.3 µs (``GAP``, ``BLACK_LEVEL``,
+``GAIN``) before the frame's first ``sensor_lv`` rise. It takes effect in
+the next frame when it ends after that rise (``WIDTH``, ``HEIGHT``,
+``FV_FILTER``), more than 0.1 µs after it (``GAP``) or more than 2 µs after
+it (``BLACK_LEVEL``, ``GAIN``). In between it takes effect in either frame.
+The 2 µs bound holds while every frame starts after output line
+*H* + *G* + 5 of the frame before it (Video output timing). A write of
+``WIDTH`` or ``HEIGHT`` that ends less than 2.3 µs after another one waits
+for the first to be worked out, so it needs up to 4.5 µs. A value outside
+its range is clamped to the range when it is written.
 
 ``CONTROL``
 ~~~~~~~~~~~

@@ -255,14 +255,48 @@ Signals to the other areas
 ``load_request``. The engine frame controller takes ``engine_setting`` at
 each frame start, and the frame's scale sizes from the capture side, which
 took them with the frame's size (Frame control and metadata, Frame sizes).
-A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` reaches its domain about
-0.2 µs after the SPI word ends. A write of ``WIDTH`` or ``HEIGHT`` reaches
-the capture domain about 2.3 µs after it (2.29 to 2.31 µs before a frame
-start in ``make tb-size_lead``), because the scale sizes are
-worked out first (11 control cycles to square each side and 12 for each of
-the eight smaller scales), and a write of ``FV_FILTER`` that follows it
-waits as well. A frame that starts in that time uses the previous
-configuration in every domain.
+A write of ``WIDTH`` or ``HEIGHT`` reaches the capture domain about 2.3 µs
+after the SPI word ends (2.29 to 2.31 µs before a frame start in ``make
+tb-size_lead``), because the scale sizes are worked out first (11 control
+cycles to square each side and 12 for each of the eight smaller scales), and
+a write of ``FV_FILTER`` that follows it waits as well. A frame that starts
+in that time uses the previous configuration in every domain. The capture
+takes the sizes and ``FV_FILTER`` one capture clock after the input I/O cell
+samples the frame's first ``sensor_lv`` rise, so a write that ends after the
+rise never reaches that frame.
+
+A write of ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` is first used in its domain
+more than 140 ns after the SPI word ends. That is five control cycles from
+the write toggle to the snapshot's request and three cycles of the receiving
+clock, and each crossing can add up to one cycle. A snapshot of another
+setting that is still in flight adds up to about 0.1 µs. The output takes
+``GAP`` when it takes up the frame, 15 pixel clocks after the I/O cell samples
+the rise, or 16 when the start word crosses one clock later (the passthrough
+delay *D* of 16 or 17). The sample comes at most one clock after the rise,
+so the output takes ``GAP`` at most 0.23 µs after it, and a ``GAP`` write that
+ends more than 0.09 µs after the rise is used from the next frame.
+
+The engine frame controller takes ``BLACK_LEVEL`` and ``GAIN`` with the
+frame's ``START`` mark. The capture writes the mark's second word to the
+engine FIFO 5 capture clocks after the I/O cell samples the rise, and when
+the engine is between frames the controller takes the mark 10 or 11 engine
+cycles later, at most 0.23 µs after the rise. A frame still open in the
+engine holds the mark back by one abort, 65 cycles more. An abort that an
+``END`` mark or a withheld reason starts just before the ``START`` comes
+first, so two aborts hold the mark back by 130 cycles (1.73 µs) in all
+(Frame control and metadata, Frame lifecycle). The mark is then taken at
+most 1.97 µs after the rise, and a write that ends more than 1.83 µs after
+the rise is used from the next frame.
+
+The 1.83 µs holds while each frame starts after output line *H* + *G* + 5 of
+the frame before it (Video input and output, Output frame). The previous
+frame then leaves at least
+(*G* + 5) line periods of blanking, more than 290 engine cycles at the
+smallest ``WIDTH``, in which the engine drains any part of the luma stream
+that the aborts held up. No stream is waiting ahead of the ``START`` mark
+when it arrives. A frame that starts during lines 2 to *H* of a short
+frame's output can find the stream still held up by that frame's own
+aborts, and its mark can be taken later.
 
 The frame report is a one-cycle valid pulse. The other three reports are
 held in a register, and their toggle flips in the cycle that the register
