@@ -154,6 +154,18 @@ struct Bench {
   Sizes presented = sizes_of(1280, 720);
   int start_wait = 0;
 
+  // START waits over the whole bench
+  static constexpr int START_WAIT_LIMIT = 131;
+  std::string label;
+  bool start_offered = false;
+  uint32_t offered_frame = 0;
+  uint64_t offered_cycle = 0;
+  int start_takes = 0;
+  int start_failures = 0;
+  int longest_wait = -1;
+  uint32_t longest_frame = 0;
+  std::string longest_label;
+
   void tick() {
     // model the units, the grouping unit and the handoff
     top.group_idle = 1;
@@ -199,11 +211,46 @@ struct Bench {
     }
     if (top.report_valid) reports++;
 
+    // time each START from its first offer to its take
+    bool start_mark = top.mark_valid && (top.mark >> 33) == 0;
+    uint32_t mark_frame = static_cast<uint32_t>(top.mark >> 1);
+    if (top.rst) {
+      start_offered = false;
+    } else if (start_mark) {
+      if (!start_offered || mark_frame != offered_frame) {
+        start_offered = true;
+        offered_frame = mark_frame;
+        offered_cycle = cycle;
+      }
+      if (top.luma_ready) start_taken(static_cast<int>(cycle - offered_cycle));
+    } else if (start_offered) {
+      std::printf("FAIL cycle %lu: START of frame %u withdrawn before it was taken\n", cycle, offered_frame);
+      start_failures++;
+      violations++;
+      start_offered = false;
+    }
+
     top.clk = 0;
     top.eval();
     top.clk = 1;
     top.eval();
     cycle++;
+  }
+
+  void start_taken(int wait) {
+    start_offered = false;
+    start_takes++;
+    if (wait > longest_wait) {
+      longest_wait = wait;
+      longest_frame = offered_frame;
+      longest_label = label;
+    }
+    if (wait > START_WAIT_LIMIT) {
+      std::printf("FAIL cycle %lu: START of frame %u (%s) taken after %d cycles, limit %d\n", cycle,
+                  offered_frame, label.c_str(), wait, START_WAIT_LIMIT);
+      start_failures++;
+      violations++;
+    }
   }
 
   void idle(int cycles) {
@@ -229,8 +276,17 @@ struct Bench {
     return true;
   }
 
+  // config_in with scan_enable set
+  static uint32_t setting(uint32_t black_level, uint32_t gain) {
+    return ((black_level & 0x3FF) << 13) | ((gain & 0xFFF) << 1) | 1;
+  }
+
   // Send a START with the sizes of its frame number after a delay. Until then
-  // the sizes of the previous frame are shown.
+  // the sizes of the previous frame are shown. With sweep_settings, BLACK_LEVEL
+  // and GAIN change in every cycle of the wait and again after the take.
+  bool sweep_settings = false;
+  uint32_t taken_setting = 0;
+
   void send_start(uint32_t number, int sizes_delay) {
     Sizes sizes = sizes_of(64 + 8 * (number % 100), 48 + 4 * (number % 150));
     present_sizes(number - 1, sizes_of(1280, 720));
@@ -240,6 +296,7 @@ struct Bench {
     start_wait = 0;
     while (true) {
       if (start_wait == sizes_delay && sizes_delay > 0) present_sizes(number, sizes);
+      if (sweep_settings) top.config_in = setting(5 + 3 * start_wait, 0x100 + start_wait);
       top.eval();
       bool ready = top.luma_ready;
       tick();
@@ -252,7 +309,11 @@ struct Bench {
     }
     top.mark_valid = 0;
     presented = sizes;
+    taken_setting = top.config_in;
+    if (sweep_settings) top.config_in = setting(0x155, 0x0AA);
   }
+
+  int mark_wait = 0;
 
   void send_mark(int kind, bool malformed, uint32_t number = 0) {
     top.mark_valid = 1;
@@ -270,6 +331,7 @@ struct Bench {
       }
     }
     top.mark_valid = 0;
+    mark_wait = waited;
   }
 
   void reset() {
@@ -300,6 +362,7 @@ struct Bench {
     top.load_request = frame.load_request;
     uint32_t number = frame_number++;
 
+    label = frame.name;
     send_start(number, frame.sizes_delay);
     bool scanned = frame.scan && !frame.load_request && frame.sizes_delay != SIZES_LOST;
     int waited = start_wait;
@@ -403,6 +466,50 @@ struct Bench {
       passed++;
     else
       failed++;
+  }
+
+  static std::string counted(int count, const std::string &noun) {
+    return std::to_string(count) + " " + noun + (count == 1 ? "" : "s");
+  }
+
+  // Directed START waits. Each case starts with the engine between frames
+  // and ends with the new frame handed off.
+  void begin_scanned_frame() {
+    label = "frame ahead of a timed START";
+    top.config_in = 1;
+    send_start(frame_number++, 0);
+    done_delay = -1;
+    idle(100);
+  }
+
+  void timed_start(const std::string &name, int least, int most, int expected_aborts) {
+    int aborts_before = aborts, commits_before = commits;
+    uint32_t number = frame_number++;
+    label = name;
+    sweep_settings = true;
+    send_start(number, 0);
+    sweep_settings = false;
+    int waited = start_wait;
+    idle(5);
+    bool settings_held = get_bits(top.frame_config, 1, 12) == ((taken_setting >> 1) & 0xFFF) &&
+                         get_bits(top.frame_config, 13, 10) == ((taken_setting >> 13) & 0x3FF);
+    int start_aborts = aborts - aborts_before;
+
+    std::printf("frame: %s, START waited %s behind %s\n", name.c_str(), counted(waited, "cycle").c_str(),
+                counted(start_aborts, "abort").c_str());
+    if (least == most)
+      expect(waited == least, name + ", START taken " + counted(least, "cycle") + " after its offer");
+    else
+      expect(waited >= least && waited <= most, name + ", START taken within " + counted(most, "cycle") + " of its offer");
+    expect(start_aborts == expected_aborts, name + ", " + counted(expected_aborts, "abort") + " ahead of the START");
+    expect(settings_held, name + ", frame_config holds BLACK_LEVEL and GAIN of the take cycle");
+
+    // finish the new frame
+    done_delay = 30;
+    send_mark(1, false);
+    idle(200);
+    expect(commits - commits_before == 1 && last_frame == number && last_flags == 0,
+           name + ", new frame handed off clean");
   }
 };
 
@@ -524,6 +631,7 @@ int main(int argc, char **argv) {
 
   // model load: idle only after the scanned frame is handed off
   std::printf("frame: model load\n");
+  bench.label = "model load, scanned frame";
   bench.send_start(bench.frame_number++, 0);
   bench.done_delay = -1;
   bench.idle(30);
@@ -545,6 +653,7 @@ int main(int argc, char **argv) {
 
   // reset in the middle of a frame
   std::printf("frame: reset\n");
+  bench.label = "frame cut by a reset";
   bench.send_start(bench.frame_number++, 0);
   bench.idle(10);
   int commits_at_reset = bench.commits;
@@ -561,6 +670,53 @@ int main(int argc, char **argv) {
   bench.idle(50);
   bench.expect(bench.commits == commits_at_reset, "stray end after reset hands nothing off");
   bench.run({"frame after reset"});
+
+  // START waits behind one abort, two aborts, or none
+  std::printf("frame: START waits\n");
+  const int TWO_ABORTS = 131, ONE_ABORT = 66, NO_ABORT = 1;
+
+  // behind an abort that the END starts
+  bench.begin_scanned_frame();
+  bench.done_delay = 30;
+  bench.send_mark(1, true);
+  bench.timed_start("START behind a malformed END", TWO_ABORTS, TWO_ABORTS, 2);
+
+  // behind an END that waited out an overrun abort
+  bench.begin_scanned_frame();
+  bench.done_delay = 30;
+  bench.top.strip_overrun = 1 << 4;
+  bench.tick();
+  bench.top.strip_overrun = 0;
+  bench.send_mark(1, false);
+  std::printf("frame: END waited %d cycles behind the overrun abort\n", bench.mark_wait);
+  bench.timed_start("START behind an END held by an overrun abort", NO_ABORT, Bench::START_WAIT_LIMIT, 1);
+
+  // behind an abort that a withheld reason starts
+  bench.begin_scanned_frame();
+  bench.done_delay = 30;
+  bench.top.strip_overrun = 1;
+  bench.send_mark(1, false);
+  bench.top.strip_overrun = 0;
+  bench.timed_start("START behind an END taken with an overrun", TWO_ABORTS, TWO_ABORTS, 2);
+
+  bench.begin_scanned_frame();
+  bench.top.detection_limit = 1;
+  bench.tick();
+  bench.top.detection_limit = 0;
+  bench.timed_start("START right after the 257th detection", TWO_ABORTS, TWO_ABORTS, 2);
+
+  // behind a frame still open
+  bench.begin_scanned_frame();
+  bench.timed_start("START while a scanned frame runs", ONE_ABORT, ONE_ABORT, 1);
+
+  // between frames, units done
+  bench.timed_start("START between frames", NO_ABORT, NO_ABORT, 0);
+
+  // every START of the bench against the limit
+  std::printf("frame: %d STARTs taken, longest wait %d cycles (frame %u, %s)\n", bench.start_takes,
+              bench.longest_wait, bench.longest_frame, bench.longest_label.c_str());
+  bench.expect(bench.start_takes > 0 && bench.start_failures == 0 && !bench.start_offered,
+               "every START taken within " + std::to_string(Bench::START_WAIT_LIMIT) + " cycles of its offer");
 
   std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
   return bench.failed == 0 ? 0 : 1;
