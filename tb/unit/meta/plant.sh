@@ -50,6 +50,10 @@ plant frame_tag frame kb_engine_frame rtl/engine/kb_engine_frame.sv \
 plant frame_wait frame kb_engine_frame rtl/engine/kb_engine_frame.sv \
   "parameter int GEOMETRY_WAIT = 64" "parameter int GEOMETRY_WAIT = 32" "$root/rtl/pkg/kb_pkg.sv"
 
+# an abort one cycle longer, which holds a START past 131 cycles
+plant frame_abort frame kb_engine_frame rtl/engine/kb_engine_frame.sv \
+  "parameter int ABORT_CYCLES = 64" "parameter int ABORT_CYCLES = 65" "$root/rtl/pkg/kb_pkg.sv"
+
 if [ "$status" -ne 0 ]; then
   echo "plant: failed"
   exit 1
