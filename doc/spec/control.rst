@@ -278,14 +278,18 @@ ends more than 0.09 µs after the rise is used from the next frame.
 
 The engine frame controller takes ``BLACK_LEVEL`` and ``GAIN`` with the
 frame's ``START`` mark. The capture writes the mark's second word to the
-engine FIFO 5 capture clocks after the I/O cell samples the rise, and when
-the engine is between frames the controller takes the mark 10 or 11 engine
-cycles later, at most 0.23 µs after the rise. A frame still open in the
-engine holds the mark back by one abort, 65 cycles more. An abort that an
+engine FIFO 5 capture clocks after the I/O cell samples the rise. When the
+engine has handed off and reported the frame before, the controller takes
+the mark 10 or 11 engine cycles later, at most 0.23 µs after the rise. A
+mark that arrives while the report is summed waits up to 7 cycles more, and
+a frame still open in the engine holds the mark back by one abort, 65 cycles
+more. An abort that an
 ``END`` mark or a withheld reason starts just before the ``START`` comes
 first, so two aborts hold the mark back by 130 cycles (1.73 µs) in all
-(Frame control and metadata, Frame lifecycle). The mark is then taken at
-most 1.97 µs after the rise, and a write that ends more than 1.83 µs after
+(Frame control and metadata, Frame lifecycle). The frame controller's unit
+bench measures these holds as 1, 66 and 131 cycles from the mark's arrival
+to its take, and no mark in that bench waits longer than 131 cycles. The
+mark is then taken at most 1.97 µs after the rise, and a write that ends more than 1.83 µs after
 the rise is used from the next frame.
 
 The 1.83 µs holds while each frame starts after output line *H* + *G* + 5 of

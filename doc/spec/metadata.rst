@@ -50,7 +50,8 @@ then be idle and must ignore its inputs until the next ``frame_start``.
      - Grouping finishes, records handed off
      - none
    * - Frame started with ``scan_enable`` low
-     - No abort. Handed off as soon as its ``END`` or ``ABORT`` mark is taken
+     - No abort of its own. Handed off as soon as its ``END`` or ``ABORT``
+       mark is taken, unless the next ``START`` comes first (below)
      - ``WITHHELD``, ``NO_MODEL``, and ``MALFORMED`` when its mark has
        ``malformed`` set
    * - Pulse on any bit of ``strip_overrun``
@@ -83,12 +84,13 @@ then be idle and must ignore its inputs until the next ``frame_start``.
      - none (the output marks it)
 
 Flags add up. A frame that overruns and then ends malformed is handed off
-with ``WITHHELD``, ``OVERRUN`` and ``MALFORMED``. A frame is aborted at most
-once.
+with ``WITHHELD``, ``OVERRUN`` and ``MALFORMED``. A frame takes at most one
+abort for its reasons, and one more when the next ``START`` comes before its
+handoff.
 
 The rows on ``strip_overrun``, ``detection_limit`` and the ``ABORT`` mark with
 ``malformed`` clear apply to scanned frames only. A frame started with
-``scan_enable`` low is never aborted and takes none of ``OVERRUN``,
+``scan_enable`` low takes no abort of its own and none of ``OVERRUN``,
 ``DETECTION_LIMIT`` or ``ENGINE_ABORT``, because the scalers and strips keep
 their timing through it with no reader, so a strip may overrun without harm.
 It carries ``MALFORMED`` when its input was malformed, because that flag
@@ -145,7 +147,7 @@ count of the grouping unit (saturating at 65,535) and the sums of the
 ``early_count`` and ``late_count`` inputs. A frame that is never handed off
 gives no report. The controller adds the counters one per cycle after the
 commit, and ``report_valid`` comes *E* + *L* + 2 cycles after the commit
-cycle, where *E* = 2 and *L* = 7 are the numbers of early and late counters.
+cycle, where *E* = 2 and *L* = 4 are the numbers of early and late counters.
 ``luma_ready`` is low meanwhile, so no ``frame_start`` can intervene. Every
 unit must therefore hold its per-frame counters from its ``frame_done`` (or
 from ``frame_abort``) until the next ``frame_start``, and clear them at
