@@ -1503,9 +1503,11 @@ void small_margins(Env& env) {
 
 // Register writes around a frame start
 
-// Documented write leads
+// Documented write leads, and the latest landings after a frame start that may still take effect in it
 constexpr long long kSizeLeadNs = 2500;
 constexpr long long kSettingLeadNs = 300;
+constexpr long long kGapLateNs = 100;
+constexpr long long kLumaLateNs = 2000;
 
 // Never place a size word between 2.2 and 2.5 us ahead of a frame start. The design needs about 2.3 us,
 // so such a word could take effect in either frame.
@@ -1550,11 +1552,11 @@ const char* register_name(uint16_t address) {
 
 bool size_register(uint16_t address) { return address == kWidth || address == kHeight || address == kFvFilter; }
 
-// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us and
-// --skew setting expects none.
+// Lead that a word needs to take effect in the frame it lands before. --skew size expects 0.9 us, and
+// --skew setting a lead of -2.2 us, which lets a word up to 2.2 us after the start apply to that frame.
 long long lead_needed(const Env& env, uint16_t address) {
   if (size_register(address)) return env.options.skew == "size" ? 900 : kSizeLeadNs;
-  return env.options.skew == "setting" ? 0 : kSettingLeadNs;
+  return env.options.skew == "setting" ? -2200 : kSettingLeadNs;
 }
 
 kb::Config config_of(const Env& env, const Setting& setting) {
@@ -1586,7 +1588,26 @@ struct TimedCase {
   int anchor = 0;
   int effect = 0;
   bool judged = false;
+
+  // Anchor frame that may take either value
+  bool open = false;
+  Setting opened;
+  bool took_new = false;
+  std::string probe;
 };
+
+enum Effect { kTakes, kEither, kNext };
+
+const char* effect_name(Effect effect) { return effect == kTakes ? "takes" : effect == kEither ? "either" : "next"; }
+
+// Frame that a word takes effect in. A size word short of its lead is due in the next frame, because
+// size_write places none in the band where the design's own lead lies.
+Effect effect_of(const Env& env, const TimedWord& word) {
+  if (-word.offset >= lead_needed(env, word.address) * (long long)kNs) return kTakes;
+  long long late_ns = word.address == kGap ? kGapLateNs : kLumaLateNs;
+  if (size_register(word.address) || word.offset > late_ns * (long long)kNs) return kNext;
+  return kEither;
+}
 
 kb::Frame top_left(const kb::Frame& scene, int width, int height) {
   kb::Frame frame;
@@ -1634,22 +1655,35 @@ void timed_bench(Env& env, const Setting& first, const kb::Cascade& cascade) {
   env.load(cascade, "three-stage dot cascade");
 }
 
-// Give each case its frames. A case may start in the frame the case before took effect in, when none of
-// its words takes effect there and the writes before were a frame earlier.
+// Give each case its frames. A case may start in the frame the case before took effect in, when all of
+// its words are due in the next frame and the writes before were a frame earlier. A case with an open
+// word gets an anchor frame of its own, which the plan holds at the old value.
 std::vector<Setting> plan_cases(const Env& env, const Setting& start, std::vector<TimedCase>& cases) {
   std::vector<Setting> plan = {start, start};
   int previous_anchor = 1;
   int previous_effect = 1;
-  auto takes = [&](const TimedWord& word) { return -word.offset >= lead_needed(env, word.address) * (long long)kNs; };
   for (TimedCase& test : cases) {
-    bool any = std::any_of(test.words.begin(), test.words.end(), takes);
-    test.anchor = previous_anchor < previous_effect && !any ? previous_effect : previous_effect + 1;
+    int taking = 0;
+    int open = 0;
+    for (const TimedWord& word : test.words) {
+      taking += effect_of(env, word) == kTakes;
+      open += effect_of(env, word) == kEither;
+    }
+    if (open > 1) throw Abort(format("%s leaves %d words open, a probe can judge only one", test.change.c_str(), open));
+    test.open = open == 1;
+    test.anchor = previous_anchor < previous_effect && !taking && !open ? previous_effect : previous_effect + 1;
     test.effect = test.anchor;
-    for (const TimedWord& word : test.words) test.effect = std::max(test.effect, test.anchor + (takes(word) ? 0 : 1));
+    for (const TimedWord& word : test.words)
+      test.effect = std::max(test.effect, test.anchor + (effect_of(env, word) == kTakes ? 0 : 1));
     plan.resize(size_t(test.effect) + 1, plan.back());
     for (const TimedWord& word : test.words)
-      for (size_t f = size_t(test.anchor + (takes(word) ? 0 : 1)); f < plan.size(); ++f)
+      for (size_t f = size_t(test.anchor + (effect_of(env, word) == kTakes ? 0 : 1)); f < plan.size(); ++f)
         field(plan[f], word.address) = int(word.value);
+
+    // Anchor frame with the open word applied
+    test.opened = plan[size_t(test.anchor)];
+    for (const TimedWord& word : test.words)
+      if (effect_of(env, word) == kEither) field(test.opened, word.address) = int(word.value);
     previous_anchor = test.anchor;
     previous_effect = test.effect;
   }
@@ -1681,8 +1715,70 @@ std::map<Setting, kb::FrameResult> plan_results(const std::string& name, const k
   return results;
 }
 
+// Judge frame `serial` at `setting` in a forked copy of the simulation and report whether it comes out
+// exact. The copy plays `frame` first unless it is null, for a frame that is already queued.
+bool probe_frame(Env& env, int serial, uint64_t start, const Setting& setting, const kb::FrameResult& model,
+                 const kb::Frame* frame, std::string& seen) {
+  int channel[2];
+  if (pipe(channel) != 0) throw Abort("cannot open a pipe to the probe");
+  fflush(stdout);
+  pid_t child = fork();
+  if (child < 0) throw Abort("cannot fork the probe");
+  if (child == 0) {
+    close(channel[0]);
+    int quiet = open("/dev/null", O_WRONLY);
+    if (quiet >= 0) dup2(quiet, STDOUT_FILENO);
+    std::string verdict;
+    try {
+      env.board.set_config(start, config_of(env, setting));
+      if (frame) env.play(*frame);
+      Time timeout = 3 * env.frame_time() + 2 * kMs;
+      bool done = env.bench.run_until(
+          [&] { return outcome_of(env, serial) && env.board.register_reads_pending == 0; }, timeout);
+      const Outcome* outcome = outcome_of(env, serial);
+      std::string prefix = format("frame %d ", serial);
+      std::string first;
+      int failed = 0;
+      for (const std::string& failure : env.results.failures())
+        if (failure.compare(0, prefix.size(), prefix) == 0 && !failed++) first = failure;
+      if (!done || !outcome) {
+        verdict = "0 " + (first.empty() ? std::string("no output frame") : first);
+      } else {
+        bool exact = !outcome->flags && outcome->matched_model && size_t(outcome->records) == model.records.size() &&
+                     !failed;
+        verdict = format("%d flags %s, %d records, %d failed checks%s", exact, describe_flags(outcome->flags).c_str(),
+                         outcome->records, failed, failed ? (", first " + first).c_str() : "");
+      }
+    } catch (const std::exception& error) {
+      verdict = std::string("0 probe stopped: ") + error.what();
+    }
+    ssize_t written = write(channel[1], verdict.data(), verdict.size());
+    _exit(written == ssize_t(verdict.size()) ? 0 : 1);
+  }
+
+  close(channel[1]);
+  std::string text;
+  char buffer[256];
+  for (ssize_t got; (got = read(channel[0], buffer, sizeof buffer)) > 0;) text.append(buffer, size_t(got));
+  close(channel[0]);
+  int status = 0;
+  waitpid(child, &status, 0);
+  if (!WIFEXITED(status) || WEXITSTATUS(status) != 0 || text.size() < 2)
+    throw Abort(format("the probe of frame %d ended without a verdict", serial));
+  seen = text.substr(2);
+  return text[0] == '1';
+}
+
+// Play the next frame at `setting` in a forked copy. The run then sends the frame at the width that the
+// design took, so no frame is malformed on purpose.
+bool probe_frame(Env& env, const kb::Frame& scene, const Setting& setting, const kb::FrameResult& model,
+                 std::string& seen) {
+  kb::Frame frame = top_left(scene, setting.width, setting.height);
+  return probe_frame(env, env.next_serial(), next_start(env), setting, model, &frame, seen);
+}
+
 // Place every case's words and judge its frames
-void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const std::vector<Setting>& plan,
+void run_cases(Env& env, const std::string& name, const kb::Frame& scene, std::vector<Setting> plan,
                const std::map<Setting, kb::FrameResult>& results, std::vector<TimedCase>& cases,
                const std::vector<int>& points) {
   // Queue every frame
@@ -1705,6 +1801,7 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
     return text;
   };
   auto frame_name = [&](int index) { return format("frame %d (%s)", first_serial + index, frame_setting(index).c_str()); };
+  auto taken = [](const TimedCase& test) { return test.took_new ? "new" : "old"; };
 
   // Judge a case once its registers are read
   auto judge = [&](TimedCase& test) {
@@ -1747,6 +1844,7 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
       for (const std::string& failure : env.results.failures()) failed += failure.compare(0, prefix.size(), prefix) == 0;
       if (failed) check.error(format("%s failed %d of its own checks", frame_name(f).c_str(), failed));
       frames += (frames.empty() ? "" : " then ") + frame_setting(f);
+      if (test.open && f == test.anchor) frames += format(" (%s value)", taken(test));
     }
     check.note(format("%s; frames %d to %d: %s", landings.c_str(), first_serial + test.anchor,
                       first_serial + test.effect, frames.c_str()));
@@ -1759,9 +1857,18 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
     }
   };
 
+  // Register the settings of frames up to `last` in order of their starts. The scoreboard takes the last
+  // entry that starts at or before a frame, so an entry pushed behind a later one would leak into the
+  // frames after it.
+  int registered = 0;
+  auto register_through = [&](int last) {
+    for (int f = registered + 1; f <= last; ++f)
+      if (plan[size_t(f)] != plan[size_t(f) - 1]) env.board.set_config(starts[size_t(f)], config_of(env, plan[size_t(f)]));
+    registered = std::max(registered, last);
+  };
+
   Time lead = env.spi.setup + 2 * 55 * env.spi.half_period;
   Time timeout = 3 * env.frame_time() + 2 * kMs;
-  int registered = 0;
   for (size_t k = 0; k < cases.size(); ++k) {
     TimedCase& test = cases[k];
     uint64_t start = starts[size_t(test.anchor)];
@@ -1774,11 +1881,13 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
     judge_ready();
     if (!env.spi.idle())
       throw Abort(format("the register bus was busy when the writes before %s were due", frame_name(test.anchor).c_str()));
-    for (int f = std::max(test.anchor, registered + 1); f <= test.effect; ++f)
-      if (plan[size_t(f)] != plan[size_t(f) - 1]) env.board.set_config(starts[size_t(f)], config_of(env, plan[size_t(f)]));
-    registered = test.effect;
-    log("%s: case %zu of %zu, %s, last bit due %+.2f us from the start of %s", name.c_str(), k + 1, cases.size(),
-        test.change.c_str(), test.point_ns / 1e3, frame_name(test.anchor).c_str());
+    register_through(test.open ? test.anchor - 1 : test.effect);
+    std::string effects;
+    for (const TimedWord& word : test.words)
+      effects += format("%s%s %s", effects.empty() ? "" : ", ", register_name(word.address),
+                        effect_name(effect_of(env, word)));
+    log("%s: case %zu of %zu, %s, last bit due %+.2f us from the start of %s, %s", name.c_str(), k + 1,
+        cases.size(), test.change.c_str(), test.point_ns / 1e3, frame_name(test.anchor).c_str(), effects.c_str());
 
     Time zero = edge_time(env, start);
     std::vector<SpiHandle> transfers;
@@ -1792,6 +1901,18 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
     }
     env.wait(transfers.back());
     for (size_t w = 0; w < transfers.size(); ++w) test.words[w].landed = env.irq.word_time(*transfers[w], 0);
+    if (!test.open) continue;
+
+    // Play the open frame at the new value in a forked copy, then register the value that came out exact.
+    // The frame is still judged strictly, so one that mixes the values or matches neither fails.
+    int serial = first_serial + test.anchor;
+    if (input_of(env, serial) && input_of(env, serial)->ended)
+      throw Abort(format("%s ended before its open word landed", frame_name(test.anchor).c_str()));
+    test.took_new = probe_frame(env, serial, start, test.opened, results.at(test.opened), nullptr, test.probe);
+    if (test.took_new) plan[size_t(test.anchor)] = test.opened;
+    register_through(test.effect);
+    log("%s: %s left open, %s registered with the %s value; probe at the new value gave %s", name.c_str(),
+        test.change.c_str(), frame_name(test.anchor).c_str(), taken(test), test.probe.c_str());
   }
 
   // Judge the rest after the last header
@@ -1805,6 +1926,7 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
   // Summary by landing point
   for (int point : points) {
     std::string failing;
+    std::string open;
     int count = 0;
     for (const TimedCase& test : cases) {
       if (test.point_ns != point) continue;
@@ -1812,9 +1934,10 @@ void run_cases(Env& env, const std::string& name, const kb::Frame& scene, const 
       std::string group = format("%s %s at %+.1f us: ", name.c_str(), test.change.c_str(), point / 1e3);
       for (const std::string& failure : env.results.failures())
         if (failure.compare(0, group.size(), group) == 0) failing += (failing.empty() ? "" : ", ") + test.change;
+      if (test.open) open += format("%s%s %s", open.empty() ? "" : ", ", test.change.c_str(), taken(test));
     }
-    log("%s: %+.1f us: %d cases, %s", name.c_str(), point / 1e3, count,
-        failing.empty() ? "all exact" : ("failed " + failing).c_str());
+    log("%s: %+.1f us: %d cases, %s%s", name.c_str(), point / 1e3, count,
+        failing.empty() ? "all exact" : ("failed " + failing).c_str(), open.empty() ? "" : ("; either " + open).c_str());
   }
 }
 
@@ -1880,9 +2003,9 @@ void size_write(Env& env) {
   run_cases(env, "size_write", scene, plan, results, cases, points);
 }
 
-// Gap and luma writes from 0.4 us before a frame start to 0.3 us after it
+// Gap and luma writes from 0.4 us before a frame start to 2.2 us after it
 void setting_write(Env& env) {
-  const std::vector<int> points = {-400, -100, 0, 300};
+  const std::vector<int> points = {-400, -100, 0, 300, 1000, 2200};
   const std::vector<std::pair<uint16_t, std::pair<int, int>>> registers = {
       {kGap, {20, 14}}, {kBlackLevel, {0, 24}}, {kGain, {256, 320}}};
   kb::Frame scene = size_scene();
@@ -1906,8 +2029,11 @@ void setting_write(Env& env) {
     }
   std::vector<Setting> plan = plan_cases(env, start, cases);
 
-  // Check that each luma setting has statistics of its own
-  std::map<Setting, kb::FrameResult> results = plan_results("setting_write", scene, cascade, plan);
+  // Check that each luma setting, open frames at both values included, has statistics of its own
+  std::vector<Setting> settings = plan;
+  for (const TimedCase& test : cases)
+    if (test.open) settings.push_back(test.opened);
+  std::map<Setting, kb::FrameResult> results = plan_results("setting_write", scene, cascade, settings);
   for (auto a = results.begin(); a != results.end(); ++a)
     for (auto b = std::next(a); b != results.end(); ++b)
       if ((a->first.black_level != b->first.black_level || a->first.gain != b->first.gain) &&
@@ -1917,62 +2043,6 @@ void setting_write(Env& env) {
 
   timed_bench(env, start, cascade);
   run_cases(env, "setting_write", scene, plan, results, cases, points);
-}
-
-// Play the next frame at `setting` in a forked copy of the simulation and report whether it comes out
-// exact. The run then sends the frame at the width that the design took, so no frame is malformed on purpose.
-bool probe_frame(Env& env, const kb::Frame& scene, const Setting& setting, const kb::FrameResult& model,
-                 std::string& seen) {
-  int serial = env.next_serial();
-  uint64_t start = next_start(env);
-  int channel[2];
-  if (pipe(channel) != 0) throw Abort("cannot open a pipe to the probe");
-  fflush(stdout);
-  pid_t child = fork();
-  if (child < 0) throw Abort("cannot fork the probe");
-  if (child == 0) {
-    close(channel[0]);
-    int quiet = open("/dev/null", O_WRONLY);
-    if (quiet >= 0) dup2(quiet, STDOUT_FILENO);
-    std::string verdict;
-    try {
-      env.board.set_config(start, config_of(env, setting));
-      env.play(top_left(scene, setting.width, setting.height));
-      Time timeout = 3 * env.frame_time() + 2 * kMs;
-      bool done = env.bench.run_until(
-          [&] { return outcome_of(env, serial) && env.board.register_reads_pending == 0; }, timeout);
-      const Outcome* outcome = outcome_of(env, serial);
-      std::string prefix = format("frame %d ", serial);
-      std::string first;
-      int failed = 0;
-      for (const std::string& failure : env.results.failures())
-        if (failure.compare(0, prefix.size(), prefix) == 0 && !failed++) first = failure;
-      if (!done || !outcome) {
-        verdict = "0 " + (first.empty() ? std::string("no output frame") : first);
-      } else {
-        bool exact = !outcome->flags && outcome->matched_model && size_t(outcome->records) == model.records.size() &&
-                     !failed;
-        verdict = format("%d flags %s, %d records, %d failed checks", exact, describe_flags(outcome->flags).c_str(),
-                         outcome->records, failed);
-      }
-    } catch (const std::exception& error) {
-      verdict = std::string("0 probe stopped: ") + error.what();
-    }
-    ssize_t written = write(channel[1], verdict.data(), verdict.size());
-    _exit(written == ssize_t(verdict.size()) ? 0 : 1);
-  }
-
-  close(channel[1]);
-  std::string text;
-  char buffer[256];
-  for (ssize_t got; (got = read(channel[0], buffer, sizeof buffer)) > 0;) text.append(buffer, size_t(got));
-  close(channel[0]);
-  int status = 0;
-  waitpid(child, &status, 0);
-  if (!WIFEXITED(status) || WEXITSTATUS(status) != 0 || text.size() < 2)
-    throw Abort(format("the probe of frame %d ended without a verdict", serial));
-  seen = text.substr(2);
-  return text[0] == '1';
 }
 
 // WIDTH write lead by bisection, 96 to 128 and back
@@ -2182,7 +2252,8 @@ const std::vector<Scenario>& scenarios() {
       {"portrait", "portrait sizes whose narrow scale has no windows, at the standard line timing", portrait},
       {"reset_embedded", "engine reset during the embedded lines of a frame in each record buffer", reset_embedded},
       {"size_write", "WIDTH and HEIGHT written from 3 us before a frame start to 1 us after it", size_write},
-      {"setting_write", "GAP, BLACK_LEVEL and GAIN written from 0.4 us before a frame start to 0.3 us after it",
+      {"setting_write",
+       "GAP, BLACK_LEVEL and GAIN written from 0.4 us before a frame start to 2.2 us after it, open landings probed",
        setting_write},
       {"size_lead", "latest WIDTH write before a frame start that still takes effect in it, by bisection", size_lead},
       {"overrun", "strip overrun from a cascade too heavy to carry, OVERRUN and WRITE_REFUSED interrupts", overrun},
