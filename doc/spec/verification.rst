@@ -421,14 +421,22 @@ Scenarios
      - The 128 x 64 crop of ``size_write`` at the same timing. ``GAP`` (20
        and 14), ``BLACK_LEVEL`` (0 and 24) or ``GAIN`` (256 and 320) is
        written alone so that the word lands 0.4 and 0.1 µs before a frame's
-       first ``sensor_lv`` rise, at it, and 0.3 µs after it (12 cases, 15
-       frames). A word 0.3 µs or more ahead applies to that frame and a later
-       one to the next
-     - The model must give each luma setting a luma sum of its own, or the
-       scenario stops. Each word lands as in ``size_write``, and the frames
-       of each case are exact, with flags 0, the model's records, line
-       *H* + *G* + 1 at the frame's own ``GAP`` and the luma registers of its
-       own ``BLACK_LEVEL`` and ``GAIN``
+       first ``sensor_lv`` rise, at it, and 0.3, 1.0 and 2.2 µs after it
+       (18 cases, 30 frames). A word 0.3 µs or more ahead applies to that
+       frame, and one more than 0.1 µs (``GAP``) or 2 µs (``BLACK_LEVEL`` and
+       ``GAIN``) after the rise applies to the next. A word in between may
+       apply to either frame, so the frame it lands near is left open and
+       belongs to that case alone. The open frame is first played with the
+       new value in a forked copy of the simulation and is then judged at
+       the value that came out exact
+     - The model must give each luma setting, both values of every open
+       frame included, a luma sum of its own, or the scenario stops. Each
+       word lands as in ``size_write``, and the frames of each case are
+       exact, with flags 0, the model's records, line *H* + *G* + 1 at the
+       frame's own ``GAP`` and the luma registers of its own ``BLACK_LEVEL``
+       and ``GAIN``. An open frame that mixes the two values or matches
+       neither therefore fails. The log gives, for each landing point, the
+       value that each open frame took
    * - ``size_lead`` (outside CI)
      - The 96 x 56 and 128 x 56 crops of ``size_write`` at the same timing.
        ``WIDTH`` is written 96 to 128 and back in turn, one trial frame each,
@@ -511,12 +519,13 @@ frames that the model withholds with ``DETECTION_LIMIT`` to be reported.
 vertical blanking, so that the next frame starts before the records have
 left, and ends the scenario after that check. ``--skew size`` lets a size
 word 0.9 µs ahead apply to its frame in ``size_write``, ``--skew setting``
-lets a ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` word placed up to the start apply
-to that frame in ``setting_write``, and ``--skew lead`` judges the lead of
-``size_lead`` against 2.0 µs. Each must make its check fail, which shows that
-the check can fail. ``--skew setting`` fails against the stand-in design but
-passes on the RTL of f477a1c, which takes those words until shortly after the
-start (``runs/size-write-test.md``).
+lets every ``GAP``, ``BLACK_LEVEL`` or ``GAIN`` word that lands up to 2.2 µs
+after the start apply to that frame in ``setting_write``, and ``--skew lead``
+judges the lead of ``size_lead`` against 2.0 µs. Each must make its check
+fail, which shows that the check can fail. On the RTL of 1783007,
+``--skew setting`` fails the nine cases that land 0.3 µs or more after the
+start (85 passed, 22 failed), because the design takes those words only until
+shortly after it.
 
 Results
 ~~~~~~~
