@@ -47,3 +47,54 @@ of each of the 15 frames, or from the SPI edge that ends the word.
 
 No top-level scenario writes a setting near the start of a frame that finds
 the engine still at work, so the abort rows were not run at the top level.
+
+## Frame controller holds
+
+The frame controller's unit bench (`make meta-test`) now times every `START`
+mark from its first offer to its take and fails a wait over 131 cycles. Its
+directed cases give exactly the waits of the derivation, and each checks that
+`frame_config` keeps the `BLACK_LEVEL` and `GAIN` of the take cycle.
+
+| Case | Wait | Aborts |
+|---|---|---|
+| `START` right behind a malformed `END` | 131 | 2 |
+| `START` right behind an `END` taken with `strip_overrun` high | 131 | 2 |
+| `detection_limit`, then `START` in the next cycle | 131 | 2 |
+| Overrun abort with the clean `END` waiting, `START` right behind it | 66 | 1 |
+| `START` while a scanned frame runs | 66 | 1 |
+| `START` between frames, sizes there | 1 | 0 |
+
+Over the whole bench 47 `START` marks were taken, the longest after 131
+cycles, and the bench went from 42 to 67 checks, all passing. With the bound
+lowered to 130 or any expected wait moved by one cycle, the bench fails. A
+planted abort of 65 cycles (`make meta-plant`, row `frame_abort`) gives
+133-cycle waits and 5 failures, where the bench before these checks passed
+it with 42 of 42. Random mark streams of 20,000 frames on three seeds, run by
+hand and not kept, never waited longer than 131 cycles. A `START` offered
+while the report is summed waits 2 to 7 cycles without an abort.
+
+## setting_write
+
+The scenario now lands each word at -0.4, -0.1, 0, +0.3, +1.0 and +2.2 µs
+(18 cases, 30 frames). A word inside the window leaves its frame open. The
+frame is played at the new value in a forked copy of the simulation and is
+then judged strictly at the value that came out exact, so a frame that mixes
+the values fails.
+
+| Commit | Rule | Result | Wall time |
+|---|---|---|---|
+| 7ea03da | former (next accepted frame start) | 67 passed, 14 failed | 21 s |
+| ba8373f | window | 147 passed, 0 failed | 76 to 85 s |
+| ba8373f, `--skew setting` | every word up to +2.2 µs expected in its frame | 85 passed, 22 failed | |
+
+```
+setting_write: -0.1 us: 3 cases, all exact; either GAP 14 to 20 new, BLACK_LEVEL 24 to 0 new, GAIN 320 to 256 new
+setting_write: +0.0 us: 3 cases, all exact; either GAP 20 to 14 new, BLACK_LEVEL 0 to 24 new, GAIN 256 to 320 new
+setting_write: +0.3 us: 3 cases, all exact; either BLACK_LEVEL 24 to 0 old, GAIN 320 to 256 old
+setting_write: +1.0 us: 3 cases, all exact; either BLACK_LEVEL 0 to 24 old, GAIN 256 to 320 old
+```
+
+A build that registered the opposite of the probe's value, not kept, failed
+all ten open cases (123 passed, 24 failed). `size_write` (195 passed,
+0 failed), `size_lead` (136 passed, 0 failed) and `make tb-selftest` gave
+the same results as before.
