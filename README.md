@@ -86,7 +86,7 @@ The figures below name the commit and the run record they come from.
 | Murphi models of strip-row ownership and late-table replay | `make model`: 8 passed, 0 failed (203,683 and 1,446,048 states) | 48eaa7c (the models are unchanged since), `doc/spec/protocols.rst` |
 | Directed tests from the Murphi counterexamples | 8 of 8 pass (`late-directed`, `strip-directed`, in CI); each fails on its planted fault | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/directed-tests.md`, `runs/late-lane-compact.md` |
 | Late band, lane and scheduler | The 32-row band matches a plain array over 1,000,000 reads and catches three planted faults; the ring testbench passes with 1,415,514 checks at four lanes (1,778,674 at seven, `runs/late-tests-four-lanes.md`); the lane test, the lockstep test and the directed tests pass on the smaller lane, whose ports and cycles a lockstep bench against the lane before it found unchanged over six runs of 400,000 cycles; the scheduler's unit test, written from the specification by an engineer who did not write the scheduler, passes with 8,230,954 checks | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `runs/late-band-32-test.md`, `runs/late-lane-compact.md`, `runs/late-scheduler-compact.md` |
-| Top-level testbench against the model, short frames | 20 of 20 CI scenarios pass, `setting_write` (`GAP`, `BLACK_LEVEL` and `GAIN` written from 0.4 µs before a frame start to 2.2 µs after it, judged by the documented window) and `size_write` (size writes from 3 µs before a frame start to 1 µs after it, each frame exact) and `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, an engine reset during a frame's embedded lines, portrait sizes whose narrow scales have no windows, eight small geometries at `GAP` 12 with 370 clocks of blanking, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario. `portrait` and `reset_embedded` failed on f71be63 and pass on the corrected RTL, `size_write` gave 133 passed, 35 failed on 5de37d0 and passes on 7ea03da, and `setting_write` gave 67 passed, 14 failed under the former rule and 147 passed, 0 failed on ba8373f | `.ci/run` on CI_COMMIT, 7fc33c0, f1794ad, cb0cc04 and 668a26d, `runs/size-write-test.md`, `runs/setting-window.md`, `runs/portrait-reset-tests.md`, `runs/small-geometry.md`, `runs/tb-top-gaps-2.md` |
+| Top-level testbench against the model, short frames | 20 of 20 CI scenarios pass, `setting_write` (`GAP`, `BLACK_LEVEL` and `GAIN` written from 0.4 µs before a frame start to 2.2 µs after it, judged by the documented window) and `size_write` (size writes from 3 µs before a frame start to 1 µs after it, each frame exact) and `normal5` (the target-row scene at 5 evaluations a window) among them, with every reset alone, an engine reset during a frame's embedded lines, portrait sizes whose narrow scales have no windows, eight small geometries at `GAP` 12 with 370 clocks of blanking, the deadline sweep, the FV glitch, the out-of-window feature, the early FV, the model load during video, the detection limit and a strip overrun with its interrupt; `OVERRUN`, `sensor_reset_n`, `irq_n` and the luma statistics registers are checked in every scenario. `portrait` and `reset_embedded` failed on f71be63 and pass on the corrected RTL, `size_write` gave 133 passed, 35 failed on 5de37d0 and passes on 7ea03da, and `setting_write` gave 67 passed, 14 failed under the former rule and 147 passed, 0 failed on ba8373f | `.ci/run` on ef21441, 7fc33c0, f1794ad, cb0cc04 and 668a26d, `runs/size-write-test.md`, `runs/setting-window.md`, `runs/portrait-reset-tests.md`, `runs/small-geometry.md`, `runs/tb-top-gaps-2.md` |
 | Frame filter and lock time-out | The capture bench's `filter_raised` and `filter_lowered` (an `FV_FILTER` write inside a frame) and the control bench's lock withheld and flapping (a new PLL reset every 20 ms, 1,000,000 control cycles) failed on f71be63 and pass on the corrected RTL | `.ci/run` on cb0cc04 and 668a26d, `runs/fv-filter-lock-tests.md` |
 | Smaller geometries | Eight geometries from 48x48 to 1280x96 and 64x720 are carried at `GAP` 12 with 370 clocks of line blanking, at the 5-evaluation cascade and with 64 raw detections; they need at most `GAP` 7 at 370 clocks, and at most 109 clocks of blanking at `GAP` 12 | `make tb-small-geometry` (CI) and `make tb-small-margins` on ac36960, `runs/small-geometry.md` |
 | Full-length frames at 5 evaluations a window | `make tb-full`: both 1280x720 frames reported byte for byte with the model's records, 17 passed, 0 failed. `make tb-full60`: sixty 1280x720 frames all reported byte for byte, 249 passed, 0 failed, 1,011.6 ms simulated in 2,018 s | `make tb-full` and `make tb-full60` on 8c97282 (and 6d1414d with seven lanes before), `runs/tb-full-4.md` |
@@ -94,7 +94,7 @@ The figures below name the commit and the run record they come from.
 | Netlist against the RTL | `make tb-netlist`: `normal3` and `deadline` on the joined netlist match the RTL line for line (35 and 79 pass and fail lines, 6 and 17 frames of video), with the capture clock delayed by its phase in the PLL model | `make tb-netlist` on the netlists of 977b090, ae6435e, 6d1414d, 8c97282, b060a8b and 7ea03da, `runs/netlist-smoke.md` |
 | State machines with a reset | Synthesis fails on a state machine that Yosys extracts without a reset state; 5 extracted, 0 failures; the check fails on its three bad cases (`synth-fsm-check`) | `make synth` on 977b090 |
 | Units out of context at 100 MHz (a third above the 75 MHz engine clock), `synth_ecp5 -nowidelut` | segment scheduler 102.27, 105.30 and 101.07 MHz (seeds 1 to 3), late lane 103.18, 102.35 and 105.65 MHz (static placer, seeds 1 to 3), late tables 114.2, frame control 138.4, handoff 165.2 and 257.3, crossbar 110.9, scanners 120.2 and 122.2, scaler 1 128.6, strips 134.8 to 166.8, sensor receiver 122.8, luma front end 166.7, video output 100.05, control area 115.6 (SPI 171.8) | `runs/late-scheduler-timing.md`, `runs/detection-ready-path.md`, `runs/ooc-nowidelut.md`, `runs/scaler-area.md`, `runs/strip-area.md`; front end and control area on 36fe538 |
-| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 64 checks passed, 1 known miss (`tb-setting_write`, known issue 33), no unexpected failure, exit 0, in 355 s on 7fc33c0 (363 s on f1794ad, 330 s on 668a26d with 63 checks) | `.ci/run` on 7fc33c0, f1794ad and 668a26d |
+| CI within twenty minutes | `.ci/run` on a fresh clone with an empty HOME: 65 checks passed, no known miss, no unexpected failure, exit 0, in 350 s on ef21441 (355 s on 7fc33c0, where `tb-setting_write` was a listed miss) | `.ci/run` on ef21441 and 7fc33c0 |
 | Pins and I/O standards | 33 ports on their sites and banks, checked against the committed manifest on every build | `constraints/`, `tools/check_manifest.py` |
 | Planted faults in CI | 6 live rows (4 RTL, 2 pin constraints), all caught; the equivalent row F002 proven equivalent, F009 shown equivalent by reading | `.ci/run` on 92e3813 (four lanes), 9a4660b, 033802a and fffa8e4, `make faults-equivalence`, `doc/spec/planted_faults.rst` |
 
@@ -140,7 +140,7 @@ The figures below name the commit and the run record they come from.
 30. The behavioural sensor PLL of the RTL simulations keeps the capture clock at zero phase; only the netlist's `EHXPLLL` model delays it by the 3.37 ns of `CLKOS_CPHASE` 9, and `tb-netlist` matches the RTL with it. The input timing budget at that phase rests on the assumed sensor and board figures (known issue 10), and nextpnr reports no I/O timing, so the phase has not been checked against routed pin delays.
 31. The crossing check reads nextpnr's longest path for each pair of clocks, so it judges every crossing of a pair against the pair's smallest bound. It can fail a pair whose longest path is held data with a larger bound of its own. The nearest is output to engine (7.67 and 8.72 ns on seeds 2 and 3, against 10 ns), where the engine compares the held `answer_frame` (26.6 ns bound) in the cycle its toggle arrives.
 32. An engine reset frees both record buffers on the engine side, while the output may still be reading one. The engine writes records only at the end of its next frame, at least *H* lines later, so it cannot reach a buffer the output is still reading; that rests on reasoning, and `reset_embedded` resets the engine with no frame in flight.
-33. A `GAP`, `BLACK_LEVEL` or `GAIN` write near a frame start takes effect in either frame within a window, which the Registers section now states as the rule: the frame itself when the write ends 0.3 µs or more before the first `sensor_lv` rise, the next frame when it ends more than 0.1 µs (`GAP`) or 2 µs (`BLACK_LEVEL`, `GAIN`) after it. `setting_write` (CI) judges words at -0.4 to +2.2 µs by that rule and passes, 147 passed and 0 failed on ba8373f (67 passed, 14 failed under the former rule on 7ea03da). Its six words at -0.1 µs and at the rise took the new value, and its four `BLACK_LEVEL` and `GAIN` words at +0.3 and +1.0 µs the old one. The bounds after the rise are derived (`runs/setting-window.md`) from take points measured in one run with temporary print statements that were not kept, and from the frame controller's holds of a `START` mark (1, 66 and 131 cycles, measured in its unit bench, `meta-test`). No top-level scenario writes a setting near the start of a frame that finds the engine still at work, so the 2 µs bound (1.83 µs derived) is not run end to end. It also needs each frame to start after output line *H* + *G* + 5 of the frame before. A frame that starts during lines 2 to *H* of a short frame's output can find the luma stream still held up and take `BLACK_LEVEL` and `GAIN` later. The 0.3 µs lead is derived, not bisected, `FV_FILTER` is not written near a frame start in any test, and a `GAP` and `GAIN` pair written close together was not tested. `size_write` still expects a size word that lands between 2.2 µs before the rise and the rise to apply to the next frame, which is stricter than the rule. `WIDTH` and `HEIGHT` travel with the frame: the capture takes the scale sizes with the size and sends them to the engine beside the `START` mark, so a frame is captured, scanned and output with one size (`size_write`, 195 passed, 0 failed on 7ea03da, and 133 passed, 35 failed on 5de37d0). A size write takes effect in a frame when it lands at least 2.31 µs before its first `sensor_lv` rise (`make tb-size_lead`, 2.29 to 2.31 µs, one seed, `WIDTH` only), inside the documented 2.5 µs.
+33. A `GAP`, `BLACK_LEVEL` or `GAIN` write near a frame start can take effect in either frame within a window (Registers section): the frame itself when the write ends 0.3 µs or more before the first `sensor_lv` rise, the next frame when it ends more than 0.1 µs (`GAP`) or 2 µs (`BLACK_LEVEL`, `GAIN`) after it. `setting_write` (CI) judges words at -0.4 to +2.2 µs by that rule and passes, 147 passed and 0 failed on ba8373f (67 passed, 14 failed under the former rule on 7ea03da). Its six words at -0.1 µs and at the rise took the new value, and its four `BLACK_LEVEL` and `GAIN` words at +0.3 and +1.0 µs the old one. The bounds after the rise are derived (`runs/setting-window.md`) from take points measured in one run with temporary print statements that were not kept, and from the frame controller's holds of a `START` mark (1, 66 and 131 cycles, measured in its unit bench, `meta-test`). No top-level scenario writes a setting near the start of a frame that finds the engine still at work, so the 2 µs bound (1.83 µs derived) is not run end to end. It also needs each frame to start after output line *H* + *G* + 5 of the frame before. A frame that starts during lines 2 to *H* of a short frame's output can find the luma stream still held up and take `BLACK_LEVEL` and `GAIN` later. The 0.3 µs lead is derived, not bisected, `FV_FILTER` is not written near a frame start in any test, and a `GAP` and `GAIN` pair written close together was not tested. `size_write` still expects a size word that lands between 2.2 µs before the rise and the rise to apply to the next frame, which is stricter than the rule. `WIDTH` and `HEIGHT` travel with the frame: the capture takes the scale sizes with the size and sends them to the engine beside the `START` mark, so a frame is captured, scanned and output with one size (`size_write`, 195 passed, 0 failed on 7ea03da, and 133 passed, 35 failed on 5de37d0). A size write takes effect in a frame when it lands at least 2.31 µs before its first `sensor_lv` rise (`make tb-size_lead`, 2.29 to 2.31 µs, one seed, `WIDTH` only), inside the documented 2.5 µs.
 34. The rule for smaller geometries (370 clocks of blanking, `GAP` 12, at most 64 raw detections) rests on eight geometries with one scene each at the 5-evaluation cascade, and on one seed; reduced `GAP` and reduced blanking together, heavier cascades and 64 separate groups were not run (`runs/small-geometry.md`).
 35. The unit checks of the frame sizes path (the frame controller's wait for a frame's sizes and its 64-cycle loss rule, the sizes the front end sends, the control domain's sizes and lead times) were written by an engineer who did not write the change and pass, but only the top-level `size_write` and `size_lead` run the whole path, and no top-level scenario reaches the 64-cycle loss.
 36. Two size writes close together take longer than one. A `WIDTH` or `HEIGHT` write that lands while the scale sizes of the previous one are still being worked out waits for them, so the second needs up to about 4.5 µs (derived: two computations of 108 control cycles). The control bench measured 3.18 µs for one transfer that writes both. The Registers section states the 4.5 µs, and no top-level scenario lands such a pair near a frame start.
